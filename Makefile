@@ -1,0 +1,77 @@
+# ============================================================================
+# Makefile  Build, check and sign off Rainier-DMP
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+JOBS        ?= 4
+
+include flow/flow.mk
+
+.PHONY: all ci model-test cycle-model bench-lane bench-top mutants-lane mutants-top
+.PHONY: early-lane early-top signoff-lane signoff-top signoff clean-signoff
+
+all: ci
+
+# ============================================================================
+# Models
+# ============================================================================
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cycle-model:
+	$(PYTHON) model/cycle_model.py report
+
+# ============================================================================
+# Bench, coverage and mutants through signoff
+# ============================================================================
+
+bench-lane:
+	$(SIGNOFF) run signoff/dmp_lane.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_lane
+
+bench-top:
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_top
+
+mutants-lane:
+	$(SIGNOFF) run signoff/dmp_lane.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants_lane
+
+mutants-top:
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants_top
+
+# ============================================================================
+# Constraints and taps before routing
+# ============================================================================
+
+early-lane: lane-place
+	$(SIGNOFF) run signoff/dmp_lane.toml -j $(JOBS) --early $(LANE_RESULTS)/3_place.odb --out build/signoff/early_lane
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: model-test mutants-lane mutants-top early-lane floorplan-check-lane early-top
+
+floorplan-check-lane: lane-place
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+	  --level dmp_lane --odb $(LANE_RESULTS)/3_place.odb --config flow/dmp_lane/config.mk
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+signoff-lane:
+	$(SIGNOFF) run signoff/dmp_lane.toml -j $(JOBS)
+
+signoff-top: signoff-lane
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS)
+
+signoff: signoff-top
+
+clean-signoff:
+	rm -rf build/signoff

@@ -1,0 +1,145 @@
+=========================
+Rainier-DMP Design Review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements alone, before design work began, by working
+concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C5 are
+cases found later, when the block buffer, the IR-drop budget and the AHB reset were worked out in
+detail, and they are kept in the same form. Each fix is part of the specification. The table gives
+the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+The run names are those of the specification, section 10.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With all 80 slots in use each bank must write one block per cycle, the whole of its write
+       port. Rows of up to eight blocks arrive 0.658 times a cycle, so write queues backed up for 4 to
+       32 cycles, deskew read to bank write reached 15 to 39 cycles, and a slot could be read before
+       its block was written.
+     - high
+     - Arrivals are made smooth before the bound starts. The deskew control holds a row while the
+       queued and predicted blocks pass the pacing limit, so the backlog waits in the deskew RAM.
+       Chunks are 8 bytes, the overhead is spread, and the arm bus is unregistered to give the queue
+       three cycles.
+     - Cycle model. RTL assertions of the 12-cycle bound and of no read before write. Runs workload
+       and worst_calendar.
+   * - R2
+     - A client owning TS 0 to 15 and the first slot of each read group had all its slots in bank 0
+       of a static slot-to-bank table. Its chunks arrived in four consecutive rows, about 31 blocks
+       in 6 cycles for one bank, and waits reached 27 to 74 cycles.
+     - high
+     - The static table is replaced. Each read row has a bank permutation, and the bank of a block is
+       chosen at placement among the free banks of its row by write-queue level, so no slot is tied
+       to a bank.
+     - Run worst_calendar and the cycle model.
+   * - R3
+     - Idles inserted at the read side put a two-slot client's blocks out of order. An idle sent in
+       place of b2 in slot A let slot B send b3 before b2.
+     - high
+     - Idles are inserted and deleted only at placement, so each slot keeps its order.
+     - Run ppm_minus with a two-slot client, checking order and that only idles between frames are
+       added.
+   * - R4
+     - With 16-byte chunks a one-TS client received one chunk every 20 rows, about 30 cycles, against
+       a read every 16 cycles. Its fill swept all four entries each frame, and a delete near a peak
+       led to underflow in mid-packet.
+     - high
+     - Chunks are 8 bytes, so the client receives about one block every 15 cycles. The overhead rows
+       and fixed stuff are spread, and insert and delete use the fill sampled once per calendar
+       period.
+     - Runs ppm_plus and ppm_minus with a one-slot client, with no block lost.
+   * - R5
+     - A write in the first cycle after ``hresetn`` rose was completed with OKAY while a release
+       synchronizer still held the slave in reset, so it was lost. A reset asserted during a data
+       phase let an unreset ``ahb_hreadyout`` complete the write while the registers loaded their
+       reset values.
+     - high
+     - ``hresetn`` is used directly as the bus's synchronously released reset, and ``ahb_hreadyout``
+       is held at 0 with it. ``flexe_valid`` is 0 while the core is in reset.
+     - Run reset_ahb, with a write and a read in the first cycle after the release and a reset
+       asserted during a data phase.
+   * - R6
+     - A core reset alone cleared the elastic-buffer read pointer while the lane side went on
+       writing. After the release the reader saw stale entries, sometimes a stale marker, and deskew
+       could lock onto it with the lane out of place.
+     - medium
+     - Each elastic buffer is reset as a pair. Both pointers stay at zero until both sides are
+       released, words are dropped until the first marker, and each marker is checked after
+       alignment.
+     - Runs reset_core and reset_lane in mid-traffic, with no corrupted block delivered.
+   * - R7
+     - A calendar switch that also changed the banks of slots left a client reading another slot's
+       old blocks, and blocks queued for the old bank were lost.
+     - medium
+     - A switch changes only the owner of slots. Banks belong to read rows and are chosen per block,
+       so unchanged clients keep their entries and queued writes. Clients whose slot set changes are
+       flushed and restart.
+     - Run cal_switch, in which slots change owner and unchanged clients lose no block.
+   * - R8
+     - At depth 20 the pointers count modulo 40, and the reflected Gray codes of 39 and 0 differ in
+       three bits, so a synchronizer could capture a code that was never sent and the core could
+       read unwritten entries.
+     - medium
+     - The depth is even and the pointers use a Gray sequence from the middle of the reflected code,
+       which changes one bit at the wrap.
+     - Partition test stepping the pointers through a full cycle at the chosen depth, and the
+       partition testbench at that depth.
+   * - R9
+     - A rectangular die with the notch blocked handed off a square LEF that overlapped the PCS, with
+       the lane pins inside the square behind the block's obstruction.
+     - medium
+     - The lane pins are placed on the notch edges at explicit coordinates, and the hand-off LEF marks
+       the notch with an OVERLAP obstruction and no routing obstruction.
+     - Floorplan check of pin sides and outline on the placed design and the hand-off LEF.
+   * - R10
+     - Muxing the top's core_clk at its port needed a second trunk and lost about 250 ps of common
+       path, about 25 ps of setup and 11 ps of hold pessimism.
+     - low
+     - One raw trunk runs to a tap near the inner corner, where the top's scan-clock mux sits.
+     - Insertion and skew script over both levels.
+   * - C1
+     - With a static bank table, blocks of several clients in one row could all need one bank, more
+       than its queue bound allowed even with empty queues, so a paced row was never issued and the
+       deskew stalled.
+     - high
+     - Per-read-row bank permutations replace the static table. Pacing then counts the blocks of a
+       row against all five banks together.
+     - Run worst_calendar and the cycle model.
+   * - C2
+     - At +20 ppm and full load the banks write only as fast as the output reads, so the fill cannot
+       rise. Idles were then never deleted, the excess stayed as held rows, and the deskew RAM
+       overflowed.
+     - high
+     - An idle between frames is also deleted while the deskew backlog flag is set, and no idle is
+       inserted then.
+     - Long run of the cycle model at +20 ppm and full load, and run ppm_plus.
+   * - C3
+     - A client that ran empty had no defined output, and a client that restarted could place blocks
+       out of order.
+     - medium
+     - Slots of a client that is not running, or whose entry is empty, carry error blocks. Blocks are
+       placed in read order, so a restart begins at the slot that will hold its oldest block.
+     - Runs reset_lane and cal_switch.
+   * - C4
+     - The top's IR-drop budget left out the current of the partitions, so the top's analysis
+       understated the drop at the partition supply pins.
+     - medium
+     - The top's IR analysis loads each partition with its full measured power, its SRAM included.
+     - The top's sign-off IR check. It has not been run yet.
+   * - C5
+     - An AHB write whose address phase fell while ``hresetn`` was low was reported complete and
+       lost.
+     - high
+     - The address phase is captured in flops that ``hresetn`` does not clear, its data phase is held
+       with ``ahb_hreadyout`` at 0, and it completes after the release.
+     - Run reset_ahb.

@@ -1,0 +1,204 @@
+=============================
+Rainier-DMP Integration Notes
+=============================
+
+1 Block
+=======
+
+Rainier-DMP is delivered as the hard macro ``dmp_top``, which contains eight hardened ``dmp_lane``
+partitions. The chip carries four of them. Each instance takes eight
+SerDes lanes from the PCS beside it and feeds one FlexE shim. The top module has no parameter to set,
+and the partitions are instanced inside it with their defaults.
+
+The ports, the register map and the behaviour at reset are given in the interface specification.
+The line format, the floorplan and the derivation of each budget are given in the specification.
+
+
+2 Clocks and resets
+===================
+
+The chip provides the clocks and resets listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Port
+     - Source
+     - Requirement
+   * - core_clk
+     - chip PLL
+     - 1.25 GHz, shared with the FlexE shim. Insertion inside the block is 600 ps or less to any
+       flop, with 100 ps of skew, so the chip tree can balance the shim's flops against it.
+   * - lane_rxclk[7:0]
+     - SerDes CDR
+     - 822.3 MHz +/-20 ppm, one per lane, each entering beside its lane data.
+   * - hclk
+     - fabric
+     - 500 MHz, asynchronous to the other clocks.
+   * - scan_clk
+     - test controller
+     - 100 MHz, used in shift mode only.
+   * - core_rst_n
+     - reset controller
+     - Active low, any timing. It is synchronized inside the block.
+   * - lane_rst_n[7:0]
+     - reset controller or PCS
+     - Active low, any timing, one per lane. Synchronized inside each partition.
+   * - hresetn
+     - fabric
+     - Active low, asserted at any time and released synchronously to hclk, as AHB-Lite requires.
+
+Each reset may be asserted alone. The core restarts from the configuration held in the registers,
+so software only has to reprogram after ``hresetn``.
+
+
+3 Outline and abutment
+======================
+
+The block is an L. Its bounding box is S x S, with S = 312 um in the estimate of the specification,
+and the south-west quadrant of side 156 um is left for the SerDes PCS, which abuts the block on the
+two inner edges of the notch.
+The final size follows from the measured partition size and is given in the hand-off LEF.
+
+If the flow has to work on a rectangular die, the hand-off LEF keeps the full S x S size and marks
+the notch with an OVERLAP obstruction and no routing obstruction. The chip floorplan must then place
+the PCS inside the notch, on the OVERLAP layer, and treat the L as the block's true outline. The LEF
+shows which form was used: an L-shaped outline, or a rectangle with the OVERLAP obstruction.
+
+
+4 Pin sides
+===========
+
+The pins are placed by side as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Ports
+   * - Notch, north edge
+     - Lanes 0 to 3: ``lane_rxdata[255:0]``, ``lane_rxclk[3:0]``, ``lane_rst_n[3:0]``, each lane's
+       clock and reset beside its data.
+   * - Notch, east edge
+     - Lanes 4 to 7: ``lane_rxdata[511:256]``, ``lane_rxclk[7:4]``, ``lane_rst_n[7:4]``.
+   * - North edge
+     - ``flexe_data``, ``flexe_valid``, ``flexe_cal_sel``, ``flexe_cal_start``.
+   * - East edge
+     - AHB-Lite ports, ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``, ``scan_clk``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``.
+
+Lane i of the PCS must be wired to lane i of the block. The logical lane order is recovered from the
+lane markers, so the lanes need not be in logical order.
+
+
+5 Power
+=======
+
+The block has one supply net and one ground net. Its supply pins are M7 straps of the top grid, and
+the chip grid connects to them from M8 and above. The top routes signals up to M7, so chip routing
+over the block uses M8 and above. Inside the block, the partitions have their supply pins on M5 and
+are fed by the top's M6 straps.
+
+Static IR drop is 3% per rail or less inside the block, measured with the block fed at its M7 pins,
+and is shared as 2.0% for the top grid and 1.0% for each partition grid. The drop of the chip grid up
+to the block's pins is outside this figure and belongs to the chip budget. Each SRAM is taken at
+3 mW.
+
+
+6 Hand-off views
+================
+
+The views handed off for the top and for the partition are listed below. All are built by the
+repository's Makefile from a clean checkout with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of ``dmp_top`` with the partitions and SRAMs merged.
+   * - LEF
+     - Abstract with outline, pins, supply pins on M7 and obstructions.
+   * - Liberty
+     - Timing model of ``dmp_top`` for each corner: SS at 0.63 V and 100 C for setup, and FF at
+       0.77 V and 25 C for hold.
+   * - Netlist
+     - Gate-level Verilog of the top and of the partition.
+   * - SPEF
+     - Extracted parasitics for each corner, for the top and for the partition.
+   * - SDC
+     - Constraints for ``func`` and for ``shift``.
+   * - Gray-bus skew
+     - A skew report for each Gray pointer bus.
+
+The SRAM Liberty is a typical view with a 10% derate, so the timing figures that rest on it are
+estimates.
+
+
+7 FlexE shim interface
+======================
+
+The block sends one read group of the 80-slot calendar per core cycle, slots 5g to 5g+4 in phase g,
+with slot 5g+p in bits [66p+65:66p] of ``flexe_data``. The shim pulses ``flexe_cal_start`` for one
+cycle in every 16 at the phase it expects for group 0, and group 0 appears FLEXE_LATENCY core cycles
+later. A pulse at another phase realigns the calendar and restarts all clients, so the shim should
+keep the pulse period fixed. ``flexe_valid`` rises with the first group 0 after a core reset, and
+``flexe_cal_sel`` names the calendar in use. A slot that has no block carries the error block.
+
+Both directions are timed on core_clk. The block's outputs are valid 400 ps before the next edge at
+the shim's flops, and ``flexe_cal_start`` must arrive 360 ps after the edge or earlier. The shim and
+the block must be balanced on one core_clk tree for these budgets to hold.
+
+
+8 Programming
+=============
+
+8.1 Bring-up
+------------
+
+After ``hresetn``, calendar A is active and both calendars, the TS map and the thresholds hold their
+reset values. The block is brought up in the steps below.
+
+1. Leave LANE_ENABLE at 0xFF and wait until STATUS[7:0] is 0xFF and STATUS[8] is 1.
+2. Write THRESH_c for each client c of n slots, with an insert threshold of 2n and a delete
+   threshold of 3n blocks.
+3. Write TSMAP_0 to TSMAP_9 with the client of each TS.
+4. Write the inactive calendar, CALB_0 to CALB_9 after a reset, with the client of each slot. Each
+   client must have as many slots as it has TS.
+5. Write CTRL with enable, apply and cal_switch set (0x7).
+6. Poll CTRL until bits 1 and 2 read 0, then check that STATUS[27] is 0.
+7. Write IRQ_ENABLE, and wait for the clients to show in STATUS[23:16].
+
+8.2 Reconfiguration
+-------------------
+
+A change of clients or slots is made on the inactive calendar, which STATUS[24] names. Software
+writes the new TS map and the inactive calendar, and then writes CTRL with apply and cal_switch set
+in one write. The apply and the switch are checked together against the inactive calendar, and the
+switch takes effect at a calendar start. Clients whose TS set and slot set do not change lose no
+block. The others are flushed and restart, with error blocks in their slots until they run again.
+
+A change of thresholds alone is made by writing THRESH_c and setting CTRL.apply. A write to the
+active calendar gets an ERROR response and changes nothing.
+
+8.3 Interrupts and counters
+---------------------------
+
+IRQ_STATUS bits are cleared by writing 1. The counters are cleared by either reset and not by a read.
+The 16-bit counters saturate and the 32-bit idle counters wrap, so software reads the idle counters as
+differences.
+
+
+9 Sign-off state
+================
+
+Sign-off has not been run at either level. No figure in these notes is a measured result. The sizes,
+budgets and latencies are the planned values of the specification, and the figures that rest on the
+SRAM models are estimates. The checks still to be run include timing in both modes at the slow and
+fast corners, the static IR drop of the top with the partitions loaded at their measured power,
+DRC and LVS, the Gray-bus skew reports, the insertion and skew script across both levels, and flat
+timing of the hierarchy.

@@ -1,0 +1,925 @@
+===================================
+Rainier-DMP Interface Specification
+===================================
+
+1 Interfaces
+============
+
+Rainier-DMP is seen by the chip at four interfaces. Eight SerDes lanes bring the OTUC4 on their
+recovered clocks, the FlexE output sends five 66b blocks per core cycle to the FlexE shim, an
+AHB-Lite slave on hclk holds the configuration, status and counters, and the clock, reset and test
+ports complete the block. The lane partition ``dmp_lane`` is a hardened block inside ``dmp_top``,
+and its ports are specified in section 10 so that it can be verified alone.
+
+The line format, the block buffer and the internal behaviour are given in the specification. Port
+timing budgets are derived in the specification, section 6.10.
+
+The symbols used in this document are defined below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Symbol
+     - Meaning
+     - Value
+   * - FLEXE_LATENCY
+     - Core cycles from the core_clk edge that samples ``flexe_cal_start`` high to the edge that
+       launches read group 0 on ``flexe_data``.
+     - 4 core cycles
+   * - Status delay
+     - Longest time from a core event, or a change of core state, to its register bit or count.
+     - 32 hclk cycles
+   * - Reset synchronizer release
+     - Rising edges of the domain's clock from the rise of ``core_rst_n`` or ``lane_rst_n[i]`` to
+       the end of the reset inside the block.
+     - 2, or 3 when the rise falls within the synchronizer's setup window
+
+
+2 Top-level ports
+=================
+
+The ports of ``dmp_top`` are listed below. Inputs marked asynchronous are synchronized inside the
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 18 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - Core clock, 1.25 GHz.
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low.
+   * - lane_rxclk
+     - in
+     - 8
+     -
+     - Recovered clock of each lane, 822.3 MHz +/-20 ppm.
+   * - lane_rst_n
+     - in
+     - 8
+     - asynchronous
+     - Reset of each lane, active low.
+   * - lane_rxdata
+     - in
+     - 512
+     - lane_rxclk[i]
+     - Lane i in bits [64i+63:64i], bit 63 first in time.
+   * - hclk
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 500 MHz.
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - AHB-Lite reset, active low, asserted asynchronously and released synchronously to hclk.
+   * - ahb_hsel
+     - in
+     - 1
+     - hclk
+     - Slave select.
+   * - ahb_haddr
+     - in
+     - 12
+     - hclk
+     - Byte address. Bits [1:0] are not decoded.
+   * - ahb_htrans
+     - in
+     - 2
+     - hclk
+     - Transfer type.
+   * - ahb_hwrite
+     - in
+     - 1
+     - hclk
+     - 1 for a write.
+   * - ahb_hsize
+     - in
+     - 3
+     - hclk
+     - Transfer size. Only 3'b010 (32 bits) is defined.
+   * - ahb_hwdata
+     - in
+     - 32
+     - hclk
+     - Write data.
+   * - ahb_hready
+     - in
+     - 1
+     - hclk
+     - Bus ready, from the fabric.
+   * - ahb_hrdata
+     - out
+     - 32
+     - hclk
+     - Read data.
+   * - ahb_hreadyout
+     - out
+     - 1
+     - hclk
+     - Transfer done.
+   * - ahb_hresp
+     - out
+     - 1
+     - hclk
+     - Response, 0 OKAY, 1 ERROR.
+   * - ahb_irq
+     - out
+     - 1
+     - hclk
+     - Interrupt, active high, level.
+   * - flexe_data
+     - out
+     - 330
+     - core_clk
+     - Five 66b blocks, slot 5g+p in bits [66p+65:66p].
+   * - flexe_valid
+     - out
+     - 1
+     - core_clk
+     - The output calendar is aligned and ``flexe_data`` carries blocks.
+   * - flexe_cal_sel
+     - out
+     - 1
+     - core_clk
+     - Active calendar, 0 for A, 1 for B.
+   * - flexe_cal_start
+     - in
+     - 1
+     - core_clk
+     - Calendar start from the shim, once every 16 cycles.
+   * - scan_clk
+     - in
+     - 1
+     -
+     - Shift clock, 100 MHz.
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - Shift enable, 1 in shift mode.
+   * - test_mode
+     - in
+     - 1
+     - static
+     - Test mode, 1 in shift mode.
+   * - scan_in
+     - in
+     - 18
+     - scan_clk
+     - Chain inputs. Chains 2i and 2i+1 run through ``u_lane_i``, 16 and 17 are the top's.
+   * - scan_out
+     - out
+     - 18
+     - scan_clk
+     - Chain outputs, same numbering.
+
+
+3 Line input
+============
+
+Each lane delivers one 64-bit word per rising edge of its ``lane_rxclk[i]``, with bit 63 first in
+time and the word boundary at any bit offset. No handshake exists, and a word is taken on each
+edge while the lane is out of reset and enabled in LANE_ENABLE. The format of the words is given in
+the specification, section 2. Any lane may carry any logical lane, and the lanes may be skewed by up
+to 100 ns against each other.
+
+
+4 FlexE output
+==============
+
+4.1 Format
+----------
+
+Each core cycle carries one read group of the output calendar. In phase g (0 to 15) of the 16-cycle
+calendar period, ``flexe_data`` carries slots 5g to 5g+4, and slot 5g+p lies in bits [66p+65:66p].
+Within a block, bit 65 is first and bits [65:64] are the sync header. A slot carries the next block of
+its client, or the error block {2'b10, 8'h1E, eight 7-bit characters of 7'h1E} when the slot has no
+client, its client is not running, or its entry is empty.
+
+4.2 Calendar start and latency
+------------------------------
+
+If ``flexe_cal_start`` is sampled high at core_clk edge t, ``flexe_data`` carries group 0 in the
+cycle launched by edge t + FLEXE_LATENCY, and group g in the cycle launched by edge
+t + FLEXE_LATENCY + g. The shim pulses ``flexe_cal_start`` for one cycle in every 16. A pulse that
+falls where the running phase already expects it has no effect. A pulse at another phase realigns
+the calendar to it and flushes all running clients, which restart on its next locked block.
+Missing pulses have no effect and the phase counter runs on.
+
+4.3 Valid and calendar select
+-----------------------------
+
+``flexe_valid`` is 0 while the core is in reset. After the core reset it stays 0 until the first
+``flexe_cal_start``, and rises in the cycle that carries the first group 0. It then stays 1 until the
+next core reset, including across an AHB reset, a lane reset and a loss of deskew. ``flexe_data``
+must be ignored while ``flexe_valid`` is 0.
+
+``flexe_cal_sel`` gives the calendar used for the group being output. It changes only in a cycle that
+carries group 0, which is the first cycle read with the new calendar after a switch. It is 0 while the
+core is in reset.
+
+
+5 AHB-Lite slave
+================
+
+5.1 Transfers
+-------------
+
+A transfer starts with an address phase in which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
+are 1. IDLE and BUSY transfers get an OKAY response with no wait state. Reads and writes complete
+with OKAY and no wait state, apart from the cases below.
+
+- An access with ``ahb_hsize`` other than 3'b010 gets an ERROR response and changes nothing.
+- A write to a word of the active calendar, or of the calendar that a pending switch will make
+  active, gets an ERROR response and changes nothing.
+- A write to TSMAP, CALA, CALB or THRESH while a configuration transfer is in progress is held with
+  wait states until the transfer ends, and then completes with OKAY (section 7.1).
+- While ``hresetn`` is low, ``ahb_hreadyout`` is 0 (section 9.3).
+
+An ERROR response takes two cycles. In the first, ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 1,
+and in the second both are 1. Writes to read-only registers and to undefined addresses are ignored
+with OKAY, reads of undefined addresses return 0, and reserved bits read 0. ``ahb_hrdata`` is
+defined only in the last cycle of a read data phase.
+
+5.2 Interrupt
+-------------
+
+``ahb_irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE. It is driven from a flop and follows a change of
+either register one hclk cycle later.
+
+
+6 Register map
+==============
+
+6.1 Summary
+-----------
+
+The registers are 32-bit words, little endian, at the byte addresses listed below. Access types
+are RO (read only), RW (read and write), W1C (write 1 to clear) and W1S (write 1 to request, reads 1
+until done).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 16 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x444D_5001
+     - Block identifier.
+   * - 0x004
+     - CTRL
+     - RW, W1S
+     - 0x0000_0000
+     - Enable, calendar switch and apply.
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - Lock, alignment, running clients, active calendar, configuration error.
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - 0x0000_0000
+     - Interrupt events.
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+     - Interrupt enables.
+   * - 0x014
+     - LANE_ENABLE
+     - RW
+     - 0x0000_00FF
+     - Enable of each lane.
+   * - 0x020 + 4c
+     - THRESH_c (c = 0 to 7)
+     - RW
+     - 0x01FF_0000
+     - Insert and delete thresholds of client c.
+   * - 0x040 + 4i
+     - BIP_COUNT_i (i = 0 to 7)
+     - RO
+     - 0x0000_0000
+     - BIP errors of lane i.
+   * - 0x060
+     - CM_ERR_COUNT
+     - RO
+     - 0x0000_0000
+     - Cm errors.
+   * - 0x064
+     - UNDERFLOW_COUNT
+     - RO
+     - 0x0000_0000
+     - Underflows.
+   * - 0x068
+     - INSERT_COUNT
+     - RO
+     - 0x0000_0000
+     - Idles inserted.
+   * - 0x06C
+     - DELETE_COUNT
+     - RO
+     - 0x0000_0000
+     - Idles deleted.
+   * - 0x100 + 4w
+     - TSMAP_w (w = 0 to 9)
+     - RW
+     - 0x0000_0000
+     - Client of TS 8w to 8w+7.
+   * - 0x200 + 4w
+     - CALA_w (w = 0 to 9)
+     - RW
+     - 0x0000_0000
+     - Client of slot 8w to 8w+7 in calendar A.
+   * - 0x300 + 4w
+     - CALB_w (w = 0 to 9)
+     - RW
+     - 0x0000_0000
+     - Client of slot 8w to 8w+7 in calendar B.
+
+6.2 CTRL
+--------
+
+The fields of CTRL are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 8 58
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [0]
+     - enable
+     - RW
+     - 0
+     - 1 lets the core place blocks. While it is 0, all clients are held flushed and all slots
+       carry the error block. The lanes, the deskew and the block lock keep running.
+   * - [1]
+     - cal_switch
+     - W1S
+     - 0
+     - Writing 1 requests a switch to the other calendar at the next calendar start. Reads 1 until
+       the switch is done or rejected. Writing 0 has no effect.
+   * - [2]
+     - apply
+     - W1S
+     - 0
+     - Writing 1 checks the configuration and copies the TS map, the thresholds and the inactive
+       calendar to the core. Reads 1 until the copy is acknowledged or rejected. Writing 0 has no
+       effect.
+   * - [31:3]
+     - reserved
+     - RO
+     - 0
+     -
+
+6.3 STATUS
+----------
+
+STATUS is a snapshot of the core state, no older than the status delay. Its fields are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bits
+     - Field
+     - Function
+   * - [7:0]
+     - lane_lock
+     - Marker lock of each lane.
+   * - [8]
+     - deskew_aligned
+     - The eight lanes are aligned and rows are being read.
+   * - [15:9]
+     - reserved
+     -
+   * - [23:16]
+     - client_running
+     - Client c is running (bit 16+c).
+   * - [24]
+     - active_calendar
+     - 0 for A, 1 for B. Changes when a switch is done.
+   * - [26:25]
+     - reserved
+     -
+   * - [27]
+     - cfg_error
+     - The last apply or switch was rejected. Cleared by the next accepted apply or switch.
+   * - [31:28]
+     - reserved
+     -
+
+6.4 IRQ_STATUS and IRQ_ENABLE
+-----------------------------
+
+Each bit of IRQ_STATUS is set by its event and cleared by writing 1 to it. IRQ_ENABLE has the same
+layout and enables each bit onto ``ahb_irq``. The events are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bit
+     - Event
+     - Set when
+   * - [0]
+     - lane lock lost
+     - The marker lock of a lane enabled in LANE_ENABLE drops.
+   * - [1]
+     - deskew lost
+     - The deskew alignment drops.
+   * - [2]
+     - client lock lost
+     - The block lock of a running client drops.
+   * - [3]
+     - BIP error
+     - A lane reports a BIP-8 mismatch.
+   * - [4]
+     - Cm error
+     - A Cm field fails its check.
+   * - [5]
+     - underflow
+     - A running client's slot is read empty after its first block.
+   * - [6]
+     - deskew overflow
+     - A lane's deskew RAM overflows.
+   * - [7]
+     - cfg rejected
+     - An apply or switch is rejected.
+
+6.5 LANE_ENABLE
+---------------
+
+Bits [7:0] drive the lane enable of each partition, reset 0xFF. A lane whose bit is 0 searches for no
+marker, writes nothing into its elastic buffer and reports no lock. All eight lanes are needed for
+alignment, so clearing any bit stops the traffic of all clients.
+
+6.6 THRESH_c
+------------
+
+The thresholds of client c are listed below, in blocks. They are used by the core after an apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 12 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [8:0]
+     - insert
+     - RW
+     - 0
+     - An idle may be inserted while the filtered fill is below this value.
+   * - [24:16]
+     - delete
+     - RW
+     - 0x1FF
+     - An idle may be deleted while the filtered fill is above this value.
+
+The reset values disable both. For a client of n slots, the planned values are 2n and 3n.
+
+6.7 Counters
+------------
+
+The counters are kept in the core and read through the snapshot. They are cleared by
+``core_rst_n`` and by ``hresetn``, and not by a read. Each read returns all bits of one counter from
+one core cycle. Their widths are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Counter
+     - Bits
+     - At its limit
+   * - BIP_COUNT_i
+     - [15:0]
+     - Saturates at 0xFFFF.
+   * - CM_ERR_COUNT
+     - [15:0]
+     - Saturates at 0xFFFF.
+   * - UNDERFLOW_COUNT
+     - [15:0]
+     - Saturates at 0xFFFF.
+   * - INSERT_COUNT
+     - [31:0]
+     - Wraps to 0.
+   * - DELETE_COUNT
+     - [31:0]
+     - Wraps to 0.
+
+6.8 TS map and calendars
+------------------------
+
+TSMAP_w holds TS 8w+j in bits [4j+3:4j] for j = 0 to 7. CALA_w and CALB_w hold slot 8w+j of calendar
+A and B in the same way. Each 4-bit entry is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bits
+     - Field
+     - Function
+   * - [3]
+     - valid
+     - The TS or slot belongs to a client.
+   * - [2:0]
+     - client
+     - Client number 0 to 7.
+
+
+7 Configuration and status transfer
+===================================
+
+7.1 Apply
+---------
+
+Writing 1 to CTRL.apply starts a check in the hclk domain. For each client, the number of valid
+TSMAP entries naming it must equal the number of valid entries naming it in the calendar that will
+be active. For an apply alone, that is the active calendar. When the check fails, cfg_error and
+IRQ_STATUS bit 7 are set, CTRL.apply reads 0 and nothing changes.
+
+When the check passes, the TS map, the thresholds and the inactive calendar are copied to the core
+through a request and acknowledge pair, with the hclk copy held stable until it is acknowledged. The
+core uses the new TS map from the next row that enters the TS demux, and the new thresholds at once.
+Clients whose TS set changed are flushed and restart. Clients whose TS set did not change lose no
+block. CTRL.apply reads 0 from the cycle after the acknowledge. The interval from the request to the
+acknowledge is a configuration transfer. The reload after a core reset and the transfer of the reset
+values after ``hresetn`` are configuration transfers too.
+
+7.2 Calendar switch
+-------------------
+
+Writing 1 to CTRL.cal_switch checks the TSMAP registers against the inactive calendar's registers in
+the same way. A rejected switch sets cfg_error and IRQ_STATUS bit 7, and CTRL.cal_switch reads 0. An
+accepted switch is carried to the core and takes effect at the next calendar start, where the core
+uses its copy of the inactive calendar from the last apply. STATUS[24] and ``flexe_cal_sel`` change,
+and CTRL.cal_switch reads 0 once the core reports the switch done. Clients whose slot set changes are
+flushed and restart, and the others lose no block. Software applies after writing the inactive
+calendar and before switching, or requests both in one write.
+
+7.3 Apply and switch together
+-----------------------------
+
+When one write sets CTRL.apply and CTRL.cal_switch, the check uses the inactive calendar, which is
+the one that will be active. A rejection cancels both. After an accepted check, the apply is carried
+out first, and the switch takes effect at the first calendar start after the apply is acknowledged.
+Each bit reads 1 until its step is done.
+
+7.4 Status and counters
+-----------------------
+
+Status and counters cross from the core to hclk through a second request and acknowledge pair that
+runs continuously. A read returns the last snapshot, no older than the status delay. An event in
+the core sets its IRQ_STATUS bit and reaches its counter within the status delay, and no event is
+lost between snapshots.
+
+
+8 Requests that meet
+====================
+
+The outcome of each case in which two requests meet on one address or resource is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - AHB write to a word of the active calendar.
+     - ERROR, the word is unchanged.
+   * - AHB write to the inactive calendar while a switch to it is pending.
+     - ERROR, the word is unchanged. The calendar counts as active from the request.
+   * - AHB write to TSMAP, the inactive calendar or THRESH during a configuration transfer.
+     - Wait states until the transfer ends, then the write completes with OKAY.
+   * - AHB read of any register during a configuration transfer.
+     - No wait state. TSMAP, CALA, CALB and THRESH return their register contents.
+   * - AHB write to CTRL during a configuration transfer.
+     - No wait state. CTRL.enable takes effect at once, and a 1 in apply or cal_switch is recorded as
+       below.
+   * - CTRL.apply written 1 while an apply is pending.
+     - One apply. The pending one completes and the second request has no effect.
+   * - CTRL.cal_switch written 1 while a switch is pending.
+     - One switch. The second request has no effect.
+   * - CTRL.apply and CTRL.cal_switch written 1 together.
+     - Section 7.3. One check against the inactive calendar, the apply first, then the switch.
+   * - CTRL.cal_switch written 1 while an apply is pending.
+     - The switch waits until the apply is acknowledged, is then checked, and takes effect at the
+       following calendar start.
+   * - CTRL.apply written 1 while a switch is pending.
+     - The apply waits until the switch is done, and is then checked against the new active calendar
+       and copies the new inactive calendar.
+   * - Counter or STATUS read while the core updates it.
+     - The snapshot is returned. All bits come from one core cycle.
+   * - W1C write of 1 to an IRQ_STATUS bit in the cycle its event recurs.
+     - The event wins and the bit stays 1. The other bits written with 1 are cleared.
+   * - IRQ_ENABLE write in the cycle an event sets IRQ_STATUS.
+     - Both take effect, and ``ahb_irq`` follows one cycle later.
+   * - Blocks of several clients for one bank in one cycle.
+     - All enter the bank's write queue, in any order, and none is lost.
+   * - Several clients eligible for an inserted idle in one row.
+     - One idle is inserted, for the client chosen by rotating priority.
+   * - Placement and read of one slot entry in one cycle.
+     - Does not occur, because a block is placed at least LEAD_MIN cycles before its read. A late
+       block goes to the client's next slot and the empty slot is an underflow.
+   * - Bank write and bank read at one address in one cycle.
+     - Does not occur, for the same reason. The RTL asserts it.
+   * - Deskew RAM write and read at one address in one cycle.
+     - Does not occur. A word counts as ready from the cycle after its write, and a write that would
+       reach the read address is an overflow.
+   * - ``flexe_cal_start`` at another phase while a switch is pending.
+     - The calendar realigns and all running clients are flushed. The switch takes effect at the
+       group 0 of the new alignment.
+   * - Calendar switch in the cycle a client starts.
+     - The client is flushed if the switch changes its slot set, and continues otherwise.
+   * - Apply that changes the TS set of a running client.
+     - The client is flushed and restarts. Other clients lose no block.
+   * - Loss of block lock, loss of deskew, apply or switch in one cycle for one client.
+     - The client is flushed once and restarts on its next locked block.
+   * - AHB address phase while ``hresetn`` is low.
+     - Section 9.3. Captured, and completed after the release.
+   * - ``hresetn`` asserted during a data phase.
+     - Section 9.3. Held and completed after the release.
+
+
+9 Reset behaviour
+=================
+
+Each domain can be reset alone. No port accepts a transfer while the logic behind it is in reset,
+and each port accepts one in the first cycle after its reset ends. The reset of ``core_rst_n`` or
+``lane_rst_n[i]`` ends at the edge on which its synchronizer releases, and the reset of ``hresetn``
+ends at the first hclk edge that samples it high. The effect inside the block is given in the
+specification, section 5.2.
+
+9.1 Lane reset
+--------------
+
+The behaviour of the ports during and after a reset of ``lane_rst_n[i]`` alone is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - During reset
+     - First cycle after the reset ends
+   * - lane_rxdata of lane i
+     - Not taken. Lane i reports no lock.
+     - The word is taken into the aligner and the marker search starts.
+   * - Other lanes
+     - Not affected.
+     - Not affected.
+   * - flexe_valid, flexe_cal_sel
+     - Unchanged.
+     - Unchanged.
+   * - flexe_data
+     - Error blocks in all slots once the deskew drops, within a few core cycles of the assertion.
+     - Error blocks until the lane locks, the deskew realigns and each client restarts.
+   * - AHB-Lite
+     - Accesses as normal. Within the status delay, STATUS[i] falls and IRQ_STATUS bits 0 and 1 are
+       set, with bit 2 if a client was running.
+     - Accesses as normal.
+
+9.2 Core reset
+--------------
+
+The behaviour of the ports during and after a reset of ``core_rst_n`` alone is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - During reset
+     - First cycle after the reset ends
+   * - flexe_valid
+     - 0 from the first core_clk edge after the assertion.
+     - 0, and stays 0 until the first group 0 after a ``flexe_cal_start``.
+   * - flexe_cal_sel
+     - Held at 0.
+     - 0 until ``flexe_valid`` rises, then the active calendar.
+   * - flexe_cal_start
+     - Ignored.
+     - Taken. A pulse here aligns the calendar, and group 0 follows FLEXE_LATENCY cycles later.
+   * - lane_rxdata
+     - The lanes keep lock, and their words are dropped at the elastic buffers.
+     - Words are written into the deskew RAMs from the first marker on.
+   * - AHB-Lite
+     - Accesses as normal. An apply stays pending until the core is out of reset.
+     - Accesses as normal. Writes to TSMAP, the inactive calendar and THRESH wait while the core
+       reloads its configuration.
+
+9.3 AHB reset
+-------------
+
+The behaviour of the ports during and after a reset of ``hresetn`` alone is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - During reset
+     - First cycle after the reset ends
+   * - ahb_hreadyout
+     - Held at 0.
+     - 1, or 0 while a held transfer completes.
+   * - ahb_hresp
+     - Held at 0.
+     - As for the transfer.
+   * - ahb_irq
+     - Held at 0.
+     - 0 until software sets IRQ_ENABLE.
+   * - Address phase (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` all 1)
+     - Captured in flops that ``hresetn`` does not clear. Its data phase is held with
+       ``ahb_hreadyout`` at 0.
+     - A held transfer completes, a write on top of the reset values and a read returning them. A new
+       address phase is accepted and completes normally.
+   * - Data phase in progress at the assertion
+     - Held with ``ahb_hreadyout`` at 0.
+     - Completes as for a captured address phase.
+   * - flexe_valid, flexe_cal_sel
+     - Unchanged.
+     - Unchanged.
+   * - flexe_data
+     - Blocks as before until the reset values reach the core, then error blocks in all slots.
+     - Error blocks until software programs the block again.
+   * - lane_rxdata
+     - Not affected. LANE_ENABLE returns to 0xFF.
+     - Not affected.
+
+An access in the first cycle after ``hresetn`` rises is accepted. A write to TSMAP, the inactive
+calendar or THRESH in that cycle waits until the reset values have reached the core.
+
+
+10 Lane partition ports
+=======================
+
+10.1 Ports
+----------
+
+The ports of ``dmp_lane`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 16 55
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - lane_rxclk
+     - in
+     - 1
+     -
+     - Recovered clock.
+   * - lane_rst_n
+     - in
+     - 1
+     - asynchronous
+     - Lane reset, synchronized inside.
+   * - lane_rxdata
+     - in
+     - 64
+     - lane_rxclk
+     - Lane word, bit 63 first in time.
+   * - core_clk
+     - in
+     - 1
+     -
+     - Core clock.
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - Core reset, synchronized inside.
+   * - scan_clk
+     - in
+     - 1
+     -
+     - Shift clock.
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - Shift enable.
+   * - test_mode
+     - in
+     - 1
+     - static
+     - Test mode.
+   * - scan_in
+     - in
+     - 2
+     - scan_clk
+     - Chain 0 through the lane flops, chain 1 through the core flops.
+   * - scan_out
+     - out
+     - 2
+     - scan_clk
+     - Chain outputs, tied to 0 in the RTL and connected by scan insertion.
+   * - cfg_enable
+     - in
+     - 1
+     - asynchronous, static
+     - Lane enable from LANE_ENABLE, synchronized into the lane domain.
+   * - dsk_rd_en
+     - in
+     - 1
+     - core_clk
+     - Common read strobe, one row per cycle in which it is 1.
+   * - dsk_realign
+     - in
+     - 1
+     - core_clk
+     - Stop running and park on the next marker.
+   * - dsk_rdata
+     - out
+     - 64
+     - core_clk
+     - Deskew RAM read data, not registered.
+   * - dsk_ready
+     - out
+     - 1
+     - core_clk
+     - At least one unread word is in the RAM.
+   * - dsk_parked
+     - out
+     - 1
+     - core_clk
+     - The read address is parked on a marker.
+   * - dsk_mfas
+     - out
+     - 8
+     - core_clk
+     - MFAS of the parked marker.
+   * - sts_lock
+     - out
+     - 1
+     - core_clk
+     - Marker lock, synchronized to core_clk.
+   * - sts_bip_err
+     - out
+     - 1
+     - core_clk
+     - One-cycle pulse for each marker read from the elastic buffer with its BIP-error flag set.
+   * - sts_overflow
+     - out
+     - 1
+     - core_clk
+     - The deskew RAM overflowed. Held until ``dsk_realign``.
+
+10.2 Deskew read timing
+-----------------------
+
+When ``dsk_rd_en`` is 1 in cycle n, the RAM captures ``rd_addr`` at the edge that ends cycle n and
+``rd_addr`` advances. The word is valid on ``dsk_rdata`` during cycle n+1, straight from the RAM, and
+is captured by the top at the edge that ends cycle n+1. ``dsk_rd_en`` may be 1 in consecutive cycles.
+It must be 1 only while ``dsk_ready`` is 1 in all partitions. A word written at an edge counts in
+``dsk_ready`` from the cycle after that edge.
+
+While the partition is not running, each marker written into the RAM moves ``rd_addr`` to the
+marker's address, and ``dsk_parked`` and ``dsk_mfas`` show it. The first ``dsk_rd_en`` after parking
+makes the partition run, and it runs until a ``dsk_realign`` pulse, which also clears
+``sts_overflow``. ``dsk_parked`` is 0 while running.
+
+10.3 Partition resets
+---------------------
+
+While ``core_rst_n`` holds the partition's core side in reset, ``dsk_rd_en`` and ``dsk_realign`` are
+ignored and ``dsk_ready``, ``dsk_parked``, ``sts_lock``, ``sts_bip_err`` and ``sts_overflow`` are 0.
+While ``lane_rst_n`` holds the lane side in reset, ``lane_rxdata`` is not taken and ``sts_lock`` falls
+after its synchronizer. Either reset holds both elastic-buffer pointers at zero until both sides are
+released, and the core side then drops words until the first marker. In the first cycle after the
+core-side reset ends, ``dsk_rd_en`` is taken if ``dsk_ready`` is 1. In the first lane cycle after the
+lane-side reset ends, the word on ``lane_rxdata`` is taken into the aligner.

@@ -1,0 +1,41 @@
+# ============================================================================
+# write_block_views.tcl  Abstract LEF and one corner's timing model
+# ============================================================================
+
+# Run through the ORFS "run" target, once per corner, because a session with
+# several corners writes the slow clock-to-output into every view.
+# VIEW_CORNER is slow, typical or fast; VIEW_SOURCE is the stage database.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set corner $::env(VIEW_CORNER)
+switch $corner {
+  slow    { set libraries $::env(WC_NLDM_LIB_FILES) }
+  typical { set libraries $::env(TC_NLDM_LIB_FILES) }
+  fast    { set libraries $::env(BC_NLDM_LIB_FILES) }
+  default { error "write_block_views: unknown corner $corner" }
+}
+
+source $::env(PLATFORM_TCL)
+foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+
+# The model is written without driving cells, which it would otherwise count
+# into every arc, and with every clock of both modes, so that the top can
+# time the block's ports in func and in shift.
+set ::block_view 1
+read_sdc $::env(PROJECT_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+                   -cell_name $::env(DESIGN_NAME) \
+                   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+if {$corner eq "typical"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

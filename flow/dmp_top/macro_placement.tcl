@@ -1,0 +1,79 @@
+# ============================================================================
+# macro_placement.tcl  Lane partitions on the arms, banks in the corner
+# ============================================================================
+
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set side   [ord::dbu_to_microns [$die xMax]]
+set corner [expr {$side / 2.0}]
+
+set partitions {}
+set banks      {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    dmp_lane          { lappend partitions $inst }
+    fakeregfile_64x64 { lappend banks $inst }
+  }
+}
+if {[llength $partitions] != 8 || [llength $banks] != 5} {
+  error "macro_placement: found [llength $partitions] partitions and [llength $banks] banks"
+}
+
+# ============================================================================
+# Lane partitions
+# ============================================================================
+
+# Each arm holds a 2 x 2 array in R0, centred in its quadrant with one
+# channel between columns and between rows. In the west arm lanes 0 and 1
+# form the south row, next to the notch. In the south arm lanes 4 and 5 form
+# the west column, next to the notch, with lane 4 in the north row.
+set master  [[lindex $partitions 0] getMaster]
+set width   [ord::dbu_to_microns [$master getWidth]]
+set height  [ord::dbu_to_microns [$master getHeight]]
+set channel $::env(ARM_CHANNEL)
+set inset_x [expr {($corner - 2 * $width - $channel) / 2.0}]
+set inset_y [expr {($corner - 2 * $height - $channel) / 2.0}]
+set step_x  [expr {$width + $channel}]
+set step_y  [expr {$height + $channel}]
+
+#                      quadrant x  quadrant y  column  row
+set arm_slot [dict create \
+                 0     {0           1           0       0} \
+                 1     {0           1           1       0} \
+                 2     {0           1           0       1} \
+                 3     {0           1           1       1} \
+                 4     {1           0           0       1} \
+                 5     {1           0           0       0} \
+                 6     {1           0           1       1} \
+                 7     {1           0           1       0}]
+
+foreach inst $partitions {
+  if {![regexp {u_lane_([0-7])$} [$inst getName] -> lane]} {
+    error "macro_placement: no slot for [$inst getName]"
+  }
+  lassign [dict get $arm_slot $lane] quadrant_x quadrant_y column row
+  set x [expr {$quadrant_x * $corner + $inset_x + $column * $step_x}]
+  set y [expr {$quadrant_y * $corner + $inset_y + $row * $step_y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+}
+
+# ============================================================================
+# Block buffer banks
+# ============================================================================
+
+# The five banks stand in a row below the north edge of the corner quadrant,
+# each with its west-edge pins facing a strip of logic of its own
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set margin      5.0
+set span        [expr {$side - $margin - ($corner + $margin)}]
+set strip       [expr {($span - 5 * $bank_width) / 5.0}]
+set bank_y      [expr {$side - $margin - $bank_height}]
+
+set index 0
+foreach name [lsort -dictionary [lmap inst $banks {$inst getName}]] {
+  set bank_x [expr {$corner + $margin + ($index + 1) * $strip + $index * $bank_width}]
+  place_macro -macro_name $name -location [list $bank_x $bank_y] -orientation R0
+  incr index
+}

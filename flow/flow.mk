@@ -1,0 +1,72 @@
+# ============================================================================
+# flow.mk  Synthesis, floorplan and placement of both levels
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 4
+
+LANE_WORK    = build/dmp_lane
+TOP_WORK     = build/dmp_top
+LANE_RESULTS = $(LANE_WORK)/results/asap7/dmp_lane/base
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/dmp_top/base
+
+LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/dmp_lane/config.mk \
+            WORK_HOME=$(LANE_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
+TOP_FLOW  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/dmp_top/config.mk \
+            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
+
+VIEW_CORNERS = slow typical fast
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views
+.PHONY: top-synth top-floorplan top-place floorplan-check
+
+# ============================================================================
+# Lane partition
+# ============================================================================
+
+lane-synth:
+	$(LANE_FLOW) synth
+
+lane-floorplan: lane-synth
+	$(LANE_FLOW) floorplan
+
+lane-place: lane-floorplan
+	$(LANE_FLOW) place
+
+# Abstract LEF and one timing model per corner, each in its own session
+LANE_VIEWS = $(LANE_RESULTS)/dmp_lane.lef \
+             $(foreach corner,$(VIEW_CORNERS),$(LANE_RESULTS)/dmp_lane_$(corner).lib)
+
+lane-views: lane-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_VIEWS)
+
+$(LANE_RESULTS)/dmp_lane_%.lib: $(LANE_RESULTS)/3_place.odb constraints/dmp_lane.sdc
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_block_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* VIEW_SOURCE=3_place
+
+$(LANE_RESULTS)/dmp_lane.lef: $(LANE_RESULTS)/dmp_lane_typical.lib
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+top-synth: lane-views
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+floorplan-check: lane-place top-place
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+	  --level dmp_lane --odb $(LANE_RESULTS)/3_place.odb --config flow/dmp_lane/config.mk
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+	  --level dmp_top --odb $(TOP_RESULTS)/3_place.odb --config flow/dmp_top/config.mk

@@ -1,0 +1,707 @@
+# ============================================================================
+# cycle_model.py  Core back half, cycle by cycle at 1.25 GHz
+# ============================================================================
+
+import argparse
+import collections
+import dataclasses
+import multiprocessing
+import random
+import sys
+
+import numpy
+
+import line_format as lf
+
+# ============================================================================
+# Clocks and sizes
+# ============================================================================
+
+CORE_MHZ          = 1250.0
+LANE_MHZ          = 822.3
+ROW_PERIOD        = CORE_MHZ / LANE_MHZ
+FRAME_CYCLES      = lf.ROWS * ROW_PERIOD
+SLOTS             = 80
+GROUPS            = 16
+POSITIONS         = 5
+BANKS             = 5
+VISITS            = 4
+DESKEW_WORDS      = 128
+
+# Client rate that matches its slot reads exactly at 0 ppm (93.665 for these clocks)
+CM_MEAN           = FRAME_CYCLES / GROUPS * 66.0 / 64.0
+
+
+@dataclasses.dataclass
+class Config:
+    frames:             int   = 24
+    ppm:                float = 0.0
+    front_latency:      int   = 6
+    queue_limit:        int   = 56
+    bank_limit:         int   = 5
+    lead_min:           int   = 8
+    lead_start:         int   = 32
+    backlog_high:       int   = 8
+    backlog_rule:       bool  = True
+    skew_cycles:        float = 125.0
+    eb_latency:         int   = 4
+    scheme:             str   = "permutation"
+    pacing:             str   = "total"
+    start:              str   = "lock"
+    remainders:         str   = "random"
+    cm_phase:           str   = "spread"
+    gmp_spread:         bool  = False
+    lock_blocks:        int   = 64
+    measure_from_frame: int   = 3
+    insert_threshold:   object = None
+    delete_threshold:   object = None
+    seed:               int   = 1
+
+
+def default_thresholds(slot_count):
+    """Insert and delete thresholds in blocks for a client of slot_count slots."""
+    return slot_count, 3 * slot_count
+
+
+# ============================================================================
+# Calendars
+# ============================================================================
+
+def calendar_single():
+    return [0] * SLOTS, [0] * lf.TS_COUNT
+
+
+def calendar_blocks():
+    return [slot // 10 for slot in range(SLOTS)], [ts // 10 for ts in range(lf.TS_COUNT)]
+
+
+def calendar_interleaved():
+    return [slot % 8 for slot in range(SLOTS)], [ts % 8 for ts in range(lf.TS_COUNT)]
+
+
+def calendar_one_slot():
+    sizes = [1, 13, 13, 13, 10, 10, 10, 10]
+    calendar = []
+    for client, size in enumerate(sizes):
+        calendar += [client] * size
+    rng = random.Random(7)
+    ts_map = list(calendar)
+    rng.shuffle(ts_map)
+    calendar_shuffled = list(calendar)
+    rng.shuffle(calendar_shuffled)
+    return calendar_shuffled, ts_map
+
+
+def calendar_first_position():
+    calendar = [None] * SLOTS
+    for group in range(GROUPS):
+        calendar[5 * group] = 0
+    others = [slot for slot in range(SLOTS) if calendar[slot] is None]
+    for index, slot in enumerate(others):
+        calendar[slot] = 1 + index % 7
+    ts_map = [0] * 16
+    for client in range(1, 8):
+        ts_map += [client] * calendar.count(client)
+    return calendar, ts_map
+
+
+def calendar_random(seed):
+    rng = random.Random(seed)
+    client_count = rng.randint(1, 8)
+    used = rng.randint(client_count, SLOTS)
+    cuts = sorted(rng.sample(range(1, used), client_count - 1))
+    sizes = [b - a for a, b in zip([0] + cuts, cuts + [used])]
+    owners = []
+    for client, size in enumerate(sizes):
+        owners += [client] * size
+    owners += [None] * (SLOTS - used)
+    calendar = list(owners)
+    ts_map = list(owners)
+    rng.shuffle(calendar)
+    rng.shuffle(ts_map)
+    return calendar, ts_map
+
+
+CALENDARS = {
+    "single80":   calendar_single,
+    "blocks8x10": calendar_blocks,
+    "interleave": calendar_interleaved,
+    "oneslot":    calendar_one_slot,
+    "firstpos":   calendar_first_position,
+    "random1":    lambda: calendar_random(1),
+    "random2":    lambda: calendar_random(2),
+    "random3":    lambda: calendar_random(3),
+}
+
+# ============================================================================
+# Client traffic
+# ============================================================================
+
+def traffic(seed):
+    rng = random.Random(seed)
+    while True:
+        yield "S"
+        for _ in range(rng.randint(6, 188)):
+            yield "D"
+        yield "T"
+        for _ in range(rng.randint(1, 3)):
+            yield "I"
+
+
+class Block:
+    __slots__ = ("client", "slot", "visit", "issue", "ready", "inserted", "written", "bank", "row")
+
+    def __init__(self, client, slot, visit, issue, inserted):
+        self.client   = client
+        self.slot     = slot
+        self.visit    = visit
+        self.issue    = issue
+        self.inserted = inserted
+        self.ready    = None
+        self.written  = None
+        self.bank     = None
+        self.row      = None
+
+
+class Client:
+    def __init__(self, number, slots, insert_threshold, delete_threshold, remainder, seed):
+        self.number     = number
+        self.slots      = slots
+        self.size       = len(slots)
+        self.groups     = [slot // POSITIONS for slot in slots]
+        self.insert     = insert_threshold
+        self.delete     = delete_threshold
+        self.bits       = remainder
+        self.locked     = False
+        self.lock_count = 0
+        self.running    = False
+        self.delivering = False
+        self.pointer    = 0
+        self.fill       = 0
+        self.filtered   = 0
+        self.last       = "I"
+        self.source     = traffic(seed)
+        self.fill_min   = None
+        self.fill_max   = None
+        self.filtered_range = [999, -1]
+        self.placed     = 0
+        self.inserted   = 0
+        self.deleted    = 0
+        self.overflow   = 0
+        self.late       = 0
+        self.underflow  = 0
+
+    def read_cycle(self, index):
+        return GROUPS * (index // self.size) + self.groups[index % self.size]
+
+    def first_index(self, cycle, aligned):
+        """First slot read at or after cycle, or the first in the lowest static bank when aligned."""
+        bank = min(slot % BANKS for slot in self.slots)
+        index = max(0, (cycle // GROUPS - 1) * self.size)
+        while self.read_cycle(index) < cycle or (aligned and self.slots[index % self.size] % BANKS != bank):
+            index += 1
+        return index
+
+# ============================================================================
+# Model
+# ============================================================================
+
+class CycleModel:
+    def __init__(self, calendar, ts_map, config):
+        self.config   = config
+        self.calendar = calendar
+        self.ts_map   = ts_map
+        rng = random.Random(config.seed)
+
+        self.clients = {}
+        for number in sorted({c for c in calendar if c is not None}):
+            slots = [slot for slot in range(SLOTS) if calendar[slot] == number]
+            assert ts_map.count(number) == len(slots), "TS count differs from slot count"
+            insert, delete = default_thresholds(len(slots))
+            if config.insert_threshold is not None:
+                insert = config.insert_threshold
+            if config.delete_threshold is not None:
+                delete = config.delete_threshold
+            remainder = 0 if config.remainders == "equal" else rng.randrange(66)
+            self.clients[number] = Client(number, slots, insert, delete, remainder, config.seed * 100 + number)
+
+        # Lanes
+        self.row_period = ROW_PERIOD / (1.0 + config.ppm * 1e-6)
+        self.lane_offset = [10.0 + config.skew_cycles * lane / (lf.LANES - 1) for lane in range(lf.LANES)]
+
+        # Cm of every TS and frame
+        self.cm = []
+        for ts in range(lf.TS_COUNT):
+            phase = 0.0 if config.cm_phase == "equal" else ((ts * 37) % 80) / 80.0
+            self.cm.append(lf.cm_sigma_delta(CM_MEAN, config.frames + 2, phase))
+        self.frame_rows = {}
+
+        # Block buffer
+        self.entries   = [[None] * VISITS for _ in range(SLOTS)]
+        self.row_used  = [0] * (GROUPS * VISITS)
+        self.queues    = [collections.deque() for _ in range(BANKS)]
+        self.rotate    = 0
+
+        # Pipeline and deskew
+        self.rows_issued   = 0
+        self.pipeline      = collections.deque()
+        self.queued_last   = 0
+        self.backlog_flag  = False
+
+        # Figures
+        self.wait_histogram    = collections.Counter()
+        self.max_latency       = 0
+        self.max_backlog       = 0
+        self.max_ram_words     = 0
+        self.max_queued        = 0
+        self.max_bank_queue    = 0
+        self.read_before_write = 0
+        self.deskew_overflow   = None
+        self.line_blocks       = 0
+        self.frame_backlog     = []
+        self.stall_cycles      = 0
+        self.lost_writes       = 0
+        self.rows_held         = False
+
+    # ------------------------------------------------------------------------
+    # Lanes and rows
+    # ------------------------------------------------------------------------
+
+    def words_written(self, lane, cycle):
+        """Words of one lane in its deskew RAM by the end of cycle."""
+        span = cycle - self.config.eb_latency + 1 - self.lane_offset[lane]
+        if span <= 0:
+            return 0
+        count = int(span / self.row_period)
+        if count * self.row_period < span:
+            count += 1
+        return count
+
+    def row_clients(self, row_number):
+        frame, row = divmod(row_number, lf.ROWS)
+        if frame == 0:
+            return []
+        if frame not in self.frame_rows:
+            table = [self.cm[ts][frame] for ts in range(lf.TS_COUNT)]
+            self.frame_rows[frame] = [lf.row_data_clients(r, table, self.ts_map, self.config.gmp_spread) for r in range(lf.ROWS)]
+            self.frame_rows.pop(frame - 2, None)
+        return self.frame_rows[frame][row]
+
+    # ------------------------------------------------------------------------
+    # Placement
+    # ------------------------------------------------------------------------
+
+    def process_row(self, clients_of_row, issue, place_cycle):
+        config = self.config
+        blocks = []
+        insert_free = True
+        for number in clients_of_row:
+            client = self.clients[number]
+            client.bits += 64
+            if client.bits < 66:
+                continue
+            client.bits -= 66
+            kind = next(client.source)
+
+            if not client.locked:
+                client.lock_count += 1
+                client.locked = client.lock_count >= config.lock_blocks
+                continue
+
+            if not client.running:
+                client.running = True
+                client.filtered = None
+                client.pointer = client.first_index(place_cycle + config.lead_start, config.start == "aligned")
+
+            # A client waits for its first filtered sample before it inserts or deletes
+            between_frames = client.last in ("I", "T") and client.filtered is not None
+            if insert_free and between_frames and client.filtered < client.insert:
+                insert_free = False
+                client.inserted += 1
+                self.place(client, "I", True, issue, place_cycle, blocks)
+
+            between_frames = client.last in ("I", "T") and client.filtered is not None
+            if kind == "I" and between_frames:
+                if client.filtered > client.delete or (config.backlog_rule and self.backlog_flag):
+                    client.deleted += 1
+                    continue
+
+            self.place(client, kind, False, issue, place_cycle, blocks)
+        return blocks
+
+    def place(self, client, kind, inserted, issue, place_cycle, blocks):
+        config = self.config
+        if client.read_cycle(client.pointer) < place_cycle + config.lead_min:
+            client.late += 1
+            client.pointer = client.first_index(place_cycle + config.lead_start, False)
+
+        visit, position = divmod(client.pointer, client.size)
+        slot = client.slots[position]
+        group = slot // POSITIONS
+        next_visit = (place_cycle - group) // GROUPS + 1
+        if visit > next_visit + VISITS - 1:
+            client.overflow += 1
+            return
+
+        client.pointer += 1
+        client.fill += 1
+        client.placed += 1
+        client.last = kind
+        block = Block(client.number, slot, visit, issue, inserted)
+        block.row = group * VISITS + visit % VISITS
+        self.entries[slot][visit % VISITS] = block
+        blocks.append(block)
+
+    def choose_bank(self, block, pending):
+        used = self.row_used[block.row]
+        if self.config.scheme == "static":
+            bank = block.slot % BANKS
+        else:
+            bank = None
+            best = None
+            for step in range(BANKS):
+                candidate = (self.rotate + step) % BANKS
+                if used & (1 << candidate):
+                    continue
+                load = len(self.queues[candidate]) + pending[candidate]
+                if best is None or load < best:
+                    best = load
+                    bank = candidate
+            self.rotate = (bank + 1) % BANKS
+        assert not used & (1 << bank), "bank already used in read row"
+        self.row_used[block.row] = used | (1 << bank)
+        block.bank = bank
+        return bank
+
+    # ------------------------------------------------------------------------
+    # Pacing
+    # ------------------------------------------------------------------------
+
+    def bank_prediction(self, clients_of_row):
+        """Blocks per bank of a row under the static table, from counts only."""
+        counts = [0] * BANKS
+        chunks = collections.Counter(clients_of_row)
+        for number, chunk_count in chunks.items():
+            client = self.clients[number]
+            if not client.running:
+                continue
+            produced = (client.bits + 64 * chunk_count) // 66
+            for index in range(client.pointer, client.pointer + produced):
+                counts[client.slots[index % client.size] % BANKS] += 1
+        return counts
+
+    def may_issue(self, clients_of_row):
+        config = self.config
+        if config.pacing == "none":
+            return True, None
+        if config.pacing == "total":
+            in_flight = sum(entry[1] for entry in self.pipeline)
+            return self.queued_last + in_flight + len(clients_of_row) <= config.queue_limit, None
+        counts = self.bank_prediction(clients_of_row)
+        for bank in range(BANKS):
+            in_flight = sum(entry[2][bank] for entry in self.pipeline)
+            if self.bank_queued_last[bank] + in_flight + counts[bank] > config.bank_limit:
+                return False, counts
+        return True, counts
+
+    # ------------------------------------------------------------------------
+    # Main loop
+    # ------------------------------------------------------------------------
+
+    def run(self):
+        config = self.config
+        cycles = int(config.frames * FRAME_CYCLES)
+        measure_start = int(config.measure_from_frame * FRAME_CYCLES)
+        front = config.front_latency + 1
+        self.bank_queued_last = [0] * BANKS
+        slowest = max(range(lf.LANES), key=lambda lane: self.lane_offset[lane])
+        fastest = min(range(lf.LANES), key=lambda lane: self.lane_offset[lane])
+        frame_sum = 0
+        frame_count = 0
+        frame_mark = FRAME_CYCLES
+
+        for cycle in range(cycles):
+
+            # Output calendar read
+            group = cycle % GROUPS
+            visit = cycle // GROUPS
+            row = group * VISITS + visit % VISITS
+            for position in range(POSITIONS):
+                slot = POSITIONS * group + position
+                number = self.calendar[slot]
+                block = self.entries[slot][visit % VISITS]
+                if block is not None and block.visit == visit:
+                    client = self.clients[block.client]
+                    client.fill -= 1
+                    self.entries[slot][visit % VISITS] = None
+                    if block.written is None or block.written >= cycle:
+                        self.read_before_write += 1
+                        block.written = -1
+                    else:
+                        client.delivering = True
+                        if cycle >= measure_start and not block.inserted:
+                            self.line_blocks += 1
+                elif number is not None:
+                    client = self.clients[number]
+                    if client.running and client.delivering:
+                        client.underflow += 1
+            self.row_used[row] = 0
+
+            # Bank writes
+            for bank in range(BANKS):
+                queue = self.queues[bank]
+                if self.rows_held and not (queue and queue[0].ready <= cycle):
+                    self.lost_writes += 1
+                if queue and queue[0].ready <= cycle:
+                    block = queue.popleft()
+                    if block.written == -1:
+                        continue
+                    block.written = cycle
+                    self.wait_histogram[cycle - block.ready] += 1
+
+                    # RAM read edge is the end of the issue cycle, bank write edge the end of this one
+                    latency = cycle - block.issue
+                    if latency > self.max_latency:
+                        self.max_latency = latency
+
+            # Placement of the row that left the front pipeline
+            if self.pipeline and self.pipeline[0][0] + front == cycle:
+                issue, _, counts, clients_of_row, blocks = self.pipeline.popleft()
+                if blocks is None:
+                    blocks = self.process_row(clients_of_row, issue, cycle)
+                pending = [0] * BANKS
+                for block in blocks:
+                    bank = self.choose_bank(block, pending)
+                    block.ready = cycle + 1
+                    pending[bank] += 1
+                for block in blocks:
+                    self.queues[block.bank].append(block)
+
+            # Deskew row issue
+            available = self.words_written(slowest, cycle - 1)
+            if available > self.rows_issued:
+                clients_of_row = self.row_clients(self.rows_issued)
+                allowed, counts = self.may_issue(clients_of_row)
+                if allowed:
+                    blocks = None
+                    if config.pacing == "bank":
+                        blocks = self.process_row(clients_of_row, cycle, cycle + front)
+                        counts = [0] * BANKS
+                        for block in blocks:
+                            counts[block.slot % BANKS] += 1
+                    self.pipeline.append((cycle, len(clients_of_row), counts, clients_of_row, blocks))
+                    self.rows_issued += 1
+                else:
+                    self.stall_cycles += 1
+
+            # Deskew backlog
+            backlog = available - self.rows_issued
+            self.rows_held = backlog > 0
+            self.backlog_flag = backlog > config.backlog_high
+            if backlog > self.max_backlog:
+                self.max_backlog = backlog
+            ram_words = self.words_written(fastest, cycle) - self.rows_issued
+            if ram_words > self.max_ram_words:
+                self.max_ram_words = ram_words
+            if ram_words > DESKEW_WORDS and self.deskew_overflow is None:
+                self.deskew_overflow = cycle
+            frame_sum += backlog
+            frame_count += 1
+            if cycle + 1 >= frame_mark:
+                self.frame_backlog.append(frame_sum / frame_count)
+                frame_sum = 0
+                frame_count = 0
+                frame_mark += FRAME_CYCLES
+
+            # Queue state for the next cycle's pacing
+            self.queued_last = sum(len(queue) for queue in self.queues)
+            self.bank_queued_last = [len(queue) for queue in self.queues]
+            self.max_queued = max(self.max_queued, self.queued_last)
+            self.max_bank_queue = max(self.max_bank_queue, max(self.bank_queued_last))
+
+            # Filtered fill
+            for client in self.clients.values():
+                if cycle % GROUPS == GROUPS - 1:
+                    client.filtered = client.fill
+                    if client.running and cycle >= measure_start:
+                        client.filtered_range[0] = min(client.filtered_range[0], client.fill)
+                        client.filtered_range[1] = max(client.filtered_range[1], client.fill)
+                if client.running and cycle >= measure_start:
+                    if client.fill_min is None or client.fill < client.fill_min:
+                        client.fill_min = client.fill
+                    if client.fill_max is None or client.fill > client.fill_max:
+                        client.fill_max = client.fill
+
+        return self.result(cycles, measure_start)
+
+    def result(self, cycles, measure_start):
+        clients = self.clients.values()
+        fills = [(c.number, c.size, c.fill_min, c.fill_max, tuple(c.filtered_range)) for c in clients]
+        return {
+            "cycles":           cycles,
+            "max_wait":         max(self.wait_histogram) if self.wait_histogram else None,
+            "wait_histogram":   dict(sorted(self.wait_histogram.items())),
+            "max_latency":      self.max_latency,
+            "max_backlog":      self.max_backlog,
+            "max_ram_words":    self.max_ram_words,
+            "deskew_overflow":  self.deskew_overflow,
+            "max_queued":       self.max_queued,
+            "max_bank_queue":   self.max_bank_queue,
+            "fills":            fills,
+            "fill_min":         min((c.fill_min for c in clients if c.fill_min is not None), default=None),
+            "fill_max":         max((c.fill_max for c in clients if c.fill_max is not None), default=None),
+            "underflow":        sum(c.underflow for c in clients) + self.read_before_write,
+            "read_before_write": self.read_before_write,
+            "overflow":         sum(c.overflow for c in clients),
+            "late":             sum(c.late for c in clients),
+            "inserted":         sum(c.inserted for c in clients),
+            "deleted":          sum(c.deleted for c in clients),
+            "running":          sum(1 for c in clients if c.running),
+            "clients":          len(self.clients),
+            "blocks_per_cycle": self.line_blocks / max(1, cycles - measure_start),
+            "rows_issued":      self.rows_issued,
+            "stall_cycles":     self.stall_cycles,
+            "lost_writes":      self.lost_writes,
+            "frame_backlog":    self.frame_backlog,
+        }
+
+
+def run_case(name, config):
+    calendar, ts_map = CALENDARS[name]()
+    return CycleModel(calendar, ts_map, config).run()
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+RATES = (0.0, 20.0, -20.0)
+
+COLUMNS = (
+    ("case",       "{:<28}"),
+    ("rate",       "{:>5}"),
+    ("wait",       "{:>4}"),
+    ("latency",    "{:>7}"),
+    ("backlog",    "{:>7}"),
+    ("ram",        "{:>4}"),
+    ("fill",       "{:>9}"),
+    ("under",      "{:>6}"),
+    ("over",       "{:>5}"),
+    ("insert",     "{:>6}"),
+    ("delete",     "{:>6}"),
+    ("lost",       "{:>5}"),
+    ("blocks",     "{:>7}"),
+)
+
+
+def format_header():
+    return " ".join(form.format(name) for name, form in COLUMNS)
+
+
+def format_row(label, ppm, result):
+    fill = "-" if result["fill_min"] is None else "{}..{}".format(result["fill_min"], result["fill_max"])
+    wait = "-" if result["max_wait"] is None else result["max_wait"]
+    values = (
+        label,
+        "{:+.0f}".format(ppm),
+        wait,
+        result["max_latency"],
+        result["max_backlog"],
+        result["max_ram_words"],
+        fill,
+        result["underflow"],
+        result["overflow"],
+        result["inserted"],
+        result["deleted"],
+        result["lost_writes"],
+        "{:.4f}".format(result["blocks_per_cycle"]),
+    )
+    return " ".join(form.format(value) for (_, form), value in zip(COLUMNS, values))
+
+
+def execute(job):
+    label, name, config = job
+    return label, config.ppm, run_case(name, config)
+
+
+def run_jobs(jobs, threads):
+    with multiprocessing.Pool(threads) as pool:
+        return pool.map(execute, jobs)
+
+
+def table_jobs(frames):
+    jobs = []
+    for name in CALENDARS:
+        jobs.append((name + " G.709 stuff", name, Config(frames=frames)))
+    for name in CALENDARS:
+        for ppm in RATES:
+            jobs.append((name + " spread stuff", name, Config(frames=frames, ppm=ppm, gmp_spread=True)))
+    return jobs
+
+
+def bank_table_jobs(frames):
+    worst = dict(frames=frames, start="aligned", remainders="equal", cm_phase="equal")
+    jobs = []
+    for name in ("interleave", "firstpos"):
+        jobs.append((name + " static paced", name, Config(scheme="static", pacing="bank", **worst)))
+        jobs.append((name + " static unpaced", name, Config(scheme="static", pacing="none", **worst)))
+        jobs.append((name + " permutation", name, Config(**worst)))
+        jobs.append((name + " permutation spread", name, Config(gmp_spread=True, **worst)))
+    return jobs
+
+
+def backlog_jobs(frames):
+    jobs = []
+    for name in ("single80", "blocks8x10"):
+        for spread in (True, False):
+            for rule in (True, False):
+                label = "{} {} {}".format(name, "spread" if spread else "G.709", "flag" if rule else "noflag")
+                jobs.append((label, name, Config(frames=frames, ppm=20.0, gmp_spread=spread, backlog_rule=rule)))
+
+    # A tenfold offset builds within one run the backlog that +20 ppm builds over ten
+    for rule in (True, False):
+        label = "single80 spread {} x10".format("flag" if rule else "noflag")
+        jobs.append((label, "single80", Config(frames=frames, ppm=200.0, gmp_spread=True, backlog_rule=rule)))
+    return jobs
+
+
+def backlog_growth(result):
+    """Backlog growth in rows per million cycles, fitted to the frame means of the second half."""
+    means = result["frame_backlog"][len(result["frame_backlog"]) // 2:]
+    frames = numpy.arange(len(means))
+    slope, _ = numpy.polyfit(frames, means, 1)
+    return slope / FRAME_CYCLES * 1e6
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Block buffer cycle model")
+    parser.add_argument("report", choices=("table", "banks", "backlog"))
+    parser.add_argument("--frames", type=int, default=None)
+    parser.add_argument("--threads", type=int, default=2)
+    arguments = parser.parse_args(argv)
+
+    if arguments.report == "table":
+        frames = arguments.frames or 40
+        results = run_jobs(table_jobs(frames), arguments.threads)
+    elif arguments.report == "banks":
+        frames = arguments.frames or 12
+        results = run_jobs(bank_table_jobs(frames), arguments.threads)
+    else:
+        frames = arguments.frames or 200
+        results = run_jobs(backlog_jobs(frames), arguments.threads)
+
+    print("frames {}  cycles {}".format(frames, int(frames * FRAME_CYCLES)))
+    print(format_header())
+    for label, ppm, result in results:
+        print(format_row(label, ppm, result))
+        if arguments.report == "banks":
+            print("    rows issued {}  stalled cycles {}  deskew overflow at {}".format(
+                result["rows_issued"], result["stall_cycles"], result["deskew_overflow"]))
+        if arguments.report == "backlog":
+            growth = backlog_growth(result)
+            print("    growth {:+.2f} rows per Mcycle  extrapolated to 3.6 Mcycles {:.1f} rows".format(
+                growth, result["frame_backlog"][-1] + growth * (3.6 - result["cycles"] / 1e6)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

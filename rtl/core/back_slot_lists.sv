@@ -1,0 +1,220 @@
+// ============================================================================
+// back_slot_lists.sv  Per-client calendar slot lists, A/B switch
+// ============================================================================
+
+module back_slot_lists (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [79:0][3:0]  cfg_cal_a,
+  input  logic [79:0][3:0]  cfg_cal_b,
+  input  logic              cal_switch_req,
+  input  logic              period_end,
+  output logic              cal_active,
+  output logic              cal_switch_done,
+  output logic              table_load,
+  output logic [7:0]        table_changed,
+  output logic [79:0][3:0]  slot_client,
+  output logic [79:0][6:0]  slot_order,
+  output logic [7:0][6:0]   next_base,
+  output logic [7:0][6:0]   next_size,
+  output logic [7:0][3:0]   next_first_group
+);
+
+  // ==========================================================================
+  // Builder state
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    BUILD_COUNT,
+    BUILD_BASE,
+    BUILD_PLACE,
+    BUILD_CHECK,
+    BUILD_READY
+  } build_state_t;
+
+  build_state_t      state;
+  logic [6:0]        slot_index;
+  logic [3:0]        slot_group;
+  logic [2:0]        slot_position;
+  logic [2:0]        client_index;
+  logic [6:0]        base_sum;
+  logic              target;
+  logic              switch_pending;
+
+  logic [79:0][3:0]  shadow_client;
+  logic [79:0][6:0]  shadow_order;
+  logic [7:0][6:0]   shadow_base;
+  logic [7:0][6:0]   shadow_size;
+  logic [7:0][3:0]   shadow_first_group;
+  logic [7:0][6:0]   write_pointer;
+  logic [7:0]        changed;
+
+  logic [7:0][6:0]   active_base;
+  logic [7:0][6:0]   active_size;
+  logic [7:0][3:0]   active_first_group;
+
+  logic [3:0]        count_entry;
+  logic [3:0]        place_entry;
+  logic              last_slot;
+  logic              restart;
+  logic [7:0]        changed_scan;
+
+  assign count_entry = target ? cfg_cal_b[slot_index] : cfg_cal_a[slot_index];
+  assign place_entry = shadow_client[slot_index];
+  assign last_slot   = (slot_index == 7'd79);
+
+  // Load at the end of group 15 so the next period reads the new table
+  assign table_load    = (state == BUILD_READY) && period_end && (switch_pending || (changed != 8'd0));
+  assign table_changed = changed;
+
+  // A switch request or a ready table with nothing to load starts a new pass
+  assign restart = (cal_switch_req && !switch_pending)
+                || table_load
+                || ((state == BUILD_READY) && !switch_pending && (changed == 8'd0));
+
+  // ==========================================================================
+  // Changed clients
+  // ==========================================================================
+
+  always_comb begin
+    changed_scan = '0;
+    for (int s = 0; s < 80; s++) begin
+      for (int c = 0; c < 8; c++) begin
+        if ((shadow_client[s] == {1'b1, 3'(c)}) != (slot_client[s] == {1'b1, 3'(c)})) begin
+          changed_scan[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Build passes
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state              <= BUILD_COUNT;
+      slot_index         <= '0;
+      slot_group         <= '0;
+      slot_position      <= '0;
+      client_index       <= '0;
+      base_sum           <= '0;
+      target             <= 1'b0;
+      switch_pending     <= 1'b0;
+      shadow_size        <= '0;
+      shadow_base        <= '0;
+      shadow_first_group <= '0;
+      write_pointer      <= '0;
+      changed            <= '0;
+    end else if (restart) begin
+      state         <= BUILD_COUNT;
+      slot_index    <= '0;
+      slot_group    <= '0;
+      slot_position <= '0;
+      shadow_size   <= '0;
+      if (cal_switch_req && !switch_pending) begin
+        switch_pending <= 1'b1;
+        target         <= !cal_active;
+      end else if (table_load) begin
+        switch_pending <= 1'b0;
+        target         <= switch_pending ? !cal_active : cal_active;
+      end else begin
+        target         <= cal_active;
+      end
+    end else begin
+      case (state)
+
+        // Copy the target calendar and count each client's slots
+        BUILD_COUNT: begin
+          shadow_client[slot_index] <= count_entry;
+          if (count_entry[3]) begin
+            shadow_size[count_entry[2:0]] <= shadow_size[count_entry[2:0]] + 7'd1;
+          end
+          slot_index <= slot_index + 7'd1;
+          if (last_slot) begin
+            state        <= BUILD_BASE;
+            client_index <= '0;
+            base_sum     <= '0;
+          end
+        end
+
+        // List base of each client, one client a cycle
+        BUILD_BASE: begin
+          shadow_base[client_index]        <= base_sum;
+          write_pointer[client_index]      <= base_sum;
+          shadow_first_group[client_index] <= '0;
+          base_sum     <= base_sum + shadow_size[client_index];
+          client_index <= client_index + 3'd1;
+          if (client_index == 3'd7) begin
+            state         <= BUILD_PLACE;
+            slot_index    <= '0;
+            slot_group    <= '0;
+            slot_position <= '0;
+          end
+        end
+
+        // Write each slot into its client's list in calendar order
+        BUILD_PLACE: begin
+          if (place_entry[3]) begin
+            shadow_order[write_pointer[place_entry[2:0]]] <= {slot_group, slot_position};
+            write_pointer[place_entry[2:0]] <= write_pointer[place_entry[2:0]] + 7'd1;
+            if (write_pointer[place_entry[2:0]] == shadow_base[place_entry[2:0]]) begin
+              shadow_first_group[place_entry[2:0]] <= slot_group;
+            end
+          end
+          slot_index <= slot_index + 7'd1;
+          if (slot_position == 3'd4) begin
+            slot_position <= '0;
+            slot_group    <= slot_group + 4'd1;
+          end else begin
+            slot_position <= slot_position + 3'd1;
+          end
+          if (last_slot) begin
+            state <= BUILD_CHECK;
+          end
+        end
+
+        BUILD_CHECK: begin
+          changed <= changed_scan;
+          state   <= BUILD_READY;
+        end
+
+        default: begin
+          state <= BUILD_READY;
+        end
+
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Active table
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cal_active         <= 1'b0;
+      cal_switch_done    <= 1'b0;
+      slot_client        <= '0;
+      slot_order         <= '0;
+      active_base        <= '0;
+      active_size        <= '0;
+      active_first_group <= '0;
+    end else begin
+      cal_switch_done <= table_load && switch_pending;
+      if (table_load) begin
+        cal_active         <= target;
+        slot_client        <= shadow_client;
+        slot_order         <= shadow_order;
+        active_base        <= shadow_base;
+        active_size        <= shadow_size;
+        active_first_group <= shadow_first_group;
+      end
+    end
+  end
+
+  assign next_base        = table_load ? shadow_base        : active_base;
+  assign next_size        = table_load ? shadow_size        : active_size;
+  assign next_first_group = table_load ? shadow_first_group : active_first_group;
+
+endmodule

@@ -1,0 +1,159 @@
+// ============================================================================
+// core_lane_reorder.sv  Logical lane crossbar and marker check
+// ============================================================================
+
+module core_lane_reorder (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [7:0][63:0]      dsk_rdata,
+  input  logic                  dsk_realign,
+
+  input  logic                  row_valid,
+  input  logic [9:0]            row_index,
+  input  logic                  row_frame_first,
+  input  logic [7:0][6:0]       row_ts,
+  input  logic [7:0]            row_data,
+  input  logic [7:0]            row_assigned,
+  input  logic [7:0][2:0]       row_client,
+
+  output logic                  logical_valid,
+  output logic [9:0]            logical_index,
+  output logic [7:0][63:0]      logical_word,
+  output logic [7:0]            logical_data,
+  output logic [7:0]            logical_assigned,
+  output logic [7:0][2:0]       logical_client,
+  output logic                  logical_flush,
+  output logic                  align_error
+);
+
+  localparam logic [31:0] FAS = 32'hF6F6_2828;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  // dsk_rdata crosses from the partitions unregistered, so it is captured here
+  // before any logic. The marker-row flags come from the tags only.
+  logic                 in_valid;
+  logic                 in_marker_row;
+  logic                 in_session_start;
+  logic [9:0]           in_index;
+  logic                 in_first;
+  logic [7:0][63:0]     in_word;
+  logic [7:0][6:0]      in_ts;
+  logic [7:0]           in_data;
+  logic [7:0]           in_assigned;
+  logic [7:0][2:0]      in_client;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid         <= 1'b0;
+      in_marker_row    <= 1'b0;
+      in_session_start <= 1'b0;
+    end else begin
+      in_valid         <= row_valid;
+      in_marker_row    <= row_valid && (row_index == 10'd0);
+      in_session_start <= row_valid && (row_index == 10'd0) && row_frame_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_index    <= row_index;
+    in_first    <= row_frame_first;
+    in_word     <= dsk_rdata;
+    in_ts       <= row_ts;
+    in_data     <= row_data;
+    in_assigned <= row_assigned;
+    in_client   <= row_client;
+  end
+
+  // ==========================================================================
+  // Marker check
+  // ==========================================================================
+
+  logic            dropping;
+  logic [7:0][2:0] lane_number;
+  logic [7:0][2:0] lane_select;
+  logic            markers_ok;
+  logic [7:0]      number_seen;
+  logic [7:0][2:0] select_found;
+
+  always_comb begin
+    markers_ok   = 1'b1;
+    number_seen  = '0;
+    select_found = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (in_word[lane][63:32] != FAS)               markers_ok = 1'b0;
+      if (in_word[lane][31:24] != in_word[0][31:24]) markers_ok = 1'b0;
+      if (!in_session_start && in_word[lane][18:16] != lane_number[lane]) markers_ok = 1'b0;
+      number_seen[in_word[lane][18:16]]  = 1'b1;
+      select_found[in_word[lane][18:16]] = 3'(lane);
+    end
+    if (number_seen != 8'hff) markers_ok = 1'b0;
+  end
+
+  logic check_row;
+  logic check_fail;
+
+  assign check_row  = in_marker_row && (in_session_start || !dropping);
+  assign check_fail = check_row && !markers_ok;
+
+  // Rows behind a failed marker or a realign are dropped until the next
+  // session's first marker row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropping      <= 1'b1;
+      align_error   <= 1'b0;
+      lane_number   <= '0;
+      lane_select   <= '0;
+    end else begin
+      align_error   <= check_fail;
+      if (check_fail || dsk_realign) begin
+        dropping <= 1'b1;
+      end else if (in_session_start) begin
+        dropping <= 1'b0;
+      end
+      if (in_session_start && markers_ok && !dsk_realign) begin
+        for (int lane = 0; lane < 8; lane++) lane_number[lane] <= in_word[lane][18:16];
+        lane_select <= select_found;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Crossbar
+  // ==========================================================================
+
+  // The select is static while aligned, so the crossbar is left unregistered
+  // and shares the TS demux stage (three mux levels ahead of the Cm field
+  // check). logical_valid leaves out the long marker check, because a marker
+  // row carries no data chunk.
+  assign logical_valid    = in_valid && (in_session_start || !dropping) && !dsk_realign;
+  assign logical_flush    = check_fail || dsk_realign;
+  assign logical_index    = in_index;
+  assign logical_data     = in_data;
+  assign logical_assigned = in_assigned;
+  assign logical_client   = in_client;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) logical_word[lane] = in_word[lane_select[lane]];
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (!(in_first && |(in_data & in_assigned)))
+        else $error("first-frame row carries data chunks");
+      for (int lane = 1; lane < 8; lane++) begin
+        assert (!(in_assigned[lane] && in_assigned[lane - 1] &&
+                  in_ts[lane] != ((in_ts[lane - 1] == 7'd79) ? 7'd0 : in_ts[lane - 1] + 7'd1)))
+          else $error("TS numbers of adjacent chunks are not consecutive");
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,668 @@
+// ============================================================================
+// core_rate_adapter.sv  Block placement, idle insert and delete
+// ============================================================================
+
+module core_rate_adapter #(
+  parameter int FRONT_LATENCY = 7
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              blk_row,
+  input  logic [7:0]        blk_valid,
+  input  logic [7:0][2:0]   blk_client,
+  input  logic [7:0][65:0]  blk_data,
+  input  logic [7:0]        client_locked,
+  input  logic              dsk_backlog_high,
+
+  input  logic [79:0][3:0]  cfg_cal_a,
+  input  logic [79:0][3:0]  cfg_cal_b,
+  input  logic [7:0][8:0]   cfg_thresh_ins,
+  input  logic [7:0][8:0]   cfg_thresh_del,
+  input  logic              cfg_enable,
+  input  logic              cal_switch_req,
+  input  logic [7:0]        cfg_restart,
+
+  input  logic [3:0]        read_phase,
+  input  logic [3:0]        read_period,
+  input  logic              aligned,
+  input  logic              realign,
+  input  logic [4:0]        report_delivered,
+  input  logic [4:0]        report_empty,
+  input  logic [4:0][2:0]   report_client,
+
+  output logic [8:0][5:0]   look_row,
+  input  logic [8:0][4:0]   look_used,
+  output logic [8:0]        alloc_enable,
+  output logic [8:0][5:0]   alloc_row,
+  output logic [8:0][2:0]   alloc_position,
+  output logic [8:0][2:0]   alloc_bank,
+  output logic [79:0]       flush_slot,
+  output logic [4:0]        write_enable,
+  output logic [4:0][5:0]   write_address,
+  output logic [4:0][65:0]  write_block,
+
+  output logic [79:0][3:0]  slot_client,
+  output logic              cal_active,
+  output logic              cal_switch_done,
+  output logic [7:0]        client_running,
+  output logic [6:0]        ra_queued,
+  output logic              underflow,
+  output logic              overflow,
+  output logic [3:0]        insert_event,
+  output logic [3:0]        delete_event
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  // Blocks reach the write queues three cycles after blk_row (decision,
+  // position, bank), and the write must land within 12 cycles of the deskew
+  // read address edge.
+  localparam int          WRITE_BOUND    = 12;
+  localparam int          PLACE_STAGES   = 3;
+  localparam int          QUEUE_WAIT_MAX = WRITE_BOUND - FRONT_LATENCY - PLACE_STAGES;
+  localparam int          LEAD_MIN       = QUEUE_WAIT_MAX + 2;
+  localparam int          LEAD_WINDOW    = 63;
+  localparam int          LEAD_START     = 32;
+  localparam logic [65:0] IDLE_BLOCK     = {2'b10, 8'h1E, 56'h0};
+
+  // ==========================================================================
+  // Client state
+  // ==========================================================================
+
+  logic [7:0]        running;
+  logic [7:0]        delivering;
+  logic [7:0]        flush;
+  logic [7:0]        flush_next;
+  logic [7:0]        can_run;
+  logic [7:0]        last_bound;
+  logic [7:0][8:0]   fill;
+  logic [7:0][8:0]   filtered_fill;
+  logic [7:0]        insert_flag;
+  logic [7:0]        delete_flag;
+  logic [7:0][3:0]   placed_count;
+  logic [7:0][2:0]   read_count;
+
+  // ==========================================================================
+  // Calendar tables
+  // ==========================================================================
+
+  logic              table_load;
+  logic [7:0]        table_changed;
+  logic [79:0][6:0]  slot_order;
+  logic [7:0][6:0]   next_base;
+  logic [7:0][6:0]   next_size;
+  logic [7:0][3:0]   next_first_group;
+
+  back_slot_lists u_slot_lists (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_cal_a        (cfg_cal_a),
+    .cfg_cal_b        (cfg_cal_b),
+    .cal_switch_req   (cal_switch_req),
+    .period_end       (read_phase == 4'd15),
+    .cal_active       (cal_active),
+    .cal_switch_done  (cal_switch_done),
+    .table_load       (table_load),
+    .table_changed    (table_changed),
+    .slot_client      (slot_client),
+    .slot_order       (slot_order),
+    .next_base        (next_base),
+    .next_size        (next_size),
+    .next_first_group (next_first_group)
+  );
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      can_run[c] = cfg_enable && aligned && (next_size[c] != 7'd0);
+    end
+    for (int s = 0; s < 80; s++) begin
+      flush_slot[s] = slot_client[s][3] && flush[slot_client[s][2:0]];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 1: stream decisions
+  // ==========================================================================
+
+  logic [7:0]        in_valid;
+  logic [7:0]        is_idle;
+  logic [7:0]        is_bound;
+  logic [7:0][7:0]   same_client;
+  logic [7:0]        after_bound;
+  logic [7:0]        delete_block;
+  logic [7:0]        keep_block;
+  logic [7:0]        insert_candidate;
+  logic [7:0]        insert_select;
+  logic              insert_any;
+  logic [2:0]        insert_client;
+  logic [3:0]        insert_rank;
+  logic [7:0][3:0]   block_rank;
+  logic [7:0][3:0]   client_count;
+  logic [7:0]        row_has_client;
+  logic [7:0]        row_last_bound;
+  logic [3:0]        delete_total;
+
+  // Block types
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic       control;
+      logic [7:0] block_type;
+      control     = (blk_data[j][65:64] == 2'b10);
+      block_type  = blk_data[j][63:56];
+      in_valid[j] = blk_row && blk_valid[j];
+      is_idle[j]  = (blk_data[j] == IDLE_BLOCK);
+      is_bound[j] = is_idle[j]
+                 || (control && ((block_type == 8'h87) || (block_type == 8'h99)
+                              || (block_type == 8'hAA) || (block_type == 8'hB4)
+                              || (block_type == 8'hCC) || (block_type == 8'hD2)
+                              || (block_type == 8'hE1) || (block_type == 8'hFF)));
+    end
+  end
+
+  // Earlier blocks of the same client, previous block a frame end
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      same_client[j] = '0;
+      after_bound[j] = last_bound[blk_client[j]];
+      for (int i = 0; i < j; i++) begin
+        same_client[j][i] = in_valid[i] && (blk_client[i] == blk_client[j]);
+        if (same_client[j][i]) begin
+          after_bound[j] = is_bound[i];
+        end
+      end
+    end
+  end
+
+  // Idle delete and insert
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      delete_block[j] = in_valid[j] && is_idle[j] && after_bound[j] && running[blk_client[j]]
+                     && (delete_flag[blk_client[j]] || dsk_backlog_high);
+      keep_block[j]   = in_valid[j] && !delete_block[j];
+      insert_candidate[j] = keep_block[j] && after_bound[j] && running[blk_client[j]]
+                         && insert_flag[blk_client[j]];
+    end
+    insert_select = insert_candidate & ~(insert_candidate - 8'd1);
+    insert_any    = (insert_candidate != 8'd0);
+  end
+
+  // Ranks within the client
+  always_comb begin
+    insert_client = '0;
+    insert_rank   = '0;
+    for (int j = 0; j < 8; j++) begin
+      logic [3:0] earlier;
+      logic       insert_before;
+      earlier       = '0;
+      insert_before = insert_select[j];
+      for (int i = 0; i < j; i++) begin
+        earlier       = earlier + {3'd0, keep_block[i] && same_client[j][i]};
+        insert_before = insert_before || (insert_select[i] && same_client[j][i]);
+      end
+      block_rank[j] = earlier + {3'd0, insert_before};
+      if (insert_select[j]) begin
+        insert_client = blk_client[j];
+        insert_rank   = earlier;
+      end
+    end
+  end
+
+  // Blocks of each client in this row
+  always_comb begin
+    delete_total = '0;
+    for (int c = 0; c < 8; c++) begin
+      client_count[c]   = {3'd0, insert_any && (insert_client == 3'(c))};
+      row_has_client[c] = 1'b0;
+      row_last_bound[c] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        if (blk_client[j] == 3'(c)) begin
+          client_count[c] = client_count[c] + {3'd0, keep_block[j]};
+          if (in_valid[j]) begin
+            row_has_client[c] = 1'b1;
+            row_last_bound[c] = is_bound[j];
+          end
+        end
+      end
+    end
+    for (int j = 0; j < 8; j++) begin
+      delete_total = delete_total + {3'd0, delete_block[j]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_bound   <= '0;
+      insert_event <= '0;
+      delete_event <= '0;
+    end else begin
+      insert_event <= {3'd0, insert_any};
+      delete_event <= delete_total;
+      for (int c = 0; c < 8; c++) begin
+        if (flush[c]) begin
+          last_bound[c] <= 1'b0;
+        end else if (row_has_client[c]) begin
+          last_bound[c] <= row_last_bound[c];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: calendar positions
+  // ==========================================================================
+
+  logic [8:0]         s2_valid;
+  logic [8:0][2:0]    s2_client;
+  logic [8:0][3:0]    s2_rank;
+  logic [8:0][65:0]   s2_block;
+  logic [7:0][3:0]    s2_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= '0;
+      s2_count <= '0;
+    end else begin
+      for (int j = 0; j < 8; j++) begin
+        s2_valid[j] <= keep_block[j] && !flush[blk_client[j]] && can_run[blk_client[j]];
+      end
+      s2_valid[8] <= insert_any && !flush[insert_client] && can_run[insert_client];
+      for (int c = 0; c < 8; c++) begin
+        s2_count[c] <= (flush[c] || !can_run[c]) ? 4'd0 : client_count[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      s2_client[j] <= blk_client[j];
+      s2_rank[j]   <= block_rank[j];
+      s2_block[j]  <= blk_data[j];
+    end
+    s2_client[8] <= insert_client;
+    s2_rank[8]   <= insert_rank;
+    s2_block[8]  <= IDLE_BLOCK;
+  end
+
+  // Start position two visits ahead of the read in stage 3
+  logic [3:0]  start_phase;
+  logic [3:0]  start_period;
+
+  assign start_phase  = read_phase + 4'd2;
+  assign start_period = read_period + {3'd0, read_phase >= 4'd14};
+
+  logic [7:0]             start;
+  logic [7:0][8:0][6:0]   window_index;
+  logic [7:0][8:0]        window_wrap;
+  logic [7:0][8:0]        window_error;
+  logic [7:0][3:0]        window_visit;
+
+  for (genvar c = 0; c < 8; c++) begin : g_window
+    logic [3:0] start_visit;
+
+    assign start[c]    = !running[c] && (s2_count[c] != 4'd0) && !flush[c];
+    assign start_visit = start_period + 4'(LEAD_START / 16)
+                       + {3'd0, next_first_group[c] < start_phase};
+
+    back_place_window u_window (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .restart     (flush[c] || !(running[c] || start[c])),
+      .advance     (s2_count[c]),
+      .list_base   (next_base[c]),
+      .list_size   (next_size[c]),
+      .start_visit (start_visit),
+      .entry_index (window_index[c]),
+      .entry_wrap  (window_wrap[c]),
+      .entry_error (window_error[c]),
+      .visit       (window_visit[c])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= '0;
+    end else begin
+      running <= (running | start) & ~flush;
+    end
+  end
+
+  // Slot of each block
+  logic [8:0]         s3_valid;
+  logic [8:0][2:0]    s3_client;
+  logic [8:0][3:0]    s3_group;
+  logic [8:0][2:0]    s3_position;
+  logic [8:0][3:0]    s3_visit;
+  logic [8:0]         s3_error;
+  logic [8:0][65:0]   s3_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= '0;
+    end else begin
+      for (int i = 0; i < 9; i++) begin
+        s3_valid[i] <= s2_valid[i] && !flush[s2_client[i]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 9; i++) begin
+      logic [6:0] index;
+      logic       wrap;
+      index          = window_index[s2_client[i]][s2_rank[i]];
+      wrap           = window_wrap[s2_client[i]][s2_rank[i]];
+      s3_client[i]   <= s2_client[i];
+      s3_group[i]    <= slot_order[index][6:3];
+      s3_position[i] <= slot_order[index][2:0];
+      s3_visit[i]    <= window_visit[s2_client[i]] + {3'd0, wrap};
+      s3_error[i]    <= window_error[s2_client[i]][s2_rank[i]];
+      s3_block[i]    <= s2_block[i];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 3: bank choice
+  // ==========================================================================
+
+  // Banks are ranked by write-queue load, ties by a rotating pointer. The
+  // blocks of one read row take the free banks of that row in rank order
+  // rotated by the item number of the row's first block, so blocks of
+  // different rows in the same cycle start at different banks.
+  logic [4:0][4:0][4:0]  bank_before;
+  logic [2:0]            tie_pointer;
+  logic [4:0][3:0]       bank_load;
+
+  logic [8:0][5:0]       item_row;
+  logic [8:0]            item_late;
+  logic [8:0]            item_far;
+  logic [8:0][2:0]       item_rotation;
+  logic [8:0][2:0]       item_order;
+  logic [8:0][4:0]       item_choice;
+  logic [8:0][2:0]       item_bank;
+  logic [8:0]            item_found;
+  logic [7:0]            late_client;
+  logic [7:0]            far_client;
+  logic [7:0][3:0]       placed_now;
+
+  // Read distance and lead
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      logic signed [8:0] distance;
+      logic [3:0]        visit_delta;
+      visit_delta  = s3_visit[i] - read_period;
+      distance     = {visit_delta[3], visit_delta, 4'd0}
+                   + $signed({5'd0, s3_group[i]}) - $signed({5'd0, read_phase});
+      item_row[i]  = {s3_group[i], s3_visit[i][1:0]};
+      item_late[i] = distance < $signed(9'(LEAD_MIN));
+      item_far[i]  = (distance > $signed(9'(LEAD_WINDOW))) || s3_error[i];
+    end
+  end
+
+  assign look_row = item_row;
+
+  // Order among the blocks of the same row
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      logic [3:0] leader;
+      item_order[i] = '0;
+      leader        = 4'(i);
+      for (int j = i - 1; j >= 0; j--) begin
+        if (s3_valid[j] && (item_row[j] == item_row[i])) begin
+          item_order[i] = item_order[i] + 3'd1;
+          leader        = 4'(j);
+        end
+      end
+      item_rotation[i] = 3'(leader % 4'd5);
+    end
+  end
+
+  // Free bank at the item's place in the rotated order
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      logic [4:0] free;
+      free          = ~look_used[i];
+      item_choice[i] = '0;
+      item_bank[i]   = '0;
+      for (int b = 0; b < 5; b++) begin
+        logic [2:0] ahead;
+        ahead = '0;
+        for (int a = 0; a < 5; a++) begin
+          ahead = ahead + {2'd0, free[a] && bank_before[item_rotation[i]][a][b]};
+        end
+        item_choice[i][b] = free[b] && (ahead == item_order[i]);
+      end
+      for (int b = 4; b >= 0; b--) begin
+        if (item_choice[i][b]) begin
+          item_bank[i] = 3'(b);
+        end
+      end
+      item_found[i] = (item_choice[i] != 5'd0);
+    end
+  end
+
+  always_comb begin
+    late_client = '0;
+    far_client  = '0;
+    placed_now  = '0;
+    for (int i = 0; i < 9; i++) begin
+      alloc_enable[i] = s3_valid[i] && !flush[s3_client[i]] && !item_late[i]
+                     && !item_far[i] && item_found[i];
+      if (s3_valid[i] && !flush[s3_client[i]]) begin
+        late_client[s3_client[i]] = late_client[s3_client[i]] || item_late[i];
+        far_client[s3_client[i]]  = far_client[s3_client[i]]
+                                 || (!item_late[i] && (item_far[i] || !item_found[i]));
+      end
+      placed_now[s3_client[i]] = placed_now[s3_client[i]] + {3'd0, alloc_enable[i]};
+    end
+  end
+
+  assign alloc_row      = item_row;
+  assign alloc_position = s3_position;
+  assign alloc_bank     = item_bank;
+
+  // ==========================================================================
+  // Write queues
+  // ==========================================================================
+
+  logic [8:0]         stage_valid;
+  logic [8:0][2:0]    stage_bank;
+  logic [8:0][5:0]    stage_address;
+  logic [8:0][65:0]   stage_block;
+  logic [4:0]         queue_drop;
+  logic [4:0][3:0]    queue_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= alloc_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_bank    <= item_bank;
+    stage_address <= item_row;
+    stage_block   <= s3_block;
+  end
+
+  for (genvar b = 0; b < 5; b++) begin : g_queue
+    logic [8:0] bank_valid;
+
+    for (genvar i = 0; i < 9; i++) begin : g_item
+      assign bank_valid[i] = stage_valid[i] && (stage_bank[i] == 3'(b));
+    end
+
+    back_write_queue #(
+      .DEPTH (QUEUE_WAIT_MAX)
+    ) u_queue (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .stage_valid   (bank_valid),
+      .stage_address (stage_address),
+      .stage_block   (stage_block),
+      .write_enable  (write_enable[b]),
+      .write_address (write_address[b]),
+      .write_block   (write_block[b]),
+      .load          (queue_load[b]),
+      .drop          (queue_drop[b])
+    );
+  end
+
+  // Bank ranking for the next cycle
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      bank_load[b] = queue_load[b];
+      for (int i = 0; i < 9; i++) begin
+        bank_load[b] = bank_load[b] + {3'd0, alloc_enable[i] && (item_bank[i] == 3'(b))};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tie_pointer <= '0;
+      bank_before <= '0;
+    end else begin
+      logic [4:0][2:0] position;
+      tie_pointer <= (tie_pointer == 3'd4) ? 3'd0 : tie_pointer + 3'd1;
+      for (int b = 0; b < 5; b++) begin
+        position[b] = '0;
+        for (int a = 0; a < 5; a++) begin
+          logic [2:0] tie_a;
+          logic [2:0] tie_b;
+          tie_a = 3'((a + 5 - int'(tie_pointer)) % 5);
+          tie_b = 3'((b + 5 - int'(tie_pointer)) % 5);
+          if ((bank_load[a] < bank_load[b]) || ((bank_load[a] == bank_load[b]) && (tie_a < tie_b))) begin
+            position[b] = position[b] + 3'd1;
+          end
+        end
+      end
+      for (int r = 0; r < 5; r++) begin
+        for (int a = 0; a < 5; a++) begin
+          for (int b = 0; b < 5; b++) begin
+            bank_before[r][a][b] <= ((int'(position[a]) + 5 - r) % 5) < ((int'(position[b]) + 5 - r) % 5);
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fill and thresholds
+  // ==========================================================================
+
+  logic [7:0] underflow_client;
+
+  always_comb begin
+    underflow_client = '0;
+    for (int c = 0; c < 8; c++) begin
+      read_count[c] = '0;
+    end
+    for (int p = 0; p < 5; p++) begin
+      read_count[report_client[p]] = read_count[report_client[p]] + {2'd0, report_delivered[p]};
+      if (report_empty[p] && running[report_client[p]] && delivering[report_client[p]]) begin
+        underflow_client[report_client[p]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill          <= '0;
+      filtered_fill <= '0;
+      insert_flag   <= '0;
+      delete_flag   <= '0;
+      delivering    <= '0;
+      placed_count  <= '0;
+    end else begin
+      placed_count <= placed_now;
+      for (int c = 0; c < 8; c++) begin
+        logic [9:0] raised;
+        raised = {1'b0, fill[c]} + {6'd0, placed_count[c]};
+        if (flush[c]) begin
+          fill[c] <= '0;
+        end else if (raised < {7'd0, read_count[c]}) begin
+          fill[c] <= '0;
+        end else begin
+          fill[c] <= 9'(raised - {7'd0, read_count[c]});
+        end
+        if (flush[c]) begin
+          filtered_fill[c] <= '0;
+        end else if (read_phase == 4'd15) begin
+          filtered_fill[c] <= fill[c];
+        end
+        insert_flag[c] <= filtered_fill[c] < cfg_thresh_ins[c];
+        delete_flag[c] <= filtered_fill[c] > cfg_thresh_del[c];
+        delivering[c]  <= !flush[c] && (delivering[c] || (read_count[c] != 3'd0));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Flush and events
+  // ==========================================================================
+
+  always_comb begin
+    flush_next = cfg_restart
+               | (running & ~client_locked)
+               | (table_load ? table_changed : 8'd0)
+               | late_client
+               | far_client
+               | underflow_client;
+    if (!cfg_enable || !aligned || realign) begin
+      flush_next = '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush     <= '1;
+      underflow <= 1'b0;
+      overflow  <= 1'b0;
+    end else begin
+      flush     <= flush_next;
+      underflow <= (late_client != 8'd0) || (underflow_client != 8'd0);
+      overflow  <= (far_client != 8'd0) || (queue_drop != 5'd0);
+    end
+  end
+
+  assign client_running = running;
+
+  // Blocks held from stage 2 to the write queues
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ra_queued <= '0;
+    end else begin
+      logic [6:0] total;
+      total = '0;
+      for (int i = 0; i < 9; i++) begin
+        total = total + {6'd0, s2_valid[i]} + {6'd0, s3_valid[i]} + {6'd0, stage_valid[i]};
+      end
+      for (int b = 0; b < 5; b++) begin
+        total = total + {3'd0, queue_load[b]};
+      end
+      ra_queued <= total;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Every block is written within QUEUE_WAIT_MAX cycles of reaching its
+  // queue; the three stages before the queue are fixed latency.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (queue_drop == 5'd0)
+        else $error("write queue over %0d entries, block misses the write bound", QUEUE_WAIT_MAX);
+      for (int i = 0; i < 9; i++) begin
+        assert (!(s3_valid[i] && !flush[s3_client[i]] && !item_found[i]))
+          else $error("no free bank for read row %0d", item_row[i]);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+# ============================================================================
+# dmp_top.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/dmp_top.limits.toml"
+design   = "designs/dmp_top.json"
+patience = 4
+
+[files]
+synth = "build/dmp_top/results/asap7/dmp_top/base/1_2_yosys.v"
+odb   = "build/dmp_top/results/asap7/dmp_top/base/6_final.odb"
+gds   = "build/dmp_top/results/asap7/dmp_top/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dmp_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dmp_top.sdc"]
+
+# ============================================================================
+# Macros and the hardened partition
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "dmp_lane"
+lef  = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane.lef"
+gds  = "build/dmp_lane/results/asap7/dmp_lane/base/6_final.gds"
+lib  = { slow = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane_slow.lib", typical = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane_typical.lib", fast = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane_fast.lib" }

@@ -1,0 +1,586 @@
+// ============================================================================
+// dmp_lane_tb.sv  Self-checking testbench of one lane partition
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module dmp_lane_tb;
+
+  localparam real         LANE_PERIOD = 1.2161011796;
+  localparam real         CORE_PERIOD = 0.8;
+  localparam int          ROWS        = 956;
+  localparam int          RING        = 4096;
+  localparam logic [31:0] FAS         = 32'hF6F6_2828;
+
+  // Lock and status reach core_clk within a few lane and core cycles
+  localparam real         STATUS_NS   = 40.0;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        lane_rxclk;
+  logic        lane_rst_n;
+  logic [63:0] lane_rxdata;
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        scan_clk;
+  logic        scan_en;
+  logic        test_mode;
+  logic [1:0]  scan_in;
+  logic [1:0]  scan_out;
+  logic        cfg_enable;
+  logic        dsk_rd_en;
+  logic        dsk_realign;
+  logic [63:0] dsk_rdata;
+  logic        dsk_ready;
+  logic        dsk_parked;
+  logic [7:0]  dsk_mfas;
+  logic        sts_lock;
+  logic        sts_bip_err;
+  logic        sts_overflow;
+
+  dmp_lane dut (
+    .lane_rxclk   (lane_rxclk),
+    .lane_rst_n   (lane_rst_n),
+    .lane_rxdata  (lane_rxdata),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .cfg_enable   (cfg_enable),
+    .dsk_rd_en    (dsk_rd_en),
+    .dsk_realign  (dsk_realign),
+    .dsk_rdata    (dsk_rdata),
+    .dsk_ready    (dsk_ready),
+    .dsk_parked   (dsk_parked),
+    .dsk_mfas     (dsk_mfas),
+    .sts_lock     (sts_lock),
+    .sts_bip_err  (sts_bip_err),
+    .sts_overflow (sts_overflow)
+  );
+
+  // ==========================================================================
+  // Run settings and shared state
+  // ==========================================================================
+
+  // Scalars that the monitors change are set only at their declaration,
+  // because Verilator folds a constant assigned earlier in the reading process
+  string       test_name;
+  int          seed;
+  real         lane_period   = LANE_PERIOD;
+  real         core_period   = CORE_PERIOD;
+  bit          config_done   = 1'b0;
+  int          error_count   = 0;
+  int          max_print     = 40;
+  longint      core_cycle    = 0;
+  longint      core_reset_edge = 0;
+  bit          read_on       = 1'b0;
+  bit          read_running  = 1'b0;
+  bit          check_pending = 1'b0;
+  longint      expect_row    = 0;
+  longint      words_checked = 0;
+  int          bip_pulses    = 0;
+  bit          last_bip      = 1'b0;
+  bit          last_lock     = 1'b0;
+  realtime     lock_rise_time = 0.0;
+  realtime     lock_fall_time = 0.0;
+  bit          realign_req   = 1'b0;
+  bit          single_read   = 1'b0;
+  bit          first_read_edge = 1'b0;
+
+  longint      rows_made     = 253 * ROWS;
+  longint      lane_row      = 254 * ROWS - 60;
+  int          bip_injected  = 0;
+  longint      fas_bad_first = -1;
+  bit          fas_bad_active = 1'b0;
+
+  logic [63:0] word_ring  [RING];
+  int          lane_offset;
+  int          lane_number;
+  logic [63:0] bip_sum;
+  logic [7:0]  bip_last;
+  int          fas_bad;
+  bit          bip_flip_req;
+  longint      marker_row  [256];
+  realtime     marker_time [longint];
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void check_fail(string text);
+    error_count++;
+    if (error_count <= max_print)
+      $display("%t check failed: %s", $realtime, text);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    core_clk = 1'b0;
+    wait (config_done);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    lane_rxclk = 1'b0;
+    wait (config_done);
+    #0.29;
+    forever begin
+      #(lane_period / 2.0);
+      lane_rxclk = ~lane_rxclk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Line
+  // ==========================================================================
+
+  function automatic void make_row();
+    logic [63:0] word;
+    logic [31:0] fas_word;
+    longint      frame;
+    int          row;
+
+    frame = rows_made / ROWS;
+    row = int'(rows_made % ROWS);
+
+    if (row == 0) begin
+      bip_last = bip_sum[63:56] ^ bip_sum[55:48] ^ bip_sum[47:40] ^ bip_sum[39:32]
+               ^ bip_sum[31:24] ^ bip_sum[23:16] ^ bip_sum[15:8]  ^ bip_sum[7:0];
+      bip_sum = 64'h0;
+      fas_word = FAS;
+      if (fas_bad > 0) begin
+        if (!fas_bad_active)
+          fas_bad_first = frame;
+        fas_bad_active = 1'b1;
+        fas_word = FAS ^ 32'h0000_4000;
+        fas_bad--;
+      end else begin
+        fas_bad_active = 1'b0;
+      end
+      word = {fas_word, 8'(frame), 5'b0, 3'(lane_number), bip_last, 8'h00};
+      marker_row[int'(frame % 256)] = rows_made;
+    end else begin
+      word = {$urandom, $urandom};
+    end
+
+    bip_sum ^= word;
+
+    // A flipped payload bit shows as a BIP error at the next marker
+    if (row == 100 && bip_flip_req) begin
+      bip_flip_req = 1'b0;
+      bip_injected++;
+      word[17] = ~word[17];
+    end
+
+    word_ring[int'(rows_made % RING)] = word;
+    rows_made++;
+  endfunction
+
+  function automatic logic [63:0] next_lane_word();
+    logic [127:0] pair;
+    longint       n;
+
+    n = lane_row;
+    lane_row++;
+    while (rows_made <= n)
+      make_row();
+    if (n % ROWS == 0)
+      marker_time[n / ROWS] = $realtime;
+    pair = {word_ring[int'((n - 1) % RING)], word_ring[int'(n % RING)]};
+    return 64'(pair >> lane_offset);
+  endfunction
+
+  always @(posedge lane_rxclk)
+    lane_rxdata <= next_lane_word();
+
+  // ==========================================================================
+  // Deskew reads and status monitor
+  // ==========================================================================
+
+  assign dsk_rd_en = (read_on || single_read) && dsk_ready;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+
+    // Read data of the previous cycle's strobe
+    if (check_pending) begin
+      if (dsk_rdata != word_ring[int'(expect_row % RING)])
+        check_fail($sformatf("deskew read of row %0d (frame %0d row %0d) returned %h, expected %h", expect_row,
+                             expect_row / ROWS, expect_row % ROWS, dsk_rdata, word_ring[int'(expect_row % RING)]));
+      expect_row++;
+      words_checked++;
+    end
+    check_pending = dsk_rd_en && core_rst_n;
+
+    if (read_running && dsk_parked && !first_read_edge)
+      check_fail("dsk_parked high while running");
+    first_read_edge = 1'b0;
+
+    if (dsk_rd_en && core_rst_n && !read_running) begin
+      if (!dsk_parked)
+        check_fail("first read without parking");
+      expect_row = marker_row[dsk_mfas];
+      read_running = 1'b1;
+      first_read_edge = 1'b1;
+    end
+    if (dsk_rd_en)
+      single_read <= 1'b0;
+
+    if (sts_bip_err && core_rst_n) begin
+      bip_pulses++;
+      if (last_bip)
+        check_fail("sts_bip_err high for two cycles");
+    end
+    last_bip = sts_bip_err;
+
+    if (sts_lock && !last_lock)
+      lock_rise_time = $realtime;
+    if (!sts_lock && last_lock)
+      lock_fall_time = $realtime;
+    last_lock = sts_lock;
+
+    if (core_cycle >= core_reset_edge + 2 && !core_rst_n)
+      if (dsk_ready || dsk_parked || sts_lock || sts_bip_err || sts_overflow)
+        check_fail("partition status high during core reset");
+
+    if (realign_req) begin
+      realign_req = 1'b0;
+      dsk_realign <= 1'b1;
+      read_running = 1'b0;
+      check_pending = 1'b0;
+    end else begin
+      dsk_realign <= 1'b0;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_edge = core_cycle;
+    read_running = 1'b0;
+  end
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  task automatic core_cycles(input int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic realign();
+    realign_req = 1'b1;
+    core_cycles(3);
+  endtask
+
+  // Release the lane reset so that the first word taken when its
+  // synchronizer lets go holds a marker; returns that marker's frame
+  task automatic lane_reset_to_marker(input int hold_words, input int offset, output longint frame);
+    @(posedge lane_rxclk);
+    #0.1;
+    lane_rst_n = 1'b0;
+    if (offset >= 0)
+      lane_offset = offset;
+    repeat (hold_words)
+      @(posedge lane_rxclk);
+    do begin
+      @(posedge lane_rxclk);
+      #0.1;
+    end while (lane_row % ROWS != ROWS - 1);
+    lane_rst_n = 1'b1;
+    frame = (lane_row + 1) / ROWS;
+  endtask
+
+  // Lock must come with the third good marker, counting the first one
+  task automatic expect_lock(input longint first_frame, input string what);
+    realtime deadline;
+
+    deadline = $realtime + 4.0 * ROWS * lane_period;
+    while (!sts_lock && $realtime < deadline)
+      core_cycles(8);
+    core_cycles(1);
+    if (!sts_lock) begin
+      check_fail($sformatf("%s: no lock", what));
+    end else if (!marker_time.exists(first_frame + 2) || lock_rise_time < marker_time[first_frame + 2]) begin
+      check_fail($sformatf("%s: lock %0.1f ns after the first marker, before the third", what,
+                           lock_rise_time - marker_time[first_frame]));
+    end else if (lock_rise_time > marker_time[first_frame + 2] + STATUS_NS) begin
+      check_fail($sformatf("%s: lock %0.1f ns after the third marker", what,
+                           lock_rise_time - marker_time[first_frame + 2]));
+    end
+  endtask
+
+  task automatic expect_parked(input string what);
+    int waited;
+
+    waited = 0;
+    while (!dsk_parked && waited < 2 * ROWS * 2) begin
+      core_cycles(4);
+      waited += 4;
+    end
+    if (!dsk_parked)
+      check_fail($sformatf("%s: not parked", what));
+    else if (rows_made - marker_row[dsk_mfas] > 2 * ROWS || word_ring[int'(marker_row[dsk_mfas] % RING)][63:32] != FAS)
+      check_fail($sformatf("%s: parked on MFAS %0d, which is no recent marker", what, dsk_mfas));
+  endtask
+
+  task automatic read_words(input int count, input string what);
+    longint start;
+    int     waited;
+
+    start = words_checked;
+    read_on = 1'b1;
+    waited = 0;
+    while (words_checked < start + count && waited < 4 * count + 2 * ROWS * 2) begin
+      core_cycles(4);
+      waited += 4;
+    end
+    if (words_checked < start + count)
+      check_fail($sformatf("%s: %0d of %0d words read", what, words_checked - start, count));
+  endtask
+
+  task automatic start_lane(input string what);
+    longint first_frame;
+
+    #20.0;
+    core_rst_n = 1'b1;
+    lane_reset_to_marker(2, -1, first_frame);
+    expect_lock(first_frame, what);
+    expect_parked(what);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic test_lock();
+    int     parked_mfas;
+    int     pulses;
+    int     waited;
+    longint first_frame;
+
+    start_lane("lock");
+
+    // Parking follows each new marker until the first read
+    parked_mfas = dsk_mfas;
+    waited = 0;
+    while (!(dsk_parked && dsk_mfas != parked_mfas) && waited < ROWS * 2) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!dsk_parked || dsk_mfas != 8'(parked_mfas + 1))
+      check_fail($sformatf("parking did not move from MFAS %0d to the next marker", parked_mfas));
+    read_words(ROWS, "lock");
+
+    // BIP errors in two frames
+    pulses = bip_pulses;
+    bip_flip_req = 1'b1;
+    core_cycles(ROWS * 2);
+    bip_flip_req = 1'b1;
+    core_cycles(ROWS * 4);
+    if (bip_pulses - pulses != 2)
+      check_fail($sformatf("%0d BIP pulses for 2 errors", bip_pulses - pulses));
+    if (bip_injected != 2)
+      check_fail("BIP errors not injected");
+
+    // Three bad markers keep lock, the fourth loses it
+    fas_bad = 4;
+    while (fas_bad_first < 0 || !marker_time.exists(fas_bad_first + 3))
+      core_cycles(16);
+    core_cycles(64);
+    if (sts_lock)
+      check_fail("lock kept after four bad markers");
+    else if (lock_fall_time < marker_time[fas_bad_first + 3])
+      check_fail("lock lost before the fourth bad marker");
+    else if (lock_fall_time > marker_time[fas_bad_first + 3] + STATUS_NS)
+      check_fail("lock lost late after the fourth bad marker");
+
+    // Search again from the next good marker
+    read_on = 1'b0;
+    realign();
+    expect_lock(fas_bad_first + 4, "relock");
+    expect_parked("relock");
+    read_words(200, "relock");
+  endtask
+
+  task automatic test_resets();
+    longint first_frame;
+
+    start_lane("resets");
+    read_words(ROWS / 2, "before resets");
+
+    // Core reset alone
+    read_on = 1'b0;
+    core_cycles($urandom_range(0, 40));
+    #(core_period * 0.4);
+    core_rst_n = 1'b0;
+    core_cycles(16);
+    core_rst_n = 1'b1;
+    core_cycles(8);
+    if (!sts_lock)
+      check_fail("lane lock not reported after the core reset");
+    expect_parked("core reset");
+    read_words(ROWS / 2, "core reset");
+
+    // Lane reset alone
+    lane_reset_to_marker(12, -1, first_frame);
+    core_cycles(8);
+    if (sts_lock)
+      check_fail("lock kept through the lane reset");
+    read_on = 1'b0;
+    core_cycles(8);
+    realign();
+    expect_lock(first_frame, "lane reset");
+    expect_parked("lane reset");
+    read_words(ROWS / 2, "lane reset");
+  endtask
+
+  task automatic test_overflow();
+    realtime read_time;
+    realtime rise_time;
+    longint  first_frame;
+
+    start_lane("overflow");
+
+    // One read starts the partition, then the RAM fills
+    single_read = 1'b1;
+    core_cycles(2);
+    read_time = $realtime;
+    while (!sts_overflow && $realtime < read_time + 200.0 * lane_period)
+      core_cycles(1);
+    rise_time = $realtime;
+    if (!sts_overflow)
+      check_fail("no overflow with the RAM full");
+    else if (rise_time < read_time + 115.0 * lane_period || rise_time > read_time + 140.0 * lane_period)
+      check_fail($sformatf("overflow after %0.1f words", (rise_time - read_time) / lane_period));
+    core_cycles(200);
+    if (!sts_overflow)
+      check_fail("sts_overflow not held");
+
+    realign();
+    if (sts_overflow)
+      check_fail("sts_overflow kept after dsk_realign");
+    expect_parked("after overflow");
+    read_words(ROWS / 2, "after overflow");
+
+    // Lane disabled and enabled again
+    cfg_enable = 1'b0;
+    core_cycles(60);
+    if (sts_lock)
+      check_fail("lock kept with the lane disabled");
+    core_cycles(ROWS * 2);
+    if (sts_lock)
+      check_fail("lock with the lane disabled");
+    read_on = 1'b0;
+    realign();
+
+    do begin
+      @(posedge lane_rxclk);
+      #0.1;
+    end while (lane_row % ROWS != ROWS - 20);
+    cfg_enable = 1'b1;
+    first_frame = (lane_row + 20) / ROWS;
+    expect_lock(first_frame, "enable");
+    expect_parked("enable");
+    read_words(200, "enable");
+  endtask
+
+  // Lock and read at every bit offset
+  task automatic test_offsets();
+    longint first_frame;
+
+    start_lane("offsets");
+    for (int offset = 0; offset < 64; offset++) begin
+      read_on = 1'b0;
+      lane_reset_to_marker(4, offset, first_frame);
+      realign();
+      expect_lock(first_frame, $sformatf("offset %0d", offset));
+      expect_parked($sformatf("offset %0d", offset));
+      read_words(24, $sformatf("offset %0d", offset));
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real period;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "lock";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      if (period > 1.0)
+        lane_period = period;
+      else
+        core_period = period;
+    end
+    void'($value$plusargs("max_print=%d", max_print));
+    void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 12);
+
+    lane_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 2'b00;
+    cfg_enable = 1'b1;
+    dsk_realign = 1'b0;
+    lane_rxdata = 64'h0;
+
+    lane_number = $urandom_range(0, 7);
+    lane_offset = $urandom_range(0, 63);
+    bip_sum = 64'h0;
+    bip_last = 8'h0;
+    fas_bad = 0;
+    bip_flip_req = 1'b0;
+    for (int m = 0; m < 256; m++)
+      marker_row[m] = 0;
+    config_done = 1'b1;
+
+    $display("test %s seed %0d lane %0d offset %0d", test_name, seed, lane_number, lane_offset);
+    case (test_name)
+      "lock":     test_lock();
+      "resets":   test_resets();
+      "overflow": test_overflow();
+      "offsets":  test_offsets();
+      default:    check_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("words checked %0d, BIP pulses %0d", words_checked, bip_pulses);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", error_count);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(400000.0);
+    $display("BENCH FAIL watchdog expired");
+    $finish;
+  end
+
+endmodule

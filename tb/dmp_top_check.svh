@@ -1,0 +1,275 @@
+// ============================================================================
+// dmp_top_check.svh  FlexE output checker, per-client block order
+// ============================================================================
+
+localparam int WAITING = 0;
+localparam int RUNNING = 1;
+
+int      cal_core        [2][80];
+int      check_state     [8];
+bit      disturb_ok      [8];
+bit      garbage_ok      [8];
+longint  garbage_seen    [8];
+bit      last_term       [8];
+int      idle_run        [8];
+longint  delivered       [8];
+longint  inserted_idles  [8];
+longint  deleted_idles   [8];
+longint  restarts        [8];
+
+// Scalars shared with the monitor are set only here and in the monitor,
+// because Verilator folds a constant assigned earlier in the reading process
+int      error_count     = 0;
+longint  cycle           = 0;
+longint  start_edge      = 0;
+bit      start_seen      = 1'b0;
+bit      cal_start_drive = 1'b0;
+int      cal_start_phase = 5;
+bit      cal_start_enable = 1'b1;
+bit      core_release_req = 1'b0;
+bit      valid_expected  = 1'b0;
+bit      valid_seen      = 1'b0;
+bit      last_cal_sel    = 1'b0;
+longint  valid_due       = 0;
+longint  core_reset_edge = 0;
+
+bit      window_on       = 1'b0;
+longint  window_cycles   = 0;
+longint  window_blocks   = 0;
+longint  window_inserted = 0;
+
+// ============================================================================
+// Reporting
+// ============================================================================
+
+function automatic void check_fail(string text);
+  error_count++;
+  if (error_count <= 40)
+    $display("%t check failed: %s", $realtime, text);
+  if (error_count == 40)
+    $display("%t further failures not printed", $realtime);
+endfunction
+
+// A client whose TS set is being changed may receive chunks of the old set
+// until the line follows the new map, so its blocks may be garbage then
+function automatic void unexpected_block(int c, string text);
+  if (garbage_ok[c]) begin
+    if (check_state[c] == RUNNING)
+      restarts[c]++;
+    check_state[c] = WAITING;
+    garbage_seen[c]++;
+  end else begin
+    check_fail(text);
+  end
+endfunction
+
+// ============================================================================
+// One calendar slot
+// ============================================================================
+
+function automatic void check_slot(int slot, int group, logic [65:0] block, int sel);
+  int          c;
+  int          tag;
+  int          seq;
+  int          front_seq;
+  int          gap;
+  sent_block_t front;
+
+  c = cal_core[sel][slot];
+
+  if (c < 0) begin
+    if (block != ERROR_BLOCK)
+      check_fail($sformatf("slot %0d has no client but carries %h", slot, block));
+    return;
+  end
+
+  if (block == ERROR_BLOCK) begin
+    if (check_state[c] == RUNNING) begin
+      if (disturb_ok[c]) begin
+        check_state[c] = WAITING;
+        restarts[c]++;
+      end else begin
+        check_fail($sformatf("client %0d slot %0d: error block while running", c, slot));
+      end
+    end
+    return;
+  end
+
+  if (block == IDLE_BLOCK) begin
+    if (check_state[c] != RUNNING)
+      return;
+    if (!last_term[c]) begin
+      unexpected_block(c, $sformatf("client %0d slot %0d: idle inside a frame", c, slot));
+      return;
+    end
+    idle_run[c]++;
+    delivered[c]++;
+    if (window_on)
+      window_blocks++;
+    return;
+  end
+
+  tag = block_client(block);
+  seq = block_seq(block);
+  if (tag != c) begin
+    unexpected_block(c, $sformatf("slot %0d (client %0d, group %0d) carries a block of client %0d: %h", slot, c,
+                                  group, tag, block));
+    return;
+  end
+
+  if (sent_queue[c].size() == 0) begin
+    unexpected_block(c, $sformatf("client %0d: block %h was never sent", c, block));
+    return;
+  end
+
+  front_seq = block_seq(sent_queue[c][0].block);
+  gap = seq - front_seq;
+
+  if (gap < 0) begin
+    unexpected_block(c, $sformatf("client %0d: block %0d repeated or out of order (expected %0d)", c, seq,
+                                  front_seq));
+    return;
+  end
+
+  if (gap >= sent_queue[c].size()) begin
+    unexpected_block(c, $sformatf("client %0d: block %h was never sent", c, block));
+    return;
+  end
+
+  if (sent_queue[c][gap].block != block) begin
+    unexpected_block(c, $sformatf("client %0d: block %0d corrupted, got %h expected %h", c, seq, block,
+                                  sent_queue[c][gap].block));
+    return;
+  end
+
+  if (gap > 0 && check_state[c] == RUNNING && !disturb_ok[c])
+    check_fail($sformatf("client %0d: %0d blocks lost before block %0d", c, gap, seq));
+
+  // Blocks skipped on a restart are dropped here
+  for (int i = 0; i < gap; i++)
+    void'(sent_queue[c].pop_front());
+  front = sent_queue[c].pop_front();
+
+  if (check_state[c] == RUNNING && gap == 0) begin
+    if (idle_run[c] > front.idles_before) begin
+      inserted_idles[c] += idle_run[c] - front.idles_before;
+      if (window_on)
+        window_inserted += idle_run[c] - front.idles_before;
+    end else begin
+      deleted_idles[c] += front.idles_before - idle_run[c];
+    end
+  end
+
+  check_state[c] = RUNNING;
+  last_term[c] = block_is_term(block);
+  idle_run[c] = 0;
+  delivered[c]++;
+  if (window_on)
+    window_blocks++;
+endfunction
+
+// ============================================================================
+// FlexE output monitor
+// ============================================================================
+
+// A calendar start sampled at edge t puts group 0 in the cycle launched by
+// edge t + FLEXE_LATENCY, which the bench samples one edge later
+always @(posedge core_clk) begin
+  int group;
+  int sel;
+
+  cycle++;
+
+  if (flexe_cal_start && core_rst_n) begin
+    if (!start_seen) begin
+      valid_due = cycle + FLEXE_LATENCY + 1;
+      valid_expected = 1'b1;
+    end
+    start_edge = cycle;
+    start_seen = 1'b1;
+  end
+
+  group = int'((cycle - start_edge - FLEXE_LATENCY - 1 + 64'd1600) % 16);
+
+  if (!core_rst_n) begin
+    valid_expected = 1'b0;
+    valid_seen = 1'b0;
+    start_seen = 1'b0;
+  end
+
+  if (cycle >= core_reset_edge + 2) begin
+    if (flexe_valid && !(valid_expected && cycle >= valid_due))
+      check_fail("flexe_valid high before the first group 0 after core reset");
+    if (valid_expected && cycle >= valid_due && !flexe_valid)
+      check_fail("flexe_valid low after the first group 0");
+    if (!flexe_valid && flexe_cal_sel)
+      check_fail("flexe_cal_sel high while flexe_valid is low");
+  end
+
+  if (flexe_valid && valid_seen && flexe_cal_sel != last_cal_sel && group != 0)
+    check_fail($sformatf("flexe_cal_sel changed in group %0d", group));
+  last_cal_sel = flexe_cal_sel;
+
+  if (flexe_valid && valid_expected && cycle >= valid_due) begin
+    valid_seen = 1'b1;
+    sel = int'(flexe_cal_sel);
+    for (int p = 0; p < 5; p++)
+      check_slot(5 * group + p, group, flexe_data[66 * p +: 66], sel);
+    if (window_on)
+      window_cycles++;
+  end
+
+  // The calendar start goes in the first cycle after the core reset ends,
+  // which is the second edge after the release
+  if (core_release_req) begin
+    core_release_req = 1'b0;
+    core_rst_n <= 1'b1;
+    cal_start_phase = int'((cycle + 3) % 16);
+  end
+
+  cal_start_drive = cal_start_enable && (((cycle + 1) % 16) == longint'(cal_start_phase));
+  flexe_cal_start <= cal_start_drive;
+end
+
+always @(negedge core_rst_n)
+  core_reset_edge = cycle;
+
+// ============================================================================
+// Helpers for the test sequences
+// ============================================================================
+
+initial begin
+  for (int c = 0; c < 8; c++) begin
+    check_state[c] = WAITING;
+    disturb_ok[c] = 1'b1;
+    garbage_ok[c] = 1'b0;
+    garbage_seen[c] = 0;
+    last_term[c] = 1'b0;
+    idle_run[c] = 0;
+    delivered[c] = 0;
+    inserted_idles[c] = 0;
+    deleted_idles[c] = 0;
+    restarts[c] = 0;
+  end
+  for (int s = 0; s < 80; s++) begin
+    cal_core[0][s] = -1;
+    cal_core[1][s] = -1;
+  end
+end
+
+function automatic bit clients_running(bit [7:0] mask);
+  for (int c = 0; c < 8; c++)
+    if (mask[c] && check_state[c] != RUNNING)
+      return 1'b0;
+  return 1'b1;
+endfunction
+
+function automatic longint delivered_min(bit [7:0] mask);
+  longint least;
+
+  least = 64'h7FFF_FFFF_FFFF_FFFF;
+  for (int c = 0; c < 8; c++)
+    if (mask[c] && delivered[c] < least)
+      least = delivered[c];
+  return least;
+endfunction

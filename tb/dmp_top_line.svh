@@ -1,0 +1,356 @@
+// ============================================================================
+// dmp_top_line.svh  Line generator: clients, GMP mapper, lane frames
+// ============================================================================
+
+// ============================================================================
+// Line format
+// ============================================================================
+
+localparam int          ROWS          = 956;
+localparam int          RING          = 512;
+localparam int          STUFF_PERIOD  = 476;
+localparam logic [31:0] FAS           = 32'hF6F6_2828;
+localparam logic [65:0] IDLE_BLOCK    = {2'b10, 8'h1E, 56'h0};
+localparam logic [65:0] ERROR_BLOCK   = {2'b10, 8'h1E, {8{7'h1E}}};
+
+// Nominal GMP count in millionths of a chunk: 5.0 blocks per core cycle at
+// 80 slots with lanes at exactly 822.3 MHz and the core at 1.25 GHz
+localparam longint      CM_NOMINAL_U  = 64'd93665918;
+localparam longint      CM_UNIT       = 64'd1000000;
+
+typedef struct {
+  logic [65:0] block;
+  int          idles_before;
+} sent_block_t;
+
+// ============================================================================
+// Generator state
+// ============================================================================
+
+int           ts_client      [80];
+int           ts_client_next [80];
+bit           ts_map_pending;
+
+logic [7:0]   cm_current     [80];
+logic [7:0]   cm_next        [80];
+longint       cm_sigma       [80];
+int           cm_error_req   [80];
+int           cm_error_kind  [80];
+
+logic [63:0]  row_ring       [RING][8];
+longint       rows_made;
+logic [63:0]  bip_sum        [8];
+logic [7:0]   bip_last       [8];
+int           fas_bad        [8];
+bit           bip_flip_req   [8];
+logic [7:0]   bip_flip_row   [longint];
+
+logic [191:0] client_bits    [8];
+int           client_nbits   [8];
+bit           client_in_frame[8];
+int           client_data_left[8];
+int           client_idle_left[8];
+int           client_idle_sent[8];
+int           client_seq     [8];
+sent_block_t  sent_queue     [8][$];
+
+int           lane_logical   [8];
+int           lane_skew      [8];
+int           lane_offset    [8];
+longint       lane_row       [8];
+logic [63:0]  lane_word      [8];
+
+// ============================================================================
+// Client 66b streams
+// ============================================================================
+
+function automatic logic [65:0] client_next_block(int c);
+  logic [65:0] block;
+  logic [7:0]  term_type;
+  int          pick;
+
+  if (client_idle_left[c] > 0) begin
+    client_idle_left[c]--;
+    client_idle_sent[c]++;
+    return IDLE_BLOCK;
+  end
+
+  if (!client_in_frame[c]) begin
+    block = {2'b10, 8'h78, 8'(c), 24'(client_seq[c]), 24'($urandom)};
+    client_in_frame[c] = 1'b1;
+    pick = $urandom_range(0, 7);
+    if (pick == 0)
+      client_data_left[c] = $urandom_range(100, 190);
+    else
+      client_data_left[c] = $urandom_range(0, 24);
+  end else if (client_data_left[c] > 0) begin
+    block = {2'b01, 3'(c), 5'b0, 24'(client_seq[c]), 32'($urandom)};
+    client_data_left[c]--;
+  end else begin
+    case ($urandom_range(0, 7))
+      0:       term_type = 8'h87;
+      1:       term_type = 8'h99;
+      2:       term_type = 8'hAA;
+      3:       term_type = 8'hB4;
+      4:       term_type = 8'hCC;
+      5:       term_type = 8'hD2;
+      6:       term_type = 8'hE1;
+      default: term_type = 8'hFF;
+    endcase
+    block = {2'b10, term_type, 8'(c), 24'(client_seq[c]), 24'h0};
+    client_in_frame[c] = 1'b0;
+    client_idle_left[c] = $urandom_range(1, 8);
+  end
+
+  sent_queue[c].push_back('{block, client_idle_sent[c]});
+  client_idle_sent[c] = 0;
+  client_seq[c]++;
+  return block;
+endfunction
+
+function automatic logic [63:0] client_chunk(int c);
+  logic [191:0] word;
+
+  while (client_nbits[c] < 64) begin
+    client_bits[c] = (client_bits[c] << 66) | {126'b0, client_next_block(c)};
+    client_nbits[c] += 66;
+  end
+
+  word = client_bits[c] >> (client_nbits[c] - 64);
+  client_nbits[c] -= 64;
+  client_bits[c] &= (192'b1 << client_nbits[c]) - 192'b1;
+  return word[63:0];
+endfunction
+
+// Block tag: client and sequence number of a start, data or terminate block
+function automatic int block_client(logic [65:0] block);
+  if (block[65:64] == 2'b01)
+    return int'(block[63:61]);
+  return int'(block[55:48]);
+endfunction
+
+function automatic int block_seq(logic [65:0] block);
+  if (block[65:64] == 2'b01)
+    return int'(block[55:32]);
+  return int'(block[47:24]);
+endfunction
+
+function automatic bit block_is_term(logic [65:0] block);
+  if (block[65:64] != 2'b10)
+    return 1'b0;
+  case (block[63:56])
+    8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF: return 1'b1;
+    default:                                                return 1'b0;
+  endcase
+endfunction
+
+// ============================================================================
+// GMP counts
+// ============================================================================
+
+function automatic logic [7:0] cm_step(int t);
+  longint count;
+
+  cm_sigma[t] += CM_NOMINAL_U;
+  count = cm_sigma[t] / CM_UNIT;
+  if (count > 95)
+    count = 95;
+  cm_sigma[t] -= count * CM_UNIT;
+  return 8'(count);
+endfunction
+
+function automatic logic [15:0] cm_field(int t);
+  if (t >= 80)
+    return 16'h0;
+  if (cm_error_kind[t] == 1)
+    return {cm_next[t], ~cm_next[t] ^ 8'h10};
+  if (cm_error_kind[t] == 2)
+    return {8'd96, ~8'd96};
+  return {cm_next[t], ~cm_next[t]};
+endfunction
+
+function automatic bit gmp_data(int index, int cm);
+  return ((index + 1) * cm) % 95 < cm;
+endfunction
+
+// ============================================================================
+// Frame builder
+// ============================================================================
+
+function automatic void frame_start(longint frame);
+  longint base;
+
+  if (ts_map_pending) begin
+    for (int t = 0; t < 80; t++)
+      ts_client[t] = ts_client_next[t];
+    ts_map_pending = 1'b0;
+  end
+
+  // Cm of frame f was sent in frame f-1, Cm of frame f+1 goes out now
+  for (int t = 0; t < 80; t++) begin
+    cm_current[t] = cm_next[t];
+    cm_error_kind[t] = cm_error_req[t];
+    cm_error_req[t] = 0;
+    if (cm_error_kind[t] != 0) begin
+      // The receiver keeps the previous count, so the mapper must use it too
+      cm_next[t] = cm_current[t];
+      cm_sigma[t] += CM_NOMINAL_U - longint'(cm_next[t]) * CM_UNIT;
+    end else begin
+      cm_next[t] = cm_step(t);
+    end
+  end
+
+  for (int lane = 0; lane < 8; lane++) begin
+    bip_last[lane] = bip_sum[lane][63:56] ^ bip_sum[lane][55:48] ^ bip_sum[lane][47:40] ^ bip_sum[lane][39:32]
+                   ^ bip_sum[lane][31:24] ^ bip_sum[lane][23:16] ^ bip_sum[lane][15:8]  ^ bip_sum[lane][7:0];
+    bip_sum[lane] = 64'h0;
+  end
+
+  // Bit errors go only into words that the receiver discards
+  base = frame * ROWS;
+  for (int lane = 3; lane < 8; lane++) begin
+    if (bip_flip_req[lane]) begin
+      bip_flip_req[lane] = 1'b0;
+      if (lane == 3)
+        bip_flip_row[base + 60] |= 8'b1 << lane;
+      else if (lane == 7)
+        bip_flip_row[base + 119] |= 8'b1 << lane;
+      else
+        bip_flip_row[base + 717] |= 8'b1 << lane;
+    end
+  end
+endfunction
+
+function automatic void make_row();
+  logic [63:0] word [8];
+  logic [31:0] fas_word;
+  longint      frame;
+  int          row;
+  int          payload;
+  int          chunk;
+  int          slot_chunk;
+  int          t;
+  int          index;
+  int          k;
+
+  frame = rows_made / ROWS;
+  row = int'(rows_made % ROWS);
+
+  if (row == 0) begin
+    frame_start(frame);
+    for (int lane = 0; lane < 8; lane++) begin
+      fas_word = FAS;
+      if (fas_bad[lane] > 0) begin
+        fas_word = FAS ^ 32'h0010_0000;
+        fas_bad[lane]--;
+      end
+      word[lane] = {fas_word, 8'(frame), 5'b0, 3'(lane), bip_last[lane], 8'h00};
+    end
+  end else if (row == 239 || row == 478 || row == 717) begin
+    k = (row == 239) ? 0 : (row == 478) ? 1 : 2;
+    for (int lane = 0; lane < 8; lane++)
+      for (int q = 0; q < 4; q++)
+        word[lane][63 - 16 * q -: 16] = cm_field(32 * k + 4 * lane + q);
+  end else begin
+    payload = row - 1 - int'(row > 239) - int'(row > 478) - int'(row > 717);
+    for (int lane = 0; lane < 8; lane++) begin
+      chunk = 8 * payload + lane;
+      word[lane] = {$urandom, $urandom};
+      if (chunk % STUFF_PERIOD != STUFF_PERIOD - 1) begin
+        slot_chunk = chunk - chunk / STUFF_PERIOD;
+        t = slot_chunk % 80;
+        index = slot_chunk / 80;
+        if (ts_client[t] >= 0 && gmp_data(index, int'(cm_current[t])))
+          word[lane] = client_chunk(ts_client[t]);
+      end
+    end
+  end
+
+  for (int lane = 0; lane < 8; lane++)
+    bip_sum[lane] ^= word[lane];
+
+  if (bip_flip_row.exists(rows_made)) begin
+    for (int lane = 0; lane < 8; lane++)
+      if (bip_flip_row[rows_made][lane])
+        word[lane][0] = ~word[lane][0];
+    bip_flip_row.delete(rows_made);
+  end
+
+  for (int lane = 0; lane < 8; lane++)
+    row_ring[int'(rows_made % RING)][lane] = word[lane];
+  rows_made++;
+endfunction
+
+// ============================================================================
+// Physical lanes
+// ============================================================================
+
+function automatic logic [63:0] lane_next_word(int i);
+  logic [127:0] pair;
+  longint       n;
+  int           logical;
+
+  n = lane_row[i];
+  lane_row[i]++;
+  while (rows_made <= n)
+    make_row();
+
+  logical = lane_logical[i];
+  pair = {row_ring[int'((n - 1) % RING)][logical], row_ring[int'(n % RING)][logical]};
+  return 64'(pair >> lane_offset[i]);
+endfunction
+
+function automatic void line_setup(longint first_frame, int lead_words, int skew_spread);
+  int order [8];
+  int swap;
+  int pick;
+
+  for (int lane = 0; lane < 8; lane++)
+    order[lane] = lane;
+  for (int lane = 7; lane > 0; lane--) begin
+    pick = $urandom_range(0, lane);
+    swap = order[lane];
+    order[lane] = order[pick];
+    order[pick] = swap;
+  end
+
+  for (int i = 0; i < 8; i++) begin
+    lane_logical[i] = order[i];
+    lane_offset[i] = $urandom_range(0, 63);
+    lane_skew[i] = (skew_spread > 0) ? $urandom_range(0, skew_spread) : 0;
+  end
+  if (skew_spread > 0) begin
+    pick = $urandom_range(0, 7);
+    lane_skew[pick] = 0;
+    lane_skew[(pick + 1 + $urandom_range(0, 6)) % 8] = skew_spread;
+  end
+
+  for (int i = 0; i < 8; i++)
+    lane_row[i] = (first_frame + 1) * ROWS - lead_words - lane_skew[i];
+
+  for (int t = 0; t < 80; t++) begin
+    cm_sigma[t] = longint'($urandom_range(0, 999999));
+    cm_next[t] = cm_step(t);
+    cm_error_req[t] = 0;
+    cm_error_kind[t] = 0;
+  end
+
+  for (int c = 0; c < 8; c++) begin
+    client_nbits[c] = 0;
+    client_bits[c] = '0;
+    client_in_frame[c] = 1'b0;
+    client_idle_left[c] = $urandom_range(1, 8);
+    client_idle_sent[c] = 0;
+    client_seq[c] = 0;
+  end
+
+  for (int lane = 0; lane < 8; lane++) begin
+    bip_sum[lane] = 64'h0;
+    bip_last[lane] = 8'h0;
+    fas_bad[lane] = 0;
+    bip_flip_req[lane] = 1'b0;
+  end
+
+  rows_made = first_frame * ROWS;
+  ts_map_pending = 1'b0;
+endfunction

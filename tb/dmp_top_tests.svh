@@ -1,0 +1,654 @@
+// ============================================================================
+// dmp_top_tests.svh  Test sequences of the top testbench
+// ============================================================================
+
+longint restart_snapshot [8];
+
+function automatic void take_snapshot();
+  for (int c = 0; c < 8; c++)
+    restart_snapshot[c] = restarts[c];
+endfunction
+
+// ============================================================================
+// Settings of each run
+// ============================================================================
+
+function automatic void configure_test();
+  case (test_name)
+    "workload": begin
+      set_sizes(20, 16, 12, 10, 8, 6, 5, 3);
+      build_random_config();
+      set_thresholds(4, 6);
+    end
+    "ppm_plus": begin
+      lane_ppm = 20.0;
+      skew_spread = 82;
+      set_sizes(1, 2, 7, 10, 12, 14, 16, 18);
+      build_random_config();
+      set_thresholds(4, 6);
+    end
+    "ppm_minus": begin
+      lane_ppm = -20.0;
+      skew_spread = 82;
+      set_sizes(2, 1, 18, 16, 14, 12, 10, 7);
+      build_random_config();
+      set_thresholds(5, 7);
+    end
+    "worst_calendar": begin
+      for (int s = 0; s < 80; s++) begin
+        cfg_ts[s] = s % 8;
+        cfg_cal[s] = s % 8;
+      end
+      update_client_mask();
+      set_thresholds(4, 6);
+    end
+    "registers": begin
+      for (int s = 0; s < 80; s++) begin
+        cfg_ts[s] = -1;
+        cfg_cal[s] = -1;
+      end
+      update_client_mask();
+      set_thresholds(4, 6);
+    end
+    default: begin
+      set_sizes(15, 13, 11, 10, 9, 8, 8, 6);
+      skew_spread = 60;
+      build_random_config();
+      set_thresholds(4, 6);
+    end
+  endcase
+endfunction
+
+// ============================================================================
+// Dispatcher
+// ============================================================================
+
+task automatic run_test();
+  case (test_name)
+    "workload":       test_workload();
+    "ppm_plus":       test_ppm();
+    "ppm_minus":      test_ppm();
+    "worst_calendar": test_worst_calendar();
+    "reset_core":     test_reset_core();
+    "reset_lane":     test_reset_lane();
+    "reset_ahb":      test_reset_ahb();
+    "cal_switch":     test_cal_switch();
+    "line_errors":    test_line_errors();
+    "registers":      test_registers();
+    default:          check_fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
+
+// ============================================================================
+// Sustained workload
+// ============================================================================
+
+task automatic test_workload();
+  real    figure;
+  real    start_ns;
+
+  start_traffic("workload");
+  core_cycles(FRAME_CYCLES);
+
+  start_ns = $realtime;
+  window_on = 1'b1;
+  core_cycles(10000);
+  window_on = 1'b0;
+
+  figure = real'(window_blocks - window_inserted) / real'(window_cycles);
+  $display("FIGURE blocks_per_cycle %0.4f", figure);
+  $display("FIGURE window_start_ns %0.1f", start_ns);
+  $display("FIGURE window_end_ns %0.1f", $realtime);
+  if (figure < 4.99)
+    check_fail($sformatf("blocks_per_cycle %0.4f below 4.99", figure));
+
+  expect_status_running();
+  expect_clean_counters();
+  expect_idle_counts();
+  expect_delivery(1000);
+endtask
+
+// ============================================================================
+// Lane clock offset with full skew
+// ============================================================================
+
+task automatic test_ppm();
+  longint seen_inserted;
+
+  start_traffic(test_name);
+  core_cycles(8000);
+
+  expect_status_running();
+  expect_clean_counters();
+  expect_idle_counts();
+  expect_delivery(200);
+
+  seen_inserted = 0;
+  for (int c = 0; c < 8; c++)
+    seen_inserted += inserted_idles[c];
+  if (lane_ppm < 0.0 && seen_inserted == 0)
+    check_fail("no idle was inserted below the insert threshold");
+endtask
+
+// ============================================================================
+// Interleaved calendar, then a one-slot client
+// ============================================================================
+
+task automatic test_worst_calendar();
+  start_traffic("worst calendar");
+  core_cycles(3000);
+
+  // Client 7 keeps TS 7 and slot 7 only
+  for (int s = 0; s < 80; s++) begin
+    if (cfg_cal[s] == 7 && s != 7)
+      cfg_cal[s] = -1;
+    if (cfg_ts[s] == 7 && s != 7)
+      cfg_ts[s] = -1;
+  end
+  update_client_mask();
+  set_thresholds(4, 6);
+
+  take_snapshot();
+  set_disturbed(8'h80);
+  set_garbage(8'h80);
+  program_all();
+  wait_restart(8'h80, restart_snapshot, 8 * FRAME_CYCLES, "one-slot client");
+  core_cycles(4000);
+
+  expect_status_running();
+  expect_delivery(200);
+  reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
+endtask
+
+// ============================================================================
+// Calendar switch with changed owners
+// ============================================================================
+
+task automatic test_cal_switch();
+  bit [7:0] changed;
+  int       moved;
+  int       slots_two   [$];
+  int       slots_three [$];
+
+  start_traffic("calendar switch");
+  core_cycles(2000);
+
+  // Clients 2 and 3 trade three slots, client 5 gives two slots and TSs to 6
+  for (int s = 0; s < 80; s++) begin
+    if (cfg_cal[s] == 2)
+      slots_two.push_back(s);
+    if (cfg_cal[s] == 3)
+      slots_three.push_back(s);
+  end
+  for (int k = 0; k < 3; k++) begin
+    cfg_cal[slots_two[k]] = 3;
+    cfg_cal[slots_three[k]] = 2;
+  end
+  moved = 0;
+  for (int s = 0; s < 80 && moved < 2; s++) begin
+    if (cfg_cal[s] == 5) begin
+      cfg_cal[s] = 6;
+      moved++;
+    end
+  end
+  moved = 0;
+  for (int t = 0; t < 80 && moved < 2; t++) begin
+    if (cfg_ts[t] == 5) begin
+      cfg_ts[t] = 6;
+      moved++;
+    end
+  end
+  update_client_mask();
+  set_thresholds(4, 6);
+
+  changed = 8'b0110_1100;
+  take_snapshot();
+  set_disturbed(changed);
+  set_garbage(8'b0110_0000);
+  program_all();
+  wait_restart(changed, restart_snapshot, 8 * FRAME_CYCLES, "calendar switch");
+  core_cycles(3000);
+
+  for (int c = 0; c < 8; c++)
+    if (!changed[c] && restarts[c] != restart_snapshot[c])
+      check_fail($sformatf("unchanged client %0d stopped", c));
+  expect_status_running();
+  expect_delivery(200);
+  reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
+endtask
+
+// ============================================================================
+// Core reset alone
+// ============================================================================
+
+task automatic test_reset_core();
+  start_traffic("core reset");
+  core_cycles(2000);
+
+  take_snapshot();
+  set_disturbed(client_mask);
+  @(posedge core_clk);
+  #(core_period * 0.3);
+  core_rst_n = 1'b0;
+  core_cycles(24);
+
+  // Release with a calendar start in the first cycle after it
+  core_release_req = 1'b1;
+  wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "core reset");
+  core_cycles(2000);
+
+  expect_status_running();
+  expect_delivery(200);
+endtask
+
+// ============================================================================
+// Lane reset alone
+// ============================================================================
+
+task automatic test_reset_lane();
+  int          lane;
+  realtime     release_time;
+  realtime     lock_time;
+  logic [31:0] status;
+
+  start_traffic("lane reset");
+  core_cycles(2000);
+
+  lane = $urandom_range(0, 7);
+  take_snapshot();
+  set_disturbed(client_mask);
+
+  // Assert 40 words before a marker and release two edges before it, so the
+  // marker is the first word taken when the synchronizer lets go
+  do
+    @(posedge lane_rxclk[lane]);
+  while (lane_row[lane] % ROWS != ROWS - 40);
+  #0.1;
+  lane_rst_n[lane] = 1'b0;
+  do begin
+    @(posedge lane_rxclk[lane]);
+    #0.1;
+  end while (lane_row[lane] % ROWS != ROWS - 1);
+  lane_rst_n[lane] = 1'b1;
+  release_time = $realtime;
+
+  do
+    reg_read(REG_STATUS, status);
+  while (status[lane] && $realtime < release_time + 2000.0);
+  if (status[lane])
+    check_fail($sformatf("lane %0d lock did not drop after its reset", lane));
+
+  do
+    reg_read(REG_STATUS, status);
+  while (!status[lane] && $realtime < release_time + 5.0 * ROWS * lane_period);
+  lock_time = $realtime;
+  $display("%t lane %0d locked %0.1f ns after release", $realtime, lane, lock_time - release_time);
+  if (!status[lane])
+    check_fail($sformatf("lane %0d did not lock again", lane));
+  else if (lock_time < release_time + 2.0 * ROWS * lane_period)
+    check_fail($sformatf("lane %0d locked before its third marker", lane));
+  else if (lock_time > release_time + 2.0 * ROWS * lane_period + 300.0)
+    check_fail($sformatf("lane %0d missed the marker in the first word after reset", lane));
+
+  wait_restart(client_mask, restart_snapshot, 12 * FRAME_CYCLES, "lane reset");
+  core_cycles(1500);
+
+  expect_status_running();
+  expect_delivery(200);
+  reg_expect(REG_IRQ_STATUS, 32'h7, 32'h7);
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
+endtask
+
+// ============================================================================
+// AHB reset alone
+// ============================================================================
+
+// The release is driven with the next address phase, so that phase is
+// sampled by the first edge that sees hresetn high
+task automatic ahb_reset_pulse(input int cycles);
+  @(posedge hclk);
+  hresetn <= 1'b0;
+  repeat (cycles)
+    @(posedge hclk);
+  hresetn <= 1'b1;
+endtask
+
+task automatic test_reset_ahb();
+  logic [31:0] value;
+  bit          error;
+  longint      reset_cycle;
+
+  start_traffic("AHB reset");
+  core_cycles(1500);
+
+  take_snapshot();
+  set_disturbed(client_mask);
+  reset_cycle = cycle;
+
+  // Reset during a write data phase, which completes after release
+  ahb_address(1'b1, REG_IRQ_ENABLE, 3'd2);
+  fork
+    begin
+      #0.2;
+      hresetn = 1'b0;
+      repeat (5)
+        @(posedge hclk);
+      hresetn <= 1'b1;
+    end
+    ahb_data(32'h0000_00A5, value, error);
+  join
+  if (error)
+    check_fail("write held over a reset got ERROR");
+  reg_expect(REG_IRQ_ENABLE, 32'hA5, 32'hFF);
+  reg_expect(REG_LANE_ENABLE, 32'hFF, 32'hFF);
+  reg_expect(REG_TSMAP, 32'h0, 32'hFFFF_FFFF);
+
+  // Write address phase while in reset
+  @(posedge hclk);
+  hresetn <= 1'b0;
+  @(posedge hclk);
+  ahb_address(1'b1, REG_THRESH, 3'd2);
+  fork
+    begin
+      repeat (3)
+        @(posedge hclk);
+      hresetn <= 1'b1;
+    end
+    ahb_data(32'h0040_0010, value, error);
+  join
+  if (error)
+    check_fail("write presented in reset got ERROR");
+  reg_expect(REG_THRESH, 32'h0040_0010, 32'h01FF_01FF);
+
+  // Read address phase while in reset
+  @(posedge hclk);
+  hresetn <= 1'b0;
+  @(posedge hclk);
+  ahb_address(1'b0, REG_THRESH, 3'd2);
+  fork
+    begin
+      repeat (3)
+        @(posedge hclk);
+      hresetn <= 1'b1;
+    end
+    ahb_data(32'h0, value, error);
+  join
+  if (error || value != 32'h01FF_0000)
+    check_fail($sformatf("read presented in reset returned %h", value));
+
+  // Write and read in the first cycle after release
+  ahb_reset_pulse(4);
+  reg_write(REG_IRQ_ENABLE, 32'h5A);
+  reg_expect(REG_IRQ_ENABLE, 32'h5A, 32'hFF);
+  ahb_reset_pulse(4);
+  reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+  // The core drops the configuration and sends error blocks
+  while (cycle < reset_cycle + 400)
+    core_cycles(1);
+  for (int s = 0; s < 80; s++) begin
+    cal_core[0][s] = -1;
+    cal_core[1][s] = -1;
+  end
+  core_cycles(300);
+  reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000);
+
+  program_all();
+  wait_restart(client_mask, restart_snapshot, 8 * FRAME_CYCLES, "AHB reset");
+  core_cycles(1500);
+
+  expect_status_running();
+  expect_delivery(200);
+endtask
+
+// ============================================================================
+// BIP and Cm errors, loss of lane lock
+// ============================================================================
+
+task automatic test_line_errors();
+  int          ts_bad_halves;
+  int          ts_bad_range;
+  int          lane;
+  logic [31:0] status;
+  realtime     start_time;
+
+  start_traffic("line errors");
+  core_cycles(500);
+
+  ts_bad_halves = -1;
+  ts_bad_range = -1;
+  for (int t = 0; t < 80; t++) begin
+    if (cfg_ts[t] >= 0 && ts_bad_halves < 0)
+      ts_bad_halves = t;
+    else if (cfg_ts[t] >= 0 && ts_bad_range < 0)
+      ts_bad_range = t;
+  end
+
+  // Errors in words that carry no client data
+  bip_flip_req[3] = 1'b1;
+  bip_flip_req[5] = 1'b1;
+  cm_error_req[ts_bad_halves] = 1;
+  cm_error_req[ts_bad_range] = 2;
+  core_cycles(FRAME_CYCLES + 200);
+  bip_flip_req[3] = 1'b1;
+  core_cycles(FRAME_CYCLES + FRAME_CYCLES / 2);
+
+  for (int i = 0; i < 8; i++) begin
+    if (lane_logical[i] == 3)
+      reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'd2, 32'hFFFF);
+    else if (lane_logical[i] == 5)
+      reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'd1, 32'hFFFF);
+    else
+      reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'd0, 32'hFFFF);
+  end
+  reg_expect(REG_CM_ERR, 32'd2, 32'hFFFF);
+  reg_expect(REG_UNDERFLOW, 32'd0, 32'hFFFF);
+  reg_expect(REG_IRQ_STATUS, 32'h18, 32'hFF);
+
+  // Interrupt enable, output and clear
+  if (ahb_irq)
+    check_fail("ahb_irq high with no enable");
+  reg_write(REG_IRQ_ENABLE, 32'h10);
+  #(HCLK_PERIOD * 2.0);
+  if (!ahb_irq)
+    check_fail("ahb_irq low with Cm error enabled");
+  reg_write(REG_IRQ_STATUS, 32'h10);
+  reg_expect(REG_IRQ_STATUS, 32'h08, 32'hFF);
+  #(HCLK_PERIOD * 2.0);
+  if (ahb_irq)
+    check_fail("ahb_irq high after clear");
+  reg_write(REG_IRQ_STATUS, 32'h08);
+  reg_expect(REG_IRQ_STATUS, 32'h00, 32'hFF);
+  reg_write(REG_IRQ_ENABLE, 32'hFF);
+
+  // Four bad markers on one lane lose its lock
+  lane = $urandom_range(0, 7);
+  take_snapshot();
+  set_disturbed(client_mask);
+  fas_bad[lane_logical[lane]] = 4;
+  start_time = $realtime;
+  do
+    reg_read(REG_STATUS, status);
+  while (status[lane] && $realtime < start_time + 6.0 * ROWS * lane_period);
+  if (status[lane])
+    check_fail($sformatf("lane %0d kept lock through four bad markers", lane));
+  if (!ahb_irq)
+    check_fail("ahb_irq low after loss of lock");
+
+  wait_restart(client_mask, restart_snapshot, 14 * FRAME_CYCLES, "loss of lock");
+  core_cycles(1000);
+
+  expect_status_running();
+  expect_delivery(200);
+  reg_expect(REG_IRQ_STATUS, 32'h07, 32'hE7);
+endtask
+
+// ============================================================================
+// Register access
+// ============================================================================
+
+task automatic test_registers();
+  logic [31:0] value;
+  logic [31:0] pattern;
+  bit          error;
+  logic [11:0] undefined [9];
+
+  release_resets();
+
+  // Reset values
+  reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+  reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(REG_STATUS, 32'h0, 32'h097F_01FF);
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(REG_LANE_ENABLE, 32'hFF, 32'hFFFF_FFFF);
+  for (int c = 0; c < 8; c++)
+    reg_expect(REG_THRESH + 12'(4 * c), 32'h01FF_0000, 32'hFFFF_FFFF);
+  for (int i = 0; i < 8; i++)
+    reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'h0, 32'hFFFF_FFFF);
+  reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(REG_INSERT, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(REG_DELETE, 32'h0, 32'hFFFF_FFFF);
+  for (int w = 0; w < 10; w++) begin
+    reg_expect(REG_TSMAP + 12'(4 * w), 32'h0, 32'hFFFF_FFFF);
+    reg_expect(REG_CALA + 12'(4 * w), 32'h0, 32'hFFFF_FFFF);
+    reg_expect(REG_CALB + 12'(4 * w), 32'h0, 32'hFFFF_FFFF);
+  end
+
+  // Undefined addresses
+  undefined = '{12'h018, 12'h01C, 12'h070, 12'h0FC, 12'h128, 12'h228, 12'h328, 12'h400, 12'hFFC};
+  foreach (undefined[i]) begin
+    reg_write(undefined[i], 32'hFFFF_FFFF);
+    reg_expect(undefined[i], 32'h0, 32'hFFFF_FFFF);
+  end
+
+  // Read and write
+  reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+  reg_expect(REG_IRQ_ENABLE, 32'hFF, 32'hFFFF_FFFF);
+  reg_write(REG_IRQ_ENABLE, 32'h0000_0055);
+  reg_expect(REG_IRQ_ENABLE, 32'h55, 32'hFFFF_FFFF);
+  reg_write(REG_LANE_ENABLE, 32'hFFFF_FF5A);
+  reg_expect(REG_LANE_ENABLE, 32'h5A, 32'hFFFF_FFFF);
+  reg_write(REG_LANE_ENABLE, 32'hFF);
+  reg_write(REG_CTRL, CTRL_ENABLE);
+  reg_expect(REG_CTRL, CTRL_ENABLE, 32'hFFFF_FFFF);
+  reg_write(REG_CTRL, 32'h0);
+  reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF);
+  for (int c = 0; c < 8; c++) begin
+    reg_write(REG_THRESH + 12'(4 * c), 32'hFFFF_FFFF);
+    reg_expect(REG_THRESH + 12'(4 * c), 32'h01FF_01FF, 32'hFFFF_FFFF);
+    pattern = {7'h0, 9'(37 * c + 5), 7'h0, 9'(53 * c + 11)};
+    reg_write(REG_THRESH + 12'(4 * c), pattern | 32'hFE00_FE00);
+    reg_expect(REG_THRESH + 12'(4 * c), pattern, 32'hFFFF_FFFF);
+  end
+  for (int w = 0; w < 10; w++) begin
+    pattern = $urandom;
+    reg_write(REG_TSMAP + 12'(4 * w), pattern);
+    reg_expect(REG_TSMAP + 12'(4 * w), pattern, 32'hFFFF_FFFF);
+    pattern = $urandom;
+    reg_write(REG_CALB + 12'(4 * w), pattern);
+    reg_expect(REG_CALB + 12'(4 * w), pattern, 32'hFFFF_FFFF);
+  end
+
+  // Read-only registers ignore writes
+  reg_write(REG_ID, 32'h0);
+  reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+  reg_write(REG_STATUS, 32'hFFFF_FFFF);
+  reg_expect(REG_STATUS, 32'h0, 32'h0900_0000);
+  reg_write(REG_CM_ERR, 32'hFFFF);
+  reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF_FFFF);
+  reg_write(REG_INSERT, 32'hFFFF);
+  reg_expect(REG_INSERT, 32'h0, 32'hFFFF_FFFF);
+
+  // Active calendar and transfer size
+  ahb_transfer(1'b1, REG_CALA + 12'h8, 32'h1234_5678, 3'd2, value, error);
+  if (!error)
+    check_fail("write to the active calendar got OKAY");
+  reg_expect(REG_CALA + 12'h8, 32'h0, 32'hFFFF_FFFF);
+  reg_write(REG_IRQ_ENABLE, 32'h0);
+  for (int size = 0; size < 8; size++) begin
+    if (size == 2)
+      continue;
+    ahb_transfer(1'b1, REG_IRQ_ENABLE, 32'hFF, 3'(size), value, error);
+    if (!error)
+      check_fail($sformatf("write with hsize %0d got OKAY", size));
+    ahb_transfer(1'b0, REG_ID, 32'h0, 3'(size), value, error);
+    if (!error)
+      check_fail($sformatf("read with hsize %0d got OKAY", size));
+  end
+  reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF);
+
+  // Rejected apply: the active calendar A has no slot for client 0
+  for (int s = 0; s < 80; s++) begin
+    cfg_ts[s] = -1;
+    cfg_cal[s] = -1;
+  end
+  cfg_ts[4] = 0;
+  cfg_ts[9] = 0;
+  cfg_ts[70] = 0;
+  cfg_cal[3] = 0;
+  cfg_cal[41] = 0;
+  cfg_cal[60] = 0;
+  for (int w = 0; w < 10; w++)
+    reg_write(REG_TSMAP + 12'(4 * w), map_word(cfg_ts, w));
+  reg_write(REG_IRQ_ENABLE, 32'h80);
+  apply_config(1'b0, 1'b0);
+  reg_expect(REG_STATUS, 32'h0800_0000, 32'h0900_0000);
+  reg_expect(REG_CTRL, CTRL_ENABLE, 32'hFFFF_FFFF);
+  reg_expect(REG_IRQ_STATUS, 32'h80, 32'hFF);
+  #(HCLK_PERIOD * 2.0);
+  if (!ahb_irq)
+    check_fail("ahb_irq low after a rejected apply");
+  reg_write(REG_IRQ_STATUS, 32'h80);
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
+  #(HCLK_PERIOD * 2.0);
+  if (ahb_irq)
+    check_fail("ahb_irq high after clear");
+
+  // Rejected switch: calendar B gives client 0 one slot too few
+  cfg_cal[60] = -1;
+  write_inactive_calendar(cfg_cal);
+  cfg_cal[60] = 0;
+  reg_write(REG_CTRL, CTRL_ENABLE | CTRL_SWITCH);
+  wait_ctrl_clear(CTRL_SWITCH, "rejected switch");
+  reg_expect(REG_STATUS, 32'h0800_0000, 32'h0900_0000);
+  reg_expect(REG_IRQ_STATUS, 32'h80, 32'hFF);
+  reg_write(REG_IRQ_STATUS, 32'h80);
+
+  // Apply with switch; a write while the transfer runs is held, then lands
+  write_inactive_calendar(cfg_cal);
+  reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY | CTRL_SWITCH);
+  reg_write(REG_THRESH + 12'h1C, 32'h0011_0022);
+  reg_expect(REG_THRESH + 12'h1C, 32'h0011_0022, 32'hFFFF_FFFF);
+  wait_ctrl_clear(CTRL_APPLY | CTRL_SWITCH, "apply and switch");
+  reg_expect(REG_STATUS, 32'h0100_0000, 32'h0900_0000);
+  reg_expect(REG_CTRL, CTRL_ENABLE, 32'hFFFF_FFFF);
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
+
+  // Calendar B is active now, A is writable
+  ahb_transfer(1'b1, REG_CALB, 32'h1, 3'd2, value, error);
+  if (!error)
+    check_fail("write to the active calendar B got OKAY");
+  reg_expect(REG_CALB, map_word(cfg_cal, 0), 32'hFFFF_FFFF);
+  write_inactive_calendar(cfg_cal);
+  for (int w = 0; w < 10; w++)
+    reg_expect(REG_CALA + 12'(4 * w), map_word(cfg_cal, w), 32'hFFFF_FFFF);
+
+  // Apply alone against the active calendar, then a switch back to A; the
+  // calendar counts as active from the request
+  reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+  wait_ctrl_clear(CTRL_APPLY, "apply");
+  reg_expect(REG_STATUS, 32'h0100_0000, 32'h0900_0000);
+  reg_write(REG_CTRL, CTRL_ENABLE | CTRL_SWITCH);
+  ahb_transfer(1'b1, REG_CALA + 12'h24, 32'h0, 3'd2, value, error);
+  if (!error)
+    check_fail("write to the calendar of a pending switch got OKAY");
+  wait_ctrl_clear(CTRL_SWITCH, "switch");
+  reg_expect(REG_STATUS, 32'h0000_0000, 32'h0900_0000);
+  reg_expect(REG_CALA + 12'h24, map_word(cfg_cal, 9), 32'hFFFF_FFFF);
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
+
+  core_cycles(200);
+endtask
