@@ -58,7 +58,9 @@
       "+test=lock",
       "+test=resets",
       "+test=overflow",
-      "+test=offsets"
+      "+test=offsets",
+      "+test=lane_reset",
+      "+test=fill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,7 +26,7 @@ The symbols used in this document are defined below.
    * - FLEXE_LATENCY
      - Core cycles from the core_clk edge that samples ``flexe_cal_start`` high to the edge that
        launches read group 0 on ``flexe_data``.
-     - 4 core cycles
+     - 3 core cycles
    * - Status delay
      - Longest time from a core event, or a change of core state, to its register bit or count.
      - 32 hclk cycles
@@ -872,7 +872,12 @@ The ports of ``dmp_lane`` are listed below.
      - out
      - 1
      - core_clk
-     - At least one unread word is in the RAM.
+     - At least four unread words are in the RAM (registered flag).
+   * - dsk_backlog
+     - out
+     - 1
+     - core_clk
+     - Running, and more than 32 unread words are in the RAM (registered flag).
    * - dsk_parked
      - out
      - 1
@@ -905,8 +910,10 @@ The ports of ``dmp_lane`` are listed below.
 When ``dsk_rd_en`` is 1 in cycle n, the RAM captures ``rd_addr`` at the edge that ends cycle n and
 ``rd_addr`` advances. The word is valid on ``dsk_rdata`` during cycle n+1, straight from the RAM, and
 is captured by the top at the edge that ends cycle n+1. ``dsk_rd_en`` may be 1 in consecutive cycles.
-It must be 1 only while ``dsk_ready`` is 1 in all partitions. A word written at an edge counts in
-``dsk_ready`` from the cycle after that edge.
+It must be 1 only while ``dsk_ready`` is 1 in all partitions. ``dsk_ready`` promises four unread
+words because the top keeps up to three reads in flight behind its registered copy of the flag. A
+word written at an edge counts in the flags from the cycle after that edge. The top takes the AND of
+the eight ``dsk_backlog`` flags as its deskew backlog, which drives idle deletion at full load.
 
 While the partition is not running, each marker written into the RAM moves ``rd_addr`` to the
 marker's address, and ``dsk_parked`` and ``dsk_mfas`` show it. The first ``dsk_rd_en`` after parking

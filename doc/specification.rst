@@ -134,10 +134,12 @@ stuff when c mod 476 = 475, which gives 16 chunks a frame. Any other chunk has t
 k = c - c / 476 (0 to 7599) and belongs to TS t = k mod 80 as its chunk i = k / 80 (0 to 94). Each TS
 therefore owns 95 chunks a frame, one in every 80 payload chunks.
 
-Chunk i of TS t is data when ((i+1) x Cm) mod 95 < Cm, with the Cm of TS t for this frame, and is GMP
-stuff otherwise. This is the same as an accumulator per TS that starts at 0 in each frame, adds Cm
-for each chunk, and marks the chunk as data and subtracts 95 when the sum reaches 95. Cm of the 95
-chunks of a TS are data in each frame.
+Chunk i of TS t is data when ((i+1) x Cm + A) mod 95 < Cm and is GMP stuff otherwise, with the Cm of
+TS t for this frame and the phase A = (37 x t) mod 95 of TS t. This is the same as an accumulator per
+TS that starts at A in each frame, adds Cm for each chunk, and marks the chunk as data and subtracts
+95 when the sum reaches 95. Exactly Cm of the 95 chunks of a TS are data in each frame. The phase is
+needed because with the stuff of every TS at chunk 0, rows 1 to 10 of the frame would carry no data,
+and the fully loaded banks could not recover the 16.7 core cycles of that gap and the marker row.
 
 2.6 Client stream and 66b blocks
 --------------------------------
@@ -215,13 +217,17 @@ transport network*, and differs from it in the points listed below.
      - Cm in the justification control bytes, protected by CRC-8 (clause 20 and Annex D, Generic
        mapping procedure principles).
      - Cm of each TS in one of three overhead rows, checked with an inverted copy.
+   * - GMP stuff positions
+     - Data when (j x Cm) mod Pserver < Cm, with no offset between tributary slots (Annex D).
+     - A phase of (37 x t) mod 95 added for TS t, which spreads the stuff chunks of the 80 TS over
+       the frame.
    * - GMP period
      - The tributary slot multiframe.
      - One frame.
 
-The 8-byte chunks and the spread overhead keep the arrivals of each client smooth (section 4.5),
-and the one-frame GMP period lets a client lock within a few frames so that a testbench run stays
-short.
+The 8-byte chunks, the spread overhead and the GMP phase keep the arrivals of each client smooth
+(section 4.5), and the one-frame GMP period lets a client lock within a few frames so that a
+testbench run stays short.
 
 
 3 Units and pipeline
@@ -536,8 +542,8 @@ At full load each bank writes one block per cycle on average, so a write queue h
 rate with which to drain a burst. The bound of section 3.5 therefore holds only if the arrivals are
 smooth before the bound starts. Three measures make them so.
 
-1. TS chunks are 8 bytes and the overhead rows and fixed stuff are spread, so no client receives a
-   long run of chunks. A client of one TS receives one chunk about once in 15 cycles.
+1. TS chunks are 8 bytes and the overhead rows, fixed stuff and GMP stuff are spread, so no client
+   receives a long run of chunks. A client of one TS receives one chunk about once in 15 cycles.
 2. The bank of each block is chosen at placement among the free banks of its row by write-queue
    level (section 4.2), so the blocks of several clients spread over the five banks.
 3. The deskew control issues a row only when the blocks already queued, the predicted blocks of the

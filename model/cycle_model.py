@@ -28,6 +28,8 @@ BANKS             = 5
 VISITS            = 4
 DESKEW_WORDS      = 128
 
+ALL_BANKS         = (1 << BANKS) - 1
+
 # Client rate that matches its slot reads exactly at 0 ppm (93.665 for these clocks)
 CM_MEAN           = FRAME_CYCLES / GROUPS * 66.0 / 64.0
 
@@ -37,7 +39,8 @@ class Config:
     frames:             int   = 24
     ppm:                float = 0.0
     front_latency:      int   = 6
-    queue_limit:        int   = 56
+    pace_limit:         int   = 55
+    feedback_delay:     int   = 1
     bank_limit:         int   = 5
     lead_min:           int   = 8
     lead_start:         int   = 32
@@ -45,12 +48,11 @@ class Config:
     backlog_rule:       bool  = True
     skew_cycles:        float = 125.0
     eb_latency:         int   = 4
-    scheme:             str   = "permutation"
+    scheme:             str   = "pool"
     pacing:             str   = "total"
     start:              str   = "lock"
     remainders:         str   = "random"
     cm_phase:           str   = "spread"
-    gmp_spread:         bool  = False
     lock_blocks:        int   = 64
     measure_from_frame: int   = 3
     insert_threshold:   object = None
@@ -203,6 +205,27 @@ class Client:
         return index
 
 # ============================================================================
+# Write-time bank matching
+# ============================================================================
+
+def match_banks(pending, row_used):
+    """Block written by each bank this cycle, from the pending blocks in age order."""
+    free = [ALL_BANKS & ~row_used[block.row] for block in pending]
+    forced = [index for index, banks in enumerate(free) if banks & (banks - 1) == 0]
+    others = [index for index, banks in enumerate(free) if banks & (banks - 1) != 0]
+    order = forced + others
+
+    chosen = [None] * BANKS
+    taken = set()
+    for bank in range(BANKS):
+        for index in order:
+            if index not in taken and free[index] >> bank & 1:
+                chosen[bank] = pending[index]
+                taken.add(index)
+                break
+    return chosen
+
+# ============================================================================
 # Model
 # ============================================================================
 
@@ -237,16 +260,18 @@ class CycleModel:
         self.frame_rows = {}
 
         # Block buffer
-        self.entries   = [[None] * VISITS for _ in range(SLOTS)]
-        self.row_used  = [0] * (GROUPS * VISITS)
-        self.queues    = [collections.deque() for _ in range(BANKS)]
-        self.rotate    = 0
+        self.entries     = [[None] * VISITS for _ in range(SLOTS)]
+        self.row_used    = [0] * (GROUPS * VISITS)
+        self.queues      = [collections.deque() for _ in range(BANKS)]
+        self.pool        = []
+        self.rotate      = 0
 
         # Pipeline and deskew
-        self.rows_issued   = 0
-        self.pipeline      = collections.deque()
-        self.queued_last   = 0
-        self.backlog_flag  = False
+        self.rows_issued     = 0
+        self.pipeline        = collections.deque()
+        self.issued_rows     = collections.deque()
+        self.pending_history = collections.deque([0] * config.feedback_delay, maxlen=config.feedback_delay)
+        self.backlog_flag    = False
 
         # Figures
         self.wait_histogram    = collections.Counter()
@@ -283,7 +308,7 @@ class CycleModel:
             return []
         if frame not in self.frame_rows:
             table = [self.cm[ts][frame] for ts in range(lf.TS_COUNT)]
-            self.frame_rows[frame] = [lf.row_data_clients(r, table, self.ts_map, self.config.gmp_spread) for r in range(lf.ROWS)]
+            self.frame_rows[frame] = [lf.row_data_clients(r, table, self.ts_map) for r in range(lf.ROWS)]
             self.frame_rows.pop(frame - 2, None)
         return self.frame_rows[frame][row]
 
@@ -390,13 +415,18 @@ class CycleModel:
                 counts[client.slots[index % client.size] % BANKS] += 1
         return counts
 
-    def may_issue(self, clients_of_row):
+    def may_issue(self, clients_of_row, cycle):
         config = self.config
         if config.pacing == "none":
             return True, None
         if config.pacing == "total":
-            in_flight = sum(entry[1] for entry in self.pipeline)
-            return self.queued_last + in_flight + len(clients_of_row) <= config.queue_limit, None
+            # The unwritten count is feedback_delay cycles old, so every row placed since is still counted as predicted
+            placed_by = cycle - config.feedback_delay
+            while self.issued_rows and self.issued_rows[0][0] + config.front_latency <= placed_by:
+                self.issued_rows.popleft()
+            in_flight = sum(predicted for _, predicted in self.issued_rows)
+            unwritten = self.pending_history[0]
+            return unwritten + in_flight + len(clients_of_row) <= config.pace_limit, None
         counts = self.bank_prediction(clients_of_row)
         for bank in range(BANKS):
             in_flight = sum(entry[2][bank] for entry in self.pipeline)
@@ -408,11 +438,36 @@ class CycleModel:
     # Main loop
     # ------------------------------------------------------------------------
 
+    def select_writes(self, cycle):
+        """Block each bank writes at the end of this cycle, or None."""
+        if self.config.scheme != "pool":
+            chosen = [None] * BANKS
+            for bank in range(BANKS):
+                queue = self.queues[bank]
+                while queue and queue[0].written == -1:
+                    queue.popleft()
+                if queue and queue[0].ready <= cycle:
+                    chosen[bank] = queue.popleft()
+            return chosen
+
+        self.pool = [block for block in self.pool if block.written != -1]
+        ready = [block for block in self.pool if block.ready <= cycle]
+        chosen = match_banks(ready, self.row_used)
+        for bank, block in enumerate(chosen):
+            if block is None:
+                continue
+            assert not self.row_used[block.row] & (1 << bank), "bank already used in read row"
+            self.row_used[block.row] |= 1 << bank
+            block.bank = bank
+        taken = {id(block) for block in chosen if block is not None}
+        self.pool = [block for block in self.pool if id(block) not in taken]
+        return chosen
+
     def run(self):
         config = self.config
         cycles = int(config.frames * FRAME_CYCLES)
         measure_start = int(config.measure_from_frame * FRAME_CYCLES)
-        front = config.front_latency + 1
+        front = config.front_latency
         self.bank_queued_last = [0] * BANKS
         slowest = max(range(lf.LANES), key=lambda lane: self.lane_offset[lane])
         fastest = min(range(lf.LANES), key=lambda lane: self.lane_offset[lane])
@@ -448,40 +503,41 @@ class CycleModel:
             self.row_used[row] = 0
 
             # Bank writes
-            for bank in range(BANKS):
-                queue = self.queues[bank]
-                if self.rows_held and not (queue and queue[0].ready <= cycle):
-                    self.lost_writes += 1
-                if queue and queue[0].ready <= cycle:
-                    block = queue.popleft()
-                    if block.written == -1:
-                        continue
-                    block.written = cycle
-                    self.wait_histogram[cycle - block.ready] += 1
+            for block in self.select_writes(cycle):
+                if block is None:
+                    if self.rows_held:
+                        self.lost_writes += 1
+                    continue
+                block.written = cycle
+                self.wait_histogram[cycle - block.ready] += 1
 
-                    # RAM read edge is the end of the issue cycle, bank write edge the end of this one
-                    latency = cycle - block.issue
-                    if latency > self.max_latency:
-                        self.max_latency = latency
+                # RAM address edge ends the issue cycle, bank write edge ends this one
+                latency = cycle - block.issue
+                if latency > self.max_latency:
+                    self.max_latency = latency
 
             # Placement of the row that left the front pipeline
             if self.pipeline and self.pipeline[0][0] + front == cycle:
                 issue, _, counts, clients_of_row, blocks = self.pipeline.popleft()
                 if blocks is None:
                     blocks = self.process_row(clients_of_row, issue, cycle)
-                pending = [0] * BANKS
                 for block in blocks:
-                    bank = self.choose_bank(block, pending)
                     block.ready = cycle + 1
-                    pending[bank] += 1
-                for block in blocks:
-                    self.queues[block.bank].append(block)
+                if config.scheme == "pool":
+                    self.pool.extend(blocks)
+                else:
+                    pending = [0] * BANKS
+                    for block in blocks:
+                        bank = self.choose_bank(block, pending)
+                        pending[bank] += 1
+                    for block in blocks:
+                        self.queues[block.bank].append(block)
 
             # Deskew row issue
             available = self.words_written(slowest, cycle - 1)
             if available > self.rows_issued:
                 clients_of_row = self.row_clients(self.rows_issued)
-                allowed, counts = self.may_issue(clients_of_row)
+                allowed, counts = self.may_issue(clients_of_row, cycle)
                 if allowed:
                     blocks = None
                     if config.pacing == "bank":
@@ -490,6 +546,7 @@ class CycleModel:
                         for block in blocks:
                             counts[block.slot % BANKS] += 1
                     self.pipeline.append((cycle, len(clients_of_row), counts, clients_of_row, blocks))
+                    self.issued_rows.append((cycle, len(clients_of_row)))
                     self.rows_issued += 1
                 else:
                     self.stall_cycles += 1
@@ -513,10 +570,11 @@ class CycleModel:
                 frame_count = 0
                 frame_mark += FRAME_CYCLES
 
-            # Queue state for the next cycle's pacing
-            self.queued_last = sum(len(queue) for queue in self.queues)
+            # Unwritten blocks for the pacing of later cycles
+            queued = len(self.pool) + sum(len(queue) for queue in self.queues)
+            self.pending_history.append(queued)
             self.bank_queued_last = [len(queue) for queue in self.queues]
-            self.max_queued = max(self.max_queued, self.queued_last)
+            self.max_queued = max(self.max_queued, queued)
             self.max_bank_queue = max(self.max_bank_queue, max(self.bank_queued_last))
 
             # Filtered fill
@@ -628,39 +686,36 @@ def run_jobs(jobs, threads):
         return pool.map(execute, jobs)
 
 
-def table_jobs(frames):
+def table_jobs(frames, limit):
     jobs = []
     for name in CALENDARS:
-        jobs.append((name + " G.709 stuff", name, Config(frames=frames)))
-    for name in CALENDARS:
         for ppm in RATES:
-            jobs.append((name + " spread stuff", name, Config(frames=frames, ppm=ppm, gmp_spread=True)))
+            jobs.append((name, name, Config(frames=frames, ppm=ppm, pace_limit=limit)))
     return jobs
 
 
-def bank_table_jobs(frames):
-    worst = dict(frames=frames, start="aligned", remainders="equal", cm_phase="equal")
+def bank_table_jobs(frames, limit):
+    worst = dict(frames=frames, start="aligned", remainders="equal", cm_phase="equal", pace_limit=limit)
     jobs = []
     for name in ("interleave", "firstpos"):
         jobs.append((name + " static paced", name, Config(scheme="static", pacing="bank", **worst)))
         jobs.append((name + " static unpaced", name, Config(scheme="static", pacing="none", **worst)))
-        jobs.append((name + " permutation", name, Config(**worst)))
-        jobs.append((name + " permutation spread", name, Config(gmp_spread=True, **worst)))
+        jobs.append((name + " placement choice", name, Config(scheme="permutation", **worst)))
+        jobs.append((name + " write-time pool", name, Config(scheme="pool", **worst)))
     return jobs
 
 
-def backlog_jobs(frames):
+def backlog_jobs(frames, limit):
     jobs = []
     for name in ("single80", "blocks8x10"):
-        for spread in (True, False):
-            for rule in (True, False):
-                label = "{} {} {}".format(name, "spread" if spread else "G.709", "flag" if rule else "noflag")
-                jobs.append((label, name, Config(frames=frames, ppm=20.0, gmp_spread=spread, backlog_rule=rule)))
+        for rule in (True, False):
+            label = "{} {}".format(name, "flag" if rule else "noflag")
+            jobs.append((label, name, Config(frames=frames, ppm=20.0, backlog_rule=rule, pace_limit=limit)))
 
     # A tenfold offset builds within one run the backlog that +20 ppm builds over ten
     for rule in (True, False):
-        label = "single80 spread {} x10".format("flag" if rule else "noflag")
-        jobs.append((label, "single80", Config(frames=frames, ppm=200.0, gmp_spread=True, backlog_rule=rule)))
+        label = "single80 {} x10".format("flag" if rule else "noflag")
+        jobs.append((label, "single80", Config(frames=frames, ppm=200.0, backlog_rule=rule, pace_limit=limit)))
     return jobs
 
 
@@ -677,19 +732,20 @@ def main(argv):
     parser.add_argument("report", choices=("table", "banks", "backlog"))
     parser.add_argument("--frames", type=int, default=None)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--limit", type=int, default=Config.pace_limit)
     arguments = parser.parse_args(argv)
 
     if arguments.report == "table":
         frames = arguments.frames or 40
-        results = run_jobs(table_jobs(frames), arguments.threads)
+        results = run_jobs(table_jobs(frames, arguments.limit), arguments.threads)
     elif arguments.report == "banks":
         frames = arguments.frames or 12
-        results = run_jobs(bank_table_jobs(frames), arguments.threads)
+        results = run_jobs(bank_table_jobs(frames, arguments.limit), arguments.threads)
     else:
         frames = arguments.frames or 200
-        results = run_jobs(backlog_jobs(frames), arguments.threads)
+        results = run_jobs(backlog_jobs(frames, arguments.limit), arguments.threads)
 
-    print("frames {}  cycles {}".format(frames, int(frames * FRAME_CYCLES)))
+    print("frames {}  cycles {}  pacing limit {}".format(frames, int(frames * FRAME_CYCLES), arguments.limit))
     print(format_header())
     for label, ppm, result in results:
         print(format_row(label, ppm, result))

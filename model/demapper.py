@@ -66,9 +66,8 @@ class BlockExtractor:
 # ============================================================================
 
 class Demapper:
-    def __init__(self, ts_map, spread=False):
+    def __init__(self, ts_map):
         self.ts_map      = list(ts_map)
-        self.spread      = spread
         self.current     = None
         self.next        = [0] * lf.TS_COUNT
         self.frames      = 0
@@ -137,7 +136,7 @@ class Demapper:
             ts = lf.CHUNK_TS[chunk]
             if ts < 0 or self.ts_map[ts] is None:
                 continue
-            if lf.gmp_is_data(lf.CHUNK_INDEX[chunk], self.current[ts], lf.gmp_start(ts, self.spread)):
+            if lf.gmp_is_data(ts, lf.CHUNK_INDEX[chunk], self.current[ts]):
                 self.clients[self.ts_map[ts]].push(words[lane])
 
     def blocks(self, client):

@@ -51,20 +51,18 @@ for _chunk in range(CHUNKS):
 # GMP data rule
 # ============================================================================
 
-def gmp_is_data(index, cm, start=0):
-    return ((index + 1) * cm + start) % TS_CHUNKS < cm
+# The phase keeps the stuff chunks of the 80 TSs apart. Without it every TS
+# stuffs at chunk 0 and rows 1 to 10 of the frame carry no data.
+def gmp_phase(ts):
+    return (37 * ts) % TS_CHUNKS
 
 
-def gmp_data_mask(cm, start=0):
-    return [gmp_is_data(index, cm, start) for index in range(TS_CHUNKS)]
+def gmp_is_data(ts, index, cm):
+    return ((index + 1) * cm + gmp_phase(ts)) % TS_CHUNKS < cm
 
 
-GMP_MASK = [gmp_data_mask(cm) for cm in range(TS_CHUNKS + 1)]
-
-
-def gmp_start(ts, spread):
-    """Accumulator start value of a TS: 0, or the TS number when spread."""
-    return (37 * ts) % TS_CHUNKS if spread else 0
+def gmp_data_mask(ts, cm):
+    return [gmp_is_data(ts, index, cm) for index in range(TS_CHUNKS)]
 
 
 def cm_sigma_delta(mean, frames, phase=0.0):
@@ -78,7 +76,7 @@ def cm_sigma_delta(mean, frames, phase=0.0):
     return counts
 
 
-def row_data_clients(row, cm_table, ts_map, spread=False):
+def row_data_clients(row, cm_table, ts_map):
     """Clients of the data chunks of one frame row, in stream order."""
     payload = PAYLOAD_INDEX[row]
     if payload is None:
@@ -92,11 +90,7 @@ def row_data_clients(row, cm_table, ts_map, spread=False):
         client = ts_map[ts]
         if client is None:
             continue
-        if spread:
-            data = gmp_is_data(CHUNK_INDEX[chunk], cm_table[ts], gmp_start(ts, True))
-        else:
-            data = GMP_MASK[cm_table[ts]][CHUNK_INDEX[chunk]]
-        if data:
+        if gmp_is_data(ts, CHUNK_INDEX[chunk], cm_table[ts]):
             clients.append(client)
     return clients
 
@@ -189,10 +183,9 @@ def ethernet_blocks(seed, idle_first=0):
 class GmpMapper:
     """Maps client 66b block streams into the data chunks of each frame."""
 
-    def __init__(self, ts_map, sources, cm_mean=CM_NOMINAL, spread=False, cm_override=None):
+    def __init__(self, ts_map, sources, cm_mean=CM_NOMINAL, cm_override=None):
         self.ts_map  = list(ts_map)
         self.sources = sources
-        self.spread  = spread
         self.buffer  = {client: 0 for client in sources}
         self.count   = {client: 0 for client in sources}
         self.sent    = {client: [] for client in sources}
@@ -235,7 +228,7 @@ class GmpMapper:
             ts = CHUNK_TS[chunk]
             word = 0
             if ts >= 0 and self.ts_map[ts] is not None:
-                if gmp_is_data(CHUNK_INDEX[chunk], table[ts], gmp_start(ts, self.spread)):
+                if gmp_is_data(ts, CHUNK_INDEX[chunk], table[ts]):
                     word = self.take_chunk(self.ts_map[ts])
             words.append(word)
         return words

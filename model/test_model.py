@@ -14,16 +14,16 @@ import line_format as lf
 # Helpers
 # ============================================================================
 
-def build(ts_map, frames, spread=False, override=None, seed=0):
+def build(ts_map, frames, override=None, seed=0):
     clients = sorted({client for client in ts_map if client is not None})
     sources = {client: lf.ethernet_blocks(seed + client) for client in clients}
-    mapper = lf.GmpMapper(ts_map, sources, spread=spread, cm_override=override)
+    mapper = lf.GmpMapper(ts_map, sources, cm_override=override)
     builder = lf.FrameBuilder(mapper, mfas=0xFE)
     return mapper, [builder.next_frame() for _ in range(frames)]
 
 
-def demap(ts_map, frames, spread=False):
-    demapper = dm.Demapper(ts_map, spread=spread)
+def demap(ts_map, frames):
+    demapper = dm.Demapper(ts_map)
     for rows in frames:
         demapper.frame(rows)
     return demapper
@@ -60,20 +60,28 @@ def test_chunk_map_counts():
     assert per_ts == [lf.TS_CHUNKS] * lf.TS_COUNT
 
 
-@pytest.mark.parametrize("start", [0, 1, 37, 94])
-def test_gmp_rule_gives_exactly_cm_data_chunks(start):
+@pytest.mark.parametrize("ts", range(lf.TS_COUNT))
+def test_gmp_rule_gives_exactly_cm_data_chunks(ts):
     for cm_value in range(lf.TS_CHUNKS + 1):
-        mask = lf.gmp_data_mask(cm_value, start)
+        mask = lf.gmp_data_mask(ts, cm_value)
         assert sum(mask) == cm_value
 
         # Accumulator form
-        accumulator = start
+        accumulator = (37 * ts) % lf.TS_CHUNKS
         for index in range(lf.TS_CHUNKS):
             accumulator += cm_value
             data = accumulator >= lf.TS_CHUNKS
             if data:
                 accumulator -= lf.TS_CHUNKS
             assert data == mask[index]
+
+
+@pytest.mark.parametrize("cm_value", [93, 94])
+def test_gmp_phase_leaves_no_empty_payload_row(cm_value):
+    table = [cm_value] * lf.TS_COUNT
+    for row in range(lf.ROWS):
+        if lf.PAYLOAD_INDEX[row] is not None:
+            assert len(lf.row_data_clients(row, table, MAPS["single"])) >= 6, "row {}".format(row)
 
 
 def test_cm_sigma_delta_average():
@@ -122,12 +130,11 @@ def test_bip_value():
 # Reference demapper against the mapper
 # ============================================================================
 
-@pytest.mark.parametrize("spread", [False, True])
 @pytest.mark.parametrize("name", sorted(MAPS))
-def test_demapper_recovers_client_streams(name, spread):
+def test_demapper_recovers_client_streams(name):
     ts_map = MAPS[name]
-    mapper, frames = build(ts_map, 3, spread=spread, seed=len(name))
-    demapper = demap(ts_map, frames, spread=spread)
+    mapper, frames = build(ts_map, 3, seed=len(name))
+    demapper = demap(ts_map, frames)
     for client in sorted({c for c in ts_map if c is not None}):
         received = demapper.blocks(client)
         sent = mapper.sent[client]
@@ -204,7 +211,7 @@ def test_case_file_decodes():
             ts = lf.CHUNK_TS[chunk]
             if ts < 0 or ts_map[ts] is None:
                 continue
-            if lf.gmp_is_data(lf.CHUNK_INDEX[chunk], cm_now[ts]):
+            if lf.gmp_is_data(ts, lf.CHUNK_INDEX[chunk], cm_now[ts]):
                 stream = streams[ts_map[ts]]
                 stream[0] = (stream[0] << 64) | rows[row][lane]
                 stream[1] += 64
@@ -225,25 +232,22 @@ def cycle_results():
     results = {}
     for name in cm.CALENDARS:
         for ppm in cm.RATES:
-            for spread in (False, True):
-                config = cm.Config(frames=CYCLE_FRAMES, ppm=ppm, gmp_spread=spread)
-                results[(name, ppm, spread)] = cm.run_case(name, config)
+            config = cm.Config(frames=CYCLE_FRAMES, ppm=ppm)
+            results[(name, ppm)] = cm.run_case(name, config)
     return results
 
 
-@pytest.mark.parametrize("spread", [False, True], ids=["g709_stuff", "spread_stuff"])
 @pytest.mark.parametrize("ppm", cm.RATES)
 @pytest.mark.parametrize("name", list(cm.CALENDARS))
-def test_deskew_read_to_bank_write_within_12_cycles(cycle_results, name, ppm, spread):
-    result = cycle_results[(name, ppm, spread)]
+def test_deskew_read_to_bank_write_within_12_cycles(cycle_results, name, ppm):
+    result = cycle_results[(name, ppm)]
     assert result["max_latency"] <= 12
 
 
-@pytest.mark.parametrize("spread", [False, True], ids=["g709_stuff", "spread_stuff"])
 @pytest.mark.parametrize("ppm", cm.RATES)
 @pytest.mark.parametrize("name", list(cm.CALENDARS))
-def test_no_block_lost(cycle_results, name, ppm, spread):
-    result = cycle_results[(name, ppm, spread)]
+def test_no_block_lost(cycle_results, name, ppm):
+    result = cycle_results[(name, ppm)]
     assert result["underflow"] == 0
     assert result["overflow"] == 0
     assert result["deskew_overflow"] is None
@@ -257,7 +261,52 @@ def test_static_table_stalls_interleaved_calendar():
     assert result["rows_issued"] < 2 * lf.ROWS
 
 
-def test_permutation_keeps_issuing_interleaved_calendar():
-    config = cm.Config(frames=4, start="aligned", remainders="equal", cm_phase="equal")
+@pytest.mark.parametrize("scheme", ["permutation", "pool"])
+def test_free_bank_choice_keeps_issuing_interleaved_calendar(scheme):
+    config = cm.Config(frames=4, scheme=scheme, start="aligned", remainders="equal", cm_phase="equal")
     result = cm.run_case("interleave", config)
     assert result["rows_issued"] > 3 * lf.ROWS
+
+# ============================================================================
+# Write-time bank matching
+# ============================================================================
+
+class PendingBlock:
+    def __init__(self, row):
+        self.row = row
+
+
+def test_matching_serves_forced_block_before_older_block():
+    row_used = [0] * (cm.GROUPS * cm.VISITS)
+    row_used[1] = 0b11110
+    older = PendingBlock(0)
+    forced = PendingBlock(1)
+    chosen = cm.match_banks([older, forced], row_used)
+    assert chosen[0] is forced
+    assert older in chosen
+
+
+def test_matching_serves_oldest_block_first():
+    row_used = [0] * (cm.GROUPS * cm.VISITS)
+    row_used[0] = 0b11110
+    row_used[1] = 0b11110
+    older = PendingBlock(0)
+    newer = PendingBlock(1)
+    chosen = cm.match_banks([older, newer], row_used)
+    assert chosen == [older, None, None, None, None]
+
+
+def test_matching_leaves_bank_idle_only_when_no_block_can_use_it():
+    rng = random.Random(11)
+    rows = cm.GROUPS * cm.VISITS
+    for _ in range(2000):
+        row_used = [rng.randrange(cm.ALL_BANKS) for _ in range(rows)]
+        pending = [PendingBlock(rng.randrange(rows)) for _ in range(rng.randint(0, 12))]
+        chosen = cm.match_banks(pending, row_used)
+        taken = [block for block in chosen if block is not None]
+        assert len(taken) == len(set(map(id, taken)))
+        for bank, block in enumerate(chosen):
+            if block is not None:
+                assert not row_used[block.row] >> bank & 1
+            else:
+                assert all(row_used[other.row] >> bank & 1 for other in pending if other not in taken)

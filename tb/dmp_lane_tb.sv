@@ -34,6 +34,7 @@ module dmp_lane_tb;
   logic        dsk_realign;
   logic [63:0] dsk_rdata;
   logic        dsk_ready;
+  logic        dsk_backlog;
   logic        dsk_parked;
   logic [7:0]  dsk_mfas;
   logic        sts_lock;
@@ -56,6 +57,7 @@ module dmp_lane_tb;
     .dsk_realign  (dsk_realign),
     .dsk_rdata    (dsk_rdata),
     .dsk_ready    (dsk_ready),
+    .dsk_backlog  (dsk_backlog),
     .dsk_parked   (dsk_parked),
     .dsk_mfas     (dsk_mfas),
     .sts_lock     (sts_lock),
@@ -90,7 +92,13 @@ module dmp_lane_tb;
   realtime     lock_fall_time = 0.0;
   bit          realign_req   = 1'b0;
   bit          single_read   = 1'b0;
+  bit          read_strobe   = 1'b0;
   bit          first_read_edge = 1'b0;
+  longint      lane_reset_edge = 0;
+  bit          lane_reset_seen = 1'b0;
+  longint      fresh_row     = 0;
+  longint      resync_low    = -1;
+  longint      resync_high   = -1;
 
   longint      rows_made     = 253 * ROWS;
   longint      lane_row      = 254 * ROWS - 60;
@@ -216,10 +224,31 @@ module dmp_lane_tb;
   // Deskew reads and status monitor
   // ==========================================================================
 
-  assign dsk_rd_en = (read_on || single_read) && dsk_ready;
+  // A strobe gives one read without looking at dsk_ready
+  assign dsk_rd_en = ((read_on || single_read) && dsk_ready) || read_strobe;
 
   always @(posedge core_clk) begin
     core_cycle++;
+
+    // A lane reset ends running once it has reached the core side
+    if (lane_reset_seen && core_cycle >= lane_reset_edge + 2) begin
+      lane_reset_seen = 1'b0;
+      read_running = 1'b0;
+    end
+
+    // First word after the lane stopped and locked again while running
+    if (check_pending && resync_low >= 0) begin
+      expect_row = -1;
+      for (longint row = resync_low; row <= resync_high && row < rows_made; row++)
+        if (expect_row < 0 && word_ring[int'(row % RING)] == dsk_rdata)
+          expect_row = row;
+      if (expect_row < 0) begin
+        check_fail($sformatf("first read after relock returned %h, not row %0d or %0d", dsk_rdata,
+                             resync_low, resync_high));
+        expect_row = resync_low;
+      end
+      resync_low = -1;
+    end
 
     // Read data of the previous cycle's strobe
     if (check_pending) begin
@@ -238,6 +267,8 @@ module dmp_lane_tb;
     if (dsk_rd_en && core_rst_n && !read_running) begin
       if (!dsk_parked)
         check_fail("first read without parking");
+      else if (marker_row[dsk_mfas] < fresh_row)
+        check_fail($sformatf("first read from MFAS %0d, a marker from before the lane reset", dsk_mfas));
       expect_row = marker_row[dsk_mfas];
       read_running = 1'b1;
       first_read_edge = 1'b1;
@@ -277,6 +308,11 @@ module dmp_lane_tb;
     read_running = 1'b0;
   end
 
+  always @(negedge lane_rst_n) begin
+    lane_reset_edge = core_cycle;
+    lane_reset_seen = 1'b1;
+  end
+
   // ==========================================================================
   // Sequences
   // ==========================================================================
@@ -307,6 +343,25 @@ module dmp_lane_tb;
     end while (lane_row % ROWS != ROWS - 1);
     lane_rst_n = 1'b1;
     frame = (lane_row + 1) / ROWS;
+    fresh_row = frame * ROWS;
+  endtask
+
+  // Reads in consecutive cycles, whatever dsk_ready shows
+  task automatic strobe_reads(input int count);
+    @(posedge core_clk);
+    #0.1;
+    read_strobe = 1'b1;
+    repeat (count)
+      @(posedge core_clk);
+    #0.1;
+    read_strobe = 1'b0;
+  endtask
+
+  task automatic expect_flags(input int unread, input string what);
+    if (dsk_ready != (unread >= 4))
+      check_fail($sformatf("%s: dsk_ready %0d with %0d unread words", what, dsk_ready, unread));
+    if (dsk_backlog != (unread > 32))
+      check_fail($sformatf("%s: dsk_backlog %0d with %0d unread words", what, dsk_backlog, unread));
   endtask
 
   // Lock must come with the third good marker, counting the first one
@@ -503,6 +558,87 @@ module dmp_lane_tb;
     read_words(200, "enable");
   endtask
 
+  // Lane reset in mid-traffic with reads going on and no dsk_realign
+  task automatic test_lane_reset();
+    longint first_frame;
+
+    start_lane("lane reset");
+    read_words(ROWS / 2, "before lane reset");
+
+    lane_reset_to_marker(12, -1, first_frame);
+    core_cycles(4);
+    if (sts_lock)
+      check_fail("lock kept through the lane reset");
+    expect_lock(first_frame, "lane reset");
+    read_words(ROWS / 2, "lane reset");
+  endtask
+
+  // RAM held at 127 words, drained one word at a time with the lane stopped
+  task automatic test_fill();
+    realtime read_time;
+    longint  first_frame;
+    longint  start;
+    int      unread;
+
+    start_lane("fill");
+
+    start = words_checked;
+    single_read = 1'b1;
+    while (words_checked == start)
+      core_cycles(1);
+    start = words_checked;
+    read_time = $realtime;
+    while (!sts_overflow && $realtime < read_time + 200.0 * lane_period)
+      core_cycles(1);
+    if (!sts_overflow)
+      check_fail("no overflow with the RAM full");
+
+    cfg_enable = 1'b0;
+    core_cycles(60);
+    if (sts_lock)
+      check_fail("lock kept with the lane disabled");
+
+    // Flags at every count from 127 down to 4
+    unread = 127;
+    while (unread > 4) begin
+      expect_flags(unread, "drain");
+      strobe_reads(1);
+      unread--;
+      core_cycles(3);
+    end
+    expect_flags(unread, "drain");
+
+    // dsk_ready promises four words, so three reads follow it while the
+    // flag falls and the fourth comes after an idle cycle
+    strobe_reads(3);
+    strobe_reads(1);
+    core_cycles(4);
+    expect_flags(0, "drained");
+    if (words_checked - start != 127)
+      check_fail($sformatf("%0d words read from a full RAM, expected 127", words_checked - start));
+    if (!sts_overflow)
+      check_fail("sts_overflow not held until dsk_realign");
+
+    // Lane enabled again while the partition keeps running
+    do begin
+      @(posedge lane_rxclk);
+      #0.1;
+    end while (lane_row % ROWS != ROWS - 20);
+    cfg_enable = 1'b1;
+    first_frame = (lane_row + 20) / ROWS;
+    resync_low = (first_frame + 2) * ROWS;
+    resync_high = resync_low + 1;
+    expect_lock(first_frame, "fill relock");
+    read_words(ROWS / 2, "fill relock");
+    if (dsk_parked)
+      check_fail("fill relock: parked without dsk_realign");
+
+    read_on = 1'b0;
+    realign();
+    if (sts_overflow)
+      check_fail("sts_overflow kept after dsk_realign");
+  endtask
+
   // Lock and read at every bit offset
   task automatic test_offsets();
     longint first_frame;
@@ -560,11 +696,13 @@ module dmp_lane_tb;
 
     $display("test %s seed %0d lane %0d offset %0d", test_name, seed, lane_number, lane_offset);
     case (test_name)
-      "lock":     test_lock();
-      "resets":   test_resets();
-      "overflow": test_overflow();
-      "offsets":  test_offsets();
-      default:    check_fail($sformatf("unknown test %s", test_name));
+      "lock":       test_lock();
+      "resets":     test_resets();
+      "overflow":   test_overflow();
+      "offsets":    test_offsets();
+      "lane_reset": test_lane_reset();
+      "fill":       test_fill();
+      default:      check_fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("words checked %0d, BIP pulses %0d", words_checked, bip_pulses);

@@ -53,28 +53,33 @@ always @(posedge hclk) begin
     hclk_edges++;
 end
 
+// The bench drives the bus at falling edges and judges HREADY there, where
+// every slave output is stable, so no bus signal changes at a rising edge
 task automatic ahb_address(input bit write, input logic [11:0] address, input logic [2:0] size);
-  ahb_hsel   <= 1'b1;
-  ahb_htrans <= 2'b10;
-  ahb_hwrite <= write;
-  ahb_haddr  <= address;
-  ahb_hsize  <= size;
-  do
-    @(posedge hclk);
-  while (!ahb_hready);
-  ahb_hsel   <= 1'b0;
-  ahb_htrans <= 2'b00;
-  ahb_data_phase <= 1'b1;
+  @(negedge hclk);
+  ahb_hsel   = 1'b1;
+  ahb_htrans = 2'b10;
+  ahb_hwrite = write;
+  ahb_haddr  = address;
+  ahb_hsize  = size;
+  while (!ahb_hready)
+    @(negedge hclk);
+  @(posedge hclk);
+  @(negedge hclk);
+  ahb_hsel       = 1'b0;
+  ahb_htrans     = 2'b00;
+  ahb_data_phase = 1'b1;
 endtask
 
 task automatic ahb_data(input logic [31:0] write_data, output logic [31:0] read_data, output bit error);
-  ahb_hwdata <= write_data;
-  do
-    @(posedge hclk);
-  while (!ahb_hreadyout);
+  ahb_hwdata = write_data;
+  while (!ahb_hreadyout)
+    @(negedge hclk);
   read_data = ahb_hrdata;
-  error = ahb_hresp;
-  ahb_data_phase <= 1'b0;
+  error     = ahb_hresp;
+  @(posedge hclk);
+  @(negedge hclk);
+  ahb_data_phase = 1'b0;
 endtask
 
 task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,

@@ -169,8 +169,9 @@ function automatic logic [15:0] cm_field(int t);
   return {cm_next[t], ~cm_next[t]};
 endfunction
 
-function automatic bit gmp_data(int index, int cm);
-  return ((index + 1) * cm) % 95 < cm;
+// Per-TS phase spreads the stuff chunks of the 80 TSs over the frame
+function automatic bit gmp_data(int t, int index, int cm);
+  return ((index + 1) * cm + (37 * t) % 95) % 95 < cm;
 endfunction
 
 // ============================================================================
@@ -260,7 +261,7 @@ function automatic void make_row();
         slot_chunk = chunk - chunk / STUFF_PERIOD;
         t = slot_chunk % 80;
         index = slot_chunk / 80;
-        if (ts_client[t] >= 0 && gmp_data(index, int'(cm_current[t])))
+        if (ts_client[t] >= 0 && gmp_data(t, index, int'(cm_current[t])))
           word[lane] = client_chunk(ts_client[t]);
       end
     end

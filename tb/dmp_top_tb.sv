@@ -6,7 +6,7 @@
 
 module dmp_top_tb;
 
-  localparam int     FLEXE_LATENCY = 4;
+  localparam int     FLEXE_LATENCY = 3;
 
   localparam real    LANE_PERIOD   = 1.2161011796;
   localparam real    HCLK_PERIOD   = 2.0;

@@ -175,7 +175,6 @@ module ahb_registers (
   logic                 apply_busy;
   logic                 switch_busy;
   logic                 config_hold;
-  logic                 switch_in_flight;
   logic                 snap_accept_tag;
   logic                 snap_fresh_tag;
   logic                 snap_accept;
@@ -188,10 +187,6 @@ module ahb_registers (
                             (op_apply & ((op_state == OP_SCAN) |
                                          (op_state == OP_CHECK) |
                                          (op_state == OP_COPY)));
-
-  // Both calendars count as active from the copy of a switch until the core
-  // reports it done, because either one may be read in that window.
-  assign switch_in_flight = op_switch & ((op_state == OP_SEND) | (op_state == OP_LOAD));
 
   // ==========================================================================
   // Data phase
@@ -210,9 +205,12 @@ module ahb_registers (
 
   assign evaluate        = req_valid & ~bus_ready & ~bus_error;
   assign size_error      = (req_size != 3'd2);
+
+  // A requested switch protects both calendars until it is done or rejected,
+  // because the inactive one counts as active from the request.
   assign cal_write_error = req_write &
-                           ((req_is_cal_a & (~applied_cal_select | switch_in_flight)) |
-                            (req_is_cal_b & ( applied_cal_select | switch_in_flight)));
+                           ((req_is_cal_a & (~applied_cal_select | switch_busy)) |
+                            (req_is_cal_b & ( applied_cal_select | switch_busy)));
   assign transfer_hold   = ~size_error & req_write & req_is_config & config_hold;
   assign transfer_error  = size_error | (~transfer_hold & cal_write_error);
   assign write_strobe    = evaluate & req_write  & ~transfer_hold & ~transfer_error;
@@ -354,22 +352,17 @@ module ahb_registers (
   logic                 scan_last;
   logic                 scan_pass;
 
+  // A switch checks the inactive calendar's registers, and an apply alone
+  // checks the core's copy of the active calendar
   always_comb begin
-    if (op_apply) begin
-      scan_ts_entries = tsmap[scan_word];
-    end else begin
-      scan_ts_entries = applied_tsmap_words[scan_word];
-    end
+    scan_ts_entries = tsmap[scan_word];
 
-    if (op_apply && !op_switch) begin
-      scan_cal_entries = applied_cal_select ? applied_cal_b_words[scan_word]
-                                            : applied_cal_a_words[scan_word];
-    end else if (op_apply) begin
+    if (op_switch) begin
       scan_cal_entries = applied_cal_select ? cal_a[scan_word]
                                             : cal_b[scan_word];
     end else begin
-      scan_cal_entries = applied_cal_select ? applied_cal_a_words[scan_word]
-                                            : applied_cal_b_words[scan_word];
+      scan_cal_entries = applied_cal_select ? applied_cal_b_words[scan_word]
+                                            : applied_cal_a_words[scan_word];
     end
   end
 
