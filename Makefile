@@ -23,7 +23,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 cycle-model:
-	$(PYTHON) model/cycle_model.py report
+	$(PYTHON) model/cycle_model.py table --threads 2
 
 # ============================================================================
 # Bench, coverage and mutants through signoff

@@ -91,10 +91,11 @@ if {![info exists ::block_view] || !$::block_view} {
 set_load 3 $outputs
 
 # ============================================================================
-# Lane interface (lane_rxclk)
+# Partition budgets
 # ============================================================================
 
-# Partition budgets, derived from the top-level budgets and the floorplan.
+# The budgets follow from the top-level budgets and the floorplan.
+#
 # The lane word reaches the partition pin 425 ps after lane_rxclk_i at the
 # notch edge, and the lane clock follows the same top-level route to the
 # partition pin. Only the spread between the 64 data repeaters and the one
@@ -112,6 +113,10 @@ set_load 3 $outputs
 # derated RAM clock-to-output and the route to the north pins. The other
 # core outputs are registered and take the same budget.
 source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Lane interface (lane_rxclk)
+# ============================================================================
 
 if {$mode eq "func"} {
   set lane_clock [at_mean_arrival lane_rxclk]

@@ -14,7 +14,6 @@ if {$mode ni {func shift}} {
   error "dmp_top.sdc: unknown mode $mode"
 }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-set block_view [expr {[info exists ::block_view] && $::block_view}]
 set lanes      {0 1 2 3 4 5 6 7}
 
 # ============================================================================
@@ -41,13 +40,6 @@ if {$mode eq "func"} {
   set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 }
 
-# Block views carry the arcs of both modes in one model, so they are written
-# with every clock present. The clock muxes pass one of them at a time.
-if {$block_view} {
-  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk hclk lane_rxclk_*}]
-}
-
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -57,12 +49,10 @@ if {$tree_built} {
 # ============================================================================
 
 # The top's core_clk and hclk muxes, and those inside every partition,
-# follow test_mode, which is static in each mode. Block views leave it free.
-if {!$block_view} {
-  set test_select [expr {$mode eq "shift"}]
-  set_case_analysis $test_select [get_ports test_mode]
-  set_case_analysis $test_select [get_ports scan_en]
-}
+# follow test_mode, which is static in each mode.
+set test_select [expr {$mode eq "shift"}]
+set_case_analysis $test_select [get_ports test_mode]
+set_case_analysis $test_select [get_ports scan_en]
 
 # ============================================================================
 # Derates
@@ -89,11 +79,26 @@ set clock_ports [get_ports {core_clk lane_rxclk[*] hclk scan_clk}]
 set data_inputs [get_ports {core_rst_n lane_rst_n[*] lane_rxdata[*] hresetn ahb_* flexe_cal_start scan_en test_mode scan_in[*]} -filter "direction == input"]
 set outputs     [all_outputs]
 
-if {![info exists ::block_view] || !$::block_view} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_load 4 $outputs
+
+# ============================================================================
+# Lane partitions
+# ============================================================================
+
+# A partition's model holds the arcs of both modes, while its own clock muxes
+# pass only the clock of the mode in use. The model cannot show those muxes,
+# so the other mode's clock pins are held low here in their place.
+proc partition_pins {lanes pin} {
+  return [get_pins [lmap lane $lanes {string cat u_lane_ $lane / $pin}]]
+}
+if {$mode eq "func"} {
+  set_case_analysis 0 [partition_pins $lanes scan_clk]
+} else {
+  set_case_analysis 0 [partition_pins $lanes core_clk]
+  set_case_analysis 0 [partition_pins $lanes lane_rxclk]
+}
 
 source /opt/signoff/sdc.tcl
 

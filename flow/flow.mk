@@ -19,8 +19,9 @@ TOP_FLOW  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 VIEW_CORNERS = slow typical fast
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views
-.PHONY: top-synth top-floorplan top-place floorplan-check
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-views
+.PHONY: top-synth top-floorplan top-place
+.PHONY: floorplan-check lane-floorplan-check top-floorplan-check
 
 # ============================================================================
 # Lane partition
@@ -35,16 +36,21 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(LANE_FLOW) place
 
-# Abstract LEF and one timing model per corner, each in its own session
+lane-cts: lane-place
+	$(LANE_FLOW) cts
+
+# Abstract LEF and one timing model per corner, each in its own session. The
+# views come from the clock tree database, because before the tree the model
+# takes the unbuffered clock nets for its clock tree paths.
 LANE_VIEWS = $(LANE_RESULTS)/dmp_lane.lef \
              $(foreach corner,$(VIEW_CORNERS),$(LANE_RESULTS)/dmp_lane_$(corner).lib)
 
-lane-views: lane-place
+lane-views: lane-cts
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_VIEWS)
 
-$(LANE_RESULTS)/dmp_lane_%.lib: $(LANE_RESULTS)/3_place.odb constraints/dmp_lane.sdc
+$(LANE_RESULTS)/dmp_lane_%.lib: $(LANE_RESULTS)/4_cts.odb constraints/dmp_lane.sdc
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_block_views.tcl \
-	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* VIEW_SOURCE=3_place
+	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* VIEW_SOURCE=4_cts
 
 $(LANE_RESULTS)/dmp_lane.lef: $(LANE_RESULTS)/dmp_lane_typical.lib
 
@@ -65,8 +71,12 @@ top-place: top-floorplan
 # Floorplan and scan targets
 # ============================================================================
 
-floorplan-check: lane-place top-place
+floorplan-check: lane-floorplan-check top-floorplan-check
+
+lane-floorplan-check: lane-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --level dmp_lane --odb $(LANE_RESULTS)/3_place.odb --config flow/dmp_lane/config.mk
+
+top-floorplan-check: top-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --level dmp_top --odb $(TOP_RESULTS)/3_place.odb --config flow/dmp_top/config.mk

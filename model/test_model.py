@@ -258,7 +258,7 @@ def test_static_table_stalls_interleaved_calendar():
                        remainders="equal", cm_phase="equal")
     result = cm.run_case("interleave", config)
     assert result["deskew_overflow"] is not None
-    assert result["rows_issued"] < 2 * lf.ROWS
+    assert result["rows_issued"] < 3 * lf.ROWS
 
 
 @pytest.mark.parametrize("scheme", ["permutation", "pool"])

@@ -30,3 +30,39 @@ sdc  = ["constraints/dmp_lane.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Partition port budgets
+# ============================================================================
+
+# Derived in the specification (section on partition port budgets) from the
+# top's lane budget and the arm-bus timing into the top input register.
+[[timing.port]]
+name     = ["lane_rxdata*"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = ["dsk_rd_en", "dsk_realign"]
+modes    = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name      = ["dsk_*", "sts_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name     = ["*"]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 3
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"

@@ -40,3 +40,27 @@ name = "dmp_lane"
 lef  = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane.lef"
 gds  = "build/dmp_lane/results/asap7/dmp_lane/base/6_final.gds"
 lib  = { slow = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane_slow.lib", typical = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane_typical.lib", fast = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane_fast.lib" }
+
+# ============================================================================
+# Port drivers, loads and the AHB reset
+# ============================================================================
+
+[[timing.port]]
+name     = ["hresetn"]
+modes    = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name     = ["*"]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"

@@ -2,9 +2,10 @@
 # pin_rows.tcl  Pin rows along die edges, on routing tracks
 # ============================================================================
 
-# Spread ports evenly from "from" to "to" along the die edge on "side",
-# which lies at coordinate "at". Pins on west and east edges take a
-# horizontal layer, pins on south and north edges a vertical one.
+# Spread ports evenly from "from" to "to" along a die edge at coordinate
+# "at". The side names the edge by the direction it faces, so the north
+# edge of the notch is a south side. Pins on west and east sides take a
+# horizontal layer, pins on south and north sides a vertical one.
 proc place_pin_row {ports layer side at from to} {
   set block [ord::get_db_block]
   set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -25,17 +26,26 @@ proc place_pin_row {ports layer side at from to} {
     error "place_pin_row: $count pins do not fit between $from and $to on $layer"
   }
 
+  # The pin reaches inward from the edge. Its location is its centre, given
+  # exactly, because the placer's snap to the die boundary would take the
+  # bounding box of an L-shaped die instead of the notch edges.
   set step  [expr {[llength $usable] / double($count)}]
   set depth 0.36
+  switch $side {
+    west  { set inward [expr {$at + $depth / 2.0}] }
+    east  { set inward [expr {$at - $depth / 2.0}] }
+    south { set inward [expr {$at + $depth / 2.0}] }
+    north { set inward [expr {$at - $depth / 2.0}] }
+  }
   for {set index 0} {$index < $count} {incr index} {
     set track [lindex $usable [expr {int(($index + 0.5) * $step)}]]
     set name  [lindex $ports $index]
     if {$side eq "west" || $side eq "east"} {
-      place_pin -pin_name $name -layer $layer -location [list $at $track] \
-                -pin_size [list $depth 0.024] -force_to_die_boundary
+      place_pin -pin_name $name -layer $layer -location [list $inward $track] \
+                -pin_size [list $depth 0.024]
     } else {
-      place_pin -pin_name $name -layer $layer -location [list $track $at] \
-                -pin_size [list 0.024 $depth] -force_to_die_boundary
+      place_pin -pin_name $name -layer $layer -location [list $track $inward] \
+                -pin_size [list 0.024 $depth]
     }
   }
 }

@@ -24,8 +24,10 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
 # The model is written without driving cells, which it would otherwise count
 # into every arc, and with every clock of both modes, so that the top can
-# time the block's ports in func and in shift.
-set ::block_view 1
+# time the block's ports in func and in shift. The source has its clock
+# tree, so the clocks are propagated.
+set ::block_view       1
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl

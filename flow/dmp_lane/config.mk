@@ -35,11 +35,11 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 # Synthesis
 # ============================================================================
 
-export CORNER                = WC
-export ASAP7_USE_VT          = LVT RVT SLVT
-export SYNTH_HDL_FRONTEND    = slang
-export SYNTH_ARGS            = -noabc
-export ADDER_MAP_FILE        =
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 800
 
 # DFFHQx4 has no scan twin, so every flop is mapped to DFFHQN and swapped for
@@ -54,10 +54,12 @@ export POST_SYNTH_TCL          = $(FLOW_DIR)/common/scan_replace.tcl
 # Floorplan
 # ============================================================================
 
-export CORE_UTILIZATION = 58
+export CORE_UTILIZATION  = 58
 export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN      = 2
+export CORE_MARGIN       = 2
 
+# Pins are placed by script during floorplan, which also skips the stock
+# pin placer of the placement stage
 export FOOTPRINT_TCL       = $(FLOW_DIR)/dmp_lane/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dmp_lane/macro_placement.tcl
 export PDN_TCL             = $(FLOW_DIR)/dmp_lane/pdn.tcl
@@ -77,3 +79,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_CHAINS            = lane_rxclk:0 core_clk:1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Timing is repaired after the SDC is read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl

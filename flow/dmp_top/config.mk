@@ -55,10 +55,12 @@ export POST_SYNTH_TCL          = $(FLOW_DIR)/common/scan_replace.tcl
 
 # The outline is an L: the bounding box S x S less its south-west quadrant.
 # Each arm holds a 2 x 2 array of partitions, so the quadrant side Q is two
-# partition sides, one channel and two margins, rounded up to four rows.
+# partition sides, one channel and two margins, rounded up to four rows. The
+# 6 um margin leaves rows at least 2.9 um wide beside the outer partitions,
+# enough to hold one strap of each supply at the top's 2.16 um M5 pitch.
 LANE_LEF      = $(LANE_RESULTS)/dmp_lane.lef
 ARM_CHANNEL   = 9.5
-ARM_MARGIN    = 5
+ARM_MARGIN    = 6
 QUADRANT     := $(shell awk -v channel=$(ARM_CHANNEL) -v margin=$(ARM_MARGIN) \
                   '$$1 == "SIZE" { side = ($$2 > $$4 ? $$2 : $$4); \
                                    q = 2 * side + channel + 2 * margin; \
@@ -73,6 +75,8 @@ export CORE_AREA = 2 $(CORE_IN) $(CORE_IN) $(CORE_IN) $(CORE_IN) 2 \
                    $(CORE_OUT) 2 $(CORE_OUT) $(CORE_OUT) 2 $(CORE_OUT)
 export ARM_CHANNEL
 
+# Pins are placed by script during floorplan, which also skips the stock
+# pin placer of the placement stage
 export FOOTPRINT_TCL       = $(FLOW_DIR)/dmp_top/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dmp_top/macro_placement.tcl
 export PDN_TCL             = $(FLOW_DIR)/dmp_top/pdn.tcl
@@ -92,3 +96,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_CHAINS            = core_clk:16 hclk:17
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Timing is repaired after the SDC is read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl

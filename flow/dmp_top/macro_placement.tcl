@@ -62,13 +62,14 @@ foreach inst $partitions {
 # ============================================================================
 
 # The five banks stand in a row below the north edge of the corner quadrant,
-# each with its west-edge pins facing a strip of logic of its own
+# each with its west-edge pins facing a strip of logic of its own. A sixth
+# strip east of the last bank keeps its rows wide enough for the grid.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set margin      5.0
 set span        [expr {$side - $margin - ($corner + $margin)}]
-set strip       [expr {($span - 5 * $bank_width) / 5.0}]
+set strip       [expr {($span - 5 * $bank_width) / 6.0}]
 set bank_y      [expr {$side - $margin - $bank_height}]
 
 set index 0

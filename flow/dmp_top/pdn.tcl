@@ -13,13 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # Rails in the top's own rows, M5 and M6 straps, and M7 straps that are the
-# block's supply pins. The vias between M6 and M7 are spread to 80 nm
-# because the stock 34 nm spacing breaks the deck's V6 rule.
+# block's supply pins. The M5 pitch is 2.16 um so that the narrow rows
+# beside the partitions reach a strap of each supply. The vias between M6
+# and M7 are spread to 80 nm because the stock 34 nm spacing breaks the
+# deck's V6 rule.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12  -pitch 5.4  -offset 0.3   -spacing 0.072
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12  -pitch 2.16 -offset 0.3   -spacing 0.072
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -pitch 5.4  -offset 0.513 -spacing 0.096
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch 10.8 -offset 2.0   -spacing 0.256
 

@@ -1,0 +1,448 @@
+# ============================================================================
+# check_floorplan.py  Placed design against floorplan and scan targets
+# ============================================================================
+#
+# Run inside OpenROAD:
+#   openroad -python -no_splash -exit scripts/check_floorplan.py \
+#     --level dmp_lane --odb build/dmp_lane/.../3_place.odb --config flow/dmp_lane/config.mk
+
+import argparse
+import re
+import sys
+
+import odb
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+LANE_PINS = ["lane_rxclk*", "lane_rst_n*", "lane_rxdata*"]
+CORE_PINS = ["core_clk", "core_rst_n", "dsk_*", "cfg_*", "sts_*", "scan_*", "test_mode"]
+
+LEVELS = {
+    "dmp_lane": {
+        "utilization_pct": 58.0,
+        "utilization_band_pct": 5.0,
+        "top_layer": "M5",
+        "supply_pin_layer": "M5",
+        "macro_orientations": {"fakeregfile_128x64": {"R0", "MX"}},
+        "max_channel_um": None,
+    },
+    "dmp_top": {
+        "utilization_pct": None,
+        "utilization_band_pct": None,
+        "top_layer": "M7",
+        "supply_pin_layer": "M7",
+        "macro_orientations": {"dmp_lane": {"R0"}, "fakeregfile_64x64": {"R0", "MX"}},
+        "max_channel_um": 10.0,
+    },
+}
+
+SLVT_SHARE_MAX_PCT = 35.0
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+CHAIN_PORT = re.compile(r"scan_in\[(\d+)\]")
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def read_config(path):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match and match.group(1) not in settings:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def glob_match(name, patterns):
+    for pattern in patterns:
+        regex = "^" + re.escape(pattern).replace(r"\*", ".*") + "$"
+        if re.match(regex, name):
+            return True
+    return False
+
+
+def pin_box(bterm):
+    boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    return boxes[0] if boxes else None
+
+
+def bounds(inst):
+    box = inst.getBBox()
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def inside(box, region):
+    return (box.xMin() >= region.xMin() and box.yMin() >= region.yMin()
+            and box.xMax() <= region.xMax() and box.yMax() <= region.yMax())
+
+
+# ============================================================================
+# Placement and outline
+# ============================================================================
+
+def check_utilization(report, block, target, band, um):
+    if target is None:
+        return
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy()
+    cell_area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_SPACER", "CORE_TIEHIGH", "CORE_TIELOW") or master.isFiller():
+            continue
+        cell_area += master.getWidth() * master.getHeight()
+    percent = 100.0 * cell_area / core_area
+    report.check("utilization", abs(percent - target) <= band,
+                 f"{percent:.1f}% of {core_area / um / um:.0f} um2 (target {target}% +/- {band})")
+
+
+def check_notch(report, block, um):
+    die = block.getDieArea()
+    polygon = block.getDieAreaPolygon()
+    points = {(point.getX(), point.getY()) for point in polygon.getPoints()}
+    side = die.xMax()
+    notch = odb.Rect(0, 0, side // 2, side // 2)
+    is_l = len(points) >= 6 and not polygon.isRect()
+    report.check("outline", is_l, f"die {die.dx() / um:.2f} x {die.dy() / um:.2f} um, {len(points)} corners")
+
+    intruders = []
+    for inst in block.getInsts():
+        if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
+            continue
+        box = bounds(inst)
+        if box.xMin() < notch.xMax() and box.yMin() < notch.yMax():
+            intruders.append(inst.getName())
+    rows = [row.getName() for row in block.getRows()
+            if row.getBBox().xMin() < notch.xMax() and row.getBBox().yMin() < notch.yMax()]
+    report.check("notch keep-out", not intruders and not rows,
+                 f"{len(intruders)} instances and {len(rows)} rows in the south-west quadrant"
+                 + (f" (first {intruders[0]})" if intruders else ""))
+
+
+def check_macro_halo(report, block, um):
+    halo = int(1.0 * um)
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    crowded = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or inst.getMaster().getType() == "CORE_WELLTAP":
+            continue
+        box = bounds(inst)
+        for macro in macros:
+            keep = bounds(macro)
+            if (box.xMax() > keep.xMin() - halo and box.xMin() < keep.xMax() + halo
+                    and box.yMax() > keep.yMin() - halo and box.yMin() < keep.yMax() + halo):
+                crowded.append(inst.getName())
+                break
+    report.check("macro keep-out", not crowded,
+                 f"{len(crowded)} cells within 1 um of a macro"
+                 + (f" (first {crowded[0]})" if crowded else ""))
+
+
+def check_channels(report, block, limit, um):
+    if limit is None:
+        return
+    boxes = [bounds(inst) for inst in block.getInsts()
+             if inst.getMaster().getName() == "dmp_lane"]
+    widest = 0
+    for first in boxes:
+        for second in boxes:
+            overlap_y = min(first.yMax(), second.yMax()) - max(first.yMin(), second.yMin())
+            overlap_x = min(first.xMax(), second.xMax()) - max(first.xMin(), second.xMin())
+            if overlap_y > 0 and second.xMin() >= first.xMax():
+                gap = second.xMin() - first.xMax()
+                if gap < limit * um * 4:
+                    widest = max(widest, gap)
+            if overlap_x > 0 and second.yMin() >= first.yMax():
+                gap = second.yMin() - first.yMax()
+                if gap < limit * um * 4:
+                    widest = max(widest, gap)
+    report.check("channels", len(boxes) == 8 and widest <= limit * um,
+                 f"{len(boxes)} partitions, widest channel {widest / um:.2f} um (limit {limit})")
+
+
+def check_macros(report, block, orientations, um):
+    core = block.getCoreArea()
+    grid = block.getDataBase().getTech().getManufacturingGrid()
+    problems = []
+    count = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        count += 1
+        name = master.getName()
+        origin_x, origin_y = inst.getOrigin()
+        allowed = orientations.get(name)
+        if allowed is None:
+            problems.append(f"{inst.getName()} is an unexpected {name}")
+        elif inst.getOrient() not in allowed:
+            problems.append(f"{inst.getName()} in {inst.getOrient()}, not {'/'.join(sorted(allowed))}")
+        if origin_x % grid or origin_y % grid:
+            problems.append(f"{inst.getName()} off the manufacturing grid")
+        if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER", "PLACED"):
+            problems.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
+        if not inside(bounds(inst), core):
+            problems.append(f"{inst.getName()} outside the core")
+    report.check("macros", count > 0 and not problems,
+                 f"{count} macros" + (f": {problems[0]}" if problems else ", orientation and grid as planned"))
+
+
+def check_ram_against_east_edge(report, block, um):
+    core = block.getCoreArea()
+    site = block.getRows()[0].getSite().getWidth()
+    rams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if len(rams) != 1:
+        report.check("ram position", False, f"{len(rams)} RAMs")
+        return
+    gap = core.xMax() - bounds(rams[0]).xMax()
+    report.check("ram position", 0 <= gap < site,
+                 f"{gap / um:.3f} um from the east edge of the core")
+
+
+# ============================================================================
+# Pins and layers
+# ============================================================================
+
+def check_lane_pins(report, block, um):
+    die = block.getDieArea()
+    misplaced = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        box = pin_box(bterm)
+        if box is None:
+            if bterm.getSigType() not in ("POWER", "GROUND"):
+                misplaced.append(f"{name} unplaced")
+            continue
+        if glob_match(name, LANE_PINS):
+            if box.xMin() != die.xMin() or box.yMax() > (die.yMin() + die.yMax()) // 2:
+                misplaced.append(f"{name} not on the lower half of the west edge")
+        elif glob_match(name, CORE_PINS):
+            if box.yMax() != die.yMax() or box.xMin() < (die.xMin() + die.xMax()) // 2:
+                misplaced.append(f"{name} not on the east half of the north edge")
+        elif bterm.getSigType() not in ("POWER", "GROUND"):
+            misplaced.append(f"{name} belongs to no interface")
+    report.check("pin sides", not misplaced,
+                 f"{len(misplaced)} misplaced" + (f" (first {misplaced[0]})" if misplaced else ""))
+
+
+def check_top_pins(report, block, um):
+    die = block.getDieArea()
+    side = die.xMax()
+    quadrant = side // 2
+    misplaced = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = pin_box(bterm)
+        if box is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        lane = re.match(r"lane_(?:rxclk|rst_n)\[(\d)\]", name)
+        bit = re.match(r"lane_rxdata\[(\d+)\]", name)
+        if lane or bit:
+            index = int(lane.group(1)) if lane else int(bit.group(1)) // 64
+            if index < 4:
+                ok = box.yMin() == quadrant and box.xMax() <= quadrant
+                where = "the north edge of the notch"
+            else:
+                ok = box.xMin() == quadrant and box.yMax() <= quadrant
+                where = "the east edge of the notch"
+        elif name.startswith("flexe_"):
+            ok = box.yMax() == side and box.xMin() >= quadrant
+            where = "the north edge"
+        else:
+            ok = box.xMax() == side
+            where = "the east edge"
+        if not ok:
+            misplaced.append(f"{name} not on {where}")
+    report.check("pin sides", not misplaced,
+                 f"{len(misplaced)} misplaced" + (f" (first {misplaced[0]})" if misplaced else ""))
+
+
+def check_layers(report, block, settings, top_layer, supply_layer):
+    configured = settings.get("MAX_ROUTING_LAYER", "")
+    report.check("routing layers", configured == top_layer,
+                 f"MAX_ROUTING_LAYER {configured or 'unset'} (target {top_layer})")
+
+    limit = LAYER_ORDER.index(top_layer)
+    high = []
+    supply_layers = set()
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer().getName()
+                if bterm.getSigType() in ("POWER", "GROUND"):
+                    supply_layers.add(layer)
+                elif LAYER_ORDER.index(layer) > limit:
+                    high.append(bterm.getName())
+    report.check("signal pin layers", not high,
+                 f"{len(high)} signal pins above {top_layer}")
+    report.check("supply pin layer", supply_layers == {supply_layer},
+                 f"supply pins on {', '.join(sorted(supply_layers)) or 'nothing'} (target {supply_layer})")
+
+
+# ============================================================================
+# Cells and scan
+# ============================================================================
+
+def check_slvt(report, block):
+    standard = [inst for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and inst.getMaster().getName().endswith(("_L", "_R", "_SL"))]
+    slvt = [inst for inst in standard if inst.getMaster().getName().endswith("_SL")]
+    share = 100.0 * len(slvt) / max(1, len(standard))
+    report.check("slvt share", share <= SLVT_SHARE_MAX_PCT,
+                 f"{share:.1f}% of {len(standard)} cells (limit {SLVT_SHARE_MAX_PCT}%)")
+
+
+def is_flop(master_name):
+    return re.match(r"^(SDF|DFF)", master_name) is not None
+
+
+def check_scan_share(report, block):
+    flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster().getName())]
+    scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDFH")]
+    # Reset synchronizers keep their asynchronous reset and stay out of scan
+    plain = [inst for inst in flops
+             if not inst.getMaster().getName().startswith(("SDFH", "DFFASRHQN"))]
+    share = 100.0 * len(scan) / max(1, len(flops))
+    report.check("scan flop share", flops and not plain,
+                 f"{len(scan)} of {len(flops)} flops are scan flops ({share:.1f}%), {len(plain)} plain"
+                 + (f" (first {plain[0].getName()})" if plain else ""))
+
+
+def next_stage(net):
+    """Flops whose SI the net drives, and nets behind buffers or inverters on it."""
+    flops = []
+    nets = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        if master.getName().startswith("SDFH"):
+            if iterm.getMTerm().getName() == "SI":
+                flops.append(inst)
+        elif not master.isBlock():
+            outputs = [term for term in inst.getITerms() if term.isOutputSignal() and term.getNet()]
+            inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+            if len(outputs) == 1 and len(inputs) == 1:
+                nets.append(outputs[0].getNet())
+    return flops, nets
+
+
+def trace_chain(block, index):
+    scan_in = block.findBTerm(f"scan_in[{index}]")
+    scan_out = block.findBTerm(f"scan_out[{index}]")
+    if scan_in is None or scan_out is None or scan_in.getNet() is None:
+        return None, "ports missing"
+    visited = []
+    frontier = [scan_in.getNet()]
+    seen_nets = set()
+    while frontier:
+        net = frontier.pop()
+        if net.getId() in seen_nets:
+            continue
+        seen_nets.add(net.getId())
+        if scan_out in list(net.getBTerms()):
+            return visited, None
+        flops, nets = next_stage(net)
+        if len(flops) > 1:
+            return visited, f"net {net.getName()} feeds {len(flops)} SI pins"
+        if flops:
+            visited.append(flops[0])
+            output = flops[0].findITerm("QN").getNet()
+            if output is None:
+                return visited, f"{flops[0].getName()} QN is open"
+            frontier.append(output)
+        frontier.extend(nets)
+    return visited, "does not reach scan_out"
+
+
+def check_chains(report, block, settings):
+    chains = {}
+    for entry in settings.get("SCAN_CHAINS", "").split():
+        port, index = entry.split(":")
+        chains[int(index)] = port
+    scan = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    covered = set()
+    problems = []
+    for index in sorted(chains):
+        flops, problem = trace_chain(block, index)
+        if problem:
+            problems.append(f"chain {index}: {problem} after {len(flops or [])} flops")
+            continue
+        names = [inst.getName() for inst in flops]
+        if covered & set(names):
+            problems.append(f"chain {index} repeats flops of another chain")
+        covered |= set(names)
+        last = re.sub(r"\$.*", "", names[-1]) if names else ""
+        if ".stage1" in last:
+            problems.append(f"chain {index} ends on a synchronizer first stage")
+        print(f"      chain {index} ({chains[index]}): {len(names)} flops")
+    if scan - covered:
+        problems.append(f"{len(scan - covered)} scan flops on no chain")
+    report.check("scan chains", chains and not problems,
+                 f"{len(chains)} chains over {len(covered)} flops" + (f": {problems[0]}" if problems else ""))
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--config", required=True)
+    args = parser.parse_args()
+
+    target = LEVELS[args.level]
+    settings = read_config(args.config)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.odb)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        print(f"FAIL  database               {args.odb} holds no design")
+        return 1
+    block = chip.getBlock()
+    um = block.getDbUnitsPerMicron()
+    report = Report()
+
+    print(f"Floorplan check of {block.getName()} in {args.odb}")
+    report.check("level", block.getName() == args.level, f"design {block.getName()}")
+    placed = [inst for inst in block.getInsts() if inst.getPlacementStatus() in ("NONE", "UNPLACED")]
+    report.check("placement", not placed, f"{len(placed)} unplaced instances")
+
+    check_utilization(report, block, target["utilization_pct"], target["utilization_band_pct"], um)
+    check_macros(report, block, target["macro_orientations"], um)
+    check_macro_halo(report, block, um)
+    if args.level == "dmp_lane":
+        check_ram_against_east_edge(report, block, um)
+        check_lane_pins(report, block, um)
+    else:
+        check_notch(report, block, um)
+        check_channels(report, block, target["max_channel_um"], um)
+        check_top_pins(report, block, um)
+    check_layers(report, block, settings, target["top_layer"], target["supply_pin_layer"])
+    check_slvt(report, block)
+    check_scan_share(report, block)
+    check_chains(report, block, settings)
+
+    verdict = "PASS" if report.failures == 0 else "FAIL"
+    print(f"{verdict}: {report.failures} of the checks failed")
+    return 0 if report.failures == 0 else 1
+
+
+sys.exit(main())
