@@ -31,7 +31,7 @@ module core_block_buffer (
   // ==========================================================================
 
   // A read row is address {group, visit[1:0]} in every bank. Each of its five
-  // positions records the bank that holds its block and whether it is in use.
+  // positions records the bank that holds its block once it is written.
   logic [63:0][4:0][2:0]   row_bank;
   logic [63:0][4:0]        row_alloc;
   logic [63:0][4:0]        row_used;
@@ -39,12 +39,19 @@ module core_block_buffer (
   logic [4:0][63:0][1:0]   bank_header;
 
   // ==========================================================================
-  // Placement lookup
+  // Bank lookup
   // ==========================================================================
 
+  // The alloc inputs report the bank writes of the previous cycle, which the
+  // row tables take at the end of this cycle, so they are forwarded here.
   always_comb begin
     for (int i = 0; i < 9; i++) begin
       look_used[i] = row_used[look_row[i]];
+      for (int j = 0; j < 9; j++) begin
+        if (alloc_enable[j] && (alloc_row[j] == look_row[i])) begin
+          look_used[i][alloc_bank[j]] = 1'b1;
+        end
+      end
     end
   end
 
@@ -63,9 +70,11 @@ module core_block_buffer (
     set_used    = '0;
     clear_used  = '0;
 
-    // New entries
+    // Written blocks, except those of a slot flushed now
     for (int i = 0; i < 9; i++) begin
-      if (alloc_enable[i]) begin
+      logic [6:0] slot;
+      slot = 7'(alloc_row[i][5:2] * 5) + {4'd0, alloc_position[i]};
+      if (alloc_enable[i] && !flush_slot[slot]) begin
         set_alloc[alloc_row[i]][alloc_position[i]] = 1'b1;
         set_used[alloc_row[i]][alloc_bank[i]]      = 1'b1;
       end
@@ -159,6 +168,22 @@ module core_block_buffer (
 
   logic [4:0][2:0]  read_bank;
   logic [4:0][1:0]  read_header;
+  logic [4:0]       current_alloc;
+  logic [4:0][2:0]  current_bank;
+
+  // Row state of the read row, with this cycle's alloc forwarded
+  always_comb begin
+    for (int p = 0; p < 5; p++) begin
+      current_alloc[p] = row_alloc[read_row][p];
+      current_bank[p]  = row_bank[read_row][p];
+      for (int j = 0; j < 9; j++) begin
+        if (alloc_enable[j] && (alloc_row[j] == read_row) && (alloc_position[j] == 3'(p))) begin
+          current_alloc[p] = 1'b1;
+          current_bank[p]  = alloc_bank[j];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,10 +193,10 @@ module core_block_buffer (
       read_header  <= '0;
     end else if (read_enable) begin
       for (int p = 0; p < 5; p++) begin
-        read_alloc[p]   <= row_alloc[read_row][p];
-        read_bank[p]    <= row_bank[read_row][p];
-        read_written[p] <= bank_written[row_bank[read_row][p]][read_row];
-        read_header[p]  <= bank_header[row_bank[read_row][p]][read_row];
+        read_alloc[p]   <= current_alloc[p];
+        read_bank[p]    <= current_bank[p];
+        read_written[p] <= bank_written[current_bank[p]][read_row];
+        read_header[p]  <= bank_header[current_bank[p]][read_row];
       end
     end else begin
       read_alloc   <= '0;

@@ -52,12 +52,13 @@ module core_deskew_control #(
   localparam int BANK_COUNT     = 5;
   localparam int QUEUE_WAIT_MAX = WRITE_BOUND - FRONT_LATENCY - PLACE_STAGES;
 
-  // A block waits at most QUEUE_WAIT_MAX cycles in its bank queue, so the five
-  // banks write at most BANK_COUNT * (QUEUE_WAIT_MAX + 1) = 20 blocks of the
-  // queue, the row and one inserted idle within the bound.
-  localparam int PACE_LIMIT     = BANK_COUNT * (QUEUE_WAIT_MAX + 1);
+  // A block waits at most QUEUE_WAIT_MAX cycles in the write pool. The five
+  // banks write at most BANK_COUNT * (QUEUE_WAIT_MAX + 1) = 20 blocks in that
+  // time, and one cycle of writes is kept back for banks left idle by read
+  // row conflicts, so the pool, the row and one inserted idle stay within 15.
+  localparam int PACE_LIMIT     = BANK_COUNT * QUEUE_WAIT_MAX;
 
-  // A row issued now reaches the bank queues FRONT_LATENCY + 4 cycles later
+  // A row issued now reaches the write pool FRONT_LATENCY + 4 cycles later
   // (read strobe register, front, three placement stages), and ra_queued and
   // its input register here add 2 cycles.
   localparam int PACE_DELAY     = FRONT_LATENCY + 6;
@@ -207,6 +208,8 @@ module core_deskew_control #(
   // Entry 0 is the TS of the next payload chunk.  TS numbers of successive
   // chunks run 0..79 and wrap, so each payload row rotates the ring by its
   // chunk count (7 with fixed stuff, else 8) and no 80:1 select is needed.
+  // Each TS accumulator starts the frame at its own phase (37 t mod 95), so
+  // the stuff chunks of the 80 TSs do not all fall in the first rows.
   logic [6:0] ring_acc [TS_COUNT];
   logic [6:0] ring_cm  [TS_COUNT];
   logic [3:0] ring_map [TS_COUNT];
@@ -226,7 +229,7 @@ module core_deskew_control #(
   always_ff @(posedge clk) begin
     if (ring_load) begin
       for (int entry = 0; entry < TS_COUNT; entry++) begin
-        ring_acc[entry] <= '0;
+        ring_acc[entry] <= 7'((37 * entry) % 95);
         ring_cm[entry]  <= cm_current[entry];
         ring_map[entry] <= cfg_tsmap[entry];
       end
@@ -469,20 +472,23 @@ module core_deskew_control #(
   // Pacing
   // ==========================================================================
 
-  // pace_queue is the predicted bank queue total when a row issued now
-  // reaches the banks, drained by five writes a cycle. ra_queued also counts
-  // the blocks in the three placement stages, so the prediction is compared
-  // with it after adding the issued rows still in those stages. Deleted and
-  // inserted idles and clients that lose lock make the two differ, and the
-  // prediction moves one block a cycle toward the count.
+  // pace_queue is the predicted write pool content when a row issued now
+  // enters the pool, drained by five bank writes a cycle. ra_queued also
+  // counts the blocks in the two placement stages ahead of the pool, so the
+  // prediction made PACE_DELAY cycles ago plus the rows issued since that
+  // are now in those stages is compared with it. The whole difference
+  // (deleted and inserted idles, lost locks, banks left idle by row
+  // conflicts) is registered and then added to the prediction and to its
+  // history at once, so the new difference is taken against the comparison
+  // value after the pending correction.
   logic [6:0]                 pace_queue;
   logic [PACE_DELAY:1][6:0]   pace_history;
   logic [PACE_DELAY:1][3:0]   issue_history;
   logic [7:0]                 pace_expected;
-  logic                       pace_high;
-  logic                       pace_low;
+  logic signed [8:0]          pace_error;
+  logic signed [8:0]          pace_difference;
   logic                       pace_ok;
-  logic [7:0]                 pace_corrected;
+  logic [6:0]                 pace_corrected;
   logic [6:0]                 pace_if_idle;
   logic [7:0]                 pace_if_issue;
   logic [6:0]                 pace_next;
@@ -491,18 +497,23 @@ module core_deskew_control #(
                        + {4'd0, issue_history[PACE_DELAY]}
                        + {4'd0, issue_history[PACE_DELAY-1]}
                        + {4'd0, issue_history[PACE_DELAY-2]};
-  assign pace_high     = pace_expected > {1'b0, queued_q} + 8'd1;
-  assign pace_low      = pace_expected + 8'd1 < {1'b0, queued_q};
+  assign pace_difference = $signed({2'b00, queued_q}) - $signed({1'b0, pace_expected}) - pace_error;
 
-  assign pace_ok = {1'b0, pace_queue} + {4'd0, staged_blocks} + 8'd1 <= 8'(PACE_LIMIT);
+  function automatic logic [6:0] pace_adjust(input logic [6:0] value, input logic signed [8:0] error);
+    logic signed [9:0] sum;
+    sum = $signed({3'b000, value}) + 10'(error);
+    if (sum < 0)        return 7'd0;
+    else if (sum > 127) return 7'd127;
+    else                return sum[6:0];
+  endfunction
+
+  assign pace_corrected = pace_adjust(pace_queue, pace_error);
+  assign pace_ok        = {1'b0, pace_queue} + {4'd0, staged_blocks} + 8'd1 <= 8'(PACE_LIMIT);
 
   // Both outcomes are formed ahead of the issue decision
   always_comb begin
-    pace_corrected = {1'b0, pace_queue};
-    if (pace_high && pace_queue != 7'd0) pace_corrected = pace_corrected - 8'd1;
-    if (pace_low)                        pace_corrected = pace_corrected + 8'd1;
-    pace_if_idle  = (pace_corrected > 8'(BANK_COUNT)) ? 7'(pace_corrected - 8'(BANK_COUNT)) : 7'd0;
-    pace_if_issue = pace_corrected + {4'd0, staged_blocks};
+    pace_if_idle  = (pace_corrected > 7'(BANK_COUNT)) ? 7'(pace_corrected - 7'(BANK_COUNT)) : 7'd0;
+    pace_if_issue = {1'b0, pace_corrected} + {4'd0, staged_blocks};
     pace_if_issue = (pace_if_issue > 8'(BANK_COUNT)) ? pace_if_issue - 8'(BANK_COUNT) : 8'd0;
     pace_next     = issue ? pace_if_issue[6:0] : pace_if_idle;
   end
@@ -512,15 +523,15 @@ module core_deskew_control #(
       pace_queue    <= '0;
       pace_history  <= '0;
       issue_history <= '0;
+      pace_error    <= '0;
     end else begin
+      pace_error       <= pace_difference;
       pace_queue       <= pace_next;
-      pace_history[1]  <= pace_corrected[6:0];
+      pace_history[1]  <= pace_corrected;
       issue_history[1] <= issue ? staged_blocks : 4'd0;
       for (int stage = 2; stage <= PACE_DELAY; stage++) begin
-        pace_history[stage]  <= pace_history[stage - 1];
+        pace_history[stage]  <= pace_adjust(pace_history[stage - 1], pace_error);
         issue_history[stage] <= issue_history[stage - 1];
-        if (pace_high && pace_history[stage - 1] != 7'd0) pace_history[stage] <= pace_history[stage - 1] - 7'd1;
-        if (pace_low)                                    pace_history[stage] <= pace_history[stage - 1] + 7'd1;
       end
     end
   end

@@ -57,12 +57,13 @@ module core_rate_adapter #(
   // Constants
   // ==========================================================================
 
-  // Blocks reach the write queues three cycles after blk_row (decision,
-  // position, bank), and the write must land within 12 cycles of the deskew
-  // read address edge.
+  // Blocks enter the write pool three cycles after blk_row (decision,
+  // position, row) and are written in the cycle they are granted, which must
+  // end within 12 cycles of the deskew read address edge.
   localparam int          WRITE_BOUND    = 12;
   localparam int          PLACE_STAGES   = 3;
   localparam int          QUEUE_WAIT_MAX = WRITE_BOUND - FRONT_LATENCY - PLACE_STAGES;
+  localparam int          POOL_ENTRIES   = 32;
   localparam int          LEAD_MIN       = QUEUE_WAIT_MAX + 2;
   localparam int          LEAD_WINDOW    = 63;
   localparam int          LEAD_START     = 32;
@@ -364,30 +365,17 @@ module core_rate_adapter #(
   end
 
   // ==========================================================================
-  // Stage 3: bank choice
+  // Stage 3: read row and lead
   // ==========================================================================
-
-  // Banks are ranked by write-queue load, ties by a rotating pointer. The
-  // blocks of one read row take the free banks of that row in rank order
-  // rotated by the item number of the row's first block, so blocks of
-  // different rows in the same cycle start at different banks.
-  logic [4:0][4:0][4:0]  bank_before;
-  logic [2:0]            tie_pointer;
-  logic [4:0][3:0]       bank_load;
 
   logic [8:0][5:0]       item_row;
   logic [8:0]            item_late;
   logic [8:0]            item_far;
-  logic [8:0][2:0]       item_rotation;
-  logic [8:0][2:0]       item_order;
-  logic [8:0][4:0]       item_choice;
-  logic [8:0][2:0]       item_bank;
-  logic [8:0]            item_found;
+  logic [8:0]            item_place;
   logic [7:0]            late_client;
   logic [7:0]            far_client;
   logic [7:0][3:0]       placed_now;
 
-  // Read distance and lead
   always_comb begin
     for (int i = 0; i < 9; i++) begin
       logic signed [8:0] distance;
@@ -403,154 +391,67 @@ module core_rate_adapter #(
 
   assign look_row = item_row;
 
-  // Order among the blocks of the same row
-  always_comb begin
-    for (int i = 0; i < 9; i++) begin
-      logic [3:0] leader;
-      item_order[i] = '0;
-      leader        = 4'(i);
-      for (int j = i - 1; j >= 0; j--) begin
-        if (s3_valid[j] && (item_row[j] == item_row[i])) begin
-          item_order[i] = item_order[i] + 3'd1;
-          leader        = 4'(j);
-        end
-      end
-      item_rotation[i] = 3'(leader % 4'd5);
-    end
-  end
-
-  // Free bank at the item's place in the rotated order
-  always_comb begin
-    for (int i = 0; i < 9; i++) begin
-      logic [4:0] free;
-      free          = ~look_used[i];
-      item_choice[i] = '0;
-      item_bank[i]   = '0;
-      for (int b = 0; b < 5; b++) begin
-        logic [2:0] ahead;
-        ahead = '0;
-        for (int a = 0; a < 5; a++) begin
-          ahead = ahead + {2'd0, free[a] && bank_before[item_rotation[i]][a][b]};
-        end
-        item_choice[i][b] = free[b] && (ahead == item_order[i]);
-      end
-      for (int b = 4; b >= 0; b--) begin
-        if (item_choice[i][b]) begin
-          item_bank[i] = 3'(b);
-        end
-      end
-      item_found[i] = (item_choice[i] != 5'd0);
-    end
-  end
-
   always_comb begin
     late_client = '0;
     far_client  = '0;
     placed_now  = '0;
     for (int i = 0; i < 9; i++) begin
-      alloc_enable[i] = s3_valid[i] && !flush[s3_client[i]] && !item_late[i]
-                     && !item_far[i] && item_found[i];
+      item_place[i] = s3_valid[i] && !flush[s3_client[i]] && !item_late[i] && !item_far[i];
       if (s3_valid[i] && !flush[s3_client[i]]) begin
         late_client[s3_client[i]] = late_client[s3_client[i]] || item_late[i];
-        far_client[s3_client[i]]  = far_client[s3_client[i]]
-                                 || (!item_late[i] && (item_far[i] || !item_found[i]));
+        far_client[s3_client[i]]  = far_client[s3_client[i]] || (!item_late[i] && item_far[i]);
       end
-      placed_now[s3_client[i]] = placed_now[s3_client[i]] + {3'd0, alloc_enable[i]};
+      placed_now[s3_client[i]] = placed_now[s3_client[i]] + {3'd0, item_place[i]};
     end
   end
 
-  assign alloc_row      = item_row;
-  assign alloc_position = s3_position;
-  assign alloc_bank     = item_bank;
-
   // ==========================================================================
-  // Write queues
+  // Write pool
   // ==========================================================================
 
-  logic [8:0]         stage_valid;
-  logic [8:0][2:0]    stage_bank;
-  logic [8:0][5:0]    stage_address;
-  logic [8:0][65:0]   stage_block;
-  logic [4:0]         queue_drop;
-  logic [4:0][3:0]    queue_load;
+  logic              queue_drop;
+  logic [4:0]        pool_load;
+  logic [4:0][2:0]   write_position;
 
+  back_write_queue #(
+    .ENTRIES  (POOL_ENTRIES),
+    .WAIT_MAX (QUEUE_WAIT_MAX)
+  ) u_pool (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .item_valid     (item_place),
+    .item_row       (item_row),
+    .item_position  (s3_position),
+    .item_client    (s3_client),
+    .item_block     (s3_block),
+    .item_used      (look_used),
+    .flush_next     (flush_next),
+    .read_enable    (aligned),
+    .read_row       ({read_phase, read_period[1:0]}),
+    .write_enable   (write_enable),
+    .write_address  (write_address),
+    .write_position (write_position),
+    .write_block    (write_block),
+    .load           (pool_load),
+    .overflow       (queue_drop)
+  );
+
+  // The row tables learn a write one cycle after the bank does
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      alloc_enable <= '0;
     end else begin
-      stage_valid <= alloc_enable;
+      alloc_enable <= {4'd0, write_enable};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_bank    <= item_bank;
-    stage_address <= item_row;
-    stage_block   <= s3_block;
+    alloc_row      <= {24'd0, write_address};
+    alloc_position <= {12'd0, write_position};
   end
 
-  for (genvar b = 0; b < 5; b++) begin : g_queue
-    logic [8:0] bank_valid;
+  assign alloc_bank = {3'd0, 3'd0, 3'd0, 3'd0, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
-    for (genvar i = 0; i < 9; i++) begin : g_item
-      assign bank_valid[i] = stage_valid[i] && (stage_bank[i] == 3'(b));
-    end
-
-    back_write_queue #(
-      .DEPTH (QUEUE_WAIT_MAX)
-    ) u_queue (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .stage_valid   (bank_valid),
-      .stage_address (stage_address),
-      .stage_block   (stage_block),
-      .write_enable  (write_enable[b]),
-      .write_address (write_address[b]),
-      .write_block   (write_block[b]),
-      .load          (queue_load[b]),
-      .drop          (queue_drop[b])
-    );
-  end
-
-  // Bank ranking for the next cycle
-  always_comb begin
-    for (int b = 0; b < 5; b++) begin
-      bank_load[b] = queue_load[b];
-      for (int i = 0; i < 9; i++) begin
-        bank_load[b] = bank_load[b] + {3'd0, alloc_enable[i] && (item_bank[i] == 3'(b))};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tie_pointer <= '0;
-      bank_before <= '0;
-    end else begin
-      logic [4:0][2:0] position;
-      tie_pointer <= (tie_pointer == 3'd4) ? 3'd0 : tie_pointer + 3'd1;
-      for (int b = 0; b < 5; b++) begin
-        position[b] = '0;
-        for (int a = 0; a < 5; a++) begin
-          logic [2:0] tie_a;
-          logic [2:0] tie_b;
-          tie_a = 3'((a + 5 - int'(tie_pointer)) % 5);
-          tie_b = 3'((b + 5 - int'(tie_pointer)) % 5);
-          if ((bank_load[a] < bank_load[b]) || ((bank_load[a] == bank_load[b]) && (tie_a < tie_b))) begin
-            position[b] = position[b] + 3'd1;
-          end
-        end
-      end
-      for (int r = 0; r < 5; r++) begin
-        for (int a = 0; a < 5; a++) begin
-          for (int b = 0; b < 5; b++) begin
-            bank_before[r][a][b] <= ((int'(position[a]) + 5 - r) % 5) < ((int'(position[b]) + 5 - r) % 5);
-          end
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
   // Fill and thresholds
   // ==========================================================================
 
@@ -625,13 +526,13 @@ module core_rate_adapter #(
     end else begin
       flush     <= flush_next;
       underflow <= (late_client != 8'd0) || (underflow_client != 8'd0);
-      overflow  <= (far_client != 8'd0) || (queue_drop != 5'd0);
+      overflow  <= (far_client != 8'd0) || queue_drop;
     end
   end
 
   assign client_running = running;
 
-  // Blocks held from stage 2 to the write queues
+  // Blocks held from stage 2 to the bank write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ra_queued <= '0;
@@ -639,29 +540,9 @@ module core_rate_adapter #(
       logic [6:0] total;
       total = '0;
       for (int i = 0; i < 9; i++) begin
-        total = total + {6'd0, s2_valid[i]} + {6'd0, s3_valid[i]} + {6'd0, stage_valid[i]};
+        total = total + {6'd0, s2_valid[i]} + {6'd0, s3_valid[i]};
       end
-      for (int b = 0; b < 5; b++) begin
-        total = total + {3'd0, queue_load[b]};
-      end
-      ra_queued <= total;
-    end
-  end
-
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  // Every block is written within QUEUE_WAIT_MAX cycles of reaching its
-  // queue; the three stages before the queue are fixed latency.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (queue_drop == 5'd0)
-        else $error("write queue over %0d entries, block misses the write bound", QUEUE_WAIT_MAX);
-      for (int i = 0; i < 9; i++) begin
-        assert (!(s3_valid[i] && !flush[s3_client[i]] && !item_found[i]))
-          else $error("no free bank for read row %0d", item_row[i]);
-      end
+      ra_queued <= total + {2'd0, pool_load};
     end
   end
 
