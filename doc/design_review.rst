@@ -12,6 +12,11 @@ detail, and they are kept in the same form. Each fix is part of the specificatio
 the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 The run names are those of the specification, section 10.2.
 
+On the current RTL the registers run passes and every traffic run of the top-level testbench fails,
+because the fully loaded write path misses the 12-cycle bound and loses blocks (C1). A fix whose
+covering run is a traffic run is therefore not yet shown by that run. The figures are in the
+specification, sections 11 and 12.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -32,16 +37,17 @@ The run names are those of the specification, section 10.2.
        Chunks are 8 bytes, the overhead is spread, and the arm bus is unregistered to give the queue
        three cycles.
      - Cycle model. RTL assertions of the 12-cycle bound and of no read before write. Runs workload
-       and worst_calendar.
+       and worst_calendar, which fail (C1).
    * - R2
      - A client owning TS 0 to 15 and the first slot of each read group had all its slots in bank 0
        of a static slot-to-bank table. Its chunks arrived in four consecutive rows, about 31 blocks
        in 6 cycles for one bank, and waits reached 27 to 74 cycles.
      - high
      - The static table is replaced. Each read row has a bank permutation, and the bank of a block is
-       chosen at placement among the free banks of its row by write-queue level, so no slot is tied
-       to a bank.
-     - Run worst_calendar and the cycle model.
+       chosen when it is written, by a one-cycle matching over a shared write pool, so no slot is
+       tied to a bank.
+     - Cycle model, firstpos calendar (no underflow, latency 12 to 13 in the model's count). Run
+       worst_calendar, which fails (C1).
    * - R3
      - Idles inserted at the read side put a two-slot client's blocks out of order. An idle sent in
        place of b2 in slot A let slot B send b3 before b2.
@@ -82,7 +88,7 @@ The run names are those of the specification, section 10.2.
        old blocks, and blocks queued for the old bank were lost.
      - medium
      - A switch changes only the owner of slots. Banks belong to read rows and are chosen per block,
-       so unchanged clients keep their entries and queued writes. Clients whose slot set changes are
+       so unchanged clients keep their entries and their blocks in the write pool. Clients whose slot set changes are
        flushed and restart.
      - Run cal_switch, in which slots change owner and unchanged clients lose no block.
    * - R8
@@ -92,14 +98,14 @@ The run names are those of the specification, section 10.2.
      - medium
      - The depth is even and the pointers use a Gray sequence from the middle of the reflected code,
        which changes one bit at the wrap.
-     - Partition test stepping the pointers through a full cycle at the chosen depth, and the
+     - Partition test stepping the pointers through a full cycle at the chosen depth of 24, and the
        partition testbench at that depth.
    * - R9
      - A rectangular die with the notch blocked handed off a square LEF that overlapped the PCS, with
        the lane pins inside the square behind the block's obstruction.
      - medium
-     - The lane pins are placed on the notch edges at explicit coordinates, and the hand-off LEF marks
-       the notch with an OVERLAP obstruction and no routing obstruction.
+     - The die is a true L polygon, so the outline handed off is the L itself and the rectangular
+       die is not used. The lane pins lie on the notch edges.
      - Floorplan check of pin sides and outline on the placed design and the hand-off LEF.
    * - R10
      - Muxing the top's core_clk at its port needed a second trunk and lost about 250 ps of common
@@ -112,34 +118,43 @@ The run names are those of the specification, section 10.2.
        than its queue bound allowed even with empty queues, so a paced row was never issued and the
        deskew stalled.
      - high
-     - Per-read-row bank permutations replace the static table. Pacing then counts the blocks of a
-       row against all five banks together.
-     - Run worst_calendar and the cycle model.
+     - Per-read-row bank permutations replace the static table, which removes the deadlock. Banks
+       are matched at write time from a shared write pool, and pacing counts the blocks of a row
+       against the predicted pool content (PACE_LIMIT). The fully loaded write path of the RTL still
+       misses the 12-cycle bound and loses blocks, so this finding is open.
+     - Cycle model, interleave calendar (no deadlock with the pool, deadlock with the static table).
+       Runs worst_calendar and workload, which fail (pool waits up to 7 cycles, 58 pool overflows
+       in workload) and are listed in the specification, section 12.3.
    * - C2
      - At +20 ppm and full load the banks write only as fast as the output reads, so the fill cannot
        rise. Idles were then never deleted, the excess stayed as held rows, and the deskew RAM
        overflowed.
      - high
      - An idle between frames is also deleted while the deskew backlog flag is set, and no idle is
-       inserted then.
-     - Long run of the cycle model at +20 ppm and full load, and run ppm_plus.
+       inserted then. The flag is the registered AND of the partitions' ``dsk_backlog`` flags, each
+       set above 32 unread words.
+     - Backlog report of the cycle model (without the flag the backlog passes the 45-word margin,
+       with it the backlog is held). Run ppm_plus, which fails on the write path (C1).
    * - C3
      - A client that ran empty had no defined output, and a client that restarted could place blocks
        out of order.
      - medium
      - Slots of a client that is not running, or whose entry is empty, carry error blocks. Blocks are
        placed in read order, so a restart begins at the slot that will hold its oldest block.
-     - Runs reset_lane and cal_switch.
+     - Runs reset_lane and cal_switch, which fail as every traffic run does (C1).
    * - C4
      - The top's IR-drop budget left out the current of the partitions, so the top's analysis
        understated the drop at the partition supply pins.
      - medium
      - The top's IR analysis loads each partition with its full measured power, its SRAM included.
-     - The top's sign-off IR check. It has not been run yet.
+     - The top's sign-off IR check, which has not been run, because the top has not been
+       placed.
    * - C5
      - An AHB write whose address phase fell while ``hresetn`` was low was reported complete and
        lost.
      - high
      - The address phase is captured in flops that ``hresetn`` does not clear, its data phase is held
        with ``ahb_hreadyout`` at 0, and it completes after the release.
-     - Run reset_ahb.
+     - Run reset_ahb. Its register checks pass, namely the captured write, the reset during a data
+       phase, the write and read in the first cycle after the release, and the reset values. The run
+       fails on its traffic checks, for the write path reason of C1.

@@ -50,21 +50,18 @@ The chip provides the clocks and resets listed below.
      - Active low, asserted at any time and released synchronously to hclk, as AHB-Lite requires.
 
 Each reset may be asserted alone. The core restarts from the configuration held in the registers,
-so software only has to reprogram after ``hresetn``.
+so software only has to reprogram after ``hresetn``. At power-up ``ahb_hready`` must be high for at
+least one hclk edge while ``hresetn`` is low.
 
 
 3 Outline and abutment
 ======================
 
-The block is an L. Its bounding box is S x S, with S = 312 um in the estimate of the specification,
-and the south-west quadrant of side 156 um is left for the SerDes PCS, which abuts the block on the
-two inner edges of the notch.
-The final size follows from the measured partition size and is given in the hand-off LEF.
-
-If the flow has to work on a rectangular die, the hand-off LEF keeps the full S x S size and marks
-the notch with an OVERLAP obstruction and no routing obstruction. The chip floorplan must then place
-the PCS inside the notch, on the OVERLAP layer, and treat the L as the block's true outline. The LEF
-shows which form was used: an L-shaped outline, or a rectangle with the OVERLAP obstruction.
+The block is a true L polygon. Its bounding box is S x S with S = 278.64 um, and the south-west
+quadrant of side Q = 139.32 um is left for the SerDes PCS, which abuts the block on the two inner
+edges of the notch. Q is computed from the partition abstract, as two partition sides, one 9.5 um
+channel and two margins of 6 um, rounded up to a whole number of four-row steps. The LEF outline is
+the L itself, with no OVERLAP obstruction in the notch.
 
 
 4 Pin sides
@@ -89,7 +86,9 @@ The pins are placed by side as listed below.
      - AHB-Lite ports, ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``, ``scan_clk``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``.
 
-Lane i of the PCS must be wired to lane i of the block. The logical lane order is recovered from the
+Along the north edge of the notch the lanes lie in the order 2, 0, 3, 1 from west to east, and along
+its east edge in the order 5, 7, 4, 6 from south to north. ``core_clk`` enters the east edge at the
+height of the inner corner. Lane i of the PCS must be wired to lane i of the block. The logical lane order is recovered from the
 lane markers, so the lanes need not be in logical order.
 
 
@@ -188,17 +187,72 @@ active calendar gets an ERROR response and changes nothing.
 8.3 Interrupts and counters
 ---------------------------
 
-IRQ_STATUS bits are cleared by writing 1. The counters are cleared by either reset and not by a read.
+IRQ_STATUS bits are cleared by writing 1. The counters keep their values through ``core_rst_n``, and
+are cleared after ``hresetn`` and not by a read. UNDERFLOW_COUNT counts the cycles in which a block
+is lost.
 The 16-bit counters saturate and the 32-bit idle counters wrap, so software reads the idle counters as
 differences.
 
 
-9 Sign-off state
-================
+9 Partition budgets
+===================
 
-Sign-off has not been run at either level. No figure in these notes is a measured result. The sizes,
-budgets and latencies are the planned values of the specification, and the figures that rest on the
-SRAM models are estimates. The checks still to be run include timing in both modes at the slow and
-fast corners, the static IR drop of the top with the partitions loaded at their measured power,
-DRC and LVS, the Gray-bus skew reports, the insertion and skew script across both levels, and flat
-timing of the hierarchy.
+The partition ``dmp_lane`` is timed alone against the port budgets listed below, which its
+constraints and its sign-off configuration use. Every budget also has a minimum of 0 ps. The
+derivations are in the specification, section 6.10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Clock
+     - Budget
+   * - lane_rxdata
+     - lane_rxclk
+     - input 500 ps
+   * - dsk_rd_en, dsk_realign
+     - core_clk
+     - input 350 ps
+   * - dsk_* and sts_* outputs
+     - core_clk
+     - output 400 ps
+   * - scan_in, scan_out (func)
+     - chain clock
+     - input and output 400 ps
+   * - Every data port (shift)
+     - scan_clk
+     - input and output 2,000 ps
+
+Inputs are driven by a BUFx4_ASAP7_75t_R. Outputs are loaded with 3 fF at the partition and 4 fF at
+the top.
+
+
+10 Hand-off state
+=================
+
+The block is not signed off. Sign-off has not been run at any level beyond the lock, design and
+bench checks, with mutants on the partition. The state of each level is listed below, and the flow
+figures are given in the specification, section 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - State
+   * - dmp_lane
+     - Synthesized (9,094 cells), placed as a 58.9 um square at 58% with a clock tree, abstract and
+       timing views written. Not routed, so no GDS, SPEF or DRC exists for it.
+   * - dmp_top
+     - Synthesized (218,874 cells, about ten times its plan) and floorplanned on the L die.
+       Placement stops at 121% utilization, so no placed or routed database exists.
+   * - RTL
+     - The registers run passes. Every traffic run fails, because the fully loaded write path misses
+       the 12-cycle bound and loses blocks.
+
+The hand-off views of section 6 are therefore not yet available for the top. Timing figures that
+rest on the SRAM models are estimates, because their Liberty is a typical view with a 10% derate.
+The checks still to be run include timing in both modes at the slow and fast corners, the static IR
+drop of the top with the partitions loaded at their measured power, DRC and LVS, the Gray-bus skew
+reports, the insertion and skew script across both levels, and flat timing of the hierarchy.

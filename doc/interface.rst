@@ -241,17 +241,20 @@ core is in reset.
 
 A transfer starts with an address phase in which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
 are 1. IDLE and BUSY transfers get an OKAY response with no wait state. Reads and writes complete
-with OKAY and no wait state, apart from the cases below.
+with OKAY after one wait state, apart from the cases below.
 
 - An access with ``ahb_hsize`` other than 3'b010 gets an ERROR response and changes nothing.
-- A write to a word of the active calendar, or of the calendar that a pending switch will make
-  active, gets an ERROR response and changes nothing.
-- A write to TSMAP, CALA, CALB or THRESH while a configuration transfer is in progress is held with
-  wait states until the transfer ends, and then completes with OKAY (section 7.1).
+- A write to a word of the active calendar gets an ERROR response and changes nothing. From a
+  switch request until the switch is done or rejected, a write to either calendar gets an ERROR
+  response and changes nothing.
+- A write to TSMAP, CALA, CALB or THRESH from an apply request until its copy is done, or during
+  another configuration transfer, is held with wait states until the copy is done, and then
+  completes with OKAY (section 7.1).
 - While ``hresetn`` is low, ``ahb_hreadyout`` is 0 (section 9.3).
 
-An ERROR response takes two cycles. In the first, ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 1,
-and in the second both are 1. Writes to read-only registers and to undefined addresses are ignored
+An ERROR takes one wait state and then the two-cycle ERROR response. In the wait state
+``ahb_hreadyout`` and ``ahb_hresp`` are 0. In the first cycle of the response ``ahb_hreadyout`` is 0
+and ``ahb_hresp`` is 1, and in the second both are 1. Writes to read-only registers and to undefined addresses are ignored
 with OKAY, reads of undefined addresses return 0, and reserved bits read 0. ``ahb_hrdata`` is
 defined only in the last cycle of a read data phase.
 
@@ -330,7 +333,7 @@ until done).
      - UNDERFLOW_COUNT
      - RO
      - 0x0000_0000
-     - Underflows.
+     - Cycles with a lost block.
    * - 0x068
      - INSERT_COUNT
      - RO
@@ -464,7 +467,7 @@ layout and enables each bit onto ``ahb_irq``. The events are listed below.
      - A Cm field fails its check.
    * - [5]
      - underflow
-     - A running client's slot is read empty after its first block.
+     - A block is lost in a cycle (the cases of section 6.7, UNDERFLOW_COUNT).
    * - [6]
      - deskew overflow
      - A lane's deskew RAM overflows.
@@ -509,8 +512,9 @@ The reset values disable both. For a client of n slots, the planned values are 2
 6.7 Counters
 ------------
 
-The counters are kept in the core and read through the snapshot. They are cleared by
-``core_rst_n`` and by ``hresetn``, and not by a read. Each read returns all bits of one counter from
+The counters are kept in the core and read through the snapshot. They have no core reset, so they
+keep their values through ``core_rst_n``. They are cleared by the first configuration load into the
+core after ``hresetn``, and not by a read. Each read returns all bits of one counter from
 one core cycle. Their widths are listed below.
 
 .. list-table::
@@ -535,6 +539,10 @@ one core cycle. Their widths are listed below.
    * - DELETE_COUNT
      - [31:0]
      - Wraps to 0.
+
+UNDERFLOW_COUNT counts the core cycles in which a block is lost. A block is lost when a running
+client's slot is read empty after its first block (an underflow), when a block cannot be placed in
+time, or when a placed block finds the write pool full. Several losses in one cycle count once.
 
 6.8 TS map and calendars
 ------------------------
@@ -565,7 +573,8 @@ A and B in the same way. Each 4-bit entry is listed below.
 
 Writing 1 to CTRL.apply starts a check in the hclk domain. For each client, the number of valid
 TSMAP entries naming it must equal the number of valid entries naming it in the calendar that will
-be active. For an apply alone, that is the active calendar. When the check fails, cfg_error and
+be active. An apply alone checks the TSMAP registers against the core's copy of the active
+calendar. When the check fails, cfg_error and
 IRQ_STATUS bit 7 are set, CTRL.apply reads 0 and nothing changes.
 
 When the check passes, the TS map, the thresholds and the inactive calendar are copied to the core
@@ -580,7 +589,8 @@ values after ``hresetn`` are configuration transfers too.
 -------------------
 
 Writing 1 to CTRL.cal_switch checks the TSMAP registers against the inactive calendar's registers in
-the same way. A rejected switch sets cfg_error and IRQ_STATUS bit 7, and CTRL.cal_switch reads 0. An
+the same way. From the request until the switch is done or rejected, writes to both calendars get
+an ERROR response. A rejected switch sets cfg_error and IRQ_STATUS bit 7, and CTRL.cal_switch reads 0. An
 accepted switch is carried to the core and takes effect at the next calendar start, where the core
 uses its copy of the inactive calendar from the last apply. STATUS[24] and ``flexe_cal_sel`` change,
 and CTRL.cal_switch reads 0 once the core reports the switch done. Clients whose slot set changes are
@@ -617,15 +627,16 @@ The outcome of each case in which two requests meet on one address or resource i
      - Outcome
    * - AHB write to a word of the active calendar.
      - ERROR, the word is unchanged.
-   * - AHB write to the inactive calendar while a switch to it is pending.
-     - ERROR, the word is unchanged. The calendar counts as active from the request.
+   * - AHB write to either calendar from a switch request until the switch is done or rejected.
+     - ERROR, the word is unchanged.
    * - AHB write to TSMAP, the inactive calendar or THRESH during a configuration transfer.
-     - Wait states until the transfer ends, then the write completes with OKAY.
+     - Wait states until the copy is done, then the write completes with OKAY.
    * - AHB read of any register during a configuration transfer.
-     - No wait state. TSMAP, CALA, CALB and THRESH return their register contents.
+     - Not held, one wait state as for any access. TSMAP, CALA, CALB and THRESH return their
+       register contents.
    * - AHB write to CTRL during a configuration transfer.
-     - No wait state. CTRL.enable takes effect at once, and a 1 in apply or cal_switch is recorded as
-       below.
+     - Not held, one wait state as for any access. CTRL.enable takes effect at once, and a 1 in
+       apply or cal_switch is recorded as below.
    * - CTRL.apply written 1 while an apply is pending.
      - One apply. The pending one completes and the second request has no effect.
    * - CTRL.cal_switch written 1 while a switch is pending.
@@ -645,7 +656,9 @@ The outcome of each case in which two requests meet on one address or resource i
    * - IRQ_ENABLE write in the cycle an event sets IRQ_STATUS.
      - Both take effect, and ``ahb_irq`` follows one cycle later.
    * - Blocks of several clients for one bank in one cycle.
-     - All enter the bank's write queue, in any order, and none is lost.
+     - All enter the shared write pool, and the matching grants the bank one block a cycle, forced
+       blocks first and then the oldest. None is lost unless the pool is full, and a block that
+       finds it full is a lost block (section 6.7).
    * - Several clients eligible for an inserted idle in one row.
      - One idle is inserted, for the client chosen by rotating priority.
    * - Placement and read of one slot entry in one cycle.
@@ -780,6 +793,10 @@ The behaviour of the ports during and after a reset of ``hresetn`` alone is list
 An access in the first cycle after ``hresetn`` rises is accepted. A write to TSMAP, the inactive
 calendar or THRESH in that cycle waits until the reset values have reached the core.
 
+At power-up, ``ahb_hready`` must be high for at least one hclk edge while ``hresetn`` is low, so that
+the flops that capture an address phase during reset, which ``hresetn`` does not clear, start from
+a known state.
+
 
 10 Lane partition ports
 =======================
@@ -882,7 +899,7 @@ The ports of ``dmp_lane`` are listed below.
      - out
      - 1
      - core_clk
-     - The read address is parked on a marker.
+     - The read address is parked on a marker that has not been overwritten.
    * - dsk_mfas
      - out
      - 8
@@ -910,15 +927,18 @@ The ports of ``dmp_lane`` are listed below.
 When ``dsk_rd_en`` is 1 in cycle n, the RAM captures ``rd_addr`` at the edge that ends cycle n and
 ``rd_addr`` advances. The word is valid on ``dsk_rdata`` during cycle n+1, straight from the RAM, and
 is captured by the top at the edge that ends cycle n+1. ``dsk_rd_en`` may be 1 in consecutive cycles.
-It must be 1 only while ``dsk_ready`` is 1 in all partitions. ``dsk_ready`` promises four unread
-words because the top keeps up to three reads in flight behind its registered copy of the flag. A
-word written at an edge counts in the flags from the cycle after that edge. The top takes the AND of
-the eight ``dsk_backlog`` flags as its deskew backlog, which drives idle deletion at full load.
+It must be 1 only while ``dsk_ready`` is 1 in all partitions. ``dsk_ready`` is a registered flag
+that is 1 while at least four words are unread, because the top keeps up to three reads in flight
+behind its registered copy of the flag. ``dsk_backlog`` is a registered flag that is 1 while the
+partition is running and more than 32 words are unread. A word written at an edge counts in the
+flags from the cycle after that edge. The top registers the AND of the eight ``dsk_backlog`` flags as
+its deskew backlog, which drives idle deletion at full load.
 
 While the partition is not running, each marker written into the RAM moves ``rd_addr`` to the
 marker's address, and ``dsk_parked`` and ``dsk_mfas`` show it. The first ``dsk_rd_en`` after parking
 makes the partition run, and it runs until a ``dsk_realign`` pulse, which also clears
-``sts_overflow``. ``dsk_parked`` is 0 while running.
+``sts_overflow``. ``dsk_parked`` is 0 while running. A parked marker that the writes overwrite, about
+127 words after parking with no read, makes ``dsk_parked`` fall until the next marker is written.
 
 10.3 Partition resets
 ---------------------
@@ -926,7 +946,9 @@ makes the partition run, and it runs until a ``dsk_realign`` pulse, which also c
 While ``core_rst_n`` holds the partition's core side in reset, ``dsk_rd_en`` and ``dsk_realign`` are
 ignored and ``dsk_ready``, ``dsk_parked``, ``sts_lock``, ``sts_bip_err`` and ``sts_overflow`` are 0.
 While ``lane_rst_n`` holds the lane side in reset, ``lane_rxdata`` is not taken and ``sts_lock`` falls
-after its synchronizer. Either reset holds both elastic-buffer pointers at zero until both sides are
+after its synchronizer. A lane reset alone ends running in the partition, without a ``dsk_realign``
+pulse, and the partition parks again on the first marker written after the release, so no stale
+word is delivered. Either reset holds both elastic-buffer pointers at zero until both sides are
 released, and the core side then drops words until the first marker. In the first cycle after the
 core-side reset ends, ``dsk_rd_en`` is taken if ``dsk_ready`` is 1. In the first lane cycle after the
 lane-side reset ends, the word on ``lane_rxdata`` is taken into the aligner.

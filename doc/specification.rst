@@ -49,8 +49,9 @@ The main figures are listed below.
      - 12 core cycles or less
    * - Memories
      - 8 deskew RAMs of 128 x 64, 5 payload banks of 64 x 64
-   * - Size (estimate)
-     - 20,000 instances per partition and 20,000 at the top, 180,000 in all
+   * - Size (plan estimate)
+     - 20,000 instances per partition and 20,000 at the top, 180,000 in all (section 12 gives the
+       synthesized sizes)
    * - Registers
      - AHB-Lite slave, 32-bit, on a 500 MHz hclk
 
@@ -291,7 +292,7 @@ The units are listed below in data-flow order.
    * - Rate adapter
      - dmp_top
      - core
-     - Block placement, idle insert and delete, write queues, block buffer, fill per client.
+     - Block placement, idle insert and delete, shared write pool, block buffer, fill per client.
    * - Output calendar
      - dmp_top
      - core
@@ -328,29 +329,37 @@ partition is not running, each marker written moves ``rd_addr`` to that marker's
 ``dsk_parked`` with ``dsk_mfas`` equal to its MFAS. The first ``dsk_rd_en`` after parking makes the
 partition run, and each ``dsk_rd_en`` reads at ``rd_addr`` and advances it. The partition runs until
 ``dsk_realign``. A write that would reach ``rd_addr`` while running is an overflow and sets
-``sts_overflow`` until the next ``dsk_realign``. The port-level timing is given in the interface
-specification, section 10.
+``sts_overflow`` until the next ``dsk_realign``. A parked marker that is overwritten, about 127 words
+after parking with no read, clears ``dsk_parked``.
+
+The partition reports two registered levels to the deskew control. ``dsk_ready`` is set while at
+least four words are unread, because the top keeps up to three reads in flight behind its registered
+copy of the flag. ``dsk_backlog`` is set while the partition is running and more than 32 words are
+unread. A lane reset alone ends running in that partition, which parks again on the first marker
+written after the release, so no stale word is delivered. The port-level timing is given in the
+interface specification, section 10.
 
 3.3 Deskew control
 ------------------
 
 The deskew control waits until all eight lanes are locked and parked with equal ``dsk_mfas``, then
 takes the crossbar setting from the lane numbers of the eight markers and starts reading. It issues
-one ``dsk_rd_en`` to all eight partitions for each row. A row is issued only when all lanes have an
-unread word and the rate adapter can take the row (section 4.5). At each row 0 the lane reorder
+one ``dsk_rd_en`` to all eight partitions for each row. A row is issued only when every partition
+asserts ``dsk_ready`` and the pacing rule lets the row in (section 4.5). At each row 0 the lane reorder
 checks that the eight words are markers with one MFAS and eight distinct lane numbers. A failed
 check, or a lane that loses lock, drops the alignment with a ``dsk_realign`` pulse, and all clients
 are flushed through the loss of their block lock.
 
-The deskew control also raises the deskew backlog flag while the number of rows ready in all
-eight RAMs is above DSK_BACKLOG_HI. The rate adapter uses it in the delete rule (section 4.4).
+The deskew backlog flag is the AND of the eight partitions' ``dsk_backlog`` flags, registered. It is
+therefore set while every lane holds more than 32 unread words (the DSK backlog threshold), and the
+rate adapter uses it in the delete rule (section 4.4).
 
 3.4 Front pipeline
 ------------------
 
 The lane reorder, TS demux, GMP demapper and block extractor form the front pipeline. It has a fixed
-latency, the RTL parameter FRONT_LATENCY, counted from the cycle of ``dsk_rd_en`` to the cycle in
-which the row's blocks reach the rate adapter. A tag travels with each read and reaches the reorder
+latency, the RTL parameter FRONT_LATENCY of 6 cycles, so ``blk_row`` is high in the sixth cycle
+after the cycle in which ``dsk_rd_en`` is high. The reorder crossbar is merged into the TS demux stage. A tag travels with each read and reaches the reorder
 with the RAM data. It holds the row index, a flag for the first frame after alignment, and the TS,
 GMP data flag, assignment and client of each of the eight chunks, all computed before the read from
 the TS map and the current Cm table. The TS demux captures the Cm of each TS into the table for the
@@ -364,55 +373,39 @@ client and a pulse for each Cm error.
 ------------------
 
 The latency from the deskew read to the block-buffer write is 12 core cycles or less. It is counted
-from the core_clk edge that captures the deskew RAM read address, which ends the cycle in which
-``dsk_rd_en`` is high, to the edge that writes the block into its bank. The planned split is shown
-below.
+from the core_clk edge that captures the deskew RAM read address (E0), which ends the cycle in which
+``dsk_rd_en`` is high, to the edge that captures the block's bank write. Edges after E0 are numbered
+E1, E2 and so on.
+
+The RAM output crosses the arm bus unregistered, because about 240 ps of derated clock-to-output and
+about 250 ps of buffered wire fit in one 800 ps cycle (section 6.10), and the top's input register
+captures it at E1. The reorder with the TS demux, the GMP demapper and two extraction stages follow,
+and the ``blk_row`` register captures the row's blocks at E5. Placement takes three stages (E6, E7
+and E8), which make the decision, find the slot and visit, and read the read row and its bank
+eligibility. The block enters the write pool at E8 and waits w cycles there (w from 0 to 3). The
+grant drives the bank write in the grant cycle, so the write is captured at E(9 + w), and the bound of
+12 allows a pool wait of three cycles at most.
+
+The planned split and the split of the RTL are listed below. The planned figures group the plan's
+stages so that each row lines up with the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Stage
-     - Cycles
-   * - RAM read, arm bus, top input register
-     - 2
-   * - Lane reorder and TS tag
-     - 1
-   * - GMP data mask and byte compaction
-     - 2
-   * - 66b extraction and block lock
-     - 2
-   * - Rate adapter placement and idle delete or insert
-     - 1
-   * - Bank write queue, worst case
-     - 3
-   * - Bank write
-     - 1
-   * - Total
-     - 12
-
-The RAM output crosses the arm bus unregistered, because about 240 ps of derated clock-to-output
-and about 250 ps of buffered wire fit in one 800 ps cycle (section 6.10). This leaves three cycles
-for the write queue. All stages other than the write queue have a fixed latency, and the RTL asserts
-that no block waits in its write queue for more than three cycles, so the total holds for each
-block.
-
-The RTL's split is given in the table below beside the planned figures.
-
-.. list-table:: Measured pipeline latency
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Segment
      - Planned
      - RTL
-   * - Front pipeline
-     - 7
-     - 7
-   * - Placement
+   * - RAM read and top input register (planned with the arm bus as a separate cycle)
+     - 2
      - 1
+   * - Lane reorder, TS demux, GMP demapper and 66b extraction (planned as 1, 2 and 2)
+     - 5
+     - 4
+   * - Placement and idle delete or insert
      - 1
-   * - Write queue (worst case)
+     - 3
+   * - Bank write queue (planned) or write pool wait (RTL), worst case
      - 3
      - 3
    * - Bank write
@@ -421,45 +414,58 @@ The RTL's split is given in the table below beside the planned figures.
    * - Total
      - 12
      - 12
+
+All stages other than the pool wait have a fixed latency. The RTL asserts that no block waits in the
+write pool for more than three cycles, so the total holds for each block that meets the assertion.
+The RTL does not meet it yet at full load (section 12.3).
 
 3.6 Parameters
 --------------
 
-The design parameters that set sizes and margins are listed below with their planned values. The
-derivations are in section 6.
+The design parameters that set sizes and margins are listed below with their values. The
+derivations are in sections 4 and 6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 15 50
+   :widths: 22 16 14 48
 
    * - Parameter
      - Unit
-     - Planned
+     - Value
      - Meaning
    * - EB_DEPTH
      - dmp_lane
-     - 16
-     - Elastic-buffer entries, even, 12 to 24 accepted.
+     - 24
+     - Elastic-buffer entries, even, 12 to 24 accepted. Planned at 16 and chosen after synthesis
+       (section 6.2).
+   * - DSK backlog threshold
+     - dmp_lane
+     - 32 words
+     - Unread words per lane above which a running partition asserts ``dsk_backlog``.
+   * - FRONT_LATENCY
+     - deskew control
+     - 6 cycles
+     - Cycles from the ``dsk_rd_en`` cycle to the ``blk_row`` cycle of the row.
+   * - PACE_LIMIT
+     - deskew control
+     - 15 blocks
+     - Largest predicted pool content, with the new row's blocks, for which a row is issued.
+   * - Write pool
+     - rate adapter
+     - 32 entries
+     - Placed blocks waiting for their bank write.
+   * - Pool wait budget
+     - rate adapter
+     - 3 cycles
+     - Longest wait of a block in the write pool.
    * - LEAD_MIN
      - rate adapter
      - 5 cycles
-     - Least time from placement to the read of the block's slot.
+     - Least time from the block's entry into the write pool to the read of its slot.
    * - LEAD_START
      - rate adapter
      - 32 cycles
      - Least time from a client's start to the read of its first block (two visits).
-   * - DSK_BACKLOG_HI
-     - deskew control
-     - 16 rows
-     - Rows ready in all lanes above which the deskew backlog flag is set.
-   * - Pacing limit
-     - deskew control
-     - 50 blocks
-     - Largest sum of queued, in-flight and predicted blocks for which a row is issued.
-   * - Write-queue budget
-     - rate adapter
-     - 3 cycles
-     - Longest wait of a block in its bank's write queue.
 
 
 4 Block buffer and rate adapter
@@ -481,29 +487,34 @@ reads never conflict.
 Each read row has a permutation in flops, which gives for each position p a bank number and a valid
 bit. A block for slot 5g+p at visit V is written into a bank that no other position of row
 (g, V mod 4) uses at that time. The read side routes the five bank outputs to the five positions
-through the permutation. The bank of a block is chosen when the block is placed, so no slot is tied
-to a bank and a calendar switch moves no data.
+through the permutation. The bank of a block is chosen when the block is written from the write
+pool (section 4.2), so no slot is tied to a bank and a calendar switch moves no data.
 
-4.2 Placement in read order
----------------------------
+4.2 Placement and write pool
+----------------------------
 
 Each client has a write pointer, made of its next slot in calendar order and a visit. Block k of a
 client is placed in the client's first slot after the slot of block k-1 in calendar order, and the
 visit advances when the search wraps past slot 79. The read side visits the slots in calendar order,
 so the read order of a client's blocks equals their arrival order and no block is ever reordered.
 
-The bank of each placed block is the free bank of its row whose write queue holds the fewest blocks,
-with ties broken by a rotating pointer. Up to nine blocks are placed in one cycle (eight from the row
-and one inserted idle), each taking its bank in turn. The block then enters that bank's write queue.
-Each of the five banks has a write queue and writes one block per cycle. Blocks of several
-clients can be queued for one bank in the same cycle. They enter the queue in any order, and none is
-lost, because each has a separate address.
+Up to nine blocks are placed in one cycle (eight from the row and one inserted idle). Placed blocks
+wait in one write pool of 32 entries that all five banks share. In every cycle a one-cycle matching
+grants each bank at most one pending block whose read row does not yet use that bank. Blocks with
+only one eligible bank (forced blocks) are granted first, and the others oldest first. The grant
+drives the bank write in the same cycle and sets the block's entry in the read row's permutation.
+No placed block is dropped by the pool except when the pool is full, and such a block is counted as
+a lost block (section 4.7).
+
+The pool replaced a bank choice made at placement with a write queue per bank. That scheme dropped
+blocks at full load, because a bank chosen at placement could not be changed when its queue backed
+up.
 
 4.3 Lead and fill
 -----------------
 
-A block is placed so that its slot is read at least LEAD_MIN cycles after placement, which covers
-placement, the write-queue budget and the bank write. When the next slot of a client is read sooner
+A block is placed so that its slot is read at least LEAD_MIN cycles after it enters the write pool,
+which covers the pool wait budget and the bank write. When the next slot of a client is read sooner
 than that, the slot is left empty (an underflow, section 4.7) and the block goes to the following
 slot of the client. A slot holds at most four visits of blocks. Placement does not overwrite an entry
 that has not been read. A block whose entry is still occupied is discarded, and the delete threshold
@@ -538,25 +549,26 @@ The reset values (insert 0, delete 0x1FF) disable both.
 4.5 Pacing
 ----------
 
-At full load each bank writes one block per cycle on average, so a write queue has no spare
+At full load each bank writes one block per cycle on average, so the write pool has no spare
 rate with which to drain a burst. The bound of section 3.5 therefore holds only if the arrivals are
-smooth before the bound starts. Three measures make them so.
+smooth before the bound starts. Three measures are taken to make them so.
 
 1. TS chunks are 8 bytes and the overhead rows, fixed stuff and GMP stuff are spread, so no client
    receives a long run of chunks. A client of one TS receives one chunk about once in 15 cycles.
-2. The bank of each block is chosen at placement among the free banks of its row by write-queue
-   level (section 4.2), so the blocks of several clients spread over the five banks.
-3. The deskew control issues a row only when the blocks already queued, the predicted blocks of the
-   rows in flight and the predicted blocks of the new row add up to no more than the pacing limit.
-   The prediction of a row is the number of its chunks that are GMP data of an assigned TS. It is
-   known before the read from the TS map and the current Cm table, and it bounds the blocks of the
-   row because a 64-bit chunk completes at most one 66b block. A held row waits in the deskew RAM,
-   before the 12-cycle bound starts.
+2. The bank of each block is chosen when it is written, by the matching of the write pool
+   (section 4.2), so the blocks of several clients spread over the five banks.
+3. The deskew control predicts the content of the write pool at the time a row would arrive there,
+   taking five blocks a cycle as drained by the banks, and corrects the prediction each cycle with
+   the rate adapter's count of pooled blocks (``ra_queued``). It issues a row only if the predicted
+   pool content plus the row's predicted blocks stays within PACE_LIMIT. The prediction of a row is
+   the number of its chunks that are GMP data of an assigned TS. It is known before the read from
+   the TS map and the current Cm table, and it bounds the blocks of the row because a 64-bit chunk
+   completes at most one 66b block. A held row waits in the deskew RAM, before the 12-cycle bound
+   starts.
 
-The pacing limit is the largest value for which the cycle model (section 10.1) shows no write-queue
-wait above three cycles over its set of calendars, which includes the worst one the registers
-accept. The planned value is 50 blocks, a little below the 55 blocks that five banks write in the
-eleven cycles from the issue of a row to the end of its write-queue budget.
+PACE_LIMIT is 5 x 3 = 15 blocks. In the pool wait budget of three cycles and the grant cycle, the five
+banks write up to 20 blocks. One cycle of writes is kept back for banks left idle when the pending
+blocks' read rows already use them, which leaves 15.
 
 4.6 Client start, flush and restart
 -----------------------------------
@@ -567,8 +579,8 @@ that block is read, the client's empty slots carry error blocks and are not coun
 
 A running client is flushed when its block lock drops, when an apply changes its TS set, when a
 calendar switch changes its slot set, when the deskew alignment drops, or when CTRL.enable is 0.
-Its unread entries and its permutation entries are invalidated, its queued writes are discarded, its
-fill is cleared and it returns to not running. It starts again on its next locked block, at the slot
+Its unread entries and its permutation entries are invalidated, its blocks in the write pool are
+discarded, its fill is cleared and it returns to not running. It starts again on its next locked block, at the slot
 that will hold its oldest block, so the restart also keeps read order.
 
 4.7 Read side and error blocks
@@ -577,7 +589,9 @@ that will hold its oldest block, so the restart also keeps read order.
 In each cycle the read side reads the row of the current group and visit. A slot whose entry is valid
 outputs its block and clears the entry. A slot of no client, of a client that is not running, or
 whose entry is empty outputs the error block of section 2.6. An empty entry of a running client after
-its first block has been read is an underflow, which is counted and raises interrupt bit 5. The RTL
+its first block has been read is an underflow. A block that cannot be placed in time, and a block
+that finds the write pool full, are lost blocks. UNDERFLOW_COUNT and interrupt bit 5 count the cycles
+in which an underflow or a lost block occurs, and several losses in one cycle count once. The RTL
 asserts that no slot of a running client is read before its block is written, outside the underflow
 case.
 
@@ -728,8 +742,9 @@ estimate.
 -----------------------
 
 100 ns of lane skew is 100 / 1.216 = 82.2, so 83 lane words. A 128-word RAM holds at most 127 unread
-words, because a write that would reach ``rd_addr`` is an overflow. The headroom is shared out as
-shown below for the lane that arrives first.
+words, because a write that would reach ``rd_addr`` is an overflow. The lane that arrives last sets
+the deskew backlog flag, because the flag is the AND of all eight lanes, and the lane that arrives
+first then holds 83 more words. The headroom of the first lane is shared out as shown below.
 
 .. list-table::
    :header-rows: 1
@@ -739,17 +754,16 @@ shown below for the lane that arrives first.
      - Words
    * - Lane skew of 100 ns
      - 83
-   * - Round trip of the ready status and the read strobe (4 core cycles)
-     - 3
-   * - Rows held up to the backlog threshold (DSK_BACKLOG_HI)
-     - 16
-   * - Rows held above the threshold by pacing
-     - 25
+   * - Rows held up to the DSK backlog threshold
+     - 32
+   * - Rows held above the threshold, until idle deletion drains them
+     - 12
    * - Total
      - 127
 
-The cycle model must show that the held rows stay within 41 (16 + 25) in its long runs at +20 ppm and
-full load.
+Without the backlog flag, the held rows grow at +20 ppm and full load until the deskew RAM
+overflows. The 45 words beyond the skew are the margin against which the cycle model's backlog
+figures are set (section 11).
 
 6.4 Block buffer
 ----------------
@@ -762,46 +776,53 @@ one inserted idle makes nine placements a cycle at most. The fill of a client ca
 (LEAD_START of two visits), and the planned thresholds of 2n and 3n hold it between two and three
 visits, one visit clear of empty and of full.
 
-LEAD_MIN covers one cycle of placement, three cycles of write-queue budget and one cycle of bank
-write, so 5 cycles. The permutation flops take 64 rows x 5 positions x 4 bits = 1,280 flops, and the
-sync headers 320 x 2 = 640 flops.
+A block enters the write pool at E8 and its write is captured by E12 at the latest (section 3.5).
+LEAD_MIN therefore covers three cycles of pool wait, the bank write and the cycle in which the written
+block can first be read, so 5 cycles. The permutation flops take 64 rows x 5 positions x 4 bits =
+1,280 flops, and the sync headers 320 x 2 = 640 flops.
 
 6.5 Partition area
 ------------------
 
-A partition of 20,000 instances is about 2,400 um2 of cells. With the deskew RAM of
+The plan's estimate of 20,000 instances is about 2,400 um2 of cells. With the deskew RAM of
 8.36 x 33.6 = 281 um2, it needs (2,400 + 281) / 0.58 = 4,622 um2 at 58% utilization, which is a
-square of 68 um. The figure is an estimate and is replaced at the first synthesis.
+square of 68 um. Synthesis gives 9,094 cells at EB_DEPTH 24, and the partition is floorplanned as a
+square of 58.88 um at 58% utilization (section 12.1). The measured size replaces the estimate in the
+outline below.
 
 6.6 Outline
 -----------
 
 The outline is the S x S bounding box less its south-west quadrant of side Q = S/2, which the
-SerDes PCS occupies. Each arm is a Q x Q square holding four partitions as a 2 x 2 array with a
-10 um channel between columns and between rows and a 5 um margin at the outer edges for the lane and
-core buses. This gives Q = 2 x 68 + 10 + 2 x 5 = 156 um and S = 312 um. The L covers
-3 x 156 x 156 = 73,008 um2.
+SerDes PCS occupies. The die is a true L polygon. Each arm is a Q x Q square holding four partitions
+as a 2 x 2 array with a 9.5 um channel between columns and between rows and a margin of at least 6 um
+at the outer edges for the lane and core buses and the supply straps. Q is computed from the
+partition abstract as 2 x 58.88 + 9.5 + 2 x 6 = 139.25 um, rounded up to a whole number of four-row
+steps (1.08 um), so Q = 139.32 um and S = 278.64 um. The L covers 3 x 139.32 x 139.32 = 58,230 um2.
+The first estimate, with the 68 um partition, gave Q = 156 um.
 
-The corner quadrant (156 x 156 um, 24,336 um2) holds the top's 2,400 um2 of cells and five banks of
-8.36 x 28.0 = 234 um2, 3,570 um2 in all, which is 15% of it. The rest carries the 512-bit convergence
-from both arms, the registers and the clock trunk, and is not filled to reach a utilization figure.
+The corner quadrant (139.32 x 139.32 um, 19,410 um2) was planned to hold the top's 2,400 um2 of
+cells and five banks of 8.36 x 28.0 = 234 um2, 3,570 um2 in all, which is 18% of it. The rest carries
+the 512-bit convergence from both arms, the registers and the clock trunk, and is not filled to reach
+a utilization figure. The synthesized top is about ten times its plan and does not fit the outline
+(section 12.2). The outline was not grown to fit it.
 
 6.7 Channels and pins
 ---------------------
 
 A partition has 154 pins: 66 lane pins (``lane_rxclk``, ``lane_rst_n``, ``lane_rxdata``) and 88
-core-side pins. A 10 um channel gives 277 tracks on each 36 nm layer (M2, M3) and 208 on each 48 nm
-layer (M4, M5). The fullest channel is the row channel of the west arm, which carries the core-side
+core-side pins. A 9.5 um channel gives 263 tracks on each 36 nm layer (M2, M3) and 197 on each
+48 nm layer (M4, M5). The fullest channel is the row channel of the west arm, which carries the core-side
 buses of ``u_lane_0`` and ``u_lane_1`` towards the corner, 176 wires. They fit on one layer, with the
 other layer of that direction left for local routing, and the top can also cross the partitions on
-M6 and M7 (64 nm pitch, 1,062 tracks over a 68 um partition). The column channel and the west margin
+M6 and M7 (64 nm pitch, 920 tracks over a 58.88 um partition). The column channel and the west margin
 of the west arm each carry one lane bus of 66 wires, and the column channel of the south arm carries
-the 88-wire core bus of ``u_lane_4``. Channels wider than 10 um are therefore not needed.
+the 88-wire core bus of ``u_lane_5``. Channels wider than 10 um are therefore not needed.
 
-The 88 core-side pins lie on the 34 um east half of the north edge, one pin per eight M5
-tracks, and the 66 lane pins on the 34 um lower half of the west edge, one per ten M4 tracks.
-The top has 991 ports. Each notch edge (156 um) takes four lanes (264 ports), the north edge (312 um)
-takes the 333 FlexE ports, and the east edge takes the 130 AHB-Lite, clock, reset and test ports.
+The 88 core-side pins lie on the 29.4 um east half of the north edge, about one pin per seven M5
+tracks, and the 66 lane pins on the 29.4 um lower half of the west edge, about one per nine M4 tracks.
+The top has 991 ports. Each notch edge (139.32 um) takes four lanes (264 ports), the north edge
+(278.64 um) takes the 333 FlexE ports, and the east edge takes the 130 AHB-Lite, clock, reset and test ports.
 
 6.8 Clock insertion and skew
 ----------------------------
@@ -837,7 +858,8 @@ cells and understate the drop at the partition pins.
 
 The budgets at the top ports are the requirements' and are relative to the mean clock arrival at
 the registers. The budgets of the partition ports follow from them and from the floorplan, and are
-held by the partition's constraints. Both are listed below.
+used by the partition's constraints and its sign-off configuration. Every input and output budget
+also has a minimum of 0 ps. Both sets are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -853,30 +875,36 @@ held by the partition's constraints. Both are listed below.
      - Requirement.
    * - lane_rxdata (partition)
      - lane_rxclk
-     - input 575 ps
-     - 425 ps at the top port plus 150 ps for the longest top route to a partition pin (about
-       130 um at about 1 ps/um, buffered). This leaves 1,216 - 575 - 36 = 605 ps for the path to the
-       input register.
-   * - dsk_rdata, dsk_ready, dsk_parked, dsk_mfas, sts_* (partition)
-     - core_clk
-     - output, valid 300 ps after the clock (output delay 476 ps)
-     - RAM clock-to-output of about 240 ps, derated, plus 60 ps from the RAM to the north-edge
-       pins.
-   * - Same ports at the top
-     - core_clk
-     - input 300 ps at the partition pin
-     - 800 - 300 - 24 = 476 ps remain for about 250 ps of buffered wire (the longest run, from
-       ``u_lane_2``, is about 250 um), the input register's setup and up to 100 ps of clock skew.
+     - input 500 ps
+     - 425 ps at the top port plus the route from the top pin to the partition pin. The lane clock
+       follows the same route, so only the spread between the 64 data repeaters and the clock net
+       is added, 75 ps for the longest route around the arm.
    * - dsk_rd_en, dsk_realign (partition)
      - core_clk
-     - input 400 ps
-     - Top register clock-to-output, about 250 ps of wire to eight partitions and the skew
-       allowance. This leaves 376 ps in the partition for the RAM enable and address.
+     - input 350 ps
+     - One register in the corner quadrant, with 60 ps of clock-to-output, about 250 ps of buffered
+       wire to the far partition and 40 ps of skew between the top and partition trees.
+   * - dsk_rdata, dsk_ready, dsk_backlog, dsk_parked, dsk_mfas, sts_* (partition)
+     - core_clk
+     - output 400 ps
+     - ``dsk_rdata`` crosses the arm bus unregistered (about 250 ps) into a top input register
+       (30 ps of setup at SS), with 100 ps kept for the skew between the two trees and 20 ps of
+       rounding. Inside, 376 ps remain after the 24 ps uncertainty for the 240 ps of derated RAM
+       clock-to-output and the route to the north-edge pins. The other outputs are registered and
+       take the same budget.
    * - cfg_enable, lane_rst_n, core_rst_n (partition)
      - none
-     - max delay 200 ps to the first synchronizer stage
-     - Of the 800 ps limit on each asynchronous input, 600 ps are given to the top route from the
-       register or port.
+     - max delay 800 ps to the first synchronizer stage, no hold check
+     - The release must reach every first stage within one core period. The timing of these inputs
+       is not related to any clock.
+   * - scan_in, scan_out (partition, func)
+     - chain clock
+     - input and output 400 ps
+     - Chain 0 is timed against lane_rxclk and chain 1 against core_clk.
+   * - Data ports (partition, shift)
+     - scan_clk
+     - input and output 2,000 ps
+     - 20% of the shift period on every data port.
    * - flexe_data, flexe_valid, flexe_cal_sel
      - core_clk
      - output 400 ps
@@ -892,12 +920,15 @@ held by the partition's constraints. Both are listed below.
    * - scan_in, scan_en (top)
      - scan_clk
      - input 2,000 ps, shift mode
-     - Set here at 20% of the period. The partitions take 3,000 ps, leaving 1,000 ps for the top
-       route.
+     - Set here at 20% of the period.
    * - scan_out (top)
      - scan_clk
      - output 2,000 ps, shift mode
-     - As for scan_in. The partitions take 3,000 ps.
+     - As for scan_in.
+
+The partition's inputs are driven by a BUFx4_ASAP7_75t_R, the repeater that the top places at each
+partition pin. Its outputs are loaded with 3 fF, one repeater input and about 12 um of stub. The top's
+outputs are loaded with 4 fF.
 
 Inside a partition, each Gray-pointer bus is held to 800 ps from launch to the first synchronizer
 stage and to 200 ps of bit-to-bit skew, and the elastic-buffer read path into core flops to 800 ps.
@@ -912,14 +943,14 @@ one clock unless a proof or a testbench assertion backs it, and each one has a w
 --------------------------
 
 The outline is the L of section 6.6. The west arm is [0, Q] x [Q, S], the south arm is [Q, S] x [0, Q]
-and the corner quadrant is [Q, S] x [Q, S]. Each arm holds four partitions of one master, all in R0.
-Their positions are listed below, as the lower-left corner in um for the estimated 68 um partition.
-The floorplan script computes them from the measured partition size with the same margins and
-channels.
+and the corner quadrant is [Q, S] x [Q, S]. Each arm holds four partitions of one master, all in R0,
+centred in the arm with one channel between columns and between rows. The floorplan script computes
+the positions from the partition abstract. They are listed below as the lower-left corner in um for
+the 58.88 um partition and Q = 139.32 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 16 14 23 23
+   :widths: 14 10 16 16 22 22
 
    * - Partition
      - Arm
@@ -930,51 +961,51 @@ channels.
    * - u_lane_0
      - west
      - south row, west
-     - (5, 161)
+     - (6.03, 145.35)
      - notch north edge, directly
      - along the row channel
    * - u_lane_1
      - west
      - south row, east
-     - (83, 161)
+     - (74.41, 145.35)
      - notch north edge, directly
      - directly across the margin
    * - u_lane_2
      - west
      - north row, west
-     - (5, 239)
+     - (6.03, 213.73)
      - up the west margin
      - over u_lane_3 on M6
    * - u_lane_3
      - west
      - north row, east
-     - (83, 239)
+     - (74.41, 213.73)
      - up the column channel
      - directly across the margin
    * - u_lane_4
      - south
-     - west column, south
-     - (161, 5)
+     - west column, north
+     - (145.35, 74.41)
      - notch east edge, directly
-     - up the column channel
+     - directly across the margin
    * - u_lane_5
      - south
-     - west column, north
-     - (161, 83)
+     - west column, south
+     - (145.35, 6.03)
      - notch east edge, directly
-     - directly across the margin
+     - up the column channel
    * - u_lane_6
      - south
-     - east column, south
-     - (239, 5)
+     - east column, north
+     - (213.73, 74.41)
      - over u_lane_4 on M6
-     - over u_lane_7 on M7
+     - directly across the margin
    * - u_lane_7
      - south
-     - east column, north
-     - (239, 83)
+     - east column, south
+     - (213.73, 6.03)
      - over u_lane_5 on M6
-     - directly across the margin
+     - over u_lane_6 on M7
 
 The corner quadrant holds the lane reorder and the front pipeline near the inner corner, where the
 buses of both arms converge, the five banks and the output calendar near the north edge, and the
@@ -990,8 +1021,11 @@ north edge.
 
 At the top, lanes 0 to 3 enter on the north edge of the notch and lanes 4 to 7 on its east edge, each
 lane's ``lane_rxclk[i]`` beside its ``lane_rxdata``, because the recovered clock comes from the PCS
-with its data. The FlexE ports leave on the north edge. The AHB-Lite ports, ``core_clk``, ``hclk``,
-``scan_clk``, the resets and the test ports enter on the east edge.
+with its data. Along the north edge of the notch the lanes lie in the order 2, 0, 3, 1 from west to
+east, and along its east edge in the order 5, 7, 4, 6 from south to north, so that no lane bus crosses
+another. The FlexE ports leave on the north edge. The AHB-Lite ports, ``core_clk``, ``hclk``,
+``scan_clk``, the resets and the test ports enter on the east edge, with ``core_clk`` at the height of
+the inner corner, where its trunk taps.
 
 7.3 Macros
 ----------
@@ -1034,13 +1068,12 @@ partitions on M6 and M7. The top grid has M1 and M2 rails in its own rows, M5 an
 straps, and the block's supply pins are on M7. The top's M6 straps connect to the partitions' M5
 pins.
 
-7.5 Rectangular die
--------------------
+7.5 Die shape
+-------------
 
-If the tools accept only a rectangular die, the notch is blocked for placement and routing inside
-the flow, the lane pins are placed on the notch edges at explicit coordinates, and the hand-off LEF
-marks the notch with an OVERLAP obstruction and no routing obstruction, so that the PCS can abut the
-block.
+The die is a true L polygon in the flow and in the hand-off LEF, so the notch is outside the block
+and the PCS can abut its two inner edges. The rectangular die with a blocked notch and an OVERLAP
+obstruction, which the plan kept in reserve, is not used.
 
 
 8 Clock distribution
@@ -1084,9 +1117,9 @@ both levels.
 The specification and a Python reference model come before the RTL. The reference model takes the
 lane words and gives the expected output blocks of each client, with the inserted and deleted idles
 marked. A frame-level cycle model of the rate adapter and the deskew pacing is written before the
-rate adapter's RTL. It gives the write-queue wait, the deskew backlog and the slot fill for a set of
-calendars that includes the worst one the registers accept, and runs long enough at +20 ppm and full
-load to show that the backlog stays bounded. Its results set the pacing limit and DSK_BACKLOG_HI.
+rate adapter's RTL. It gives the write pool wait, the deskew backlog and the slot fill for a set of
+calendars that includes the worst one the registers accept, and the growth of the backlog at +20 ppm
+and full load. Its method and figures are given in section 11.
 
 10.2 Testbench runs
 -------------------
@@ -1115,7 +1148,7 @@ less. Its runs are listed below.
      - No block lost, order kept across slots, only idles between frames inserted.
    * - worst_calendar
      - The worst calendar the registers accept, with a one-slot client.
-     - The 12-cycle bound on each block, no read before write.
+     - The 12-cycle bound on each block, no read before write, no block lost.
    * - reset_lane
      - lane_rst_n of one lane in mid-traffic, an access in the first cycle after it ends.
      - Recovery, error blocks while stopped, restart in read order, no corrupted block.
@@ -1139,13 +1172,225 @@ less. Its runs are listed below.
 The partition has a separate testbench for coverage and mutants at its level. It covers the word
 aligner at all 64 offsets, lock and loss of lock, the BIP check, the pair reset of the elastic
 buffer, and a test that steps the Gray pointers through a full cycle at the chosen depth and checks
-that one bit changes at each step.
+that one bit changes at each step. Its lane_reset run checks that a lane reset alone ends running
+and that the partition parks again on the first marker written after the release.
 
 10.3 Assertions and other checks
 --------------------------------
 
-Assertions in the RTL check the 12-cycle bound on each block through the write-queue wait, that no
+Assertions in the RTL check the 12-cycle bound on each block through the write pool wait, that no
 slot of a running client is read before its block is written, and that no bank is read and
 written at one address in one cycle. A four-state simulation in Icarus checks that no control output
 is unknown after reset. Each finding of the design review has a run or test that covers it, as
 listed in the design review.
+
+
+11 Cycle model
+==============
+
+11.1 Method
+-----------
+
+The cycle model is a Python model of the core's back half, stepped once per core cycle at 1.25 GHz.
+Rows become ready at the lane rate of 822.3 MHz with the chosen ppm offset, and the deskew control
+issues them under its pacing rule. Each row's blocks reach placement after the front latency of six
+cycles, are placed in read order with idle insertion and deletion, and wait in the shared write pool
+until the one-cycle matching grants them a bank. The calendar reads five slots a cycle. The model
+records the pool wait, the deskew read to bank write latency, the underflows, the deskew backlog and
+the client blocks delivered per cycle.
+
+The figures of section 11.2 come from ``python3 model/cycle_model.py table --threads 2``. Each run is
+40 frames (58,129 cycles) with the write pool, at 0, +20 and -20 ppm. The model paces on the sum of
+pooled, in-flight and predicted blocks with a limit of 55, and its backlog flag is set above 8 rows
+ready in all lanes. Its pool wait budget is 5 cycles, because it has one placement stage where the
+RTL has three, so the RTL's budget of 3 cycles is tighter than the model's. The calendars are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Calendar
+     - Clients
+   * - single80
+     - One client of 80 slots.
+   * - blocks8x10
+     - Eight clients of 10 slots, each in 10 consecutive slots and TS.
+   * - interleave
+     - Eight clients of 10 slots, slot s and TS s given to client s mod 8 (design review, C1).
+   * - oneslot
+     - One client of 1 slot, three of 13 and four of 10, with shuffled slots and TS.
+   * - firstpos
+     - Client 0 on the first slot of each read group with TS 0 to 15, the other slots shared by seven
+       clients (design review, R2).
+
+11.2 Figures
+------------
+
+The figures of the model are listed below. Where a range is given, it covers the three rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Calendar
+     - Pool wait (cycles)
+     - Latency (cycles)
+     - Underflows
+     - Blocks per cycle
+   * - single80
+     - 3
+     - 10
+     - 0
+     - 5.0000 at all three rates
+   * - blocks8x10
+     - 5
+     - 12
+     - 22
+     - 4.9995
+   * - interleave
+     - 5
+     - 12
+     - 0
+     - 5.0000
+   * - oneslot
+     - 5 to 6
+     - 12 to 13
+     - 2 to 4
+     - not recorded
+   * - firstpos
+     - 5 to 6
+     - 12 to 13
+     - 0
+     - not recorded
+
+The backlog report of the model gives the figures below at full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Deskew backlog
+   * - +20 ppm, no backlog flag
+     - Grows 13.2 rows per million cycles, extrapolated to 47 rows at 3.6 million cycles, past the
+       45-word margin of section 6.3.
+   * - +200 ppm, backlog flag
+     - Held at 9 rows.
+   * - +200 ppm, no backlog flag
+     - Grows 131.6 rows per million cycles.
+   * - Static slot-to-bank table with pacing per bank, interleave calendar
+     - Deadlock, and the deskew RAM overflows.
+
+The tenfold offset builds within one run the backlog that +20 ppm builds over ten runs.
+
+11.3 What the model shows
+-------------------------
+
+The model shows that the write pool with its matching carries a single 80-slot client and the
+interleaved calendar at the full rate of five blocks a cycle with no loss, within 12 cycles in the
+model's own count. It shows that the deskew backlog grows without the backlog flag and is held with
+it, and that the static slot-to-bank table deadlocks on the interleaved calendar.
+
+It does not show that the design meets its requirements. The blocks8x10 and oneslot calendars lose
+blocks in the model, and the oneslot and firstpos calendars exceed 12 cycles. The model's wait budget
+is looser than the RTL's, and its pacing rule and backlog threshold differ from those of the RTL
+(PACE_LIMIT of 15 on the predicted pool content, and 32 words per lane). The +20 ppm figure is
+extrapolated and not run to its end, and the calendars are a chosen set, not a proof over every
+calendar that the registers accept.
+
+
+12 Measured results
+===================
+
+The figures in this section are flow and testbench figures, read from the tools' own reports. They
+are not sign-off figures. Timing and hold figures that include the deskew RAM or the banks rest on
+the typical-only Liberty of the ``fakeregfile`` macros with a 10% derate, and are marked as
+estimates.
+
+12.1 Partition run R1
+---------------------
+
+The partition was synthesized from the RTL with EB_DEPTH 24, floorplanned, placed and given a clock
+tree, and its abstract and timing views were written. It was not routed. The figures are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Figure
+     - R1
+     - Target
+   * - Cells after synthesis
+     - 9,094 (2,427 flops)
+     - plan estimate 20,000
+   * - Outline and utilization
+     - 58.9 um square, 58% placed
+     - 58%
+   * - core_clk setup WNS at SS (estimate)
+     - +77 ps placed, +50.8 ps after clock tree
+     - 0 ps or more
+   * - lane_rxclk setup WNS at SS
+     - +580 ps placed, +474 ps after clock tree
+     - 0 ps or more
+   * - Hold WNS at SS after clock tree (estimate)
+     - +0.2 ps
+     - 0 ps or more
+   * - SLVT share
+     - 23.9%
+     - 35% or less
+   * - core_clk insertion and skew in the partition
+     - 149 to 204 ps, 56 ps
+     - 600 ps with the top, 100 ps over all core flops
+   * - lane_rxclk insertion and skew
+     - 219 to 292 ps, 72 ps
+     - 350 ps, 80 ps
+
+12.2 Top run R2
+---------------
+
+The top was synthesized from the RTL of commit 1e40bd4, which still had the bank choice at placement
+and the write queues per bank, with the eight partitions as hard blocks. It gave 218,874 cells
+(22,213 flops), about ten times the plan of 20,000 instances for the top's own logic. The die is the
+true L polygon of section 6.6 (S = 278.64 um, Q = 139.32 um), with the partitions 2 x 2 on each arm
+and 9.5 um channels. Placement stopped at 121% utilization, so the top could not be placed and no
+placed timing exists for it.
+
+12.3 RTL testbench
+------------------
+
+The top-level testbench was run on the RTL of commit 36bcca2, which has the write pool. The results
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Run
+     - Result
+     - Figures
+   * - registers
+     - pass
+     -
+   * - workload
+     - fail
+     - ``blocks_per_cycle`` 4.58 against 4.99 or more. The write pool overflows 58 times.
+   * - ppm_plus, reset_ahb
+     - fail
+     - On the write path, as workload.
+   * - Other traffic runs
+     - fail
+     - 
+
+With eight clients of 10 slots, the matching reaches 4.82 bank writes a cycle against the 5 needed,
+so the pool fills and overflows, and pool waits reach 7 cycles (a latency of 16). One client of 80
+slots runs clean at 5.0 blocks a cycle with a latency of 11 cycles at most.
+
+The RTL therefore does not yet meet the 12-cycle bound, and it loses blocks at full load.
+
+12.4 Sign-off state
+-------------------
+
+Sign-off has not been run at any level beyond the lock, design and bench checks, with mutants on the
+partition. No level is signed off.

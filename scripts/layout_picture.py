@@ -1,63 +1,86 @@
 # ============================================================================
-# layout_picture.py  Render a placed or routed DEF to a PNG
+# layout_picture.py  Render the placement of a DEF to a PNG
 # ============================================================================
 #
 # klayout -zz -r scripts/layout_picture.py -rd def_file=X.def -rd lef_files=A.lef,B.lef -rd out=X.png
 
+import os
+import re
+
 import pya
 
 # ============================================================================
-# Load
+# Cell sizes from the LEF files
 # ============================================================================
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = [path for path in lef_files.split(",") if path]
-options.lefdef_config.produce_cell_outlines = True
+sizes = {}
+classes = {}
+for path in [name for name in lef_files.split(",") if name]:
+    macro = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro and len(words) >= 4 and words[0] == "SIZE":
+            sizes[macro] = (float(words[1]), float(words[3]))
+        elif macro and len(words) >= 2 and words[0] == "CLASS":
+            classes[macro] = words[1]
 
-source = pya.Layout()
-source.read(def_file, options)
-top = source.top_cell()
+# ============================================================================
+# Die and components from the DEF
+# ============================================================================
+
+text = open(def_file).read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die_points = [(float(x) / units, float(y) / units)
+              for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA([^;]*);", text).group(1))]
+
+section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+placed = re.findall(r"-\s+\S+\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", section)
 
 # ============================================================================
 # Boxes
 # ============================================================================
 
-# A fresh layout holds the die, one box for every standard cell, one for
-# every macro or partition, and the supply straps, on layers of their own.
+# One layer for the die, one for standard cells and one for macros and
+# partitions, each filled in its own colour
 picture = pya.Layout()
-picture.dbu = source.dbu
+picture.dbu = 0.001
 frame = picture.create_cell("picture")
 die_layer   = picture.layer(1, 0)
 cell_layer  = picture.layer(2, 0)
 macro_layer = picture.layer(3, 0)
-strap_layer = picture.layer(4, 0)
 
-frame.shapes(die_layer).insert(top.bbox())
-for instance in top.each_inst():
-    box = instance.bbox()
-    is_macro = box.width() * source.dbu > 5.0 and box.height() * source.dbu > 5.0
+if len(die_points) == 2:
+    (x0, y0), (x1, y1) = die_points
+    die_points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+frame.shapes(die_layer).insert(pya.DPolygon([pya.DPoint(x, y) for x, y in die_points]))
+
+for master, x, y, orient in placed:
+    if master not in sizes:
+        continue
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    left = float(x) / units
+    bottom = float(y) / units
+    box = pya.DBox(left, bottom, left + width, bottom + height)
+    is_macro = classes.get(master) == "BLOCK"
     frame.shapes(macro_layer if is_macro else cell_layer).insert(box)
 
-for index in source.layer_indexes():
-    name = source.get_info(index).name
-    if name in ("M5", "M6", "M7"):
-        for shape in top.shapes(index).each():
-            frame.shapes(strap_layer).insert(shape.bbox())
+boxes_file = out + ".boxes.gds"
+picture.write(boxes_file)
 
 # ============================================================================
 # View
 # ============================================================================
 
-boxes_file = out + ".boxes.gds"
-picture.write(boxes_file)
-
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("inst-visible", "false")
 view.load_layout(boxes_file, True)
 view.max_hier()
-colours = {1: (0x404040, 1), 2: (0x5b8def, 0), 3: (0xd95f02, 0), 4: (0xd62728, 1)}
+colours = {1: (0x202020, 1), 2: (0x4a78c8, 0), 3: (0xd95f02, 0)}
 for layer in view.each_layer():
     colour, pattern = colours[layer.source_layer]
     layer.fill_color = colour
@@ -65,12 +88,6 @@ for layer in view.each_layer():
     layer.dither_pattern = pattern
 view.zoom_fit()
 
-# ============================================================================
-# Write
-# ============================================================================
-
 width = int(size) if "size" in globals() else 900
 view.save_image(out, width, width)
-
-import os
 os.remove(boxes_file)

@@ -57,6 +57,24 @@ name     = ["*"]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 3
 
+# Scan ports: func budgets against the chain's clock; shift budgets on
+# scan_clk as the specification sets them
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # ============================================================================
 # Scan
 # ============================================================================
