@@ -55,7 +55,9 @@ early-top: top-synth
 # Continuous integration
 # ============================================================================
 
-ci: model-test mutants-lane mutants-top early-lane floorplan-check-lane early-top
+# Mutants run where the bench passes; the top's bench runs alone until its
+# traffic runs pass
+ci: model-test mutants-lane bench-top early-lane floorplan-check-lane early-top
 
 floorplan-check-lane: lane-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py \

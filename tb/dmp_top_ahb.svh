@@ -53,8 +53,11 @@ always @(posedge hclk) begin
     hclk_edges++;
 end
 
-// The bench drives the bus at falling edges and judges HREADY there, where
-// every slave output is stable, so no bus signal changes at a rising edge
+// The bench drives the bus at falling edges and judges HREADY and HREADYOUT
+// just before the rising edge that samples them, so no bus signal changes at
+// a rising edge and a reset asserted inside a cycle is seen
+localparam real AHB_JUDGE = HCLK_PERIOD / 2.0 - 0.1;
+
 task automatic ahb_address(input bit write, input logic [11:0] address, input logic [2:0] size);
   @(negedge hclk);
   ahb_hsel   = 1'b1;
@@ -62,8 +65,11 @@ task automatic ahb_address(input bit write, input logic [11:0] address, input lo
   ahb_hwrite = write;
   ahb_haddr  = address;
   ahb_hsize  = size;
-  while (!ahb_hready)
+  #(AHB_JUDGE);
+  while (!ahb_hready) begin
     @(negedge hclk);
+    #(AHB_JUDGE);
+  end
   @(posedge hclk);
   @(negedge hclk);
   ahb_hsel       = 1'b0;
@@ -73,8 +79,11 @@ endtask
 
 task automatic ahb_data(input logic [31:0] write_data, output logic [31:0] read_data, output bit error);
   ahb_hwdata = write_data;
-  while (!ahb_hreadyout)
+  #(AHB_JUDGE);
+  while (!ahb_hreadyout) begin
     @(negedge hclk);
+    #(AHB_JUDGE);
+  end
   read_data = ahb_hrdata;
   error     = ahb_hresp;
   @(posedge hclk);

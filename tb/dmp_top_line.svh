@@ -64,9 +64,21 @@ logic [63:0]  lane_word      [8];
 // Client 66b streams
 // ============================================================================
 
+// The tag of a data block is masked with a hash of its random low half.
+// A plain client number and sequence count repeat the same bits from block to
+// block, so a boundary cut inside them shows 64 valid headers in a row and
+// block lock rightly locks there.
+function automatic logic [31:0] tag_mask(logic [31:0] low);
+  logic [63:0] product;
+
+  product = {32'h0, low ^ 32'h9E37_79B9} * 64'hD6E8_FEB8_6659_FD93;
+  return product[63:32] ^ product[31:0];
+endfunction
+
 function automatic logic [65:0] client_next_block(int c);
   logic [65:0] block;
   logic [7:0]  term_type;
+  logic [31:0] low;
   int          pick;
 
   if (client_idle_left[c] > 0) begin
@@ -84,7 +96,8 @@ function automatic logic [65:0] client_next_block(int c);
     else
       client_data_left[c] = $urandom_range(0, 24);
   end else if (client_data_left[c] > 0) begin
-    block = {2'b01, 3'(c), 5'b0, 24'(client_seq[c]), 32'($urandom)};
+    low = $urandom;
+    block = {2'b01, {3'(c), 5'b0, 24'(client_seq[c])} ^ tag_mask(low), low};
     client_data_left[c]--;
   end else begin
     case ($urandom_range(0, 7))
@@ -124,14 +137,20 @@ endfunction
 
 // Block tag: client and sequence number of a start, data or terminate block
 function automatic int block_client(logic [65:0] block);
+  logic [31:0] tag;
+
+  tag = block[63:32] ^ tag_mask(block[31:0]);
   if (block[65:64] == 2'b01)
-    return int'(block[63:61]);
+    return int'(tag[31:29]);
   return int'(block[55:48]);
 endfunction
 
 function automatic int block_seq(logic [65:0] block);
+  logic [31:0] tag;
+
+  tag = block[63:32] ^ tag_mask(block[31:0]);
   if (block[65:64] == 2'b01)
-    return int'(block[55:32]);
+    return int'(tag[23:0]);
   return int'(block[47:24]);
 endfunction
 

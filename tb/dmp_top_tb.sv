@@ -234,8 +234,8 @@ module dmp_top_tb;
       lane_rst_n[i] = 1'b1;
     end
     core_release_req = 1'b1;
-    @(posedge hclk);
-    hresetn <= 1'b1;
+    @(negedge hclk);
+    hresetn = 1'b1;
     @(posedge hclk);
   endtask
 

@@ -304,14 +304,14 @@ endtask
 // AHB reset alone
 // ============================================================================
 
-// The release is driven with the next address phase, so that phase is
-// sampled by the first edge that sees hresetn high
+// The reset is driven at falling edges, like the bus, so the first rising
+// edge after the release also samples the next address phase
 task automatic ahb_reset_pulse(input int cycles);
-  @(posedge hclk);
-  hresetn <= 1'b0;
+  @(negedge hclk);
+  hresetn = 1'b0;
   repeat (cycles)
-    @(posedge hclk);
-  hresetn <= 1'b1;
+    @(negedge hclk);
+  hresetn = 1'b1;
 endtask
 
 task automatic test_reset_ahb();
@@ -333,8 +333,8 @@ task automatic test_reset_ahb();
       #0.2;
       hresetn = 1'b0;
       repeat (5)
-        @(posedge hclk);
-      hresetn <= 1'b1;
+        @(negedge hclk);
+      hresetn = 1'b1;
     end
     ahb_data(32'h0000_00A5, value, error);
   join
@@ -345,15 +345,15 @@ task automatic test_reset_ahb();
   reg_expect(REG_TSMAP, 32'h0, 32'hFFFF_FFFF);
 
   // Write address phase while in reset
-  @(posedge hclk);
-  hresetn <= 1'b0;
+  @(negedge hclk);
+  hresetn = 1'b0;
   @(posedge hclk);
   ahb_address(1'b1, REG_THRESH, 3'd2);
   fork
     begin
       repeat (3)
-        @(posedge hclk);
-      hresetn <= 1'b1;
+        @(negedge hclk);
+      hresetn = 1'b1;
     end
     ahb_data(32'h0040_0010, value, error);
   join
@@ -362,15 +362,15 @@ task automatic test_reset_ahb();
   reg_expect(REG_THRESH, 32'h0040_0010, 32'h01FF_01FF);
 
   // Read address phase while in reset
-  @(posedge hclk);
-  hresetn <= 1'b0;
+  @(negedge hclk);
+  hresetn = 1'b0;
   @(posedge hclk);
   ahb_address(1'b0, REG_THRESH, 3'd2);
   fork
     begin
       repeat (3)
-        @(posedge hclk);
-      hresetn <= 1'b1;
+        @(negedge hclk);
+      hresetn = 1'b1;
     end
     ahb_data(32'h0, value, error);
   join

@@ -1,89 +1,86 @@
 // ============================================================================
-// back_place_window.sv  Next placement positions of one client
+// back_place_window.sv  Next placement position of one client
 // ============================================================================
 
 module back_place_window (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             restart,
-  input  logic [3:0]       advance,
-  input  logic [6:0]       list_base,
-  input  logic [6:0]       list_size,
-  input  logic [3:0]       start_visit,
-  output logic [8:0][6:0]  entry_index,
-  output logic [8:0]       entry_wrap,
-  output logic [8:0]       entry_error,
-  output logic [3:0]       visit
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic [3:0]  advance,
+  input  logic [6:0]  list_base,
+  input  logic [6:0]  list_size,
+  input  logic [6:0]  list_shift,
+  input  logic [3:0]  start_visit,
+  output logic [6:0]  head,
+  output logic [6:0]  head_wrapped,
+  output logic [3:0]  room,
+  output logic [3:0]  room_wrapped,
+  output logic [3:0]  visit
 );
 
   // ==========================================================================
-  // Window registers
+  // Pointer registers
   // ==========================================================================
 
-  // Entry r holds the list position of the client's r-th next block. Entry 9
-  // only feeds the pointer update (eight blocks and one inserted idle).
-  logic [9:0][6:0]  relative;
-  logic [9:0]       wrap;
-  logic [8:0]       error;
+  // The pointer is kept as list indices ready for use: head is the list
+  // index of the next block, head_wrapped the same index one list length
+  // back. remaining counts the entries from the pointer to the list end and
+  // remaining_wrapped adds one more list length, so a block of rank r wraps
+  // when r >= remaining and the client has more blocks than slots when
+  // r >= remaining_wrapped.
+  logic [6:0]  remaining;
+  logic [7:0]  remaining_wrapped;
 
-  logic [6:0]       pointer;
-  logic [3:0]       visit_next;
-  logic [9:0][6:0]  relative_next;
-  logic [9:0]       wrap_next;
-  logic [8:0]       error_next;
-  logic [8:0][6:0]  index_next;
+  logic        wrap;
+  logic [6:0]  step;
+  logic [6:0]  head_next;
+  logic [6:0]  head_wrapped_next;
+  logic [6:0]  remaining_next;
+  logic [7:0]  remaining_wrapped_next;
+  logic [3:0]  visit_next;
 
   // ==========================================================================
   // Pointer update
   // ==========================================================================
 
+  // A table load moves the list of a running client by list_shift
   always_comb begin
+    wrap = ({3'd0, advance} >= remaining);
+    step = wrap ? list_size : 7'd0;
     if (restart) begin
-      pointer    = '0;
-      visit_next = start_visit;
+      head_next              = list_base;
+      head_wrapped_next      = list_base - list_size;
+      remaining_next         = list_size;
+      remaining_wrapped_next = {list_size, 1'b0};
+      visit_next             = start_visit;
     end else begin
-      pointer    = relative[advance];
-      visit_next = visit + {3'd0, wrap[advance]};
+      head_next              = head + {3'd0, advance} + list_shift - step;
+      head_wrapped_next      = head_wrapped + {3'd0, advance} + list_shift - step;
+      remaining_next         = remaining - {3'd0, advance} + step;
+      remaining_wrapped_next = remaining_wrapped - {4'd0, advance} + {1'b0, step};
+      visit_next             = visit + {3'd0, wrap};
     end
   end
 
-  always_comb begin
-    for (int r = 0; r < 10; r++) begin
-      logic [7:0] sum;
-      sum = {1'b0, pointer} + 8'(r);
-      if (sum >= {1'b0, list_size}) begin
-        relative_next[r] = 7'(sum - {1'b0, list_size});
-        wrap_next[r]     = 1'b1;
-      end else begin
-        relative_next[r] = sum[6:0];
-        wrap_next[r]     = 1'b0;
-      end
-    end
-
-    // More than one wrap in a row means the client got more blocks than slots
-    for (int r = 0; r < 9; r++) begin
-      index_next[r] = list_base + relative_next[r];
-      error_next[r] = (list_size == 7'd0) || (relative_next[r] >= list_size);
-    end
-  end
-
+  // Room is saturated to the largest rank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      relative    <= '0;
-      wrap        <= '0;
-      error       <= '1;
-      entry_index <= '0;
-      visit       <= '0;
+      head              <= '0;
+      head_wrapped      <= '0;
+      remaining         <= '0;
+      remaining_wrapped <= '0;
+      room              <= '0;
+      room_wrapped      <= '0;
+      visit             <= '0;
     end else begin
-      relative    <= relative_next;
-      wrap        <= wrap_next;
-      error       <= error_next;
-      entry_index <= index_next;
-      visit       <= visit_next;
+      head              <= head_next;
+      head_wrapped      <= head_wrapped_next;
+      remaining         <= remaining_next;
+      remaining_wrapped <= remaining_wrapped_next;
+      room              <= (remaining_next > 7'd15) ? 4'd15 : remaining_next[3:0];
+      room_wrapped      <= (remaining_wrapped_next > 8'd15) ? 4'd15 : remaining_wrapped_next[3:0];
+      visit             <= visit_next;
     end
   end
-
-  assign entry_wrap  = wrap[8:0];
-  assign entry_error = error;
 
 endmodule

@@ -17,6 +17,7 @@ module back_slot_lists (
   output logic [79:0][6:0]  slot_order,
   output logic [7:0][6:0]   next_base,
   output logic [7:0][6:0]   next_size,
+  output logic [7:0][6:0]   next_shift,
   output logic [7:0][3:0]   next_first_group
 );
 
@@ -28,7 +29,6 @@ module back_slot_lists (
     BUILD_COUNT,
     BUILD_BASE,
     BUILD_PLACE,
-    BUILD_CHECK,
     BUILD_READY
   } build_state_t;
 
@@ -45,6 +45,7 @@ module back_slot_lists (
   logic [79:0][6:0]  shadow_order;
   logic [7:0][6:0]   shadow_base;
   logic [7:0][6:0]   shadow_size;
+  logic [7:0][6:0]   shadow_shift;
   logic [7:0][3:0]   shadow_first_group;
   logic [7:0][6:0]   write_pointer;
   logic [7:0]        changed;
@@ -54,14 +55,18 @@ module back_slot_lists (
   logic [7:0][3:0]   active_first_group;
 
   logic [3:0]        count_entry;
+  logic [3:0]        active_entry;
   logic [3:0]        place_entry;
+  logic [6:0]        place_pointer;
+  logic [79:0]       place_select;
   logic              last_slot;
   logic              restart;
-  logic [7:0]        changed_scan;
 
-  assign count_entry = target ? cfg_cal_b[slot_index] : cfg_cal_a[slot_index];
-  assign place_entry = shadow_client[slot_index];
-  assign last_slot   = (slot_index == 7'd79);
+  assign count_entry   = target ? cfg_cal_b[slot_index] : cfg_cal_a[slot_index];
+  assign active_entry  = slot_client[slot_index];
+  assign place_entry   = shadow_client[0];
+  assign place_pointer = write_pointer[place_entry[2:0]];
+  assign last_slot     = (slot_index == 7'd79);
 
   // Load at the end of group 15 so the next period reads the new table
   assign table_load    = (state == BUILD_READY) && period_end && (switch_pending || (changed != 8'd0));
@@ -73,17 +78,20 @@ module back_slot_lists (
                 || ((state == BUILD_READY) && !switch_pending && (changed == 8'd0));
 
   // ==========================================================================
-  // Changed clients
+  // List write decode
   // ==========================================================================
 
   always_comb begin
-    changed_scan = '0;
-    for (int s = 0; s < 80; s++) begin
-      for (int c = 0; c < 8; c++) begin
-        if ((shadow_client[s] == {1'b1, 3'(c)}) != (slot_client[s] == {1'b1, 3'(c)})) begin
-          changed_scan[c] = 1'b1;
-        end
-      end
+    logic [9:0] upper;
+    logic [7:0] lower;
+    for (int k = 0; k < 10; k++) begin
+      upper[k] = (place_pointer[6:3] == 4'(k));
+    end
+    for (int k = 0; k < 8; k++) begin
+      lower[k] = (place_pointer[2:0] == 3'(k));
+    end
+    for (int i = 0; i < 80; i++) begin
+      place_select[i] = (state == BUILD_PLACE) && place_entry[3] && upper[i / 8] && lower[i % 8];
     end
   end
 
@@ -103,6 +111,7 @@ module back_slot_lists (
       switch_pending     <= 1'b0;
       shadow_size        <= '0;
       shadow_base        <= '0;
+      shadow_shift       <= '0;
       shadow_first_group <= '0;
       write_pointer      <= '0;
       changed            <= '0;
@@ -112,6 +121,7 @@ module back_slot_lists (
       slot_group    <= '0;
       slot_position <= '0;
       shadow_size   <= '0;
+      changed       <= '0;
       if (cal_switch_req && !switch_pending) begin
         switch_pending <= 1'b1;
         target         <= !cal_active;
@@ -124,11 +134,20 @@ module back_slot_lists (
     end else begin
       case (state)
 
-        // Copy the target calendar and count each client's slots
+        // Copy the target calendar, count each client's slots and mark
+        // the clients whose slots differ from the active table
         BUILD_COUNT: begin
-          shadow_client[slot_index] <= count_entry;
+          shadow_client <= {count_entry, shadow_client[79:1]};
           if (count_entry[3]) begin
             shadow_size[count_entry[2:0]] <= shadow_size[count_entry[2:0]] + 7'd1;
+          end
+          if (count_entry != active_entry) begin
+            if (count_entry[3]) begin
+              changed[count_entry[2:0]] <= 1'b1;
+            end
+            if (active_entry[3]) begin
+              changed[active_entry[2:0]] <= 1'b1;
+            end
           end
           slot_index <= slot_index + 7'd1;
           if (last_slot) begin
@@ -141,6 +160,7 @@ module back_slot_lists (
         // List base of each client, one client a cycle
         BUILD_BASE: begin
           shadow_base[client_index]        <= base_sum;
+          shadow_shift[client_index]       <= base_sum - active_base[client_index];
           write_pointer[client_index]      <= base_sum;
           shadow_first_group[client_index] <= '0;
           base_sum     <= base_sum + shadow_size[client_index];
@@ -153,12 +173,13 @@ module back_slot_lists (
           end
         end
 
-        // Write each slot into its client's list in calendar order
+        // Write each slot into its client's list in calendar order, the
+        // copied calendar rotating back into place
         BUILD_PLACE: begin
+          shadow_client <= {shadow_client[0], shadow_client[79:1]};
           if (place_entry[3]) begin
-            shadow_order[write_pointer[place_entry[2:0]]] <= {slot_group, slot_position};
-            write_pointer[place_entry[2:0]] <= write_pointer[place_entry[2:0]] + 7'd1;
-            if (write_pointer[place_entry[2:0]] == shadow_base[place_entry[2:0]]) begin
+            write_pointer[place_entry[2:0]] <= place_pointer + 7'd1;
+            if (place_pointer == shadow_base[place_entry[2:0]]) begin
               shadow_first_group[place_entry[2:0]] <= slot_group;
             end
           end
@@ -170,13 +191,8 @@ module back_slot_lists (
             slot_position <= slot_position + 3'd1;
           end
           if (last_slot) begin
-            state <= BUILD_CHECK;
+            state <= BUILD_READY;
           end
-        end
-
-        BUILD_CHECK: begin
-          changed <= changed_scan;
-          state   <= BUILD_READY;
         end
 
         default: begin
@@ -184,6 +200,14 @@ module back_slot_lists (
         end
 
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 80; i++) begin
+      if (place_select[i]) begin
+        shadow_order[i] <= {slot_group, slot_position};
+      end
     end
   end
 
@@ -215,6 +239,7 @@ module back_slot_lists (
 
   assign next_base        = table_load ? shadow_base        : active_base;
   assign next_size        = table_load ? shadow_size        : active_size;
+  assign next_shift       = table_load ? shadow_shift       : '0;
   assign next_first_group = table_load ? shadow_first_group : active_first_group;
 
 endmodule

@@ -29,8 +29,12 @@ module back_write_queue #(
 );
 
   localparam int INDEX = $clog2(ENTRIES + 1);
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
-  localparam int OTHER_START [5] = '{0, ENTRIES / 5, 2 * ENTRIES / 5, 3 * ENTRIES / 5, 4 * ENTRIES / 5};
+  // Age bit of the pair (low, high), set while entry low is older
+  function automatic int pair(input int low, input int high);
+    return low * (2 * ENTRIES - low - 1) / 2 + high - low - 1;
+  endfunction
 
   // ==========================================================================
   // Entries
@@ -38,39 +42,59 @@ module back_write_queue #(
 
   // eligible[e][b] is set while bank b is free in the read row of entry e. It
   // already excludes every bank written up to the previous cycle, so the
-  // matching starts from flops.
+  // matching starts from flops. choices[e] counts the free banks of entry e.
   logic [ENTRIES-1:0]                 valid;
   logic [ENTRIES-1:0][4:0]            eligible;
+  logic [ENTRIES-1:0][2:0]            choices;
   logic [ENTRIES-1:0][5:0]            row;
   logic [ENTRIES-1:0][2:0]            position;
   logic [ENTRIES-1:0][2:0]            client;
   logic [ENTRIES-1:0][65:0]           block;
-  logic [ENTRIES-1:0][ENTRIES-1:0]    older;
+  logic [PAIRS-1:0]                   older_pair;
   logic [ENTRIES-1:0][2:0]            wait_count;
+
+  // ==========================================================================
+  // Priority
+  // ==========================================================================
+
+  // ahead[f][e] is set when entry f goes before entry e. Entries within one
+  // cycle of the wait limit go first, then the entry with fewer free banks,
+  // then the older entry. The first rule keeps younger blocks with fewer free
+  // banks from passing an old block until it misses its limit.
+  logic [ENTRIES-1:0][ENTRIES-1:0]    ahead;
+  logic [ENTRIES-1:0]                 urgent;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      urgent[e] = wait_count[e] >= 3'(WAIT_MAX - 1);
+    end
+    for (int low = 0; low < ENTRIES; low++) begin
+      ahead[low][low] = 1'b0;
+      for (int high = low + 1; high < ENTRIES; high++) begin
+        logic first;
+        if (urgent[low] != urgent[high]) begin
+          first = urgent[low];
+        end else if (choices[low] != choices[high]) begin
+          first = choices[low] < choices[high];
+        end else begin
+          first = older_pair[pair(low, high)];
+        end
+        ahead[low][high] = first;
+        ahead[high][low] = !first;
+      end
+    end
+  end
 
   // ==========================================================================
   // Matching
   // ==========================================================================
 
-  // Every entry asks for two banks, the first and second eligible bank at or
-  // after its pointer. The pointers of waiting entries rotate every cycle and
-  // new entries take consecutive pointers, so the oldest entries ask for
-  // different banks. A bank grants its oldest first-choice entry, so the
-  // oldest entry is always written. A bank without one grants the oldest
-  // second-choice entry among those that lost their first choice, and a bank
-  // with neither takes any such entry by index, starting at a different
-  // entry in each bank so that these banks rarely pick the same one.
+  // Banks choose in turn, bank 0 first. Each bank grants the first entry in
+  // priority order that requests it and has no grant from a lower bank, so
+  // a bank stays idle only when no remaining entry can use it.
   logic [ENTRIES-1:0][4:0]            request;
-  logic [ENTRIES-1:0][4:0]            pointer;
-  logic [ENTRIES-1:0][4:0]            first;
-  logic [ENTRIES-1:0][4:0]            second;
-  logic [4:0][ENTRIES-1:0]            class_first;
-  logic [4:0][ENTRIES-1:0]            class_second;
-  logic [4:0][ENTRIES-1:0]            class_other;
-  logic [4:0]                         any_second;
-  logic [4:0]                         any_first;
+  logic [4:0][ENTRIES-1:0]            candidate;
   logic [ENTRIES-1:0][4:0]            grant;
-  logic [ENTRIES-1:0][4:0]            accept;
   logic [ENTRIES-1:0]                 taken;
 
   always_comb begin
@@ -79,110 +103,42 @@ module back_write_queue #(
     end
   end
 
-  // Choices in rotated bank order
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_choice
-    always_comb begin
-      for (int b = 0; b < 5; b++) begin
-        logic [2:0] passed;
-        first[e][b]  = 1'b0;
-        second[e][b] = 1'b0;
-        for (int start = 0; start < 5; start++) begin
-          passed = '0;
-          for (int step = 0; step < 5; step++) begin
-            if (((start + step) % 5) == b) begin
-              for (int k = 0; k < step; k++) begin
-                passed = passed + 3'(request[e][(start + k) % 5]);
-              end
-            end
-          end
-          if (pointer[e][start] && request[e][b]) begin
-            first[e][b]  = first[e][b]  || (passed == 3'd0);
-            second[e][b] = second[e][b] || (passed == 3'd1);
-          end
-        end
-      end
+  for (genvar b = 0; b < 5; b++) begin : g_bank
+    logic [ENTRIES-1:0] claimed;
+    logic [ENTRIES-1:0] claimed_after;
+
+    if (b == 0) begin : g_first
+      assign claimed = '0;
+    end else begin : g_next
+      assign claimed = g_bank[b-1].claimed_after;
     end
-  end
 
-  // First choices
-  logic [ENTRIES-1:0][4:0]            grant_first;
-  logic [ENTRIES-1:0]                 wins_first;
-
-  always_comb begin
-    for (int b = 0; b < 5; b++) begin
+    always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
-        class_first[b][e] = first[e][b];
+        candidate[b][e] = request[e][b] && !claimed[e];
       end
-      any_first[b] = (class_first[b] != '0);
-    end
-  end
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_first
-    always_comb begin
-      for (int b = 0; b < 5; b++) begin
-        logic older_first;
-        older_first = 1'b0;
-        for (int f = 0; f < ENTRIES; f++) begin
-          if (f != e) begin
-            older_first = older_first || (class_first[b][f] && older[f][e]);
-          end
-        end
-        grant_first[e][b] = class_first[b][e] && !older_first;
-      end
-      wins_first[e] = (grant_first[e] != 5'd0);
-    end
-  end
-
-  // Second choices and other banks of entries that lose their first choice
-  always_comb begin
-    for (int b = 0; b < 5; b++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        class_second[b][e] = second[e][b] && !wins_first[e];
-        class_other[b][e]  = request[e][b] && !first[e][b] && !second[e][b] && !wins_first[e];
-      end
-      any_second[b] = (class_second[b] != '0);
-    end
-  end
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_grant
-    always_comb begin
-      for (int b = 0; b < 5; b++) begin
-        logic older_second;
-        logic lower_other;
-        older_second = 1'b0;
-        lower_other  = 1'b0;
+        logic blocked;
+        blocked = 1'b0;
         for (int f = 0; f < ENTRIES; f++) begin
-          if (f != e) begin
-            older_second = older_second || (class_second[b][f] && older[f][e]);
-            if (((f + ENTRIES - OTHER_START[b]) % ENTRIES) < ((e + ENTRIES - OTHER_START[b]) % ENTRIES)) begin
-              lower_other = lower_other || class_other[b][f];
-            end
-          end
+          blocked = blocked || (candidate[b][f] && ahead[f][e]);
         end
-        grant[e][b] = grant_first[e][b]
-                   || (class_second[b][e] && !any_first[b] && !older_second)
-                   || (class_other[b][e]  && !any_first[b] && !any_second[b] && !lower_other);
+        grant[e][b]      = candidate[b][e] && !blocked;
+        claimed_after[e] = claimed[e] || grant[e][b];
       end
-      if (wins_first[e]) begin
-        accept[e] = grant_first[e];
-      end else if ((grant[e] & second[e]) != 5'd0) begin
-        accept[e] = grant[e] & second[e];
-      end else begin
-        accept[e] = grant[e] & ~(grant[e] - 5'd1);
-      end
-      taken[e] = (grant[e] != 5'd0);
     end
   end
 
-  // Bank write, data selected by the grant and enabled by the acceptance
+  assign taken = g_bank[4].claimed_after;
+
+  // Bank write
   always_comb begin
     for (int b = 0; b < 5; b++) begin
-      write_enable[b]   = 1'b0;
+      write_enable[b]   = (candidate[b] != '0);
       write_address[b]  = '0;
       write_position[b] = '0;
       write_block[b]    = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        write_enable[b]   = write_enable[b] | accept[e][b];
         write_address[b]  = write_address[b]  | (grant[e][b] ? row[e]      : 6'd0);
         write_position[b] = write_position[b] | (grant[e][b] ? position[e] : 3'd0);
         write_block[b]    = write_block[b]    | (grant[e][b] ? block[e]    : 66'd0);
@@ -232,17 +188,23 @@ module back_write_queue #(
   // row, including items entering in this cycle, whose lookup misses it.
   logic [ENTRIES-1:0][ENTRIES-1:0]    same_row;
   logic [8:0][ENTRIES-1:0]            item_same_row;
-  logic [ENTRIES-1:0][ENTRIES-1:0]    new_same_row;
-  logic [ENTRIES-1:0][4:0]            new_used;
   logic [ENTRIES-1:0][4:0]            written_row;
+  logic [8:0][4:0]                    item_written;
   logic [ENTRIES-1:0][4:0]            written_new;
+  logic [ENTRIES-1:0][4:0]            new_used;
   logic [ENTRIES-1:0][4:0]            eligible_next;
+  logic [ENTRIES-1:0][2:0]            choices_next;
   logic [ENTRIES-1:0]                 valid_next;
 
+  // Row match, one compare a pair
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      for (int f = 0; f < ENTRIES; f++) begin
-        same_row[e][f] = valid[f] && (row[e] == row[f]);
+      same_row[e][e] = valid[e];
+      for (int f = e + 1; f < ENTRIES; f++) begin
+        logic match;
+        match          = (row[e] == row[f]);
+        same_row[e][f] = valid[f] && match;
+        same_row[f][e] = valid[e] && match;
       end
     end
     for (int i = 0; i < 9; i++) begin
@@ -250,24 +212,21 @@ module back_write_queue #(
         item_same_row[i][f] = valid[f] && (item_row[i] == row[f]);
       end
     end
-    for (int e = 0; e < ENTRIES; e++) begin
-      new_same_row[e] = '0;
-      new_used[e]     = '0;
-      for (int i = 0; i < 9; i++) begin
-        new_same_row[e] = new_same_row[e] | (load_select[e][i] ? item_same_row[i] : '0);
-        new_used[e]     = new_used[e]     | (load_select[e][i] ? item_used[i]     : 5'd0);
-      end
-    end
   end
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_written
+  // Banks written in each row
+  for (genvar b = 0; b < 5; b++) begin : g_written
     always_comb begin
-      for (int b = 0; b < 5; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         written_row[e][b] = 1'b0;
-        written_new[e][b] = 1'b0;
         for (int f = 0; f < ENTRIES; f++) begin
-          written_row[e][b] = written_row[e][b] || (accept[f][b] && same_row[e][f]);
-          written_new[e][b] = written_new[e][b] || (accept[f][b] && new_same_row[e][f]);
+          written_row[e][b] = written_row[e][b] || (grant[f][b] && same_row[e][f]);
+        end
+      end
+      for (int i = 0; i < 9; i++) begin
+        item_written[i][b] = 1'b0;
+        for (int f = 0; f < ENTRIES; f++) begin
+          item_written[i][b] = item_written[i][b] || (grant[f][b] && item_same_row[i][f]);
         end
       end
     end
@@ -275,10 +234,20 @@ module back_write_queue #(
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
+      written_new[e] = '0;
+      new_used[e]    = '0;
+      for (int i = 0; i < 9; i++) begin
+        written_new[e] = written_new[e] | (load_select[e][i] ? item_written[i] : 5'd0);
+        new_used[e]    = new_used[e]    | (load_select[e][i] ? item_used[i]    : 5'd0);
+      end
       if (load_entry[e]) begin
         eligible_next[e] = ~new_used[e] & ~written_new[e];
       end else begin
         eligible_next[e] = eligible[e] & ~written_row[e];
+      end
+      choices_next[e] = '0;
+      for (int b = 0; b < 5; b++) begin
+        choices_next[e] = choices_next[e] + 3'(eligible_next[e][b]);
       end
     end
   end
@@ -311,6 +280,7 @@ module back_write_queue #(
 
   always_ff @(posedge clk) begin
     eligible <= eligible_next;
+    choices  <= choices_next;
     client   <= next_client;
     for (int e = 0; e < ENTRIES; e++) begin
       for (int i = 0; i < 9; i++) begin
@@ -323,48 +293,18 @@ module back_write_queue #(
     end
   end
 
-  // Pointers
-  logic [4:0] insert_pointer;
-
+  // Age and wait
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      insert_pointer <= 5'b00001;
-    end else begin
-      for (int b = 0; b < 5; b++) begin
-        insert_pointer[(b + int'(item_count)) % 5] <= insert_pointer[b];
-      end
-    end
-  end
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_pointer
-    always_ff @(posedge clk) begin
-      if (load_entry[e]) begin
-        for (int b = 0; b < 5; b++) begin
-          pointer[e][b] <= 1'b0;
-          for (int i = 0; i < 9; i++) begin
-            for (int a = 0; a < 5; a++) begin
-              if (load_select[e][i] && insert_pointer[a] && (((a + int'(item_rank[i])) % 5) == b)) begin
-                pointer[e][b] <= 1'b1;
-              end
-            end
-          end
+    for (int low = 0; low < ENTRIES; low++) begin
+      for (int high = low + 1; high < ENTRIES; high++) begin
+        if (load_entry[low]) begin
+          older_pair[pair(low, high)] <= load_entry[high];
+        end else if (load_entry[high]) begin
+          older_pair[pair(low, high)] <= 1'b1;
         end
-      end else begin
-        pointer[e] <= {pointer[e][3:0], pointer[e][4]};
       end
     end
-  end
-
-  // Age matrix and wait
-  always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      for (int f = 0; f < ENTRIES; f++) begin
-        if (load_entry[e]) begin
-          older[e][f] <= load_entry[f] && (e < f);
-        end else if (load_entry[f]) begin
-          older[e][f] <= 1'b1;
-        end
-      end
       if (load_entry[e]) begin
         wait_count[e] <= '0;
       end else if (wait_count[e] != 3'd7) begin
@@ -377,11 +317,16 @@ module back_write_queue #(
   // Load
   // ==========================================================================
 
+  // The count saturates at 31 because the port is five bits wide and the
+  // pool holds 32 entries.
+  logic [INDEX-1:0] valid_count;
+
   always_comb begin
-    load = '0;
+    valid_count = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      load = load + 5'(valid[e]);
+      valid_count = valid_count + INDEX'(valid[e]);
     end
+    load = (valid_count > INDEX'(31)) ? 5'd31 : 5'(valid_count);
   end
 
   // ==========================================================================
@@ -399,6 +344,17 @@ module back_write_queue #(
           else $error("read row %0d read before its block in position %0d was written", row[e], position[e]);
         assert (!(valid[e] && (eligible[e] == 5'd0)))
           else $error("no free bank for read row %0d", row[e]);
+        assert ((grant[e] & (grant[e] - 5'd1)) == 5'd0)
+          else $error("entry %0d granted banks %b", e, grant[e]);
+      end
+      for (int b = 0; b < 5; b++) begin
+        logic usable;
+        usable = 1'b0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          usable = usable || (request[e][b] && !taken[e]);
+        end
+        assert (write_enable[b] || !usable)
+          else $error("bank %0d idle while a pending block can use it", b);
       end
     end
   end

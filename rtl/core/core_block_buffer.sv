@@ -27,92 +27,124 @@ module core_block_buffer (
 );
 
   // ==========================================================================
-  // Row state
+  // Bank entry tables
   // ==========================================================================
 
-  // A read row is address {group, visit[1:0]} in every bank. Each of its five
-  // positions records the bank that holds its block once it is written.
-  logic [63:0][4:0][2:0]   row_bank;
-  logic [63:0][4:0]        row_alloc;
-  logic [63:0][4:0]        row_used;
-  logic [4:0][63:0]        bank_written;
-  logic [4:0][63:0][1:0]   bank_header;
+  // The permutation of a read row is kept per bank: entry (b, a) records
+  // whether bank b holds a block of row a and the read position of that
+  // block. Alloc port b reports the write of bank b one cycle after the
+  // bank takes it, so every table has a single write port.
+  logic [4:0][63:0]        entry_valid;
+  logic [4:0][63:0][2:0]   entry_position;
+  logic [4:0][63:0][1:0]   entry_header;
+
+  // Flush bit of one position of a group, positions 5 to 7 never occur
+  function automatic logic select_flush(input logic [4:0] group_flush, input logic [2:0] position);
+    if (position[2]) begin
+      select_flush = group_flush[4];
+    end else if (position[1]) begin
+      select_flush = position[0] ? group_flush[3] : group_flush[2];
+    end else begin
+      select_flush = position[0] ? group_flush[1] : group_flush[0];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Row decoders
+  // ==========================================================================
+
+  function automatic logic [63:0] decode_row(input logic [5:0] row);
+    logic [7:0] upper;
+    logic [7:0] lower;
+    for (int k = 0; k < 8; k++) begin
+      upper[k] = (row[5:3] == 3'(k));
+      lower[k] = (row[2:0] == 3'(k));
+    end
+    for (int a = 0; a < 64; a++) begin
+      decode_row[a] = upper[a / 8] && lower[a % 8];
+    end
+  endfunction
+
+  logic [63:0]       read_select;
+  logic [4:0][63:0]  alloc_select;
+
+  always_comb begin
+    read_select = read_enable ? decode_row(read_row) : 64'd0;
+    for (int b = 0; b < 5; b++) begin
+      alloc_select[b] = alloc_enable[b] ? decode_row(alloc_row[b]) : 64'd0;
+    end
+  end
 
   // ==========================================================================
   // Bank lookup
   // ==========================================================================
 
-  // The alloc inputs report the bank writes of the previous cycle, which the
-  // row tables take at the end of this cycle, so they are forwarded here.
+  // The alloc inputs reach the tables at the end of this cycle, so they are
+  // forwarded to the lookups and to the read row
+  logic [4:0][63:0]  bank_used;
+
   always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      bank_used[b] = entry_valid[b] | alloc_select[b];
+    end
     for (int i = 0; i < 9; i++) begin
-      look_used[i] = row_used[look_row[i]];
-      for (int j = 0; j < 9; j++) begin
-        if (alloc_enable[j] && (alloc_row[j] == look_row[i])) begin
-          look_used[i][alloc_bank[j]] = 1'b1;
-        end
+      for (int b = 0; b < 5; b++) begin
+        look_used[i][b] = bank_used[b][look_row[i]];
       end
     end
   end
 
   // ==========================================================================
-  // Row state update
+  // Entry update
   // ==========================================================================
 
-  logic [63:0][4:0]  set_alloc;
-  logic [63:0][4:0]  clear_alloc;
-  logic [63:0][4:0]  set_used;
-  logic [63:0][4:0]  clear_used;
+  // Slot flush state of each alloc
+  logic [15:0][4:0]  group_flush;
+  logic [4:0]        alloc_flushed;
 
   always_comb begin
-    set_alloc   = '0;
-    clear_alloc = '0;
-    set_used    = '0;
-    clear_used  = '0;
-
-    // Written blocks, except those of a slot flushed now
-    for (int i = 0; i < 9; i++) begin
-      logic [6:0] slot;
-      slot = 7'(alloc_row[i][5:2] * 5) + {4'd0, alloc_position[i]};
-      if (alloc_enable[i] && !flush_slot[slot]) begin
-        set_alloc[alloc_row[i]][alloc_position[i]] = 1'b1;
-        set_used[alloc_row[i]][alloc_bank[i]]      = 1'b1;
-      end
+    group_flush = flush_slot;
+    for (int b = 0; b < 5; b++) begin
+      alloc_flushed[b] = select_flush(group_flush[alloc_row[b][5:2]], alloc_position[b]);
     end
+  end
 
-    // Flushed slots, every visit
-    for (int row = 0; row < 64; row++) begin
-      for (int p = 0; p < 5; p++) begin
-        if (flush_slot[5 * (row / 4) + p]) begin
-          clear_alloc[row][p] = 1'b1;
-          if (row_alloc[row][p]) begin
-            clear_used[row][row_bank[row][p]] = 1'b1;
+  // Read clears the row, an alloc sets its entry, a flushed slot clears
+  // every visit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int b = 0; b < 5; b++) begin
+        for (int a = 0; a < 64; a++) begin
+          if (read_select[a]) begin
+            entry_valid[b][a] <= 1'b0;
+          end else if (alloc_select[b][a]) begin
+            entry_valid[b][a] <= !alloc_flushed[b];
+          end else if (select_flush(group_flush[a / 4], entry_position[b][a])) begin
+            entry_valid[b][a] <= 1'b0;
           end
         end
       end
     end
+  end
 
-    // Read row
-    if (read_enable) begin
-      clear_alloc[read_row] = '1;
-      clear_used[read_row]  = '1;
+  // Sync headers follow the write by one cycle, with the alloc
+  logic [4:0][1:0]  alloc_header;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 5; b++) begin
+      alloc_header[b] <= write_block[b][65:64];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_alloc <= '0;
-      row_used  <= '0;
-    end else begin
-      row_alloc <= (row_alloc | set_alloc) & ~clear_alloc;
-      row_used  <= (row_used  | set_used)  & ~clear_used;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 9; i++) begin
-      if (alloc_enable[i]) begin
-        row_bank[alloc_row[i]][alloc_position[i]] <= alloc_bank[i];
+    for (int b = 0; b < 5; b++) begin
+      for (int a = 0; a < 64; a++) begin
+        if (alloc_select[b][a]) begin
+          entry_position[b][a] <= alloc_position[b];
+          entry_header[b][a]   <= alloc_header[b];
+        end
       end
     end
   end
@@ -137,77 +169,98 @@ module core_block_buffer (
     );
   end
 
-  // Sync headers and written flags
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_written <= '0;
-    end else begin
-      for (int b = 0; b < 5; b++) begin
-        for (int a = 0; a < 64; a++) begin
-          if (read_enable && (read_row == 6'(a))) begin
-            bank_written[b][a] <= 1'b0;
-          end else if (write_enable[b] && (write_address[b] == 6'(a))) begin
-            bank_written[b][a] <= 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 5; b++) begin
-      if (write_enable[b]) begin
-        bank_header[b][write_address[b]] <= write_block[b][65:64];
-      end
-    end
-  end
-
   // ==========================================================================
   // Read side
   // ==========================================================================
 
-  logic [4:0][2:0]  read_bank;
-  logic [4:0][1:0]  read_header;
+  logic [4:0]       bank_valid;
+  logic [4:0][2:0]  bank_position;
+  logic [4:0][1:0]  bank_header;
   logic [4:0]       current_alloc;
   logic [4:0][2:0]  current_bank;
+  logic [4:0][1:0]  current_header;
+  logic [4:0][2:0]  read_bank;
+  logic [4:0][1:0]  read_header;
 
-  // Row state of the read row, with this cycle's alloc forwarded
+  // Entries of the read row, this cycle's alloc forwarded
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      bank_valid[b] = bank_used[b][read_row];
+      if (alloc_enable[b] && (alloc_row[b] == read_row)) begin
+        bank_position[b] = alloc_position[b];
+        bank_header[b]   = alloc_header[b];
+      end else begin
+        bank_position[b] = entry_position[b][read_row];
+        bank_header[b]   = entry_header[b][read_row];
+      end
+    end
+  end
+
+  // Bank of each position
   always_comb begin
     for (int p = 0; p < 5; p++) begin
-      current_alloc[p] = row_alloc[read_row][p];
-      current_bank[p]  = row_bank[read_row][p];
-      for (int j = 0; j < 9; j++) begin
-        if (alloc_enable[j] && (alloc_row[j] == read_row) && (alloc_position[j] == 3'(p))) begin
-          current_alloc[p] = 1'b1;
-          current_bank[p]  = alloc_bank[j];
+      current_alloc[p]  = 1'b0;
+      current_bank[p]   = '0;
+      current_header[p] = '0;
+      for (int b = 0; b < 5; b++) begin
+        if (bank_valid[b] && (bank_position[b] == 3'(p))) begin
+          current_alloc[p]  = 1'b1;
+          current_bank[p]   = 3'(b);
+          current_header[p] = bank_header[b];
         end
       end
     end
   end
 
+  // An entry becomes valid only once its bank write is done, so a valid
+  // entry is always a written one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_alloc   <= '0;
-      read_written <= '0;
-      read_bank    <= '0;
-      read_header  <= '0;
+      read_alloc  <= '0;
+      read_bank   <= '0;
+      read_header <= '0;
     end else if (read_enable) begin
-      for (int p = 0; p < 5; p++) begin
-        read_alloc[p]   <= current_alloc[p];
-        read_bank[p]    <= current_bank[p];
-        read_written[p] <= bank_written[current_bank[p]][read_row];
-        read_header[p]  <= bank_header[current_bank[p]][read_row];
-      end
+      read_alloc  <= current_alloc;
+      read_bank   <= current_bank;
+      read_header <= current_header;
     end else begin
-      read_alloc   <= '0;
-      read_written <= '0;
+      read_alloc  <= '0;
     end
   end
+
+  assign read_written = read_alloc;
 
   // Permutation crossbar
   always_comb begin
     for (int p = 0; p < 5; p++) begin
-      read_block[p] = {read_header[p], bank_data[read_bank[p]]};
+      logic [63:0] payload;
+      if (read_bank[p][2]) begin
+        payload = bank_data[4];
+      end else if (read_bank[p][1]) begin
+        payload = read_bank[p][0] ? bank_data[3] : bank_data[2];
+      end else begin
+        payload = read_bank[p][0] ? bank_data[1] : bank_data[0];
+      end
+      read_block[p] = {read_header[p], payload};
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Alloc port b carries the writes of bank b, ports 5 to 8 are unused
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int j = 0; j < 9; j++) begin
+        if (j < 5) begin
+          assert (!alloc_enable[j] || (alloc_bank[j] == 3'(j)))
+            else $error("alloc port %0d reports bank %0d", j, alloc_bank[j]);
+        end else begin
+          assert (!alloc_enable[j])
+            else $error("alloc port %0d is not connected to a bank", j);
+        end
+      end
     end
   end
 

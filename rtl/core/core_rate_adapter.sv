@@ -95,6 +95,7 @@ module core_rate_adapter #(
   logic [79:0][6:0]  slot_order;
   logic [7:0][6:0]   next_base;
   logic [7:0][6:0]   next_size;
+  logic [7:0][6:0]   next_shift;
   logic [7:0][3:0]   next_first_group;
 
   back_slot_lists u_slot_lists (
@@ -112,6 +113,7 @@ module core_rate_adapter #(
     .slot_order       (slot_order),
     .next_base        (next_base),
     .next_size        (next_size),
+    .next_shift       (next_shift),
     .next_first_group (next_first_group)
   );
 
@@ -294,11 +296,12 @@ module core_rate_adapter #(
   assign start_phase  = read_phase + 4'd2;
   assign start_period = read_period + {3'd0, read_phase >= 4'd14};
 
-  logic [7:0]             start;
-  logic [7:0][8:0][6:0]   window_index;
-  logic [7:0][8:0]        window_wrap;
-  logic [7:0][8:0]        window_error;
-  logic [7:0][3:0]        window_visit;
+  logic [7:0]        start;
+  logic [7:0][6:0]   window_head;
+  logic [7:0][6:0]   window_head_wrapped;
+  logic [7:0][3:0]   window_room;
+  logic [7:0][3:0]   window_room_wrapped;
+  logic [7:0][3:0]   window_visit;
 
   for (genvar c = 0; c < 8; c++) begin : g_window
     logic [3:0] start_visit;
@@ -308,17 +311,19 @@ module core_rate_adapter #(
                        + {3'd0, next_first_group[c] < start_phase};
 
     back_place_window u_window (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .restart     (flush[c] || !(running[c] || start[c])),
-      .advance     (s2_count[c]),
-      .list_base   (next_base[c]),
-      .list_size   (next_size[c]),
-      .start_visit (start_visit),
-      .entry_index (window_index[c]),
-      .entry_wrap  (window_wrap[c]),
-      .entry_error (window_error[c]),
-      .visit       (window_visit[c])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .restart      (flush[c] || !(running[c] || start[c])),
+      .advance      (s2_count[c]),
+      .list_base    (next_base[c]),
+      .list_size    (next_size[c]),
+      .list_shift   (next_shift[c]),
+      .start_visit  (start_visit),
+      .head         (window_head[c]),
+      .head_wrapped (window_head_wrapped[c]),
+      .room         (window_room[c]),
+      .room_wrapped (window_room_wrapped[c]),
+      .visit        (window_visit[c])
     );
   end
 
@@ -349,17 +354,27 @@ module core_rate_adapter #(
     end
   end
 
+  // Both list indices are formed before the wrap select to keep the
+  // slot lookup short
   always_ff @(posedge clk) begin
     for (int i = 0; i < 9; i++) begin
-      logic [6:0] index;
+      logic [2:0] client;
+      logic [3:0] rank;
       logic       wrap;
-      index          = window_index[s2_client[i]][s2_rank[i]];
-      wrap           = window_wrap[s2_client[i]][s2_rank[i]];
-      s3_client[i]   <= s2_client[i];
-      s3_group[i]    <= slot_order[index][6:3];
-      s3_position[i] <= slot_order[index][2:0];
-      s3_visit[i]    <= window_visit[s2_client[i]] + {3'd0, wrap};
-      s3_error[i]    <= window_error[s2_client[i]][s2_rank[i]];
+      logic [6:0] index;
+      logic [6:0] index_wrapped;
+      logic [6:0] entry;
+      client         = s2_client[i];
+      rank           = s2_rank[i];
+      wrap           = rank >= window_room[client];
+      index          = window_head[client] + {3'd0, rank};
+      index_wrapped  = window_head_wrapped[client] + {3'd0, rank};
+      entry          = slot_order[wrap ? index_wrapped : index];
+      s3_client[i]   <= client;
+      s3_group[i]    <= entry[6:3];
+      s3_position[i] <= entry[2:0];
+      s3_visit[i]    <= window_visit[client] + {3'd0, wrap};
+      s3_error[i]    <= rank >= window_room_wrapped[client];
       s3_block[i]    <= s2_block[i];
     end
   end
