@@ -432,7 +432,10 @@ task automatic test_line_errors();
   cm_error_req[ts_bad_range] = 2;
   core_cycles(FRAME_CYCLES + 200);
   bip_flip_req[3] = 1'b1;
-  core_cycles(FRAME_CYCLES + FRAME_CYCLES / 2);
+
+  // The request waits up to a frame for its frame, and the error shows at the
+  // next frame's marker
+  core_cycles(2 * FRAME_CYCLES + 300);
 
   for (int i = 0; i < 8; i++) begin
     if (lane_logical[i] == 3)

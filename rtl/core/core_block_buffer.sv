@@ -182,10 +182,16 @@ module core_block_buffer (
   logic [4:0][2:0]  read_bank;
   logic [4:0][1:0]  read_header;
 
-  // Entries of the read row, this cycle's alloc forwarded
+  // Entries of the read row, this cycle's alloc forwarded. A slot flushed in
+  // this cycle is read as empty, because a calendar switch flushes in the
+  // cycle that reads group 0 with the new owners and the old owner's block
+  // must not reach them.
+  logic [4:0]       read_flush;
+
+  assign read_flush = group_flush[read_row[5:2]];
+
   always_comb begin
     for (int b = 0; b < 5; b++) begin
-      bank_valid[b] = bank_used[b][read_row];
       if (alloc_enable[b] && (alloc_row[b] == read_row)) begin
         bank_position[b] = alloc_position[b];
         bank_header[b]   = alloc_header[b];
@@ -193,6 +199,7 @@ module core_block_buffer (
         bank_position[b] = entry_position[b][read_row];
         bank_header[b]   = entry_header[b][read_row];
       end
+      bank_valid[b] = bank_used[b][read_row] && !select_flush(read_flush, bank_position[b]);
     end
   end
 
