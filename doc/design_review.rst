@@ -12,10 +12,10 @@ detail, and they are kept in the same form. Each fix is part of the specificatio
 the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 The run names are those of the specification, section 10.2.
 
-On the current RTL the registers run passes and every traffic run of the top-level testbench fails,
-because the fully loaded write path misses the 12-cycle bound and loses blocks (C1). A fix whose
-covering run is a traffic run is therefore not yet shown by that run. The figures are in the
-specification, sections 11 and 12.
+On the current RTL the registers and ppm_plus runs pass. The other traffic runs of the top-level
+testbench lose no block at full load but stop on the 12-cycle assertion, because a few blocks wait
+4 cycles in the write pool against a budget of 3 (C1). A fix whose covering run is one of those runs
+is therefore not yet shown by that run. The figures are in the specification, sections 11 and 12.
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +123,8 @@ specification, sections 11 and 12.
        against the predicted pool content (PACE_LIMIT). The fully loaded write path of the RTL still
        misses the 12-cycle bound and loses blocks, so this finding is open.
      - Cycle model, interleave calendar (no deadlock with the pool, deadlock with the static table).
-       Runs worst_calendar and workload, which fail (pool waits up to 7 cycles, 58 pool overflows
-       in workload) and are listed in the specification, section 12.3.
+       Runs worst_calendar and workload, which write 5.0 blocks a cycle with no loss but stop on a
+       few pool waits of 4 cycles against 3; they are listed in the specification, section 12.3.
    * - C2
      - At +20 ppm and full load the banks write only as fast as the output reads, so the fill cannot
        rise. Idles were then never deleted, the excess stayed as held rows, and the deskew RAM
@@ -134,14 +134,14 @@ specification, sections 11 and 12.
        inserted then. The flag is the registered AND of the partitions' ``dsk_backlog`` flags, each
        set above 32 unread words.
      - Backlog report of the cycle model (without the flag the backlog passes the 45-word margin,
-       with it the backlog is held). Run ppm_plus, which fails on the write path (C1).
+       with it the backlog is held). Run ppm_plus, which passes.
    * - C3
      - A client that ran empty had no defined output, and a client that restarted could place blocks
        out of order.
      - medium
      - Slots of a client that is not running, or whose entry is empty, carry error blocks. Blocks are
        placed in read order, so a restart begins at the slot that will hold its oldest block.
-     - Runs reset_lane and cal_switch, which fail as every traffic run does (C1).
+     - Runs reset_lane and cal_switch, which stop on the pool-wait assertion (C1).
    * - C4
      - The top's IR-drop budget left out the current of the partitions, so the top's analysis
        understated the drop at the partition supply pins.

@@ -248,8 +248,8 @@ figures are given in the specification, section 12.
      - Synthesized (218,874 cells, about ten times its plan) and floorplanned on the L die.
        Placement stops at 121% utilization, so no placed or routed database exists.
    * - RTL
-     - The registers run passes. Every traffic run fails, because the fully loaded write path misses
-       the 12-cycle bound and loses blocks.
+     - The registers and ppm_plus runs pass. The other traffic runs lose no block at full load but
+       stop on the 12-cycle assertion, where a few blocks wait 4 cycles in the write pool against 3.
 
 The hand-off views of section 6 are therefore not yet available for the top. Timing figures that
 rest on the SRAM models are estimates, because their Liberty is a typical view with a 10% derate.

@@ -1360,8 +1360,10 @@ placed timing exists for it.
 12.3 RTL testbench
 ------------------
 
-The top-level testbench was run on the RTL of commit 36bcca2, which has the write pool. The results
-are listed below.
+The top-level testbench was run under the sign-off command on the RTL of commit ee5429e, which has
+the maximal matching in the write pool. Each run stops at the first failed assertion there. The
+results are listed below; the figures come from the same runs with the assertions reported but not
+stopping.
 
 .. list-table::
    :header-rows: 1
@@ -1373,21 +1375,29 @@ are listed below.
    * - registers
      - pass
      -
+   * - ppm_plus
+     - pass
+     - No block lost at +20 ppm with 100 ns of lane skew, no assertion.
    * - workload
      - fail
-     - ``blocks_per_cycle`` 4.58 against 4.99 or more. The write pool overflows 58 times.
-   * - ppm_plus, reset_ahb
+     - ``blocks_per_cycle`` 4.9951, no block lost; a few pool waits of 4 cycles against 3.
+   * - reset_core, reset_lane, reset_ahb, line_errors
      - fail
-     - On the write path, as workload.
-   * - Other traffic runs
+     - Their reset and line-error checks pass; a few pool waits of 4 cycles against 3.
+   * - worst_calendar, ppm_minus
      - fail
-     - 
+     - Pool waits of 4 cycles, and underflows counted after a one-slot or two-slot client restarts.
+   * - cal_switch
+     - fail
+     - Pool waits of 4 cycles; clients whose TS set changes with the switch overflow and restart.
 
-With eight clients of 10 slots, the matching reaches 4.82 bank writes a cycle against the 5 needed,
-so the pool fills and overflows, and pool waits reach 7 cycles (a latency of 16). One client of 80
-slots runs clean at 5.0 blocks a cycle with a latency of 11 cycles at most.
+The write pool's matching is maximal: with eight clients of 10 slots it writes 5.0 blocks a cycle
+and holds the pool wait to 3 cycles in steady state. The remaining 4-cycle waits, and one of 5, come
+from the pacing, which undercounts the blocks of rows in flight while clients gain block lock and
+while idles are inserted. The matching is one cycle of about 52 generic gate levels and has not been
+timed in ASAP7; it will not close at 0.8 ns as written.
 
-The RTL therefore does not yet meet the 12-cycle bound, and it loses blocks at full load.
+The RTL therefore meets the throughput at full load but not yet the 12-cycle bound in every cycle.
 
 12.4 Sign-off state
 -------------------

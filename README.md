@@ -14,8 +14,8 @@ orange on the east edge with its pins facing the logic, lane pins on the lower w
 
 **The design is not signed off.** The partition is placed and has a clock tree; the top's logic is
 about ten times its plan and does not fit its outline, and the fully loaded block buffer misses its
-12-cycle write bound. Figures below come from commit aec8fa9 for the flow and commit 36bcca2 for
-the RTL and bench, unless a row names another run.
+12-cycle write bound in a few cycles. Figures below come from commit aec8fa9 for the flow runs and
+commit ee5429e for the RTL and bench, unless a row names another run.
 
 ## Targets and results
 
@@ -32,11 +32,11 @@ The requirements' targets are listed below against what has been measured so far
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | bounded by 800 ps maximum delay in the SDC, worst slack +461 ps; skew not measured | run R1 |
 | Elastic-buffer read path into core flops | 800 ps | same bound, within the +461 ps above | run R1 |
 | Static IR drop | 3% (1% partition, 2% top) | not run | |
-| No block lost at +/-20 ppm with 100 ns skew | 0 lost | fails: the block buffer loses blocks at full load | bench ppm_plus, ppm_minus |
-| Blocks per core cycle | 4.99 | 4.58 | bench workload |
-| Deskew read to bank write | 12 cycles | up to 16 cycles at full load with eight clients; 11 with one 80-slot client | bench, RTL assertion |
+| No block lost at +/-20 ppm with 100 ns skew | 0 lost | +20 ppm: none lost, run passes; -20 ppm: one underflow while a two-slot client starts | bench ppm_plus, ppm_minus |
+| Blocks per core cycle | 4.99 | 4.9951 (the run itself stops on the 12-cycle assertion under signoff) | bench workload |
+| Deskew read to bank write | 12 cycles | 12 in steady state at full load; 13, and once 14, while clients gain lock or idles are inserted | bench, RTL assertion |
 | Cells, dmp_lane | 40,000 (1.5 x allowed at synthesis) | 9,094 | run R1 |
-| Cells, dmp_top | 40,000 (1.5 x allowed at synthesis) | 218,874 | run R2 |
+| Cells, dmp_top | 40,000 (1.5 x allowed at synthesis) | 218,874 at commit 1e40bd4; the back half has since been cut to about a third, not yet resynthesized | run R2 |
 
 ## What is closed and what is open
 
@@ -47,11 +47,20 @@ clock tree and timing views with its floorplan check.
 
 Open, each listed in `signoff/pending` where the sign-off command checks it:
 
-- The block buffer at full load. The banks must write five blocks on nearly every cycle; the write
-  pool's one-cycle matching reaches 4.82 a cycle with eight clients, so blocks are lost and the
-  12-cycle bound is missed. Nine of the ten top bench runs fail on this.
+- The 12-cycle write bound. The write pool's matching is maximal and writes 5.0 blocks a cycle at
+  full load, but the deskew pacing undercounts the blocks of rows in flight while clients gain lock
+  and while idles are inserted, so a few blocks wait 4 cycles against 3. Eight of the ten top bench
+  runs stop on that RTL assertion; registers and ppm_plus pass. The matching is also about 52 gate
+  levels in one cycle and will not close at 0.8 ns as written.
+- After a calendar switch that also moves TSs, the changed clients overflow and restart; a one-slot
+  client restarts after a calendar change (worst_calendar) and a two-slot client once at start
+  (ppm_minus).
 - The top's size (218,874 cells against 40,000 planned) and so its placement.
-- Routing, GDS and sign-off at both levels.
+- Routing, GDS, IR drop and sign-off at both levels; coverage and the project's own scripts for
+  insertion, Gray-bus skew, flat timing and scan shift.
+
+A weakness noted and left alone: client streams are not scrambled, so a long run of identical
+blocks (64 or more idles) shows valid sync headers at a wrong offset and block lock can take it.
 
 ## Using the repository
 
@@ -63,9 +72,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, the bench and mutants of both levels through `signoff`, the partition's
-flow through placement with its early sign-off and floorplan check, and the top's early sign-off on
-its synthesized netlist. Other targets are `make lane-place`, `make lane-views`, `make top-place`,
+It runs the model tests, the partition's bench and mutants and the top's bench through `signoff`
+(mutants join at the top once its bench passes), the partition's flow through placement with its
+early sign-off and floorplan check, and the top's early sign-off on its synthesized netlist. The top
+synthesis takes about 45 minutes of it. Other targets are `make lane-place`, `make lane-views`, `make top-place`,
 `make cycle-model` and `make signoff`.
 
 The outline is a true L: the die is the L polygon, so no notch blockage is needed inside the flow.
