@@ -11,7 +11,7 @@ import demapper as dm
 import line_format as lf
 
 # ============================================================================
-# Helpers
+# Test utilities
 # ============================================================================
 
 def build(ts_map, frames, override=None, seed=0):
