@@ -35,7 +35,17 @@ reports; it is not a sign-off figure. Area is standard-cell area from synthesis.
      - not routed
      - 40,027 with partitions
 
+   * - R3
+     - dmp_top
+     - synthesis (CI rehearsal on a clean clone)
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - 44,094 with partitions
+
 DRC has not been run on either level. The records are:
 
-- :doc:`r1_lane_place`
-- :doc:`r2_top_floorplan`
+- R1 dmp_lane through placement, clock tree and views
+- R2 dmp_top synthesis and floorplan
+- R3 dmp_top synthesis with the write pool

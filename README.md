@@ -36,7 +36,7 @@ The requirements' targets are listed below against what has been measured so far
 | Blocks per core cycle | 4.99 | 4.9951 (the run itself stops on the 12-cycle assertion under signoff) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 in steady state at full load; 13, and once 14, while clients gain lock or idles are inserted | bench, RTL assertion |
 | Cells, dmp_lane | 40,000 (1.5 x allowed at synthesis) | 9,094 | run R1 |
-| Cells, dmp_top | 40,000 (1.5 x allowed at synthesis) | 218,874 at commit 1e40bd4; the back half has since been cut to about a third, not yet resynthesized | run R2 |
+| Cells, dmp_top | 40,000 (1.5 x allowed at synthesis) | 241,735 (218,874 before the write pool) | runs R3, R2 |
 
 ## What is closed and what is open
 
@@ -55,7 +55,7 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
 - After a calendar switch that also moves TSs, the changed clients overflow and restart; a one-slot
   client restarts after a calendar change (worst_calendar) and a two-slot client once at start
   (ppm_minus).
-- The top's size (218,874 cells against 40,000 planned) and so its placement.
+- The top's size (241,735 cells against 40,000 planned) and so its placement.
 - Routing, GDS, IR drop and sign-off at both levels; coverage and the project's own scripts for
   insertion, Gray-bus skew, flat timing and scan shift.
 
