@@ -1355,7 +1355,9 @@ and the write queues per bank, with the eight partitions as hard blocks. It gave
 (22,213 flops), about ten times the plan of 20,000 instances for the top's own logic. The die is the
 true L polygon of section 6.6 (S = 278.64 um, Q = 139.32 um), with the partitions 2 x 2 on each arm
 and 9.5 um channels. Placement stopped at 121% utilization, so the top could not be placed and no
-placed timing exists for it.
+placed timing exists for it. Run R3 synthesized the top again from commit 2d8bcb5, with the write
+pool and the restructured block buffer, and gave 241,735 cells (22,152 flops): the pool's matching
+grew by more than the other tables shrank.
 
 12.3 RTL testbench
 ------------------
