@@ -38,6 +38,12 @@ lane-place: lane-floorplan
 
 lane-cts: lane-place
 	$(LANE_FLOW) cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_RESULTS)/4_2_shift_hold.done
+
+# Shift hold is repaired in a session of its own on the clock tree database
+$(LANE_RESULTS)/4_2_shift_hold.done: $(LANE_RESULTS)/4_cts.odb constraints/dmp_lane.sdc flow/common/repair_shift_hold.tcl
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/repair_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	touch $@
 
 # Global route alone, to judge timing and overflow before detailed routing
 lane-grt: lane-cts
