@@ -123,10 +123,14 @@ source /opt/signoff/sdc.tcl
 # Lane interface (lane_rxclk)
 # ============================================================================
 
+# The lane words are timed against the clock at the partition pin, so that
+# the partition closes their hold behind its own lane tree. At the top the
+# lane clock reaches the pin up to 100 ps after the data, which the minimum
+# of -100 ps covers.
 if {$mode eq "func"} {
   set lane_clock [at_mean_arrival lane_rxclk]
-  set_input_delay {*}$lane_clock -max 500 [get_ports {lane_rxdata[*]}]
-  set_input_delay {*}$lane_clock -min 0   [get_ports {lane_rxdata[*]}]
+  set_input_delay -clock lane_rxclk -max 500  [get_ports {lane_rxdata[*]}]
+  set_input_delay -clock lane_rxclk -min -100 [get_ports {lane_rxdata[*]}]
 }
 
 # ============================================================================

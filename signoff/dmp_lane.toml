@@ -40,7 +40,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[timing.port]]
 name     = ["lane_rxdata*"]
 modes    = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [-0.1, 0.5]
+against  = "pin"
 
 [[timing.port]]
 name     = ["dsk_rd_en", "dsk_realign"]

@@ -110,6 +110,11 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# Hold is repaired with the kit's delay cells, which the platform's dont-use
+# list bars together with the weak cells. The partition's lane inputs need
+# the most, about 200 ps behind the lane tree at the fast corner.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

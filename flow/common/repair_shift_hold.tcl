@@ -21,6 +21,7 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # ============================================================================
 # Repair

@@ -124,15 +124,4 @@ for {set round 0} {$round < 24} {incr round} {
 }
 detailed_placement
 
-# ============================================================================
-# Hold repair
-# ============================================================================
-
-# The partition's views ask for 85 to 150 ps of hold at each lane_rxdata
-# pin at the fast corner, behind the partition's own lane clock tree, and
-# the top pays for it on all 512 nets. The kit's delay cells are freed for
-# this repair, since the platform's dont-use list bars them with the weak
-# cells.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
 source [file join [file dirname [info script]] .. common post_cts.tcl]
