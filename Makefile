@@ -38,10 +38,10 @@ bench-top:
 	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_top
 
 mutants-lane:
-	$(SIGNOFF) run signoff/dmp_lane.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants_lane
+	$(SIGNOFF) run signoff/dmp_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants_lane
 
 mutants-top:
-	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants_top
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants_top
 
 # ============================================================================
 # Constraints and taps before routing

@@ -165,9 +165,12 @@ restarts. The figures are in the specification, sections 11 and 12.
        needs 85 to 151 ps of hold at FF, which the top can only pay with delay cells on all 512
        nets (1,803 hold buffers on a stub top).
      - medium
-     - Open. Either the partition closes this hold itself, or the specification states a minimum
-       input delay for the lanes that the PCS guarantees.
-     - Hold at FF in the top's sign-off, not yet run (run R5 measured it on a stub top).
+     - Fixed in the constraints. The partition times ``lane_rxdata`` against the lane clock at its
+       pin with a minimum input delay of -100 ps and pads these inputs itself, behind its own lane
+       tree. The top keeps each lane clock within 100 ps after its data at the partition pins and
+       needs no delay cells on the lane nets.
+     - Hold at both corners in the partition's sign-off (run R6); the top's hold at FF is not yet
+       run on the real top.
    * - C7
      - The partitions' scan ports keep 400 ps func budgets, but the east-edge test pins lie up to
        300 um from the far partitions, so ``scan_in[5]`` into ``u_lane_2`` misses by 118.8 ps on a

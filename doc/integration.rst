@@ -198,8 +198,8 @@ differences.
 ===================
 
 The partition ``dmp_lane`` is timed alone against the port budgets listed below, which its
-constraints and its sign-off configuration use. Every budget also has a minimum of 0 ps. The
-derivations are in the specification, section 6.10.
+constraints and its sign-off configuration use. Every budget except that of the lane inputs also
+has a minimum of 0 ps. The derivations are in the specification, section 6.10.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +209,8 @@ derivations are in the specification, section 6.10.
      - Clock
      - Budget
    * - lane_rxdata
-     - lane_rxclk
-     - input 500 ps
+     - lane_rxclk at the pin
+     - input 500 ps, minimum -100 ps
    * - dsk_rd_en, dsk_realign
      - core_clk
      - input 350 ps

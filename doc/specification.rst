@@ -895,7 +895,7 @@ cells and understate the drop at the partition pins.
 The budgets at the top ports are the requirements' and are relative to the mean clock arrival at
 the registers. The budgets of the partition ports follow from them and from the floorplan, and are
 used by the partition's constraints and its sign-off configuration. Every input and output budget
-also has a minimum of 0 ps. Both sets are listed below.
+also has a minimum of 0 ps, except the partition's lane inputs. Both sets are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -910,11 +910,14 @@ also has a minimum of 0 ps. Both sets are listed below.
      - input 425 ps
      - Requirement.
    * - lane_rxdata (partition)
-     - lane_rxclk
-     - input 500 ps
+     - lane_rxclk at the partition pin
+     - input 500 ps, minimum -100 ps
      - 425 ps at the top port plus the route from the top pin to the partition pin. The lane clock
        follows the same route, so only the spread between the 64 data repeaters and the clock net
-       is added, 75 ps for the longest route around the arm.
+       is added, 75 ps for the longest route around the arm. These inputs are timed against the
+       clock at the partition pin rather than the mean arrival, so the partition closes their hold
+       behind its own lane tree. The minimum covers a lane clock that reaches the pin up to 100 ps
+       after the data, which the top must keep to.
    * - dsk_rd_en, dsk_realign (partition)
      - core_clk
      - input 350 ps
