@@ -124,13 +124,14 @@ source /opt/signoff/sdc.tcl
 # ============================================================================
 
 # The lane words are timed against the clock at the partition pin, so that
-# the partition closes their hold behind its own lane tree. At the top the
-# lane clock reaches the pin up to 100 ps after the data, which the minimum
-# of -100 ps covers.
+# the partition closes their hold behind its own lane tree. The top keeps
+# the lane clock within 60 ps after the data at the pin, hence the minimum
+# of -60 ps. A larger offset leaves no room between hold at FF and setup at
+# SS for the delay cells, whose delay triples from FF to SS.
 if {$mode eq "func"} {
   set lane_clock [at_mean_arrival lane_rxclk]
   set_input_delay -clock lane_rxclk -max 500  [get_ports {lane_rxdata[*]}]
-  set_input_delay -clock lane_rxclk -min -100 [get_ports {lane_rxdata[*]}]
+  set_input_delay -clock lane_rxclk -min -60  [get_ports {lane_rxdata[*]}]
 }
 
 # ============================================================================

@@ -166,8 +166,8 @@ restarts. The figures are in the specification, sections 11 and 12.
        nets (1,803 hold buffers on a stub top).
      - medium
      - Fixed in the constraints. The partition times ``lane_rxdata`` against the lane clock at its
-       pin with a minimum input delay of -100 ps and pads these inputs itself, behind its own lane
-       tree. The top keeps each lane clock within 100 ps after its data at the partition pins and
+       pin with a minimum input delay of -60 ps and pads these inputs itself, behind its own lane
+       tree. The top keeps each lane clock within 60 ps after its data at the partition pins and
        needs no delay cells on the lane nets.
      - Hold at both corners in the partition's sign-off (run R6); the top's hold at FF is not yet
        run on the real top.

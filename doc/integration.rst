@@ -210,7 +210,7 @@ has a minimum of 0 ps. The derivations are in the specification, section 6.10.
      - Budget
    * - lane_rxdata
      - lane_rxclk at the pin
-     - input 500 ps, minimum -100 ps
+     - input 500 ps, minimum -60 ps
    * - dsk_rd_en, dsk_realign
      - core_clk
      - input 350 ps

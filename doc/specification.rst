@@ -911,12 +911,12 @@ also has a minimum of 0 ps, except the partition's lane inputs. Both sets are li
      - Requirement.
    * - lane_rxdata (partition)
      - lane_rxclk at the partition pin
-     - input 500 ps, minimum -100 ps
+     - input 500 ps, minimum -60 ps
      - 425 ps at the top port plus the route from the top pin to the partition pin. The lane clock
        follows the same route, so only the spread between the 64 data repeaters and the clock net
        is added, 75 ps for the longest route around the arm. These inputs are timed against the
        clock at the partition pin rather than the mean arrival, so the partition closes their hold
-       behind its own lane tree. The minimum covers a lane clock that reaches the pin up to 100 ps
+       behind its own lane tree. The minimum covers a lane clock that reaches the pin up to 60 ps
        after the data, which the top must keep to.
    * - dsk_rd_en, dsk_realign (partition)
      - core_clk

@@ -40,7 +40,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[timing.port]]
 name     = ["lane_rxdata*"]
 modes    = ["func"]
-input_ns = [-0.1, 0.5]
+input_ns = [-0.06, 0.5]
 against  = "pin"
 
 [[timing.port]]
