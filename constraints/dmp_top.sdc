@@ -137,14 +137,21 @@ if {$mode eq "func"} {
   set_input_delay  {*}$core_clock -max 360 [get_ports flexe_cal_start]
   set_input_delay  {*}$core_clock -min 0   [get_ports flexe_cal_start]
 
-  # Core chains: 2i+1 inside lane i, 16 in the top
-  set core_chains   {1 3 5 7 9 11 13 15 16}
-  set core_scan_in  [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
-  set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
-  set_input_delay  {*}$core_clock -max 400 $core_scan_in
-  set_input_delay  {*}$core_clock -min 0   $core_scan_in
-  set_output_delay {*}$core_clock -max 400 $core_scan_out
-  set_output_delay {*}$core_clock -min 0   $core_scan_out
+  # Core chains: 2i+1 inside lane i, 16 in the top. A partition's core
+  # chain runs from the east edge to the partition pin with no top register
+  # between, and the partition keeps 400 ps of the period, so these ports
+  # get 100 ps and the route up to about 270 ps.
+  set lane_core_chains {1 3 5 7 9 11 13 15}
+  set lane_core_in     [get_ports [lmap chain $lane_core_chains {string cat "scan_in\[" $chain "\]"}]]
+  set lane_core_out    [get_ports [lmap chain $lane_core_chains {string cat "scan_out\[" $chain "\]"}]]
+  set_input_delay  {*}$core_clock -max 100 $lane_core_in
+  set_input_delay  {*}$core_clock -min 0   $lane_core_in
+  set_output_delay {*}$core_clock -max 100 $lane_core_out
+  set_output_delay {*}$core_clock -min 0   $lane_core_out
+  set_input_delay  {*}$core_clock -max 400 [get_ports {scan_in[16]}]
+  set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[16]}]
+  set_output_delay {*}$core_clock -max 400 [get_ports {scan_out[16]}]
+  set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[16]}]
 }
 
 # ============================================================================

@@ -176,6 +176,7 @@ restarts. The figures are in the specification, sections 11 and 12.
        300 um from the far partitions, so ``scan_in[5]`` into ``u_lane_2`` misses by 118.8 ps on a
        stub top.
      - low
-     - Open. The budget of the far partitions' scan ports must be derived from the floorplan, or the
-       scan ports registered at the top.
-     - The top's func timing, not yet run on the real top (run R5 measured it on a stub top).
+     - Fixed in the constraints. The top ports of the partitions' core chains get 100 ps func
+       budgets, derived from the 800 ps period, the partition's 400 ps and the route across the
+       die (specification, section 6.10).
+     - The top's func timing, not yet run on the real top (run R5 measured the miss on a stub top).

@@ -956,6 +956,17 @@ also has a minimum of 0 ps, except the partition's lane inputs. Both sets are li
      - hclk
      - input and output 1,000 ps
      - Requirement. 940 ps remain on each side.
+   * - scan_in, scan_out of chains 1, 3 to 15 (top, func)
+     - core_clk
+     - input and output 100 ps
+     - These chains run from the east edge to a partition's core chain with no top register
+       between, up to about 300 um. The partition keeps 400 ps of the 800 ps period and the
+       uncertainty 24 ps, which leaves about 270 ps for the route and 100 ps for the port.
+   * - scan_in, scan_out of the other chains (top, func)
+     - lane_rxclk_i, core_clk or hclk
+     - input and output 400 ps
+     - The lane chains have the 1,216 ps period, and chains 16 and 17 start and end at top
+       registers.
    * - scan_in, scan_en (top)
      - scan_clk
      - input 2,000 ps, shift mode

@@ -55,17 +55,18 @@ name     = ["*"]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 4
 
-# Scan ports: func budgets against the chain's clock; shift budgets on
+# Scan ports: func budgets against the chain's clock, 100 ps for the
+# partitions' core chains and 400 ps for the others; shift budgets on
 # scan_clk as the specification sets them
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name      = ["*"]
