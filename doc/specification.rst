@@ -370,9 +370,9 @@ It sorts the words by the lane numbers of the alignment's first marker row, and 
 ready two cycles after that row, inside the first frame, which carries no data and no Cm row before
 row 239. A tag travels with each read and reaches the reorder with the RAM data. It holds the row index, a flag for the first frame after alignment, and the TS,
 GMP data flag, assignment and client of each of the eight chunks, all computed before the read from
-the TS map and the current Cm table. The TS demux captures the Cm of each TS into the table for the
-next frame and publishes the table two cycles after row 717, ahead of the row 0 at which the deskew
-control loads it.
+the TS map and the current Cm table. The TS demux writes the Cm of each TS into the published table
+as its overhead row passes (rows 239, 478 and 717). The deskew control loads the table only when it
+builds row 0, so each frame uses the Cm carried in the previous frame.
 
 The GMP demapper keeps each client's last 65 stream bits and cuts one 66b block from each chunk
 that completes one, using the bits before it. The block extractor counts each client's blocks and

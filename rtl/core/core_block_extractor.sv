@@ -25,6 +25,15 @@ module core_block_extractor (
   localparam int WINDOW_BLOCKS = 64;
   localparam int WINDOW_ERRORS = 16;
 
+  // Balanced count of the set bits of an 8-bit vector
+  function automatic logic [3:0] count_ones(input logic [7:0] bits);
+    logic [3:0][1:0] pair;
+    logic [1:0][2:0] quad;
+    for (int i = 0; i < 4; i++) pair[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
+    for (int i = 0; i < 2; i++) quad[i] = {1'b0, pair[2 * i]} + {1'b0, pair[2 * i + 1]};
+    return {1'b0, quad[0]} + {1'b0, quad[1]};
+  endfunction
+
   // ==========================================================================
   // Lock stage
   // ==========================================================================
@@ -46,24 +55,20 @@ module core_block_extractor (
     if (!rst_n) begin
       lock_valid <= 1'b0;
       lock_flush <= 1'b0;
-      row_blocks    <= '0;
-      row_errors    <= '0;
+      row_blocks <= '0;
+      row_errors <= '0;
     end else begin
       lock_valid <= gmp_valid;
       lock_flush <= gmp_flush;
       for (int client = 0; client < 8; client++) begin
-        logic [3:0] blocks;
-        logic [3:0] errors;
-        blocks = '0;
-        errors = '0;
+        logic [7:0] block_here;
+        logic [7:0] error_here;
         for (int position = 0; position < 8; position++) begin
-          if (arriving[position] && gmp_client[position] == 3'(client)) begin
-            blocks = blocks + 4'd1;
-            if (gmp_block[position][65] == gmp_block[position][64]) errors = errors + 4'd1;
-          end
+          block_here[position] = arriving[position] && gmp_client[position] == 3'(client);
+          error_here[position] = block_here[position] && gmp_block[position][65] == gmp_block[position][64];
         end
-        row_blocks[client] <= blocks;
-        row_errors[client] <= errors;
+        row_blocks[client] <= count_ones(block_here);
+        row_errors[client] <= count_ones(error_here);
       end
     end
   end
@@ -102,15 +107,15 @@ module core_block_extractor (
   // late, so the client's results are ignored for three cycles after it.  The
   // counters hold what is left to the lock, to the end of the window and to
   // the loss of lock, so each decision is one compare with the row counts.
+  // One block counter serves both states, because LOCK_COUNT and
+  // WINDOW_BLOCKS are equal and each state reloads it on entry.
   logic [7:0]      locked;
-  logic [7:0][6:0] good_left;
-  logic [7:0][6:0] window_left;
+  logic [7:0][6:0] blocks_left;
   logic [7:0][4:0] errors_left;
   logic [7:0]      slip_shadow1;
   logic [7:0]      slip_shadow2;
   logic [7:0]      ignore;
-  logic [7:0][6:0] good_left_next;
-  logic [7:0][6:0] window_left_next;
+  logic [7:0][6:0] blocks_left_next;
   logic [7:0][4:0] errors_left_next;
   logic [7:0]      slip_next;
 
@@ -118,34 +123,31 @@ module core_block_extractor (
 
   always_comb begin
     for (int client = 0; client < 8; client++) begin
+      logic count_reached;
+      count_reached            = {3'd0, row_blocks[client]} >= blocks_left[client];
       locked_next[client]      = locked[client];
-      good_left_next[client]   = good_left[client];
-      window_left_next[client] = window_left[client];
+      blocks_left_next[client] = blocks_left[client] - {3'd0, row_blocks[client]};
       errors_left_next[client] = errors_left[client];
       slip_next[client]        = 1'b0;
       if (!locked[client]) begin
         if (ignore[client] || row_blocks[client] == 4'd0) begin
-          good_left_next[client] = good_left[client];
+          blocks_left_next[client] = blocks_left[client];
         end else if (row_errors[client] != 4'd0) begin
-          good_left_next[client] = 7'(LOCK_COUNT);
-          slip_next[client]      = 1'b1;
-        end else if ({3'd0, row_blocks[client]} >= good_left[client]) begin
+          blocks_left_next[client] = 7'(LOCK_COUNT);
+          slip_next[client]        = 1'b1;
+        end else if (count_reached) begin
           locked_next[client]      = 1'b1;
-          good_left_next[client]   = 7'(LOCK_COUNT);
-          window_left_next[client] = 7'(WINDOW_BLOCKS);
+          blocks_left_next[client] = 7'(WINDOW_BLOCKS);
           errors_left_next[client] = 5'(WINDOW_ERRORS);
-        end else begin
-          good_left_next[client] = good_left[client] - {3'd0, row_blocks[client]};
         end
       end else begin
         if ({1'b0, row_errors[client]} >= errors_left[client]) begin
-          locked_next[client]    = 1'b0;
-          good_left_next[client] = 7'(LOCK_COUNT);
-        end else if ({3'd0, row_blocks[client]} >= window_left[client]) begin
-          window_left_next[client] = 7'(WINDOW_BLOCKS);
+          locked_next[client]      = 1'b0;
+          blocks_left_next[client] = 7'(LOCK_COUNT);
+        end else if (count_reached) begin
+          blocks_left_next[client] = 7'(WINDOW_BLOCKS);
           errors_left_next[client] = 5'(WINDOW_ERRORS);
         end else begin
-          window_left_next[client] = window_left[client] - {3'd0, row_blocks[client]};
           errors_left_next[client] = errors_left[client] - {1'b0, row_errors[client]};
         end
       end
@@ -156,16 +158,14 @@ module core_block_extractor (
   always_ff @(posedge clk) begin
     if (!rst_n || lock_flush) begin
       locked       <= '0;
-      good_left    <= {8{7'(LOCK_COUNT)}};
-      window_left  <= {8{7'(WINDOW_BLOCKS)}};
+      blocks_left  <= {8{7'(LOCK_COUNT)}};
       errors_left  <= {8{5'(WINDOW_ERRORS)}};
       slip         <= '0;
       slip_shadow1 <= '0;
       slip_shadow2 <= '0;
     end else begin
       locked       <= locked_next;
-      good_left    <= good_left_next;
-      window_left  <= window_left_next;
+      blocks_left  <= blocks_left_next;
       errors_left  <= errors_left_next;
       slip         <= slip_next;
       slip_shadow1 <= slip;

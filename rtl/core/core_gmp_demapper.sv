@@ -58,35 +58,24 @@ module core_gmp_demapper (
   end
 
   // ==========================================================================
-  // Block of each chunk position
+  // Residual of each chunk position
   // ==========================================================================
 
   // The residual of a chunk is the client's history for its first chunk in the
   // row (source 0..7, the client) and an earlier chunk of the row otherwise
-  // (source 8 + position).  The block ending in the chunk is bits
-  // [shift+65:shift] of the residual followed by the chunk.  The shift is
-  // applied from its top bit down, which keeps each mux level only as wide as
-  // needed.
-  logic [7:0][65:0] block;
+  // (source 8 + position).  The select is pruned to the earlier positions.
+  // Both candidates and the residual are kept as nets, because synthesis
+  // otherwise copies the select trees into the funnel stages.
+  (* keep *) logic [7:0][1:0][63:0] candidate;
+  (* keep *) logic [7:0][64:0]      residual;
 
   always_comb begin
     for (int position = 0; position < 8; position++) begin
       logic [15:0][63:0] source;
       logic [7:0][63:0]  level1;
       logic [3:0][63:0]  level2;
-      logic [1:0][63:0]  level3;
       logic [3:0]        select;
-      logic [64:0]       client_history;
-      logic [64:0]       residual;
-      logic [128:0]      stream;
-      logic [96:0]       shift32;
-      logic [80:0]       shift16;
-      logic [72:0]       shift8;
-      logic [68:0]       shift4;
-      logic [66:0]       shift2;
-      logic [5:0]        shift;
 
-      // Source select, pruned to the earlier positions
       select = demux_source[position];
       for (int entry = 0; entry < 8; entry++) begin
         source[entry]     = history[entry][63:0];
@@ -99,17 +88,46 @@ module core_gmp_demapper (
         level2[i] = ((i < 2 || 4 * i - 6 < position) && select[1]) ? level1[2 * i + 1] : level1[2 * i];
       end
       for (int i = 0; i < 2; i++) begin
-        level3[i] = ((i < 1 || 4 < position) && select[2]) ? level2[2 * i + 1] : level2[2 * i];
+        candidate[position][i] = ((i < 1 || 4 < position) && select[2]) ? level2[2 * i + 1] : level2[2 * i];
       end
-      residual[63:0] = (position > 0 && select[3]) ? level3[1] : level3[0];
+    end
+  end
+
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      logic [64:0] client_history;
+      logic        from_row;
+
+      from_row                 = position > 0 && demux_source[position][3];
+      residual[position][63:0] = from_row ? candidate[position][1] : candidate[position][0];
 
       client_history = history[demux_client[position]];
-      if (!select[3])                  residual[64] = client_history[64];
-      else if (demux_second[position]) residual[64] = client_history[0];
-      else                             residual[64] = demux_prev2_bit[position];
+      if (!demux_source[position][3])  residual[position][64] = client_history[64];
+      else if (demux_second[position]) residual[position][64] = client_history[0];
+      else                             residual[position][64] = demux_prev2_bit[position];
+    end
+  end
 
-      // Funnel shift
-      stream          = {residual, demux_word[position]};
+  // ==========================================================================
+  // Block of each chunk position
+  // ==========================================================================
+
+  // The block ending in the chunk is bits [shift+65:shift] of the residual
+  // followed by the chunk.  The shift is applied from its top bit down, which
+  // keeps each mux level only as wide as needed.
+  logic [7:0][65:0] block;
+
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      logic [128:0] stream;
+      logic [96:0]  shift32;
+      logic [80:0]  shift16;
+      logic [72:0]  shift8;
+      logic [68:0]  shift4;
+      logic [66:0]  shift2;
+      logic [5:0]   shift;
+
+      stream          = {residual[position], demux_word[position]};
       shift           = demux_shift[position];
       shift32         = shift[5] ? stream[128:32] : stream[96:0];
       shift16         = shift[4] ? shift32[96:16] : shift32[80:0];

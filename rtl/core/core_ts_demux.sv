@@ -50,12 +50,9 @@ module core_ts_demux (
   // Cm capture and check
   // ==========================================================================
 
-  logic [63:0][6:0] cm_next;
   logic [1:0]       overhead_set;
   logic             overhead_row;
   logic [31:0]      field_error;
-  logic [15:0]      field_error_q;
-  logic             table_complete;
 
   always_comb begin
     overhead_set = 2'd0;
@@ -84,27 +81,17 @@ module core_ts_demux (
     end
   end
 
-  // The table for frame f+1 is complete once row 717 of frame f is captured.
-  // It is published then, well before the deskew control reloads its TS ring
-  // at the next row 0, so the reload needs no wait.  The 16 TSs of row 717 go
-  // straight into the published table from the next stage, because their held
-  // value always equals the published one.
+  // Good fields go straight into the published table.  The deskew control
+  // loads the table only when it builds row 0, which follows row 717 of the
+  // frame that carried the fields.  A partly written table can reach only the
+  // first frame after alignment, whose payload is discarded.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cm_next        <= '0;
-      cm_current     <= '0;
-      table_complete <= 1'b0;
+      cm_current <= '0;
     end else begin
-      table_complete <= overhead_row && overhead_set == 2'd2;
-      for (int ts = 0; ts < 64; ts++) begin
+      for (int ts = 0; ts < TS_COUNT; ts++) begin
         if (overhead_row && int'(overhead_set) == ts / 32 && !field_error[ts % 32]) begin
-          cm_next[ts] <= logical_word[(ts % 32) / 4][62 - 16 * (ts % 4) -: 7];
-        end
-      end
-      if (table_complete) begin
-        cm_current[63:0] <= cm_next;
-        for (int ts = 64; ts < TS_COUNT; ts++) begin
-          if (!field_error_q[ts - 64]) cm_current[ts] <= demux_word[(ts - 64) / 4][62 - 16 * (ts % 4) -: 7];
+          cm_current[ts] <= logical_word[(ts % 32) / 4][62 - 16 * (ts % 4) -: 7];
         end
       end
     end
@@ -127,12 +114,10 @@ module core_ts_demux (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      field_error_q  <= '0;
       group_errors_q <= '0;
       error_pending  <= '0;
       cm_error       <= 1'b0;
     end else begin
-      field_error_q  <= field_error[15:0];
       group_errors_q <= group_errors;
       cm_error       <= (error_pending != 6'd0);
       error_pending  <= error_pending - {5'd0, error_pending != 6'd0}
