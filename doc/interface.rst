@@ -657,8 +657,8 @@ The outcome of each case in which two requests meet on one address or resource i
    * - IRQ_ENABLE write in the cycle an event sets IRQ_STATUS.
      - Both take effect, and ``ahb_irq`` follows one cycle later.
    * - Blocks of several clients for one bank in one cycle.
-     - All enter the shared write pool, and the matching grants the bank one block a cycle, forced
-       blocks first and then the oldest. None is lost unless the pool is full, and a block that
+     - All enter the shared write pool, and the matching grants the bank one block a cycle, blocks
+       within one cycle of the wait limit first, then blocks with fewer free banks, then the oldest. None is lost unless the pool is full, and a block that
        finds it full is a lost block (section 6.7).
    * - Several clients eligible for an inserted idle in one row.
      - One idle is inserted, for the client chosen by rotating priority.

@@ -528,9 +528,10 @@ fewer eligible banks, then older blocks. The grant
 drives the bank write in the same cycle. The block's entry is set one cycle later, and the bank
 lookups and a read of the row see it from that cycle on.
 A pool entry holds the block's read row, position, client, eligible banks and the index of its
-payload. The payloads are kept apart, in five sets of nine places (one set for each arrival cycle,
-used in turn, and one place for each arrival position), so a block is not moved between its
-arrival and its bank write.
+payload. The payloads of the row blocks are kept apart, in five sets of eight places (one set for
+each arrival cycle, used in turn, and one place for each arrival position), so a block is not moved
+between its arrival and its bank write. The inserted idle is not stored, because its block is
+always the idle block, so its payload index selects that constant.
 No placed block is dropped by the pool except when the pool is full, and such a block is counted as
 a lost block (section 4.7).
 

@@ -52,6 +52,10 @@ class Config:
     order:              str   = "forced"
     wait_limit:         int   = 4
     candidates:         int   = 0
+    rounds:             int   = 3
+    column_count:       int   = 8
+    per_column:         int   = 1
+    grant_delay:        int   = 0
     list_arrivals:      bool  = True
     pacing:             str   = "total"
     start:              str   = "lock"
@@ -155,7 +159,7 @@ def traffic(seed):
 
 
 class Block:
-    __slots__ = ("client", "slot", "visit", "issue", "ready", "inserted", "written", "bank", "row")
+    __slots__ = ("client", "slot", "visit", "issue", "ready", "inserted", "written", "bank", "row", "item")
 
     def __init__(self, client, slot, visit, issue, inserted):
         self.client   = client
@@ -167,6 +171,7 @@ class Block:
         self.written  = None
         self.bank     = None
         self.row      = None
+        self.item     = 0
 
 
 class Client:
@@ -239,10 +244,10 @@ def priority_order(pending, free, cycle, wait_limit):
     return sorted(range(len(pending)), key=key)
 
 
-def match_in_order(pending, row_used, cycle, wait_limit):
+def match_in_order(pending, row_used, cycle, wait_limit, order_function=priority_order):
     """Block written by each bank this cycle, banks choosing in turn in the RTL's order."""
     free = [ALL_BANKS & ~row_used[block.row] for block in pending]
-    order = priority_order(pending, free, cycle, wait_limit)
+    order = order_function(pending, free, cycle, wait_limit)
     chosen = [None] * BANKS
     taken = set()
     for bank in range(BANKS):
@@ -251,6 +256,133 @@ def match_in_order(pending, row_used, cycle, wait_limit):
                 chosen[bank] = pending[index]
                 taken.add(index)
                 break
+    return chosen
+
+
+# ============================================================================
+# Candidate write paths
+# ============================================================================
+
+def class_order(pending, free, cycle, wait_limit):
+    """Pool order by classes: near the wait limit, then a single free bank, then older."""
+    def key(index):
+        block = pending[index]
+        urgent = cycle - block.ready >= wait_limit - 1
+        return (not urgent, bin(free[index]).count("1") > 1, block.ready, index)
+    return sorted(range(len(pending)), key=key)
+
+
+def payload_column(block, column_count):
+    """Payload column of a block, None for the inserted idle, which is not stored.
+
+    Items 0 to 7 of an arrival cycle take eight places, reused every six cycles
+    because the model allows one more cycle of wait than the RTL, and the places
+    are dealt to column_count columns in turn.
+    """
+    if block.item == 8:
+        return None
+    return (8 * (block.ready % 6) + block.item) % column_count
+
+
+def match_columns(pending, row_used, cycle, wait_limit, column_count, per_column):
+    """Banks choose in turn in the RTL's order, at most per_column blocks from one column."""
+    free = [ALL_BANKS & ~row_used[block.row] for block in pending]
+    order = priority_order(pending, free, cycle, wait_limit)
+    chosen = [None] * BANKS
+    taken = set()
+    used = collections.Counter()
+    for bank in range(BANKS):
+        for index in order:
+            column = payload_column(pending[index], column_count)
+            if index in taken or (column is not None and used[column] >= per_column):
+                continue
+            if free[index] >> bank & 1:
+                chosen[bank] = pending[index]
+                taken.add(index)
+                used[column] += 1
+                break
+    return chosen
+
+
+def match_offers(pending, row_used, cycle, wait_limit, rounds):
+    """Open banks offer to their first free block in the RTL's order, all banks at once.
+
+    A block offered by several banks goes to the lowest of them, and the other banks
+    offer again in the next round.
+    """
+    free = [ALL_BANKS & ~row_used[block.row] for block in pending]
+    order = priority_order(pending, free, cycle, wait_limit)
+    chosen = [None] * BANKS
+    taken = set()
+    for _ in range(rounds):
+        offers = {}
+        for bank in range(BANKS):
+            if chosen[bank] is not None:
+                continue
+            for index in order:
+                if index not in taken and free[index] >> bank & 1:
+                    offers.setdefault(index, bank)
+                    break
+        for index, bank in offers.items():
+            chosen[bank] = pending[index]
+            taken.add(index)
+    return chosen
+
+
+def match_proposals(pending, row_used, cycle, wait_limit, rounds):
+    """Each waiting block proposes to its lowest open free bank, all blocks at once.
+
+    A bank accepts the first proposal in the RTL's order, and rejected blocks
+    propose again in the next round.
+    """
+    free = [ALL_BANKS & ~row_used[block.row] for block in pending]
+    order = priority_order(pending, free, cycle, wait_limit)
+    chosen = [None] * BANKS
+    taken = set()
+    for _ in range(rounds):
+        proposals = {}
+        for index in order:
+            if index in taken:
+                continue
+            for bank in range(BANKS):
+                if chosen[bank] is None and free[index] >> bank & 1:
+                    proposals.setdefault(bank, index)
+                    break
+        for bank, index in proposals.items():
+            chosen[bank] = pending[index]
+            taken.add(index)
+    return chosen
+
+
+def match_pairs(pending, row_used, cycle, wait_limit):
+    """Each item column offers its first block for each bank, and bank and column pairs
+    are tried in rounds.
+
+    In round r bank b tries column (b + r + cycle) mod 9, so no two banks try one
+    column in the same round. A first pass tries only urgent or forced blocks.
+    """
+    free = [ALL_BANKS & ~row_used[block.row] for block in pending]
+    order = priority_order(pending, free, cycle, wait_limit)
+    head = [[None] * 9 for _ in range(BANKS)]
+    for index in reversed(order):
+        for bank in range(BANKS):
+            if free[index] >> bank & 1:
+                head[bank][pending[index].item] = index
+    chosen = [None] * BANKS
+    used = set()
+    for critical_only in (True, False):
+        for round_number in range(9):
+            for bank in range(BANKS):
+                column = (bank + round_number + cycle) % 9
+                index = head[bank][column]
+                if chosen[bank] is not None or index is None or column in used:
+                    continue
+                urgent = cycle - pending[index].ready >= wait_limit - 1
+                forced = bin(free[index]).count("1") == 1
+                if critical_only and not (urgent or forced):
+                    continue
+                chosen[bank] = pending[index]
+                used.add(column)
     return chosen
 
 
@@ -372,6 +504,8 @@ class CycleModel:
         config = self.config
         blocks = []
         insert_free = True
+        self.item = 0
+        delivered = 0
         for number in clients_of_row:
             client = self.clients[number]
             client.bits += 64
@@ -385,6 +519,10 @@ class CycleModel:
                 client.locked = client.lock_count >= config.lock_blocks
                 continue
 
+            # Item of the block in its row, the inserted idle is item 8
+            self.item = delivered
+            delivered += 1
+
             if not client.running:
                 client.running = True
                 client.filtered = None
@@ -395,7 +533,9 @@ class CycleModel:
             if insert_free and between_frames and client.filtered < client.insert:
                 insert_free = False
                 client.inserted += 1
+                self.item = 8
                 self.place(client, "I", True, issue, place_cycle, blocks)
+                self.item = delivered - 1
 
             between_frames = client.last in ("I", "T") and client.filtered is not None
             if kind == "I" and between_frames:
@@ -426,6 +566,7 @@ class CycleModel:
         client.last = kind
         block = Block(client.number, slot, visit, issue, inserted)
         block.row = group * VISITS + visit % VISITS
+        block.item = self.item
         self.entries[slot][visit % VISITS] = block
         blocks.append(block)
 
@@ -504,7 +645,7 @@ class CycleModel:
 
         config = self.config
         self.pool = [block for block in self.pool if block.written != -1]
-        ready = [block for block in self.pool if block.ready <= cycle]
+        ready = [block for block in self.pool if block.ready + config.grant_delay <= cycle]
         if config.candidates:
             # The lists are formed in the previous cycle from its pool and row
             # state, optionally with the blocks that entered at its end
@@ -516,6 +657,17 @@ class CycleModel:
             chosen = match_preselected(lists, self.row_used)
         elif config.order == "rtl":
             chosen = match_in_order(ready, self.row_used, cycle, config.wait_limit)
+        elif config.order == "classes":
+            chosen = match_in_order(ready, self.row_used, cycle, config.wait_limit, class_order)
+        elif config.order == "columns":
+            chosen = match_columns(ready, self.row_used, cycle, config.wait_limit, config.column_count,
+                                   config.per_column)
+        elif config.order == "offers":
+            chosen = match_offers(ready, self.row_used, cycle, config.wait_limit, config.rounds)
+        elif config.order == "proposals":
+            chosen = match_proposals(ready, self.row_used, cycle, config.wait_limit, config.rounds)
+        elif config.order == "pairs":
+            chosen = match_pairs(ready, self.row_used, cycle, config.wait_limit)
         else:
             chosen = match_banks(ready, self.row_used)
         for bank, block in enumerate(chosen):
@@ -770,18 +922,45 @@ def bank_table_jobs(frames, limit):
     return jobs
 
 
+ORDER_VARIANTS = (
+    ("forced",     dict()),
+    ("rtl",        dict(order="rtl")),
+    ("classes",    dict(order="classes")),
+    ("lists3",     dict(order="rtl", candidates=3)),
+    ("delayed",    dict(order="rtl", grant_delay=1)),
+    ("columns8",   dict(order="columns", column_count=8)),
+    ("columns16",  dict(order="columns", column_count=16)),
+    ("columns8x2", dict(order="columns", column_count=8, per_column=2)),
+    ("offers3",    dict(order="offers", rounds=3)),
+    ("offers5",    dict(order="offers", rounds=5)),
+    ("proposals3", dict(order="proposals", rounds=3)),
+    ("pairs",      dict(order="pairs")),
+)
+
+
 def order_jobs(frames, limit):
-    variants = (
-        ("forced", dict()),
-        ("rtl", dict(order="rtl")),
-        ("lists3", dict(order="rtl", candidates=3)),
-    )
     jobs = []
     for name in CALENDARS:
         for ppm in (20.0, -20.0):
-            for label, options in variants:
+            for label, options in ORDER_VARIANTS:
                 jobs.append(("{} {}".format(name, label), name, Config(frames=frames, ppm=ppm, pace_limit=limit, **options)))
     return jobs
+
+
+def order_summary(results):
+    """Worst figures of each order over all calendars and rates."""
+    lines = ["{:<12} {:>8} {:>10} {:>9} {:>6}".format("order", "max wait", "over bound", "underflow", "lost")]
+    for label, _ in ORDER_VARIANTS:
+        rows = [result for name, _, result in results if name.split()[-1] == label]
+        # The wait runs from the cycle after placement, so a wait over five misses the 12-cycle bound
+        over = sum(count for row in rows for wait, count in row["wait_histogram"].items() if wait > 5)
+        lines.append("{:<12} {:>8} {:>10} {:>9} {:>6}".format(
+            label,
+            max(row["max_wait"] or 0 for row in rows),
+            over,
+            sum(row["underflow"] for row in rows),
+            sum(row["lost_writes"] for row in rows)))
+    return lines
 
 
 def backlog_jobs(frames, limit):
@@ -838,6 +1017,10 @@ def main(argv):
             growth = backlog_growth(result)
             print("    growth {:+.2f} rows per Mcycle  extrapolated to 3.6 Mcycles {:.1f} rows".format(
                 growth, result["frame_backlog"][-1] + growth * (3.6 - result["cycles"] / 1e6)))
+    if arguments.report == "orders":
+        print()
+        for line in order_summary(results):
+            print(line)
     return 0
 
 

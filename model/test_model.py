@@ -347,3 +347,29 @@ def test_preselected_bank_skips_block_written_since():
     lists = cm.preselect([written, pending], row_used, 5, 4, 2)
     chosen = cm.match_preselected(lists, row_used)
     assert chosen[0] is pending
+
+
+def test_column_limit_takes_one_block_from_each_column():
+    row_used = [0] * (cm.GROUPS * cm.VISITS)
+    first = WaitingBlock(0, 0)
+    second = WaitingBlock(1, 6)
+    first.item = second.item = 3
+    chosen = cm.match_columns([first, second], row_used, 6, 4, 8, 1)
+    assert chosen.count(None) == 4
+    chosen = cm.match_columns([first, second], row_used, 6, 4, 8, 2)
+    assert first in chosen and second in chosen
+
+
+@pytest.mark.parametrize("matcher", [cm.match_offers, cm.match_proposals])
+def test_parallel_rounds_grant_free_banks_once(matcher):
+    rng = random.Random(13)
+    rows = cm.GROUPS * cm.VISITS
+    for _ in range(500):
+        row_used = [rng.randrange(cm.ALL_BANKS) for _ in range(rows)]
+        pending = [WaitingBlock(rng.randrange(rows), rng.randrange(4)) for _ in range(rng.randint(0, 12))]
+        chosen = matcher(pending, row_used, 4, 4, 3)
+        taken = [block for block in chosen if block is not None]
+        assert len(taken) == len(set(map(id, taken)))
+        for bank, block in enumerate(chosen):
+            if block is not None:
+                assert not row_used[block.row] >> bank & 1
