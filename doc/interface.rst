@@ -542,7 +542,8 @@ one core cycle. Their widths are listed below.
 
 UNDERFLOW_COUNT counts the core cycles in which a block is lost. A block is lost when a running
 client's slot is read empty after its first block (an underflow), when a block cannot be placed in
-time, or when a placed block finds the write pool full. Several losses in one cycle count once.
+time, when a block is discarded because its slot entry is still occupied, or when a placed block
+finds the write pool full. Several losses in one cycle count once. The client then restarts.
 
 6.8 TS map and calendars
 ------------------------
@@ -579,7 +580,8 @@ IRQ_STATUS bit 7 are set, CTRL.apply reads 0 and nothing changes.
 
 When the check passes, the TS map, the thresholds and the inactive calendar are copied to the core
 through a request and acknowledge pair, with the hclk copy held stable until it is acknowledged. The
-core uses the new TS map from the next row that enters the TS demux, and the new thresholds at once.
+core uses the new TS map from the first frame that the deskew control starts after the acknowledge,
+and the new thresholds at once.
 Clients whose TS set changed are flushed and restart. Clients whose TS set did not change lose no
 block. CTRL.apply reads 0 from the cycle after the acknowledge. The interval from the request to the
 acknowledge is a configuration transfer. The reload after a core reset and the transfer of the reset

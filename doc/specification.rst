@@ -358,7 +358,9 @@ therefore set while every lane holds more than 32 unread words (the DSK backlog 
 rate adapter uses it in the delete rule (section 4.4).
 
 The deskew control also marks the issued rows that it has counted with an inserted idle
-(``dsk_idle_room``, registered with ``dsk_rd_en``), section 4.5.
+(``dsk_idle_room``, registered with ``dsk_rd_en``), section 4.5, and the issued row 0 that first
+loads the TS map of the last apply (``dsk_map_first``). A realign marks the next row 0 again. Clients
+that the rate adapter holds after an apply (section 4.6) are left out of the pacing count.
 
 3.4 Front pipeline
 ------------------
@@ -562,7 +564,9 @@ so the blocks of each slot stay in order. A block counts as between frames when 
 placed for its client was an idle or a terminate.
 
 An idle is inserted before the next arriving block of a client when the client's filtered fill is
-below its insert threshold and the last block placed for it was an idle or a terminate. At most one
+below its insert threshold, its first block has been read and the last block placed for it was an
+idle or a terminate. Until the first read the fill counts only the blocks placed since the start and
+not the lead that the start gives. At most one
 idle is inserted per row over all clients, and only in a row that the deskew control has marked for
 one (section 4.5). The first eligible block of the row in stream order takes it.
 
@@ -594,7 +598,8 @@ smooth before the bound starts. Four measures are taken to make them so.
    control sees when it issues the row, from the chunk counts and the tracked bit position of each
    client. A 64-bit chunk completes at most one 66b block.
 4. The rate adapter reports for each client whether its next block may carry an inserted idle
-   (running, filtered fill below the insert threshold, last placed block an idle or a terminate).
+   (running, first block read, filtered fill below the insert threshold, last placed block an idle
+   or a terminate).
    A row holding blocks of such a client is counted with one more block and marked with
    ``dsk_idle_room``, at most one row in ROOM_SPACING cycles, and only marked rows carry an inserted
    idle.
@@ -615,7 +620,14 @@ the client's first slot in calendar order whose next read is at least LEAD_START
 that block is read, the client's empty slots carry error blocks and are not counted as underflows.
 
 A running client is flushed when its block lock drops, when an apply changes its TS set, when a
-calendar switch changes its slot set, when the deskew alignment drops, or when CTRL.enable is 0.
+calendar switch changes its slot set, when the deskew alignment drops, or when CTRL.enable is 0. It
+is also flushed after a loss of its own (an underflow or a lost block, section 4.7), so that it
+restarts in read order.
+
+A client flushed by an apply stays stopped until the deskew control issues the first row with the
+new TS map and, when a calendar switch was requested with the apply, until the switch takes effect.
+Its LOCK_SETTLE and its count in the pacing start at the end of this hold, because blocks cut with
+one TS set and placed in the slots of the other would be lost.
 Its unread entries and its permutation entries are invalidated, its blocks in the write pool are
 discarded, its fill is cleared and it returns to not running. It starts again on its next locked block, at the slot
 that will hold its oldest block, so the restart also keeps read order.
@@ -626,8 +638,9 @@ that will hold its oldest block, so the restart also keeps read order.
 In each cycle the read side reads the row of the current group and visit. A slot whose entry is valid
 outputs its block and clears the entry. A slot of no client, of a client that is not running, or
 whose entry is empty outputs the error block of section 2.6. An empty entry of a running client after
-its first block has been read is an underflow. A block that cannot be placed in time, and a block
-that finds the write pool full, are lost blocks. UNDERFLOW_COUNT and interrupt bit 5 count the cycles
+its first block has been read is an underflow. A block that cannot be placed in time, a block
+discarded because its entry is still occupied (section 4.3), and a block that finds the write pool
+full are lost blocks, counted from the client's start. UNDERFLOW_COUNT and interrupt bit 5 count the cycles
 in which an underflow or a lost block occurs, and several losses in one cycle count once. The RTL
 asserts that no slot of a running client is read before its block is written, outside the underflow
 case.
@@ -638,7 +651,8 @@ case.
 Calendars A and B each assign a client, or none, to each slot. A switch requested through
 CTRL.cal_switch takes effect at the next calendar start, the first cycle of group 0. Clients whose
 slot set changes are flushed at that point and restart on the new calendar, and their blocks in
-flight are discarded.
+flight are discarded. Clients whose TS set also changes restart only when both the new calendar and
+the new TS map are in use.
 Their slots carry error blocks until they run again. Clients whose slot set is unchanged keep their
 entries and lose no block, because the permutations belong to read rows and not to slots.
 

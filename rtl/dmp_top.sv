@@ -297,7 +297,9 @@ module dmp_top (
 
   logic [6:0]           ra_queued;
   logic [7:0]           ra_insert_wanted;
+  logic [7:0]           ra_hold;
   logic                 dsk_idle_room;
+  logic                 dsk_map_first;
   logic [79:0][6:0]     cm_current;
   logic                 cm_error;
   logic                 dsk_aligned;
@@ -330,14 +332,17 @@ module dmp_top (
     .client_locked    (client_locked),
     .cfg_tsmap        (cfg_tsmap),
     .cfg_enable       (cfg_enable),
+    .cfg_restart      (cfg_restart),
     .ra_queued        (ra_queued),
     .ra_insert_wanted (ra_insert_wanted),
+    .ra_hold          (ra_hold),
     .cm_current       (cm_current),
     .dsk_rd_en        (dsk_rd_en),
     .dsk_realign      (dsk_realign),
     .dsk_aligned      (dsk_aligned),
     .dsk_backlog_high (dsk_backlog_high),
     .dsk_idle_room    (dsk_idle_room),
+    .dsk_map_first    (dsk_map_first),
     .row_valid        (row_valid),
     .row_index        (row_index),
     .row_frame_first  (row_frame_first),
@@ -518,6 +523,7 @@ module dmp_top (
     .client_locked    (client_locked),
     .dsk_backlog_high (dsk_backlog_high),
     .dsk_idle_room    (dsk_idle_room),
+    .dsk_map_first    (dsk_map_first),
     .cfg_cal_a        (cfg_cal_a),
     .cfg_cal_b        (cfg_cal_b),
     .cfg_thresh_ins   (cfg_thresh_ins),
@@ -548,6 +554,7 @@ module dmp_top (
     .client_running   (client_running),
     .ra_queued        (ra_queued),
     .ra_insert_wanted (ra_insert_wanted),
+    .ra_hold          (ra_hold),
     .underflow        (underflow),
     .overflow         (overflow),
     .insert_event     (insert_event),

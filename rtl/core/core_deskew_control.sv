@@ -21,8 +21,10 @@ module core_deskew_control #(
 
   input  logic [79:0][3:0]      cfg_tsmap,
   input  logic                  cfg_enable,
+  input  logic [7:0]            cfg_restart,
   input  logic [6:0]            ra_queued,
   input  logic [7:0]            ra_insert_wanted,
+  input  logic [7:0]            ra_hold,
   input  logic [79:0][6:0]      cm_current,
 
   output logic                  dsk_rd_en,
@@ -30,6 +32,7 @@ module core_deskew_control #(
   output logic                  dsk_aligned,
   output logic                  dsk_backlog_high,
   output logic                  dsk_idle_room,
+  output logic                  dsk_map_first,
 
   output logic                  row_valid,
   output logic [9:0]            row_index,
@@ -250,12 +253,36 @@ module core_deskew_control #(
   end
 
   // ==========================================================================
+  // New TS map marker
+  // ==========================================================================
+
+  // Mark the row 0 that first loads the TS map of the last apply, because
+  // the ring takes a new map only at row 0 and the rate adapter holds the
+  // restarted clients until that row. A realign marks the next row 0 again,
+  // since the marked row may have been dropped.
+  logic map_update;
+  logic map_pending;
+  logic build_map_first;
+
+  assign map_update      = (cfg_restart != 8'd0);
+  assign build_map_first = ring_load && (map_pending || map_update);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_pending <= 1'b1;
+    end else begin
+      map_pending <= (map_pending && !ring_load) || map_update || fail;
+    end
+  end
+
+  // ==========================================================================
   // Row generation, stage A (GMP data flags)
   // ==========================================================================
 
   logic            flags_valid;
   logic [9:0]      flags_row;
   logic            flags_first;
+  logic            flags_map_first;
   logic            flags_overhead;
   logic            flags_stuff;
   logic [2:0]      flags_stuff_lane;
@@ -338,6 +365,7 @@ module core_deskew_control #(
 
   logic [9:0]      tags_row;
   logic            tags_first;
+  logic            tags_map_first;
   logic [7:0][6:0] tags_ts;
   logic [7:0]      tags_data;
   logic [7:0]      tags_assigned;
@@ -411,9 +439,11 @@ module core_deskew_control #(
   // Each client's open-block bit count is tracked as in the GMP demapper,
   // slips included, so the block count of a row is exact: a chunk ends a block
   // unless fewer than 2 bits of the block are pending.  Clients without block
-  // lock deliver nothing and are not counted.
+  // lock deliver nothing and are not counted, and neither are clients that the
+  // rate adapter holds after an apply.
   logic [7:0][6:0] track_bits;
   logic [7:0]      client_short;
+  logic [7:0]      counted_lock;
   logic [7:0]      locked_q;
   logic [7:0][3:0] client_blocks;
 
@@ -424,9 +454,11 @@ module core_deskew_control #(
     end
   end
 
+  assign counted_lock = client_locked & ~ra_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) locked_q <= '0;
-    else        locked_q <= client_locked;
+    else        locked_q <= counted_lock;
   end
 
   always_ff @(posedge clk) begin
@@ -447,6 +479,7 @@ module core_deskew_control #(
 
   logic [9:0]      staged_row;
   logic            staged_first;
+  logic            staged_map_first;
   logic [7:0][6:0] staged_ts;
   logic [7:0]      staged_data;
   logic [7:0]      staged_assigned;
@@ -474,6 +507,31 @@ module core_deskew_control #(
     end
   end
 
+  // New map marks of the three row stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flags_map_first  <= 1'b0;
+      tags_map_first   <= 1'b0;
+      staged_map_first <= 1'b0;
+    end else begin
+      if (build_fire) begin
+        flags_map_first <= build_map_first;
+      end else if (map_update) begin
+        flags_map_first <= 1'b0;
+      end
+      if (tags_load) begin
+        tags_map_first <= flags_map_first && !map_update;
+      end else if (map_update) begin
+        tags_map_first <= 1'b0;
+      end
+      if (staged_load) begin
+        staged_map_first <= tags_map_first && !map_update;
+      end else if (map_update) begin
+        staged_map_first <= 1'b0;
+      end
+    end
+  end
+
   // A client is counted from the first row issued after its lock is seen
   // here. The rate adapter starts a client only on rows issued after that.
   // The count is registered from the next values of locked_q and of the
@@ -493,8 +551,8 @@ module core_deskew_control #(
   logic [3:0] loaded_blocks;
   logic [3:0] held_blocks;
 
-  assign loaded_blocks = locked_blocks(client_locked, client_blocks);
-  assign held_blocks   = locked_blocks(client_locked, staged_client_blocks);
+  assign loaded_blocks = locked_blocks(counted_lock, client_blocks);
+  assign held_blocks   = locked_blocks(counted_lock, staged_client_blocks);
 
   always_ff @(posedge clk) begin
     if (!rst_n) staged_blocks <= '0;
@@ -644,10 +702,12 @@ module core_deskew_control #(
     if (!rst_n) begin
       dsk_rd_en     <= 1'b0;
       dsk_idle_room <= 1'b0;
+      dsk_map_first <= 1'b0;
       row_valid     <= 1'b0;
     end else begin
       dsk_rd_en     <= issue;
       dsk_idle_room <= issue && room_grant;
+      dsk_map_first <= issue && staged_map_first && !map_update;
       row_valid     <= dsk_rd_en;
     end
   end

@@ -15,6 +15,7 @@ module core_rate_adapter #(
   input  logic [7:0]        client_locked,
   input  logic              dsk_backlog_high,
   input  logic              dsk_idle_room,
+  input  logic              dsk_map_first,
 
   input  logic [79:0][3:0]  cfg_cal_a,
   input  logic [79:0][3:0]  cfg_cal_b,
@@ -49,6 +50,7 @@ module core_rate_adapter #(
   output logic [7:0]        client_running,
   output logic [6:0]        ra_queued,
   output logic [7:0]        ra_insert_wanted,
+  output logic [7:0]        ra_hold,
   output logic              underflow,
   output logic              overflow,
   output logic [3:0]        insert_event,
@@ -107,6 +109,7 @@ module core_rate_adapter #(
   logic [7:0]        delete_flag;
   logic [7:0][3:0]   placed_count;
   logic [7:0][2:0]   read_count;
+  logic [7:0]        apply_hold;
 
   // ==========================================================================
   // Calendar tables
@@ -139,7 +142,8 @@ module core_rate_adapter #(
     .next_first_group (next_first_group)
   );
 
-  // Lock age, saturating
+  // Lock age, saturating. A held client counts as unlocked, because the
+  // pacing counts its blocks only from the end of the hold.
   logic [7:0][3:0]   lock_age;
   logic [7:0]        settled;
 
@@ -148,7 +152,7 @@ module core_rate_adapter #(
       lock_age <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        if (!client_locked[c]) begin
+        if (!client_locked[c] || apply_hold[c]) begin
           lock_age[c] <= '0;
         end else if (!settled[c]) begin
           lock_age[c] <= lock_age[c] + 4'd1;
@@ -164,6 +168,37 @@ module core_rate_adapter #(
     end
     for (int s = 0; s < 80; s++) begin
       flush_slot[s] = slot_client[s][3] && flush[slot_client[s][2:0]];
+    end
+  end
+
+  // ==========================================================================
+  // Apply hold
+  // ==========================================================================
+
+  // Hold a client restarted by an apply until the first row with the new TS
+  // map is issued and the calendar switch of the same request is loaded,
+  // because blocks of one TS set placed in the slots of the other are lost.
+  // The lock age restarts at the end of the hold, so the client starts on
+  // rows issued after it.
+  logic map_wait;
+  logic map_wait_next;
+  logic switch_wait;
+  logic switch_wait_next;
+
+  always_comb begin
+    map_wait_next    = (map_wait && !dsk_map_first) || (cfg_restart != 8'd0);
+    switch_wait_next = (switch_wait && !table_load) || cal_switch_req;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_wait    <= 1'b0;
+      switch_wait <= 1'b0;
+      apply_hold  <= '0;
+    end else begin
+      map_wait    <= map_wait_next;
+      switch_wait <= switch_wait_next;
+      apply_hold  <= (map_wait_next || switch_wait_next) ? (apply_hold | cfg_restart) : 8'd0;
     end
   end
 
@@ -521,6 +556,7 @@ module core_rate_adapter #(
 
   assign alloc_bank = {3'd0, 3'd0, 3'd0, 3'd0, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
+  // ==========================================================================
   // Fill and thresholds
   // ==========================================================================
 
@@ -564,7 +600,10 @@ module core_rate_adapter #(
         end else if (read_phase == 4'd15) begin
           filtered_fill[c] <= fill[c];
         end
-        insert_flag[c] <= filtered_fill[c] < cfg_thresh_ins[c];
+        // No idle before the first block is read, because until then the
+        // fill counts only the blocks placed since the start and not the
+        // two visits of lead that the start gives.
+        insert_flag[c] <= (filtered_fill[c] < cfg_thresh_ins[c]) && delivering[c];
         delete_flag[c] <= filtered_fill[c] > cfg_thresh_del[c];
         delivering[c]  <= !flush[c] && (delivering[c] || (read_count[c] != 3'd0));
       end
@@ -600,6 +639,7 @@ module core_rate_adapter #(
   end
 
   assign client_running   = running;
+  assign ra_hold          = apply_hold;
   // Clients whose next block may carry an inserted idle
   assign ra_insert_wanted = running & insert_flag & last_bound;
 
