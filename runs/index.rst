@@ -66,6 +66,15 @@ gives another.
      - stub 0; trial 312,554
      - not run
      - 39,382 with partitions
+   * - R6
+     - dmp_lane
+     - routed, GDS, views, sign-off (PASS)
+     - +13.6 worst over both clocks (sign-off, SS)
+     - 0
+     - func +3.7 at FF; shift +3.7 at FF
+     - 0
+     - 0
+     - 1,638 cells, 58.88 um square
 
 The records are:
 
@@ -74,3 +83,4 @@ The records are:
 - R3 dmp_top synthesis with the write pool
 - R4 dmp_lane routed to GDS, hand-off views and sign-off
 - R5 dmp_top clock trunk and trial placement
+- R6 dmp_lane rebuilt with the scan and lane-input fixes, signed off
