@@ -1501,9 +1501,10 @@ its payloads in place, in five sets of nine.
 12.3 RTL testbench
 ------------------
 
-The top-level testbench was run on the RTL of commit 23205bd, with two placement stages, a pool wait
-budget of four cycles and the pacing of section 4.5. No run fires the pool wait assertion. The
-results are listed below.
+The top-level testbench was run on the RTL of commit 9585c4c, in which a client restarted by an apply
+waits for the new TS map and calendar (section 4.6). Every run passes at its default seed, no run
+fires an RTL assertion, and the longest pool wait is four cycles, so every block is written by E12.
+The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1514,25 +1515,26 @@ results are listed below.
      - Figures
    * - workload
      - pass
-     - ``blocks_per_cycle`` 4.9989, no block lost.
+     - ``blocks_per_cycle`` 4.9994, no block lost.
    * - ppm_plus, ppm_minus
      - pass
      - No block lost at +20 ppm and at -20 ppm with 100 ns of lane skew.
+   * - worst_calendar, cal_switch
+     - pass
+     - No block lost. The one-slot client and the clients whose TS sets change restart once.
    * - reset_core, reset_lane, reset_ahb, line_errors, registers
      - pass
      -
-   * - worst_calendar
-     - fail
-     - UNDERFLOW_COUNT reads 31 where the run expects 0. The underflows follow restarts of the
-       one-slot client.
-   * - cal_switch
-     - fail
-     - UNDERFLOW_COUNT reads 19 where the run expects 0. Clients 5 and 6, whose TS sets change with
-       the switch, restart repeatedly until the line follows the new map.
 
-The longest pool wait seen in any run is four cycles, so every block is written by E12. The write
-side is still far larger than its share of the top (section 12.2), and its placement stage is about
-91 generic gate levels deep, so it will not close at 0.8 ns as written.
+The runs were also repeated at other seeds outside the sign-off. worst_calendar passed at 29 of 29
+seeds and cal_switch at 15 of 15. ppm_plus passed at 12 of 20 seeds and ppm_minus at 9 of 20, about
+as often as before the change, and every such failure is a one- or two-slot client placed too far
+ahead or too late. With the planned thresholds a one-slot client deletes only above a fill of 3,
+which is already its four visits, so these clients need a change of the fill rule or its
+thresholds, which is open. COVERAGE_PLACEHOLDER
+
+The placement stage is about 62 generic gate levels deep, so it will not close at 0.8 ns as
+written.
 
 12.4 Sign-off state
 -------------------
