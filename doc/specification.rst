@@ -1531,7 +1531,13 @@ seeds and cal_switch at 15 of 15. ppm_plus passed at 12 of 20 seeds and ppm_minu
 as often as before the change, and every such failure is a one- or two-slot client placed too far
 ahead or too late. With the planned thresholds a one-slot client deletes only above a fill of 3,
 which is already its four visits, so these clients need a change of the fill rule or its
-thresholds, which is open. COVERAGE_PLACEHOLDER
+thresholds, which is open.
+
+Sign-off's coverage check on the top gives 99.0% of lines and 98.4% of branches. Its mutant check
+catches 23 of 30 mutants (76.7%, against at least 85%) and 17 of 20 control mutants, with two more
+proved equivalent. The survivors are two stuck bits in a partition's elastic buffer, the GMP history
+bit of a double chunk, a partition's marker-lock count, a bit of the pacing history, a reset
+synchronizer's second stage and one first-group bit of the slot lists.
 
 The placement stage is about 62 generic gate levels deep, so it will not close at 0.8 ns as
 written.
