@@ -57,9 +57,8 @@ early-top: top-synth
 # Continuous integration
 # ============================================================================
 
-# Mutants run where the bench passes; the top's bench runs alone until its
-# traffic runs pass
-ci: model-test mutants-lane bench-top early-lane floorplan-check-lane
+# Mutants and coverage run on both levels
+ci: model-test mutants-lane mutants-top early-lane floorplan-check-lane
 	$(MAKE) --no-print-directory early-top LANE_VIEW_SOURCE=4_cts
 
 floorplan-check-lane: lane-place
