@@ -1378,80 +1378,96 @@ are not sign-off figures. Timing and hold figures that include the deskew RAM or
 the typical-only Liberty of the ``fakeregfile`` macros with a 10% derate, and are marked as
 estimates.
 
-12.1 Partition runs R1 and R4
------------------------------
+12.1 Partition runs R1, R4 and R6
+---------------------------------
 
 Run R1 took the partition through placement and a stock clock tree. Run R4 took it to GDS with the
 project's clock and repair settings, wrote its views from the routed database and ran the whole
-sign-off on it. R1's figures are read from flow reports, and R4's slack from sign-off with extracted
-parasitics. The figures are listed below.
+sign-off on it. Run R6 rebuilt it with the scan fixes that R4 called for, a hold repair in shift and
+the lane inputs padded inside the partition (section 6.10), and its sign-off passes. R1's figures are
+read from flow reports, and the slack of R4 and R6 from sign-off with extracted parasitics. The
+figures are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 26 18
+   :widths: 28 18 18 18 18
 
    * - Figure
      - R1
      - R4
+     - R6
      - Target
    * - Cells after synthesis
      - 9,094 (2,427 flops)
      - 9,093, 9,793 placed
+     - 9,093, 9,945 placed
      - plan estimate 20,000
    * - Outline and utilization
      - 58.9 um square, 58% placed
      - 58.88 um square, 63.5% routed
+     - 58.88 um square, 64.7% routed
      - 58% at the start
-   * - core_clk setup WNS at SS (estimate)
-     - +50.8 ps after clock tree
+   * - Setup WNS at SS (estimate)
+     - core_clk +50.8 ps after clock tree
      - +20.5 ps
-     - 0 ps or more
-   * - lane_rxclk setup WNS at SS
-     - +474 ps after clock tree
-     - +471.9 ps
+     - +13.6 ps
      - 0 ps or more
    * - Hold WNS, func, at SS and FF (estimate)
      - +0.2 ps at SS
      - +24.4 ps, +3.5 ps
+     - +25.4 ps, +3.7 ps
      - 0 ps or more
    * - Hold WNS, shift, at SS and FF
      - not run
      - +2.5 ps, -3.9 ps (4 output ports)
+     - +25.4 ps, +3.7 ps
      - 0 ps or more
    * - Routing overflow, DRC markers
      - not routed
+     - 0, 0
      - 0, 0
      - 0
    * - Static IR drop
      - not run
      - 0.42%
+     - 0.42%
      - 1.0% in a partition
    * - SLVT share
      - 23.9%
      - 23.8%
+     - 23.2%
      - 35% or less
    * - core_clk insertion and skew in the partition
      - 149 to 204 ps, 56 ps
      - 112 to 165 ps, 53 ps
+     - 112 to 159 ps, 47 ps
      - 600 ps with the top, 100 ps over all core flops
    * - lane_rxclk insertion and skew
      - 219 to 292 ps, 72 ps
      - 211 to 277 ps, 65 ps
+     - 211 to 277 ps, 66 ps
      - 350 ps, 80 ps
    * - Gray bus skew, launch to first synchronizer
      - not measured
      - 11.8 ps and 5.9 ps, 114.0 ps
+     - 17.6 ps and 8.4 ps, 122.7 ps
      - 200 ps, 800 ps
    * - Elastic-buffer read path into core flops
      - not measured
      - 305.3 ps
+     - 323.2 ps
      - 800 ps
+   * - Sign-off verdict
+     - not run
+     - FAIL (slew, port buffers, shift hold)
+     - PASS
+     -
 
-R4's sign-off fails on the slew of ``scan_en``, which the flow held constant and so never buffered,
-on the missing ``scan_out`` port buffers, and on four shift-mode output holds at FF. The first two
-are fixed in the SDC and the stitching script but the partition has not been placed again with
-them. The insertion, Gray-bus and read-path figures come from the project's own scripts on the
-routed netlist and SPEF.
+R4's sign-off failed on the slew of ``scan_en``, which the flow held constant and so never buffered,
+on the missing ``scan_out`` port buffers, and on four shift-mode output holds at FF. R6 leaves
+``scan_en`` free in the flow, keeps the port buffers and repairs shift hold after the clock tree in a
+session of its own. Its 516 hold buffers are mostly delay cells on the lane inputs. The insertion,
+Gray-bus and read-path figures come from the project's own scripts on the routed netlist and SPEF.
 
 12.2 Top synthesis
 ------------------
@@ -1545,7 +1561,8 @@ written.
 12.4 Sign-off state
 -------------------
 
-The whole sign-off was run on the routed partition (run R4). It is open: every check passes except
-slack and electrical, whose misses (the slew of ``scan_en``, the ``scan_out`` port buffers and four
-shift-mode output holds at FF) are listed as pending. The top has no final database, so its sign-off
-fails on size and cannot run its layout, timing and level checks. No level is signed off.
+The partition ``dmp_lane`` is signed off: the whole sign-off on the routed partition of run R6
+passes, with 27 checks passed and the rest not applicable (no antenna rules in the kit, nothing
+frozen, no hardened block inside it). The top has no final database, so its sign-off fails on size
+and cannot run its layout, timing and level checks. Its lock, design, bench and coverage checks pass,
+and its mutant check is open (section 12.3). The top is not signed off.
