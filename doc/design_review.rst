@@ -12,9 +12,9 @@ ports were worked out in detail, and they are kept in the same form. Each fix is
 the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 The run names are those of the specification, section 10.2.
 
-On the current RTL eight of the ten runs of the top-level testbench pass and no run fires the
-12-cycle assertion. The worst_calendar and cal_switch runs fail on underflows counted after client
-restarts. The figures are in the specification, sections 11 and 12.
+On the current RTL every run of the top-level testbench passes at its default seed and no run fires
+the 12-cycle assertion. ppm_plus and ppm_minus fail at some other seeds on one- and two-slot clients.
+The figures are in the specification, sections 11 and 12.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ restarts. The figures are in the specification, sections 11 and 12.
        Chunks are 8 bytes, the overhead is spread, and the arm bus is unregistered to give the queue
        three cycles.
      - Cycle model. RTL assertions of the 12-cycle bound and of no read before write. Runs workload
-       and worst_calendar, which fail (C1).
+       and worst_calendar, which pass.
    * - R2
      - A client owning TS 0 to 15 and the first slot of each read group had all its slots in bank 0
        of a static slot-to-bank table. Its chunks arrived in four consecutive rows, about 31 blocks
@@ -46,7 +46,7 @@ restarts. The figures are in the specification, sections 11 and 12.
        chosen when it is written, by a one-cycle matching over a shared write pool, so no slot is
        tied to a bank.
      - Cycle model, firstpos calendar (no underflow, latency 12 to 13 in the model's count). Run
-       worst_calendar, which fails (C1).
+       worst_calendar, which passes.
    * - R3
      - Idles inserted at the read side put a two-slot client's blocks out of order. An idle sent in
        place of b2 in slot A let slot B send b3 before b2.
@@ -120,11 +120,13 @@ restarts. The figures are in the specification, sections 11 and 12.
      - Per-read-row bank permutations replace the static table, which removes the deadlock. Banks
        are matched at write time from a shared write pool, and pacing counts the blocks of a row,
        lock-settled clients and marked idle inserts included, against the predicted pool content
-       (PACE_LIMIT). The bound holds in every run. The write pool is far larger than the top's size
-       budget allows, so the implementation of this fix is still open.
-     - Cycle model, interleave calendar (no deadlock with the pool, deadlock with the static table).
-       Run workload (4.9989 blocks a cycle, no block lost, no pool wait over 4 cycles). Run
-       worst_calendar meets the bound but fails on underflows after the one-slot client restarts.
+       (PACE_LIMIT). The bound holds in every run. The write pool (46,698 generic cells) is far
+       larger than the top's size budget allows, and no smaller write path judged in the cycle
+       model and the bench kept the bound and the throughput (specification, section 12.2), so the
+       size of this fix is still open.
+     - Cycle model, interleave calendar (no deadlock with the pool, deadlock with the static table),
+       and its orders report of the smaller write paths. Run workload (4.9994 blocks a cycle, no
+       block lost, no pool wait over 4 cycles). Run worst_calendar, which passes.
    * - C2
      - At +20 ppm and full load the banks write only as fast as the output reads, so the fill cannot
        rise. Idles were then never deleted, the excess stayed as held rows, and the deskew RAM
@@ -141,8 +143,9 @@ restarts. The figures are in the specification, sections 11 and 12.
      - medium
      - Slots of a client that is not running, or whose entry is empty, carry error blocks. Blocks are
        placed in read order, so a restart begins at the slot that will hold its oldest block.
-     - Run reset_lane, which passes. Run cal_switch, which fails on underflows while the clients
-       whose TS sets change restart.
+     - Runs reset_lane and cal_switch, which pass. A client restarted by an apply waits for the new
+       TS map and calendar, so its blocks are not cut with one TS set and placed in the other's
+       slots.
    * - C4
      - The top's IR-drop budget left out the current of the partitions, so the top's analysis
        understated the drop at the partition supply pins.
