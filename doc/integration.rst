@@ -231,9 +231,9 @@ the top.
 10 Hand-off state
 =================
 
-The block is not signed off. Sign-off has not been run at any level beyond the lock, design and
-bench checks, with mutants on the partition. The state of each level is listed below, and the flow
-figures are given in the specification, section 12.
+The block is not signed off. The partition is signed off, and the top has passed the lock, design,
+bench and coverage checks only. The state of each level is listed below, and the flow figures are
+given in the specification, section 12.
 
 .. list-table::
    :header-rows: 1
@@ -242,16 +242,14 @@ figures are given in the specification, section 12.
    * - Level
      - State
    * - dmp_lane
-     - Routed to GDS (run R4), with its abstract LEF and one timing view per corner written from
-       the routed database. Sign-off fails on the slew of ``scan_en``, the ``scan_out`` port buffers
-       and four shift-mode output holds at FF.
+     - Routed to GDS (run R6), with its abstract LEF and one timing view per corner written from
+       the routed database. Its sign-off passes.
    * - dmp_top
-     - Synthesized (199,477 cells with the partitions and banks, about five times its limit). Only
-       a trial placement in a grown outline exists (run R5), so there is no clock tree, routing or
-       GDS.
+     - Synthesized, about four times its cell limit. Only a trial placement in a grown outline exists
+       (run R5), so there is no clock tree, routing or GDS.
    * - RTL
-     - Eight of the ten top bench runs pass, and every block meets the 12-cycle bound. worst_calendar
-       and cal_switch fail on underflows counted after client restarts.
+     - Every top bench run passes, and every block meets the 12-cycle bound. The top's mutant check
+       catches 23 of 30 mutants, against at least 85%. RTL freeze is not declared.
 
 The hand-off views of section 6 exist for the partition only. Timing figures that
 rest on the SRAM models are estimates, because their Liberty is a typical view with a 10% derate.
