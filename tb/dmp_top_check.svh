@@ -16,6 +16,7 @@ longint  delivered       [8];
 longint  inserted_idles  [8];
 longint  deleted_idles   [8];
 longint  restarts        [8];
+longint  error_cycle     [8];
 
 // Scalars shared with the monitor are set only here and in the monitor,
 // because Verilator folds a constant assigned earlier in the reading process
@@ -84,6 +85,7 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
   end
 
   if (block == ERROR_BLOCK) begin
+    error_cycle[c] = cycle;
     if (check_state[c] == RUNNING) begin
       if (disturb_ok[c]) begin
         check_state[c] = WAITING;
@@ -250,6 +252,7 @@ initial begin
     inserted_idles[c] = 0;
     deleted_idles[c] = 0;
     restarts[c] = 0;
+    error_cycle[c] = 0;
   end
   for (int s = 0; s < 80; s++) begin
     cal_core[0][s] = -1;

@@ -355,9 +355,11 @@ function automatic void line_setup(longint first_frame, int lead_words, int skew
     cm_error_kind[t] = 0;
   end
 
+  // Even clients start at an odd bit offset and odd clients at an even one,
+  // so blocks begin at odd and even bits of a chunk, its last bit included
   for (int c = 0; c < 8; c++) begin
-    client_nbits[c] = 0;
-    client_bits[c] = '0;
+    client_nbits[c] = 2 * $urandom_range(0, 32) + ((c % 2 == 0) ? 1 : 0);
+    client_bits[c] = {$urandom, $urandom, $urandom} & ((192'b1 << client_nbits[c]) - 192'b1);
     client_in_frame[c] = 1'b0;
     client_idle_left[c] = $urandom_range(1, 8);
     client_idle_sent[c] = 0;

@@ -93,6 +93,9 @@ module dmp_top_tb;
   real     lane_phase   [8];
   real     lane_period;
   bit [7:0] client_mask;
+  int      released_edges [8];
+  realtime marker_sent    [8];
+  realtime marker_taken   [8];
 
   // ==========================================================================
   // Clocks
@@ -139,8 +142,22 @@ module dmp_top_tb;
       end
     end
 
-    always @(posedge lane_rxclk[i])
+    // First marker sent after the lane reset, and the first one that the
+    // lane takes for certain once its reset and enable synchronizers let go
+    always @(posedge lane_rxclk[i]) begin
+      if (!lane_rst_n[i]) begin
+        released_edges[i] = 0;
+        marker_sent[i] = 0.0;
+        marker_taken[i] = 0.0;
+      end else begin
+        released_edges[i]++;
+        if (lane_row[i] % ROWS == 0 && marker_sent[i] == 0.0)
+          marker_sent[i] = $realtime;
+        if (lane_row[i] % ROWS == 0 && marker_taken[i] == 0.0 && released_edges[i] >= 8)
+          marker_taken[i] = $realtime;
+      end
       lane_word[i] <= lane_next_word(i);
+    end
 
     assign lane_rxdata[64 * i +: 64] = lane_word[i];
   end
@@ -182,6 +199,57 @@ module dmp_top_tb;
         cfg_ts[order_ts[next]] = c;
         cfg_cal[order_cal[next]] = c;
         next++;
+      end
+    end
+    update_client_mask();
+  endfunction
+
+  // Clients 2 and 3 take TSs 4k and 4k + 1, so every row carries chunks of
+  // both, and share slots 40 to 79. The other clients take the rest.
+  function automatic void build_pair_config();
+    int order_ts  [80];
+    int order_cal [80];
+    int others    [6] = '{0, 1, 4, 5, 6, 7};
+    int next_ts;
+    int next_cal;
+    int pair_count;
+
+    for (int i = 0; i < 80; i++) begin
+      order_ts[i] = i;
+      order_cal[i] = i;
+      cfg_ts[i] = -1;
+      cfg_cal[i] = -1;
+    end
+    shuffle(order_ts);
+    shuffle(order_cal);
+
+    for (int t = 0; t < 80; t++) begin
+      if (t % 4 == 0)
+        cfg_ts[t] = 2;
+      else if (t % 4 == 1)
+        cfg_ts[t] = 3;
+    end
+
+    pair_count = 0;
+    for (int i = 0; i < 80; i++) begin
+      if (order_cal[i] >= 40) begin
+        cfg_cal[order_cal[i]] = (pair_count < 20) ? 2 : 3;
+        pair_count++;
+      end
+    end
+
+    next_ts = 0;
+    next_cal = 0;
+    foreach (others[k]) begin
+      for (int n = 0; n < client_slots[others[k]]; n++) begin
+        while (order_ts[next_ts] % 4 < 2)
+          next_ts++;
+        while (order_cal[next_cal] >= 40)
+          next_cal++;
+        cfg_ts[order_ts[next_ts]] = others[k];
+        cfg_cal[order_cal[next_cal]] = others[k];
+        next_ts++;
+        next_cal++;
       end
     end
     update_client_mask();
@@ -304,9 +372,48 @@ module dmp_top_tb;
     set_strict(mask);
   endtask
 
+  // Each lane locks at its third marker, the first being the one found by the
+  // search, and STATUS shows it within the status delay
+  task automatic expect_lock_times();
+    logic [31:0] status;
+    realtime     earliest;
+    realtime     latest;
+    realtime     limit;
+    bit [7:0]    locked;
+
+    limit = 0.0;
+    for (int i = 0; i < 8; i++) begin
+      if (marker_taken[i] == 0.0)
+        check_fail($sformatf("lane %0d sent no marker before its lock was polled", i));
+      else if (marker_taken[i] + 3.0 * ROWS * lane_period > limit)
+        limit = marker_taken[i] + 3.0 * ROWS * lane_period;
+    end
+
+    reg_read(REG_STATUS, status);
+    if (status[7:0] != 8'h00)
+      check_fail($sformatf("lanes %b locked before their lock was polled", status[7:0]));
+    locked = status[7:0];
+    while (locked != 8'hFF && $realtime < limit) begin
+      reg_read(REG_STATUS, status);
+      for (int i = 0; i < 8; i++) begin
+        if (status[i] && !locked[i]) begin
+          locked[i] = 1'b1;
+          earliest = marker_sent[i] + 2.0 * ROWS * lane_period;
+          latest = marker_taken[i] + 2.0 * ROWS * lane_period + 300.0;
+          if ($realtime < earliest || $realtime > latest)
+            check_fail($sformatf("lane %0d locked at %0.1f ns, expected %0.1f to %0.1f ns", i, $realtime, earliest,
+                                 latest));
+        end
+      end
+    end
+    if (locked != 8'hFF)
+      check_fail($sformatf("lanes %b did not lock by their fourth marker", ~locked));
+  endtask
+
   task automatic start_traffic(input string what);
     release_resets();
     program_all();
+    expect_lock_times();
     wait_running(client_mask, 12 * FRAME_CYCLES, what);
     set_strict(client_mask);
   endtask

@@ -42,6 +42,11 @@ function automatic void configure_test();
       update_client_mask();
       set_thresholds(4, 6);
     end
+    "cal_switch": begin
+      set_sizes(8, 7, 20, 20, 7, 6, 6, 6);
+      build_pair_config();
+      set_thresholds(4, 6);
+    end
     "registers": begin
       for (int s = 0; s < 80; s++) begin
         cfg_ts[s] = -1;
@@ -167,22 +172,21 @@ endtask
 task automatic test_cal_switch();
   bit [7:0] changed;
   int       moved;
-  int       slots_two   [$];
-  int       slots_three [$];
+  int       group;
+  int       position;
 
   start_traffic("calendar switch");
   core_cycles(2000);
 
-  // Clients 2 and 3 trade three slots, client 5 gives two slots and TSs to 6
-  for (int s = 0; s < 80; s++) begin
-    if (cfg_cal[s] == 2)
-      slots_two.push_back(s);
-    if (cfg_cal[s] == 3)
-      slots_three.push_back(s);
-  end
-  for (int k = 0; k < 3; k++) begin
-    cfg_cal[slots_two[k]] = 3;
-    cfg_cal[slots_three[k]] = 2;
+  // Clients 2 and 3 take the same groups 8 to 15 in a new order, client 5
+  // gives two slots and TSs to 6
+  for (int s = 40; s < 80; s++) begin
+    group = s / 5;
+    position = s % 5;
+    if (position < 2 || (position == 4 && group % 2 == 0))
+      cfg_cal[s] = 2;
+    else
+      cfg_cal[s] = 3;
   end
   moved = 0;
   for (int s = 0; s < 80 && moved < 2; s++) begin
@@ -212,6 +216,14 @@ task automatic test_cal_switch();
   for (int c = 0; c < 8; c++)
     if (!changed[c] && restarts[c] != restart_snapshot[c])
       check_fail($sformatf("unchanged client %0d stopped", c));
+
+  // Both clients restart on the first row after the switch and start in the
+  // same visit of group 8, so their slots carry the last error block together
+  $display("%t clients 2 and 3 carried their last error blocks in cycles %0d and %0d", $realtime,
+           error_cycle[2], error_cycle[3]);
+  if (error_cycle[2] != error_cycle[3])
+    check_fail($sformatf("clients 2 and 3 restarted %0d cycles apart", error_cycle[3] - error_cycle[2]));
+
   expect_status_running();
   expect_delivery(200);
   reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
