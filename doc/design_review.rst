@@ -120,7 +120,7 @@ The figures are in the specification, sections 11 and 12.
      - Per-read-row bank permutations replace the static table, which removes the deadlock. Banks
        are matched at write time from a shared write pool, and pacing counts the blocks of a row,
        lock-settled clients and marked idle inserts included, against the predicted pool content
-       (PACE_LIMIT). The bound holds in every run. The write pool (46,698 generic cells) is far
+       (PACE_LIMIT). The bound holds in every run. The write pool (58,648 generic cells) is far
        larger than the top's size budget allows, and no smaller write path judged in the cycle
        model and the bench kept the bound and the throughput (specification, section 12.2), so the
        size of this fix is still open.

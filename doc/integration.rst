@@ -232,7 +232,7 @@ the top.
 =================
 
 The block is not signed off. The partition is signed off, and the top has passed the lock, design,
-bench and coverage checks only. The state of each level is listed below, and the flow figures are
+bench, coverage and mutant checks only. The state of each level is listed below, and the flow figures are
 given in the specification, section 12.
 
 .. list-table::
@@ -249,7 +249,7 @@ given in the specification, section 12.
        (run R5), so there is no clock tree, routing or GDS.
    * - RTL
      - Every top bench run passes, and every block meets the 12-cycle bound. The top's mutant check
-       catches 23 of 30 mutants, against at least 85%. RTL freeze is not declared.
+       catches 26 of 30 mutants. RTL freeze is not declared.
 
 The hand-off views of section 6 exist for the partition only. Timing figures that
 rest on the SRAM models are estimates, because their Liberty is a typical view with a 10% derate.

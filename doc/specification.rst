@@ -530,10 +530,9 @@ fewer eligible banks, then older blocks. The grant
 drives the bank write in the same cycle. The block's entry is set one cycle later, and the bank
 lookups and a read of the row see it from that cycle on.
 A pool entry holds the block's read row, position, client, eligible banks and the index of its
-payload. The payloads of the row blocks are kept apart, in five sets of eight places (one set for
-each arrival cycle, used in turn, and one place for each arrival position), so a block is not moved
-between its arrival and its bank write. The inserted idle is not stored, because its block is
-always the idle block, so its payload index selects that constant.
+payload. The payloads are kept apart, in five sets of nine places (one set for each arrival cycle,
+used in turn, and one place for each arrival position), so a block is not moved between its
+arrival and its bank write.
 No placed block is dropped by the pool except when the pool is full, and such a block is counted as
 a lost block (section 4.7).
 
@@ -1475,52 +1474,64 @@ Gray-bus and read-path figures come from the project's own scripts on the routed
 The top's own logic was about ten times its plan in runs R2 (218,874 cells) and R3 (241,735 cells),
 and it could not be placed in the L outline derived from the partitions. The RTL was then cut unit by
 unit, each step with identical bench output traces except the write-side change of commit 23205bd,
-which also fixed the 12-cycle bound. Generic gate counts (Yosys ``synth -flatten`` with ABC, the
-banks as black boxes) of the units before and after are listed below.
+which also fixed the 12-cycle bound, and the restart hold of commit 9585c4c. Generic gate counts
+(Yosys ``synth -flatten`` with ABC, the banks as black boxes) of the units are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Units
-     - Before (commit b327c78)
-     - After (commit 7c2ea43)
+     - Commit b327c78
+     - Commit 7c2ea43
+     - Commit 9585c4c
    * - Lane reorder, TS demux, GMP demapper, block extractor
      - 40,487
      - 29,840
+     - 27,206
    * - Registers, configuration crossing, output calendar
      - 21,111
+     - 11,556
      - 11,556
    * - Rate adapter with write pool, slot lists and windows
      - 136,884
      - 77,800 (estimate from the units)
+     - 80,284
    * - Block buffer
      - 17,894
+     - 17,184
      - 17,184
    * - Deskew control
      - 7,845
      - 8,285
+     - 8,329
 
 Run R5 synthesized the top of commit 23205bd, before the last two write-side steps, with ABC mapping
 for area. It gave 209,905 cells (the eight partitions and five banks included), 19,791 flops and
-39,382 um2, of which about 23,300 um2 is the top's own logic. That is still about five times the
-top's cell limit of 40,000 (60,000 at synthesis) and does not fit the derived outline. Placed as a
-trial in an outline grown to Q = 163.08 um, it missed core_clk by 2,658 ps with ideal clocks and its
-global route overflowed on every layer (run R5). The write pool
-dominates: any of the five banks must be able to take any pending block, because at full load each
-bank writes one block per cycle on average, and its matching and payload paths alone are about
-58,600 generic cells. A write path in which each bank chooses among few payloads is the next step.
-The synthesis of commit e946807 in a CI rehearsal on a clean clone, with the RTL of commit 7c2ea43,
-gave 199,477 cells, 21,028 flops and 38,792 um2. The flops grew by 1,237 because the pool now keeps
-its payloads in place, in five sets of nine.
+39,382 um2, of which about 23,300 um2 is the top's own logic. Placed as a trial in an outline grown
+to Q = 163.08 um, it missed core_clk by 2,658 ps with ideal clocks and its global route overflowed
+on every layer (run R5). The write pool dominates: any of the five banks must be able to take any
+pending block, because at full load each bank writes one block per cycle on average, and its
+matching and payload paths alone are about 58,600 generic cells.
+
+Smaller write paths were judged in the cycle model's orders report and in the bench: candidate lists
+per bank, columns of one or two blocks per arrival position, grants a cycle later, and offer and
+proposal rounds. Each either broke the 12-cycle bound in the model or lost blocks in the bench, so
+the pool and its order stay. A pool that does not store the inserted idle was 46,698 generic cells
+against 58,648, with identical bench traces, but the flow's own synthesis mapped the whole top to
+202,864 cells with it and 200,378 without it, so it was not kept. The flow's synthesis of the RTL
+of commit 9585c4c with the pool of commit 7c2ea43 gives 200,378 cells, 20,521 flops and 38,826 um2,
+against 199,477 cells for commit 7c2ea43. The front units' generic savings are likewise lost in the
+mapping. The top is therefore about five times its cell limit of 40,000 and three times the 60,000
+allowed at synthesis, and does not fit the derived outline.
 
 12.3 RTL testbench
 ------------------
 
 The top-level testbench was run on the RTL of commit 9585c4c, in which a client restarted by an apply
-waits for the new TS map and calendar (section 4.6). Every run passes at its default seed, no run
-fires an RTL assertion, and the longest pool wait is four cycles, so every block is written by E12.
-The results are listed below.
+waits for the new TS map and calendar (section 4.6), with the bench of commit 2076348. Every run
+passes at its default seed, no run fires an RTL assertion, and the longest pool wait is four cycles,
+so every block is written by E12. The ten runs take 25.3 s together. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1531,7 +1542,7 @@ The results are listed below.
      - Figures
    * - workload
      - pass
-     - ``blocks_per_cycle`` 4.9994, no block lost.
+     - ``blocks_per_cycle`` 4.9996, no block lost.
    * - ppm_plus, ppm_minus
      - pass
      - No block lost at +20 ppm and at -20 ppm with 100 ns of lane skew.
@@ -1540,20 +1551,22 @@ The results are listed below.
      - No block lost. The one-slot client and the clients whose TS sets change restart once.
    * - reset_core, reset_lane, reset_ahb, line_errors, registers
      - pass
-     -
+     - Every lane locks on its third marker after its reset.
 
 The runs were also repeated at other seeds outside the sign-off. worst_calendar passed at 29 of 29
-seeds and cal_switch at 15 of 15. ppm_plus passed at 12 of 20 seeds and ppm_minus at 9 of 20, about
-as often as before the change, and every such failure is a one- or two-slot client placed too far
-ahead or too late. With the planned thresholds a one-slot client deletes only above a fill of 3,
-which is already its four visits, so these clients need a change of the fill rule or its
-thresholds, which is open.
+seeds. ppm_plus passed at 12 of 20 seeds and ppm_minus at 9 of 20, and every such failure is a one-
+or two-slot client placed too far ahead or too late. With the planned thresholds a one-slot client
+deletes only above a fill of 3, which is already its four visits, so these clients need a change of
+the fill rule or its thresholds, which is open. cal_switch, in which two interleaved clients share
+the same slot groups, passed at 24 of 28 seeds. At the other four the write pool fills once around
+the apply and switch and one block is lost, which the pacing (section 4.5) should prevent. That
+fault is open.
 
 Sign-off's coverage check on the top gives 99.0% of lines and 98.4% of branches. Its mutant check
-catches 23 of 30 mutants (76.7%, against at least 85%) and 17 of 20 control mutants, with two more
-proved equivalent. The survivors are two stuck bits in a partition's elastic buffer, the GMP history
-bit of a double chunk, a partition's marker-lock count, a bit of the pacing history, a reset
-synchronizer's second stage and one first-group bit of the slot lists.
+catches 26 of 30 mutants (86.7%, against at least 85%) and 18 of 20 control mutants, with two more
+proved equivalent. Of the four survivors, two need a partition's elastic buffer nearly full (at
+least 9 entries in use, where the runs reach 4), one needs a pacing sum of 112 or more (the runs
+reach 14), and one only delays the assertion of a lane reset by one lane clock, which no port shows.
 
 The placement stage is about 62 generic gate levels deep, so it will not close at 0.8 ns as
 written.
@@ -1564,5 +1577,5 @@ written.
 The partition ``dmp_lane`` is signed off: the whole sign-off on the routed partition of run R6
 passes, with 27 checks passed and the rest not applicable (no antenna rules in the kit, nothing
 frozen, no hardened block inside it). The top has no final database, so its sign-off fails on size
-and cannot run its layout, timing and level checks. Its lock, design, bench and coverage checks pass,
-and its mutant check is open (section 12.3). The top is not signed off.
+and cannot run its layout, timing and level checks. Its lock, design, bench, coverage and mutant
+checks pass (section 12.3). The top is not signed off.

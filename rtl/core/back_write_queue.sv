@@ -3,9 +3,8 @@
 // ============================================================================
 
 module back_write_queue #(
-  parameter int          ENTRIES    = 24,
-  parameter int          WAIT_MAX   = 4,
-  parameter logic [65:0] IDLE_BLOCK = {2'b10, 8'h1E, 56'h0}
+  parameter int ENTRIES  = 24,
+  parameter int WAIT_MAX = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -150,20 +149,14 @@ module back_write_queue #(
   // Payload
   // ==========================================================================
 
-  // Item i of a cycle is kept in payload[8 * s + i], where slot s is used in
+  // Item i of a cycle is kept in payload[9 * s + i], where slot s is used in
   // turn. A block stays in place for WAIT_MAX + 1 cycles, which covers its
   // whole stay in the pool, and a block held longer is overwritten (the wait
   // assertion reports it). Entries hold only the payload index, and the
   // index is linear to keep the bank write select at six levels.
-  //
-  // Item 8 is the inserted idle, whose block is always IDLE_BLOCK, so it is
-  // not stored. It takes index STORED, which selects the constant, and an
-  // assertion checks the input.
-  localparam int SLOTS  = WAIT_MAX + 1;
-  localparam int STORED = 8 * SLOTS;
+  localparam int SLOTS = WAIT_MAX + 1;
 
-  logic [STORED-1:0][65:0]            payload;
-  logic [STORED:0][65:0]              source_block;
+  logic [9*SLOTS-1:0][65:0]           payload;
   logic [2:0]                         fill_slot;
   logic [5:0]                         fill_base;
   logic [8:0][5:0]                    item_source;
@@ -177,28 +170,26 @@ module back_write_queue #(
       fill_base <= '0;
     end else begin
       fill_slot <= fill_slot + 3'd1;
-      fill_base <= fill_base + 6'd8;
+      fill_base <= fill_base + 6'd9;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 9; i++) begin
         if (fill_slot == 3'(s)) begin
-          payload[8*s+i] <= item_block[i];
+          payload[9*s+i] <= item_block[i];
         end
       end
     end
   end
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       item_source[i] = fill_base + 6'(i);
     end
-    item_source[8] = 6'(STORED);
-    source_block   = {IDLE_BLOCK, payload};
     for (int b = 0; b < 5; b++) begin
-      write_block[b] = source_block[write_source[b]];
+      write_block[b] = payload[write_source[b]];
     end
   end
 
@@ -382,8 +373,6 @@ module back_write_queue #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!item_valid[8] || (item_block[8] == IDLE_BLOCK))
-        else $error("item 8 carries a block other than the inserted idle");
       assert (!overflow)
         else $error("write pool full, %0d blocks lost", item_count - 4'(free_count));
       for (int e = 0; e < ENTRIES; e++) begin
