@@ -1484,7 +1484,7 @@ which also fixed the 12-cycle bound, and the restart hold of commit 9585c4c. Gen
    * - Units
      - Commit b327c78
      - Commit 7c2ea43
-     - Commit 9585c4c
+     - Commit cae01b6
    * - Lane reorder, TS demux, GMP demapper, block extractor
      - 40,487
      - 29,840
@@ -1520,7 +1520,7 @@ proposal rounds. Each either broke the 12-cycle bound in the model or lost block
 the pool and its order stay. A pool that does not store the inserted idle was 46,698 generic cells
 against 58,648, with identical bench traces, but the flow's own synthesis mapped the whole top to
 202,864 cells with it and 200,378 without it, so it was not kept. The flow's synthesis of the RTL
-of commit 9585c4c with the pool of commit 7c2ea43 gives 200,378 cells, 20,521 flops and 38,826 um2,
+of commit cae01b6, which has the pool of commit 7c2ea43, gives 200,378 cells, 20,521 flops and 38,826 um2,
 against 199,477 cells for commit 7c2ea43. The front units' generic savings are likewise lost in the
 mapping. The top is therefore about five times its cell limit of 40,000 and three times the 60,000
 allowed at synthesis, and does not fit the derived outline.
@@ -1528,8 +1528,8 @@ allowed at synthesis, and does not fit the derived outline.
 12.3 RTL testbench
 ------------------
 
-The top-level testbench was run on the RTL of commit 9585c4c, in which a client restarted by an apply
-waits for the new TS map and calendar (section 4.6), with the bench of commit 2076348. Every run
+The top-level testbench was run on the RTL and bench of commit cae01b6, in which a client restarted
+by an apply waits for the new TS map and calendar (section 4.6). Every run
 passes at its default seed, no run fires an RTL assertion, and the longest pool wait is four cycles,
 so every block is written by E12. The ten runs take 25.3 s together. The results are listed below.
 
@@ -1553,7 +1553,8 @@ so every block is written by E12. The ten runs take 25.3 s together. The results
      - pass
      - Every lane locks on its third marker after its reset.
 
-The runs were also repeated at other seeds outside the sign-off. worst_calendar passed at 29 of 29
+The runs were also repeated at other seeds outside the sign-off, on the RTL of commit 9585c4c, whose
+pool differs only in how it stores the payload of an inserted idle. worst_calendar passed at 29 of 29
 seeds. ppm_plus passed at 12 of 20 seeds and ppm_minus at 9 of 20, and every such failure is a one-
 or two-slot client placed too far ahead or too late. With the planned thresholds a one-slot client
 deletes only above a fill of 3, which is already its four visits, so these clients need a change of

@@ -18,8 +18,8 @@ routed partition of run R6. The top's RTL passes every bench run and meets its t
 12-cycle bound, but its logic is still about five times its cell limit of 40,000 (three times the 60,000 allowed at synthesis), so the top has only a
 trial placement in a grown outline (`TRIAL_Q` in its flow configuration), which does not route.
 Figures below come from run R6 (flow and sign-off of the partition, RTL unchanged since commit
-b327c78, flow of commit 627319c) and from the RTL of commit 9585c4c with the bench of commit
-2076348, unless a row names another run.
+b327c78, flow of commit 627319c) and from the RTL and bench of commit cae01b6, unless a row names
+another run.
 
 ## Targets and results
 
