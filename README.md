@@ -15,8 +15,9 @@ dense strip holds the delay cells of the lane inputs.*
 
 **The design is not signed off.** The lane partition is signed off: its whole sign-off passes on the
 routed partition of run R6. The top's RTL passes every bench run and meets its throughput and
-12-cycle bound, but its logic is still about five times its cell limit of 40,000 (three times the 60,000 allowed at synthesis), so the top has only a
-trial placement in a grown outline (`TRIAL_Q` in its flow configuration), which does not route.
+12-cycle bound, but its logic is still about five times its cell limit of 40,000 (three times the
+60,000 allowed at synthesis), so the top has only a trial placement in a grown outline (`TRIAL_Q`
+in its flow configuration), which does not route.
 Figures below come from run R6 (flow and sign-off of the partition, RTL unchanged since commit
 b327c78, flow of commit 627319c) and from the RTL and bench of commit cae01b6, unless a row names
 another run.
@@ -58,8 +59,9 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
 
 - The top's size. The write pool lets any of the five banks take any pending block, which the
   fully loaded banks need, and its matching and payload paths alone are about 58,600 generic
-  cells. No smaller write path that was judged kept both the 12-cycle bound and the throughput. The top is therefore not placed in its
-  derived outline, and has no clock tree, routing, GDS or sign-off. Its placement stage is about
+  cells. No smaller write path that was judged kept both the 12-cycle bound and the throughput.
+  The top is therefore not placed in its derived outline, and has no clock tree, routing, GDS or
+  sign-off. Its placement stage is about
   62 generic gate levels deep and will not close at 0.8 ns as written.
 - ppm_plus and ppm_minus pass at the default seed but fail at about half of other seeds, on one-
   and two-slot clients placed too far ahead or too late, so the fill rule of such clients needs a
