@@ -44,7 +44,7 @@ The requirements' targets are listed below against what has been measured.
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 98.9%; dmp_top 99.0% and 98.4% | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 28 of 30, 20 of 20; dmp_top 26 of 30 (86.7%), 18 of 20 | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,093 | run R6 |
-| Cells, dmp_top | 40,000 (60,000 at synthesis) | 200,378 with partitions and banks, 20,521 flops (199,477 at commit e946807, 209,905 in R5) | flow synthesis of the RTL of this commit |
+| Cells, dmp_top | 40,000 (60,000 at synthesis) | 200,378 with partitions and banks, 20,521 flops (199,477 at commit e946807, 209,905 in R5) | CI rehearsal of commit cae01b6 (the RTL of this commit) |
 
 ## What is closed and what is open
 
