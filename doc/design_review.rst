@@ -13,7 +13,8 @@ the failing case, its severity, the fix or the reason for none, and the test or 
 The run names are those of the specification, section 10.2.
 
 On the current RTL every run of the top-level testbench passes at its default seed and no run fires
-the 12-cycle assertion. ppm_plus and ppm_minus fail at some other seeds on one- and two-slot clients.
+the 12-cycle assertion. ppm_plus and ppm_minus fail at some other seeds on one- and two-slot clients,
+and cal_switch loses one block at 4 of 28 other seeds when the write pool fills.
 The figures are in the specification, sections 11 and 12.
 
 .. list-table::
