@@ -131,14 +131,15 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/common/scan_enable_tree.tcl
 # the nearest free row
 export DETAIL_PLACEMENT_ARGS = -max_displacement 80
 
-# Trial settings while the top is over its size. The floorplan's timing
-# repair made 74 ps in its first 110 passes against a -1,017 ps miss (run
-# R5), and the timing-driven global placement did not finish its first
-# repair in 10 minutes, so both are left out: the margin below lets the
-# floorplan repair nothing, and placement runs for routability alone. The
-# margin holds only while a floorplan step is the goal of the make call, so
-# the repairs after the clock tree keep the default.
-export SETUP_SLACK_MARGIN ?= $(if $(filter %floorplan,$(MAKECMDGOALS)),-3000,0)
+# Trial settings while the top is over its size. Its setup misses are logic
+# depth in the write pool (about 2.3 ns, run R7), which no repair removes:
+# the floorplan's timing repair made 74 ps in its first 110 passes against a
+# -1,017 ps miss (run R5), and the timing-driven global placement did not
+# finish its first repair in 10 minutes. So in a trial outline no stage
+# repairs setup (the margin lets every repair pass over those paths), while
+# hold and the design rules are still repaired, and placement runs for
+# routability alone.
+export SETUP_SLACK_MARGIN ?= $(if $(TRIAL_Q),-3000,0)
 export GPL_TIMING_DRIVEN  ?= 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_CHAINS            = core_clk:16 hclk:17
@@ -157,3 +158,22 @@ export PARTITION_SLOW_LIB     = $(LANE_RESULTS)/dmp_lane_slow.lib
 export PRE_CTS_TCL            = $(FLOW_DIR)/dmp_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/dmp_top/post_cts.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# In the trial outline the global route keeps about 2,600 overflow at the
+# west bank's pin edge after three congestion passes, and with five the
+# router stopped on its internal edge usage limit (GRT-0229, run R7). The
+# trial routes with three passes, leaves the rest to the detailed router,
+# and skips the repair after global routing, which would only find the
+# setup misses above. The detailed router stops after 20 passes, so that a
+# trial ends with a database however many violations remain.
+ifneq ($(TRIAL_Q),)
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 3 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR      = 1
+export DETAILED_ROUTE_END_ITERATION = 20
+export SKIP_REPORT_METRICS          = 1
+endif
+
