@@ -71,8 +71,10 @@ still predicted. The figures are in the specification, sections 11 and 12.
        phase let an unreset ``ahb_hreadyout`` complete the write while the registers loaded their
        reset values.
      - high
-     - ``hresetn`` is used directly as the bus's synchronously released reset, and ``ahb_hreadyout``
-       is held at 0 with it. ``flexe_valid`` is 0 while the core is in reset.
+     - ``hresetn`` is used directly as the bus's synchronously released reset, so the registers
+       leave reset at the edge at which the bus does. A reset clears the request flops, so a data
+       phase open at the assertion is abandoned and changes nothing (row C8). ``flexe_valid`` is 0
+       while the core is in reset.
      - Run reset_ahb, with a write and a read in the first cycle after the release and a reset
        asserted during a data phase.
    * - R6
@@ -159,11 +161,10 @@ still predicted. The figures are in the specification, sections 11 and 12.
      - An AHB write whose address phase fell while ``hresetn`` was low was reported complete and
        lost.
      - high
-     - The address phase is captured in flops that ``hresetn`` does not clear, its data phase is held
-       with ``ahb_hreadyout`` at 0, and it completes after the release.
-     - Run reset_ahb. Its register checks pass, namely the captured write, the reset during a data
-       phase, the write and read in the first cycle after the release, and the reset values. The run
-       passes.
+     - Replaced by the fix of row C8. AHB-Lite requires the master to drive IDLE during reset, so
+       such a phase is a protocol error of the master. The block takes no address phase during
+       reset and reports none complete, since ``ahb_hreadyout`` is high without a data phase.
+     - Run reset_ahb, with an address phase presented during the reset that must change nothing.
    * - C6
      - The partition's lane registers sit behind its own lane clock tree (about 200 ps), while the
        lane inputs have a minimum input delay of 0 at the top's ports. Each ``lane_rxdata`` pin then
@@ -191,6 +192,7 @@ still predicted. The figures are in the specification, sections 11 and 12.
        1.0 ns before the edge, 2.0 ns period) leave that path no time, and it misses hclk by 622 ps
        in the top's trial placement.
      - medium
-     - None yet. Driving the ready low during reset from a flop, or giving the reset input its own
-       budget, both change the port behaviour the interface specifies, so the fix is open.
-     - Run R7 timing of the trial placement.
+     - ``ahb_hreadyout`` is driven from the request and ready flops alone, which ``hresetn`` clears,
+       so it is high during reset, as AHB-Lite requires of a slave. The address phase is no longer
+       captured during reset (row C5 changes with it).
+     - Run reset_ahb. The top's timing with this RTL has not been run on a placed design.

@@ -50,8 +50,8 @@ The chip provides the clocks and resets listed below.
      - Active low, asserted at any time and released synchronously to hclk, as AHB-Lite requires.
 
 Each reset may be asserted alone. The core restarts from the configuration held in the registers,
-so software only has to reprogram after ``hresetn``. At power-up ``ahb_hready`` must be high for at
-least one hclk edge while ``hresetn`` is low.
+so software only has to reprogram after ``hresetn``. As AHB-Lite requires, the bus master drives IDLE
+while ``hresetn`` is low. The block takes no address phase then and drives ``ahb_hreadyout`` high.
 
 
 3 Outline and abutment

@@ -250,7 +250,7 @@ with OKAY after one wait state, apart from the cases below.
 - A write to TSMAP, CALA, CALB or THRESH from an apply request until the end of its check is held
   with wait states, and then completes with OKAY (section 7.1). Later in a configuration transfer
   writes are not held, because the transfer sends the applied copy and not the registers.
-- While ``hresetn`` is low, ``ahb_hreadyout`` is 0 (section 9.3).
+- While ``hresetn`` is low, no address phase is taken and ``ahb_hreadyout`` is 1 (section 9.3).
 
 An ERROR takes one wait state and then the two-cycle ERROR response. In the wait state
 ``ahb_hreadyout`` and ``ahb_hresp`` are 0. In the first cycle of the response ``ahb_hreadyout`` is 0
@@ -682,9 +682,9 @@ The outcome of each case in which two requests meet on one address or resource i
    * - Loss of block lock, loss of deskew, apply or switch in one cycle for one client.
      - The client is flushed once and restarts on its next locked block.
    * - AHB address phase while ``hresetn`` is low.
-     - Section 9.3. Captured, and completed after the release.
+     - Section 9.3. Not taken. AHB-Lite requires the master to drive IDLE during reset.
    * - ``hresetn`` asserted during a data phase.
-     - Section 9.3. Held and completed after the release.
+     - Section 9.3. The transfer is abandoned and has no effect.
 
 
 9 Reset behaviour
@@ -766,8 +766,8 @@ The behaviour of the ports during and after a reset of ``hresetn`` alone is list
      - During reset
      - First cycle after the reset ends
    * - ahb_hreadyout
-     - Held at 0.
-     - 1, or 0 while a held transfer completes.
+     - 1 from the first hclk edge of the reset, as AHB-Lite requires of a slave.
+     - 1.
    * - ahb_hresp
      - Held at 0.
      - As for the transfer.
@@ -775,13 +775,11 @@ The behaviour of the ports during and after a reset of ``hresetn`` alone is list
      - Held at 0.
      - 0 until software sets IRQ_ENABLE.
    * - Address phase (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` all 1)
-     - Captured in flops that ``hresetn`` does not clear. Its data phase is held with
-       ``ahb_hreadyout`` at 0.
-     - A held transfer completes, a write on top of the reset values and a read returning them. A new
-       address phase is accepted and completes normally.
+     - Not taken. No data phase follows and no register changes.
+     - Accepted, and completes normally.
    * - Data phase in progress at the assertion
-     - Held with ``ahb_hreadyout`` at 0.
-     - Completes as for a captured address phase.
+     - Abandoned at the first hclk edge of the reset. A write has no effect.
+     - None is open.
    * - flexe_valid, flexe_cal_sel
      - Unchanged.
      - Unchanged.
@@ -795,9 +793,8 @@ The behaviour of the ports during and after a reset of ``hresetn`` alone is list
 An access in the first cycle after ``hresetn`` rises is accepted. A write to TSMAP, the inactive
 calendar or THRESH in that cycle completes normally and reaches the core with the next apply.
 
-At power-up, ``ahb_hready`` must be high for at least one hclk edge while ``hresetn`` is low, so that
-the flops that capture an address phase during reset, which ``hresetn`` does not clear, start from
-a known state.
+``ahb_hreadyout`` and ``ahb_hresp`` come from flops that ``hresetn`` clears, so neither has a
+combinational path from ``hresetn``.
 
 
 10 Lane partition ports

@@ -1234,9 +1234,10 @@ less. Its runs are listed below.
      - core_rst_n alone in mid-traffic, flexe_cal_start in the first cycle after it ends.
      - Recovery, ``flexe_valid`` behaviour, no corrupted block.
    * - reset_ahb
-     - hresetn alone in mid-traffic, a write and a read in the first cycle after it ends, a write
-       whose address phase falls during hresetn, and a reset asserted during a data phase.
-     - Register defaults, no write reported complete and lost, traffic stopped until reprogrammed.
+     - hresetn alone in mid-traffic, a write and a read in the first cycle after it ends, an
+       address phase presented during hresetn, and a reset asserted during a data phase.
+     - Register defaults, ``ahb_hreadyout`` high during the reset, no register changed by a phase
+       during the reset, traffic stopped until reprogrammed.
    * - cal_switch
      - A calendar switch in which slots change owner, and switch with apply.
      - Unchanged clients lose no block, changed clients restart in read order.

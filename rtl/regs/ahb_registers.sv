@@ -115,19 +115,24 @@ module ahb_registers (
   // Address phase
   // ==========================================================================
 
-  // The address phase is captured without reset, so a transfer presented
-  // while hresetn is low is kept and completed once hresetn is released.
-  // These flops load only while ahb_hready is high, so at power-up the bus
-  // must show ahb_hready high for one edge during reset, as an AHB-Lite
-  // interconnect does while no slave holds a data phase.
+  // A reset clears the request and the ready flops, so ahb_hreadyout is high
+  // during reset, as AHB-Lite asks of a slave, without a path from hresetn.
+  // An address phase presented during reset is not taken.
   logic                 req_valid;
   logic                 req_write;
   logic [11:2]          req_addr;
   logic [2:0]           req_size;
 
   always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
+    if (!hresetn) begin
+      req_valid <= 1'b0;
+    end else if (ahb_hready) begin
       req_valid <= ahb_hsel & ahb_htrans[1];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
       req_write <= ahb_hwrite;
       req_addr  <= ahb_haddr[11:2];
       req_size  <= ahb_hsize;
@@ -262,9 +267,7 @@ module ahb_registers (
     end
   end
 
-  // The master sees no ready while hresetn is low, so no data phase can
-  // complete against registers that are being reset.
-  assign ahb_hreadyout = hresetn & (~req_valid | bus_ready);
+  assign ahb_hreadyout = ~req_valid | bus_ready;
   assign ahb_hresp     = bus_error;
 
   // ==========================================================================
