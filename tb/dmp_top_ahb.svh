@@ -37,20 +37,23 @@ bit ahb_data_phase;
 
 assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
 
-// Outputs are judged from the second edge, once the reset has acted
-int hclk_edges = 0;
+// Outputs are judged from the second edge of each reset, once its first edge
+// has acted, up to the edge that ends it
+bit hresetn_sampled_low = 1'b0;
+bit first_cycle_address = 1'b0;
 
 always @(posedge hclk) begin
-  if (hclk_edges >= 2 && !hresetn) begin
-    if (ahb_hreadyout)
-      check_fail("ahb_hreadyout high while hresetn is low");
+  if (hresetn_sampled_low) begin
+    if (!ahb_hreadyout)
+      check_fail("ahb_hreadyout low in reset");
     if (ahb_hresp)
-      check_fail("ahb_hresp high while hresetn is low");
+      check_fail("ahb_hresp high in reset");
     if (ahb_irq)
-      check_fail("ahb_irq high while hresetn is low");
+      check_fail("ahb_irq high in reset");
+    if (hresetn && ahb_hsel && ahb_htrans[1] && ahb_hready)
+      first_cycle_address = 1'b1;
   end
-  if (hclk_edges < 2)
-    hclk_edges++;
+  hresetn_sampled_low = !hresetn;
 end
 
 // The bench drives the bus at falling edges and judges HREADY and HREADYOUT

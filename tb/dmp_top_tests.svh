@@ -316,14 +316,20 @@ endtask
 // AHB reset alone
 // ============================================================================
 
-// The reset is driven at falling edges, like the bus, so the first rising
-// edge after the release also samples the next address phase
+// The release is left to the falling edge at which the caller presents its
+// next address phase, so the edge that ends the reset also samples that phase
 task automatic ahb_reset_pulse(input int cycles);
   @(negedge hclk);
   hresetn = 1'b0;
-  repeat (cycles)
+  repeat (cycles - 1)
     @(negedge hclk);
-  hresetn = 1'b1;
+  first_cycle_address = 1'b0;
+  fork
+    begin
+      @(negedge hclk);
+      hresetn = 1'b1;
+    end
+  join_none
 endtask
 
 task automatic test_reset_ahb();
@@ -338,63 +344,64 @@ task automatic test_reset_ahb();
   set_disturbed(client_mask);
   reset_cycle = cycle;
 
-  // Reset during a write data phase, which completes after release
+  // Reset in the wait state of a write. The master abandons the write, but
+  // the bus keeps following ahb_hreadyout, so a write that the block held
+  // over the reset would still complete.
   ahb_address(1'b1, REG_IRQ_ENABLE, 3'd2);
   fork
     begin
       #0.2;
       hresetn = 1'b0;
+      #(AHB_JUDGE - 0.2);
+      if (ahb_hreadyout)
+        check_fail("write had no wait state, so no data phase was open at the reset");
       repeat (5)
         @(negedge hclk);
       hresetn = 1'b1;
     end
     ahb_data(32'h0000_00A5, value, error);
   join
-  if (error)
-    check_fail("write held over a reset got ERROR");
-  reg_expect(REG_IRQ_ENABLE, 32'hA5, 32'hFF);
+  reg_read(REG_IRQ_ENABLE, value);
+  if (value[7:0] != 8'h00)
+    check_fail($sformatf("write abandoned at the reset left IRQ_ENABLE at %h", value[7:0]));
   reg_expect(REG_LANE_ENABLE, 32'hFF, 32'hFF);
   reg_expect(REG_TSMAP, 32'h0, 32'hFFFF_FFFF);
 
-  // Write address phase while in reset
+  // A read and then a write presented in reset. The write's address phase
+  // falls on the last edge of the reset and its data phase on the edge that
+  // ends it.
   @(negedge hclk);
   hresetn = 1'b0;
   @(posedge hclk);
-  ahb_address(1'b1, REG_THRESH, 3'd2);
   fork
     begin
-      repeat (3)
+      repeat (5)
         @(negedge hclk);
       hresetn = 1'b1;
     end
-    ahb_data(32'h0040_0010, value, error);
-  join
-  if (error)
-    check_fail("write presented in reset got ERROR");
-  reg_expect(REG_THRESH, 32'h0040_0010, 32'h01FF_01FF);
-
-  // Read address phase while in reset
-  @(negedge hclk);
-  hresetn = 1'b0;
-  @(posedge hclk);
-  ahb_address(1'b0, REG_THRESH, 3'd2);
-  fork
     begin
-      repeat (3)
-        @(negedge hclk);
-      hresetn = 1'b1;
+      ahb_transfer(1'b0, REG_THRESH, 32'h0, 3'd2, value, error);
+      if (error)
+        check_fail("read presented in reset got ERROR");
+      ahb_transfer(1'b1, REG_THRESH, 32'h0040_0010, 3'd2, value, error);
+      if (error)
+        check_fail("write presented in reset got ERROR");
     end
-    ahb_data(32'h0, value, error);
   join
-  if (error || value != 32'h01FF_0000)
-    check_fail($sformatf("read presented in reset returned %h", value));
+  reg_read(REG_THRESH, value);
+  if ((value & 32'h01FF_01FF) != 32'h01FF_0000)
+    check_fail($sformatf("write presented in reset left THRESH_0 at %h", value));
 
   // Write and read in the first cycle after release
   ahb_reset_pulse(4);
   reg_write(REG_IRQ_ENABLE, 32'h5A);
+  if (!first_cycle_address)
+    check_fail("write was not presented in the first cycle after the reset");
   reg_expect(REG_IRQ_ENABLE, 32'h5A, 32'hFF);
   ahb_reset_pulse(4);
   reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+  if (!first_cycle_address)
+    check_fail("read was not presented in the first cycle after the reset");
 
   // The core drops the configuration and sends error blocks
   while (cycle < reset_cycle + 400)
