@@ -39,7 +39,7 @@ four-state-lane:
 	$(PYTHON) scripts/four_state.py --design designs/dmp_lane.json \
 	  --work build/four_state/dmp_lane --drive cfg_enable=1
 
-# ahb_hready is high while hresetn is low, as the interface requires at power-up.
+# ahb_hready is held high, as an AHB-Lite bus shows it while no data phase is open.
 # The core units index packed arrays by variable, which Icarus cannot read, so
 # the second target elaborates the top with Yosys first.
 four-state-top:
