@@ -56,6 +56,7 @@ class Config:
     column_count:       int   = 8
     per_column:         int   = 1
     grant_delay:        int   = 0
+    stale_priority:     bool  = False
     list_arrivals:      bool  = True
     pacing:             str   = "total"
     start:              str   = "lock"
@@ -449,6 +450,7 @@ class CycleModel:
         self.pool        = []
         self.rotate      = 0
         self.list_state  = ([], [0] * (GROUPS * VISITS), 0)
+        self.last_used   = [0] * (GROUPS * VISITS)
 
         # Pipeline and deskew
         self.rows_issued     = 0
@@ -655,6 +657,13 @@ class CycleModel:
             lists = preselect(pending, row_used, formed, config.wait_limit, config.candidates)
             self.list_state = (ready, list(self.row_used), cycle)
             chosen = match_preselected(lists, self.row_used)
+        elif config.order == "rtl" and config.stale_priority:
+            # Free-bank counts of the order taken before the previous cycle's writes
+            last_used = self.last_used
+            def stale_order(pending, free, cycle, wait_limit):
+                counted = [ALL_BANKS & ~last_used[block.row] for block in pending]
+                return priority_order(pending, counted, cycle, wait_limit)
+            chosen = match_in_order(ready, self.row_used, cycle, config.wait_limit, stale_order)
         elif config.order == "rtl":
             chosen = match_in_order(ready, self.row_used, cycle, config.wait_limit)
         elif config.order == "classes":
@@ -670,6 +679,7 @@ class CycleModel:
             chosen = match_pairs(ready, self.row_used, cycle, config.wait_limit)
         else:
             chosen = match_banks(ready, self.row_used)
+        self.last_used = list(self.row_used)
         for bank, block in enumerate(chosen):
             if block is None:
                 continue
@@ -928,9 +938,12 @@ ORDER_VARIANTS = (
     ("classes",    dict(order="classes")),
     ("lists3",     dict(order="rtl", candidates=3)),
     ("delayed",    dict(order="rtl", grant_delay=1)),
+    ("stale",      dict(order="rtl", stale_priority=True)),
     ("columns8",   dict(order="columns", column_count=8)),
     ("columns16",  dict(order="columns", column_count=16)),
     ("columns8x2", dict(order="columns", column_count=8, per_column=2)),
+    ("offers1",    dict(order="offers", rounds=1)),
+    ("offers2",    dict(order="offers", rounds=2)),
     ("offers3",    dict(order="offers", rounds=3)),
     ("offers5",    dict(order="offers", rounds=5)),
     ("proposals3", dict(order="proposals", rounds=3)),
