@@ -1286,8 +1286,10 @@ neither the lock settling nor the marked idle rows of the RTL's pacing. With ``o
 model grants in the RTL's order, and ``python3 model/cycle_model.py orders`` compares that order with
 the earlier one (forced blocks first, then oldest) and with three candidates per bank chosen a cycle
 ahead. The RTL's order gives a worst wait of 4 cycles on every calendar, the earlier order 5, and the
-preselection waits of 15 to 23 cycles at 2.2 to 3.3 blocks per cycle. The calendars are listed
-below.
+preselection waits of 15 to 23 cycles at 2.2 to 3.3 blocks per cycle. The same report runs the RTL's
+order with its priority taken from the previous cycle (``stale``), all banks offering at once in one
+to five rounds (``offers1`` to ``offers5``) and every grant one cycle later (``delayed``), and run R8
+gives their figures. The calendars are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1548,6 +1550,11 @@ traces. The flow's synthesis of it, in run R7, gives 199,033 cells, 20,146 flops
 sign-off's size check counts 178,720 of them, buffers and ties aside. The top is therefore about
 five times its cell limit of 40,000 and three times the 60,000 allowed at synthesis, and does not
 fit the derived outline.
+
+Run R8 timed the flow's synthesis of commit 394b1bb without wires at the slow corner. core_clk
+misses there by 804 ps on the same grant-to-bank path. A grant registered ahead of the bank write
+closes the path to the banks but leaves the pool's own loop at -727 ps, and it needs a pool wait of
+three cycles, which the pool does not hold in the bench.
 
 12.3 RTL testbench
 ------------------

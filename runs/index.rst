@@ -85,6 +85,15 @@ gives another.
      - 2,601
      - not run
      - 38,604 with partitions
+   * - R8
+     - dmp_top
+     - synthesis of commit 394b1bb and of a write pool with registered grants, timed without wires
+     - core_clk -804.3, hclk -245.9; -726.6 with registered grants (ideal clocks, no wires)
+     - -1,060.6 (all clocks)
+     - not run
+     - not routed
+     - not run
+     - 38,339 with partitions
 
 The records are:
 
@@ -95,3 +104,4 @@ The records are:
 - R5 dmp_top clock trunk and trial placement
 - R6 dmp_lane rebuilt with the scan and lane-input fixes, signed off
 - R7 dmp_top placement in a wider trial
+- R8 dmp_top write-pool timing without wires
