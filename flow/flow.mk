@@ -104,8 +104,20 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_FLOW) cts
 
+# The flow's global route step refuses overflow after its incremental
+# passes. In a trial outline, which keeps some, a script of its own routes
+# the top globally instead, and the database it writes is checked here
+# because the run target does not pass on the tool's exit status.
+TOP_TRIAL_Q = $(shell $(TOP_FLOW) print-TRIAL_Q 2>/dev/null | sed -n 's/^TRIAL_Q: //p')
+
 top-grt: top-cts
+ifeq ($(TOP_TRIAL_Q),)
 	$(TOP_FLOW) grt
+else
+	rm -f $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dmp_top/global_route_trial.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -s $(TOP_RESULTS)/5_1_grt.odb
+endif
 
 top-route: top-grt
 	$(TOP_FLOW) route
