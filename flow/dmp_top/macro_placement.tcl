@@ -63,14 +63,16 @@ foreach inst $partitions {
 
 # The five banks stand in a row below the north edge of the corner quadrant,
 # each with its west-edge pins facing a strip of logic of its own. A sixth
-# strip east of the last bank keeps its rows wide enough for the grid.
+# strip east of the last bank keeps its rows wide enough for the grid. The
+# band above the banks carries the FlexE data to the north edge, and at 5 um
+# its global route overflowed above the west bank (run R9), so it is 10 um.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set margin      5.0
 set span        [expr {$side - $margin - ($corner + $margin)}]
 set strip       [expr {($span - 5 * $bank_width) / 6.0}]
-set bank_y      [expr {$side - $margin - $bank_height}]
+set bank_y      [expr {$side - 10.0 - $bank_height}]
 
 set index 0
 foreach name [lsort -dictionary [lmap inst $banks {$inst getName}]] {
@@ -126,3 +128,21 @@ foreach {quadrant_x quadrant_y} {0 1 1 0} {
   cut_rows_in $block [expr {$x0 + $width}] $y0 [expr {$x0 + $width + $channel}] $y1
   cut_rows_in $block $x0 [expr {$y0 + $height}] $x1 [expr {$y0 + $height + $channel}]
 }
+
+# ============================================================================
+# Bank pin edges
+# ============================================================================
+
+# A bank has about 150 pins on its west edge, on M4. In runs R7 and R9 the
+# global route overflowed along the west bank's edge, where the wires into
+# its pins meet the west arm's buses (about 2,300 of 2,630 tracks). Rows
+# are cut from a strip along each bank's pin edge, so cell pins there do not
+# take the tracks of the wires that turn into the bank.
+set pin_strip 6.0
+foreach inst $banks {
+  set box [$inst getBBox]
+  set x2  [ord::dbu_to_microns [$box xMin]]
+  cut_rows_in $block [expr {$x2 - $pin_strip}] [ord::dbu_to_microns [$box yMin]] \
+    $x2 [ord::dbu_to_microns [$box yMax]]
+}
+
