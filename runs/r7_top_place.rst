@@ -30,7 +30,7 @@ of this run, stack samples taken while its progress stood at 178,000 of 201,699 
 re-estimating the Steiner tree of one large net after each change (``primDijkstra`` under
 ``updateParasitics``). The only signal net above 200 loads is the scan enable behind its port
 buffer, with 20,152 loads, because the flow now leaves ``scan_en`` free, as the partition's flow
-does, so that it gets buffered. A hook before the repair (``flow/common/scan_enable_tree.tcl``)
+does, so that it gets buffered. A hook before the repair (``flow/common/scan_enable_tree.tcl``, since renamed ``test_input_trees.tcl``)
 splits that net by location into groups of at most 24 loads, one buffer at the centre of each
 group, level by level. It took 2 s and gave 1,024, 64 and 4 buffers, and the repair then finished
 in 48 minutes (2,860 s). How long the repair would take without the tree was not measured.

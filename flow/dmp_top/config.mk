@@ -123,8 +123,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export PLACE_DENSITY_LB_ADDON = 0.20
 
-# The scan enable is split into a placed tree before the placement repair
-export PRE_RESIZE_TCL = $(FLOW_DIR)/common/scan_enable_tree.tcl
+# scan_en and test_mode get placed buffer trees before the placement repair
+export PRE_RESIZE_TCL = $(FLOW_DIR)/common/test_input_trees.tcl
 
 # Global placement leaves some lane input buffers where the channels of an
 # arm cross, under the channel blockages, more than a partition side from
@@ -166,13 +166,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/dmp_top/post_cts.tcl
 # In the trial outline the global route keeps about 2,600 overflow at the
 # west bank's pin edge after three congestion passes, and with five the
 # router stopped on its internal edge usage limit (GRT-0229, run R7). The
-# trial routes with three passes, leaves the rest to the detailed router,
-# and skips the repair after global routing, which would only find the
-# setup misses above. The detailed router stops after 20 passes, so that a
-# trial ends with a database however many violations remain.
+# trial routes with three passes and leaves the rest to the detailed router
+# (flow/dmp_top/global_route_trial.tcl), which stops after 20 passes, so
+# that a trial ends with a database however many violations remain.
 ifneq ($(TRIAL_Q),)
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 3 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR      = 1
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_REPORT_METRICS          = 1
 endif
