@@ -6,7 +6,7 @@ Rainier-DMP Design Review
 ==========
 
 The plan was reviewed against the requirements alone, before design work began, by working
-concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C8 are
+concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C9 are
 cases found later, when the block buffer, the IR-drop budget, the AHB reset, the top's placement and its clock and
 ports were worked out in detail, and they are kept in the same form. Each fix is part of the specification. The table gives
 the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
@@ -195,4 +195,16 @@ still predicted. The figures are in the specification, sections 11 and 12.
      - ``ahb_hreadyout`` is driven from the request and ready flops alone, which ``hresetn`` clears,
        so it is high during reset, as AHB-Lite requires of a slave. The address phase is no longer
        captured during reset (row C5 changes with it).
-     - Run reset_ahb. The top's timing with this RTL has not been run on a placed design.
+     - Run reset_ahb. In R10's placement (ideal clocks) no failing hclk path ends at
+       ``ahb_hreadyout``. hclk still misses there, by 316 ps placed and 509 ps after the global route (run R10),
+       on the registers' map fetch.
+   * - C9
+     - ``test_mode`` selects the clock muxes and enters all eight partitions. The flow holds it by
+       case analysis, so neither port buffering nor repair_design touches it, and its twelve loads
+       across the die hung on one wire from the east edge, 4,953 ps of slew at the core clock mux
+       after the top's global route.
+     - medium
+     - A placed tree of strong buffers, two loads a buffer, with a buffer at the port, built before
+       the placement repair (``flow/common/test_input_trees.tcl``).
+     - Run R9 found it. On R10's placement the tree took the worst slew from 10.5 ns to 569 ps, still
+       over the 320 ps limit at one partition pin. Not yet run through a flow.

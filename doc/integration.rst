@@ -242,11 +242,12 @@ given in the specification, section 12.
    * - Level
      - State
    * - dmp_lane
-     - Routed to GDS (run R6), with its abstract LEF and one timing view per corner written from
-       the routed database. Its sign-off passes.
+     - Routed to GDS (runs R6 and R11), with its abstract LEF and one timing view per corner written
+       from the routed database. Its sign-off passes.
    * - dmp_top
-     - Synthesized, about five times its cell limit. Only a trial placement in a grown outline exists
-       (run R7, Q = 210.60 um), so there is no clock tree, routing or GDS.
+     - Synthesized, about five times its cell limit. Only a trial in a grown outline exists (Q =
+       210.60 um), built through the clock tree and a global route (runs R9 and R10), so there is
+       no detailed routing or GDS.
    * - RTL
      - Every top bench run passes, and every block meets the 12-cycle bound. The top's mutant check
        catches 26 of 30 mutants. RTL freeze is not declared.

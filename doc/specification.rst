@@ -1534,7 +1534,7 @@ matching and payload paths alone are about 58,600 generic cells.
 Run R7 placed the top of commit 011798a in an outline grown to Q = 210.60 um, with the placement
 repair and legalization of the flow. With ideal clocks it missed core_clk by 2,266 ps, on the same
 grant-to-bank paths, and hclk by 622 ps, on the combinational path from ``hresetn`` to
-``ahb_hreadyout``. Its global route overflowed on 2,601 tracks, nearly all along the pin edge of the
+``ahb_hreadyout``, which the RTL no longer has (review row C8). Its global route overflowed on 2,601 tracks, nearly all along the pin edge of the
 west bank.
 
 Smaller write paths were judged in the cycle model's orders report and in the bench: candidate lists
@@ -1556,6 +1556,17 @@ Run R8 timed the flow's synthesis of commit 394b1bb without wires at the slow co
 misses there by 804 ps on the same grant-to-bank path. A grant registered ahead of the bank write
 closes the path to the banks but leaves the pool's own loop at -727 ps, and it needs a pool wait of
 three cycles, which the pool does not hold in the bench.
+
+Run R9 took the placement of R7 through the clock tree and a global route. In the grown outline
+core_clk reaches the top's flops at 621 to 754 ps and the partition pins at 505 to 573 ps, to which
+the partition adds 112 to 159 ps, so both the 600 ps insertion and the 100 ps skew are missed. The
+trunk and branches span 421 um there, against 279 um in the derived outline, where a stub top gave
+488 ps and 87 ps (run R5). After the global route core_clk missed by 2,430 ps and hold by 13.8 ps at
+FF on 24 endpoints. Run R10 placed the RTL with the AHB reset fix and with the rows cut along the
+banks' pin edges. Its global route overflowed on 1,947 tracks, still over the west bank, which
+only M6 crosses east to west. After repair on the global-route wires core_clk missed by 2,975 ps,
+hclk by 509 ps on the registers' map fetch, and hold was met at FF. The top was not detail-routed in either run, because it keeps
+overflow and misses setup by far more than a repair can recover.
 
 12.3 RTL testbench
 ------------------

@@ -94,6 +94,35 @@ gives another.
      - not routed
      - not run
      - 38,339 with partitions
+   * - R9
+     - dmp_top
+     - placement of R7 through the clock tree and a global route (trial settings); not
+       detail-routed
+     - core_clk -2,430.4, hclk -631.7 (global route, propagated clocks)
+     - -6,648.2 (all clocks)
+     - -13.8 at FF (24 endpoints)
+     - 2,631
+     - not routed
+     - 38,604 with partitions
+   * - R10
+     - dmp_top
+     - synthesized top (commit 29f1754) with the bank pin strips, through placement, clock tree and
+       a global route with repair (trial settings); not detail-routed
+     - core_clk -2,974.9, hclk -508.7 (global route with repair, propagated clocks)
+     - -6,918.7 (all clocks)
+     - +6.0 at FF
+     - 1,947 (first route)
+     - not routed
+     - 38,309 with partitions
+   * - R11
+     - dmp_lane
+     - rebuilt from the clock tree database of the R6 flow: routed, GDS, views, sign-off (PASS)
+     - +13.6 worst over both clocks (sign-off, SS)
+     - 0
+     - func +3.7 at FF; shift +3.7 at FF
+     - 0
+     - 0
+     - 1,638 cells, 58.88 um square
 
 The records are:
 
@@ -105,3 +134,6 @@ The records are:
 - R6 dmp_lane rebuilt with the scan and lane-input fixes, signed off
 - R7 dmp_top placement in a wider trial
 - R8 dmp_top write-pool timing without wires
+- R9 dmp_top clock tree and global route (trial)
+- R10 dmp_top placement, clock tree and global route with the bank pin strips (trial)
+- R11 dmp_lane rebuilt and signed off again

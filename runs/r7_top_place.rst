@@ -53,7 +53,7 @@ The placed design is shown below, drawn from its DEF by ``scripts/layout_picture
 cells in blue, the partitions and banks in orange. The arm channels and the outer margins hold no
 cells, and the cells gather in the corner quadrant and the arms' inner margins.
 
-.. image:: ../doc/images/dmp_top_placed.png
+.. image:: ../doc/images/dmp_top_placed_r7.png
    :width: 60%
 
 The repair added 3,647 buffers in 1,831 nets and resized 761 cells, and legalization moved every
