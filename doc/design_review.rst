@@ -204,7 +204,8 @@ still predicted. The figures are in the specification, sections 11 and 12.
        across the die hung on one wire from the east edge, 4,953 ps of slew at the core clock mux
        after the top's global route.
      - medium
-     - A placed tree of strong buffers, two loads a buffer, with a buffer at the port, built before
-       the placement repair (``flow/common/test_input_trees.tcl``).
-     - Run R9 found it. On R10's placement the tree took the worst slew from 10.5 ns to 569 ps, still
-       over the 320 ps limit at one partition pin. Not yet run through a flow.
+     - A strong buffer beside each load, joined two at a time up to a buffer at the port, and the
+       case analysis lifted for the placement repair, which then buffers the tree's long wires
+       (``flow/common/test_input_trees.tcl``).
+     - Run R9 found it. On R10's placement, with that repair, every load sees 8 to 44 ps. Not yet
+       run through a whole flow.

@@ -78,8 +78,13 @@ east end of the north edge or turned so that each blocks 8.4 um of height instea
 3 Test mode tree
 ================
 
-The hook for ``test_mode`` (review row C9) was judged on this run's placed database in a session of
-its own, since the placement had run before it was written. With placement-estimated wires its
-worst slew fell from 10,538 ps (at ``u_lane_0/test_mode``) to 569 ps at the same pin, and from 5,382
-ps to 23 ps at the core clock mux. 569 ps is still over the 320 ps limit, so the tree needs a
-buffer nearer that partition. The tree is not in this run's database.
+The hook for ``test_mode`` (review row C9) was judged on this run's placed database in sessions of
+their own, since the placement had run before it was written, with placement-estimated wires. A
+tree of two loads a buffer alone cut the worst slew from 10,538 ps (at ``u_lane_0/test_mode``) to
+569 ps, but left 1,200 to 1,683 ps at the inputs of the buffers next to the port, because
+repair_design passes over a net held by case analysis. Lifting the case analysis alone let
+repair_design mend the east arm, but left about 3 ns at the west partitions' pins, which have no
+slew limit in the partition's timing view. The hook kept does both, with a buffer beside each load.
+After it and a repair_design in the same session, every ``test_mode`` load sees 8 to 44 ps, and one
+slew violation is left in the whole top (343.5 ps against 320 ps, on another net). The tree is not
+in this run's database.

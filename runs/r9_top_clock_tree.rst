@@ -114,8 +114,9 @@ its twelve loads (eight partitions, two clock muxes) hang on one wire from the e
 ===============
 
 - ``global_route_trial.tcl`` repairs slew, capacitance and hold after the route.
-- ``flow/common/test_input_trees.tcl`` (before the placement repair) gives ``test_mode`` a tree of
-  strong buffers, two loads a buffer, with a buffer at the port.
+- ``flow/common/test_input_trees.tcl`` (before the placement repair) gives ``test_mode`` a strong
+  buffer beside each load, joins them two at a time up to a buffer at the port, and lifts the
+  case analysis for that session, so that the placement repair buffers the tree's long wires.
 - The floorplan cuts the rows along each bank's pin edge and lowers the banks to leave a 10 um band
   above them (run R10).
 

@@ -98,12 +98,23 @@ build_tree [get_full_name $net] scan_enable $group_size [buffer_cell BUFx4_ASAP7
 # ============================================================================
 
 # test_mode selects the clock muxes and enters every partition. The flow
-# holds it by case analysis, so neither the port buffering nor repair_design
-# touches it, and its dozen loads across the die were left on one wire from
-# the port, with slews up to 5 ns (run R9). It gets a tree of strong buffers
-# two loads a buffer, with a buffer of its own at the port.
+# holds it by case analysis, and neither the port buffering nor repair_design
+# touches a net held constant, so its dozen loads across the die were left
+# on one wire from the port, with slews up to 5 ns (run R9). Each load gets
+# a strong buffer beside it, because a partition's test_mode pin has no slew
+# limit that repair_design would see. Those buffers are joined two at a time
+# up to a buffer at the port, and the case analysis is lifted for this
+# session, so that the placement repair that follows buffers the long wires
+# of the tree like any other net. The next stage reads the SDC again.
 if {[llength [get_ports -quiet test_mode]]} {
   set strong [buffer_cell BUFx12f_ASAP7_75t_R]
+  set index  0
+  foreach item [load_items [get_nets test_mode]] {
+    lassign $item x y pin
+    insert_buffer -buffer_cell $strong -load_pins $pin -location [list $x $y] \
+      -buffer_name test_mode_load_$index -net_name test_mode_load_$index
+    incr index
+  }
   build_tree test_mode test_mode 2 $strong
 
   set port   [sta::sta_to_db_port [get_ports test_mode]]
@@ -113,4 +124,5 @@ if {[llength [get_ports -quiet test_mode]]} {
   insert_buffer -buffer_cell $strong -net [get_nets test_mode] \
     -load_pins [get_pins -of_objects [get_nets test_mode] -filter "direction == input"] \
     -location [list $port_x $port_y] -buffer_name test_mode_port -net_name test_mode_port
+  unset_case_analysis [get_ports test_mode]
 }

@@ -80,8 +80,8 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   in R10 with the rows cut along the bank pin edges). hclk misses by 509 ps on the registers' map fetch
   after R10's global route, and the lane clocks by up to 339 ps at the partitions' `scan_out`
   ports, whose func budget is 100 ps. `test_mode` has no buffer in either run's database. Its
-  placed tree (review row C9) took its slew from 10.5 ns to 569 ps on R10's placement, still over
-  320 ps, and has not been through a flow run. `scan_clk` reaches its partition buffers with 974
+  placed tree (review row C9), with the placement repair, gives every load 8 to 44 ps on R10's
+  placement, but has not been through a whole flow run. `scan_clk` reaches its partition buffers with 974
   ps, because the tree builder skips that net. The flow's own global route step refuses any overflow after its
   incremental passes (GRT-0116), so the trial uses a script of its own. The top was not
   detail-routed, so it has no GDS, no sign-off, and no flat timing with the partitions.
