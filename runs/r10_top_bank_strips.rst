@@ -59,6 +59,14 @@ than in R9 by about 540 ps on the same grant-to-bank paths, a spread that placem
 such deep logic (R7 and R10 differ by 480 ps at placement). The lane clocks fail only at the
 partitions' ``scan_out`` ports, whose func budget is 100 ps, by up to 339 ps.
 
+The floorplan check (``scripts/check_floorplan.py``) passes on the placed design: 13 macros in
+their planned orientation, no cell within 1 um of a macro, channels of at most 9.52 um, pins on
+their sides, routing and supply layers up to M7, 9.8% SLVT of 214,245 cells, and 20,144 scan flops
+in two chains. The early sign-off run on it passes its lock, placement, exception, SDC and
+constraint checks (83,268 timed endpoints, 13 exceptions)::
+
+    SIGNOFF PARTIAL dmp_top (not signed off): 5 passed
+
 The placed design is shown below, drawn from its DEF by ``scripts/layout_picture.py``: standard
 cells in blue, the partitions and banks in orange, and a strip without rows west of each bank.
 

@@ -37,7 +37,7 @@ The requirements' targets are listed below against what has been measured.
 | Setup, dmp_lane, SS with OCV | 0 ps | +13.6 ps func, +683.8 ps shift (sign-off) | runs R6, R11 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +25.4 ps (SS), +3.7 ps (FF) | runs R6, R11 |
 | Setup and hold, dmp_top | 0 ps | trial in a grown outline after clock tree and global route: core_clk -2,430 ps, hclk -632 ps (path since removed, review row C8), lane clocks -394 to +89 ps (the partitions' scan_out ports) at SS; hold -13.8 ps at FF; overflow 2,631 (R10, with the AHB fix and bank strips: core_clk -2,975 ps, hclk -509 ps on the registers' map fetch, hold +6.0 ps at FF, overflow 1,947) | runs R9, R10 |
-| SLVT share | 35% | 23.2% (dmp_lane); 11.1% in the top's trial placement | runs R6, R7, own script |
+| SLVT share | 35% | 23.2% (dmp_lane); 9.8% in the top's trial placement | runs R6, R11, R10, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | 112 to 159 ps, 47 ps inside dmp_lane; on the top's trial, 621 to 754 ps (R9) and 632 to 726 ps (R10) at the top's flops and about 510 to 570 ps at the partition pins, missed in the grown outline (global route); 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R6, R9, R10, R5 |
 | lane_rxclk insertion, skew | 350 ps, 80 ps | 211 to 277 ps, 66 ps | runs R6, R11, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 17.6 ps and 8.4 ps, 122.7 ps | runs R6, R11, own script |
