@@ -25,7 +25,7 @@ not detail-routed and has no GDS or sign-off.
 
 Figures below come from runs R6 and R11 (flow and sign-off of the partition, RTL unchanged since
 commit b327c78, flow of commit 627319c), runs R9 and R10 (the top's trial through global route,
-RTL of commits 011798a and 29f1754) and the CI rehearsal of commit 83f0a25 (RTL and bench of this
+RTL of commits 011798a and 29f1754) and the CI rehearsal of commit 22137b5 (RTL and bench of this
 commit), unless a row names another run.
 
 ## Targets and results
@@ -76,14 +76,14 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   with repair on the global-route wires, by 2,975 ps (run R10).
 - The top's trial through global route (runs R9 and R10). core_clk reaches the top's flops at up to
   754 ps in the grown outline, over the 600 ps target. The global route keeps overflow where the
-  west arm's wires cross the west bank, over which only M6 runs east to west (2,631 in R9, 1,947
-  in R10 with the rows cut along the bank pin edges). hclk misses by 509 ps on the registers' map fetch
-  after R10's global route, and the lane clocks by up to 339 ps at the partitions' `scan_out`
-  ports, whose func budget is 100 ps. `test_mode` has no buffer in either run's database. Its
-  placed tree (review row C9), with the placement repair, gives every load 8 to 44 ps on R10's
-  placement, but has not been through a whole flow run. `scan_clk` reaches its partition buffers with 974
-  ps, because the tree builder skips that net. The flow's own global route step refuses any overflow after its
-  incremental passes (GRT-0116), so the trial uses a script of its own. The top was not
+  west arm's wires cross the west bank, over which only M6 runs east to west (2,631 in R9, 1,947 in
+  R10 with the rows cut along the bank pin edges). hclk misses by 509 ps on the registers' map fetch
+  after R10's global route, and the lane clocks by up to 339 ps at the partitions' `scan_out` ports,
+  whose func budget is 100 ps. `test_mode` has no buffer in either run's database. Its placed tree
+  (review row C9), with the placement repair, gives every load 8 to 44 ps on R10's placement, but
+  has not been through a whole flow run. `scan_clk` reaches its partition buffers with 974 ps,
+  because the tree builder skips that net. The flow's own global route step refuses any overflow
+  after its incremental passes (GRT-0116), so the trial uses a script of its own. The top was not
   detail-routed, so it has no GDS, no sign-off, and no flat timing with the partitions.
 - ppm_plus and ppm_minus pass at the default seed but fail at about half of seeds 1 to 30 (17 and
   13 of 30 pass), on one- and two-slot clients placed beyond their four visits or too late. The
