@@ -306,22 +306,14 @@ module ahb_registers (
     end
   end
 
-  // Map and threshold words are fetched in the address phase. Only a write
-  // changes them, and no write completes between the address phase and the
-  // read.
-  assign map_words  = {cal_b, cal_a, tsmap};
-  assign fetch_base = ahb_haddr[8] ? (ahb_haddr[9] ? 5'd20 : 5'd0) : 5'd10;
-  assign fetch_word = fetch_base + 5'(map_position(ahb_haddr[5:2], scan_active ? scan_word : 4'd0));
-
-  always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      map_fetch    <= '0;
-      thresh_fetch <= {THRESH_DEL_RESET, THRESH_INS_RESET};
-    end else if (ahb_hready) begin
-      map_fetch    <= map_words[fetch_word];
-      thresh_fetch <= {thresh_del[ahb_haddr[4:2]], thresh_ins[ahb_haddr[4:2]]};
-    end
-  end
+  // Map and threshold words are read in the data phase from the registered
+  // address, so the AHB input budget ends at the address flops. The map
+  // position follows this cycle's rotation, as a write does.
+  assign map_words    = {cal_b, cal_a, tsmap};
+  assign fetch_base   = req_addr[8] ? (req_addr[9] ? 5'd20 : 5'd0) : 5'd10;
+  assign fetch_word   = fetch_base + 5'(map_position(req_map_index, scan_active ? scan_word : 4'd0));
+  assign map_fetch    = map_words[fetch_word];
+  assign thresh_fetch = {thresh_del[req_entry], thresh_ins[req_entry]};
 
   // Control, status and counter words below 0x080
   always_comb begin
