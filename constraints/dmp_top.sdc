@@ -14,6 +14,7 @@ if {$mode ni {func shift}} {
   error "dmp_top.sdc: unknown mode $mode"
 }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set block_view [expr {[info exists ::block_view] && $::block_view}]
 set lanes      {0 1 2 3 4 5 6 7}
 
 # ============================================================================
@@ -40,6 +41,14 @@ if {$mode eq "func"} {
   set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 }
 
+# Block views carry the arcs of both modes in one model, so they are written
+# with every clock present. The clock muxes pass one of them at a time.
+if {$block_view} {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+                   -group [get_clocks {core_clk hclk lane_rxclk_*}]
+}
+
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -49,14 +58,17 @@ if {$tree_built} {
 # ============================================================================
 
 # The top's core_clk and hclk muxes, and those inside every partition,
-# follow test_mode, which is static in each mode. The flow leaves scan_en
-# free, as in the partition, so that repair buffers its net to every scan
-# flop and repairs hold on the shift paths; sign-off fixes it per mode.
+# follow test_mode, which is static in each mode. Block views leave it free.
+# The flow leaves scan_en free, as in the partition, so that repair buffers
+# its net to every scan flop and repairs hold on the shift paths; sign-off
+# fixes it per mode.
 set in_signoff [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
-set test_select [expr {$mode eq "shift"}]
-set_case_analysis $test_select [get_ports test_mode]
-if {$in_signoff} {
-  set_case_analysis $test_select [get_ports scan_en]
+if {!$block_view} {
+  set test_select [expr {$mode eq "shift"}]
+  set_case_analysis $test_select [get_ports test_mode]
+  if {$in_signoff} {
+    set_case_analysis $test_select [get_ports scan_en]
+  }
 }
 
 # ============================================================================
@@ -80,12 +92,16 @@ set_timing_derate -late  -cell_delay 1.10 $bank_ram
 # Every neighbour (SerDes PCS, FlexE shim, AHB fabric, clock and test
 # sources) drives through a BUFx4 repeater at the edge, and every output
 # sees one neighbour input (0.5 fF) and about 20 um of M5 at 0.17 fF/um.
+# Block views are written without driving cells, because the timing model
+# would otherwise count the clock driver into every arc.
 set clock_ports [get_ports {core_clk lane_rxclk[*] hclk scan_clk}]
 set data_inputs [get_ports {core_rst_n lane_rst_n[*] lane_rxdata[*] hresetn ahb_* flexe_cal_start scan_en test_mode scan_in[*]} -filter "direction == input"]
 set outputs     [all_outputs]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+if {!$block_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+}
 set_load 4 $outputs
 
 # ============================================================================
@@ -94,13 +110,15 @@ set_load 4 $outputs
 
 # A partition's model holds the arcs of both modes, while its own clock muxes
 # pass only the clock of the mode in use. The model cannot show those muxes,
-# so the other mode's clock pins are held low here in their place.
+# so the other mode's clock pins are held low here in their place. A block
+# view keeps every partition clock pin, so that the arcs of both modes pass
+# into the top's model.
 proc partition_pins {lanes pin} {
   return [get_pins [lmap lane $lanes {string cat u_lane_ $lane / $pin}]]
 }
-if {$mode eq "func"} {
+if {!$block_view && $mode eq "func"} {
   set_case_analysis 0 [partition_pins $lanes scan_clk]
-} else {
+} elseif {!$block_view} {
   set_case_analysis 0 [partition_pins $lanes core_clk]
   set_case_analysis 0 [partition_pins $lanes lane_rxclk]
 }
