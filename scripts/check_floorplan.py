@@ -7,6 +7,8 @@
 #     --level dmp_lane --odb build/dmp_lane/.../3_place.odb --config flow/dmp_lane/config.mk
 #   openroad -python -no_splash -exit scripts/check_floorplan.py \
 #     --level dmp_lane --lef build/dmp_lane/.../dmp_lane.lef --tech-lef PLATFORM_TECH_LEF
+#   openroad -python -no_splash -exit scripts/check_floorplan.py \
+#     --level dmp_top --lef build/handoff/dmp_top/dmp_top.lef --tech-lef PLATFORM_TECH_LEF
 
 import argparse
 import re
@@ -238,10 +240,23 @@ def check_lane_pins(report, block, um):
                  f"{len(misplaced)} misplaced" + (f" (first {misplaced[0]})" if misplaced else ""))
 
 
-def check_top_pins(report, block, um):
-    die = block.getDieArea()
-    side = die.xMax()
+def top_pin_side(name, box, side):
+    """Whether a top-level pin shape is on the edge of its interface, and that edge."""
     quadrant = side // 2
+    lane = re.match(r"lane_(?:rxclk|rst_n)\[(\d)\]", name)
+    bit = re.match(r"lane_rxdata\[(\d+)\]", name)
+    if lane or bit:
+        index = int(lane.group(1)) if lane else int(bit.group(1)) // 64
+        if index < 4:
+            return box.yMin() == quadrant and box.xMax() <= quadrant, "the north edge of the notch"
+        return box.xMin() == quadrant and box.yMax() <= quadrant, "the east edge of the notch"
+    if name.startswith("flexe_"):
+        return box.yMax() == side and box.xMin() >= quadrant, "the north edge"
+    return box.xMax() == side, "the east edge"
+
+
+def check_top_pins(report, block, um):
+    side = block.getDieArea().xMax()
     misplaced = []
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -251,22 +266,7 @@ def check_top_pins(report, block, um):
         if box is None:
             misplaced.append(f"{name} unplaced")
             continue
-        lane = re.match(r"lane_(?:rxclk|rst_n)\[(\d)\]", name)
-        bit = re.match(r"lane_rxdata\[(\d+)\]", name)
-        if lane or bit:
-            index = int(lane.group(1)) if lane else int(bit.group(1)) // 64
-            if index < 4:
-                ok = box.yMin() == quadrant and box.xMax() <= quadrant
-                where = "the north edge of the notch"
-            else:
-                ok = box.xMin() == quadrant and box.yMax() <= quadrant
-                where = "the east edge of the notch"
-        elif name.startswith("flexe_"):
-            ok = box.yMax() == side and box.xMin() >= quadrant
-            where = "the north edge"
-        else:
-            ok = box.xMax() == side
-            where = "the east edge"
+        ok, where = top_pin_side(name, box, side)
         if not ok:
             misplaced.append(f"{name} not on {where}")
     report.check("pin sides", not misplaced,
@@ -440,18 +440,78 @@ def check_abstract(report, library, level, target):
                  f"on {', '.join(sorted(supply_layers)) or 'no layer'}")
 
 
+def check_top_abstract(report, library, target):
+    master = library.findMaster("dmp_top")
+    if master is None:
+        report.check("abstract", False, "no macro dmp_top in the LEF")
+        return
+    um = library.getDbUnitsPerMicron()
+    side = master.getWidth()
+    quadrant = side // 2
+    report.check("abstract", side == master.getHeight(),
+                 f"dmp_top {side / um:.3f} x {master.getHeight() / um:.3f} um")
+
+    # The L is the macro's OVERLAP shape, the bounding box less its
+    # south-west quadrant
+    expected = {(0, quadrant), (quadrant, quadrant), (quadrant, 0), (side, 0), (side, side), (0, side)}
+    outlines = [{(point.getX(), point.getY()) for point in shape.getPolygon().getPoints()}
+                for shape in master.getPolygonObstructions()
+                if shape.getTechLayer().getName() == "OVERLAP"]
+    if outlines == [expected]:
+        detail = f"OVERLAP shape is the L with a {quadrant / um:.3f} um notch"
+    elif outlines:
+        detail = f"{len(outlines)} OVERLAP shapes, not the box less its south-west quadrant"
+    else:
+        detail = "no OVERLAP shape, so the outline is the whole box"
+    report.check("outline", outlines == [expected], detail)
+
+    blocked = [box for box in master.getObstructions()
+               if box.getTechLayer().getName() != "OVERLAP"
+               and box.xMin() < quadrant and box.yMin() < quadrant]
+    report.check("notch obstructions", not blocked,
+                 f"{len(blocked)} obstruction shapes in the notch"
+                 + (f" (first on {blocked[0].getTechLayer().getName()})" if blocked else ""))
+
+    misplaced = []
+    supply_layers = set()
+    for mterm in master.getMTerms():
+        name = mterm.getName()
+        boxes = [box for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+        if not boxes:
+            misplaced.append(f"{name} has no shape")
+            continue
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            supply_layers.update(box.getTechLayer().getName() for box in boxes)
+            continue
+        sides = [top_pin_side(name, box, side) for box in boxes]
+        if not any(ok for ok, _ in sides):
+            misplaced.append(f"{name} not on {sides[0][1]}")
+    report.check("abstract pin sides", not misplaced,
+                 f"{len(misplaced)} misplaced" + (f" (first {misplaced[0]})" if misplaced else ""))
+    report.check("abstract supply pins", supply_layers == {target["supply_pin_layer"]},
+                 f"on {', '.join(sorted(supply_layers)) or 'no layer'} (target {target['supply_pin_layer']})")
+
+
 def check_lef(report, args, target):
     database = odb.dbDatabase.create()
     odb.read_lef(database, args.tech_lef)
+
+    # The ASAP7 technology LEF has its OVERLAP layer commented out, and the
+    # reader drops a macro's whole OBS section at an unknown layer, so the
+    # layer is made here before the abstract is read
+    tech = database.getTech()
+    if tech.findLayer("OVERLAP") is None:
+        odb.dbTechLayer_create(tech, "OVERLAP", "OVERLAP")
+
     library = odb.read_lef(database, args.lef)
     if library is None:
         report.check("abstract", False, f"{args.lef} could not be read")
         return
     print(f"Hand-off check of {args.level} in {args.lef}")
-    if args.level != "dmp_lane":
-        report.check("abstract", False, f"no hand-off check is written for {args.level}")
-        return
-    check_abstract(report, library, args.level, target)
+    if args.level == "dmp_lane":
+        check_abstract(report, library, args.level, target)
+    else:
+        check_top_abstract(report, library, target)
 
 
 # ============================================================================
