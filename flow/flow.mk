@@ -20,8 +20,8 @@ TOP_FLOW  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEW_CORNERS = slow typical fast
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-handoff
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
-.PHONY: floorplan-check lane-floorplan-check top-floorplan-check lane-handoff-check
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-handoff
+.PHONY: floorplan-check lane-floorplan-check top-floorplan-check lane-handoff-check top-handoff-check
 
 # ============================================================================
 # Lane partition
@@ -125,6 +125,41 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# Views of the top as for the partition, from the routed database. The
+# abstract that write_abstract_lef gives is the bounding box, notch
+# included, so the hand-off LEF is made from it with the obstructions
+# clipped to the L and the L as the macro's OVERLAP shape. The run target
+# does not pass on the tool's exit status, so each model is checked here.
+TOP_VIEWS = $(TOP_RESULTS)/dmp_top.lef \
+            $(foreach corner,$(VIEW_CORNERS),$(TOP_RESULTS)/dmp_top_$(corner).lib)
+
+top-views: top-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_VIEWS)
+
+$(TOP_RESULTS)/dmp_top_%.lib: $(TOP_RESULTS)/6_final.odb constraints/dmp_top.sdc
+	rm -f $@
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_block_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* VIEW_SOURCE=6_final VIEW_ABSTRACT=dmp_top_abstract.lef
+	test -s $@
+
+$(TOP_RESULTS)/dmp_top_abstract.lef: $(TOP_RESULTS)/dmp_top_typical.lib
+
+$(TOP_RESULTS)/dmp_top.lef: $(TOP_RESULTS)/dmp_top_abstract.lef flow/dmp_top/handoff_lef.py
+	$(PYTHON) flow/dmp_top/handoff_lef.py $< $@
+
+# Hand-off set of the top, laid out as the partition's
+TOP_HANDOFF = build/handoff/dmp_top
+
+top-handoff: top-views
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds  $(TOP_HANDOFF)/dmp_top.gds
+	cp $(TOP_RESULTS)/6_final.v    $(TOP_HANDOFF)/dmp_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/dmp_top.spef
+	cp $(TOP_VIEWS) $(TOP_HANDOFF)/
+	for mode in func shift; do \
+	  { echo "set ::SIGNOFF_MODE $$mode"; cat constraints/dmp_top.sdc; } > $(TOP_HANDOFF)/dmp_top_$$mode.sdc; \
+	done
+
 # ============================================================================
 # Floorplan and scan targets
 # ============================================================================
@@ -145,3 +180,9 @@ lane-handoff-check: lane-views
 top-floorplan-check: top-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --level dmp_top --odb $(TOP_RESULTS)/3_place.odb --config flow/dmp_top/config.mk
+
+# The top's abstract is held to the L outline, a free notch and the same
+# pin sides as its placed design
+top-handoff-check: top-views
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+	  --level dmp_top --lef $(TOP_RESULTS)/dmp_top.lef --tech-lef $(ASAP7_TECH_LEF)

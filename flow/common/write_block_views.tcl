@@ -6,7 +6,8 @@
 # several corners writes the slow clock-to-output into every view.
 # VIEW_CORNER is slow, typical or fast; VIEW_SOURCE is the stage database,
 # the routed one with the parasitics that the final report extracted beside
-# it, or the clock tree database.
+# it, or the clock tree database. VIEW_ABSTRACT names the abstract LEF when
+# it is not the level's hand-off LEF itself.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -17,9 +18,18 @@ switch $corner {
   fast    { set libraries $::env(BC_NLDM_LIB_FILES) }
   default { error "write_block_views: unknown corner $corner" }
 }
+set libraries [concat $libraries $::env(ADDITIONAL_LIBS)]
+
+# A level that holds a hardened block lists its libraries per corner, as
+# ORFS names them, so that the block is read through its view of the same
+# corner and not through the one view in ADDITIONAL_LIBS
+set corner_libraries [string toupper $corner]_LIB_FILES
+if {[info exists ::env($corner_libraries)]} {
+  set libraries $::env($corner_libraries)
+}
 
 source $::env(PLATFORM_TCL)
-foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
+foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
@@ -48,5 +58,9 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
                    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set abstract $::env(DESIGN_NAME).lef
+  if {[info exists ::env(VIEW_ABSTRACT)]} {
+    set abstract $::env(VIEW_ABSTRACT)
+  }
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$abstract
 }

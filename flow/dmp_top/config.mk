@@ -39,12 +39,15 @@ export GDS_ALLOW_EMPTY = fakeregfile.* dmp_lane
 # ============================================================================
 
 # Every repair sees the slow and the fast corner, with the partition's view
-# of each and the register file's only view
+# of each and the register file's only view. The typical list serves the
+# top's own typical timing view alone.
 export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                                $(LANE_RESULTS)/dmp_lane_slow.lib
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                                $(LANE_RESULTS)/dmp_lane_fast.lib
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                               $(LANE_RESULTS)/dmp_lane_typical.lib
 export HOLD_SLACK_MARGIN     = 6
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/set_rc.tcl
 

@@ -117,7 +117,8 @@ It runs the model tests, both levels' benches with coverage and mutants through 
 partition's flow through placement with its early sign-off and floorplan check, and the top's
 synthesis against the partition's clock-tree views with its early sign-off on the netlist. Other
 targets are `make lane-final` and `make lane-views` (partition to GDS and its views),
-`make lane-handoff`, `make top-place` to `make top-final`, `make timing-checks-lane`,
+`make lane-handoff`, `make top-place` to `make top-final`, `make top-views` and `make top-handoff`
+(the top's views and hand-off set, with its LEF clipped to the L), `make timing-checks-lane`,
 `make sim-checks`, `make cycle-model` and `make signoff`. Run R10 was placed with
 `make top-place LANE_VIEW_SOURCE=4_cts FLOW_THREADS=8`, which reads the partition's clock-tree
 views (without that setting the top waits for the routed partition), and then taken through the
