@@ -107,8 +107,8 @@ still predicted. The figures are in the specification, sections 11 and 12.
      - A rectangular die with the notch blocked handed off a square LEF that overlapped the PCS, with
        the lane pins inside the square behind the block's obstruction.
      - medium
-     - The die is a true L polygon, so the outline handed off is the L itself and the rectangular
-       die is not used. The lane pins lie on the notch edges.
+     - The die is a true L polygon and the rectangular die is not used. The hand-off LEF gives the
+       L as its OVERLAP shape with no obstruction in the notch. The lane pins lie on the notch edges.
      - Floorplan check of pin sides and outline on the placed design and the hand-off LEF.
    * - R10
      - Muxing the top's core_clk at its port needed a second trunk and lost about 250 ps of common

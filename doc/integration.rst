@@ -60,8 +60,12 @@ while ``hresetn`` is low. The block takes no address phase then and drives ``ahb
 The block is a true L polygon. Its bounding box is S x S with S = 278.64 um, and the south-west
 quadrant of side Q = 139.32 um is left for the SerDes PCS, which abuts the block on the two inner
 edges of the notch. Q is computed from the partition abstract, as two partition sides, one 9.5 um
-channel and two margins of 6 um, rounded up to a whole number of four-row steps. The LEF outline is
-the L itself, with no OVERLAP obstruction in the notch.
+channel and two margins of 6 um, rounded up to a whole number of four-row steps.
+
+A LEF macro has a rectangular size, so the hand-off LEF gives the bounding box as its SIZE and the
+L as its OVERLAP shape. No obstruction lies in the notch on any layer. The technology LEF read with
+the abstract must define an OVERLAP layer, which the ASAP7 technology LEF has commented out.
+Without it the reader drops the macro's whole OBS section.
 
 
 4 Pin sides
@@ -121,7 +125,8 @@ repository's Makefile from a clean checkout with the installed tools.
    * - GDS
      - Layout of ``dmp_top`` with the partitions and SRAMs merged.
    * - LEF
-     - Abstract with outline, pins, supply pins on M7 and obstructions.
+     - Abstract with the L outline as OVERLAP shape, pins, supply pins on M7 and obstructions
+       clipped to the L.
    * - Liberty
      - Timing model of ``dmp_top`` for each corner: SS at 0.63 V and 100 C for setup, and FF at
        0.77 V and 25 C for hold.
@@ -252,8 +257,11 @@ given in the specification, section 12.
      - Every top bench run passes, and every block meets the 12-cycle bound. The top's mutant check
        catches 26 of 30 mutants. RTL freeze is not declared.
 
-The hand-off views of section 6 exist for the partition only. Timing figures that
-rest on the SRAM models are estimates, because their Liberty is a typical view with a 10% derate.
+The hand-off views of section 6 exist for the partition only. The top's targets (``make top-views``,
+``make top-handoff`` and ``make top-handoff-check``) need its routed database and have not been run.
+The LEF step and its check were run on an abstract written from the top's trial clock-tree database.
+Timing figures that rest on the SRAM models are estimates, because their Liberty is a typical view
+with a 10% derate.
 The checks still to be run at the top include timing in both modes at the slow and fast corners, the
 static IR drop with the partitions loaded at their measured power, DRC and LVS, the insertion and
 skew script across both levels, and flat timing of the hierarchy. The partition's Gray-bus skew

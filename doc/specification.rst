@@ -1144,9 +1144,10 @@ pins.
 7.5 Die shape
 -------------
 
-The die is a true L polygon in the flow and in the hand-off LEF, so the notch is outside the block
-and the PCS can abut its two inner edges. The rectangular die with a blocked notch and an OVERLAP
-obstruction, which the plan kept in reserve, is not used.
+The die is a true L polygon in the flow, so the notch is outside the block and the PCS can abut its
+two inner edges. The abstract that OpenROAD writes covers the whole bounding box, so the hand-off LEF
+is made from it with every obstruction clipped to the L and the L given as the macro's OVERLAP
+shape. The rectangular die with a blocked notch, which the plan kept in reserve, is not used.
 
 
 8 Clock distribution
