@@ -32,7 +32,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(LANE_RESULTS)/dmp_lane_slow.lib
 
-export GDS_ALLOW_EMPTY = fakeregfile.* dmp_lane
+# The partition's layout is merged into the top's GDS, so that the hand-off
+# GDS is whole. The register files have no layout in the kit.
+export ADDITIONAL_GDS  = $(LANE_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # ============================================================================
 # Corners and parasitics
