@@ -66,17 +66,24 @@ foreach inst $partitions {
 # strip east of the last bank keeps its rows wide enough for the grid. The
 # band above the banks carries the FlexE data to the north edge, and at 5 um
 # its global route overflowed above the west bank (run R9), so it is 10 um.
+# A bank blocks M1 to M4, and the west arm's buses enter the corner at the
+# height of the row, so the row is packed against the east end: with the
+# banks spread over the whole edge, 1,803 of the 1,947 overflowed tracks of
+# run R10 lay at the west bank.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set margin      5.0
-set span        [expr {$side - $margin - ($corner + $margin)}]
-set strip       [expr {($span - 5 * $bank_width) / 6.0}]
+set strip       16.0
+set row_x       [expr {$side - $margin - 5 * $bank_width - 6 * $strip}]
 set bank_y      [expr {$side - 10.0 - $bank_height}]
+if {$row_x < $corner + $margin} {
+  error "macro_placement: the bank row does not fit the corner quadrant"
+}
 
 set index 0
 foreach name [lsort -dictionary [lmap inst $banks {$inst getName}]] {
-  set bank_x [expr {$corner + $margin + ($index + 1) * $strip + $index * $bank_width}]
+  set bank_x [expr {$row_x + ($index + 1) * $strip + $index * $bank_width}]
   place_macro -macro_name $name -location [list $bank_x $bank_y] -orientation R0
   incr index
 }

@@ -198,6 +198,65 @@ foreach inst [$block getInsts] {
     [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 3.0}] [$pin getNet] [list $pin]
 }
 
+# The tree builder finds no register behind those buffers, so it left the
+# net across the die unbuffered, with 974 ps of slew at the partitions
+# (run R9). scan_clk therefore runs as a trunk beside the core_clk trunk
+# towards the tap, and from its end one branch goes to each arm's four
+# partition buffers. The hclk mux stays on the port buffer.
+set scan_port [$block findBTerm scan_clk]
+lassign [port_location $scan_port] scan_x scan_y
+set scan_loads {}
+set arm_loads  [dict create west {} south {}]
+foreach iterm [$scan_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  if {[regexp {^clkbuf_scan_clk_lane_([0-7])$} $name -> lane]} {
+    dict lappend arm_loads [expr {$lane < 4 ? "west" : "south"}] $iterm
+    lappend scan_loads $iterm
+  } elseif {[$iterm getInst] eq $core_mux} {
+    lappend scan_loads $iterm
+  }
+}
+if {[llength $scan_loads] != 9} {
+  error "pre_cts: scan_clk has [llength $scan_loads] partition buffers and core mux pins, not 9"
+}
+
+set scan_trunk_y  [expr {$scan_y - 2.0}]
+set scan_length   [expr {$scan_x - 4.0 - $tap_x}]
+set scan_stages   [expr {int(ceil($scan_length / $trunk_pitch))}]
+set scan_trunk    $scan_net
+for {set stage 0} {$stage < $scan_stages} {incr stage} {
+  set x [expr {$scan_x - 4.0 - $stage * $scan_length / $scan_stages}]
+  set scan_trunk [insert_clock_buffer clkbuf_scan_trunk_$stage $trunk_master $x $scan_trunk_y \
+                    $scan_trunk $scan_loads]
+}
+set scan_end_x [expr {$scan_x - 4.0 - ($scan_stages - 1) * $scan_length / $scan_stages}]
+
+foreach arm {west south} {
+  set loads [dict get $arm_loads $arm]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+  }
+  set end_x    [expr {$sum_x / [llength $loads]}]
+  set end_y    [expr {$sum_y / [llength $loads]}]
+  set distance [expr {abs($end_x - $scan_end_x) + abs($end_y - $scan_trunk_y)}]
+  set stages   [expr {max(1, int(ceil($distance / $branch_pitch)))}]
+  set net      $scan_trunk
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x   [expr {$scan_end_x + ($end_x - $scan_end_x) * $stage / $stages}]
+    set y   [expr {$scan_trunk_y + ($end_y - $scan_trunk_y) * $stage / $stages}]
+    set net [insert_clock_buffer clkbuf_scan_${arm}_$stage $trunk_master $x $y $net $loads]
+  }
+  puts "scan_clk $arm branch: $stages stages over [format %.1f $distance] um"
+}
+puts "scan_clk trunk: $scan_stages stages over [format %.1f $scan_length] um"
+
 detailed_placement
 
 # ============================================================================
