@@ -187,6 +187,43 @@ foreach iterm [$scan_net getITerms] {
     set scan_net [[[$iterm getInst] findITerm Y] getNet]
   }
 }
+
+# The placement repair buffers scan_clk as a plain net, so its buffers are
+# taken out and every load returns to the port buffer's net, ahead of the
+# buffers placed below
+set repair_buffers {}
+set scan_sinks     {}
+set scan_pending   [list $scan_net]
+while {[llength $scan_pending]} {
+  set net          [lindex $scan_pending 0]
+  set scan_pending [lrange $scan_pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend repair_buffers $inst
+      lappend scan_pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend scan_sinks $iterm
+    }
+  }
+}
+foreach inst $repair_buffers {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $output
+  odb::dbInst_destroy $inst
+}
+foreach iterm $scan_sinks {
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect $scan_net
+  }
+}
+puts "scan_clk: [llength $repair_buffers] placement buffers taken out, [llength $scan_sinks] loads on the port buffer"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "dmp_lane"} {
     continue
