@@ -89,6 +89,18 @@ set ::core_lanes_net [insert_clock_buffer clkbuf_core_lanes $trunk_master \
                         $tap_x [expr {$tap_y + 1.08}] $::core_tap_net $partition_pins]
 $core_mux setLocation [ord::microns_to_dbu [expr {$tap_x + 3.0}]] [ord::microns_to_dbu $tap_y]
 
+# The mux's select inverter and the test_mode buffer that drives it follow
+# the AO22 to the tap. Left where placement put them, the inverter drove the
+# AO22 over the die with 455 ps of slew (run R13).
+set select_pin [$core_mux findITerm A2]
+set select_inv [[[$select_pin getNet] getFirstOutput] getInst]
+set select_drv [[[$select_inv findITerm A] getNet] getFirstOutput]
+$select_inv setLocation [ord::microns_to_dbu [expr {$tap_x + 3.0}]] [ord::microns_to_dbu [expr {$tap_y + 0.27}]]
+if {$select_drv ne "NULL" && [string match BUF* [[[$select_drv getInst] getMaster] getName]]} {
+  [$select_drv getInst] setLocation [ord::microns_to_dbu [expr {$tap_x + 3.0}]] \
+    [ord::microns_to_dbu [expr {$tap_y - 0.27}]]
+}
+
 # The AO22 of a clock mux is weak, so a trunk buffer beside it drives the
 # wire to the root of its tree
 proc buffer_mux_output {mux name master} {
