@@ -89,16 +89,17 @@ set ::core_lanes_net [insert_clock_buffer clkbuf_core_lanes $trunk_master \
                         $tap_x [expr {$tap_y + 1.08}] $::core_tap_net $partition_pins]
 $core_mux setLocation [ord::microns_to_dbu [expr {$tap_x + 3.0}]] [ord::microns_to_dbu $tap_y]
 
-# The mux's select inverter and the test_mode buffer that drives it follow
-# the AO22 to the tap. Left where placement put them, the inverter drove the
-# AO22 over the die with 455 ps of slew (run R13).
-set select_pin [$core_mux findITerm A2]
-set select_inv [[[$select_pin getNet] getFirstOutput] getInst]
+# The mux's select inverter follows the AO22 to the tap, and the test_mode
+# buffer that drives it moves half way there. Left where placement put them,
+# near the east edge, the inverter drove the AO22 over 200 um with 551 ps of
+# slew (run R13); with only the inverter moved, the buffer's wire took 414 ps.
+set select_inv [[[[$core_mux findITerm A2] getNet] getFirstOutput] getInst]
 set select_drv [[[$select_inv findITerm A] getNet] getFirstOutput]
-$select_inv setLocation [ord::microns_to_dbu [expr {$tap_x + 3.0}]] [ord::microns_to_dbu [expr {$tap_y + 0.27}]]
+lassign [$core_mux getLocation] mux_x mux_y
+$select_inv setLocation $mux_x [expr {$mux_y + [ord::microns_to_dbu 0.27]}]
 if {$select_drv ne "NULL" && [string match BUF* [[[$select_drv getInst] getMaster] getName]]} {
-  [$select_drv getInst] setLocation [ord::microns_to_dbu [expr {$tap_x + 3.0}]] \
-    [ord::microns_to_dbu [expr {$tap_y - 0.27}]]
+  lassign [[$select_drv getInst] getLocation] drv_x drv_y
+  [$select_drv getInst] setLocation [expr {($drv_x + $mux_x) / 2}] [expr {($drv_y + $mux_y) / 2}]
 }
 
 # The AO22 of a clock mux is weak, so a trunk buffer beside it drives the
