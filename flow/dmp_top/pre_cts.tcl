@@ -89,6 +89,19 @@ set ::core_lanes_net [insert_clock_buffer clkbuf_core_lanes $trunk_master \
                         $tap_x [expr {$tap_y + 1.08}] $::core_tap_net $partition_pins]
 $core_mux setLocation [ord::microns_to_dbu [expr {$tap_x + 3.0}]] [ord::microns_to_dbu $tap_y]
 
+# The mux's select inverter follows the AO22 to the tap, and the test_mode
+# buffer that drives it moves half way there. Left where placement put them,
+# near the east edge, the inverter drove the AO22 over 200 um with 551 ps of
+# slew (run R13); with only the inverter moved, the buffer's wire took 414 ps.
+set select_inv [[[[$core_mux findITerm A2] getNet] getFirstOutput] getInst]
+set select_drv [[[$select_inv findITerm A] getNet] getFirstOutput]
+lassign [$core_mux getLocation] mux_x mux_y
+$select_inv setLocation $mux_x [expr {$mux_y + [ord::microns_to_dbu 0.27]}]
+if {$select_drv ne "NULL" && [string match BUF* [[[$select_drv getInst] getMaster] getName]]} {
+  lassign [[$select_drv getInst] getLocation] drv_x drv_y
+  [$select_drv getInst] setLocation [expr {($drv_x + $mux_x) / 2}] [expr {($drv_y + $mux_y) / 2}]
+}
+
 # The AO22 of a clock mux is weak, so a trunk buffer beside it drives the
 # wire to the root of its tree
 proc buffer_mux_output {mux name master} {
@@ -187,6 +200,43 @@ foreach iterm [$scan_net getITerms] {
     set scan_net [[[$iterm getInst] findITerm Y] getNet]
   }
 }
+
+# The placement repair buffers scan_clk as a plain net, so its buffers are
+# taken out and every load returns to the port buffer's net, ahead of the
+# buffers placed below
+set repair_buffers {}
+set scan_sinks     {}
+set scan_pending   [list $scan_net]
+while {[llength $scan_pending]} {
+  set net          [lindex $scan_pending 0]
+  set scan_pending [lrange $scan_pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend repair_buffers $inst
+      lappend scan_pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend scan_sinks $iterm
+    }
+  }
+}
+foreach inst $repair_buffers {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $output
+  odb::dbInst_destroy $inst
+}
+foreach iterm $scan_sinks {
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect $scan_net
+  }
+}
+puts "scan_clk: [llength $repair_buffers] placement buffers taken out, [llength $scan_sinks] loads on the port buffer"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "dmp_lane"} {
     continue
@@ -197,6 +247,65 @@ foreach inst [$block getInsts] {
   insert_clock_buffer clkbuf_scan_clk_lane_$lane $port_master \
     [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 3.0}] [$pin getNet] [list $pin]
 }
+
+# The tree builder finds no register behind those buffers, so it left the
+# net across the die unbuffered, with 974 ps of slew at the partitions
+# (run R9). scan_clk therefore runs as a trunk beside the core_clk trunk
+# towards the tap, and from its end one branch goes to each arm's four
+# partition buffers. The hclk mux stays on the port buffer.
+set scan_port [$block findBTerm scan_clk]
+lassign [port_location $scan_port] scan_x scan_y
+set scan_loads {}
+set arm_loads  [dict create west {} south {}]
+foreach iterm [$scan_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  if {[regexp {^clkbuf_scan_clk_lane_([0-7])$} $name -> lane]} {
+    dict lappend arm_loads [expr {$lane < 4 ? "west" : "south"}] $iterm
+    lappend scan_loads $iterm
+  } elseif {[$iterm getInst] eq $core_mux} {
+    lappend scan_loads $iterm
+  }
+}
+if {[llength $scan_loads] != 9} {
+  error "pre_cts: scan_clk has [llength $scan_loads] partition buffers and core mux pins, not 9"
+}
+
+set scan_trunk_y  [expr {$scan_y - 2.0}]
+set scan_length   [expr {$scan_x - 4.0 - $tap_x}]
+set scan_stages   [expr {int(ceil($scan_length / $trunk_pitch))}]
+set scan_trunk    $scan_net
+for {set stage 0} {$stage < $scan_stages} {incr stage} {
+  set x [expr {$scan_x - 4.0 - $stage * $scan_length / $scan_stages}]
+  set scan_trunk [insert_clock_buffer clkbuf_scan_trunk_$stage $trunk_master $x $scan_trunk_y \
+                    $scan_trunk $scan_loads]
+}
+set scan_end_x [expr {$scan_x - 4.0 - ($scan_stages - 1) * $scan_length / $scan_stages}]
+
+foreach arm {west south} {
+  set loads [dict get $arm_loads $arm]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+  }
+  set end_x    [expr {$sum_x / [llength $loads]}]
+  set end_y    [expr {$sum_y / [llength $loads]}]
+  set distance [expr {abs($end_x - $scan_end_x) + abs($end_y - $scan_trunk_y)}]
+  set stages   [expr {max(1, int(ceil($distance / $branch_pitch)))}]
+  set net      $scan_trunk
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x   [expr {$scan_end_x + ($end_x - $scan_end_x) * $stage / $stages}]
+    set y   [expr {$scan_trunk_y + ($end_y - $scan_trunk_y) * $stage / $stages}]
+    set net [insert_clock_buffer clkbuf_scan_${arm}_$stage $trunk_master $x $y $net $loads]
+  }
+  puts "scan_clk $arm branch: $stages stages over [format %.1f $distance] um"
+}
+puts "scan_clk trunk: $scan_stages stages over [format %.1f $scan_length] um"
 
 detailed_placement
 
