@@ -122,8 +122,14 @@ endif
 top-route: top-grt
 	$(TOP_FLOW) route
 
+# The stock final step stops on the obstructions that the L die reserves
+# for its notch (ODB-1111, run R12), so the top has a final step of its own
+# between the stock fill and GDS merge steps.
 top-final: top-route
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dmp_top/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	test -s $(TOP_RESULTS)/6_final.spef
+	$(TOP_FLOW) do-gds
 
 # Views of the top as for the partition, from the routed database. The
 # abstract that write_abstract_lef gives is the bounding box, notch
