@@ -83,3 +83,51 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ============================================================================
+# Inputs the AHB-Lite slave does not read
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every register is a 32-bit word and only word transfers are accepted, so the byte offset is not decoded, and a sequential transfer is served as a non-sequential one"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_sync.config_req", "u_config_sync.config_ack", "u_config_sync.config_active",
+          "u_config_sync.reload_needed", "u_config_sync.snapshot_req", "u_config_sync.snapshot_ack"]
+modes  = ["func"]
+reason = "request and acknowledge levels of the configuration and status handshakes between hclk and core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.*"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through the top's core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lane_rst_n", "u_registers.lane_enable"]
+to     = ["u_lane_*.core_rst_n", "u_lane_*.lane_rst_n", "u_lane_*.cfg_enable"]
+modes  = ["func"]
+reason = "partition pins whose synchronizers are inside dmp_lane and are checked by the partition's own sign-off"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.applied_*", "u_registers.scan_applied_entries"]
+to     = ["u_config_sync.*"]
+modes  = ["func"]
+reason = "applied configuration, held in hclk while the request is up and loaded in core_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.snap_*"]
+to     = ["u_registers.*"]
+modes  = ["func"]
+reason = "status snapshot, held in core_clk until acknowledged and read in hclk only after the synchronized acknowledge"
