@@ -6,8 +6,8 @@ Rainier-DMP Design Review
 ==========
 
 The plan was reviewed against the requirements alone, before design work began, by working
-concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C9 are
-cases found later, when the block buffer, the IR-drop budget, the AHB reset, the top's placement and its clock and
+concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C12 are
+cases found later, when the block buffer, the IR-drop budget, the AHB reset, the registers, the top's placement and its clock and
 ports were worked out in detail, and they are kept in the same form. Each fix is part of the specification. The table gives
 the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 The run names are those of the specification, section 10.2.
@@ -207,5 +207,33 @@ still predicted. The figures are in the specification, sections 11 and 12.
      - A strong buffer beside each load, joined two at a time up to a buffer at the port, and the
        case analysis lifted for the placement repair, which then buffers the tree's long wires
        (``flow/common/test_input_trees.tcl``).
-     - Run R9 found it. On R10's placement, with that repair, every load sees 8 to 44 ps. Not yet
-       run through a whole flow.
+     - Run R9 found it. On R10's placement, with that repair, every load sees 8 to 44 ps. In run
+       R13, through placement, clock tree and global route, one ``test_mode`` buffer input is left
+       over the slew limit (333.7 ps against 320 ps), besides the mux select of row C12.
+   * - C10
+     - The registers fetched map and threshold words in the address phase, from ``ahb_haddr``
+       through the map rotation and a 30-word mux into a register. That path lay inside the AHB
+       input budget of 1,000 ps and missed hclk by 509 ps after the top's global route (run R10).
+     - medium
+     - The words are read in the data phase from the registered address, with the rotation of
+       that cycle, so the input budget ends at the address flops. Reads keep their one wait cycle.
+     - Runs registers and reset_ahb (all 23 bench items pass, same 4.9994 blocks per cycle). hclk
+       passes by 242.5 ps after the global route of run R13.
+   * - C11
+     - The placement repair buffered ``scan_clk`` as a data net, seven partition pins on one buffer
+       and the eighth with both clock muxes behind a chain of three. The tree builder found no
+       register behind the partition pins and left the net, so the partitions saw 974 ps of slew
+       in shift (run R9).
+     - medium
+     - The clock tree step takes those buffers out and builds a trunk beside the core_clk trunk,
+       with one branch to each arm's four partition buffers (``flow/dmp_top/pre_cts.tcl``).
+     - Run R13: no slew violation on ``scan_clk`` after the global route.
+   * - C12
+     - The clock tree step moves the core_clk mux's AO22 to the tap, but left its select inverter
+       near the east edge, so the inverter drove the AO22 over 200 um with 455 ps of slew after
+       the global route (run R13).
+     - low
+     - The inverter is placed beside the AO22 and the ``test_mode`` buffer that drives it half way
+       to it.
+     - Sessions on R13's clock tree database with placement-estimated wires: 29 ps at the AO22,
+       119 ps at the inverter, 125 ps at the buffer. Not yet through a whole run.

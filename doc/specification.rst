@@ -1694,6 +1694,41 @@ written.
 
 The partition ``dmp_lane`` is signed off: the whole sign-off on the routed partition of run R6
 passes, with 27 checks passed and the rest not applicable (no antenna rules in the kit, nothing
-frozen, no hardened block inside it). The top has no final database, so its sign-off fails on size
-and cannot run its layout, timing and level checks. Its lock, design, bench, coverage and mutant
-checks pass (section 12.3). The top is not signed off.
+frozen, no hardened block inside it). The top is not signed off. Its lock, design, bench, coverage
+and mutant checks pass (section 12.3), and its size check fails. Run R12 took the trial database of
+run R10 through two detailed-route passes to a GDS and ran the sign-off checks in groups. The
+results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Checks
+     - Result
+     - Figures
+   * - placement, grid, parasitics, corners
+     - pass
+     - Legal placement, supply nets in one piece, every loaded net extracted.
+   * - crossings, structure
+     - pass
+     - 1,422 crossings under five listed schemes, three unread AHB inputs allowed.
+   * - macros
+     - fail
+     - The partition's LEF has changed since R10 was placed (11 obstruction layers).
+   * - slack
+     - fail
+     - core_clk setup -3,309 ps at SS on the write pool's grant to the banks, ``scan_out`` of
+       lanes 0 to 3 -246 ps, hold -37 ps in func and -271 ps in shift at SS.
+   * - electrical
+     - fail
+     - 5,991 slew violations at SS, worst 4,365 ps on ``test_mode`` (the database predates its
+       tree), one to two capacitance violations.
+   * - antenna
+     - not applicable
+     - The kit has no antenna rules.
+   * - power, ir, equiv, rtl, gatesim, levels, drc, lvs
+     - not run
+     - Not run on this database. The router left 3,377 shorts, so DRC and LVS cannot pass.
+
+Run R13 took the RTL with the register fix through a global route in the same outline. hclk passes
+there by 242.5 ps, core_clk misses by 2,742 ps and the route keeps 516 overflowed tracks.

@@ -123,6 +123,27 @@ gives another.
      - 0
      - 0
      - 1,638 cells, 58.88 um square
+   * - R12
+     - dmp_top
+     - R10's global-route database detail-routed (two passes), final database, SPEF and GDS with
+       the partitions merged; sign-off groups run (trial settings)
+     - R12_WNS
+     - R12_TNS
+     - R12_HOLD
+     - 1,947 at the global route (R10)
+     - 25,541 router markers (3,377 shorts)
+     - 38,309 with partitions
+   * - R13
+     - dmp_top
+     - synthesized top (commit d2d43b1) with the banks at the east end and the scan_clk trunk,
+       through placement, clock tree and a global route with repair (trial settings); not
+       detail-routed
+     - core_clk -2,741.8, hclk +242.5 (global route with repair, propagated clocks)
+     - -7,174.2 (all clocks)
+     - +1.7 at FF
+     - 516 (first route)
+     - not routed
+     - 38,314 with partitions
 
 The records are:
 
@@ -137,3 +158,5 @@ The records are:
 - R9 dmp_top clock tree and global route (trial)
 - R10 dmp_top placement, clock tree and global route with the bank pin strips (trial)
 - R11 dmp_lane rebuilt and signed off again
+- R12 dmp_top detailed route, GDS and sign-off of the trial
+- R13 dmp_top with the banks at the east end and a scan clock trunk (trial)

@@ -1,0 +1,109 @@
+=================================================================
+R12 dmp_top detailed route, GDS and sign-off of the trial outline
+=================================================================
+
+The global-route database of run R10 (RTL of commit 29f1754, trial outline with Q = 210.60 um)
+was detail-routed, given its final database, SPEF and GDS, and run through sign-off, so that every
+check of the top has a figure, however far from its limit. The run used 8 threads. Its database
+predates the ``test_mode`` tree (review row C9), the register fix (C10) and the scan clock trunk
+(C11), which runs R10 and R13 judged.
+
+1 Detailed route
+================
+
+The trial configuration allows 20 router passes. To end within a working day the router was run
+with ``DETAILED_ROUTE_END_ITERATION=1`` on the command line, which gave two passes (the flow's
+``-droute_end_iter`` counts from 0). Pin access took 20 minutes, the first pass 86 minutes and the
+second 98 minutes, with a peak of 45.0 GB. The markers left after each pass are listed below, and
+the kinds after the second pass follow::
+
+    [INFO DRT-0199]   Number of violations = 98033.
+    [INFO DRT-0199]   Number of violations = 25541.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    604      0    205      0     62      0     25      0
+    EOL                  0   1640      0    507      0    556      0     36      0      8      0      0
+    Metal Spacing      294    402      0   5751      0    435      0     35      0     21      0      1
+    Short                0   1237     48   1246      9    622      2     34      0    177      0      2
+    eolKeepOut           0   6663      0   1673      0   2296      0    163      0     42      0      0
+
+The routed wire is 2.50 m with 2.81 million vias, most of it on M2 and M3. 3,377 of the markers
+are shorts.
+
+2 Final step and GDS
+====================
+
+The flow's final step wrote the final database and then stopped while deleting the routing
+obstructions::
+
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The polygon die reserves 30 obstructions for its notch, and the stock step deletes every
+obstruction before it writes the DEF. The top now has a final step of its own
+(``flow/dmp_top/final_report.tcl``), which deletes only the others, writes the DEF, netlist and
+SPEF (206,497 nets extracted), and the stock GDS merge follows. The GDS holds the partition's
+routed layout (its own GDS is merged, a change of this session); the register files have no layout
+in the kit and stay empty cells.
+
+The top's views were written from the final database, one corner a session (``make top-views``
+steps), and the hand-off LEF made from the abstract passes the hand-off check::
+
+    PASS  outline                OVERLAP shape is the L with a 210.600 um notch
+    PASS  notch obstructions     0 obstruction shapes in the notch
+    PASS  abstract pin sides     0 misplaced
+    PASS  abstract supply pins   on M7 (target M7)
+
+3 Sign-off
+==========
+
+Sign-off ran in groups of checks with ``--only``, each into a folder of its own, from a checkout of
+commit 7123028, whose RTL is that of R10's netlist. The tool's own lines are below (reasons of the
+pending rows shortened)::
+
+    OPEN  size         1 of 2 items passed
+          fail cells: 1.7575e+05 cells (at most 60000), buffers and ties aside; 40000 planned
+    FAIL  grid         7 of 8 items passed      (only: a pending row with nothing under it)
+    FAIL  placement    4 of 5 items passed      (only: a pending row with nothing under it)
+    OPEN  macros       10 of 11 items passed
+          fail lef/dmp_lane: 11 differences from the LEF that the layout was made with
+    OPEN  electrical   1 of 13 items passed
+          fail slew/func/SS: 5991 pins over; worst u_core_clock_mux.u_clock_ao22/B2 4.365 ns (at most 0.32)
+          fail capacitance/func/FF: 2 pins over; worst _212408_/Y 24.77 fF (at most 23.04)
+    FAIL  parasitics   3 of 4 items passed      (only: a pending row with nothing under it)
+    OPEN  slack        28 of 42 items passed
+          fail setup/func/SS: -3.3087 ns, u_rate_adapter.u_pool.choices[71]$_DFF_P_/QN to
+               u_block_buffer.g_bank[4].u_ram.u_macro/wdata_in[29]; 10289 of 41247 endpoints miss
+          fail output_setup/func/SS: -0.24596 ns, u_lane_3/scan_out[0] to scan_out[6]; 8 of 385
+          fail hold/func/SS: -0.037176 ns, scan_in[8] to u_lane_4/scan_in[0]; 2 of 41222
+          fail hold/shift/SS: -0.27077 ns, u_lane_7/sts_bip_err to u_config_sync.bip_error_q[7]; 1441 of 41223
+          fail output_hold/shift/SS: -0.11011 ns, u_registers.ahb_hrdata[2] to ahb_hrdata[2]; 37 of 385
+    FAIL  corners      11 of 12 items passed    (only: a pending row with nothing under it)
+    FAIL  antenna      0 of 1 items passed      (only: a pending row; the kit has no antenna rules)
+
+The first crossing run found 1,422 crossings with no entry in the configuration, and the structure
+check three unread inputs (``ahb_haddr[1:0]``, ``ahb_htrans[0]``). Both were listed with their
+reasons, and a second run gave::
+
+    PASS  crossings    7 of 7 items passed, 325 s
+    OPEN  structure    8 of 8 items passed      (a pending row with nothing under it)
+
+The pending rows with nothing under them were removed. Setup fails on the write pool as in every
+earlier run, now with extracted wires. The ``scan_out`` ports of lanes 0 to 3 miss their func
+budget, which was derived for the derived outline. The shift hold misses lie on the partitions'
+status pins into the top's flops and on 37 AHB read data outputs against their shift budget. The
+partition's flow repairs shift hold in a step of its own after the clock tree
+(``4_2_shift_hold``), and the top's flow has no such step yet. Almost all slew
+violations (5,984 of 5,992) lie between 320 and 500 ps; the worst are on ``test_mode``, which this
+database has no tree for.
+
+Power, IR drop, equivalence, the RTL and gate-level checks, the levels check and the decks were not
+run on this database. With 3,377 shorts, DRC and LVS cannot pass, and the deck on the whole die
+would take hours.
+
+4 What follows
+==============
+
+The trial confirms that every miss of the top comes back to its size and the write pool's
+depth, and that the flow, the final step, the GDS merge and the hand-off views work on the L die.
+A routed top that can pass needs the smaller write path first. Until then, the floorplan of R13
+(banks at the east end) is the better start for another trial route.

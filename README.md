@@ -15,18 +15,19 @@ dense strip holds the delay cells of the lane inputs.*
 
 **The design is not signed off.** The lane partition is signed off: its whole sign-off passes on the
 routed partition, rebuilt in run R11 with the figures of run R6. The top's RTL passes every bench
-run and meets its throughput and 12-cycle bound, but its logic is still about five times its cell
-limit of 40,000 (three times the 60,000 allowed at synthesis), and its write pool's one-cycle
-matching loop is about 1.5 ns deep before any wire (run R8). The top is therefore built only as a
-trial, in an outline grown to Q = 210.60 um (`TRIAL_Q` in its flow configuration), through its
-clock tree and a global route (runs R9 and R10). There core_clk misses by about 2.4 ns, its
-insertion exceeds 600 ps, and the global route keeps overflow over the west bank, so the top was
-not detail-routed and has no GDS or sign-off.
+run and meets its throughput and 12-cycle bound, but its logic is about five times its cell limit
+of 40,000 (three times the 60,000 allowed at synthesis), and its write pool's one-cycle matching
+loop is about 1.5 ns deep before any wire (run R8). The top is therefore built only as a trial, in
+an outline grown to Q = 210.60 um (`TRIAL_Q` in its flow configuration). Run R12 took the trial
+through detailed routing (two router passes, 25,541 markers left, 3,377 of them shorts), a GDS with
+the partitions merged, hand-off views and most of sign-off: core_clk misses setup by 3.3 ns at SS,
+and the layout, crossing and structure checks pass. Run R13 placed the RTL of this commit with the
+banks moved and a scan clock trunk, and cut the global-route overflow from 1,947 to 516.
 
 Figures below come from runs R6 and R11 (flow and sign-off of the partition, RTL unchanged since
-commit b327c78, flow of commit 627319c), runs R9 and R10 (the top's trial through global route,
-RTL of commits 011798a and 29f1754) and the CI rehearsal of commit 22137b5 (RTL and bench of this
-commit), unless a row names another run.
+commit b327c78, flow of commit 627319c), run R12 (the top's trial routed and signed off, RTL of
+commit 29f1754), run R13 (the top's trial through global route, RTL of this commit) and the CI
+rehearsal of commit 41ebb65 (RTL and bench of this commit), unless a row names another run.
 
 ## Targets and results
 
@@ -36,9 +37,9 @@ The requirements' targets are listed below against what has been measured.
 |---|---|---|---|
 | Setup, dmp_lane, SS with OCV | 0 ps | +13.6 ps func, +683.8 ps shift (sign-off) | runs R6, R11 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +25.4 ps (SS), +3.7 ps (FF) | runs R6, R11 |
-| Setup and hold, dmp_top | 0 ps | trial in a grown outline after clock tree and global route: core_clk -2,430 ps, hclk -632 ps (path since removed, review row C8), lane clocks -394 to +89 ps (the partitions' scan_out ports) at SS; hold -13.8 ps at FF; overflow 2,631 (R10, with the AHB fix and bank strips: core_clk -2,975 ps, hclk -509 ps on the registers' map fetch, hold +6.0 ps at FF, overflow 1,947) | runs R9, R10 |
-| SLVT share | 35% | 23.2% (dmp_lane); 9.8% in the top's trial placement | runs R6, R11, R10, own script |
-| core_clk insertion, skew | 600 ps, 100 ps | 112 to 159 ps, 47 ps inside dmp_lane; on the top's trial, 621 to 754 ps (R9) and 632 to 726 ps (R10) at the top's flops and about 510 to 570 ps at the partition pins, missed in the grown outline (global route); 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R6, R9, R10, R5 |
+| Setup and hold, dmp_top | 0 ps | trial in a grown outline, sign-off of the routed trial (R12, RTL of 29f1754): core_clk setup -3,309 ps at SS, -1,484 ps at FF; scan_out ports of lanes 0 to 3 -246 ps; hold -37 ps (func, 2 endpoints) and -271 ps (shift, 1,441 endpoints) at SS. After the global route of R13 (RTL of this commit): core_clk -2,742 ps, hclk +242.5 ps, hold +1.7 ps at FF | runs R12, R13 |
+| SLVT share | 35% | 23.2% (dmp_lane); 9.8% in the top's trial placement | runs R6, R11, R13, own script |
+| core_clk insertion, skew | 600 ps, 100 ps | 112 to 159 ps, 47 ps inside dmp_lane; on the top's trial, 639 to 715 ps at the top's flops and 473 to 532 ps at the partition pins (R13, global route), missed in the grown outline; 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R6, R13, R5 |
 | lane_rxclk insertion, skew | 350 ps, 80 ps | 211 to 277 ps, 66 ps | runs R6, R11, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 17.6 ps and 8.4 ps, 122.7 ps | runs R6, R11, own script |
 | Elastic-buffer read path into core flops | 800 ps | 323.2 ps | runs R6, R11, own script |
@@ -46,21 +47,23 @@ The requirements' targets are listed below against what has been measured.
 | No block lost at +/-20 ppm with 100 ns skew | 0 lost | none lost at +20 ppm and at -20 ppm (default seed; see open items) | bench ppm_plus, ppm_minus |
 | Blocks per core cycle | 4.99 | 4.9994, no block lost | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run (longest pool wait 4 cycles) | bench, RTL assertion |
-| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers, LVS passes; top not detail-routed | runs R6, R11 |
+| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers, LVS passes; top: 25,541 router markers (3,377 shorts) after two router passes, deck and LVS not run | runs R6, R11, R12 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 98.9%; dmp_top 99.2% and 98.3% | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 28 of 30, 20 of 20; dmp_top 26 of 30 (86.7%), 18 of 20 | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,093 | runs R6, R11 |
-| Cells, dmp_top | 40,000 (60,000 at synthesis) | 195,953 with partitions and banks, 20,146 flops, of which sign-off counts 175,750 | run R10 (RTL of this commit) |
+| Cells, dmp_top | 40,000 (60,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops (R13, RTL of this commit); 175,750 as sign-off counts them (R10 netlist, routed in R12) | runs R12, R13 |
 
 ## What is closed and what is open
 
-Closed at this commit: the specification and the review table (`doc/`), with review row C8 (the
-AHB ready is high during reset and has no path from `hresetn`), the reference model and the
-cycle model with their tests (`model/`), the full RTL of both levels, both benches with coverage
-and mutants in CI, the partition's flow to GDS with hand-off views and its sign-off, constraints for
-both levels and modes, and the project's own scripts for clock insertion and skew, Gray-bus skew,
-the elastic-buffer read path, the SLVT share, flat timing, scan shift simulation and the four-state
-reset check.
+Closed at this commit: the specification and the review table (`doc/`), with review rows C8 (the
+AHB ready is high during reset and has no path from `hresetn`) and C10 (map words read in the data
+phase), the reference model and the cycle model with their tests (`model/`), the full RTL of both
+levels, both benches with coverage and mutants in CI, the partition's flow to GDS with hand-off
+views and its sign-off, the top's flow to GDS with its own final step and its hand-off views and
+LEF (the L as OVERLAP shape, checked by `make top-handoff-check`), constraints for both levels and
+modes, the top's crossings listed by scheme, and the project's own scripts for clock insertion and
+skew, Gray-bus skew, the elastic-buffer read path, the SLVT share, flat timing, scan shift
+simulation and the four-state reset check.
 
 Open, each listed in `signoff/pending` where the sign-off command checks it:
 
@@ -72,19 +75,19 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   and its own next state in one cycle, -804 ps before any wire (run R8). A registered grant closes
   the path to the banks but leaves the loop at -727 ps and needs a pool wait of three cycles, which
   the bench shows the pool cannot hold. Placement and the deskew pacing miss by about 720 ps too.
-  After the clock tree and global route of the trial the top misses by 2,430 ps (run R9) and,
-  with repair on the global-route wires, by 2,975 ps (run R10).
-- The top's trial through global route (runs R9 and R10). core_clk reaches the top's flops at up to
-  754 ps in the grown outline, over the 600 ps target. The global route keeps overflow where the
-  west arm's wires cross the west bank, over which only M6 runs east to west (2,631 in R9, 1,947 in
-  R10 with the rows cut along the bank pin edges). hclk misses by 509 ps on the registers' map fetch
-  after R10's global route, and the lane clocks by up to 339 ps at the partitions' `scan_out` ports,
-  whose func budget is 100 ps. `test_mode` has no buffer in either run's database. Its placed tree
-  (review row C9), with the placement repair, gives every load 8 to 44 ps on R10's placement, but
-  has not been through a whole flow run. `scan_clk` reaches its partition buffers with 974 ps,
-  because the tree builder skips that net. The flow's own global route step refuses any overflow
-  after its incremental passes (GRT-0116), so the trial uses a script of its own. The top was not
-  detail-routed, so it has no GDS, no sign-off, and no flat timing with the partitions.
+  Routed and extracted, the trial misses by 3,309 ps at SS (run R12, sign-off).
+- The top's routed trial (run R12, R10's global-route database). The router ran two passes and left
+  25,541 markers, 3,377 of them shorts, so the deck DRC and LVS were not run. Sign-off passes
+  placement, grid, parasitics, corners, crossings and structure, and fails setup (above), the
+  `scan_out` ports of lanes 0 to 3 (-246 ps against their 100 ps func budget, derived for the
+  derived outline), hold on two func and 1,441 shift endpoints at SS (-37 and -271 ps), and 5,991
+  slew violations, the worst on `test_mode` (4,365 ps), since R12's database predates the
+  `test_mode` tree. The macro check finds the partition's LEF changed since R10 was placed.
+  Power, IR drop, equivalence, gate-level simulation and the levels check were not run on it.
+- The top's trial through global route of this commit's RTL (run R13): the global route keeps 516
+  overflowed tracks, core_clk reaches the top's flops at up to 715 ps (600 ps target), and 20 slew
+  violations are left, the worst at the core_clk mux's select (455 ps), which the clock tree step
+  now places at the tap (review row C12, judged on R13's database only).
 - ppm_plus and ppm_minus pass at the default seed but fail at about half of seeds 1 to 30 (17 and
   13 of 30 pass), on one- and two-slot clients placed beyond their four visits or too late. The
   lead of a one-slot client wanders over nearly the whole range that four visits give, so its fill
