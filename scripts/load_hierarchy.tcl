@@ -75,7 +75,8 @@ if {[llength $black_boxes]} {
 
 # A partition's SPEF is read once for every instance of that partition,
 # under the instance's path, and the top's own SPEF after them
-set top_spef ""
+set top_spef       ""
+set partition_paths {}
 foreach entry [required_env TIMING_SPEF] {
   if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)=(.+)$} $entry -> module spef]} {
     error "TIMING_SPEF entry '$entry' is not MODULE=FILE"
@@ -91,6 +92,7 @@ foreach entry [required_env TIMING_SPEF] {
   }
   foreach instance $instances {
     read_spef -path [get_full_name $instance] $spef
+    lappend partition_paths [get_full_name $instance]
   }
 }
 if {$top_spef eq ""} {
@@ -104,6 +106,9 @@ read_spef $top_spef
 with_output_to_variable annotation_text { report_parasitic_annotation -report_unannotated }
 set missing {}
 set section ""
+set driver  ""
+array set outside_loads {}
+array set inside_loads  {}
 foreach line [split $annotation_text "\n"] {
   if {[string trim $line] eq ""} {
     continue
@@ -112,8 +117,21 @@ foreach line [split $annotation_text "\n"] {
     set section unannotated
   } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line]} {
     set section partial
-  } elseif {$section eq "partial" && [regexp {^  +\S+$} $line]} {
-    # A load left out of a partly annotated net, listed under its driver
+  } elseif {$section eq "partial" && [regexp {^  +(\S+)$} $line -> load_name]} {
+    # A load left out of a partly annotated net, listed under its driver.
+    # A load inside a partition is annotated by that partition's SPEF, which
+    # joins the top's at the partition pin.
+    set inside 0
+    foreach path $partition_paths {
+      if {[string match "$path/*" $load_name]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      set inside_loads($driver) 1
+    } else {
+      set outside_loads($driver) 1
+    }
     continue
   } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin_name]} {
     set pin [get_pins -quiet $pin_name]
@@ -125,9 +143,11 @@ foreach line [split $annotation_text "\n"] {
     } else {
       error "report_parasitic_annotation: unknown pin '$pin_name'"
     }
-    if {$net ne "NULL" && $net ne ""} {
+    # An input that nothing reads has a net without a wire
+    if {$net ne "NULL" && $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       lappend missing "$section $pin_name"
     }
+    set driver "$section $pin_name"
   } else {
     error "report_parasitic_annotation: unparsed line '$line'"
   }
@@ -135,7 +155,22 @@ foreach line [split $annotation_text "\n"] {
 if {$section ne "partial"} {
   error "report_parasitic_annotation: no summary of partially annotated drivers"
 }
+set joined 0
+set still_missing {}
+foreach entry $missing {
+  if {[info exists inside_loads($entry)] && ![info exists outside_loads($entry)]} {
+    incr joined
+  } else {
+    lappend still_missing $entry
+  }
+}
+set missing $still_missing
+puts "Parasitics: $joined drivers reach partition pins, whose loads inside the partitions are annotated by the partitions' SPEF"
+
 if {[llength $missing]} {
+  foreach entry [lrange $missing 0 19] {
+    puts "not annotated: $entry"
+  }
   error "parasitics incomplete for [llength $missing] drivers, first [lindex $missing 0]"
 }
 
@@ -144,7 +179,11 @@ if {[llength $missing]} {
 # ============================================================================
 
 set ::clock_tree_built 1
-read_sdc [required_file [required_env TIMING_SDC]]
+# The level's constraints, and for a hierarchy those of its partitions'
+# crossings after them
+foreach sdc [required_env TIMING_SDC] {
+  read_sdc [required_file $sdc]
+}
 
 # The partition constraints derate the deskew RAM and the top's derate the
 # bank RAM. Flat, the top's constraints govern every instance, so each cell

@@ -54,13 +54,13 @@ LEVEL_lane_SDC      = constraints/dmp_lane.sdc
 LEVEL_top_TOP       = dmp_top
 LEVEL_top_NETLISTS  = $(TOP_NETLIST) $(LANE_NETLIST)
 LEVEL_top_SPEF      = dmp_top=$(TOP_SPEF) dmp_lane=$(LANE_SPEF)
-LEVEL_top_SDC       = constraints/dmp_top.sdc
+LEVEL_top_SDC       = constraints/dmp_top.sdc constraints/dmp_top_flat.sdc
 
 # Environment of one session: level, corner, mode
 timing_env = TIMING_TOP=$(LEVEL_$(1)_TOP) \
              TIMING_NETLISTS="$(LEVEL_$(1)_NETLISTS)" \
              TIMING_SPEF="$(LEVEL_$(1)_SPEF)" \
-             TIMING_SDC=$(LEVEL_$(1)_SDC) \
+             TIMING_SDC="$(LEVEL_$(1)_SDC)" \
              TIMING_LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS))" \
              TIMING_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
              TIMING_CORNER=$(2) \
