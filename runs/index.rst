@@ -127,9 +127,9 @@ gives another.
      - dmp_top
      - R10's global-route database detail-routed (two passes), final database, SPEF and GDS with
        the partitions merged; sign-off groups run (trial settings)
-     - R12_WNS
-     - R12_TNS
-     - R12_HOLD
+     - core_clk -3,308.7 (sign-off, SS, extracted)
+     - -7,053 (core_clk endpoints, sign-off)
+     - func -37.2 at SS; shift -270.8 at SS
      - 1,947 at the global route (R10)
      - 25,541 router markers (3,377 shorts)
      - 38,309 with partitions

@@ -100,7 +100,41 @@ Power, IR drop, equivalence, the RTL and gate-level checks, the levels check and
 run on this database. With 3,377 shorts, DRC and LVS cannot pass, and the deck on the whole die
 would take hours.
 
-4 What follows
+4 The project's own checks
+=========================
+
+The checks over both levels ran on R12's netlists and SPEF. The flat timing loader first stopped
+on 1,224 drivers without full parasitics: the nets into partition pins, whose loads inside the
+partitions the top's SPEF does not list, and three unread inputs. It now accepts a net whose
+missing loads all lie inside a partition whose SPEF was read, and no longer counts an input that
+nothing reads. Timed flat with the top's constraints alone, the partitions' crossings between
+each lane clock and core_clk missed hold by up to 361 ps, because only the partition's own
+constraints name them, so ``constraints/dmp_top_flat.sdc`` now applies them to every instance.
+The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Flat timing, func, SS
+     - setup -3,308.7 ps (10,804 paths), hold -13.5 ps (1 path, ``scan_in[16]``)
+   * - Flat timing, func, FF
+     - hold -14.1 ps (4 paths)
+   * - Flat timing, shift, SS
+     - setup +431.7 ps, hold -316.2 ps (1,484 paths, the partitions' status pins)
+   * - Flat timing, shift, FF
+     - hold -250.7 ps (1,492 paths)
+   * - Clock report
+     - core_clk 519.3 to 704.1 ps, skew 184.8 ps; lane_rxclk from the top's ports 249.4 to
+       441.4 ps, over 350 ps in lanes 1, 3, 6 and 7
+   * - SLVT share
+     - 14.0% of 285,601 cells over both levels
+   * - Hand-off LEF check
+     - pass
+
+5 What follows
 ==============
 
 The trial confirms that every miss of the top comes back to its size and the write pool's

@@ -38,7 +38,7 @@ The requirements' targets are listed below against what has been measured.
 | Setup, dmp_lane, SS with OCV | 0 ps | +13.6 ps func, +683.8 ps shift (sign-off) | runs R6, R11 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +25.4 ps (SS), +3.7 ps (FF) | runs R6, R11 |
 | Setup and hold, dmp_top | 0 ps | trial in a grown outline, sign-off of the routed trial (R12, RTL of 29f1754): core_clk setup -3,309 ps at SS, -1,484 ps at FF; scan_out ports of lanes 0 to 3 -246 ps; hold -37 ps (func, 2 endpoints) and -271 ps (shift, 1,441 endpoints) at SS. After the global route of R13 (RTL of this commit): core_clk -2,742 ps, hclk +242.5 ps, hold +1.7 ps at FF | runs R12, R13 |
-| SLVT share | 35% | 23.2% (dmp_lane); 9.8% in the top's trial placement | runs R6, R11, R13, own script |
+| SLVT share | 35% | 23.2% (dmp_lane); 14.0% over both levels on the routed trial | runs R6, R11, R12, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | 112 to 159 ps, 47 ps inside dmp_lane; on the top's trial, 639 to 715 ps at the top's flops and 473 to 532 ps at the partition pins (R13, global route), missed in the grown outline; 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R6, R13, R5 |
 | lane_rxclk insertion, skew | 350 ps, 80 ps | 211 to 277 ps, 66 ps | runs R6, R11, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 17.6 ps and 8.4 ps, 122.7 ps | runs R6, R11, own script |
@@ -96,10 +96,15 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
 - Flat timing of the partition passes in both modes at both corners (`make flat-timing-lane`).
   OpenSTA drops the only rising clock arc of the ASAP7 clock gate when its test enable is held at
   1, so the loader times the elastic buffer's entry gates with that pin at 0 in shift, as in func.
-  Flat timing of the whole hierarchy has not been run, because the top has no routed database, so
-  whether the loader joins the top's SPEF to the partitions' at their pins is not known. The
-  four-state check runs on the top only through a Yosys netlist, because Icarus does not elaborate
-  several core units.
+  Flat timing of the whole hierarchy now runs on R12 (`make flat-timing-top`): the top's SPEF joins
+  the partitions' at their pins, and each partition's crossing exceptions are applied per instance
+  (`constraints/dmp_top_flat.sdc`). It fails as sign-off does: func setup -3,308.7 ps at SS, hold
+  -13.5 ps (SS) and -14.1 ps (FF) on scan inputs, shift hold -316.2 ps at SS and -250.7 ps at FF on the partitions'
+  status pins. The clock report over both levels gives core_clk 519 to 704 ps with 185 ps of skew
+  in the grown outline, and lane_rxclk from the top's ports up to 441 ps (350 ps within each
+  partition, from its pin, passes). The SLVT share over both levels is 14.0%. The four-state check
+  runs on the top only through a Yosys netlist, because Icarus does not elaborate several core
+  units. The scan shift simulation of the top was not run on R12.
 - RTL freeze is not declared, because the top's RTL must still change for its size and its
   core_clk loop.
 
