@@ -257,10 +257,9 @@ given in the specification, section 12.
      - Every top bench run passes, and every block meets the 12-cycle bound. The top's mutant check
        catches 26 of 30 mutants. RTL freeze is not declared.
 
-The hand-off views of section 6 exist for the partition only. The top's targets (``make top-views``,
-``make top-handoff`` and ``make top-handoff-check``) need its routed database and have not been run.
-The LEF step and its check were run on an abstract written from the top's trial clock-tree database.
-Timing figures that rest on the SRAM models are estimates, because their Liberty is a typical view
+The hand-off views of section 6 are signed off for the partition only. The top's views and hand-off LEF (``make top-views``, ``make top-handoff-check``) were written
+from the routed trial of run R12, whose outline is grown and whose route is not clean, and the
+hand-off LEF passes its check there. Timing figures that rest on the SRAM models are estimates, because their Liberty is a typical view
 with a 10% derate.
 The checks still to be run at the top include timing in both modes at the slow and fast corners, the
 static IR drop with the partitions loaded at their measured power, DRC and LVS, the insertion and

@@ -1726,7 +1726,15 @@ results are listed below.
    * - antenna
      - not applicable
      - The kit has no antenna rules.
-   * - power, ir, equiv, rtl, gatesim, levels, drc, lvs
+   * - power, ir
+     - pass
+     - 178.29 mW on the workload's activity, static drop 1.54% on VDD and 1.60% on VSS, fed at
+       the 39 M7 supply pin shapes of each net (estimates, since the partitions and banks count
+       only with their stated power).
+   * - clocks, sdc, constrained, exceptions, routing, levels
+     - not finished
+     - Still running 95 minutes into their groups when the run was recorded.
+   * - equiv, rtl, gatesim, drc, lvs
      - not run
      - Not run on this database. The router left 3,377 shorts, so DRC and LVS cannot pass.
 

@@ -96,8 +96,16 @@ partition's flow repairs shift hold in a step of its own after the clock tree
 violations (5,984 of 5,992) lie between 320 and 500 ps; the worst are on ``test_mode``, which this
 database has no tree for.
 
-Power, IR drop, equivalence, the RTL and gate-level checks, the levels check and the decks were not
-run on this database. With 3,377 shorts, DRC and LVS cannot pass, and the deck on the whole die
+Power and IR drop pass (pending rows with nothing under them aside)::
+
+    figures: power_mw=178.29
+    Percentage drop  : 1.54 %        (VDD; VSS 11.2 mV, 1.60 %, against 2.0% at the top)
+    note: static, with ideal supplies: VDD over its 39 pin shapes on M7; VSS over its 39 pin shapes on M7
+
+The figures are estimates, because the partitions and banks count only with the power that their
+views state. The clocks, SDC, constrained and exception checks and the routing and levels checks were
+still running 95 minutes into their groups when this record was written, and have no result here.
+Equivalence, the RTL and gate-level checks and the decks were not run on this database. With 3,377 shorts, DRC and LVS cannot pass, and the deck on the whole die
 would take hours.
 
 4 The project's own checks

@@ -21,7 +21,7 @@ loop is about 1.5 ns deep before any wire (run R8). The top is therefore built o
 an outline grown to Q = 210.60 um (`TRIAL_Q` in its flow configuration). Run R12 took the trial
 through detailed routing (two router passes, 25,541 markers left, 3,377 of them shorts), a GDS with
 the partitions merged, hand-off views and most of sign-off: core_clk misses setup by 3.3 ns at SS,
-and the layout, crossing and structure checks pass. Run R13 placed the RTL of this commit with the
+and its placement, grid, power, IR-drop, crossing and structure checks pass. Run R13 placed the RTL of this commit with the
 banks moved and a scan clock trunk, and cut the global-route overflow from 1,947 to 516.
 
 Figures below come from runs R6 and R11 (flow and sign-off of the partition, RTL unchanged since
@@ -43,7 +43,7 @@ The requirements' targets are listed below against what has been measured.
 | lane_rxclk insertion, skew | 350 ps, 80 ps | 211 to 277 ps, 66 ps | runs R6, R11, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 17.6 ps and 8.4 ps, 122.7 ps | runs R6, R11, own script |
 | Elastic-buffer read path into core flops | 800 ps | 323.2 ps | runs R6, R11, own script |
-| Static IR drop | 3% (1% partition, 2% top) | 0.42% in dmp_lane; top not run | runs R6, R11 |
+| Static IR drop | 3% (1% partition, 2% top) | 0.42% in dmp_lane; 1.54% (VDD) and 1.60% (VSS) at the top's routed trial, fed at its M7 supply pins (estimate) | runs R6, R11, R12 |
 | No block lost at +/-20 ppm with 100 ns skew | 0 lost | none lost at +20 ppm and at -20 ppm (default seed; see open items) | bench ppm_plus, ppm_minus |
 | Blocks per core cycle | 4.99 | 4.9994, no block lost | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run (longest pool wait 4 cycles) | bench, RTL assertion |
@@ -83,7 +83,9 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   derived outline), hold on two func and 1,441 shift endpoints at SS (-37 and -271 ps), and 5,991
   slew violations, the worst on `test_mode` (4,365 ps), since R12's database predates the
   `test_mode` tree. The macro check finds the partition's LEF changed since R10 was placed.
-  Power, IR drop, equivalence, gate-level simulation and the levels check were not run on it.
+  Power (178.3 mW, estimate) and static IR drop (1.54% and 1.60%) pass. The clock, SDC, routing and
+  levels checks did not finish in the run's time, and equivalence and gate-level simulation were
+  not run on it.
 - The top's trial through global route of this commit's RTL (run R13): the global route keeps 516
   overflowed tracks, core_clk reaches the top's flops at up to 715 ps (600 ps target), and 20 slew
   violations are left, the worst at the core_clk mux's select (455 ps), which the clock tree step
