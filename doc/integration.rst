@@ -236,8 +236,9 @@ the top.
 10 Hand-off state
 =================
 
-The block is not signed off. The partition is signed off, and the top has passed the lock, design,
-bench, coverage and mutant checks only. The state of each level is listed below, and the flow figures are
+The block is not signed off. The partition is signed off. The top passes the lock, design, bench,
+coverage and mutant checks, and on its routed trial the placement, grid, power, IR-drop, crossing
+and structure checks. The state of each level is listed below, and the flow figures are
 given in the specification, section 12.
 
 .. list-table::
@@ -251,8 +252,9 @@ given in the specification, section 12.
        from the routed database. Its sign-off passes.
    * - dmp_top
      - Synthesized, about five times its cell limit. Only a trial in a grown outline exists (Q =
-       210.60 um), built through the clock tree and a global route (runs R9 and R10), so there is
-       no detailed routing or GDS.
+       210.60 um). Run R12 routed it with two router passes (25,541 markers left, 3,377 of them
+       shorts) to a GDS with the partitions merged, and its sign-off fails on size, setup, hold,
+       slew and the macro check.
    * - RTL
      - Every top bench run passes, and every block meets the 12-cycle bound. The top's mutant check
        catches 26 of 30 mutants. RTL freeze is not declared.
@@ -261,7 +263,6 @@ The hand-off views of section 6 are signed off for the partition only. The top's
 from the routed trial of run R12, whose outline is grown and whose route is not clean, and the
 hand-off LEF passes its check there. Timing figures that rest on the SRAM models are estimates, because their Liberty is a typical view
 with a 10% derate.
-The checks still to be run at the top include timing in both modes at the slow and fast corners, the
-static IR drop with the partitions loaded at their measured power, DRC and LVS, the insertion and
-skew script across both levels, and flat timing of the hierarchy. The partition's Gray-bus skew
-reports are written by ``make timing-checks-lane``.
+The checks still to be run at the top include the static IR drop with the partitions loaded at
+their measured power, DRC and LVS, equivalence and gate-level simulation. The partition's Gray-bus
+skew reports are written by ``make timing-checks-lane``.
