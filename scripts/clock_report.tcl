@@ -36,6 +36,61 @@ proc flop_clock_pins {clock} {
   return $pins
 }
 
+# The partition that holds every sink of a clock, and the arrival at that
+# partition's clock input, taken at the leaf pins that its net reaches
+# inside the partition
+proc partition_clock_origin {clock pins} {
+  set owner ""
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set path ""
+    foreach candidate $::partition_paths {
+      if {[string match "$candidate/*" $name]} {
+        set path $candidate
+      }
+    }
+    if {$path eq ""} {
+      error "$clock reaches [get_full_name $pin] outside every partition"
+    }
+    if {$owner eq ""} {
+      set owner $path
+    } elseif {$owner ne $path} {
+      error "$clock reaches flops in $owner and in $path"
+    }
+  }
+
+  set net [get_nets -quiet $owner/lane_rxclk]
+  if {![llength $net]} {
+    error "$clock: no net $owner/lane_rxclk"
+  }
+  set early_origin ""
+  set late_origin  ""
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![string match "$owner/*" [get_full_name $load]]} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $load] is_hierarchical]} {
+      continue
+    }
+    set early [get_property $load arrival_min_rise]
+    set late  [get_property $load arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "$clock has no arrival at [get_full_name $load]"
+    }
+    if {$early_origin eq "" || $early < $early_origin} {
+      set early_origin $early
+    }
+    if {$late_origin eq "" || $late > $late_origin} {
+      set late_origin $late
+    }
+  }
+  if {$early_origin eq ""} {
+    error "$clock: $owner/lane_rxclk has no load inside $owner"
+  }
+  return [list $early_origin $late_origin \
+    [format "%s/lane_rxclk (%.1f to %.1f ps from the port)" $owner $early_origin $late_origin]]
+}
+
 # ============================================================================
 # Measurement
 # ============================================================================
@@ -69,6 +124,17 @@ foreach clock $clock_names {
     error "$clock reaches no flop"
   }
 
+  # The lane clock limits hold within each partition, so at a level with
+  # partitions they are measured from the partition's clock pin. The
+  # earliest and latest arrivals at its first loads inside stand for the
+  # pin, and the top's port buffers and wire stay out of the figures.
+  set early_origin 0.0
+  set late_origin  0.0
+  set origin_name  "the clock source"
+  if {[string match lane_rxclk* $clock] && [llength $partition_paths]} {
+    lassign [partition_clock_origin $clock $pins] early_origin late_origin origin_name
+  }
+
   set earliest ""
   set latest   ""
   foreach pin $pins {
@@ -77,6 +143,8 @@ foreach clock $clock_names {
     if {![string is double -strict $early] || ![string is double -strict $late]} {
       error "$clock has no arrival at [get_full_name $pin]"
     }
+    set early [expr {$early - $early_origin}]
+    set late  [expr {$late - $late_origin}]
     if {$earliest eq "" || $early < $earliest} {
       set earliest $early
       set earliest_pin [get_full_name $pin]
@@ -96,6 +164,7 @@ foreach clock $clock_names {
 
   puts [format "%-14s %6d %9.1f %9.1f %9.1f %10d %8d  %s" \
     $clock [llength $pins] $earliest $latest $skew $insertion_max $skew_max $verdict]
+  puts [format "%-14s from     %s" "" $origin_name]
   puts [format "%-14s earliest %s" "" $earliest_pin]
   puts [format "%-14s latest   %s" "" $latest_pin]
 }
