@@ -253,20 +253,39 @@ module lane_elastic_buffer #(
   assign write_gray_step = write_gray ^ to_gray(write_lap_next, write_index_next);
   assign read_gray_step  = read_gray ^ to_gray(read_lap_next, read_index_next);
 
+  // A netlist simulation starts every flop at a random value, the reset
+  // synchronizers included, so each side is checked only once its reset
+  // has been seen. These flags load nothing else and are removed in
+  // synthesis.
+  logic write_reset_seen = 1'b0;
+  logic read_reset_seen  = 1'b0;
+
   always @(posedge write_clk) begin
-    if (write_rst_n && write_now) begin
+    if (!write_rst_n) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      read_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge write_clk) begin
+    if (write_reset_seen && write_rst_n && write_now) begin
       write_gray_one_bit: assert ((write_gray_step != '0) && ((write_gray_step & (write_gray_step - pointer_t'(1))) == '0));
     end
   end
 
   always @(posedge read_clk) begin
-    if (read_rst_n && read_now) begin
+    if (read_reset_seen && read_rst_n && read_now) begin
       read_gray_one_bit: assert ((read_gray_step != '0) && ((read_gray_step & (read_gray_step - pointer_t'(1))) == '0));
     end
   end
 
   always @(posedge write_clk) begin
-    if (write_rst_n) begin
+    if (write_reset_seen && write_rst_n) begin
       no_overflow: assert (!(write_valid && buffer_full));
     end
   end
