@@ -103,6 +103,15 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_FLOW) cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/4_2_shift_hold.done
+
+# The top first balances its scan_clk legs, and then repairs shift hold as
+# the partition does
+$(TOP_RESULTS)/4_2_shift_hold.done: $(TOP_RESULTS)/4_cts.odb constraints/dmp_top.sdc \
+                                    flow/common/repair_shift_hold.tcl flow/dmp_top/shift_balance.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/repair_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  SHIFT_BALANCE_TCL=$(CURDIR)/flow/dmp_top/shift_balance.tcl
+	touch $@
 
 # The flow's global route step refuses overflow after its incremental
 # passes. In a trial outline, which keeps some, a script of its own routes

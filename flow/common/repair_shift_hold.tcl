@@ -20,6 +20,11 @@ read_sdc $::env(PROJECT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# A level may first balance its shift clock legs
+if {[info exists ::env(SHIFT_BALANCE_TCL)]} {
+  source $::env(SHIFT_BALANCE_TCL)
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
