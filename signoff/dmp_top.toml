@@ -85,6 +85,25 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 # ============================================================================
+# Registers that synthesis replaces
+# ============================================================================
+
+# The inserted idle is held in a register whose input is the constant idle
+# block, so synthesis replaces it and its copies in the write pool with
+# constants. Its ones (bits 57 to 60 and 65) have no partner in the netlist.
+# The deskew control's stuff lane is recoded from its phase counter.
+[[retimed]]
+registers = ["u_rate_adapter.u_pool.payload[1179]", "u_rate_adapter.u_pool.payload[1180]", "u_rate_adapter.u_pool.payload[1181]",
+             "u_rate_adapter.u_pool.payload[1182]", "u_rate_adapter.u_pool.payload[1187]", "u_rate_adapter.u_pool.payload[1773]",
+             "u_rate_adapter.u_pool.payload[1774]", "u_rate_adapter.u_pool.payload[1775]", "u_rate_adapter.u_pool.payload[1776]",
+             "u_rate_adapter.u_pool.payload[1781]", "u_rate_adapter.u_pool.payload[2367]", "u_rate_adapter.u_pool.payload[2368]",
+             "u_rate_adapter.u_pool.payload[2369]", "u_rate_adapter.u_pool.payload[2370]", "u_rate_adapter.u_pool.payload[2375]",
+             "u_rate_adapter.u_pool.payload[2961]", "u_rate_adapter.u_pool.payload[2962]", "u_rate_adapter.u_pool.payload[2963]",
+             "u_rate_adapter.u_pool.payload[2964]", "u_rate_adapter.u_pool.payload[2969]",
+             "u_deskew_control.flags_stuff_lane[0]", "u_deskew_control.flags_stuff_lane[1]"]
+reason    = "synthesis turns the stored inserted idle into constants and recodes the stuff lane of the deskew flags"
+
+# ============================================================================
 # Inputs the AHB-Lite slave does not read
 # ============================================================================
 

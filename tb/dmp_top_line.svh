@@ -230,13 +230,19 @@ function automatic void frame_start(longint frame);
   base = frame * ROWS;
   for (int lane = 3; lane < 8; lane++) begin
     if (bip_flip_req[lane]) begin
+      longint flip_row;
       bip_flip_req[lane] = 1'b0;
       if (lane == 3)
-        bip_flip_row[base + 60] |= 8'b1 << lane;
+        flip_row = base + 60;
       else if (lane == 7)
-        bip_flip_row[base + 119] |= 8'b1 << lane;
+        flip_row = base + 119;
       else
-        bip_flip_row[base + 717] |= 8'b1 << lane;
+        flip_row = base + 717;
+      // A missing entry reads as the element's default, which a simulator
+      // may start at any value, so it is written before it is read
+      if (!bip_flip_row.exists(flip_row))
+        bip_flip_row[flip_row] = 8'h00;
+      bip_flip_row[flip_row] |= 8'b1 << lane;
     end
   end
 endfunction

@@ -482,6 +482,13 @@ module dmp_top_tb;
     $timeformat(-9, 1, " ns", 12);
     void'($urandom(seed));
 
+    // Resets start high and fall 1 ps later, so that the asynchronous
+    // assert of each reset synchronizer sees an edge whatever value the
+    // simulator gives its flops and nets at time 0
+    core_rst_n = 1'b1;
+    lane_rst_n = 8'hFF;
+    hresetn = 1'b1;
+    #0.001;
     core_rst_n = 1'b0;
     lane_rst_n = 8'h00;
     hresetn = 1'b0;
