@@ -6,9 +6,9 @@ Rainier-DMP Design Review
 ==========
 
 The plan was reviewed against the requirements alone, before design work began, by working
-concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C12 are
-cases found later, when the block buffer, the IR-drop budget, the AHB reset, the registers, the top's placement and its clock and
-ports were worked out in detail, and they are kept in the same form. Each fix is part of the specification. The table gives
+concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C14 are
+cases found later, when the block buffer, the IR-drop budget, the AHB reset, the registers, the top's placement, its clock and
+ports, its scan clock and its gate-level simulation were worked out in detail, and they are kept in the same form. Each fix is part of the specification. The table gives
 the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 The run names are those of the specification, section 10.2.
 
@@ -237,3 +237,24 @@ still predicted. The figures are in the specification, sections 11 and 12.
        to it.
      - Sessions on R13's clock tree database with placement-estimated wires: 29 ps at the AO22,
        119 ps at the inverter, 125 ps at the buffer. Not yet through a whole run.
+   * - C13
+     - In shift the ten ``scan_clk`` legs (the two clock muxes' scan inputs and the eight
+       partition buffers) reached their loads 498 to 947 ps after the port. Shift hold from the
+       partitions' status pins into the top's flops then missed by up to 328.6 ps on R13's clock
+       tree database, and the hold repair needed 6,463 buffers (1.2% of the area).
+     - medium
+     - A step after the clock tree delays every leg to the latest one with strong buffers, from
+       the partition view's own ``scan_clk`` latency, before the shift hold repair
+       (``flow/dmp_top/shift_balance.tcl``).
+     - On R13's clock tree database the legs then lie within 990 to 1,002 ps, the repair starts
+       from -69.1 ps and inserts 2,281 buffers.
+   * - C14
+     - The line errors run failed in gate-level simulation of run R12 from every start. The
+       bench read a missing entry of its BIP flip table, whose value a simulator may start at all
+       ones, and so flipped client bits in every lane. Its resets also fell at time 0, where a
+       simulator that starts the net low sees no edge.
+     - low
+     - The bench writes the entry before it ORs a lane into it, and its resets start high and
+       fall at 1 ps.
+     - All ten top runs at seeds 1 and 2 from zero, all-ones and random starts (RTL, assertions
+       on). Not yet repeated on a netlist.

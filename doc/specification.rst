@@ -1731,12 +1731,26 @@ results are listed below.
      - 178.29 mW on the workload's activity, static drop 1.54% on VDD and 1.60% on VSS, fed at
        the 39 M7 supply pin shapes of each net (estimates, since the partitions and banks count
        only with their stated power).
+   * - equiv
+     - pass
+     - The routed netlist equals the RTL with ``scan_en`` held at 0.
+   * - rtl
+     - fail
+     - 45 next states and 20 bank write data pins differ, all behind 22 registers that synthesis
+       replaces with constants or recodes, listed under ``[[retimed]]`` since. Not yet run again.
+   * - gatesim
+     - fail
+     - 18 of 20 pass. The line errors run failed from every start on a fault of the bench
+       (review row C14), since fixed. Not yet run again on a netlist.
    * - clocks, sdc, constrained, exceptions, routing, levels
      - not finished
-     - Still running 95 minutes into their groups when the run was recorded.
-   * - equiv, rtl, gatesim, drc, lvs
+     - Still running in two runs of their own when each ended.
+   * - drc, lvs
      - not run
-     - Not run on this database. The router left 3,377 shorts, so DRC and LVS cannot pass.
+     - The router left 3,377 shorts, so DRC and LVS cannot pass.
+
+The top's scan shift simulation passes on R12's netlist through its 18 chains (17,528 shift
+cycles, 39,560 scan flops).
 
 Run R13 took the RTL with the register fix through a global route in the same outline. hclk passes
 there by 242.5 ps, core_clk misses by 2,742 ps and the route keeps 516 overflowed tracks.

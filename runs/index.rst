@@ -144,6 +144,25 @@ gives another.
      - 516 (first route)
      - not routed
      - 38,314 with partitions
+   * - R15
+     - dmp_top
+     - frozen RTL (commit c7a9ad8) through placement, clock tree, shift balance and hold, global
+       route in the trial outline
+     - core_clk -3,063.4, hclk +235.6, lane clocks -352.0 (``scan_out``) at global route
+     - -7,450.8
+     - +6.1
+     - 735
+     - not run
+     - 38,258 with partitions
+   * - R16
+     - dmp_lane
+     - commit 59bb0a9 routed, GDS, views, sign-off (FAIL on record only)
+     - +2.7 worst over both clocks (sign-off, SS)
+     - 0
+     - func and shift +4.6 at FF
+     - 0
+     - 0
+     - 1,631 cells, 59.00 um square
 
 The records are:
 
@@ -160,3 +179,5 @@ The records are:
 - R11 dmp_lane rebuilt and signed off again
 - R12 dmp_top detailed route, GDS and sign-off of the trial
 - R13 dmp_top with the banks at the east end and a scan clock trunk (trial)
+- R15 dmp_top with the scan clock legs balanced, through global route (trial)
+- R16 dmp_lane rebuilt at commit 59bb0a9 and signed off

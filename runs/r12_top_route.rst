@@ -142,7 +142,48 @@ The results are listed below.
    * - Hand-off LEF check
      - pass
 
-5 What follows
+5 Later checks on R12
+=====================
+
+Equivalence, the RTL check, gate-level simulation and the top's scan shift simulation were run on
+R12's netlists in a later session, with the configuration of commit 7123028. The first gate-level
+run failed all 20 items at 0 ns on an assertion of the partition's elastic buffer, which the
+partition's RTL model keeps in the top's netlist simulation and which fired before the lane reset.
+Since commit c7a9ad8 each side's assertions wait for a reset of that side, and the second run gave
+the lines below::
+
+    PASS  equiv        6 of 7 items passed      (only: the pending row, since removed)
+          note: compared with scan_en held at 0
+    FAIL  rtl          4 of 6 items passed, 2905 s
+          fail next state: 45 registers differ; wdata_in[57] to [60] of the banks differ (20 pins)
+    FAIL  gatesim      18 of 20 items passed, 975 s
+          fail test=line_errors on files.synth and on the final netlist, from all four starts
+    SCAN SHIFT PASS  18 chains, 17,528 shift cycles, 39,560 scan flops on chains
+
+Every register that the RTL check named lies behind 22 RTL registers that have no partner in the
+netlist. Synthesis turns the stored inserted idle of the write pool into constants (bits 57 to 60
+and 65 of the idle block in slots 1 to 4) and recodes the stuff lane of the deskew flags. They are
+now listed under ``[[retimed]]`` with that reason. The check was started again with them listed,
+but the machine stopped before it ended, so it has no result here.
+
+The line errors run failed in the netlists from every start, with blocks of the wrong client in
+slots and lost blocks from 6,064 ns. The RTL bench fails the same way when started from all ones
+(``+verilator+rand+reset+1``), so the netlists were not at fault. A missing entry of the bench's
+BIP flip table read as all ones, and the bench then flipped a bit in every lane's word of that
+row, client data included. The bench now writes the entry before it ORs a lane into it, and its
+resets start high and fall at 1 ps, so that each reset synchronizer's asynchronous assert sees an
+edge from any start. All ten runs then pass at seeds 1 and 2 from zero, all-ones and random
+starts with assertions on, and at seeds 1 to 3 from random starts with assertions off. R12's
+databases were no longer held, so gate-level simulation was not repeated on its netlists.
+
+The scan shift simulation leaves out 50 ``DFFASRHQNx1`` flops, the reset synchronizers' stages,
+which have no scan twin. The clock report now measures each lane clock from its partition's
+``lane_rxclk`` pin, as its limit is stated, and gives 199.1 to 268.6 ps of insertion and 63.7 to
+64.2 ps of skew in the eight partitions (pass). core_clk is unchanged (519.3 to 704.1 ps, skew
+184.8 ps). The clocks, SDC, constrained and exception checks and the routing and levels checks
+were started again in groups of their own, and had not finished when the machine stopped.
+
+6 What follows
 ==============
 
 The trial confirms that every miss of the top comes back to its size and the write pool's

@@ -13,20 +13,23 @@ times, and the top `dmp_top` with the core pipeline, the block buffer and the AH
 orange on the east edge with its pins facing the logic, lane pins on the lower west edge, where the
 dense strip holds the delay cells of the lane inputs.*
 
-**The design is not signed off.** The lane partition is signed off: its whole sign-off passes on the
-routed partition, rebuilt in run R11 with the figures of run R6. The top's RTL passes every bench
+**The design is not signed off.** RTL freeze is declared at commit c7a9ad8. The lane partition
+passed its whole sign-off in runs R6 and R11, and its rebuild at the frozen RTL (run R16) passes
+every check but the record, whose wire length came out 2.6% under R11's and is now updated. The top's RTL passes every bench
 run and meets its throughput and 12-cycle bound, but its logic is about five times its cell limit
 of 40,000 (three times the 60,000 allowed at synthesis), and its write pool's one-cycle matching
 loop is about 1.5 ns deep before any wire (run R8). The top is therefore built only as a trial, in
 an outline grown to Q = 210.60 um (`TRIAL_Q` in its flow configuration). Run R12 took the trial
 through detailed routing (two router passes, 25,541 markers left, 3,377 of them shorts), a GDS with
 the partitions merged, hand-off views and most of sign-off: core_clk misses setup by 3.3 ns at SS,
-and its placement, grid, power, IR-drop, crossing and structure checks pass. Run R13 placed the RTL of this commit with the
-banks moved and a scan clock trunk, and cut the global-route overflow from 1,947 to 516.
+and its placement, grid, power, IR-drop, crossing and structure checks pass. Run R13 placed the RTL with the
+banks moved and a scan clock trunk, and cut the global-route overflow from 1,947 to 516. Run R15
+took the frozen RTL through global route with the scan clock legs balanced (overflow 735, core_clk
+-3,063 ps, no slew violation at the clock muxes).
 
 Figures below come from runs R6 and R11 (flow and sign-off of the partition, RTL unchanged since
 commit b327c78, flow of commit 627319c), run R12 (the top's trial routed and signed off, RTL of
-commit 29f1754), run R13 (the top's trial through global route, RTL of this commit) and the CI
+commit 29f1754), run R13 (the top's trial through global route, RTL of commit d2d43b1), run R15 (the same at the frozen RTL of commit c7a9ad8), run R16 (the partition at commit 59bb0a9) and the CI
 rehearsal of commit 41ebb65 (RTL and bench of this commit), unless a row names another run.
 
 ## Targets and results
@@ -40,7 +43,7 @@ The requirements' targets are listed below against what has been measured.
 | Setup and hold, dmp_top | 0 ps | trial in a grown outline, sign-off of the routed trial (R12, RTL of 29f1754): core_clk setup -3,309 ps at SS, -1,484 ps at FF; scan_out ports of lanes 0 to 3 -246 ps; hold -37 ps (func, 2 endpoints) and -271 ps (shift, 1,441 endpoints) at SS. After the global route of R13 (RTL of this commit): core_clk -2,742 ps, hclk +242.5 ps, hold +1.7 ps at FF | runs R12, R13 |
 | SLVT share | 35% | 23.2% (dmp_lane); 14.0% over both levels on the routed trial | runs R6, R11, R12, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | 112 to 159 ps, 47 ps inside dmp_lane; on the top's trial, 639 to 715 ps at the top's flops and 473 to 532 ps at the partition pins (R13, global route), missed in the grown outline; 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R6, R13, R5 |
-| lane_rxclk insertion, skew | 350 ps, 80 ps | 211 to 277 ps, 66 ps | runs R6, R11, own script |
+| lane_rxclk insertion, skew | 350 ps, 80 ps | 211 to 277 ps, 66 ps; 199 to 269 ps, 64 ps in each partition of the top's routed trial | runs R6, R11, R12, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 17.6 ps and 8.4 ps, 122.7 ps | runs R6, R11, own script |
 | Elastic-buffer read path into core flops | 800 ps | 323.2 ps | runs R6, R11, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.42% in dmp_lane; 1.54% (VDD) and 1.60% (VSS) at the top's routed trial, fed at its M7 supply pins (estimate) | runs R6, R11, R12 |
@@ -83,10 +86,11 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   derived outline), hold on two func and 1,441 shift endpoints at SS (-37 and -271 ps), and 5,991
   slew violations, the worst on `test_mode` (4,365 ps), since R12's database predates the
   `test_mode` tree. The macro check finds the partition's LEF changed since R10 was placed.
-  Power (178.3 mW, estimate) and static IR drop (1.54% and 1.60%) pass. The clock, SDC, routing and
-  levels checks did not finish in the run's time, and equivalence and gate-level simulation were
-  not run on it.
-- The top's trial through global route of this commit's RTL (run R13): the global route keeps 516
+  Power (178.3 mW, estimate) and static IR drop (1.54% and 1.60%) pass. Equivalence passes and
+  the top's scan shift simulation passes through its 18 chains. The RTL check found 22 registers
+  that synthesis replaces, listed since and not rerun. The clock, SDC, routing and levels checks
+  did not finish in two runs.
+- The top's trial through global route of commit d2d43b1 (run R13): the global route keeps 516
   overflowed tracks, core_clk reaches the top's flops at up to 715 ps (600 ps target), and 20 slew
   violations are left, the worst at the core_clk mux's select (455 ps), which the clock tree step
   now places at the tap (review row C12, judged on R13's database only).
@@ -107,8 +111,11 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   partition, from its pin, passes). The SLVT share over both levels is 14.0%. The four-state check
   runs on the top only through a Yosys netlist, because Icarus does not elaborate several core
   units. The scan shift simulation of the top was not run on R12.
-- RTL freeze is not declared, because the top's RTL must still change for its size and its
-  core_clk loop.
+- RTL freeze is declared at commit c7a9ad8. Later RTL changes need a reason from a report, a
+  review or a failing test. The top's size and its core_clk loop are such reasons, and both stay
+  open after three attempts each. The top's netlists pass gate-level simulation on the synthesized
+  netlist of run R15 (all ten runs from four starts); the line errors run had failed on R12's
+  netlists from a fault of the bench, since fixed (review row C14).
 
 A weakness noted and left alone: client streams are not scrambled, so a long run of identical
 blocks (64 or more idles) shows valid sync headers at a wrong offset and block lock can take it.
