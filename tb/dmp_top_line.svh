@@ -43,6 +43,7 @@ logic [63:0]  bip_sum        [8];
 logic [7:0]   bip_last       [8];
 int           fas_bad        [8];
 bit           bip_flip_req   [8];
+bit           bip_flip_stuff [8];
 logic [7:0]   bip_flip_row   [longint];
 
 logic [191:0] client_bits    [8];
@@ -226,8 +227,14 @@ function automatic void frame_start(longint frame);
     bip_sum[lane] = 64'h0;
   end
 
-  // Bit errors go only into words that the receiver discards
+  // Bit errors go only into words that the receiver discards. Lanes 0 to 2
+  // carry neither fixed stuff nor unchecked Cm fields, so their error goes
+  // into the first GMP stuff chunk of the frame.
   base = frame * ROWS;
+  for (int lane = 0; lane < 3; lane++) begin
+    bip_flip_stuff[lane] = bip_flip_req[lane];
+    bip_flip_req[lane] = 1'b0;
+  end
   for (int lane = 3; lane < 8; lane++) begin
     if (bip_flip_req[lane]) begin
       longint flip_row;
@@ -258,8 +265,10 @@ function automatic void make_row();
   int          t;
   int          index;
   int          k;
+  logic [7:0]  stuff_flip;
 
   frame = rows_made / ROWS;
+  stuff_flip = 8'h00;
   row = int'(rows_made % ROWS);
 
   if (row == 0) begin
@@ -288,12 +297,21 @@ function automatic void make_row();
         index = slot_chunk / 80;
         if (ts_client[t] >= 0 && gmp_data(t, index, int'(cm_current[t])))
           word[lane] = client_chunk(ts_client[t]);
+        else if (bip_flip_stuff[lane])
+          stuff_flip[lane] = 1'b1;
       end
     end
   end
 
   for (int lane = 0; lane < 8; lane++)
     bip_sum[lane] ^= word[lane];
+
+  for (int lane = 0; lane < 8; lane++) begin
+    if (stuff_flip[lane]) begin
+      word[lane][0] = ~word[lane][0];
+      bip_flip_stuff[lane] = 1'b0;
+    end
+  end
 
   if (bip_flip_row.exists(rows_made)) begin
     for (int lane = 0; lane < 8; lane++)
@@ -377,6 +395,7 @@ function automatic void line_setup(longint first_frame, int lead_words, int skew
     bip_last[lane] = 8'h0;
     fas_bad[lane] = 0;
     bip_flip_req[lane] = 1'b0;
+    bip_flip_stuff[lane] = 1'b0;
   end
 
   rows_made = first_frame * ROWS;

@@ -444,9 +444,10 @@ task automatic test_line_errors();
       ts_bad_range = t;
   end
 
-  // Errors in words that carry no client data
-  bip_flip_req[3] = 1'b1;
-  bip_flip_req[5] = 1'b1;
+  // Errors in words that carry no client data: one on every lane, then a
+  // second one on lane 3, so each lane's count must step by exactly one
+  for (int i = 0; i < 8; i++)
+    bip_flip_req[i] = 1'b1;
   cm_error_req[ts_bad_halves] = 1;
   cm_error_req[ts_bad_range] = 2;
   core_cycles(FRAME_CYCLES + 200);
@@ -459,10 +460,8 @@ task automatic test_line_errors();
   for (int i = 0; i < 8; i++) begin
     if (lane_logical[i] == 3)
       reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'd2, 32'hFFFF);
-    else if (lane_logical[i] == 5)
-      reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'd1, 32'hFFFF);
     else
-      reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'd0, 32'hFFFF);
+      reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'd1, 32'hFFFF);
   end
   reg_expect(REG_CM_ERR, 32'd2, 32'hFFFF);
   reg_expect(REG_UNDERFLOW, 32'd0, 32'hFFFF);
