@@ -257,7 +257,7 @@ given in the specification, section 12.
        slew and the macro check.
    * - RTL
      - Every top bench run passes, and every block meets the 12-cycle bound. The top's mutant check
-       catches 26 of 30 mutants. RTL freeze is not declared.
+       catches 26 of 30 mutants. RTL freeze is declared at commit c7a9ad8.
 
 The hand-off views of section 6 are signed off for the partition only. The top's views and hand-off LEF (``make top-views``, ``make top-handoff-check``) were written
 from the routed trial of run R12, whose outline is grown and whose route is not clean, and the

@@ -1754,3 +1754,15 @@ cycles, 39,560 scan flops).
 
 Run R13 took the RTL with the register fix through a global route in the same outline. hclk passes
 there by 242.5 ps, core_clk misses by 2,742 ps and the route keeps 516 overflowed tracks.
+Run R15 took the frozen RTL the same way, with the scan clock legs balanced before the shift hold
+repair (review row C13). core_clk misses by 3,063 ps, hclk passes by 235.6 ps, hold passes by 6.1
+ps, the route keeps 735 overflowed tracks and no slew violation is left at the clock muxes.
+
+12.5 RTL freeze
+---------------
+
+RTL freeze is declared at commit c7a9ad8. Every bench run of both levels passes there, and the
+partition rebuilt at that RTL (run R16) passes every sign-off check except the record, whose
+figures were then updated. The top's size and its core_clk setup miss on the write pool remain
+open after three attempts each. A later RTL change needs a reason from a report, a review row or
+a failing test.
