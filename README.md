@@ -117,6 +117,16 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   netlist of run R15 (all ten runs from four starts); the line errors run had failed on R12's
   netlists from a fault of the bench, since fixed (review row C14).
 
+- Surviving mutants without a better test yet. The line errors run now checks every lane's BIP
+  count, which catches the control mutant that changed one lane's count step. Of the others, two
+  in the elastic buffer's pointer logic (top 7, lane 3) differ only once the buffer overflows,
+  which fires the RTL's own overflow assertion, so no passing run can show them. The pacing sum
+  mutant (top 14) was argued unreachable and a lane reset synchronizer mutant (top 18) likely
+  equivalent, neither proved. Three need tests still to be written: a spurious full of lane 3's
+  elastic buffer (top 1, seen only with the core clock stalled), lane 7's core-side reset delayed
+  by a cycle (top 94), and an entry clock gate's test enable stuck at 0 (lane 5, seen only with
+  unread words when test_mode rises).
+
 A weakness noted and left alone: client streams are not scrambled, so a long run of identical
 blocks (64 or more idles) shows valid sync headers at a wrong offset and block lock can take it.
 
