@@ -52,7 +52,7 @@ The requirements' targets are listed below against what has been measured.
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run (longest pool wait 4 cycles) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers, LVS passes; top: 25,541 router markers (3,377 shorts) after two router passes, deck and LVS not run | runs R6, R11, R12 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 98.9%; dmp_top 99.2% and 98.3% | sign-off |
-| Mutants caught | 85% and 70% | dmp_lane 28 of 30, 20 of 20; dmp_top 26 of 30 (86.7%), 18 of 20 | sign-off |
+| Mutants caught | 85% and 70% | dmp_lane 28 of 30, 20 of 20; dmp_top 26 of 30 (86.7%), 19 of 20 (CI rehearsal of commit afecc30) | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,093 | runs R6, R11 |
 | Cells, dmp_top | 40,000 (60,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops (R13, RTL of this commit); 175,750 as sign-off counts them (R10 netlist, routed in R12) | runs R12, R13 |
 
