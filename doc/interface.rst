@@ -951,3 +951,10 @@ word is delivered. Either reset holds both elastic-buffer pointers at zero until
 released, and the core side then drops words until the first marker. In the first cycle after the
 core-side reset ends, ``dsk_rd_en`` is taken if ``dsk_ready`` is 1. In the first lane cycle after the
 lane-side reset ends, the word on ``lane_rxdata`` is taken into the aligner.
+
+10.4 Test mode
+--------------
+
+While ``test_mode`` is 1 the partition runs on ``scan_clk`` with every clock gate open, so a word that
+the core side has not seen in the elastic buffer when ``test_mode`` rises is overwritten at the first
+``scan_clk`` edge and never appears on ``dsk_rdata``.

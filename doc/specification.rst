@@ -1177,9 +1177,11 @@ location, with a lockup latch wherever a chain passes from one clock tree to ano
 on the first stage of a synchronizer.
 
 Clock gates are ``ICGx*`` cells behind a wrapper, with their test enable on ``test_mode``, so they
-are open in ``shift``. The clock muxes select ``scan_clk`` when ``test_mode`` is 1. Shift is timed at
-10 ns with 8 ps of hold uncertainty. A scan shift simulation pushes a pattern through each chain at
-both levels.
+are open in ``shift``. The clock muxes select ``scan_clk`` when ``test_mode`` is 1. An open gate
+passes every edge, so while ``test_mode`` is 1 each elastic-buffer entry is loaded on every
+``scan_clk`` edge, and the words that the buffer holds when ``test_mode`` rises are overwritten at
+the first edge. Shift is timed at 10 ns with 8 ps of hold uncertainty. A scan shift simulation
+pushes a pattern through each chain at both levels.
 
 ``scan_en`` reaches about 20,000 scan flops at the top. Before the placement repair, the flow splits
 its net by location into groups of at most 24 loads, with one buffer at the centre of each group,
