@@ -1255,7 +1255,9 @@ The partition has a separate testbench for coverage and mutants at its level. It
 aligner at all 64 offsets, lock and loss of lock, the BIP check, the pair reset of the elastic
 buffer, and a test that steps the Gray pointers through a full cycle at the chosen depth and checks
 that one bit changes at each step. Its lane_reset run checks that a lane reset alone ends running
-and that the partition parks again on the first marker written after the release.
+and that the partition parks again on the first marker written after the release. Its resets run
+also writes words into the elastic buffer while ``core_clk`` is stopped, gives one ``scan_clk`` edge
+with ``test_mode`` at 1, and checks that none of those words is read from the deskew RAM.
 
 10.3 Assertions and other checks
 --------------------------------

@@ -15,6 +15,14 @@ module dmp_lane_tb;
   // Lock and status reach core_clk within a few lane and core cycles
   localparam real         STATUS_NS   = 40.0;
 
+  // Unread words that raise dsk_ready
+  localparam int          READY_WORDS = 4;
+
+  // Words written into the elastic buffer with core_clk stopped. Test mode
+  // writes one more, and the writer sees the reads that follow three lane
+  // cycles late, so the 24 entries must keep room for those writes.
+  localparam int          HELD_WORDS  = 18;
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -99,6 +107,10 @@ module dmp_lane_tb;
   longint      fresh_row     = 0;
   longint      resync_low    = -1;
   longint      resync_high   = -1;
+  bit          lane_clock_held = 1'b0;
+  bit          core_clock_held = 1'b0;
+  bit          capture_reads = 1'b0;
+  logic [63:0] captured_words [$];
 
   longint      rows_made     = 253 * ROWS;
   longint      lane_row      = 254 * ROWS - 60;
@@ -135,7 +147,8 @@ module dmp_lane_tb;
     wait (config_done);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || !core_clock_held)
+        core_clk = ~core_clk;
     end
   end
 
@@ -145,7 +158,8 @@ module dmp_lane_tb;
     #0.29;
     forever begin
       #(lane_period / 2.0);
-      lane_rxclk = ~lane_rxclk;
+      if (lane_rxclk || !lane_clock_held)
+        lane_rxclk = ~lane_rxclk;
     end
   end
 
@@ -252,7 +266,9 @@ module dmp_lane_tb;
 
     // Read data of the previous cycle's strobe
     if (check_pending) begin
-      if (dsk_rdata != word_ring[int'(expect_row % RING)])
+      if (capture_reads)
+        captured_words.push_back(dsk_rdata);
+      else if (dsk_rdata != word_ring[int'(expect_row % RING)])
         check_fail($sformatf("deskew read of row %0d (frame %0d row %0d) returned %h, expected %h", expect_row,
                              expect_row / ROWS, expect_row % ROWS, dsk_rdata, word_ring[int'(expect_row % RING)]));
       expect_row++;
@@ -422,6 +438,80 @@ module dmp_lane_tb;
     expect_parked(what);
   endtask
 
+  // Words written into the elastic buffer while core_clk is stopped are
+  // not seen by the core side, and one scan_clk edge in test mode then
+  // overwrites every entry. None of them may reach dsk_rdata.
+  task automatic held_through_test_mode(input int stop_row, input string what);
+    longint first_row;
+    longint held_row;
+    int     left_words;
+    int     waited;
+
+    // Lane stopped, elastic buffer drained
+    do begin
+      @(posedge lane_rxclk);
+      #0.1;
+    end while (lane_row % ROWS != stop_row);
+    lane_clock_held = 1'b1;
+    core_cycles(32);
+    read_on = 1'b0;
+    core_cycles(8);
+    left_words = READY_WORDS - 1;
+    expect_flags(left_words, what);
+
+    // Core stopped, words written
+    core_clock_held = 1'b1;
+    #(2.0 * core_period);
+    lane_clock_held = 1'b0;
+    repeat (HELD_WORDS)
+      @(posedge lane_rxclk);
+    lane_clock_held = 1'b1;
+    #(2.0 * lane_period);
+
+    // Both functional clocks are low while test_mode changes, so the clock
+    // muxes switch cleanly. scan_en stays 0, so the netlist's scan flops
+    // take their functional inputs as the RTL does.
+    @(negedge scan_clk);
+    #1.0;
+    test_mode = 1'b1;
+    @(negedge scan_clk);
+    #1.0;
+    test_mode = 1'b0;
+
+    // Reads after test mode
+    first_row = expect_row;
+    captured_words.delete();
+    capture_reads = 1'b1;
+    core_clock_held = 1'b0;
+    lane_clock_held = 1'b0;
+    read_on = 1'b1;
+    waited = 0;
+    while (captured_words.size() < left_words + HELD_WORDS + 8 && waited < 400) begin
+      core_cycles(4);
+      waited += 4;
+    end
+    read_on = 1'b0;
+    core_cycles(4);
+    capture_reads = 1'b0;
+
+    // Words left in the RAM, then none of the held words
+    if (captured_words.size() < left_words + HELD_WORDS + 8) begin
+      check_fail($sformatf("%s: %0d words read after test mode", what, captured_words.size()));
+    end else begin
+      for (int i = 0; i < left_words; i++)
+        if (captured_words[i] != word_ring[int'((first_row + i) % RING)])
+          check_fail($sformatf("%s: word %0d left in the deskew RAM read as %h, expected row %0d", what, i,
+                               captured_words[i], first_row + i));
+      for (int i = left_words; i < captured_words.size(); i++)
+        for (int held = 0; held < HELD_WORDS; held++) begin
+          held_row = first_row + left_words + held;
+          if (captured_words[i] == word_ring[int'(held_row % RING)])
+            check_fail($sformatf("%s: row %0d, held in the elastic buffer through test mode, read as word %0d", what,
+                                 held_row, i));
+        end
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -506,6 +596,19 @@ module dmp_lane_tb;
     expect_lock(first_frame, "lane reset");
     expect_parked("lane reset");
     read_words(ROWS / 2, "lane reset");
+
+    // Test mode with words held, then a lane reset. The second pass stops
+    // twelve words later in the frame, so that other elastic-buffer entries
+    // hold the words.
+    for (int pass = 1; pass <= 2; pass++) begin
+      held_through_test_mode(ROWS / 2 + 12 * pass, $sformatf("test mode %0d", pass));
+      lane_reset_to_marker(12, -1, first_frame);
+      core_cycles(16);
+      realign();
+      expect_lock(first_frame, $sformatf("test mode %0d", pass));
+      expect_parked($sformatf("test mode %0d", pass));
+      read_words(ROWS / 2, $sformatf("test mode %0d", pass));
+    end
   endtask
 
   task automatic test_overflow();
