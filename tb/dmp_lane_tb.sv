@@ -801,6 +801,11 @@ module dmp_lane_tb;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
 
+    // Resets fall after time 0, so that each synchronizer's asynchronous
+    // assert sees an edge from any start
+    lane_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    #0.001;
     lane_rst_n = 1'b0;
     core_rst_n = 1'b0;
     scan_en = 1'b0;
