@@ -1252,9 +1252,10 @@ less. Its runs are listed below.
      - The outcomes of the interface specification, sections 6 to 8.
 
 The partition has a separate testbench for coverage and mutants at its level. It covers the word
-aligner at all 64 offsets, lock and loss of lock, the BIP check, the pair reset of the elastic
-buffer, and a test that steps the Gray pointers through a full cycle at the chosen depth and checks
-that one bit changes at each step. Its lane_reset run checks that a lane reset alone ends running
+aligner at all 64 offsets, lock and loss of lock, the BIP check and the pair reset of the elastic
+buffer. It has no run of its own for the Gray pointers. The elastic buffer's assertions check that
+exactly one bit of each pointer changes at every step, and every run that carries traffic takes the
+pointers through many full cycles at the chosen depth. Its lane_reset run checks that a lane reset alone ends running
 and that the partition parks again on the first marker written after the release. Its resets run
 also writes words into the elastic buffer while ``core_clk`` is stopped, gives one ``scan_clk`` edge
 with ``test_mode`` at 1, and checks that none of those words is read from the deskew RAM.
