@@ -6,9 +6,9 @@ Rainier-DMP Design Review
 ==========
 
 The plan was reviewed against the requirements alone, before design work began, by working
-concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C14 are
+concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C15 are
 cases found later, when the block buffer, the IR-drop budget, the AHB reset, the registers, the top's placement, its clock and
-ports, its scan clock and its gate-level simulation were worked out in detail, and they are kept in the same form. Each fix is part of the specification. The table gives
+ports, its scan clock and the gate-level and random-start simulations were worked out in detail, and they are kept in the same form. Each fix is part of the specification. The table gives
 the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 The run names are those of the specification, section 10.2.
 
@@ -258,3 +258,11 @@ still predicted. The figures are in the specification, sections 11 and 12.
        fall at 1 ps.
      - All ten top runs at seeds 1 and 2 from zero, all-ones and random starts (RTL, assertions
        on). Not yet repeated on a netlist.
+   * - C15
+     - The partition bench's resets run failed at 1.2 ns from a random start at Verilator seeds
+       3, 7, 13 and 16 (status outputs high during the core reset), because its resets also fell
+       at time 0.
+     - low
+     - The partition bench's resets start high and fall at 1 ps, as the top bench's do (C14).
+     - All seven partition runs at seeds 1, 3, 7, 13 and 16 from zero, all-ones and random
+       starts (RTL).
