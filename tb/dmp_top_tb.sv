@@ -101,12 +101,20 @@ module dmp_top_tb;
   // Clocks
   // ==========================================================================
 
+  // A held clock misses its rising edges and keeps its phase
+  bit core_clock_held  = 1'b0;
+  bit lane_clocks_held = 1'b0;
+
   initial begin
+    bit rise;
+
     core_clk = 1'b0;
+    rise = 1'b1;
     wait (config_done);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_clk = rise && !core_clock_held;
+      rise = !rise;
     end
   end
 
@@ -132,12 +140,16 @@ module dmp_top_tb;
   for (genvar i = 0; i < 8; i++) begin : g_lane
     initial begin
       realtime next_edge;
+      bit      rise;
+
       lane_rxclk[i] = 1'b0;
+      rise = 1'b1;
       wait (config_done);
       next_edge = lane_phase[i];
       forever begin
         #(next_edge - $realtime);
-        lane_rxclk[i] = ~lane_rxclk[i];
+        lane_rxclk[i] = rise && !lane_clocks_held;
+        rise = !rise;
         next_edge = next_edge + lane_period / 2.0;
       end
     end

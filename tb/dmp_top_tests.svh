@@ -230,12 +230,55 @@ task automatic test_cal_switch();
 endtask
 
 // ============================================================================
+// Core clock stalls
+// ============================================================================
+
+// The lanes write on while core_clk is held, so each elastic buffer holds up
+// to 21 words, the stalled ones on top of the four at most that wait in it.
+// Holding the lanes for as long afterwards takes the added rows out of the
+// deskew RAMs again. At 0 ppm only the backlog flag would drain them, and a
+// long flag at full load deletes idles until the small clients run empty.
+// Stalls start 101 words apart, 5 more than two laps of the 48 pointer codes,
+// so twelve of them stop the read pointer within five codes of any position.
+localparam int STALL_WORDS   = 17;
+localparam int STALL_DRAIN   = 8;
+localparam int STALL_SPACING = 101;
+
+task automatic stall_core_clock(input int stalls);
+  for (int n = 0; n < stalls; n++) begin
+    @(posedge lane_rxclk[0]);
+    #0.05;
+    core_clock_held = 1'b1;
+    repeat (STALL_WORDS)
+      @(posedge lane_rxclk[0]);
+    #0.05;
+    core_clock_held = 1'b0;
+
+    repeat (STALL_DRAIN)
+      @(posedge lane_rxclk[0]);
+    #0.05;
+    lane_clocks_held = 1'b1;
+    #(STALL_WORDS * lane_period);
+    lane_clocks_held = 1'b0;
+
+    repeat (STALL_SPACING - STALL_WORDS - STALL_DRAIN - 1)
+      @(posedge lane_rxclk[0]);
+  end
+endtask
+
+// ============================================================================
 // Core reset alone
 // ============================================================================
 
 task automatic test_reset_core();
   start_traffic("core reset");
   core_cycles(2000);
+
+  // Core clock stalls, then the reset
+  stall_core_clock(12);
+  core_cycles(FRAME_CYCLES + 300);
+  expect_status_running();
+  expect_clean_counters();
 
   take_snapshot();
   set_disturbed(client_mask);
