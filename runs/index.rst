@@ -163,6 +163,16 @@ gives another.
      - 0
      - 0
      - 1,631 cells, 59.00 um square
+   * - R17
+     - dmp_lane
+     - rebuilt from a clean folder (RTL c7a9ad8, flow of R16): routed, GDS, views, sign-off
+       (PASS) and own checks (pass)
+     - +2.7 worst over both clocks (sign-off, SS)
+     - 0
+     - func and shift +4.6 at FF
+     - 0
+     - 0
+     - 1,631 cells, 59.00 um square
 
 The records are:
 
@@ -181,3 +191,4 @@ The records are:
 - R13 dmp_top with the banks at the east end and a scan clock trunk (trial)
 - R15 dmp_top with the scan clock legs balanced, through global route (trial)
 - R16 dmp_lane rebuilt at commit 59bb0a9 and signed off
+- R17 dmp_lane rebuilt from a clean folder, SIGNOFF PASS
