@@ -14,8 +14,8 @@ orange on the east edge with its pins facing the logic, lane pins on the lower w
 dense strip holds the delay cells of the lane inputs.*
 
 **The design is not signed off.** RTL freeze is declared at commit c7a9ad8. The lane partition
-passed its whole sign-off in runs R6 and R11, and its rebuild at the frozen RTL (run R16) passes
-every check but the record, whose wire length came out 2.6% under R11's and is now updated. The top's RTL passes every bench
+is signed off: rebuilt at the frozen RTL from an empty build folder (run R17), it gives SIGNOFF PASS
+and passes every one of the project's own checks. The top's RTL passes every bench
 run and meets its throughput and 12-cycle bound, but its logic is about five times its cell limit
 of 40,000 (three times the 60,000 allowed at synthesis), and its write pool's one-cycle matching
 loop is about 1.5 ns deep before any wire (run R8). The top is therefore built only as a trial, in
@@ -29,7 +29,7 @@ took the frozen RTL through global route with the scan clock legs balanced (over
 
 Figures below come from runs R6 and R11 (flow and sign-off of the partition, RTL unchanged since
 commit b327c78, flow of commit 627319c), run R12 (the top's trial routed and signed off, RTL of
-commit 29f1754), run R13 (the top's trial through global route, RTL of commit d2d43b1), run R15 (the same at the frozen RTL of commit c7a9ad8), run R16 (the partition at commit 59bb0a9) and the CI
+commit 29f1754), run R13 (the top's trial through global route, RTL of commit d2d43b1), run R15 (the same at the frozen RTL of commit c7a9ad8), run R17 (the partition rebuilt and signed off from a clean folder, sources of commit 1f6f9f7) and the CI
 rehearsal of commit 41ebb65 (RTL and bench of this commit), unless a row names another run.
 
 ## Targets and results
@@ -38,22 +38,22 @@ The requirements' targets are listed below against what has been measured.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, dmp_lane, SS with OCV | 0 ps | +13.6 ps func, +683.8 ps shift (sign-off) | runs R6, R11 |
-| Hold, dmp_lane, SS and FF | 0 ps | func and shift +25.4 ps (SS), +3.7 ps (FF) | runs R6, R11 |
+| Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
+| Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
 | Setup and hold, dmp_top | 0 ps | trial in a grown outline, sign-off of the routed trial (R12, RTL of 29f1754): core_clk setup -3,309 ps at SS, -1,484 ps at FF; scan_out ports of lanes 0 to 3 -246 ps; hold -37 ps (func, 2 endpoints) and -271 ps (shift, 1,441 endpoints) at SS. After the global route of R13 (RTL of this commit): core_clk -2,742 ps, hclk +242.5 ps, hold +1.7 ps at FF | runs R12, R13 |
-| SLVT share | 35% | 23.2% (dmp_lane); 14.0% over both levels on the routed trial | runs R6, R11, R12, own script |
-| core_clk insertion, skew | 600 ps, 100 ps | 112 to 159 ps, 47 ps inside dmp_lane; on the top's trial, 639 to 715 ps at the top's flops and 473 to 532 ps at the partition pins (R13, global route), missed in the grown outline; 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R6, R13, R5 |
-| lane_rxclk insertion, skew | 350 ps, 80 ps | 211 to 277 ps, 66 ps; 199 to 269 ps, 64 ps in each partition of the top's routed trial | runs R6, R11, R12, own script |
-| Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 17.6 ps and 8.4 ps, 122.7 ps | runs R6, R11, own script |
-| Elastic-buffer read path into core flops | 800 ps | 323.2 ps | runs R6, R11, own script |
-| Static IR drop | 3% (1% partition, 2% top) | 0.42% in dmp_lane; 1.54% (VDD) and 1.60% (VSS) at the top's routed trial, fed at its M7 supply pins (estimate) | runs R6, R11, R12 |
+| SLVT share | 35% | 22.0% (dmp_lane); 14.0% over both levels on the routed trial | runs R17, R12, own script |
+| core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); on the top's trial, 639 to 715 ps at the top's flops and 473 to 532 ps at the partition pins (R13, global route), missed in the grown outline; 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R17, R13, R5 |
+| lane_rxclk insertion, skew | 350 ps, 80 ps | 214 to 284 ps, 71 ps (R17); 199 to 269 ps, 64 ps in each partition of the top's routed trial | runs R17, R12, own script |
+| Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps | run R17, own script |
+| Elastic-buffer read path into core flops | 800 ps | 335.7 ps | run R17, own script |
+| Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.54% (VDD) and 1.60% (VSS) at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R12 |
 | No block lost at +/-20 ppm with 100 ns skew | 0 lost | none lost at +20 ppm and at -20 ppm (default seed; see open items) | bench ppm_plus, ppm_minus |
 | Blocks per core cycle | 4.99 | 4.9994, no block lost | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run (longest pool wait 4 cycles) | bench, RTL assertion |
-| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers, LVS passes; top: 25,541 router markers (3,377 shorts) after two router passes, deck and LVS not run | runs R6, R11, R12 |
+| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top: 25,541 router markers (3,377 shorts) after two router passes, deck and LVS not run | runs R6, R11, R12 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 98.9%; dmp_top 99.2% and 98.3% | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 28 of 30, 20 of 20; dmp_top 26 of 30 (86.7%), 19 of 20 (CI rehearsal of commit afecc30) | sign-off |
-| Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,093 | runs R6, R11 |
+| Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 40,000 (60,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops (R13, RTL of this commit); 175,750 as sign-off counts them (R10 netlist, routed in R12) | runs R12, R13 |
 
 ## What is closed and what is open
