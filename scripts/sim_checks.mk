@@ -1,5 +1,5 @@
 # ============================================================================
-# sim_checks.mk  Scan shift and four-state simulation targets
+# sim_checks.mk  Scan shift, four-state and lockstep simulation targets
 # ============================================================================
 
 PYTHON       ?= python3
@@ -8,6 +8,7 @@ LANE_RESULTS ?= build/dmp_lane/results/asap7/dmp_lane/base
 TOP_RESULTS  ?= build/dmp_top/results/asap7/dmp_top/base
 
 .PHONY: sim-checks scan-shift-lane scan-shift-top four-state-lane four-state-top four-state-top-yosys
+.PHONY: retimed-check-top
 
 sim-checks: scan-shift-lane four-state-lane
 
@@ -51,3 +52,16 @@ four-state-top-yosys:
 	$(PYTHON) scripts/four_state.py --design designs/dmp_top.json --yosys \
 	  --work build/four_state/dmp_top_yosys --drive ahb_hready=1 \
 	  --pulse flexe_cal_start=core_clk:16 --release-clock hclk
+
+# ============================================================================
+# Registers that synthesis replaces
+# ============================================================================
+
+# The sign-off comparison of RTL and netlist cannot move what the top's
+# [[retimed]] registers feed, so the synthesized top runs beside the RTL on
+# the bench's workload instead, with lane RTL in its partitions
+RETIMED_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
+
+retimed-check-top:
+	$(PYTHON) scripts/retimed_check.py --netlist $(RETIMED_NETLIST) \
+	  --work build/retimed/dmp_top --threads $(SIM_THREADS)
