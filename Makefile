@@ -79,7 +79,7 @@ signoff-lane: lane-views
 signoff-top: signoff-lane top-final
 	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --out build/signoff/dmp_top
 	$(MAKE) --no-print-directory timing-checks-top scan-shift-top four-state-top-yosys \
-	  top-floorplan-check top-handoff-check
+	  retimed-check-top top-floorplan-check top-handoff-check
 
 signoff: signoff-top
 

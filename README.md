@@ -66,7 +66,9 @@ views and its sign-off, the top's flow to GDS with its own final step and its ha
 LEF (the L as OVERLAP shape, checked by `make top-handoff-check`), constraints for both levels and
 modes, the top's crossings listed by scheme, and the project's own scripts for clock insertion and
 skew, Gray-bus skew, the elastic-buffer read path, the SLVT share, flat timing, scan shift
-simulation and the four-state reset check.
+simulation, the four-state reset check, and a lockstep run of the synthesized top beside the RTL
+on the workload (`make retimed-check-top`), which stands in for the sign-off comparison of RTL
+and netlist behind the registers that synthesis replaces.
 
 Open, each listed in `signoff/pending` where the sign-off command checks it:
 
