@@ -173,6 +173,15 @@ gives another.
      - 0
      - 0
      - 1,631 cells, 59.00 um square
+   * - R18
+     - dmp_top
+     - synthesis of the frozen RTL; equiv, rtl and gatesim on its netlists; own lockstep check
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not run
+     - 38,258 with partitions
 
 The records are:
 
@@ -192,3 +201,4 @@ The records are:
 - R15 dmp_top with the scan clock legs balanced, through global route (trial)
 - R16 dmp_lane rebuilt at commit 59bb0a9 and signed off
 - R17 dmp_lane rebuilt from a clean folder, SIGNOFF PASS
+- R18 dmp_top synthesis at the frozen RTL: equivalence, RTL and gate checks
