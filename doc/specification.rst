@@ -1697,8 +1697,8 @@ written.
 12.4 Sign-off state
 -------------------
 
-The partition ``dmp_lane`` is signed off: the whole sign-off on the routed partition of run R6
-passes, with 27 checks passed and the rest not applicable (no antenna rules in the kit, nothing
+The partition ``dmp_lane`` is signed off: the whole sign-off on the partition of run R17, rebuilt
+at the frozen RTL from an empty build folder, passes with 28 checks passed and the rest not applicable (no antenna rules in the kit, nothing
 frozen, no hardened block inside it). The top is not signed off. Its lock, design, bench, coverage
 and mutant checks pass (section 12.3), and its size check fails. Run R12 took the trial database of
 run R10 through two detailed-route passes to a GDS and ran the sign-off checks in groups. The
@@ -1738,15 +1738,20 @@ results are listed below.
        only with their stated power).
    * - equiv
      - pass
-     - The routed netlist equals the RTL with ``scan_en`` held at 0.
+     - The routed netlist equals the RTL with ``scan_en`` held at 0. Run R18's synthesized
+       netlist of the frozen RTL also passes against its scan-swapped database.
    * - rtl
-     - fail
-     - 45 next states and 20 bank write data pins differ, all behind 22 registers that synthesis
-       replaces with constants or recodes, listed under ``[[retimed]]`` since. Not yet run again.
+     - open
+     - On R12, 45 next states and 20 bank write data pins differ, all behind 22 registers that
+       synthesis replaces with constants or recodes, listed under ``[[retimed]]`` since. On R18
+       the check stops, because its random runs never bring a block into the write pool, so
+       nothing those registers feed moves. A lockstep simulation of the netlist beside the RTL on
+       the workload stands in and passes (68,876 cycles, 37 inserted idles written).
    * - gatesim
-     - fail
-     - 18 of 20 pass. The line errors run failed from every start on a fault of the bench
-       (review row C14), since fixed. Not yet run again on a netlist.
+     - pass on R18
+     - On R12, 18 of 20 passed, the line errors run failing on a fault of the bench (review row
+       C14). On R18's synthesized and scan-swapped netlists all ten runs pass from four starts.
+       No routed netlist is held.
    * - clocks, sdc, constrained, exceptions, routing, levels
      - not finished
      - Still running in two runs of their own when each ended.
@@ -1767,7 +1772,7 @@ ps, the route keeps 735 overflowed tracks and no slew violation is left at the c
 ---------------
 
 RTL freeze is declared at commit c7a9ad8. Every bench run of both levels passes there, and the
-partition rebuilt at that RTL (run R16) passes every sign-off check except the record, whose
-figures were then updated. The top's size and its core_clk setup miss on the write pool remain
+partition rebuilt at that RTL from an empty build folder (run R17) passes its whole sign-off and
+every check of the project's own. The top's size and its core_clk setup miss on the write pool remain
 open after three attempts each. A later RTL change needs a reason from a report, a review row or
 a failing test.
