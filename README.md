@@ -90,7 +90,11 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   `test_mode` tree. The macro check finds the partition's LEF changed since R10 was placed.
   Power (178.3 mW, estimate) and static IR drop (1.54% and 1.60%) pass. Equivalence passes and
   the top's scan shift simulation passes through its 18 chains. The RTL check found 22 registers
-  that synthesis replaces, listed since and not rerun. The clock, SDC, routing and levels checks
+  that synthesis replaces. Listed under `[[retimed]]`, they stop the check on the synthesized
+  netlist of run R18, because its random runs never bring a block into the write pool, so nothing
+  those registers feed can move. That is a limit of the command for this design, listed as a
+  `tool:` row in `signoff/pending`; the project's lockstep check (`make retimed-check-top`) stands
+  in and passes on R18's netlist (68,876 cycles, 37 inserted idles written, 622 stuffed rows). The clock, SDC, routing and levels checks
   did not finish in two runs.
 - The top's trial through global route of commit d2d43b1 (run R13): the global route keeps 516
   overflowed tracks, core_clk reaches the top's flops at up to 715 ps (600 ps target), and 20 slew
@@ -116,7 +120,8 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
 - RTL freeze is declared at commit c7a9ad8. Later RTL changes need a reason from a report, a
   review or a failing test. The top's size and its core_clk loop are such reasons, and both stay
   open after three attempts each. The top's netlists pass gate-level simulation on the synthesized
-  netlist of run R15 (all ten runs from four starts); the line errors run had failed on R12's
+  netlists of runs R15 and R18 (all ten runs from four starts; R18 with the bench of commit
+  32275d0, on the synthesized and the scan-swapped netlist); the line errors run had failed on R12's
   netlists from a fault of the bench, since fixed (review row C14).
 
 - Surviving mutants without a better test yet. The line errors run now checks every lane's BIP
@@ -129,8 +134,15 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   by a cycle (top 94), and an entry clock gate's test enable stuck at 0 (lane 5, seen only with
   unread words when test_mode rises).
 
-A weakness noted and left alone: client streams are not scrambled, so a long run of identical
-blocks (64 or more idles) shows valid sync headers at a wrong offset and block lock can take it.
+Weaknesses noted and left alone:
+
+- Client streams are not scrambled, so a long run of identical blocks (64 or more idles) shows
+  valid sync headers at a wrong offset and block lock can take it.
+- The idle delete driven by the deskew backlog flag ignores a client's fill. In a bench run outside
+  the stated operating conditions (the core clock stopped for 17 lane words twelve times, with the
+  lanes running on), the backlog rose by about 27 words on every lane, the flag toggled for about
+  1.4 us, 141 idles were deleted and a six-slot client ran empty. The committed stall test holds
+  the lanes afterwards for the same time, which avoids it.
 
 ## Using the repository
 
