@@ -34,6 +34,10 @@ The symbols used in this document are defined below.
      - Rising edges of the domain's clock from the rise of ``core_rst_n`` or ``lane_rst_n[i]`` to
        the end of the reset inside the block.
      - 2, or 3 when the rise falls within the synchronizer's setup window
+   * - LANE_RESET_LATENCY
+     - Rising edges of core_clk from the fall of ``lane_rst_n[i]`` to the edge that launches the
+       first error blocks on ``flexe_data``, counting the first edge after the fall as edge 1.
+     - 10, or 11 when the fall comes within the setup window of the first edge
 
 
 2 Top-level ports
@@ -718,11 +722,13 @@ The behaviour of the ports during and after a reset of ``lane_rst_n[i]`` alone i
      - Unchanged.
      - Unchanged.
    * - flexe_data
-     - Error blocks in all slots once the deskew drops, within a few core cycles of the assertion.
+     - Blocks as before up to the cycle launched by edge LANE_RESET_LATENCY - 1 after the fall.
+       Error blocks in all slots from the cycle launched by edge LANE_RESET_LATENCY.
      - Error blocks until the lane locks, the deskew realigns and each client restarts.
    * - AHB-Lite
-     - Accesses as normal. Within the status delay, STATUS[i] falls and IRQ_STATUS bits 0 and 1 are
-       set, with bit 2 if a client was running.
+     - Accesses as normal. Within the status delay after the first error blocks, STATUS[i],
+       deskew_aligned and every client_running bit read 0, and IRQ_STATUS bits 0 and 1 are set,
+       with bit 2 if a client was running.
      - Accesses as normal.
 
 9.2 Core reset

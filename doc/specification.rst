@@ -732,11 +732,15 @@ each reset is given in the interface specification, section 9.
    * - Reset
      - Effect when asserted alone
    * - lane_rst_n[i]
-     - Lane i loses lock and its elastic buffer is reset as a pair (section 5.3). The deskew drops
-       its alignment, all clients are flushed and the output carries error blocks. After release,
-       the lane locks in three frames, the deskew realigns on the next common multiframe count, the
-       first frame is discarded, and each client restarts once it is block-locked. The other lanes
-       and the registers are not disturbed.
+     - Lane i loses lock and its elastic buffer is reset as a pair (section 5.3). The core side of
+       partition i takes the reset at the first core_clk edge after the fall, because the
+       synchronizer's flops clear asynchronously and the flops behind them have a synchronous
+       reset. The deskew control sees the lock drop at the second edge and drops its alignment at
+       the third. The flush reaches the rate adapter at the eighth edge, which clears all clients,
+       and the output carries error blocks from LANE_RESET_LATENCY (interface specification,
+       section 1). After release, the lane locks in three frames, the deskew realigns on the next
+       common multiframe count, the first frame is discarded, and each client restarts once it is
+       block-locked. The other lanes and the registers are not disturbed.
    * - core_rst_n
      - The core pipeline, block buffer, fills, counters and calendar phase are cleared, and the
        core side of each partition is reset with its elastic buffers. ``flexe_valid`` is 0 during
@@ -1231,8 +1235,11 @@ less. Its runs are listed below.
      - The worst calendar the registers accept, with a one-slot client.
      - The 12-cycle bound on each block, no read before write, no block lost.
    * - reset_lane
-     - lane_rst_n of one lane in mid-traffic, an access in the first cycle after it ends.
-     - Recovery, error blocks while stopped, restart in read order, no corrupted block.
+     - lane_rst_n of each lane in turn in mid-traffic, falling at a random phase of core_clk, with
+       a marker in the first lane cycle after each reset ends.
+     - Blocks as before up to LANE_RESET_LATENCY and error blocks in every slot for one calendar
+       period from it, STATUS within the status delay, lock on the third marker, recovery, restart
+       in read order, no corrupted block.
    * - reset_core
      - core_rst_n alone in mid-traffic, flexe_cal_start in the first cycle after it ends.
      - Recovery, ``flexe_valid`` behaviour, no corrupted block.
