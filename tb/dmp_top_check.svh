@@ -33,6 +33,8 @@ bit      valid_seen      = 1'b0;
 bit      last_cal_sel    = 1'b0;
 longint  valid_due       = 0;
 longint  core_reset_edge = 0;
+longint  lane_fall_cycle = -1;
+int      lane_fall_index = 0;
 
 bit      window_on       = 1'b0;
 longint  window_cycles   = 0;
@@ -177,8 +179,10 @@ endfunction
 // A calendar start sampled at edge t puts group 0 in the cycle launched by
 // edge t + FLEXE_LATENCY, which the bench samples one edge later
 always @(posedge core_clk) begin
-  int group;
-  int sel;
+  int     group;
+  int     sel;
+  longint launch_edge;
+  bit     is_error;
 
   cycle++;
 
@@ -219,6 +223,27 @@ always @(posedge core_clk) begin
       check_slot(5 * group + p, group, flexe_data[66 * p +: 66], sel);
     if (window_on)
       window_cycles++;
+  end
+
+  // Lane reset assertion, for one calendar period from the first error block
+  if (lane_fall_cycle >= 0) begin
+    launch_edge = cycle - 1 - lane_fall_cycle;
+    if (launch_edge >= 1 && flexe_valid) begin
+      sel = int'(flexe_cal_sel);
+      for (int p = 0; p < 5; p++) begin
+        if (cal_core[sel][5 * group + p] >= 0) begin
+          is_error = flexe_data[66 * p +: 66] == ERROR_BLOCK;
+          if (launch_edge < LANE_RESET_LATENCY && is_error)
+            check_fail($sformatf("slot %0d: error block launched by edge %0d after the fall of lane_rst_n[%0d]",
+                                 5 * group + p, launch_edge, lane_fall_index));
+          if (launch_edge >= LANE_RESET_LATENCY && !is_error)
+            check_fail($sformatf("slot %0d: client block launched by edge %0d after the fall of lane_rst_n[%0d]",
+                                 5 * group + p, launch_edge, lane_fall_index));
+        end
+      end
+    end
+    if (launch_edge >= LANE_RESET_LATENCY + 15)
+      lane_fall_cycle = -1;
   end
 
   // The calendar start goes in the first cycle after the core reset ends,

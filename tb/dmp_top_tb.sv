@@ -6,12 +6,14 @@
 
 module dmp_top_tb;
 
-  localparam int     FLEXE_LATENCY = 3;
+  localparam int     FLEXE_LATENCY      = 3;
+  localparam int     LANE_RESET_LATENCY = 10;
+  localparam int     STATUS_DELAY       = 32;
 
-  localparam real    LANE_PERIOD   = 1.2161011796;
-  localparam real    HCLK_PERIOD   = 2.0;
-  localparam real    SCAN_PERIOD   = 10.0;
-  localparam int     FRAME_CYCLES  = 1453;
+  localparam real    LANE_PERIOD        = 1.2161011796;
+  localparam real    HCLK_PERIOD        = 2.0;
+  localparam real    SCAN_PERIOD        = 10.0;
+  localparam int     FRAME_CYCLES       = 1453;
 
   // ==========================================================================
   // Ports
@@ -555,7 +557,7 @@ module dmp_top_tb;
 
   // Watchdog
   initial begin
-    #(45000.0);
+    #(80000.0);
     $display("BENCH FAIL watchdog expired at cycle %0d", cycle);
     $finish;
   end

@@ -297,29 +297,33 @@ task automatic test_reset_core();
 endtask
 
 // ============================================================================
-// Lane reset alone
+// Lane resets alone
 // ============================================================================
 
-task automatic test_reset_lane();
-  int          lane;
+task automatic reset_lane_alone(input int lane);
+  realtime     fall_time;
   realtime     release_time;
+  realtime     status_due;
   realtime     lock_time;
   logic [31:0] status;
 
-  start_traffic("lane reset");
-  core_cycles(2000);
-
-  lane = $urandom_range(0, 7);
   take_snapshot();
   set_disturbed(client_mask);
 
-  // Assert 40 words before a marker and release two edges before it, so the
-  // marker is the first word taken when the synchronizer lets go
+  // Assert about 40 words before a marker and release two edges before it,
+  // so the marker is the first word taken when the synchronizer lets go.
+  // The fall lands at a random phase of core_clk. A zero-delay simulation
+  // has no setup window, so the output must follow LANE_RESET_LATENCY at
+  // every phase.
   do
     @(posedge lane_rxclk[lane]);
   while (lane_row[lane] % ROWS != ROWS - 40);
-  #0.1;
+  @(posedge core_clk);
+  #(core_period * 0.01 * $urandom_range(1, 99));
   lane_rst_n[lane] = 1'b0;
+  fall_time = $realtime;
+  lane_fall_cycle = cycle;
+  lane_fall_index = lane;
   do begin
     @(posedge lane_rxclk[lane]);
     #0.1;
@@ -327,11 +331,15 @@ task automatic test_reset_lane();
   lane_rst_n[lane] = 1'b1;
   release_time = $realtime;
 
-  do
-    reg_read(REG_STATUS, status);
-  while (status[lane] && $realtime < release_time + 2000.0);
-  if (status[lane])
-    check_fail($sformatf("lane %0d lock did not drop after its reset", lane));
+  // Lock, alignment and running clients leave STATUS within the status
+  // delay of the first error blocks
+  status_due = fall_time + LANE_RESET_LATENCY * core_period + STATUS_DELAY * HCLK_PERIOD;
+  if (status_due > $realtime)
+    #(status_due - $realtime);
+  reg_read(REG_STATUS, status);
+  if (status[lane] || status[8] || status[23:16] != 8'h00)
+    check_fail($sformatf("STATUS %h %0.1f ns after the fall of lane_rst_n[%0d]", status, $realtime - fall_time,
+                         lane));
 
   do
     reg_read(REG_STATUS, status);
@@ -346,6 +354,18 @@ task automatic test_reset_lane();
     check_fail($sformatf("lane %0d missed the marker in the first word after reset", lane));
 
   wait_restart(client_mask, restart_snapshot, 12 * FRAME_CYCLES, "lane reset");
+endtask
+
+// Every lane in turn, from a random one
+task automatic test_reset_lane();
+  int first;
+
+  start_traffic("lane reset");
+  core_cycles(2000);
+
+  first = $urandom_range(0, 7);
+  for (int k = 0; k < 8; k++)
+    reset_lane_alone((first + k) % 8);
   core_cycles(1500);
 
   expect_status_running();
