@@ -1692,11 +1692,18 @@ Yosys ``synth`` with ABC) and no flop. The whole top, flattened with its memorie
 
 Sign-off's coverage check on the top gives 99.2% of lines and 98.3% of branches with the pacing
 correction (99.2% and 98.6% on commit 011798a, before it), and both outcomes of the limited correction are
-reached. Its mutant check catches 26 of 30 mutants (86.7%, against at least 85%) and 18 of 20
-control mutants, with two more proved equivalent. Of the four survivors, two need a partition's
-elastic buffer nearly full (at least 9 entries in use, where the runs reach 4), one needs a pacing
-sum of 112 or more (the runs reach 14), and one only delays the assertion of a lane reset by one
-lane clock, which no port shows.
+reached. Its mutant check catches 27 of 30 mutants (90%, against at least 85%) and 20 of 20
+control mutants, with two more proved equivalent. Control mutant 94 takes the asynchronous clear
+from the second flop of lane 7's core-side reset synchronizer, so that lane's core side enters
+reset one edge late. reset_lane catches it, because the first error blocks then come from edge
+LANE_RESET_LATENCY + 1. Of the three survivors, one is in the elastic buffer's conversion of the
+read pointer seen in the lane clock, one needs a pacing sum of 112 or more (the runs reach 14),
+and one only delays the assertion of a lane reset by one lane clock, which no port shows.
+
+reset_lane resets every lane in turn, and the ten runs take 19.6 s together, 6.0 s of it in
+reset_lane. At seeds 2 to 16 reset_lane passes at 14. At seed 2 the write pool's assertion fires
+in the restart after the fourth lane reset, where a block for read row 45 waits 5 cycles. That
+case is not yet traced.
 
 The placement stage is about 62 generic gate levels deep, so it will not close at 0.8 ns as
 written.
