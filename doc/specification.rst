@@ -732,11 +732,15 @@ each reset is given in the interface specification, section 9.
    * - Reset
      - Effect when asserted alone
    * - lane_rst_n[i]
-     - Lane i loses lock and its elastic buffer is reset as a pair (section 5.3). The deskew drops
-       its alignment, all clients are flushed and the output carries error blocks. After release,
-       the lane locks in three frames, the deskew realigns on the next common multiframe count, the
-       first frame is discarded, and each client restarts once it is block-locked. The other lanes
-       and the registers are not disturbed.
+     - Lane i loses lock and its elastic buffer is reset as a pair (section 5.3). The core side of
+       partition i takes the reset at the first core_clk edge after the fall, because the
+       synchronizer's flops clear asynchronously and the flops behind them have a synchronous
+       reset. The deskew control sees the lock drop at the second edge and drops its alignment at
+       the third. The flush reaches the rate adapter at the eighth edge, which clears all clients,
+       and the output carries error blocks from LANE_RESET_LATENCY (interface specification,
+       section 1). After release, the lane locks in three frames, the deskew realigns on the next
+       common multiframe count, the first frame is discarded, and each client restarts once it is
+       block-locked. The other lanes and the registers are not disturbed.
    * - core_rst_n
      - The core pipeline, block buffer, fills, counters and calendar phase are cleared, and the
        core side of each partition is reset with its elastic buffers. ``flexe_valid`` is 0 during
@@ -1231,8 +1235,11 @@ less. Its runs are listed below.
      - The worst calendar the registers accept, with a one-slot client.
      - The 12-cycle bound on each block, no read before write, no block lost.
    * - reset_lane
-     - lane_rst_n of one lane in mid-traffic, an access in the first cycle after it ends.
-     - Recovery, error blocks while stopped, restart in read order, no corrupted block.
+     - lane_rst_n of each lane in turn in mid-traffic, falling at a random phase of core_clk, with
+       a marker in the first lane cycle after each reset ends.
+     - Blocks as before up to LANE_RESET_LATENCY and error blocks in every slot for one calendar
+       period from it, STATUS within the status delay, lock on the third marker, recovery, restart
+       in read order, no corrupted block.
    * - reset_core
      - core_rst_n alone in mid-traffic, flexe_cal_start in the first cycle after it ends.
      - Recovery, ``flexe_valid`` behaviour, no corrupted block.
@@ -1685,11 +1692,18 @@ Yosys ``synth`` with ABC) and no flop. The whole top, flattened with its memorie
 
 Sign-off's coverage check on the top gives 99.2% of lines and 98.3% of branches with the pacing
 correction (99.2% and 98.6% on commit 011798a, before it), and both outcomes of the limited correction are
-reached. Its mutant check catches 26 of 30 mutants (86.7%, against at least 85%) and 18 of 20
-control mutants, with two more proved equivalent. Of the four survivors, two need a partition's
-elastic buffer nearly full (at least 9 entries in use, where the runs reach 4), one needs a pacing
-sum of 112 or more (the runs reach 14), and one only delays the assertion of a lane reset by one
-lane clock, which no port shows.
+reached. Its mutant check catches 27 of 30 mutants (90%, against at least 85%) and 20 of 20
+control mutants, with two more proved equivalent. Control mutant 94 takes the asynchronous clear
+from the second flop of lane 7's core-side reset synchronizer, so that lane's core side enters
+reset one edge late. reset_lane catches it, because the first error blocks then come from edge
+LANE_RESET_LATENCY + 1. Of the three survivors, one is in the elastic buffer's conversion of the
+read pointer seen in the lane clock, one needs a pacing sum of 112 or more (the runs reach 14),
+and one only delays the assertion of a lane reset by one lane clock, which no port shows.
+
+reset_lane resets every lane in turn, and the ten runs take 19.6 s together, 6.0 s of it in
+reset_lane. At seeds 2 to 16 reset_lane passes at 14. At seed 2 the write pool's assertion fires
+in the restart after the fourth lane reset, where a block for read row 45 waits 5 cycles. That
+case is not yet traced.
 
 The placement stage is about 62 generic gate levels deep, so it will not close at 0.8 ns as
 written.
