@@ -1701,7 +1701,7 @@ read pointer seen in the lane clock, one needs a pacing sum of 112 or more (the 
 and one only delays the assertion of a lane reset by one lane clock, which no port shows.
 
 reset_lane resets every lane in turn, and the ten runs take 19.6 s together, 6.0 s of it in
-reset_lane. At seeds 2 to 16 reset_lane passes at 14. At seed 2 the write pool's assertion fires
+reset_lane. Outside the sign-off, reset_lane passes at seeds 3 to 16. At seed 2 the write pool's assertion fires
 in the restart after the fourth lane reset, where a block for read row 45 waits 5 cycles. That
 case is not yet traced.
 

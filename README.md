@@ -52,7 +52,7 @@ The requirements' targets are listed below against what has been measured.
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run (longest pool wait 4 cycles) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top: 25,541 router markers (3,377 shorts) after two router passes, deck and LVS not run | runs R6, R11, R12 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 98.9%; dmp_top 99.2% and 98.3% | sign-off |
-| Mutants caught | 85% and 70% | dmp_lane 28 of 30, 20 of 20; dmp_top 26 of 30 (86.7%), 19 of 20 (CI rehearsal of commit afecc30) | sign-off |
+| Mutants caught | 85% and 70% | dmp_lane 29 of 30, 20 of 20 (run R17); dmp_top 27 of 30 (90%), 20 of 20 | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 40,000 (60,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops (R13, RTL of this commit); 175,750 as sign-off counts them (R10 netlist, routed in R12) | runs R12, R13 |
 
@@ -124,15 +124,19 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   32275d0, on the synthesized and the scan-swapped netlist); the line errors run had failed on R12's
   netlists from a fault of the bench, since fixed (review row C14).
 
-- Surviving mutants without a better test yet. The line errors run now checks every lane's BIP
-  count, which catches the control mutant that changed one lane's count step. Of the others, two
-  in the elastic buffer's pointer logic (top 7, lane 3) differ only once the buffer overflows,
-  which fires the RTL's own overflow assertion, so no passing run can show them. The pacing sum
-  mutant (top 14) was argued unreachable and a lane reset synchronizer mutant (top 18) likely
-  equivalent, neither proved. Three need tests still to be written: a spurious full of lane 3's
-  elastic buffer (top 1, seen only with the core clock stalled), lane 7's core-side reset delayed
-  by a cycle (top 94), and an entry clock gate's test enable stuck at 0 (lane 5, seen only with
-  unread words when test_mode rises).
+- Surviving mutants. The benches now catch top mutant 1 (a spurious full of lane 3's elastic
+  buffer, through core clock stalls in reset_core), top mutant 94 (lane 7's core side entering
+  reset one edge late, through the exact lane reset latency now stated in the interface
+  specification and checked for every lane in reset_lane) and lane mutant 5 (an entry clock gate's
+  test enable stuck at 0, through words held in the elastic buffer while test_mode rises). Three
+  top mutants survive: one in the elastic buffer's read pointer conversion of lane 0 (top 7), the
+  pacing sum mutant (top 14), argued unreachable, and a lane reset synchronizer mutant (top 18),
+  likely equivalent; neither of the last two is proved. Lane mutant 3 (the same read pointer
+  conversion) survives and differs only once the buffer overflows, which fires the RTL's own
+  overflow assertion.
+- The extended reset_lane run fails outside the sign-off at seed 2: the write pool's assertion
+  fires after the fourth lane reset, where a block waits 5 cycles (at most 4). It passes at seeds
+  1 and 3 to 16. The case is not yet traced (specification, section 12.3).
 
 Weaknesses noted and left alone:
 
