@@ -248,16 +248,18 @@ given in the specification, section 12.
    * - Level
      - State
    * - dmp_lane
-     - Routed to GDS (runs R6 and R11), with its abstract LEF and one timing view per corner written
-       from the routed database. Its sign-off passes.
+     - Routed to GDS at the frozen RTL from an empty build folder (run R17), with its abstract LEF
+       and one timing view per corner written from the routed database. Its sign-off passes, and so
+       do the project's own checks.
    * - dmp_top
      - Synthesized, about five times its cell limit. Only a trial in a grown outline exists (Q =
        210.60 um). Run R12 routed it with two router passes (25,541 markers left, 3,377 of them
        shorts) to a GDS with the partitions merged, and its sign-off fails on size, setup, hold,
        slew and the macro check.
    * - RTL
-     - Every top bench run passes, and every block meets the 12-cycle bound. The top's mutant check
-       catches 26 of 30 mutants. RTL freeze is declared at commit c7a9ad8.
+     - Every top bench run passes at its sign-off seed, and every block meets the 12-cycle bound.
+       The mutant checks catch 27 of 30 mutants at the top and 29 of 30 in the partition, and
+       every control mutant of both. RTL freeze is declared at commit c7a9ad8.
 
 The hand-off views of section 6 are signed off for the partition only. The top's views and hand-off LEF (``make top-views``, ``make top-handoff-check``) were written
 from the routed trial of run R12, whose outline is grown and whose route is not clean, and the
