@@ -30,7 +30,8 @@ took the frozen RTL through global route with the scan clock legs balanced (over
 Figures below come from runs R6 and R11 (flow and sign-off of the partition, RTL unchanged since
 commit b327c78, flow of commit 627319c), run R12 (the top's trial routed and signed off, RTL of
 commit 29f1754), run R13 (the top's trial through global route, RTL of commit d2d43b1), run R15 (the same at the frozen RTL of commit c7a9ad8), run R17 (the partition rebuilt and signed off from a clean folder, sources of commit 1f6f9f7) and the CI
-rehearsal of commit 41ebb65 (RTL and bench of this commit), unless a row names another run.
+rehearsal of commit 5cb51b7 (RTL and bench of this commit; `.ci/run` passed in 26.5 minutes with an
+empty HOME), unless a row names another run.
 
 ## Targets and results
 
