@@ -182,6 +182,17 @@ gives another.
      - not routed
      - not run
      - 38,258 with partitions
+   * - R19
+     - dmp_top
+     - frozen RTL against the routed partition's views: placement, clock tree, shift balance and a
+       global route with repair (trial settings); not detail-routed
+     - core_clk -2,876.9, hclk +251.6, lane clocks -363.1 to +131.0 (global route, propagated
+       clocks)
+     - -7,119.7 (all clocks)
+     - +3.4 at FF
+     - 979 (first route)
+     - not routed
+     - 38,258 with partitions
 
 The records are:
 
@@ -202,3 +213,4 @@ The records are:
 - R16 dmp_lane rebuilt at commit 59bb0a9 and signed off
 - R17 dmp_lane rebuilt from a clean folder, SIGNOFF PASS
 - R18 dmp_top synthesis at the frozen RTL: equivalence, RTL and gate checks
+- R19 dmp_top against the routed partition's views, to global route (trial)

@@ -25,7 +25,9 @@ the partitions merged, hand-off views and most of sign-off: core_clk misses setu
 and its placement, grid, power, IR-drop, crossing and structure checks pass. Run R13 placed the RTL with the
 banks moved and a scan clock trunk, and cut the global-route overflow from 1,947 to 516. Run R15
 took the frozen RTL through global route with the scan clock legs balanced (overflow 735, core_clk
--3,063 ps, no slew violation at the clock muxes).
+-3,063 ps, no slew violation at the clock muxes). Run R19 did the same against the routed partition's
+views and abstract: core_clk -2,877 ps, hold +3.4 ps at FF, and an overflow of 979, a third more,
+because the routed abstract blocks more of M1 to M5 over the partitions.
 
 Figures below come from runs R6 and R11 (flow and sign-off of the partition, RTL unchanged since
 commit b327c78, flow of commit 627319c), run R12 (the top's trial routed and signed off, RTL of
