@@ -1780,7 +1780,10 @@ Run R13 took the RTL with the register fix through a global route in the same ou
 there by 242.5 ps, core_clk misses by 2,742 ps and the route keeps 516 overflowed tracks.
 Run R15 took the frozen RTL the same way, with the scan clock legs balanced before the shift hold
 repair (review row C13). core_clk misses by 3,063 ps, hclk passes by 235.6 ps, hold passes by 6.1
-ps, the route keeps 735 overflowed tracks and no slew violation is left at the clock muxes.
+ps, the route keeps 735 overflowed tracks and no slew violation is left at the clock muxes. Run
+R19 took the frozen RTL the same way against the views and abstract of the partition routed in run
+R17. core_clk misses by 2,877 ps, hold passes by 3.4 ps at FF, and the overflow rises to 979,
+mostly on M4, because the routed abstract blocks more of the partitions' layers.
 
 12.5 RTL freeze
 ---------------
