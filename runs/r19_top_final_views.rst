@@ -75,3 +75,17 @@ database, whose wires differ from those the repair saw (which left none); they w
 further. Fast-corner hold is 3.4 ps on the top's own flops, short of the 4 to 6 ps that flat
 timing has been seen to lose, so a routed top built from this run needs its hold margin checked
 in flat timing.
+
+3 Early sign-off
+================
+
+The early sign-off on the global-route database (``signoff run signoff/dmp_top.toml --early
+5_1_grt.odb``) passes with the partition's routed views::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 36 s
+    PASS  exceptions   3 of 3 items passed, 284 s
+    PASS  sdc          32 of 32 items passed, 286 s
+    PASS  constrained  19 of 19 items passed, 286 s
+    figures: timed_endpoints=83068 exceptions=13 excepted_endpoints=2848 max_delays_ns=0.8
+    SIGNOFF PARTIAL dmp_top (not signed off): 5 passed
