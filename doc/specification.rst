@@ -1701,9 +1701,20 @@ read pointer seen in the lane clock, one needs a pacing sum of 112 or more (the 
 and one only delays the assertion of a lane reset by one lane clock, which no port shows.
 
 reset_lane resets every lane in turn, and the ten runs take 19.6 s together, 6.0 s of it in
-reset_lane. Outside the sign-off, reset_lane passes at seeds 3 to 16. At seed 2 the write pool's assertion fires
-in the restart after the fourth lane reset, where a block for read row 45 waits 5 cycles. That
-case is not yet traced.
+reset_lane. Outside the sign-off, reset_lane passes at seeds 1 and 3 to 16. At seed 2 the write pool's
+assertion fires in the restart after the fourth lane reset (bench cycle 32026), where a block for
+read row 45 waits 5 cycles. The case was traced with an observer of the pool added to the bench
+outside the repository. In each of the 105 cycles up to the assertion, bank 4 wrote a block whose
+read row had no other free bank. At full load every read row takes one block in each bank, and
+blocks with several free banks go to the lower banks first, so the last block of a row is often
+left with bank 4 alone. In cycle 32020 the pool took in blocks for read rows 45, 53, 57 and 61 with
+only bank 4 free, and one for read row 2 whose other banks were taken by its own row soon after.
+With the block for read row 41 already waiting, six blocks needed bank 4 within five cycles, and
+bank 4 served them oldest first. No block with another free bank took bank 4, so this is a
+different mechanism from the order fault of the ppm runs. Waits of 4 cycles are about as frequent
+after power-up (21 in 52,914 full-load cycles over seeds 1 to 16) as after the lane resets (52 in
+109,947), so the failure does not depend on the lane reset. Both faults come from the fixed bank
+order of the pool's matching, which the smaller write paths of section 12.2 were meant to replace.
 
 The placement stage is about 62 generic gate levels deep, so it will not close at 0.8 ns as
 written.

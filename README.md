@@ -139,7 +139,9 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   overflow assertion.
 - The extended reset_lane run fails outside the sign-off at seed 2: the write pool's assertion
   fires after the fourth lane reset, where a block waits 5 cycles (at most 4). It passes at seeds
-  1 and 3 to 16. The case is not yet traced (specification, section 12.3).
+  1 and 3 to 16. A trace shows bank 4 overloaded with blocks whose read row has no other free
+  bank, a second weakness of the pool's fixed bank order, apart from the reset (specification,
+  section 12.3).
 
 Weaknesses noted and left alone:
 
