@@ -52,8 +52,18 @@ lane-grt: lane-cts
 lane-route: lane-grt
 	$(LANE_FLOW) route
 
+# The stock finish step merges the GDS again on every call, because its
+# merge rule hangs on a phony check, and the new file differs in its
+# timestamps from the one that the partition's sign-off judged (the top's
+# levels check then fails). The GDS is merged only when the DEF is newer.
+LANE_LOGS = $(LANE_WORK)/logs/asap7/dmp_lane/base
+
 lane-final: lane-route
-	$(LANE_FLOW) finish
+	$(LANE_FLOW) $(LANE_LOGS)/6_report.log $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def
+	$(LANE_FLOW) do-gds
 
 # Abstract LEF and one timing model per corner, each in its own session,
 # from the routed database with its extracted parasitics. CI stops the
@@ -123,21 +133,32 @@ top-grt: top-cts
 ifeq ($(TOP_TRIAL_Q),)
 	$(TOP_FLOW) grt
 else
-	rm -f $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dmp_top/global_route_trial.tcl RUN_LOG_NAME_STEM=5_1_grt
-	test -s $(TOP_RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/5_1_grt.odb
 endif
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_2_shift_hold.done flow/dmp_top/global_route_trial.tcl
+	rm -f $@
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dmp_top/global_route_trial.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -s $@
 
 top-route: top-grt
 	$(TOP_FLOW) route
 
 # The stock final step stops on the obstructions that the L die reserves
 # for its notch (ODB-1111, run R12), so the top has a final step of its own
-# between the stock fill and GDS merge steps.
+# between the stock fill and GDS merge steps. Each step is a file rule, so
+# that the views and checks after sign-off leave the judged GDS as it is.
 top-final: top-route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+
+$(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_1_fill.odb flow/dmp_top/final_report.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dmp_top/final_report.tcl RUN_LOG_NAME_STEM=6_report
-	test -s $(TOP_RESULTS)/6_final.spef
+	test -s $@
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.spef
 	$(TOP_FLOW) do-gds
 
 # Views of the top as for the partition, from the routed database. The

@@ -173,11 +173,14 @@ export POST_CTS_TCL           = $(FLOW_DIR)/dmp_top/post_cts.tcl
 # west bank's pin edge after three congestion passes, and with five the
 # router stopped on its internal edge usage limit (GRT-0229, run R7). The
 # trial routes with three passes and leaves the rest to the detailed router
-# (flow/dmp_top/global_route_trial.tcl), which stops after 20 passes, so
-# that a trial ends with a database however many violations remain.
+# (flow/dmp_top/global_route_trial.tcl). The detailed router then makes one
+# pass (the count starts at 0), so that a trial reaches its GDS and sign-off
+# within a working day however many violations remain. That pass took 58
+# minutes and 48.2 GB at 8 threads (run R20), nearly all of the machine's
+# memory, so nothing else should run beside it.
 ifneq ($(TRIAL_Q),)
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 3 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_REPORT_METRICS          = 1
 endif
 
