@@ -3,6 +3,7 @@
 # ============================================================================
 #
 # klayout -zz -r scripts/layout_picture.py -rd def_file=X.def -rd lef_files=A.lef,B.lef -rd out=X.png
+#         [-rd markers=5_route_drc.rpt]
 
 import os
 import re
@@ -68,6 +69,19 @@ for master, x, y, orient in placed:
     is_macro = classes.get(master) == "BLOCK"
     frame.shapes(macro_layer if is_macro else cell_layer).insert(box)
 
+# Router markers, widened to 1 um so that they show at die scale
+marker_layer = picture.layer(4, 0)
+if "markers" in globals() and markers:
+    marker_text = open(markers).read()
+    found = re.findall(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)", marker_text)
+    if not found:
+        raise SystemExit("no marker boxes in " + markers)
+    for x0, y0, x1, y1 in found:
+        centre_x = (float(x0) + float(x1)) / 2
+        centre_y = (float(y0) + float(y1)) / 2
+        frame.shapes(marker_layer).insert(pya.DBox(centre_x - 0.5, centre_y - 0.5, centre_x + 0.5, centre_y + 0.5))
+    print("%d router markers drawn from %s" % (len(found), markers))
+
 boxes_file = out + ".boxes.gds"
 picture.write(boxes_file)
 
@@ -80,7 +94,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(boxes_file, True)
 view.max_hier()
-colours = {1: (0x202020, 1), 2: (0x4a78c8, 0), 3: (0xd95f02, 0)}
+colours = {1: (0x202020, 1), 2: (0x4a78c8, 0), 3: (0xd95f02, 0), 4: (0xd7191c, 0)}
 for layer in view.each_layer():
     colour, pattern = colours[layer.source_layer]
     layer.fill_color = colour
