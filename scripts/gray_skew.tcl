@@ -47,8 +47,8 @@ if {![llength $stage1_cells]} {
 
 # Bit record: bit, launch registers, launch clock, launch latency, delay,
 # capture latency, slack, number of launch registers
-array set bus_bits {}
-array set bus_clock {}
+array set pointer_bits {}
+array set pointer_clock {}
 set first_stage_pins {}
 
 foreach cell $stage1_cells {
@@ -95,7 +95,7 @@ foreach cell $stage1_cells {
   set launch_clocks    [lmap clock [get_property $launch_clock_pin clocks] {get_name $clock}]
   set capture_clocks   [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
 
-  lappend bus_bits($wrapper) [list $bit \
+  lappend pointer_bits($wrapper) [list $bit \
     [join $launch_cells ", "] \
     [join $launch_clocks ","] \
     [get_property $launch_clock_pin arrival_max_rise] \
@@ -103,7 +103,7 @@ foreach cell $stage1_cells {
     [get_property $clock_pin arrival_max_rise] \
     $worst_slack \
     [llength $launch_cells]]
-  set bus_clock($wrapper) [join $capture_clocks ","]
+  set pointer_clock($wrapper) [join $capture_clocks ","]
 }
 
 # ============================================================================
@@ -117,8 +117,8 @@ set failures 0
 set buses    0
 set summary  {}
 
-foreach wrapper [lsort [array names bus_bits]] {
-  set bits [lsort -integer -index 0 $bus_bits($wrapper)]
+foreach wrapper [lsort [array names pointer_bits]] {
+  set bits [lsort -integer -index 0 $pointer_bits($wrapper)]
   if {[llength $bits] < 2} {
     continue
   }
@@ -164,7 +164,7 @@ foreach wrapper [lsort [array names bus_bits]] {
   puts $report [format "%-22s %s" "Parasitics"    $::env(TIMING_SPEF)]
   puts $report [format "%-22s %s" "Synchronizer"  $wrapper]
   puts $report [format "%-22s %s" "Launch clock"  $launch_clock]
-  puts $report [format "%-22s %s" "Capture clock" $bus_clock($wrapper)]
+  puts $report [format "%-22s %s" "Capture clock" $pointer_clock($wrapper)]
   puts $report [format "%-22s %d" "Bits"          [llength $bits]]
   puts $report ""
   puts $report "Times are late arrivals in ps. Delay runs from the launch clock pin to the"
@@ -187,7 +187,7 @@ foreach wrapper [lsort [array names bus_bits]] {
   close $report
 
   lappend summary [format "%-48s %-12s %-12s %4d %8.1f %8.1f %8.1f  %s %s" \
-    $wrapper $launch_clock $bus_clock($wrapper) [llength $bits] $skew $delay_max $slack_min \
+    $wrapper $launch_clock $pointer_clock($wrapper) [llength $bits] $skew $delay_max $slack_min \
     $skew_verdict $crossing_verdict]
 }
 
