@@ -253,18 +253,18 @@ given in the specification, section 12.
        do the project's own checks.
    * - dmp_top
      - Synthesized, about five times its cell limit. Only a trial in a grown outline exists (Q =
-       210.60 um). Run R12 routed it with two router passes (25,541 markers left, 3,377 of them
-       shorts) to a GDS with the partitions merged, and its sign-off fails on size, setup, hold,
-       slew and the macro check.
+       210.60 um). Run R20 routed it with one router pass (91,019 rule violations in sign-off,
+       17,983 of them shorts) to a GDS with the partitions merged, and its sign-off fails on size,
+       setup, hold, slew, routing and LVS.
    * - RTL
      - Every top bench run passes at its sign-off seed, and every block meets the 12-cycle bound.
        The mutant checks catch 27 of 30 mutants at the top and 29 of 30 in the partition, and
        every control mutant of both. RTL freeze is declared at commit c7a9ad8.
 
-The hand-off views of section 6 are signed off for the partition only. The top's views and hand-off LEF (``make top-views``, ``make top-handoff-check``) were written
-from the routed trial of run R12, whose outline is grown and whose route is not clean, and the
-hand-off LEF passes its check there. Timing figures that rest on the SRAM models are estimates, because their Liberty is a typical view
-with a 10% derate.
-The checks still to be run at the top include the static IR drop with the partitions loaded at
-their measured power, DRC and LVS, equivalence and gate-level simulation. The partition's Gray-bus
-skew reports are written by ``make timing-checks-lane``.
+The hand-off views of section 6 are signed off for the partition only. The top's views and
+hand-off LEF (``make top-views``, ``make top-handoff-check``) were written from the routed trial
+of run R20, whose outline is grown and whose route is not clean, and the hand-off LEF passes its
+check there. Timing figures that rest on the SRAM models are estimates, because their Liberty is a
+typical view with a 10% derate. The partition's Gray-bus skew reports are written by
+``make timing-checks-lane``, and the top's, over all eight partitions, by
+``make timing-checks-top``.

@@ -1724,10 +1724,9 @@ written.
 
 The partition ``dmp_lane`` is signed off: the whole sign-off on the partition of run R17, rebuilt
 at the frozen RTL from an empty build folder, passes with 28 checks passed and the rest not applicable (no antenna rules in the kit, nothing
-frozen, no hardened block inside it). The top is not signed off. Its lock, design, bench, coverage
-and mutant checks pass (section 12.3), and its size check fails. Run R12 took the trial database of
-run R10 through two detailed-route passes to a GDS and ran the sign-off checks in groups. The
-results are listed below.
+frozen, no hardened block inside it). The top is not signed off. Run R20 took the global-route
+database of run R19 (frozen RTL, the partition's views of run R17) through one detailed-route pass
+to a GDS and ran every sign-off check, in groups. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1736,56 +1735,68 @@ results are listed below.
    * - Checks
      - Result
      - Figures
-   * - placement, grid, parasitics, corners
+   * - lock, design, bench, coverage, mutants
      - pass
-     - Legal placement, supply nets in one piece, every loaded net extracted.
-   * - crossings, structure
-     - pass
-     - 1,422 crossings under five listed schemes, three unread AHB inputs allowed.
-   * - macros
+     - Every bench run passes, 99.2% of lines and 98.3% of branches, 27 of 30 mutants and 20 of
+       20 control mutants caught (section 12.3).
+   * - size
      - fail
-     - The partition's LEF has changed since R10 was placed (11 obstruction layers).
+     - 175,950 cells as sign-off counts them, against 60,000 (section 12.2).
+   * - equiv, gatesim
+     - pass
+     - The routed netlist equals the synthesized one with ``scan_en`` held at 0, and all ten
+       bench runs pass on both netlists from four starts.
+   * - rtl
+     - open
+     - The check stops, because its random runs never bring a block into the write pool, so
+       nothing behind the 22 registers that synthesis replaces moves. A lockstep simulation of
+       the synthesized netlist beside the RTL on the workload stands in and passes (68,876
+       cycles, 37 inserted idles written).
+   * - structure, crossings, placement, macros, grid
+     - pass
+     - 1,422 crossings under five listed schemes, three unread AHB inputs allowed, a legal
+       placement, the partition's routed views, supply nets in one piece.
+   * - corners, parasitics, sdc, constrained, exceptions, levels, goals
+     - pass
+     - 83,068 timed endpoints, 13 exceptions, the partition signed off on the merged GDS, 4.9994
+       blocks per cycle.
    * - slack
      - fail
-     - core_clk setup -3,309 ps at SS on the write pool's grant to the banks, ``scan_out`` of
-       lanes 0 to 3 -246 ps, hold -37 ps in func and -271 ps in shift at SS.
+     - core_clk setup -3,229 ps at SS, -2,103 ps at TT and -1,492 ps at FF on the write pool's
+       flags to bank 4, ``scan_out`` of lanes 0 to 3 -409 ps at SS, func hold -20.8 ps at FF on
+       ``scan_in[8]``, shift hold -11.2 ps at SS and -8.8 ps at FF on the configuration copies.
+   * - clocks
+     - fail
+     - One flop clock pin of 20,096 has a 78.7 ps slew at TT (60 ps limit).
    * - electrical
      - fail
-     - 5,991 slew violations at SS, worst 4,365 ps on ``test_mode`` (the database predates its
-       tree), one to two capacitance violations.
+     - 6,358 slew violations at SS, 320 to 449 ps, and one capacitance violation.
+   * - routing, lvs
+     - fail
+     - 91,019 rule violations, 17,983 of them shorts and cut shorts, and no open net. LVS finds
+       the shorts as 6,043 joined nets.
+   * - drc
+     - fail
+     - On 370 of the die's 1,849 windows, 4,918 markers in 20 rules that stock blocks keep,
+       most on M4 and its vias. The GDS holds every wire and cell of the database.
    * - antenna
      - not applicable
      - The kit has no antenna rules.
    * - power, ir
      - pass
-     - 178.29 mW on the workload's activity, static drop 1.54% on VDD and 1.60% on VSS, fed at
-       the 39 M7 supply pin shapes of each net (estimates, since the partitions and banks count
-       only with their stated power).
-   * - equiv
-     - pass
-     - The routed netlist equals the RTL with ``scan_en`` held at 0. Run R18's synthesized
-       netlist of the frozen RTL also passes against its scan-swapped database.
-   * - rtl
+     - 303.7 mW on the workload's activity, static drop 1.89% on VDD and on VSS, fed at the 39
+       M7 supply pin shapes of each net (estimates, since the partitions and banks count only
+       with their stated power).
+   * - record
      - open
-     - On R12, 45 next states and 20 bank write data pins differ, all behind 22 registers that
-       synthesis replaces with constants or recodes, listed under ``[[retimed]]`` since. On R18
-       the check stops, because its random runs never bring a block into the write pool, so
-       nothing those registers feed moves. A lockstep simulation of the netlist beside the RTL on
-       the workload stands in and passes (68,876 cycles, 37 inserted idles written).
-   * - gatesim
-     - pass on R18
-     - On R12, 18 of 20 passed, the line errors run failing on a fault of the bench (review row
-       C14). On R18's synthesized and scan-swapped netlists all ten runs pass from four starts.
-       No routed netlist is held.
-   * - clocks, sdc, constrained, exceptions, routing, levels
-     - not finished
-     - Still running in two runs of their own when each ended.
-   * - drc, lvs
-     - not run
-     - The router left 3,377 shorts, so DRC and LVS cannot pass.
+     - The top has no signed-off run to record.
 
-The top's scan shift simulation passes on R12's netlist through its 18 chains (17,528 shift
-cycles, 39,560 scan flops).
+The project's own checks on R20 give the same picture. Flat timing over both levels fails setup by
+3,229 ps at SS and hold by 6.1 ps (func) and 72.3 ps (shift) at FF. core_clk reaches the flops at
+531 to 707 ps with 176 ps of skew. The lane clocks, the Gray pointers, the elastic-buffer read
+path, the SLVT share (13.4%), the scan shift simulation through the 18 chains and the four-state
+check pass. Run R12, on the older trial database of run R10, had two router passes and 3,377
+shorts.
 
 Run R13 took the RTL with the register fix through a global route in the same outline. hclk passes
 there by 242.5 ps, core_clk misses by 2,742 ps and the route keeps 516 overflowed tracks.

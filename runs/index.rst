@@ -193,6 +193,16 @@ gives another.
      - 979 (first route)
      - not routed
      - 38,258 with partitions
+   * - R20
+     - dmp_top
+     - R19 detail-routed with one router pass, GDS, views and every sign-off check (trial)
+     - core_clk -3,229.3 (sign-off), -2,103.1 at TT, -1,492.4 at FF; scan_out of lanes 0 to 3
+       -409.4
+     - -7,470 (core_clk, sign-off)
+     - -20.8 at FF func (5 endpoints), -8.8 at FF shift (126)
+     - routed
+     - 91,019 rule violations in sign-off, 17,983 shorts; LVS 6,043 shorts; deck 4,918 markers beyond a stock block's in 370 of 1,849 windows
+     - 26,361 placed cells and 29,014 macros
 
 The records are:
 
@@ -214,3 +224,4 @@ The records are:
 - R17 dmp_lane rebuilt from a clean folder, SIGNOFF PASS
 - R18 dmp_top synthesis at the frozen RTL: equivalence, RTL and gate checks
 - R19 dmp_top against the routed partition's views, to global route (trial)
+- R20 dmp_top detailed route, GDS and sign-off against R17's views (trial)

@@ -19,21 +19,26 @@ and passes every one of the project's own checks. The top's RTL passes every ben
 run and meets its throughput and 12-cycle bound, but its logic is about five times its cell limit
 of 40,000 (three times the 60,000 allowed at synthesis), and its write pool's one-cycle matching
 loop is about 1.5 ns deep before any wire (run R8). The top is therefore built only as a trial, in
-an outline grown to Q = 210.60 um (`TRIAL_Q` in its flow configuration). Run R12 took the trial
-through detailed routing (two router passes, 25,541 markers left, 3,377 of them shorts), a GDS with
-the partitions merged, hand-off views and most of sign-off: core_clk misses setup by 3.3 ns at SS,
-and its placement, grid, power, IR-drop, crossing and structure checks pass. Run R13 placed the RTL with the
-banks moved and a scan clock trunk, and cut the global-route overflow from 1,947 to 516. Run R15
-took the frozen RTL through global route with the scan clock legs balanced (overflow 735, core_clk
--3,063 ps, no slew violation at the clock muxes). Run R19 did the same against the routed partition's
-views and abstract: core_clk -2,877 ps, hold +3.4 ps at FF, and an overflow of 979, a third more,
-because the routed abstract blocks more of M1 to M5 over the partitions.
+an outline grown to Q = 210.60 um (`TRIAL_Q` in its flow configuration). Run R20 took the frozen
+RTL, placed and globally routed against the routed partition's views in run R19, through one
+detailed-route pass to a GDS with the partitions merged, hand-off views and every sign-off check:
+core_clk misses setup by 3.2 ns at SS, the route leaves 17,983 shorts (6,043 joined nets in LVS),
+and the placement, grid, macro, crossing, structure, constraint, equivalence, gate-level, power
+and IR-drop checks pass.
 
-Figures below come from runs R6 and R11 (flow and sign-off of the partition, RTL unchanged since
-commit b327c78, flow of commit 627319c), run R12 (the top's trial routed and signed off, RTL of
-commit 29f1754), run R13 (the top's trial through global route, RTL of commit d2d43b1), run R15 (the same at the frozen RTL of commit c7a9ad8), run R17 (the partition rebuilt and signed off from a clean folder, sources of commit 1f6f9f7) and the CI
-rehearsal of commit 5cb51b7 (RTL and bench of this commit; `.ci/run` passed in 26.5 minutes with an
-empty HOME), unless a row names another run.
+![dmp_top routed](doc/images/dmp_top_routed_r20.png)
+
+*The top of run R20 after its one router pass: standard cells and fill in blue, the eight
+partitions and five banks in orange, and the router's markers in red (at most 10,000 of each kind,
+as the router reports them), most of them in the top's logic between the partitions and the
+banks.*
+
+Figures below come from run R17 (the partition rebuilt and signed off from a clean folder, sources
+of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of commit c7a9ad8,
+flow of commit e2a21b7 with the one router pass that commit c545412 sets, sign-off from commit
+c9b4401 with the pending list of this commit), runs
+R5 and R19 where a row names them, and the CI rehearsal of commit c9b4401 (`.ci/run` passed in
+24.8 minutes with an empty HOME).
 
 ## Targets and results
 
@@ -43,21 +48,21 @@ The requirements' targets are listed below against what has been measured.
 |---|---|---|---|
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
-| Setup and hold, dmp_top | 0 ps | trial in a grown outline, sign-off of the routed trial (R12, RTL of 29f1754): core_clk setup -3,309 ps at SS, -1,484 ps at FF; scan_out ports of lanes 0 to 3 -246 ps; hold -37 ps (func, 2 endpoints) and -271 ps (shift, 1,441 endpoints) at SS. After the global route of R13 (RTL of this commit): core_clk -2,742 ps, hclk +242.5 ps, hold +1.7 ps at FF | runs R12, R13 |
-| SLVT share | 35% | 22.0% (dmp_lane); 14.0% over both levels on the routed trial | runs R17, R12, own script |
-| core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); on the top's trial, 639 to 715 ps at the top's flops and 473 to 532 ps at the partition pins (R13, global route), missed in the grown outline; 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R17, R13, R5 |
-| lane_rxclk insertion, skew | 350 ps, 80 ps | 214 to 284 ps, 71 ps (R17); 199 to 269 ps, 64 ps in each partition of the top's routed trial | runs R17, R12, own script |
-| Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps | run R17, own script |
-| Elastic-buffer read path into core flops | 800 ps | 335.7 ps | run R17, own script |
-| Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.54% (VDD) and 1.60% (VSS) at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R12 |
+| Setup and hold, dmp_top | 0 ps | trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps; func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | run R20 |
+| SLVT share | 35% | 22.0% (dmp_lane); 13.4% over both levels on the routed trial | runs R17, R20, own script |
+| core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); over both levels of the routed trial 531 to 707 ps, 176 ps of skew, missed in the grown outline; 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R17, R20, R5 |
+| lane_rxclk insertion, skew | 350 ps, 80 ps | 214 to 284 ps, 71 ps (R17); 200 to 273 ps, 67 to 68 ps in each partition of the top's routed trial | runs R17, R20, own script |
+| Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the top | runs R17, R20, own script |
+| Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the top | runs R17, R20, own script |
+| Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
 | No block lost at +/-20 ppm with 100 ns skew | 0 lost | none lost at +20 ppm and at -20 ppm (default seed; see open items) | bench ppm_plus, ppm_minus |
 | Blocks per core cycle | 4.99 | 4.9994, no block lost | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run (longest pool wait 4 cycles) | bench, RTL assertion |
-| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top: 25,541 router markers (3,377 shorts) after two router passes, deck and LVS not run | runs R6, R11, R12 |
+| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R20 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 98.9%; dmp_top 99.2% and 98.3% | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 29 of 30, 20 of 20 (run R17); dmp_top 27 of 30 (90%), 20 of 20 | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
-| Cells, dmp_top | 40,000 (60,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops (R13, RTL of this commit); 175,750 as sign-off counts them (R10 netlist, routed in R12) | runs R12, R13 |
+| Cells, dmp_top | 40,000 (60,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them | runs R19, R20 |
 
 ## What is closed and what is open
 
@@ -83,26 +88,29 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   and its own next state in one cycle, -804 ps before any wire (run R8). A registered grant closes
   the path to the banks but leaves the loop at -727 ps and needs a pool wait of three cycles, which
   the bench shows the pool cannot hold. Placement and the deskew pacing miss by about 720 ps too.
-  Routed and extracted, the trial misses by 3,309 ps at SS (run R12, sign-off).
-- The top's routed trial (run R12, R10's global-route database). The router ran two passes and left
-  25,541 markers, 3,377 of them shorts, so the deck DRC and LVS were not run. Sign-off passes
-  placement, grid, parasitics, corners, crossings and structure, and fails setup (above), the
-  `scan_out` ports of lanes 0 to 3 (-246 ps against their 100 ps func budget, derived for the
-  derived outline), hold on two func and 1,441 shift endpoints at SS (-37 and -271 ps), and 5,991
-  slew violations, the worst on `test_mode` (4,365 ps), since R12's database predates the
-  `test_mode` tree. The macro check finds the partition's LEF changed since R10 was placed.
-  Power (178.3 mW, estimate) and static IR drop (1.54% and 1.60%) pass. Equivalence passes and
-  the top's scan shift simulation passes through its 18 chains. The RTL check found 22 registers
-  that synthesis replaces. Listed under `[[retimed]]`, they stop the check on the synthesized
-  netlist of run R18, because its random runs never bring a block into the write pool, so nothing
-  those registers feed can move. That is a limit of the command for this design, listed as a
-  `tool:` row in `signoff/pending`; the project's lockstep check (`make retimed-check-top`) stands
-  in and passes on R18's netlist (68,876 cycles, 37 inserted idles written, 622 stuffed rows). The clock, SDC, routing and levels checks
-  did not finish in two runs.
-- The top's trial through global route of commit d2d43b1 (run R13): the global route keeps 516
-  overflowed tracks, core_clk reaches the top's flops at up to 715 ps (600 ps target), and 20 slew
-  violations are left, the worst at the core_clk mux's select (455 ps), which the clock tree step
-  now places at the tap (review row C12, judged on R13's database only).
+  Routed and extracted, the trial misses by 3,229 ps at SS (run R20, sign-off).
+- The top's routed trial (run R20). The router ran one pass and left 108,466 markers, and
+  sign-off's routing check finds 91,019 rule violations, 17,983 of them shorts and cut shorts,
+  mostly on M2 and M3 in the top's logic, and no open net. LVS finds them as 6,043 joined nets,
+  VDD to VSS among them. The deck DRC, run on 370 of the die's 1,849 windows, finds 4,918 markers
+  beyond a stock block's, most on M4 and its vias. Sign-off fails setup (above), the `scan_out` ports of
+  lanes 0 to 3 (-409 ps against their 100 ps func budget, derived for the derived outline), func
+  hold on `scan_in[8]` (-20.8 ps at FF, 5 endpoints), shift hold on the configuration copies from
+  the AHB registers into the core (-11.2 ps at SS, -8.8 ps at FF on 126 endpoints, +5.9 ps after
+  R19's global route), 6,358 slew violations at SS (320 to 449 ps, on data gates behind detoured
+  wires, not analysed one by one), one capacitance violation, and one flop clock pin with a
+  78.7 ps slew at TT. Placement, macros, grid, crossings, structure, corners, parasitics, SDC,
+  constraints, exceptions, equivalence, gate-level simulation on the routed netlist, levels and
+  goals pass. Power (303.7 mW, estimate) and static IR drop (1.89% on each net) pass.
+  Most of what fails follows from the write pool's size and depth, which grow the outline and
+  crowd the router. More router passes (98 minutes each in R12) and an ECO round for the hold and
+  slew misses were not run, because the router alone needs 48 GB of the machine's memory.
+- The RTL check found 22 registers that synthesis replaces. Listed under `[[retimed]]`, they stop
+  the check on the synthesized netlist of run R18 and on the routed netlist of run R20, because its
+  random runs never bring a block into the write pool, so nothing those registers feed can move.
+  That is a limit of the command for this design, listed as a `tool:` row in `signoff/pending`;
+  the project's lockstep check (`make retimed-check-top`) stands in and passes on R18's netlist
+  (68,876 cycles, 37 inserted idles written, 622 stuffed rows).
 - ppm_plus and ppm_minus pass at the default seed but fail at about half of seeds 1 to 30 (17 and
   13 of 30 pass), on one- and two-slot clients placed beyond their four visits or too late. The
   lead of a one-slot client wanders over nearly the whole range that four visits give, so its fill
@@ -111,21 +119,19 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
 - Flat timing of the partition passes in both modes at both corners (`make flat-timing-lane`).
   OpenSTA drops the only rising clock arc of the ASAP7 clock gate when its test enable is held at
   1, so the loader times the elastic buffer's entry gates with that pin at 0 in shift, as in func.
-  Flat timing of the whole hierarchy now runs on R12 (`make flat-timing-top`): the top's SPEF joins
+  Flat timing of the whole hierarchy runs on R20 (`make flat-timing-top`): the top's SPEF joins
   the partitions' at their pins, and each partition's crossing exceptions are applied per instance
-  (`constraints/dmp_top_flat.sdc`). It fails as sign-off does: func setup -3,308.7 ps at SS, hold
-  -13.5 ps (SS) and -14.1 ps (FF) on scan inputs, shift hold -316.2 ps at SS and -250.7 ps at FF on the partitions'
-  status pins. The clock report over both levels gives core_clk 519 to 704 ps with 185 ps of skew
-  in the grown outline, and lane_rxclk from the top's ports up to 441 ps (350 ps within each
-  partition, from its pin, passes). The SLVT share over both levels is 14.0%. The four-state check
-  runs on the top only through a Yosys netlist, because Icarus does not elaborate several core
-  units. The scan shift simulation of the top was not run on R12.
+  (`constraints/dmp_top_flat.sdc`). It fails as sign-off does: func setup -3,229.3 ps at SS, hold
+  -6.1 ps at FF (4 paths), shift hold -11.2 ps at SS (5 paths) and -72.3 ps at FF (177 paths),
+  where flat timing sees more than the partition's views show. The clock report over both levels
+  gives core_clk 531 to 707 ps with 176 ps of skew in the grown outline, and lane_rxclk 200 to 273
+  ps with at most 68 ps of skew in each partition (pass). The Gray pointer and elastic-buffer
+  read path report passes at the top, the SLVT share over both levels is 13.4%, and the top's scan
+  shift simulation passes through its 18 chains (17,528 cycles). The four-state check runs on the
+  top only through a Yosys netlist, because Icarus does not elaborate several core units.
 - RTL freeze is declared at commit c7a9ad8. Later RTL changes need a reason from a report, a
   review or a failing test. The top's size and its core_clk loop are such reasons, and both stay
-  open after three attempts each. The top's netlists pass gate-level simulation on the synthesized
-  netlists of runs R15 and R18 (all ten runs from four starts; R18 with the bench of commit
-  32275d0, on the synthesized and the scan-swapped netlist); the line errors run had failed on R12's
-  netlists from a fault of the bench, since fixed (review row C14).
+  open after three attempts each.
 
 - Surviving mutants. The benches now catch top mutant 1 (a spurious full of lane 3's elastic
   buffer, through core clock stalls in reset_core), top mutant 94 (lane 7's core side entering
@@ -174,5 +180,9 @@ targets are `make lane-final` and `make lane-views` (partition to GDS and its vi
 views (without that setting the top waits for the routed partition), and then taken through the
 steps of `make top-grt`, by which time the partition's routed views had been written. In a trial
 outline `top-grt` runs `flow/dmp_top/global_route_trial.tcl` in place of the flow's own step.
+The partition's GDS and the top's global route and final steps are file rules, so that a second
+make over a built tree (for example `make top-handoff` after sign-off) leaves the judged GDS alone.
+The top's detailed route needs about 48 GB at 8 threads, nearly all of a 48 GB machine, so nothing
+should run beside it.
 
 The outline is a true L: the die is the L polygon, so no notch blockage is needed inside the flow.
