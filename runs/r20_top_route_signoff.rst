@@ -42,9 +42,9 @@ placed database, with an SLVT share of 9.8% of 216,971 cells.
 2 Sign-off
 ==========
 
-Sign-off ran in groups with ``--only``, each into a folder of its own. Where groups ran side by
-side, the LVS and DRC groups were stopped twice by the kernel for want of memory and were run
-again alone. The lines of the tool follow, with the pending reasons left out::
+Sign-off ran in groups with ``--only``, each into a folder of its own. With several groups side
+by side, the kernel stopped the LVS group twice and the DRC group once for want of memory, and
+both were run again once the routing check had finished (it alone peaked at 20 GB). The lines of the tool follow, with the pending reasons left out::
 
     PASS  lock         2 of 2 items passed
     PASS  design       14 of 14 items passed
