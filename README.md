@@ -37,8 +37,8 @@ Figures below come from run R17 (the partition rebuilt and signed off from a cle
 of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of commit c7a9ad8,
 flow of commit e2a21b7 with the one router pass that commit c545412 sets, sign-off from commit
 c9b4401 with the pending list of this commit), runs
-R5 and R19 where a row names them, and the CI rehearsal of commit c9b4401 (`.ci/run` passed in
-24.8 minutes with an empty HOME).
+R5 and R19 where a row names them, and the CI rehearsal of commit ad29102 (`.ci/run` passed in
+29.7 minutes with an empty HOME).
 
 ## Targets and results
 
