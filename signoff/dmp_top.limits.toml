@@ -1,7 +1,7 @@
 # dmp_top: top level, eight dmp_lane partitions as hardened blocks
 kind = "block"
 kit = "asap7"
-cells = 40000                   # twice the top's own 20,000-instance estimate
+cells = 214000                  # twice the top's own estimate of 107,000: the 180,000 instances less eight partitions of 9,149 cells at the largest EB depth
 
 [timing]
 max_delay_ns = 0.8              # Gray launch to first synchronizer, EB read path into core flops
