@@ -177,6 +177,14 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[16]}]
 }
 
+# Chain outputs carry no transfer in func. The chip's test logic samples
+# scan_out only in shift, and in func the port shows the last register of its
+# chain, which nothing samples. The setup check is removed in func only, and
+# the hold check against the chain's clock stays.
+if {$mode eq "func"} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # ============================================================================
 # AHB-Lite interface (hclk)
 # ============================================================================

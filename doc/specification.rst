@@ -912,6 +912,12 @@ five banks (21.4 mA) and the top's cells. The SRAMs alone draw 13 x 4.3 = 55.7 m
 grid. A top run that left out the partitions' current would report only the drop of the top's
 cells and understate the drop at the partition pins.
 
+The instance powers that the sign-off's IR analysis of run R20 applied were read from its own
+script. Each of ``u_lane_0`` to ``u_lane_7`` was loaded with 14.64 mW, which is the total of the
+partition's own power analysis in its sign-off (func, TT, 9.88 mW of it in the deskew RAM). Each
+bank was loaded with 9.9 to 10.0 mW from the register file's typical view, more than the 3 mW taken
+above, so the top's figure of 1.89% errs on the high side.
+
 6.10 Port budgets
 -----------------
 
@@ -979,17 +985,20 @@ also has a minimum of 0 ps, except the partition's lane inputs. Both sets are li
      - hclk
      - input and output 1,000 ps
      - Requirement. 940 ps remain on each side.
-   * - scan_in, scan_out of chains 1, 3 to 15 (top, func)
+   * - scan_in of chains 1, 3 to 15 (top, func)
      - core_clk
-     - input and output 100 ps
+     - input 100 ps
      - These chains run from the east edge to a partition's core chain with no top register
        between, up to about 300 um. The partition keeps 400 ps of the 800 ps period and the
        uncertainty 24 ps, which leaves about 270 ps for the route and 100 ps for the port.
-   * - scan_in, scan_out of the other chains (top, func)
+   * - scan_in of the other chains (top, func)
      - lane_rxclk_i, core_clk or hclk
-     - input and output 400 ps
-     - The lane chains have the 1,216 ps period, and chains 16 and 17 start and end at top
-       registers.
+     - input 400 ps
+     - The lane chains have the 1,216 ps period, and chains 16 and 17 start at top registers.
+   * - scan_out (top, func)
+     - chain clock
+     - no setup check, output minimum 0 ps
+     - Not sampled in func (see below). The hold check against the chain's clock stays.
    * - scan_in, scan_en (top)
      - scan_clk
      - input 2,000 ps, shift mode
@@ -998,6 +1007,13 @@ also has a minimum of 0 ps, except the partition's lane inputs. Both sets are li
      - scan_clk
      - output 2,000 ps, shift mode
      - As for scan_in.
+
+The chip's test logic samples ``scan_out`` only in shift mode. In func mode the port shows the
+value of the last register of its chain, which no receiver samples, so it has no setup budget. Its
+setup check is removed in func by a false path to the ``scan_out`` ports alone, which covers no
+functional path, and the shift budget above times the port in the mode in which it is used. Run R20
+missed the former func budget of 400 ps on the lane chains of lanes 0 to 3 by 409 ps at SS, because
+those chains end in the west arm and their ports are on the east edge.
 
 The partition's inputs are driven by a BUFx4_ASAP7_75t_R, the repeater that the top places at each
 partition pin. Its outputs are loaded with 3 fF, one repeater input and about 12 um of stub. The top's
