@@ -11,6 +11,7 @@ JOBS        ?= 4
 include flow/flow.mk
 include scripts/sim_checks.mk
 include scripts/timing_checks.mk
+include scripts/unit_timing.mk
 
 .PHONY: all ci model-test cycle-model bench-lane bench-top mutants-lane mutants-top
 .PHONY: early-lane early-top signoff-lane signoff-top signoff clean-signoff
