@@ -203,6 +203,17 @@ gives another.
      - routed
      - 91,019 rule violations in sign-off, 17,983 shorts; LVS 6,043 shorts; deck 4,918 markers beyond a stock block's in 370 of 1,849 windows
      - 26,361 placed cells and 29,014 macros
+   * - R21
+     - core units, dmp_top
+     - each core unit and the rate adapter's sub-blocks synthesized alone and timed; the top's
+       synthesis netlist of R19 timed the same way (ideal clocks, no wires)
+     - units -637.4 (write pool) to +1,407.5, six below +250; top core_clk -781.8, hclk +664.1,
+       lane clocks -89.3
+     - top -1,084.0 (all clocks); rate adapter -724.7, deskew control -39.9
+     - not run
+     - not routed
+     - not run
+     - 38,258 with partitions (top, R19)
 
 The records are:
 
@@ -225,3 +236,4 @@ The records are:
 - R18 dmp_top synthesis at the frozen RTL: equivalence, RTL and gate checks
 - R19 dmp_top against the routed partition's views, to global route (trial)
 - R20 dmp_top detailed route, GDS and sign-off against R17's views (trial)
+- R21 top core units timed alone, and the top before placement
