@@ -37,13 +37,29 @@ module core_ts_demux (
   localparam int TS_COUNT  = 80;
   localparam int HALF_BITS = 33;
 
-  // Balanced count of the set bits of an 8-bit vector
+  // Count of the set bits of an 8-bit vector in a carry-save tree of full
+  // adders, which has half the levels of a tree of pairwise adders
   function automatic logic [3:0] count_ones(input logic [7:0] bits);
-    logic [3:0][1:0] pair;
-    logic [1:0][2:0] quad;
-    for (int i = 0; i < 4; i++) pair[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
-    for (int i = 0; i < 2; i++) quad[i] = {1'b0, pair[2 * i]} + {1'b0, pair[2 * i + 1]};
-    return {1'b0, quad[0]} + {1'b0, quad[1]};
+    logic [2:0] ones;
+    logic [3:0] twos;
+    logic [1:0] fours;
+    logic       twos_sum;
+    logic [3:0] total;
+    ones[0]  = bits[0] ^ bits[1] ^ bits[2];
+    twos[0]  = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]);
+    ones[1]  = bits[3] ^ bits[4] ^ bits[5];
+    twos[1]  = (bits[3] & bits[4]) | (bits[3] & bits[5]) | (bits[4] & bits[5]);
+    ones[2]  = bits[6] ^ bits[7];
+    twos[2]  = bits[6] & bits[7];
+    total[0] = ones[0] ^ ones[1] ^ ones[2];
+    twos[3]  = (ones[0] & ones[1]) | (ones[0] & ones[2]) | (ones[1] & ones[2]);
+    twos_sum = twos[0] ^ twos[1] ^ twos[2];
+    fours[0] = (twos[0] & twos[1]) | (twos[0] & twos[2]) | (twos[1] & twos[2]);
+    total[1] = twos_sum ^ twos[3];
+    fours[1] = twos_sum & twos[3];
+    total[2] = fours[0] ^ fours[1];
+    total[3] = fours[0] & fours[1];
+    return total;
   endfunction
 
   // ==========================================================================
@@ -52,7 +68,7 @@ module core_ts_demux (
 
   logic [1:0]       overhead_set;
   logic             overhead_row;
-  logic [31:0]      field_error;
+  logic [31:0]      field_bad;
 
   always_comb begin
     overhead_set = 2'd0;
@@ -69,15 +85,14 @@ module core_ts_demux (
     end
   end
 
-  // Field q of logical lane L in overhead set k carries TS 32k + 4L + q
+  // Field q of logical lane L in overhead set k carries TS 32k + 4L + q.
+  // Each field is judged from the word alone, so that the index compare
+  // only gates the results.
   always_comb begin
     for (int field = 0; field < 32; field++) begin
       logic [15:0] value;
-      int          ts;
-      value              = logical_word[field / 4][63 - 16 * (field % 4) -: 16];
-      ts                 = 32 * int'(overhead_set) + field;
-      field_error[field] = overhead_row && (ts < TS_COUNT) &&
-                           ((value[7:0] != ~value[15:8]) || (value[15:8] > 8'd95));
+      value            = logical_word[field / 4][63 - 16 * (field % 4) -: 16];
+      field_bad[field] = (value[7:0] != ~value[15:8]) || (value[15:8] > 8'd95);
     end
   end
 
@@ -90,7 +105,7 @@ module core_ts_demux (
       cm_current <= '0;
     end else begin
       for (int ts = 0; ts < TS_COUNT; ts++) begin
-        if (overhead_row && int'(overhead_set) == ts / 32 && !field_error[ts % 32]) begin
+        if (overhead_row && int'(overhead_set) == ts / 32 && !field_bad[ts % 32]) begin
           cm_current[ts] <= logical_word[(ts % 32) / 4][62 - 16 * (ts % 4) -: 7];
         end
       end
@@ -99,16 +114,16 @@ module core_ts_demux (
 
   // One cm_error pulse per bad field, spread over the cycles after the row.
   // The bad fields are counted in groups of eight ahead of the register.
+  logic [3:0]      group_row;
   logic [3:0][3:0] group_errors;
   logic [3:0][3:0] group_errors_q;
   logic [5:0]      error_pending;
 
+  // Set 2 carries TS 64 to 79 in fields 0 to 15 only
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      group_errors[group] = '0;
-      for (int field = 8 * group; field < 8 * group + 8; field++) begin
-        group_errors[group] = group_errors[group] + {3'd0, field_error[field]};
-      end
+      group_row[group]    = overhead_row && ((overhead_set != 2'd2) || (group < 2));
+      group_errors[group] = group_row[group] ? count_ones(field_bad[8 * group +: 8]) : 4'd0;
     end
   end
 
@@ -135,6 +150,7 @@ module core_ts_demux (
   // of the chunks is worked out without the row valid, which only gates the
   // results that change state.
   logic [7:0]      chunk;
+  logic [7:0][7:0] position_client;
   logic [7:0][7:0] same_client;
   logic [7:0][7:0] client_chunk;
   logic [7:0][2:0] rank;
@@ -146,6 +162,15 @@ module core_ts_demux (
   logic [7:0][2:0] last2;
 
   assign chunk = logical_data & logical_assigned;
+
+  // Client of each position, decoded once to spare the input its fanout
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      for (int client = 0; client < 8; client++) begin
+        position_client[position][client] = (logical_client[position] == 3'(client));
+      end
+    end
+  end
 
   // Rank and the two nearest earlier chunks of the same client
   always_comb begin
@@ -178,7 +203,7 @@ module core_ts_demux (
       last[client]  = '0;
       last2[client] = '0;
       for (int position = 0; position < 8; position++) begin
-        client_chunk[client][position] = chunk[position] && (logical_client[position] == 3'(client));
+        client_chunk[client][position] = chunk[position] && position_client[position][client];
         if (client_chunk[client][position]) begin
           last2[client] = last[client];
           last[client]  = 3'(position);
@@ -227,12 +252,18 @@ module core_ts_demux (
   always_comb begin
     for (int position = 0; position < 8; position++) begin
       logic [5:0] half;
+      logic       odd;
       logic [6:0] offset;
       logic [6:0] offset_less;
-      half               = next_half[logical_client[position]];
+      half = '0;
+      odd  = 1'b0;
+      for (int client = 0; client < 8; client++) begin
+        half |= {6{position_client[position][client]}} & next_half[client];
+        odd  |= position_client[position][client] & next_odd[client];
+      end
       offset             = {1'b0, half} - {4'd0, rank[position]};
       offset_less        = {1'b0, half} - {4'd0, rank[position]} - 7'd1;
-      shift[position]    = {offset[6] ? offset[4:0] : offset_less[4:0], next_odd[logical_client[position]]};
+      shift[position]    = {offset[6] ? offset[4:0] : offset_less[4:0], odd};
       complete[position] = logical_valid && chunk[position] && (half != {3'd0, rank[position]});
     end
   end
@@ -242,10 +273,12 @@ module core_ts_demux (
       held_half <= '0;
       held_odd  <= '0;
     end else begin
+      // A count of at most 8 that passes zero leaves the half at -8 to -1,
+      // so its low three bits alone give the wrapped half of 25 to 32
       for (int client = 0; client < 8; client++) begin
         logic [6:0] half;
         half = {1'b0, next_half[client]} - {3'd0, chunk_count[client]};
-        if (half[6]) half = half + 7'(HALF_BITS);
+        if (half[6]) half = 7'(HALF_BITS - 8) + {4'd0, half[2:0]};
         held_half[client] <= logical_valid ? half[5:0] : next_half[client];
       end
       held_odd <= next_odd;
