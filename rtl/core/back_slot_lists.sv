@@ -35,7 +35,9 @@ module back_slot_lists (
   build_state_t      state;
   logic [3:0]        slot_group;
   logic [2:0]        slot_position;
-  logic [2:0]        client_index;
+  logic [15:0]       group_select;
+  logic [4:0]        position_select;
+  logic [7:0]        client_select;
   logic [6:0]        base_sum;
   logic              target;
   logic              switch_pending;
@@ -55,15 +57,20 @@ module back_slot_lists (
   logic [7:0][6:0]   shadow_base;
   logic [3:0]        count_entry;
   logic [3:0]        active_entry;
+  logic [7:0]        count_hit;
+  logic [7:0]        active_hit;
+  logic [6:0]        base_size;
+  logic [6:0]        base_active;
   logic [3:0]        place_entry;
+  logic [3:0]        place_next;
   logic [6:0]        place_pointer;
   logic [79:0]       place_select;
   logic              last_slot;
   logic              restart;
 
-  assign place_entry   = shadow_client[0];
-  assign place_pointer = write_pointer[place_entry[2:0]];
-  assign last_slot     = (slot_group == 4'd15) && (slot_position == 3'd4);
+  assign place_entry = shadow_client[0];
+  assign place_next  = shadow_client[1];
+  assign last_slot   = group_select[15] && position_select[4];
 
   // A finished pass leaves each write pointer at the base of the next list
   always_comb begin
@@ -86,7 +93,9 @@ module back_slot_lists (
   // Calendar reads
   // ==========================================================================
 
-  // Slot 5g+p is position p of group g, the group is selected first
+  // Slot 5g+p is position p of group g, the group is selected first.  The
+  // slot counter keeps one-hot copies of its group and position, so the
+  // 80-way read is a tree of AND-OR gates without a decode ahead of it.
   logic [15:0][4:0][3:0]  target_cal;
   logic [15:0][4:0][3:0]  active_cal;
 
@@ -94,15 +103,39 @@ module back_slot_lists (
   assign active_cal = slot_client;
 
   always_comb begin
-    logic [4:0] position_select;
+    logic [4:0][3:0] count_column;
+    logic [4:0][3:0] active_column;
+    count_column  = '0;
+    active_column = '0;
     for (int p = 0; p < 5; p++) begin
-      position_select[p] = (slot_position == 3'(p));
+      for (int g = 0; g < 16; g++) begin
+        count_column[p]  |= {4{group_select[g]}} & target_cal[g][p];
+        active_column[p] |= {4{group_select[g]}} & active_cal[g][p];
+      end
     end
     count_entry  = '0;
     active_entry = '0;
     for (int p = 0; p < 5; p++) begin
-      count_entry  |= {4{position_select[p]}} & target_cal[slot_group][p];
-      active_entry |= {4{position_select[p]}} & active_cal[slot_group][p];
+      count_entry  |= {4{position_select[p]}} & count_column[p];
+      active_entry |= {4{position_select[p]}} & active_column[p];
+    end
+  end
+
+  // Client decode of both entries
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      count_hit[c]  = (count_entry == {1'b1, 3'(c)});
+      active_hit[c] = (active_entry == {1'b1, 3'(c)});
+    end
+  end
+
+  // Size and active base of the client in the base pass
+  always_comb begin
+    base_size   = '0;
+    base_active = '0;
+    for (int c = 0; c < 8; c++) begin
+      base_size   |= {7{client_select[c]}} & shadow_size[c];
+      base_active |= {7{client_select[c]}} & active_base[c];
     end
   end
 
@@ -131,7 +164,7 @@ module back_slot_lists (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state              <= BUILD_COUNT;
-      client_index       <= '0;
+      client_select      <= 8'd1;
       base_sum           <= '0;
       target             <= 1'b0;
       switch_pending     <= 1'b0;
@@ -162,34 +195,36 @@ module back_slot_lists (
         // active table
         BUILD_COUNT: begin
           shadow_client <= {count_entry, shadow_client[79:1]};
-          if (count_entry[3]) begin
-            shadow_size[count_entry[2:0]] <= shadow_size[count_entry[2:0]] + 7'd1;
-            if (shadow_size[count_entry[2:0]] == 7'd0) begin
-              shadow_first_group[count_entry[2:0]] <= slot_group;
+          for (int c = 0; c < 8; c++) begin
+            if (count_hit[c]) begin
+              shadow_size[c] <= shadow_size[c] + 7'd1;
+              if (shadow_size[c] == 7'd0) begin
+                shadow_first_group[c] <= slot_group;
+              end
             end
-          end
-          if (count_entry != active_entry) begin
-            if (count_entry[3]) begin
-              changed[count_entry[2:0]] <= 1'b1;
-            end
-            if (active_entry[3]) begin
-              changed[active_entry[2:0]] <= 1'b1;
+            // Changed when exactly one of the two tables gives it the slot
+            if (count_hit[c] != active_hit[c]) begin
+              changed[c] <= 1'b1;
             end
           end
           if (last_slot) begin
-            state        <= BUILD_BASE;
-            client_index <= '0;
-            base_sum     <= '0;
+            state         <= BUILD_BASE;
+            client_select <= 8'd1;
+            base_sum      <= '0;
           end
         end
 
         // List base of each client, one client a cycle
         BUILD_BASE: begin
-          shadow_shift[client_index]  <= base_sum - active_base[client_index];
-          write_pointer[client_index] <= base_sum;
-          base_sum     <= base_sum + shadow_size[client_index];
-          client_index <= client_index + 3'd1;
-          if (client_index == 3'd7) begin
+          for (int c = 0; c < 8; c++) begin
+            if (client_select[c]) begin
+              shadow_shift[c]  <= base_sum - base_active;
+              write_pointer[c] <= base_sum;
+            end
+          end
+          base_sum      <= base_sum + base_size;
+          client_select <= {client_select[6:0], client_select[7]};
+          if (client_select[7]) begin
             state <= BUILD_PLACE;
           end
         end
@@ -218,15 +253,33 @@ module back_slot_lists (
   // so the group wraps back to 0 at the end of the count
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      slot_group    <= '0;
-      slot_position <= '0;
+      slot_group      <= '0;
+      slot_position   <= '0;
+      group_select    <= 16'd1;
+      position_select <= 5'd1;
     end else if ((state == BUILD_COUNT) || (state == BUILD_PLACE)) begin
-      if (slot_position == 3'd4) begin
-        slot_position <= '0;
-        slot_group    <= slot_group + 4'd1;
+      if (position_select[4]) begin
+        slot_position   <= '0;
+        slot_group      <= slot_group + 4'd1;
+        position_select <= 5'd1;
+        group_select    <= {group_select[14:0], group_select[15]};
       end else begin
-        slot_position <= slot_position + 3'd1;
+        slot_position   <= slot_position + 3'd1;
+        position_select <= {position_select[3:0], 1'b0};
       end
+    end
+  end
+
+  // The list pointer of the place pass is loaded a cycle ahead, with the
+  // next entry's write pointer, or this one plus one when the next slot is
+  // the same client's.  This keeps the pointer mux off the list write decode.
+  always_ff @(posedge clk) begin
+    if (state == BUILD_BASE) begin
+      place_pointer <= client_select[place_entry[2:0]] ? base_sum : write_pointer[place_entry[2:0]];
+    end else if (place_entry[3] && (place_next[2:0] == place_entry[2:0])) begin
+      place_pointer <= place_pointer + 7'd1;
+    end else begin
+      place_pointer <= write_pointer[place_next[2:0]];
     end
   end
 
@@ -268,5 +321,16 @@ module back_slot_lists (
   assign next_size        = table_load ? shadow_size        : active_size;
   assign next_shift       = table_load ? shadow_shift       : '0;
   assign next_first_group = table_load ? shadow_first_group : active_first_group;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == BUILD_PLACE) && place_entry[3]) begin
+      assert (place_pointer == write_pointer[place_entry[2:0]])
+        else $error("place pointer differs from the list write pointer");
+    end
+  end
 
 endmodule
