@@ -56,9 +56,12 @@ class Config:
     column_count:       int   = 8
     per_column:         int   = 1
     grant_delay:        int   = 0
+    registered:         bool  = False
+    offer_rule:         str   = "fewest"
     stale_priority:     bool  = False
     list_arrivals:      bool  = True
     pacing:             str   = "total"
+    pace_granted:       bool  = True
     start:              str   = "lock"
     remainders:         str   = "random"
     cm_phase:           str   = "spread"
@@ -403,11 +406,117 @@ def match_preselected(lists, row_used):
     taken = set()
     for bank in range(BANKS):
         for block in lists[bank]:
-            if block.written is None and id(block) not in taken and not row_used[block.row] >> bank & 1:
+            pending = block.bank is None and block.written is None
+            if pending and id(block) not in taken and not row_used[block.row] >> bank & 1:
                 chosen[bank] = block
                 taken.add(id(block))
                 break
     return chosen
+
+
+QUEUE_DEPTH = 2
+
+
+def queue_room(occupancy):
+    """Blocks a bank queue can accept in a cycle in which it also writes its head."""
+    return QUEUE_DEPTH - max(0, occupancy - 1)
+
+
+def match_queues(pending, row_used, occupancy, cycle, wait_limit, rule):
+    """Blocks accepted by each bank queue in one round, in the order they join it.
+
+    Every block offers to one bank, chosen from registered state only. With rule
+    "fewest" it takes its free bank with room and the fewest queued blocks, ties
+    rotated by its payload place. With rule "spread" the blocks of one read row
+    take different banks: the row's free banks with room are listed, those that
+    will be empty after this cycle's write first, in rotation from the row's
+    rank in pool order, and the n-th block of the row takes the n-th bank.
+    """
+    free = [ALL_BANKS & ~row_used[block.row] for block in pending]
+    order = priority_order(pending, free, cycle, wait_limit)
+    room = [queue_room(count) for count in occupancy]
+    open_banks = sum(1 << bank for bank in range(BANKS) if room[bank])
+
+    # Offers
+    offers = [[] for _ in range(BANKS)]
+    row_rank = {}
+    row_count = collections.Counter()
+    for index in order:
+        block = pending[index]
+        row_rank.setdefault(block.row, len(row_rank))
+        banks = free[index] & open_banks
+        listed = [bank for bank in range(BANKS) if banks >> bank & 1]
+        choice = row_count[block.row]
+        row_count[block.row] += 1
+        if not listed:
+            continue
+        if rule == "fewest":
+            start = (9 * (block.ready % 5) + block.item + cycle) % BANKS
+            bank = min(listed, key=lambda bank: (occupancy[bank], (bank - start) % BANKS))
+        else:
+            start = (row_rank[block.row] + cycle) % BANKS
+            listed.sort(key=lambda bank: (occupancy[bank] > 1, (bank - start) % BANKS))
+            bank = listed[choice % len(listed)]
+        offers[bank].append(index)
+
+    # Acceptance in pool order, one block of a read row
+    accepted = [[] for _ in range(BANKS)]
+    for bank in range(BANKS):
+        rows = set()
+        for index in offers[bank]:
+            block = pending[index]
+            if len(accepted[bank]) < room[bank] and block.row not in rows:
+                accepted[bank].append(block)
+                rows.add(block.row)
+    return accepted
+
+
+def match_rows(pending, row_used, cycle, wait_limit, rule):
+    """Block written by each bank, from a matching of banks to read rows in one round.
+
+    Rows are ranked by urgency: a block within one cycle of the wait limit, then
+    the fewest free banks beyond the row's pending count, then the oldest block.
+    A row with n pending blocks offers to n of its free banks, the first in
+    rotation from a start bank, and each bank takes its highest ranked offering
+    row. A row that wins m banks writes its m oldest blocks. With rule "rotate"
+    the start bank is the row number plus the cycle. With rule "tile" it is the
+    cycle plus the pending blocks of the rows ranked above, so the offers of
+    successive rows fall on successive banks.
+    """
+    rows = collections.defaultdict(list)
+    for block in sorted(pending, key=lambda block: block.ready):
+        rows[block.row].append(block)
+
+    def row_key(row):
+        free = ALL_BANKS & ~row_used[row]
+        urgent = cycle - rows[row][0].ready >= wait_limit - 1
+        slack = bin(free).count("1") - len(rows[row])
+        return (not urgent, slack, rows[row][0].ready, row)
+
+    # Offers
+    offers = [[] for _ in range(BANKS)]
+    ahead = 0
+    for row in sorted(rows, key=row_key):
+        if rule == "rotate":
+            start = (row + cycle) % BANKS
+        else:
+            start = (ahead + cycle) % BANKS
+        ahead += len(rows[row])
+        listed = [bank for bank in range(BANKS) if not row_used[row] >> bank & 1]
+        listed.sort(key=lambda bank: (bank - start) % BANKS)
+        for bank in listed[:len(rows[row])]:
+            offers[bank].append((row_key(row), row))
+
+    # Each bank takes its first row
+    chosen = [None] * BANKS
+    won = collections.Counter()
+    for bank in range(BANKS):
+        if offers[bank]:
+            _, row = min(offers[bank])
+            chosen[bank] = rows[row][won[row]]
+            won[row] += 1
+    return chosen
+
 
 # ============================================================================
 # Model
@@ -448,6 +557,8 @@ class CycleModel:
         self.row_used    = [0] * (GROUPS * VISITS)
         self.queues      = [collections.deque() for _ in range(BANKS)]
         self.pool        = []
+        self.write_queue = [collections.deque() for _ in range(BANKS)]
+        self.write_select = [None] * BANKS
         self.rotate      = 0
         self.list_state  = ([], [0] * (GROUPS * VISITS), 0)
         self.last_used   = [0] * (GROUPS * VISITS)
@@ -461,10 +572,12 @@ class CycleModel:
 
         # Figures
         self.wait_histogram    = collections.Counter()
+        self.latency_histogram = collections.Counter()
         self.max_latency       = 0
         self.max_backlog       = 0
         self.max_ram_words     = 0
         self.max_queued        = 0
+        self.max_rows          = 0
         self.max_bank_queue    = 0
         self.read_before_write = 0
         self.deskew_overflow   = None
@@ -633,8 +746,45 @@ class CycleModel:
     # Main loop
     # ------------------------------------------------------------------------
 
+    def bank_writes(self, cycle):
+        """Block each bank writes at the end of this cycle, or None.
+
+        A block enters the write pool at E6 and its first round is the cycle
+        after. Without a registered write select, a block granted in round k is
+        written at E(6 + k). With it, and with the bank queues, the write select
+        is registered, so a block granted or accepted in round k is written at
+        E(7 + k) at the earliest, and the bank is marked used in the read row at
+        the grant.
+        """
+        config = self.config
+        if config.scheme == "pool" and config.order == "queues":
+            occupancy = [len(queue) for queue in self.write_queue]
+            heads = [queue.popleft() if queue else None for queue in self.write_queue]
+            self.pool = [block for block in self.pool if block.written != -1]
+            ready = [block for block in self.pool if block.ready <= cycle]
+            accepted = match_queues(ready, self.row_used, occupancy, cycle, config.wait_limit, config.offer_rule)
+            for bank, blocks in enumerate(accepted):
+                for block in blocks:
+                    self.grant(block, bank)
+                    self.write_queue[bank].append(block)
+            taken = {id(block) for blocks in accepted for block in blocks}
+            self.pool = [block for block in self.pool if id(block) not in taken]
+            return heads
+
+        chosen = self.select_writes(cycle)
+        if not config.registered:
+            return chosen
+        heads = self.write_select
+        self.write_select = chosen
+        return heads
+
+    def grant(self, block, bank):
+        assert not self.row_used[block.row] & (1 << bank), "bank already used in read row"
+        self.row_used[block.row] |= 1 << bank
+        block.bank = bank
+
     def select_writes(self, cycle):
-        """Block each bank writes at the end of this cycle, or None."""
+        """Block granted to each bank in this cycle, or None."""
         if self.config.scheme != "pool":
             chosen = [None] * BANKS
             for bank in range(BANKS):
@@ -677,15 +827,15 @@ class CycleModel:
             chosen = match_proposals(ready, self.row_used, cycle, config.wait_limit, config.rounds)
         elif config.order == "pairs":
             chosen = match_pairs(ready, self.row_used, cycle, config.wait_limit)
+        elif config.order == "rows":
+            chosen = match_rows(ready, self.row_used, cycle, config.wait_limit, config.offer_rule)
+            self.max_rows = max(self.max_rows, len({block.row for block in ready}))
         else:
             chosen = match_banks(ready, self.row_used)
         self.last_used = list(self.row_used)
         for bank, block in enumerate(chosen):
-            if block is None:
-                continue
-            assert not self.row_used[block.row] & (1 << bank), "bank already used in read row"
-            self.row_used[block.row] |= 1 << bank
-            block.bank = bank
+            if block is not None:
+                self.grant(block, bank)
         taken = {id(block) for block in chosen if block is not None}
         self.pool = [block for block in self.pool if id(block) not in taken]
         return chosen
@@ -695,6 +845,7 @@ class CycleModel:
         cycles = int(config.frames * FRAME_CYCLES)
         measure_start = int(config.measure_from_frame * FRAME_CYCLES)
         front = config.front_latency
+        registered = config.registered or config.order == "queues"
         self.bank_queued_last = [0] * BANKS
         slowest = max(range(lf.LANES), key=lambda lane: self.lane_offset[lane])
         fastest = min(range(lf.LANES), key=lambda lane: self.lane_offset[lane])
@@ -730,16 +881,17 @@ class CycleModel:
             self.row_used[row] = 0
 
             # Bank writes
-            for block in self.select_writes(cycle):
+            for block in self.bank_writes(cycle):
                 if block is None:
                     if self.rows_held:
                         self.lost_writes += 1
                     continue
                 block.written = cycle
-                self.wait_histogram[cycle - block.ready] += 1
 
                 # RAM address edge ends the issue cycle, bank write edge ends this one
                 latency = cycle - block.issue
+                self.latency_histogram[latency] += 1
+                self.wait_histogram[cycle - block.ready - registered] += 1
                 if latency > self.max_latency:
                     self.max_latency = latency
 
@@ -799,6 +951,9 @@ class CycleModel:
 
             # Unwritten blocks for the pacing of later cycles
             queued = len(self.pool) + sum(len(queue) for queue in self.queues)
+            if config.pace_granted:
+                queued += sum(len(queue) for queue in self.write_queue)
+                queued += sum(block is not None for block in self.write_select)
             self.pending_history.append(queued)
             self.bank_queued_last = [len(queue) for queue in self.queues]
             self.max_queued = max(self.max_queued, queued)
@@ -831,6 +986,9 @@ class CycleModel:
             "max_ram_words":    self.max_ram_words,
             "deskew_overflow":  self.deskew_overflow,
             "max_queued":       self.max_queued,
+            "max_rows":         self.max_rows,
+            "over_bound":       sum(count for latency, count in self.latency_histogram.items() if latency > 12),
+            "lost_blocks":      sum(c.overflow + c.late for c in clients),
             "max_bank_queue":   self.max_bank_queue,
             "fills":            fills,
             "fill_min":         min((c.fill_min for c in clients if c.fill_min is not None), default=None),
@@ -843,6 +1001,7 @@ class CycleModel:
             "deleted":          sum(c.deleted for c in clients),
             "running":          sum(1 for c in clients if c.running),
             "clients":          len(self.clients),
+            "slots":            sum(c.size for c in clients),
             "blocks_per_cycle": self.line_blocks / max(1, cycles - measure_start),
             "rows_issued":      self.rows_issued,
             "stall_cycles":     self.stall_cycles,
@@ -852,7 +1011,10 @@ class CycleModel:
 
 
 def run_case(name, config):
-    calendar, ts_map = CALENDARS[name]()
+    if name == "random":
+        calendar, ts_map = calendar_random(config.seed)
+    else:
+        calendar, ts_map = CALENDARS[name]()
     return CycleModel(calendar, ts_map, config).run()
 
 # ============================================================================
@@ -976,6 +1138,97 @@ def order_summary(results):
     return lines
 
 
+SCHEDULER_FORMS = (
+    ("turn immediate", dict(order="rtl")),
+    ("turn",           dict(order="rtl", registered=True)),
+    ("offers2 fewest", dict(order="queues", offer_rule="fewest")),
+    ("offers2 spread", dict(order="queues", offer_rule="spread")),
+    ("lists4",         dict(order="rtl", candidates=4, registered=True)),
+    ("lists6",         dict(order="rtl", candidates=6, registered=True)),
+    ("lists8",         dict(order="rtl", candidates=8, registered=True)),
+    ("rows rotate",    dict(order="rows", offer_rule="rotate", registered=True)),
+    ("rows tile",      dict(order="rows", offer_rule="tile", registered=True)),
+)
+
+SCHEDULER_CALENDARS = ("single80", "blocks8x10", "interleave", "oneslot", "firstpos", "random")
+
+
+def scheduler_jobs(frames, limit, seeds, pace_granted):
+    jobs = []
+    for label, options in SCHEDULER_FORMS:
+        for name in SCHEDULER_CALENDARS:
+            for ppm in (20.0, -20.0):
+                for seed in range(1, seeds + 1):
+                    config = Config(frames=frames, ppm=ppm, pace_limit=limit, seed=seed,
+                                    pace_granted=pace_granted, **options)
+                    jobs.append((label, name, config))
+    return jobs
+
+
+def scheduler_figures(job):
+    """Figures of one scheduler run that the summary keeps."""
+    label, name, config = job
+    result = run_case(name, config)
+    keep = ("max_wait", "max_latency", "over_bound", "underflow", "lost_blocks", "lost_writes",
+            "blocks_per_cycle", "max_queued", "max_rows")
+    figures = {key: result[key] for key in keep}
+
+    # Share of the calendar's slot reads that carried client blocks
+    figures["share"] = result["blocks_per_cycle"] / (POSITIONS * result["slots"] / SLOTS)
+    return label, name, config.ppm, config.seed, figures
+
+
+SCHEDULER_COLUMNS = (
+    ("form",       "{:<15}"),
+    ("wait",       "{:>4}"),
+    ("latency",    "{:>7}"),
+    ("over bound", "{:>13}"),
+    ("underflow",  "{:>13}"),
+    ("lost",       "{:>11}"),
+    ("idle banks", "{:>13}"),
+    ("blocks",     "{:>7}"),
+    ("share",      "{:>6}"),
+    ("queued",     "{:>6}"),
+    ("rows",       "{:>4}"),
+)
+
+
+def scheduler_summary(results):
+    """Worst figures of each form over all its runs."""
+    lines = [" ".join(form.format(name) for name, form in SCHEDULER_COLUMNS)]
+    notes = []
+    for label, _ in SCHEDULER_FORMS:
+        runs = [(name, ppm, seed, figures) for form, name, ppm, seed, figures in results if form == label]
+        figures = [run[3] for run in runs]
+        full = [run[3] for run in runs if run[0] != "random"]
+
+        def worst(key):
+            return "{}/{}".format(max(f[key] for f in figures), sum(f[key] for f in figures))
+
+        values = (
+            label,
+            max(f["max_wait"] or 0 for f in figures),
+            max(f["max_latency"] for f in figures),
+            worst("over_bound"),
+            worst("underflow"),
+            worst("lost_blocks"),
+            worst("lost_writes"),
+            "{:.4f}".format(min(f["blocks_per_cycle"] for f in full)),
+            "{:.3f}".format(min(f["share"] for f in figures)),
+            max(f["max_queued"] for f in figures),
+            max(f["max_rows"] for f in figures) or "-",
+        )
+        lines.append(" ".join(form.format(value) for (_, form), value in zip(SCHEDULER_COLUMNS, values)))
+
+        slowest = min(runs, key=lambda run: run[3]["share"])
+        notes.append("{:<15} runs over bound {:>3}, runs with a loss {:>3}, least share on {} {:+.0f} ppm seed {}".format(
+            label,
+            sum(1 for f in figures if f["over_bound"]),
+            sum(1 for f in figures if f["underflow"] or f["lost_blocks"]),
+            slowest[0], slowest[1], slowest[2]))
+    return lines + [""] + notes
+
+
 def backlog_jobs(frames, limit):
     jobs = []
     for name in ("single80", "blocks8x10"):
@@ -1000,11 +1253,26 @@ def backlog_growth(result):
 
 def main(argv):
     parser = argparse.ArgumentParser(description="Block buffer cycle model")
-    parser.add_argument("report", choices=("table", "banks", "orders", "backlog"))
+    parser.add_argument("report", choices=("table", "banks", "orders", "backlog", "schedulers"))
     parser.add_argument("--frames", type=int, default=None)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--limit", type=int, default=Config.pace_limit)
+    parser.add_argument("--seeds", type=int, default=30)
+    parser.add_argument("--pace-pool", action="store_true",
+                        help="pace on blocks not yet granted instead of blocks not yet written")
     arguments = parser.parse_args(argv)
+
+    if arguments.report == "schedulers":
+        frames = arguments.frames or 40
+        jobs = scheduler_jobs(frames, arguments.limit, arguments.seeds, not arguments.pace_pool)
+        with multiprocessing.Pool(arguments.threads) as pool:
+            results = pool.map(scheduler_figures, jobs, chunksize=4)
+        print("frames {}  cycles {}  pacing limit {} on blocks not yet {}  seeds {}  runs per form {}".format(
+            frames, int(frames * FRAME_CYCLES), arguments.limit, "granted" if arguments.pace_pool else "written",
+            arguments.seeds, len(jobs) // len(SCHEDULER_FORMS)))
+        for line in scheduler_summary(results):
+            print(line)
+        return 0
 
     if arguments.report == "table":
         frames = arguments.frames or 40

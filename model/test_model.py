@@ -317,6 +317,7 @@ class WaitingBlock:
         self.row     = row
         self.ready   = ready
         self.written = None
+        self.bank    = None
 
 
 def test_pool_order_serves_block_near_wait_limit_first():
@@ -368,6 +369,100 @@ def test_parallel_rounds_grant_free_banks_once(matcher):
         row_used = [rng.randrange(cm.ALL_BANKS) for _ in range(rows)]
         pending = [WaitingBlock(rng.randrange(rows), rng.randrange(4)) for _ in range(rng.randint(0, 12))]
         chosen = matcher(pending, row_used, 4, 4, 3)
+        taken = [block for block in chosen if block is not None]
+        assert len(taken) == len(set(map(id, taken)))
+        for bank, block in enumerate(chosen):
+            if block is not None:
+                assert not row_used[block.row] >> bank & 1
+
+# ============================================================================
+# Write schedulers
+# ============================================================================
+
+SCHEDULERS = {label: options for label, options in cm.SCHEDULER_FORMS}
+
+
+class RecordingModel(cm.CycleModel):
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.writes = []
+
+    def bank_writes(self, cycle):
+        heads = super().bank_writes(cycle)
+        for bank, block in enumerate(heads):
+            if block is not None:
+                self.writes.append((block.row, block.visit, bank, block))
+        return heads
+
+
+@pytest.mark.parametrize("label", list(SCHEDULERS))
+def test_scheduler_writes_each_bank_once_per_read_row(label):
+    config = cm.Config(frames=4, ppm=20.0, seed=5, **SCHEDULERS[label])
+    calendar, ts_map = cm.calendar_random(5)
+    model = RecordingModel(calendar, ts_map, config)
+    model.run()
+    assert len(model.writes) > 1000
+    places = [(row, visit, bank) for row, visit, bank, _ in model.writes]
+    assert len(places) == len(set(places))
+    blocks = [id(block) for _, _, _, block in model.writes]
+    assert len(blocks) == len(set(blocks))
+
+
+@pytest.mark.parametrize("label", list(SCHEDULERS))
+def test_scheduler_latency_is_wait_from_first_write_edge(label):
+    config = cm.Config(frames=4, ppm=-20.0, seed=2, **SCHEDULERS[label])
+    model = cm.CycleModel(*cm.calendar_interleaved(), config)
+    result = model.run()
+    first = 7 if label == "turn immediate" else 8
+    shifted = {wait + first: count for wait, count in result["wait_histogram"].items()}
+    assert min(result["wait_histogram"]) == 0
+    assert shifted == dict(model.latency_histogram)
+    assert result["over_bound"] == sum(count for wait, count in shifted.items() if wait > 12)
+
+
+def test_turn_with_registered_write_keeps_bound_on_single80():
+    for ppm in (20.0, -20.0):
+        config = cm.Config(frames=8, ppm=ppm, **SCHEDULERS["turn"])
+        result = cm.run_case("single80", config)
+        assert result["max_wait"] <= 4
+        assert result["max_latency"] <= 12
+        assert result["over_bound"] == 0
+        assert result["underflow"] == 0
+        assert result["lost_blocks"] == 0
+
+
+def random_pool(rng, count):
+    rows = cm.GROUPS * cm.VISITS
+    row_used = [rng.randrange(cm.ALL_BANKS) for _ in range(rows)]
+    pending = []
+    for item in range(count):
+        block = WaitingBlock(rng.randrange(8), rng.randrange(6))
+        block.item = item % 9
+        pending.append(block)
+    return row_used, pending
+
+
+@pytest.mark.parametrize("rule", ["fewest", "spread"])
+def test_queue_offers_fill_each_bank_within_its_room(rule):
+    rng = random.Random(17)
+    for _ in range(1000):
+        row_used, pending = random_pool(rng, rng.randint(0, 24))
+        occupancy = [rng.randrange(3) for _ in range(cm.BANKS)]
+        accepted = cm.match_queues(pending, row_used, occupancy, 5, 4, rule)
+        taken = [block for blocks in accepted for block in blocks]
+        assert len(taken) == len(set(map(id, taken)))
+        for bank, blocks in enumerate(accepted):
+            assert len(blocks) <= cm.queue_room(occupancy[bank])
+            assert len({block.row for block in blocks}) == len(blocks)
+            assert all(not row_used[block.row] >> bank & 1 for block in blocks)
+
+
+@pytest.mark.parametrize("rule", ["rotate", "tile"])
+def test_row_matching_gives_each_row_its_free_banks_once(rule):
+    rng = random.Random(19)
+    for _ in range(1000):
+        row_used, pending = random_pool(rng, rng.randint(0, 24))
+        chosen = cm.match_rows(pending, row_used, 5, 4, rule)
         taken = [block for block in chosen if block is not None]
         assert len(taken) == len(set(map(id, taken)))
         for bank, block in enumerate(chosen):
