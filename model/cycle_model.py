@@ -1226,7 +1226,18 @@ def scheduler_summary(results):
             sum(1 for f in figures if f["over_bound"]),
             sum(1 for f in figures if f["underflow"] or f["lost_blocks"]),
             slowest[0], slowest[1], slowest[2]))
-    return lines + [""] + notes
+
+    # Worst wait and blocks over the bound by calendar
+    calendars = ["{:<15}".format("wait/over")] + ["{:>14}".format(name) for name in SCHEDULER_CALENDARS]
+    by_calendar = [" ".join(calendars)]
+    for label, _ in SCHEDULER_FORMS:
+        cells = ["{:<15}".format(label)]
+        for calendar in SCHEDULER_CALENDARS:
+            figures = [f for form, name, _, _, f in results if form == label and name == calendar]
+            cells.append("{:>14}".format("{}/{}".format(
+                max(f["max_wait"] or 0 for f in figures), sum(f["over_bound"] for f in figures))))
+        by_calendar.append(" ".join(cells))
+    return lines + [""] + notes + [""] + by_calendar
 
 
 def backlog_jobs(frames, limit):
