@@ -1398,6 +1398,298 @@ is looser than the RTL's, and its pacing rule and backlog threshold differ from 
 extrapolated and not run to its end, and the calendars are a chosen set, not a proof over every
 calendar that the registers accept.
 
+11.4 Write-scheduler forms
+--------------------------
+
+The matching of section 4.2 lets the five banks choose in turn, each with a priority select over
+the write pool, and run R8 put that chain at about 1.14 ns at the slow corner without wires. Four
+forms of the write scheduler were modelled for a pipeline with a one-stage slot lookup and a
+registered write select, the turn form as the reference and three forms with a shorter round. Latency is counted from E0 as in section 3.5. A block enters
+the scheduler at E6, and its first round is the next cycle. A block granted in round k is written
+at E(7 + k), and its bank is marked used in its read row at the grant, so the bound of E12 allows
+five rounds. The wait given below is the number of cycles from E8 to the block's write edge, and the
+bound allows a wait of 4. The form ``turn immediate`` is the model of section 11.1, in which the
+grant drives the write in the same cycle. It writes a block granted in round k at E(6 + k), and its
+wait is counted from E7, so the bound allows it a wait of 5.
+
+The forms are described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Form
+     - One round
+   * - turn
+     - The matching of section 4.2. Banks 0 to 4 choose in turn, and each takes the first block in
+       pool order that is free for it and not taken by a lower bank. The pool order puts blocks
+       within one cycle of the wait limit first, then blocks with fewer free banks, then older
+       blocks.
+   * - offers2
+     - Each bank has a write queue of two blocks and writes its head in every cycle. Every pending
+       block offers to one bank, chosen from the free banks of its read row and the queue
+       occupancies registered at the end of the previous cycle. A bank accepts two offers when its
+       queue will be empty after this cycle's write and one otherwise, in pool order and never two
+       blocks of one read row. The bank is marked used in the read row at acceptance. With rule
+       ``fewest`` a block offers to its free bank with room that holds the fewest blocks, ties
+       rotated by the block's payload place and the cycle. With rule ``spread`` the free banks with
+       room of a read row are listed, those that will be empty first, in rotation from the row's
+       rank in pool order plus the cycle, and the n-th pending block of the row offers to the n-th
+       listed bank.
+   * - lists4, lists6, lists8
+     - At the end of each cycle the first K blocks in pool order that can use each bank are
+       registered from that cycle's state, with the blocks in the slot-lookup stage included. In the
+       next cycle the banks choose in turn, and each takes its first listed block that is still
+       pending, still free for the bank after the previous cycle's grants, and not taken by a lower
+       bank.
+   * - rows
+     - Each read row with n pending blocks offers to n of its free banks, the first in rotation from
+       a start bank. Each bank takes the offering row of highest rank. A row ranks higher with a
+       block within one cycle of the wait limit, then with fewer free banks beyond its pending
+       count, then with an older block. A row that wins m banks writes its m oldest blocks. With rule
+       ``rotate`` the start bank is the row address plus the cycle. With rule ``tile`` it is the
+       cycle plus the pending blocks of all higher ranked rows, so successive rows offer to
+       successive banks.
+
+The logic that one round needs is listed below. The pool and row sizes are those of the write pool
+(24 entries) and of the read rows (64).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Form
+     - Serial chain in one round
+     - Widths
+   * - turn
+     - Five priority selects over 24 entries in series, each masked by the grants of the lower
+       banks, then the update of the read rows' bank flags and of each entry's free banks.
+     - 24 entries, 5 banks, pool order over 276 entry pairs
+   * - offers2
+     - None over the banks. Each entry picks one of five banks from its free mask, the 2-bit queue
+       occupancies and a rotation (``spread`` adds the entry's rank in its read row, a count of
+       up to four). Each bank then makes two priority selects over 24 entries in series, the second
+       masked by the row of the first.
+     - 24 entries, 5 queues of 2, up to 10 acceptances a round
+   * - lists
+     - Five selects over K listed entries in series, each comparing its entries with the picks of
+       the lower banks, after a flag lookup for each listed entry. Forming the lists in the cycle
+       before takes a first-K select over 24 entries for each bank, with no chain over the banks.
+     - 5 lists of K entry numbers of 5 bits, 24 entries
+   * - rows
+     - None over the banks. Each row finds its start bank (``tile`` adds a sum of the pending counts
+       of the higher ranked rows) and decodes its first n free banks. Each bank makes one priority
+       select over the rows. The update decodes each row's won banks into its count, its free banks
+       and the entries of its blocks.
+     - up to 23 rows with pending blocks in the runs, 5 banks, 3-bit counts
+
+The figures below come from ``python3 model/cycle_model.py schedulers --seeds 30 --frames 40
+--threads 8``. Each form ran the five calendars of section 11.1 and a random calendar drawn from the
+run's seed, at +20 and -20 ppm and with seeds 1 to 30, which also draw the client traffic and the
+gearbox remainders. That gives 360 runs of 40 frames (58,129 cycles) for each form. Every form is
+paced by the rule of section 11.1 with its limit of 55, on the blocks placed and not yet written, so
+a block held in a write select register or a bank queue is counted. Latency is the latest write edge in
+cycles from E0. The counts give the worst run and the total of the 360 runs. Lost blocks are those placed late or not placed because their entry
+was occupied. Idle banks are bank cycles without a write while rows were held in the deskew RAMs.
+The rate is the least number of client blocks per cycle on the five full calendars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 9 14 14 12 14 14
+
+   * - Form
+     - Wait
+     - Latency
+     - Over bound
+     - Underflows
+     - Lost blocks
+     - Idle banks
+     - Rate
+   * - turn immediate
+     - 7
+     - 14
+     - 25 / 81
+     - 33 / 1,030
+     - 9 / 182
+     - 4 / 86
+     - 4.9993
+   * - turn
+     - 6
+     - 14
+     - 21 / 346
+     - 1,700 / 89,200
+     - 106 / 6,714
+     - 1,787 / 96,520
+     - 4.8800
+   * - offers2 fewest
+     - 22
+     - 30
+     - 170,121 / 13,208,127
+     - 95,420 / 10,420,157
+     - 2,118 / 329,873
+     - 91,641 / 10,523,139
+     - 3.2812
+   * - offers2 spread
+     - 7
+     - 15
+     - 82 / 3,941
+     - 5,433 / 758,072
+     - 340 / 50,413
+     - 5,481 / 767,465
+     - 4.8512
+   * - lists4
+     - 22
+     - 30
+     - 151,061 / 37,856,043
+     - 159,770 / 35,485,385
+     - 7,771 / 1,465,007
+     - 174,401 / 36,492,423
+     - 2.1468
+   * - lists6
+     - 16
+     - 24
+     - 29,814 / 3,416,416
+     - 42,591 / 7,733,597
+     - 2,569 / 413,489
+     - 49,919 / 7,943,169
+     - 4.2213
+   * - lists8
+     - 13
+     - 21
+     - 4,521 / 296,102
+     - 13,346 / 1,970,816
+     - 827 / 132,805
+     - 13,389 / 2,000,010
+     - 4.7506
+   * - rows rotate
+     - 15
+     - 23
+     - 2,913 / 483,325
+     - 16,561 / 3,406,335
+     - 1,028 / 219,767
+     - 16,596 / 3,434,600
+     - 4.6889
+   * - rows tile
+     - 10
+     - 18
+     - 627 / 95,267
+     - 10,541 / 2,231,427
+     - 666 / 149,265
+     - 10,545 / 2,258,859
+     - 4.7714
+
+The worst wait and the blocks over the bound of each calendar are listed below for the turn forms
+and the better rule or list length of each other form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 13 13 13 13 13 16
+
+   * - Form
+     - single80
+     - blocks8x10
+     - interleave
+     - oneslot
+     - firstpos
+     - random
+   * - turn immediate
+     - 3, 0
+     - 6, 6
+     - 5, 0
+     - 7, 59
+     - 6, 16
+     - 4, 0
+   * - turn
+     - 2, 0
+     - 4, 0
+     - 5, 8
+     - 6, 122
+     - 6, 216
+     - 4, 0
+   * - offers2 spread
+     - 3, 0
+     - 5, 3
+     - 6, 312
+     - 6, 618
+     - 7, 3,005
+     - 5, 3
+   * - lists8
+     - 3, 0
+     - 5, 2,221
+     - 6, 2,950
+     - 9, 40,614
+     - 13, 248,656
+     - 7, 1,661
+   * - rows tile
+     - 3, 0
+     - 8, 4,382
+     - 10, 32,790
+     - 9, 28,302
+     - 9, 28,228
+     - 8, 1,565
+
+No form keeps the bound in every run, the reference included. Over 30 seeds the turn form with the
+write in the grant cycle reaches a wait of 7 on oneslot, two cycles past its bound. With the write
+select registered, the turn form keeps the bound on single80, blocks8x10 and
+the random calendars and exceeds it by up to two cycles on interleave, oneslot and firstpos. Its
+losses rise because the pacing counts the up to five blocks in the write select register, so fewer
+blocks reach the pool and banks are left idle while rows are held.
+
+Each form without a chain over the banks leaves write slots unused that the turn form fills. At
+full load every bank must write in every cycle, so a lost slot is not made up, and it turns into
+waits past the bound and, through the pacing, into underflows. The offers2 form with the ``spread``
+rule comes nearest to the turn form, with a wait of 7 and a rate 0.6% lower, but with eleven times
+the blocks over the bound and eight times the underflows. The ``fewest`` rule sends every block
+that can use the least occupied bank to that bank, which takes at most two, and on single80 the rate
+falls to 3.28 blocks a cycle. The candidate lists improve with K and still wait 13 cycles at K = 8.
+They are formed before the previous cycle's grants are known, so its granted blocks hold places at
+the head of each list. The row matching waits 10 cycles with tiled offers and 15 with offers
+rotated by row address.
+
+The pacing count decides much of the difference between the turn form and its registered version.
+With the pacing on the blocks not yet granted (``--pace-pool``), in which a block in a write select
+register or a bank queue is not counted, the figures are as listed below for the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 24 24 20
+
+   * - Form
+     - Wait
+     - Over bound
+     - Underflows
+     - Rate
+   * - turn immediate
+     - 7
+     - 25 / 81
+     - 33 / 1,030
+     - 4.9993
+   * - turn
+     - 7
+     - 503 / 4,871
+     - 33 / 1,030
+     - 4.9993
+   * - offers2 spread
+     - 13
+     - 23,470 / 3,621,006
+     - 9 / 134
+     - 4.9999
+   * - lists8
+     - 13
+     - 15,512 / 2,046,450
+     - 5,470 / 468,568
+     - 4.8908
+   * - rows tile
+     - 18
+     - 6,974 / 1,005,070
+     - 2,063 / 263,027
+     - 4.9026
+
+The registered turn form then loses exactly the blocks of the form that writes in the grant cycle,
+and 4,871 of its blocks pass the bound. The offers2 form keeps the full rate with this count, and its
+queues then hold blocks up to 9 cycles past the bound. Under either count the turn form has the
+fewest blocks over the bound, and no form without a chain over the banks comes near it.
+
 
 12 Measured results
 ===================
