@@ -6,7 +6,9 @@ Rainier-DMP Design Review
 ==========
 
 The plan was reviewed against the requirements alone, before design work began, by working
-concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows C1 to C15 are
+concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows S1 to S5 are
+the faults found when the plan to redesign the top's core for 1.25 GHz was reviewed the same way,
+before its RTL. Rows C1 to C15 are
 cases found later, when the block buffer, the IR-drop budget, the AHB reset, the registers, the top's placement, its clock and
 ports, its scan clock and the gate-level and random-start simulations were worked out in detail, and they are kept in the same form. Each fix is part of the specification. The table gives
 the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
@@ -266,3 +268,56 @@ still predicted. The figures are in the specification, sections 11 and 12.
      - The partition bench's resets start high and fall at 1 ps, as the top bench's do (C14).
      - All seven partition runs at seeds 1, 3, 7, 13 and 16 from zero, all-ones and random
        starts (RTL).
+   * - S1
+     - Offer and accept rounds in which every bank takes one acceptance into its earliest open
+       slot degenerate to one round, and with one common priority key all open banks accept the
+       same most urgent block. A small model gave 2.9 blocks a cycle against 5.0 for the banks in
+       turn, and 4.94 with a second acceptance per bank.
+     - high
+     - The replacement must match the banks in turn in the cycle model at full load over every
+       calendar, +20 and -20 ppm and 30 seeds. The known failure forms are avoided.
+     - Cycle model, section 11.4: at 30 seeds no form without a chain over the banks matches the
+       banks in turn (with the pacing counting granted blocks, offers with two fills per bank put
+       3,941 blocks over the bound with 758,072 underflows, against 346 and 89,200). The choice is
+       open, and the bench at seeds 1 to 30 has not been run on a new scheduler.
+   * - S2
+     - A slot search made before the block types are known cannot be corrected. At +20 ppm with
+       the backlog flag set, a single80 client deletes six idles after a terminate in row r, so
+       rows r+1 to r+4, searched from the old pointer, put their blocks six slots too far and six
+       slots are read empty.
+     - high
+     - Each block's rank within its client is computed in the front pipeline, the insert and
+       delete decisions move to the extraction stage, and the slot is looked up one stage later
+       from the client's pointer and the rank, in the one-cycle per-client loop.
+     - Not yet covered. A bench run and a model case with several idles of one client deleted in
+       one row at full load, and the unit timing gate on the slot lookup, are to follow the
+       placement RTL.
+   * - S3
+     - One parallel priority selection costs about 450 ps and the eligibility update about 0.4 ns
+       (run R8), so keep, release, slot choice and a second acceptance in one round exceed the
+       450 ps loop rule.
+     - high
+     - The free set is kept per read row so that the update is a decode, and the scheme is chosen
+       only after one scheduling round and its update are timed alone.
+     - Not yet covered. The unit timing gate (run R21) times the present pool at -637.4 ps. No
+       round of another form has been synthesized.
+   * - S4
+     - With flop-driven bank data pins the 45-way payload select (390 ps) either joins the
+       scheduling round (about 0.94 ns) or takes a cycle that the 12-cycle table does not have.
+     - medium
+     - Bank address and enable come from flops, and the data pins through the payload select
+       alone with its select registered, timed at +213 ps without wires in run R8. The latency
+       table counts the registered select as the first round's cycle.
+     - Cycle model, section 11.4, which writes every block one cycle after its grant. The unit
+       gate on the bank pins is to follow the scheduler's RTL.
+   * - S5
+     - A cell ceiling of twice the corrected estimate (214,000) passes the present top (175,950
+       as the sign-off counts it), although that top does not fit the derived L, and the units
+       kept already come to about 107,000 cells before a new scheduler.
+     - medium
+     - The ceiling stays at twice the estimate, as for the partition, and the area is held by the
+       outline, whose die-area goal joins the limits from the first synthesis of the redesigned
+       top. The redesign must save in the front, the block buffer and the registers what the new
+       scheduler adds.
+     - The size check against the new ceiling. The die-area goal and the floorplan check of
+       utilization wait for the first synthesis of the redesigned top.
