@@ -491,6 +491,125 @@ derivations are in sections 4 and 6.
      - Time a client's block lock must hold before the client may start (FRONT_LATENCY + 2).
 
 
+3.7 Core pipeline at 1.25 GHz
+-----------------------------
+
+The top's core as described in sections 3.3 to 3.6 and 4 does not meet core_clk. Timed without
+wires at the slow corner, the write pool's matching misses by 637 ps, the deskew pacing by 464 ps,
+and the placement stages by 310 to 550 ps (runs R8 and R21, section 12). The core is therefore
+being rebuilt unit by unit to the rules below, with the function of sections 2 to 4 unchanged: the
+12-cycle bound, the one-cycle per-client loop of fill compare, read-count select and fill update,
+the read row permutations, and the loss of no block at +20 and -20 ppm with 100 ns of skew at full
+load.
+
+Every core_clk loop closes in one cycle with at most about 450 ps of logic at the slow corner
+without wires, which leaves the rest of the 800 ps period for wire, clock skew, OCV and
+uncertainty. Each core unit is synthesized alone with the flow's settings and must show at least
++250 ps of setup slack at the slow corner with 5% OCV, the setup uncertainty and ideal clocks
+(``make unit-timing``, run R21). The whole top must show at least +200 ps before placement, and its
+placed timing at the slow corner with scan flops and clock gates must be within 40 ps of the
+period.
+
+The stages of the rebuilt core are listed below. Edges are numbered from E0, the edge that captures
+the deskew RAM read address, as in section 3.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage captured at the edge
+   * - E1
+     - Deskew RAM data in the top's input register (the arm bus is unregistered).
+   * - E2
+     - Lane reorder and TS demux.
+   * - E3
+     - GMP demapper.
+   * - E4
+     - Block lock. The block types (idle, frame boundary) and the relations between the blocks of
+       one row that do not depend on any client state (the earlier blocks of the same client and
+       the frame-boundary flag of the last of them) are formed here.
+   * - E5
+     - Placement decisions: delivery, idle delete and insert, each block's rank among its client's
+       blocks in the row, and each client's count of blocks placed.
+   * - E6
+     - Slot lookup from the client's pointer and the block's rank, with its visit, read row and lead
+       checks. The block enters the write scheduler at this edge.
+   * - E(6 + k)
+     - Scheduling round k, k = 1 to 5. The round's write select (bank, read row, position and
+       payload place) is registered.
+   * - E(7 + k)
+     - Bank write from the registered select. The bound of E12 allows five rounds, so a block may
+       wait four cycles after its first round.
+
+The block extractor no longer packs the delivered blocks from slot 0. The rate adapter works on
+the blocks in their arrival positions, whose order is stream order, and the write pool keeps one
+payload place for each arrival position already (section 4.2). Placement therefore ends one cycle
+earlier than in section 3.5, and that cycle is spent on the registered write select. The bank
+address, enable and position pins are driven from flops, and the data pins through the payload
+select alone, whose select is registered. Run R8 timed that select at +213 ps without wires.
+
+The one-cycle loops of the rebuilt core are the write scheduler's round with its update, the
+per-client pointer of the slot lookup, the per-client fill, and the deskew pacing. The pacing acts
+before the deskew read and outside the bound, so its prediction may be formed over two cycles if
+the cycle in between is carried forward exactly, or in the direction that holds a row.
+
+The write scheduler is not chosen yet. Section 11.4 compares the banks in turn with three forms
+whose round has no chain over the five banks, and none of those matches the banks in turn at 30
+seeds. A form is chosen only when it matches the banks in turn in the cycle model over every
+calendar, at +20 and -20 ppm and 30 seeds, and one of its rounds with the update meets the loop rule
+when synthesized alone. If no form does, the cycle that the banks in turn need is found elsewhere
+in the 12, in the front pipeline. The units' state is listed below, from run R21 and the changes
+since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Unit
+     - Slack alone (ps)
+     - State
+   * - core_lane_reorder
+     - +395.0
+     - Passes.
+   * - core_ts_demux
+     - +309.2
+     - Passes since its chunk counts use a carry-save tree and its block position is formed from
+       the low bits of the difference (R21: +234.5).
+   * - core_gmp_demapper
+     - +399.7
+     - Passes.
+   * - core_block_extractor
+     - +244.2
+     - Misses on its output packing, which the rebuilt pipeline removes.
+   * - core_rate_adapter
+     - -614.9
+     - The write pool's matching (-637.4 alone). The placement decisions miss by 405 ps and the
+       slot lookup into the pool by about 440 to 550 ps.
+   * - back_slot_lists
+     - +327.6
+     - Passes since the calendars are read through one-hot group and position copies formed a
+       cycle ahead (R21: +210.8).
+   * - back_place_window
+     - +284.5
+     - Passes alone. Inside the rate adapter its start and restart inputs miss by 314 ps.
+   * - core_deskew_control
+     - -464.4
+     - The pacing loop (lowest held prediction, correction and drain in one cycle).
+   * - core_block_buffer
+     - +344.0
+     - Passes.
+   * - core_output_calendar
+     - +467.1
+     - Passes.
+   * - core_config_sync
+     - +411.0
+     - Passes.
+   * - ahb_registers
+     - +1,407.5 (hclk)
+     - Passes.
+
+
 4 Block buffer and rate adapter
 ===============================
 
