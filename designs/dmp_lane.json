@@ -61,7 +61,9 @@
       "+test=offsets",
       "+test=lane_reset",
       "+test=fill",
-      "+test=verify"
+      "+test=verify",
+      "+test=buffer_overflow",
+      "+test=clock_stop"
     ]
   },
   "spec": "doc/specification.rst",

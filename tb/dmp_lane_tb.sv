@@ -23,6 +23,21 @@ module dmp_lane_tb;
   // cycles late, so the 24 entries must keep room for those writes.
   localparam int          HELD_WORDS  = 18;
 
+  // Elastic-buffer entries, and the lane cycles after the first read in
+  // which the write side still sees the buffer full
+  localparam int          EB_DEPTH    = 24;
+  localparam int          EB_SEEN     = 3;
+
+  // Core clock stops of the overflow run. Each stop is 36 words long, and
+  // 96 of them move the write pointer one code at a time over two laps of
+  // the 48 pointer codes, so the buffer fills from every read position.
+  localparam int          STOP_WORDS  = 36;
+  localparam int          STOP_COUNT  = 96;
+  localparam int          STOP_RUN    = 64;
+
+  // Frame row at which the lane clock stops in the clock_stop run
+  localparam int          STOP_ROW    = ROWS / 2;
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -110,6 +125,10 @@ module dmp_lane_tb;
   bit          lane_clock_held = 1'b0;
   bit          core_clock_held = 1'b0;
   bit          capture_reads = 1'b0;
+  bit          skip_allowed  = 1'b0;
+  int          skips_seen    = 0;
+  longint      skipped_words = 0;
+  longint      last_skip     = 0;
   logic [63:0] captured_words [$];
 
   longint      rows_made     = 253 * ROWS;
@@ -238,6 +257,25 @@ module dmp_lane_tb;
   // Deskew reads and status monitor
   // ==========================================================================
 
+  // Words dropped at a full elastic buffer leave a gap in the rows read.
+  // The next word must be a later row, never an earlier or a changed one.
+  function automatic void skip_forward();
+    longint row;
+
+    row = expect_row + 1;
+    while (row < expect_row + 4 * STOP_WORDS && row < rows_made && word_ring[int'(row % RING)] != dsk_rdata)
+      row++;
+    if (row >= expect_row + 4 * STOP_WORDS || row >= rows_made) begin
+      check_fail($sformatf("deskew read after row %0d returned %h, which is no later row", expect_row - 1,
+                           dsk_rdata));
+    end else begin
+      skips_seen++;
+      last_skip = row - expect_row;
+      skipped_words += last_skip;
+      expect_row = row;
+    end
+  endfunction
+
   // A strobe gives one read without looking at dsk_ready
   assign dsk_rd_en = ((read_on || single_read) && dsk_ready) || read_strobe;
 
@@ -268,6 +306,8 @@ module dmp_lane_tb;
     if (check_pending) begin
       if (capture_reads)
         captured_words.push_back(dsk_rdata);
+      else if (skip_allowed && dsk_rdata != word_ring[int'(expect_row % RING)])
+        skip_forward();
       else if (dsk_rdata != word_ring[int'(expect_row % RING)])
         check_fail($sformatf("deskew read of row %0d (frame %0d row %0d) returned %h, expected %h", expect_row,
                              expect_row / ROWS, expect_row % ROWS, dsk_rdata, word_ring[int'(expect_row % RING)]));
@@ -780,6 +820,139 @@ module dmp_lane_tb;
     end
   endtask
 
+  // Core clock stopped while the lane writes on, so the elastic buffer fills
+  // and drops the words that arrive while it is full. The partition keeps
+  // running on the words that the buffer kept.
+  task automatic test_buffer_overflow();
+    longint first_position;
+    longint position;
+    longint skips;
+    realtime fall_time;
+    int     pulses;
+    int     waited;
+    int     least;
+    int     most;
+
+    start_lane("buffer overflow");
+    read_words(ROWS / 2, "before the stops");
+    pulses = bip_pulses;
+    fall_time = lock_fall_time;
+    skip_allowed = 1'b1;
+    least = 1000;
+    most = 0;
+
+    for (int stop = 0; stop < STOP_COUNT; stop++) begin
+      repeat (STOP_RUN)
+        @(posedge lane_rxclk);
+
+      // Buffer position of the next write, one code on from the last stop
+      if (stop == 0)
+        first_position = lane_row - skipped_words;
+      do begin
+        @(posedge lane_rxclk);
+        position = lane_row - skipped_words - first_position - stop;
+      end while (position % (2 * EB_DEPTH) != 0);
+      #0.1;
+
+      // The overflow is the purpose of this run, so the buffer's own
+      // assertion is held off until the write side has seen the reads
+      $assertoff(0, dut);
+      skips = skips_seen;
+      core_clock_held = 1'b1;
+      repeat (STOP_WORDS)
+        @(posedge lane_rxclk);
+      #0.1;
+      core_clock_held = 1'b0;
+      repeat (2 * EB_SEEN)
+        @(posedge lane_rxclk);
+      $asserton(0, dut);
+
+      // One gap, as long as the words that found the buffer full
+      waited = 0;
+      while (skips_seen == skips && waited < 200) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (skips_seen != skips + 1) begin
+        check_fail($sformatf("stop %0d: %0d gaps in the rows read", stop, skips_seen - skips));
+      end else begin
+        if (last_skip < least)
+          least = int'(last_skip);
+        if (last_skip > most)
+          most = int'(last_skip);
+        if (last_skip < STOP_WORDS - EB_DEPTH || last_skip > STOP_WORDS - EB_DEPTH + 2 * EB_SEEN)
+          check_fail($sformatf("stop %0d: %0d words dropped for %0d stopped lane cycles", stop, last_skip,
+                               STOP_WORDS));
+      end
+      if (!sts_lock || sts_overflow || dsk_parked || !read_running)
+        check_fail($sformatf("stop %0d: sts_lock %0d, sts_overflow %0d, dsk_parked %0d, running %0d", stop, sts_lock,
+                             sts_overflow, dsk_parked, read_running));
+    end
+    $display("%0d stops, %0d to %0d words dropped at each", STOP_COUNT, least, most);
+
+    if (lock_fall_time != fall_time)
+      check_fail("lock lost during the stops");
+    if (bip_pulses != pulses)
+      check_fail($sformatf("%0d BIP pulses during the stops", bip_pulses - pulses));
+
+    // Running on with every word in order, then parked again
+    skip_allowed = 1'b0;
+    read_words(ROWS / 2, "after the stops");
+    read_on = 1'b0;
+    realign();
+    expect_parked("after the stops");
+    read_words(ROWS / 2, "parked after the stops");
+  endtask
+
+  // Lane reset while lane_rxclk is stopped. The lane side holds its state
+  // until the clock returns, and takes the reset at its first edge.
+  task automatic test_clock_stop();
+    longint first_frame;
+
+    start_lane("clock stop");
+    read_words(ROWS / 2, "before the clock stop");
+
+    do begin
+      @(posedge lane_rxclk);
+      #0.1;
+    end while (lane_row % ROWS != STOP_ROW);
+    lane_clock_held = 1'b1;
+    core_cycles(32);
+
+    // Reset begun and ended with the clock stopped
+    lane_rst_n = 1'b0;
+    core_cycles(8);
+    if (sts_lock || dsk_parked || dsk_ready)
+      check_fail($sformatf("lane reset with the clock stopped: sts_lock %0d, dsk_parked %0d, dsk_ready %0d", sts_lock,
+                           dsk_parked, dsk_ready));
+    read_on = 1'b0;
+    lane_rst_n = 1'b1;
+    core_cycles(16);
+    if (!sts_lock || dsk_parked || dsk_ready)
+      check_fail($sformatf("clock stopped after the lane reset: sts_lock %0d, dsk_parked %0d, dsk_ready %0d", sts_lock,
+                           dsk_parked, dsk_ready));
+
+    // One lane edge, then stopped again
+    lane_clock_held = 1'b0;
+    @(posedge lane_rxclk);
+    #0.1;
+    lane_clock_held = 1'b1;
+    core_cycles(8);
+    if (sts_lock || dsk_parked || dsk_ready)
+      check_fail($sformatf("first lane edge after the lane reset: sts_lock %0d, dsk_parked %0d, dsk_ready %0d", sts_lock,
+                           dsk_parked, dsk_ready));
+    core_cycles(64);
+
+    // Clock back, lock and parking on fresh markers
+    first_frame = lane_row / ROWS + 1;
+    fresh_row = first_frame * ROWS;
+    lane_clock_held = 1'b0;
+    realign();
+    expect_lock(first_frame, "clock stop");
+    expect_parked("clock stop");
+    read_words(ROWS / 2, "clock stop");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -827,14 +1000,16 @@ module dmp_lane_tb;
 
     $display("test %s seed %0d lane %0d offset %0d", test_name, seed, lane_number, lane_offset);
     case (test_name)
-      "lock":       test_lock();
-      "resets":     test_resets();
-      "overflow":   test_overflow();
-      "offsets":    test_offsets();
-      "lane_reset": test_lane_reset();
-      "fill":       test_fill();
-      "verify":     test_verify();
-      default:      check_fail($sformatf("unknown test %s", test_name));
+      "lock":            test_lock();
+      "resets":          test_resets();
+      "overflow":        test_overflow();
+      "offsets":         test_offsets();
+      "lane_reset":      test_lane_reset();
+      "fill":            test_fill();
+      "verify":          test_verify();
+      "buffer_overflow": test_buffer_overflow();
+      "clock_stop":      test_clock_stop();
+      default:           check_fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("words checked %0d, BIP pulses %0d", words_checked, bip_pulses);
