@@ -159,7 +159,8 @@
       "+test=reset_ahb",
       "+test=cal_switch",
       "+test=line_errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=clock_stop"
     ]
   },
   "spec": "doc/specification.rst",

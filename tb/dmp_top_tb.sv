@@ -104,8 +104,9 @@ module dmp_top_tb;
   // ==========================================================================
 
   // A held clock misses its rising edges and keeps its phase
-  bit core_clock_held  = 1'b0;
-  bit lane_clocks_held = 1'b0;
+  bit       core_clock_held  = 1'b0;
+  bit       lane_clocks_held = 1'b0;
+  bit [7:0] lane_clock_held  = 8'h00;
 
   initial begin
     bit rise;
@@ -150,7 +151,7 @@ module dmp_top_tb;
       next_edge = lane_phase[i];
       forever begin
         #(next_edge - $realtime);
-        lane_rxclk[i] = rise && !lane_clocks_held;
+        lane_rxclk[i] = rise && !lane_clocks_held && !lane_clock_held[i];
         rise = !rise;
         next_edge = next_edge + lane_period / 2.0;
       end

@@ -80,6 +80,7 @@ task automatic run_test();
     "cal_switch":     test_cal_switch();
     "line_errors":    test_line_errors();
     "registers":      test_registers();
+    "clock_stop":     test_clock_stop();
     default:          check_fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -566,6 +567,105 @@ task automatic test_line_errors();
   expect_status_running();
   expect_delivery(200);
   reg_expect(REG_IRQ_STATUS, 32'h07, 32'hE7);
+endtask
+
+// ============================================================================
+// Core and lane clocks stopped
+// ============================================================================
+
+// Words that each lane sends while core_clk is stopped, enough to fill every
+// elastic buffer and drop the rest
+localparam int OVERFLOW_WORDS = 40;
+
+task automatic test_clock_stop();
+  logic [31:0] status;
+  logic [31:0] irq;
+  realtime     resume_time;
+  longint      garbage_start;
+  longint      garbage_total;
+
+  start_traffic("clock stop");
+  core_cycles(1000);
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+
+  // Every elastic buffer overflows. The rows read until the deskew realigns
+  // may carry wrong words, so any client may stop on garbage.
+  take_snapshot();
+  set_disturbed(client_mask);
+  set_garbage(client_mask);
+  garbage_start = 0;
+  for (int c = 0; c < 8; c++)
+    garbage_start += garbage_seen[c];
+  @(posedge lane_rxclk[0]);
+  #0.05;
+
+  // The overflow is the purpose of this step, so the elastic buffers'
+  // assertion is held off until their write sides have seen the reads
+  $assertoff(0, dut);
+  core_clock_held = 1'b1;
+  repeat (OVERFLOW_WORDS)
+    @(posedge lane_rxclk[0]);
+  #0.05;
+  core_clock_held = 1'b0;
+  resume_time = $realtime;
+  repeat (8)
+    @(posedge lane_rxclk[0]);
+  $asserton(0, dut);
+
+  // Lanes keep lock, the deskew is lost within a frame
+  do begin
+    reg_read(REG_STATUS, status);
+    reg_read(REG_IRQ_STATUS, irq);
+    if (status[7:0] != 8'hFF)
+      check_fail($sformatf("lanes %b lost lock after the buffer overflow", ~status[7:0]));
+  end while (!irq[1] && $realtime < resume_time + (ROWS * lane_period) + STATUS_DELAY * HCLK_PERIOD);
+  if (!irq[1])
+    check_fail("deskew kept its alignment for a frame after the buffer overflow");
+
+  wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "buffer overflow");
+  core_cycles(1500);
+  garbage_total = 0;
+  for (int c = 0; c < 8; c++)
+    garbage_total += garbage_seen[c];
+  $display("%t %0d unexpected blocks before the clients restarted after the buffer overflow", $realtime,
+           garbage_total - garbage_start);
+  expect_status_running();
+  expect_delivery(200);
+  reg_expect(REG_IRQ_STATUS, 32'h02, 32'h43);
+
+  // Lane resets begun and ended with every lane clock stopped. The lanes
+  // keep the state they had until their clocks return.
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+  take_snapshot();
+  set_disturbed(client_mask);
+  lane_clock_held = 8'hFF;
+  core_cycles(64);
+  lane_rst_n = 8'h00;
+  core_cycles(16);
+  lane_rst_n = 8'hFF;
+  core_cycles(16);
+  #(STATUS_DELAY * HCLK_PERIOD);
+  reg_expect(REG_STATUS, 32'h0000_00FF, 32'h0000_01FF);
+  reg_expect(REG_IRQ_STATUS, 32'h03, 32'h03);
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+
+  // The first edge of each lane clock takes the reset
+  for (int i = 0; i < 8; i++) begin
+    lane_clock_held[i] = 1'b0;
+    @(posedge lane_rxclk[i]);
+    #0.05;
+    lane_clock_held[i] = 1'b1;
+  end
+  core_cycles(16);
+  #(STATUS_DELAY * HCLK_PERIOD);
+  reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_01FF);
+  reg_expect(REG_IRQ_STATUS, 32'h01, 32'h01);
+
+  lane_clock_held = 8'h00;
+  wait_restart(client_mask, restart_snapshot, 12 * FRAME_CYCLES, "lane clock stop");
+  core_cycles(1500);
+  expect_status_running();
+  expect_delivery(200);
 endtask
 
 // ============================================================================
