@@ -201,6 +201,13 @@ edge while the lane is out of reset and enabled in LANE_ENABLE. The format of th
 the specification, section 2. Any lane may carry any logical lane, and the lanes may be skewed by up
 to 100 ns against each other.
 
+The elastic buffer of each lane overflows only if ``core_clk`` stops while the lanes run, for more
+than about EB_DEPTH lane cycles. Each buffer then drops the words that arrive while it is full
+(specification, section 3.2), and the lanes keep lock. ``flexe_data`` can carry corrupted blocks until
+the next row 0, where the deskew realigns. IRQ_STATUS bit 1 is set within one frame (1,163 ns) and
+the status delay after ``core_clk`` returns, bits 0 and 6 are not set, and STATUS[7:0] stays 0xFF.
+Each client then restarts once it is block-locked.
+
 
 4 FlexE output
 ==============
@@ -731,6 +738,12 @@ The behaviour of the ports during and after a reset of ``lane_rst_n[i]`` alone i
        with bit 2 if a client was running.
      - Accesses as normal.
 
+While ``lane_rxclk[i]`` is stopped, as when the CDR has lost lock, the lane side of partition i holds
+its state. A reset of ``lane_rst_n[i]`` that begins and ends while the clock is stopped resets only
+the core side, which sets IRQ_STATUS bit 0. Once that reset ends, STATUS[i] shows the lock held
+before the stop again. Lane i loses lock at the first ``lane_rxclk[i]`` edge, and STATUS[i] reads 0
+within the status delay after it.
+
 9.2 Core reset
 --------------
 
@@ -958,7 +971,22 @@ released, and the core side then drops words until the first marker. In the firs
 core-side reset ends, ``dsk_rd_en`` is taken if ``dsk_ready`` is 1. In the first lane cycle after the
 lane-side reset ends, the word on ``lane_rxdata`` is taken into the aligner.
 
-10.4 Test mode
+The lane side takes a lane reset at the first ``lane_rxclk`` edge after the fall of ``lane_rst_n`` and
+holds its state while ``lane_rxclk`` is stopped. A lane reset that begins and ends while the clock is
+stopped resets only the core side. ``sts_lock`` is 0 while that reset lasts and then shows the lock
+held before the stop, and it falls after its synchronizer once the first ``lane_rxclk`` edge has
+come.
+
+10.4 Elastic-buffer overflow
+----------------------------
+
+The elastic buffer overflows only when ``core_clk`` stops while the lane side writes. Each word that
+arrives while it is full is dropped, and the words kept reach the deskew RAM in order, so the words
+read on ``dsk_rdata`` have one gap for each overflow and no repeated or changed word. The number of
+words dropped is given in the specification, section 3.2. No flag shows an overflow.
+``sts_lock``, ``sts_overflow``, ``dsk_parked`` and the running state are unchanged.
+
+10.5 Test mode
 --------------
 
 While ``test_mode`` is 1 the partition runs on ``scan_clk`` with every clock gate open, so a word that

@@ -327,6 +327,16 @@ index 2^m + D - 1, so its first and last codes differ in bit m only and one bit 
 the wrap included. Each pointer crosses through a two-stage synchronizer. The core side reads the
 buffer whenever it is not empty, so the buffer runs close to empty (section 6.2).
 
+The buffer overflows only when the core side stops reading, for example while ``core_clk`` is
+stopped, and the RTL asserts that this does not happen in operation. A word that arrives while the
+buffer is full is dropped, and no entry is overwritten. The words kept leave in order, so the stream
+written into the deskew RAM has one gap and no repeated or changed word. Writing resumes when the
+write side sees the first read, up to three lane cycles after it. A stop of ``core_clk`` for S lane
+cycles therefore drops between S - EB_DEPTH and S - EB_DEPTH + 7 words, because up to four words
+written before the stop can still wait unread (section 6.2). The partition raises no flag for an
+overflow. ``sts_lock``, ``sts_overflow`` and the running state are unchanged, and the top finds the
+gap at the next row 0 (section 3.3).
+
 The core side writes each word into the deskew RAM at ``wr_addr`` and advances it. While the
 partition is not running, each marker written moves ``rd_addr`` to that marker's address and sets
 ``dsk_parked`` with ``dsk_mfas`` equal to its MFAS. The first ``dsk_rd_en`` after parking makes the
@@ -352,6 +362,12 @@ asserts ``dsk_ready`` and the pacing rule lets the row in (section 4.5). At each
 checks that the eight words are markers with one MFAS and eight distinct lane numbers. A failed
 check, or a lane that loses lock, drops the alignment with a ``dsk_realign`` pulse, and all clients
 are flushed through the loss of their block lock.
+
+After an elastic-buffer overflow the affected lanes run ahead of the others by the words they
+dropped. The rows read until the next row 0 can carry wrong words, so clients can receive corrupted
+blocks, and Cm errors, client lock losses and underflows can be reported in that interval. The
+marker check at that row 0 fails and the deskew realigns. The lanes keep lock, and no deskew
+overflow is reported.
 
 The deskew backlog flag is the AND of the eight partitions' ``dsk_backlog`` flags, registered. It is
 therefore set while every lane holds more than 32 unread words (the DSK backlog threshold), and the
@@ -740,7 +756,12 @@ each reset is given in the interface specification, section 9.
        and the output carries error blocks from LANE_RESET_LATENCY (interface specification,
        section 1). After release, the lane locks in three frames, the deskew realigns on the next
        common multiframe count, the first frame is discarded, and each client restarts once it is
-       block-locked. The other lanes and the registers are not disturbed.
+       block-locked. The other lanes and the registers are not disturbed. The lane side takes the
+       reset at the first lane_rxclk[i] edge after the fall. While lane_rxclk[i] is stopped, as
+       when the CDR has lost lock, the lane side holds its state. A lane reset that begins and
+       ends while the clock is stopped therefore resets only the core side of partition i, which
+       then sees the lock held before the stop again, and lane i loses lock at the first
+       lane_rxclk[i] edge.
    * - core_rst_n
      - The core pipeline, block buffer, fills, counters and calendar phase are cleared, and the
        core side of each partition is reset with its elastic buffers. ``flexe_valid`` is 0 during
@@ -1257,14 +1278,61 @@ less. Its runs are listed below.
    * - registers
      - Register access, reset values, ERROR cases, simultaneous requests.
      - The outcomes of the interface specification, sections 6 to 8.
+   * - clock_stop
+     - core_clk stopped for 40 lane words in mid-traffic, so every elastic buffer overflows. Then
+       every lane clock stopped, a lane reset of every lane begun and ended while they are stopped,
+       one edge of each lane clock, and the clocks back.
+     - Lock kept and the deskew lost within a frame after the overflow, then recovery with no
+       corrupted block. STATUS lane_lock showing the held lock after the reset and 0 after the
+       single edge, IRQ_STATUS bit 0 at both, then relock and recovery with no corrupted block.
 
 The partition has a separate testbench for coverage and mutants at its level. It covers the word
 aligner at all 64 offsets, lock and loss of lock, the BIP check and the pair reset of the elastic
-buffer. It has no run of its own for the Gray pointers. The elastic buffer's assertions check that
+buffer. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - lock
+     - Lock, reads, BIP errors in two frames, four bad markers.
+     - Parking on each new marker, one ``sts_bip_err`` pulse per error, loss of lock on the fourth
+       bad marker, relock.
+   * - resets
+     - Core reset alone, lane reset alone, test mode with words held in the elastic buffer.
+     - Status during the core reset, lock and parking after each reset, no held word read.
+   * - overflow
+     - Deskew RAM filled with one read, lane disabled and enabled.
+     - ``sts_overflow`` timing and hold until ``dsk_realign``, lock follows the enable.
+   * - offsets
+     - Lock at every bit offset.
+     - Lock on the third marker, parking, read data.
+   * - lane_reset
+     - Lane reset alone in mid-traffic with reads going on.
+     - Running ends, parking on the first marker after the release.
+   * - fill
+     - Deskew RAM held at 127 words and drained one word at a time.
+     - ``dsk_ready`` and ``dsk_backlog`` at every count, 127 words read.
+   * - verify
+     - A bad second or third marker before lock.
+     - Return to the search, lock on three good markers from the next one.
+   * - buffer_overflow
+     - core_clk stopped 96 times for 36 lane words while running, each stop one pointer code on
+       from the last, over two laps of the 48 codes.
+     - One gap per stop of the length given in section 3.2, every other word in order, lock kept,
+       no ``sts_overflow``, running kept, then parking after ``dsk_realign``.
+   * - clock_stop
+     - lane_rxclk stopped in mid-frame, a lane reset begun and ended while it is stopped, one
+       lane_rxclk edge, then the clock back.
+     - ``sts_lock`` 0 in the reset, showing the held lock after it and 0 after the single edge,
+       then lock and parking on a marker written after the reset.
+
+It has no run of its own for the Gray pointers. The elastic buffer's assertions check that
 exactly one bit of each pointer changes at every step, and every run that carries traffic takes the
-pointers through many full cycles at the chosen depth. Its lane_reset run checks that a lane reset alone ends running
-and that the partition parks again on the first marker written after the release. Its resets run
-also writes words into the elastic buffer while ``core_clk`` is stopped, gives one ``scan_clk`` edge
+pointers through many full cycles at the chosen depth. The resets run also writes words into the elastic buffer while ``core_clk`` is stopped, gives one ``scan_clk`` edge
 with ``test_mode`` at 1, and checks that none of those words is read from the deskew RAM.
 
 10.3 Assertions and other checks
@@ -1272,7 +1340,10 @@ with ``test_mode`` at 1, and checks that none of those words is read from the de
 
 Assertions in the RTL check the 12-cycle bound on each block through the write pool wait, that no
 slot of a running client is read before its block is written, and that no bank is read and
-written at one address in one cycle. A four-state simulation in Icarus checks that no control output
+written at one address in one cycle. The elastic buffer asserts that it never overflows. The partition's
+buffer_overflow run and the overflow step of the top's clock_stop run turn the assertions of the
+design off with ``$assertoff`` while ``core_clk`` is stopped and for eight lane cycles after it
+returns, because that overflow is their purpose. A four-state simulation in Icarus checks that no control output
 is unknown after reset. Each finding of the design review has a run or test that covers it, as
 listed in the design review.
 

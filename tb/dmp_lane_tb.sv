@@ -23,9 +23,11 @@ module dmp_lane_tb;
   // cycles late, so the 24 entries must keep room for those writes.
   localparam int          HELD_WORDS  = 18;
 
-  // Elastic-buffer entries, and the lane cycles after the first read in
-  // which the write side still sees the buffer full
+  // Elastic-buffer entries, the words that can wait unread in it, and the
+  // lane cycles after the first read in which the write side still sees it
+  // full
   localparam int          EB_DEPTH    = 24;
+  localparam int          EB_WAITING  = 4;
   localparam int          EB_SEEN     = 3;
 
   // Core clock stops of the overflow run. Each stop is 36 words long, and
@@ -863,7 +865,7 @@ module dmp_lane_tb;
         @(posedge lane_rxclk);
       #0.1;
       core_clock_held = 1'b0;
-      repeat (2 * EB_SEEN)
+      repeat (8)
         @(posedge lane_rxclk);
       $asserton(0, dut);
 
@@ -880,7 +882,7 @@ module dmp_lane_tb;
           least = int'(last_skip);
         if (last_skip > most)
           most = int'(last_skip);
-        if (last_skip < STOP_WORDS - EB_DEPTH || last_skip > STOP_WORDS - EB_DEPTH + 2 * EB_SEEN)
+        if (last_skip < STOP_WORDS - EB_DEPTH || last_skip > STOP_WORDS - EB_DEPTH + EB_WAITING + EB_SEEN)
           check_fail($sformatf("stop %0d: %0d words dropped for %0d stopped lane cycles", stop, last_skip,
                                STOP_WORDS));
       end
