@@ -778,8 +778,10 @@ each reset is given in the interface specification, section 9.
 ------------------------
 
 Each elastic buffer is reset as a pair. The reset of each side is synchronized into the other side,
-and both pointers stay at zero until both sides are out of reset. After the reset, the core side
-drops words until the first marker, so no stale word or stale marker reaches the deskew RAM.
+and both pointers stay at zero until both sides are out of reset. The write side takes its reset at
+a lane clock edge, so its pointer holds while the lane clock is stopped (section 5.2). After the
+reset, the core side drops words until the first marker, so no stale word or stale marker reaches
+the deskew RAM.
 
 5.4 Modes
 ---------
@@ -1330,22 +1332,23 @@ buffer. Its runs are listed below.
      - ``sts_lock`` 0 in the reset, showing the held lock after it and 0 after the single edge,
        then lock and parking on a marker written after the reset.
 
-It has no run of its own for the Gray pointers. The elastic buffer's assertions check that
-exactly one bit of each pointer changes at every step, and every run that carries traffic takes the
-pointers through many full cycles at the chosen depth. The resets run also writes words into the elastic buffer while ``core_clk`` is stopped, gives one ``scan_clk`` edge
-with ``test_mode`` at 1, and checks that none of those words is read from the deskew RAM.
+It has no run of its own for the Gray pointers. The elastic buffer's assertions check that exactly
+one bit of each pointer changes at every step, and every run that carries traffic takes the pointers
+through many full cycles at the chosen depth. The resets run also writes words into the elastic
+buffer while ``core_clk`` is stopped, gives one ``scan_clk`` edge with ``test_mode`` at 1, and
+checks that none of those words is read from the deskew RAM.
 
 10.3 Assertions and other checks
 --------------------------------
 
 Assertions in the RTL check the 12-cycle bound on each block through the write pool wait, that no
-slot of a running client is read before its block is written, and that no bank is read and
-written at one address in one cycle. The elastic buffer asserts that it never overflows. The partition's
+slot of a running client is read before its block is written, and that no bank is read and written
+at one address in one cycle. The elastic buffer asserts that it never overflows. The partition's
 buffer_overflow run and the overflow step of the top's clock_stop run turn the assertions of the
 design off with ``$assertoff`` while ``core_clk`` is stopped and for eight lane cycles after it
-returns, because that overflow is their purpose. A four-state simulation in Icarus checks that no control output
-is unknown after reset. Each finding of the design review has a run or test that covers it, as
-listed in the design review.
+returns, because that overflow is their purpose. A four-state simulation in Icarus checks that no
+control output is unknown after reset. Each finding of the design review has a run or test that
+covers it, as listed in the design review.
 
 
 11 Cycle model
