@@ -1772,7 +1772,22 @@ from the second flop of lane 7's core-side reset synchronizer, so that lane's co
 reset one edge late. reset_lane catches it, because the first error blocks then come from edge
 LANE_RESET_LATENCY + 1. Of the three survivors, one is in the elastic buffer's conversion of the
 read pointer seen in the lane clock, one needs a pacing sum of 112 or more (the runs reach 14),
-and one only delays the assertion of a lane reset by one lane clock, which no port shows.
+and one only delays the assertion of a lane reset by one lane clock, which the runs of that
+commit did not show at any port.
+
+The clock_stop run was added after these results. With it the top's mutant check catches 28 of 30
+mutants (93.3%) and 20 of 20 control mutants, with two more proved equivalent. The lane-reset
+survivor (mutant 18) is caught. It leaves the second flop of lane 6's lane-reset synchronizer
+uncleared, so the lane side runs one more edge before it takes the reset. With the clock stopped
+over the whole reset that edge is the only one, and STATUS[6] still shows lock after it. The
+elastic-buffer survivor (mutant 7) remains. It makes lane 0's write side see the read pointer ahead
+of its place, so a full buffer is written past. That changes only the rows read between the
+overflow and the next row 0, which carry wrong words in the design as well (178 unexpected blocks
+in the clock_stop run, 179 with the mutant). The partition's buffer_overflow run checks the order of
+those words at ``dsk_rdata`` and catches the partition's own elastic-buffer survivor, so the
+partition's mutant check catches 30 of 30 mutants and 20 of 20 control mutants. Coverage of the top
+is 99.3% of lines and 98.6% of branches. The eleven top runs take 23.1 s together, 2.1 s of it in
+clock_stop.
 
 reset_lane resets every lane in turn, and the ten runs take 19.6 s together, 6.0 s of it in
 reset_lane. Outside the sign-off, reset_lane passes at seeds 1 and 3 to 16. At seed 2 the write pool's
