@@ -975,7 +975,9 @@ The lane side takes a lane reset at the first ``lane_rxclk`` edge after the fall
 holds its state while ``lane_rxclk`` is stopped. A lane reset that begins and ends while the clock is
 stopped resets only the core side. ``sts_lock`` is 0 while that reset lasts and then shows the lock
 held before the stop, and it falls after its synchronizer once the first ``lane_rxclk`` edge has
-come.
+come. A marker that the elastic buffer still held can then park the partition, with ``dsk_mfas``
+from before the reset (specification, section 5.3). The partition parks again on each marker
+written after the lane locks.
 
 10.4 Elastic-buffer overflow
 ----------------------------

@@ -349,7 +349,8 @@ The partition reports two registered levels to the deskew control. ``dsk_ready``
 least four words are unread, because the top keeps up to three reads in flight behind its registered
 copy of the flag. ``dsk_backlog`` is set while the partition is running and more than 32 words are
 unread. A lane reset alone ends running in that partition, which parks again on the first marker
-written after the release, so no stale word is delivered. The port-level timing is given in the
+written after the release, so no stale word is delivered (section 5.3 gives the exception of a
+stopped lane clock). The port-level timing is given in the
 interface specification, section 10.
 
 3.3 Deskew control
@@ -778,10 +779,16 @@ each reset is given in the interface specification, section 9.
 ------------------------
 
 Each elastic buffer is reset as a pair. The reset of each side is synchronized into the other side,
-and both pointers stay at zero until both sides are out of reset. The write side takes its reset at
-a lane clock edge, so its pointer holds while the lane clock is stopped (section 5.2). After the
-reset, the core side drops words until the first marker, so no stale word or stale marker reaches
-the deskew RAM.
+and both pointers stay at zero until both sides are out of reset. After the reset, the core side
+drops words until the first marker, so no stale word or stale marker reaches the deskew RAM.
+
+A lane reset that begins and ends while lane_rxclk is stopped is the exception. The write side takes
+its reset only at a lane clock edge, so its pointer and entries hold while the clock is stopped. Once
+the core side is out of reset it reads the entries between the two pointers, and it does so again
+after the first lane clock edge has reset the write pointer. A marker among those entries is written
+into the deskew RAM and parks the partition on a marker from before the reset, with ``sts_lock`` at 0
+from the first lane clock edge. The partition parks again on each marker written after the lane
+locks, so the first read after relock starts at a fresh marker.
 
 5.4 Modes
 ---------
@@ -1327,10 +1334,11 @@ buffer. Its runs are listed below.
      - One gap per stop of the length given in section 3.2, every other word in order, lock kept,
        no ``sts_overflow``, running kept, then parking after ``dsk_realign``.
    * - clock_stop
-     - lane_rxclk stopped in mid-frame, a lane reset begun and ended while it is stopped, one
-       lane_rxclk edge, then the clock back.
+     - lane_rxclk stopped in mid-frame and again 20 words after a marker, each time a lane reset
+       begun and ended while it is stopped, one lane_rxclk edge, then the clock back.
      - ``sts_lock`` 0 in the reset, showing the held lock after it and 0 after the single edge,
-       then lock and parking on a marker written after the reset.
+       any parking only on the marker held in the buffer, then lock, parking and the first read
+       on a marker written after the reset.
 
 It has no run of its own for the Gray pointers. The elastic buffer's assertions check that exactly
 one bit of each pointer changes at every step, and every run that carries traffic takes the pointers

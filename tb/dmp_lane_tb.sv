@@ -37,9 +37,6 @@ module dmp_lane_tb;
   localparam int          STOP_COUNT  = 96;
   localparam int          STOP_RUN    = 64;
 
-  // Frame row at which the lane clock stops in the clock_stop run
-  localparam int          STOP_ROW    = ROWS / 2;
-
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -907,52 +904,64 @@ module dmp_lane_tb;
   endtask
 
   // Lane reset while lane_rxclk is stopped. The lane side holds its state
-  // until the clock returns, and takes the reset at its first edge.
+  // until the clock returns, and takes the reset at its first edge. The
+  // second pass stops the clock soon after a marker, which the buffer still
+  // holds, and the core side may park on it while the lane reports no lock.
   task automatic test_clock_stop();
     longint first_frame;
+    longint held_frame;
+    int     stop_rows [2] = '{ROWS / 2, 20};
 
     start_lane("clock stop");
     read_words(ROWS / 2, "before the clock stop");
 
-    do begin
+    foreach (stop_rows[pass]) begin
+      do begin
+        @(posedge lane_rxclk);
+        #0.1;
+      end while (lane_row % ROWS != stop_rows[pass]);
+      held_frame = lane_row / ROWS;
+      lane_clock_held = 1'b1;
+      core_cycles(32);
+
+      // Reset begun and ended with the clock stopped
+      lane_rst_n = 1'b0;
+      core_cycles(8);
+      if (sts_lock || dsk_parked || dsk_ready)
+        check_fail($sformatf("pass %0d, lane reset with the clock stopped: sts_lock %0d, dsk_parked %0d, dsk_ready %0d",
+                             pass, sts_lock, dsk_parked, dsk_ready));
+      read_on = 1'b0;
+      lane_rst_n = 1'b1;
+      core_cycles(16);
+      if (!sts_lock)
+        check_fail($sformatf("pass %0d, lock not shown again after the lane reset with the clock stopped", pass));
+      if (dsk_parked && dsk_mfas != 8'(held_frame))
+        check_fail($sformatf("pass %0d, parked on MFAS %0d after the lane reset, not on the marker held in the buffer",
+                             pass, dsk_mfas));
+
+      // One lane edge, then stopped again
+      lane_clock_held = 1'b0;
       @(posedge lane_rxclk);
       #0.1;
-    end while (lane_row % ROWS != STOP_ROW);
-    lane_clock_held = 1'b1;
-    core_cycles(32);
+      lane_clock_held = 1'b1;
+      core_cycles(64);
+      $display("%t pass %0d, after one lane edge: sts_lock %0d, dsk_parked %0d on MFAS %0d", $realtime, pass, sts_lock,
+               dsk_parked, dsk_mfas);
+      if (sts_lock)
+        check_fail($sformatf("pass %0d, lock kept after the first lane edge of the lane reset", pass));
+      if (dsk_parked && dsk_mfas != 8'(held_frame))
+        check_fail($sformatf("pass %0d, parked on MFAS %0d after the first lane edge, not on the marker held in the buffer",
+                             pass, dsk_mfas));
 
-    // Reset begun and ended with the clock stopped
-    lane_rst_n = 1'b0;
-    core_cycles(8);
-    if (sts_lock || dsk_parked || dsk_ready)
-      check_fail($sformatf("lane reset with the clock stopped: sts_lock %0d, dsk_parked %0d, dsk_ready %0d", sts_lock,
-                           dsk_parked, dsk_ready));
-    read_on = 1'b0;
-    lane_rst_n = 1'b1;
-    core_cycles(16);
-    if (!sts_lock || dsk_parked || dsk_ready)
-      check_fail($sformatf("clock stopped after the lane reset: sts_lock %0d, dsk_parked %0d, dsk_ready %0d", sts_lock,
-                           dsk_parked, dsk_ready));
-
-    // One lane edge, then stopped again
-    lane_clock_held = 1'b0;
-    @(posedge lane_rxclk);
-    #0.1;
-    lane_clock_held = 1'b1;
-    core_cycles(8);
-    if (sts_lock || dsk_parked || dsk_ready)
-      check_fail($sformatf("first lane edge after the lane reset: sts_lock %0d, dsk_parked %0d, dsk_ready %0d", sts_lock,
-                           dsk_parked, dsk_ready));
-    core_cycles(64);
-
-    // Clock back, lock and parking on fresh markers
-    first_frame = lane_row / ROWS + 1;
-    fresh_row = first_frame * ROWS;
-    lane_clock_held = 1'b0;
-    realign();
-    expect_lock(first_frame, "clock stop");
-    expect_parked("clock stop");
-    read_words(ROWS / 2, "clock stop");
+      // Clock back, lock and parking on fresh markers
+      first_frame = lane_row / ROWS + 1;
+      fresh_row = first_frame * ROWS;
+      lane_clock_held = 1'b0;
+      realign();
+      expect_lock(first_frame, $sformatf("clock stop %0d", pass));
+      expect_parked($sformatf("clock stop %0d", pass));
+      read_words(ROWS / 2, $sformatf("clock stop %0d", pass));
+    end
   endtask
 
   // ==========================================================================
