@@ -1794,8 +1794,8 @@ overflow and the next row 0, which carry wrong words in the design as well (178 
 in the clock_stop run, 179 with the mutant). The partition's buffer_overflow run checks the order of
 those words at ``dsk_rdata`` and catches the partition's own elastic-buffer survivor, so the
 partition's mutant check catches 30 of 30 mutants and 20 of 20 control mutants. Coverage of the top
-is 99.3% of lines and 98.6% of branches. The eleven top runs take 23.1 s together, 2.1 s of it in
-clock_stop.
+is 99.3% of lines and 98.6% of branches. The eleven top runs took 23.1 s and 25.3 s together in
+two sign-off runs, 2.1 s and 3.2 s of it in clock_stop.
 
 reset_lane resets every lane in turn, and the ten runs take 19.6 s together, 6.0 s of it in
 reset_lane. Outside the sign-off, reset_lane passes at seeds 1 and 3 to 16. At seed 2 the write pool's

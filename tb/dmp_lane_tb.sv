@@ -823,14 +823,14 @@ module dmp_lane_tb;
   // and drops the words that arrive while it is full. The partition keeps
   // running on the words that the buffer kept.
   task automatic test_buffer_overflow();
-    longint first_position;
-    longint position;
-    longint skips;
+    longint  first_position;
+    longint  position;
+    longint  skips;
     realtime fall_time;
-    int     pulses;
-    int     waited;
-    int     least;
-    int     most;
+    int      pulses;
+    int      waited;
+    int      least;
+    int      most;
 
     start_lane("buffer overflow");
     read_words(ROWS / 2, "before the stops");
@@ -853,8 +853,8 @@ module dmp_lane_tb;
       end while (position % (2 * EB_DEPTH) != 0);
       #0.1;
 
-      // The overflow is the purpose of this run, so the buffer's own
-      // assertion is held off until the write side has seen the reads
+      // The overflow is the purpose of this run, so the design's assertions
+      // are held off until the write side has seen the reads
       $assertoff(0, dut);
       skips = skips_seen;
       core_clock_held = 1'b1;

@@ -599,8 +599,8 @@ task automatic test_clock_stop();
   @(posedge lane_rxclk[0]);
   #0.05;
 
-  // The overflow is the purpose of this step, so the elastic buffers'
-  // assertion is held off until their write sides have seen the reads
+  // The overflow is the purpose of this step, so the design's assertions
+  // are held off until the buffers' write sides have seen the reads
   $assertoff(0, dut);
   core_clock_held = 1'b1;
   repeat (OVERFLOW_WORDS)
