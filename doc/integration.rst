@@ -252,14 +252,16 @@ given in the specification, section 12.
        and one timing view per corner written from the routed database. Its sign-off passes, and so
        do the project's own checks.
    * - dmp_top
-     - Synthesized, about five times its cell limit. Only a trial in a grown outline exists (Q =
+     - Synthesized at 196,137 cells, inside its cell limit of 214,000 but too large for the L
+       derived from the partitions. Only a trial in a grown outline exists (Q =
        210.60 um). Run R20 routed it with one router pass (91,019 rule violations in sign-off,
-       17,983 of them shorts) to a GDS with the partitions merged, and its sign-off fails on size,
+       17,983 of them shorts) to a GDS with the partitions merged, and its sign-off fails on
        setup, hold, slew, routing and LVS.
    * - RTL
      - Every top bench run passes at its sign-off seed, and every block meets the 12-cycle bound.
-       The mutant checks catch 27 of 30 mutants at the top and 29 of 30 in the partition, and
-       every control mutant of both. RTL freeze is declared at commit c7a9ad8.
+       The mutant checks catch 28 of 30 mutants at the top and 30 of 30 in the partition, and
+       every control mutant of both (benches of commit 58c3a6a). The partition's RTL is frozen at
+       commit c7a9ad8. The top's core is being rebuilt for core_clk (specification, section 3.7).
 
 The hand-off views of section 6 are signed off for the partition only. The top's views and
 hand-off LEF (``make top-views``, ``make top-handoff-check``) were written from the routed trial
