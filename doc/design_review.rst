@@ -8,7 +8,10 @@ Rainier-DMP Design Review
 The plan was reviewed against the requirements alone, before design work began, by working
 concrete cases through it step by step. Rows R1 to R10 are the faults found there. Rows S1 to S5 are
 the faults found when the plan to redesign the top's core for 1.25 GHz was reviewed the same way,
-before its RTL. Rows C1 to C15 are
+before its RTL. Rows T1 to T10 are the faults found when the specification changed for that
+redesign (sections 3.7, 6.10, 11.4 and the elastic-buffer overflow and stopped-clock text of
+sections 3.2, 3.3, 5.2 and 5.3) was reviewed the same way, before the rebuilt units joined the top.
+Rows C1 to C15 are
 cases found later, when the block buffer, the IR-drop budget, the AHB reset, the registers, the top's placement, its clock and
 ports, its scan clock and the gate-level and random-start simulations were worked out in detail, and they are kept in the same form. Each fix is part of the specification. The table gives
 the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
@@ -321,3 +324,91 @@ still predicted. The figures are in the specification, sections 11 and 12.
        scheduler adds.
      - The size check against the new ceiling. The die-area goal and the floorplan check of
        utilization wait for the first synthesis of the redesigned top.
+   * - T1
+     - With the write select registered, a block that enters at E6 and is granted in round 5 has its
+       payload read in the cycle ending at E12, while the row entering five cycles after it writes the
+       same payload set at E11. The bank then writes the later block's payload in place of the earlier
+       one, with no error.
+     - high
+     - The rebuilt pool keeps six payload sets, or writes the payloads one cycle after E6 so that five
+       sets still suffice (specification, section 3.7).
+     - Not yet covered: the scheduler's RTL is not written. The interim placement, which enters the
+       pool at E6 and writes in the grant cycle by E11, reuses a set at E11 after its last read in the
+       same cycle, as before.
+   * - T2
+     - With entry at E6 and the latest write at E12, the first read that is safe is seven cycles after
+       entry. With LEAD_MIN left at 6, a block granted in round 5 is written in the cycle in which its
+       slot is read.
+     - high
+     - LEAD_MIN becomes 7, counted from E6, with the registered write select (section 3.7). This
+       narrows a one-slot client's lead window to 7 to 63 cycles.
+     - Not yet covered: the RTL assertion of no read before write, once the registered select is
+       built.
+   * - T3
+     - The stage table gives the scheduler five rounds. The banks in turn with a registered select
+       fail the bound or lose blocks in the model under both pacing counts, the round is a one-cycle
+       loop that no pipeline stage elsewhere shortens, and no front stage is spare (the two lightest
+       together would leave about 70 to 110 ps).
+     - high
+     - None within the present plan. A scheduler must be shown in a model that paces as the RTL does,
+       with absolute figures (section 3.7). Five banks of 64 x 64 with one write port each have no
+       spare write rate at full load.
+     - Open. The cycle model with the RTL's pacing is being built for that comparison.
+   * - T4
+     - The rule to choose a scheduler named a reference that itself fails the bound, named no metric
+       and no pacing count, and called the candidate-list form chainless although its banks resolve in
+       turn.
+     - medium
+     - A form is judged on absolute figures: no block over the bound, no lost block and at least 4.99
+       blocks a cycle on every calendar of the model at both rates and 30 seeds, in a model that paces
+       as the RTL does (section 3.7).
+     - Specification 3.7 as changed. The comparison itself is open (T3).
+   * - T5
+     - A pacing formed over two cycles with an error in the direction that holds a row has no bound on
+       that error. Counting the 0 to 5 granted blocks in the model is such an error, and it cost
+       89,200 underflows and 6,714 lost blocks over 360 runs.
+     - medium
+     - The pacing's extra cycle must be carried forward exactly, or with a stated bounded error that
+       the model and the bench show loses no block.
+     - Open. The pacing's rebuilt RTL is to be judged on the bench's blocks per cycle and its
+       assertions.
+   * - T6
+     - Without the packing stage, rows reach the rate adapter one cycle earlier, so FRONT_LATENCY,
+       LOCK_SETTLE, the flush after a lane reset and LANE_RESET_LATENCY move by one, and a pacing left
+       at the old latency credits five blocks of drain that have not happened.
+     - medium
+     - Every derived parameter and the interface constant are re-derived with the placement change, or
+       the flush is delayed so that the port timing stays.
+     - Open until the placement change lands. The reset_lane run checks the lane reset latency to the
+       edge.
+   * - T7
+     - A lane reset begun and ended while that lane's clock is stopped resets only the core side,
+       which then reads the stale entries, parks on a stale marker and shows the old lock. If the
+       other lanes park on the same MFAS within 256 frames, the deskew aligns on it and the healthy
+       lanes report deskew overflow until the clock returns. No client block is corrupted, because the
+       stale rows fall in the discarded first frame.
+     - medium
+     - None in this redesign: the partition's RTL is frozen and signed off. The fix is to bring the
+       lane side's own reset into core_clk and hold the core side's read pointer, parking and lock at
+       zero until the lane side is seen out of reset.
+     - Stated in sections 5.2 and 5.3 and checked as stated by the clock_stop runs of both benches,
+       which stop every lane together and so do not reach the alignment on a stale marker.
+   * - T8
+     - The payload select into the bank data pins was timed at +213 ps without wires (run R8), below
+       the +250 ps each unit must show, and six payload sets (T1) make it wider.
+     - low
+     - One more register stage in the payload path, or the select held to the whole top's +200 ps
+       before placement, decided with the scheduler's RTL.
+     - Open.
+   * - T9
+     - Section 11.4 said that the registered turn form loses exactly the blocks of the immediate form,
+       but its table has no lost-block column for that count; only the underflows agree.
+     - low
+     - The sentence states the underflows (1,030).
+     - Specification 11.4 as changed.
+   * - T10
+     - One client can be placed nine blocks in a cycle, eight of the row and an inserted idle, while
+       section 4.3 counted the writes of a cycle as 0 to 8.
+     - low
+     - Section 4.3 counts 0 to 9. The RTL's count of nine items already has four bits.
+     - Specification 4.3 as changed.

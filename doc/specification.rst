@@ -571,12 +571,17 @@ per-client pointer of the slot lookup, the per-client fill, and the deskew pacin
 before the deskew read and outside the bound, so its prediction may be formed over two cycles if
 the cycle in between is carried forward exactly, or in the direction that holds a row.
 
-The write scheduler is not chosen yet. Section 11.4 compares the banks in turn with three forms
-whose round has no chain over the five banks, and none of those matches the banks in turn at 30
-seeds. A form is chosen only when it matches the banks in turn in the cycle model over every
-calendar, at +20 and -20 ppm and 30 seeds, and one of its rounds with the update meets the loop rule
-when synthesized alone. If no form does, the cycle that the banks in turn need is found elsewhere
-in the 12, in the front pipeline. The units' state is listed below, from run R21 and the changes
+The write scheduler is not chosen yet. Section 11.4 compares the banks in turn with three other
+forms, two whose round has no chain over the five banks and one whose chain resolves short
+candidate lists formed a cycle earlier, and none of them matches the banks in turn at 30 seeds.
+The banks in turn do not keep the bound over 30 seeds either, under either count of the model's
+pacing, and the model does not pace as the RTL does. A form is therefore judged on absolute
+figures, in a model that paces as the RTL does: no block over the bound, no lost block and at
+least 4.99 blocks a cycle on every calendar of the model, at +20 and -20 ppm and 30 seeds, with one
+of its rounds and the update meeting the loop rule when synthesized alone. No form has met this
+yet (design review, T3 and T4). With the registered write select, LEAD_MIN becomes 7 cycles
+counted from E6, and the write pool needs six payload sets instead of five, or its payloads
+written one cycle after E6 (design review, T1 and T2). The units' state is listed below, from run R21 and the changes
 since.
 
 .. list-table::
@@ -687,7 +692,7 @@ that has not been read. A block whose entry is still occupied is discarded, and 
 is set so that this does not happen in service (section 4.4).
 
 The fill of a client is a 9-bit count of its blocks placed and not yet read. It counts the writes
-(0 to 8) and reads (0 to 5) of one cycle together, and the loop of fill compare, read-count select and
+(0 to 9, eight blocks of the row and an inserted idle) and reads (0 to 5) of one cycle together, and the loop of fill compare, read-count select and
 fill update closes in one cycle. The filtered fill is the fill sampled once per calendar period
 (16 cycles).
 
@@ -1902,8 +1907,8 @@ register or a bank queue is not counted, the figures are as listed below for the
      - 2,063 / 263,027
      - 4.9026
 
-The registered turn form then loses exactly the blocks of the form that writes in the grant cycle,
-and 4,871 of its blocks pass the bound. The offers2 form keeps the full rate with this count, and its
+The registered turn form then has exactly the underflows of the form that writes in the grant
+cycle (1,030), and 4,871 of its blocks pass the bound. The offers2 form keeps the full rate with this count, and its
 queues then hold blocks up to 9 cycles past the bound. Under either count the turn form has the
 fewest blocks over the bound, and no form without a chain over the banks comes near it.
 
