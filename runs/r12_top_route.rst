@@ -109,7 +109,7 @@ Equivalence, the RTL and gate-level checks and the decks were not run on this da
 would take hours.
 
 4 The project's own checks
-=========================
+==========================
 
 The checks over both levels ran on R12's netlists and SPEF. The flat timing loader first stopped
 on 1,224 drivers without full parasitics: the nets into partition pins, whose loads inside the

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 R16 dmp_lane rebuilt at the frozen RTL, signed off
-=================================================
+==================================================
 
 The partition of commit 59bb0a9 (RTL of commit c7a9ad8, whose elastic-buffer assertions wait for a
 reset of their side) was built from synthesis to GDS with 4 threads in a clean folder by

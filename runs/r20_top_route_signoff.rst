@@ -1,6 +1,6 @@
-===============================================================
+================================================================
 R20 dmp_top detailed route, GDS and sign-off against R17's views
-===============================================================
+================================================================
 
 The global-route database of run R19 (frozen RTL, the partition's routed views and abstract of
 run R17, trial outline with Q = 210.60 um) was detail-routed, given its final database, SPEF and
@@ -150,7 +150,7 @@ rules, most of them on M4 and the vias above it (``M4.AUX.3`` 1,683, ``M4.S.1`` 
           note: 264899 markers lie in 17 rules that stock blocks break too, and are not judged
 
 3 The project's own checks
-=========================
+==========================
 
 The checks over both levels ran on R20's netlist and SPEF and R17's partition. Their results are
 listed below.
