@@ -1020,6 +1020,20 @@ flow configuration, with the partitions and banks placed by the same rules: Q = 
 where the corner and margins filled to about 76% and global routing overflowed on every layer, and
 Q = 210.60 um in run R7. The derived Q remains the outline of the design.
 
+Q is also derived from the top. The top's own cells are placed in the corner quadrant and in the
+arm margins next to the inner corner, at no more than 60% of the area left to them after the five
+banks and their 2 um halos (5 x 12.36 x 32.0 = 1,978 um2). With the two 6 um arm margins that run
+along the inner edges, that area is Q^2 - 1,978 + 12Q um2, so the top's cell area A needs
+
+    Q^2 + 12 Q - 1,978 >= A / 0.6
+
+and Q is the larger of this and the partitions' 139.32 um, rounded up to four rows. For the present
+RTL, whose own logic is about 23,300 um2 at synthesis (section 12.2), the top's Q is 196.1 um,
+rounded to 196.56 um, so S = 393.12 um and the die (3 Q^2) is 115,910 um2. The partitions' Q of
+139.32 um holds a top of at most 0.6 x (139.32^2 + 12 x 139.32 - 1,978) = 11,460 um2 of cells,
+about half of the present logic. The die area goal joins the limits from the first synthesis of the
+rebuilt top, by this rule.
+
 6.7 Channels and pins
 ---------------------
 
