@@ -227,9 +227,11 @@ module core_deskew_control #(
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
       logic [7:0] sum;
+      logic [7:0] wrapped;
       sum               = {1'b0, ring_acc[entry]} + {1'b0, ring_cm[entry]};
+      wrapped           = {1'b0, ring_acc[entry]} + {1'b0, ring_cm[entry]} - 8'd95;
       entry_data[entry] = sum >= 8'd95;
-      entry_acc[entry]  = entry_data[entry] ? 7'(sum - 8'd95) : sum[6:0];
+      entry_acc[entry]  = entry_data[entry] ? wrapped[6:0] : sum[6:0];
     end
   end
 
@@ -276,10 +278,52 @@ module core_deskew_control #(
   end
 
   // ==========================================================================
-  // Row generation, stage A (GMP data flags)
+  // Row flow
   // ==========================================================================
 
-  logic            flags_valid;
+  // Rows move through three stages into two issue slots. A row enters a slot
+  // only when the registered slot count shows one free, so every stage moves
+  // on registered state alone and the issue decision drives only the slot
+  // pointers, the head count and the issued tag.
+  logic       flags_valid;
+  logic       tags_valid;
+  logic       count_valid;
+  logic [1:0] slot_count;
+  logic       slot_write;
+  logic       count_free;
+  logic       tags_free;
+  logic       flags_free;
+  logic       count_load;
+  logic       tags_load;
+  logic       issue;
+
+  assign slot_write = count_valid && (slot_count != 2'd2);
+  assign count_free = !count_valid || slot_write;
+  assign tags_free  = !tags_valid || count_free;
+  assign flags_free = !flags_valid || tags_free;
+  assign count_load = tags_valid && count_free;
+  assign tags_load  = flags_valid && tags_free;
+  assign build_fire = running && !fail && flags_free;
+
+  // cm_current already holds this frame's Cm table when row 0 is generated
+  assign ring_load = build_fire && (build_row == 10'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || fail) begin
+      flags_valid <= 1'b0;
+      tags_valid  <= 1'b0;
+      count_valid <= 1'b0;
+    end else begin
+      if (flags_free) flags_valid <= build_fire;
+      if (tags_free)  tags_valid  <= flags_valid;
+      if (count_free) count_valid <= tags_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Row generation, stage A (GMP data flags and lane tags)
+  // ==========================================================================
+
   logic [9:0]      flags_row;
   logic            flags_first;
   logic            flags_map_first;
@@ -288,25 +332,33 @@ module core_deskew_control #(
   logic [2:0]      flags_stuff_lane;
   logic [6:0]      flags_base_ts;
   logic [7:0]      flags_data;
-  logic [7:0][3:0] flags_map;
-  logic            flags_free;
-  logic            tags_valid;
-  logic            tags_free;
-  logic            tags_load;
-  logic            staged_valid;
-  logic            staged_free;
-  logic            staged_load;
-  logic            issue;
+  logic [7:0]      flags_assigned;
+  logic [7:0][2:0] flags_client;
 
-  assign staged_free = !staged_valid || issue;
-  assign staged_load = tags_valid && staged_free;
-  assign tags_free   = !tags_valid || staged_load;
-  assign tags_load   = flags_valid && tags_free;
-  assign flags_free  = !flags_valid || tags_load;
-  assign build_fire  = running && !fail && flags_free;
+  logic [7:0][3:0] head_map;
+  logic [7:0]      build_data;
+  logic [7:0]      build_assigned;
+  logic [7:0][2:0] build_client;
 
-  // cm_current already holds this frame's Cm table when row 0 is generated
-  assign ring_load = build_fire && (build_row == 10'd0);
+  // Chunk of each lane, taken from the ring head before the row is stored
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) head_map[entry] = ring_map[entry];
+    for (int lane = 0; lane < 8; lane++) begin
+      logic       is_stuff;
+      logic [2:0] entry;
+      is_stuff = build_stuff && (3'(lane) == build_stuff_lane);
+      entry    = (build_stuff && 3'(lane) > build_stuff_lane) ? 3'(lane - 1) : 3'(lane);
+      if (build_overhead || is_stuff) begin
+        build_data[lane]     = 1'b0;
+        build_assigned[lane] = 1'b0;
+        build_client[lane]   = '0;
+      end else begin
+        build_data[lane]     = entry_data[entry] && !build_first;
+        build_assigned[lane] = head_map[entry][3];
+        build_client[lane]   = head_map[entry][3] ? head_map[entry][2:0] : 3'd0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,14 +391,6 @@ module core_deskew_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start || fail) begin
-      flags_valid <= 1'b0;
-    end else if (flags_free) begin
-      flags_valid <= build_fire;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (build_fire) begin
       flags_row        <= build_row;
       flags_first      <= build_first;
@@ -354,13 +398,14 @@ module core_deskew_control #(
       flags_stuff      <= build_stuff;
       flags_stuff_lane <= build_stuff_lane;
       flags_base_ts    <= build_base_ts;
-      flags_data       <= build_first ? 8'd0 : entry_data;
-      for (int entry = 0; entry < 8; entry++) flags_map[entry] <= ring_map[entry];
+      flags_data       <= build_data;
+      flags_assigned   <= build_assigned;
+      flags_client     <= build_client;
     end
   end
 
   // ==========================================================================
-  // Row generation, stage B (lane tags and client chunk counts)
+  // Row generation, stage B (lane TS and client chunk counts)
   // ==========================================================================
 
   logic [9:0]      tags_row;
@@ -373,9 +418,6 @@ module core_deskew_control #(
   logic [7:0][3:0] tags_chunks;
 
   logic [7:0][6:0] lane_ts;
-  logic [7:0]      lane_data;
-  logic [7:0]      lane_assigned;
-  logic [7:0][2:0] lane_client;
   logic [7:0][3:0] client_chunks;
 
   always_comb begin
@@ -387,17 +429,7 @@ module core_deskew_control #(
       entry    = (flags_stuff && 3'(lane) > flags_stuff_lane) ? 3'(lane - 1) : 3'(lane);
       ts_sum   = {1'b0, flags_base_ts} + {5'd0, entry};
       if (ts_sum >= 8'(TS_COUNT)) ts_sum = ts_sum - 8'(TS_COUNT);
-      if (flags_overhead || is_stuff) begin
-        lane_ts[lane]       = '0;
-        lane_data[lane]     = 1'b0;
-        lane_assigned[lane] = 1'b0;
-        lane_client[lane]   = '0;
-      end else begin
-        lane_ts[lane]       = ts_sum[6:0];
-        lane_data[lane]     = flags_data[entry];
-        lane_assigned[lane] = flags_map[entry][3];
-        lane_client[lane]   = flags_map[entry][3] ? flags_map[entry][2:0] : 3'd0;
-      end
+      lane_ts[lane] = (flags_overhead || is_stuff) ? 7'd0 : ts_sum[6:0];
     end
   end
 
@@ -405,18 +437,10 @@ module core_deskew_control #(
     for (int client = 0; client < 8; client++) begin
       client_chunks[client] = '0;
       for (int lane = 0; lane < 8; lane++) begin
-        if (lane_data[lane] && lane_assigned[lane] && lane_client[lane] == 3'(client)) begin
+        if (flags_data[lane] && flags_assigned[lane] && flags_client[lane] == 3'(client)) begin
           client_chunks[client] = client_chunks[client] + 4'd1;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || start || fail) begin
-      tags_valid <= 1'b0;
-    end else if (tags_free) begin
-      tags_valid <= flags_valid;
     end
   end
 
@@ -425,15 +449,15 @@ module core_deskew_control #(
       tags_row      <= flags_row;
       tags_first    <= flags_first;
       tags_ts       <= lane_ts;
-      tags_data     <= lane_data;
-      tags_assigned <= lane_assigned;
-      tags_client   <= lane_client;
+      tags_data     <= flags_data;
+      tags_assigned <= flags_assigned;
+      tags_client   <= flags_client;
       tags_chunks   <= client_chunks;
     end
   end
 
   // ==========================================================================
-  // Row generation, stage C (predicted blocks, row ready to issue)
+  // Row generation, stage C (predicted blocks)
   // ==========================================================================
 
   // Each client's open-block bit count is tracked as in the GMP demapper,
@@ -443,8 +467,6 @@ module core_deskew_control #(
   // rate adapter holds after an apply.
   logic [7:0][6:0] track_bits;
   logic [7:0]      client_short;
-  logic [7:0]      counted_lock;
-  logic [7:0]      locked_q;
   logic [7:0][3:0] client_blocks;
 
   always_comb begin
@@ -454,65 +476,91 @@ module core_deskew_control #(
     end
   end
 
-  assign counted_lock = client_locked & ~ra_hold;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) locked_q <= '0;
-    else        locked_q <= counted_lock;
-  end
-
+  // Both wrapped and unwrapped counts are formed at once, and the sign of the
+  // unwrapped one selects
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       track_bits <= '0;
     end else begin
       for (int client = 0; client < 8; client++) begin
-        logic signed [8:0] held_bits;
-        logic signed [8:0] loaded_bits;
-        held_bits   = $signed({2'b00, track_bits[client]}) - $signed({8'b0, slip[client]});
-        loaded_bits = held_bits - $signed({4'b0, tags_chunks[client], 1'b0});
-        if (held_bits < 0)   held_bits   = held_bits + 9'sd66;
-        if (loaded_bits < 0) loaded_bits = loaded_bits + 9'sd66;
-        track_bits[client] <= staged_load ? loaded_bits[6:0] : held_bits[6:0];
+        logic signed [8:0] removed;
+        logic signed [8:0] remaining;
+        logic signed [8:0] wrapped;
+        removed   = count_load ? $signed({4'b0, tags_chunks[client], 1'b0}) : 9'sd0;
+        remaining = $signed({2'b00, track_bits[client]}) - removed - $signed({8'b0, slip[client]});
+        wrapped   = $signed({2'b00, track_bits[client]}) - removed - $signed({8'b0, slip[client]}) + 9'sd66;
+        track_bits[client] <= (remaining < 0) ? wrapped[6:0] : remaining[6:0];
       end
     end
   end
 
-  logic [9:0]      staged_row;
-  logic            staged_first;
-  logic            staged_map_first;
-  logic [7:0][6:0] staged_ts;
-  logic [7:0]      staged_data;
-  logic [7:0]      staged_assigned;
-  logic [7:0][2:0] staged_client;
-  logic [7:0][3:0] staged_client_blocks;
-  logic [3:0]      staged_blocks;
+  logic [9:0]      count_row;
+  logic            count_first;
+  logic            count_map_first;
+  logic [7:0][6:0] count_ts;
+  logic [7:0]      count_data;
+  logic [7:0]      count_assigned;
+  logic [7:0][2:0] count_client;
+  logic [7:0][3:0] count_client_blocks;
+
+  always_ff @(posedge clk) begin
+    if (count_load) begin
+      count_row           <= tags_row;
+      count_first         <= tags_first;
+      count_ts            <= tags_ts;
+      count_data          <= tags_data;
+      count_assigned      <= tags_assigned;
+      count_client        <= tags_client;
+      count_client_blocks <= client_blocks;
+    end
+  end
+
+  // ==========================================================================
+  // Issue slots
+  // ==========================================================================
+
+  logic                 slot_head;
+  logic                 slot_tail;
+  logic [1:0][9:0]      slot_row;
+  logic [1:0]           slot_first;
+  logic [1:0]           slot_map_first;
+  logic [1:0][7:0][6:0] slot_ts;
+  logic [1:0][7:0]      slot_data;
+  logic [1:0][7:0]      slot_assigned;
+  logic [1:0][7:0][2:0] slot_client;
+  logic [1:0][7:0][3:0] slot_client_blocks;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start || fail) begin
-      staged_valid <= 1'b0;
-    end else if (staged_free) begin
-      staged_valid <= tags_valid;
+      slot_count <= '0;
+      slot_head  <= 1'b0;
+      slot_tail  <= 1'b0;
+    end else begin
+      slot_count <= slot_count + {1'b0, slot_write} - {1'b0, issue};
+      if (slot_write) slot_tail <= !slot_tail;
+      if (issue)      slot_head <= !slot_head;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (staged_load) begin
-      staged_row           <= tags_row;
-      staged_first         <= tags_first;
-      staged_ts            <= tags_ts;
-      staged_data          <= tags_data;
-      staged_assigned      <= tags_assigned;
-      staged_client        <= tags_client;
-      staged_client_blocks <= client_blocks;
+    if (slot_write) begin
+      slot_row[slot_tail]           <= count_row;
+      slot_first[slot_tail]         <= count_first;
+      slot_ts[slot_tail]            <= count_ts;
+      slot_data[slot_tail]          <= count_data;
+      slot_assigned[slot_tail]      <= count_assigned;
+      slot_client[slot_tail]        <= count_client;
+      slot_client_blocks[slot_tail] <= count_client_blocks;
     end
   end
 
-  // New map marks of the three row stages
+  // New map marks of the row stages and slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flags_map_first  <= 1'b0;
-      tags_map_first   <= 1'b0;
-      staged_map_first <= 1'b0;
+      flags_map_first <= 1'b0;
+      tags_map_first  <= 1'b0;
+      count_map_first <= 1'b0;
+      slot_map_first  <= '0;
     end else begin
       if (build_fire) begin
         flags_map_first <= build_map_first;
@@ -524,18 +572,39 @@ module core_deskew_control #(
       end else if (map_update) begin
         tags_map_first <= 1'b0;
       end
-      if (staged_load) begin
-        staged_map_first <= tags_map_first && !map_update;
+      if (count_load) begin
+        count_map_first <= tags_map_first && !map_update;
       end else if (map_update) begin
-        staged_map_first <= 1'b0;
+        count_map_first <= 1'b0;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        if (slot_write && slot_tail == 1'(slot)) begin
+          slot_map_first[slot] <= count_map_first && !map_update;
+        end else if (map_update) begin
+          slot_map_first[slot] <= 1'b0;
+        end
       end
     end
   end
 
+  // ==========================================================================
+  // Blocks of the head row
+  // ==========================================================================
+
   // A client is counted from the first row issued after its lock is seen
   // here. The rate adapter starts a client only on rows issued after that.
   // The count is registered from the next values of locked_q and of the
-  // staged counts, so that the pacing starts from a flop.
+  // head slot, so that the pacing starts from a flop.
+  logic [7:0] counted_lock;
+  logic [7:0] locked_q;
+
+  assign counted_lock = client_locked & ~ra_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) locked_q <= '0;
+    else        locked_q <= counted_lock;
+  end
+
   function automatic logic [3:0] locked_blocks(input logic [7:0] locked, input logic [7:0][3:0] blocks);
     logic [7:0][3:0] counted;
     logic [3:0][3:0] pair_sum;
@@ -548,15 +617,21 @@ module core_deskew_control #(
     return (pair_sum[0] + pair_sum[1]) + (pair_sum[2] + pair_sum[3]);
   endfunction
 
-  logic [3:0] loaded_blocks;
-  logic [3:0] held_blocks;
+  logic [3:0]      head_blocks;
+  logic [3:0]      arriving_blocks;
+  logic [1:0][3:0] slot_blocks;
+  logic [3:0]      head_kept;
+  logic [3:0]      head_after_issue;
 
-  assign loaded_blocks = locked_blocks(counted_lock, client_blocks);
-  assign held_blocks   = locked_blocks(counted_lock, staged_client_blocks);
+  assign arriving_blocks  = locked_blocks(counted_lock, count_client_blocks);
+  assign slot_blocks[0]   = locked_blocks(counted_lock, slot_client_blocks[0]);
+  assign slot_blocks[1]   = locked_blocks(counted_lock, slot_client_blocks[1]);
+  assign head_kept        = (slot_write && slot_tail == slot_head) ? arriving_blocks : slot_blocks[slot_head];
+  assign head_after_issue = (slot_write && slot_tail != slot_head) ? arriving_blocks : slot_blocks[!slot_head];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) staged_blocks <= '0;
-    else        staged_blocks <= staged_load ? loaded_blocks : held_blocks;
+    if (!rst_n) head_blocks <= '0;
+    else        head_blocks <= issue ? head_after_issue : head_kept;
   end
 
   // ==========================================================================
@@ -577,52 +652,20 @@ module core_deskew_control #(
   // real pool stops draining once it is empty, so a larger cut (blocks of a
   // flushed or held client that were counted) would leave the prediction
   // below the real content for good and let the pool overflow.
+  //
+  // The correction is formed one cycle ahead, from registers. pace_lowest[k]
+  // is the lowest of pace_history[1..k], and the next pace_queue is taken as
+  // if no row were issued in this cycle. The cut is therefore never larger
+  // than that of the lowest prediction, so a row is held rather than let
+  // through.
   logic [6:0]                 pace_queue;
-  logic [PACE_DELAY:1][6:0]   pace_history;
-  logic [PACE_DELAY:1][3:0]   issue_history;
-  logic [7:0]                 pace_expected;
-  logic signed [8:0]          pace_error;
-  logic [6:0]                 pace_lowest;
-  logic signed [8:0]          pace_applied;
+  logic [PACE_DELAY-1:1][6:0] pace_history;
+  logic [PACE_DELAY-1:1][6:0] pace_lowest;
+  logic [PACE_DELAY-1:1][3:0] issue_history;
+  logic [4:0]                 issue_pair;
   logic signed [8:0]          pace_difference;
+  logic signed [8:0]          pace_applied;
   logic                       pace_ok;
-  logic [6:0]                 pace_corrected;
-  logic [6:0]                 pace_if_idle;
-  logic [6:0]                 pace_next;
-
-  assign pace_expected = {1'b0, pace_history[PACE_DELAY]}
-                       + {4'd0, issue_history[PACE_DELAY]}
-                       + {4'd0, issue_history[PACE_DELAY-1]};
-  assign pace_difference = $signed({2'b00, queued_q}) - $signed({1'b0, pace_expected}) - pace_applied;
-
-  // Lowest prediction, as a tree over the history and the current one
-  function automatic logic [6:0] lower(input logic [6:0] first, input logic [6:0] second);
-    return (second < first) ? second : first;
-  endfunction
-
-  always_comb begin
-    logic [15:0][6:0] level;
-    logic [7:0][6:0]  pair_low;
-    logic [3:0][6:0]  quad_low;
-    logic [1:0][6:0]  octet_low;
-    level    = '1;
-    level[0] = pace_queue;
-    for (int stage = 1; stage <= PACE_DELAY; stage++) begin
-      level[stage] = pace_history[stage];
-    end
-    for (int i = 0; i < 8; i++) begin
-      pair_low[i] = lower(level[2 * i], level[2 * i + 1]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      quad_low[i] = lower(pair_low[2 * i], pair_low[2 * i + 1]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      octet_low[i] = lower(quad_low[2 * i], quad_low[2 * i + 1]);
-    end
-    pace_lowest = lower(octet_low[0], octet_low[1]);
-  end
-
-  assign pace_applied = (pace_error < -$signed({2'b00, pace_lowest})) ? -$signed({2'b00, pace_lowest}) : pace_error;
 
   function automatic logic [6:0] pace_adjust(input logic [6:0] value, input logic signed [8:0] error);
     logic signed [9:0] sum;
@@ -631,6 +674,59 @@ module core_deskew_control #(
     else if (sum > 127) return 7'd127;
     else                return sum[6:0];
   endfunction
+
+  function automatic logic [6:0] pace_drain(input logic [6:0] value, input logic signed [8:0] error, input logic [3:0] blocks);
+    logic signed [9:0] sum;
+    sum = $signed({3'b000, value}) + 10'(error) + $signed({6'd0, blocks}) - 10'sd5;
+    if (sum < 0)        return 7'd0;
+    else if (sum > 127) return 7'd127;
+    else                return sum[6:0];
+  endfunction
+
+  // Difference of the next cycle. The oldest prediction is taken with the
+  // pending correction but without the 127 limit of pace_adjust, which lies
+  // far above any pool content.
+  logic signed [9:0] difference_next;
+
+  assign difference_next = $signed({3'b000, ra_queued})
+                         - $signed({3'b000, pace_history[PACE_DELAY-1]})
+                         - 10'(pace_applied)
+                         - $signed({5'b00000, issue_pair});
+
+  // The next correction is max(error, -max(bound + applied, 0)), with
+  // bound = min(pace_queue - 5, pace_lowest[PACE_DELAY-1]). The compares
+  // are rearranged so that each one is taken from registers alone.
+  logic signed [9:0] queue_signed;
+  logic signed [9:0] lowest_signed;
+  logic signed [9:0] difference_signed;
+  logic signed [9:0] applied_signed;
+  logic signed [9:0] pace_error;
+  logic              error_whole;
+  logic              bound_positive;
+  logic              queue_bound;
+  logic signed [9:0] queue_cut;
+  logic signed [9:0] lowest_cut;
+  logic signed [8:0] correction_next;
+
+  assign queue_signed      = $signed({3'b000, pace_queue});
+  assign lowest_signed     = $signed({3'b000, pace_lowest[PACE_DELAY-1]});
+  assign difference_signed = 10'(pace_difference);
+  assign applied_signed    = 10'(pace_applied);
+
+  assign pace_error     = difference_signed - applied_signed;
+  assign error_whole    = (pace_error >= 0)
+                       || ((difference_signed + queue_signed - 10'sd5 >= 0) && (difference_signed + lowest_signed >= 0));
+  assign bound_positive = (queue_signed - 10'sd5 + applied_signed >= 0) && (lowest_signed + applied_signed >= 0);
+  assign queue_bound    = queue_signed - 10'sd5 < lowest_signed;
+  assign queue_cut      = 10'sd5 - queue_signed - applied_signed;
+  assign lowest_cut     = -lowest_signed - applied_signed;
+
+  always_comb begin
+    if (error_whole)          correction_next = 9'(pace_error);
+    else if (!bound_positive) correction_next = 9'sd0;
+    else if (queue_bound)     correction_next = 9'(queue_cut);
+    else                      correction_next = 9'(lowest_cut);
+  end
 
   // A row with blocks of a client that wants an idle is counted with one
   // inserted idle, at most one row in ROOM_SPACING cycles, and only such
@@ -641,12 +737,11 @@ module core_deskew_control #(
   logic       room_wanted;
   logic       room_grant;
   logic [3:0] issue_blocks;
-  logic [6:0] pace_room;
 
   always_comb begin
     room_wanted = 1'b0;
     for (int client = 0; client < 8; client++) begin
-      if (insert_wanted_q[client] && locked_q[client] && (staged_client_blocks[client] != 4'd0)) begin
+      if (insert_wanted_q[client] && locked_q[client] && (slot_client_blocks[slot_head][client] != 4'd0)) begin
         room_wanted = 1'b1;
       end
     end
@@ -668,56 +763,43 @@ module core_deskew_control #(
     end
   end
 
-  assign issue_blocks   = staged_blocks + {3'd0, room_grant};
+  assign issue_blocks = head_blocks + {3'd0, room_grant};
+  assign pace_ok      = {1'b0, pace_queue} + {4'd0, head_blocks} < 8'(PACE_LIMIT);
+
+  // Outcomes with and without a row, and with and without an idle, are
+  // formed ahead of the issue decision
+  logic [6:0] pace_if_idle;
+  logic [6:0] pace_if_plain;
+  logic [6:0] pace_if_room;
+  logic [6:0] pace_corrected;
+
+  assign pace_if_idle   = pace_drain(pace_queue, pace_applied, 4'd0);
+  assign pace_if_plain  = pace_drain(pace_queue, pace_applied, head_blocks);
+  assign pace_if_room   = pace_drain(pace_queue, pace_applied, head_blocks + 4'd1);
   assign pace_corrected = pace_adjust(pace_queue, pace_applied);
-  assign pace_room      = (pace_queue < 7'(PACE_LIMIT)) ? 7'(PACE_LIMIT - 1) - pace_queue : 7'd0;
-  assign pace_ok        = (pace_queue < 7'(PACE_LIMIT)) && ({3'd0, staged_blocks} <= pace_room);
-
-  // Both outcomes are formed ahead of the issue decision, and the issue
-  // outcome for both values of room_grant. The drained sums are taken from
-  // the uncorrected sum and then limited, which gives the same values as
-  // limiting pace_corrected first, with a shorter path.
-  function automatic logic [6:0] pace_drain(input logic signed [9:0] sum, input logic [3:0] blocks);
-    logic signed [9:0] drained;
-    logic signed [5:0] blocks_drained;
-    drained        = sum + $signed({6'd0, blocks}) - 10'sd5;
-    blocks_drained = $signed({2'b00, blocks}) - 6'sd5;
-    if (sum < 0) begin
-      return (blocks_drained > 0) ? 7'(blocks_drained) : 7'd0;
-    end else if (sum > 127) begin
-      return 7'(8'd122 + {4'd0, blocks});
-    end else begin
-      return (drained > 0) ? drained[6:0] : 7'd0;
-    end
-  endfunction
-
-  logic signed [9:0] pace_sum;
-  logic [6:0]        pace_if_plain;
-  logic [6:0]        pace_if_room;
-
-  always_comb begin
-    pace_sum      = $signed({3'b000, pace_queue}) + 10'(pace_applied);
-    pace_if_idle  = pace_drain(pace_sum, 4'd0);
-    pace_if_plain = pace_drain(pace_sum, staged_blocks);
-    pace_if_room  = pace_drain(pace_sum, staged_blocks + 4'd1);
-    pace_next     = !issue ? pace_if_idle : room_grant ? pace_if_room : pace_if_plain;
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pace_queue    <= '0;
-      pace_history  <= '0;
-      issue_history <= '0;
-      pace_error    <= '0;
+      pace_queue      <= '0;
+      pace_history    <= '0;
+      pace_lowest     <= '0;
+      issue_history   <= '0;
+      issue_pair      <= '0;
+      pace_difference <= '0;
+      pace_applied    <= '0;
     end else begin
-      pace_error       <= pace_difference;
-      pace_queue       <= pace_next;
+      pace_queue       <= !issue ? pace_if_idle : room_grant ? pace_if_room : pace_if_plain;
       pace_history[1]  <= pace_corrected;
+      pace_lowest[1]   <= pace_corrected;
       issue_history[1] <= issue ? issue_blocks : 4'd0;
-      for (int stage = 2; stage <= PACE_DELAY; stage++) begin
+      for (int stage = 2; stage < PACE_DELAY; stage++) begin
         pace_history[stage]  <= pace_adjust(pace_history[stage - 1], pace_applied);
+        pace_lowest[stage]   <= (pace_queue < pace_lowest[stage - 1]) ? pace_corrected : pace_adjust(pace_lowest[stage - 1], pace_applied);
         issue_history[stage] <= issue_history[stage - 1];
       end
+      issue_pair      <= {1'b0, issue_history[PACE_DELAY-2]} + {1'b0, issue_history[PACE_DELAY-3]};
+      pace_difference <= 9'(difference_next);
+      pace_applied    <= correction_next;
     end
   end
 
@@ -732,7 +814,7 @@ module core_deskew_control #(
   logic [7:0]      issued_assigned;
   logic [7:0][2:0] issued_client;
 
-  assign issue = running && !fail && staged_valid && ready_ok && pace_ok;
+  assign issue = running && !fail && (slot_count != 2'd0) && ready_ok && pace_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -743,19 +825,19 @@ module core_deskew_control #(
     end else begin
       dsk_rd_en     <= issue;
       dsk_idle_room <= issue && room_grant;
-      dsk_map_first <= issue && staged_map_first && !map_update;
+      dsk_map_first <= issue && slot_map_first[slot_head] && !map_update;
       row_valid     <= dsk_rd_en;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      issued_row      <= staged_row;
-      issued_first    <= staged_first;
-      issued_ts       <= staged_ts;
-      issued_data     <= staged_data;
-      issued_assigned <= staged_assigned;
-      issued_client   <= staged_client;
+      issued_row      <= slot_row[slot_head];
+      issued_first    <= slot_first[slot_head];
+      issued_ts       <= slot_ts[slot_head];
+      issued_data     <= slot_data[slot_head];
+      issued_assigned <= slot_assigned[slot_head];
+      issued_client   <= slot_client[slot_head];
     end
   end
 
@@ -775,10 +857,12 @@ module core_deskew_control #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(staged_valid && staged_blocks > 4'd8))
+      assert (!(slot_count != 2'd0 && head_blocks > 4'd8))
         else $error("row predicts more than 8 blocks");
       assert (!(issue && !pace_ok))
         else $error("row issued above the pacing limit");
+      assert ((queue_signed + applied_signed >= 0) && (lowest_signed + applied_signed >= 0))
+        else $error("pacing correction below the lowest prediction");
     end
   end
 
