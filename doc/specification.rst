@@ -616,8 +616,9 @@ since.
      - +284.5
      - Passes alone. Inside the rate adapter its start and restart inputs miss by 314 ps.
    * - core_deskew_control
-     - -464.4
-     - The pacing loop (lowest held prediction, correction and drain in one cycle).
+     - +314.8
+     - Passes since the pacing correction and the lowest held prediction are formed a cycle
+       ahead from registers and the rows are staged in two issue slots (R21: -464.4, section 4.5).
    * - core_block_buffer
      - +344.0
      - Passes.
@@ -735,8 +736,14 @@ smooth before the bound starts. Four measures are taken to make them so.
    the rate adapter's count of blocks in the pool and in the placement stage ahead of it
    (``ra_queued``). A correction that lowers the prediction is limited to the lowest content
    predicted for the cycles up to the new row's arrival, because the real pool stops draining
-   when it runs empty. It issues a row only if the predicted content plus the row's blocks and one
-   stays within PACE_LIMIT. A row's blocks are counted for the clients whose block lock the deskew
+   when it runs empty. The correction is formed a cycle ahead from registers, with the lowest
+   prediction held as a running minimum over the history. When a row was issued in the cycle in
+   between and the newest prediction is the lowest, the cut is taken against that prediction before
+   the row's blocks, so it can be up to five blocks smaller than the exact cut, and the rest is taken
+   in the following cycles. The error is in the direction that holds a row. On the bench at seed 1
+   it changed the cut in 3 of 14,302 cycles of the workload run, with the same rows issued and the
+   same 4.9994 blocks a cycle, and by at most 15 held cycles in the other runs. It issues a row
+   only if the predicted content plus the row's blocks and one stays within PACE_LIMIT. A row's blocks are counted for the clients whose block lock the deskew
    control sees when it issues the row, from the chunk counts and the tracked bit position of each
    client. A 64-bit chunk completes at most one 66b block.
 4. The rate adapter reports for each client whether its next block may carry an inserted idle
