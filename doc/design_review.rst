@@ -370,8 +370,10 @@ still predicted. The figures are in the specification, sections 11 and 12.
      - medium
      - The pacing's extra cycle must be carried forward exactly, or with a stated bounded error that
        the model and the bench show loses no block.
-     - Open. The pacing's rebuilt RTL is to be judged on the bench's blocks per cycle and its
-       assertions.
+     - The rebuilt pacing (specification, section 4.5) cuts at most five blocks less than the exact
+       rule in one cycle and takes the rest later. Every top bench run passes with its assertions,
+       the workload keeps 4.9994 blocks a cycle with the same rows issued, and the other runs hold
+       at most 15 more cycles (seed 1). Not yet shown in the model or at seeds 1 to 30.
    * - T6
      - Without the packing stage, rows reach the rate adapter one cycle earlier, so FRONT_LATENCY,
        LOCK_SETTLE, the flush after a lane reset and LANE_RESET_LATENCY move by one, and a pacing left
