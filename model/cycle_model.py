@@ -61,6 +61,7 @@ class Config:
     stale_priority:     bool  = False
     list_arrivals:      bool  = True
     pacing:             str   = "total"
+    row_turns:          int   = 0
     pace_granted:       bool  = True
     start:              str   = "lock"
     remainders:         str   = "random"
@@ -518,6 +519,192 @@ def match_rows(pending, row_used, cycle, wait_limit, rule):
     return chosen
 
 
+def row_blocks(pending):
+    """Pending blocks of each read row, oldest first."""
+    rows = collections.defaultdict(list)
+    for block in sorted(pending, key=lambda block: block.ready):
+        rows[block.row].append(block)
+    return rows
+
+
+def tile_offers(order, banks, row_used, cycle, counts):
+    """Bank won by each offering row: tiled offers to the given banks, one row per bank.
+
+    Each row offers counts[row] of its free banks among banks, the first in
+    rotation from the cycle plus the offers of the rows ranked above, and each
+    bank takes the first offering row in order.
+    """
+    offers = {}
+    offered = collections.Counter()
+    ahead = 0
+    for rank, row in enumerate(order):
+        start = (ahead + cycle) % BANKS
+        ahead += counts[row]
+        listed = [bank for bank in range(BANKS) if banks >> bank & 1 and not row_used[row] >> bank & 1]
+        listed.sort(key=lambda bank: (bank - start) % BANKS)
+        for bank in listed[:counts[row]]:
+            offered[row] += 1
+            if bank not in offers or offers[bank][0] > rank:
+                offers[bank] = (rank, row)
+    return {bank: row for bank, (_, row) in offers.items()}, offered
+
+
+def match_rows_twice(pending, row_used, cycle, wait_limit):
+    """Two passes of the tiled row offers in one round.
+
+    Rows that won fewer banks than they offered offer their remaining blocks
+    again to the banks that took no row in the first pass.
+    """
+    rows = row_blocks(pending)
+
+    def row_key(row):
+        free = ALL_BANKS & ~row_used[row]
+        urgent = cycle - rows[row][0].ready >= wait_limit - 1
+        slack = bin(free).count("1") - len(rows[row])
+        return (not urgent, slack, rows[row][0].ready, row)
+
+    order = sorted(rows, key=row_key)
+    counts = {row: len(rows[row]) for row in rows}
+    winners, offered = tile_offers(order, ALL_BANKS, row_used, cycle, counts)
+
+    # Second pass
+    won = collections.Counter(winners.values())
+    again = [row for row in order if won[row] < offered[row]]
+    left = ALL_BANKS & ~sum(1 << bank for bank in winners)
+    remaining = {row: counts[row] - won[row] for row in again}
+    more, _ = tile_offers(again, left, row_used, cycle, remaining)
+    winners.update(more)
+
+    chosen = [None] * BANKS
+    taken = collections.Counter()
+    for bank in range(BANKS):
+        if bank in winners:
+            row = winners[bank]
+            chosen[bank] = rows[row][taken[row]]
+            taken[row] += 1
+    return chosen
+
+
+def match_rows_turn(pending, row_used, cycle, wait_limit, turns, last_used, last_pending):
+    """The most urgent read rows choose banks in turn, then the others offer at once.
+
+    The row order and the bank demand come from the previous cycle's row flags
+    (last_used) and pending counts (last_pending), so that they can be
+    registered. The first turns rows in that order each take up to their
+    pending count of their free banks not yet taken, the banks that the fewest
+    other pending rows could use first. The remaining rows then offer to the
+    banks left as in the tiled row matching, and each bank takes its first
+    offering row.
+    """
+    rows = row_blocks(pending)
+
+    def stale_free(row):
+        return ALL_BANKS & ~last_used[row]
+
+    def row_key(row):
+        urgent = cycle - rows[row][0].ready >= wait_limit - 1
+        slack = bin(stale_free(row)).count("1") - last_pending.get(row, 0)
+        return (not urgent, slack, rows[row][0].ready, row)
+
+    demand = [sum(1 for row in last_pending if stale_free(row) >> bank & 1) for bank in range(BANKS)]
+    order = sorted(rows, key=row_key)
+
+    # Rows in turn
+    winners = {}
+    taken = 0
+    for row in order[:turns]:
+        own = stale_free(row) if row in last_pending else 0
+        listed = [bank for bank in range(BANKS) if not (row_used[row] | taken) >> bank & 1]
+        listed.sort(key=lambda bank: (demand[bank] - (own >> bank & 1), (bank - cycle) % BANKS))
+        for bank in listed[:len(rows[row])]:
+            winners[bank] = row
+            taken |= 1 << bank
+
+    # Remaining rows at once
+    rest = order[turns:]
+    counts = {row: len(rows[row]) for row in rest}
+    more, _ = tile_offers(rest, ALL_BANKS & ~taken, row_used, cycle, counts)
+    winners.update(more)
+
+    chosen = [None] * BANKS
+    won = collections.Counter()
+    for bank in range(BANKS):
+        if bank in winners:
+            row = winners[bank]
+            chosen[bank] = rows[row][won[row]]
+            won[row] += 1
+    return chosen
+
+
+# ============================================================================
+# Deskew pacing of the RTL
+# ============================================================================
+
+# The model differs from the deskew control in these points. Its row is read
+# in the issue cycle and placed in one stage, so the delay is two cycles
+# shorter than PACE_DELAY. A row's blocks are counted from the lock state of
+# placement, with no slips and no hold after an apply. The idle mark takes the
+# client's state in the issue cycle where the RTL registers ra_insert_wanted,
+# and the model's insert rule does not wait for the client's first read.
+PACE_LIMIT   = 15
+ROOM_SPACING = 16
+PACE_MAX     = 127
+
+
+def saturate(value):
+    return max(0, min(PACE_MAX, value))
+
+
+class RowPacing:
+    """Predicted write pool content at a new row's arrival, as in the deskew control.
+
+    history[k] is the prediction made k cycles ago with the corrections applied
+    since, and issued[k] the blocks counted for the row issued then. The count
+    of blocks held from placement to bank write is compared with the prediction
+    made delay cycles ago plus the two rows issued since that are now in the
+    pool or the placement stage.
+    """
+
+    def __init__(self, limit=PACE_LIMIT, delay=11, drain=BANKS, room_spacing=ROOM_SPACING):
+        self.limit        = limit
+        self.delay        = delay
+        self.drain        = drain
+        self.room_spacing = room_spacing
+        self.queue        = 0
+        self.history      = [0] * (delay + 1)
+        self.issued       = [0] * (delay + 1)
+        self.error        = 0
+        self.room_wait    = 0
+
+    def allows(self, blocks):
+        return self.queue < self.limit and blocks <= self.limit - 1 - self.queue
+
+    def step(self, queued, blocks, ready, room_wanted):
+        """One cycle. Returns whether the row issues and whether it is marked for an idle."""
+        expected = self.history[self.delay] + self.issued[self.delay] + self.issued[self.delay - 1]
+
+        # A cut below the lowest prediction held would outlast an empty pool
+        lowest = min([self.queue] + self.history[1:])
+        applied = max(self.error, -lowest)
+        difference = queued - expected - applied
+
+        room = room_wanted and self.room_wait == 0
+        issue = ready and self.allows(blocks)
+        count = blocks + room if issue else 0
+
+        corrected = saturate(self.queue + applied)
+        self.queue = saturate(self.queue + applied + count - self.drain)
+        self.history = [0, corrected] + [saturate(value + applied) for value in self.history[1:self.delay]]
+        self.issued = [0, count] + self.issued[1:self.delay]
+        self.error = difference
+
+        if issue and room:
+            self.room_wait = self.room_spacing - 1
+        elif self.room_wait:
+            self.room_wait -= 1
+        return issue, issue and room
+
+
 # ============================================================================
 # Model
 # ============================================================================
@@ -562,6 +749,8 @@ class CycleModel:
         self.rotate      = 0
         self.list_state  = ([], [0] * (GROUPS * VISITS), 0)
         self.last_used   = [0] * (GROUPS * VISITS)
+        self.last_pending = {}
+        self.granted_now = 0
 
         # Pipeline and deskew
         self.rows_issued     = 0
@@ -569,6 +758,12 @@ class CycleModel:
         self.issued_rows     = collections.deque()
         self.pending_history = collections.deque([0] * config.feedback_delay, maxlen=config.feedback_delay)
         self.backlog_flag    = False
+
+        # The RTL's pacing. Its delay covers the front latency, the one
+        # placement stage and the count's two registers.
+        self.pacer        = RowPacing(config.pace_limit, config.front_latency + 3)
+        self.held_counts  = collections.deque([0, 0], maxlen=2)
+        self.issue_bits   = {number: client.bits for number, client in self.clients.items()}
 
         # Figures
         self.wait_histogram    = collections.Counter()
@@ -615,10 +810,10 @@ class CycleModel:
     # Placement
     # ------------------------------------------------------------------------
 
-    def process_row(self, clients_of_row, issue, place_cycle):
+    def process_row(self, clients_of_row, issue, place_cycle, marked=True):
         config = self.config
         blocks = []
-        insert_free = True
+        insert_free = marked
         self.item = 0
         delivered = 0
         for number in clients_of_row:
@@ -723,6 +918,26 @@ class CycleModel:
                 counts[client.slots[index % client.size] % BANKS] += 1
         return counts
 
+    def counted_blocks(self, clients_of_row):
+        """Blocks of a row for the clients locked now, its bit counts after it, and
+        whether it holds a block of a client that wants an idle."""
+        bits = dict(self.issue_bits)
+        blocks = 0
+        wanted = False
+        for number in clients_of_row:
+            bits[number] += 64
+            if bits[number] < 66:
+                continue
+            bits[number] -= 66
+            client = self.clients[number]
+            if not client.locked:
+                continue
+            blocks += 1
+            if (client.running and client.filtered is not None and client.filtered < client.insert
+                    and client.last in ("I", "T")):
+                wanted = True
+        return blocks, bits, wanted
+
     def may_issue(self, clients_of_row, cycle):
         config = self.config
         if config.pacing == "none":
@@ -767,6 +982,7 @@ class CycleModel:
                 for block in blocks:
                     self.grant(block, bank)
                     self.write_queue[bank].append(block)
+                    self.granted_now += 1
             taken = {id(block) for blocks in accepted for block in blocks}
             self.pool = [block for block in self.pool if id(block) not in taken]
             return heads
@@ -827,15 +1043,24 @@ class CycleModel:
             chosen = match_proposals(ready, self.row_used, cycle, config.wait_limit, config.rounds)
         elif config.order == "pairs":
             chosen = match_pairs(ready, self.row_used, cycle, config.wait_limit)
+        elif config.order == "rows" and config.offer_rule == "turn":
+            chosen = match_rows_turn(ready, self.row_used, cycle, config.wait_limit, config.row_turns,
+                                     self.last_used, self.last_pending)
+            self.max_rows = max(self.max_rows, len({block.row for block in ready}))
+        elif config.order == "rows" and config.offer_rule == "twice":
+            chosen = match_rows_twice(ready, self.row_used, cycle, config.wait_limit)
+            self.max_rows = max(self.max_rows, len({block.row for block in ready}))
         elif config.order == "rows":
             chosen = match_rows(ready, self.row_used, cycle, config.wait_limit, config.offer_rule)
             self.max_rows = max(self.max_rows, len({block.row for block in ready}))
         else:
             chosen = match_banks(ready, self.row_used)
         self.last_used = list(self.row_used)
+        self.last_pending = collections.Counter(block.row for block in ready)
         for bank, block in enumerate(chosen):
             if block is not None:
                 self.grant(block, bank)
+                self.granted_now += 1
         taken = {id(block) for block in chosen if block is not None}
         self.pool = [block for block in self.pool if id(block) not in taken]
         return chosen
@@ -881,12 +1106,15 @@ class CycleModel:
             self.row_used[row] = 0
 
             # Bank writes
+            self.granted_now = 0
+            written_now = 0
             for block in self.bank_writes(cycle):
                 if block is None:
                     if self.rows_held:
                         self.lost_writes += 1
                     continue
                 block.written = cycle
+                written_now += 1
 
                 # RAM address edge ends the issue cycle, bank write edge ends this one
                 latency = cycle - block.issue
@@ -897,9 +1125,9 @@ class CycleModel:
 
             # Placement of the row that left the front pipeline
             if self.pipeline and self.pipeline[0][0] + front == cycle:
-                issue, _, counts, clients_of_row, blocks = self.pipeline.popleft()
+                issue, _, counts, clients_of_row, blocks, marked = self.pipeline.popleft()
                 if blocks is None:
-                    blocks = self.process_row(clients_of_row, issue, cycle)
+                    blocks = self.process_row(clients_of_row, issue, cycle, marked)
                 for block in blocks:
                     block.ready = cycle + 1
                 if config.scheme == "pool":
@@ -914,7 +1142,19 @@ class CycleModel:
 
             # Deskew row issue
             available = self.words_written(slowest, cycle - 1)
-            if available > self.rows_issued:
+            if config.pacing == "rtl":
+                # The prediction drains in every cycle, with or without a row
+                ready = available > self.rows_issued
+                clients_of_row = self.row_clients(self.rows_issued) if ready else []
+                counted, bits, wanted = self.counted_blocks(clients_of_row)
+                allowed, marked = self.pacer.step(self.held_counts[0], counted, ready, wanted)
+                if allowed:
+                    self.issue_bits = bits
+                    self.pipeline.append((cycle, len(clients_of_row), None, clients_of_row, None, marked))
+                    self.rows_issued += 1
+                elif ready:
+                    self.stall_cycles += 1
+            elif available > self.rows_issued:
                 clients_of_row = self.row_clients(self.rows_issued)
                 allowed, counts = self.may_issue(clients_of_row, cycle)
                 if allowed:
@@ -924,7 +1164,7 @@ class CycleModel:
                         counts = [0] * BANKS
                         for block in blocks:
                             counts[block.slot % BANKS] += 1
-                    self.pipeline.append((cycle, len(clients_of_row), counts, clients_of_row, blocks))
+                    self.pipeline.append((cycle, len(clients_of_row), counts, clients_of_row, blocks, True))
                     self.issued_rows.append((cycle, len(clients_of_row)))
                     self.rows_issued += 1
                 else:
@@ -955,6 +1195,19 @@ class CycleModel:
                 queued += sum(len(queue) for queue in self.write_queue)
                 queued += sum(block is not None for block in self.write_select)
             self.pending_history.append(queued)
+
+            # Blocks from placement to bank write in this cycle, for the RTL's
+            # pacing. A block granted in this cycle was still in the pool.
+            pooled = sum(1 for block in self.pool if block.written != -1)
+            if config.pace_granted:
+                held = sum(block is not None for block in self.write_select)
+                held += sum(len(queue) for queue in self.write_queue)
+                if registered:
+                    self.held_counts.append(pooled + held + written_now)
+                else:
+                    self.held_counts.append(pooled + written_now)
+            else:
+                self.held_counts.append(pooled + self.granted_now)
             self.bank_queued_last = [len(queue) for queue in self.queues]
             self.max_queued = max(self.max_queued, queued)
             self.max_bank_queue = max(self.max_bank_queue, max(self.bank_queued_last))
@@ -1148,19 +1401,25 @@ SCHEDULER_FORMS = (
     ("lists8",         dict(order="rtl", candidates=8, registered=True)),
     ("rows rotate",    dict(order="rows", offer_rule="rotate", registered=True)),
     ("rows tile",      dict(order="rows", offer_rule="tile", registered=True)),
+    ("rows turn 4",    dict(order="rows", offer_rule="turn", row_turns=4, registered=True)),
+    ("rows turn 6",    dict(order="rows", offer_rule="turn", row_turns=6, registered=True)),
+    ("rows2",          dict(order="rows", offer_rule="twice", registered=True)),
 )
 
 SCHEDULER_CALENDARS = ("single80", "blocks8x10", "interleave", "oneslot", "firstpos", "random")
 
 
-def scheduler_jobs(frames, limit, seeds, pace_granted):
+def scheduler_jobs(forms, frames, limits, seeds, pacing, pace_granted):
+    """Runs of each form. limits gives the pacing limit of the forms that write
+    in the grant cycle and of those with a registered write select."""
     jobs = []
-    for label, options in SCHEDULER_FORMS:
+    for label, options in forms:
+        registered = options.get("registered", False) or options.get("order") == "queues"
         for name in SCHEDULER_CALENDARS:
             for ppm in (20.0, -20.0):
                 for seed in range(1, seeds + 1):
-                    config = Config(frames=frames, ppm=ppm, pace_limit=limit, seed=seed,
-                                    pace_granted=pace_granted, **options)
+                    config = Config(frames=frames, ppm=ppm, pace_limit=limits[registered], seed=seed,
+                                    pacing=pacing, pace_granted=pace_granted, **options)
                     jobs.append((label, name, config))
     return jobs
 
@@ -1193,11 +1452,11 @@ SCHEDULER_COLUMNS = (
 )
 
 
-def scheduler_summary(results):
+def scheduler_summary(results, forms=SCHEDULER_FORMS):
     """Worst figures of each form over all its runs."""
     lines = [" ".join(form.format(name) for name, form in SCHEDULER_COLUMNS)]
     notes = []
-    for label, _ in SCHEDULER_FORMS:
+    for label, _ in forms:
         runs = [(name, ppm, seed, figures) for form, name, ppm, seed, figures in results if form == label]
         figures = [run[3] for run in runs]
         full = [run[3] for run in runs if run[0] != "random"]
@@ -1230,7 +1489,7 @@ def scheduler_summary(results):
     # Worst wait and blocks over the bound by calendar
     calendars = ["{:<15}".format("wait/over")] + ["{:>14}".format(name) for name in SCHEDULER_CALENDARS]
     by_calendar = [" ".join(calendars)]
-    for label, _ in SCHEDULER_FORMS:
+    for label, _ in forms:
         cells = ["{:<15}".format(label)]
         for calendar in SCHEDULER_CALENDARS:
             figures = [f for form, name, _, _, f in results if form == label and name == calendar]
@@ -1267,23 +1526,55 @@ def main(argv):
     parser.add_argument("report", choices=("table", "banks", "orders", "backlog", "schedulers"))
     parser.add_argument("--frames", type=int, default=None)
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--limit", type=int, default=Config.pace_limit)
+    parser.add_argument("--limit", type=int, default=None,
+                        help="pacing limit, 55 for the model's pacing and PACE_LIMIT for the RTL's")
+    parser.add_argument("--registered-limit", type=int, default=None,
+                        help="pacing limit of the forms with a registered write select")
     parser.add_argument("--seeds", type=int, default=30)
     parser.add_argument("--pace-pool", action="store_true",
                         help="pace on blocks not yet granted instead of blocks not yet written")
+    parser.add_argument("--pacing", choices=("total", "rtl"), default="total",
+                        help="schedulers report: the model's pacing or the RTL's predicted pool content")
+    parser.add_argument("--forms", default=None,
+                        help="schedulers report: comma-separated form labels")
     arguments = parser.parse_args(argv)
 
     if arguments.report == "schedulers":
         frames = arguments.frames or 40
-        jobs = scheduler_jobs(frames, arguments.limit, arguments.seeds, not arguments.pace_pool)
+        forms = SCHEDULER_FORMS
+        if arguments.forms:
+            known = dict(SCHEDULER_FORMS)
+            labels = [label.strip() for label in arguments.forms.split(",")]
+            unknown = [label for label in labels if label not in known]
+            if unknown:
+                parser.error("unknown forms: " + ", ".join(unknown))
+            forms = tuple((label, known[label]) for label in labels)
+
+        # Under the RTL's pacing a registered write select holds one more
+        # cycle of granted blocks in the count, so its limit is five higher.
+        if arguments.pacing == "rtl":
+            limit = PACE_LIMIT if arguments.limit is None else arguments.limit
+            raised = limit if arguments.pace_pool else limit + BANKS
+        else:
+            limit = Config.pace_limit if arguments.limit is None else arguments.limit
+            raised = limit
+        if arguments.registered_limit is not None:
+            raised = arguments.registered_limit
+
+        jobs = scheduler_jobs(forms, frames, (limit, raised), arguments.seeds, arguments.pacing,
+                              not arguments.pace_pool)
         with multiprocessing.Pool(arguments.threads) as pool:
             results = pool.map(scheduler_figures, jobs, chunksize=4)
-        print("frames {}  cycles {}  pacing limit {} on blocks not yet {}  seeds {}  runs per form {}".format(
-            frames, int(frames * FRAME_CYCLES), arguments.limit, "granted" if arguments.pace_pool else "written",
-            arguments.seeds, len(jobs) // len(SCHEDULER_FORMS)))
-        for line in scheduler_summary(results):
+        print("frames {}  cycles {}  {} pacing, limit {} ({} with a registered write) on blocks not yet {}  "
+              "seeds {}  runs per form {}".format(
+                  frames, int(frames * FRAME_CYCLES), arguments.pacing, limit, raised,
+                  "granted" if arguments.pace_pool else "written", arguments.seeds, len(jobs) // len(forms)))
+        for line in scheduler_summary(results, forms):
             print(line)
         return 0
+
+    if arguments.limit is None:
+        arguments.limit = Config.pace_limit
 
     if arguments.report == "table":
         frames = arguments.frames or 40

@@ -468,3 +468,87 @@ def test_row_matching_gives_each_row_its_free_banks_once(rule):
         for bank, block in enumerate(chosen):
             if block is not None:
                 assert not row_used[block.row] >> bank & 1
+
+
+def test_row_turns_give_first_row_all_its_free_banks():
+    rng = random.Random(23)
+    for _ in range(1000):
+        row_used, pending = random_pool(rng, rng.randint(1, 24))
+        ready = {block.row: 0 for block in pending}
+        for block in pending:
+            ready[block.row] += 1
+        chosen = cm.match_rows_turn(pending, row_used, 5, 4, 4, row_used, ready)
+        taken = [block for block in chosen if block is not None]
+        assert len(taken) == len(set(map(id, taken)))
+        for bank, block in enumerate(chosen):
+            if block is not None:
+                assert not row_used[block.row] >> bank & 1
+
+        # With the previous cycle's state equal to this one, the first row in pool order gets
+        # as many banks as it can use
+        rows = cm.row_blocks(pending)
+        def key(row):
+            urgent = 5 - rows[row][0].ready >= 3
+            free = cm.ALL_BANKS & ~row_used[row]
+            return (not urgent, bin(free).count("1") - len(rows[row]), rows[row][0].ready, row)
+        first = min(rows, key=key)
+        usable = min(len(rows[first]), bin(cm.ALL_BANKS & ~row_used[first]).count("1"))
+        assert sum(1 for block in taken if block.row == first) == usable
+
+
+def test_second_offer_pass_adds_to_the_first():
+    rng = random.Random(29)
+    gained = 0
+    for _ in range(1000):
+        row_used, pending = random_pool(rng, rng.randint(0, 24))
+        once = cm.match_rows(pending, row_used, 5, 4, "tile")
+        twice = cm.match_rows_twice(pending, row_used, 5, 4)
+        assert all(block.row == twice[bank].row for bank, block in enumerate(once) if block is not None)
+        taken = [block for block in twice if block is not None]
+        assert len(taken) == len(set(map(id, taken)))
+        for bank, block in enumerate(twice):
+            if block is not None:
+                assert not row_used[block.row] >> bank & 1
+        gained += len(taken) - sum(block is not None for block in once)
+    assert gained > 0
+
+# ============================================================================
+# Deskew pacing of the RTL
+# ============================================================================
+
+def test_pacing_prediction_never_below_zero():
+    rng = random.Random(31)
+    pacing = cm.RowPacing()
+    for _ in range(20000):
+        pacing.step(rng.choice([0, 0, rng.randrange(40)]), rng.randrange(9), rng.random() < 0.9,
+                    rng.random() < 0.1)
+        assert pacing.queue >= 0
+        assert min(pacing.history) >= 0
+
+
+def test_pacing_holds_row_past_limit():
+    for blocks in range(9):
+        pacing = cm.RowPacing()
+        pacing.queue = 10
+        issued, _ = pacing.step(0, blocks, True, False)
+        assert issued == (10 + blocks + 1 <= cm.PACE_LIMIT)
+        assert pacing.queue == (5 + blocks if issued else 5)
+
+    pacing = cm.RowPacing()
+    pacing.queue = cm.PACE_LIMIT
+    assert pacing.step(0, 0, True, False) == (False, False)
+
+
+def test_pacing_marks_one_row_in_room_spacing():
+    pacing = cm.RowPacing()
+    marks = [pacing.step(0, 1, True, True)[1] for _ in range(64)]
+    assert [cycle for cycle, mark in enumerate(marks) if mark] == [0, 16, 32, 48]
+
+
+@pytest.mark.parametrize("name", ["single80", "blocks8x10", "interleave"])
+def test_rtl_pacing_keeps_bound_with_write_in_grant_cycle(name):
+    for ppm in (20.0, -20.0):
+        config = cm.Config(frames=8, ppm=ppm, pacing="rtl", pace_limit=cm.PACE_LIMIT, **SCHEDULERS["turn immediate"])
+        result = cm.run_case(name, config)
+        assert result["over_bound"] == 0
+        assert result["max_latency"] <= 12
