@@ -749,7 +749,7 @@ class CycleModel:
         self.rotate      = 0
         self.list_state  = ([], [0] * (GROUPS * VISITS), 0)
         self.last_used   = [0] * (GROUPS * VISITS)
-        self.last_pending = {}
+        self.last_pending = collections.Counter()
         self.granted_now = 0
 
         # Pipeline and deskew
@@ -1044,8 +1044,11 @@ class CycleModel:
         elif config.order == "pairs":
             chosen = match_pairs(ready, self.row_used, cycle, config.wait_limit)
         elif config.order == "rows" and config.offer_rule == "turn":
+            # The previous cycle also sees the blocks in the placement stage
+            last_pending = self.last_pending + collections.Counter(
+                block.row for block in ready if block.ready == cycle)
             chosen = match_rows_turn(ready, self.row_used, cycle, config.wait_limit, config.row_turns,
-                                     self.last_used, self.last_pending)
+                                     self.last_used, last_pending)
             self.max_rows = max(self.max_rows, len({block.row for block in ready}))
         elif config.order == "rows" and config.offer_rule == "twice":
             chosen = match_rows_twice(ready, self.row_used, cycle, config.wait_limit)
