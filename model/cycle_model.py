@@ -1499,7 +1499,18 @@ def scheduler_summary(results, forms=SCHEDULER_FORMS):
             cells.append("{:>14}".format("{}/{}".format(
                 max(f["max_wait"] or 0 for f in figures), sum(f["over_bound"] for f in figures))))
         by_calendar.append(" ".join(cells))
-    return lines + [""] + notes + [""] + by_calendar
+
+    # Lost blocks and underflows by calendar
+    calendars = ["{:<15}".format("lost/under")] + ["{:>14}".format(name) for name in SCHEDULER_CALENDARS]
+    losses = [" ".join(calendars)]
+    for label, _ in forms:
+        cells = ["{:<15}".format(label)]
+        for calendar in SCHEDULER_CALENDARS:
+            figures = [f for form, name, _, _, f in results if form == label and name == calendar]
+            cells.append("{:>14}".format("{}/{}".format(
+                sum(f["lost_blocks"] for f in figures), sum(f["underflow"] for f in figures))))
+        losses.append(" ".join(cells))
+    return lines + [""] + notes + [""] + by_calendar + [""] + losses
 
 
 def backlog_jobs(frames, limit):
