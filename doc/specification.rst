@@ -1706,6 +1706,249 @@ and 4,871 of its blocks pass the bound. The offers2 form keeps the full rate wit
 queues then hold blocks up to 9 cycles past the bound. Under either count the turn form has the
 fewest blocks over the bound, and no form without a chain over the banks comes near it.
 
+11.5 Write-scheduler forms under the RTL's pacing
+-------------------------------------------------
+
+Four forms of section 11.4 and two new ones were run with the pacing of section 4.5 in place of
+the model's own (``--pacing rtl``). The model predicts the write pool content at the arrival of a
+row issued now, drains the prediction by five blocks a cycle and corrects it each cycle with its
+count of the blocks between placement and bank write, which stands for ``ra_queued``. A negative correction is
+cut at the lowest prediction still held. A row is issued only while the prediction plus the row's
+blocks and one stays within the limit, and a row with a block of a client that wants an idle is
+marked and counted with one more block, at most one row in 16 cycles. Only marked rows carry an
+inserted idle. The model reads a row in its issue cycle and places it in one stage, so its
+prediction spans 9 cycles where the RTL's PACE_DELAY is 11. It counts a row's blocks from the
+block lock seen at placement, with no slips and no hold after an apply.
+
+The pacing was first checked with the write in the grant cycle (``turn immediate``) and a
+PACE_LIMIT of 15, on single80, blocks8x10 and interleave at seed 1, for 12 frames at 0, +20 and
+-20 ppm. No block passed the bound, as in the RTL testbench at its default seed, and the worst pool
+waits were 2, 4 and 4 cycles. blocks8x10 lost 5 blocks at each rate, placed too late for their
+slots (section 4.3).
+
+A registered write select keeps a granted block in the count for one more cycle, until its bank
+write. The bound of E12 still allows five rounds, with the first at E7, and in those rounds the
+banks write 25 blocks, less 10 kept back for read-row conflicts, as in the RTL. The count at a
+row's arrival holds besides the pool the blocks granted in the cycle before, up to five, which are
+written at E7 and take no round. The prediction drains them with the other blocks, so it covers
+the six write edges from E7 to E12, or 30 blocks, and with the same 10 kept back the limit is 20.
+The registered forms were therefore paced with a limit of 20 on the blocks not yet written.
+``turn immediate`` kept the RTL's 15, although its six rounds from E7 to E12 are one more than the
+RTL's. The count and limit of the registered turn form are compared below over the 360 runs of the
+main table, run by its command with ``--forms turn`` and either ``--registered-limit 15`` or
+``--pace-pool``. Counting the written blocks against 15 instead leaves 10 places for the pool when the
+register holds five, and it loses blocks through held rows. Counting only the blocks not yet
+granted against 15 gives the bound figures of the limit of 20 and the losses of ``turn
+immediate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 16 18 16
+
+   * - Count and limit of the registered turn form
+     - Wait
+     - Over bound
+     - Lost blocks
+     - Rate
+   * - Blocks not yet written, limit 20
+     - 5
+     - 1 / 7
+     - 11 / 636
+     - 4.9972
+   * - Blocks not yet written, limit 15
+     - 7
+     - 43 / 1,724
+     - 1,064 / 240,232
+     - 4.7160
+   * - Blocks not yet granted, limit 15 (``--pace-pool``)
+     - 5
+     - 1 / 7
+     - 11 / 648
+     - 4.9973
+
+Two forms were added. In ``rows turn K`` the K read rows first in the pool order choose in turn.
+The order and the bank demand are registered in the previous cycle from its row flags and pending
+counts, which include the blocks in the placement stage. Each of the K rows takes up to its pending
+count of its free banks not taken by an earlier row, the banks that the fewest other pending rows
+can use first. Every other row then offers to the banks left as in ``rows tile``, and each such
+bank takes its first offering row in the pool order. In ``rows2`` the tiled offers of ``rows tile``
+are made twice in one round, and a row that won fewer banks than it offered offers its remaining
+blocks again to the banks that took no row. The logic of one round is listed below in the terms of
+section 11.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Form
+     - Serial chain in one round
+     - Widths
+   * - rows turn K
+     - A chain of K steps over rows, not over banks. Each step masks the row's free banks with the
+       banks taken so far and takes the first n of them in the row's registered bank preference,
+       where n is the row's pending count. The tiled offers of the other rows follow the chain,
+       since they need the banks left, and each bank then makes one priority select over the rows.
+     - K rows, 5-bit masks, 3-bit counts, a registered bank order for each of the K rows
+   * - rows2
+     - None over the banks. The offers and bank selects of ``rows tile`` twice in series, the second
+       pass on the banks that took no row and the rows' remaining counts.
+     - as rows tile, twice
+
+The figures below come from ``python3 model/cycle_model.py schedulers --pacing rtl --seeds 30
+--frames 40 --threads 7 --forms "turn immediate,turn,offers2 spread,rows tile,rows turn 4,rows
+turn 6,rows2"``. The runs, columns and counts are those of section 11.4, with 360 runs of 40
+frames (58,129 cycles) for each form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 9 14 14 12 14 14
+
+   * - Form
+     - Wait
+     - Latency
+     - Over bound
+     - Underflows
+     - Lost blocks
+     - Idle banks
+     - Rate
+   * - turn immediate
+     - 5
+     - 12
+     - 0 / 0
+     - 121 / 5,858
+     - 11 / 648
+     - 100 / 6,767
+     - 4.9973
+   * - turn
+     - 5
+     - 13
+     - 1 / 7
+     - 122 / 5,729
+     - 11 / 636
+     - 95 / 6,290
+     - 4.9972
+   * - offers2 spread
+     - 7
+     - 15
+     - 88 / 4,646
+     - 4,461 / 621,130
+     - 278 / 40,065
+     - 4,495 / 626,799
+     - 4.9154
+   * - rows tile
+     - 12
+     - 20
+     - 659 / 105,379
+     - 9,537 / 2,089,892
+     - 611 / 138,755
+     - 9,571 / 2,114,542
+     - 4.8275
+   * - rows turn 4
+     - 6
+     - 14
+     - 8 / 327
+     - 853 / 60,223
+     - 53 / 4,220
+     - 876 / 62,747
+     - 4.9835
+   * - rows turn 6
+     - 5
+     - 13
+     - 8 / 255
+     - 177 / 8,122
+     - 16 / 849
+     - 144 / 9,077
+     - 4.9962
+   * - rows2
+     - 8
+     - 16
+     - 98 / 7,902
+     - 1,131 / 134,666
+     - 82 / 10,057
+     - 1,136 / 140,657
+     - 4.9780
+
+The worst wait and the blocks over the bound of each calendar are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 13 13 13 13 13 16
+
+   * - Form
+     - single80
+     - blocks8x10
+     - interleave
+     - oneslot
+     - firstpos
+     - random
+   * - turn immediate
+     - 2, 0
+     - 5, 0
+     - 4, 0
+     - 5, 0
+     - 5, 0
+     - 5, 0
+   * - turn
+     - 3, 0
+     - 5, 4
+     - 4, 0
+     - 5, 1
+     - 5, 1
+     - 5, 1
+   * - offers2 spread
+     - 3, 0
+     - 5, 1
+     - 6, 365
+     - 6, 579
+     - 7, 3,700
+     - 5, 1
+   * - rows tile
+     - 3, 0
+     - 12, 5,336
+     - 10, 32,104
+     - 9, 31,467
+     - 11, 34,748
+     - 8, 1,724
+   * - rows turn 4
+     - 3, 0
+     - 4, 0
+     - 6, 47
+     - 5, 101
+     - 6, 176
+     - 5, 3
+   * - rows turn 6
+     - 3, 0
+     - 4, 0
+     - 5, 44
+     - 5, 144
+     - 5, 65
+     - 5, 2
+   * - rows2
+     - 3, 0
+     - 7, 636
+     - 7, 469
+     - 7, 2,871
+     - 8, 3,887
+     - 5, 39
+
+Under the RTL's pacing the turn form with the write in the grant cycle keeps its bound in every run,
+but it reaches a wait of 5 on four calendars, one more than the RTL's budget of four cycles. With the
+registered write select and the limit of 20, the turn form loses 636 blocks against 648,
+and 7 of its blocks, one in each of 7 runs, are written one cycle past the bound. Both turn forms
+lose blocks only on blocks8x10 (505 and 517), oneslot (92) and the random calendars (39). Against
+section 11.4 the turn forms pass the bound with far fewer blocks (0 and 7 against 81 and 346), the
+registered form loses a tenth as many blocks (636 against 6,714), and ``turn immediate`` loses more
+(648 against 182).
+
+No form without a chain over the banks matches the turn form. The closest are the ``rows turn``
+forms, which keep a serial chain of K steps over rows. With K = 6, 255 blocks in 126 runs pass the
+bound, 36 times as many as in the turn form, and 849 blocks are lost against 636, the excess on
+blocks8x10. With K = 4, 327 blocks pass the bound and 4,220 are lost, most of them on firstpos and
+oneslot. ``rows2`` has no chain over the banks. It passes the bound with 7,902 blocks, 13 times fewer
+than ``rows tile``, and loses 10,057. ``offers2 spread`` passes the bound with 4,646 blocks and loses
+40,065. Against section 11.4, ``offers2 spread`` and ``rows tile`` pass the bound with 18% and 11%
+more blocks and lose 21% and 7% fewer.
+
 
 12 Measured results
 ===================
