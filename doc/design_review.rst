@@ -353,7 +353,11 @@ still predicted. The figures are in the specification, sections 11 and 12.
      - None within the present plan. A scheduler must be shown in a model that paces as the RTL does,
        with absolute figures (section 3.7). Five banks of 64 x 64 with one write port each have no
        spare write rate at full load.
-     - Open. The cycle model with the RTL's pacing is being built for that comparison.
+     - Open. With the RTL's pacing in the cycle model (section 11.5, 360 runs a form), the banks
+       in turn with a registered select put 7 blocks over the bound and lose 636 (late placements
+       on blocks8x10, oneslot and the random calendars), and the closest shorter form, six read
+       rows choosing in turn, puts 255 over the bound and loses 849. No form meets the absolute
+       figures of section 3.7.
    * - T4
      - The rule to choose a scheduler named a reference that itself fails the bound, named no metric
        and no pacing count, and called the candidate-list form chainless although its banks resolve in
