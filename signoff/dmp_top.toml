@@ -42,6 +42,20 @@ gds  = "build/dmp_lane/results/asap7/dmp_lane/base/6_final.gds"
 lib  = { slow = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane_slow.lib", typical = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane_typical.lib", fast = "build/dmp_lane/results/asap7/dmp_lane/base/dmp_lane_fast.lib" }
 
 # ============================================================================
+# Second bench
+# ============================================================================
+
+# clock_stop again, with monitors on the partitions' deskew RAM write ports,
+# where the words kept after an elastic-buffer overflow are specified. The
+# main bench stays at the top's ports.
+[[extra_bench]]
+top       = "dmp_top_deskew_tb"
+files     = ["tb/dmp_top_tb.sv", "tb/dmp_top_deskew_probe.sv", "tb/dmp_top_deskew_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1fs"
+plusargs  = ["+test=clock_stop"]
+
+# ============================================================================
 # Port drivers, loads and the AHB reset
 # ============================================================================
 
