@@ -1429,6 +1429,10 @@ less. Its runs are listed below.
      - Lock kept and the deskew lost within a frame after the overflow, then recovery with no
        corrupted block. STATUS lane_lock showing the held lock after the reset and 0 after the
        single edge, IRQ_STATUS bit 0 at both, then relock and recovery with no corrupted block.
+       A second bench top repeats the run with a monitor on each partition's deskew RAM write
+       port, which checks that every word the lane sent is written in order except the words
+       dropped after a stop of S lane cycles, S - EB_DEPTH to S - EB_DEPTH + 7 of them
+       (section 3.2).
 
 The partition has a separate testbench for coverage and mutants at its level. It covers the word
 aligner at all 64 offsets, lock and loss of lock, the BIP check and the pair reset of the elastic
@@ -2223,6 +2227,27 @@ those words at ``dsk_rdata`` and catches the partition's own elastic-buffer surv
 partition's mutant check catches 30 of 30 mutants and 20 of 20 control mutants. Coverage of the top
 is 99.3% of lines and 98.6% of branches. The eleven top runs took 23.1 s and 25.3 s together in
 two sign-off runs, 2.1 s and 3.2 s of it in clock_stop.
+
+The clock_stop run is also made by a second bench top, ``dmp_top_deskew_tb``, which sign-off takes
+as an extra bench, because the main bench may not reach inside the design. A probe is bound into
+every 128 x 64 RAM macro, since the flattened netlist of the mutant check keeps those instances, and
+each word written is compared with the words that the line model sent on that lane. With it the
+top's mutant check catches 29 of 30 mutants (96.7%) and 20 of 20 control mutants, with two more
+proved equivalent, and coverage is 99.4% of lines and 98.6% of branches. Sign-off counts an extra
+bench for mutants and coverage but not at a release, where the main bench alone gives 28 of 30
+(93.3%). Mutant 7 is caught. Lane 0 writes a word that is not among the words following row 372
+of frame 258, and 45 words are missing where a stop of 41 lane cycles allows 17 to 24. The only
+survivor is the pacing-sum mutant (mutant 14). The main bench's eleven runs took 20.8 s and the
+extra run 2.3 s in that sign-off run.
+
+The monitor also shows that a stop can leave two gaps in one lane, where section 3.2 states one.
+At the default seed lane 2 drops 22 words as a gap of 21 and a gap of 1, and outside the sign-off
+seeds 2 to 4 each show one such lane. When ``core_clk`` returns, the read side still sees the write
+pointer of two cycles before, so it pauses for a cycle after its first read. The write side has
+just put one word into the freed entry, finds the buffer full once more and drops the next word.
+The monitor therefore checks the total dropped within the 48 words written after each stop, with
+every other word in order. The partition's buffer_overflow run checks only the first gap after
+each stop, so it does not show a second one.
 
 reset_lane resets every lane in turn, and the ten runs take 19.6 s together, 6.0 s of it in
 reset_lane. Outside the sign-off, reset_lane passes at seeds 1 and 3 to 16. At seed 2 the write pool's
