@@ -984,7 +984,7 @@ written after the lane locks.
 
 The elastic buffer overflows only when ``core_clk`` stops while the lane side writes. Each word that
 arrives while it is full is dropped, and the words kept reach the deskew RAM in order, so the words
-read on ``dsk_rdata`` have one gap for each overflow and no repeated or changed word. The number of
+read on ``dsk_rdata`` have one or two gaps for each overflow and no repeated or changed word. The number of
 words dropped is given in the specification, section 3.2. No flag shows an overflow.
 ``sts_lock``, ``sts_overflow``, ``dsk_parked`` and the running state are unchanged.
 

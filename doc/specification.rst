@@ -330,8 +330,11 @@ buffer whenever it is not empty, so the buffer runs close to empty (section 6.2)
 The buffer overflows only when the core side stops reading, for example while ``core_clk`` is
 stopped, and the RTL asserts that this does not happen in operation. A word that arrives while the
 buffer is full is dropped, and no entry is overwritten. The words kept leave in order, so the stream
-written into the deskew RAM has one gap and no repeated or changed word. Writing resumes when the
-write side sees the first read, up to three lane cycles after it. A stop of ``core_clk`` for S lane
+written into the deskew RAM has no repeated or changed word. It has one gap for each stop, or two
+within the 48 words written after the stop: when the clock returns, the read side still sees a
+stale write pointer, reads once and waits a cycle, and the write side fills the freed entry and
+then drops one more word. Writing resumes when the write side sees the first read, up to three
+lane cycles after it. A stop of ``core_clk`` for S lane
 cycles therefore drops between S - EB_DEPTH and S - EB_DEPTH + 7 words, because up to four words
 written before the stop can still wait unread (section 6.2). The partition raises no flag for an
 overflow. ``sts_lock``, ``sts_overflow`` and the running state are unchanged, and the top finds the
