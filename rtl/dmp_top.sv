@@ -37,7 +37,7 @@ module dmp_top (
 );
 
   // Cycles from dsk_rd_en to blk_row, shared by the pacing and the write bound
-  localparam int FRONT_LATENCY = 6;
+  localparam int FRONT_LATENCY = 5;
 
   // ==========================================================================
   // Clocks and resets
@@ -456,22 +456,40 @@ module dmp_top (
   logic                 blk_row;
   logic [7:0]           blk_valid;
   logic [7:0][2:0]      blk_client;
+  logic [7:0][7:0]      blk_select;
   logic [7:0][65:0]     blk_data;
+  logic [7:0]           blk_idle;
+  logic [7:0]           blk_first;
+  logic [7:0]           blk_prior_bound;
+  logic [7:0][7:0]      blk_same;
+  logic [2:0][7:0][2:0] blk_earlier;
+  logic [2:0][7:0][3:0] client_kept;
+  logic [7:0]           client_present;
+  logic [7:0]           client_last_bound;
 
   core_block_extractor u_block_extractor (
-    .clk           (core_clk_top),
-    .rst_n         (core_rst_sync_n),
-    .gmp_valid     (gmp_valid),
-    .gmp_block     (gmp_block),
-    .gmp_complete  (gmp_complete),
-    .gmp_client    (gmp_client),
-    .gmp_flush     (gmp_flush),
-    .slip          (slip),
-    .blk_row       (blk_row),
-    .blk_valid     (blk_valid),
-    .blk_client    (blk_client),
-    .blk_data      (blk_data),
-    .client_locked (client_locked)
+    .clk               (core_clk_top),
+    .rst_n             (core_rst_sync_n),
+    .gmp_valid         (gmp_valid),
+    .gmp_block         (gmp_block),
+    .gmp_complete      (gmp_complete),
+    .gmp_client        (gmp_client),
+    .gmp_flush         (gmp_flush),
+    .slip              (slip),
+    .blk_row           (blk_row),
+    .blk_valid         (blk_valid),
+    .blk_client        (blk_client),
+    .blk_select        (blk_select),
+    .blk_data          (blk_data),
+    .blk_idle          (blk_idle),
+    .blk_first         (blk_first),
+    .blk_prior_bound   (blk_prior_bound),
+    .blk_same          (blk_same),
+    .blk_earlier       (blk_earlier),
+    .client_kept       (client_kept),
+    .client_present    (client_present),
+    .client_last_bound (client_last_bound),
+    .client_locked     (client_locked)
   );
 
   // ==========================================================================
@@ -514,51 +532,60 @@ module dmp_top (
   core_rate_adapter #(
     .FRONT_LATENCY (FRONT_LATENCY)
   ) u_rate_adapter (
-    .clk              (core_clk_top),
-    .rst_n            (core_rst_sync_n),
-    .blk_row          (blk_row),
-    .blk_valid        (blk_valid),
-    .blk_client       (blk_client),
-    .blk_data         (blk_data),
-    .client_locked    (client_locked),
-    .dsk_backlog_high (dsk_backlog_high),
-    .dsk_idle_room    (dsk_idle_room),
-    .dsk_map_first    (dsk_map_first),
-    .cfg_cal_a        (cfg_cal_a),
-    .cfg_cal_b        (cfg_cal_b),
-    .cfg_thresh_ins   (cfg_thresh_ins),
-    .cfg_thresh_del   (cfg_thresh_del),
-    .cfg_enable       (cfg_enable),
-    .cal_switch_req   (cal_switch_req),
-    .cfg_restart      (cfg_restart),
-    .read_phase       (read_phase),
-    .read_period      (read_period),
-    .aligned          (calendar_aligned),
-    .realign          (calendar_realign),
-    .report_delivered (report_delivered),
-    .report_empty     (report_empty),
-    .report_client    (report_client),
-    .look_row         (look_row),
-    .look_used        (look_used),
-    .alloc_enable     (alloc_enable),
-    .alloc_row        (alloc_row),
-    .alloc_position   (alloc_position),
-    .alloc_bank       (alloc_bank),
-    .flush_slot       (flush_slot),
-    .write_enable     (write_enable),
-    .write_address    (write_address),
-    .write_block      (write_block),
-    .slot_client      (slot_client),
-    .cal_active       (cal_active),
-    .cal_switch_done  (cal_switch_done),
-    .client_running   (client_running),
-    .ra_queued        (ra_queued),
-    .ra_insert_wanted (ra_insert_wanted),
-    .ra_hold          (ra_hold),
-    .underflow        (underflow),
-    .overflow         (overflow),
-    .insert_event     (insert_event),
-    .delete_event     (delete_event)
+    .clk               (core_clk_top),
+    .rst_n             (core_rst_sync_n),
+    .blk_row           (blk_row),
+    .blk_valid         (blk_valid),
+    .blk_client        (blk_client),
+    .blk_select        (blk_select),
+    .blk_data          (blk_data),
+    .blk_idle          (blk_idle),
+    .blk_first         (blk_first),
+    .blk_prior_bound   (blk_prior_bound),
+    .blk_same          (blk_same),
+    .blk_earlier       (blk_earlier),
+    .client_kept       (client_kept),
+    .client_present    (client_present),
+    .client_last_bound (client_last_bound),
+    .client_locked     (client_locked),
+    .dsk_backlog_high  (dsk_backlog_high),
+    .dsk_idle_room     (dsk_idle_room),
+    .dsk_map_first     (dsk_map_first),
+    .cfg_cal_a         (cfg_cal_a),
+    .cfg_cal_b         (cfg_cal_b),
+    .cfg_thresh_ins    (cfg_thresh_ins),
+    .cfg_thresh_del    (cfg_thresh_del),
+    .cfg_enable        (cfg_enable),
+    .cal_switch_req    (cal_switch_req),
+    .cfg_restart       (cfg_restart),
+    .read_phase        (read_phase),
+    .read_period       (read_period),
+    .aligned           (calendar_aligned),
+    .realign           (calendar_realign),
+    .report_delivered  (report_delivered),
+    .report_empty      (report_empty),
+    .report_client     (report_client),
+    .look_row          (look_row),
+    .look_used         (look_used),
+    .alloc_enable      (alloc_enable),
+    .alloc_row         (alloc_row),
+    .alloc_position    (alloc_position),
+    .alloc_bank        (alloc_bank),
+    .flush_slot        (flush_slot),
+    .write_enable      (write_enable),
+    .write_address     (write_address),
+    .write_block       (write_block),
+    .slot_client       (slot_client),
+    .cal_active        (cal_active),
+    .cal_switch_done   (cal_switch_done),
+    .client_running    (client_running),
+    .ra_queued         (ra_queued),
+    .ra_insert_wanted  (ra_insert_wanted),
+    .ra_hold           (ra_hold),
+    .underflow         (underflow),
+    .overflow          (overflow),
+    .insert_event      (insert_event),
+    .delete_event      (delete_event)
   );
 
   // A block dropped at placement is counted with the underflows

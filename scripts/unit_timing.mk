@@ -27,13 +27,13 @@ CORE_UNITS ?= core_deskew_control core_lane_reorder core_ts_demux core_gmp_demap
               back_slot_lists back_place_window back_write_queue
 
 # Parameters that each unit's parent instance gives it. dmp_top.sv passes
-# its FRONT_LATENCY of 6 to the deskew control and to the rate adapter,
-# whose own default is 7. The rate adapter gives its write pool
+# its FRONT_LATENCY of 5 to the deskew control and to the rate adapter,
+# which is also their default. The rate adapter gives its write pool
 # ENTRIES = POOL_ENTRIES and WAIT_MAX = WRITE_BOUND - FRONT_LATENCY -
-# PLACE_STAGES, which with that latency are the pool's defaults. Every
-# other unit is instantiated with its defaults.
-UNIT_PARAMS_core_deskew_control = FRONT_LATENCY 6
-UNIT_PARAMS_core_rate_adapter   = FRONT_LATENCY 6
+# PLACE_STAGES - WRITE_SPARE, which with that latency are the pool's
+# defaults. Every other unit is instantiated with its defaults.
+UNIT_PARAMS_core_deskew_control = FRONT_LATENCY 5
+UNIT_PARAMS_core_rate_adapter   = FRONT_LATENCY 5
 UNIT_PARAMS_back_write_queue    = ENTRIES 24 WAIT_MAX 4
 
 UNIT_SOURCES = $(wildcard rtl/common/*.sv rtl/core/*.sv rtl/regs/*.sv)

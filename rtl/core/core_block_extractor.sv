@@ -1,5 +1,5 @@
 // ============================================================================
-// core_block_extractor.sv  Block lock and packed block output
+// core_block_extractor.sv  Block lock and row relations for placement
 // ============================================================================
 
 module core_block_extractor (
@@ -17,13 +17,23 @@ module core_block_extractor (
   output logic                  blk_row,
   output logic [7:0]            blk_valid,
   output logic [7:0][2:0]       blk_client,
+  output logic [7:0][7:0]       blk_select,
   output logic [7:0][65:0]      blk_data,
+  output logic [7:0]            blk_idle,
+  output logic [7:0]            blk_first,
+  output logic [7:0]            blk_prior_bound,
+  output logic [7:0][7:0]       blk_same,
+  output logic [2:0][7:0][2:0]  blk_earlier,
+  output logic [2:0][7:0][3:0]  client_kept,
+  output logic [7:0]            client_present,
+  output logic [7:0]            client_last_bound,
   output logic [7:0]            client_locked
 );
 
-  localparam int LOCK_COUNT    = 64;
-  localparam int WINDOW_BLOCKS = 64;
-  localparam int WINDOW_ERRORS = 16;
+  localparam int          LOCK_COUNT    = 64;
+  localparam int          WINDOW_BLOCKS = 64;
+  localparam int          WINDOW_ERRORS = 16;
+  localparam logic [65:0] IDLE_BLOCK    = {2'b10, 8'h1E, 56'h0};
 
   // Balanced count of the set bits of an 8-bit vector
   function automatic logic [3:0] count_ones(input logic [7:0] bits);
@@ -174,74 +184,125 @@ module core_block_extractor (
   end
 
   // ==========================================================================
-  // Output packing
+  // Row relations
   // ==========================================================================
 
-  // Each delivered block moves down by the number of empty positions before
-  // it, in steps of 1, 2 and 4.  Blocks never meet in this order.
-  logic [7:0][68:0] packed_entry;
-  logic [7:0]       packed_valid;
+  // The parts of the placement decisions that do not depend on client state
+  // are formed here, beside the lock, from the arriving blocks. All blocks of
+  // one client in a row share its lock, so relations taken over the arriving
+  // blocks hold for the delivered ones. The three cases of blk_earlier and
+  // client_kept are: nothing deleted, idles after a boundary in the row
+  // deleted, and also the client's first block deleted when it is an idle.
+  logic [7:0]            type_idle;
+  logic [7:0]            type_bound;
+  logic [7:0][7:0]       same_next;
+  logic [7:0]            first_next;
+  logic [7:0]            prior_bound_next;
+  logic [7:0]            removable;
+  logic [7:0]            lead_idle;
+  logic [2:0][7:0][2:0]  earlier_next;
+  logic [7:0][7:0]       select_next;
+  logic [2:0][7:0][3:0]  kept_next;
+  logic [7:0]            present_next;
+  logic [7:0]            last_bound_next;
 
+  // Block types
   always_comb begin
-    logic [7:0][2:0]  gap;
-    logic [7:0][68:0] entry;
-    logic [7:0]       valid;
-    logic [7:0][2:0]  move;
-
     for (int position = 0; position < 8; position++) begin
-      gap[position] = '0;
-      for (int earlier = 0; earlier < position; earlier++) gap[position] = gap[position] + 3'(!lock_deliver[earlier]);
-      entry[position] = {lock_client[position], lock_block[position]};
+      logic       control;
+      logic [7:0] block_type;
+      control              = gmp_block[position][65:64] == 2'b10;
+      block_type           = gmp_block[position][63:56];
+      type_idle[position]  = gmp_block[position] == IDLE_BLOCK;
+      type_bound[position] = type_idle[position]
+                          || (control && ((block_type == 8'h87) || (block_type == 8'h99)
+                                       || (block_type == 8'hAA) || (block_type == 8'hB4)
+                                       || (block_type == 8'hCC) || (block_type == 8'hD2)
+                                       || (block_type == 8'hE1) || (block_type == 8'hFF)));
     end
-    valid = lock_deliver;
-    move  = gap;
+  end
 
-    for (int step = 0; step < 3; step++) begin
-      logic [7:0][68:0] next_entry;
-      logic [7:0]       next_valid;
-      logic [7:0][2:0]  next_move;
+  // Earlier blocks of the same client
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      same_next[position]        = '0;
+      prior_bound_next[position] = 1'b0;
+      for (int earlier = 0; earlier < position; earlier++) begin
+        same_next[position][earlier] = arriving[earlier] && (gmp_client[earlier] == gmp_client[position]);
+        if (same_next[position][earlier]) begin
+          prior_bound_next[position] = type_bound[earlier];
+        end
+      end
+      first_next[position] = same_next[position] == 8'd0;
+      removable[position]  = type_idle[position] && !first_next[position] && prior_bound_next[position];
+      lead_idle[position]  = type_idle[position] && first_next[position];
+    end
+  end
+
+  // Earlier blocks kept, for each deletion case
+  always_comb begin
+    for (int position = 0; position < 8; position++) begin
+      logic [7:0] kept_none;
+      logic [7:0] kept_inner;
+      logic [7:0] kept_all;
+      kept_none  = same_next[position];
+      kept_inner = kept_none & ~removable;
+      kept_all   = kept_inner & ~lead_idle;
+      earlier_next[0][position] = 3'(count_ones(kept_none));
+      earlier_next[1][position] = 3'(count_ones(kept_inner));
+      earlier_next[2][position] = 3'(count_ones(kept_all));
+    end
+  end
+
+  // Blocks of each client. The rate adapter counts them only for a client
+  // present in the row, which is delivered.
+  always_comb begin
+    for (int client = 0; client < 8; client++) begin
+      logic [7:0] mine;
+      last_bound_next[client] = 1'b0;
       for (int position = 0; position < 8; position++) begin
-        logic stay;
-        logic arrive;
-        stay   = valid[position] && !move[position][step];
-        arrive = (position + (1 << step) < 8) && valid[(position + (1 << step)) % 8] && move[(position + (1 << step)) % 8][step];
-        next_entry[position] = arrive ? entry[(position + (1 << step)) % 8] : entry[position];
-        next_move[position]  = arrive ? move[(position + (1 << step)) % 8]  : move[position];
-        next_valid[position] = arrive || stay;
+        select_next[position][client] = gmp_client[position] == 3'(client);
+        mine[position]                = arriving[position] && select_next[position][client];
+        if (mine[position]) begin
+          last_bound_next[client] = type_bound[position];
+        end
       end
-      entry = next_entry;
-      valid = next_valid;
-      move  = next_move;
-    end
-
-    packed_entry = entry;
-    packed_valid = valid;
-  end
-
-  // client_locked is shown with the row's blocks for the same cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      blk_row       <= 1'b0;
-      blk_valid     <= '0;
-      client_locked <= '0;
-    end else begin
-      blk_row       <= lock_valid;
-      client_locked <= lock_flush ? 8'd0 : locked;
-      blk_valid     <= packed_valid;
+      present_next[client] = (mine != 8'd0) && locked_next[client];
+      kept_next[0][client] = count_ones(mine);
+      kept_next[1][client] = count_ones(mine & ~removable);
+      kept_next[2][client] = count_ones(mine & ~removable & ~lead_idle);
     end
   end
 
-  // Empty slots carry zero
   always_ff @(posedge clk) begin
-    for (int target = 0; target < 8; target++) begin
-      if (packed_valid[target]) begin
-        blk_data[target]   <= packed_entry[target][65:0];
-        blk_client[target] <= packed_entry[target][68:66];
-      end else begin
-        blk_data[target]   <= '0;
-        blk_client[target] <= '0;
-      end
-    end
+    blk_select        <= select_next;
+    blk_idle          <= type_idle;
+    blk_first         <= first_next;
+    blk_prior_bound   <= prior_bound_next;
+    blk_same          <= same_next;
+    blk_earlier       <= earlier_next;
+    client_kept       <= kept_next;
+    client_present    <= present_next;
+    client_last_bound <= last_bound_next;
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  // Blocks leave in their arrival positions
+  assign blk_row    = lock_valid;
+  assign blk_valid  = lock_deliver;
+  assign blk_client = lock_client;
+  assign blk_data   = lock_block;
+
+  // client_locked is the lock that chose a row's delivery, shown one cycle
+  // after the row. It keeps that timing, because the deskew control's pacing
+  // and the flush on a lost lock (the lane reset latency at the ports) are
+  // set by it, and the rate adapter's LOCK_SETTLE counts from it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) client_locked <= '0;
+    else        client_locked <= lock_flush ? 8'd0 : locked;
   end
 
   // ==========================================================================
@@ -250,12 +311,10 @@ module core_block_extractor (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (((blk_valid + 8'd1) & blk_valid) == 8'd0)
-        else $error("blk_valid not packed from slot 0");
       assert (!(blk_valid != 8'd0 && !blk_row))
         else $error("blocks outside a row");
-      for (int target = 0; target < 8; target++) begin
-        assert (!(blk_valid[target] && !client_locked[blk_client[target]]))
+      for (int position = 0; position < 8; position++) begin
+        assert (!(blk_valid[position] && !locked[blk_client[position]]))
           else $error("block delivered for a client without block lock");
       end
     end

@@ -3,16 +3,25 @@
 // ============================================================================
 
 module core_rate_adapter #(
-  parameter int FRONT_LATENCY = 7
+  parameter int FRONT_LATENCY = 5
 ) (
   input  logic              clk,
   input  logic              rst_n,
 
-  input  logic              blk_row,
-  input  logic [7:0]        blk_valid,
-  input  logic [7:0][2:0]   blk_client,
-  input  logic [7:0][65:0]  blk_data,
-  input  logic [7:0]        client_locked,
+  input  logic                  blk_row,
+  input  logic [7:0]            blk_valid,
+  input  logic [7:0][2:0]       blk_client,
+  input  logic [7:0][7:0]       blk_select,
+  input  logic [7:0][65:0]      blk_data,
+  input  logic [7:0]            blk_idle,
+  input  logic [7:0]            blk_first,
+  input  logic [7:0]            blk_prior_bound,
+  input  logic [7:0][7:0]       blk_same,
+  input  logic [2:0][7:0][2:0]  blk_earlier,
+  input  logic [2:0][7:0][3:0]  client_kept,
+  input  logic [7:0]            client_present,
+  input  logic [7:0]            client_last_bound,
+  input  logic [7:0]            client_locked,
   input  logic              dsk_backlog_high,
   input  logic              dsk_idle_room,
   input  logic              dsk_map_first,
@@ -64,10 +73,12 @@ module core_rate_adapter #(
   // Blocks enter the write pool two cycles after blk_row (decision, then
   // slot, read row and eligibility) and are written in the cycle they are
   // granted, which must end within 12 cycles of the deskew read address
-  // edge.
+  // edge. One cycle of the bound is kept spare for a registered write
+  // select between the grant and the bank.
   localparam int          WRITE_BOUND    = 12;
   localparam int          PLACE_STAGES   = 2;
-  localparam int          QUEUE_WAIT_MAX = WRITE_BOUND - FRONT_LATENCY - PLACE_STAGES;
+  localparam int          WRITE_SPARE    = 1;
+  localparam int          QUEUE_WAIT_MAX = WRITE_BOUND - FRONT_LATENCY - PLACE_STAGES - WRITE_SPARE;
   localparam int          POOL_ENTRIES   = 24;
   localparam int          LEAD_MIN       = QUEUE_WAIT_MAX + 2;
   localparam int          LEAD_WINDOW    = 63;
@@ -206,54 +217,27 @@ module core_rate_adapter #(
   // Stage 1: stream decisions
   // ==========================================================================
 
+  // Block types, relations within the row and the kept counts come formed
+  // from the block lock stage. Only the client state is applied here.
   logic [7:0]        in_valid;
-  logic [7:0]        is_idle;
-  logic [7:0]        is_bound;
-  logic [7:0][7:0]   same_client;
+  logic [7:0]        block_last_bound;
+  logic [7:0]        block_insert;
+  logic [7:0]        block_delete;
+  logic [7:0]        block_go;
   logic [7:0]        after_bound;
   logic [7:0]        delete_block;
   logic [7:0]        keep_block;
   logic [7:0]        insert_candidate;
   logic [7:0]        insert_select;
   logic              insert_any;
+  logic [7:0]        insert_owner;
   logic [2:0]        insert_client;
   logic [3:0]        insert_rank;
   logic [7:0][3:0]   block_rank;
   logic [7:0][3:0]   client_count;
-  logic [7:0]        row_has_client;
-  logic [7:0]        row_last_bound;
+  logic [7:0]        client_any;
+  logic [7:0]        client_delete;
   logic [3:0]        delete_total;
-
-  // Block types
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      logic       control;
-      logic [7:0] block_type;
-      control     = (blk_data[j][65:64] == 2'b10);
-      block_type  = blk_data[j][63:56];
-      in_valid[j] = blk_row && blk_valid[j];
-      is_idle[j]  = (blk_data[j] == IDLE_BLOCK);
-      is_bound[j] = is_idle[j]
-                 || (control && ((block_type == 8'h87) || (block_type == 8'h99)
-                              || (block_type == 8'hAA) || (block_type == 8'hB4)
-                              || (block_type == 8'hCC) || (block_type == 8'hD2)
-                              || (block_type == 8'hE1) || (block_type == 8'hFF)));
-    end
-  end
-
-  // Earlier blocks of the same client, previous block a frame end
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      same_client[j] = '0;
-      after_bound[j] = last_bound[blk_client[j]];
-      for (int i = 0; i < j; i++) begin
-        same_client[j][i] = in_valid[i] && (blk_client[i] == blk_client[j]);
-        if (same_client[j][i]) begin
-          after_bound[j] = is_bound[i];
-        end
-      end
-    end
-  end
 
   // Rows counted with an idle by the pacing, aligned with blk_row
   logic [FRONT_LATENCY-1:0] idle_room_line;
@@ -263,57 +247,83 @@ module core_rate_adapter #(
     else        idle_room_line <= {idle_room_line[FRONT_LATENCY-2:0], dsk_idle_room};
   end
 
+  // Deletion active per client
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      client_delete[c] = running[c] && (delete_flag[c] || dsk_backlog_high);
+    end
+  end
+
+  // Client state of each block
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      in_valid[j]         = blk_row && blk_valid[j];
+      block_last_bound[j] = |(blk_select[j] & last_bound);
+      block_insert[j]     = |(blk_select[j] & running & insert_flag);
+      block_delete[j]     = |(blk_select[j] & client_delete);
+      block_go[j]         = |(blk_select[j] & ~flush & can_run);
+    end
+  end
+
   // Idle delete and insert
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      delete_block[j] = in_valid[j] && is_idle[j] && after_bound[j] && running[blk_client[j]]
-                     && (delete_flag[blk_client[j]] || dsk_backlog_high);
-      keep_block[j]   = in_valid[j] && !delete_block[j];
-      insert_candidate[j] = keep_block[j] && after_bound[j] && running[blk_client[j]]
-                         && insert_flag[blk_client[j]] && idle_room_line[FRONT_LATENCY-1];
+      after_bound[j]      = blk_first[j] ? block_last_bound[j] : blk_prior_bound[j];
+      delete_block[j]     = in_valid[j] && blk_idle[j] && after_bound[j] && block_delete[j];
+      keep_block[j]       = in_valid[j] && !delete_block[j];
+      insert_candidate[j] = in_valid[j] && after_bound[j] && block_insert[j] && idle_room_line[FRONT_LATENCY-1]
+                         && !(blk_idle[j] && block_delete[j]);
     end
-    insert_select = insert_candidate & ~(insert_candidate - 8'd1);
-    insert_any    = (insert_candidate != 8'd0);
+    for (int j = 0; j < 8; j++) begin
+      insert_select[j] = insert_candidate[j] && ((insert_candidate & ((8'd1 << j) - 8'd1)) == 8'd0);
+    end
+    insert_any = (insert_candidate != 8'd0);
   end
 
-  // Ranks within the client
+  // Ranks within the client. The inserted idle goes before the block that
+  // takes it, so it counts for that block and the later ones.
   always_comb begin
+    insert_owner  = '0;
     insert_client = '0;
     insert_rank   = '0;
     for (int j = 0; j < 8; j++) begin
-      logic [3:0] earlier;
+      logic [2:0] earlier;
       logic       insert_before;
-      earlier       = '0;
-      insert_before = insert_select[j];
-      for (int i = 0; i < j; i++) begin
-        earlier       = earlier + {3'd0, keep_block[i] && same_client[j][i]};
-        insert_before = insert_before || (insert_select[i] && same_client[j][i]);
+      if (!block_delete[j]) begin
+        earlier = blk_earlier[0][j];
+      end else if (!block_last_bound[j]) begin
+        earlier = blk_earlier[1][j];
+      end else begin
+        earlier = blk_earlier[2][j];
       end
-      block_rank[j] = earlier + {3'd0, insert_before};
-      if (insert_select[j]) begin
-        insert_client = blk_client[j];
-        insert_rank   = earlier;
-      end
+      insert_before = insert_select[j] || ((insert_select & blk_same[j]) != 8'd0);
+      block_rank[j] = {1'b0, earlier} + {3'd0, insert_before};
+      insert_owner  = insert_owner  | (insert_select[j] ? blk_select[j] : 8'd0);
+      insert_client = insert_client | (insert_select[j] ? blk_client[j] : 3'd0);
+      insert_rank   = insert_rank   | (insert_select[j] ? {1'b0, earlier} : 4'd0);
     end
   end
 
-  // Blocks of each client in this row
+  // Blocks of each client in this row. The count with the inserted idle is
+  // formed beside the plain one, so the late insert choice only selects.
   always_comb begin
-    delete_total = '0;
     for (int c = 0; c < 8; c++) begin
-      client_count[c]   = {3'd0, insert_any && (insert_client == 3'(c))};
-      row_has_client[c] = 1'b0;
-      row_last_bound[c] = 1'b0;
-      for (int j = 0; j < 8; j++) begin
-        if (blk_client[j] == 3'(c)) begin
-          client_count[c] = client_count[c] + {3'd0, keep_block[j]};
-          if (in_valid[j]) begin
-            row_has_client[c] = 1'b1;
-            row_last_bound[c] = is_bound[j];
-          end
-        end
+      logic [3:0] kept;
+      logic [3:0] kept_more;
+      if (!client_present[c]) begin
+        kept = 4'd0;
+      end else if (!client_delete[c]) begin
+        kept = client_kept[0][c];
+      end else if (!last_bound[c]) begin
+        kept = client_kept[1][c];
+      end else begin
+        kept = client_kept[2][c];
       end
+      kept_more       = kept + 4'd1;
+      client_count[c] = insert_owner[c] ? kept_more : kept;
+      client_any[c]   = (kept != 4'd0) || insert_owner[c];
     end
+    delete_total = '0;
     for (int j = 0; j < 8; j++) begin
       delete_total = delete_total + {3'd0, delete_block[j]};
     end
@@ -330,8 +340,8 @@ module core_rate_adapter #(
       for (int c = 0; c < 8; c++) begin
         if (flush[c]) begin
           last_bound[c] <= 1'b0;
-        end else if (row_has_client[c]) begin
-          last_bound[c] <= row_last_bound[c];
+        end else if (blk_row && client_present[c]) begin
+          last_bound[c] <= client_last_bound[c];
         end
       end
     end
@@ -343,21 +353,25 @@ module core_rate_adapter #(
 
   logic [8:0]         s2_valid;
   logic [8:0][2:0]    s2_client;
+  logic [8:0][7:0]    s2_select;
   logic [8:0][3:0]    s2_rank;
   logic [8:0][65:0]   s2_block;
   logic [7:0][3:0]    s2_count;
+  logic [7:0]         s2_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= '0;
       s2_count <= '0;
+      s2_any   <= '0;
     end else begin
       for (int j = 0; j < 8; j++) begin
-        s2_valid[j] <= keep_block[j] && !flush[blk_client[j]] && can_run[blk_client[j]];
+        s2_valid[j] <= keep_block[j] && block_go[j];
       end
-      s2_valid[8] <= insert_any && !flush[insert_client] && can_run[insert_client];
+      s2_valid[8] <= insert_any && ((insert_owner & ~flush & can_run) != 8'd0);
       for (int c = 0; c < 8; c++) begin
         s2_count[c] <= (flush[c] || !can_run[c]) ? 4'd0 : client_count[c];
+        s2_any[c]   <= !flush[c] && can_run[c] && client_any[c];
       end
     end
   end
@@ -365,10 +379,12 @@ module core_rate_adapter #(
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
       s2_client[j] <= blk_client[j];
+      s2_select[j] <= blk_select[j];
       s2_rank[j]   <= block_rank[j];
       s2_block[j]  <= blk_data[j];
     end
     s2_client[8] <= insert_client;
+    s2_select[8] <= insert_owner;
     s2_rank[8]   <= insert_rank;
     s2_block[8]  <= IDLE_BLOCK;
   end
@@ -390,14 +406,14 @@ module core_rate_adapter #(
   for (genvar c = 0; c < 8; c++) begin : g_window
     logic [3:0] start_visit;
 
-    assign start[c]    = !running[c] && (s2_count[c] != 4'd0) && !flush[c];
+    assign start[c]    = !running[c] && s2_any[c] && !flush[c];
     assign start_visit = start_period + 4'(LEAD_START / 16)
                        + {3'd0, next_first_group[c] < start_phase};
 
     back_place_window u_window (
       .clk          (clk),
       .rst_n        (rst_n),
-      .restart      (flush[c] || !(running[c] || start[c])),
+      .restart      (flush[c] || (!running[c] && !s2_any[c])),
       .advance      (s2_count[c]),
       .list_base    (next_base[c]),
       .list_size    (next_size[c]),
@@ -419,71 +435,109 @@ module core_rate_adapter #(
     end
   end
 
-  // Slot of each block. Both list indices are formed before the wrap
-  // select to keep the slot lookup short.
-  logic [8:0]         item_valid;
-  logic [8:0][2:0]    item_client;
-  logic [8:0][3:0]    item_group;
-  logic [8:0][2:0]    item_position;
-  logic [8:0][3:0]    item_visit;
-  logic [8:0]         item_error;
-
-  always_comb begin
-    for (int i = 0; i < 9; i++) begin
-      logic [2:0] client;
-      logic [3:0] rank;
-      logic       wrap;
-      logic [6:0] index;
-      logic [6:0] index_wrapped;
-      logic [6:0] entry;
-      client           = s2_client[i];
-      rank             = s2_rank[i];
-      wrap             = rank >= window_room[client];
-      index            = window_head[client] + {3'd0, rank};
-      index_wrapped    = window_head_wrapped[client] + {3'd0, rank};
-      entry            = slot_order[wrap ? index_wrapped : index];
-      item_valid[i]    = s2_valid[i] && !flush[client];
-      item_client[i]   = client;
-      item_group[i]    = entry[6:3];
-      item_position[i] = entry[2:0];
-      item_visit[i]    = window_visit[client] + {3'd0, wrap};
-      item_error[i]    = rank >= window_room_wrapped[client];
-    end
-  end
-
-  // Read row and lead
-  logic [8:0][5:0]       item_row;
-  logic [8:0]            item_late;
-  logic [8:0]            item_far;
-  logic [8:0]            item_place;
-  logic [7:0]            late_client;
-  logic [7:0]            far_client;
-  logic [7:0][3:0]       placed_now;
-
-  // The lead of a block is 16 visits plus its group, less the read phase.
-  // Both limits are moved to the read side, which is known early, and the
-  // compare is split at the group so that the slot lookup meets only a
-  // 4-bit compare.
-  logic [8:0] late_limit;
-  logic [8:0] far_limit;
+  // Lead limits on the read side, split at the group. The visit part is
+  // compared per client for both wrap cases and the group part per list
+  // entry, both from registers, so the slot lookup ends in a select.
+  logic [8:0]        late_limit;
+  logic [8:0]        far_limit;
+  logic [7:0][1:0]   late_below;
+  logic [7:0][1:0]   late_equal;
+  logic [7:0][1:0]   far_above;
+  logic [7:0][1:0]   far_equal;
+  logic [79:0][8:0]  order_entry;
 
   assign late_limit = {5'd0, read_phase} + 9'(LEAD_MIN);
   assign far_limit  = {5'd0, read_phase} + 9'(LEAD_WINDOW);
 
   always_comb begin
-    for (int i = 0; i < 9; i++) begin
-      logic [3:0]        visit_delta;
-      logic signed [4:0] visit_lead;
-      visit_delta  = item_visit[i] - read_period;
-      visit_lead   = $signed({visit_delta[3], visit_delta});
-      item_row[i]  = {item_group[i], item_visit[i][1:0]};
-      item_late[i] = (visit_lead < $signed(late_limit[8:4]))
-                  || ((visit_lead == $signed(late_limit[8:4])) && (item_group[i] < late_limit[3:0]));
-      item_far[i]  = (visit_lead > $signed(far_limit[8:4]))
-                  || ((visit_lead == $signed(far_limit[8:4])) && (item_group[i] > far_limit[3:0]))
-                  || item_error[i];
+    for (int c = 0; c < 8; c++) begin
+      for (int w = 0; w < 2; w++) begin
+        logic [3:0]        visit_delta;
+        logic signed [4:0] visit_lead;
+        visit_delta      = window_visit[c] + 4'(w) - read_period;
+        visit_lead       = $signed({visit_delta[3], visit_delta});
+        late_below[c][w] = visit_lead <  $signed(late_limit[8:4]);
+        late_equal[c][w] = visit_lead == $signed(late_limit[8:4]);
+        far_above[c][w]  = visit_lead >  $signed(far_limit[8:4]);
+        far_equal[c][w]  = visit_lead == $signed(far_limit[8:4]);
+      end
+    end
+    for (int k = 0; k < 80; k++) begin
+      order_entry[k] = {slot_order[k][6:3] > far_limit[3:0], slot_order[k][6:3] < late_limit[3:0], slot_order[k]};
     end
   end
+
+  // Slot of each block. Window values are taken by the registered client
+  // select, and both list indices are formed before the wrap select.
+  logic [8:0]         item_valid;
+  logic [8:0][2:0]    item_client;
+  logic [8:0][3:0]    item_group;
+  logic [8:0][2:0]    item_position;
+  logic [8:0][5:0]    item_row;
+  logic [8:0]         item_late;
+  logic [8:0]         item_far;
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      logic [7:0] select;
+      logic [3:0] rank;
+      logic [6:0] head;
+      logic [6:0] head_wrapped;
+      logic [3:0] room;
+      logic [3:0] room_wrapped;
+      logic [1:0] visit;
+      logic [1:0] below;
+      logic [1:0] late_tie;
+      logic [1:0] above;
+      logic [1:0] far_tie;
+      logic       stopped;
+      logic       wrap;
+      logic [6:0] index;
+      logic [6:0] index_wrapped;
+      logic [8:0] entry;
+      select       = s2_select[i];
+      rank         = s2_rank[i];
+      head         = '0;
+      head_wrapped = '0;
+      room         = '0;
+      room_wrapped = '0;
+      visit        = '0;
+      below        = '0;
+      late_tie     = '0;
+      above        = '0;
+      far_tie      = '0;
+      stopped      = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        head         = head         | (select[c] ? window_head[c]         : 7'd0);
+        head_wrapped = head_wrapped | (select[c] ? window_head_wrapped[c] : 7'd0);
+        room         = room         | (select[c] ? window_room[c]         : 4'd0);
+        room_wrapped = room_wrapped | (select[c] ? window_room_wrapped[c] : 4'd0);
+        visit        = visit        | (select[c] ? window_visit[c][1:0]   : 2'd0);
+        below        = below        | (select[c] ? late_below[c]          : 2'd0);
+        late_tie     = late_tie     | (select[c] ? late_equal[c]          : 2'd0);
+        above        = above        | (select[c] ? far_above[c]           : 2'd0);
+        far_tie      = far_tie      | (select[c] ? far_equal[c]           : 2'd0);
+        stopped      = stopped      | (select[c] && flush[c]);
+      end
+      wrap             = rank >= room;
+      index            = head + {3'd0, rank};
+      index_wrapped    = head_wrapped + {3'd0, rank};
+      entry            = order_entry[wrap ? index_wrapped : index];
+      item_valid[i]    = s2_valid[i] && !stopped;
+      item_client[i]   = s2_client[i];
+      item_group[i]    = entry[6:3];
+      item_position[i] = entry[2:0];
+      item_row[i]      = {entry[6:3], visit + {1'b0, wrap}};
+      item_late[i]     = below[wrap] || (late_tie[wrap] && entry[7]);
+      item_far[i]      = above[wrap] || (far_tie[wrap] && entry[8]) || (rank >= room_wrapped);
+    end
+  end
+
+  // Lead results per client
+  logic [8:0]            item_place;
+  logic [7:0]            late_client;
+  logic [7:0]            far_client;
+  logic [7:0][3:0]       placed_now;
 
   always_comb begin
     for (int i = 0; i < 9; i++) begin
@@ -495,7 +549,7 @@ module core_rate_adapter #(
       far_client[c]  = 1'b0;
       for (int i = 0; i < 9; i++) begin
         logic own;
-        own            = (item_client[i] == 3'(c));
+        own            = s2_select[i][c];
         late_client[c] = late_client[c] || (own && item_valid[i] && item_late[i]);
         far_client[c]  = far_client[c]  || (own && item_valid[i] && !item_late[i] && item_far[i]);
         placed_item[i] = own && item_place[i];
@@ -562,16 +616,21 @@ module core_rate_adapter #(
 
   logic [7:0] underflow_client;
 
+  // Reads of each client, counted over the five positions as a tree
   always_comb begin
-    underflow_client = '0;
     for (int c = 0; c < 8; c++) begin
-      read_count[c] = '0;
-    end
-    for (int p = 0; p < 5; p++) begin
-      read_count[report_client[p]] = read_count[report_client[p]] + {2'd0, report_delivered[p]};
-      if (report_empty[p] && running[report_client[p]] && delivering[report_client[p]]) begin
-        underflow_client[report_client[p]] = 1'b1;
+      logic [4:0] read_here;
+      logic [4:0] empty_here;
+      logic [1:0] pair_low;
+      logic [1:0] pair_high;
+      for (int p = 0; p < 5; p++) begin
+        read_here[p]  = report_delivered[p] && (report_client[p] == 3'(c));
+        empty_here[p] = report_empty[p] && (report_client[p] == 3'(c));
       end
+      pair_low            = {1'b0, read_here[0]} + {1'b0, read_here[1]};
+      pair_high           = {1'b0, read_here[2]} + {1'b0, read_here[3]};
+      read_count[c]       = ({1'b0, pair_low} + {1'b0, pair_high}) + {2'd0, read_here[4]};
+      underflow_client[c] = (empty_here != 5'd0) && running[c] && delivering[c];
     end
   end
 
@@ -586,14 +645,14 @@ module core_rate_adapter #(
     end else begin
       placed_count <= placed_now;
       for (int c = 0; c < 8; c++) begin
-        logic [9:0] raised;
-        raised = {1'b0, fill[c]} + {6'd0, placed_count[c]};
-        if (flush[c]) begin
-          fill[c] <= '0;
-        end else if (raised < {7'd0, read_count[c]}) begin
+        logic [9:0]  raised;
+        logic [10:0] lowered;
+        raised  = {1'b0, fill[c]} + {6'd0, placed_count[c]};
+        lowered = {1'b0, raised} - {8'd0, read_count[c]};
+        if (flush[c] || lowered[10]) begin
           fill[c] <= '0;
         end else begin
-          fill[c] <= 9'(raised - {7'd0, read_count[c]});
+          fill[c] <= lowered[8:0];
         end
         if (flush[c]) begin
           filtered_fill[c] <= '0;
