@@ -32,12 +32,12 @@ module back_place_window (
   logic [7:0]  remaining_wrapped;
 
   logic        wrap;
-  logic [6:0]  step;
-  logic [6:0]  move;
   logic [6:0]  head_next;
   logic [6:0]  head_wrapped_next;
   logic [6:0]  remaining_next;
   logic [7:0]  remaining_wrapped_next;
+  logic [3:0]  room_next;
+  logic [3:0]  room_wrapped_next;
   logic [3:0]  visit_next;
 
   // ==========================================================================
@@ -45,27 +45,72 @@ module back_place_window (
   // ==========================================================================
 
   // A table load moves the list of a running client by list_shift. Both
-  // pointers take the same move.
+  // pointers take the same move. The results with and without a wrap past
+  // the list end are formed side by side, and the wrap compare only selects.
+  logic [6:0]  step;
+  logic [6:0]  head_plain;
+  logic [6:0]  head_wrap;
+  logic [6:0]  head_wrapped_plain;
+  logic [6:0]  head_wrapped_wrap;
+  logic [6:0]  remaining_plain;
+  logic [6:0]  remaining_wrap;
+  logic [7:0]  remaining_wrapped_plain;
+  logic [7:0]  remaining_wrapped_wrap;
+  logic [3:0]  room_plain;
+  logic [3:0]  room_wrap;
+  logic [3:0]  room_wrapped_plain;
+  logic [3:0]  room_wrapped_wrap;
+
+  // Room is saturated to the largest rank
+  function automatic logic [3:0] room_of(input logic [7:0] count);
+    return (count > 8'd15) ? 4'd15 : count[3:0];
+  endfunction
+
   always_comb begin
-    wrap   = ({3'd0, advance} >= remaining);
-    step   = wrap ? list_size : 7'd0;
-    move   = {3'd0, advance} + list_shift - step;
+    wrap                    = ({3'd0, advance} >= remaining);
+    step                    = list_shift - list_size;
+    head_plain              = head + list_shift + {3'd0, advance};
+    head_wrap               = head + step + {3'd0, advance};
+    head_wrapped_plain      = head_wrapped + list_shift + {3'd0, advance};
+    head_wrapped_wrap       = head_wrapped + step + {3'd0, advance};
+    remaining_plain         = remaining - {3'd0, advance};
+    remaining_wrap          = remaining_plain + list_size;
+    remaining_wrapped_plain = remaining_wrapped - {4'd0, advance};
+    remaining_wrapped_wrap  = remaining_wrapped_plain + {1'b0, list_size};
+    room_plain              = room_of({1'b0, remaining_plain});
+    room_wrap               = room_of({1'b0, remaining_wrap});
+    room_wrapped_plain      = room_of(remaining_wrapped_plain);
+    room_wrapped_wrap       = room_of(remaining_wrapped_wrap);
+  end
+
+  always_comb begin
     if (restart) begin
       head_next              = list_base;
       head_wrapped_next      = list_base - list_size;
       remaining_next         = list_size;
       remaining_wrapped_next = {list_size, 1'b0};
+      room_next              = room_of({1'b0, list_size});
+      room_wrapped_next      = room_of({list_size, 1'b0});
       visit_next             = start_visit;
+    end else if (wrap) begin
+      head_next              = head_wrap;
+      head_wrapped_next      = head_wrapped_wrap;
+      remaining_next         = remaining_wrap;
+      remaining_wrapped_next = remaining_wrapped_wrap;
+      room_next              = room_wrap;
+      room_wrapped_next      = room_wrapped_wrap;
+      visit_next             = visit + 4'd1;
     end else begin
-      head_next              = head + move;
-      head_wrapped_next      = head_wrapped + move;
-      remaining_next         = remaining - {3'd0, advance} + step;
-      remaining_wrapped_next = remaining_wrapped - {4'd0, advance} + {1'b0, step};
-      visit_next             = visit + {3'd0, wrap};
+      head_next              = head_plain;
+      head_wrapped_next      = head_wrapped_plain;
+      remaining_next         = remaining_plain;
+      remaining_wrapped_next = remaining_wrapped_plain;
+      room_next              = room_plain;
+      room_wrapped_next      = room_wrapped_plain;
+      visit_next             = visit;
     end
   end
 
-  // Room is saturated to the largest rank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head              <= '0;
@@ -80,8 +125,8 @@ module back_place_window (
       head_wrapped      <= head_wrapped_next;
       remaining         <= remaining_next;
       remaining_wrapped <= remaining_wrapped_next;
-      room              <= (remaining_next > 7'd15) ? 4'd15 : remaining_next[3:0];
-      room_wrapped      <= (remaining_wrapped_next > 8'd15) ? 4'd15 : remaining_wrapped_next[3:0];
+      room              <= room_next;
+      room_wrapped      <= room_wrapped_next;
       visit             <= visit_next;
     end
   end
