@@ -44,6 +44,29 @@ module core_block_extractor (
     return {1'b0, quad[0]} + {1'b0, quad[1]};
   endfunction
 
+  // The same count as a carry-save tree of full adders, for the row
+  // relations, whose bits arrive late from the idle compare
+  function automatic logic [3:0] count_late(input logic [7:0] bits);
+    logic [2:0] sum;
+    logic [3:0] carry;
+    logic       twos_sum;
+    logic       twos_carry;
+    logic       twos_last;
+    logic       fours;
+    sum[0]     = bits[0] ^ bits[1] ^ bits[2];
+    carry[0]   = (bits[0] & bits[1]) | (bits[2] & (bits[0] ^ bits[1]));
+    sum[1]     = bits[3] ^ bits[4] ^ bits[5];
+    carry[1]   = (bits[3] & bits[4]) | (bits[5] & (bits[3] ^ bits[4]));
+    sum[2]     = bits[6] ^ bits[7];
+    carry[2]   = bits[6] & bits[7];
+    carry[3]   = (sum[0] & sum[1]) | (sum[2] & (sum[0] ^ sum[1]));
+    twos_sum   = carry[0] ^ carry[1] ^ carry[2];
+    twos_carry = (carry[0] & carry[1]) | (carry[2] & (carry[0] ^ carry[1]));
+    twos_last  = twos_sum & carry[3];
+    fours      = twos_carry ^ twos_last;
+    return {twos_carry & twos_last, fours, twos_sum ^ carry[3], sum[0] ^ sum[1] ^ sum[2]};
+  endfunction
+
   // ==========================================================================
   // Lock stage
   // ==========================================================================
@@ -248,9 +271,9 @@ module core_block_extractor (
       kept_none  = same_next[position];
       kept_inner = kept_none & ~removable;
       kept_all   = kept_inner & ~lead_idle;
-      earlier_next[0][position] = 3'(count_ones(kept_none));
-      earlier_next[1][position] = 3'(count_ones(kept_inner));
-      earlier_next[2][position] = 3'(count_ones(kept_all));
+      earlier_next[0][position] = 3'(count_late(kept_none));
+      earlier_next[1][position] = 3'(count_late(kept_inner));
+      earlier_next[2][position] = 3'(count_late(kept_all));
     end
   end
 
@@ -268,9 +291,9 @@ module core_block_extractor (
         end
       end
       present_next[client] = (mine != 8'd0) && locked_next[client];
-      kept_next[0][client] = count_ones(mine);
-      kept_next[1][client] = count_ones(mine & ~removable);
-      kept_next[2][client] = count_ones(mine & ~removable & ~lead_idle);
+      kept_next[0][client] = count_late(mine);
+      kept_next[1][client] = count_late(mine & ~removable);
+      kept_next[2][client] = count_late(mine & ~removable & ~lead_idle);
     end
   end
 
