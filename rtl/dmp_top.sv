@@ -506,6 +506,7 @@ module dmp_top (
   logic [79:0][3:0]     slot_client;
   logic [3:0]           read_phase;
   logic [3:0]           read_period;
+  logic                 read_last;
   logic                 calendar_aligned;
   logic                 calendar_realign;
   logic [4:0]           report_delivered;
@@ -560,6 +561,7 @@ module dmp_top (
     .cfg_restart       (cfg_restart),
     .read_phase        (read_phase),
     .read_period       (read_period),
+    .read_last         (read_last),
     .aligned           (calendar_aligned),
     .realign           (calendar_realign),
     .report_delivered  (report_delivered),
@@ -625,6 +627,7 @@ module dmp_top (
     .read_written     (read_written),
     .read_phase       (read_phase),
     .read_period      (read_period),
+    .read_last        (read_last),
     .aligned          (calendar_aligned),
     .realign          (calendar_realign),
     .report_delivered (report_delivered),

@@ -31,6 +31,21 @@ module back_write_queue #(
   localparam int INDEX = $clog2(ENTRIES + 1);
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
+  // Valid items below item i, as a tree rather than a chain
+  function automatic logic [3:0] count_below(input logic [8:0] bits, input int i);
+    logic [8:0] below;
+    logic [1:0] pair_low;
+    logic [1:0] pair_high;
+    logic [1:0] pair_next;
+    logic [1:0] pair_last;
+    below     = bits & 9'((1 << i) - 1);
+    pair_low  = {1'b0, below[0]} + {1'b0, below[1]};
+    pair_high = {1'b0, below[2]} + {1'b0, below[3]};
+    pair_next = {1'b0, below[4]} + {1'b0, below[5]};
+    pair_last = {1'b0, below[6]} + {1'b0, below[7]};
+    return ({2'd0, pair_low} + {2'd0, pair_high}) + ({2'd0, pair_next} + {2'd0, pair_last}) + {3'd0, below[8]};
+  endfunction
+
   // Age bit of the pair (low, high), set while entry low is older
   function automatic int pair(input int low, input int high);
     return low * (2 * ENTRIES - low - 1) / 2 + high - low - 1;
@@ -218,11 +233,10 @@ module back_write_queue #(
       free_rank[e] = free_count;
       free_count   = free_count + INDEX'(!valid[e]);
     end
-    item_count = '0;
     for (int i = 0; i < 9; i++) begin
-      item_rank[i] = item_count;
-      item_count   = item_count + 4'(item_valid[i]);
+      item_rank[i] = count_below(item_valid, i);
     end
+    item_count = count_below(item_valid, 9);
     for (int e = 0; e < ENTRIES; e++) begin
       load_entry[e] = !valid[e] && (free_rank[e] < INDEX'(item_count));
     end

@@ -19,6 +19,7 @@ module core_output_calendar (
 
   output logic [3:0]        read_phase,
   output logic [3:0]        read_period,
+  output logic              read_last,
   output logic              aligned,
   output logic              realign,
 
@@ -67,6 +68,12 @@ module core_output_calendar (
 
   assign read_phase  = phase;
   assign read_period = period;
+
+  // Last phase of the period, registered for the rate adapter's loads
+  always_ff @(posedge clk) begin
+    if (!rst_n) read_last <= 1'b0;
+    else        read_last <= !cal_start_q && (phase == 4'd14);
+  end
 
   // ==========================================================================
   // Read request

@@ -36,6 +36,7 @@ module core_rate_adapter #(
 
   input  logic [3:0]        read_phase,
   input  logic [3:0]        read_period,
+  input  logic              read_last,
   input  logic              aligned,
   input  logic              realign,
   input  logic [4:0]        report_delivered,
@@ -140,7 +141,7 @@ module core_rate_adapter #(
     .cfg_cal_a        (cfg_cal_a),
     .cfg_cal_b        (cfg_cal_b),
     .cal_switch_req   (cal_switch_req),
-    .period_end       (read_phase == 4'd15),
+    .period_end       (read_last),
     .cal_active       (cal_active),
     .cal_switch_done  (cal_switch_done),
     .table_load       (table_load),
@@ -467,6 +468,42 @@ module core_rate_adapter #(
     end
   end
 
+  // The list index of each block is decoded to one line per entry ahead of
+  // an AND-OR read, so that no index bit drives the whole table through a
+  // long buffer chain.
+  logic [8:0][79:0]  order_column;
+  logic [8:0][6:0]   item_index;
+  logic [8:0][8:0]   item_entry;
+
+  always_comb begin
+    for (int k = 0; k < 80; k++) begin
+      for (int b = 0; b < 9; b++) begin
+        order_column[b][k] = order_entry[k][b];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 9; i++) begin : g_lookup
+    logic [4:0]  upper;
+    logic [15:0] lower;
+    logic [79:0] line;
+
+    always_comb begin
+      for (int h = 0; h < 5; h++) begin
+        upper[h] = item_index[i][6:4] == 3'(h);
+      end
+      for (int l = 0; l < 16; l++) begin
+        lower[l] = item_index[i][3:0] == 4'(l);
+      end
+      for (int k = 0; k < 80; k++) begin
+        line[k] = upper[k / 16] && lower[k % 16];
+      end
+      for (int b = 0; b < 9; b++) begin
+        item_entry[i][b] = |(line & order_column[b]);
+      end
+    end
+  end
+
   // Slot of each block. Window values are taken by the registered client
   // select, and both list indices are formed before the wrap select.
   logic [8:0]         item_valid;
@@ -522,7 +559,8 @@ module core_rate_adapter #(
       wrap             = rank >= room;
       index            = head + {3'd0, rank};
       index_wrapped    = head_wrapped + {3'd0, rank};
-      entry            = order_entry[wrap ? index_wrapped : index];
+      item_index[i]    = wrap ? index_wrapped : index;
+      entry            = item_entry[i];
       item_valid[i]    = s2_valid[i] && !stopped;
       item_client[i]   = s2_client[i];
       item_group[i]    = entry[6:3];
@@ -656,7 +694,7 @@ module core_rate_adapter #(
         end
         if (flush[c]) begin
           filtered_fill[c] <= '0;
-        end else if (read_phase == 4'd15) begin
+        end else if (read_last) begin
           filtered_fill[c] <= fill[c];
         end
         // No idle before the first block is read, because until then the
