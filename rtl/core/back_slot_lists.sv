@@ -15,10 +15,13 @@ module back_slot_lists (
   output logic [7:0]        table_changed,
   output logic [79:0][3:0]  slot_client,
   output logic [79:0][6:0]  slot_order,
-  output logic [7:0][6:0]   next_base,
-  output logic [7:0][6:0]   next_size,
-  output logic [7:0][6:0]   next_shift,
-  output logic [7:0][3:0]   next_first_group
+  output logic [7:0][6:0]   active_base,
+  output logic [7:0][6:0]   active_size,
+  output logic [7:0][3:0]   active_first_group,
+  output logic [7:0][6:0]   load_base,
+  output logic [7:0][6:0]   load_size,
+  output logic [7:0][6:0]   load_shift,
+  output logic [7:0][3:0]   load_first_group
 );
 
   // ==========================================================================
@@ -49,10 +52,6 @@ module back_slot_lists (
   logic [7:0][3:0]   shadow_first_group;
   logic [7:0][6:0]   write_pointer;
   logic [7:0]        changed;
-
-  logic [7:0][6:0]   active_base;
-  logic [7:0][6:0]   active_size;
-  logic [7:0][3:0]   active_first_group;
 
   logic [7:0][6:0]   shadow_base;
   logic [3:0]        count_entry;
@@ -317,10 +316,12 @@ module back_slot_lists (
     end
   end
 
-  assign next_base        = table_load ? shadow_base        : active_base;
-  assign next_size        = table_load ? shadow_size        : active_size;
-  assign next_shift       = table_load ? shadow_shift       : '0;
-  assign next_first_group = table_load ? shadow_first_group : active_first_group;
+  // The lists that a table load puts in place, taken by the place windows
+  // beside the active ones
+  assign load_base        = shadow_base;
+  assign load_size        = shadow_size;
+  assign load_shift       = shadow_shift;
+  assign load_first_group = shadow_first_group;
 
   // ==========================================================================
   // Assertions

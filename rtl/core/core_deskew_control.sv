@@ -51,13 +51,12 @@ module core_deskew_control #(
   // its flag, and it is registered again here.
   localparam int READY_LOOP     = 3;
 
-  // Bank write budget of a row, with one cycle spare for a registered write
-  // select as in the rate adapter
-  localparam int WRITE_BOUND    = 12;
+  // Bank write budget of a row. One cycle of the 12-cycle bound is kept
+  // spare for a registered write select, as in the rate adapter.
+  localparam int WRITE_BOUND    = 11;
   localparam int PLACE_STAGES   = 2;
-  localparam int WRITE_SPARE    = 1;
   localparam int BANK_COUNT     = 5;
-  localparam int QUEUE_WAIT_MAX = WRITE_BOUND - FRONT_LATENCY - PLACE_STAGES - WRITE_SPARE;
+  localparam int QUEUE_WAIT_MAX = WRITE_BOUND - FRONT_LATENCY - PLACE_STAGES;
 
   // A block waits at most QUEUE_WAIT_MAX cycles in the write pool. The five
   // banks write at most BANK_COUNT * (QUEUE_WAIT_MAX + 1) = 25 blocks in that

@@ -130,29 +130,40 @@ module core_rate_adapter #(
   logic              table_load;
   logic [7:0]        table_changed;
   logic [79:0][6:0]  slot_order;
-  logic [7:0][6:0]   next_base;
+  logic [7:0][6:0]   active_base;
+  logic [7:0][6:0]   active_size;
+  logic [7:0][3:0]   active_first_group;
+  logic [7:0][6:0]   load_base;
+  logic [7:0][6:0]   load_size;
+  logic [7:0][6:0]   load_shift;
+  logic [7:0][3:0]   load_first_group;
   logic [7:0][6:0]   next_size;
-  logic [7:0][6:0]   next_shift;
   logic [7:0][3:0]   next_first_group;
 
   back_slot_lists u_slot_lists (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .cfg_cal_a        (cfg_cal_a),
-    .cfg_cal_b        (cfg_cal_b),
-    .cal_switch_req   (cal_switch_req),
-    .period_end       (read_last),
-    .cal_active       (cal_active),
-    .cal_switch_done  (cal_switch_done),
-    .table_load       (table_load),
-    .table_changed    (table_changed),
-    .slot_client      (slot_client),
-    .slot_order       (slot_order),
-    .next_base        (next_base),
-    .next_size        (next_size),
-    .next_shift       (next_shift),
-    .next_first_group (next_first_group)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cfg_cal_a          (cfg_cal_a),
+    .cfg_cal_b          (cfg_cal_b),
+    .cal_switch_req     (cal_switch_req),
+    .period_end         (read_last),
+    .cal_active         (cal_active),
+    .cal_switch_done    (cal_switch_done),
+    .table_load         (table_load),
+    .table_changed      (table_changed),
+    .slot_client        (slot_client),
+    .slot_order         (slot_order),
+    .active_base        (active_base),
+    .active_size        (active_size),
+    .active_first_group (active_first_group),
+    .load_base          (load_base),
+    .load_size          (load_size),
+    .load_shift         (load_shift),
+    .load_first_group   (load_first_group)
   );
+
+  assign next_size        = table_load ? load_size        : active_size;
+  assign next_first_group = table_load ? load_first_group : active_first_group;
 
   // Lock age, saturating. A held client counts as unlocked, because the
   // pacing counts its blocks only from the end of the hold.
@@ -415,10 +426,13 @@ module core_rate_adapter #(
       .clk          (clk),
       .rst_n        (rst_n),
       .restart      (flush[c] || (!running[c] && !s2_any[c])),
+      .load         (table_load),
       .advance      (s2_count[c]),
-      .list_base    (next_base[c]),
-      .list_size    (next_size[c]),
-      .list_shift   (next_shift[c]),
+      .list_base    (active_base[c]),
+      .list_size    (active_size[c]),
+      .load_base    (load_base[c]),
+      .load_size    (load_size[c]),
+      .load_shift   (load_shift[c]),
       .start_visit  (start_visit),
       .head         (window_head[c]),
       .head_wrapped (window_head_wrapped[c]),
@@ -468,11 +482,64 @@ module core_rate_adapter #(
     end
   end
 
+  // Window values of each block, taken by the registered client select.
+  // Both list indices are formed before the wrap select.
+  logic [8:0]         item_valid;
+  logic [8:0][2:0]    item_client;
+  logic [8:0]         item_wrap;
+  logic [8:0]         item_beyond;
+  logic [8:0][1:0]    item_visit;
+  logic [8:0][1:0]    item_below;
+  logic [8:0][1:0]    item_late_tie;
+  logic [8:0][1:0]    item_above;
+  logic [8:0][1:0]    item_far_tie;
+  logic [8:0][6:0]    item_index;
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      logic [7:0] select;
+      logic [3:0] rank;
+      logic [6:0] head;
+      logic [6:0] head_wrapped;
+      logic [3:0] room;
+      logic [3:0] room_wrapped;
+      logic       stopped;
+      select           = s2_select[i];
+      rank             = s2_rank[i];
+      head             = '0;
+      head_wrapped     = '0;
+      room             = '0;
+      room_wrapped     = '0;
+      item_visit[i]    = '0;
+      item_below[i]    = '0;
+      item_late_tie[i] = '0;
+      item_above[i]    = '0;
+      item_far_tie[i]  = '0;
+      stopped          = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        head             = head             | (select[c] ? window_head[c]         : 7'd0);
+        head_wrapped     = head_wrapped     | (select[c] ? window_head_wrapped[c] : 7'd0);
+        room             = room             | (select[c] ? window_room[c]         : 4'd0);
+        room_wrapped     = room_wrapped     | (select[c] ? window_room_wrapped[c] : 4'd0);
+        item_visit[i]    = item_visit[i]    | (select[c] ? window_visit[c][1:0]   : 2'd0);
+        item_below[i]    = item_below[i]    | (select[c] ? late_below[c]          : 2'd0);
+        item_late_tie[i] = item_late_tie[i] | (select[c] ? late_equal[c]          : 2'd0);
+        item_above[i]    = item_above[i]    | (select[c] ? far_above[c]           : 2'd0);
+        item_far_tie[i]  = item_far_tie[i]  | (select[c] ? far_equal[c]           : 2'd0);
+        stopped          = stopped          | (select[c] && flush[c]);
+      end
+      item_wrap[i]   = rank >= room;
+      item_beyond[i] = rank >= room_wrapped;
+      item_index[i]  = item_wrap[i] ? head_wrapped + {3'd0, rank} : head + {3'd0, rank};
+      item_valid[i]  = s2_valid[i] && !stopped;
+      item_client[i] = s2_client[i];
+    end
+  end
+
   // The list index of each block is decoded to one line per entry ahead of
   // an AND-OR read, so that no index bit drives the whole table through a
   // long buffer chain.
   logic [8:0][79:0]  order_column;
-  logic [8:0][6:0]   item_index;
   logic [8:0][8:0]   item_entry;
 
   always_comb begin
@@ -504,10 +571,7 @@ module core_rate_adapter #(
     end
   end
 
-  // Slot of each block. Window values are taken by the registered client
-  // select, and both list indices are formed before the wrap select.
-  logic [8:0]         item_valid;
-  logic [8:0][2:0]    item_client;
+  // Slot, read row and lead of each block
   logic [8:0][3:0]    item_group;
   logic [8:0][2:0]    item_position;
   logic [8:0][5:0]    item_row;
@@ -516,58 +580,15 @@ module core_rate_adapter #(
 
   always_comb begin
     for (int i = 0; i < 9; i++) begin
-      logic [7:0] select;
-      logic [3:0] rank;
-      logic [6:0] head;
-      logic [6:0] head_wrapped;
-      logic [3:0] room;
-      logic [3:0] room_wrapped;
-      logic [1:0] visit;
-      logic [1:0] below;
-      logic [1:0] late_tie;
-      logic [1:0] above;
-      logic [1:0] far_tie;
-      logic       stopped;
       logic       wrap;
-      logic [6:0] index;
-      logic [6:0] index_wrapped;
       logic [8:0] entry;
-      select       = s2_select[i];
-      rank         = s2_rank[i];
-      head         = '0;
-      head_wrapped = '0;
-      room         = '0;
-      room_wrapped = '0;
-      visit        = '0;
-      below        = '0;
-      late_tie     = '0;
-      above        = '0;
-      far_tie      = '0;
-      stopped      = 1'b0;
-      for (int c = 0; c < 8; c++) begin
-        head         = head         | (select[c] ? window_head[c]         : 7'd0);
-        head_wrapped = head_wrapped | (select[c] ? window_head_wrapped[c] : 7'd0);
-        room         = room         | (select[c] ? window_room[c]         : 4'd0);
-        room_wrapped = room_wrapped | (select[c] ? window_room_wrapped[c] : 4'd0);
-        visit        = visit        | (select[c] ? window_visit[c][1:0]   : 2'd0);
-        below        = below        | (select[c] ? late_below[c]          : 2'd0);
-        late_tie     = late_tie     | (select[c] ? late_equal[c]          : 2'd0);
-        above        = above        | (select[c] ? far_above[c]           : 2'd0);
-        far_tie      = far_tie      | (select[c] ? far_equal[c]           : 2'd0);
-        stopped      = stopped      | (select[c] && flush[c]);
-      end
-      wrap             = rank >= room;
-      index            = head + {3'd0, rank};
-      index_wrapped    = head_wrapped + {3'd0, rank};
-      item_index[i]    = wrap ? index_wrapped : index;
+      wrap             = item_wrap[i];
       entry            = item_entry[i];
-      item_valid[i]    = s2_valid[i] && !stopped;
-      item_client[i]   = s2_client[i];
       item_group[i]    = entry[6:3];
       item_position[i] = entry[2:0];
-      item_row[i]      = {entry[6:3], visit + {1'b0, wrap}};
-      item_late[i]     = below[wrap] || (late_tie[wrap] && entry[7]);
-      item_far[i]      = above[wrap] || (far_tie[wrap] && entry[8]) || (rank >= room_wrapped);
+      item_row[i]      = {entry[6:3], item_visit[i] + {1'b0, wrap}};
+      item_late[i]     = item_below[i][wrap] || (item_late_tie[i][wrap] && entry[7]);
+      item_far[i]      = item_above[i][wrap] || (item_far_tie[i][wrap] && entry[8]) || item_beyond[i];
     end
   end
 
