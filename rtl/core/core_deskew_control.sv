@@ -3,7 +3,7 @@
 // ============================================================================
 
 module core_deskew_control #(
-  parameter int FRONT_LATENCY   = 6,
+  parameter int FRONT_LATENCY   = 5,
   parameter int DSK_READY_WORDS = 4
 ) (
   input  logic                  clk,
@@ -51,8 +51,9 @@ module core_deskew_control #(
   // its flag, and it is registered again here.
   localparam int READY_LOOP     = 3;
 
-  // Bank write budget of a row
-  localparam int WRITE_BOUND    = 12;
+  // Bank write budget of a row. One cycle of the 12-cycle bound is kept
+  // spare for a registered write select, as in the rate adapter.
+  localparam int WRITE_BOUND    = 11;
   localparam int PLACE_STAGES   = 2;
   localparam int BANK_COUNT     = 5;
   localparam int QUEUE_WAIT_MAX = WRITE_BOUND - FRONT_LATENCY - PLACE_STAGES;
