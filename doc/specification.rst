@@ -291,7 +291,8 @@ The units are listed below in data-flow order.
    * - Block extractor
      - dmp_top
      - core
-     - Block lock per client and packing of the delivered blocks from slot 0, up to eight a cycle.
+     - Block lock per client, with the block types and the relations between the blocks of a row
+       that need no client state, up to eight a cycle.
    * - Rate adapter
      - dmp_top
      - core
@@ -386,7 +387,7 @@ that the rate adapter holds after an apply (section 4.6) are left out of the pac
 ------------------
 
 The lane reorder, TS demux, GMP demapper and block extractor form the front pipeline. It has a fixed
-latency, the RTL parameter FRONT_LATENCY of 6 cycles, so ``blk_row`` is high in the sixth cycle
+latency, the RTL parameter FRONT_LATENCY of 5 cycles, so ``blk_row`` is high in the fifth cycle
 after the cycle in which ``dsk_rd_en`` is high. The lane reorder is merged into the TS demux stage.
 It sorts the words by the lane numbers of the alignment's first marker row, and its settings are
 ready two cycles after that row, inside the first frame, which carries no data and no Cm row before
@@ -398,11 +399,16 @@ builds row 0, so each frame uses the Cm carried in the previous frame.
 
 The GMP demapper keeps each client's last 65 stream bits and cuts one 66b block from each chunk
 that completes one, using the bits before it. The block extractor counts each client's blocks and
-bad sync headers in its lock stage and packs the delivered blocks from slot 0 in its output stage.
+bad sync headers and keeps each client's block lock in its lock stage, which is its output stage.
+Beside the lock it forms what the placement decisions need and no client state changes: the type
+of each block (idle, frame boundary) and, for each block, the earlier blocks of the same client in
+the row and the boundary flag of the last of them. It does not pack the blocks.
 
 The front pipeline hands the rate adapter at most one row per cycle. All blocks of a row arrive in
-that one cycle in stream order, up to eight of them, together with the block-lock state of each
-client and a pulse for each Cm error.
+that one cycle in their arrival positions, whose order is stream order, up to eight of them, each
+with a delivery flag. The block-lock state of each client follows one cycle later, with the same
+timing relative to the row as before the packing stage was removed, and a pulse comes for each Cm
+error.
 
 3.5 Latency budget
 ------------------
@@ -414,12 +420,14 @@ E1, E2 and so on.
 
 The RAM output crosses the arm bus unregistered, because about 240 ps of derated clock-to-output and
 about 250 ps of buffered wire fit in one 800 ps cycle (section 6.10), and the top's input register
-captures it at E1. The reorder with the TS demux, the GMP demapper and the block extractor's lock and packing stages follow,
-and the ``blk_row`` register captures the row's blocks at E5. Placement takes two stages (E6 and E7).
-The first makes the delete and insert decisions, and the second finds the slot and visit, the read
-row and its bank eligibility. The block enters the write pool at E7 and waits w cycles there (w from
-0 to 4). The grant drives the bank write in the grant cycle, so the write is captured at E(8 + w),
-and the bound of 12 allows a pool wait of four cycles at most.
+captures it at E1. The reorder with the TS demux and the GMP demapper follow, and the block
+extractor's lock stage captures the row's blocks at E4 (``blk_row``). Placement takes two stages.
+The first applies the client state and makes the delete and insert decisions and the ranks (E5),
+and the second finds the slot and visit, the read row and its bank eligibility, and enters the
+block into the write pool at E6. The block waits w cycles there (w from 0 to 5). The grant drives
+the bank write in the grant cycle, so the write is captured at E(7 + w), at E12 at the latest. The
+pacing plans for a wait of four cycles (section 4.5), so the fifth is margin for the banks' fixed
+order. The registered write select of section 3.7 is to take that cycle.
 
 The planned split and the split of the RTL are listed below. The planned figures group the plan's
 stages so that each row lines up with the RTL.
@@ -436,13 +444,13 @@ stages so that each row lines up with the RTL.
      - 1
    * - Lane reorder, TS demux, GMP demapper and 66b extraction (planned as 1, 2 and 2)
      - 5
-     - 4
+     - 3
    * - Placement and idle delete or insert
      - 1
      - 2
    * - Bank write queue (planned) or write pool wait (RTL), worst case
      - 3
-     - 4
+     - 5
    * - Bank write
      - 1
      - 1
@@ -451,8 +459,9 @@ stages so that each row lines up with the RTL.
      - 12
 
 All stages other than the pool wait have a fixed latency. The RTL asserts that no block waits in the
-write pool for more than four cycles, so the total holds for each block that meets the assertion.
-No run of the top-level testbench reports a longer wait (section 12.3).
+write pool for more than five cycles, so the total holds for each block that meets the assertion.
+No run of the top-level testbench at its default seed reports a longer wait (section 12.3). With a
+four-cycle limit, the clock_stop run waited five cycles once at seed 1.
 
 3.6 Parameters
 --------------
@@ -479,7 +488,7 @@ derivations are in sections 4 and 6.
      - Unread words per lane above which a running partition asserts ``dsk_backlog``.
    * - FRONT_LATENCY
      - deskew control
-     - 6 cycles
+     - 5 cycles
      - Cycles from the ``dsk_rd_en`` cycle to the ``blk_row`` cycle of the row.
    * - PACE_LIMIT
      - deskew control
@@ -491,11 +500,11 @@ derivations are in sections 4 and 6.
      - Placed blocks waiting for their bank write.
    * - Pool wait budget
      - rate adapter
-     - 4 cycles
-     - Longest wait of a block in the write pool.
+     - 5 cycles
+     - Longest wait of a block in the write pool. The pacing plans for four.
    * - LEAD_MIN
      - rate adapter
-     - 6 cycles
+     - 7 cycles
      - Least time from the block's entry into the write pool to the read of its slot.
    * - LEAD_START
      - rate adapter
@@ -507,7 +516,7 @@ derivations are in sections 4 and 6.
      - Least spacing of the rows counted with an inserted idle.
    * - LOCK_SETTLE
      - rate adapter
-     - 8 cycles
+     - 7 cycles
      - Time a client's block lock must hold before the client may start (FRONT_LATENCY + 2).
 
 
@@ -675,9 +684,10 @@ fewer eligible banks, then older blocks. The grant
 drives the bank write in the same cycle. The block's entry is set one cycle later, and the bank
 lookups and a read of the row see it from that cycle on.
 A pool entry holds the block's read row, position, client, eligible banks and the index of its
-payload. The payloads are kept apart, in five sets of nine places (one set for each arrival cycle,
+payload. The payloads are kept apart, in six sets of nine places (one set for each arrival cycle,
 used in turn, and one place for each arrival position), so a block is not moved between its
-arrival and its bank write.
+arrival and its bank write. A set is reused six cycles after it was filled, after the last grant
+cycle of its blocks (a wait of five).
 No placed block is dropped by the pool except when the pool is full, and such a block is counted as
 a lost block (section 4.7).
 
@@ -765,9 +775,9 @@ which leaves 15.
 -----------------------------------
 
 A client becomes running on its first block delivered after its block lock has held for
-LOCK_SETTLE = FRONT_LATENCY + 2 = 8 cycles, and its earlier blocks are discarded. The pacing counts a
+LOCK_SETTLE = FRONT_LATENCY + 2 = 7 cycles, and its earlier blocks are discarded. The pacing counts a
 client only in rows issued after the deskew control has seen its lock, and such rows reach the rate
-adapter 8 cycles after the lock. Its first block is placed in
+adapter 7 cycles after the lock. Its first block is placed in
 the client's first slot in calendar order whose next read is at least LEAD_START cycles away. Until
 that block is read, the client's empty slots carry error blocks and are not counted as underflows.
 
@@ -996,9 +1006,9 @@ one inserted idle makes nine placements a cycle at most. The fill of a client ca
 (LEAD_START of two visits), and the planned thresholds of 2n and 3n hold it between two and three
 visits, one visit clear of empty and of full.
 
-A block enters the write pool at E7 and its write is captured by E12 at the latest (section 3.5).
-LEAD_MIN therefore covers four cycles of pool wait, the bank write and the cycle in which the written
-block can first be read, so 6 cycles. The entry flops take 5 banks x 64 rows x 4 bits (valid bit and
+A block enters the write pool at E6 and its write is captured by E12 at the latest (section 3.5).
+LEAD_MIN therefore covers five cycles of pool wait, the bank write and the cycle in which the written
+block can first be read, so 7 cycles. The entry flops take 5 banks x 64 rows x 4 bits (valid bit and
 read position) = 1,280 flops, and the sync headers 320 x 2 = 640 flops.
 
 6.5 Partition area

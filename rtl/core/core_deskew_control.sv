@@ -51,8 +51,9 @@ module core_deskew_control #(
   // its flag, and it is registered again here.
   localparam int READY_LOOP     = 3;
 
-  // Bank write budget of a row. One cycle of the 12-cycle bound is kept
-  // spare for a registered write select, as in the rate adapter.
+  // Bank write budget of a row. The pacing plans for a four-cycle pool
+  // wait, one cycle less than the 12-cycle bound allows, and the rate
+  // adapter keeps that cycle as margin.
   localparam int WRITE_BOUND    = 11;
   localparam int PLACE_STAGES   = 2;
   localparam int BANK_COUNT     = 5;

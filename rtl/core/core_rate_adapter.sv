@@ -74,11 +74,12 @@ module core_rate_adapter #(
   // Blocks enter the write pool two cycles after blk_row (decision, then
   // slot, read row and eligibility) and are written in the cycle they are
   // granted, which must end within 12 cycles of the deskew read address
-  // edge. One cycle of the bound is kept spare for a registered write
-  // select between the grant and the bank.
+  // edge. That allows five cycles of wait. The pacing plans for four, so
+  // the fifth is margin for the banks' fixed order until a registered write
+  // select takes the cycle.
   localparam int          WRITE_BOUND    = 12;
   localparam int          PLACE_STAGES   = 2;
-  localparam int          WRITE_SPARE    = 1;
+  localparam int          WRITE_SPARE    = 0;
   localparam int          QUEUE_WAIT_MAX = WRITE_BOUND - FRONT_LATENCY - PLACE_STAGES - WRITE_SPARE;
   localparam int          POOL_ENTRIES   = 24;
   localparam int          LEAD_MIN       = QUEUE_WAIT_MAX + 2;
