@@ -69,12 +69,37 @@ class Config:
     measure_from_frame: int   = 3
     insert_threshold:   object = None
     delete_threshold:   object = None
+    fill_rule:          str   = "count"
+    lead_slots:         int   = 2
+    lead_insert:        object = None
+    lead_delete:        object = None
+    lead_swing:         int   = 36
+    lead_backlog:       bool  = True
+    range_leak:         float = 1.0 / 1024
+    range_margin:       int   = 2
+    start_rule:         str   = "fixed"
+    small_start:        object = None
+    learn_cycles:       int   = 1500
+    lead_centre:        int   = 36
+    lock_spread:        int   = 0
     seed:               int   = 1
 
 
 def default_thresholds(slot_count):
     """Insert and delete thresholds in blocks for a client of slot_count slots."""
     return slot_count, 3 * slot_count
+
+
+def lead_thresholds(slots, lead_min, swing):
+    """Insert and delete thresholds in cycles of lead for a client of one or two slots.
+
+    An insert or delete moves the lead by at most the widest spacing of the client's
+    reads, and the lead swings over up to swing cycles between two frame gaps, so an
+    insert below the first or a delete above the second cannot push it out of range.
+    """
+    groups = sorted(slot // POSITIONS for slot in slots)
+    spacing = max(b - a for a, b in zip(groups, groups[1:] + [groups[0] + GROUPS]))
+    return VISITS * GROUPS - spacing - swing, lead_min + spacing + swing
 
 
 # ============================================================================
@@ -93,17 +118,24 @@ def calendar_interleaved():
     return [slot % 8 for slot in range(SLOTS)], [ts % 8 for ts in range(lf.TS_COUNT)]
 
 
-def calendar_one_slot():
-    sizes = [1, 13, 13, 13, 10, 10, 10, 10]
+def calendar_shuffled(sizes):
     calendar = []
     for client, size in enumerate(sizes):
         calendar += [client] * size
     rng = random.Random(7)
     ts_map = list(calendar)
     rng.shuffle(ts_map)
-    calendar_shuffled = list(calendar)
-    rng.shuffle(calendar_shuffled)
-    return calendar_shuffled, ts_map
+    slots = list(calendar)
+    rng.shuffle(slots)
+    return slots, ts_map
+
+
+def calendar_one_slot():
+    return calendar_shuffled([1, 13, 13, 13, 10, 10, 10, 10])
+
+
+def calendar_two_slot():
+    return calendar_shuffled([2, 13, 13, 12, 10, 10, 10, 10])
 
 
 def calendar_first_position():
@@ -142,6 +174,7 @@ CALENDARS = {
     "interleave": calendar_interleaved,
     "oneslot":    calendar_one_slot,
     "firstpos":   calendar_first_position,
+    "twoslot":    calendar_two_slot,
     "random1":    lambda: calendar_random(1),
     "random2":    lambda: calendar_random(2),
     "random3":    lambda: calendar_random(3),
@@ -205,9 +238,16 @@ class Client:
         self.overflow   = 0
         self.late       = 0
         self.underflow  = 0
+        self.lead_range = [None, None]
+        self.learn_from = None
+        self.learn_range = [None, None]
+        self.envelope   = None
 
     def read_cycle(self, index):
         return GROUPS * (index // self.size) + self.groups[index % self.size]
+
+    def lead(self, cycle):
+        return self.read_cycle(self.pointer) - cycle
 
     def first_index(self, cycle, aligned):
         """First slot read at or after cycle, or the first in the lowest static bank when aligned."""
@@ -539,7 +579,15 @@ class CycleModel:
             if config.delete_threshold is not None:
                 delete = config.delete_threshold
             remainder = 0 if config.remainders == "equal" else rng.randrange(66)
-            self.clients[number] = Client(number, slots, insert, delete, remainder, config.seed * 100 + number)
+            client = Client(number, slots, insert, delete, remainder, config.seed * 100 + number)
+            client.lead_insert, client.lead_delete = lead_thresholds(slots, config.lead_min, config.lead_swing)
+            if config.lead_insert is not None:
+                client.lead_insert = config.lead_insert
+            if config.lead_delete is not None:
+                client.lead_delete = config.lead_delete
+            if config.lock_spread:
+                client.lock_count = -random.Random(config.seed * 1000 + number).randrange(config.lock_spread)
+            self.clients[number] = client
 
         # Lanes
         self.row_period = ROW_PERIOD / (1.0 + config.ppm * 1e-6)
@@ -639,13 +687,20 @@ class CycleModel:
             delivered += 1
 
             if not client.running:
+                if config.start_rule == "centred" and client.size <= config.lead_slots:
+                    if not self.centred_start(client, place_cycle):
+                        continue
+                else:
+                    start = config.lead_start
+                    if config.small_start is not None and client.size <= config.lead_slots:
+                        start = config.small_start
+                    client.pointer = client.first_index(place_cycle + start, config.start == "aligned")
                 client.running = True
                 client.filtered = None
-                client.pointer = client.first_index(place_cycle + config.lead_start, config.start == "aligned")
 
             # A client waits for its first filtered sample before it inserts or deletes
             between_frames = client.last in ("I", "T") and client.filtered is not None
-            if insert_free and between_frames and client.filtered < client.insert:
+            if insert_free and between_frames and self.fill_low(client, place_cycle):
                 insert_free = False
                 client.inserted += 1
                 self.item = 8
@@ -654,12 +709,88 @@ class CycleModel:
 
             between_frames = client.last in ("I", "T") and client.filtered is not None
             if kind == "I" and between_frames:
-                if client.filtered > client.delete or (config.backlog_rule and self.backlog_flag):
+                backlog = config.backlog_rule and self.backlog_flag
+                if self.lead_rule(client) and not config.lead_backlog:
+                    backlog = False
+                if self.fill_high(client, place_cycle) or backlog:
                     client.deleted += 1
                     continue
 
             self.place(client, kind, False, issue, place_cycle, blocks)
         return blocks
+
+    def centred_start(self, client, place_cycle):
+        """Track the lead of a client not yet started, and start it centred on its range.
+
+        The pointer runs on without writes for learn_cycles, so the range of the lead
+        over the client's own sawtooth is known before its first block is placed.
+        """
+        config = self.config
+        if client.learn_from is None:
+            client.learn_from = place_cycle
+            client.pointer = client.first_index(place_cycle + config.lead_start, False)
+        lead = client.lead(place_cycle)
+        low, high = client.learn_range
+        client.learn_range = [lead if low is None else min(low, lead), lead if high is None else max(high, lead)]
+        if place_cycle - client.learn_from < config.learn_cycles:
+            client.pointer += 1
+            return False
+
+        # Nearest slot to the lead that centres the range
+        low, high = client.learn_range
+        wanted = lead + config.lead_centre - (low + high) / 2
+        first = client.first_index(place_cycle + config.lead_min, False)
+        index = min(range(first, first + 5 * client.size),
+                    key=lambda index: abs(client.read_cycle(index) - place_cycle - wanted))
+        # The held range moves with the pointer
+        shift = client.read_cycle(index) - place_cycle - lead
+        client.learn_range = [low + shift, high + shift]
+        client.pointer = index
+        return True
+
+    def lead_rule(self, client):
+        return self.config.fill_rule in ("lead", "held") and client.size <= self.config.lead_slots
+
+    def held_range(self, client, place_cycle):
+        """Least and greatest lead of a small client, held and decaying by range_leak a cycle."""
+        lead = client.lead(place_cycle)
+        if client.envelope is None:
+            low, high = client.learn_range if client.learn_range[0] is not None else (lead, lead)
+            client.envelope = [low, high, place_cycle]
+        low, high, last = client.envelope
+        decay = self.config.range_leak * (place_cycle - last)
+        low = min(lead, low + decay)
+        high = max(lead, high - decay)
+        client.envelope = [low, high, place_cycle]
+        return low, high
+
+    def shift_range(self, client, cycles):
+        if client.envelope is not None:
+            client.envelope[0] += cycles
+            client.envelope[1] += cycles
+
+    def step(self, client):
+        return client.read_cycle(client.pointer + 1) - client.read_cycle(client.pointer)
+
+    def fill_low(self, client, place_cycle):
+        if not self.lead_rule(client):
+            return client.filtered < client.insert
+        if self.config.fill_rule == "lead":
+            return client.lead(place_cycle) < client.lead_insert
+        low = self.held_range(client, place_cycle)[0] < self.config.lead_min + self.config.range_margin
+        if low:
+            self.shift_range(client, self.step(client))
+        return low
+
+    def fill_high(self, client, place_cycle):
+        if not self.lead_rule(client):
+            return client.filtered > client.delete
+        if self.config.fill_rule == "lead":
+            return client.lead(place_cycle) > client.lead_delete
+        high = self.held_range(client, place_cycle)[1] > VISITS * GROUPS - self.config.range_margin
+        if high:
+            self.shift_range(client, -self.step(client))
+        return high
 
     def place(self, client, kind, inserted, issue, place_cycle, blocks):
         config = self.config
@@ -674,6 +805,15 @@ class CycleModel:
         if visit > next_visit + VISITS - 1:
             client.overflow += 1
             return
+
+        lead = client.lead(place_cycle)
+        # An inserted idle takes the lead from before its own shift, so it is not held
+        if config.fill_rule == "held" and self.lead_rule(client) and not inserted:
+            self.held_range(client, place_cycle)
+        if client.lead_range[0] is None or lead < client.lead_range[0]:
+            client.lead_range[0] = lead
+        if client.lead_range[1] is None or lead > client.lead_range[1]:
+            client.lead_range[1] = lead
 
         client.pointer += 1
         client.fill += 1
@@ -977,6 +1117,7 @@ class CycleModel:
     def result(self, cycles, measure_start):
         clients = self.clients.values()
         fills = [(c.number, c.size, c.fill_min, c.fill_max, tuple(c.filtered_range)) for c in clients]
+        leads = [(c.number, c.size) + tuple(c.lead_range) for c in clients]
         return {
             "cycles":           cycles,
             "max_wait":         max(self.wait_histogram) if self.wait_histogram else None,
@@ -991,6 +1132,7 @@ class CycleModel:
             "lost_blocks":      sum(c.overflow + c.late for c in clients),
             "max_bank_queue":   self.max_bank_queue,
             "fills":            fills,
+            "leads":            leads,
             "fill_min":         min((c.fill_min for c in clients if c.fill_min is not None), default=None),
             "fill_max":         max((c.fill_max for c in clients if c.fill_max is not None), default=None),
             "underflow":        sum(c.underflow for c in clients) + self.read_before_write,
@@ -1240,6 +1382,108 @@ def scheduler_summary(results):
     return lines + [""] + notes + [""] + by_calendar
 
 
+FILL_RULES = (
+    ("count",      dict()),
+    ("none",       dict(insert_threshold=-1, delete_threshold=1 << 9)),
+    ("lead-18-52", dict(fill_rule="lead", lead_insert=18, lead_delete=52)),
+    ("lead",       dict(fill_rule="lead")),
+    ("low-start",  dict(fill_rule="lead", small_start=16)),
+    ("centred-18", dict(fill_rule="lead", lead_insert=18, lead_delete=52, start_rule="centred", lead_backlog=False)),
+    ("centred",    dict(fill_rule="lead", start_rule="centred", lead_backlog=False)),
+    ("held",       dict(fill_rule="held", start_rule="centred", lead_backlog=False)),
+)
+
+FILL_CALENDARS = ("oneslot", "twoslot")
+ALL_CALENDARS = tuple(CALENDARS) + ("random",)
+
+
+def fill_jobs(rules, calendars, frames, limit, seeds, rate, lock_spread):
+    jobs = []
+    for label, options in FILL_RULES:
+        if label not in rules:
+            continue
+        for name in calendars:
+            for ppm in (rate, -rate):
+                for seed in range(1, seeds + 1):
+                    config = Config(frames=frames, ppm=ppm, pace_limit=limit, seed=seed, order="rtl",
+                                    lock_spread=lock_spread, **options)
+                    jobs.append((label, name, config))
+    return jobs
+
+
+def fill_figures(job):
+    """Losses, inserts, deletes and the lead range of the small clients in one run."""
+    label, name, config = job
+    if name == "random":
+        calendar, ts_map = calendar_random(config.seed)
+    else:
+        calendar, ts_map = CALENDARS[name]()
+    model = CycleModel(calendar, ts_map, config)
+    result = model.run()
+    small = [client for client in model.clients.values() if client.size <= config.lead_slots]
+    leads = [client.lead_range for client in small if client.lead_range[0] is not None]
+    figures = {
+        "underflow":     result["underflow"],
+        "overflow":      result["overflow"],
+        "late":          result["late"],
+        "inserted":      result["inserted"],
+        "deleted":       result["deleted"],
+        "small_changes": sum(client.inserted + client.deleted for client in small),
+        "blocks":        result["blocks_per_cycle"],
+        "lead_low":      min((low for low, _ in leads), default=None),
+        "lead_high":     max((high for _, high in leads), default=None),
+    }
+    return label, name, config.ppm, config.seed, figures
+
+
+FILL_COLUMNS = (
+    ("rule",          "{:<11}"),
+    ("calendar",      "{:<11}"),
+    ("fail",          "{:>6}"),
+    ("under",         "{:>6}"),
+    ("over",          "{:>5}"),
+    ("late",          "{:>5}"),
+    ("insert",        "{:>7}"),
+    ("delete",        "{:>7}"),
+    ("small",         "{:>6}"),
+    ("blocks",        "{:>7}"),
+    ("lead",          "{:>7}"),
+)
+
+
+def fill_summary(results, rules, calendars):
+    """One line per rule and calendar over both rates and all seeds."""
+    lines = [" ".join(form.format(name) for name, form in FILL_COLUMNS)]
+    failures = []
+    for label, _ in FILL_RULES:
+        if label not in rules:
+            continue
+        for calendar in calendars:
+            runs = [(ppm, seed, f) for rule, name, ppm, seed, f in results if rule == label and name == calendar]
+            figures = [f for _, _, f in runs]
+            failed = [(ppm, seed) for ppm, seed, f in runs if f["underflow"] or f["overflow"] or f["late"]]
+            lows = [f["lead_low"] for f in figures if f["lead_low"] is not None]
+            highs = [f["lead_high"] for f in figures if f["lead_high"] is not None]
+            values = (
+                label,
+                calendar,
+                "{}/{}".format(len(failed), len(runs)),
+                sum(f["underflow"] for f in figures),
+                sum(f["overflow"] for f in figures),
+                sum(f["late"] for f in figures),
+                sum(f["inserted"] for f in figures),
+                sum(f["deleted"] for f in figures),
+                sum(f["small_changes"] for f in figures),
+                "{:.4f}".format(min(f["blocks"] for f in figures)),
+                "{}..{}".format(min(lows), max(highs)) if lows else "-",
+            )
+            lines.append(" ".join(form.format(value) for (_, form), value in zip(FILL_COLUMNS, values)))
+            if failed:
+                failures.append("{:<11} {:<11} {}".format(label, calendar, " ".join(
+                    "{:+.0f}/{}".format(ppm, seed) for ppm, seed in failed)))
+    return lines + ([""] + failures if failures else [])
+
+
 def backlog_jobs(frames, limit):
     jobs = []
     for name in ("single80", "blocks8x10"):
@@ -1264,14 +1508,40 @@ def backlog_growth(result):
 
 def main(argv):
     parser = argparse.ArgumentParser(description="Block buffer cycle model")
-    parser.add_argument("report", choices=("table", "banks", "orders", "backlog", "schedulers"))
+    parser.add_argument("report", choices=("table", "banks", "orders", "backlog", "schedulers", "fill"))
     parser.add_argument("--frames", type=int, default=None)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--limit", type=int, default=Config.pace_limit)
     parser.add_argument("--seeds", type=int, default=30)
     parser.add_argument("--pace-pool", action="store_true",
                         help="pace on blocks not yet granted instead of blocks not yet written")
+    parser.add_argument("--rate", type=float, default=20.0, help="ppm offset of the fill report, run at + and -")
+    parser.add_argument("--calendars", default=",".join(FILL_CALENDARS),
+                        help="calendars of the fill report, or all")
+    parser.add_argument("--rules", default=",".join(label for label, _ in FILL_RULES),
+                        help="fill rules of the fill report")
+    parser.add_argument("--lock-spread", type=int, default=0,
+                        help="lock each client after up to this many more blocks, drawn from the seed")
     arguments = parser.parse_args(argv)
+
+    if arguments.report == "fill":
+        frames = arguments.frames or 24
+        calendars = ALL_CALENDARS if arguments.calendars == "all" else tuple(arguments.calendars.split(","))
+        rules = tuple(arguments.rules.split(","))
+        unknown = [name for name in calendars if name not in ALL_CALENDARS]
+        unknown += [rule for rule in rules if rule not in dict(FILL_RULES)]
+        if unknown:
+            parser.error("unknown calendar or rule: " + ", ".join(unknown))
+        jobs = fill_jobs(rules, calendars, frames, arguments.limit, arguments.seeds, arguments.rate,
+                         arguments.lock_spread)
+        with multiprocessing.Pool(arguments.threads) as pool:
+            results = pool.map(fill_figures, jobs, chunksize=2)
+        print("frames {}  cycles {}  pacing limit {}  rate +/-{:g} ppm  seeds {}  lock spread {}".format(
+            frames, int(frames * FRAME_CYCLES), arguments.limit, arguments.rate, arguments.seeds,
+            arguments.lock_spread))
+        for line in fill_summary(results, rules, calendars):
+            print(line)
+        return 0
 
     if arguments.report == "schedulers":
         frames = arguments.frames or 40
