@@ -1706,6 +1706,772 @@ and 4,871 of its blocks pass the bound. The offers2 form keeps the full rate wit
 queues then hold blocks up to 9 cycles past the bound. Under either count the turn form has the
 fewest blocks over the bound, and no form without a chain over the banks comes near it.
 
+11.6 Fill rule for small clients
+--------------------------------
+
+A client of one or two slots is held by its lead, and larger clients keep the count rule of section
+4.4 (in the model, insert below n and delete above 3n blocks). The lead is the time in cycles from
+the placement of a client's next block to the read of the slot that the block takes. In the model it
+must stay between LEAD_MIN (8 cycles) and 64 cycles, the four visits that a slot holds. Below that
+the block is late and its slot underflows, and above it the block is discarded as an overflow.
+
+Without inserts and deletes the lead of a one-slot client follows a sawtooth. A chunk of its TS
+arrives about every 15.3 cycles and every block adds a visit of 16 cycles, so the lead rises by
+0.7 cycles for each chunk that completes a block and falls by 15.3 cycles for each chunk that
+completes none. One chunk in 33 completes no block because of the 64/66 packing, and the one or two
+GMP stuff chunks of each frame fall in between. Over a run of 24 frames the lead of the one-slot client
+spans 33 to 36 cycles, and a 3,000-cycle stretch alone spans up to 36. A two-slot client spans 25
+to 27 cycles with its slots eight groups apart and up to 35 cycles with both slots in one group. An
+insert or delete moves the whole sawtooth by one slot spacing (16 cycles for one slot) and is allowed
+only between frames, which may be 190 blocks, or 3,000 cycles of a one-slot client, apart. A one-slot
+client thus has 56 - 36 - 16 = 4 cycles to spare in its range of 56 cycles.
+
+The remaining losses of a one-slot client under a rule that compares its present lead come from the
+start. The first block is placed LEAD_START or up to one visit more ahead of its read, whatever the
+phase of the sawtooth. The one-slot client of ``oneslot`` starts in the same cycle at every seed of a rate, with
+a lead of 33 or 34 cycles, and at the seeds whose gearbox phase puts that start at a low point of
+the sawtooth its lead climbs to 65 to 67 cycles within 2,500 cycles. Unless a frame gap falls while
+the lead lies between the delete threshold and 64, a block is then discarded. The deskew backlog stays at
+2 rows or less in these runs and the backlog flag is never set (the runs without fill inserts and
+deletes delete no idle), so the backlog plays no part. Neither holding the start until the backlog
+has drained nor gating the backlog deletion on the lead can remove these losses. A delete inside a
+long frame is not possible, because the blocks between a start and a terminate are the packet's data,
+and only the idles between frames may be removed.
+
+The rule chosen (``held``) has three parts.
+
+1. A client of one or two slots does not start on its first locked block. For 1,500 cycles its
+   pointer advances for each arriving block as if the block had been placed, without a write, and
+   the least and greatest lead are recorded. The next block is placed in the slot that brings the
+   middle of the recorded range nearest to 36 cycles, the middle of 8 to 64, and the client runs
+   from there. Its slots carry error blocks for those 1,500 cycles longer.
+2. The least and greatest lead are held from then on. A block whose lead lies outside the held
+   values replaces them, and the held values move toward each other by one cycle every 1,024
+   cycles, so they follow the slow drift of a ppm offset. Between frames, an idle is inserted when
+   the held least lead is below LEAD_MIN + 2, and an arriving idle is deleted when the held greatest
+   lead is above 64 - 2. Either moves the held values by the slot spacing. With a span of at most
+   36 cycles and a spacing of at most 16, a delete leaves the least lead at 63 - 36 - 16 = 11 or
+   more and an insert leaves the greatest at 9 + 36 + 16 = 61 or less, so neither causes a loss or
+   calls for the opposite action.
+3. A client of one or two slots does not delete on the deskew backlog flag. Such a delete moves its
+   lead by a whole visit and relieves the write pool by one block only, as the delete of a larger
+   client does. A calendar of small clients alone uses at most 16 slots and does not hold rows.
+
+The thresholds of the chosen rule depend on the client's size only through its slot spacing, which
+the held values take from the pointer. Software sets them for a client of n slots as listed below.
+The rule needs the span of the sawtooth plus the largest slot spacing plus both margins to fit in
+the range, which holds for n of 1 and 2 and leaves clients of three or more slots on the count rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Slots n
+     - Insert below (held least lead)
+     - Delete above (held greatest lead)
+     - Room used of 56 cycles
+   * - 1
+     - LEAD_MIN + 2 = 10
+     - 64 - 2 = 62
+     - 36 span + 16 spacing + 2 x 2 margin = 56
+   * - 2
+     - LEAD_MIN + 2 = 10
+     - 64 - 2 = 62
+     - at most 35 span + 16 spacing + 2 x 2 margin = 55
+   * - 3 or more
+     - count rule, n blocks
+     - count rule, 3n blocks
+     -
+
+The other rules that were run are listed below with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rule
+     - Insert and delete of clients of one or two slots
+   * - count
+     - The count rule for every client, as in section 4.4.
+   * - none
+     - No insert or delete by fill for any client, to show the sawtooth alone. Backlog deletes stay.
+   * - lead-18-52
+     - Insert below a present lead of 18 cycles and delete above 52, the best pair of an earlier
+       search over thresholds.
+   * - lead
+     - Insert below a present lead of 64 - g - 36 and delete above LEAD_MIN + g + 36, with g the
+       widest spacing in cycles between consecutive reads of the client (12 and 60 for one slot,
+       20 and 52 for the two-slot client of ``twoslot``). No insert or delete can then push the
+       sawtooth out of range, but the start is as before.
+   * - low-start
+     - As ``lead``, with the first block of a small client 16 cycles instead of LEAD_START ahead, to
+       leave room for the climb after a start at a low point.
+   * - centred-18
+     - The centred start of part 1 with the thresholds of ``lead-18-52``, and no backlog delete.
+   * - centred
+     - The centred start of part 1 with the thresholds of ``lead``, and no backlog delete.
+   * - held
+     - The chosen rule.
+
+The figures below come from ``python3 model/cycle_model.py fill --seeds 30 --threads 3``. Each rule
+ran the ``oneslot`` calendar and ``twoslot`` (sizes 2, 13, 13, 12, 10, 10, 10 and 10, shuffled as
+``oneslot``) at +20 and -20 ppm with seeds 1 to 30, 60 runs of 24 frames (34,877 cycles) for each
+calendar, with the banks choosing in turn and writing in the grant cycle and a pacing limit of 55.
+A run fails when any block is late, underflows or is discarded. The inserts and deletes count all
+clients, the small-client column counts those of the client of one or two slots, and the lead range
+is that of the small client over all its placed blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 11 8 8 7 6 8 8 8 9 8
+
+   * - Rule
+     - Calendar
+     - Failed runs
+     - Underflows
+     - Overflows
+     - Late
+     - Inserts
+     - Deletes
+     - Small-client inserts and deletes
+     - Least blocks per cycle
+     - Lead (cycles)
+   * - ``count``
+     - ``oneslot``
+     - 19 of 60
+     - 48
+     - 7
+     - 24
+     - 74
+     - 79
+     - 79
+     - 4.9998
+     - 8 to 64
+   * - ``count``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 78
+     - 0
+     - 2
+     - 5.0000
+     - 13 to 48
+   * - ``none``
+     - ``oneslot``
+     - 9 of 60
+     - 0
+     - 9
+     - 0
+     - 0
+     - 0
+     - 0
+     - 5.0000
+     - 14 to 64
+   * - ``none``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 5.0000
+     - 13 to 46
+   * - ``lead-18-52``
+     - ``oneslot``
+     - 3 of 60
+     - 0
+     - 3
+     - 0
+     - 106
+     - 49
+     - 81
+     - 4.9999
+     - 8 to 64
+   * - ``lead-18-52``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 104
+     - 0
+     - 28
+     - 5.0000
+     - 13 to 50
+   * - ``lead``
+     - ``oneslot``
+     - 9 of 60
+     - 0
+     - 9
+     - 0
+     - 74
+     - 3
+     - 3
+     - 5.0000
+     - 9 to 64
+   * - ``lead``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 117
+     - 0
+     - 41
+     - 5.0000
+     - 14 to 51
+   * - ``low-start``
+     - ``oneslot``
+     - 26 of 60
+     - 52
+     - 25
+     - 26
+     - 87
+     - 2
+     - 15
+     - 4.9999
+     - 8 to 64
+   * - ``low-start``
+     - ``twoslot``
+     - 48 of 60
+     - 192
+     - 0
+     - 48
+     - 104
+     - 42
+     - 70
+     - 5.0000
+     - 8 to 62
+   * - ``centred-18``
+     - ``oneslot``
+     - 1 of 60
+     - 2
+     - 1
+     - 1
+     - 106
+     - 43
+     - 75
+     - 4.9999
+     - 8 to 64
+   * - ``centred-18``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 76
+     - 0
+     - 0
+     - 5.0000
+     - 21 to 54
+   * - ``centred``
+     - ``oneslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 74
+     - 3
+     - 3
+     - 5.0000
+     - 10 to 63
+   * - ``centred``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 76
+     - 0
+     - 0
+     - 5.0000
+     - 21 to 54
+   * - ``held``
+     - ``oneslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 74
+     - 1
+     - 1
+     - 5.0000
+     - 13 to 63
+   * - ``held``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 76
+     - 0
+     - 0
+     - 5.0000
+     - 21 to 54
+   * - ``none``
+     - ``oneslot``
+     - +20 of 9
+     - +20/11
+     - +20/12
+     - +20/17
+     - +20/27
+     - -20/9
+     - -20/11
+     - -20/12
+     - -20/27
+   * - ``lead``
+     - ``oneslot``
+     - +20 of 9
+     - +20/11
+     - +20/12
+     - +20/17
+     - +20/27
+     - -20/9
+     - -20/11
+     - -20/12
+     - -20/27
+
+A rule may pass these runs by the chance that every seed starts the small client in the same cycle.
+With ``--lock-spread 96`` every client locks after up to 96 more blocks, drawn from the seed, so the
+start falls at a different point of the stuff pattern in every run. The figures are listed below.
+The centred start delays a small client by 1,500 cycles, and where it then starts after the third
+frame its empty slots lower the least rate to 4.9977 blocks per cycle. No block is lost there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 11 8 8 7 6 8 8 8 9 8
+
+   * - Rule
+     - Calendar
+     - Failed runs
+     - Underflows
+     - Overflows
+     - Late
+     - Inserts
+     - Deletes
+     - Small-client inserts and deletes
+     - Least blocks per cycle
+     - Lead (cycles)
+   * - ``count``
+     - ``oneslot``
+     - 21 of 60
+     - 50
+     - 11
+     - 25
+     - 74
+     - 82
+     - 82
+     - 4.9998
+     - 8 to 64
+   * - ``count``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 72
+     - 21
+     - 21
+     - 5.0000
+     - 13 to 56
+   * - ``lead-18-52``
+     - ``oneslot``
+     - 8 of 60
+     - 2
+     - 8
+     - 1
+     - 107
+     - 53
+     - 86
+     - 4.9999
+     - 8 to 64
+   * - ``lead-18-52``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 74
+     - 7
+     - 9
+     - 5.0000
+     - 14 to 57
+   * - ``lead``
+     - ``oneslot``
+     - 18 of 60
+     - 0
+     - 18
+     - 0
+     - 74
+     - 2
+     - 2
+     - 5.0000
+     - 10 to 64
+   * - ``lead``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 78
+     - 7
+     - 13
+     - 5.0000
+     - 14 to 57
+   * - ``low-start``
+     - ``oneslot``
+     - 21 of 60
+     - 48
+     - 23
+     - 21
+     - 84
+     - 2
+     - 12
+     - 4.9999
+     - 8 to 64
+   * - ``low-start``
+     - ``twoslot``
+     - 10 of 60
+     - 40
+     - 0
+     - 10
+     - 153
+     - 10
+     - 91
+     - 5.0000
+     - 8 to 62
+   * - ``centred-18``
+     - ``oneslot``
+     - 2 of 60
+     - 4
+     - 1
+     - 2
+     - 105
+     - 38
+     - 69
+     - 4.9976
+     - 8 to 64
+   * - ``centred-18``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 72
+     - 3
+     - 3
+     - 5.0000
+     - 21 to 54
+   * - ``centred``
+     - ``oneslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 74
+     - 2
+     - 2
+     - 4.9977
+     - 10 to 62
+   * - ``centred``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 72
+     - 3
+     - 3
+     - 5.0000
+     - 21 to 54
+   * - ``held``
+     - ``oneslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 74
+     - 0
+     - 0
+     - 4.9977
+     - 12 to 62
+   * - ``held``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 72
+     - 0
+     - 0
+     - 5.0000
+     - 21 to 55
+
+The first 24 frames hold only 0.7 cycles of drift at 20 ppm, so they do not test how a rule follows
+the rate. Outside the report, the sweep was repeated over 600 frames (871,944 cycles), seeds 1 to
+6, both rates and both calendars. ``held`` lost no block in its 24 runs, with leads of 9 to 63
+cycles (one slot) and 8 to 59 cycles (two slots), and ``centred`` lost a block in one run of the
+one-slot client. There the sawtooth had drifted to 30 to 64 cycles over about 140,000 cycles
+without any frame gap finding the present lead above 60, and the next rise discarded a block. The
+held greatest lead keeps that rise visible until the next frame gap. At a tenfold offset of +200
+and -200 ppm over 100 frames and seeds 1 to 10, ``held`` lost blocks in 5 of 20 one-slot runs and 4
+of 20 two-slot runs, all at -200 ppm, against 16 and 2 for ``centred`` and 18 and 15 for ``count``.
+Those losses were not traced.
+
+The chosen rule was also run on every calendar of the model with
+``python3 model/cycle_model.py fill --seeds 30 --threads 3 --calendars all --rules count,held``, which
+adds a random calendar drawn from each seed. The figures are listed below. On the calendars without
+a client of one or two slots, ``held`` gives exactly the figures of ``count``. Both fail 48 of 60 runs
+of ``blocks8x10`` with the same underflows and late blocks, which are losses of its 10-slot
+clients that the fill rule leaves unchanged. Some calendars drawn from the seeds hold small clients, and there ``held``
+fails 2 of 60 runs against 16 for ``count``. Both are seed 25 at the two rates, a calendar of six one-slot clients
+and one two-slot client at light load, where one one-slot client inserted and deleted five times
+each in alternation before it lost blocks. That points to a span above 36 cycles for that client,
+and it was not traced further.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 11 8 8 7 6 8 8 8 9 8
+
+   * - Rule
+     - Calendar
+     - Failed runs
+     - Underflows
+     - Overflows
+     - Late
+     - Inserts
+     - Deletes
+     - Small-client inserts and deletes
+     - Least blocks per cycle
+     - Lead (cycles)
+   * - ``count``
+     - ``single80``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 50
+     - 0
+     - 0
+     - 5.0000
+     - -
+   * - ``count``
+     - ``blocks8x10``
+     - 48 of 60
+     - 594
+     - 0
+     - 54
+     - 510
+     - 189
+     - 0
+     - 4.9990
+     - -
+   * - ``count``
+     - ``interleave``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 94
+     - 0
+     - 0
+     - 5.0000
+     - -
+   * - ``count``
+     - ``oneslot``
+     - 19 of 60
+     - 48
+     - 7
+     - 24
+     - 74
+     - 79
+     - 79
+     - 4.9998
+     - 8 to 64
+   * - ``count``
+     - ``firstpos``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 46
+     - 0
+     - 0
+     - 5.0000
+     - -
+   * - ``count``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 78
+     - 0
+     - 2
+     - 5.0000
+     - 13 to 48
+   * - ``count``
+     - ``random1``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 52
+     - 0
+     - 0
+     - 4.6875
+     - -
+   * - ``count``
+     - ``random2``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 14
+     - 0
+     - 0
+     - 0.7500
+     - -
+   * - ``count``
+     - ``random3``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 78
+     - 0
+     - 0
+     - 4.9375
+     - -
+   * - ``count``
+     - ``random``
+     - 16 of 60
+     - 34
+     - 15
+     - 15
+     - 37
+     - 55
+     - 55
+     - 0.3124
+     - 8 to 64
+   * - ``held``
+     - ``single80``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 50
+     - 0
+     - 0
+     - 5.0000
+     - -
+   * - ``held``
+     - ``blocks8x10``
+     - 48 of 60
+     - 594
+     - 0
+     - 54
+     - 510
+     - 189
+     - 0
+     - 4.9990
+     - -
+   * - ``held``
+     - ``interleave``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 94
+     - 0
+     - 0
+     - 5.0000
+     - -
+   * - ``held``
+     - ``oneslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 74
+     - 1
+     - 1
+     - 5.0000
+     - 13 to 63
+   * - ``held``
+     - ``firstpos``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 46
+     - 0
+     - 0
+     - 5.0000
+     - -
+   * - ``held``
+     - ``twoslot``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 76
+     - 0
+     - 0
+     - 5.0000
+     - 21 to 54
+   * - ``held``
+     - ``random1``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 52
+     - 0
+     - 0
+     - 4.6875
+     - -
+   * - ``held``
+     - ``random2``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 14
+     - 0
+     - 0
+     - 0.7500
+     - -
+   * - ``held``
+     - ``random3``
+     - 0 of 60
+     - 0
+     - 0
+     - 0
+     - 78
+     - 0
+     - 0
+     - 4.9375
+     - -
+   * - ``held``
+     - ``random``
+     - 2 of 60
+     - 4
+     - 6
+     - 2
+     - 51
+     - 14
+     - 28
+     - 0.3125
+     - 9 to 64
+
+The rule is a model result only. The RTL keeps the count rule with the fill thresholds of section
+4.4, and the lead window of the RTL (LEAD_MIN of 6 cycles and four visits) has not been run with it.
+
 
 12 Measured results
 ===================
