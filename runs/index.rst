@@ -214,6 +214,16 @@ gives another.
      - not routed
      - not run
      - 38,258 with partitions (top, R19)
+   * - R22
+     - dmp_top units
+     - synthesis of six units alone
+     - TS demux +309.2, slot lists +333.7, deskew control +307.3, block extractor +257.8, place
+       window +329.8; rate adapter -613.8 (write pool)
+     - rate adapter only
+     - not run
+     - not routed
+     - not run
+     - not run
 
 The records are:
 
@@ -237,3 +247,4 @@ The records are:
 - R19 dmp_top against the routed partition's views, to global route (trial)
 - R20 dmp_top detailed route, GDS and sign-off against R17's views (trial)
 - R21 top core units timed alone, and the top before placement
+- R22 top core units rebuilt and timed alone
