@@ -34,6 +34,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_GDS  =
 
+# The corner lists of the top name the partition's views, which a unit does
+# not use and which a checkout without a built partition does not have
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
 # The scan swap joins every flop to the top's scan_en port, which no unit
 # has. Units are timed before the swap, as the top's synthesis netlist is.
 export POST_SYNTH_TCL  =
