@@ -302,8 +302,10 @@ still predicted. The figures are in the specification, sections 11 and 12.
      - high
      - The free set is kept per read row so that the update is a decode, and the scheme is chosen
        only after one scheduling round and its update are timed alone.
-     - Not yet covered. The unit timing gate (run R21) times the present pool at -637.4 ps. No
-       round of another form has been synthesized.
+     - The unit timing gate (run R21) times the present pool at -637.4 ps. One round of K read
+       rows in turn, sketched and timed alone, misses by 493 ps with K = 1, 981 ps with K = 4 and
+       1,389 ps with K = 6 (specification, section 3.7). No other form's round has been
+       synthesized.
    * - S4
      - With flop-driven bank data pins the 45-way payload select (390 ps) either joins the
        scheduling round (about 0.94 ns) or takes a cycle that the 12-cycle table does not have.

@@ -593,7 +593,17 @@ least 4.99 blocks a cycle on every calendar of the model, at +20 and -20 ppm and
 of its rounds and the update meeting the loop rule when synthesized alone. No form has met this
 yet (design review, T3 and T4). With the registered write select, LEAD_MIN becomes 7 cycles
 counted from E6, and the write pool needs six payload sets instead of five, or its payloads
-written one cycle after E6 (design review, T1 and T2). The units' state is listed below, from run R21 and the changes
+written one cycle after E6 (design review, T1 and T2).
+
+One round of the closest shorter form of section 11.5, K read rows choosing in turn, was written as
+a sketch outside the design (a 24-entry pool with the ranked row list registered a cycle earlier and
+corrected by the previous grants, the chain, the parallel offers of the other rows, the decode to
+entries and the registered write select, but without the forming of the ranked list), checked
+against a reference of the same round in 20,000-cycle random runs, and timed alone by the gate. Its
+loop misses by 981 ps with K = 4, by 1,389 ps with K = 6 and by 493 ps with K = 1. Each step of the
+chain costs 160 to 200 ps (a choice of the first free banks in order, which waits for the banks
+taken so far), and the rest of the round is about 30 levels. No round of this family meets the loop
+rule in one cycle. The units' state is listed below, from run R21 and the changes
 since.
 
 .. list-table::
