@@ -13,7 +13,7 @@ include scripts/sim_checks.mk
 include scripts/timing_checks.mk
 include scripts/unit_timing.mk
 
-.PHONY: all ci model-test cycle-model bench-lane bench-top mutants-lane mutants-top
+.PHONY: all ci model-test cycle-model bench-lane bench-top bench-seeds-top mutants-lane mutants-top
 .PHONY: early-lane early-top signoff-lane signoff-top signoff clean-signoff
 
 all: ci
@@ -37,6 +37,12 @@ bench-lane:
 
 bench-top:
 	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_top
+
+# Every top bench run at seeds 1 to 30, outside CI
+bench-seeds-top:
+	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_seeds_top
+	$(PYTHON) scripts/bench_seeds.py --bench build/signoff/bench_seeds_top/bench \
+	  --work build/bench_seeds/dmp_top --seeds 30 --jobs $(JOBS)
 
 mutants-lane:
 	$(SIGNOFF) run signoff/dmp_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants_lane

@@ -574,7 +574,8 @@ the deskew RAM read address, as in section 3.5.
 The block extractor no longer packs the delivered blocks from slot 0. The rate adapter works on
 the blocks in their arrival positions, whose order is stream order, and the write pool keeps one
 payload place for each arrival position already (section 4.2). Placement therefore ends one cycle
-earlier than in section 3.5, and that cycle is spent on the registered write select. The bank
+earlier than with the packing. The present RTL has made that change and uses the cycle as a fifth
+cycle of pool wait (section 3.5). In the rebuilt core it is spent on the registered write select. The bank
 address, enable and position pins are driven from flops, and the data pins through the payload
 select alone, whose select is registered. Run R8 timed that select at +213 ps without wires.
 
@@ -603,8 +604,9 @@ against a reference of the same round in 20,000-cycle random runs, and timed alo
 loop misses by 981 ps with K = 4, by 1,389 ps with K = 6 and by 493 ps with K = 1. Each step of the
 chain costs 160 to 200 ps (a choice of the first free banks in order, which waits for the banks
 taken so far), and the rest of the round is about 30 levels. No round of this family meets the loop
-rule in one cycle. The units' state is listed below, from run R21 and the changes
-since.
+rule in one cycle.
+
+The units' state is listed below, from runs R21 and R22.
 
 .. list-table::
    :header-rows: 1
@@ -624,21 +626,21 @@ since.
      - +399.7
      - Passes.
    * - core_block_extractor
-     - +244.2
-     - Misses on its output packing, which the rebuilt pipeline removes.
+     - +257.8
+     - Passes since it no longer packs and its row counts are adder trees (R21: +244.2).
    * - core_rate_adapter
-     - -614.9
-     - The write pool's matching (-637.4 alone). The placement decisions miss by 405 ps and the
-       slot lookup into the pool by about 440 to 550 ps.
+     - -613.8
+     - The write pool's matching (-637.4 alone). Outside it, the placement decisions miss by 63 ps,
+       the fill loop by 213 ps and the slot lookup into the pool by 490 to 570 ps (run R22).
    * - back_slot_lists
-     - +327.6
+     - +333.7
      - Passes since the calendars are read through one-hot group and position copies formed a
        cycle ahead (R21: +210.8).
    * - back_place_window
-     - +284.5
-     - Passes alone. Inside the rate adapter its start and restart inputs miss by 314 ps.
+     - +329.8
+     - Passes alone. Inside the rate adapter its inputs miss by 54 ps (R21: 314 ps).
    * - core_deskew_control
-     - +314.8
+     - +307.3
      - Passes since the pacing correction and the lowest held prediction are formed a cycle
        ahead from registers and the rows are staged in two issue slots (R21: -464.4, section 4.5).
    * - core_block_buffer
