@@ -28,7 +28,9 @@ def with_seed(command, seed):
 
 
 def judge(log_text, returncode):
-    lines = [line for line in log_text.splitlines() if line.strip()]
+    # The sign-off's probe lines and Verilator's closing report follow the bench's own last line
+    lines = [line for line in log_text.splitlines()
+             if line.strip() and not line.startswith("SIGNOFF ") and not line.startswith("- ")]
     if returncode != 0:
         return f"exit {returncode}"
     for word in FAILURE_WORDS:

@@ -37,8 +37,8 @@ banks.*
 Figures below come from run R17 (the partition rebuilt and signed off from a clean folder, sources
 of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of commit c7a9ad8,
 flow of commit e2a21b7 with the one router pass that commit c545412 sets, sign-off from commit
-c9b4401 with the pending list of this commit), run R21 and the rebuilt units' gate runs (core
-units synthesized and timed alone, commits fee525e, 5c923ae, 57f93ae and 6cc67d4), runs
+c9b4401 with the pending list of this commit), runs R21 and R22 (core units synthesized and
+timed alone, at commits fee525e and 78e249f), runs
 R5 and R19 where a row names them, and the CI rehearsal of commit ad29102 (`.ci/run` passed in
 29.7 minutes with an empty HOME).
 
@@ -65,7 +65,7 @@ The requirements' targets are listed below against what has been measured.
 | Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%) with its second bench, 28 of 30 without, 20 of 20 (commits 58c3a6a, 7ef884d) | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes) | runs R19, R20 |
-| Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +244.2, rate adapter -614.9 (write pool -637.4), slot lists +327.6, place window +284.5, deskew control +314.8, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | run R21 and the rebuilt units |
+| Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -613.8 (write pool -637.4), slot lists +333.7, place window +329.8, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22 |
 
 ## What is closed and what is open
 
@@ -84,9 +84,10 @@ and netlist behind the registers that synthesis replaces.
 Open, each listed in `signoff/pending` where the sign-off command checks it:
 
 - The top's core_clk timing. Timed alone without wires, the write pool misses by 637 ps (run
-  R21); its five banks choose in turn within one cycle. The placement stages miss by 310 to
-  550 ps, and the block extractor by 6 ps. Routed and extracted, the trial of run R20 misses by
-  3,229 ps at SS. The cycle model finds no write scheduler with a short round that keeps the
+  R21); its five banks choose in turn within one cycle. Outside the pool the rate adapter's slot
+  lookup misses by 490 to 570 ps, its fill loop by 213 ps and its placement decisions by 63 ps
+  (run R22). Routed and extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
+  read-row form, sketched and timed alone, misses by 493 to 1,389 ps. The cycle model finds no write scheduler with a short round that keeps the
   12-cycle bound at full load, and the banks in turn do not keep it over 30 seeds either
   (specification 11.4, design review T3 and T4). The review of the changed specification also
   found that a registered write select needs LEAD_MIN of 7 and six payload sets (T1, T2).
