@@ -3327,6 +3327,44 @@ order of the pool's matching, which the smaller write paths of section 12.2 were
 The placement stage is about 62 generic gate levels deep, so it will not close at 0.8 ns as
 written.
 
+Every top bench run was run at seeds 1 to 30 with ``make bench-seeds-top`` (the sign-off bench's own
+run commands with ``+seed=N``), on commit 1c36080 (the rebuilt pacing with the former placement and a
+pool wait of four) and on commit 56cd7c6 (the placement a cycle earlier and a pool wait of five).
+The passing seeds of each run are listed below. Every failure is a small client whose slot is read
+empty ("error block while running", then blocks lost), except line_errors seed 17 on the first
+commit, whose bench exited with an error. The runs not listed pass at every seed on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Run
+     - Commit 1c36080
+     - Commit 56cd7c6
+   * - ppm_minus
+     - 15 of 30
+     - 8 of 30
+   * - ppm_plus
+     - 17 of 30
+     - 14 of 30
+   * - worst_calendar
+     - 26 of 30 (14, 19, 21, 29 fail)
+     - 26 of 30 (11, 14, 19, 21 fail)
+   * - workload
+     - 29 of 30 (29 fails)
+     - 29 of 30 (11 fails, a three-slot client)
+   * - line_errors
+     - 29 of 30 (17 fails)
+     - 30 of 30
+   * - reset_lane
+     - 29 of 30 (20 fails)
+     - 30 of 30
+
+The clients that fail have one to three slots, whose lead the count rule of section 4.4 does not
+hold inside the window that four visits give (section 11.6). With LEAD_MIN raised to 7 by the
+fifth cycle of pool wait, that window is one cycle shorter, and ppm_minus fails at seven more
+seeds. The held-lead rule of section 11.6 is a model result and is not in the RTL.
+
 12.4 Sign-off state
 -------------------
 

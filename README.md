@@ -58,8 +58,8 @@ The requirements' targets are listed below against what has been measured.
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the top | runs R17, R20, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
 | No block lost at +/-20 ppm with 100 ns skew | 0 lost | none lost at +20 ppm and at -20 ppm (default seed; see open items) | bench ppm_plus, ppm_minus |
-| Blocks per core cycle | 4.99 | 4.9994, no block lost | bench workload |
-| Deskew read to bank write | 12 cycles | 12 or less for every block in every run (longest pool wait 4 cycles) | bench, RTL assertion |
+| Blocks per core cycle | 4.99 | 4.9993, no block lost (default seed) | bench workload |
+| Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R20 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0%; dmp_top 99.3% and 98.6% (benches of commit 58c3a6a) | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%) with its second bench, 28 of 30 without, 20 of 20 (commits 58c3a6a, 7ef884d) | sign-off |
@@ -117,11 +117,13 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   That is a limit of the command for this design, listed as a `tool:` row in `signoff/pending`;
   the project's lockstep check (`make retimed-check-top`) stands in and passes on R18's netlist
   (68,876 cycles, 37 inserted idles written, 622 stuffed rows).
-- ppm_plus and ppm_minus pass at the default seed but fail at about half of seeds 1 to 30 (17 and
-  13 of 30 pass), on one- and two-slot clients placed beyond their four visits or too late. The
-  lead of a one-slot client wanders over nearly the whole range that four visits give, so its fill
-  rule needs a change; three changes were tried and not kept (specification, section 12.3).
-  cal_switch passes at all 30 seeds since the pacing correction of commit 5780404.
+- Every top bench run passes at its default seed, but not at every seed from 1 to 30
+  (`make bench-seeds-top`, specification 12.3): ppm_minus passes at 8, ppm_plus at 14,
+  worst_calendar at 26 and workload at 29, all on clients of one to three slots whose slot is read
+  empty. The count-based fill rule does not hold a small client's lead inside the window of four
+  visits, and the fifth cycle of pool wait shortened that window by one cycle (ppm_minus passed at
+  15 seeds before it). The cycle model holds one- and two-slot clients with a held-lead rule
+  (specification 11.6), which is not in the RTL.
 - Flat timing of the partition passes in both modes at both corners (`make flat-timing-lane`).
   OpenSTA drops the only rising clock arc of the ASAP7 clock gate when its test enable is held at
   1, so the loader times the elastic buffer's entry gates with that pin at 0 in shift, as in func.
