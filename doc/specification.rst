@@ -3360,6 +3360,13 @@ commit, whose bench exited with an error. The runs not listed pass at every seed
      - 29 of 30 (20 fails)
      - 30 of 30
 
+The rebuilt core draws new mutants. In the CI rehearsal of commit 519a722 the top's own bench
+catches 28 of 30 mutants (93.3%) and 18 of 20 control mutants (90%). The survivors are bit 1 of
+the inserted idle's client (no run flushes a client while its inserted idle waits in the pool),
+the deskew pacing's idle-room request stuck at 0, bit 3 of a client's lock age (no run catches a
+client starting early after its lock) and the elastic-buffer read pointer mutant, which the second
+top bench catches. The first three need better tests.
+
 The clients that fail have one to three slots, whose lead the count rule of section 4.4 does not
 hold inside the window that four visits give (section 11.6). With LEAD_MIN raised to 7 by the
 fifth cycle of pool wait, that window is one cycle shorter, and ppm_minus fails at seven more
