@@ -1059,9 +1059,10 @@ along the inner edges, that area is Q^2 - 1,978 + 12Q um2, so the top's cell are
 
     Q^2 + 12 Q - 1,978 >= A / 0.6
 
-and Q is the larger of this and the partitions' 139.32 um, rounded up to four rows. For the present
-RTL, whose own logic is about 23,300 um2 at synthesis (section 12.2), the top's Q is 196.1 um,
-rounded to 196.56 um, so S = 393.12 um and the die (3 Q^2) is 115,910 um2. The partitions' Q of
+and Q is the larger of this and the partitions' 139.32 um, rounded up to four rows. For the RTL of
+run R22, whose own logic is about 23,180 um2 at synthesis (39,624 um2 less the partitions' 15,300
+and the banks' 1,147), the top's Q is 195.6 um, rounded to 196.56 um, so S = 393.12 um and the
+die (3 Q^2) is 115,910 um2. The partitions' Q of
 139.32 um holds a top of at most 0.6 x (139.32^2 + 12 x 139.32 - 1,978) = 11,460 um2 of cells,
 about half of the present logic. The die area goal joins the limits from the first synthesis of the
 rebuilt top, by this rule.

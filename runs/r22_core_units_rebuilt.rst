@@ -142,10 +142,20 @@ equivalent. Two new survivors are in the rate adapter: bit 1 of ``insert_client`
 a client while its inserted idle waits in the pool) and bit 3 of ``lock_age`` (no run catches a
 client starting early after its lock).
 
-4 Not run
+4 Whole top
+===========
+
+The top of commit 0acff45 was synthesized by the flow into a folder of its own (ORFS ``synth`` with
+``flow/dmp_top/config.mk``, 4 threads, 6 minutes), and timed with ``make top-timing-prewire
+TOP_PREWIRE_NETLIST=build/dmp_top_s12/results/asap7/dmp_top/base/1_2_yosys.v``. It has 206,366 cells
+with the eight partitions and five banks, 20,655 flops and 39,624 um2, of which about 23,180 um2 is
+the top's own logic. Before placement core_clk misses by 600.9 ps (run R21: 781.8 ps), on the
+write pool's grant to bank 4's write data, and hclk has +624.6 ps. The lane clocks show -89.3 ps,
+as in run R21, on ``lane_rxdata`` into the partition model's pins with ideal clocks.
+
+5 Not run
 =========
 
-The top was not synthesized again, so ``make top-timing-prewire`` has no figure for this RTL.
 Hold, gate-level simulation, the lockstep check of the synthesized top and the bench at seeds
 other than the sign-off's were not run. The cycle model still has the front latency of 6 of the
 former pipeline.
