@@ -218,12 +218,12 @@ gives another.
      - dmp_top units
      - synthesis of six units alone
      - TS demux +309.2, slot lists +333.7, deskew control +307.3, block extractor +257.8, place
-       window +329.8; rate adapter -613.8 (write pool)
-     - rate adapter only
+       window +329.8; rate adapter -613.8 (write pool); top core_clk -600.9 before placement
+     - rate adapter only; top -596.1 (all clocks)
      - not run
      - not routed
      - not run
-     - not run
+     - 39,624 with partitions (top)
 
 The records are:
 

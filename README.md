@@ -64,7 +64,7 @@ The requirements' targets are listed below against what has been measured.
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0%; dmp_top 99.3% and 98.6% (benches of commit 58c3a6a) | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 28 of 30 (93.3%) and 18 of 20 (90%) by its own bench (CI rehearsal of commit 519a722) | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
-| Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes) | runs R19, R20 |
+| Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes); 206,366 and 20,655 flops with the rebuilt units (R22) | runs R19, R20, R22 |
 | Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -613.8 (write pool -637.4), slot lists +333.7, place window +329.8, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22 |
 
 ## What is closed and what is open
@@ -92,8 +92,9 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   (specification 11.4, design review T3 and T4). The review of the changed specification also
   found that a registered write select needs LEAD_MIN of 7 and six payload sets (T1, T2).
 - The top's size against its outline. The top passes its cell ceiling of 214,000, but its own
-  logic (about 23,300 um2 at synthesis) needs Q = 196.56 um by the rule of specification 6.6,
-  against the partitions' 139.32 um.
+  logic (about 23,180 um2 at synthesis in run R22) needs Q = 196.56 um by the rule of
+  specification 6.6, against the partitions' 139.32 um. Before placement its core_clk misses by
+  600.9 ps (run R22).
 - The top's routed trial (run R20). The router ran one pass and left 108,466 markers, and
   sign-off's routing check finds 91,019 rule violations, 17,983 of them shorts and cut shorts,
   mostly on M2 and M3 in the top's logic, and no open net. LVS finds them as 6,043 joined nets,
