@@ -18,10 +18,12 @@ dense strip holds the delay cells of the lane inputs.*
 the project's own checks. The top is not. Its core is being rebuilt for the 1.25 GHz core clock,
 unit by unit, because its RTL misses core_clk by about 780 ps before any wire (runs R8 and R21) and
 does not fit the L derived from the partitions. Each core unit is now synthesized alone and timed
-without wires (`make unit-timing`, run R21), and must show +250 ps. The TS demux, the slot lists
-and the deskew pacing have been rebuilt to pass it. The write scheduler has not: in the cycle
-model no form whose round is short enough keeps the 12-cycle bound at full load, and neither do the
-banks choosing in turn over 30 seeds (specification, sections 3.7 and 11.4, design review T3). The
+without wires (`make unit-timing`, run R21), and must show +250 ps. The TS demux, the slot lists,
+the deskew pacing, the block extractor and the place window have been rebuilt to pass it (run
+R22), and the top's whole synthesis now misses by 601 ps before placement. The write scheduler
+has not: in the cycle model no form whose round is short enough keeps the 12-cycle bound at full
+load, and neither do the banks choosing in turn over 30 seeds (specification, sections 3.7, 11.4
+and 11.5, design review T3). The
 last routed trial of the top is run R20, from the RTL before the rebuild, in an outline grown to
 Q = 210.60 um: core_clk misses setup by 3.2 ns at SS, the one-pass route leaves 17,983 shorts
 (6,043 joined nets in LVS), and the placement, grid, macro, crossing, structure, constraint,
@@ -87,10 +89,11 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   R21); its five banks choose in turn within one cycle. Outside the pool the rate adapter's slot
   lookup misses by 490 to 570 ps, its fill loop by 213 ps and its placement decisions by 63 ps
   (run R22). Routed and extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
-  read-row form, sketched and timed alone, misses by 493 to 1,389 ps. The cycle model finds no write scheduler with a short round that keeps the
-  12-cycle bound at full load, and the banks in turn do not keep it over 30 seeds either
-  (specification 11.4, design review T3 and T4). The review of the changed specification also
-  found that a registered write select needs LEAD_MIN of 7 and six payload sets (T1, T2).
+  read-row form, sketched and timed alone, misses by 493 to 1,389 ps. The cycle model finds no
+  write scheduler with a short round that keeps the 12-cycle bound at full load, and the banks in
+  turn do not keep it over 30 seeds either (specification 11.4 and 11.5, design review T3 and T4).
+  The choice needs a decision beyond the present plan: a sixth bank, a longer bound, or a round
+  split over two cycles shown first in the cycle model.
 - The top's size against its outline. The top passes its cell ceiling of 214,000, but its own
   logic (about 23,180 um2 at synthesis in run R22) needs Q = 196.56 um by the rule of
   specification 6.6, against the partitions' 139.32 um. Before placement its core_clk misses by
