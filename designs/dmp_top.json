@@ -160,6 +160,7 @@
       "+test=cal_switch",
       "+test=line_errors",
       "+test=registers",
+      "+test=idle_insert",
       "+test=clock_stop"
     ]
   },

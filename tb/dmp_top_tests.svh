@@ -47,6 +47,10 @@ function automatic void configure_test();
       build_pair_config();
       set_thresholds(4, 6);
     end
+    "idle_insert": begin
+      build_random_config();
+      set_thresholds(0, 6);
+    end
     "registers": begin
       for (int s = 0; s < 80; s++) begin
         cfg_ts[s] = -1;
@@ -78,6 +82,7 @@ task automatic run_test();
     "reset_lane":     test_reset_lane();
     "reset_ahb":      test_reset_ahb();
     "cal_switch":     test_cal_switch();
+    "idle_insert":    test_idle_insert();
     "line_errors":    test_line_errors();
     "registers":      test_registers();
     "clock_stop":     test_clock_stop();
@@ -228,6 +233,119 @@ task automatic test_cal_switch();
   expect_status_running();
   expect_delivery(200);
   reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
+endtask
+
+// ============================================================================
+// Inserted idles of one client at a time
+// ============================================================================
+
+localparam int INSERT_SWITCHES = 24;
+
+// Slots of every client but the one given, dealt out again at random, so
+// that each of those clients gets another slot set of the same size
+function automatic void deal_other_slots(int keep, ref int map [80]);
+  int          slots  [$];
+  int          owners [$];
+  int          pick;
+  int          swap;
+  bit [7:0]    moved;
+
+  do begin
+    slots.delete();
+    owners.delete();
+    for (int s = 0; s < 80; s++) begin
+      map[s] = cfg_cal[s];
+      if (cfg_cal[s] >= 0 && cfg_cal[s] != keep) begin
+        slots.push_back(s);
+        owners.push_back(cfg_cal[s]);
+      end
+    end
+    for (int i = owners.size() - 1; i > 0; i--) begin
+      pick = $urandom_range(0, i);
+      swap = owners[i];
+      owners[i] = owners[pick];
+      owners[pick] = swap;
+    end
+    foreach (slots[i])
+      map[slots[i]] = owners[i];
+
+    moved = 8'h00;
+    for (int s = 0; s < 80; s++)
+      if (cfg_cal[s] != map[s]) begin
+        moved[cfg_cal[s]] = 1'b1;
+        moved[map[s]] = 1'b1;
+      end
+  end while (moved != (client_mask & ~(8'd1 << keep)));
+endfunction
+
+// Client c alone has an insert threshold, above its delete threshold, so it
+// keeps inserting idles while its fill stays level. Calendar switches move
+// the slots of all other clients meanwhile, and each flush of theirs meets
+// the idles of c in the write pool now and then.
+task automatic test_idle_insert();
+  int          other_cal [80];
+  logic [31:0] status;
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+  longint      seen_before [8];
+  bit [7:0]    others;
+  int          active;
+
+  start_traffic("idle insert");
+
+  for (int c = 0; c < 8; c++) begin
+    if (!client_mask[c])
+      continue;
+    others = client_mask & ~(8'd1 << c);
+
+    // Thresholds and the other calendar
+    for (int k = 0; k < 8; k++) begin
+      cfg_insert[k] = 0;
+      cfg_delete[k] = 3 * client_slots[k];
+    end
+    cfg_insert[c] = 3 * client_slots[c];
+    cfg_delete[c] = 2 * client_slots[c];
+    for (int k = 0; k < 8; k++)
+      reg_write(REG_THRESH + 12'(4 * k), {7'b0, 9'(cfg_delete[k]), 7'b0, 9'(cfg_insert[k])});
+    deal_other_slots(c, other_cal);
+    reg_read(REG_STATUS, status);
+    active = int'(status[24]);
+    write_calendar(active, other_cal);
+    for (int s = 0; s < 80; s++)
+      cal_core[1 - active][s] = other_cal[s];
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+    wait_ctrl_clear(CTRL_APPLY, "apply");
+
+    // Switches to and fro, ending on the calendar of the run
+    set_disturbed(others);
+    core_cycles(100);
+    reg_read(REG_INSERT, count_before);
+    for (int k = 0; k < 8; k++)
+      seen_before[k] = inserted_idles[k];
+    for (int n = 0; n < INSERT_SWITCHES; n++) begin
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_SWITCH);
+      wait_ctrl_clear(CTRL_SWITCH, "switch");
+      core_cycles($urandom_range(0, 23));
+    end
+    reg_read(REG_INSERT, count_after);
+
+    $display("%t client %0d inserted %0d idles over %0d switches", $realtime, c, count_after - count_before,
+             INSERT_SWITCHES);
+    if (count_after == count_before)
+      check_fail($sformatf("client %0d below its insert threshold had no idle inserted", c));
+    for (int k = 0; k < 8; k++)
+      if (k != c && inserted_idles[k] != seen_before[k])
+        check_fail($sformatf("client %0d got an inserted idle at an insert threshold of 0", k));
+  end
+
+  // All clients back in service
+  wait_running(client_mask, 8 * FRAME_CYCLES, "idle insert");
+  set_strict(client_mask);
+  core_cycles(1500);
+
+  expect_status_running();
+  expect_clean_counters();
+  expect_delivery(200);
 endtask
 
 // ============================================================================
