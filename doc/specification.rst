@@ -1467,6 +1467,11 @@ less. Its runs are listed below.
    * - cal_switch
      - A calendar switch in which slots change owner, and switch with apply.
      - Unchanged clients lose no block, changed clients restart in read order.
+   * - idle_insert
+     - Each client in turn is the only one with an insert threshold, of 3n blocks against a delete
+       threshold of 2n, while 24 calendar switches move the slots of every other client.
+     - Idles are inserted for that client (INSERT_COUNT rises) and for no other. The other clients
+       restart at every switch, and the inserting client loses no block (UNDERFLOW_COUNT 0).
    * - line_errors
      - BIP errors, Cm errors, corrupted markers and loss of lock on one lane.
      - Counters, interrupts, realignment and recovery.
@@ -3366,6 +3371,32 @@ the inserted idle's client (no run flushes a client while its inserted idle wait
 the deskew pacing's idle-room request stuck at 0, bit 3 of a client's lock age (no run catches a
 client starting early after its lock) and the elastic-buffer read pointer mutant, which the second
 top bench catches. The first three need better tests.
+
+The idle_insert run was added for the first two. Each client in turn is the only one below its
+insert threshold, which lies above its delete threshold, so it keeps inserting idles at a level
+fill while 24 calendar switches flush every other client. At seed 1 every client gets 48 to 68
+inserted idles in its turn and no other client gets one. The room-request mutant (mutant 96) stops
+the requests of client 2 only, so no row is marked in client 2's turn and INSERT_COUNT does not
+rise. The client-bit mutant (mutant 0) tags an inserted idle of client 0 as client 2 in the write
+pool, so a switch that flushes client 2 discards it. Client 0 then reads an empty slot, which the
+run reports as an error block while running at 6,703 ns. Outside the sign-off the mutant was
+also run at seeds 2 to 8. Seed 6 shows it in the same way, and the others only in UNDERFLOW_COUNT
+(1 to 3) at the end of the run. The run takes 7.6 s, and the twelve runs 31.4 s together. The
+top's mutant check then catches 29 of 30 mutants (96.7%) and 19 of 20 control mutants (95%), with
+two more proved equivalent. Coverage is 99.5% of lines and 99.2% of branches. The survivors are the
+lock-age mutant (mutant 102) and the elastic-buffer mutant (mutant 8), which in this check also
+passed the second top bench's clock_stop run.
+
+The lock-age mutant lets client 3 start one cycle after its block lock, or after the end of its
+apply hold, instead of LOCK_SETTLE cycles after it, so that the client delivers the blocks of up to
+six more cycles of rows first. At the ports this shows only as an earlier first block, and the bench
+does not know the cycle in which a client's block lock is reached. A version of cal_switch in which
+clients 2 and 3 also swap their TSs, so that both are held until the switch and settle together,
+was run at seed 1 outside the repository. The two clients carried their last error blocks in the
+same cycle (8,915) with and without the mutant, so that version was not kept.
+
+On the unchanged RTL idle_insert also passes at seeds 2 to 5 and 7 to 9. At seed 6 the write pool's
+assertion fires in client 5's turn, where a block for read row 48 waits 6 cycles.
 
 The clients that fail have one to three slots, whose lead the count rule of section 4.4 does not
 hold inside the window that four visits give (section 11.6). With LEAD_MIN raised to 7 by the
