@@ -3370,8 +3370,9 @@ The rebuilt core draws new mutants. In the CI rehearsal of commit 519a722 the to
 catches 28 of 30 mutants (93.3%) and 18 of 20 control mutants (90%). The survivors are bit 1 of
 the inserted idle's client (no run flushes a client while its inserted idle waits in the pool),
 the deskew pacing's idle-room request stuck at 0, bit 3 of a client's lock age (no run catches a
-client starting early after its lock) and the elastic-buffer read pointer mutant, which the second
-top bench catches. The first three need better tests.
+client starting early after its lock) and the elastic-buffer read pointer mutant. The second top
+bench's deskew write monitor caught that mutant on commit 7ef884d, before the placement change, but
+in this check it passed the second bench as well, which has not been traced.
 
 The idle_insert run was added for the first two. Each client in turn is the only one below its
 insert threshold, which lies above its delete threshold, so it keeps inserting idles at a level
