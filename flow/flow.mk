@@ -124,13 +124,13 @@ $(TOP_RESULTS)/4_2_shift_hold.done: $(TOP_RESULTS)/4_cts.odb constraints/dmp_top
 	touch $@
 
 # The flow's global route step refuses overflow after its incremental
-# passes. In a trial outline, which keeps some, a script of its own routes
+# passes. In a trial, which may keep some, a script of its own routes
 # the top globally instead, and the database it writes is checked here
 # because the run target does not pass on the tool's exit status.
-TOP_TRIAL_Q = $(shell $(TOP_FLOW) print-TRIAL_Q 2>/dev/null | sed -n 's/^TRIAL_Q: //p')
+TOP_TRIAL = $(shell $(TOP_FLOW) print-TRIAL 2>/dev/null | sed -n 's/^TRIAL: //p')
 
 top-grt: top-cts
-ifeq ($(TOP_TRIAL_Q),)
+ifneq ($(TOP_TRIAL),1)
 	$(TOP_FLOW) grt
 else
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/5_1_grt.odb

@@ -89,15 +89,27 @@ DERIVED_Q    := $(shell awk -v channel=$(ARM_CHANNEL) -v margin=$(ARM_MARGIN) \
                                    q = 2 * side + channel + 2 * margin; \
                                    printf "%.2f", 1.08 * int(q / 1.08 + 0.999); exit }' $(LANE_LEF))
 
-# Trial outline. The synthesized top is about three times its cell limit,
-# so its cells do not fit beside the partitions, banks and halos of the
-# derived L (Q = 139.32 um). Run R5 grew Q to 163.08 um: placement filled
-# the corner and the margins to about 76% and global routing overflowed on
-# every layer. Q = 210.60 um holds the top's cells at about 45% of the free
-# rows. The partitions stay 2 x 2 on each arm with the same channel,
-# centred, and the banks stay under the north edge. Leave TRIAL_Q empty to
-# return to the derived Q.
-TRIAL_Q       = 210.60
+# Q is also derived from the top's own cells (specification 6.6): they are
+# placed in the corner quadrant and the arm margins next to it, at no more
+# than 60% of the area left after the five banks and their 2 um halos, so
+# Q^2 + 12 Q - BANK_KEEPOUT >= A / 0.6, where A is the synthesized area less
+# the partitions and banks. The outline's Q is the larger of the two,
+# rounded up to four rows. Before the first synthesis only the partitions'
+# Q is known.
+TOP_UTIL      = 0.60
+BANK_KEEPOUT  = 1977.6
+SYNTH_STAT    = $(PROJECT_DIR)/build/dmp_top/reports/asap7/dmp_top/base/synth_stat.txt
+TOP_LOGIC_AREA := $(shell test -s $(SYNTH_STAT) && awk \
+                  '/Chip area for module/ { total = $$NF } \
+                   $$NF == "dmp_lane" || $$NF == "fakeregfile_64x64" { macros += $$2 } \
+                   END { if (total > 0) printf "%.0f", total - macros }' $(SYNTH_STAT))
+TOP_Q        := $(if $(TOP_LOGIC_AREA),$(shell awk -v a=$(TOP_LOGIC_AREA) -v u=$(TOP_UTIL) -v k=$(BANK_KEEPOUT) \
+                  'BEGIN { q = -6 + sqrt(36 + k + a / u); printf "%.2f", 1.08 * int(q / 1.08 + 0.999) }'))
+DERIVED_Q    := $(shell awk -v a=$(DERIVED_Q) -v b=$(or $(TOP_Q),0) 'BEGIN { printf "%.2f", (a > b ? a : b) }')
+
+# An outline of another Q may be set for a trial (runs R5 to R20 used
+# 163.08 and 210.60 um). Left empty, the top is built in the derived L.
+TRIAL_Q       =
 QUADRANT     := $(if $(TRIAL_Q),$(TRIAL_Q),$(DERIVED_Q))
 SIDE         := $(shell awk -v q=$(QUADRANT) 'BEGIN { printf "%.2f", 2 * q }')
 CORE_IN      := $(shell awk -v q=$(QUADRANT) 'BEGIN { printf "%.2f", q + 2 }')
@@ -137,15 +149,18 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/common/test_input_trees.tcl
 # the nearest free row
 export DETAIL_PLACEMENT_ARGS = -max_displacement 80
 
-# Trial settings while the top is over its size. Its setup misses are logic
-# depth in the write pool (about 2.3 ns, run R7), which no repair removes:
+# A run of the top is a trial (TRIAL = 1) while its core misses core_clk in
+# the RTL: the write scheduler's round is not yet within the loop rule of
+# specification 3.7, and runs R8, R21 and R22 time it at -637 ps alone. Its
+# setup misses are logic depth, which no repair removes:
 # the floorplan's timing repair made 74 ps in its first 110 passes against a
 # -1,017 ps miss (run R5), and the timing-driven global placement did not
-# finish its first repair in 10 minutes. So in a trial outline no stage
+# finish its first repair in 10 minutes. So in a trial no stage
 # repairs setup (the margin lets every repair pass over those paths), while
 # hold and the design rules are still repaired, and placement runs for
 # routability alone.
-export SETUP_SLACK_MARGIN ?= $(if $(TRIAL_Q),-3000,0)
+TRIAL ?= 1
+export SETUP_SLACK_MARGIN ?= $(if $(filter 1,$(TRIAL)),-3000,0)
 export GPL_TIMING_DRIVEN  ?= 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_CHAINS            = core_clk:16 hclk:17
@@ -169,8 +184,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/dmp_top/post_cts.tcl
 # Routing
 # ============================================================================
 
-# In the trial outline the global route keeps about 2,600 overflow at the
-# west bank's pin edge after three congestion passes, and with five the
+# In the outline grown to Q = 210.60 um the global route kept about 2,600
+# overflow at the west bank's pin edge after three congestion passes, and
+# with five the
 # router stopped on its internal edge usage limit (GRT-0229, run R7). The
 # trial routes with three passes and leaves the rest to the detailed router
 # (flow/dmp_top/global_route_trial.tcl). The detailed router then makes one
@@ -178,7 +194,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/dmp_top/post_cts.tcl
 # within a working day however many violations remain. That pass took 58
 # minutes and 48.2 GB at 8 threads (run R20), nearly all of the machine's
 # memory, so nothing else should run beside it.
-ifneq ($(TRIAL_Q),)
+ifeq ($(TRIAL),1)
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 3 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_REPORT_METRICS          = 1
