@@ -1067,6 +1067,12 @@ die (3 Q^2) is 115,910 um2. The partitions' Q of
 about half of the present logic. The die area goal joins the limits from the first synthesis of the
 rebuilt top, by this rule.
 
+The flow computes both figures at each run of the top (``flow/dmp_top/config.mk``): the top's Q from
+the synthesis report, as the module's area less that of the partitions and banks, and the outline
+from the larger of the two. From run R23 on, the top is built in this outline. Its runs stay trials
+(``TRIAL = 1``, no setup repair, congestion allowed in the global route) while the write scheduler
+misses core_clk in the RTL (section 3.7).
+
 6.7 Channels and pins
 ---------------------
 
