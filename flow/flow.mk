@@ -84,13 +84,16 @@ $(LANE_RESULTS)/dmp_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb constrai
 
 $(LANE_RESULTS)/dmp_lane.lef: $(LANE_RESULTS)/dmp_lane_typical.lib
 
-# Hand-off set of the partition: GDS, abstract, timing views, netlist, SPEF,
-# and one SDC per mode, each the project SDC with its mode fixed at the top
+# Hand-off set of the partition: GDS, routed database, abstract, timing
+# views, netlist, SPEF, one SDC per mode (the project SDC with its mode fixed
+# at the top) and the Gray-bus skew reports
 LANE_HANDOFF = build/handoff/dmp_lane
 
 lane-handoff: lane-views
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_HANDOFF)/gray_skew/summary.rpt
 	mkdir -p $(LANE_HANDOFF)
 	cp $(LANE_RESULTS)/6_final.gds  $(LANE_HANDOFF)/dmp_lane.gds
+	cp $(LANE_RESULTS)/6_final.odb  $(LANE_HANDOFF)/dmp_lane.odb
 	cp $(LANE_RESULTS)/6_final.v    $(LANE_HANDOFF)/dmp_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_HANDOFF)/dmp_lane.spef
 	cp $(LANE_RESULTS)/dmp_lane.lef $(LANE_RESULTS)/dmp_lane_*.lib $(LANE_HANDOFF)/
@@ -187,8 +190,10 @@ $(TOP_RESULTS)/dmp_top.lef: $(TOP_RESULTS)/dmp_top_abstract.lef flow/dmp_top/han
 TOP_HANDOFF = build/handoff/dmp_top
 
 top-handoff: top-views
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_HANDOFF)/gray_skew/summary.rpt
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds  $(TOP_HANDOFF)/dmp_top.gds
+	cp $(TOP_RESULTS)/6_final.odb  $(TOP_HANDOFF)/dmp_top.odb
 	cp $(TOP_RESULTS)/6_final.v    $(TOP_HANDOFF)/dmp_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/dmp_top.spef
 	cp $(TOP_VIEWS) $(TOP_HANDOFF)/
@@ -206,19 +211,38 @@ lane-floorplan-check: lane-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --level dmp_lane --odb $(LANE_RESULTS)/3_place.odb --config flow/dmp_lane/config.mk
 
-# The hand-off abstract is held to the same pin sides and supply layer
-ASAP7_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-
-lane-handoff-check: lane-views
-	openroad -python -no_splash -exit scripts/check_floorplan.py \
-	  --level dmp_lane --lef $(LANE_RESULTS)/dmp_lane.lef --tech-lef $(ASAP7_TECH_LEF)
-
 top-floorplan-check: top-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --level dmp_top --odb $(TOP_RESULTS)/3_place.odb --config flow/dmp_top/config.mk
 
-# The top's abstract is held to the L outline, a free notch and the same
-# pin sides as its placed design
-top-handoff-check: top-views
-	openroad -python -no_splash -exit scripts/check_floorplan.py \
-	  --level dmp_top --lef $(TOP_RESULTS)/dmp_top.lef --tech-lef $(ASAP7_TECH_LEF)
+# ============================================================================
+# Hand-off sets
+# ============================================================================
+
+# Each level's set is checked as it is handed off: its files, the Liberty
+# corners, the Gray-bus reports, and the abstract and routed database held
+# to the pin sides, outline (the top's L as OVERLAP shape), macro
+# orientations and routing layers of the placed design. The top's set is
+# made once its routed database exists.
+ASAP7_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+TOP_ROUTED     = $(wildcard $(TOP_RESULTS)/5_route.odb)
+
+.PHONY: handoff handoff-check
+
+handoff: lane-handoff $(if $(TOP_ROUTED),top-handoff)
+ifeq ($(TOP_ROUTED),)
+	@echo "handoff: dmp_top has no routed database, so its set is not made"
+endif
+
+handoff-check: lane-handoff-check $(if $(TOP_ROUTED),top-handoff-check)
+ifeq ($(TOP_ROUTED),)
+	@echo "handoff-check: dmp_top has no routed database, so its set is not checked"
+endif
+
+lane-handoff-check: lane-handoff
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level dmp_lane \
+	  --handoff $(LANE_HANDOFF) --tech-lef $(ASAP7_TECH_LEF) --config flow/dmp_lane/config.mk
+
+top-handoff-check: top-handoff
+	openroad -python -no_splash -exit scripts/check_floorplan.py --level dmp_top \
+	  --handoff $(TOP_HANDOFF) --tech-lef $(ASAP7_TECH_LEF) --config flow/dmp_top/config.mk

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.py  Placed design against floorplan and scan targets
+# check_floorplan.py  Floorplan, scan and hand-off targets of each level
 # ============================================================================
 #
 # Run inside OpenROAD:
@@ -8,11 +8,13 @@
 #   openroad -python -no_splash -exit scripts/check_floorplan.py \
 #     --level dmp_lane --lef build/dmp_lane/.../dmp_lane.lef --tech-lef PLATFORM_TECH_LEF
 #   openroad -python -no_splash -exit scripts/check_floorplan.py \
-#     --level dmp_top --lef build/handoff/dmp_top/dmp_top.lef --tech-lef PLATFORM_TECH_LEF
+#     --level dmp_top --handoff build/handoff/dmp_top --tech-lef PLATFORM_TECH_LEF \
+#     --config flow/dmp_top/config.mk
 
 import argparse
 import re
 import sys
+from pathlib import Path
 
 import odb
 
@@ -492,9 +494,9 @@ def check_top_abstract(report, library, target):
                  f"on {', '.join(sorted(supply_layers)) or 'no layer'} (target {target['supply_pin_layer']})")
 
 
-def check_lef(report, args, target):
+def read_abstract(report, tech_lef, lef):
     database = odb.dbDatabase.create()
-    odb.read_lef(database, args.tech_lef)
+    odb.read_lef(database, tech_lef)
 
     # The ASAP7 technology LEF has its OVERLAP layer commented out, and the
     # reader drops a macro's whole OBS section at an unknown layer, so the
@@ -503,15 +505,264 @@ def check_lef(report, args, target):
     if tech.findLayer("OVERLAP") is None:
         odb.dbTechLayer_create(tech, "OVERLAP", "OVERLAP")
 
-    library = odb.read_lef(database, args.lef)
+    library = odb.read_lef(database, lef)
     if library is None:
-        report.check("abstract", False, f"{args.lef} could not be read")
+        report.check("abstract", False, f"{lef} could not be read")
+    return library
+
+
+def check_lef(report, args, target):
+    library = read_abstract(report, args.tech_lef, args.lef)
+    if library is None:
         return
     print(f"Hand-off check of {args.level} in {args.lef}")
     if args.level == "dmp_lane":
         check_abstract(report, library, args.level, target)
     else:
         check_top_abstract(report, library, target)
+
+
+# ============================================================================
+# Hand-off set
+# ============================================================================
+
+# Nominal conditions of the ASAP7 libraries at each view corner (V, C)
+VIEW_CORNERS = {
+    "slow":    (0.63, 100.0),
+    "typical": (0.70, 25.0),
+    "fast":    (0.77, 0.0),
+}
+MODES = ["func", "shift"]
+POINTER_BUSES = ["u_elastic_buffer.u_read_pointer_sync", "u_elastic_buffer.u_write_pointer_sync"]
+GDS_HEADER = b"\x00\x06\x00\x02"
+LIBERTY_NUMBER = r"\s*:\s*\"?([-+0-9.eE]+)\"?\s*;"
+
+
+def layer_level(name):
+    """Metal level of a routing or cut layer (V1 lies under M2), or None."""
+    match = re.fullmatch(r"([MV])(\d+)", name)
+    if match is None:
+        return None
+    return int(match.group(2)) + (1 if match.group(1) == "V" else 0)
+
+
+def layer_names(names):
+    return ", ".join(sorted(names, key=lambda name: (layer_level(name) or 99, name)))
+
+
+def handoff_files(level):
+    names = [f"{level}.{suffix}" for suffix in ("gds", "odb", "v", "spef", "lef")]
+    names += [f"{level}_{corner}.lib" for corner in VIEW_CORNERS]
+    names += [f"{level}_{mode}.sdc" for mode in MODES]
+    names.append("gray_skew/summary.rpt")
+    return names
+
+
+def check_files(report, directory, level):
+    names = handoff_files(level)
+    missing = [name for name in names
+               if not (directory / name).is_file() or (directory / name).stat().st_size == 0]
+    report.check("files", not missing,
+                 f"{len(names) - len(missing)} of {len(names)} present"
+                 + (f", missing {', '.join(missing)}" if missing else ""))
+    return not missing
+
+
+def check_gds(report, path):
+    with open(path, "rb") as handle:
+        header = handle.read(len(GDS_HEADER))
+    report.check("gds", header == GDS_HEADER,
+                 f"{path.name} {'opens' if header == GDS_HEADER else 'does not open'} with a GDSII header")
+
+
+def check_mode_sdc(report, directory, level):
+    wrong = []
+    for mode in MODES:
+        path = directory / f"{level}_{mode}.sdc"
+        lines = path.read_text().splitlines()
+        if not lines or lines[0].strip() != f"set ::SIGNOFF_MODE {mode}":
+            wrong.append(path.name)
+    report.check("sdc modes", not wrong,
+                 f"{len(MODES) - len(wrong)} of {len(MODES)} files fix their mode"
+                 + (f" (not {wrong[0]})" if wrong else ""))
+
+
+def check_liberty(report, directory, level):
+    problems = []
+    for corner, (voltage, temperature) in VIEW_CORNERS.items():
+        path = directory / f"{level}_{corner}.lib"
+        text = path.read_text()
+        library = re.search(r"^\s*library\s*\(\s*\"?([^\s\")]+)\"?\s*\)", text, re.M)
+        cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", text, re.M)
+        nominal_voltage = re.search(r"^\s*nom_voltage" + LIBERTY_NUMBER, text, re.M)
+        nominal_temperature = re.search(r"^\s*nom_temperature" + LIBERTY_NUMBER, text, re.M)
+        if not (library and nominal_voltage and nominal_temperature):
+            problems.append(f"{path.name} names no library or nominal conditions")
+            continue
+        if library.group(1) != f"{level}_{corner}":
+            problems.append(f"{path.name} holds library {library.group(1)}")
+        if cells != [level]:
+            problems.append(f"{path.name} holds cells {', '.join(cells) or 'none'}, not {level} alone")
+        found = (float(nominal_voltage.group(1)), float(nominal_temperature.group(1)))
+        if abs(found[0] - voltage) > 0.001 or abs(found[1] - temperature) > 0.1:
+            problems.append(f"{path.name} is at {found[0]} V and {found[1]} C, not {voltage} V and {temperature} C")
+    report.check("liberty corners", not problems,
+                 f"{len(VIEW_CORNERS)} views" + (f": {problems[0]}" if problems else ", one corner each"))
+
+
+def read_gray_summary(path):
+    rows = {}
+    in_table = False
+    for line in path.read_text().splitlines():
+        if line.startswith("Gray buses"):
+            in_table = True
+            continue
+        if not in_table or line.startswith("synchronizer"):
+            continue
+        if not line.strip():
+            break
+        fields = line.split()
+        rows[fields[0]] = fields[-2:]
+    return rows
+
+
+def check_gray_reports(report, directory, level):
+    folder = directory / "gray_skew"
+    rows = read_gray_summary(folder / "summary.rpt")
+    partitions = [""] if level == "dmp_lane" else [f"u_lane_{index}/" for index in range(8)]
+    expected = [partition + bus for partition in partitions for bus in POINTER_BUSES]
+    problems = []
+    for wrapper in expected:
+        verdicts = rows.get(wrapper)
+        if verdicts is None:
+            problems.append(f"{wrapper} is not in the summary")
+            continue
+        if verdicts != ["PASS", "PASS"]:
+            problems.append(f"{wrapper} reads {' '.join(verdicts)}")
+        bus_report = folder / (re.sub(r"[/.\[\]]", "_", wrapper.replace("\\", "")) + ".rpt")
+        if not bus_report.is_file():
+            problems.append(f"{bus_report.name} is missing")
+            continue
+        text = bus_report.read_text()
+        for figure in ("Bit-to-bit skew", "Launch to first synchronizer"):
+            if not re.search(rf"^{figure}\s+[-0-9.]+ ps\s+limit\s+\d+ ps\s+PASS\s*$", text, re.M):
+                problems.append(f"{bus_report.name} gives no passing figure for {figure.lower()}")
+    report.check("gray skew reports", not problems,
+                 f"{len(expected)} pointer buses in {len(partitions)} partition{'s' if len(partitions) > 1 else ''}"
+                 + (f": {problems[0]}" if problems else ", both figures reported and passing"))
+
+
+def check_abstract_layers(report, master, top_layer):
+    limit = layer_level(top_layer)
+    shapes = [box for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+    shapes += list(master.getObstructions())
+    # Implant and threshold layers in the obstructions block no routing
+    used = set()
+    for box in shapes:
+        layer = box.getTechLayer()
+        if layer is not None and layer.getType() in ("ROUTING", "CUT"):
+            used.add(layer.getName())
+    high = sorted(name for name in used if layer_level(name) is None or layer_level(name) > limit)
+    report.check("abstract layers", used and not high,
+                 f"pins and obstructions on {layer_names(used) or 'no routing layer'}"
+                 f" (top {top_layer})")
+
+
+def check_wire_layers(report, block, top_layer):
+    limit = layer_level(top_layer)
+    wire_steps = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                  odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE)
+    used = set()
+    decoder = odb.dbWireDecoder()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            decoder.begin(wire)
+            step = decoder.next()
+            while step != odb.dbWireDecoder.END_DECODE:
+                if step in wire_steps:
+                    used.add(decoder.getLayer().getName())
+                elif step == odb.dbWireDecoder.TECH_VIA:
+                    used.add(decoder.getTechVia().getTopLayer().getName())
+                elif step == odb.dbWireDecoder.VIA:
+                    used.add(decoder.getVia().getTopLayer().getName())
+                step = decoder.next()
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    used.add(via.getTopLayer().getName())
+                else:
+                    used.add(box.getTechLayer().getName())
+    high = sorted(name for name in used if layer_level(name) is None or layer_level(name) > limit)
+    report.check("wire layers", used and not high,
+                 f"routing on {layer_names(used) or 'nothing'}"
+                 f" (top {top_layer})")
+
+
+def check_abstract_matches(report, library, master, block):
+    lef_um = library.getDbUnitsPerMicron()
+    odb_um = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    lef_size = (master.getWidth() / lef_um, master.getHeight() / lef_um)
+    odb_size = (die.dx() / odb_um, die.dy() / odb_um)
+    same_size = all(abs(first - second) < 0.001 for first, second in zip(lef_size, odb_size))
+    lef_pins = {mterm.getName() for mterm in master.getMTerms()}
+    odb_pins = {bterm.getName() for bterm in block.getBTerms()}
+    differing = sorted(lef_pins ^ odb_pins)
+    report.check("abstract and database", same_size and not differing,
+                 f"LEF {lef_size[0]:.3f} x {lef_size[1]:.3f} um, die {odb_size[0]:.3f} x {odb_size[1]:.3f} um, "
+                 f"{len(lef_pins)} and {len(odb_pins)} pins"
+                 + (f", {len(differing)} in one only (first {differing[0]})" if differing else ""))
+
+
+def check_handoff(report, args, target):
+    directory = Path(args.handoff)
+    level = args.level
+    print(f"Hand-off check of {level} in {directory}")
+    if not check_files(report, directory, level):
+        return
+
+    check_gds(report, directory / f"{level}.gds")
+    check_mode_sdc(report, directory, level)
+    check_liberty(report, directory, level)
+    check_gray_reports(report, directory, level)
+
+    # Abstract
+    library = read_abstract(report, args.tech_lef, str(directory / f"{level}.lef"))
+    if library is None:
+        return
+    if level == "dmp_lane":
+        check_abstract(report, library, level, target)
+    else:
+        check_top_abstract(report, library, target)
+    master = library.findMaster(level)
+    if master is None:
+        return
+    check_abstract_layers(report, master, target["top_layer"])
+
+    # Routed database
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(directory / f"{level}.odb"))
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        report.check("database", False, f"{level}.odb holds no design")
+        return
+    block = chip.getBlock()
+    um = block.getDbUnitsPerMicron()
+    report.check("level", block.getName() == level, f"design {block.getName()}")
+    if level == "dmp_lane":
+        is_rect = block.getDieAreaPolygon().isRect()
+        report.check("outline", is_rect, f"die {'is' if is_rect else 'is not'} a rectangle")
+        check_ram_against_east_edge(report, block, um)
+        check_lane_pins(report, block, um)
+    else:
+        check_notch(report, block, um)
+        check_top_pins(report, block, um)
+    check_abstract_matches(report, library, master, block)
+    check_macros(report, block, target["macro_orientations"], um)
+    check_layers(report, block, read_config(args.config), target["top_layer"], target["supply_pin_layer"])
+    check_wire_layers(report, block, target["top_layer"])
 
 
 # ============================================================================
@@ -525,9 +776,19 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--lef", help="hand-off abstract to check instead of a database")
     parser.add_argument("--tech-lef", help="technology LEF read ahead of the abstract")
+    parser.add_argument("--handoff", help="hand-off folder of the level to check as a whole")
     args = parser.parse_args()
 
     target = LEVELS[args.level]
+    if args.handoff:
+        if not args.tech_lef or not args.config:
+            print("FAIL  arguments              --handoff needs --tech-lef and --config")
+            return 1
+        report = Report()
+        check_handoff(report, args, target)
+        verdict = "PASS" if report.failures == 0 else "FAIL"
+        print(f"{verdict}: {report.failures} of the checks failed")
+        return 0 if report.failures == 0 else 1
     if args.lef:
         if not args.tech_lef:
             print("FAIL  arguments              --lef needs --tech-lef")

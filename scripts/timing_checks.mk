@@ -84,6 +84,26 @@ gray-skew-lane gray-skew-top: gray-skew-%:
 	$(call timing_env,$*,slow,func) GRAY_REPORT_DIR=$(TIMING_WORK)/$*/gray_skew \
 	  $(TIMING_STA) scripts/gray_skew.tcl 2>&1 | tee $(TIMING_WORK)/$*/gray_skew.log
 
+# The hand-off sets take the same reports from the routed netlists and SPEF.
+# They are written beside the set and moved in only when every bus passes,
+# so that a failed run leaves no report behind.
+define gray_handoff
+rm -rf $(@D) $(@D).new
+mkdir -p $(TIMING_WORK)/$(1)
+$(call timing_env,$(1),slow,func) GRAY_REPORT_DIR=$(@D).new \
+  $(TIMING_STA) scripts/gray_skew.tcl 2>&1 | tee $(TIMING_WORK)/$(1)/handoff_gray_skew.log
+mv $(@D).new $(@D)
+endef
+
+GRAY_SOURCES = scripts/gray_skew.tcl scripts/load_hierarchy.tcl
+
+$(LANE_HANDOFF)/gray_skew/summary.rpt: $(LEVEL_lane_NETLISTS) $(LANE_SPEF) $(LEVEL_lane_SDC) $(GRAY_SOURCES)
+	$(call gray_handoff,lane)
+
+$(TOP_HANDOFF)/gray_skew/summary.rpt: $(LEVEL_top_NETLISTS) $(TOP_SPEF) $(LANE_SPEF) $(LEVEL_top_SDC) \
+                                      constraints/dmp_lane.sdc $(GRAY_SOURCES)
+	$(call gray_handoff,top)
+
 slvt-share-lane slvt-share-top: slvt-share-%:
 	mkdir -p $(TIMING_WORK)/$*
 	$(PYTHON) scripts/slvt_share.py --top $(LEVEL_$*_TOP) $(LEVEL_$*_NETLISTS) 2>&1 \
