@@ -184,7 +184,7 @@ $(TOP_RESULTS)/dmp_top_%.lib: $(TOP_RESULTS)/6_final.odb constraints/dmp_top.sdc
 $(TOP_RESULTS)/dmp_top_abstract.lef: $(TOP_RESULTS)/dmp_top_typical.lib
 
 $(TOP_RESULTS)/dmp_top.lef: $(TOP_RESULTS)/dmp_top_abstract.lef flow/dmp_top/handoff_lef.py
-	$(PYTHON) flow/dmp_top/handoff_lef.py $< $@
+	$(PYTHON) flow/dmp_top/handoff_lef.py --top-layer M7 $< $@
 
 # Hand-off set of the top, laid out as the partition's
 TOP_HANDOFF = build/handoff/dmp_top

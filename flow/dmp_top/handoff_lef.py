@@ -3,13 +3,17 @@
 # handoff_lef.py  L-shaped hand-off LEF from the top's abstract
 # ============================================================================
 #
-#   python3 flow/dmp_top/handoff_lef.py ABSTRACT_LEF HANDOFF_LEF
+#   python3 flow/dmp_top/handoff_lef.py --top-layer M7 ABSTRACT_LEF HANDOFF_LEF
 #
 # write_abstract_lef knows only the bounding box, so it writes SIZE S x S and
 # an obstruction over all of it on every layer, the notch included. The
 # notch is the south-west quadrant (Q = S / 2), which the SerDes PCS takes.
 # Every obstruction is clipped to the L here, and the L itself is given as
 # the macro's OVERLAP shape, so that the PCS can abut the two inner edges.
+#
+# The die's notch obstructions cover every layer up to Pad, so the abstract
+# also covers M8, M9 and Pad, where the top has no shape. Obstructions above
+# the top routing layer are dropped, which leaves those layers to the chip.
 
 import argparse
 import re
@@ -23,6 +27,7 @@ MACRO = re.compile(r"^\s*MACRO\s+(\S+)\s*$")
 SIZE = re.compile(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;\s*$")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;\s*$")
 RECT = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$")
+METAL = re.compile(r"^([MV])(\d+)$")
 
 
 class LefError(Exception):
@@ -118,6 +123,17 @@ def read_abstract(lines):
 # Clipping to the L
 # ============================================================================
 
+def above(layer, top_layer):
+    """Whether a layer lies above the top routing layer (V7 joins M7 to M8)."""
+    if layer == "Pad":
+        return True
+    match = METAL.match(layer)
+    if match is None:
+        return False
+    level = int(match.group(2)) + (1 if match.group(1) == "V" else 0)
+    return level > int(METAL.match(top_layer).group(2))
+
+
 def clip(rect, pieces):
     x1, y1, x2, y2 = rect
     clipped = []
@@ -128,7 +144,7 @@ def clip(rect, pieces):
     return clipped
 
 
-def write_handoff(lines, source, units, side, obs_start, obs_end, obstructions):
+def write_handoff(lines, source, units, side, obs_start, obs_end, obstructions, top_layer):
     quadrant = side // 2
     digits = len(str(units)) - 1
 
@@ -144,6 +160,8 @@ def write_handoff(lines, source, units, side, obs_start, obs_end, obstructions):
            "    LAYER OVERLAP ;",
            "      POLYGON " + " ".join(f"{um(x)} {um(y)}" for x, y in outline) + " ;"]
     for layer, rects in obstructions:
+        if above(layer, top_layer):
+            continue
         kept = [box for rect in rects for box in clip(rect, pieces)]
         if not kept:
             continue
@@ -162,14 +180,19 @@ def write_handoff(lines, source, units, side, obs_start, obs_end, obstructions):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top-layer", required=True, help="top routing layer of the level, M1 to M9")
     parser.add_argument("abstract", type=Path, help="LEF from write_abstract_lef")
     parser.add_argument("handoff", type=Path, help="hand-off LEF to write")
     args = parser.parse_args()
+    if not re.fullmatch(r"M[1-9]", args.top_layer):
+        print(f"handoff_lef.py: top layer {args.top_layer} is not M1 to M9", file=sys.stderr)
+        return 1
 
     try:
         lines = args.abstract.read_text().splitlines()
         units, macro, side, obs_start, obs_end, obstructions = read_abstract(lines)
-        text = write_handoff(lines, args.abstract.name, units, side, obs_start, obs_end, obstructions)
+        text = write_handoff(lines, args.abstract.name, units, side, obs_start, obs_end, obstructions,
+                             args.top_layer)
     except (LefError, OSError, UnicodeDecodeError) as error:
         print(f"handoff_lef.py: {args.abstract}: {error}", file=sys.stderr)
         return 1
