@@ -110,34 +110,59 @@ to the block's pins is outside this figure and belongs to the chip budget. Each 
 3 mW.
 
 
-6 Hand-off views
-================
+6 Hand-off set
+==============
 
-The views handed off for the top and for the partition are listed below. All are built by the
-repository's Makefile from a clean checkout with the installed tools.
+Each level is handed off as one folder of files written from its routed database, with
+``build/handoff/dmp_lane`` for the partition and ``build/handoff/dmp_top`` for the block.
+``make handoff`` builds the partition's set, and the top's once the top has a routed database. The
+files of a set are listed below, where LEVEL is ``dmp_lane`` or ``dmp_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Layout of ``dmp_top`` with the partitions and SRAMs merged.
-   * - LEF
-     - Abstract with the L outline as OVERLAP shape, pins, supply pins on M7 and obstructions
-       clipped to the L.
-   * - Liberty
-     - Timing model of ``dmp_top`` for each corner: SS at 0.63 V and 100 C for setup, and FF at
-       0.77 V and 25 C for hold.
-   * - Netlist
-     - Gate-level Verilog of the top and of the partition.
-   * - SPEF
-     - Extracted parasitics for each corner, for the top and for the partition.
-   * - SDC
-     - Constraints for ``func`` and for ``shift``.
-   * - Gray-bus skew
-     - A skew report for each Gray pointer bus.
+   * - LEVEL.gds
+     - Layout. The top's GDS has the partitions merged in. The kit's register files have an
+       abstract only, so their cells are empty.
+   * - LEVEL.odb
+     - Routed OpenROAD database, from which every other file of the set is written.
+   * - LEVEL.lef
+     - Abstract with pins, supply pins and obstructions, on no layer above the level's top routing
+       layer (M5 in the partition, M7 in the top). The top's abstract gives the L as its OVERLAP
+       shape and has no obstruction in the notch.
+   * - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - Timing model at SS (0.63 V, 100 C) for setup, TT (0.70 V, 25 C), and FF (0.77 V, 0 C) for
+       hold.
+   * - LEVEL.v
+     - Gate-level netlist.
+   * - LEVEL.spef
+     - Parasitics of the routed layout, extracted with the kit's one set of rules and used at every
+       corner.
+   * - LEVEL_func.sdc, LEVEL_shift.sdc
+     - The level's constraints with the mode set on the first line.
+   * - gray_skew/
+     - One report for each Gray pointer bus, with its bit-to-bit skew and its delay from launch to
+       first synchronizer, and a summary that adds the elastic-buffer read path.
+
+Each timing model is written in a session that reads the libraries of its own corner only, because
+a session with several corners writes the slow clock-to-output into every view. The constraints
+are read with the clocks of both modes, so that one model serves func and shift, and without
+driving cells, which the model would otherwise count into every arc.
+
+The Gray-bus reports are timed at SS in func mode on the routed netlists with their SPEF. The
+partition's set reports the read and write pointer buses of its elastic buffer. The top's set
+reports the same two buses in each of the eight partitions, timed over both levels. Each bus must
+show 200 ps of bit-to-bit skew or less and 800 ps or less from launch to first synchronizer.
+
+``make handoff-check`` checks each set that exists, reading only the files of the set. It fails
+when a file is missing or empty, when a timing model is not at its corner or holds another cell,
+or when a pointer bus is missing or fails. It also fails when the abstract or the routed database
+breaks the outline of section 3, the pin sides of section 4 (in the partition, lane pins on the
+lower half of the west edge and core pins on the east half of the north edge), the macro
+orientations, or the top routing layer.
 
 The SRAM Liberty is a typical view with a 10% derate, so the timing figures that rest on it are
 estimates.
@@ -263,10 +288,9 @@ given in the specification, section 12.
        778fd8a), and 30 of 30 and 20 of 20 in the partition. The partition's RTL is frozen at
        commit c7a9ad8. The top's core is being rebuilt for core_clk (specification, section 3.7).
 
-The hand-off views of section 6 are signed off for the partition only. The top's views and
-hand-off LEF (``make top-views``, ``make top-handoff-check``) were written from the routed trial
-of run R20, whose outline is grown and whose route is not clean, and the hand-off LEF passes its
-check there. Timing figures that rest on the SRAM models are estimates, because their Liberty is a
-typical view with a 10% derate. The partition's Gray-bus skew reports are written by
-``make timing-checks-lane``, and the top's, over all eight partitions, by
-``make timing-checks-top``.
+The partition is signed off, and the check of its hand-off set (section 6) passes.
+The top's views and hand-off LEF were written from the routed trial of run R20, whose outline is
+grown and whose route is not clean. That LEF covered M8, M9 and Pad over the whole L. It was
+written again from the same abstract by the present generator, and the check of section 6 passes
+on the files of run R20 with the new LEF. Timing figures that rest on the SRAM models are
+estimates, because their Liberty is a typical view with a 10% derate.

@@ -1368,7 +1368,9 @@ pins.
 The die is a true L polygon in the flow, so the notch is outside the block and the PCS can abut its
 two inner edges. The abstract that OpenROAD writes covers the whole bounding box, so the hand-off LEF
 is made from it with every obstruction clipped to the L and the L given as the macro's OVERLAP
-shape. The rectangular die with a blocked notch, which the plan kept in reserve, is not used.
+shape. The die's notch obstructions reach every layer up to Pad, so the abstract also covers M8, M9
+and Pad, where the top has no shape. Those covers are dropped, and the LEF obstructs no layer above
+M7. The rectangular die with a blocked notch, which the plan kept in reserve, is not used.
 
 
 8 Clock distribution

@@ -76,7 +76,8 @@ AHB ready is high during reset and has no path from `hresetn`) and C10 (map word
 phase), the reference model and the cycle model with their tests (`model/`), the full RTL of both
 levels, both benches with coverage and mutants in CI, the partition's flow to GDS with hand-off
 views and its sign-off, the top's flow to GDS with its own final step and its hand-off views and
-LEF (the L as OVERLAP shape, checked by `make top-handoff-check`), constraints for both levels and
+LEF (the L as OVERLAP shape), a hand-off set per level with its Gray-bus reports, checked from its
+own files by `make handoff-check`, constraints for both levels and
 modes, the top's crossings listed by scheme, and the project's own scripts for clock insertion and
 skew, Gray-bus skew, the elastic-buffer read path, the SLVT share, flat timing, scan shift
 simulation, the four-state reset check, and a lockstep run of the synthesized top beside the RTL
@@ -185,8 +186,9 @@ It runs the model tests, both levels' benches with coverage and mutants through 
 partition's flow through placement with its early sign-off and floorplan check, and the top's
 synthesis against the partition's clock-tree views with its early sign-off on the netlist. Other
 targets are `make lane-final` and `make lane-views` (partition to GDS and its views),
-`make lane-handoff`, `make top-place` to `make top-final`, `make top-views` and `make top-handoff`
-(the top's views and hand-off set, with its LEF clipped to the L), `make timing-checks-lane`,
+`make top-place` to `make top-final`, `make top-views`, `make handoff` and `make handoff-check`
+(each level's hand-off set in `build/handoff/`, the top's once it is routed, with its LEF clipped
+to the L, and the check of each set), `make timing-checks-lane`,
 `make sim-checks`, `make cycle-model`, `make unit-timing` (each core unit synthesized alone and
 timed at SS without wires, failing below +250 ps), `make top-timing-prewire` (the top's synthesis
 timed the same way, failing below +200 ps) and `make signoff`. Run R10 was placed with
