@@ -14,7 +14,7 @@ include scripts/timing_checks.mk
 include scripts/unit_timing.mk
 
 .PHONY: all ci model-test cycle-model bench-lane bench-top bench-seeds-top mutants-lane mutants-top
-.PHONY: early-lane early-top signoff-lane signoff-top signoff clean-signoff
+.PHONY: early-lane early-top ci-checks signoff-lane signoff-top signoff clean-signoff
 
 all: ci
 
@@ -64,13 +64,18 @@ early-top: top-synth
 # Continuous integration
 # ============================================================================
 
-# Mutants and coverage run on both levels
-ci: model-test mutants-lane mutants-top early-lane floorplan-check-lane
-	$(MAKE) --no-print-directory early-top LANE_VIEW_SOURCE=4_cts
+# The model tests, both mutant runs and the flow run side by side, and each
+# check starts once the steps it reads are built. The partition stops at its
+# clock tree and the top is synthesized against the views of that tree. At
+# most about 16 threads run at once: JOBS in each signoff run and
+# FLOW_THREADS in the partition's placement and clock tree.
+CI_SLOTS ?= 6
 
-floorplan-check-lane: lane-place
-	openroad -python -no_splash -exit scripts/check_floorplan.py \
-	  --level dmp_lane --odb $(LANE_RESULTS)/3_place.odb --config flow/dmp_lane/config.mk
+ci:
+	$(MAKE) --no-print-directory -j $(CI_SLOTS) --keep-going --output-sync=target \
+	  LANE_VIEW_SOURCE=4_cts ci-checks
+
+ci-checks: model-test mutants-lane mutants-top early-lane lane-floorplan-check early-top
 
 # ============================================================================
 # Sign-off of every level

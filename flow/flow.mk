@@ -10,10 +10,13 @@ TOP_WORK     = build/dmp_top
 LANE_RESULTS = $(LANE_WORK)/results/asap7/dmp_lane/base
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/dmp_top/base
 
-LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs one job at a time, also under a parallel make, because its
+# synthesis rule names the netlist and its SDC as two targets of one recipe,
+# which a parallel make would start twice
+LANE_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/dmp_lane/config.mk \
             WORK_HOME=$(LANE_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
-TOP_FLOW  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW  = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/dmp_top/config.mk \
             WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS)
 

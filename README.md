@@ -184,7 +184,8 @@ The test command, which CI runs, is:
 
 It runs the model tests, both levels' benches with coverage and mutants through `signoff`, the
 partition's flow through placement with its early sign-off and floorplan check, and the top's
-synthesis against the partition's clock-tree views with its early sign-off on the netlist. Other
+synthesis against the partition's clock-tree views with its early sign-off on the netlist. These
+run side by side in one parallel make (`CI_SLOTS`, 6 jobs), each check after the steps it reads. Other
 targets are `make lane-final` and `make lane-views` (partition to GDS and its views),
 `make top-place` to `make top-final`, `make top-views`, `make handoff` and `make handoff-check`
 (each level's hand-off set in `build/handoff/`, the top's once it is routed, with its LEF clipped
