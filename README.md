@@ -41,8 +41,8 @@ of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of 
 flow of commit e2a21b7 with the one router pass that commit c545412 sets, sign-off from commit
 c9b4401 with the pending list of this commit), runs R21 and R22 (core units synthesized and
 timed alone, at commits fee525e and 78e249f), runs
-R5 and R19 where a row names them, and the CI rehearsal of commit 31fa258 (`.ci/run` passed in
-29.2 minutes on a clean clone with an empty HOME).
+R5 and R19 where a row names them, and the CI rehearsal of commit d535e3c (`.ci/run` passed in
+14.6 minutes on a clean clone with an empty HOME, the top's mutant run and the flow side by side).
 
 ## Targets and results
 
