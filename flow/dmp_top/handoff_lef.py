@@ -198,8 +198,11 @@ def main():
         return 1
 
     args.handoff.write_text("\n".join(text) + "\n")
+    dropped = [layer for layer, _ in obstructions if above(layer, args.top_layer)]
+    clipped = sum(len(rects) for layer, rects in obstructions if layer not in dropped)
     print(f"handoff_lef.py: {macro} {side / units:g} x {side / units:g} um, notch {side / 2 / units:g} um, "
-          f"{sum(len(rects) for _, rects in obstructions)} obstructions clipped to the L in {args.handoff}")
+          f"{clipped} obstructions clipped to the L, {', '.join(dropped) or 'no layer'} above "
+          f"{args.top_layer} dropped, in {args.handoff}")
     return 0
 
 
