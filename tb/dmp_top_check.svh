@@ -5,6 +5,12 @@
 localparam int WAITING = 0;
 localparam int RUNNING = 1;
 
+// Rows of the first frame of a new TS map on which a restarted client may
+// start. It runs from the first row issued three cycles or more after row 0,
+// and row 0 carries no data.
+localparam int START_ROW_FIRST = 1;
+localparam int START_ROW_LAST  = 3;
+
 int      cal_core        [2][80];
 int      check_state     [8];
 bit      disturb_ok      [8];
@@ -17,6 +23,7 @@ longint  inserted_idles  [8];
 longint  deleted_idles   [8];
 longint  restarts        [8];
 longint  error_cycle     [8];
+bit      start_check     [8];
 
 // Scalars shared with the monitor are set only here and in the monitor,
 // because Verilator folds a constant assigned earlier in the reading process
@@ -76,6 +83,8 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
   int          seq;
   int          front_seq;
   int          gap;
+  int          start_first;
+  int          start_last;
   sent_block_t front;
 
   c = cal_core[sel][slot];
@@ -148,6 +157,24 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
 
   if (gap > 0 && check_state[c] == RUNNING && !disturb_ok[c])
     check_fail($sformatf("client %0d: %0d blocks lost before block %0d", c, gap, seq));
+
+  // First block after a restart on a new TS map
+  if (check_state[c] != RUNNING && start_check[c]) begin
+    start_first = -1;
+    start_last = -1;
+    for (int r = 1; r < MAP_ROWS; r++) begin
+      if (map_row_seq[c][r] == seq && start_first < 0)
+        start_first = r;
+      if (map_row_seq[c][r] == seq)
+        start_last = r;
+    end
+    $display("%t client %0d started on block %0d, rows %0d to %0d", $realtime, c, seq, start_first, start_last);
+    if (start_last < START_ROW_FIRST || start_first > START_ROW_LAST)
+      check_fail($sformatf("client %0d started on block %0d, not in rows %0d to %0d of the new TS map (blocks %0d to %0d)",
+                           c, seq, START_ROW_FIRST, START_ROW_LAST, map_row_seq[c][START_ROW_FIRST],
+                           map_row_seq[c][START_ROW_LAST]));
+    start_check[c] = 1'b0;
+  end
 
   // Blocks skipped on a restart are dropped here
   for (int i = 0; i < gap; i++)
@@ -278,6 +305,7 @@ initial begin
     deleted_idles[c] = 0;
     restarts[c] = 0;
     error_cycle[c] = 0;
+    start_check[c] = 1'b0;
   end
   for (int s = 0; s < 80; s++) begin
     cal_core[0][s] = -1;

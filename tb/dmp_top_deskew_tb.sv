@@ -60,7 +60,9 @@ module dmp_top_deskew_tb;
   longint edges_seen [8]  = '{8{0}};
   longint next_row   [8]  = '{8{-1}};
   longint words      [8]  = '{8{0}};
+  bit     stop_open  [8]  = '{8{1'b0}};
   int     stop_cycles[8]  = '{8{0}};
+  int     stop_edges [8]  = '{8{0}};
   int     stop_left  [8]  = '{8{0}};
   int     stop_drops [8]  = '{8{0}};
   int     stop_gaps  [8]  = '{8{0}};
@@ -75,32 +77,48 @@ module dmp_top_deskew_tb;
   // ==========================================================================
 
   // Words dropped after a stop of S lane cycles, S - EB_DEPTH to
-  // S - EB_DEPTH + EB_MARGIN of them
+  // S - EB_DEPTH + EB_MARGIN of them. Each single core_clk edge inside the
+  // stop can free one more entry, which lowers the least by one.
   function automatic void stop_closed(int lane);
     int least;
     int most;
 
-    least = stop_cycles[lane] - EB_DEPTH;
+    least = stop_cycles[lane] - EB_DEPTH - stop_edges[lane];
     most  = stop_cycles[lane] - EB_DEPTH + EB_MARGIN;
     if (least < 0)
       least = 0;
     if (stop_drops[lane] < least || stop_drops[lane] > most)
-      bench.check_fail($sformatf("lane %0d: %0d words dropped in %0d gaps after a core_clk stop of %0d lane cycles, expected %0d to %0d",
-                                 lane, stop_drops[lane], stop_gaps[lane], stop_cycles[lane], least, most));
-    $display("%t lane %0d: core_clk stop of %0d lane cycles, %0d words dropped in %0d gaps", $realtime, lane,
-             stop_cycles[lane], stop_drops[lane], stop_gaps[lane]);
+      bench.check_fail($sformatf("lane %0d: %0d words dropped in %0d gaps after a core_clk stop of %0d lane cycles with %0d single edges, expected %0d to %0d",
+                                 lane, stop_drops[lane], stop_gaps[lane], stop_cycles[lane], stop_edges[lane], least,
+                                 most));
+    $display("%t lane %0d: core_clk stop of %0d lane cycles with %0d single edges, %0d words dropped in %0d gaps",
+             $realtime, lane, stop_cycles[lane], stop_edges[lane], stop_drops[lane], stop_gaps[lane]);
     stop_left[lane] = 0;
   endfunction
 
-  function automatic void stop_ended(int lane, int cycles);
+  // A stop runs from a gap of more than EB_DEPTH - EB_MARGIN lane cycles
+  // between core_clk edges until the first edge that follows its last one
+  // within a lane cycle. Edges with longer gaps are single edges inside it.
+  function automatic void stop_began(int lane, int cycles);
     if (stop_left[lane] > 0)
       stop_closed(lane);
+    stop_open[lane] = 1'b1;
     stop_cycles[lane] = cycles;
+    stop_edges[lane] = 0;
     stop_left[lane] = STOP_WORDS;
     stop_drops[lane] = 0;
     stop_gaps[lane] = 0;
     if (cycles > EB_DEPTH)
       overflows[lane]++;
+  endfunction
+
+  function automatic void stop_stepped(int lane, int cycles);
+    if (cycles > 1) begin
+      stop_cycles[lane] += cycles;
+      stop_edges[lane]++;
+    end else begin
+      stop_open[lane] = 1'b0;
+    end
   endfunction
 
   function automatic void word_written(int lane, logic [63:0] data);
@@ -186,8 +204,10 @@ module dmp_top_deskew_tb;
       stopped = int'(lane_edges[i] - edges_seen[i]);
       edges_seen[i] = lane_edges[i];
       if (watching) begin
-        if (stopped > EB_DEPTH - EB_MARGIN)
-          stop_ended(i, stopped);
+        if (stop_open[i])
+          stop_stepped(i, stopped);
+        else if (stopped > EB_DEPTH - EB_MARGIN)
+          stop_began(i, stopped);
         if (ram_write[i])
           word_written(i, ram_data[i]);
       end

@@ -53,6 +53,13 @@ int           client_data_left[8];
 int           client_idle_left[8];
 int           client_idle_sent[8];
 int           client_seq     [8];
+bit           client_idle_last[8];
+
+// First block of each client, idles aside, that ends in row r or later of
+// the first frame of a new map
+localparam int MAP_ROWS       = 8;
+bit           map_rows_on;
+longint       map_row_seq    [8][MAP_ROWS];
 sent_block_t  sent_queue     [8][$];
 
 int           lane_logical   [8];
@@ -85,8 +92,10 @@ function automatic logic [65:0] client_next_block(int c);
   if (client_idle_left[c] > 0) begin
     client_idle_left[c]--;
     client_idle_sent[c]++;
+    client_idle_last[c] = 1'b1;
     return IDLE_BLOCK;
   end
+  client_idle_last[c] = 1'b0;
 
   if (!client_in_frame[c]) begin
     block = {2'b10, 8'h78, 8'(c), 24'(client_seq[c]), 24'($urandom)};
@@ -201,6 +210,7 @@ endfunction
 function automatic void frame_start(longint frame);
   longint base;
 
+  map_rows_on = ts_map_pending;
   if (ts_map_pending) begin
     for (int t = 0; t < 80; t++)
       ts_client[t] = ts_client_next[t];
@@ -270,6 +280,11 @@ function automatic void make_row();
   frame = rows_made / ROWS;
   stuff_flip = 8'h00;
   row = int'(rows_made % ROWS);
+
+  // The block still being sent ends in this row when bits of it remain
+  if (map_rows_on && row >= 1 && row < MAP_ROWS)
+    for (int c = 0; c < 8; c++)
+      map_row_seq[c][row] = (client_nbits[c] > 0 && !client_idle_last[c]) ? client_seq[c] - 1 : client_seq[c];
 
   if (row == 0) begin
     frame_start(frame);
@@ -387,7 +402,10 @@ function automatic void line_setup(longint first_frame, int lead_words, int skew
     client_in_frame[c] = 1'b0;
     client_idle_left[c] = $urandom_range(1, 8);
     client_idle_sent[c] = 0;
+    client_idle_last[c] = 1'b1;
     client_seq[c] = 0;
+    for (int r = 0; r < MAP_ROWS; r++)
+      map_row_seq[c][r] = -1;
   end
 
   for (int lane = 0; lane < 8; lane++) begin
@@ -400,4 +418,5 @@ function automatic void line_setup(longint first_frame, int lead_words, int skew
 
   rows_made = first_frame * ROWS;
   ts_map_pending = 1'b0;
+  map_rows_on = 1'b0;
 endfunction

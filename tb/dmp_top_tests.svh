@@ -175,6 +175,88 @@ endtask
 // Calendar switch with changed owners
 // ============================================================================
 
+// Lane words that the deskew RAM can hold unread, with the elastic buffer
+// and the write pipeline, so the design has read a row 0 once the slowest
+// lane has sent this many words past it
+localparam int DESKEW_READ_WORDS = 160;
+
+function automatic longint slowest_lane_row();
+  longint least;
+
+  least = lane_row[0];
+  for (int i = 1; i < 8; i++)
+    if (lane_row[i] < least)
+      least = lane_row[i];
+  return least;
+endfunction
+
+// Every client keeps its TS count on another TS set
+function automatic void deal_new_ts();
+  int          owners [$];
+  int          map    [80];
+  int          pick;
+  int          swap;
+  bit [7:0]    kept;
+
+  do begin
+    owners.delete();
+    for (int t = 0; t < 80; t++)
+      if (cfg_ts[t] >= 0)
+        owners.push_back(cfg_ts[t]);
+    for (int i = owners.size() - 1; i > 0; i--) begin
+      pick = $urandom_range(0, i);
+      swap = owners[i];
+      owners[i] = owners[pick];
+      owners[pick] = swap;
+    end
+    pick = 0;
+    for (int t = 0; t < 80; t++) begin
+      map[t] = cfg_ts[t];
+      if (cfg_ts[t] >= 0) begin
+        map[t] = owners[pick];
+        pick++;
+      end
+    end
+
+    kept = client_mask;
+    for (int t = 0; t < 80; t++)
+      if (cfg_ts[t] >= 0 && map[t] != cfg_ts[t]) begin
+        kept[cfg_ts[t]] = 1'b0;
+        kept[map[t]] = 1'b0;
+      end
+  end while (kept != 8'h00);
+
+  for (int t = 0; t < 80; t++)
+    cfg_ts[t] = map[t];
+endfunction
+
+// The line is told to change the map just after it has made a row 0, so it
+// changes at the next frame. The apply goes out once the design has read
+// that row 0 and before the slowest lane sends the next one, so the design
+// also starts the next frame on the new map. The restarted clients must
+// start on one of the first rows of that frame.
+task automatic apply_with_line(input bit [7:0] restarted);
+  longint frame;
+
+  for (int w = 0; w < 10; w++)
+    reg_write(REG_TSMAP + 12'(4 * w), map_word(cfg_ts, w));
+
+  frame = rows_made / ROWS + 1;
+  while (rows_made <= frame * ROWS)
+    @(posedge core_clk);
+  line_follow_map();
+  while (slowest_lane_row() < frame * ROWS + DESKEW_READ_WORDS)
+    @(posedge core_clk);
+  apply_config(1'b0, 1'b1);
+  if (slowest_lane_row() >= (frame + 1) * ROWS)
+    check_fail($sformatf("apply of the new TS map ended after the slowest lane began frame %0d", frame + 1));
+
+  while (rows_made <= (frame + 1) * ROWS)
+    @(posedge core_clk);
+  for (int c = 0; c < 8; c++)
+    start_check[c] = restarted[c];
+endtask
+
 task automatic test_cal_switch();
   bit [7:0] changed;
   int       moved;
@@ -229,6 +311,17 @@ task automatic test_cal_switch();
            error_cycle[2], error_cycle[3]);
   if (error_cycle[2] != error_cycle[3])
     check_fail($sformatf("clients 2 and 3 restarted %0d cycles apart", error_cycle[3] - error_cycle[2]));
+
+  // Every client's TSs dealt out anew, in step with the line
+  deal_new_ts();
+  take_snapshot();
+  set_disturbed(client_mask);
+  apply_with_line(client_mask);
+  wait_restart(client_mask, restart_snapshot, 4 * FRAME_CYCLES, "new TS map");
+  core_cycles(500);
+  for (int c = 0; c < 8; c++)
+    if (start_check[c])
+      check_fail($sformatf("client %0d did not start after the new TS map", c));
 
   expect_status_running();
   expect_delivery(200);
@@ -695,6 +788,13 @@ endtask
 // elastic buffer and drop the rest
 localparam int OVERFLOW_WORDS = 40;
 
+// Single core_clk edges after the stop, each followed by a hold. The read
+// side sees the full write pointer from the third edge on, so the last two
+// edges read one entry each and every buffer is held full at two
+// neighbouring read pointer positions.
+localparam int STEP_EDGES     = 4;
+localparam int STEP_WORDS     = 8;
+
 task automatic test_clock_stop();
   logic [31:0] status;
   logic [31:0] irq;
@@ -724,6 +824,15 @@ task automatic test_clock_stop();
   repeat (OVERFLOW_WORDS)
     @(posedge lane_rxclk[0]);
   #0.05;
+  repeat (STEP_EDGES) begin
+    core_clock_held = 1'b0;
+    @(posedge core_clk);
+    #0.05;
+    core_clock_held = 1'b1;
+    repeat (STEP_WORDS)
+      @(posedge lane_rxclk[0]);
+    #0.05;
+  end
   core_clock_held = 1'b0;
   resume_time = $realtime;
   repeat (8)
