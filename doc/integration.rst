@@ -259,8 +259,9 @@ given in the specification, section 12.
        setup, hold, slew, routing and LVS.
    * - RTL
      - Every top bench run passes at its sign-off seed, and every block meets the 12-cycle bound.
-       The mutant checks catch 29 of 30 mutants and 19 of 20 control mutants at the top (commit
-       778fd8a), and 30 of 30 and 20 of 20 in the partition. The partition's RTL is frozen at
+       The mutant checks catch 30 of 30 mutants and 19 of 20 control mutants at the top (commit
+       dbfb81e), with the control survivor proved equivalent, and 30 of 30 and 20 of 20 in the
+       partition. The partition's RTL is frozen at
        commit c7a9ad8. The top's core is being rebuilt for core_clk (specification, section 3.7).
 
 The hand-off views of section 6 are signed off for the partition only. The top's views and

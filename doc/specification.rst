@@ -337,7 +337,9 @@ stale write pointer, reads once and waits a cycle, and the write side fills the 
 then drops one more word. Writing resumes when the write side sees the first read, up to three
 lane cycles after it. A stop of ``core_clk`` for S lane
 cycles therefore drops between S - EB_DEPTH and S - EB_DEPTH + 7 words, because up to four words
-written before the stop can still wait unread (section 6.2). The partition raises no flag for an
+written before the stop can still wait unread (section 6.2). A single ``core_clk`` edge given during
+the stop can read one entry, which the write side fills with the next word it receives, so each such
+edge lowers the least number dropped by one. The partition raises no flag for an
 overflow. ``sts_lock``, ``sts_overflow`` and the running state are unchanged, and the top finds the
 gap at the next row 0 (section 3.3).
 
@@ -801,7 +803,9 @@ restarts in read order.
 A client flushed by an apply stays stopped until the deskew control issues the first row with the
 new TS map and, when a calendar switch was requested with the apply, until the switch takes effect.
 Its LOCK_SETTLE and its count in the pacing start at the end of this hold, because blocks cut with
-one TS set and placed in the slots of the other would be lost.
+one TS set and placed in the slots of the other would be lost. The client runs from the first row
+issued three or more cycles after that row 0. That is row 1, 2 or 3 of the frame, depending on how
+many rows follow row 0 back to back.
 Its unread entries and its permutation entries are invalidated, its blocks in the write pool are
 discarded, its fill is cleared and it returns to not running. It starts again on its next locked block, at the slot
 that will hold its oldest block, so the restart also keeps read order.
@@ -1466,8 +1470,12 @@ less. Its runs are listed below.
      - Register defaults, ``ahb_hreadyout`` high during the reset, no register changed by a phase
        during the reset, traffic stopped until reprogrammed.
    * - cal_switch
-     - A calendar switch in which slots change owner, and switch with apply.
-     - Unchanged clients lose no block, changed clients restart in read order.
+     - A calendar switch in which slots change owner, and switch with apply. Then an apply that
+       gives every client another TS set of the same size, timed so that the line changes its map
+       at the same frame as the design.
+     - Unchanged clients lose no block, changed clients restart in read order. After the last
+       apply each client starts on the first block of row 1, 2 or 3 of the first frame of the new
+       map (section 4.6).
    * - idle_insert
      - Each client in turn is the only one with an insert threshold, of 3n blocks against a delete
        threshold of 2n, while 24 calendar switches move the slots of every other client.
@@ -1480,16 +1488,17 @@ less. Its runs are listed below.
      - Register access, reset values, ERROR cases, simultaneous requests.
      - The outcomes of the interface specification, sections 6 to 8.
    * - clock_stop
-     - core_clk stopped for 40 lane words in mid-traffic, so every elastic buffer overflows. Then
-       every lane clock stopped, a lane reset of every lane begun and ended while they are stopped,
-       one edge of each lane clock, and the clocks back.
+     - core_clk stopped for 40 lane words in mid-traffic, so every elastic buffer overflows, then
+       given four single edges 8 lane words apart, so every buffer is also held full at the next
+       read pointer. Then every lane clock stopped, a lane reset of every lane begun and ended
+       while they are stopped, one edge of each lane clock, and the clocks back.
      - Lock kept and the deskew lost within a frame after the overflow, then recovery with no
        corrupted block. STATUS lane_lock showing the held lock after the reset and 0 after the
        single edge, IRQ_STATUS bit 0 at both, then relock and recovery with no corrupted block.
        A second bench top repeats the run with a monitor on each partition's deskew RAM write
        port, which checks that every word the lane sent is written in order except the words
-       dropped after a stop of S lane cycles, S - EB_DEPTH to S - EB_DEPTH + 7 of them
-       (section 3.2).
+       dropped after a stop of S lane cycles, S - EB_DEPTH to S - EB_DEPTH + 7 of them, with the
+       least lowered by one for each single edge (section 3.2).
 
 The partition has a separate testbench for coverage and mutants at its level. It covers the word
 aligner at all 64 offsets, lock and loss of lock, the BIP check and the pair reset of the elastic
@@ -3389,13 +3398,12 @@ two more proved equivalent. Coverage is 99.5% of lines and 99.2% of branches. Th
 lock-age mutant (mutant 102) and the elastic-buffer mutant (mutant 8), which in this check also
 passed the second top bench's clock_stop run.
 
-The lock-age mutant lets client 3 start one cycle after its block lock, or after the end of its
-apply hold, instead of LOCK_SETTLE cycles after it, so that the client delivers the blocks of up to
-six more cycles of rows first. At the ports this shows only as an earlier first block, and the bench
-does not know the cycle in which a client's block lock is reached. A version of cal_switch in which
-clients 2 and 3 also swap their TSs, so that both are held until the switch and settle together,
-was run at seed 1 outside the repository. The two clients carried their last error blocks in the
-same cycle (8,915) with and without the mutant, so that version was not kept.
+The lock-age mutant was first read as letting client 3 start one cycle after its block lock, which
+the bench could not see because it does not know the cycle in which a client's block lock is
+reached. A version of cal_switch in which clients 2 and 3 also swap their TSs, so that both are held
+until the switch and settle together, was run at seed 1 outside the repository. The two clients
+carried their last error blocks in the same cycle (8,915) with and without the mutant, so that
+version was not kept. That reading was wrong, as the trace below shows.
 
 On the unchanged RTL idle_insert also passes at seeds 2 to 5 and 7 to 9. At seed 6 the write pool's
 assertion fires in client 5's turn, where a block for read row 48 waits 6 cycles.
@@ -3404,6 +3412,98 @@ The clients that fail have one to three slots, whose lead the count rule of sect
 hold inside the window that four visits give (section 11.6). With LEAD_MIN raised to 7 by the
 fifth cycle of pool wait, that window is one cycle shorter, and ppm_minus fails at seven more
 seeds. The held-lead rule of section 11.6 is a model result and is not in the RTL.
+
+The two survivors were then traced, each with its mutation applied by hand to a copy of the RTL
+outside the repository, and the clock_stop and cal_switch runs were extended. No run was added, so
+the bench keeps its twelve runs.
+
+Mutant 8 holds bit 0 of the decoded read pointer of lane 0's elastic buffer at 1, so the write side
+sees an even read count as one more. This matters only while the buffer is full at an even read
+count, and the write side then writes over the oldest unread entry. In clock_stop the buffer is full
+only during the overflow stop, and at seed 1 lane 0's read count was 47 there, so the mutant changed
+nothing. The count at the stop depends on how many words lane 0 has passed by then, which the run
+does not set. The stop follows a wait for the clients to run, so a change in the core's timing, such
+as the placement change, can move it between an even and an odd count. The commit before the
+placement change was not run again to confirm this. With the same hand mutant, seeds 2, 4 and 6
+stopped at counts 10, 8 and 4, and the deskew write monitor failed each of them.
+
+clock_stop now gives four single ``core_clk`` edges after the 40-word stop, each followed by a hold
+of 8 lane words. From the third edge on the read side sees the full write pointer, so each edge
+reads one entry and every buffer is held full at two neighbouring read counts, one of them even.
+The monitor takes the stop and its single edges as one stop of S lane cycles and allows one word
+fewer to be dropped for each edge (section 3.2). At seed 1 every lane drops 49 or 50 words in 4 or
+5 gaps, and lane 0 drops 50 in a stop of 73 lane cycles (45 to 56 allowed). With the mutant the
+monitor fails the run, because the entry read at a single edge had been written over:
+
+.. code-block:: text
+
+   5274.8 ns check failed: lane 0: deskew RAM word e117d77d9a1742c3 written after row 247085
+             (frame 258 row 437) is no later word of the lane
+
+The hand mutant was caught in the same way at seeds 1 to 12, and the unchanged RTL passed the run at
+all of them.
+
+Mutant 102 inverts bit 3 of client 3's lock age in the value that is held once the client has
+settled, so a settled count of 7 alternates with 15. The count is read only by the compare with
+LOCK_SETTLE, which both values pass, so the mutant changes no output. This was proved with Yosys
+0.69 by temporal induction (``sat -tempinduct``) on a miter of one client's counter as written in
+the rate adapter and as mutated, with the block lock and the apply hold as free inputs and both
+counters starting at zero. The induction closes at a length of 7. The same miter with bit 3
+inverted in the incremented value instead fails after two cycles. In the flattened netlist of the
+mutant check, client 3's count has no other reader. Sign-off's own proof does not decide the mutant
+within its time on the flattened top, so it stays a survivor in the sign-off figures.
+
+The bench still had no reference for the cycle at which a client starts, so cal_switch now ends with
+an apply that gives every client another TS set of the same size. The line is told to change its map
+just after it has made a row 0, and the apply is written once the slowest lane has sent 160 words
+past that row 0, more than the deskew RAM, the elastic buffer and the write path can hold unread.
+The design and the line therefore change the map at the same frame, and the run fails if the apply
+ends after the slowest lane has begun the next one. The line records for each client the first block
+that ends in each of rows 1 to 7 of that frame, and each client's first block after the restart must
+be the first block of row 1, 2 or 3 (section 4.6). The unchanged RTL passes at seeds 1 to 12. At ten
+of them every client starts on row 3, the start when the rows follow row 0 back to back, and at
+seeds 4 and 8 every client starts on row 2. A hand mutant that inverts bit 3 of client 3's
+incremented lock age settles the client one cycle after the end of its hold. At seed 1 client 3 then
+starts on block 17606, three blocks before row 1, where blocks 17609 to 17621 are allowed, and the
+run fails. It was caught at 11 of seeds 1 to 12. At seed 6 the blocks delivered early are idles,
+which the checker does not order, and the first data block lies in row 1. The step's two guards, on
+the timing of the apply and on a client that never meets the start check, were seen failing on
+copies of the bench that write the apply 900 words after row 0 or arm the check 3,000 cycles late.
+
+The sign-off run of commit dbfb81e (lock, design, bench, coverage and mutants) is compared below
+with the run of commit 436d5d5, before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Commit 436d5d5
+     - Commit dbfb81e
+   * - Mutants caught, both benches
+     - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
+   * - Mutants caught, main bench alone
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - Control mutants caught
+     - 19 of 20 (95%)
+     - 19 of 20 (95%), the survivor proved equivalent
+   * - Lines and branches covered
+     - 99.5% and 99.2%
+     - 99.5% and 99.2%
+   * - Twelve main bench runs
+     - 27.3 s
+     - 29.1 s
+   * - cal_switch
+     - 1.2 s
+     - 1.7 s
+   * - clock_stop, main and second bench
+     - 2.0 s and 2.6 s
+     - 2.0 s and 2.6 s
+
+Mutant 8 is caught by the second bench alone, which sign-off does not count at a release. The other
+runs did not change, and their times moved by up to 0.7 s between the two sign-off runs.
 
 12.4 Sign-off state
 -------------------
