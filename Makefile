@@ -13,7 +13,7 @@ include scripts/sim_checks.mk
 include scripts/timing_checks.mk
 include scripts/unit_timing.mk
 
-.PHONY: all ci model-test cycle-model bench-lane bench-top bench-seeds-top mutants-lane mutants-top
+.PHONY: all ci proof-lock-age model-test cycle-model bench-lane bench-top bench-seeds-top mutants-lane mutants-top
 .PHONY: early-lane early-top ci-checks signoff-lane signoff-top signoff clean-signoff
 
 all: ci
@@ -50,6 +50,21 @@ mutants-lane:
 mutants-top:
 	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants_top
 
+# The lock-age mutant survives the bench because only the settle compare
+# reads the counter. Induction proves the pair equal; the broken pair, whose
+# mutant settles at another cycle, must fail the same proof.
+LOCK_AGE_PROOF = sat -tempinduct -prove same 1 -set-init-zero -maxsteps 30
+
+proof-lock-age:
+	mkdir -p build/proofs
+	yosys -q -l build/proofs/lock_age_pair.log \
+	  -p 'read_verilog -sv tests/proofs/lock_age_pair.sv; prep -top lock_age_pair; $(LOCK_AGE_PROOF)'
+	grep -q 'Induction step proven: SUCCESS' build/proofs/lock_age_pair.log
+	! grep -q 'FAIL' build/proofs/lock_age_pair.log
+	yosys -q -l build/proofs/lock_age_broken.log \
+	  -p 'read_verilog -sv tests/proofs/lock_age_broken.sv; prep -top lock_age_broken; $(LOCK_AGE_PROOF)'
+	grep -q 'proof finished - model found for base case: FAIL' build/proofs/lock_age_broken.log
+
 # ============================================================================
 # Constraints and taps before routing
 # ============================================================================
@@ -75,7 +90,7 @@ ci:
 	$(MAKE) --no-print-directory -j $(CI_SLOTS) --keep-going --output-sync=target \
 	  LANE_VIEW_SOURCE=4_cts ci-checks
 
-ci-checks: model-test mutants-lane mutants-top early-lane lane-floorplan-check early-top
+ci-checks: model-test proof-lock-age mutants-lane mutants-top early-lane lane-floorplan-check early-top
 
 # ============================================================================
 # Sign-off of every level

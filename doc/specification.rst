@@ -3456,8 +3456,10 @@ settled, so a settled count of 7 alternates with 15. The count is read only by t
 LOCK_SETTLE, which both values pass, so the mutant changes no output. This was proved with Yosys
 0.69 by temporal induction (``sat -tempinduct``) on a miter of one client's counter as written in
 the rate adapter and as mutated, with the block lock and the apply hold as free inputs and both
-counters starting at zero. The induction closes at a length of 7. The same miter with bit 3
-inverted in the incremented value instead fails after two cycles. In the flattened netlist of the
+counters starting at zero (``make proof-lock-age``, which CI runs, with the miter in
+``tests/proofs``). The induction closes at a length of 7. The same miter with bit 3
+inverted in the incremented value instead fails after two cycles, and the target requires that
+failure. The miter copies the counter, so a change to the counter in the RTL must be copied to it. In the flattened netlist of the
 mutant check, client 3's count has no other reader. Sign-off's own proof does not decide the mutant
 within its time on the flattened top, so it stays a survivor in the sign-off figures.
 
