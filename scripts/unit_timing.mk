@@ -93,3 +93,23 @@ top-timing-prewire: $(TOP_PREWIRE_NETLIST)
 	$(TCLSH) scripts/unit_table.tcl $(TOP_MIN_SLACK) $(UNIT_WORK)/top_prewire.csv \
 	  $(UNIT_WORK)/dmp_top/timing.csv || status=1; \
 	exit $$status
+
+# ============================================================================
+# Path groups of one unit
+# ============================================================================
+
+# Reads the netlist that unit-timing left for PATHS_UNIT, which this target
+# does not rebuild
+PATHS_UNIT    ?= core_rate_adapter
+PATHS_GROUPS  ?= scripts/$(PATHS_UNIT).paths
+PATHS_NETLIST ?= $(UNIT_WORK)/$(PATHS_UNIT)/results/asap7/$(PATHS_UNIT)/base/1_2_yosys.v
+
+.PHONY: unit-paths
+
+unit-paths:
+	mkdir -p $(UNIT_WORK)/$(PATHS_UNIT)
+	@TIMING_TOP=$(PATHS_UNIT) TIMING_NETLIST=$(PATHS_NETLIST) \
+	TIMING_LIBS="$(call unit_value,$(PATHS_UNIT),LIB_FILES)" \
+	TIMING_SDC=constraints/core_unit.sdc PATHS_GROUPS=$(PATHS_GROUPS) \
+	PATHS_ROW=$(UNIT_WORK)/$(PATHS_UNIT)/paths.csv PATHS_REPORT=$(UNIT_WORK)/$(PATHS_UNIT)/paths.rpt \
+	  $(UNIT_STA) scripts/unit_paths.tcl
