@@ -8,6 +8,7 @@ module back_place_window (
   input  logic        restart,
   input  logic        load,
   input  logic [3:0]  advance,
+  input  logic        advance_idle,
   input  logic [6:0]  list_base,
   input  logic [6:0]  list_size,
   input  logic [6:0]  load_base,
@@ -47,10 +48,11 @@ module back_place_window (
   // Pointer update
   // ==========================================================================
 
-  // A table load moves the list of a running client by load_shift. Both
-  // pointers take the same move. The results are formed side by side for
-  // the active list and the loaded one, each with and without a wrap past
-  // the list end, and the table load, the wrap compare and restart select.
+  // A table load moves the list of a running client by load_shift, and a
+  // wrap past the list end moves it back by one list length. Every base
+  // that these moves can give is formed from registers, and the advance,
+  // which arrives late from the placement decisions, is added last. The
+  // wrap compare, the table load and restart then only select.
   typedef struct packed {
     logic [6:0] head;
     logic [6:0] head_wrapped;
@@ -65,19 +67,41 @@ module back_place_window (
     return (count > 8'd15) ? 4'd15 : count[3:0];
   endfunction
 
-  function automatic pointer_t moved(input logic [6:0] old_head, input logic [6:0] old_head_wrapped,
-                                     input logic [6:0] old_remaining, input logic [7:0] old_remaining_wrapped,
-                                     input logic [3:0] count, input logic [6:0] shift,
-                                     input logic [6:0] size, input logic wrapped);
-    pointer_t   result;
-    logic [6:0] step;
-    step                     = wrapped ? shift - size : shift;
-    result.head              = old_head + step + {3'd0, count};
-    result.head_wrapped      = old_head_wrapped + step + {3'd0, count};
-    result.remaining         = old_remaining - {3'd0, count} + (wrapped ? size : 7'd0);
-    result.remaining_wrapped = old_remaining_wrapped - {4'd0, count} + (wrapped ? {1'b0, size} : 8'd0);
-    result.room              = room_of({1'b0, result.remaining});
-    result.room_wrapped      = room_of(result.remaining_wrapped);
+  // Early base plus the late count and idle. The low four bits are added
+  // and their carry selects the high bits, which are formed ahead.
+  function automatic logic [6:0] add_late(input logic [6:0] base, input logic [3:0] count, input logic idle);
+    logic [4:0] low;
+    logic [2:0] high;
+    low  = {1'b0, base[3:0]} + {1'b0, count} + {4'd0, idle};
+    high = low[4] ? base[6:4] + 3'd1 : base[6:4];
+    return {high, low[3:0]};
+  endfunction
+
+  // Early base less the late count, with its saturated room beside it
+  function automatic logic [11:0] take_late(input logic [7:0] base, input logic [3:0] count, input logic idle);
+    logic [4:0] low;
+    logic [3:0] high;
+    logic       over;
+    low  = {1'b0, base[3:0]} - {1'b0, count} - {4'd0, idle};
+    high = low[4] ? base[7:4] - 4'd1 : base[7:4];
+    over = low[4] ? (base[7:4] != 4'd1) : (base[7:4] != 4'd0);
+    return {high, low[3:0], over ? 4'd15 : low[3:0]};
+  endfunction
+
+  function automatic pointer_t moved(input logic [6:0] head_base, input logic [6:0] wrapped_base,
+                                     input logic [6:0] remaining_base, input logic [7:0] wrapped_remaining_base,
+                                     input logic [3:0] count, input logic idle);
+    pointer_t    result;
+    logic [11:0] left;
+    logic [11:0] left_wrapped;
+    left                     = take_late({1'b0, remaining_base}, count, idle);
+    left_wrapped             = take_late(wrapped_remaining_base, count, idle);
+    result.head              = add_late(head_base, count, idle);
+    result.head_wrapped      = add_late(wrapped_base, count, idle);
+    result.remaining         = left[10:4];
+    result.remaining_wrapped = left_wrapped[11:4];
+    result.room              = left[3:0];
+    result.room_wrapped      = left_wrapped[3:0];
     return result;
   endfunction
 
@@ -90,12 +114,47 @@ module back_place_window (
   logic [6:0]  start_base;
   logic [6:0]  start_size;
 
+  // Bases from registers
+  logic [6:0]  head_back;
+  logic [6:0]  head_wrapped_back;
+  logic [6:0]  head_shifted;
+  logic [6:0]  head_wrapped_shifted;
+  logic [6:0]  head_shifted_back;
+  logic [6:0]  head_wrapped_shifted_back;
+  logic [6:0]  remaining_more;
+  logic [6:0]  remaining_loaded;
+  logic [7:0]  remaining_wrapped_more;
+  logic [7:0]  remaining_wrapped_loaded;
+
   always_comb begin
-    wrap         = ({3'd0, advance} >= remaining);
-    kept_plain   = moved(head, head_wrapped, remaining, remaining_wrapped, advance, 7'd0, list_size, 1'b0);
-    kept_wrap    = moved(head, head_wrapped, remaining, remaining_wrapped, advance, 7'd0, list_size, 1'b1);
-    loaded_plain = moved(head, head_wrapped, remaining, remaining_wrapped, advance, load_shift, load_size, 1'b0);
-    loaded_wrap  = moved(head, head_wrapped, remaining, remaining_wrapped, advance, load_shift, load_size, 1'b1);
+    head_back                 = head - list_size;
+    head_wrapped_back         = head_wrapped - list_size;
+    head_shifted              = head + load_shift;
+    head_wrapped_shifted      = head_wrapped + load_shift;
+    head_shifted_back         = head + load_shift - load_size;
+    head_wrapped_shifted_back = head_wrapped + load_shift - load_size;
+    remaining_more            = remaining + list_size;
+    remaining_loaded          = remaining + load_size;
+    remaining_wrapped_more    = remaining_wrapped + {1'b0, list_size};
+    remaining_wrapped_loaded  = remaining_wrapped + {1'b0, load_size};
+  end
+
+  // The wrap compare is formed for both idle cases
+  logic        near;
+  logic        wrap_plain;
+  logic        wrap_idle;
+
+  always_comb begin
+    near         = remaining[6:4] == 3'd0;
+    wrap_plain   = near && (advance >= remaining[3:0]);
+    wrap_idle    = near && ((remaining[3:0] == 4'd0) || (advance >= remaining[3:0] - 4'd1));
+    wrap         = advance_idle ? wrap_idle : wrap_plain;
+    kept_plain   = moved(head, head_wrapped, remaining, remaining_wrapped, advance, advance_idle);
+    kept_wrap    = moved(head_back, head_wrapped_back, remaining_more, remaining_wrapped_more, advance,
+                         advance_idle);
+    loaded_plain = moved(head_shifted, head_wrapped_shifted, remaining, remaining_wrapped, advance, advance_idle);
+    loaded_wrap  = moved(head_shifted_back, head_wrapped_shifted_back, remaining_loaded,
+                         remaining_wrapped_loaded, advance, advance_idle);
 
     start_base                = load ? load_base : list_base;
     start_size                = load ? load_size : list_size;

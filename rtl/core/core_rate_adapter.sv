@@ -138,7 +138,6 @@ module core_rate_adapter #(
   logic [7:0][6:0]   load_size;
   logic [7:0][6:0]   load_shift;
   logic [7:0][3:0]   load_first_group;
-  logic [7:0][6:0]   next_size;
   logic [7:0][3:0]   next_first_group;
 
   back_slot_lists u_slot_lists (
@@ -163,7 +162,6 @@ module core_rate_adapter #(
     .load_first_group   (load_first_group)
   );
 
-  assign next_size        = table_load ? load_size        : active_size;
   assign next_first_group = table_load ? load_first_group : active_first_group;
 
   // Lock age, saturating. A held client counts as unlocked, because the
@@ -185,10 +183,14 @@ module core_rate_adapter #(
     end
   end
 
+  // A client may run while the active table gives it slots. The table that
+  // a load puts in place is not looked at, because a client whose slots
+  // change is flushed in the next cycle, before its blocks of this cycle
+  // enter the pool, and the load signal reaches every place window.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       settled[c] = lock_age[c] >= 4'(LOCK_SETTLE);
-      can_run[c] = cfg_enable && aligned && (next_size[c] != 7'd0) && (running[c] || settled[c]);
+      can_run[c] = cfg_enable && aligned && (active_size[c] != 7'd0) && (running[c] || settled[c]);
     end
     for (int s = 0; s < 80; s++) begin
       flush_slot[s] = slot_client[s][3] && flush[slot_client[s][2:0]];
@@ -234,7 +236,6 @@ module core_rate_adapter #(
   // from the block lock stage. Only the client state is applied here.
   logic [7:0]        in_valid;
   logic [7:0]        block_last_bound;
-  logic [7:0]        block_insert;
   logic [7:0]        block_delete;
   logic [7:0]        block_go;
   logic [7:0]        after_bound;
@@ -242,12 +243,13 @@ module core_rate_adapter #(
   logic [7:0]        keep_block;
   logic [7:0]        insert_candidate;
   logic [7:0]        insert_select;
+  logic [7:0]        candidate_before;
   logic              insert_any;
   logic [7:0]        insert_owner;
   logic [2:0]        insert_client;
   logic [3:0]        insert_rank;
   logic [7:0][3:0]   block_rank;
-  logic [7:0][3:0]   client_count;
+  logic [7:0][3:0]   client_kept_now;
   logic [7:0]        client_any;
   logic [7:0]        client_delete;
   logic [3:0]        delete_total;
@@ -267,28 +269,73 @@ module core_rate_adapter #(
     end
   end
 
+  // Insert conditions of each client, registered from the client's next
+  // state so that the row's insert choice starts from flops: for a client's
+  // first block in the row the last block placed must have been a
+  // boundary, and an idle must not be one to delete. The backlog flag is
+  // applied after the blocks take their client's flags, because it reaches
+  // every client and arrives as late as the row.
+  logic [7:0]        running_next;
+  logic [7:0]        insert_flag_next;
+  logic [7:0]        delete_flag_next;
+  logic [7:0]        last_bound_next;
+  logic [7:0]        insert_ready;
+  logic [7:0]        ready_bound;
+  logic [7:0]        ready_bound_idle;
+  logic [7:0]        ready_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_ready     <= '0;
+      ready_bound      <= '0;
+      ready_bound_idle <= '0;
+      ready_idle       <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic ready;
+        ready                  = running_next[c] && insert_flag_next[c] && idle_room_line[FRONT_LATENCY-2];
+        insert_ready[c]       <= ready;
+        ready_bound[c]        <= ready && last_bound_next[c];
+        ready_bound_idle[c]   <= ready && last_bound_next[c] && !delete_flag_next[c];
+        ready_idle[c]         <= ready && !delete_flag_next[c];
+      end
+    end
+  end
+
   // Client state of each block
   always_comb begin
     for (int j = 0; j < 8; j++) begin
+      logic first_ready;
+      logic later_ready;
+      logic idle_ready;
       in_valid[j]         = blk_row && blk_valid[j];
       block_last_bound[j] = |(blk_select[j] & last_bound);
-      block_insert[j]     = |(blk_select[j] & running & insert_flag);
-      block_delete[j]     = |(blk_select[j] & client_delete);
+      block_delete[j]     = |(blk_select[j] & running & delete_flag) || (dsk_backlog_high && |(blk_select[j] & running));
       block_go[j]         = |(blk_select[j] & ~flush & can_run);
+      idle_ready          = blk_first[j] ? |(blk_select[j] & ready_bound_idle) : |(blk_select[j] & ready_idle);
+      first_ready         = |(blk_select[j] & ready_bound);
+      later_ready         = |(blk_select[j] & insert_ready);
+      if (blk_idle[j]) begin
+        insert_candidate[j] = in_valid[j] && !dsk_backlog_high && (blk_first[j] || blk_prior_bound[j]) && idle_ready;
+      end else begin
+        insert_candidate[j] = in_valid[j] && (blk_first[j] ? first_ready : (blk_prior_bound[j] && later_ready));
+      end
     end
   end
 
   // Idle delete and insert
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      after_bound[j]      = blk_first[j] ? block_last_bound[j] : blk_prior_bound[j];
-      delete_block[j]     = in_valid[j] && blk_idle[j] && after_bound[j] && block_delete[j];
-      keep_block[j]       = in_valid[j] && !delete_block[j];
-      insert_candidate[j] = in_valid[j] && after_bound[j] && block_insert[j] && idle_room_line[FRONT_LATENCY-1]
-                         && !(blk_idle[j] && block_delete[j]);
+      after_bound[j]  = blk_first[j] ? block_last_bound[j] : blk_prior_bound[j];
+      delete_block[j] = in_valid[j] && blk_idle[j] && after_bound[j] && block_delete[j];
+      keep_block[j]   = in_valid[j] && !delete_block[j];
+    end
+    candidate_before[0] = 1'b0;
+    for (int j = 1; j < 8; j++) begin
+      candidate_before[j] = (insert_candidate & ((8'd1 << j) - 8'd1)) != 8'd0;
     end
     for (int j = 0; j < 8; j++) begin
-      insert_select[j] = insert_candidate[j] && ((insert_candidate & ((8'd1 << j) - 8'd1)) == 8'd0);
+      insert_select[j] = insert_candidate[j] && !candidate_before[j];
     end
     insert_any = (insert_candidate != 8'd0);
   end
@@ -310,35 +357,44 @@ module core_rate_adapter #(
         earlier = blk_earlier[2][j];
       end
       insert_before = insert_select[j] || ((insert_select & blk_same[j]) != 8'd0);
-      block_rank[j] = {1'b0, earlier} + {3'd0, insert_before};
+      block_rank[j] = insert_before ? {1'b0, earlier} + 4'd1 : {1'b0, earlier};
       insert_owner  = insert_owner  | (insert_select[j] ? blk_select[j] : 8'd0);
       insert_client = insert_client | (insert_select[j] ? blk_client[j] : 3'd0);
       insert_rank   = insert_rank   | (insert_select[j] ? {1'b0, earlier} : 4'd0);
     end
   end
 
-  // Blocks of each client in this row. The count with the inserted idle is
-  // formed beside the plain one, so the late insert choice only selects.
+  // Blocks of each client in this row. The inserted idle is kept apart from
+  // the count, so the late insert choice reaches no adder in this stage. A
+  // client that takes the idle also keeps the block behind it.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic [3:0] kept;
-      logic [3:0] kept_more;
       if (!client_present[c]) begin
-        kept = 4'd0;
+        client_kept_now[c] = 4'd0;
       end else if (!client_delete[c]) begin
-        kept = client_kept[0][c];
+        client_kept_now[c] = client_kept[0][c];
       end else if (!last_bound[c]) begin
-        kept = client_kept[1][c];
+        client_kept_now[c] = client_kept[1][c];
       end else begin
-        kept = client_kept[2][c];
+        client_kept_now[c] = client_kept[2][c];
       end
-      kept_more       = kept + 4'd1;
-      client_count[c] = insert_owner[c] ? kept_more : kept;
-      client_any[c]   = (kept != 4'd0) || insert_owner[c];
+      client_any[c] = client_kept_now[c] != 4'd0;
     end
     delete_total = '0;
     for (int j = 0; j < 8; j++) begin
       delete_total = delete_total + {3'd0, delete_block[j]};
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      if (flush[c]) begin
+        last_bound_next[c] = 1'b0;
+      end else if (blk_row && client_present[c]) begin
+        last_bound_next[c] = client_last_bound[c];
+      end else begin
+        last_bound_next[c] = last_bound[c];
+      end
     end
   end
 
@@ -348,15 +404,9 @@ module core_rate_adapter #(
       insert_event <= '0;
       delete_event <= '0;
     end else begin
+      last_bound   <= last_bound_next;
       insert_event <= {3'd0, insert_any};
       delete_event <= delete_total;
-      for (int c = 0; c < 8; c++) begin
-        if (flush[c]) begin
-          last_bound[c] <= 1'b0;
-        end else if (blk_row && client_present[c]) begin
-          last_bound[c] <= client_last_bound[c];
-        end
-      end
     end
   end
 
@@ -369,22 +419,25 @@ module core_rate_adapter #(
   logic [8:0][7:0]    s2_select;
   logic [8:0][3:0]    s2_rank;
   logic [8:0][65:0]   s2_block;
-  logic [7:0][3:0]    s2_count;
+  logic [7:0][3:0]    s2_kept;
+  logic [7:0]         s2_idle;
   logic [7:0]         s2_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= '0;
-      s2_count <= '0;
+      s2_kept  <= '0;
+      s2_idle  <= '0;
       s2_any   <= '0;
     end else begin
       for (int j = 0; j < 8; j++) begin
         s2_valid[j] <= keep_block[j] && block_go[j];
       end
-      s2_valid[8] <= insert_any && ((insert_owner & ~flush & can_run) != 8'd0);
+      s2_valid[8] <= (insert_select & block_go) != 8'd0;
       for (int c = 0; c < 8; c++) begin
-        s2_count[c] <= (flush[c] || !can_run[c]) ? 4'd0 : client_count[c];
-        s2_any[c]   <= !flush[c] && can_run[c] && client_any[c];
+        s2_kept[c] <= (flush[c] || !can_run[c]) ? 4'd0 : client_kept_now[c];
+        s2_idle[c] <= insert_owner[c] && !flush[c] && can_run[c];
+        s2_any[c]  <= !flush[c] && can_run[c] && client_any[c];
       end
     end
   end
@@ -428,7 +481,8 @@ module core_rate_adapter #(
       .rst_n        (rst_n),
       .restart      (flush[c] || (!running[c] && !s2_any[c])),
       .load         (table_load),
-      .advance      (s2_count[c]),
+      .advance      (s2_kept[c]),
+      .advance_idle (s2_idle[c]),
       .list_base    (active_base[c]),
       .list_size    (active_size[c]),
       .load_base    (load_base[c]),
@@ -443,11 +497,13 @@ module core_rate_adapter #(
     );
   end
 
+  assign running_next = (running | start) & ~flush;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= '0;
     end else begin
-      running <= (running | start) & ~flush;
+      running <= running_next;
     end
   end
 
@@ -593,18 +649,14 @@ module core_rate_adapter #(
     end
   end
 
-  // Lead results per client
-  logic [8:0]            item_place;
+  // Lead results per client. A client with a late or far block is flushed
+  // in the next cycle, which clears its fill, so the fill counts every
+  // block of the client's stage 2 count.
   logic [7:0]            late_client;
   logic [7:0]            far_client;
-  logic [7:0][3:0]       placed_now;
 
   always_comb begin
-    for (int i = 0; i < 9; i++) begin
-      item_place[i] = item_valid[i] && !item_late[i] && !item_far[i];
-    end
     for (int c = 0; c < 8; c++) begin
-      logic [8:0] placed_item;
       late_client[c] = 1'b0;
       far_client[c]  = 1'b0;
       for (int i = 0; i < 9; i++) begin
@@ -612,9 +664,7 @@ module core_rate_adapter #(
         own            = s2_select[i][c];
         late_client[c] = late_client[c] || (own && item_valid[i] && item_late[i]);
         far_client[c]  = far_client[c]  || (own && item_valid[i] && !item_late[i] && item_far[i]);
-        placed_item[i] = own && item_place[i];
       end
-      placed_now[c] = count_nine(placed_item);
     end
   end
 
@@ -694,6 +744,35 @@ module core_rate_adapter #(
     end
   end
 
+  // No idle before the first block is read, because until then the fill
+  // counts only the blocks placed since the start and not the two visits of
+  // lead that the start gives.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      insert_flag_next[c] = (filtered_fill[c] < cfg_thresh_ins[c]) && delivering[c];
+      delete_flag_next[c] = filtered_fill[c] > cfg_thresh_del[c];
+    end
+  end
+
+  // The fill less each possible read count, floored at zero, is formed
+  // from registers, so the reads of the cycle only select
+  logic [7:0][8:0]  fill_left;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [9:0] raised;
+      raised       = {1'b0, fill[c]} + {6'd0, placed_count[c]};
+      fill_left[c] = '0;
+      for (int k = 0; k < 6; k++) begin
+        logic [10:0] lowered;
+        logic        taken;
+        lowered      = {1'b0, raised} - 11'(k);
+        taken        = (read_count[c] == 3'(k)) && !lowered[10];
+        fill_left[c] = fill_left[c] | ({9{taken}} & lowered[8:0]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill          <= '0;
@@ -703,27 +782,16 @@ module core_rate_adapter #(
       delivering    <= '0;
       placed_count  <= '0;
     end else begin
-      placed_count <= placed_now;
       for (int c = 0; c < 8; c++) begin
-        logic [9:0]  raised;
-        logic [10:0] lowered;
-        raised  = {1'b0, fill[c]} + {6'd0, placed_count[c]};
-        lowered = {1'b0, raised} - {8'd0, read_count[c]};
-        if (flush[c] || lowered[10]) begin
-          fill[c] <= '0;
-        end else begin
-          fill[c] <= lowered[8:0];
-        end
+        placed_count[c] <= flush[c] ? 4'd0 : s2_kept[c] + {3'd0, s2_idle[c]};
+        fill[c] <= flush[c] ? 9'd0 : fill_left[c];
         if (flush[c]) begin
           filtered_fill[c] <= '0;
         end else if (read_last) begin
           filtered_fill[c] <= fill[c];
         end
-        // No idle before the first block is read, because until then the
-        // fill counts only the blocks placed since the start and not the
-        // two visits of lead that the start gives.
-        insert_flag[c] <= (filtered_fill[c] < cfg_thresh_ins[c]) && delivering[c];
-        delete_flag[c] <= filtered_fill[c] > cfg_thresh_del[c];
+        insert_flag[c] <= insert_flag_next[c];
+        delete_flag[c] <= delete_flag_next[c];
         delivering[c]  <= !flush[c] && (delivering[c] || (read_count[c] != 3'd0));
       end
     end
@@ -773,6 +841,29 @@ module core_rate_adapter #(
         total = total + {6'd0, s2_valid[i]};
       end
       ra_queued <= total + {2'd0, pool_load};
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The fill and the place window take a client's stage 2 counts as its
+  // blocks placed, and a client that takes the inserted idle has a block
+  // kept behind it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < 8; c++) begin
+        logic [8:0] own_valid;
+        for (int i = 0; i < 9; i++) begin
+          own_valid[i] = s2_valid[i] && s2_select[i][c];
+        end
+        assert (flush[c] || (count_nine(own_valid) == s2_kept[c] + {3'd0, s2_idle[c]}))
+          else $error("client %0d has %0d blocks in stage 2, counted %0d", c, count_nine(own_valid),
+                      s2_kept[c] + {3'd0, s2_idle[c]});
+        assert (!(s2_idle[c] && (s2_kept[c] == 4'd0)))
+          else $error("client %0d takes the inserted idle without a block", c);
+      end
     end
   end
 
