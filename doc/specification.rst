@@ -557,10 +557,12 @@ the deskew RAM read address, as in section 3.5.
    * - E4
      - Block lock. The block types (idle, frame boundary) and the relations between the blocks of
        one row that do not depend on any client state (the earlier blocks of the same client and
-       the frame-boundary flag of the last of them) are formed here.
+       the frame-boundary flag of the last of them) are formed here. The rate adapter registers
+       each client's insert conditions at the same edge, from the client's next state.
    * - E5
      - Placement decisions: delivery, idle delete and insert, each block's rank among its client's
-       blocks in the row, and each client's count of blocks placed.
+       blocks in the row, and each client's count of kept blocks. The inserted idle is not added
+       to that count. Its client is registered with a flag, which the place window adds.
    * - E6
      - Slot lookup from the client's pointer and the block's rank, with its visit, read row and lead
        checks. The block enters the write scheduler at this edge.
@@ -584,6 +586,13 @@ per-client pointer of the slot lookup, the per-client fill, and the deskew pacin
 before the deskew read and outside the bound, so its prediction may be formed over two cycles if
 the cycle in between is carried forward exactly, or in the direction that holds a row.
 
+The slot lookup cannot meet the unit rule while the write pool keeps its present insertion. The
+pool's insertion alone, from its registered item flags to its entries, misses by 225 to 481 ps
+(run R24), so a lookup taking no time would still leave the entry paths failing. The lookup is
+therefore rebuilt together with the insertion of the scheduler that is chosen. A read-ahead window
+of list entries for each client takes 72 list reads a cycle, nine ranks for each of eight clients,
+against the nine of the present lookup.
+
 The write scheduler is not chosen yet. Section 11.4 compares the banks in turn with three other
 forms, two whose round has no chain over the five banks and one whose chain resolves short
 candidate lists formed a cycle earlier, and none of them matches the banks in turn at 30 seeds.
@@ -606,7 +615,7 @@ chain costs 160 to 200 ps (a choice of the first free banks in order, which wait
 taken so far), and the rest of the round is about 30 levels. No round of this family meets the loop
 rule in one cycle.
 
-The units' state is listed below, from runs R21 and R22.
+The units' state is listed below, from runs R21, R22 and R24.
 
 .. list-table::
    :header-rows: 1
@@ -629,16 +638,18 @@ The units' state is listed below, from runs R21 and R22.
      - +257.8
      - Passes since it no longer packs and its row counts are adder trees (R21: +244.2).
    * - core_rate_adapter
-     - -613.8
-     - The write pool's matching (-637.4 alone). Outside it, the placement decisions miss by 63 ps,
-       the fill loop by 213 ps and the slot lookup into the pool by 490 to 570 ps (run R22).
+     - -656.9
+     - The write pool's matching (-637.4 alone). Outside it, the fill loop and the place window's
+       inputs have +50.1 and +76.1 ps, the placement decisions miss by 45 ps and the slot lookup
+       into the pool by 490 to 600 ps (run R24, from -213.7, -56.2 and -115.9 ps).
    * - back_slot_lists
      - +333.7
      - Passes since the calendars are read through one-hot group and position copies formed a
        cycle ahead (R21: +210.8).
    * - back_place_window
-     - +329.8
-     - Passes alone. Inside the rate adapter its inputs miss by 54 ps (R21: 314 ps).
+     - +363.4
+     - Passes alone since the advance is added last to bases formed from registers (R22:
+       +329.8).
    * - core_deskew_control
      - +307.3
      - Passes since the pacing correction and the lowest held prediction are formed a cycle
@@ -718,9 +729,13 @@ that has not been read. A block whose entry is still occupied is discarded, and 
 is set so that this does not happen in service (section 4.4).
 
 The fill of a client is a 9-bit count of its blocks placed and not yet read. It counts the writes
-(0 to 9, eight blocks of the row and an inserted idle) and reads (0 to 5) of one cycle together, and the loop of fill compare, read-count select and
-fill update closes in one cycle. The filtered fill is the fill sampled once per calendar period
-(16 cycles).
+(0 to 9, eight blocks of the row and an inserted idle) and reads (0 to 5) of one cycle together, and
+the loop of fill compare, read-count select and fill update closes in one cycle. The fill less each
+read count from 0 to 5, floored at zero, is formed from registers, and the cycle's read count
+selects one of them. The writes are the client's blocks that enter the write pool, counted one
+cycle after they enter. A client with a late or far block is flushed in the next cycle, which
+clears its fill, so the lead checks do not enter the count. The filtered fill is the fill sampled
+once per calendar period (16 cycles).
 
 4.4 Idle insert and delete
 --------------------------
@@ -1547,7 +1562,9 @@ checks that none of those words is read from the deskew RAM.
 
 Assertions in the RTL check the 12-cycle bound on each block through the write pool wait, that no
 slot of a running client is read before its block is written, and that no bank is read and written
-at one address in one cycle. The elastic buffer asserts that it never overflows. The partition's
+at one address in one cycle. The rate adapter asserts that each client's count of kept blocks and
+inserted idle equals its blocks entering the write pool, and that a client taking the inserted idle
+has a kept block in the row. The elastic buffer asserts that it never overflows. The partition's
 buffer_overflow run and the overflow step of the top's clock_stop run turn the assertions of the
 design off with ``$assertoff`` while ``core_clk`` is stopped and for eight lane cycles after it
 returns, because that overflow is their purpose. A four-state simulation in Icarus checks that no
@@ -3396,6 +3413,13 @@ does not know the cycle in which a client's block lock is reached. A version of 
 clients 2 and 3 also swap their TSs, so that both are held until the switch and settle together,
 was run at seed 1 outside the repository. The two clients carried their last error blocks in the
 same cycle (8,915) with and without the mutant, so that version was not kept.
+
+With the rate adapter's paths re-pipelined (run R24), the check catches 29 of 30 mutants and 18 of
+20 control mutants, with two more proved equivalent, and coverage is 99.5% of lines and 99.2% of
+branches. The survivors are the elastic-buffer mutant (mutant 7), the lock-age mutant (mutant 104)
+and a new control mutant in the place window (mutant 96). It saturates client 7's room to 15 after
+a table load without a wrap, which differs only for a client that runs on across a table load with
+fewer than 16 list entries left, and no run shows it.
 
 On the unchanged RTL idle_insert also passes at seeds 2 to 5 and 7 to 9. At seed 6 the write pool's
 assertion fires in client 5's turn, where a block for read row 48 waits 6 cycles.

@@ -224,6 +224,17 @@ gives another.
      - not routed
      - not run
      - 39,624 with partitions (top)
+   * - R24
+     - dmp_top units
+     - synthesis of the rate adapter, place window and slot lists alone; rate adapter path groups
+       outside the write pool's matching
+     - rate adapter -656.9 (write pool); fill loop +50.1, place window inputs +76.1, decisions
+       -45.3, slot lookup into the pool -597.3 to -491.5; place window +363.4, slot lists +333.7
+     - rate adapter only, -555.5
+     - not run
+     - not routed
+     - not run
+     - rate adapter 11,121 alone (10,910 at commit 436d5d5)
 
 The records are:
 
@@ -248,3 +259,4 @@ The records are:
 - R20 dmp_top detailed route, GDS and sign-off against R17's views (trial)
 - R21 top core units timed alone, and the top before placement
 - R22 top core units rebuilt and timed alone
+- R24 rate adapter paths outside the write pool
