@@ -224,6 +224,16 @@ gives another.
      - not routed
      - not run
      - 39,624 with partitions (top)
+   * - R23
+     - dmp_top
+     - R22's netlist in the derived outline (Q = 196.56 um): floorplan, placement, clock tree,
+       global route (trial)
+     - core_clk -2,283.6 at global route (write pool); lane_rxclk +83.9; hclk +194.7
+     - not read
+     - +24.1 at SS after 691 hold buffers
+     - 6,570
+     - not run
+     - 54,075 placed with partitions and banks (36% of the core)
    * - R24
      - dmp_top units
      - synthesis of the rate adapter, place window and slot lists alone; rate adapter path groups
@@ -259,4 +269,5 @@ The records are:
 - R20 dmp_top detailed route, GDS and sign-off against R17's views (trial)
 - R21 top core units timed alone, and the top before placement
 - R22 top core units rebuilt and timed alone
+- R23 dmp_top in the derived outline, to global route (trial)
 - R24 rate adapter paths outside the write pool
