@@ -1259,9 +1259,13 @@ one clock unless a proof or a testbench assertion backs it, and each one has a w
 
 The outline is the L of section 6.6. The west arm is [0, Q] x [Q, S], the south arm is [Q, S] x [0, Q]
 and the corner quadrant is [Q, S] x [Q, S]. Each arm holds four partitions of one master, all in R0,
-centred in the arm with one channel between columns and between rows. The floorplan script computes
-the positions from the partition abstract. They are listed below as the lower-left corner in um for
-the 58.88 um partition and Q = 139.32 um.
+with one channel between columns and between rows. The array stands in the arm's outer corner, at
+the 6 um margin from the arm's outer edges, so that the rest of the arm joins the corner quadrant as
+one band along the notch and no top net crosses a partition to reach the core. With the partitions'
+own Q the array fills the arm. The floorplan script computes the positions from the partition
+abstract. They are listed below as the lower-left corner in um for the 58.88 um partition and
+Q = 139.32 um. In the outline of Q = 196.56 um the west arm's array moves north by 57.24 um and the
+south arm's east by 57.24 um, and the lane pins are reached across the band (run R25).
 
 .. list-table::
    :header-rows: 1

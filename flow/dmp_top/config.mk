@@ -98,7 +98,7 @@ DERIVED_Q    := $(shell awk -v channel=$(ARM_CHANNEL) -v margin=$(ARM_MARGIN) \
 # Q is known.
 TOP_UTIL      = 0.60
 BANK_KEEPOUT  = 1977.6
-SYNTH_STAT    = $(PROJECT_DIR)/build/dmp_top/reports/asap7/dmp_top/base/synth_stat.txt
+SYNTH_STAT    = $(abspath $(WORK_HOME))/reports/asap7/dmp_top/base/synth_stat.txt
 TOP_LOGIC_AREA := $(shell test -s $(SYNTH_STAT) && awk \
                   '/Chip area for module/ { total = $$NF } \
                    $$NF == "dmp_lane" || $$NF == "fakeregfile_64x64" { macros += $$2 } \
@@ -119,7 +119,7 @@ export DIE_AREA  = 0 $(QUADRANT) $(QUADRANT) $(QUADRANT) $(QUADRANT) 0 \
                    $(SIDE) 0 $(SIDE) $(SIDE) 0 $(SIDE)
 export CORE_AREA = 2 $(CORE_IN) $(CORE_IN) $(CORE_IN) $(CORE_IN) 2 \
                    $(CORE_OUT) 2 $(CORE_OUT) $(CORE_OUT) 2 $(CORE_OUT)
-export ARM_CHANNEL
+export ARM_CHANNEL ARM_MARGIN
 
 # Pins are placed by script during floorplan, which also skips the stock
 # pin placer of the placement stage

@@ -23,18 +23,28 @@ if {[llength $partitions] != 8 || [llength $banks] != 5} {
 # Lane partitions
 # ============================================================================
 
-# Each arm holds a 2 x 2 array in R0, centred in its quadrant with one
-# channel between columns and between rows. In the west arm lanes 0 and 1
-# form the south row, next to the notch. In the south arm lanes 4 and 5 form
-# the west column, next to the notch, with lane 4 in the north row.
+# Each arm holds a 2 x 2 array in R0 with one channel between columns and
+# between rows, in the arm's outer corner at the arm margin from its outer
+# edges. The rest of the arm then joins the corner quadrant as one free
+# band along the notch, so no top net has to cross a partition to reach the
+# core. With the partitions' own Q the array fills the arm, margins
+# included. In the west arm lanes 0 and 1 form the south row, next to the
+# notch. In the south arm lanes 4 and 5 form the west column, next to the
+# notch, with lane 4 in the north row.
 set master  [[lindex $partitions 0] getMaster]
 set width   [ord::dbu_to_microns [$master getWidth]]
 set height  [ord::dbu_to_microns [$master getHeight]]
 set channel $::env(ARM_CHANNEL)
-set inset_x [expr {($corner - 2 * $width - $channel) / 2.0}]
-set inset_y [expr {($corner - 2 * $height - $channel) / 2.0}]
+set arm_margin $::env(ARM_MARGIN)
+set array_x [expr {2 * $width + $channel}]
+set array_y [expr {2 * $height + $channel}]
 set step_x  [expr {$width + $channel}]
 set step_y  [expr {$height + $channel}]
+
+# Lower left corner of each arm's array
+set arm_origin [dict create \
+                   west  [list $arm_margin [expr {$side - $arm_margin - $array_y}]] \
+                   south [list [expr {$side - $arm_margin - $array_x}] $arm_margin]]
 
 #                      quadrant x  quadrant y  column  row
 set arm_slot [dict create \
@@ -52,8 +62,9 @@ foreach inst $partitions {
     error "macro_placement: no slot for [$inst getName]"
   }
   lassign [dict get $arm_slot $lane] quadrant_x quadrant_y column row
-  set x [expr {$quadrant_x * $corner + $inset_x + $column * $step_x}]
-  set y [expr {$quadrant_y * $corner + $inset_y + $row * $step_y}]
+  lassign [dict get $arm_origin [expr {$quadrant_x ? "south" : "west"}]] x0 y0
+  set x [expr {$x0 + $column * $step_x}]
+  set y [expr {$y0 + $row * $step_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 
@@ -127,11 +138,10 @@ proc cut_rows_in {block x1 y1 x2 y2} {
   }
 }
 
-foreach {quadrant_x quadrant_y} {0 1 1 0} {
-  set x0 [expr {$quadrant_x * $corner + $inset_x}]
-  set y0 [expr {$quadrant_y * $corner + $inset_y}]
-  set x1 [expr {$x0 + 2 * $width + $channel}]
-  set y1 [expr {$y0 + 2 * $height + $channel}]
+foreach arm {west south} {
+  lassign [dict get $arm_origin $arm] x0 y0
+  set x1 [expr {$x0 + $array_x}]
+  set y1 [expr {$y0 + $array_y}]
   cut_rows_in $block [expr {$x0 + $width}] $y0 [expr {$x0 + $width + $channel}] $y1
   cut_rows_in $block $x0 [expr {$y0 + $height}] $x1 [expr {$y0 + $height + $channel}]
 }
