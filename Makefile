@@ -13,7 +13,7 @@ include scripts/sim_checks.mk
 include scripts/timing_checks.mk
 include scripts/unit_timing.mk
 
-.PHONY: all ci proof-lock-age model-test cycle-model bench-lane bench-top bench-seeds-top mutants-lane mutants-top
+.PHONY: all ci proof-lock-age proof-place-window model-test cycle-model bench-lane bench-top bench-seeds-top mutants-lane mutants-top
 .PHONY: early-lane early-top ci-checks signoff-lane signoff-top signoff clean-signoff
 
 all: ci
@@ -65,6 +65,23 @@ proof-lock-age:
 	  -p 'read_verilog -sv tests/proofs/lock_age_broken.sv; prep -top lock_age_broken; $(LOCK_AGE_PROOF)'
 	grep -q 'proof finished - model found for base case: FAIL' build/proofs/lock_age_broken.log
 
+# The place window's two-list room after a load survives the bench, because
+# a client never has a block ranked past its list size. Induction proves it
+# on the RTL's window; one block more must fail the same proof.
+WINDOW_PROOF = prep -top place_window_room; chformal -lower; \
+  sat -tempinduct -prove consistent 1 -prove in_room 1 -set-assumes -set-init-zero -maxsteps 30
+WINDOW_FILES = rtl/core/back_place_window.sv tests/proofs/place_window_room.sv --top place_window_room
+
+proof-place-window:
+	mkdir -p build/proofs
+	yosys -q -l build/proofs/place_window_room.log \
+	  -p 'read_slang $(WINDOW_FILES); $(WINDOW_PROOF)'
+	grep -q 'Induction step proven: SUCCESS' build/proofs/place_window_room.log
+	! grep -q 'FAIL' build/proofs/place_window_room.log
+	yosys -q -l build/proofs/place_window_extra.log \
+	  -p 'read_slang -G RANK_EXTRA=1 $(WINDOW_FILES); $(WINDOW_PROOF)'
+	grep -q 'proof finished - model found for base case: FAIL' build/proofs/place_window_extra.log
+
 # ============================================================================
 # Constraints and taps before routing
 # ============================================================================
@@ -90,7 +107,7 @@ ci:
 	$(MAKE) --no-print-directory -j $(CI_SLOTS) --keep-going --output-sync=target \
 	  LANE_VIEW_SOURCE=4_cts ci-checks
 
-ci-checks: model-test proof-lock-age mutants-lane mutants-top early-lane lane-floorplan-check early-top
+ci-checks: model-test proof-lock-age proof-place-window mutants-lane mutants-top early-lane lane-floorplan-check early-top
 
 # ============================================================================
 # Sign-off of every level
