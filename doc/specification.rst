@@ -3433,9 +3433,7 @@ version was not kept. That reading was wrong, as the trace below shows.
 With the rate adapter's paths re-pipelined (run R24), the check catches 29 of 30 mutants and 18 of
 20 control mutants, with two more proved equivalent, and coverage is 99.5% of lines and 99.2% of
 branches. The survivors are the elastic-buffer mutant (mutant 7), the lock-age mutant (mutant 104)
-and a new control mutant in the place window (mutant 96). It saturates client 7's room to 15 after
-a table load without a wrap, which differs only for a client that runs on across a table load with
-fewer than 16 list entries left, and no run shows it.
+and a new control mutant in the place window (mutant 96), traced at the end of this section.
 
 On the unchanged RTL idle_insert also passes at seeds 2 to 5 and 7 to 9. At seed 6 the write pool's
 assertion fires in client 5's turn, where a block for read row 48 waits 6 cycles.
@@ -3538,6 +3536,56 @@ with the run of commit 436d5d5, before the change.
 
 Mutant 8 is caught by the second bench alone, which sign-off does not count at a release. The other
 runs did not change, and their times moved by up to 0.7 s between the two sign-off runs.
+
+Mutant 96 was traced on the RTL of commit aee31a2, with its mutation applied by hand to client 7's
+place window in a copy of the RTL outside the repository. It acts on the two-list room
+(``room_wrapped``, the entries left to the list end plus one list length), not on the room of the
+first list, and only on the table load without a wrap. For one cycle after such a load that room
+reads 15 instead of the entries left plus the list size. It is read only by the far check, in which
+a block ranked at or past it lies more than one wrap ahead and flushes its client.
+
+The case is already run. An observer bound into the copy shows that at seed 1 client 7 runs on
+across one table load in cal_switch and 174 in idle_insert, and that the two-list room is below 16
+after one and 125 of them (7 in cal_switch, 11 to 15 in idle_insert), so the mutant changes it
+there. Both runs pass with the mutant, because no block of client 7 in the following cycle has a
+rank above 3.
+
+No run can show the mutant. After a load without a wrap at least one entry is left, so the two-list
+room is at least the list size plus one. A client has at most one block for each of its TSs in a
+row and one inserted idle, and its TS count equals its slot count (interface specification, section
+7.1), so no rank exceeds its list size. The room of the RTL therefore exceeds every rank, and so
+does the mutant's 15, because ranks end at 8. The first part was proved with Yosys 0.69 by temporal
+induction on the place window of the RTL under these limits (``make proof-place-window``, which CI
+runs, with the wrapper in ``tests/proofs``). The induction closes at a length of 1. The same
+wrapper with one block more than the list size fails after three cycles, and the target requires
+that failure. With the hand mutant in place of the window, the agreement of its registers fails
+after the first load without a wrap while the far check still holds. The wrapper reads the window's
+registers by name, so a register renamed in the RTL must be renamed there.
+
+The sign-off run of commit aee31a2 (lock, design, bench, coverage and mutants) gives the figures
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Commit aee31a2
+   * - Mutants caught, both benches
+     - 30 of 30 (100%), two more proved equivalent
+   * - Mutants caught, main bench alone
+     - 29 of 30 (96.7%)
+   * - Control mutants caught
+     - 18 of 20 (90%)
+   * - Lines and branches covered
+     - 99.5% and 99.2%
+   * - Twelve main bench runs
+     - 35.3 s (rtl_simulation)
+
+The control survivors are the lock-age mutant (mutant 104), proved equivalent, and mutant 96, which
+the proof above shows cannot change a far decision. Sign-off's own proof decides neither within its
+time, so both stay survivors in its figures. The bench is the one of commit dbfb81e, whose twelve
+runs took 29.1 s. The machine ran other jobs during this run, and idle_insert alone took 7.9 s.
 
 12.4 Sign-off state
 -------------------
