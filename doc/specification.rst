@@ -3545,10 +3545,9 @@ reads 15 instead of the entries left plus the list size. It is read only by the 
 a block ranked at or past it lies more than one wrap ahead and flushes its client.
 
 The case is already run. An observer bound into the copy shows that at seed 1 client 7 runs on
-across one table load in cal_switch and 174 in idle_insert, and that the two-list room is below 16
-after one and 125 of them (7 in cal_switch, 11 to 15 in idle_insert), so the mutant changes it
-there. Both runs pass with the mutant, because no block of client 7 in the following cycle has a
-rank above 3.
+across one table load in cal_switch and 174 in idle_insert. The mutant changes the room after one
+and 108 of them, where the RTL gives 7 in cal_switch and 11 to 14 in idle_insert. Both runs pass
+with the mutant, because no block of client 7 in the following cycle has a rank above 3.
 
 No run can show the mutant. After a load without a wrap at least one entry is left, so the two-list
 room is at least the list size plus one. A client has at most one block for each of its TSs in a
@@ -3559,7 +3558,7 @@ induction on the place window of the RTL under these limits (``make proof-place-
 runs, with the wrapper in ``tests/proofs``). The induction closes at a length of 1. The same
 wrapper with one block more than the list size fails after three cycles, and the target requires
 that failure. With the hand mutant in place of the window, the agreement of its registers fails
-after the first load without a wrap while the far check still holds. The wrapper reads the window's
+in the cycle after the first load without a wrap, where the far check of the same trace holds. The wrapper reads the window's
 registers by name, so a register renamed in the RTL must be renamed there.
 
 The sign-off run of commit aee31a2 (lock, design, bench, coverage and mutants) gives the figures
