@@ -245,6 +245,15 @@ gives another.
      - not routed
      - not run
      - rate adapter 11,121 alone (10,910 at commit 436d5d5)
+   * - R25
+     - dmp_top
+     - R23 with each arm's partitions in its outer corner: clock tree and global route (trial)
+     - core_clk -2,345.1 at global route (write pool); lane_rxclk +48.5; hclk +254.0
+     - not read
+     - +24.5 at SS, +6.0 at FF after 591 hold buffers
+     - 11
+     - not run
+     - 54,075 placed with partitions and banks (36% of the core)
 
 The records are:
 
@@ -271,3 +280,4 @@ The records are:
 - R22 top core units rebuilt and timed alone
 - R23 dmp_top in the derived outline, to global route (trial)
 - R24 rate adapter paths outside the write pool
+- R25 dmp_top with the partitions in the arms' outer corners, to global route (trial)
