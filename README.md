@@ -20,10 +20,14 @@ unit by unit, because its RTL misses core_clk by about 780 ps before any wire (r
 does not fit the L derived from the partitions. Each core unit is now synthesized alone and timed
 without wires (`make unit-timing`, run R21), and must show +250 ps. The TS demux, the slot lists,
 the deskew pacing, the block extractor and the place window have been rebuilt to pass it (run
-R22), and the top's whole synthesis now misses by 601 ps before placement. The write scheduler
-has not: in the cycle model no form whose round is short enough keeps the 12-cycle bound at full
+R22), and the top's whole synthesis now misses by 601 ps before placement. The rate adapter's fill
+loop and place window now pass timing alone, short of the +250 ps gate (run R24). The write
+scheduler has not: in the cycle model no form whose round is short enough keeps the 12-cycle bound at full
 load, and neither do the banks choosing in turn over 30 seeds (specification, sections 3.7, 11.4
-and 11.5, design review T3). The
+and 11.5, design review T3). The top is now built in the outline derived from its own logic
+(Q = 196.56 um, specification 6.6): placed at 36% of the core with each arm's partitions in the
+arm's outer corner, it routes globally with 11 overflowed tracks (run R25), and core_clk misses
+by 2.3 ns at global route, in the write pool. It has not been detail-routed in that outline. The
 last routed trial of the top is run R20, from the RTL before the rebuild, in an outline grown to
 Q = 210.60 um: core_clk misses setup by 3.2 ns at SS, the one-pass route leaves 17,983 shorts
 (6,043 joined nets in LVS), and the placement, grid, macro, crossing, structure, constraint,
@@ -39,10 +43,11 @@ banks.*
 Figures below come from run R17 (the partition rebuilt and signed off from a clean folder, sources
 of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of commit c7a9ad8,
 flow of commit e2a21b7 with the one router pass that commit c545412 sets, sign-off from commit
-c9b4401 with the pending list of this commit), runs R21 and R22 (core units synthesized and
-timed alone, at commits fee525e and 78e249f), runs
-R5 and R19 where a row names them, and the CI rehearsal of commit d535e3c (`.ci/run` passed in
-14.6 minutes on a clean clone with an empty HOME, the top's mutant run and the flow side by side).
+c9b4401 with the pending list of this commit), runs R21, R22 and R24 (core units synthesized and
+timed alone, at commits fee525e, 78e249f and 88e22d0), runs R23 and R25 (the top of R22's netlist in
+the derived outline to global route, flow of commits 436d5d5 and 2551dd4), runs
+R5 and R19 where a row names them, and the CI rehearsal of commit b27343e (`.ci/run` passed in
+15.7 minutes on a clean clone with an empty HOME, the top's mutant run and the flow side by side).
 
 ## Targets and results
 
@@ -52,7 +57,7 @@ The requirements' targets are listed below against what has been measured.
 |---|---|---|---|
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
-| Setup and hold, dmp_top | 0 ps | trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | run R20 |
+| Setup and hold, dmp_top | 0 ps | derived outline at global route (R25): core_clk -2,345 ps at SS in the write pool, lane_rxclk +48.5 ps, hclk +254.0 ps, hold +24.5 ps at SS and +6.0 ps at FF; trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | runs R20, R25 |
 | SLVT share | 35% | 22.0% (dmp_lane); 13.4% over both levels on the routed trial | runs R17, R20, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); over both levels of the routed trial 531 to 707 ps, 176 ps of skew, missed in the grown outline; 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R17, R20, R5 |
 | lane_rxclk insertion, skew | 350 ps, 80 ps | 214 to 284 ps, 71 ps (R17); 200 to 273 ps, 67 to 68 ps in each partition of the top's routed trial | runs R17, R20, own script |
@@ -67,7 +72,8 @@ The requirements' targets are listed below against what has been measured.
 | Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (100%, 29 by the main bench alone) and 18 of 20 (90%), both survivors shown by proof to change no output (commit aee31a2, specification 12.3) | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes); 206,366 and 20,655 flops with the rebuilt units (R22) | runs R19, R20, R22 |
-| Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -613.8 (write pool -637.4), slot lists +333.7, place window +329.8, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22 |
+| Outline | Q derived from the partitions and the top's cells at 60% | Q = 196.56 um, S = 393.12 um (die 115,910 um2) from R22's 23,178 um2 of own logic; 36% of the core placed, 11 tracks of global-route overflow | runs R23, R25 |
+| Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -656.9 (write pool; outside it the slot lookup -491 to -597, placement decisions -45.3, fill loop +50.1), slot lists +333.7, place window +363.4, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22, R24 |
 
 ## What is closed and what is open
 
@@ -88,17 +94,22 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
 
 - The top's core_clk timing. Timed alone without wires, the write pool misses by 637 ps (run
   R21); its five banks choose in turn within one cycle. Outside the pool the rate adapter's slot
-  lookup misses by 490 to 570 ps, its fill loop by 213 ps and its placement decisions by 63 ps
-  (run R22). Routed and extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
+  lookup into the pool misses by 491 to 597 ps and its placement decisions by 45 ps; the pool's
+  own insertion misses by 225 to 481 ps with no lookup in front of it, so the lookup waits on the
+  scheduler's design (run R24). The fill loop passes at +50.1 ps alone (was -213 ps). Routed and
+extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   read-row form, sketched and timed alone, misses by 493 to 1,389 ps. The cycle model finds no
   write scheduler with a short round that keeps the 12-cycle bound at full load, and the banks in
   turn do not keep it over 30 seeds either (specification 11.4 and 11.5, design review T3 and T4).
   The choice needs a decision beyond the present plan: a sixth bank, a longer bound, or a round
   split over two cycles shown first in the cycle model.
-- The top's size against its outline. The top passes its cell ceiling of 214,000, but its own
-  logic (about 23,180 um2 at synthesis in run R22) needs Q = 196.56 um by the rule of
-  specification 6.6, against the partitions' 139.32 um. Before placement its core_clk misses by
-  600.9 ps (run R22).
+- The top's outline. Its own logic (23,178 um2 at synthesis in run R22) needs Q = 196.56 um by
+  the rule of specification 6.6, against the partitions' 139.32 um; the flow derives the larger
+  at each run. Built in it, the top fills 36% of the core and routes globally with 11 overflowed
+  tracks (run R25), after run R23, with the partitions centred in each arm, left 6,570 over the
+  west partitions. The die area goal waits for the rebuilt top. Detailed route, extraction and
+  sign-off in this outline have not been run, and the clock insertion over both levels has not
+  been measured there.
 - The top's routed trial (run R20). The router ran one pass and left 108,466 markers, and
   sign-off's routing check finds 91,019 rule violations, 17,983 of them shorts and cut shorts,
   mostly on M2 and M3 in the top's logic, and no open net. LVS finds them as 6,043 joined nets,
@@ -117,7 +128,8 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   crowd the router. More router passes (98 minutes each in R12) and an ECO round for the hold and
   slew misses were not run, because the router alone needs 48 GB of the machine's memory.
 - The RTL check found 22 registers that synthesis replaces. Listed under `[[retimed]]`, they stop
-  the check on the synthesized netlist of run R18 and on the routed netlist of run R20, because its
+  the check on the synthesized netlist of run R18 and on the routed netlist of run R20 (again with
+  signoff 1.6d), because its
   random runs never bring a block into the write pool, so nothing those registers feed can move.
   That is a limit of the command for this design, listed as a `tool:` row in `signoff/pending`;
   the project's lockstep check (`make retimed-check-top`) stands in and passes on R18's netlist
@@ -150,9 +162,13 @@ Open, each listed in `signoff/pending` where the sign-off command checks it:
   buffer's read pointer mutant changes lane 0 only when its buffer is full at an even read count,
   and the placement change had moved clock_stop's overflow to an odd one. clock_stop now also holds
   every buffer full at the next read count, and the second top bench catches it. The top's mutant
-  check catches 30 of 30 mutants and 19 of 20 control mutants. The survivor, a bit of a client's
-  lock age, changes only a count that is already settled and is proved equivalent outside
-  sign-off (specification 12.3). cal_switch now also checks the row on which each client starts
+  check catches 30 of 30 mutants and 18 of 20 control mutants. The two survivors change no
+  output, which the project proves by temporal induction in Yosys (`make proof-lock-age` and
+  `make proof-place-window`, both in CI, each also run on a broken copy that must fail): a bit of
+  a client's lock age that only changes an already settled count, and a place-window term that
+  changes a room only where it is above every rank a client can have (specification 12.3).
+  Sign-off's own proof of them does not decide within its time, so they stay survivors in its
+  figures. cal_switch now also checks the row on which each client starts
   after an apply. The lane bench's overflow run checks only the first gap after each stop, so it
   would not see a wrong second gap.
 - A lane reset begun and ended while that lane's clock is stopped resets only the core side of
@@ -184,7 +200,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, both levels' benches with coverage and mutants through `signoff`, the
+It runs the model tests, the two mutant-equivalence proofs, both levels' benches with coverage and
+mutants through `signoff`, the
 partition's flow through placement with its early sign-off and floorplan check, and the top's
 synthesis against the partition's clock-tree views with its early sign-off on the netlist. These
 run side by side in one parallel make (`CI_SLOTS`, 6 jobs), each check after the steps it reads. Other
@@ -198,7 +215,8 @@ timed the same way, failing below +200 ps) and `make signoff`. Run R10 was place
 `make top-place LANE_VIEW_SOURCE=4_cts FLOW_THREADS=8`, which reads the partition's clock-tree
 views (without that setting the top waits for the routed partition), and then taken through the
 steps of `make top-grt`, by which time the partition's routed views had been written. In a trial
-outline `top-grt` runs `flow/dmp_top/global_route_trial.tcl` in place of the flow's own step.
+(`TRIAL = 1` in the top's flow settings, while core_clk misses in the RTL) `top-grt` runs
+`flow/dmp_top/global_route_trial.tcl` in place of the flow's own step.
 The partition's GDS and the top's global route and final steps are file rules, so that a second
 make over a built tree (for example `make top-handoff` after sign-off) leaves the judged GDS alone.
 The top's detailed route needs about 48 GB at 8 threads, nearly all of a 48 GB machine, so nothing
