@@ -149,18 +149,18 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/common/test_input_trees.tcl
 # the nearest free row
 export DETAIL_PLACEMENT_ARGS = -max_displacement 80
 
-# A run of the top is a trial (TRIAL = 1) while its core misses core_clk in
-# the RTL: the write scheduler's round is not yet within the loop rule of
-# specification 3.7, and runs R8, R21 and R22 time it at -637 ps alone. Its
-# setup misses are logic depth, which no repair removes:
-# the floorplan's timing repair made 74 ps in its first 110 passes against a
-# -1,017 ps miss (run R5), and the timing-driven global placement did not
-# finish its first repair in 10 minutes. So in a trial no stage
-# repairs setup (the margin lets every repair pass over those paths), while
-# hold and the design rules are still repaired, and placement runs for
+# The core misses core_clk in the RTL: the write scheduler's round is not
+# within the loop rule of specification 3.7 (review row T3), and runs R8,
+# R21 and R22 time it at -637 ps alone. Its setup misses are logic depth,
+# which no repair removes: the floorplan's timing repair made 74 ps in its
+# first 110 passes against a -1,017 ps miss (run R5), and the timing-driven
+# global placement did not finish its first repair in 10 minutes. So no
+# stage repairs setup while SETUP_REPAIR = 0 (the margin lets every repair
+# pass over those paths; the miss stays open in signoff/pending), while hold
+# and the design rules are still repaired, and placement runs for
 # routability alone.
-TRIAL ?= 1
-export SETUP_SLACK_MARGIN ?= $(if $(filter 1,$(TRIAL)),-3000,0)
+SETUP_REPAIR ?= 0
+export SETUP_SLACK_MARGIN ?= $(if $(filter 1,$(SETUP_REPAIR)),0,-3000)
 export GPL_TIMING_DRIVEN  ?= 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_CHAINS            = core_clk:16 hclk:17
@@ -184,19 +184,19 @@ export POST_CTS_TCL           = $(FLOW_DIR)/dmp_top/post_cts.tcl
 # Routing
 # ============================================================================
 
-# In the outline grown to Q = 210.60 um the global route kept about 2,600
-# overflow at the west bank's pin edge after three congestion passes, and
-# with five the
-# router stopped on its internal edge usage limit (GRT-0229, run R7). The
-# trial routes with three passes and leaves the rest to the detailed router
-# (flow/dmp_top/global_route_trial.tcl). The detailed router then makes one
-# pass (the count starts at 0), so that a trial reaches its GDS and sign-off
-# within a working day however many violations remain. That pass took 58
-# minutes and 48.2 GB at 8 threads (run R20), nearly all of the machine's
-# memory, so nothing else should run beside it.
+# A trial (TRIAL = 1) judges a floorplan quickly: the global route keeps
+# what overflow remains after three congestion passes (in the outline grown
+# to Q = 210.60 um, about 2,600 at the west bank's pin edge, run R7; with
+# five passes the router stopped on GRT-0229) and leaves it to the detailed
+# router (flow/dmp_top/global_route_trial.tcl), which makes one pass. That
+# pass took 58 minutes and 48.2 GB at 8 threads on a congested trial (run
+# R20). A full run (TRIAL = 0) takes the flow's own global route, which
+# refuses overflow, and routes in detail until the router's markers are
+# gone. The router needs most of the machine's memory either way, so
+# nothing else should run beside it.
+TRIAL ?= 0
+export SKIP_REPORT_METRICS = 1
 ifeq ($(TRIAL),1)
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 3 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 0
-export SKIP_REPORT_METRICS          = 1
 endif
-
