@@ -71,7 +71,9 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def
 # Abstract LEF and one timing model per corner, each in its own session,
 # from the routed database with its extracted parasitics. CI stops the
 # partition at its clock tree and passes LANE_VIEW_SOURCE=4_cts, so that the
-# top can be synthesized against views with placement-estimated wires.
+# top can be synthesized against views with placement-estimated wires. The
+# run target does not pass on the tool's exit status, so each model is
+# checked here, as at the top.
 LANE_VIEW_SOURCE ?= 6_final
 LANE_VIEW_STAGE   = $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),lane-final,lane-cts)
 
@@ -82,8 +84,10 @@ lane-views: $(LANE_VIEW_STAGE)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_VIEWS)
 
 $(LANE_RESULTS)/dmp_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb constraints/dmp_lane.sdc
+	rm -f $@
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_block_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* VIEW_SOURCE=$(LANE_VIEW_SOURCE)
+	test -s $@
 
 $(LANE_RESULTS)/dmp_lane.lef: $(LANE_RESULTS)/dmp_lane_typical.lib
 
