@@ -91,22 +91,64 @@ $(LANE_RESULTS)/dmp_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb constrai
 
 $(LANE_RESULTS)/dmp_lane.lef: $(LANE_RESULTS)/dmp_lane_typical.lib
 
-# Hand-off set of the partition: GDS, routed database, abstract, timing
-# views, netlist, SPEF, one SDC per mode (the project SDC with its mode fixed
-# at the top) and the Gray-bus skew reports
+# ============================================================================
+# Hand-off constraints and abstracts
+# ============================================================================
+
+# One SDC for each mode and corner, written from the routed database by
+# write_sdc and read back in a session of its own, which must count every
+# constraint of the project SDC. The run target does not pass on the tool's
+# exit status, so the file and the count table are checked here. The stem
+# of a file is MODE_CORNER.
+HANDOFF_MODES = func shift
+HANDOFF_SDC_SCRIPTS = flow/common/write_handoff_sdc.tcl flow/common/corner_libraries.tcl
+handoff_stems = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+define handoff_sdc
+rm -f $@ $(@:.sdc=.counts)
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
+  HANDOFF_ROLE=write HANDOFF_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+  HANDOFF_SDC=$(abspath $@)
+test -s $@
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_check_$* \
+  HANDOFF_ROLE=check HANDOFF_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+  HANDOFF_SDC=$(abspath $@) HANDOFF_COUNTS=$(abspath $(@:.sdc=.counts))
+test -s $(@:.sdc=.counts) || { rm -f $@; exit 1; }
+endef
+
+# The abstract marks every pin USE SIGNAL. The hand-off copy marks the ports
+# that carry a clock in the SDCs USE CLOCK, and the level's own abstract,
+# which the flow reads, stays as written.
+define handoff_lef
+mkdir -p $(@D)
+$(PYTHON) flow/common/lef_clock_pins.py $(addprefix --sdc ,$(filter %.sdc,$^)) $< $@
+endef
+
+# ============================================================================
+# Partition hand-off set
+# ============================================================================
+
+# GDS, routed database, abstract, timing views, netlist, SPEF, one SDC per
+# mode and corner and the Gray-bus skew reports of each corner
 LANE_HANDOFF = build/handoff/dmp_lane
+LANE_SDCS    = $(foreach stem,$(handoff_stems),$(LANE_RESULTS)/dmp_lane_$(stem).sdc)
+
+$(LANE_RESULTS)/dmp_lane_%.sdc: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef \
+                                constraints/dmp_lane.sdc $(HANDOFF_SDC_SCRIPTS)
+	$(call handoff_sdc,$(LANE_FLOW))
+
+$(LANE_HANDOFF)/dmp_lane.lef: $(LANE_RESULTS)/dmp_lane.lef $(LANE_SDCS) flow/common/lef_clock_pins.py
+	$(handoff_lef)
 
 lane-handoff: lane-views
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_HANDOFF)/gray_skew/summary.rpt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LANE_SDCS) $(LANE_HANDOFF)/dmp_lane.lef \
+	  $(foreach corner,$(VIEW_CORNERS),$(LANE_HANDOFF)/gray_skew/$(corner)/summary.rpt)
 	mkdir -p $(LANE_HANDOFF)
 	cp $(LANE_RESULTS)/6_final.gds  $(LANE_HANDOFF)/dmp_lane.gds
 	cp $(LANE_RESULTS)/6_final.odb  $(LANE_HANDOFF)/dmp_lane.odb
 	cp $(LANE_RESULTS)/6_final.v    $(LANE_HANDOFF)/dmp_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_HANDOFF)/dmp_lane.spef
-	cp $(LANE_RESULTS)/dmp_lane.lef $(LANE_RESULTS)/dmp_lane_*.lib $(LANE_HANDOFF)/
-	for mode in func shift; do \
-	  { echo "set ::SIGNOFF_MODE $$mode"; cat constraints/dmp_lane.sdc; } > $(LANE_HANDOFF)/dmp_lane_$$mode.sdc; \
-	done
+	cp $(LANE_RESULTS)/dmp_lane_*.lib $(LANE_SDCS) $(LANE_HANDOFF)/
 
 # ============================================================================
 # Top level
@@ -193,20 +235,27 @@ $(TOP_RESULTS)/dmp_top_abstract.lef: $(TOP_RESULTS)/dmp_top_typical.lib
 $(TOP_RESULTS)/dmp_top.lef: $(TOP_RESULTS)/dmp_top_abstract.lef flow/dmp_top/handoff_lef.py
 	$(PYTHON) flow/dmp_top/handoff_lef.py --top-layer M7 $< $@
 
-# Hand-off set of the top, laid out as the partition's
+# Hand-off set of the top, laid out as the partition's. Its SDCs are written
+# with the partitions read through their timing views of the same corner.
 TOP_HANDOFF = build/handoff/dmp_top
+TOP_SDCS    = $(foreach stem,$(handoff_stems),$(TOP_RESULTS)/dmp_top_$(stem).sdc)
+
+$(TOP_RESULTS)/dmp_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+                              constraints/dmp_top.sdc $(HANDOFF_SDC_SCRIPTS)
+	$(call handoff_sdc,$(TOP_FLOW))
+
+$(TOP_HANDOFF)/dmp_top.lef: $(TOP_RESULTS)/dmp_top.lef $(TOP_SDCS) flow/common/lef_clock_pins.py
+	$(handoff_lef)
 
 top-handoff: top-views
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_HANDOFF)/gray_skew/summary.rpt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_SDCS) $(TOP_HANDOFF)/dmp_top.lef \
+	  $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/gray_skew/$(corner)/summary.rpt)
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds  $(TOP_HANDOFF)/dmp_top.gds
 	cp $(TOP_RESULTS)/6_final.odb  $(TOP_HANDOFF)/dmp_top.odb
 	cp $(TOP_RESULTS)/6_final.v    $(TOP_HANDOFF)/dmp_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/dmp_top.spef
-	cp $(TOP_VIEWS) $(TOP_HANDOFF)/
-	for mode in func shift; do \
-	  { echo "set ::SIGNOFF_MODE $$mode"; cat constraints/dmp_top.sdc; } > $(TOP_HANDOFF)/dmp_top_$$mode.sdc; \
-	done
+	cp $(filter %.lib,$(TOP_VIEWS)) $(TOP_SDCS) $(TOP_HANDOFF)/
 
 # ============================================================================
 # Floorplan and scan targets

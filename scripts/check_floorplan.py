@@ -33,6 +33,7 @@ LEVELS = {
         "supply_pin_layer": "M5",
         "macro_orientations": {"fakeregfile_128x64": {"R0", "MX"}},
         "max_channel_um": None,
+        "clock_pins": {"core_clk", "lane_rxclk", "scan_clk"},
     },
     "dmp_top": {
         "utilization_pct": None,
@@ -41,6 +42,7 @@ LEVELS = {
         "supply_pin_layer": "M7",
         "macro_orientations": {"dmp_lane": {"R0"}, "fakeregfile_64x64": {"R0", "MX"}},
         "max_channel_um": 10.0,
+        "clock_pins": {"core_clk", "hclk", "scan_clk"} | {f"lane_rxclk[{lane}]" for lane in range(8)},
     },
 }
 
@@ -533,6 +535,7 @@ VIEW_CORNERS = {
     "fast":    (0.77, 0.0),
 }
 MODES = ["func", "shift"]
+SDC_TEST_MODE = {"func": "0", "shift": "1"}
 POINTER_BUSES = ["u_elastic_buffer.u_read_pointer_sync", "u_elastic_buffer.u_write_pointer_sync"]
 GDS_HEADER = b"\x00\x06\x00\x02"
 LIBERTY_NUMBER = r"\s*:\s*\"?([-+0-9.eE]+)\"?\s*;"
@@ -553,8 +556,8 @@ def layer_names(names):
 def handoff_files(level):
     names = [f"{level}.{suffix}" for suffix in ("gds", "odb", "v", "spef", "lef")]
     names += [f"{level}_{corner}.lib" for corner in VIEW_CORNERS]
-    names += [f"{level}_{mode}.sdc" for mode in MODES]
-    names.append("gray_skew/summary.rpt")
+    names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in VIEW_CORNERS]
+    names += [f"gray_skew/{corner}/summary.rpt" for corner in VIEW_CORNERS]
     return names
 
 
@@ -575,16 +578,50 @@ def check_gds(report, path):
                  f"{path.name} {'opens' if header == GDS_HEADER else 'does not open'} with a GDSII header")
 
 
-def check_mode_sdc(report, directory, level):
-    wrong = []
+def sdc_problem(path, level, mode, corner):
+    """The first reason why a hand-off SDC does not stand alone in its mode, or None."""
+    text = path.read_text()
+    title = f"# {path.name}  {level} constraints, {mode} mode, {corner} corner"
+    clocks = set(re.findall(r"^create_clock -name (\S+)", text, re.M))
+    test_mode = re.findall(r"^set_case_analysis (\d) \[get_ports \{test_mode\}\]", text, re.M)
+    if mode == "shift":
+        clocks_right = clocks == {"scan_clk"}
+    else:
+        clocks_right = "core_clk" in clocks and "scan_clk" not in clocks
+    if title not in text.splitlines()[:3]:
+        return f"{path.name} has no title naming {mode} and {corner}"
+    if re.search(r"^\s*source\s", text, re.M):
+        return f"{path.name} sources another file"
+    if re.search(r"at_mean_arrival|-reference_pin|SIGNOFF_MODE", text):
+        return f"{path.name} still depends on the project's helpers"
+    if test_mode != [SDC_TEST_MODE[mode]]:
+        return f"{path.name} sets test_mode to {' '.join(test_mode) or 'nothing'}"
+    if not clocks_right:
+        return f"{path.name} creates the clocks {', '.join(sorted(clocks)) or 'none'}"
+    return None
+
+
+def check_sdcs(report, directory, level):
+    problems = []
     for mode in MODES:
-        path = directory / f"{level}_{mode}.sdc"
-        lines = path.read_text().splitlines()
-        if not lines or lines[0].strip() != f"set ::SIGNOFF_MODE {mode}":
-            wrong.append(path.name)
-    report.check("sdc modes", not wrong,
-                 f"{len(MODES) - len(wrong)} of {len(MODES)} files fix their mode"
-                 + (f" (not {wrong[0]})" if wrong else ""))
+        for corner in VIEW_CORNERS:
+            problem = sdc_problem(directory / f"{level}_{mode}_{corner}.sdc", level, mode, corner)
+            if problem:
+                problems.append(problem)
+    count = len(MODES) * len(VIEW_CORNERS)
+    report.check("sdc files", not problems,
+                 f"{count - len(problems)} of {count} stand alone in their mode"
+                 + (f" (first: {problems[0]})" if problems else ""))
+
+
+def check_clock_pins(report, master, expected):
+    clock_pins = {mterm.getName() for mterm in master.getMTerms() if mterm.getSigType() == "CLOCK"}
+    missing = sorted(expected - clock_pins)
+    extra = sorted(clock_pins - expected)
+    report.check("abstract clock pins", not missing and not extra,
+                 f"{len(clock_pins)} pins USE CLOCK"
+                 + (f", {missing[0]} is not" if missing else "")
+                 + (f", {extra[0]} is no clock input" if extra else ""))
 
 
 def check_liberty(report, directory, level):
@@ -627,28 +664,32 @@ def read_gray_summary(path):
 
 
 def check_gray_reports(report, directory, level):
-    folder = directory / "gray_skew"
-    rows = read_gray_summary(folder / "summary.rpt")
     partitions = [""] if level == "dmp_lane" else [f"u_lane_{index}/" for index in range(8)]
     expected = [partition + bus for partition in partitions for bus in POINTER_BUSES]
     problems = []
-    for wrapper in expected:
-        verdicts = rows.get(wrapper)
-        if verdicts is None:
-            problems.append(f"{wrapper} is not in the summary")
-            continue
-        if verdicts != ["PASS", "PASS"]:
-            problems.append(f"{wrapper} reads {' '.join(verdicts)}")
-        bus_report = folder / (re.sub(r"[/.\[\]]", "_", wrapper.replace("\\", "")) + ".rpt")
-        if not bus_report.is_file():
-            problems.append(f"{bus_report.name} is missing")
-            continue
-        text = bus_report.read_text()
-        for figure in ("Bit-to-bit skew", "Launch to first synchronizer"):
-            if not re.search(rf"^{figure}\s+[-0-9.]+ ps\s+limit\s+\d+ ps\s+PASS\s*$", text, re.M):
-                problems.append(f"{bus_report.name} gives no passing figure for {figure.lower()}")
+    for corner in VIEW_CORNERS:
+        folder = directory / "gray_skew" / corner
+        rows = read_gray_summary(folder / "summary.rpt")
+        for wrapper in expected:
+            verdicts = rows.get(wrapper)
+            if verdicts is None:
+                problems.append(f"{wrapper} is not in the {corner} summary")
+                continue
+            if verdicts != ["PASS", "PASS"]:
+                problems.append(f"{wrapper} reads {' '.join(verdicts)} at {corner}")
+            bus_report = folder / (re.sub(r"[/.\[\]]", "_", wrapper.replace("\\", "")) + ".rpt")
+            if not bus_report.is_file():
+                problems.append(f"{corner}/{bus_report.name} is missing")
+                continue
+            text = bus_report.read_text()
+            if not re.search(rf"^Mode and corner\s+func, {corner}\s*$", text, re.M):
+                problems.append(f"{corner}/{bus_report.name} is not timed in func at {corner}")
+            for figure in ("Bit-to-bit skew", "Launch to first synchronizer"):
+                if not re.search(rf"^{figure}\s+[-0-9.]+ ps\s+limit\s+\d+ ps\s+PASS\s*$", text, re.M):
+                    problems.append(f"{corner}/{bus_report.name} gives no passing figure for {figure.lower()}")
     report.check("gray skew reports", not problems,
                  f"{len(expected)} pointer buses in {len(partitions)} partition{'s' if len(partitions) > 1 else ''}"
+                 f" at {len(VIEW_CORNERS)} corners"
                  + (f": {problems[0]}" if problems else ", both figures reported and passing"))
 
 
@@ -724,7 +765,7 @@ def check_handoff(report, args, target):
         return
 
     check_gds(report, directory / f"{level}.gds")
-    check_mode_sdc(report, directory, level)
+    check_sdcs(report, directory, level)
     check_liberty(report, directory, level)
     check_gray_reports(report, directory, level)
 
@@ -740,6 +781,7 @@ def check_handoff(report, args, target):
     if master is None:
         return
     check_abstract_layers(report, master, target["top_layer"])
+    check_clock_pins(report, master, target["clock_pins"])
 
     # Routed database
     database = odb.dbDatabase.create()

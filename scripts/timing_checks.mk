@@ -28,8 +28,10 @@ TIMING_STA = $(STA) -no_init -no_splash -threads $(TIMING_THREADS) -exit
 orfs_value = $(shell $(LANE_FLOW) print-$(1) | sed -n 's/^$(1): //p')
 top_value  = $(shell $(TOP_FLOW) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 
-SLOW_LIBS = $(call orfs_value,WC_NLDM_LIB_FILES)
-FAST_LIBS = $(call orfs_value,BC_NLDM_LIB_FILES)
+SLOW_LIBS           = $(call orfs_value,WC_NLDM_LIB_FILES)
+TYPICAL_CORNER_LIBS = $(call orfs_value,TC_NLDM_LIB_FILES)
+FAST_LIBS           = $(call orfs_value,BC_NLDM_LIB_FILES)
+corner_libs         = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typical,$(1)),$(TYPICAL_CORNER_LIBS),$(FAST_LIBS)))
 
 # The kit's register files have a typical view only, used at every corner.
 # The top's list also names the lane's own timing views, which are left out
@@ -61,7 +63,7 @@ timing_env = TIMING_TOP=$(LEVEL_$(1)_TOP) \
              TIMING_NETLISTS="$(LEVEL_$(1)_NETLISTS)" \
              TIMING_SPEF="$(LEVEL_$(1)_SPEF)" \
              TIMING_SDC="$(LEVEL_$(1)_SDC)" \
-             TIMING_LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS))" \
+             TIMING_LIBS="$(call corner_libs,$(2))" \
              TIMING_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
              TIMING_CORNER=$(2) \
              SIGNOFF_MODE=$(3)
@@ -84,24 +86,25 @@ gray-skew-lane gray-skew-top: gray-skew-%:
 	$(call timing_env,$*,slow,func) GRAY_REPORT_DIR=$(TIMING_WORK)/$*/gray_skew \
 	  $(TIMING_STA) scripts/gray_skew.tcl 2>&1 | tee $(TIMING_WORK)/$*/gray_skew.log
 
-# The hand-off sets take the same reports from the routed netlists and SPEF.
-# They are written beside the set and moved in only when every bus passes,
-# so that a failed run leaves no report behind.
+# The hand-off sets take the same reports from the routed netlists and SPEF,
+# in one session for each corner (gray_skew/CORNER). They are written beside
+# the set and moved in only when every bus passes, so that a failed run
+# leaves no report behind.
 define gray_handoff
 rm -rf $(@D) $(@D).new
 mkdir -p $(TIMING_WORK)/$(1)
-$(call timing_env,$(1),slow,func) GRAY_REPORT_DIR=$(@D).new \
-  $(TIMING_STA) scripts/gray_skew.tcl 2>&1 | tee $(TIMING_WORK)/$(1)/handoff_gray_skew.log
+$(call timing_env,$(1),$*,func) GRAY_REPORT_DIR=$(@D).new \
+  $(TIMING_STA) scripts/gray_skew.tcl 2>&1 | tee $(TIMING_WORK)/$(1)/handoff_gray_skew_$*.log
 mv $(@D).new $(@D)
 endef
 
 GRAY_SOURCES = scripts/gray_skew.tcl scripts/load_hierarchy.tcl
 
-$(LANE_HANDOFF)/gray_skew/summary.rpt: $(LEVEL_lane_NETLISTS) $(LANE_SPEF) $(LEVEL_lane_SDC) $(GRAY_SOURCES)
+$(LANE_HANDOFF)/gray_skew/%/summary.rpt: $(LEVEL_lane_NETLISTS) $(LANE_SPEF) $(LEVEL_lane_SDC) $(GRAY_SOURCES)
 	$(call gray_handoff,lane)
 
-$(TOP_HANDOFF)/gray_skew/summary.rpt: $(LEVEL_top_NETLISTS) $(TOP_SPEF) $(LANE_SPEF) $(LEVEL_top_SDC) \
-                                      constraints/dmp_lane.sdc $(GRAY_SOURCES)
+$(TOP_HANDOFF)/gray_skew/%/summary.rpt: $(LEVEL_top_NETLISTS) $(TOP_SPEF) $(LANE_SPEF) $(LEVEL_top_SDC) \
+                                        constraints/dmp_lane.sdc $(GRAY_SOURCES)
 	$(call gray_handoff,top)
 
 slvt-share-lane slvt-share-top: slvt-share-%:
