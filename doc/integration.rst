@@ -116,7 +116,8 @@ to the block's pins is outside this figure and belongs to the chip budget. Each 
 Each level is handed off as one folder of files written from its routed database, with
 ``build/handoff/dmp_lane`` for the partition and ``build/handoff/dmp_top`` for the block.
 ``make handoff`` builds the partition's set, and the top's once the top has a routed database. The
-files of a set are listed below, where LEVEL is ``dmp_lane`` or ``dmp_top``.
+files of a set are listed below, where LEVEL is ``dmp_lane`` or ``dmp_top``, MODE is ``func`` or
+``shift`` and CORNER is ``slow``, ``typical`` or ``fast``.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +132,9 @@ files of a set are listed below, where LEVEL is ``dmp_lane`` or ``dmp_top``.
      - Routed OpenROAD database, from which every other file of the set is written.
    * - LEVEL.lef
      - Abstract with pins, supply pins and obstructions, on no layer above the level's top routing
-       layer (M5 in the partition, M7 in the top). The top's abstract gives the L as its OVERLAP
-       shape and has no obstruction in the notch.
-   * - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+       layer (M5 in the partition, M7 in the top). The clock inputs are USE CLOCK. The top's
+       abstract gives the L as its OVERLAP shape and has no obstruction in the notch.
+   * - LEVEL_CORNER.lib
      - Timing model at SS (0.63 V, 100 C) for setup, TT (0.70 V, 25 C), and FF (0.77 V, 0 C) for
        hold.
    * - LEVEL.v
@@ -141,28 +142,92 @@ files of a set are listed below, where LEVEL is ``dmp_lane`` or ``dmp_top``.
    * - LEVEL.spef
      - Parasitics of the routed layout, extracted with the kit's one set of rules and used at every
        corner.
-   * - LEVEL_func.sdc, LEVEL_shift.sdc
-     - The level's constraints with the mode set on the first line.
-   * - gray_skew/
+   * - LEVEL_MODE_CORNER.sdc
+     - Constraints of one mode at one corner, readable without any other file.
+   * - gray_skew/CORNER/
      - One report for each Gray pointer bus, with its bit-to-bit skew and its delay from launch to
        first synchronizer, and a summary that adds the elastic-buffer read path.
 
 Each timing model is written in a session that reads the libraries of its own corner only, because
 a session with several corners writes the slow clock-to-output into every view. The constraints
 are read with the clocks of both modes, so that one model serves func and shift, and without
-driving cells, which the model would otherwise count into every arc.
+driving cells, which the model would otherwise count into every arc. The clock inputs of the LEF
+are the ports on which the set's SDCs create a clock (``core_clk``, ``lane_rxclk`` and ``scan_clk``
+in the partition, and ``core_clk``, ``hclk``, ``lane_rxclk[7:0]`` and ``scan_clk`` in the top). The
+abstract that the flow itself reads keeps USE SIGNAL.
 
-The Gray-bus reports are timed at SS in func mode on the routed netlists with their SPEF. The
-partition's set reports the read and write pointer buses of its elastic buffer. The top's set
-reports the same two buses in each of the eight partitions, timed over both levels. Each bus must
-show 200 ps of bit-to-bit skew or less and 800 ps or less from launch to first synchronizer.
+The project's constraints, which the flow and sign-off read, give the port budgets against the
+mean clock arrival at the level's registers through a helper of the sign-off installation. The
+hand-off SDCs are written by ``write_sdc`` from a session that reads the routed database with its
+SPEF at one corner, sets the mode and propagates the clocks. In them each such budget is given
+against the clock at the port, with the mean arrival at that corner added to an input delay and
+taken off an output delay, so they differ from corner to corner. The header of each file lists the
+mean arrivals and the count of each constraint command (clocks, generated clocks, groups, case
+analysis, I/O delays, exceptions, derates, drivers and loads). Each file is read back in a session
+of its own, which must count every command as often as the project's constraints do.
+
+The partition's SDCs were written from the routed database of run R17 (built from commit cf403a1),
+with the mean arrivals listed below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 133.28
+     - 98.92
+     - 80.55
+   * - lane_rxclk
+     - 244.64
+     - 176.50
+     - 139.53
+   * - scan_clk (shift)
+     - 261.90
+     - 190.67
+     - 150.53
+
+The project's constraints time a budget against one register near the mean, with that register's
+clock path derated, whereas the hand-off SDCs use the mean itself. The partition's worst slack at
+each port was compared under both at SS in func, over 299 setup and hold checks. The two differ by
+7.5 ps on average and by 21.1 ps at most (``scan_in[0]`` and ``scan_out[0]``). The hand-off SDC
+gives less slack in 160 checks and more in 8, and every slack stays positive.
+
+The Gray-bus reports are timed in func mode on the routed netlists with their SPEF, at SS, TT and
+FF, each corner in a session of its own. The partition's set reports the read and write pointer
+buses of its elastic buffer. The top's set reports the same two buses in each of the eight
+partitions, timed over both levels. Each bus must show 200 ps of bit-to-bit skew or less and 800 ps
+or less from launch to first synchronizer at every corner. The partition's set of run R17 gives
+the figures below in ps, as skew and delay of each bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bus
+     - SS
+     - TT
+     - FF
+   * - Read pointer (core_clk to lane_rxclk)
+     - 13.1, 122.0
+     - 8.6, 84.8
+     - 6.4, 63.0
+   * - Write pointer (lane_rxclk to core_clk)
+     - 16.6, 111.6
+     - 12.4, 77.2
+     - 13.2, 60.2
 
 ``make handoff-check`` checks each set that exists, reading only the files of the set. It fails
 when a file is missing or empty, when a timing model is not at its corner or holds another cell,
-or when a pointer bus is missing or fails. It also fails when the abstract or the routed database
-breaks the outline of section 3, the pin sides of section 4 (in the partition, lane pins on the
-lower half of the west edge and core pins on the east half of the north edge), the macro
-orientations, or the top routing layer.
+when an SDC lacks the title of its mode and corner, still depends on the project's helpers, or
+sets another ``test_mode`` value or other clocks than its mode's, when a clock input of the LEF is
+not USE CLOCK, or when a pointer bus is missing or fails at a corner. It also fails when the
+abstract or the routed database breaks the outline of section 3, the pin sides of section 4 (in
+the partition, lane pins on the lower half of the west edge and core pins on the east half of the
+north edge), the macro orientations, or the top routing layer.
 
 The SRAM Liberty is a typical view with a 10% derate, so the timing figures that rest on it are
 estimates.

@@ -82,7 +82,8 @@ AHB ready is high during reset and has no path from `hresetn`) and C10 (map word
 phase), the reference model and the cycle model with their tests (`model/`), the full RTL of both
 levels, both benches with coverage and mutants in CI, the partition's flow to GDS with hand-off
 views and its sign-off, the top's flow to GDS with its own final step and its hand-off views and
-LEF (the L as OVERLAP shape), a hand-off set per level with its Gray-bus reports, checked from its
+LEF (the L as OVERLAP shape), a hand-off set per level with stand-alone SDCs for each mode and
+corner, clock pins marked in its LEF and Gray-bus reports at three corners, checked from its
 own files by `make handoff-check`, constraints for both levels and
 modes, the top's crossings listed by scheme, and the project's own scripts for clock insertion and
 skew, Gray-bus skew, the elastic-buffer read path, the SLVT share, flat timing, scan shift
