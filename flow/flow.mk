@@ -160,7 +160,24 @@ top-final: top-route
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 
-$(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_1_fill.odb flow/dmp_top/final_report.tcl
+# Hold, slew and capacitance ECO on the routed database, func first and
+# then shift, each in its own session because a session holds one mode's
+# constraints. It follows the fill step, which reads 5_route.odb by name
+# and only copies it on this kit (no metal fill), and the final report reads
+# its database. The constraints are those of the fill step.
+ECO_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl
+
+$(TOP_RESULTS)/6_2_eco.odb: $(TOP_RESULTS)/6_1_fill.odb constraints/dmp_top.sdc flow/common/eco_repair.tcl
+	rm -f $@ $(TOP_RESULTS)/6_2_eco_func.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_2_eco_func ECO_MODE=func \
+	  ECO_INPUT=6_1_fill.odb ECO_OUTPUT=6_2_eco_func.odb
+	test -s $(TOP_RESULTS)/6_2_eco_func.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=6_2_eco_shift ECO_MODE=shift \
+	  ECO_INPUT=6_2_eco_func.odb ECO_OUTPUT=6_2_eco.odb
+	test -s $@
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_2_eco.sdc
+
+$(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_2_eco.odb flow/dmp_top/final_report.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dmp_top/final_report.tcl RUN_LOG_NAME_STEM=6_report
 	test -s $@
 

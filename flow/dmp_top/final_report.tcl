@@ -7,7 +7,7 @@
 # (ODB-1111), so this step deletes only the others.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design 6_2_eco.odb 6_2_eco.sdc
 set_propagated_clock [all_clocks]
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb
