@@ -164,16 +164,22 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb
 # then shift, each in its own session because a session holds one mode's
 # constraints. It follows the fill step, which reads 5_route.odb by name
 # and only copies it on this kit (no metal fill), and the final report reads
-# its database. The constraints are those of the fill step.
+# its database. The input is extracted in a session of its own, which
+# leaves the database as it is (run R26). Each ECO session writes the SPEF
+# of its own result, which the next one reads.
 ECO_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl
 
-$(TOP_RESULTS)/6_2_eco.odb: $(TOP_RESULTS)/6_1_fill.odb constraints/dmp_top.sdc flow/common/eco_repair.tcl
-	rm -f $@ $(TOP_RESULTS)/6_2_eco_func.odb
+$(TOP_RESULTS)/6_2_eco.odb: $(TOP_RESULTS)/6_1_fill.odb constraints/dmp_top.sdc \
+                            flow/common/eco_repair.tcl flow/common/extract_spef.tcl
+	rm -f $@ $(TOP_RESULTS)/6_1_fill.spef $(TOP_RESULTS)/6_2_eco_func.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/extract_spef.tcl \
+	  RUN_LOG_NAME_STEM=6_2_eco_extract SPEF_SOURCE=6_1_fill
+	test -s $(TOP_RESULTS)/6_1_fill.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=6_2_eco_func ECO_MODE=func \
-	  ECO_INPUT=6_1_fill.odb ECO_OUTPUT=6_2_eco_func.odb
+	  ECO_INPUT=6_1_fill.odb ECO_SPEF=6_1_fill.spef ECO_OUTPUT=6_2_eco_func.odb
 	test -s $(TOP_RESULTS)/6_2_eco_func.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=6_2_eco_shift ECO_MODE=shift \
-	  ECO_INPUT=6_2_eco_func.odb ECO_OUTPUT=6_2_eco.odb
+	  ECO_INPUT=6_2_eco_func.odb ECO_SPEF=6_2_eco_func.spef ECO_OUTPUT=6_2_eco.odb
 	test -s $@
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_2_eco.sdc
 

@@ -33,13 +33,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Figures
 # ============================================================================
 
-# One extraction, read for every corner, as the final report does
-define_process_corner -ext_model_index 0 X
-
-proc extract_corners {name} {
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_corners {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -66,13 +60,10 @@ proc timing_figures {} {
   return $figures
 }
 
-if {[info exists ::env(ECO_SPEF)]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
-  }
-} else {
-  extract_corners 6_2_eco_${mode}_before
-}
+# The input's parasitics come from an extraction session of their own,
+# because extraction here would reorder the wires that the router reads
+# back (run R26)
+read_corners $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 set before [timing_figures]
 dict for {name value} $before {
   puts [format "Before %-22s %s" $name $value]
@@ -202,38 +193,38 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 }
 set route_args [concat [list -output_drc $drc_report] $route_args]
 
-# Pin access (DRT-1231) can fail on a net that the ECO left alone. Its wires
-# are then destroyed as well and the route is run once more, or every
-# signal wire is when the message names no net, keeping the guides.
+# Pin access can fail (DRT-1231) on a pin of a net that the ECO left alone,
+# beside a new cell. The wires of the nets named in the router's messages
+# are then destroyed as well and the route is run again, a few times at
+# most. Destroying every wire instead reroutes the whole block.
 proc route_nets {block route_args} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    return
-  }
-  if {![string match "*DRT-1231*" $message]} {
-    error $message
-  }
-  puts "ECO route stopped on pin access: $message"
-  set nets {}
-  foreach token [regexp -all -inline {\S+/\S+} $message] {
-    set iterm [$block findITerm [string trim $token "()'\"."]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins]} {
+      error $message
+    }
+    set nets {}
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_repair: no net on $pin, named by DRT-1231"
+      }
       lappend nets [$iterm getNet]
     }
-  }
-  if {![llength $nets]} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        lappend nets $net
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
+    puts "ECO route again after DRT-1231, with the wires of [llength $nets] more nets removed"
   }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO route again with [llength $nets] nets unrouted"
-  detailed_route {*}$route_args
+  error "eco_repair: DRT-1231 after $attempt routes"
 }
 
 file delete $drc_report
@@ -262,7 +253,14 @@ if {[file exists $drc_report]} {
 # Result
 # ============================================================================
 
-extract_corners 6_2_eco_${mode}_after
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+set output_spef [file rootname $output].spef
+write_db $output
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $output_spef
+read_corners $output_spef
 set after [timing_figures]
 
 set report_file $::env(REPORTS_DIR)/6_2_eco.rpt
@@ -283,8 +281,7 @@ close $channel
 dict for {name value} $before {
   if {[string match "setup *" $name] && $value ne "" && $value >= 0
       && [dict get $after $name] < 0} {
+    file delete $output $output_spef
     error "eco_repair: $name went from $value to [dict get $after $name] ps"
   }
 }
-
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
