@@ -1401,6 +1401,32 @@ shape. The die's notch obstructions reach every layer up to Pad, so the abstract
 and Pad, where the top has no shape. Those covers are dropped, and the LEF obstructs no layer above
 M7. The rectangular die with a blocked notch, which the plan kept in reserve, is not used.
 
+7.6 Routing and ECO
+-------------------
+
+The top is routed by the flow's own global and detailed route steps, and the fill step follows.
+The last hold, slew and capacitance misses are then repaired by a scripted ECO on the routed
+database, which writes ``6_2_eco.odb``. The final report reads that database in place of the fill
+step's. The ECO runs in two sessions, func and then shift, because a session holds the constraints
+of one mode. The shift session reads the constraints with ``scan_en`` held, as the shift hold
+repair after the clock tree does.
+
+Each session reads the parasitics of its input from SPEF for the slow and the fast corner, and
+repairs hold with the flow's margin (6 ps). The func session also repairs slew and capacitance.
+Setup is never repaired, and the hold repair may not take any setup slack below 0 ps, so hold
+endpoints on the core_clk paths that miss setup (section 3.7) stay open. Only new and resized
+cells are legalized, with every other cell locked. The wires of each net whose pins changed or
+moved are removed, and those nets are routed again incrementally with the flow's router settings.
+Where the router finds no access point for a pin (DRT-1231), the wires of that pin's net are
+removed as well and the route is run again. The filler cells are then placed again.
+
+The extraction reorders the wires of a database in memory, and the detailed router then fails on
+nets that the ECO did not touch (run R26). The input's SPEF therefore comes from an extraction
+session of its own, and each ECO session writes its database before it extracts its result. A
+clock that met setup before a session must still meet it afterwards, or the session stops and
+leaves no database. A database with nothing to repair passes through with every cell and wire
+unchanged. The figures before and after each session are written to ``6_2_eco.rpt`` in the
+reports folder.
 
 8 Clock distribution
 ====================

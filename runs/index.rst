@@ -254,6 +254,15 @@ gives another.
      - 11
      - not run
      - 54,075 placed with partitions and banks (36% of the core)
+   * - R26
+     - dmp_lane copy
+     - ECO stage with a raised hold margin: repair and legalization, detailed route not finished
+     - core_clk +48.4, lane_rxclk +2.7 before the ECO (extracted)
+     - 0
+     - +4.6 before, 163 hold buffers at a 12 ps margin
+     - routed
+     - 365 after the ECO route's second pass
+     - +0.9% for the hold buffers
 
 The records are:
 
@@ -281,3 +290,4 @@ The records are:
 - R23 dmp_top in the derived outline, to global route (trial)
 - R24 rate adapter paths outside the write pool
 - R25 dmp_top with the partitions in the arms' outer corners, to global route (trial)
+- R26 ECO stage tried on a copy of the routed partition

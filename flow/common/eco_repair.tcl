@@ -15,10 +15,9 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 
-# Constraints of one mode
-# Shift is read as sign-off reads it, with scan_en held, exactly as the
-# shift hold repair after the tree does. Func leaves scan_en free like
-# every stage of the flow.
+# Shift is read with scan_en held, as sign-off and the shift hold repair
+# after the tree read it. Func leaves scan_en free, like every stage of
+# the flow.
 if {$mode eq "shift"} {
   set ::SIGNOFF_MODE shift
 }
@@ -84,10 +83,11 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Setup must not get worse: the margin of the flow's stages lets hold
-# buffers eat up to 3 ns of setup on paths that still meet it, so the ECO
-# holds every setup slack at zero instead. Hold endpoints on the core_clk
-# paths that miss setup are left open.
+# The flow's setup margin of -3 ns would let hold buffers take setup slack
+# from hclk and lane paths, so the ECO holds every setup slack at 0 ps
+# instead. Hold endpoints on core_clk paths that miss setup stay open. Nets
+# that the repair creates are timed without wires (EST-0027) until they are
+# routed and extracted.
 if {$mode eq "func"} {
   repair_design_helper
 }
@@ -253,6 +253,7 @@ if {[file exists $drc_report]} {
 # Result
 # ============================================================================
 
+# Written ahead of the extraction, which reorders the wires
 set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 set output_spef [file rootname $output].spef
 write_db $output
