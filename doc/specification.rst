@@ -1421,7 +1421,7 @@ Where the router finds no access point for a pin (DRT-1231), the wires of that p
 removed as well and the route is run again. The filler cells are then placed again.
 
 The extraction reorders the wires of a database in memory, and the detailed router then fails on
-nets that the ECO did not touch (run R26). The input's SPEF therefore comes from an extraction
+nets that the ECO did not touch (run R27). The input's SPEF therefore comes from an extraction
 session of its own, and each ECO session writes its database before it extracts its result. A
 clock that met setup before a session must still meet it afterwards, or the session stops and
 leaves no database. A database with nothing to repair passes through with every cell and wire

@@ -211,7 +211,7 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb
 # constraints. It follows the fill step, which reads 5_route.odb by name
 # and only copies it on this kit (no metal fill), and the final report reads
 # its database. The input is extracted in a session of its own, which
-# leaves the database as it is (run R26). Each ECO session writes the SPEF
+# leaves the database as it is (run R27). Each ECO session writes the SPEF
 # of its own result, which the next one reads.
 ECO_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl
 

@@ -254,7 +254,7 @@ gives another.
      - 11
      - not run
      - 54,075 placed with partitions and banks (36% of the core)
-   * - R26
+   * - R27
      - dmp_lane copy
      - ECO stage with a raised hold margin: repair and legalization, detailed route not finished
      - core_clk +48.4, lane_rxclk +2.7 before the ECO (extracted)
@@ -290,4 +290,4 @@ The records are:
 - R23 dmp_top in the derived outline, to global route (trial)
 - R24 rate adapter paths outside the write pool
 - R25 dmp_top with the partitions in the arms' outer corners, to global route (trial)
-- R26 ECO stage tried on a copy of the routed partition
+- R27 ECO stage tried on a copy of the routed partition

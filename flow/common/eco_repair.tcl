@@ -61,7 +61,7 @@ proc timing_figures {} {
 
 # The input's parasitics come from an extraction session of their own,
 # because extraction here would reorder the wires that the router reads
-# back (run R26)
+# back (run R27)
 read_corners $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 set before [timing_figures]
 dict for {name value} $before {

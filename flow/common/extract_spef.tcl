@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The database is not written back. Extraction reorders the wires in memory,
-# and the detailed router cannot read such wires again (run R26).
+# and the detailed router cannot read such wires again (run R27).
 
 read_db $::env(RESULTS_DIR)/$::env(SPEF_SOURCE).odb
 

@@ -1,5 +1,5 @@
 ===========================================================
-R26 ECO stage tried on a copy of the routed partition
+R27 ECO stage tried on a copy of the routed partition
 ===========================================================
 
 The top's ECO stage (``flow/common/eco_repair.tcl``, specification 7.6) was first run on a copy of

@@ -221,7 +221,7 @@ steps of `make top-grt`, by which time the partition's routed views had been wri
 The partition's GDS and the top's global route and final steps are file rules, so that a second
 make over a built tree (for example `make top-handoff` after sign-off) leaves the judged GDS alone.
 The top's ECO stage (specification 7.6) is one of these rules, `6_2_eco.odb` between the fill step
-and the final report. It has been tried only on a copy of the routed partition (run R26), where
+and the final report. It has been tried only on a copy of the routed partition (run R27), where
 its detailed route did not finish.
 The top's detailed route needs about 48 GB at 8 threads, nearly all of a 48 GB machine, so nothing
 should run beside it.
