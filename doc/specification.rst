@@ -1088,9 +1088,11 @@ rebuilt top, by this rule.
 
 The flow computes both figures at each run of the top (``flow/dmp_top/config.mk``): the top's Q from
 the synthesis report, as the module's area less that of the partitions and banks, and the outline
-from the larger of the two. From run R23 on, the top is built in this outline. Its runs stay trials
-(``TRIAL = 1``, no setup repair, congestion allowed in the global route) while the write scheduler
-misses core_clk in the RTL (section 3.7).
+from the larger of the two. From run R23 on, the top is built in this outline. No stage repairs
+setup (``SETUP_REPAIR = 0``) while the write scheduler misses core_clk in the RTL (section 3.7).
+Runs R23 and R25 were trials (``TRIAL = 1``, congestion allowed in the global route, one router
+pass). From run R26 on, the top takes the flow's own global route, which refuses overflow, and routes
+in detail until the router's markers are gone.
 
 6.7 Channels and pins
 ---------------------

@@ -215,9 +215,10 @@ timed at SS without wires, failing below +250 ps), `make top-timing-prewire` (th
 timed the same way, failing below +200 ps) and `make signoff`. Run R10 was placed with
 `make top-place LANE_VIEW_SOURCE=4_cts FLOW_THREADS=8`, which reads the partition's clock-tree
 views (without that setting the top waits for the routed partition), and then taken through the
-steps of `make top-grt`, by which time the partition's routed views had been written. In a trial
-(`TRIAL = 1` in the top's flow settings, while core_clk misses in the RTL) `top-grt` runs
-`flow/dmp_top/global_route_trial.tcl` in place of the flow's own step.
+steps of `make top-grt`, by which time the partition's routed views had been written. A trial of
+the top (`TRIAL = 1` in its flow settings) runs `flow/dmp_top/global_route_trial.tcl` in place of the
+flow's own global route, keeps the overflow and routes in detail with one pass. The default is a full
+run. While core_clk misses in the RTL, no stage repairs setup (`SETUP_REPAIR = 0`).
 The partition's GDS and the top's global route and final steps are file rules, so that a second
 make over a built tree (for example `make top-handoff` after sign-off) leaves the judged GDS alone.
 The top's ECO stage (specification 7.6) is one of these rules, `6_2_eco.odb` between the fill step
