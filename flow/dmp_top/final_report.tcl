@@ -33,7 +33,11 @@ write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_ma
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# One read for each corner, or the fast corner's hold reads a few ps off
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 
 report_cell_usage
 report_worst_slack -max -digits 1
