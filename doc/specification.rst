@@ -1084,7 +1084,8 @@ and the banks' 1,147), the top's Q is 195.6 um, rounded to 196.56 um, so S = 393
 die (3 Q^2) is 115,910 um2. The partitions' Q of
 139.32 um holds a top of at most 0.6 x (139.32^2 + 12 x 139.32 - 1,978) = 11,460 um2 of cells,
 about half of the present logic. The die area goal joins the limits from the first synthesis of the
-rebuilt top, by this rule.
+rebuilt top, by this rule. The RTL after run R24 has 23,634 um2 of own logic, which gives
+Q = 197.64 um, S = 395.28 um and a die of 117,185 um2 (run R26).
 
 The flow computes both figures at each run of the top (``flow/dmp_top/config.mk``): the top's Q from
 the synthesis report, as the module's area less that of the partitions and banks, and the outline

@@ -254,6 +254,15 @@ gives another.
      - 11
      - not run
      - 54,075 placed with partitions and banks (36% of the core)
+   * - R26
+     - dmp_top
+     - present RTL in the derived outline (Q = 197.64 um): global route, detailed route bounded to two passes, final report, project clock report and flat timing, sign-off of layout and LVS
+     - core_clk -2,353.7 at global route (write pool); -2,615.6 routed (flat, SS); lane_rxclk +66.3, hclk +189.0 at global route
+     - -5,367 routed (flat, SS)
+     - +24.7 at SS, +6.0 at FF at global route; +21.7 routed at SS (flat), -25.4 over both corners (flow)
+     - 0
+     - 31,296 router markers; LVS 1,512 shorts
+     - 54,536 placed with partitions and banks (36% of the core)
    * - R27
      - dmp_lane copy
      - ECO stage with a raised hold margin: repair and legalization, detailed route not finished
@@ -290,4 +299,5 @@ The records are:
 - R23 dmp_top in the derived outline, to global route (trial)
 - R24 rate adapter paths outside the write pool
 - R25 dmp_top with the partitions in the arms' outer corners, to global route (trial)
+- R26 dmp_top in the derived outline, detail-routed with two router passes
 - R27 ECO stage tried on a copy of the routed partition

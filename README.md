@@ -25,29 +25,32 @@ loop and place window now pass timing alone, short of the +250 ps gate (run R24)
 scheduler has not: in the cycle model no form whose round is short enough keeps the 12-cycle bound at full
 load, and neither do the banks choosing in turn over 30 seeds (specification, sections 3.7, 11.4
 and 11.5, design review T3). The top is now built in the outline derived from its own logic
-(Q = 196.56 um, specification 6.6): placed at 36% of the core with each arm's partitions in the
-arm's outer corner, it routes globally with 11 overflowed tracks (run R25), and core_clk misses
-by 2.3 ns at global route, in the write pool. It has not been detail-routed in that outline. The
-last routed trial of the top is run R20, from the RTL before the rebuild, in an outline grown to
-Q = 210.60 um: core_clk misses setup by 3.2 ns at SS, the one-pass route leaves 17,983 shorts
-(6,043 joined nets in LVS), and the placement, grid, macro, crossing, structure, constraint,
-equivalence, gate-level, power and IR-drop checks pass.
+(Q = 197.64 um for the present RTL, specification 6.6), with each arm's partitions in the arm's
+outer corner. Run R26 took it from the present RTL through the flow's own global route, which
+ends with no overflow, and through two passes of the detailed router, which leave 31,296 markers
+(113,574 after the first); a route to zero markers needs about five hours more on this machine.
+core_clk misses by 2.6 ns in the write pool, and over both levels it reaches the flops 515.7 to
+654.5 ps after the port, with 138.7 ps of skew (limits 600 ps and 100 ps). Sign-off's size,
+structure, grid, placement, macro and levels checks pass on this database. The last sign-off of the
+timing, routing and deck checks on a routed top is run R20's, from the RTL before the rebuild, in
+an outline grown to Q = 210.60 um.
 
-![dmp_top routed](doc/images/dmp_top_routed_r20.png)
+![dmp_top routed](doc/images/dmp_top_routed_r26.png)
 
-*The top of run R20 after its one router pass: standard cells and fill in blue, the eight
-partitions and five banks in orange, and the router's markers in red (at most 10,000 of each kind,
-as the router reports them), most of them in the top's logic between the partitions and the
-banks.*
+*The top of run R26 after two router passes: standard cells and fill in blue, the eight
+partitions and five banks in orange, and the router's 28,548 drawn markers in red, most of them in
+the core's densest region beside the west arm's partitions.*
 
 Figures below come from run R17 (the partition rebuilt and signed off from a clean folder, sources
 of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of commit c7a9ad8,
 flow of commit e2a21b7 with the one router pass that commit c545412 sets, sign-off from commit
 c9b4401 with the pending list of this commit), runs R21, R22 and R24 (core units synthesized and
 timed alone, at commits fee525e, 78e249f and 88e22d0), runs R23 and R25 (the top of R22's netlist in
-the derived outline to global route, flow of commits 436d5d5 and 2551dd4), runs
-R5 and R19 where a row names them, and the CI rehearsal of commit b27343e (`.ci/run` passed in
-15.7 minutes on a clean clone with an empty HOME, the top's mutant run and the flow side by side).
+the derived outline to global route, flow of commits 436d5d5 and 2551dd4), run R26 (the top of the
+present RTL, flow of commit d5e9e9b and final report of commit d3d650f, routed with two router
+passes, with the project's clock report and sign-off's layout checks from commit d3d650f), runs
+R5 and R19 where a row names them, and the CI rehearsal of commit d3d650f (`.ci/run` passed in
+17.4 minutes on a clean clone with an empty HOME, beside the top's final report and sign-off).
 
 ## Targets and results
 
@@ -57,22 +60,22 @@ The requirements' targets are listed below against what has been measured.
 |---|---|---|---|
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
-| Setup and hold, dmp_top | 0 ps | derived outline at global route (R25): core_clk -2,345 ps at SS in the write pool, lane_rxclk +48.5 ps, hclk +254.0 ps, hold +24.5 ps at SS and +6.0 ps at FF; trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | runs R20, R25 |
+| Setup and hold, dmp_top | 0 ps | derived outline, routed with two router passes (R26, flow's final report): setup -2,615.6 ps, hold -25.4 ps over both corners; at global route (R26) core_clk -2,353.7 ps at SS in the write pool, lane_rxclk +66.3 ps, hclk +189.0 ps, hold +24.7 ps at SS and +6.0 ps at FF; trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | runs R20, R26 |
 | SLVT share | 35% | 22.0% (dmp_lane); 13.4% over both levels on the routed trial | runs R17, R20, own script |
-| core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); over both levels of the routed trial 531 to 707 ps, 176 ps of skew, missed in the grown outline; 488 ps and 87 ps over both levels on a stub top in the derived outline | runs R17, R20, R5 |
-| lane_rxclk insertion, skew | 350 ps, 80 ps | 214 to 284 ps, 71 ps (R17); 200 to 273 ps, 67 to 68 ps in each partition of the top's routed trial | runs R17, R20, own script |
+| core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); over both levels in the derived outline 515.7 to 654.5 ps, 138.7 ps of skew (R26, two router passes); 531 to 707 ps, 176 ps in the grown outline (R20) | runs R17, R26, R20 |
+| lane_rxclk insertion, skew | 350 ps, 80 ps | 214 to 284 ps, 71 ps (R17); 199.9 to 270.1 ps, 67.2 to 67.5 ps in each partition of the top (R26) | runs R17, R26, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the top | runs R17, R20, own script |
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the top | runs R17, R20, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
 | No block lost at +/-20 ppm with 100 ns skew | 0 lost | none lost at +20 ppm and at -20 ppm (default seed; see open items) | bench ppm_plus, ppm_minus |
 | Blocks per core cycle | 4.99 | 4.9993, no block lost (default seed) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
-| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R20 |
+| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: two router passes leave 31,296 markers (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R26, R20 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.5% and 99.2% (commit 778fd8a) | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (100%, 29 by the main bench alone) and 18 of 20 (90%), both survivors shown by proof to change no output (commit aee31a2, specification 12.3) | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
-| Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes); 206,366 and 20,655 flops with the rebuilt units (R22) | runs R19, R20, R22 |
-| Outline | Q derived from the partitions and the top's cells at 60% | Q = 196.56 um, S = 393.12 um (die 115,910 um2) from R22's 23,178 um2 of own logic; 36% of the core placed, 11 tracks of global-route overflow | runs R23, R25 |
+| Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes); 206,366 and 20,655 flops with the rebuilt units (R22); 212,322 and 20,694 flops for the present RTL, 191,584 as sign-off counts them (passes) | runs R19, R20, R22, R26 |
+| Outline | Q derived from the partitions and the top's cells at 60% | Q = 197.64 um, S = 395.28 um (die 117,185 um2) from the present RTL's 23,634 um2 of own logic; 36% of the core placed, no global-route overflow | runs R25, R26 |
 | Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -656.9 (write pool; outside it the slot lookup -491 to -597, placement decisions -45.3, fill loop +50.1), slot lists +333.7, place window +363.4, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22, R24 |
 
 ## What is closed and what is open
@@ -104,13 +107,15 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   turn do not keep it over 30 seeds either (specification 11.4 and 11.5, design review T3 and T4).
   The choice needs a decision beyond the present plan: a sixth bank, a longer bound, or a round
   split over two cycles shown first in the cycle model.
-- The top's outline. Its own logic (23,178 um2 at synthesis in run R22) needs Q = 196.56 um by
-  the rule of specification 6.6, against the partitions' 139.32 um; the flow derives the larger
-  at each run. Built in it, the top fills 36% of the core and routes globally with 11 overflowed
-  tracks (run R25), after run R23, with the partitions centred in each arm, left 6,570 over the
-  west partitions. The die area goal waits for the rebuilt top. Detailed route, extraction and
-  sign-off in this outline have not been run, and the clock insertion over both levels has not
-  been measured there.
+- The top's route in the derived outline. Its own logic (23,634 um2 at synthesis in run R26)
+  needs Q = 197.64 um by the rule of specification 6.6, against the partitions' 139.32 um. Built
+  in it, the top fills 36% of the core and routes globally with no overflow (run R26). Two router
+  passes leave 31,296 markers, most of them M2 end-of-line keep-outs and M3 spacing in the core's
+  densest region beside the west arm's partitions. That region's density is the cause, since the
+  global route found tracks enough. The route to zero markers (about five hours more, with 48 GB
+  and swap), the ECO stage on the top, the deck DRC, LVS, and the timing, power and logic
+  sign-off of a routed top in this outline have not been run. core_clk misses its clock limits
+  over both levels (515.7 to 654.5 ps, 138.7 ps of skew), with the partitions' flops the latest.
 - The top's routed trial (run R20). The router ran one pass and left 108,466 markers, and
   sign-off's routing check finds 91,019 rule violations, 17,983 of them shorts and cut shorts,
   mostly on M2 and M3 in the top's logic, and no open net. LVS finds them as 6,043 joined nets,
