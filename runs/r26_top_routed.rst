@@ -146,6 +146,11 @@ elastic buffer, so the partition branch is the long one: the top's register tree
 the partitions' flops at placement, and the routed wires of the arm branches added more than the
 estimate.
 
+Flat timing of both levels (``make flat-timing-top``, the top's SPEF joined to R17's partition at
+its pins) reads func setup -2,615.6 ps at SS (10,268 paths, -5,367 ns), func hold +21.7 ps at SS
+and -0.3 ps at FF (1 path), shift setup +521.6 ps at SS, and shift hold -50.5 ps at SS (126 paths)
+and -102.4 ps at FF (864 paths).
+
 6 Sign-off
 ==========
 
@@ -168,6 +173,16 @@ and cut shorts; its other six items pass::
     OPEN  lvs          6 of 7 items passed, 633 s
           fail shorts: 1512 shorts: VDD to VSS to _000780_ to _000933_, _152731_ to scan_out[6], ...
 
+The timing group's slack, corners and parasitics checks finished before this record was written;
+its clocks, SDC, constraint and exception checks had not. Setup fails in the write pool at every
+corner: -2,615.6 ps at SS (9,758 endpoints), -1,658.0 ps at TT and -1,142.6 ps at FF, from the
+pool's ``choices`` into bank 4's write data. Func hold fails by 7.2 ps at SS, 19.2 ps at TT and
+25.4 ps at FF on ``scan_in[8]`` into lane 4 (one or two endpoints), and shift hold by 0.5 ps at SS
+(1 endpoint), 15.9 ps at TT (5) and 38.5 ps at FF (829), on lane 7's deskew outputs into the
+core's registers. The electrical check finds 4,514 slew violations at SS (85 at TT, 36 at FF),
+worst 512.4 ps against 320 ps, and two to four capacitance violations (26.8 fF against 23.04 fF).
+The hold, slew and capacitance misses are what the ECO stage is for, once the route is complete.
+
 7 Result and next run
 =====================
 
@@ -176,6 +191,6 @@ global route, so the floorplan of R25 is kept. The detailed route is the next li
 route needs about five hours and the machine's whole memory with swap, so the next session starts
 it first, from this run's global route, after the dense region beside the west arm's partitions
 has been padded or spread. The core_clk branch into the partitions is the long one over both
-levels and is shortened in the same run. Not run on this database: the ECO stage, the routing,
-deck DRC, timing, power, IR and logic groups of sign-off, and the Gray-bus, SLVT-share and
+levels and is shortened in the same run. Not run on this database, or not finished when this record was written: the ECO stage, the
+routing, deck DRC, clocks, SDC, power, IR and logic checks of sign-off, and the Gray-bus, SLVT-share and
 hand-off targets.

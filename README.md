@@ -60,7 +60,7 @@ The requirements' targets are listed below against what has been measured.
 |---|---|---|---|
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
-| Setup and hold, dmp_top | 0 ps | derived outline, routed with two router passes (R26, flow's final report): setup -2,615.6 ps, hold -25.4 ps over both corners; at global route (R26) core_clk -2,353.7 ps at SS in the write pool, lane_rxclk +66.3 ps, hclk +189.0 ps, hold +24.7 ps at SS and +6.0 ps at FF; trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | runs R20, R26 |
+| Setup and hold, dmp_top | 0 ps | derived outline, routed with two router passes, sign-off of R26: func setup -2,615.6 ps at SS (9,758 endpoints), -1,658.0 ps at TT, -1,142.6 ps at FF in the write pool; func hold -7.2 ps at SS to -25.4 ps at FF on `scan_in[8]`; shift hold -0.5 ps at SS, -38.5 ps at FF (829 endpoints); 4,514 slew violations at SS; at global route (R26) core_clk -2,353.7 ps at SS in the write pool, lane_rxclk +66.3 ps, hclk +189.0 ps, hold +24.7 ps at SS and +6.0 ps at FF; trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | runs R20, R26 |
 | SLVT share | 35% | 22.0% (dmp_lane); 13.4% over both levels on the routed trial | runs R17, R20, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); over both levels in the derived outline 515.7 to 654.5 ps, 138.7 ps of skew (R26, two router passes); 531 to 707 ps, 176 ps in the grown outline (R20) | runs R17, R26, R20 |
 | lane_rxclk insertion, skew | 350 ps, 80 ps | 214 to 284 ps, 71 ps (R17); 199.9 to 270.1 ps, 67.2 to 67.5 ps in each partition of the top (R26) | runs R17, R26, own script |
