@@ -139,7 +139,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY_LB_ADDON = 0.20
+# Run R26's two router passes left most of their markers (M2 end-of-line
+# keep-outs, M3 spacing) where the core's cells sat densest, beside the west
+# arm, while half the free rows stayed empty. The core is therefore spread to
+# the partition's density and every cell keeps a site free on each side for
+# its M1 pins' access.
+export PLACE_DENSITY_LB_ADDON            = 0.10
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # scan_en and test_mode get placed buffer trees before the placement repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/common/test_input_trees.tcl

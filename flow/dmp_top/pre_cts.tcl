@@ -70,10 +70,15 @@ if {[llength $partition_pins] != 8 || [llength $mux_pins] != 1} {
 }
 set core_mux [[lindex $mux_pins 0] getInst]
 
+# A BUFx12f stage costs about 30 ps at SS and 45 um of M5 only 5 ps, so
+# the buffers, not the wire, set the insertion. The buffer pitch that gives
+# the least delay per micron, sqrt(2 t / rc), is about 130 um on M5; the
+# trunk and branches use 100 um (45 and 60 um until run R26, whose core_clk
+# reached the partitions' flops 654.5 ps after the port).
 set tap_x        [expr {$inner + 4.0}]
 set tap_y        [expr {$inner + 4.0}]
 set trunk_y      [expr {$port_y - 1.0}]
-set trunk_pitch  45.0
+set trunk_pitch  100.0
 set trunk_length [expr {$port_x - 4.0 - $tap_x}]
 set trunk_stages [expr {int(ceil($trunk_length / $trunk_pitch))}]
 
@@ -125,7 +130,7 @@ puts "core_clk trunk: $trunk_stages stages over [format %.1f $trunk_length] um t
 # above its partition's north edge, then along that channel to the pin,
 # with the same number of evenly spaced buffers as the longest branch.
 # post_cts.tcl evens out what the different segment loads leave.
-set branch_pitch 60.0
+set branch_pitch 100.0
 set branches     {}
 set longest      0.0
 foreach iterm $partition_pins {
