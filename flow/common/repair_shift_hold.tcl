@@ -32,6 +32,13 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Repair
 # ============================================================================
 
+# Nets that func holds constant, such as the scan enable trees, are
+# repaired for slew and capacitance only here
+if {[env_var_equals SHIFT_REPAIR_DESIGN 1]} {
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -verbose
+}
+
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

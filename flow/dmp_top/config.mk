@@ -187,6 +187,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/dmp_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/dmp_top/post_cts.tcl
 
+# The shift session also repairs slew and capacitance, on the scan enable
+# nets that func holds constant. On a copy of run R28's clock tree database
+# it left 19 of 132 slew violations in shift, the worst from 672 to 444 ps.
+export SHIFT_REPAIR_DESIGN    = 1
+
 # ============================================================================
 # Routing
 # ============================================================================
