@@ -206,6 +206,11 @@ export SHIFT_REPAIR_DESIGN    = 1
 # refuses overflow, and routes in detail until the router's markers are
 # gone. The router needs most of the machine's memory either way, so
 # nothing else should run beside it.
+# Repair buffers of the global route step may be legalized up to 200 um
+# away, as far as any point of the notch is from a row
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dmp_top/pre_global_route.tcl
+export GRT_PLACEMENT_REACH  = 200
+
 TRIAL ?= 0
 export SKIP_REPORT_METRICS = 1
 ifeq ($(TRIAL),1)
