@@ -15,6 +15,10 @@ module dmp_top_tb;
   localparam real    SCAN_PERIOD        = 10.0;
   localparam int     FRAME_CYCLES       = 1453;
 
+  // Lead thresholds of the held-lead rule, LEAD_MIN + 2 and 63 - 2 cycles
+  localparam int     HELD_INSERT        = 9;
+  localparam int     HELD_DELETE        = 61;
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -280,11 +284,16 @@ module dmp_top_tb;
     end
   endfunction
 
-  // Thresholds in half visits of each client
+  // Thresholds in half visits of each client. A client of one or two slots
+  // is held by its lead and takes lead thresholds in cycles instead.
   function automatic void set_thresholds(int insert_half_visits, int delete_half_visits);
     for (int c = 0; c < 8; c++) begin
       cfg_insert[c] = insert_half_visits * client_slots[c] / 2;
       cfg_delete[c] = delete_half_visits * client_slots[c] / 2;
+      if (client_slots[c] == 1 || client_slots[c] == 2) begin
+        cfg_insert[c] = HELD_INSERT;
+        cfg_delete[c] = HELD_DELETE;
+      end
       if (client_slots[c] == 0)
         cfg_delete[c] = 511;
     end

@@ -15,6 +15,7 @@ module back_place_window (
   input  logic [6:0]  load_size,
   input  logic [6:0]  load_shift,
   input  logic [3:0]  start_visit,
+  input  logic        start_second,
   output logic [6:0]  head,
   output logic [6:0]  head_wrapped,
   output logic [3:0]  room,
@@ -113,6 +114,8 @@ module back_place_window (
   pointer_t    pointer_next;
   logic [6:0]  start_base;
   logic [6:0]  start_size;
+  logic [6:0]  start_head;
+  logic [6:0]  start_left;
 
   // Bases from registers
   logic [6:0]  head_back;
@@ -156,14 +159,18 @@ module back_place_window (
     loaded_wrap  = moved(head_shifted_back, head_wrapped_shifted_back, remaining_loaded,
                          remaining_wrapped_loaded, advance, advance_idle);
 
+    // A restart takes the first list entry, or the second when start_second
+    // is set, which only a list of two or more entries is given
     start_base                = load ? load_base : list_base;
     start_size                = load ? load_size : list_size;
-    started.head              = start_base;
-    started.head_wrapped      = start_base - start_size;
-    started.remaining         = start_size;
-    started.remaining_wrapped = {start_size, 1'b0};
-    started.room              = room_of({1'b0, start_size});
-    started.room_wrapped      = room_of({start_size, 1'b0});
+    start_head                = start_base + {6'd0, start_second};
+    start_left                = start_size - {6'd0, start_second};
+    started.head              = start_head;
+    started.head_wrapped      = start_head - start_size;
+    started.remaining         = start_left;
+    started.remaining_wrapped = {1'b0, start_left} + {1'b0, start_size};
+    started.room              = room_of({1'b0, start_left});
+    started.room_wrapped      = room_of({1'b0, start_left} + {1'b0, start_size});
 
     if (restart) begin
       pointer_next = started;

@@ -18,6 +18,7 @@ module back_slot_lists (
   output logic [7:0][6:0]   active_base,
   output logic [7:0][6:0]   active_size,
   output logic [7:0][3:0]   active_first_group,
+  output logic [7:0][3:0]   active_second_group,
   output logic [7:0][6:0]   load_base,
   output logic [7:0][6:0]   load_size,
   output logic [7:0][6:0]   load_shift,
@@ -50,6 +51,7 @@ module back_slot_lists (
   logic [7:0][6:0]   shadow_size;
   logic [7:0][6:0]   shadow_shift;
   logic [7:0][3:0]   shadow_first_group;
+  logic [7:0][3:0]   shadow_second_group;
   logic [7:0][6:0]   write_pointer;
   logic [7:0]        changed;
 
@@ -162,21 +164,23 @@ module back_slot_lists (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state              <= BUILD_COUNT;
-      client_select      <= 8'd1;
-      base_sum           <= '0;
-      target             <= 1'b0;
-      switch_pending     <= 1'b0;
-      shadow_size        <= '0;
-      shadow_shift       <= '0;
-      shadow_first_group <= '0;
-      write_pointer      <= '0;
-      changed            <= '0;
+      state               <= BUILD_COUNT;
+      client_select       <= 8'd1;
+      base_sum            <= '0;
+      target              <= 1'b0;
+      switch_pending      <= 1'b0;
+      shadow_size         <= '0;
+      shadow_shift        <= '0;
+      shadow_first_group  <= '0;
+      shadow_second_group <= '0;
+      write_pointer       <= '0;
+      changed             <= '0;
     end else if (restart) begin
-      state              <= BUILD_COUNT;
-      shadow_size        <= '0;
-      shadow_first_group <= '0;
-      changed            <= '0;
+      state               <= BUILD_COUNT;
+      shadow_size         <= '0;
+      shadow_first_group  <= '0;
+      shadow_second_group <= '0;
+      changed             <= '0;
       if (cal_switch_req && !switch_pending) begin
         switch_pending <= 1'b1;
         target         <= !cal_active;
@@ -190,7 +194,7 @@ module back_slot_lists (
       case (state)
 
         // Copy the target calendar, count each client's slots, note its
-        // first group and mark the clients whose slots differ from the
+        // first two groups and mark the clients whose slots differ from the
         // active table
         BUILD_COUNT: begin
           shadow_client <= {count_entry, shadow_client[79:1]};
@@ -199,6 +203,9 @@ module back_slot_lists (
               shadow_size[c] <= shadow_size[c] + 7'd1;
               if (shadow_size[c] == 7'd0) begin
                 shadow_first_group[c] <= slot_group;
+              end
+              if (shadow_size[c] == 7'd1) begin
+                shadow_second_group[c] <= slot_group;
               end
             end
             // Changed when exactly one of the two tables gives it the slot
@@ -296,22 +303,24 @@ module back_slot_lists (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cal_active         <= 1'b0;
-      cal_switch_done    <= 1'b0;
-      slot_client        <= '0;
-      slot_order         <= '0;
-      active_base        <= '0;
-      active_size        <= '0;
-      active_first_group <= '0;
+      cal_active          <= 1'b0;
+      cal_switch_done     <= 1'b0;
+      slot_client         <= '0;
+      slot_order          <= '0;
+      active_base         <= '0;
+      active_size         <= '0;
+      active_first_group  <= '0;
+      active_second_group <= '0;
     end else begin
       cal_switch_done <= table_load && switch_pending;
       if (table_load) begin
-        cal_active         <= target;
-        slot_client        <= shadow_client;
-        slot_order         <= shadow_order;
-        active_base        <= shadow_base;
-        active_size        <= shadow_size;
-        active_first_group <= shadow_first_group;
+        cal_active          <= target;
+        slot_client         <= shadow_client;
+        slot_order          <= shadow_order;
+        active_base         <= shadow_base;
+        active_size         <= shadow_size;
+        active_first_group  <= shadow_first_group;
+        active_second_group <= shadow_second_group;
       end
     end
   end

@@ -87,6 +87,13 @@ module core_rate_adapter #(
   localparam int          LEAD_START     = 32;
   localparam logic [65:0] IDLE_BLOCK     = {2'b10, 8'h1E, 56'h0};
 
+  // Held-lead rule of the clients of one or two slots: the lead range is
+  // centred on the middle of LEAD_MIN to LEAD_WINDOW after an observation
+  // of OBSERVE_CYCLES. Leads are signed, in cycles.
+  localparam int          LEAD_BITS      = 9;
+  localparam int          LEAD_CENTRE    = (LEAD_MIN + LEAD_WINDOW) / 2;
+  localparam int          OBSERVE_CYCLES = 1500;
+
   // The deskew control counts a client's blocks in rows issued after it
   // sees the lock, and such rows reach stage 1 LOCK_SETTLE cycles after
   // the lock.
@@ -124,6 +131,19 @@ module core_rate_adapter #(
   logic [7:0][2:0]   read_count;
   logic [7:0]        apply_hold;
 
+  logic [7:0]                 lead_rule;
+  logic [7:0]                 running_large;
+  logic [7:0]                 observing;
+  logic [7:0]                 repoint;
+  logic [7:0]                 item_hold;
+  logic [7:0]                 held_insert;
+  logic [7:0]                 held_delete;
+  logic [7:0][LEAD_BITS-1:0]  held_least;
+  logic [7:0][LEAD_BITS-1:0]  held_greatest;
+  logic [7:0][3:0]            centre_visit;
+  logic [7:0]                 centre_second;
+  logic [7:0][LEAD_BITS-1:0]  centre_shift;
+
   // ==========================================================================
   // Calendar tables
   // ==========================================================================
@@ -134,6 +154,7 @@ module core_rate_adapter #(
   logic [7:0][6:0]   active_base;
   logic [7:0][6:0]   active_size;
   logic [7:0][3:0]   active_first_group;
+  logic [7:0][3:0]   active_second_group;
   logic [7:0][6:0]   load_base;
   logic [7:0][6:0]   load_size;
   logic [7:0][6:0]   load_shift;
@@ -141,25 +162,26 @@ module core_rate_adapter #(
   logic [7:0][3:0]   next_first_group;
 
   back_slot_lists u_slot_lists (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .cfg_cal_a          (cfg_cal_a),
-    .cfg_cal_b          (cfg_cal_b),
-    .cal_switch_req     (cal_switch_req),
-    .period_end         (read_last),
-    .cal_active         (cal_active),
-    .cal_switch_done    (cal_switch_done),
-    .table_load         (table_load),
-    .table_changed      (table_changed),
-    .slot_client        (slot_client),
-    .slot_order         (slot_order),
-    .active_base        (active_base),
-    .active_size        (active_size),
-    .active_first_group (active_first_group),
-    .load_base          (load_base),
-    .load_size          (load_size),
-    .load_shift         (load_shift),
-    .load_first_group   (load_first_group)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .cfg_cal_a           (cfg_cal_a),
+    .cfg_cal_b           (cfg_cal_b),
+    .cal_switch_req      (cal_switch_req),
+    .period_end          (read_last),
+    .cal_active          (cal_active),
+    .cal_switch_done     (cal_switch_done),
+    .table_load          (table_load),
+    .table_changed       (table_changed),
+    .slot_client         (slot_client),
+    .slot_order          (slot_order),
+    .active_base         (active_base),
+    .active_size         (active_size),
+    .active_first_group  (active_first_group),
+    .active_second_group (active_second_group),
+    .load_base           (load_base),
+    .load_size           (load_size),
+    .load_shift          (load_shift),
+    .load_first_group    (load_first_group)
   );
 
   assign next_first_group = table_load ? load_first_group : active_first_group;
@@ -194,6 +216,17 @@ module core_rate_adapter #(
     end
     for (int s = 0; s < 80; s++) begin
       flush_slot[s] = slot_client[s][3] && flush[slot_client[s][2:0]];
+    end
+  end
+
+  // Clients of one or two slots keep the held-lead rule. Their blocks are
+  // not written while the client is observed before its start, and the
+  // deskew backlog deletes none of their idles.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      lead_rule[c]     = (active_size[c] == 7'd1) || (active_size[c] == 7'd2);
+      running_large[c] = running[c] && !lead_rule[c];
+      item_hold[c]     = lead_rule[c] && (observing[c] || !running[c]);
     end
   end
 
@@ -265,7 +298,7 @@ module core_rate_adapter #(
   // Deletion active per client
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      client_delete[c] = running[c] && (delete_flag[c] || dsk_backlog_high);
+      client_delete[c] = (running[c] && delete_flag[c]) || (running_large[c] && dsk_backlog_high);
     end
   end
 
@@ -308,15 +341,19 @@ module core_rate_adapter #(
       logic first_ready;
       logic later_ready;
       logic idle_ready;
+      logic backlog_free;
       in_valid[j]         = blk_row && blk_valid[j];
       block_last_bound[j] = |(blk_select[j] & last_bound);
-      block_delete[j]     = |(blk_select[j] & running & delete_flag) || (dsk_backlog_high && |(blk_select[j] & running));
-      block_go[j]         = |(blk_select[j] & ~flush & can_run);
+      block_delete[j]     = |(blk_select[j] & running & delete_flag)
+                         || (dsk_backlog_high && |(blk_select[j] & running_large));
+      block_go[j]         = |(blk_select[j] & ~flush & can_run & ~item_hold);
       idle_ready          = blk_first[j] ? |(blk_select[j] & ready_bound_idle) : |(blk_select[j] & ready_idle);
       first_ready         = |(blk_select[j] & ready_bound);
       later_ready         = |(blk_select[j] & insert_ready);
+      backlog_free        = |(blk_select[j] & lead_rule);
       if (blk_idle[j]) begin
-        insert_candidate[j] = in_valid[j] && !dsk_backlog_high && (blk_first[j] || blk_prior_bound[j]) && idle_ready;
+        insert_candidate[j] = in_valid[j] && !(dsk_backlog_high && !backlog_free) && (blk_first[j] || blk_prior_bound[j])
+                           && idle_ready;
       end else begin
         insert_candidate[j] = in_valid[j] && (blk_first[j] ? first_ready : (blk_prior_bound[j] && later_ready));
       end
@@ -422,18 +459,24 @@ module core_rate_adapter #(
   logic [7:0][3:0]    s2_kept;
   logic [7:0]         s2_idle;
   logic [7:0]         s2_any;
+  logic [7:0]         s2_dropped;
+  logic [7:0]         s2_masked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid <= '0;
-      s2_kept  <= '0;
-      s2_idle  <= '0;
-      s2_any   <= '0;
+      s2_valid   <= '0;
+      s2_kept    <= '0;
+      s2_idle    <= '0;
+      s2_any     <= '0;
+      s2_dropped <= '0;
+      s2_masked  <= '0;
     end else begin
       for (int j = 0; j < 8; j++) begin
-        s2_valid[j] <= keep_block[j] && block_go[j];
+        s2_valid[j]   <= keep_block[j] && block_go[j];
+        s2_dropped[j] <= delete_block[j];
       end
       s2_valid[8] <= (insert_select & block_go) != 8'd0;
+      s2_masked   <= item_hold;
       for (int c = 0; c < 8; c++) begin
         s2_kept[c] <= (flush[c] || !can_run[c]) ? 4'd0 : client_kept_now[c];
         s2_idle[c] <= insert_owner[c] && !flush[c] && can_run[c];
@@ -479,7 +522,7 @@ module core_rate_adapter #(
     back_place_window u_window (
       .clk          (clk),
       .rst_n        (rst_n),
-      .restart      (flush[c] || (!running[c] && !s2_any[c])),
+      .restart      (flush[c] || (!running[c] && !s2_any[c]) || repoint[c]),
       .load         (table_load),
       .advance      (s2_kept[c]),
       .advance_idle (s2_idle[c]),
@@ -488,7 +531,8 @@ module core_rate_adapter #(
       .load_base    (load_base[c]),
       .load_size    (load_size[c]),
       .load_shift   (load_shift[c]),
-      .start_visit  (start_visit),
+      .start_visit  (repoint[c] ? centre_visit[c] : start_visit),
+      .start_second (repoint[c] && centre_second[c]),
       .head         (window_head[c]),
       .head_wrapped (window_head_wrapped[c]),
       .room         (window_room[c]),
@@ -504,6 +548,227 @@ module core_rate_adapter #(
       running <= '0;
     end else begin
       running <= running_next;
+    end
+  end
+
+  // ==========================================================================
+  // Held lead of the clients of one or two slots
+  // ==========================================================================
+
+  // The lead of a client's next block is taken from its place window: the
+  // visit and list entry of the head against the read position, as the
+  // late and far checks see it. A window whose list is used up (room 0)
+  // points at the first entry of the next visit.
+  logic [7:0][LEAD_BITS-1:0]  head_lead;
+  logic [7:0][3:0]            head_visit;
+  logic [7:0]                 head_second;
+  logic [7:0][4:0]            step_here;
+  logic [7:0][4:0]            step_next;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic       pair;
+      logic       wrapped;
+      logic [3:0] group;
+      logic [3:0] visit_delta;
+      logic [4:0] gap;
+      pair            = active_size[c] == 7'd2;
+      wrapped         = window_room[c] == 4'd0;
+      head_second[c]  = pair && (window_room[c] == 4'd1);
+      head_visit[c]   = window_visit[c] + {3'd0, wrapped};
+      group           = head_second[c] ? active_second_group[c] : active_first_group[c];
+      visit_delta     = head_visit[c] - read_period;
+      head_lead[c]    = {visit_delta[3], visit_delta, group} - {5'd0, read_phase};
+
+      // Cycles from the head's slot to the client's next slot, and on to
+      // the one after
+      gap             = {1'b0, active_second_group[c] - active_first_group[c]};
+      step_here[c]    = !pair ? 5'd16 : (head_second[c] ? 5'd16 - gap : gap);
+      step_next[c]    = !pair ? 5'd16 : (head_second[c] ? gap : 5'd16 - gap);
+    end
+  end
+
+  // Leads of the blocks in stage 2, registered before they reach the held
+  // values. The blocks of a client take consecutive slots from its head,
+  // deleted idles included, so the least lead is the head's and the
+  // greatest is one step on when two arrive. An inserted idle moves the
+  // lead by the step from its own slot, and a deleted idle by the step
+  // from the slot it would have taken, the other way.
+  logic [7:0]                 lead_seen;
+  logic [7:0][LEAD_BITS-1:0]  lead_first;
+  logic [7:0][LEAD_BITS-1:0]  lead_last;
+  logic [7:0][LEAD_BITS-1:0]  lead_move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_seen <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [1:0]           dropped_even;
+        logic [1:0]           dropped_odd;
+        logic [4:0]           arrivals;
+        logic [LEAD_BITS-1:0] inserted;
+        logic [LEAD_BITS-1:0] deleted_even;
+        logic [LEAD_BITS-1:0] deleted_odd;
+        dropped_even = '0;
+        dropped_odd  = '0;
+        for (int j = 0; j < 8; j++) begin
+          if (s2_dropped[j] && s2_select[j][c] && !s2_rank[j][0] && (dropped_even != 2'd3)) begin
+            dropped_even = dropped_even + 2'd1;
+          end
+          if (s2_dropped[j] && s2_select[j][c] && s2_rank[j][0] && (dropped_odd != 2'd3)) begin
+            dropped_odd = dropped_odd + 2'd1;
+          end
+        end
+        arrivals      = {1'b0, s2_kept[c]} + {3'd0, dropped_even} + {3'd0, dropped_odd};
+        inserted      = !s2_idle[c] ? '0 : {4'd0, s2_rank[8][0] ? step_next[c] : step_here[c]};
+        deleted_even  = {4'd0, step_here[c]} * {7'd0, dropped_even};
+        deleted_odd   = {4'd0, step_next[c]} * {7'd0, dropped_odd};
+        lead_seen[c]  <= lead_rule[c] && (arrivals != 5'd0);
+        lead_first[c] <= head_lead[c];
+        lead_last[c]  <= (arrivals > 5'd1) ? head_lead[c] + {4'd0, step_here[c]} : head_lead[c];
+        lead_move[c]  <= inserted - deleted_even - deleted_odd;
+      end
+    end
+  end
+
+  // Observation before the start. A client of one or two slots runs its
+  // place window for OBSERVE_CYCLES without writing a block and records
+  // the least and greatest lead. The window is then started again, in a
+  // cycle in which none of its blocks is in stage 2, at the slot that
+  // brings the middle of that range nearest to LEAD_CENTRE.
+  logic [7:0]       start_observe;
+  logic [7:0]       repoint_next;
+  logic [7:0][10:0] observe_count;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      start_observe[c] = start[c] && lead_rule[c];
+      repoint_next[c]  = !flush[c] && observing[c] && (observe_count[c] == 11'(OBSERVE_CYCLES - 1))
+                      && !lead_seen[c] && !s2_any[c] && !(can_run[c] && client_any[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      observing     <= '0;
+      repoint       <= '0;
+      observe_count <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        observing[c] <= !flush[c] && ((observing[c] && !repoint_next[c]) || start_observe[c]);
+        repoint[c]   <= repoint_next[c];
+        if (start_observe[c]) begin
+          observe_count[c] <= '0;
+        end else if (observing[c] && (observe_count[c] != 11'(OBSERVE_CYCLES - 1))) begin
+          observe_count[c] <= observe_count[c] + 11'd1;
+        end
+      end
+    end
+  end
+
+  // Centred start, formed each cycle from the held values and registered.
+  // In half cycles the wanted move is 2 x LEAD_CENTRE less the sum of the
+  // least and greatest lead. A one-slot client moves by whole visits. A
+  // two-slot client may also stop one slot further, one step on, and the
+  // nearer of the two is taken, the earlier slot on a tie.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      logic signed [LEAD_BITS:0] wanted;
+      logic signed [LEAD_BITS:0] even_sum;
+      logic signed [LEAD_BITS:0] odd_sum;
+      logic signed [4:0]         even_visits;
+      logic signed [4:0]         odd_visits;
+      logic [4:0]                even_error;
+      logic [4:0]                odd_error;
+      logic                      take_odd;
+      logic [4:0]                slots;
+      logic [4:0]                position;
+      wanted      = 10'(2 * LEAD_CENTRE) - $signed({held_least[c][LEAD_BITS-1], held_least[c]})
+                  - $signed({held_greatest[c][LEAD_BITS-1], held_greatest[c]});
+      even_sum    = wanted + 10'sd15;
+      odd_sum     = wanted - $signed({4'd0, step_here[c], 1'b0}) + 10'sd15;
+      even_visits = 5'(even_sum >>> 5);
+      odd_visits  = 5'(odd_sum >>> 5);
+      even_error  = (even_sum[4:0] >= 5'd15) ? even_sum[4:0] - 5'd15 : 5'd15 - even_sum[4:0];
+      odd_error   = (odd_sum[4:0] >= 5'd15) ? odd_sum[4:0] - 5'd15 : 5'd15 - odd_sum[4:0];
+      take_odd    = (active_size[c] == 7'd2)
+                 && ((odd_error < even_error) || ((odd_error == even_error) && (odd_visits < even_visits)));
+      if (active_size[c] != 7'd2) begin
+        centre_visit[c]  <= head_visit[c] + 4'(even_visits);
+        centre_second[c] <= 1'b0;
+        centre_shift[c]  <= {even_visits, 4'd0};
+      end else begin
+        slots            = take_odd ? {odd_visits[3:0], 1'b1} : {even_visits[3:0], 1'b0};
+        position         = {head_visit[c], head_second[c]} + slots;
+        centre_visit[c]  <= position[4:1];
+        centre_second[c] <= position[0];
+        centre_shift[c]  <= take_odd ? {odd_visits, 4'd0} + {4'd0, step_here[c]} : {even_visits, 4'd0};
+      end
+    end
+  end
+
+  // Held least and greatest lead. A lead outside them replaces them, and
+  // from the centred start on they move toward each other by one cycle
+  // every 1,024 cycles. The observation starts from an empty range.
+  localparam logic [LEAD_BITS-1:0] LEAST_EMPTY    = {1'b0, {(LEAD_BITS-1){1'b1}}};
+  localparam logic [LEAD_BITS-1:0] GREATEST_EMPTY = {1'b1, {(LEAD_BITS-1){1'b0}}};
+
+  logic [9:0] decay_count;
+  logic       decay_tick;
+
+  assign decay_tick = decay_count == 10'h3FF;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decay_count <= '0;
+    end else begin
+      decay_count <= decay_count + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_least    <= '0;
+      held_greatest <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [LEAD_BITS-1:0] least;
+        logic [LEAD_BITS-1:0] greatest;
+        logic                 decay;
+        decay    = decay_tick && lead_rule[c] && running[c] && !observing[c];
+        least    = held_least[c] + {8'd0, decay};
+        greatest = held_greatest[c] - {8'd0, decay};
+        if (lead_seen[c] && ($signed(lead_first[c]) < $signed(least))) begin
+          least = lead_first[c];
+        end
+        if (lead_seen[c] && ($signed(lead_last[c]) > $signed(greatest))) begin
+          greatest = lead_last[c];
+        end
+        if (flush[c] || start_observe[c]) begin
+          held_least[c]    <= LEAST_EMPTY;
+          held_greatest[c] <= GREATEST_EMPTY;
+        end else if (repoint[c]) begin
+          held_least[c]    <= held_least[c] + centre_shift[c];
+          held_greatest[c] <= held_greatest[c] + centre_shift[c];
+        end else begin
+          held_least[c]    <= least + lead_move[c];
+          held_greatest[c] <= greatest + lead_move[c];
+        end
+      end
+    end
+  end
+
+  // Insert below the insert threshold and delete above the delete
+  // threshold, both in cycles of lead, once the client has started
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic placing;
+      placing        = running[c] && !observing[c] && !repoint[c];
+      held_insert[c] = placing && ($signed({held_least[c][LEAD_BITS-1], held_least[c]})
+                                   < $signed({1'b0, cfg_thresh_ins[c]}));
+      held_delete[c] = placing && ($signed({held_greatest[c][LEAD_BITS-1], held_greatest[c]})
+                                   > $signed({1'b0, cfg_thresh_del[c]}));
     end
   end
 
@@ -744,13 +1009,19 @@ module core_rate_adapter #(
     end
   end
 
-  // No idle before the first block is read, because until then the fill
-  // counts only the blocks placed since the start and not the two visits of
-  // lead that the start gives.
+  // Under the count rule no idle is inserted before the first block is
+  // read, because until then the fill counts only the blocks placed since
+  // the start and not the two visits of lead that the start gives. The
+  // clients of one or two slots take their flags from the held lead.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      insert_flag_next[c] = (filtered_fill[c] < cfg_thresh_ins[c]) && delivering[c];
-      delete_flag_next[c] = filtered_fill[c] > cfg_thresh_del[c];
+      if (lead_rule[c]) begin
+        insert_flag_next[c] = held_insert[c];
+        delete_flag_next[c] = held_delete[c];
+      end else begin
+        insert_flag_next[c] = (filtered_fill[c] < cfg_thresh_ins[c]) && delivering[c];
+        delete_flag_next[c] = filtered_fill[c] > cfg_thresh_del[c];
+      end
     end
   end
 
@@ -783,7 +1054,7 @@ module core_rate_adapter #(
       placed_count  <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        placed_count[c] <= flush[c] ? 4'd0 : s2_kept[c] + {3'd0, s2_idle[c]};
+        placed_count[c] <= (flush[c] || s2_masked[c]) ? 4'd0 : s2_kept[c] + {3'd0, s2_idle[c]};
         fill[c] <= flush[c] ? 9'd0 : fill_left[c];
         if (flush[c]) begin
           filtered_fill[c] <= '0;
@@ -825,7 +1096,7 @@ module core_rate_adapter #(
     end
   end
 
-  assign client_running   = running;
+  assign client_running   = running & ~observing;
   assign ra_hold          = apply_hold;
   // Clients whose next block may carry an inserted idle
   assign ra_insert_wanted = running & insert_flag & last_bound;
@@ -858,7 +1129,7 @@ module core_rate_adapter #(
         for (int i = 0; i < 9; i++) begin
           own_valid[i] = s2_valid[i] && s2_select[i][c];
         end
-        assert (flush[c] || (count_nine(own_valid) == s2_kept[c] + {3'd0, s2_idle[c]}))
+        assert (flush[c] || s2_masked[c] || (count_nine(own_valid) == s2_kept[c] + {3'd0, s2_idle[c]}))
           else $error("client %0d has %0d blocks in stage 2, counted %0d", c, count_nine(own_valid),
                       s2_kept[c] + {3'd0, s2_idle[c]});
         assert (!(s2_idle[c] && (s2_kept[c] == 4'd0)))
