@@ -434,7 +434,8 @@ below.
      -
    * - [23:16]
      - client_running
-     - Client c is running (bit 16+c).
+     - Client c is running (bit 16+c). A client of one or two slots reads 0 while it is observed
+       before its start (specification, section 4.4).
    * - [24]
      - active_calendar
      - 0 for A, 1 for B. Changes when a switch is done.
@@ -496,7 +497,10 @@ alignment, so clearing any bit stops the traffic of all clients.
 6.6 THRESH_c
 ------------
 
-The thresholds of client c are listed below, in blocks. They are used by the core after an apply.
+The thresholds of client c are listed below. They are used by the core after an apply. For a client
+of three or more slots they are counts of blocks, compared with the filtered fill. For a client of
+one or two slots in the active calendar they are leads in cycles, compared with the held least and
+greatest lead of its blocks (specification, section 4.4).
 
 .. list-table::
    :header-rows: 1
@@ -511,14 +515,17 @@ The thresholds of client c are listed below, in blocks. They are used by the cor
      - insert
      - RW
      - 0
-     - An idle may be inserted while the filtered fill is below this value.
+     - An idle may be inserted while the filtered fill, or the held least lead, is below this value.
    * - [24:16]
      - delete
      - RW
      - 0x1FF
-     - An idle may be deleted while the filtered fill is above this value.
+     - An idle may be deleted while the filtered fill, or the held greatest lead, is above this
+       value.
 
-The reset values disable both. For a client of n slots, the planned values are 2n and 3n.
+The reset values disable both. For a client of n slots, the planned values are 2n and 3n blocks,
+and for a client of one or two slots 9 and 61 cycles. Software programs the values that suit the
+client's size in the calendar that will be active, since the core chooses the rule by that size.
 
 6.7 Counters
 ------------

@@ -512,6 +512,19 @@ derivations are in sections 4 and 6.
      - rate adapter
      - 32 cycles
      - Least time from a client's start to the read of its first block (two visits).
+   * - LEAD_CENTRE
+     - rate adapter
+     - 35 cycles
+     - Middle of the lead window of LEAD_MIN to 63 cycles, on which a client of one or two slots
+       starts (section 4.4).
+   * - OBSERVE_CYCLES
+     - rate adapter
+     - 1,500 cycles
+     - Observation of a client of one or two slots before its first block is written.
+   * - Held-lead decay
+     - rate adapter
+     - 1,024 cycles
+     - Interval at which the held least and greatest lead move one cycle toward each other.
    * - ROOM_SPACING
      - deskew control
      - 16 cycles
@@ -730,6 +743,12 @@ slot of the client. A slot holds at most four visits of blocks. Placement does n
 that has not been read. A block whose entry is still occupied is discarded, and the delete threshold
 is set so that this does not happen in service (section 4.4).
 
+The lead of a block is the time in cycles from the cycle in which its slot is looked up, the cycle
+before it enters the pool, to the read of that slot. A block is placed when its lead is LEAD_MIN to
+63 cycles. Below that it is late, and above that its entry may still hold the block of four visits
+before, so it is discarded. The lead of a client's next block is known from its place window (the
+visit and list entry of the window's head against the read position) before the block arrives.
+
 The fill of a client is a 9-bit count of its blocks placed and not yet read. It counts the writes
 (0 to 9, eight blocks of the row and an inserted idle) and reads (0 to 5) of one cycle together, and
 the loop of fill compare, read-count select and fill update closes in one cycle. The fill less each
@@ -744,12 +763,14 @@ once per calendar period (16 cycles).
 
 Idles are inserted and deleted only at placement, and the read side neither adds nor removes a block,
 so the blocks of each slot stay in order. A block counts as between frames when the last block
-placed for its client was an idle or a terminate.
+placed for its client was an idle or a terminate. A client of three or more slots is held by its
+fill (the count rule), and a client of one or two slots by its lead (the held-lead rule). The rule
+follows the client's slot count in the active calendar.
 
-An idle is inserted before the next arriving block of a client when the client's filtered fill is
-below its insert threshold, its first block has been read and the last block placed for it was an
-idle or a terminate. Until the first read the fill counts only the blocks placed since the start and
-not the lead that the start gives. At most one
+Under the count rule an idle is inserted before the next arriving block of a client when the
+client's filtered fill is below its insert threshold, its first block has been read and the last
+block placed for it was an idle or a terminate. Until the first read the fill counts only the blocks
+placed since the start and not the lead that the start gives. At most one
 idle is inserted per row over all clients, and only in a row that the deskew control has marked for
 one (section 4.5). The first eligible block of the row in stream order takes it.
 
@@ -761,6 +782,44 @@ RAMs as held rows, and deleting idles at the placement lets those rows drain.
 
 For a client of n slots, the planned thresholds are 2n blocks for insert and 3n blocks for delete.
 The reset values (insert 0, delete 0x1FF) disable both.
+
+An insert or delete moves the lead of a client of one or two slots by a whole slot spacing, up to
+16 cycles, and its lead swings over up to 36 cycles between frames, so a fill count cannot keep it
+inside the lead window of section 4.3 (section 11.6). Such a client follows the held-lead rule in
+three parts.
+
+1. Centred start. The client does not start on its first locked block. Its place window is started
+   as for any client and advances for every block that arrives for OBSERVE_CYCLES, but no block is
+   written, the client's slots carry error blocks and its ``client_running`` bit stays 0. The least
+   and greatest lead of those blocks are recorded. The slot that brings the middle of the recorded
+   range nearest to LEAD_CENTRE is then formed, the earlier slot on a tie, for one client at a time
+   (the lowest numbered). A one-slot client moves by whole visits, and a two-slot client may also
+   stop at its other slot. Once no block of the client has been in stage 2 for six cycles and none
+   enters it in the next, the window is started again at that slot, so that the recorded values and
+   the window's head have not changed since the slot was formed. The recorded values move with the
+   window, and the client runs from the next cycle on.
+2. Held lead. The least and greatest lead are held from then on. A lead outside them replaces them
+   three cycles after the block's lookup, and every 1,024 cycles they move one cycle toward each
+   other, in the client's next cycle without a block, so that they follow a slow drift. Between frames an idle is inserted while the held least
+   lead is below the client's insert threshold, and an arriving idle is deleted while the held
+   greatest lead is above its delete threshold. Insert and delete are otherwise as under the count
+   rule, and no first read is waited for. An inserted idle moves both held values up by the spacing
+   from its slot to the client's next slot, and a deleted idle moves them down by the spacing from
+   the slot that it would have taken.
+3. The deskew backlog flag deletes no idle of such a client, and an idle of such a client may take
+   an inserted idle while the flag is set. A calendar of small clients alone uses at most 16 slots
+   and holds no rows.
+
+The thresholds of a client of one or two slots are leads in cycles, in the same THRESH fields. The
+planned values are LEAD_MIN + 2 = 9 cycles for insert and 63 - 2 = 61 cycles for delete. With a
+swing of at most 36 cycles and a spacing of at most 16, a delete then leaves the least lead at
+62 - 36 - 16 = 10 cycles or more, and an insert leaves the greatest at 8 + 36 + 16 = 60 cycles or
+less, so neither calls for the other. The reset values disable both here as well.
+
+The blocks of a client in one row take consecutive slots from its window's head, so the held values
+take the least lead of a row from the head and the greatest from the head plus one step when two
+blocks arrive. A deleted idle counts as if it took its slot, so that the leads and the moves are
+those of the blocks as they arrived.
 
 4.5 Pacing
 ----------
@@ -790,7 +849,8 @@ smooth before the bound starts. Four measures are taken to make them so.
    client. A 64-bit chunk completes at most one 66b block.
 4. The rate adapter reports for each client whether its next block may carry an inserted idle
    (running, first block read, filtered fill below the insert threshold, last placed block an idle
-   or a terminate).
+   or a terminate, or for a client of one or two slots, started after its observation, held least
+   lead below the insert threshold, last placed block an idle or a terminate).
    A row holding blocks of such a client is counted with one more block and marked with
    ``dsk_idle_room``, at most one row in ROOM_SPACING cycles, and only marked rows carry an inserted
    idle.
@@ -809,6 +869,9 @@ client only in rows issued after the deskew control has seen its lock, and such 
 adapter 7 cycles after the lock. Its first block is placed in
 the client's first slot in calendar order whose next read is at least LEAD_START cycles away. Until
 that block is read, the client's empty slots carry error blocks and are not counted as underflows.
+A client of one or two slots starts its window the same way but writes no block for
+OBSERVE_CYCLES, and its first written block takes the centred slot of section 4.4. It observes
+again after every flush.
 
 A running client is flushed when its block lock drops, when an apply changes its TS set, when a
 calendar switch changes its slot set, when the deskew alignment drops, or when CTRL.enable is 0. It
@@ -2329,7 +2392,8 @@ The rule chosen (``held``) has three parts.
    client does. A calendar of small clients alone uses at most 16 slots and does not hold rows.
 
 The thresholds of the chosen rule depend on the client's size only through its slot spacing, which
-the held values take from the pointer. Software sets them for a client of n slots as listed below.
+the held values take from the pointer. Software sets them for a client of n slots as listed below,
+in the model's cycles (the RTL's values are one cycle lower, as stated at the end of this section).
 The rule needs the span of the sawtooth plus the largest slot spacing plus both margins to fit in
 the range, which holds for n of 1 and 2 and leaves clients of three or more slots on the count rule.
 
@@ -3040,8 +3104,20 @@ and it was not traced further.
      - 0.3125
      - 9 to 64
 
-The rule is a model result only. The RTL keeps the count rule with the fill thresholds of section
-4.4, and the lead window of the RTL (LEAD_MIN of 6 cycles and four visits) has not been run with it.
+The rule is in the RTL (section 4.4). The model measures the lead from the placement cycle and the
+RTL from the lookup cycle before it, so the RTL's window of LEAD_MIN = 7 to 63 cycles is the model's
+window of 8 to 64 cycles. The RTL's thresholds are therefore 9 and 61 cycles and its centre 35, one
+cycle below the model's figures above, and software programs them in THRESH. The model keeps its
+thresholds fixed (``range_margin``), which is the same as programming these values for every small
+client.
+
+The model's two-slot client has its slots eight groups apart, so both of its spacings are 8 cycles
+and a move by one slot shifts its whole sawtooth. With unequal spacings (1 and 15 cycles for slots
+in neighbouring groups) the two blocks of a pair of chunks take either a near or a far pair of
+slots, and a move by one slot, or a chunk that completes no block, changes which. The lead pattern
+then changes its shape by up to the difference of the spacings, and a held range recorded under one
+pairing does not describe the other. The RTL bench meets this case (section 12.3). The model has not
+been run with it.
 
 
 12 Measured results

@@ -1812,12 +1812,13 @@ def main(argv):
         unknown += [rule for rule in rules if rule not in dict(FILL_RULES)]
         if unknown:
             parser.error("unknown calendar or rule: " + ", ".join(unknown))
-        jobs = fill_jobs(rules, calendars, frames, arguments.limit, arguments.seeds, arguments.rate,
+        limit = Config.pace_limit if arguments.limit is None else arguments.limit
+        jobs = fill_jobs(rules, calendars, frames, limit, arguments.seeds, arguments.rate,
                          arguments.lock_spread)
         with multiprocessing.Pool(arguments.threads) as pool:
             results = pool.map(fill_figures, jobs, chunksize=2)
         print("frames {}  cycles {}  pacing limit {}  rate +/-{:g} ppm  seeds {}  lock spread {}".format(
-            frames, int(frames * FRAME_CYCLES), arguments.limit, arguments.rate, arguments.seeds,
+            frames, int(frames * FRAME_CYCLES), limit, arguments.rate, arguments.seeds,
             arguments.lock_spread))
         for line in fill_summary(results, rules, calendars):
             print(line)

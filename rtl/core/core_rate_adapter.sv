@@ -132,6 +132,7 @@ module core_rate_adapter #(
   logic [7:0]        apply_hold;
 
   logic [7:0]                 lead_rule;
+  logic [7:0]                 lead_pair;
   logic [7:0]                 running_large;
   logic [7:0]                 observing;
   logic [7:0]                 repoint;
@@ -140,9 +141,9 @@ module core_rate_adapter #(
   logic [7:0]                 held_delete;
   logic [7:0][LEAD_BITS-1:0]  held_least;
   logic [7:0][LEAD_BITS-1:0]  held_greatest;
-  logic [7:0][3:0]            centre_visit;
-  logic [7:0]                 centre_second;
-  logic [7:0][LEAD_BITS-1:0]  centre_shift;
+  logic [3:0]                 centre_visit;
+  logic                       centre_second;
+  logic [LEAD_BITS-1:0]       centre_shift;
 
   // ==========================================================================
   // Calendar tables
@@ -216,17 +217,6 @@ module core_rate_adapter #(
     end
     for (int s = 0; s < 80; s++) begin
       flush_slot[s] = slot_client[s][3] && flush[slot_client[s][2:0]];
-    end
-  end
-
-  // Clients of one or two slots keep the held-lead rule. Their blocks are
-  // not written while the client is observed before its start, and the
-  // deskew backlog deletes none of their idles.
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      lead_rule[c]     = (active_size[c] == 7'd1) || (active_size[c] == 7'd2);
-      running_large[c] = running[c] && !lead_rule[c];
-      item_hold[c]     = lead_rule[c] && (observing[c] || !running[c]);
     end
   end
 
@@ -531,8 +521,8 @@ module core_rate_adapter #(
       .load_base    (load_base[c]),
       .load_size    (load_size[c]),
       .load_shift   (load_shift[c]),
-      .start_visit  (repoint[c] ? centre_visit[c] : start_visit),
-      .start_second (repoint[c] && centre_second[c]),
+      .start_visit  (repoint[c] ? centre_visit : start_visit),
+      .start_second (repoint[c] && centre_second),
       .head         (window_head[c]),
       .head_wrapped (window_head_wrapped[c]),
       .room         (window_room[c]),
@@ -559,41 +549,89 @@ module core_rate_adapter #(
   // visit and list entry of the head against the read position, as the
   // late and far checks see it. A window whose list is used up (room 0)
   // points at the first entry of the next visit.
-  logic [7:0][LEAD_BITS-1:0]  head_lead;
   logic [7:0][3:0]            head_visit;
   logic [7:0]                 head_second;
-  logic [7:0][4:0]            step_here;
-  logic [7:0][4:0]            step_next;
+  logic [7:0][LEAD_BITS-1:0]  head_base;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic       pair;
       logic       wrapped;
       logic [3:0] group;
       logic [3:0] visit_delta;
-      logic [4:0] gap;
-      pair            = active_size[c] == 7'd2;
-      wrapped         = window_room[c] == 4'd0;
-      head_second[c]  = pair && (window_room[c] == 4'd1);
-      head_visit[c]   = window_visit[c] + {3'd0, wrapped};
-      group           = head_second[c] ? active_second_group[c] : active_first_group[c];
-      visit_delta     = head_visit[c] - read_period;
-      head_lead[c]    = {visit_delta[3], visit_delta, group} - {5'd0, read_phase};
-
-      // Cycles from the head's slot to the client's next slot, and on to
-      // the one after
-      gap             = {1'b0, active_second_group[c] - active_first_group[c]};
-      step_here[c]    = !pair ? 5'd16 : (head_second[c] ? 5'd16 - gap : gap);
-      step_next[c]    = !pair ? 5'd16 : (head_second[c] ? gap : 5'd16 - gap);
+      wrapped        = window_room[c] == 4'd0;
+      head_second[c] = lead_pair[c] && (window_room[c] == 4'd1);
+      head_visit[c]  = window_visit[c] + {3'd0, wrapped};
+      group          = head_second[c] ? active_second_group[c] : active_first_group[c];
+      visit_delta    = head_visit[c] - read_period;
+      head_base[c]   = {visit_delta[3], visit_delta, group};
     end
   end
 
-  // Leads of the blocks in stage 2, registered before they reach the held
-  // values. The blocks of a client take consecutive slots from its head,
-  // deleted idles included, so the least lead is the head's and the
-  // greatest is one step on when two arrive. An inserted idle moves the
-  // lead by the step from its own slot, and a deleted idle by the step
-  // from the slot it would have taken, the other way.
+  // Cycles from the slot of list entry "second" to the client's next slot,
+  // and on to the one after
+  function automatic logic [9:0] steps_from(input logic pair, input logic second, input logic [3:0] first_group,
+                                            input logic [3:0] second_group);
+    logic [4:0] gap;
+    gap = {1'b0, second_group - first_group};
+    if (!pair) begin
+      return {5'd16, 5'd16};
+    end
+    return second ? {5'd16 - gap, gap} : {gap, 5'd16 - gap};
+  endfunction
+
+  // Blocks of stage 2, registered as the head's lead without the read
+  // phase, the head's list entry, and the counts that set the moves. The
+  // blocks of a client take consecutive slots from its head, deleted idles
+  // included, so the least lead of a row is the head's and the greatest
+  // is one step on when two arrive. Deleted idles are counted by the
+  // parity of the slot that each would have taken, up to two of each, as
+  // many as a client of two slots can have.
+  logic [3:0]                 noted_phase;
+  logic [7:0]                 noted_seen;
+  logic [7:0][LEAD_BITS-1:0]  noted_base;
+  logic [7:0]                 noted_second;
+  logic [7:0]                 noted_two;
+  logic [7:0][1:0]            noted_even;
+  logic [7:0][1:0]            noted_odd;
+  logic [7:0]                 noted_insert;
+  logic [7:0]                 noted_insert_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noted_seen <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [7:0] even_drops;
+        logic [7:0] odd_drops;
+        logic [3:0] even_count;
+        logic [3:0] odd_count;
+        for (int j = 0; j < 8; j++) begin
+          even_drops[j] = s2_dropped[j] && s2_select[j][c] && !s2_rank[j][0];
+          odd_drops[j]  = s2_dropped[j] && s2_select[j][c] && s2_rank[j][0];
+        end
+        even_count = count_nine({1'b0, even_drops});
+        odd_count  = count_nine({1'b0, odd_drops});
+        noted_seen[c]       <= lead_rule[c] && ((s2_kept[c] != 4'd0) || (even_drops != 8'd0) || (odd_drops != 8'd0));
+        noted_two[c]        <= ({1'b0, s2_kept[c]} + even_count + odd_count) > 4'd1;
+        noted_even[c]       <= (even_count > 4'd1) ? 2'd2 : even_count[1:0];
+        noted_odd[c]        <= (odd_count > 4'd1) ? 2'd2 : odd_count[1:0];
+        noted_insert[c]     <= s2_idle[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    noted_phase <= read_phase;
+    for (int c = 0; c < 8; c++) begin
+      noted_base[c]       <= head_base[c];
+      noted_second[c]     <= head_second[c];
+      noted_insert_odd[c] <= s2_rank[8][0];
+    end
+  end
+
+  // Least and greatest lead of the row and its move: an inserted idle
+  // moves the lead up by the step from its own slot, and a deleted idle
+  // down by the step from the slot that it would have taken
   logic [7:0]                 lead_seen;
   logic [7:0][LEAD_BITS-1:0]  lead_first;
   logic [7:0][LEAD_BITS-1:0]  lead_last;
@@ -604,48 +642,61 @@ module core_rate_adapter #(
       lead_seen <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        logic [1:0]           dropped_even;
-        logic [1:0]           dropped_odd;
-        logic [4:0]           arrivals;
-        logic [LEAD_BITS-1:0] inserted;
-        logic [LEAD_BITS-1:0] deleted_even;
-        logic [LEAD_BITS-1:0] deleted_odd;
-        dropped_even = '0;
-        dropped_odd  = '0;
-        for (int j = 0; j < 8; j++) begin
-          if (s2_dropped[j] && s2_select[j][c] && !s2_rank[j][0] && (dropped_even != 2'd3)) begin
-            dropped_even = dropped_even + 2'd1;
-          end
-          if (s2_dropped[j] && s2_select[j][c] && s2_rank[j][0] && (dropped_odd != 2'd3)) begin
-            dropped_odd = dropped_odd + 2'd1;
-          end
-        end
-        arrivals      = {1'b0, s2_kept[c]} + {3'd0, dropped_even} + {3'd0, dropped_odd};
-        inserted      = !s2_idle[c] ? '0 : {4'd0, s2_rank[8][0] ? step_next[c] : step_here[c]};
-        deleted_even  = {4'd0, step_here[c]} * {7'd0, dropped_even};
-        deleted_odd   = {4'd0, step_next[c]} * {7'd0, dropped_odd};
-        lead_seen[c]  <= lead_rule[c] && (arrivals != 5'd0);
-        lead_first[c] <= head_lead[c];
-        lead_last[c]  <= (arrivals > 5'd1) ? head_lead[c] + {4'd0, step_here[c]} : head_lead[c];
-        lead_move[c]  <= inserted - deleted_even - deleted_odd;
+        lead_seen[c] <= noted_seen[c];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      logic [9:0]           step;
+      logic [4:0]           step_here;
+      logic [4:0]           step_next;
+      logic [LEAD_BITS-1:0] inserted;
+      logic [LEAD_BITS-1:0] deleted_even;
+      logic [LEAD_BITS-1:0] deleted_odd;
+      step         = steps_from(lead_pair[c], noted_second[c], active_first_group[c], active_second_group[c]);
+      step_here    = step[9:5];
+      step_next    = step[4:0];
+      inserted     = !noted_insert[c] ? '0 : {4'd0, noted_insert_odd[c] ? step_next : step_here};
+      deleted_even = (noted_even[c] == 2'd0) ? '0
+                   : (noted_even[c] == 2'd1) ? {4'd0, step_here} : {3'd0, step_here, 1'b0};
+      deleted_odd  = (noted_odd[c] == 2'd0) ? '0
+                   : (noted_odd[c] == 2'd1) ? {4'd0, step_next} : {3'd0, step_next, 1'b0};
+      lead_first[c] <= noted_base[c] - {5'd0, noted_phase};
+      lead_last[c]  <= noted_base[c] + {4'd0, noted_two[c] ? step_here : 5'd0} - {5'd0, noted_phase};
+      lead_move[c]  <= inserted - deleted_even - deleted_odd;
     end
   end
 
   // Observation before the start. A client of one or two slots runs its
   // place window for OBSERVE_CYCLES without writing a block and records
-  // the least and greatest lead. The window is then started again, in a
-  // cycle in which none of its blocks is in stage 2, at the slot that
-  // brings the middle of that range nearest to LEAD_CENTRE.
+  // the least and greatest lead. Then one client at a time, the lowest
+  // numbered, has its centred slot formed over three cycles, and its
+  // window is started again there once none of its blocks has been in
+  // stage 2 for six cycles and none enters it in the next, so that the
+  // held values and the head that the slot was formed from still hold.
+  localparam int QUIET_CYCLES = 6;
+
   logic [7:0]       start_observe;
+  logic [7:0]       observed;
+  logic [7:0]       centre_pick;
+  logic [7:0]       centre_picked;
+  logic [2:0]       quiet_count;
   logic [7:0]       repoint_next;
+  logic [7:0]       observing_next;
   logic [7:0][10:0] observe_count;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       start_observe[c] = start[c] && lead_rule[c];
-      repoint_next[c]  = !flush[c] && observing[c] && (observe_count[c] == 11'(OBSERVE_CYCLES - 1))
-                      && !lead_seen[c] && !s2_any[c] && !(can_run[c] && client_any[c]);
+      observed[c]      = observing[c] && (observe_count[c] == 11'(OBSERVE_CYCLES - 1));
+    end
+    centre_pick = observed & ~(observed - 8'd1);
+    for (int c = 0; c < 8; c++) begin
+      repoint_next[c]   = !flush[c] && centre_pick[c] && centre_picked[c] && (quiet_count == 3'(QUIET_CYCLES - 1))
+                       && !s2_any[c] && !(can_run[c] && client_any[c]);
+      observing_next[c] = !flush[c] && ((observing[c] && !repoint_next[c]) || start_observe[c]);
     end
   end
 
@@ -654,68 +705,118 @@ module core_rate_adapter #(
       observing     <= '0;
       repoint       <= '0;
       observe_count <= '0;
+      centre_picked <= '0;
+      quiet_count   <= '0;
     end else begin
+      observing     <= observing_next;
+      repoint       <= repoint_next;
+      centre_picked <= centre_pick;
       for (int c = 0; c < 8; c++) begin
-        observing[c] <= !flush[c] && ((observing[c] && !repoint_next[c]) || start_observe[c]);
-        repoint[c]   <= repoint_next[c];
         if (start_observe[c]) begin
           observe_count[c] <= '0;
-        end else if (observing[c] && (observe_count[c] != 11'(OBSERVE_CYCLES - 1))) begin
+        end else if (observing[c] && !observed[c]) begin
           observe_count[c] <= observe_count[c] + 11'd1;
         end
+      end
+      if ((centre_pick != centre_picked) || ((centre_pick & s2_any) != 8'd0)) begin
+        quiet_count <= '0;
+      end else if (quiet_count != 3'(QUIET_CYCLES - 1)) begin
+        quiet_count <= quiet_count + 3'd1;
       end
     end
   end
 
-  // Centred start, formed each cycle from the held values and registered.
-  // In half cycles the wanted move is 2 x LEAD_CENTRE less the sum of the
-  // least and greatest lead. A one-slot client moves by whole visits. A
-  // two-slot client may also stop one slot further, one step on, and the
-  // nearer of the two is taken, the earlier slot on a tie.
+  // Centred slot of the picked client. In half cycles the wanted move is
+  // 2 x LEAD_CENTRE less the sum of the least and greatest lead, rounded
+  // to whole visits with a bias of 15 so that a tie takes the earlier
+  // slot. A one-slot client moves by whole visits. A two-slot client may
+  // also stop one slot further, one step on, and the nearer of the two is
+  // taken, the earlier slot on a tie.
+  logic signed [LEAD_BITS:0] centre_sum;
+  logic [4:0]                centre_step;
+  logic [3:0]                centre_head_visit;
+  logic                      centre_head_second;
+  logic                      centre_pair;
+  logic signed [LEAD_BITS:0] even_sum;
+  logic signed [LEAD_BITS:0] odd_sum;
+  logic [4:0]                even_step;
+  logic [3:0]                even_head_visit;
+  logic                      even_head_second;
+  logic                      even_pair;
+
   always_ff @(posedge clk) begin
+    logic [LEAD_BITS-1:0] least;
+    logic [LEAD_BITS-1:0] greatest;
+    logic [9:0]           step;
+    least    = '0;
+    greatest = '0;
+    step     = '0;
     for (int c = 0; c < 8; c++) begin
-      logic signed [LEAD_BITS:0] wanted;
-      logic signed [LEAD_BITS:0] even_sum;
-      logic signed [LEAD_BITS:0] odd_sum;
-      logic signed [4:0]         even_visits;
-      logic signed [4:0]         odd_visits;
-      logic [4:0]                even_error;
-      logic [4:0]                odd_error;
-      logic                      take_odd;
-      logic [4:0]                slots;
-      logic [4:0]                position;
-      wanted      = 10'(2 * LEAD_CENTRE) - $signed({held_least[c][LEAD_BITS-1], held_least[c]})
-                  - $signed({held_greatest[c][LEAD_BITS-1], held_greatest[c]});
-      even_sum    = wanted + 10'sd15;
-      odd_sum     = wanted - $signed({4'd0, step_here[c], 1'b0}) + 10'sd15;
-      even_visits = 5'(even_sum >>> 5);
-      odd_visits  = 5'(odd_sum >>> 5);
-      even_error  = (even_sum[4:0] >= 5'd15) ? even_sum[4:0] - 5'd15 : 5'd15 - even_sum[4:0];
-      odd_error   = (odd_sum[4:0] >= 5'd15) ? odd_sum[4:0] - 5'd15 : 5'd15 - odd_sum[4:0];
-      take_odd    = (active_size[c] == 7'd2)
-                 && ((odd_error < even_error) || ((odd_error == even_error) && (odd_visits < even_visits)));
-      if (active_size[c] != 7'd2) begin
-        centre_visit[c]  <= head_visit[c] + 4'(even_visits);
-        centre_second[c] <= 1'b0;
-        centre_shift[c]  <= {even_visits, 4'd0};
-      end else begin
-        slots            = take_odd ? {odd_visits[3:0], 1'b1} : {even_visits[3:0], 1'b0};
-        position         = {head_visit[c], head_second[c]} + slots;
-        centre_visit[c]  <= position[4:1];
-        centre_second[c] <= position[0];
-        centre_shift[c]  <= take_odd ? {odd_visits, 4'd0} + {4'd0, step_here[c]} : {even_visits, 4'd0};
+      least    = least    | (centre_pick[c] ? held_least[c]    : '0);
+      greatest = greatest | (centre_pick[c] ? held_greatest[c] : '0);
+      step     = step     | (centre_pick[c] ? steps_from(lead_pair[c], head_second[c], active_first_group[c],
+                                                         active_second_group[c]) : '0);
+    end
+    centre_sum         <= $signed({least[LEAD_BITS-1], least}) + $signed({greatest[LEAD_BITS-1], greatest});
+    centre_step        <= step[9:5];
+    centre_head_visit  <= '0;
+    centre_head_second <= |(centre_pick & head_second);
+    centre_pair        <= |(centre_pick & lead_pair);
+    for (int c = 0; c < 8; c++) begin
+      if (centre_pick[c]) begin
+        centre_head_visit <= head_visit[c];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    even_sum         <= 10'(2 * LEAD_CENTRE + 15) - centre_sum;
+    odd_sum          <= 10'(2 * LEAD_CENTRE + 15) - centre_sum - $signed({4'd0, centre_step, 1'b0});
+    even_step        <= centre_step;
+    even_head_visit  <= centre_head_visit;
+    even_head_second <= centre_head_second;
+    even_pair        <= centre_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [4:0] even_visits;
+    logic signed [4:0] odd_visits;
+    logic [4:0]        even_error;
+    logic [4:0]        odd_error;
+    logic              take_odd;
+    logic [4:0]        slots;
+    logic [4:0]        position;
+    even_visits = 5'(even_sum >>> 5);
+    odd_visits  = 5'(odd_sum >>> 5);
+    even_error  = (even_sum[4:0] >= 5'd15) ? even_sum[4:0] - 5'd15 : 5'd15 - even_sum[4:0];
+    odd_error   = (odd_sum[4:0] >= 5'd15) ? odd_sum[4:0] - 5'd15 : 5'd15 - odd_sum[4:0];
+    take_odd    = even_pair && ((odd_error < even_error) || ((odd_error == even_error) && (odd_visits < even_visits)));
+    slots       = take_odd ? {odd_visits[3:0], 1'b1} : {even_visits[3:0], 1'b0};
+    position    = {even_head_visit, even_head_second} + slots;
+    if (!even_pair) begin
+      centre_visit  <= even_head_visit + 4'(even_visits);
+      centre_second <= 1'b0;
+      centre_shift  <= {even_visits, 4'd0};
+    end else begin
+      centre_visit  <= position[4:1];
+      centre_second <= position[0];
+      centre_shift  <= take_odd ? {odd_visits, 4'd0} + {4'd0, even_step} : {even_visits, 4'd0};
     end
   end
 
   // Held least and greatest lead. A lead outside them replaces them, and
   // from the centred start on they move toward each other by one cycle
-  // every 1,024 cycles. The observation starts from an empty range.
+  // every 1,024 cycles, in the client's next cycle without a block. The
+  // observation starts from an empty range. Each value takes one adder
+  // and a select: a row's least lead below the held one gives that lead
+  // plus the move, and otherwise the move, the decay or the centring
+  // shift is added to the held value.
   localparam logic [LEAD_BITS-1:0] LEAST_EMPTY    = {1'b0, {(LEAD_BITS-1){1'b1}}};
   localparam logic [LEAD_BITS-1:0] GREATEST_EMPTY = {1'b1, {(LEAD_BITS-1){1'b0}}};
 
   logic [9:0] decay_count;
   logic       decay_tick;
+  logic [7:0] decay_pending;
 
   assign decay_tick = decay_count == 10'h3FF;
 
@@ -731,30 +832,65 @@ module core_rate_adapter #(
     if (!rst_n) begin
       held_least    <= '0;
       held_greatest <= '0;
+      decay_pending <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        logic [LEAD_BITS-1:0] least;
-        logic [LEAD_BITS-1:0] greatest;
         logic                 decay;
-        decay    = decay_tick && lead_rule[c] && running[c] && !observing[c];
-        least    = held_least[c] + {8'd0, decay};
-        greatest = held_greatest[c] - {8'd0, decay};
-        if (lead_seen[c] && ($signed(lead_first[c]) < $signed(least))) begin
-          least = lead_first[c];
+        logic [LEAD_BITS-1:0] least_add;
+        logic [LEAD_BITS-1:0] greatest_add;
+        decay = decay_pending[c] && !lead_seen[c] && !repoint[c];
+        if (repoint[c]) begin
+          least_add    = centre_shift;
+          greatest_add = centre_shift;
+        end else if (lead_seen[c]) begin
+          least_add    = lead_move[c];
+          greatest_add = lead_move[c];
+        end else begin
+          least_add    = {8'd0, decay};
+          greatest_add = {LEAD_BITS{decay}};
         end
-        if (lead_seen[c] && ($signed(lead_last[c]) > $signed(greatest))) begin
-          greatest = lead_last[c];
-        end
+        decay_pending[c] <= !flush[c] && ((decay_pending[c] && !decay)
+                                          || (decay_tick && lead_rule[c] && running[c] && !observing[c]));
         if (flush[c] || start_observe[c]) begin
           held_least[c]    <= LEAST_EMPTY;
           held_greatest[c] <= GREATEST_EMPTY;
-        end else if (repoint[c]) begin
-          held_least[c]    <= held_least[c] + centre_shift[c];
-          held_greatest[c] <= held_greatest[c] + centre_shift[c];
         end else begin
-          held_least[c]    <= least + lead_move[c];
-          held_greatest[c] <= greatest + lead_move[c];
+          if (lead_seen[c] && ($signed(lead_first[c]) < $signed(held_least[c]))) begin
+            held_least[c] <= lead_first[c] + lead_move[c];
+          end else begin
+            held_least[c] <= held_least[c] + least_add;
+          end
+          if (lead_seen[c] && ($signed(lead_last[c]) > $signed(held_greatest[c]))) begin
+            held_greatest[c] <= lead_last[c] + lead_move[c];
+          end else begin
+            held_greatest[c] <= held_greatest[c] + greatest_add;
+          end
         end
+      end
+    end
+  end
+
+  // Clients of one or two slots keep the held-lead rule, chosen by the
+  // size that the active table will have in the next cycle. Their blocks
+  // are not written while the client is observed before its start, and
+  // the deskew backlog deletes none of their idles. All three are
+  // registered, so that the placement decisions start from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_rule     <= '0;
+      lead_pair     <= '0;
+      running_large <= '0;
+      item_hold     <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [6:0] size;
+        logic       by_lead;
+        size              = table_load ? load_size[c] : active_size[c];
+        by_lead           = (size == 7'd1) || (size == 7'd2);
+        lead_rule[c]     <= by_lead;
+        lead_pair[c]     <= size == 7'd2;
+        running_large[c] <= running_next[c] && !by_lead;
+        item_hold[c]     <= by_lead && (observing_next[c] || !running_next[c]);
       end
     end
   end
