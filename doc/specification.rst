@@ -794,7 +794,7 @@ three parts.
    and greatest lead of those blocks are recorded. The slot that brings the middle of the recorded
    range nearest to LEAD_CENTRE is then formed, the earlier slot on a tie, for one client at a time
    (the lowest numbered). A one-slot client moves by whole visits, and a two-slot client may also
-   stop at its other slot. Once no block of the client has been in stage 2 for six cycles and none
+   stop at its other slot. Once no block of the client has been in stage 2 for seven cycles and none
    enters it in the next, the window is started again at that slot, so that the recorded values and
    the window's head have not changed since the slot was formed. The recorded values move with the
    window, and the client runs from the next cycle on.

@@ -579,17 +579,84 @@ module core_rate_adapter #(
     return second ? {5'd16 - gap, gap} : {gap, 5'd16 - gap};
   endfunction
 
+  // Lead arithmetic in two halves: the low four bits are added and their
+  // carry selects among high parts formed beside them
+  function automatic logic [LEAD_BITS-1:0] lead_add(input logic [LEAD_BITS-1:0] value,
+                                                    input logic [LEAD_BITS-1:0] addend);
+    logic [4:0]           low;
+    logic [LEAD_BITS-5:0] high;
+    logic [LEAD_BITS-5:0] high_carry;
+    low        = {1'b0, value[3:0]} + {1'b0, addend[3:0]};
+    high       = value[LEAD_BITS-1:4] + addend[LEAD_BITS-1:4];
+    high_carry = value[LEAD_BITS-1:4] + addend[LEAD_BITS-1:4] + 5'd1;
+    return {low[4] ? high_carry : high, low[3:0]};
+  endfunction
+
+  // Lead of a head from its base, less the read phase, plus a step
+  function automatic logic [LEAD_BITS-1:0] lead_at(input logic [LEAD_BITS-1:0] base, input logic [4:0] step,
+                                                   input logic [3:0] phase);
+    logic signed [6:0]    low;
+    logic [LEAD_BITS-5:0] high;
+    low = $signed({3'd0, base[3:0]}) + $signed({2'd0, step}) - $signed({3'd0, phase});
+    if (low < 0) begin
+      high = base[LEAD_BITS-1:4] - 5'd1;
+    end else if (low > 7'sd15) begin
+      high = base[LEAD_BITS-1:4] + 5'd1;
+    end else begin
+      high = base[LEAD_BITS-1:4];
+    end
+    return {high, low[3:0]};
+  endfunction
+
+  // Signed compare of two leads as a tree of three-bit groups, so that it
+  // is a few gates deep inside the held-value loop
+  function automatic logic lead_less(input logic [LEAD_BITS-1:0] value, input logic [LEAD_BITS-1:0] bound);
+    logic [LEAD_BITS-1:0] less;
+    logic [LEAD_BITS-1:0] same;
+    logic [2:0]           group_less;
+    logic [2:0]           group_same;
+    less = ~value & bound;
+    same = ~(value ^ bound);
+    less[LEAD_BITS-1] = value[LEAD_BITS-1] & ~bound[LEAD_BITS-1];
+    for (int g = 0; g < 3; g++) begin
+      group_less[g] = less[3*g+2] || (same[3*g+2] && (less[3*g+1] || (same[3*g+1] && less[3*g])));
+      group_same[g] = same[3*g+2] && same[3*g+1] && same[3*g];
+    end
+    return group_less[2] || (group_same[2] && (group_less[1] || (group_same[1] && group_less[0])));
+  endfunction
+
+  function automatic logic lead_below(input logic [LEAD_BITS-1:0] value, input logic [8:0] threshold);
+    logic high_less;
+    logic high_same;
+    logic low_less;
+    high_less = value[7:4] < threshold[7:4];
+    high_same = value[7:4] == threshold[7:4];
+    low_less  = value[3:0] < threshold[3:0];
+    return value[LEAD_BITS-1] || threshold[8] || high_less || (high_same && low_less);
+  endfunction
+
+  function automatic logic lead_above(input logic [LEAD_BITS-1:0] value, input logic [8:0] threshold);
+    logic high_more;
+    logic high_same;
+    logic low_more;
+    high_more = value[7:4] > threshold[7:4];
+    high_same = value[7:4] == threshold[7:4];
+    low_more  = value[3:0] > threshold[3:0];
+    return !value[LEAD_BITS-1] && !threshold[8] && (high_more || (high_same && low_more));
+  endfunction
+
   // Blocks of stage 2, registered as the head's lead without the read
-  // phase, the head's list entry, and the counts that set the moves. The
-  // blocks of a client take consecutive slots from its head, deleted idles
-  // included, so the least lead of a row is the head's and the greatest
-  // is one step on when two arrive. Deleted idles are counted by the
-  // parity of the slot that each would have taken, up to two of each, as
-  // many as a client of two slots can have.
+  // phase, the steps from the head's slot, and the counts that set the
+  // moves. The blocks of a client take consecutive slots from its head,
+  // deleted idles included, so the least lead of a row is the head's and
+  // the greatest is one step on when two arrive. Deleted idles are counted
+  // by the parity of the slot that each would have taken, up to two of
+  // each, as many as a client of two slots can have.
   logic [3:0]                 noted_phase;
   logic [7:0]                 noted_seen;
   logic [7:0][LEAD_BITS-1:0]  noted_base;
-  logic [7:0]                 noted_second;
+  logic [7:0][4:0]            noted_step_here;
+  logic [7:0][4:0]            noted_step_next;
   logic [7:0]                 noted_two;
   logic [7:0][1:0]            noted_even;
   logic [7:0][1:0]            noted_odd;
@@ -611,11 +678,10 @@ module core_rate_adapter #(
         end
         even_count = count_nine({1'b0, even_drops});
         odd_count  = count_nine({1'b0, odd_drops});
-        noted_seen[c]       <= lead_rule[c] && ((s2_kept[c] != 4'd0) || (even_drops != 8'd0) || (odd_drops != 8'd0));
-        noted_two[c]        <= ({1'b0, s2_kept[c]} + even_count + odd_count) > 4'd1;
-        noted_even[c]       <= (even_count > 4'd1) ? 2'd2 : even_count[1:0];
-        noted_odd[c]        <= (odd_count > 4'd1) ? 2'd2 : odd_count[1:0];
-        noted_insert[c]     <= s2_idle[c];
+        noted_seen[c] <= lead_rule[c] && ((s2_kept[c] != 4'd0) || (even_drops != 8'd0) || (odd_drops != 8'd0));
+        noted_two[c]  <= ({1'b0, s2_kept[c]} + even_count + odd_count) > 4'd1;
+        noted_even[c] <= (even_count > 4'd1) ? 2'd2 : even_count[1:0];
+        noted_odd[c]  <= (odd_count > 4'd1) ? 2'd2 : odd_count[1:0];
       end
     end
   end
@@ -623,60 +689,89 @@ module core_rate_adapter #(
   always_ff @(posedge clk) begin
     noted_phase <= read_phase;
     for (int c = 0; c < 8; c++) begin
+      logic [9:0] step;
+      step                = steps_from(lead_pair[c], head_second[c], active_first_group[c], active_second_group[c]);
       noted_base[c]       <= head_base[c];
-      noted_second[c]     <= head_second[c];
+      noted_step_here[c]  <= step[9:5];
+      noted_step_next[c]  <= step[4:0];
+      noted_insert[c]     <= s2_idle[c];
       noted_insert_odd[c] <= s2_rank[8][0];
     end
   end
 
-  // Least and greatest lead of the row and its move: an inserted idle
-  // moves the lead up by the step from its own slot, and a deleted idle
-  // down by the step from the slot that it would have taken
+  // Least and greatest lead of the row and its move, and what the held
+  // values add in the next cycle: the move when a row is seen, the
+  // centring shift in the cycle after a restart, and otherwise the decay.
+  // An inserted idle moves the lead up by the step from its own slot, and
+  // a deleted idle down by the step from the slot that it would have
+  // taken. The decay waits for the client's next cycle without a row.
   logic [7:0]                 lead_seen;
   logic [7:0][LEAD_BITS-1:0]  lead_first;
   logic [7:0][LEAD_BITS-1:0]  lead_last;
-  logic [7:0][LEAD_BITS-1:0]  lead_move;
+  logic [7:0][5:0]            lead_move;
+  logic [7:0][LEAD_BITS-1:0]  least_add;
+  logic [7:0][LEAD_BITS-1:0]  greatest_add;
+  logic [7:0]                 decay_pending;
+  logic [9:0]                 decay_count;
+  logic                       decay_tick;
+
+  assign decay_tick = decay_count == 10'h3FF;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lead_seen <= '0;
+      decay_count   <= '0;
+      decay_pending <= '0;
+      lead_seen     <= '0;
     end else begin
+      decay_count <= decay_count + 10'd1;
       for (int c = 0; c < 8; c++) begin
-        lead_seen[c] <= noted_seen[c];
+        logic decay;
+        decay             = decay_pending[c] && !noted_seen[c] && !repoint[c];
+        decay_pending[c] <= !flush[c] && ((decay_pending[c] && !decay)
+                                          || (decay_tick && lead_rule[c] && running[c] && !observing[c]));
+        lead_seen[c]     <= noted_seen[c];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      logic [9:0]           step;
-      logic [4:0]           step_here;
-      logic [4:0]           step_next;
-      logic [LEAD_BITS-1:0] inserted;
-      logic [LEAD_BITS-1:0] deleted_even;
-      logic [LEAD_BITS-1:0] deleted_odd;
-      step         = steps_from(lead_pair[c], noted_second[c], active_first_group[c], active_second_group[c]);
-      step_here    = step[9:5];
-      step_next    = step[4:0];
-      inserted     = !noted_insert[c] ? '0 : {4'd0, noted_insert_odd[c] ? step_next : step_here};
+      logic       decay;
+      logic [5:0] inserted;
+      logic [5:0] deleted_even;
+      logic [5:0] deleted_odd;
+      logic [5:0] move;
+      decay        = decay_pending[c] && !noted_seen[c] && !repoint[c];
+      inserted     = !noted_insert[c] ? '0 : {1'b0, noted_insert_odd[c] ? noted_step_next[c] : noted_step_here[c]};
       deleted_even = (noted_even[c] == 2'd0) ? '0
-                   : (noted_even[c] == 2'd1) ? {4'd0, step_here} : {3'd0, step_here, 1'b0};
+                   : (noted_even[c] == 2'd1) ? {1'b0, noted_step_here[c]} : {noted_step_here[c], 1'b0};
       deleted_odd  = (noted_odd[c] == 2'd0) ? '0
-                   : (noted_odd[c] == 2'd1) ? {4'd0, step_next} : {3'd0, step_next, 1'b0};
-      lead_first[c] <= noted_base[c] - {5'd0, noted_phase};
-      lead_last[c]  <= noted_base[c] + {4'd0, noted_two[c] ? step_here : 5'd0} - {5'd0, noted_phase};
-      lead_move[c]  <= inserted - deleted_even - deleted_odd;
+                   : (noted_odd[c] == 2'd1) ? {1'b0, noted_step_next[c]} : {noted_step_next[c], 1'b0};
+      move         = inserted - deleted_even - deleted_odd;
+      lead_first[c] <= lead_at(noted_base[c], 5'd0, noted_phase);
+      lead_last[c]  <= lead_at(noted_base[c], noted_two[c] ? noted_step_here[c] : 5'd0, noted_phase);
+      lead_move[c]  <= move;
+      if (repoint[c]) begin
+        least_add[c]    <= centre_shift;
+        greatest_add[c] <= centre_shift;
+      end else if (noted_seen[c]) begin
+        least_add[c]    <= {{(LEAD_BITS-6){move[5]}}, move};
+        greatest_add[c] <= {{(LEAD_BITS-6){move[5]}}, move};
+      end else begin
+        least_add[c]    <= {8'd0, decay};
+        greatest_add[c] <= {LEAD_BITS{decay}};
+      end
     end
   end
 
   // Observation before the start. A client of one or two slots runs its
   // place window for OBSERVE_CYCLES without writing a block and records
   // the least and greatest lead. Then one client at a time, the lowest
-  // numbered, has its centred slot formed over three cycles, and its
+  // numbered, has its centred slot formed over four cycles, and its
   // window is started again there once none of its blocks has been in
-  // stage 2 for six cycles and none enters it in the next, so that the
+  // stage 2 for seven cycles and none enters it in the next, so that the
   // held values and the head that the slot was formed from still hold.
-  localparam int QUIET_CYCLES = 6;
+  localparam int QUIET_CYCLES = 7;
 
   logic [7:0]       start_observe;
   logic [7:0]       observed;
@@ -684,18 +779,22 @@ module core_rate_adapter #(
   logic [7:0]       centre_picked;
   logic [2:0]       quiet_count;
   logic [7:0]       repoint_next;
+  logic [7:0]       repoint_late;
   logic [7:0]       observing_next;
   logic [7:0][10:0] observe_count;
 
+  // A row that may give the client a block in stage 2 next, whether or not
+  // an idle of it is deleted
+  logic [7:0] row_blocks;
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      start_observe[c] = start[c] && lead_rule[c];
-      observed[c]      = observing[c] && (observe_count[c] == 11'(OBSERVE_CYCLES - 1));
-    end
-    centre_pick = observed & ~(observed - 8'd1);
-    for (int c = 0; c < 8; c++) begin
-      repoint_next[c]   = !flush[c] && centre_pick[c] && centre_picked[c] && (quiet_count == 3'(QUIET_CYCLES - 1))
-                       && !s2_any[c] && !(can_run[c] && client_any[c]);
+      row_blocks[c]     = client_present[c] && ((client_kept[0][c] != 4'd0) || (client_kept[1][c] != 4'd0)
+                                                || (client_kept[2][c] != 4'd0));
+      start_observe[c]  = start[c] && lead_rule[c];
+      observed[c]       = observing[c] && (observe_count[c] == 11'(OBSERVE_CYCLES - 1));
+      repoint_next[c]   = !flush[c] && observing[c] && centre_pick[c] && centre_picked[c]
+                       && (quiet_count == 3'(QUIET_CYCLES - 1)) && !s2_any[c] && !row_blocks[c];
       observing_next[c] = !flush[c] && ((observing[c] && !repoint_next[c]) || start_observe[c]);
     end
   end
@@ -704,12 +803,16 @@ module core_rate_adapter #(
     if (!rst_n) begin
       observing     <= '0;
       repoint       <= '0;
+      repoint_late  <= '0;
       observe_count <= '0;
+      centre_pick   <= '0;
       centre_picked <= '0;
       quiet_count   <= '0;
     end else begin
       observing     <= observing_next;
       repoint       <= repoint_next;
+      repoint_late  <= repoint;
+      centre_pick   <= observed & ~(observed - 8'd1);
       centre_picked <= centre_pick;
       for (int c = 0; c < 8; c++) begin
         if (start_observe[c]) begin
@@ -732,50 +835,58 @@ module core_rate_adapter #(
   // slot. A one-slot client moves by whole visits. A two-slot client may
   // also stop one slot further, one step on, and the nearer of the two is
   // taken, the earlier slot on a tie.
-  logic signed [LEAD_BITS:0] centre_sum;
-  logic [4:0]                centre_step;
-  logic [3:0]                centre_head_visit;
-  logic                      centre_head_second;
-  logic                      centre_pair;
+  logic [LEAD_BITS-1:0]      picked_least;
+  logic [LEAD_BITS-1:0]      picked_greatest;
+  logic [4:0]                picked_step;
+  logic [3:0]                picked_visit;
+  logic                      picked_second;
+  logic                      picked_pair;
   logic signed [LEAD_BITS:0] even_sum;
   logic signed [LEAD_BITS:0] odd_sum;
-  logic [4:0]                even_step;
-  logic [3:0]                even_head_visit;
-  logic                      even_head_second;
-  logic                      even_pair;
+  logic [4:0]                summed_step;
+  logic [3:0]                summed_visit;
+  logic                      summed_second;
+  logic                      summed_pair;
+  logic signed [4:0]         chosen_visits;
+  logic                      chosen_odd;
+  logic [4:0]                chosen_step;
+  logic [3:0]                chosen_visit;
+  logic                      chosen_second;
+  logic                      chosen_pair;
 
   always_ff @(posedge clk) begin
     logic [LEAD_BITS-1:0] least;
     logic [LEAD_BITS-1:0] greatest;
     logic [9:0]           step;
+    logic [3:0]           visit;
     least    = '0;
     greatest = '0;
     step     = '0;
+    visit    = '0;
     for (int c = 0; c < 8; c++) begin
       least    = least    | (centre_pick[c] ? held_least[c]    : '0);
       greatest = greatest | (centre_pick[c] ? held_greatest[c] : '0);
       step     = step     | (centre_pick[c] ? steps_from(lead_pair[c], head_second[c], active_first_group[c],
                                                          active_second_group[c]) : '0);
+      visit    = visit    | (centre_pick[c] ? head_visit[c]    : '0);
     end
-    centre_sum         <= $signed({least[LEAD_BITS-1], least}) + $signed({greatest[LEAD_BITS-1], greatest});
-    centre_step        <= step[9:5];
-    centre_head_visit  <= '0;
-    centre_head_second <= |(centre_pick & head_second);
-    centre_pair        <= |(centre_pick & lead_pair);
-    for (int c = 0; c < 8; c++) begin
-      if (centre_pick[c]) begin
-        centre_head_visit <= head_visit[c];
-      end
-    end
+    picked_least    <= least;
+    picked_greatest <= greatest;
+    picked_step     <= step[9:5];
+    picked_visit    <= visit;
+    picked_second   <= |(centre_pick & head_second);
+    picked_pair     <= |(centre_pick & lead_pair);
   end
 
   always_ff @(posedge clk) begin
-    even_sum         <= 10'(2 * LEAD_CENTRE + 15) - centre_sum;
-    odd_sum          <= 10'(2 * LEAD_CENTRE + 15) - centre_sum - $signed({4'd0, centre_step, 1'b0});
-    even_step        <= centre_step;
-    even_head_visit  <= centre_head_visit;
-    even_head_second <= centre_head_second;
-    even_pair        <= centre_pair;
+    even_sum      <= 10'(2 * LEAD_CENTRE + 15) - $signed({picked_least[LEAD_BITS-1], picked_least})
+                   - $signed({picked_greatest[LEAD_BITS-1], picked_greatest});
+    odd_sum       <= 10'(2 * LEAD_CENTRE + 15) - $signed({picked_least[LEAD_BITS-1], picked_least})
+                   - $signed({picked_greatest[LEAD_BITS-1], picked_greatest}) - $signed({4'd0, picked_step, 1'b0});
+    summed_step   <= picked_step;
+    summed_visit  <= picked_visit;
+    summed_second <= picked_second;
+    summed_pair   <= picked_pair;
   end
 
   always_ff @(posedge clk) begin
@@ -784,86 +895,62 @@ module core_rate_adapter #(
     logic [4:0]        even_error;
     logic [4:0]        odd_error;
     logic              take_odd;
-    logic [4:0]        slots;
-    logic [4:0]        position;
-    even_visits = 5'(even_sum >>> 5);
-    odd_visits  = 5'(odd_sum >>> 5);
-    even_error  = (even_sum[4:0] >= 5'd15) ? even_sum[4:0] - 5'd15 : 5'd15 - even_sum[4:0];
-    odd_error   = (odd_sum[4:0] >= 5'd15) ? odd_sum[4:0] - 5'd15 : 5'd15 - odd_sum[4:0];
-    take_odd    = even_pair && ((odd_error < even_error) || ((odd_error == even_error) && (odd_visits < even_visits)));
-    slots       = take_odd ? {odd_visits[3:0], 1'b1} : {even_visits[3:0], 1'b0};
-    position    = {even_head_visit, even_head_second} + slots;
-    if (!even_pair) begin
-      centre_visit  <= even_head_visit + 4'(even_visits);
+    even_visits   = 5'(even_sum >>> 5);
+    odd_visits    = 5'(odd_sum >>> 5);
+    even_error    = (even_sum[4:0] >= 5'd15) ? even_sum[4:0] - 5'd15 : 5'd15 - even_sum[4:0];
+    odd_error     = (odd_sum[4:0] >= 5'd15) ? odd_sum[4:0] - 5'd15 : 5'd15 - odd_sum[4:0];
+    take_odd      = summed_pair && ((odd_error < even_error) || ((odd_error == even_error) && (odd_visits < even_visits)));
+    chosen_visits <= take_odd ? odd_visits : even_visits;
+    chosen_odd    <= take_odd;
+    chosen_step   <= summed_step;
+    chosen_visit  <= summed_visit;
+    chosen_second <= summed_second;
+    chosen_pair   <= summed_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [4:0] position;
+    position = {chosen_visit, chosen_second} + {chosen_visits[3:0], chosen_odd};
+    if (!chosen_pair) begin
+      centre_visit  <= chosen_visit + chosen_visits[3:0];
       centre_second <= 1'b0;
-      centre_shift  <= {even_visits, 4'd0};
     end else begin
       centre_visit  <= position[4:1];
       centre_second <= position[0];
-      centre_shift  <= take_odd ? {odd_visits, 4'd0} + {4'd0, even_step} : {even_visits, 4'd0};
     end
+    centre_shift <= {chosen_visits, 4'd0} + {4'd0, chosen_odd ? chosen_step : 5'd0};
   end
 
-  // Held least and greatest lead. A lead outside them replaces them, and
-  // from the centred start on they move toward each other by one cycle
-  // every 1,024 cycles, in the client's next cycle without a block. The
-  // observation starts from an empty range. Each value takes one adder
-  // and a select: a row's least lead below the held one gives that lead
-  // plus the move, and otherwise the move, the decay or the centring
-  // shift is added to the held value.
+  // Held least and greatest lead. A row's least lead below the held one
+  // replaces it, moved by the row's own move, and otherwise the held value
+  // takes the addend formed in the cycle before. Each value therefore
+  // takes one add and a select. From the centred start on the two move
+  // toward each other by one cycle every 1,024 cycles, and the observation
+  // starts from an empty range.
   localparam logic [LEAD_BITS-1:0] LEAST_EMPTY    = {1'b0, {(LEAD_BITS-1){1'b1}}};
   localparam logic [LEAD_BITS-1:0] GREATEST_EMPTY = {1'b1, {(LEAD_BITS-1){1'b0}}};
-
-  logic [9:0] decay_count;
-  logic       decay_tick;
-  logic [7:0] decay_pending;
-
-  assign decay_tick = decay_count == 10'h3FF;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decay_count <= '0;
-    end else begin
-      decay_count <= decay_count + 10'd1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_least    <= '0;
       held_greatest <= '0;
-      decay_pending <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        logic                 decay;
-        logic [LEAD_BITS-1:0] least_add;
-        logic [LEAD_BITS-1:0] greatest_add;
-        decay = decay_pending[c] && !lead_seen[c] && !repoint[c];
-        if (repoint[c]) begin
-          least_add    = centre_shift;
-          greatest_add = centre_shift;
-        end else if (lead_seen[c]) begin
-          least_add    = lead_move[c];
-          greatest_add = lead_move[c];
-        end else begin
-          least_add    = {8'd0, decay};
-          greatest_add = {LEAD_BITS{decay}};
-        end
-        decay_pending[c] <= !flush[c] && ((decay_pending[c] && !decay)
-                                          || (decay_tick && lead_rule[c] && running[c] && !observing[c]));
+        logic [LEAD_BITS-1:0] move;
+        move = {{(LEAD_BITS-6){lead_move[c][5]}}, lead_move[c]};
         if (flush[c] || start_observe[c]) begin
           held_least[c]    <= LEAST_EMPTY;
           held_greatest[c] <= GREATEST_EMPTY;
         end else begin
-          if (lead_seen[c] && ($signed(lead_first[c]) < $signed(held_least[c]))) begin
-            held_least[c] <= lead_first[c] + lead_move[c];
+          if (lead_seen[c] && lead_less(lead_first[c], held_least[c])) begin
+            held_least[c] <= lead_add(lead_first[c], move);
           end else begin
-            held_least[c] <= held_least[c] + least_add;
+            held_least[c] <= lead_add(held_least[c], least_add[c]);
           end
-          if (lead_seen[c] && ($signed(lead_last[c]) > $signed(held_greatest[c]))) begin
-            held_greatest[c] <= lead_last[c] + lead_move[c];
+          if (lead_seen[c] && lead_less(held_greatest[c], lead_last[c])) begin
+            held_greatest[c] <= lead_add(lead_last[c], move);
           end else begin
-            held_greatest[c] <= held_greatest[c] + greatest_add;
+            held_greatest[c] <= lead_add(held_greatest[c], greatest_add[c]);
           end
         end
       end
@@ -871,10 +958,12 @@ module core_rate_adapter #(
   end
 
   // Clients of one or two slots keep the held-lead rule, chosen by the
-  // size that the active table will have in the next cycle. Their blocks
-  // are not written while the client is observed before its start, and
-  // the deskew backlog deletes none of their idles. All three are
-  // registered, so that the placement decisions start from flops.
+  // size in the active table. Their blocks are not written while the
+  // client is observed before its start, and the deskew backlog deletes
+  // none of their idles. All three are registered, so that the placement
+  // decisions start from flops. A table load reaches them a cycle late,
+  // which only a client whose slots change could see, and that client is
+  // flushed in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead_rule     <= '0;
@@ -885,7 +974,7 @@ module core_rate_adapter #(
       for (int c = 0; c < 8; c++) begin
         logic [6:0] size;
         logic       by_lead;
-        size              = table_load ? load_size[c] : active_size[c];
+        size              = active_size[c];
         by_lead           = (size == 7'd1) || (size == 7'd2);
         lead_rule[c]     <= by_lead;
         lead_pair[c]     <= size == 7'd2;
@@ -900,11 +989,9 @@ module core_rate_adapter #(
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       logic placing;
-      placing        = running[c] && !observing[c] && !repoint[c];
-      held_insert[c] = placing && ($signed({held_least[c][LEAD_BITS-1], held_least[c]})
-                                   < $signed({1'b0, cfg_thresh_ins[c]}));
-      held_delete[c] = placing && ($signed({held_greatest[c][LEAD_BITS-1], held_greatest[c]})
-                                   > $signed({1'b0, cfg_thresh_del[c]}));
+      placing        = running[c] && !observing[c] && !repoint[c] && !repoint_late[c];
+      held_insert[c] = placing && lead_below(held_least[c], cfg_thresh_ins[c]);
+      held_delete[c] = placing && lead_above(held_greatest[c], cfg_thresh_del[c]);
     end
   end
 
