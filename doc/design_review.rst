@@ -73,7 +73,7 @@ still predicted. The figures are in the specification, sections 11 and 12.
        one or two slots are held by their lead (centred start, held least and greatest lead,
        specification, sections 4.4 and 11.6).
      - Runs ppm_plus, ppm_minus and worst_calendar with one- and two-slot clients, with no block
-       lost at the default seed. At seeds 1 to 30 six runs still lose blocks (specification,
+       lost at the default seed. At seeds 1 to 30 eight runs still lose blocks (specification,
        section 12.3).
    * - R5
      - A write in the first cycle after ``hresetn`` rose was completed with OKAY while a release

@@ -1566,10 +1566,12 @@ less. Its runs are listed below.
        line delivered per core cycle with inserted idles not counted (4.99 or more). Gives the
        activity for power.
    * - ppm_plus
-     - All lanes at +20 ppm with 100 ns of lane skew, full load, a one-slot client.
+     - All lanes at +20 ppm with 100 ns of lane skew, full load, a one-slot and a two-slot client,
+       which take the planned lead thresholds of section 4.4.
      - No block lost, only idles between frames deleted, no deskew overflow.
    * - ppm_minus
-     - All lanes at -20 ppm with 100 ns of skew, a one-slot and a two-slot client.
+     - All lanes at -20 ppm with 100 ns of skew, a one-slot and a two-slot client with the planned
+       lead thresholds, and insert and delete thresholds of 2.5n and 3.5n blocks for the others.
      - No block lost, order kept across slots, only idles between frames inserted.
    * - worst_calendar
      - The worst calendar the registers accept, with a one-slot client.
@@ -3550,7 +3552,8 @@ assertion fires in client 5's turn, where a block for read row 48 waits 6 cycles
 The clients that fail have one to three slots, whose lead the count rule of section 4.4 does not
 hold inside the window that four visits give (section 11.6). With LEAD_MIN raised to 7 by the
 fifth cycle of pool wait, that window is one cycle shorter, and ppm_minus fails at seven more
-seeds. The held-lead rule of section 11.6 is a model result and is not in the RTL.
+seeds. The held-lead rule of section 11.6 was then built into the RTL, with the results at the end
+of this section.
 
 The two survivors were then traced, each with its mutation applied by hand to a copy of the RTL
 outside the repository, and the clock_stop and cal_switch runs were extended. No run was added, so
@@ -3694,6 +3697,100 @@ The control survivors are the lock-age mutant (mutant 104), proved equivalent, a
 the proof above shows cannot change a far decision. Sign-off's own proof decides neither within its
 time, so both stay survivors in its figures. The bench is the one of commit dbfb81e, whose twelve
 runs took 29.1 s. The machine ran other jobs during this run, and idle_insert alone took 7.9 s.
+
+The held-lead rule of section 4.4 was then built into the rate adapter (commit 059ab9f), and the
+bench programs the planned lead thresholds of 9 and 61 cycles for its clients of one or two slots.
+Every top bench run passes at its default seed, and ``make bench-seeds-top`` gives the passing seeds
+below, against commit bc272d8, which still has the count rule for every client.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Run
+     - Commit bc272d8
+     - Commit 059ab9f
+   * - ppm_minus
+     - 8 of 30
+     - 23 of 30 (9, 11, 12, 14, 15, 22, 26 fail)
+   * - ppm_plus
+     - 14 of 30
+     - 29 of 30 (12 fails)
+   * - worst_calendar
+     - 26 of 30 (11, 14, 19, 21 fail)
+     - 30 of 30
+   * - workload
+     - 29 of 30 (11 fails)
+     - 29 of 30 (11 fails)
+   * - idle_insert
+     - 29 of 30 (6 fails)
+     - 29 of 30 (6 fails)
+
+The seven other runs pass at every seed on both. Each remaining failure of a small client was traced
+with a monitor of the rate adapter bound into a copy of the bench outside the repository, and falls
+in one of three cases.
+
+- One-slot client, a drop of about 30 cycles (ppm_minus seeds 11, 15 and 22). Two chunks of its TS
+  complete no block within a few chunks of each other (a GMP stuff chunk near the chunk that the
+  64/66 packing leaves without a block), so the lead falls by 15 cycles twice in about 60 cycles, or
+  by about 30 in one step. At seed 22 it fell from 36 cycles to below LEAD_MIN with a held range of
+  16 to 39 cycles, and at seed 11 from 34 to 20 and then from 21 to 6 cycles with a held least lead
+  of 13. The held least lead was 10 to 16 cycles in these runs, above the insert threshold, because
+  no such drop had been seen since the start. At -20 ppm the larger clients of ppm_minus, which the
+  bench programs with insert thresholds of 2.5n blocks, insert about 50 idles in a run (54 at seed
+  11), and at full load each one delays the row stream by about a fifth of a cycle. The one-slot
+  client's lows therefore drift down by about 10 cycles over 4,000 cycles, and its lead spans up to
+  about 40 cycles, where the model's runs span at most 36.
+- One-slot client, a rise inside a frame (ppm_minus seed 14). The held range was 28 to 58 cycles
+  when the lead rose by about one cycle a block to 62, which set the delete flag, and then to 64
+  before an idle arrived between frames, so the block was beyond the window.
+- One-slot client, no idle inserted (ppm_minus seed 26). The held least lead was 8 cycles from bench
+  cycle 12,432, so the client wanted an idle for 2,000 cycles, and none was inserted before a drop
+  took its lead below LEAD_MIN. A row is marked for an idle at most once in 16 cycles (section 4.5),
+  and in this run the marked rows went to the larger clients, which were below their insert
+  thresholds as well. The model's fill runs mark every row.
+- Two-slot client with unequal spacings (ppm_minus seeds 9 and 12, ppm_plus seed 12, slots one or
+  four groups apart). The two blocks of a pair of chunks take either the near or the far pair of its
+  slots, and the lead pattern changes shape by up to the difference of the spacings when a move by
+  one slot or a chunk without a block changes which (section 11.6). At ppm_plus seed 12 (spacings
+  1 and 15 cycles) the lower leads of the pairs fell from 18 to below LEAD_MIN within 30 cycles
+  with a held least lead of 15. At ppm_minus seed 9 the centred start moved the client by one slot
+  (-17 cycles), and its held range of 8 to 48 cycles was then wider than its leads (8 to 35). An
+  insert raised the held greatest above 61, so an idle was deleted, and inserts and deletes
+  alternated for 800 cycles until a block was late.
+
+workload seed 11 is a three-slot client under the count rule, which starts at a lead of 48 cycles
+and places a block beyond 63 cycles 464 cycles later, before a frame gap allows a delete.
+idle_insert seed 6 is the write pool's wait of 6 cycles described above. Neither involves the
+held-lead rule.
+
+The coverage and mutant check of commit 059ab9f (``signoff run signoff/dmp_top.toml --only
+lock,design,bench,coverage,mutants``, 21 minutes on three jobs) gives 99.6% of lines and 99.3% of
+branches (2,639 of 2,650 and 803 of 809), against 99.5% and 99.2% before, 29 of 30 mutants (96.7%,
+93.3% by the main bench alone) with two more proved equivalent, and 18 of 20 control mutants (90%)
+with the two survivors of the proofs above (now mutants 96 and 105). The new survivor is mutant 28::
+
+    survivor 28 (all): rtl/core/core_rate_adapter.sv:622: 'same[3*g+1] && less[3*g]' stuck at 1,
+    in the logic of u_rate_adapter.held_least
+
+It sits in client 3's compare of a row's least lead with the held least lead, in its top three-bit
+group, so that the compare is true whenever the two signs agree and client 3's held least lead
+follows the newest row instead of the least. No run gives client 3 one or two slots, so its held
+values are never used. Two changes of the bench were tried against it, with the mutated netlist
+of the check, and neither was kept:
+
+- worst_calendar with clients 2 to 7 reduced to one or two slots (TS and slot c, and c + 40 for the
+  even ones) instead of client 7 alone. It passes at seed 1 with and without the mutant, because
+  the mutant only moves client 3's centred start, and here not far enough to lose a block.
+- A new run of eight clients of one and two slots (12 slots in use, 0 ppm), whose calendar is
+  turned by a random number of slots two to eight times, so that every client observes and starts
+  again. The unchanged RTL fails it at seed 1 in five of the seven settings tried, which shows a
+  weakness of the rule. After each apply the deskew backlog drains, rows arrive faster than their
+  mean for about 1,500 cycles, and a one-slot client observed then sees its lead climb by about two
+  cycles a block (46 to 77 cycles at the eighth turn). Its start is centred on that climb (a move of
+  -32 cycles), and once the backlog has drained its lead falls back until a block is late
+  (client 4, bench cycle 35,138). The same climb was seen in the observation of ppm_minus seed 9
+  above.
 
 12.4 Sign-off state
 -------------------

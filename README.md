@@ -44,8 +44,8 @@ the core's densest region beside the west arm's partitions.*
 Figures below come from run R17 (the partition rebuilt and signed off from a clean folder, sources
 of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of commit c7a9ad8,
 flow of commit e2a21b7 with the one router pass that commit c545412 sets, sign-off from commit
-c9b4401 with the pending list of this commit), runs R21, R22 and R24 (core units synthesized and
-timed alone, at commits fee525e, 78e249f and 88e22d0), runs R23 and R25 (the top of R22's netlist in
+c9b4401 with the pending list of this commit), runs R21, R22, R24 and R28 (core units synthesized and
+timed alone, at commits fee525e, 78e249f, 88e22d0 and 059ab9f), runs R23 and R25 (the top of R22's netlist in
 the derived outline to global route, flow of commits 436d5d5 and 2551dd4), run R26 (the top of the
 present RTL, flow of commit d5e9e9b and final report of commit d3d650f, routed with two router
 passes, with the project's clock report and sign-off's layout checks from commit d3d650f), runs
@@ -67,16 +67,16 @@ The requirements' targets are listed below against what has been measured.
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the top | runs R17, R20, own script |
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the top | runs R17, R20, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
-| No block lost at +/-20 ppm with 100 ns skew | 0 lost | none lost at +20 ppm and at -20 ppm (default seed; see open items) | bench ppm_plus, ppm_minus |
+| No block lost at +/-20 ppm with 100 ns skew | 0 lost | none lost at +20 ppm and at -20 ppm at the default seed; at seeds 1 to 30 ppm_plus passes 29 and ppm_minus 23 with the held-lead rule (see open items) | bench ppm_plus, ppm_minus, `make bench-seeds-top` |
 | Blocks per core cycle | 4.99 | 4.9993, no block lost (default seed) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: two router passes leave 31,296 markers (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R26, R20 |
-| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.5% and 99.2% (commit 778fd8a) | sign-off |
-| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (100%, 29 by the main bench alone) and 18 of 20 (90%), both survivors shown by proof to change no output (commit aee31a2, specification 12.3) | sign-off |
+| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.3% (commit 059ab9f; 99.5% and 99.2% before) | sign-off |
+| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%, 28 by the main bench alone) and 18 of 20 (90%) at commit 059ab9f, the control survivors shown by proof to change no output; the new survivor 28 is in the held-lead compare of client 3, which no run makes a small client (specification 12.3); 30 of 30 and 18 of 20 at commit aee31a2 | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes); 206,366 and 20,655 flops with the rebuilt units (R22); 212,322 and 20,694 flops for the present RTL, 191,584 as sign-off counts them (passes) | runs R19, R20, R22, R26 |
 | Outline | Q derived from the partitions and the top's cells at 60% | Q = 197.64 um, S = 395.28 um (die 117,185 um2) from the present RTL's 23,634 um2 of own logic; 36% of the core placed, no global-route overflow | runs R25, R26 |
-| Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -656.9 (write pool; outside it the slot lookup -491 to -597, placement decisions -45.3, fill loop +50.1), slot lists +333.7, place window +363.4, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22, R24 |
+| Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -645.8 (write pool; outside it the slot lookup -487 to -572, placement decisions -6.5, fill loop +22.1 with its logic unchanged, +50.1 before; held-lead logic +153.8 to +467.9), slot lists +323.4, place window +378.8, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22, R24, R28 |
 
 ## What is closed and what is open
 
@@ -141,12 +141,22 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   the project's lockstep check (`make retimed-check-top`) stands in and passes on R18's netlist
   (68,876 cycles, 37 inserted idles written, 622 stuffed rows).
 - Every top bench run passes at its default seed, but not at every seed from 1 to 30
-  (`make bench-seeds-top`, specification 12.3): ppm_minus passes at 8, ppm_plus at 14,
-  worst_calendar at 26 and workload at 29, all on clients of one to three slots whose slot is read
-  empty. The count-based fill rule does not hold a small client's lead inside the window of four
-  visits, and the fifth cycle of pool wait shortened that window by one cycle (ppm_minus passed at
-  15 seeds before it). The cycle model holds one- and two-slot clients with a held-lead rule
-  (specification 11.6), which is not in the RTL.
+  (`make bench-seeds-top`, specification 12.3). Clients of one or two slots now follow the
+  held-lead rule of specification 4.4 and 11.6 (centred start after a 1,500-cycle observation,
+  held least and greatest lead with a 1,024-cycle decay, lead thresholds of 9 and 61 cycles, no
+  backlog delete), which lifts ppm_minus from 8 to 23 passing seeds, ppm_plus from 14 to 29 and
+  worst_calendar from 26 to 30. Listed misses, each traced:
+  ppm_minus seeds 11, 15 and 22 (a one-slot client's lead falls by about 30 cycles within 60
+  cycles, two chunks without a block, from a held least lead of 10 to 16 cycles, after the larger
+  clients' inserts have moved its lows down by about 10 cycles), seed 14 (a one-slot client's lead
+  rises past 63 cycles inside a frame, the delete flag set but no idle between frames in time),
+  seed 26 (a one-slot client wants an idle for 2,000 cycles, but the rows marked for idles go to the
+  larger clients), ppm_minus seeds 9 and 12 and ppm_plus seed 12 (a two-slot client with slots one
+  or four groups apart, whose lead pattern changes shape by the difference of its spacings when
+  its pairing of blocks to slots changes, which the model's two-slot client, with equal spacings,
+  does not show). workload seed 11 (a three-slot client under the count rule, started at a lead of
+  48 cycles and placed beyond 63 cycles before a frame gap) and idle_insert seed 6 (a pool wait of
+  6 cycles) are unchanged.
 - Flat timing of the partition passes in both modes at both corners (`make flat-timing-lane`).
   OpenSTA drops the only rising clock arc of the ASAP7 clock gate when its test enable is held at
   1, so the loader times the elastic buffer's entry gates with that pin at 0 in shift, as in func.
@@ -162,6 +172,13 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   top only through a Yosys netlist, because Icarus does not elaborate several core units.
 - The partition's RTL is frozen at commit c7a9ad8. The freeze of the top's core is reopened for
   the rebuild of specification 3.7, with the reasons above.
+- Mutant 28 of the top's check survives (29 of 30 mutants): it breaks client 3's compare of a
+  row's least lead with its held least lead, and no bench run gives client 3 one or two slots.
+  worst_calendar with six small clients passes with and without it, and a run that restarts eight
+  small clients by calendar turns fails on the unchanged RTL, so neither was kept. That run shows a
+  weakness of the held-lead rule: a small client observed while the deskew backlog drains after an
+  apply centres its start on a climbing lead and loses a block once the drain ends (specification
+  12.3).
 - Surviving mutants. The clock_stop runs (an elastic-buffer overflow with core_clk stopped, and
   lane resets with the lane clocks stopped) catch lane mutant 3 and the former top mutant 18. The
   rebuilt core draws new mutants, and the idle_insert run catches two of them. The elastic
