@@ -273,7 +273,7 @@ gives another.
      - 365 after the ECO route's second pass
      - +0.9% for the hold buffers
 
-   * - R28
+   * - R29
      - dmp_top units
      - synthesis of the rate adapter alone with the held-lead rule; path groups of the rule
      - rate adapter -645.8 (write pool); held values +153.8, row leads +192.5, centring +372.5;
@@ -312,4 +312,4 @@ The records are:
 - R25 dmp_top with the partitions in the arms' outer corners, to global route (trial)
 - R26 dmp_top in the derived outline, detail-routed with two router passes
 - R27 ECO stage tried on a copy of the routed partition
-- R28 held-lead rule in the rate adapter, timed
+- R29 held-lead rule in the rate adapter, timed

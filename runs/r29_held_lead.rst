@@ -1,5 +1,5 @@
 ==============================================
-R28 held-lead rule in the rate adapter, timed
+R29 held-lead rule in the rate adapter, timed
 ==============================================
 
 The held-lead rule of the specification (sections 4.4 and 11.6) was built into the rate adapter for

@@ -44,7 +44,7 @@ the core's densest region beside the west arm's partitions.*
 Figures below come from run R17 (the partition rebuilt and signed off from a clean folder, sources
 of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of commit c7a9ad8,
 flow of commit e2a21b7 with the one router pass that commit c545412 sets, sign-off from commit
-c9b4401 with the pending list of this commit), runs R21, R22, R24 and R28 (core units synthesized and
+c9b4401 with the pending list of this commit), runs R21, R22, R24 and R29 (core units synthesized and
 timed alone, at commits fee525e, 78e249f, 88e22d0 and 059ab9f), runs R23 and R25 (the top of R22's netlist in
 the derived outline to global route, flow of commits 436d5d5 and 2551dd4), run R26 (the top of the
 present RTL, flow of commit d5e9e9b and final report of commit d3d650f, routed with two router
@@ -76,7 +76,7 @@ The requirements' targets are listed below against what has been measured.
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes); 206,366 and 20,655 flops with the rebuilt units (R22); 212,322 and 20,694 flops for the present RTL, 191,584 as sign-off counts them (passes) | runs R19, R20, R22, R26 |
 | Outline | Q derived from the partitions and the top's cells at 60% | Q = 197.64 um, S = 395.28 um (die 117,185 um2) from the present RTL's 23,634 um2 of own logic; 36% of the core placed, no global-route overflow | runs R25, R26 |
-| Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -645.8 (write pool; outside it the slot lookup -487 to -572, placement decisions -6.5, fill loop +22.1 with its logic unchanged, +50.1 before; held-lead logic +153.8 to +467.9), slot lists +323.4, place window +378.8, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22, R24, R28 |
+| Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -645.8 (write pool; outside it the slot lookup -487 to -572, placement decisions -6.5, fill loop +22.1 with its logic unchanged, +50.1 before; held-lead logic +153.8 to +467.9), slot lists +323.4, place window +378.8, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22, R24, R29 |
 
 ## What is closed and what is open
 
