@@ -512,6 +512,19 @@ derivations are in sections 4 and 6.
      - rate adapter
      - 32 cycles
      - Least time from a client's start to the read of its first block (two visits).
+   * - LEAD_CENTRE
+     - rate adapter
+     - 35 cycles
+     - Middle of the lead window of LEAD_MIN to 63 cycles, on which a client of one or two slots
+       starts (section 4.4).
+   * - OBSERVE_CYCLES
+     - rate adapter
+     - 1,500 cycles
+     - Observation of a client of one or two slots before its first block is written.
+   * - Held-lead decay
+     - rate adapter
+     - 1,024 cycles
+     - Interval at which the held least and greatest lead move one cycle toward each other.
    * - ROOM_SPACING
      - deskew control
      - 16 cycles
@@ -730,6 +743,12 @@ slot of the client. A slot holds at most four visits of blocks. Placement does n
 that has not been read. A block whose entry is still occupied is discarded, and the delete threshold
 is set so that this does not happen in service (section 4.4).
 
+The lead of a block is the time in cycles from the cycle in which its slot is looked up, the cycle
+before it enters the pool, to the read of that slot. A block is placed when its lead is LEAD_MIN to
+63 cycles. Below that it is late, and above that its entry may still hold the block of four visits
+before, so it is discarded. The lead of a client's next block is known from its place window (the
+visit and list entry of the window's head against the read position) before the block arrives.
+
 The fill of a client is a 9-bit count of its blocks placed and not yet read. It counts the writes
 (0 to 9, eight blocks of the row and an inserted idle) and reads (0 to 5) of one cycle together, and
 the loop of fill compare, read-count select and fill update closes in one cycle. The fill less each
@@ -744,12 +763,14 @@ once per calendar period (16 cycles).
 
 Idles are inserted and deleted only at placement, and the read side neither adds nor removes a block,
 so the blocks of each slot stay in order. A block counts as between frames when the last block
-placed for its client was an idle or a terminate.
+placed for its client was an idle or a terminate. A client of three or more slots is held by its
+fill (the count rule), and a client of one or two slots by its lead (the held-lead rule). The rule
+follows the client's slot count in the active calendar.
 
-An idle is inserted before the next arriving block of a client when the client's filtered fill is
-below its insert threshold, its first block has been read and the last block placed for it was an
-idle or a terminate. Until the first read the fill counts only the blocks placed since the start and
-not the lead that the start gives. At most one
+Under the count rule an idle is inserted before the next arriving block of a client when the
+client's filtered fill is below its insert threshold, its first block has been read and the last
+block placed for it was an idle or a terminate. Until the first read the fill counts only the blocks
+placed since the start and not the lead that the start gives. At most one
 idle is inserted per row over all clients, and only in a row that the deskew control has marked for
 one (section 4.5). The first eligible block of the row in stream order takes it.
 
@@ -761,6 +782,44 @@ RAMs as held rows, and deleting idles at the placement lets those rows drain.
 
 For a client of n slots, the planned thresholds are 2n blocks for insert and 3n blocks for delete.
 The reset values (insert 0, delete 0x1FF) disable both.
+
+An insert or delete moves the lead of a client of one or two slots by a whole slot spacing, up to
+16 cycles, and its lead swings over up to 36 cycles between frames, so a fill count cannot keep it
+inside the lead window of section 4.3 (section 11.6). Such a client follows the held-lead rule in
+three parts.
+
+1. Centred start. The client does not start on its first locked block. Its place window is started
+   as for any client and advances for every block that arrives for OBSERVE_CYCLES, but no block is
+   written, the client's slots carry error blocks and its ``client_running`` bit stays 0. The least
+   and greatest lead of those blocks are recorded. The slot that brings the middle of the recorded
+   range nearest to LEAD_CENTRE is then formed, the earlier slot on a tie, for one client at a time
+   (the lowest numbered). A one-slot client moves by whole visits, and a two-slot client may also
+   stop at its other slot. Once no block of the client has been in stage 2 for seven cycles and none
+   enters it in the next, the window is started again at that slot, so that the recorded values and
+   the window's head have not changed since the slot was formed. The recorded values move with the
+   window, and the client runs from the next cycle on.
+2. Held lead. The least and greatest lead are held from then on. A lead outside them replaces them
+   three cycles after the block's lookup, and every 1,024 cycles they move one cycle toward each
+   other, in the client's next cycle without a block, so that they follow a slow drift. Between frames an idle is inserted while the held least
+   lead is below the client's insert threshold, and an arriving idle is deleted while the held
+   greatest lead is above its delete threshold. Insert and delete are otherwise as under the count
+   rule, and no first read is waited for. An inserted idle moves both held values up by the spacing
+   from its slot to the client's next slot, and a deleted idle moves them down by the spacing from
+   the slot that it would have taken.
+3. The deskew backlog flag deletes no idle of such a client, and an idle of such a client may take
+   an inserted idle while the flag is set. A calendar of small clients alone uses at most 16 slots
+   and holds no rows.
+
+The thresholds of a client of one or two slots are leads in cycles, in the same THRESH fields. The
+planned values are LEAD_MIN + 2 = 9 cycles for insert and 63 - 2 = 61 cycles for delete. With a
+swing of at most 36 cycles and a spacing of at most 16, a delete then leaves the least lead at
+62 - 36 - 16 = 10 cycles or more, and an insert leaves the greatest at 8 + 36 + 16 = 60 cycles or
+less, so neither calls for the other. The reset values disable both here as well.
+
+The blocks of a client in one row take consecutive slots from its window's head, so the held values
+take the least lead of a row from the head and the greatest from the head plus one step when two
+blocks arrive. A deleted idle counts as if it took its slot, so that the leads and the moves are
+those of the blocks as they arrived.
 
 4.5 Pacing
 ----------
@@ -790,7 +849,8 @@ smooth before the bound starts. Four measures are taken to make them so.
    client. A 64-bit chunk completes at most one 66b block.
 4. The rate adapter reports for each client whether its next block may carry an inserted idle
    (running, first block read, filtered fill below the insert threshold, last placed block an idle
-   or a terminate).
+   or a terminate, or for a client of one or two slots, started after its observation, held least
+   lead below the insert threshold, last placed block an idle or a terminate).
    A row holding blocks of such a client is counted with one more block and marked with
    ``dsk_idle_room``, at most one row in ROOM_SPACING cycles, and only marked rows carry an inserted
    idle.
@@ -809,6 +869,9 @@ client only in rows issued after the deskew control has seen its lock, and such 
 adapter 7 cycles after the lock. Its first block is placed in
 the client's first slot in calendar order whose next read is at least LEAD_START cycles away. Until
 that block is read, the client's empty slots carry error blocks and are not counted as underflows.
+A client of one or two slots starts its window the same way but writes no block for
+OBSERVE_CYCLES, and its first written block takes the centred slot of section 4.4. It observes
+again after every flush.
 
 A running client is flushed when its block lock drops, when an apply changes its TS set, when a
 calendar switch changes its slot set, when the deskew alignment drops, or when CTRL.enable is 0. It
@@ -1503,10 +1566,12 @@ less. Its runs are listed below.
        line delivered per core cycle with inserted idles not counted (4.99 or more). Gives the
        activity for power.
    * - ppm_plus
-     - All lanes at +20 ppm with 100 ns of lane skew, full load, a one-slot client.
+     - All lanes at +20 ppm with 100 ns of lane skew, full load, a one-slot and a two-slot client,
+       which take the planned lead thresholds of section 4.4.
      - No block lost, only idles between frames deleted, no deskew overflow.
    * - ppm_minus
-     - All lanes at -20 ppm with 100 ns of skew, a one-slot and a two-slot client.
+     - All lanes at -20 ppm with 100 ns of skew, a one-slot and a two-slot client with the planned
+       lead thresholds, and insert and delete thresholds of 2.5n and 3.5n blocks for the others.
      - No block lost, order kept across slots, only idles between frames inserted.
    * - worst_calendar
      - The worst calendar the registers accept, with a one-slot client.
@@ -2329,7 +2394,8 @@ The rule chosen (``held``) has three parts.
    client does. A calendar of small clients alone uses at most 16 slots and does not hold rows.
 
 The thresholds of the chosen rule depend on the client's size only through its slot spacing, which
-the held values take from the pointer. Software sets them for a client of n slots as listed below.
+the held values take from the pointer. Software sets them for a client of n slots as listed below,
+in the model's cycles (the RTL's values are one cycle lower, as stated at the end of this section).
 The rule needs the span of the sawtooth plus the largest slot spacing plus both margins to fit in
 the range, which holds for n of 1 and 2 and leaves clients of three or more slots on the count rule.
 
@@ -3040,8 +3106,20 @@ and it was not traced further.
      - 0.3125
      - 9 to 64
 
-The rule is a model result only. The RTL keeps the count rule with the fill thresholds of section
-4.4, and the lead window of the RTL (LEAD_MIN of 6 cycles and four visits) has not been run with it.
+The rule is in the RTL (section 4.4). The model measures the lead from the placement cycle and the
+RTL from the lookup cycle before it, so the RTL's window of LEAD_MIN = 7 to 63 cycles is the model's
+window of 8 to 64 cycles. The RTL's thresholds are therefore 9 and 61 cycles and its centre 35, one
+cycle below the model's figures above, and software programs them in THRESH. The model keeps its
+thresholds fixed (``range_margin``), which is the same as programming these values for every small
+client.
+
+The model's two-slot client has its slots eight groups apart, so both of its spacings are 8 cycles
+and a move by one slot shifts its whole sawtooth. With unequal spacings (1 and 15 cycles for slots
+in neighbouring groups) the two blocks of a pair of chunks take either a near or a far pair of
+slots, and a move by one slot, or a chunk that completes no block, changes which. The lead pattern
+then changes its shape by up to the difference of the spacings, and a held range recorded under one
+pairing does not describe the other. The RTL bench meets this case (section 12.3). The model has not
+been run with it.
 
 
 12 Measured results
@@ -3474,7 +3552,8 @@ assertion fires in client 5's turn, where a block for read row 48 waits 6 cycles
 The clients that fail have one to three slots, whose lead the count rule of section 4.4 does not
 hold inside the window that four visits give (section 11.6). With LEAD_MIN raised to 7 by the
 fifth cycle of pool wait, that window is one cycle shorter, and ppm_minus fails at seven more
-seeds. The held-lead rule of section 11.6 is a model result and is not in the RTL.
+seeds. The held-lead rule of section 11.6 was then built into the RTL, with the results at the end
+of this section.
 
 The two survivors were then traced, each with its mutation applied by hand to a copy of the RTL
 outside the repository, and the clock_stop and cal_switch runs were extended. No run was added, so
@@ -3618,6 +3697,100 @@ The control survivors are the lock-age mutant (mutant 104), proved equivalent, a
 the proof above shows cannot change a far decision. Sign-off's own proof decides neither within its
 time, so both stay survivors in its figures. The bench is the one of commit dbfb81e, whose twelve
 runs took 29.1 s. The machine ran other jobs during this run, and idle_insert alone took 7.9 s.
+
+The held-lead rule of section 4.4 was then built into the rate adapter (commit 059ab9f), and the
+bench programs the planned lead thresholds of 9 and 61 cycles for its clients of one or two slots.
+Every top bench run passes at its default seed, and ``make bench-seeds-top`` gives the passing seeds
+below, against commit bc272d8, which still has the count rule for every client.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Run
+     - Commit bc272d8
+     - Commit 059ab9f
+   * - ppm_minus
+     - 8 of 30
+     - 23 of 30 (9, 11, 12, 14, 15, 22, 26 fail)
+   * - ppm_plus
+     - 14 of 30
+     - 29 of 30 (12 fails)
+   * - worst_calendar
+     - 26 of 30 (11, 14, 19, 21 fail)
+     - 30 of 30
+   * - workload
+     - 29 of 30 (11 fails)
+     - 29 of 30 (11 fails)
+   * - idle_insert
+     - 29 of 30 (6 fails)
+     - 29 of 30 (6 fails)
+
+The seven other runs pass at every seed on both. Each remaining failure of a small client was traced
+with a monitor of the rate adapter bound into a copy of the bench outside the repository, and falls
+in one of three cases.
+
+- One-slot client, a drop of about 30 cycles (ppm_minus seeds 11, 15 and 22). Two chunks of its TS
+  complete no block within a few chunks of each other (a GMP stuff chunk near the chunk that the
+  64/66 packing leaves without a block), so the lead falls by 15 cycles twice in about 60 cycles, or
+  by about 30 in one step. At seed 22 it fell from 36 cycles to below LEAD_MIN with a held range of
+  16 to 39 cycles, and at seed 11 from 34 to 20 and then from 21 to 6 cycles with a held least lead
+  of 13. The held least lead was 10 to 16 cycles in these runs, above the insert threshold, because
+  no such drop had been seen since the start. At -20 ppm the larger clients of ppm_minus, which the
+  bench programs with insert thresholds of 2.5n blocks, insert about 50 idles in a run (54 at seed
+  11), and at full load each one delays the row stream by about a fifth of a cycle. The one-slot
+  client's lows therefore drift down by about 10 cycles over 4,000 cycles, and its lead spans up to
+  about 40 cycles, where the model's runs span at most 36.
+- One-slot client, a rise inside a frame (ppm_minus seed 14). The held range was 28 to 58 cycles
+  when the lead rose by about one cycle a block to 62, which set the delete flag, and then to 64
+  before an idle arrived between frames, so the block was beyond the window.
+- One-slot client, no idle inserted (ppm_minus seed 26). The held least lead was 8 cycles from bench
+  cycle 12,432, so the client wanted an idle for 2,000 cycles, and none was inserted before a drop
+  took its lead below LEAD_MIN. A row is marked for an idle at most once in 16 cycles (section 4.5),
+  and in this run the marked rows went to the larger clients, which were below their insert
+  thresholds as well. The model's fill runs mark every row.
+- Two-slot client with unequal spacings (ppm_minus seeds 9 and 12, ppm_plus seed 12, slots one or
+  four groups apart). The two blocks of a pair of chunks take either the near or the far pair of its
+  slots, and the lead pattern changes shape by up to the difference of the spacings when a move by
+  one slot or a chunk without a block changes which (section 11.6). At ppm_plus seed 12 (spacings
+  1 and 15 cycles) the lower leads of the pairs fell from 18 to below LEAD_MIN within 30 cycles
+  with a held least lead of 15. At ppm_minus seed 9 the centred start moved the client by one slot
+  (-17 cycles), and its held range of 8 to 48 cycles was then wider than its leads (8 to 35). An
+  insert raised the held greatest above 61, so an idle was deleted, and inserts and deletes
+  alternated for 800 cycles until a block was late.
+
+workload seed 11 is a three-slot client under the count rule, which starts at a lead of 48 cycles
+and places a block beyond 63 cycles 464 cycles later, before a frame gap allows a delete.
+idle_insert seed 6 is the write pool's wait of 6 cycles described above. Neither involves the
+held-lead rule.
+
+The coverage and mutant check of commit 059ab9f (``signoff run signoff/dmp_top.toml --only
+lock,design,bench,coverage,mutants``, 21 minutes on three jobs) gives 99.6% of lines and 99.3% of
+branches (2,639 of 2,650 and 803 of 809), against 99.5% and 99.2% before, 29 of 30 mutants (96.7%,
+93.3% by the main bench alone) with two more proved equivalent, and 18 of 20 control mutants (90%)
+with the two survivors of the proofs above (now mutants 96 and 105). The new survivor is mutant 28::
+
+    survivor 28 (all): rtl/core/core_rate_adapter.sv:622: 'same[3*g+1] && less[3*g]' stuck at 1,
+    in the logic of u_rate_adapter.held_least
+
+It sits in client 3's compare of a row's least lead with the held least lead, in its top three-bit
+group, so that the compare is true whenever the two signs agree and client 3's held least lead
+follows the newest row instead of the least. No run gives client 3 one or two slots, so its held
+values are never used. Two changes of the bench were tried against it, with the mutated netlist
+of the check, and neither was kept:
+
+- worst_calendar with clients 2 to 7 reduced to one or two slots (TS and slot c, and c + 40 for the
+  even ones) instead of client 7 alone. It passes at seed 1 with and without the mutant, because
+  the mutant only moves client 3's centred start, and here not far enough to lose a block.
+- A new run of eight clients of one and two slots (12 slots in use, 0 ppm), whose calendar is
+  turned by a random number of slots two to eight times, so that every client observes and starts
+  again. The unchanged RTL fails it at seed 1 in five of the seven settings tried, which shows a
+  weakness of the rule. After each apply the deskew backlog drains, rows arrive faster than their
+  mean for about 1,500 cycles, and a one-slot client observed then sees its lead climb by about two
+  cycles a block (46 to 77 cycles at the eighth turn). Its start is centred on that climb (a move of
+  -32 cycles), and once the backlog has drained its lead falls back until a block is late
+  (client 4, bench cycle 35,138). The same climb was seen in the observation of ppm_minus seed 9
+  above.
 
 12.4 Sign-off state
 -------------------

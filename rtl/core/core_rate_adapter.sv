@@ -87,6 +87,13 @@ module core_rate_adapter #(
   localparam int          LEAD_START     = 32;
   localparam logic [65:0] IDLE_BLOCK     = {2'b10, 8'h1E, 56'h0};
 
+  // Held-lead rule of the clients of one or two slots: the lead range is
+  // centred on the middle of LEAD_MIN to LEAD_WINDOW after an observation
+  // of OBSERVE_CYCLES. Leads are signed, in cycles.
+  localparam int          LEAD_BITS      = 9;
+  localparam int          LEAD_CENTRE    = (LEAD_MIN + LEAD_WINDOW) / 2;
+  localparam int          OBSERVE_CYCLES = 1500;
+
   // The deskew control counts a client's blocks in rows issued after it
   // sees the lock, and such rows reach stage 1 LOCK_SETTLE cycles after
   // the lock.
@@ -124,6 +131,20 @@ module core_rate_adapter #(
   logic [7:0][2:0]   read_count;
   logic [7:0]        apply_hold;
 
+  logic [7:0]                 lead_rule;
+  logic [7:0]                 lead_pair;
+  logic [7:0]                 running_large;
+  logic [7:0]                 observing;
+  logic [7:0]                 repoint;
+  logic [7:0]                 item_hold;
+  logic [7:0]                 held_insert;
+  logic [7:0]                 held_delete;
+  logic [7:0][LEAD_BITS-1:0]  held_least;
+  logic [7:0][LEAD_BITS-1:0]  held_greatest;
+  logic [3:0]                 centre_visit;
+  logic                       centre_second;
+  logic [LEAD_BITS-1:0]       centre_shift;
+
   // ==========================================================================
   // Calendar tables
   // ==========================================================================
@@ -134,6 +155,7 @@ module core_rate_adapter #(
   logic [7:0][6:0]   active_base;
   logic [7:0][6:0]   active_size;
   logic [7:0][3:0]   active_first_group;
+  logic [7:0][3:0]   active_second_group;
   logic [7:0][6:0]   load_base;
   logic [7:0][6:0]   load_size;
   logic [7:0][6:0]   load_shift;
@@ -141,25 +163,26 @@ module core_rate_adapter #(
   logic [7:0][3:0]   next_first_group;
 
   back_slot_lists u_slot_lists (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .cfg_cal_a          (cfg_cal_a),
-    .cfg_cal_b          (cfg_cal_b),
-    .cal_switch_req     (cal_switch_req),
-    .period_end         (read_last),
-    .cal_active         (cal_active),
-    .cal_switch_done    (cal_switch_done),
-    .table_load         (table_load),
-    .table_changed      (table_changed),
-    .slot_client        (slot_client),
-    .slot_order         (slot_order),
-    .active_base        (active_base),
-    .active_size        (active_size),
-    .active_first_group (active_first_group),
-    .load_base          (load_base),
-    .load_size          (load_size),
-    .load_shift         (load_shift),
-    .load_first_group   (load_first_group)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .cfg_cal_a           (cfg_cal_a),
+    .cfg_cal_b           (cfg_cal_b),
+    .cal_switch_req      (cal_switch_req),
+    .period_end          (read_last),
+    .cal_active          (cal_active),
+    .cal_switch_done     (cal_switch_done),
+    .table_load          (table_load),
+    .table_changed       (table_changed),
+    .slot_client         (slot_client),
+    .slot_order          (slot_order),
+    .active_base         (active_base),
+    .active_size         (active_size),
+    .active_first_group  (active_first_group),
+    .active_second_group (active_second_group),
+    .load_base           (load_base),
+    .load_size           (load_size),
+    .load_shift          (load_shift),
+    .load_first_group    (load_first_group)
   );
 
   assign next_first_group = table_load ? load_first_group : active_first_group;
@@ -265,7 +288,7 @@ module core_rate_adapter #(
   // Deletion active per client
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      client_delete[c] = running[c] && (delete_flag[c] || dsk_backlog_high);
+      client_delete[c] = (running[c] && delete_flag[c]) || (running_large[c] && dsk_backlog_high);
     end
   end
 
@@ -308,15 +331,19 @@ module core_rate_adapter #(
       logic first_ready;
       logic later_ready;
       logic idle_ready;
+      logic backlog_free;
       in_valid[j]         = blk_row && blk_valid[j];
       block_last_bound[j] = |(blk_select[j] & last_bound);
-      block_delete[j]     = |(blk_select[j] & running & delete_flag) || (dsk_backlog_high && |(blk_select[j] & running));
-      block_go[j]         = |(blk_select[j] & ~flush & can_run);
+      block_delete[j]     = |(blk_select[j] & running & delete_flag)
+                         || (dsk_backlog_high && |(blk_select[j] & running_large));
+      block_go[j]         = |(blk_select[j] & ~flush & can_run & ~item_hold);
       idle_ready          = blk_first[j] ? |(blk_select[j] & ready_bound_idle) : |(blk_select[j] & ready_idle);
       first_ready         = |(blk_select[j] & ready_bound);
       later_ready         = |(blk_select[j] & insert_ready);
+      backlog_free        = |(blk_select[j] & lead_rule);
       if (blk_idle[j]) begin
-        insert_candidate[j] = in_valid[j] && !dsk_backlog_high && (blk_first[j] || blk_prior_bound[j]) && idle_ready;
+        insert_candidate[j] = in_valid[j] && !(dsk_backlog_high && !backlog_free) && (blk_first[j] || blk_prior_bound[j])
+                           && idle_ready;
       end else begin
         insert_candidate[j] = in_valid[j] && (blk_first[j] ? first_ready : (blk_prior_bound[j] && later_ready));
       end
@@ -422,18 +449,24 @@ module core_rate_adapter #(
   logic [7:0][3:0]    s2_kept;
   logic [7:0]         s2_idle;
   logic [7:0]         s2_any;
+  logic [7:0]         s2_dropped;
+  logic [7:0]         s2_masked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid <= '0;
-      s2_kept  <= '0;
-      s2_idle  <= '0;
-      s2_any   <= '0;
+      s2_valid   <= '0;
+      s2_kept    <= '0;
+      s2_idle    <= '0;
+      s2_any     <= '0;
+      s2_dropped <= '0;
+      s2_masked  <= '0;
     end else begin
       for (int j = 0; j < 8; j++) begin
-        s2_valid[j] <= keep_block[j] && block_go[j];
+        s2_valid[j]   <= keep_block[j] && block_go[j];
+        s2_dropped[j] <= delete_block[j];
       end
       s2_valid[8] <= (insert_select & block_go) != 8'd0;
+      s2_masked   <= item_hold;
       for (int c = 0; c < 8; c++) begin
         s2_kept[c] <= (flush[c] || !can_run[c]) ? 4'd0 : client_kept_now[c];
         s2_idle[c] <= insert_owner[c] && !flush[c] && can_run[c];
@@ -479,7 +512,7 @@ module core_rate_adapter #(
     back_place_window u_window (
       .clk          (clk),
       .rst_n        (rst_n),
-      .restart      (flush[c] || (!running[c] && !s2_any[c])),
+      .restart      (flush[c] || (!running[c] && !s2_any[c]) || repoint[c]),
       .load         (table_load),
       .advance      (s2_kept[c]),
       .advance_idle (s2_idle[c]),
@@ -488,7 +521,8 @@ module core_rate_adapter #(
       .load_base    (load_base[c]),
       .load_size    (load_size[c]),
       .load_shift   (load_shift[c]),
-      .start_visit  (start_visit),
+      .start_visit  (repoint[c] ? centre_visit : start_visit),
+      .start_second (repoint[c] && centre_second),
       .head         (window_head[c]),
       .head_wrapped (window_head_wrapped[c]),
       .room         (window_room[c]),
@@ -504,6 +538,460 @@ module core_rate_adapter #(
       running <= '0;
     end else begin
       running <= running_next;
+    end
+  end
+
+  // ==========================================================================
+  // Held lead of the clients of one or two slots
+  // ==========================================================================
+
+  // The lead of a client's next block is taken from its place window: the
+  // visit and list entry of the head against the read position, as the
+  // late and far checks see it. A window whose list is used up (room 0)
+  // points at the first entry of the next visit.
+  logic [7:0][3:0]            head_visit;
+  logic [7:0]                 head_second;
+  logic [7:0][LEAD_BITS-1:0]  head_base;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic       wrapped;
+      logic [3:0] group;
+      logic [3:0] visit_delta;
+      wrapped        = window_room[c] == 4'd0;
+      head_second[c] = lead_pair[c] && (window_room[c] == 4'd1);
+      head_visit[c]  = window_visit[c] + {3'd0, wrapped};
+      group          = head_second[c] ? active_second_group[c] : active_first_group[c];
+      visit_delta    = head_visit[c] - read_period;
+      head_base[c]   = {visit_delta[3], visit_delta, group};
+    end
+  end
+
+  // Cycles from the slot of list entry "second" to the client's next slot,
+  // and on to the one after
+  function automatic logic [9:0] steps_from(input logic pair, input logic second, input logic [3:0] first_group,
+                                            input logic [3:0] second_group);
+    logic [4:0] gap;
+    gap = {1'b0, second_group - first_group};
+    if (!pair) begin
+      return {5'd16, 5'd16};
+    end
+    return second ? {5'd16 - gap, gap} : {gap, 5'd16 - gap};
+  endfunction
+
+  // Lead arithmetic in two halves: the low four bits are added and their
+  // carry selects among high parts formed beside them
+  function automatic logic [LEAD_BITS-1:0] lead_add(input logic [LEAD_BITS-1:0] value,
+                                                    input logic [LEAD_BITS-1:0] addend);
+    logic [4:0]           low;
+    logic [LEAD_BITS-5:0] high;
+    logic [LEAD_BITS-5:0] high_carry;
+    low        = {1'b0, value[3:0]} + {1'b0, addend[3:0]};
+    high       = value[LEAD_BITS-1:4] + addend[LEAD_BITS-1:4];
+    high_carry = value[LEAD_BITS-1:4] + addend[LEAD_BITS-1:4] + 5'd1;
+    return {low[4] ? high_carry : high, low[3:0]};
+  endfunction
+
+  // Lead of a head from its base, less the read phase, plus a step
+  function automatic logic [LEAD_BITS-1:0] lead_at(input logic [LEAD_BITS-1:0] base, input logic [4:0] step,
+                                                   input logic [3:0] phase);
+    logic signed [6:0]    low;
+    logic [LEAD_BITS-5:0] high;
+    low = $signed({3'd0, base[3:0]}) + $signed({2'd0, step}) - $signed({3'd0, phase});
+    if (low < 0) begin
+      high = base[LEAD_BITS-1:4] - 5'd1;
+    end else if (low > 7'sd15) begin
+      high = base[LEAD_BITS-1:4] + 5'd1;
+    end else begin
+      high = base[LEAD_BITS-1:4];
+    end
+    return {high, low[3:0]};
+  endfunction
+
+  // Signed compare of two leads as a tree of three-bit groups, so that it
+  // is a few gates deep inside the held-value loop
+  function automatic logic lead_less(input logic [LEAD_BITS-1:0] value, input logic [LEAD_BITS-1:0] bound);
+    logic [LEAD_BITS-1:0] less;
+    logic [LEAD_BITS-1:0] same;
+    logic [2:0]           group_less;
+    logic [2:0]           group_same;
+    less = ~value & bound;
+    same = ~(value ^ bound);
+    less[LEAD_BITS-1] = value[LEAD_BITS-1] & ~bound[LEAD_BITS-1];
+    for (int g = 0; g < 3; g++) begin
+      group_less[g] = less[3*g+2] || (same[3*g+2] && (less[3*g+1] || (same[3*g+1] && less[3*g])));
+      group_same[g] = same[3*g+2] && same[3*g+1] && same[3*g];
+    end
+    return group_less[2] || (group_same[2] && (group_less[1] || (group_same[1] && group_less[0])));
+  endfunction
+
+  function automatic logic lead_below(input logic [LEAD_BITS-1:0] value, input logic [8:0] threshold);
+    logic high_less;
+    logic high_same;
+    logic low_less;
+    high_less = value[7:4] < threshold[7:4];
+    high_same = value[7:4] == threshold[7:4];
+    low_less  = value[3:0] < threshold[3:0];
+    return value[LEAD_BITS-1] || threshold[8] || high_less || (high_same && low_less);
+  endfunction
+
+  function automatic logic lead_above(input logic [LEAD_BITS-1:0] value, input logic [8:0] threshold);
+    logic high_more;
+    logic high_same;
+    logic low_more;
+    high_more = value[7:4] > threshold[7:4];
+    high_same = value[7:4] == threshold[7:4];
+    low_more  = value[3:0] > threshold[3:0];
+    return !value[LEAD_BITS-1] && !threshold[8] && (high_more || (high_same && low_more));
+  endfunction
+
+  // Blocks of stage 2, registered as the head's lead without the read
+  // phase, the steps from the head's slot, and the counts that set the
+  // moves. The blocks of a client take consecutive slots from its head,
+  // deleted idles included, so the least lead of a row is the head's and
+  // the greatest is one step on when two arrive. Deleted idles are counted
+  // by the parity of the slot that each would have taken, up to two of
+  // each, as many as a client of two slots can have.
+  logic [3:0]                 noted_phase;
+  logic [7:0]                 noted_seen;
+  logic [7:0][LEAD_BITS-1:0]  noted_base;
+  logic [7:0][4:0]            noted_step_here;
+  logic [7:0][4:0]            noted_step_next;
+  logic [7:0]                 noted_two;
+  logic [7:0][1:0]            noted_even;
+  logic [7:0][1:0]            noted_odd;
+  logic [7:0]                 noted_insert;
+  logic [7:0]                 noted_insert_odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noted_seen <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [7:0] even_drops;
+        logic [7:0] odd_drops;
+        logic [3:0] even_count;
+        logic [3:0] odd_count;
+        for (int j = 0; j < 8; j++) begin
+          even_drops[j] = s2_dropped[j] && s2_select[j][c] && !s2_rank[j][0];
+          odd_drops[j]  = s2_dropped[j] && s2_select[j][c] && s2_rank[j][0];
+        end
+        even_count = count_nine({1'b0, even_drops});
+        odd_count  = count_nine({1'b0, odd_drops});
+        noted_seen[c] <= lead_rule[c] && ((s2_kept[c] != 4'd0) || (even_drops != 8'd0) || (odd_drops != 8'd0));
+        noted_two[c]  <= ({1'b0, s2_kept[c]} + even_count + odd_count) > 4'd1;
+        noted_even[c] <= (even_count > 4'd1) ? 2'd2 : even_count[1:0];
+        noted_odd[c]  <= (odd_count > 4'd1) ? 2'd2 : odd_count[1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    noted_phase <= read_phase;
+    for (int c = 0; c < 8; c++) begin
+      logic [9:0] step;
+      step                = steps_from(lead_pair[c], head_second[c], active_first_group[c], active_second_group[c]);
+      noted_base[c]       <= head_base[c];
+      noted_step_here[c]  <= step[9:5];
+      noted_step_next[c]  <= step[4:0];
+      noted_insert[c]     <= s2_idle[c];
+      noted_insert_odd[c] <= s2_rank[8][0];
+    end
+  end
+
+  // Least and greatest lead of the row and its move, and what the held
+  // values add in the next cycle: the move when a row is seen, the
+  // centring shift in the cycle after a restart, and otherwise the decay.
+  // An inserted idle moves the lead up by the step from its own slot, and
+  // a deleted idle down by the step from the slot that it would have
+  // taken. The decay waits for the client's next cycle without a row.
+  logic [7:0]                 lead_seen;
+  logic [7:0][LEAD_BITS-1:0]  lead_first;
+  logic [7:0][LEAD_BITS-1:0]  lead_last;
+  logic [7:0][5:0]            lead_move;
+  logic [7:0][LEAD_BITS-1:0]  least_add;
+  logic [7:0][LEAD_BITS-1:0]  greatest_add;
+  logic [7:0]                 decay_pending;
+  logic [9:0]                 decay_count;
+  logic                       decay_tick;
+
+  assign decay_tick = decay_count == 10'h3FF;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decay_count   <= '0;
+      decay_pending <= '0;
+      lead_seen     <= '0;
+    end else begin
+      decay_count <= decay_count + 10'd1;
+      for (int c = 0; c < 8; c++) begin
+        logic decay;
+        decay             = decay_pending[c] && !noted_seen[c] && !repoint[c];
+        decay_pending[c] <= !flush[c] && ((decay_pending[c] && !decay)
+                                          || (decay_tick && lead_rule[c] && running[c] && !observing[c]));
+        lead_seen[c]     <= noted_seen[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      logic       decay;
+      logic [5:0] inserted;
+      logic [5:0] deleted_even;
+      logic [5:0] deleted_odd;
+      logic [5:0] move;
+      decay        = decay_pending[c] && !noted_seen[c] && !repoint[c];
+      inserted     = !noted_insert[c] ? '0 : {1'b0, noted_insert_odd[c] ? noted_step_next[c] : noted_step_here[c]};
+      deleted_even = (noted_even[c] == 2'd0) ? '0
+                   : (noted_even[c] == 2'd1) ? {1'b0, noted_step_here[c]} : {noted_step_here[c], 1'b0};
+      deleted_odd  = (noted_odd[c] == 2'd0) ? '0
+                   : (noted_odd[c] == 2'd1) ? {1'b0, noted_step_next[c]} : {noted_step_next[c], 1'b0};
+      move         = inserted - deleted_even - deleted_odd;
+      lead_first[c] <= lead_at(noted_base[c], 5'd0, noted_phase);
+      lead_last[c]  <= lead_at(noted_base[c], noted_two[c] ? noted_step_here[c] : 5'd0, noted_phase);
+      lead_move[c]  <= move;
+      if (repoint[c]) begin
+        least_add[c]    <= centre_shift;
+        greatest_add[c] <= centre_shift;
+      end else if (noted_seen[c]) begin
+        least_add[c]    <= {{(LEAD_BITS-6){move[5]}}, move};
+        greatest_add[c] <= {{(LEAD_BITS-6){move[5]}}, move};
+      end else begin
+        least_add[c]    <= {8'd0, decay};
+        greatest_add[c] <= {LEAD_BITS{decay}};
+      end
+    end
+  end
+
+  // Observation before the start. A client of one or two slots runs its
+  // place window for OBSERVE_CYCLES without writing a block and records
+  // the least and greatest lead. Then one client at a time, the lowest
+  // numbered, has its centred slot formed over four cycles, and its
+  // window is started again there once none of its blocks has been in
+  // stage 2 for seven cycles and none enters it in the next, so that the
+  // held values and the head that the slot was formed from still hold.
+  localparam int QUIET_CYCLES = 7;
+
+  logic [7:0]       start_observe;
+  logic [7:0]       observed;
+  logic [7:0]       centre_pick;
+  logic [7:0]       centre_picked;
+  logic [2:0]       quiet_count;
+  logic [7:0]       repoint_next;
+  logic [7:0]       repoint_late;
+  logic [7:0]       observing_next;
+  logic [7:0][10:0] observe_count;
+
+  // A row that may give the client a block in stage 2 next, whether or not
+  // an idle of it is deleted
+  logic [7:0] row_blocks;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      row_blocks[c]     = client_present[c] && ((client_kept[0][c] != 4'd0) || (client_kept[1][c] != 4'd0)
+                                                || (client_kept[2][c] != 4'd0));
+      start_observe[c]  = start[c] && lead_rule[c];
+      observed[c]       = observing[c] && (observe_count[c] == 11'(OBSERVE_CYCLES - 1));
+      repoint_next[c]   = !flush[c] && observing[c] && centre_pick[c] && centre_picked[c]
+                       && (quiet_count == 3'(QUIET_CYCLES - 1)) && !s2_any[c] && !row_blocks[c];
+      observing_next[c] = !flush[c] && ((observing[c] && !repoint_next[c]) || start_observe[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      observing     <= '0;
+      repoint       <= '0;
+      repoint_late  <= '0;
+      observe_count <= '0;
+      centre_pick   <= '0;
+      centre_picked <= '0;
+      quiet_count   <= '0;
+    end else begin
+      observing     <= observing_next;
+      repoint       <= repoint_next;
+      repoint_late  <= repoint;
+      centre_pick   <= observed & ~(observed - 8'd1);
+      centre_picked <= centre_pick;
+      for (int c = 0; c < 8; c++) begin
+        if (start_observe[c]) begin
+          observe_count[c] <= '0;
+        end else if (observing[c] && !observed[c]) begin
+          observe_count[c] <= observe_count[c] + 11'd1;
+        end
+      end
+      if ((centre_pick != centre_picked) || ((centre_pick & s2_any) != 8'd0)) begin
+        quiet_count <= '0;
+      end else if (quiet_count != 3'(QUIET_CYCLES - 1)) begin
+        quiet_count <= quiet_count + 3'd1;
+      end
+    end
+  end
+
+  // Centred slot of the picked client. In half cycles the wanted move is
+  // 2 x LEAD_CENTRE less the sum of the least and greatest lead, rounded
+  // to whole visits with a bias of 15 so that a tie takes the earlier
+  // slot. A one-slot client moves by whole visits. A two-slot client may
+  // also stop one slot further, one step on, and the nearer of the two is
+  // taken, the earlier slot on a tie.
+  logic [LEAD_BITS-1:0]      picked_least;
+  logic [LEAD_BITS-1:0]      picked_greatest;
+  logic [4:0]                picked_step;
+  logic [3:0]                picked_visit;
+  logic                      picked_second;
+  logic                      picked_pair;
+  logic signed [LEAD_BITS:0] even_sum;
+  logic signed [LEAD_BITS:0] odd_sum;
+  logic [4:0]                summed_step;
+  logic [3:0]                summed_visit;
+  logic                      summed_second;
+  logic                      summed_pair;
+  logic signed [4:0]         chosen_visits;
+  logic                      chosen_odd;
+  logic [4:0]                chosen_step;
+  logic [3:0]                chosen_visit;
+  logic                      chosen_second;
+  logic                      chosen_pair;
+
+  always_ff @(posedge clk) begin
+    logic [LEAD_BITS-1:0] least;
+    logic [LEAD_BITS-1:0] greatest;
+    logic [9:0]           step;
+    logic [3:0]           visit;
+    least    = '0;
+    greatest = '0;
+    step     = '0;
+    visit    = '0;
+    for (int c = 0; c < 8; c++) begin
+      least    = least    | (centre_pick[c] ? held_least[c]    : '0);
+      greatest = greatest | (centre_pick[c] ? held_greatest[c] : '0);
+      step     = step     | (centre_pick[c] ? steps_from(lead_pair[c], head_second[c], active_first_group[c],
+                                                         active_second_group[c]) : '0);
+      visit    = visit    | (centre_pick[c] ? head_visit[c]    : '0);
+    end
+    picked_least    <= least;
+    picked_greatest <= greatest;
+    picked_step     <= step[9:5];
+    picked_visit    <= visit;
+    picked_second   <= |(centre_pick & head_second);
+    picked_pair     <= |(centre_pick & lead_pair);
+  end
+
+  always_ff @(posedge clk) begin
+    even_sum      <= 10'(2 * LEAD_CENTRE + 15) - $signed({picked_least[LEAD_BITS-1], picked_least})
+                   - $signed({picked_greatest[LEAD_BITS-1], picked_greatest});
+    odd_sum       <= 10'(2 * LEAD_CENTRE + 15) - $signed({picked_least[LEAD_BITS-1], picked_least})
+                   - $signed({picked_greatest[LEAD_BITS-1], picked_greatest}) - $signed({4'd0, picked_step, 1'b0});
+    summed_step   <= picked_step;
+    summed_visit  <= picked_visit;
+    summed_second <= picked_second;
+    summed_pair   <= picked_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [4:0] even_visits;
+    logic signed [4:0] odd_visits;
+    logic [4:0]        even_error;
+    logic [4:0]        odd_error;
+    logic              take_odd;
+    even_visits   = 5'(even_sum >>> 5);
+    odd_visits    = 5'(odd_sum >>> 5);
+    even_error    = (even_sum[4:0] >= 5'd15) ? even_sum[4:0] - 5'd15 : 5'd15 - even_sum[4:0];
+    odd_error     = (odd_sum[4:0] >= 5'd15) ? odd_sum[4:0] - 5'd15 : 5'd15 - odd_sum[4:0];
+    take_odd      = summed_pair && ((odd_error < even_error) || ((odd_error == even_error) && (odd_visits < even_visits)));
+    chosen_visits <= take_odd ? odd_visits : even_visits;
+    chosen_odd    <= take_odd;
+    chosen_step   <= summed_step;
+    chosen_visit  <= summed_visit;
+    chosen_second <= summed_second;
+    chosen_pair   <= summed_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [4:0] position;
+    position = {chosen_visit, chosen_second} + {chosen_visits[3:0], chosen_odd};
+    if (!chosen_pair) begin
+      centre_visit  <= chosen_visit + chosen_visits[3:0];
+      centre_second <= 1'b0;
+    end else begin
+      centre_visit  <= position[4:1];
+      centre_second <= position[0];
+    end
+    centre_shift <= {chosen_visits, 4'd0} + {4'd0, chosen_odd ? chosen_step : 5'd0};
+  end
+
+  // Held least and greatest lead. A row's least lead below the held one
+  // replaces it, moved by the row's own move, and otherwise the held value
+  // takes the addend formed in the cycle before. Each value therefore
+  // takes one add and a select. From the centred start on the two move
+  // toward each other by one cycle every 1,024 cycles, and the observation
+  // starts from an empty range.
+  localparam logic [LEAD_BITS-1:0] LEAST_EMPTY    = {1'b0, {(LEAD_BITS-1){1'b1}}};
+  localparam logic [LEAD_BITS-1:0] GREATEST_EMPTY = {1'b1, {(LEAD_BITS-1){1'b0}}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_least    <= '0;
+      held_greatest <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [LEAD_BITS-1:0] move;
+        move = {{(LEAD_BITS-6){lead_move[c][5]}}, lead_move[c]};
+        if (flush[c] || start_observe[c]) begin
+          held_least[c]    <= LEAST_EMPTY;
+          held_greatest[c] <= GREATEST_EMPTY;
+        end else begin
+          if (lead_seen[c] && lead_less(lead_first[c], held_least[c])) begin
+            held_least[c] <= lead_add(lead_first[c], move);
+          end else begin
+            held_least[c] <= lead_add(held_least[c], least_add[c]);
+          end
+          if (lead_seen[c] && lead_less(held_greatest[c], lead_last[c])) begin
+            held_greatest[c] <= lead_add(lead_last[c], move);
+          end else begin
+            held_greatest[c] <= lead_add(held_greatest[c], greatest_add[c]);
+          end
+        end
+      end
+    end
+  end
+
+  // Clients of one or two slots keep the held-lead rule, chosen by the
+  // size in the active table. Their blocks are not written while the
+  // client is observed before its start, and the deskew backlog deletes
+  // none of their idles. All three are registered, so that the placement
+  // decisions start from flops. A table load reaches them a cycle late,
+  // which only a client whose slots change could see, and that client is
+  // flushed in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_rule     <= '0;
+      lead_pair     <= '0;
+      running_large <= '0;
+      item_hold     <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [6:0] size;
+        logic       by_lead;
+        size              = active_size[c];
+        by_lead           = (size == 7'd1) || (size == 7'd2);
+        lead_rule[c]     <= by_lead;
+        lead_pair[c]     <= size == 7'd2;
+        running_large[c] <= running_next[c] && !by_lead;
+        item_hold[c]     <= by_lead && (observing_next[c] || !running_next[c]);
+      end
+    end
+  end
+
+  // Insert below the insert threshold and delete above the delete
+  // threshold, both in cycles of lead, once the client has started
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic placing;
+      placing        = running[c] && !observing[c] && !repoint[c] && !repoint_late[c];
+      held_insert[c] = placing && lead_below(held_least[c], cfg_thresh_ins[c]);
+      held_delete[c] = placing && lead_above(held_greatest[c], cfg_thresh_del[c]);
     end
   end
 
@@ -744,13 +1232,19 @@ module core_rate_adapter #(
     end
   end
 
-  // No idle before the first block is read, because until then the fill
-  // counts only the blocks placed since the start and not the two visits of
-  // lead that the start gives.
+  // Under the count rule no idle is inserted before the first block is
+  // read, because until then the fill counts only the blocks placed since
+  // the start and not the two visits of lead that the start gives. The
+  // clients of one or two slots take their flags from the held lead.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      insert_flag_next[c] = (filtered_fill[c] < cfg_thresh_ins[c]) && delivering[c];
-      delete_flag_next[c] = filtered_fill[c] > cfg_thresh_del[c];
+      if (lead_rule[c]) begin
+        insert_flag_next[c] = held_insert[c];
+        delete_flag_next[c] = held_delete[c];
+      end else begin
+        insert_flag_next[c] = (filtered_fill[c] < cfg_thresh_ins[c]) && delivering[c];
+        delete_flag_next[c] = filtered_fill[c] > cfg_thresh_del[c];
+      end
     end
   end
 
@@ -783,7 +1277,7 @@ module core_rate_adapter #(
       placed_count  <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        placed_count[c] <= flush[c] ? 4'd0 : s2_kept[c] + {3'd0, s2_idle[c]};
+        placed_count[c] <= (flush[c] || s2_masked[c]) ? 4'd0 : s2_kept[c] + {3'd0, s2_idle[c]};
         fill[c] <= flush[c] ? 9'd0 : fill_left[c];
         if (flush[c]) begin
           filtered_fill[c] <= '0;
@@ -825,7 +1319,7 @@ module core_rate_adapter #(
     end
   end
 
-  assign client_running   = running;
+  assign client_running   = running & ~observing;
   assign ra_hold          = apply_hold;
   // Clients whose next block may carry an inserted idle
   assign ra_insert_wanted = running & insert_flag & last_bound;
@@ -858,7 +1352,7 @@ module core_rate_adapter #(
         for (int i = 0; i < 9; i++) begin
           own_valid[i] = s2_valid[i] && s2_select[i][c];
         end
-        assert (flush[c] || (count_nine(own_valid) == s2_kept[c] + {3'd0, s2_idle[c]}))
+        assert (flush[c] || s2_masked[c] || (count_nine(own_valid) == s2_kept[c] + {3'd0, s2_idle[c]}))
           else $error("client %0d has %0d blocks in stage 2, counted %0d", c, count_nine(own_valid),
                       s2_kept[c] + {3'd0, s2_idle[c]});
         assert (!(s2_idle[c] && (s2_kept[c] == 4'd0)))
