@@ -273,6 +273,16 @@ gives another.
      - 365 after the ECO route's second pass
      - +0.9% for the hold buffers
 
+   * - R28
+     - dmp_top
+     - R26's RTL with the core spread and padded: global route (second attempt), detailed route bounded to its first pass
+     - core_clk -2,682.1 at global route (write pool); configuration crossing -324.6; lane_rxclk +12.7, hclk +122.9
+     - -5,810.5 at global route (SS)
+     - -5.1 at global route
+     - 0
+     - 114,413 router markers after the first pass
+     - 212,322 cells at synthesis, as R26
+
    * - R29
      - dmp_top units
      - synthesis of the rate adapter alone with the held-lead rule; path groups of the rule
@@ -312,4 +322,5 @@ The records are:
 - R25 dmp_top with the partitions in the arms' outer corners, to global route (trial)
 - R26 dmp_top in the derived outline, detail-routed with two router passes
 - R27 ECO stage tried on a copy of the routed partition
+- R28 dmp_top spread and padded, with a shorter clock trunk
 - R29 held-lead rule in the rate adapter, timed

@@ -139,14 +139,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 # ============================================================================
 
-# Run R26's two router passes left most of their markers (M2 end-of-line
-# keep-outs, M3 spacing) where the core's cells sat densest, beside the west
-# arm, while half the free rows stayed empty. The core is therefore spread to
-# the partition's density and every cell keeps a site free on each side for
-# its M1 pins' access.
-export PLACE_DENSITY_LB_ADDON            = 0.10
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Spread to the partition's density (0.10) with a free site beside every
+# cell, run R28's router left as many markers after its first pass as R26's
+# (114,413 and 113,574) over 18% more wire, and the longer nets missed the
+# configuration crossing, so the core stays compact.
+export PLACE_DENSITY_LB_ADDON = 0.20
 
 # scan_en and test_mode get placed buffer trees before the placement repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/common/test_input_trees.tcl

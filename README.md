@@ -33,7 +33,15 @@ core_clk misses by 2.6 ns in the write pool, and over both levels it reaches the
 654.5 ps after the port, with 138.7 ps of skew (limits 600 ps and 100 ps). Sign-off's size,
 structure, grid, placement, macro and levels checks pass on this database. The last sign-off of the
 timing, routing and deck checks on a routed top is run R20's, from the RTL before the rebuild, in
-an outline grown to Q = 210.60 um.
+an outline grown to Q = 210.60 um. Run R28 built the same RTL again with the core spread to the
+partition's placement density, a free site beside every cell, and the core_clk trunk and branch
+buffers at a 100 um pitch. Its global route has no overflow but 18% more wire, and the router's first pass leaves 114,413
+markers, as many as R26's (113,574), so spreading alone does not relieve the router.
+Spreading lengthened the core's nets: at global route the configuration crossing from the
+registers misses its 800 ps bound by 324.6 ps, and the register tree's latest flops are 89 ps later
+than R26's (run R28). The partition was rebuilt in the same session and signs off with R17's
+figures. Clients of one or two slots now follow the held-lead fill rule (run R29), which the routed
+runs above do not yet contain.
 
 ![dmp_top routed](doc/images/dmp_top_routed_r26.png)
 
@@ -47,10 +55,12 @@ flow of commit e2a21b7 with the one router pass that commit c545412 sets, sign-o
 c9b4401 with the pending list of this commit), runs R21, R22, R24 and R29 (core units synthesized and
 timed alone, at commits fee525e, 78e249f, 88e22d0 and 059ab9f), runs R23 and R25 (the top of R22's netlist in
 the derived outline to global route, flow of commits 436d5d5 and 2551dd4), run R26 (the top of the
-present RTL, flow of commit d5e9e9b and final report of commit d3d650f, routed with two router
-passes, with the project's clock report and sign-off's layout checks from commit d3d650f), runs
-R5 and R19 where a row names them, and the CI rehearsal of commit d3d650f (`.ci/run` passed in
-17.4 minutes on a clean clone with an empty HOME, beside the top's final report and sign-off).
+RTL of commit bc272d8, flow of commit d5e9e9b and final report of commit d3d650f, routed with two
+router passes, with the project's clock report and sign-off's layout checks from commit d3d650f),
+run R28 (the same RTL spread and padded, flow of commits 5b64f09 and 52c30e0, the partition rebuilt
+and signed off beside it), runs R5 and R19 where a row names them, and the CI rehearsal of commit
+103e7d2 (`.ci/run` passed in 17.3 minutes on a clean clone with an empty HOME, beside the top's
+global route).
 
 ## Targets and results
 
@@ -60,9 +70,9 @@ The requirements' targets are listed below against what has been measured.
 |---|---|---|---|
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
-| Setup and hold, dmp_top | 0 ps | derived outline, routed with two router passes, sign-off of R26: func setup -2,615.6 ps at SS (9,758 endpoints), -1,658.0 ps at TT, -1,142.6 ps at FF in the write pool; func hold -7.2 ps at SS to -25.4 ps at FF on `scan_in[8]`; shift hold -0.5 ps at SS, -38.5 ps at FF (829 endpoints); 4,514 slew violations at SS; at global route (R26) core_clk -2,353.7 ps at SS in the write pool, lane_rxclk +66.3 ps, hclk +189.0 ps, hold +24.7 ps at SS and +6.0 ps at FF; trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | runs R20, R26 |
+| Setup and hold, dmp_top | 0 ps | spread core at global route (R28): core_clk -2,682.1 ps at SS, configuration crossing -324.6 ps against its 800 ps bound, lane_rxclk +12.7 ps, hclk +122.9 ps, hold -5.1 ps; derived outline, routed with two router passes, sign-off of R26: func setup -2,615.6 ps at SS (9,758 endpoints), -1,658.0 ps at TT, -1,142.6 ps at FF in the write pool; func hold -7.2 ps at SS to -25.4 ps at FF on `scan_in[8]`; shift hold -0.5 ps at SS, -38.5 ps at FF (829 endpoints); 4,514 slew violations at SS; at global route (R26) core_clk -2,353.7 ps at SS in the write pool, lane_rxclk +66.3 ps, hclk +189.0 ps, hold +24.7 ps at SS and +6.0 ps at FF; trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | runs R20, R26, R28 |
 | SLVT share | 35% | 22.0% (dmp_lane); 13.4% over both levels on the routed trial | runs R17, R20, own script |
-| core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); over both levels in the derived outline 515.7 to 654.5 ps, 138.7 ps of skew (R26, two router passes); 531 to 707 ps, 176 ps in the grown outline (R20) | runs R17, R26, R20 |
+| core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); at the top's own flops 513.6 to 771.0 ps at global route with the spread core (R28, not over both levels); over both levels in the derived outline 515.7 to 654.5 ps, 138.7 ps of skew (R26, two router passes); 531 to 707 ps, 176 ps in the grown outline (R20) | runs R17, R28, R26, R20 |
 | lane_rxclk insertion, skew | 350 ps, 80 ps | 214 to 284 ps, 71 ps (R17); 199.9 to 270.1 ps, 67.2 to 67.5 ps in each partition of the top (R26) | runs R17, R26, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the top | runs R17, R20, own script |
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the top | runs R17, R20, own script |
@@ -116,6 +126,11 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   and swap), the ECO stage on the top, the deck DRC, LVS, and the timing, power and logic
   sign-off of a routed top in this outline have not been run. core_clk misses its clock limits
   over both levels (515.7 to 654.5 ps, 138.7 ps of skew), with the partitions' flops the latest.
+  Run R28 spread the core over all free rows with a free site beside every cell: the router's
+  first pass left 114,413 markers (R26 113,574), over 18% more wire, so the density was not the
+  whole cause, and the longer nets cost the configuration crossing 324.6 ps against its bound and
+  moved the register tree's latest flops 89 ps later at global route. With the shorter core_clk
+  trunk and branches of R28 the partitions' side is no longer the long one.
 - The top's routed trial (run R20). The router ran one pass and left 108,466 markers, and
   sign-off's routing check finds 91,019 rule violations, 17,983 of them shorts and cut shorts,
   mostly on M2 and M3 in the top's logic, and no open net. LVS finds them as 6,043 joined nets,
