@@ -262,6 +262,7 @@ The top's ECO stage (specification 7.6) is one of these rules, `6_2_eco.odb` bet
 and the final report. It has been tried only on a copy of the routed partition (run R27), where
 its detailed route did not finish.
 The top's detailed route needs about 48 GB at 8 threads, nearly all of a 48 GB machine, so nothing
-should run beside it.
+should run beside it. At 12 threads its first pass took 39 minutes with 47.8 GB resident and up to
+19 GB in swap (run R28).
 
 The outline is a true L: the die is the L polygon, so no notch blockage is needed inside the flow.
