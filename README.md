@@ -58,9 +58,9 @@ the derived outline to global route, flow of commits 436d5d5 and 2551dd4), run R
 RTL of commit bc272d8, flow of commit d5e9e9b and final report of commit d3d650f, routed with two
 router passes, with the project's clock report and sign-off's layout checks from commit d3d650f),
 run R28 (the same RTL spread and padded, flow of commits 5b64f09 and 52c30e0, the partition rebuilt
-and signed off beside it), runs R5 and R19 where a row names them, and the CI rehearsal of commit
-103e7d2 (`.ci/run` passed in 17.3 minutes on a clean clone with an empty HOME, beside the top's
-global route).
+and signed off beside it), runs R5 and R19 where a row names them, and the CI rehearsals of commits
+103e7d2 and 8eb30a3 (`.ci/run` passed in 17.3 and 16.8 minutes on a clean clone with an empty
+HOME, the first beside the top's global route).
 
 ## Targets and results
 
@@ -84,8 +84,8 @@ The requirements' targets are listed below against what has been measured.
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.3% (commit 059ab9f; 99.5% and 99.2% before) | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%, 28 by the main bench alone) and 18 of 20 (90%) at commit 059ab9f, the control survivors shown by proof to change no output; the new survivor 28 is in the held-lead compare of client 3, which no run makes a small client (specification 12.3); 30 of 30 and 18 of 20 at commit aee31a2 | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
-| Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes); 206,366 and 20,655 flops with the rebuilt units (R22); 212,322 and 20,694 flops for the present RTL, 191,584 as sign-off counts them (passes) | runs R19, R20, R22, R26 |
-| Outline | Q derived from the partitions and the top's cells at 60% | Q = 197.64 um, S = 395.28 um (die 117,185 um2) from the present RTL's 23,634 um2 of own logic; 36% of the core placed, no global-route overflow | runs R25, R26 |
+| Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes); 206,366 and 20,655 flops with the rebuilt units (R22); 212,322 and 20,694 flops for the RTL of R26 and R28, 191,584 as sign-off counts them (passes); 218,935 with the held-lead rule (CI synthesis of commit 8eb30a3) | runs R19, R20, R22, R26 |
+| Outline | Q derived from the partitions and the top's cells at 60% | Q = 197.64 um, S = 395.28 um (die 117,185 um2) from R26's 23,634 um2 of own logic; Q = 201.96 um from the held-lead RTL's 24,642 um2 (CI synthesis of commit 8eb30a3, not yet built); 36% of the core placed, no global-route overflow | runs R25, R26 |
 | Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -645.8 (write pool; outside it the slot lookup -487 to -572, placement decisions -6.5, fill loop +22.1 with its logic unchanged, +50.1 before; held-lead logic +153.8 to +467.9), slot lists +323.4, place window +378.8, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22, R24, R29 |
 
 ## What is closed and what is open
