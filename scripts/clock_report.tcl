@@ -124,15 +124,13 @@ foreach clock $clock_names {
     error "$clock reaches no flop"
   }
 
-  # The lane clock limits hold within each partition, so at a level with
-  # partitions they are measured from the partition's clock pin. The
-  # earliest and latest arrivals at its first loads inside stand for the
-  # pin, and the top's port buffers and wire stay out of the figures.
-  set early_origin 0.0
-  set late_origin  0.0
-  set origin_name  "the clock source"
+  # Every clock is measured from its port, as specification 6.8 budgets the
+  # lane clocks: 150 ps from the port to the partition pin and 200 ps for the
+  # partition's tree. The arrival at a partition's lane_rxclk pin is printed
+  # beside the figure.
+  set origin_name "the clock port"
   if {[string match lane_rxclk* $clock] && [llength $partition_paths]} {
-    lassign [partition_clock_origin $clock $pins] early_origin late_origin origin_name
+    set origin_name "the clock port, [lindex [partition_clock_origin $clock $pins] 2]"
   }
 
   set earliest ""
@@ -143,8 +141,6 @@ foreach clock $clock_names {
     if {![string is double -strict $early] || ![string is double -strict $late]} {
       error "$clock has no arrival at [get_full_name $pin]"
     }
-    set early [expr {$early - $early_origin}]
-    set late  [expr {$late - $late_origin}]
     if {$earliest eq "" || $early < $earliest} {
       set earliest $early
       set earliest_pin [get_full_name $pin]

@@ -73,7 +73,7 @@ The requirements' targets are listed below against what has been measured.
 | Setup and hold, dmp_top | 0 ps | spread core at global route (R28): core_clk -2,682.1 ps at SS, configuration crossing -324.6 ps against its 800 ps bound, lane_rxclk +12.7 ps, hclk +122.9 ps, hold -5.1 ps; derived outline, routed with two router passes, sign-off of R26: func setup -2,615.6 ps at SS (9,758 endpoints), -1,658.0 ps at TT, -1,142.6 ps at FF in the write pool; func hold -7.2 ps at SS to -25.4 ps at FF on `scan_in[8]`; shift hold -0.5 ps at SS, -38.5 ps at FF (829 endpoints); 4,514 slew violations at SS; at global route (R26) core_clk -2,353.7 ps at SS in the write pool, lane_rxclk +66.3 ps, hclk +189.0 ps, hold +24.7 ps at SS and +6.0 ps at FF; trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | runs R20, R26, R28 |
 | SLVT share | 35% | 22.0% (dmp_lane); 13.4% over both levels on the routed trial | runs R17, R20, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); at the top's own flops 513.6 to 771.0 ps at global route with the spread core (R28, not over both levels); over both levels in the derived outline 515.7 to 654.5 ps, 138.7 ps of skew (R26, two router passes); 531 to 707 ps, 176 ps in the grown outline (R20) | runs R17, R28, R26, R20 |
-| lane_rxclk insertion, skew | 350 ps, 80 ps | 214 to 284 ps, 71 ps (R17); 199.9 to 270.1 ps, 67.2 to 67.5 ps in each partition of the top (R26) | runs R17, R26, own script |
+| lane_rxclk insertion, skew | 350 ps, 80 ps | at the top, from the clock ports as specification 6.8 budgets it: not shown since run R12, which gave 249.4 to 441.4 ps (not met, over 350 ps on lanes 1, 3, 6 and 7); R26 was measured only from each partition's lane_rxclk pin (199.9 to 270.1 ps, skew 67.2 to 67.5 ps), which is over the 200 ps that 6.8 leaves the partition's tree; the partition alone, from its own port, 214 to 284 ps, 71 ps (R17) | runs R12, R17, R26, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the top | runs R17, R20, own script |
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the top | runs R17, R20, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
@@ -180,8 +180,8 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   (`constraints/dmp_top_flat.sdc`). It fails as sign-off does: func setup -3,229.3 ps at SS, hold
   -6.1 ps at FF (4 paths), shift hold -11.2 ps at SS (5 paths) and -72.3 ps at FF (177 paths),
   where flat timing sees more than the partition's views show. The clock report over both levels
-  gives core_clk 531 to 707 ps with 176 ps of skew in the grown outline, and lane_rxclk 200 to 273
-  ps with at most 68 ps of skew in each partition (pass). The Gray pointer and elastic-buffer
+  gives core_clk 531 to 707 ps with 176 ps of skew in the grown outline, and lane_rxclk, then measured
+  from each partition's pin and not from the ports, 200 to 273 ps with at most 68 ps of skew. The Gray pointer and elastic-buffer
   read path report passes at the top, the SLVT share over both levels is 13.4%, and the top's scan
   shift simulation passes through its 18 chains (17,528 cycles). The four-state check runs on the
   top only through a Yosys netlist, because Icarus does not elaborate several core units.
