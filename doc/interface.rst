@@ -637,7 +637,9 @@ lost between snapshots.
 8 Requests that meet
 ====================
 
-The outcome of each case in which two requests meet on one address or resource is listed below.
+The outcome of each case in which two requests meet on one address or resource is listed below. A
+request is pending while its CTRL bit reads 1. When one CTRL write sets apply and cal_switch while
+either of them is pending, each bit is treated by its own row.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +664,7 @@ The outcome of each case in which two requests meet on one address or resource i
      - One apply. The pending one completes and the second request has no effect.
    * - CTRL.cal_switch written 1 while a switch is pending.
      - One switch. The second request has no effect.
-   * - CTRL.apply and CTRL.cal_switch written 1 together.
+   * - CTRL.apply and CTRL.cal_switch written 1 together, neither of them pending.
      - Section 7.3. One check against the inactive calendar, the apply first, then the switch.
    * - CTRL.cal_switch written 1 while an apply is pending.
      - The switch waits until the apply is acknowledged, is then checked, and takes effect at the

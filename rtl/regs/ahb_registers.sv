@@ -174,6 +174,7 @@ module ahb_registers (
   logic                 init_done;
   logic                 apply_pending;
   logic                 apply_with_switch;
+  logic                 apply_behind_switch;
   logic                 switch_pending;
   logic                 enable_dirty;
   logic                 op_init;
@@ -340,6 +341,13 @@ module ahb_registers (
   assign write_irq_enable  = write_strobe & (req_word == WORD_IRQ_ENABLE);
   assign write_lane_enable = write_strobe & (req_word == WORD_LANE_ENABLE);
 
+  // CTRL request bits that start a request
+  logic                 apply_request;
+  logic                 switch_request;
+
+  assign apply_request     = ahb_hwdata[2] & ~apply_busy;
+  assign switch_request    = ahb_hwdata[1] & ~switch_busy;
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       irq_enable  <= '0;
@@ -483,18 +491,19 @@ module ahb_registers (
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      op_state          <= OP_IDLE;
-      init_pending      <= 1'b1;
-      init_done         <= 1'b0;
-      apply_pending     <= 1'b0;
-      apply_with_switch <= 1'b0;
-      switch_pending    <= 1'b0;
-      enable_dirty      <= 1'b0;
-      ctrl_enable       <= 1'b0;
-      op_init           <= 1'b0;
-      op_apply          <= 1'b0;
-      op_switch         <= 1'b0;
-      cfg_error         <= 1'b0;
+      op_state            <= OP_IDLE;
+      init_pending        <= 1'b1;
+      init_done           <= 1'b0;
+      apply_pending       <= 1'b0;
+      apply_with_switch   <= 1'b0;
+      apply_behind_switch <= 1'b0;
+      switch_pending      <= 1'b0;
+      enable_dirty        <= 1'b0;
+      ctrl_enable         <= 1'b0;
+      op_init             <= 1'b0;
+      op_apply            <= 1'b0;
+      op_switch           <= 1'b0;
+      cfg_error           <= 1'b0;
     end else begin
       case (op_state)
         OP_IDLE: begin
@@ -503,15 +512,16 @@ module ahb_registers (
               init_pending <= 1'b0;
               op_init      <= 1'b1;
               op_state     <= OP_COPY;
+            end else if (switch_pending && (apply_behind_switch || !apply_pending)) begin
+              switch_pending      <= 1'b0;
+              apply_behind_switch <= 1'b0;
+              op_switch           <= 1'b1;
+              op_state            <= OP_SCAN;
             end else if (apply_pending) begin
               apply_pending <= 1'b0;
               op_apply      <= 1'b1;
               op_switch     <= apply_with_switch;
               op_state      <= OP_SCAN;
-            end else if (switch_pending) begin
-              switch_pending <= 1'b0;
-              op_switch      <= 1'b1;
-              op_state       <= OP_SCAN;
             end else if (enable_dirty || reload_request) begin
               op_state <= OP_COPY;
             end
@@ -571,17 +581,21 @@ module ahb_registers (
         end
       endcase
 
-      // CTRL writes after the sequence so that a new request is never lost
+      // CTRL writes after the sequence so that a new request is never lost.
+      // A request bit that already reads 1 is ignored. A switch joins an
+      // apply only when both are new, otherwise the later one waits.
       if (write_ctrl) begin
         ctrl_enable <= ahb_hwdata[0];
         if (ahb_hwdata[0] != ctrl_enable) begin
           enable_dirty <= 1'b1;
         end
-        if (ahb_hwdata[2]) begin
-          apply_pending     <= 1'b1;
-          apply_with_switch <= ahb_hwdata[1];
-        end else if (ahb_hwdata[1]) begin
-          switch_pending <= 1'b1;
+        if (apply_request) begin
+          apply_pending       <= 1'b1;
+          apply_with_switch   <= switch_request;
+          apply_behind_switch <= switch_pending;
+        end else if (switch_request) begin
+          switch_pending      <= 1'b1;
+          apply_behind_switch <= 1'b0;
         end
       end
     end
