@@ -259,8 +259,10 @@ with OKAY after one wait state, apart from the cases below.
   switch request until the switch is done or rejected, a write to either calendar gets an ERROR
   response and changes nothing.
 - A write to TSMAP, CALA, CALB or THRESH from an apply request until the end of its check is held
-  with wait states, and then completes with OKAY (section 7.1). Later in a configuration transfer
-  writes are not held, because the transfer sends the applied copy and not the registers.
+  with wait states, and then completes with OKAY (section 7.1). When no other configuration
+  transfer is in flight, a write whose address phase ends the CTRL write gets 13 wait states, the
+  longest hold. Later in a configuration transfer writes are not held, because the transfer sends
+  the applied copy and not the registers.
 - While ``hresetn`` is low, no address phase is taken and ``ahb_hreadyout`` is 1 (section 9.3).
 
 An ERROR takes one wait state and then the two-cycle ERROR response. In the wait state
@@ -778,8 +780,11 @@ The behaviour of the ports during and after a reset of ``core_rst_n`` alone is l
      - The lanes keep lock, and their words are dropped at the elastic buffers.
      - Words are written into the deskew RAMs from the first marker on.
    * - AHB-Lite
-     - Accesses as normal. An apply stays pending until the core is out of reset.
-     - Accesses as normal. The reload sends the last applied configuration.
+     - Accesses as normal. An apply is checked as usual, and only its transfer to the core waits
+       until the core is out of reset, with CTRL.apply reading 1 until then.
+     - Accesses as normal. The reload starts once the core is out of reset and sends the last
+       applied configuration. An apply whose transfer waited through the reset serves as the
+       reload.
 
 9.3 AHB reset
 -------------

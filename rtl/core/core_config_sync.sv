@@ -92,6 +92,7 @@ module core_config_sync (
   logic                 config_ack_hclk;
   logic                 config_active_hclk;
   logic                 reload_needed;
+  logic                 reload_raised;
   logic [2:0]           settle_count;
 
   cell_sync2 u_config_ack_sync (
@@ -111,7 +112,7 @@ module core_config_sync (
   cell_sync2 u_reload_sync (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     (reload_needed),
+    .d     (reload_raised),
     .q     (reload_request)
   );
 
@@ -171,12 +172,15 @@ module core_config_sync (
 
   // The hclk side holds the applied configuration stable from the request
   // until the acknowledge, so the bus is captured here without synchronizers.
+  // The reload is raised only once the core is out of reset, because a
+  // transfer left waiting through the reset would hold every apply behind it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       load_state     <= LOAD_IDLE;
       config_ack     <= 1'b0;
       config_active  <= 1'b0;
       reload_needed  <= 1'b1;
+      reload_raised  <= 1'b0;
       counters_clear <= 1'b0;
       cal_switch_req <= 1'b0;
       cfg_restart    <= '0;
@@ -190,6 +194,7 @@ module core_config_sync (
       tsmap_cleared  <= 1'b1;
       tsmap_clients  <= '0;
     end else begin
+      reload_raised  <= reload_needed;
       counters_clear <= 1'b0;
       cal_switch_req <= 1'b0;
       cfg_restart    <= '0;
