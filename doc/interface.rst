@@ -780,11 +780,13 @@ The behaviour of the ports during and after a reset of ``core_rst_n`` alone is l
      - The lanes keep lock, and their words are dropped at the elastic buffers.
      - Words are written into the deskew RAMs from the first marker on.
    * - AHB-Lite
-     - Accesses as normal. An apply is checked as usual, and only its transfer to the core waits
-       until the core is out of reset, with CTRL.apply reading 1 until then.
+     - Accesses as normal, and STATUS[24] keeps the active calendar. An apply is checked as usual,
+       and only its transfer to the core waits until the core is out of reset, with CTRL.apply
+       reading 1 until then.
      - Accesses as normal. The reload starts once the core is out of reset and sends the last
        applied configuration. An apply whose transfer waited through the reset serves as the
-       reload.
+       reload. The core keeps its active calendar through the reset, so the reload requests no
+       switch.
 
 9.3 AHB reset
 -------------

@@ -1006,7 +1006,8 @@ each reset is given in the interface specification, section 9.
        core side of each partition is reset with its elastic buffers. ``flexe_valid`` is 0 during
        the reset and until the next ``flexe_cal_start``. After release, the core reloads the
        last applied configuration through the request and acknowledge pair, and the deskew
-       realigns. The registers keep their values and the lanes keep lock.
+       realigns. The registers keep their values, the core keeps its active calendar and the
+       lanes keep lock.
    * - hresetn
      - The registers return to their reset values, so CTRL.enable is 0 and the TS map is empty. The
        core receives these values through the request and acknowledge pair, flushes all clients

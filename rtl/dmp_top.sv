@@ -293,6 +293,7 @@ module dmp_top (
   logic [7:0]           cfg_restart;
   logic                 cal_switch_req;
   logic                 cal_switch_done;
+  logic                 cal_loaded;
   logic                 cal_active;
 
   logic [6:0]           ra_queued;
@@ -558,6 +559,7 @@ module dmp_top (
     .cfg_thresh_del    (cfg_thresh_del),
     .cfg_enable        (cfg_enable),
     .cal_switch_req    (cal_switch_req),
+    .cal_loaded        (cal_loaded),
     .cfg_restart       (cfg_restart),
     .read_phase        (read_phase),
     .read_period       (read_period),
@@ -755,6 +757,7 @@ module dmp_top (
     .cfg_enable             (cfg_enable),
     .cfg_restart            (cfg_restart),
     .cal_switch_req         (cal_switch_req),
+    .cal_loaded             (cal_loaded),
     .cal_active             (cal_active),
     .cal_switch_done        (cal_switch_done),
     .sts_lock               (sts_lock),

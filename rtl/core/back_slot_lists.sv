@@ -8,6 +8,7 @@ module back_slot_lists (
   input  logic [79:0][3:0]  cfg_cal_a,
   input  logic [79:0][3:0]  cfg_cal_b,
   input  logic              cal_switch_req,
+  input  logic              cal_loaded,
   input  logic              period_end,
   output logic              cal_active,
   output logic              cal_switch_done,
@@ -167,7 +168,7 @@ module back_slot_lists (
       state               <= BUILD_COUNT;
       client_select       <= 8'd1;
       base_sum            <= '0;
-      target              <= 1'b0;
+      target              <= cal_loaded;
       switch_pending      <= 1'b0;
       shadow_size         <= '0;
       shadow_shift        <= '0;
@@ -301,9 +302,11 @@ module back_slot_lists (
   // Active table
   // ==========================================================================
 
+  // A core reset keeps the calendar of the last load active, which the
+  // register side still selects, so the reload needs no switch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cal_active          <= 1'b0;
+      cal_active          <= cal_loaded;
       cal_switch_done     <= 1'b0;
       slot_client         <= '0;
       slot_order          <= '0;

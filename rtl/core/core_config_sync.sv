@@ -45,6 +45,7 @@ module core_config_sync (
   output logic                 cfg_enable,
   output logic [7:0]           cfg_restart,
   output logic                 cal_switch_req,
+  output logic                 cal_loaded,
   input  logic                 cal_active,
   input  logic                 cal_switch_done,
 
@@ -94,6 +95,7 @@ module core_config_sync (
   logic                 reload_needed;
   logic                 reload_raised;
   logic [2:0]           settle_count;
+  logic                 loaded_cal_select;
 
   cell_sync2 u_config_ack_sync (
     .clk   (hclk),
@@ -137,6 +139,15 @@ module core_config_sync (
   assign config_busy   = config_req | config_active_hclk | (settle_count != 3'd0);
   assign config_loaded = config_req & config_ack_hclk;
 
+  // Calendar of the last acknowledged load, which the core is reading
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      loaded_cal_select <= 1'b0;
+    end else if (config_loaded) begin
+      loaded_cal_select <= applied_cal_select;
+    end
+  end
+
   // ==========================================================================
   // Configuration load, core side
   // ==========================================================================
@@ -154,6 +165,15 @@ module core_config_sync (
     .rst_n (core_rst_n),
     .d     (config_req),
     .q     (config_req_core)
+  );
+
+  // The core takes this calendar as active during its reset, so the reload
+  // finds it selected and requests no switch. No core reset here.
+  cell_sync2 u_cal_loaded_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (loaded_cal_select),
+    .q     (cal_loaded)
   );
 
   // Client c restarts when its TS set changes. The register side marks the

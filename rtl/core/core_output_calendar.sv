@@ -130,7 +130,9 @@ module core_output_calendar (
       flexe_data    <= {5{ERROR_BLOCK}};
     end else begin
       flexe_valid   <= output_aligned;
-      flexe_cal_sel <= output_cal;
+      // The active calendar is kept through a core reset, so it is shown
+      // only from the cycle in which flexe_valid rises
+      flexe_cal_sel <= output_cal && output_aligned;
       for (int p = 0; p < 5; p++) begin
         flexe_data[66 * p +: 66] <= entry_ready[p] ? read_block[p] : ERROR_BLOCK;
       end

@@ -32,6 +32,7 @@ module core_rate_adapter #(
   input  logic [7:0][8:0]   cfg_thresh_del,
   input  logic              cfg_enable,
   input  logic              cal_switch_req,
+  input  logic              cal_loaded,
   input  logic [7:0]        cfg_restart,
 
   input  logic [3:0]        read_phase,
@@ -168,6 +169,7 @@ module core_rate_adapter #(
     .cfg_cal_a           (cfg_cal_a),
     .cfg_cal_b           (cfg_cal_b),
     .cal_switch_req      (cal_switch_req),
+    .cal_loaded          (cal_loaded),
     .period_end          (read_last),
     .cal_active          (cal_active),
     .cal_switch_done     (cal_switch_done),
