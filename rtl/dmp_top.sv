@@ -760,6 +760,7 @@ module dmp_top (
     .cal_loaded             (cal_loaded),
     .cal_active             (cal_active),
     .cal_switch_done        (cal_switch_done),
+    .lane_enable            (lane_enable),
     .sts_lock               (sts_lock),
     .sts_bip_err            (sts_bip_err),
     .sts_overflow           (sts_overflow),

@@ -49,6 +49,7 @@ module core_config_sync (
   input  logic                 cal_active,
   input  logic                 cal_switch_done,
 
+  input  logic [7:0]           lane_enable,
   input  logic [7:0]           sts_lock,
   input  logic [7:0]           sts_bip_err,
   input  logic [7:0]           sts_overflow,
@@ -301,8 +302,21 @@ module core_config_sync (
   logic [3:0]           insert_event_q;
   logic [3:0]           delete_event_q;
   logic                 cal_active_q;
+  logic [7:0]           lane_enable_core;
   logic [6:0]           event_now;
   logic [6:0]           event_pending;
+
+  // A lane's enable reaches this mask several cycles before its lock drops,
+  // so disabling a lane never reports a lost lock
+  cell_sync2 #(
+    .WIDTH       (8),
+    .RESET_VALUE (8'hFF)
+  ) u_lane_enable_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (lane_enable),
+    .q     (lane_enable_core)
+  );
 
   always_ff @(posedge core_clk) begin
     lane_lock_q         <= sts_lock;
@@ -322,7 +336,7 @@ module core_config_sync (
     cal_active_q        <= cal_active;
   end
 
-  assign event_now[0] = |(lane_lock_prev & ~lane_lock_q);
+  assign event_now[0] = |(lane_lock_prev & ~lane_lock_q & lane_enable_core);
   assign event_now[1] = deskew_aligned_prev & ~deskew_aligned_q;
   assign event_now[2] = |(client_locked_prev & ~client_locked_q);
   assign event_now[3] = |bip_error_q;
