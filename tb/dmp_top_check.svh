@@ -289,6 +289,27 @@ always @(negedge core_rst_n)
   core_reset_edge = cycle;
 
 // ============================================================================
+// Calendar select record
+// ============================================================================
+
+int      valid_rises      = 0;
+bit      valid_rise_sel   = 1'b0;
+longint  cal_sel_changes  = 0;
+bit      valid_before     = 1'b0;
+bit      cal_sel_before   = 1'b0;
+
+always @(posedge core_clk) begin
+  if (flexe_valid && !valid_before) begin
+    valid_rises++;
+    valid_rise_sel = flexe_cal_sel;
+  end
+  if (flexe_valid && valid_before && flexe_cal_sel != cal_sel_before)
+    cal_sel_changes++;
+  valid_before = flexe_valid;
+  cal_sel_before = flexe_cal_sel;
+end
+
+// ============================================================================
 // Helpers for the test sequences
 // ============================================================================
 

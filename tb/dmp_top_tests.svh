@@ -482,6 +482,125 @@ endtask
 // Core reset alone
 // ============================================================================
 
+// Calendar B is active after the bring-up. A short core reset must keep it
+// on flexe_cal_sel from the first valid cycle and in STATUS throughout.
+task automatic core_reset_calendar_b();
+  logic [31:0] status;
+  realtime     reset_time;
+  int          rises;
+  longint      changes;
+  int          reads;
+  int          wrong_reads;
+  bit          done;
+
+  reg_read(REG_STATUS, status);
+  if (!status[24])
+    check_fail("calendar B is not active before the core reset");
+
+  rises = valid_rises;
+  changes = cal_sel_changes;
+  take_snapshot();
+  set_disturbed(client_mask);
+  @(posedge core_clk);
+  #(core_period * 0.3);
+  core_rst_n = 1'b0;
+  reset_time = $realtime;
+
+  // STATUS polled from the assertion until the clients run again
+  done = 1'b0;
+  reads = 0;
+  wrong_reads = 0;
+  fork
+    begin
+      #(50.0);
+      core_release_req = 1'b1;
+      wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "core reset with calendar B");
+      done = 1'b1;
+    end
+    while (!done) begin
+      reg_read(REG_STATUS, status);
+      reads++;
+      if (!status[24]) begin
+        if (wrong_reads == 0)
+          check_fail($sformatf("STATUS reads %h, calendar A active, %0.1f ns after the core reset", status,
+                               $realtime - reset_time));
+        wrong_reads++;
+      end
+    end
+  join
+  $display("%t STATUS[24] read 0 in %0d of %0d reads", $realtime, wrong_reads, reads);
+
+  if (valid_rises != rises + 1)
+    check_fail($sformatf("flexe_valid rose %0d times after the core reset", valid_rises - rises));
+  else if (!valid_rise_sel)
+    check_fail("flexe_cal_sel is 0 in the cycle flexe_valid rises, with calendar B active");
+  if (cal_sel_changes != changes)
+    check_fail($sformatf("flexe_cal_sel changed %0d times after the core reset with no switch requested",
+                         cal_sel_changes - changes));
+endtask
+
+// Bus cycles allowed for a map write held behind an apply check. The check
+// scans ten map words, so this leaves a wide margin.
+localparam int  APPLY_HOLD_LIMIT = 64;
+localparam real APPLY_RESET_NS   = 600.0;
+
+// An apply and a TSMAP write early in a long core reset. The write must
+// complete once the check is done, and the apply waits for the reset's end.
+task automatic core_reset_apply();
+  logic [31:0] value;
+  realtime     reset_time;
+  realtime     write_start;
+  realtime     write_end;
+  realtime     release_time;
+  int          held_cycles;
+  bit          released;
+
+  take_snapshot();
+  set_disturbed(client_mask);
+  @(posedge core_clk);
+  #(core_period * 0.3);
+  core_rst_n = 1'b0;
+  reset_time = $realtime;
+  released = 1'b0;
+
+  // The release runs in its own thread, so a write held until the end of the
+  // reset cannot stop the reset from ending
+  fork
+    begin
+      #(APPLY_RESET_NS);
+      core_release_req = 1'b1;
+      @(posedge core_clk);
+      release_time = $realtime;
+      released = 1'b1;
+    end
+    begin
+      #(20.0);
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+      write_start = $realtime;
+      reg_write(REG_TSMAP, map_word(cfg_ts, 0));
+      write_end = $realtime;
+      held_cycles = int'((write_end - write_start) / HCLK_PERIOD);
+      $display("%t TSMAP_0 write behind the apply took %0d hclk cycles, %0.1f ns into the core reset", $realtime,
+               held_cycles, write_start - reset_time);
+      if (held_cycles > APPLY_HOLD_LIMIT)
+        check_fail($sformatf("TSMAP_0 write behind an apply in core reset held for %0d hclk cycles, limit %0d",
+                             held_cycles, APPLY_HOLD_LIMIT));
+      if (!released) begin
+        reg_read(REG_CTRL, value);
+        if (!released && value != (CTRL_ENABLE | CTRL_APPLY))
+          check_fail($sformatf("CTRL reads %h in core reset, expected the apply pending", value));
+      end
+    end
+  join
+
+  wait_ctrl_clear(CTRL_APPLY, "apply requested in core reset");
+  $display("%t apply done %0.1f ns after the core reset ended", $realtime, $realtime - release_time);
+  reg_expect(REG_STATUS, 32'h0, 32'h0800_0000);
+  reg_expect(REG_TSMAP, map_word(cfg_ts, 0), 32'hFFFF_FFFF);
+
+  wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "apply in core reset");
+endtask
+
 task automatic test_reset_core();
   start_traffic("core reset");
   core_cycles(2000);
@@ -505,6 +624,15 @@ task automatic test_reset_core();
   core_cycles(2000);
 
   expect_status_running();
+  expect_delivery(200);
+
+  core_reset_calendar_b();
+  core_cycles(500);
+  core_reset_apply();
+  core_cycles(1000);
+
+  expect_status_running();
+  reg_expect(REG_STATUS, 32'h0100_0000, 32'h0900_0000);
   expect_delivery(200);
 endtask
 
