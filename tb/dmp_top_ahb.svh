@@ -63,6 +63,11 @@ localparam real AHB_JUDGE = HCLK_PERIOD / 2.0 - 0.1;
 
 task automatic ahb_address(input bit write, input logic [11:0] address, input logic [2:0] size);
   @(negedge hclk);
+  ahb_address_now(write, address, size);
+endtask
+
+// Address phase from the current falling edge
+task automatic ahb_address_now(input bit write, input logic [11:0] address, input logic [2:0] size);
   ahb_hsel   = 1'b1;
   ahb_htrans = 2'b10;
   ahb_hwrite = write;
@@ -105,6 +110,20 @@ task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
   bit          error;
 
   ahb_transfer(1'b1, address, value, 3'd2, unused, error);
+  if (error)
+    check_fail($sformatf("write of %h to %h got ERROR", value, address));
+endtask
+
+// Called just after a transfer has returned, so that exactly idle_cycles
+// cycles pass between its completing edge and this write's address phase
+task automatic reg_write_after(input int idle_cycles, input logic [11:0] address, input logic [31:0] value);
+  logic [31:0] unused;
+  bit          error;
+
+  repeat (idle_cycles)
+    @(negedge hclk);
+  ahb_address_now(1'b1, address, 3'd2);
+  ahb_data(value, unused, error);
   if (error)
     check_fail($sformatf("write of %h to %h got ERROR", value, address));
 endtask

@@ -326,6 +326,99 @@ task automatic test_cal_switch();
   expect_status_running();
   expect_delivery(200);
   reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
+
+  requests_that_meet();
+  expect_status_running();
+  expect_delivery(200);
+  reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
+endtask
+
+// ============================================================================
+// CTRL requests that meet
+// ============================================================================
+
+localparam int SWITCH_GAPS    = 5;
+localparam int APPLY_GAPS     = 3;
+
+// Core cycles watched after CTRL clears, long enough for a second switch
+localparam int REQUEST_SETTLE = 400;
+
+// The switch bit must read 1 until flexe_cal_sel has changed
+task automatic wait_requests(input longint changes_before, input string what);
+  logic [31:0] value;
+  int          polls;
+  bit          early;
+
+  polls = 0;
+  early = 1'b0;
+  do begin
+    reg_read(REG_CTRL, value);
+    polls++;
+    if (!value[1] && cal_sel_changes == changes_before && !early) begin
+      check_fail($sformatf("%s: CTRL reads %h before the switch", what, value));
+      early = 1'b1;
+    end
+  end while ((value & (CTRL_APPLY | CTRL_SWITCH)) != 0 && polls < 1000);
+  if ((value & (CTRL_APPLY | CTRL_SWITCH)) != 0)
+    check_fail($sformatf("%s: CTRL still reads %h", what, value));
+  core_cycles(REQUEST_SETTLE);
+endtask
+
+task automatic expect_one_switch(input int active, input longint changes_before, input string what);
+  logic [31:0] status;
+
+  if (cal_sel_changes != changes_before + 1)
+    check_fail($sformatf("%s: flexe_cal_sel changed %0d times, expected once", what,
+                         cal_sel_changes - changes_before));
+  reg_read(REG_STATUS, status);
+  if (int'(status[24]) == active || status[27])
+    check_fail($sformatf("%s: STATUS reads %h after a switch from calendar %s", what, status,
+                         active ? "B" : "A"));
+endtask
+
+// Both calendars hold the same map, so every switch leaves the clients running
+task automatic requests_that_meet();
+  logic [31:0] status;
+  longint      changes;
+  int          active;
+  string       what;
+
+  write_inactive_calendar(cfg_cal);
+  reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+  wait_ctrl_clear(CTRL_APPLY, "apply of the copied calendar");
+  reg_expect(REG_CTRL, CTRL_ENABLE, 32'hFFFF_FFFF);
+  for (int s = 0; s < 80; s++) begin
+    cal_core[0][s] = cfg_cal[s];
+    cal_core[1][s] = cfg_cal[s];
+  end
+
+  // Switch requested twice
+  for (int gap = 0; gap < SWITCH_GAPS; gap++) begin
+    what = $sformatf("switch twice, %0d idle cycles", gap);
+    reg_read(REG_STATUS, status);
+    active = int'(status[24]);
+    changes = cal_sel_changes;
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_SWITCH);
+    reg_write_after(gap, REG_CTRL, CTRL_ENABLE | CTRL_SWITCH);
+    wait_requests(changes, what);
+    expect_one_switch(active, changes, what);
+  end
+
+  // Apply, apply with switch, apply
+  for (int first = 0; first < APPLY_GAPS; first++) begin
+    for (int second = 0; second < APPLY_GAPS; second++) begin
+      what = $sformatf("apply, apply and switch, apply, %0d and %0d idle cycles", first, second);
+      reg_read(REG_STATUS, status);
+      active = int'(status[24]);
+      changes = cal_sel_changes;
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+      reg_write_after(first, REG_CTRL, CTRL_ENABLE | CTRL_APPLY | CTRL_SWITCH);
+      reg_write_after(second, REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+      wait_requests(changes, what);
+      expect_one_switch(active, changes, what);
+    end
+  end
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
 endtask
 
 // ============================================================================
