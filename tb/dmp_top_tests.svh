@@ -921,6 +921,28 @@ endtask
 // BIP and Cm errors, loss of lane lock
 // ============================================================================
 
+// A lane taken out of LANE_ENABLE drops the deskew and every client, but
+// its own lock is not reported as lost
+task automatic lane_disable_irq();
+  int lane;
+
+  lane = $urandom_range(0, 7);
+  take_snapshot();
+  set_disturbed(client_mask);
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
+  reg_write(REG_LANE_ENABLE, 32'hFF & ~(32'h1 << lane));
+
+  #(ROWS * lane_period + STATUS_DELAY * HCLK_PERIOD);
+  reg_expect(REG_STATUS, 32'h0, (32'h1 << lane) | 32'h00FF_0100);
+  reg_expect(REG_IRQ_STATUS, 32'h06, 32'hFF);
+
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+  reg_write(REG_LANE_ENABLE, 32'hFF);
+  wait_restart(client_mask, restart_snapshot, 12 * FRAME_CYCLES, "lane enabled again");
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'h01);
+endtask
+
 task automatic test_line_errors();
   int          ts_bad_halves;
   int          ts_bad_range;
@@ -999,6 +1021,11 @@ task automatic test_line_errors();
   expect_status_running();
   expect_delivery(200);
   reg_expect(REG_IRQ_STATUS, 32'h07, 32'hE7);
+
+  lane_disable_irq();
+  core_cycles(1000);
+  expect_status_running();
+  expect_delivery(200);
 endtask
 
 // ============================================================================
