@@ -259,8 +259,10 @@ with OKAY after one wait state, apart from the cases below.
   switch request until the switch is done or rejected, a write to either calendar gets an ERROR
   response and changes nothing.
 - A write to TSMAP, CALA, CALB or THRESH from an apply request until the end of its check is held
-  with wait states, and then completes with OKAY (section 7.1). Later in a configuration transfer
-  writes are not held, because the transfer sends the applied copy and not the registers.
+  with wait states, and then completes with OKAY (section 7.1). When no other configuration
+  transfer is in flight, a write whose address phase ends the CTRL write gets 13 wait states, the
+  longest hold. Later in a configuration transfer writes are not held, because the transfer sends
+  the applied copy and not the registers.
 - While ``hresetn`` is low, no address phase is taken and ``ahb_hreadyout`` is 1 (section 9.3).
 
 An ERROR takes one wait state and then the two-cycle ERROR response. In the wait state
@@ -491,8 +493,9 @@ layout and enables each bit onto ``ahb_irq``. The events are listed below.
 ---------------
 
 Bits [7:0] drive the lane enable of each partition, reset 0xFF. A lane whose bit is 0 searches for no
-marker, writes nothing into its elastic buffer and reports no lock. All eight lanes are needed for
-alignment, so clearing any bit stops the traffic of all clients.
+marker, writes nothing into its elastic buffer and reports no lock. Clearing a bit does not set
+IRQ_STATUS bit 0. All eight lanes are needed for alignment, so clearing any bit stops the traffic
+of all clients, which sets bits 1 and 2 when clients were running.
 
 6.6 THRESH_c
 ------------
@@ -637,7 +640,9 @@ lost between snapshots.
 8 Requests that meet
 ====================
 
-The outcome of each case in which two requests meet on one address or resource is listed below.
+The outcome of each case in which two requests meet on one address or resource is listed below. A
+request is pending while its CTRL bit reads 1. When one CTRL write sets apply and cal_switch while
+either of them is pending, each bit is treated by its own row.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +667,7 @@ The outcome of each case in which two requests meet on one address or resource i
      - One apply. The pending one completes and the second request has no effect.
    * - CTRL.cal_switch written 1 while a switch is pending.
      - One switch. The second request has no effect.
-   * - CTRL.apply and CTRL.cal_switch written 1 together.
+   * - CTRL.apply and CTRL.cal_switch written 1 together, neither of them pending.
      - Section 7.3. One check against the inactive calendar, the apply first, then the switch.
    * - CTRL.cal_switch written 1 while an apply is pending.
      - The switch waits until the apply is acknowledged, is then checked, and takes effect at the
@@ -776,8 +781,13 @@ The behaviour of the ports during and after a reset of ``core_rst_n`` alone is l
      - The lanes keep lock, and their words are dropped at the elastic buffers.
      - Words are written into the deskew RAMs from the first marker on.
    * - AHB-Lite
-     - Accesses as normal. An apply stays pending until the core is out of reset.
-     - Accesses as normal. The reload sends the last applied configuration.
+     - Accesses as normal, and STATUS[24] keeps the active calendar. An apply is checked as usual,
+       and only its transfer to the core waits until the core is out of reset, with CTRL.apply
+       reading 1 until then.
+     - Accesses as normal. The reload starts once the core is out of reset and sends the last
+       applied configuration. An apply whose transfer waited through the reset serves as the
+       reload. The core keeps its active calendar through the reset, so the reload requests no
+       switch.
 
 9.3 AHB reset
 -------------

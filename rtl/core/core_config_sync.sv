@@ -45,9 +45,11 @@ module core_config_sync (
   output logic                 cfg_enable,
   output logic [7:0]           cfg_restart,
   output logic                 cal_switch_req,
+  output logic                 cal_loaded,
   input  logic                 cal_active,
   input  logic                 cal_switch_done,
 
+  input  logic [7:0]           lane_enable,
   input  logic [7:0]           sts_lock,
   input  logic [7:0]           sts_bip_err,
   input  logic [7:0]           sts_overflow,
@@ -92,7 +94,9 @@ module core_config_sync (
   logic                 config_ack_hclk;
   logic                 config_active_hclk;
   logic                 reload_needed;
+  logic                 reload_raised;
   logic [2:0]           settle_count;
+  logic                 loaded_cal_select;
 
   cell_sync2 u_config_ack_sync (
     .clk   (hclk),
@@ -111,7 +115,7 @@ module core_config_sync (
   cell_sync2 u_reload_sync (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     (reload_needed),
+    .d     (reload_raised),
     .q     (reload_request)
   );
 
@@ -136,6 +140,15 @@ module core_config_sync (
   assign config_busy   = config_req | config_active_hclk | (settle_count != 3'd0);
   assign config_loaded = config_req & config_ack_hclk;
 
+  // Calendar of the last acknowledged load, which the core is reading
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      loaded_cal_select <= 1'b0;
+    end else if (config_loaded) begin
+      loaded_cal_select <= applied_cal_select;
+    end
+  end
+
   // ==========================================================================
   // Configuration load, core side
   // ==========================================================================
@@ -155,6 +168,15 @@ module core_config_sync (
     .q     (config_req_core)
   );
 
+  // The core takes this calendar as active during its reset, so the reload
+  // finds it selected and requests no switch. No core reset here.
+  cell_sync2 u_cal_loaded_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (loaded_cal_select),
+    .q     (cal_loaded)
+  );
+
   // Client c restarts when its TS set changes. The register side marks the
   // changed clients against its applied map, which equals the map held here
   // unless a core reset has emptied it since the last load. A load of the
@@ -171,12 +193,15 @@ module core_config_sync (
 
   // The hclk side holds the applied configuration stable from the request
   // until the acknowledge, so the bus is captured here without synchronizers.
+  // The reload is raised only once the core is out of reset, because a
+  // transfer left waiting through the reset would hold every apply behind it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       load_state     <= LOAD_IDLE;
       config_ack     <= 1'b0;
       config_active  <= 1'b0;
       reload_needed  <= 1'b1;
+      reload_raised  <= 1'b0;
       counters_clear <= 1'b0;
       cal_switch_req <= 1'b0;
       cfg_restart    <= '0;
@@ -190,6 +215,7 @@ module core_config_sync (
       tsmap_cleared  <= 1'b1;
       tsmap_clients  <= '0;
     end else begin
+      reload_raised  <= reload_needed;
       counters_clear <= 1'b0;
       cal_switch_req <= 1'b0;
       cfg_restart    <= '0;
@@ -276,8 +302,21 @@ module core_config_sync (
   logic [3:0]           insert_event_q;
   logic [3:0]           delete_event_q;
   logic                 cal_active_q;
+  logic [7:0]           lane_enable_core;
   logic [6:0]           event_now;
   logic [6:0]           event_pending;
+
+  // A lane's enable reaches this mask several cycles before its lock drops,
+  // so disabling a lane never reports a lost lock
+  cell_sync2 #(
+    .WIDTH       (8),
+    .RESET_VALUE (8'hFF)
+  ) u_lane_enable_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (lane_enable),
+    .q     (lane_enable_core)
+  );
 
   always_ff @(posedge core_clk) begin
     lane_lock_q         <= sts_lock;
@@ -297,7 +336,7 @@ module core_config_sync (
     cal_active_q        <= cal_active;
   end
 
-  assign event_now[0] = |(lane_lock_prev & ~lane_lock_q);
+  assign event_now[0] = |(lane_lock_prev & ~lane_lock_q & lane_enable_core);
   assign event_now[1] = deskew_aligned_prev & ~deskew_aligned_q;
   assign event_now[2] = |(client_locked_prev & ~client_locked_q);
   assign event_now[3] = |bip_error_q;
