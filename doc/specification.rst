@@ -187,6 +187,10 @@ headers are seen within a window of 64 blocks. Blocks are delivered to the rate 
 the client is locked. The headers may be evaluated once per row, in which case the rest of a row is
 discarded after a slip.
 
+A client with no TS in the TS map keeps no block lock and no block boundary. When an apply gives it
+TSs again, it hunts for lock on its new stream as after a realignment, because that stream need not
+continue the old boundary.
+
 2.8 Differences from ITU-T G.709
 --------------------------------
 
@@ -1010,8 +1014,9 @@ each reset is given in the interface specification, section 9.
    * - hresetn
      - The registers return to their reset values, so CTRL.enable is 0 and the TS map is empty. The
        core receives these values through the request and acknowledge pair, flushes all clients
-       and clears its counters. The output carries error blocks, and ``flexe_valid`` stays 1 if the
-       calendar is aligned. The lanes keep lock.
+       and clears its counters. With the empty TS map every client loses its block lock. The
+       output carries error blocks, and ``flexe_valid`` stays 1 if the calendar is aligned. The
+       lanes keep lock and the deskew stays aligned.
 
 5.3 Elastic-buffer reset
 ------------------------

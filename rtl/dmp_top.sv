@@ -291,6 +291,7 @@ module dmp_top (
   logic [7:0][8:0]      cfg_thresh_del;
   logic                 cfg_enable;
   logic [7:0]           cfg_restart;
+  logic [7:0]           cfg_ts_clients;
   logic                 cal_switch_req;
   logic                 cal_switch_done;
   logic                 cal_active;
@@ -331,7 +332,6 @@ module dmp_top (
     .slip             (slip),
     .client_locked    (client_locked),
     .cfg_tsmap        (cfg_tsmap),
-    .cfg_enable       (cfg_enable),
     .cfg_restart      (cfg_restart),
     .ra_queued        (ra_queued),
     .ra_insert_wanted (ra_insert_wanted),
@@ -407,6 +407,7 @@ module dmp_top (
     .logical_client     (logical_client),
     .logical_flush      (logical_flush),
     .slip               (slip),
+    .cfg_ts_clients     (cfg_ts_clients),
     .cm_current         (cm_current),
     .cm_error           (cm_error),
     .demux_valid        (demux_valid),
@@ -446,6 +447,7 @@ module dmp_top (
     .demux_last         (demux_last),
     .demux_last2_bit    (demux_last2_bit),
     .demux_flush        (demux_flush),
+    .cfg_ts_clients     (cfg_ts_clients),
     .gmp_valid          (gmp_valid),
     .gmp_block          (gmp_block),
     .gmp_complete       (gmp_complete),
@@ -475,6 +477,7 @@ module dmp_top (
     .gmp_complete      (gmp_complete),
     .gmp_client        (gmp_client),
     .gmp_flush         (gmp_flush),
+    .cfg_ts_clients    (cfg_ts_clients),
     .slip              (slip),
     .blk_row           (blk_row),
     .blk_valid         (blk_valid),
@@ -754,6 +757,7 @@ module dmp_top (
     .cfg_thresh_del         (cfg_thresh_del),
     .cfg_enable             (cfg_enable),
     .cfg_restart            (cfg_restart),
+    .cfg_ts_clients         (cfg_ts_clients),
     .cal_switch_req         (cal_switch_req),
     .cal_active             (cal_active),
     .cal_switch_done        (cal_switch_done),

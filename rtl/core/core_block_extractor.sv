@@ -11,6 +11,7 @@ module core_block_extractor (
   input  logic [7:0]            gmp_complete,
   input  logic [7:0][2:0]       gmp_client,
   input  logic                  gmp_flush,
+  input  logic [7:0]            cfg_ts_clients,
 
   output logic [7:0]            slip,
 
@@ -151,8 +152,14 @@ module core_block_extractor (
   logic [7:0][6:0] blocks_left_next;
   logic [7:0][4:0] errors_left_next;
   logic [7:0]      slip_next;
+  logic [7:0]      mapped;
 
   assign ignore = slip | slip_shadow1 | slip_shadow2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) mapped <= '0;
+    else        mapped <= cfg_ts_clients;
+  end
 
   always_comb begin
     for (int client = 0; client < 8; client++) begin
@@ -184,10 +191,12 @@ module core_block_extractor (
           errors_left_next[client] = errors_left[client] - {1'b0, row_errors[client]};
         end
       end
-      if (lock_flush) locked_next[client] = 1'b0;
+      if (lock_flush || !mapped[client]) locked_next[client] = 1'b0;
     end
   end
 
+  // A client with no TS in the map hunts again when it is given TSs, because
+  // its next stream need not continue the old block boundary
   always_ff @(posedge clk) begin
     if (!rst_n || lock_flush) begin
       locked       <= '0;
@@ -197,12 +206,23 @@ module core_block_extractor (
       slip_shadow1 <= '0;
       slip_shadow2 <= '0;
     end else begin
-      locked       <= locked_next;
-      blocks_left  <= blocks_left_next;
-      errors_left  <= errors_left_next;
-      slip         <= slip_next;
-      slip_shadow1 <= slip;
-      slip_shadow2 <= slip_shadow1;
+      for (int client = 0; client < 8; client++) begin
+        if (!mapped[client]) begin
+          locked[client]       <= 1'b0;
+          blocks_left[client]  <= 7'(LOCK_COUNT);
+          errors_left[client]  <= 5'(WINDOW_ERRORS);
+          slip[client]         <= 1'b0;
+          slip_shadow1[client] <= 1'b0;
+          slip_shadow2[client] <= 1'b0;
+        end else begin
+          locked[client]       <= locked_next[client];
+          blocks_left[client]  <= blocks_left_next[client];
+          errors_left[client]  <= errors_left_next[client];
+          slip[client]         <= slip_next[client];
+          slip_shadow1[client] <= slip[client];
+          slip_shadow2[client] <= slip_shadow1[client];
+        end
+      end
     end
   end
 

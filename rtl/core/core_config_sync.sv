@@ -44,6 +44,7 @@ module core_config_sync (
   output logic [7:0][8:0]      cfg_thresh_del,
   output logic                 cfg_enable,
   output logic [7:0]           cfg_restart,
+  output logic [7:0]           cfg_ts_clients,
   output logic                 cal_switch_req,
   input  logic                 cal_active,
   input  logic                 cal_switch_done,
@@ -256,6 +257,8 @@ module core_config_sync (
       endcase
     end
   end
+
+  assign cfg_ts_clients = tsmap_clients;
 
   // ==========================================================================
   // Status inputs and events

@@ -20,7 +20,6 @@ module core_deskew_control #(
   input  logic [7:0]            client_locked,
 
   input  logic [79:0][3:0]      cfg_tsmap,
-  input  logic                  cfg_enable,
   input  logic [7:0]            cfg_restart,
   input  logic [6:0]            ra_queued,
   input  logic [7:0]            ra_insert_wanted,
@@ -85,7 +84,6 @@ module core_deskew_control #(
   logic [7:0][7:0] mfas_q;
   logic [7:0]      lock_q;
   logic [7:0]      overflow_q;
-  logic            enable_q;
   logic [6:0]      queued_q;
 
   always_ff @(posedge clk) begin
@@ -95,7 +93,6 @@ module core_deskew_control #(
       mfas_q     <= '0;
       lock_q     <= '0;
       overflow_q <= '0;
-      enable_q   <= 1'b0;
       queued_q   <= '0;
     end else begin
       ready_q    <= dsk_ready;
@@ -103,7 +100,6 @@ module core_deskew_control #(
       mfas_q     <= dsk_mfas;
       lock_q     <= sts_lock;
       overflow_q <= sts_overflow;
-      enable_q   <= cfg_enable;
       queued_q   <= ra_queued;
     end
   end
@@ -125,8 +121,8 @@ module core_deskew_control #(
     end
   end
 
-  assign start = !running && (holdoff == 4'd0) && enable_q && (&lock_q) && (&parked_q) && mfas_equal;
-  assign fail  = running && (!enable_q || !(&lock_q) || (|overflow_q) || align_error);
+  assign start = !running && (holdoff == 4'd0) && (&lock_q) && (&parked_q) && mfas_equal;
+  assign fail  = running && (!(&lock_q) || (|overflow_q) || align_error);
 
   // Wait after a realign so that stale parked flags clear before the next start
   always_ff @(posedge clk) begin

@@ -19,6 +19,7 @@ module core_gmp_demapper (
   input  logic [7:0][2:0]       demux_last,
   input  logic [7:0]            demux_last2_bit,
   input  logic                  demux_flush,
+  input  logic [7:0]            cfg_ts_clients,
 
   output logic                  gmp_valid,
   output logic [7:0][65:0]      gmp_block,
@@ -48,7 +49,9 @@ module core_gmp_demapper (
       history <= '0;
     end else begin
       for (int client = 0; client < 8; client++) begin
-        if (demux_write[client]) begin
+        if (!cfg_ts_clients[client]) begin
+          history[client] <= '0;
+        end else if (demux_write[client]) begin
           history[client][63:0] <= pick_word(demux_word, demux_last[client]);
           if (demux_double[client]) history[client][64] <= demux_last2_bit[client];
           else                      history[client][64] <= history[client][0];

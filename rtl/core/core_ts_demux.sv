@@ -15,6 +15,7 @@ module core_ts_demux (
   input  logic                  logical_flush,
 
   input  logic [7:0]            slip,
+  input  logic [7:0]            cfg_ts_clients,
 
   output logic [79:0][6:0]      cm_current,
   output logic                  cm_error,
@@ -268,6 +269,9 @@ module core_ts_demux (
     end
   end
 
+  // A client with no TS in the map starts its next stream at b = 0, as after
+  // a realign. Its chunks of the old map may still pass until row 0, and
+  // their count is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_half <= '0;
@@ -279,9 +283,14 @@ module core_ts_demux (
         logic [6:0] half;
         half = {1'b0, next_half[client]} - {3'd0, chunk_count[client]};
         if (half[6]) half = 7'(HALF_BITS - 8) + {4'd0, half[2:0]};
-        held_half[client] <= logical_valid ? half[5:0] : next_half[client];
+        if (!cfg_ts_clients[client]) begin
+          held_half[client] <= '0;
+          held_odd[client]  <= 1'b0;
+        end else begin
+          held_half[client] <= logical_valid ? half[5:0] : next_half[client];
+          held_odd[client]  <= next_odd[client];
+        end
       end
-      held_odd <= next_odd;
     end
   end
 
