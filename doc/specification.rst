@@ -370,15 +370,19 @@ The deskew control waits until all eight lanes are locked and parked with equal 
 starts reading. It issues
 one ``dsk_rd_en`` to all eight partitions for each row. A row is issued only when every partition
 asserts ``dsk_ready`` and the pacing rule lets the row in (section 4.5). At each row 0 the lane reorder
-checks that the eight words are markers with one MFAS and eight distinct lane numbers. A failed
-check, or a lane that loses lock, drops the alignment with a ``dsk_realign`` pulse, and all clients
-are flushed through the loss of their block lock.
+checks that the eight words carry one MFAS and eight distinct lane numbers, each lane the number it
+had at the first row 0 of the alignment. A bad FAS alone does not fail the check, because a locked
+lane writes the word at its marker position as a marker whatever its FAS and keeps lock through three
+bad markers in a row. A bad FAS on one lane at four row 0s in a row does, because the words of a lane
+that still shows lock are then out of place. A failed check, or a lane that loses lock, drops the
+alignment with a ``dsk_realign`` pulse, and all clients are flushed through the loss of their block
+lock.
 
 After an elastic-buffer overflow the affected lanes run ahead of the others by the words they
 dropped. The rows read until the next row 0 can carry wrong words, so clients can receive corrupted
 blocks, and Cm errors, client lock losses and underflows can be reported in that interval. The
-marker check at that row 0 fails and the deskew realigns. The lanes keep lock, and no deskew
-overflow is reported.
+marker check fails at that row 0, or at the latest at the fourth, and the deskew realigns. The lanes
+keep lock, and no deskew overflow is reported.
 
 The deskew backlog flag is the AND of the eight partitions' ``dsk_backlog`` flags, registered. It is
 therefore set while every lane holds more than 32 unread words (the DSK backlog threshold), and the

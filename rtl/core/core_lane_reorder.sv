@@ -74,14 +74,21 @@ module core_lane_reorder (
 
   logic            dropping;
   logic [7:0][2:0] lane_number;
+  logic [7:0][1:0] fas_misses;
+  logic [7:0]      fas_bad;
   logic            markers_ok;
   logic [7:0]      number_seen;
 
+  // A locked lane writes the word at its marker position as a marker whatever
+  // its FAS, and loses lock on the fourth bad one in a row. A bad FAS is
+  // therefore tolerated three times in a row, and a fourth one on a lane
+  // that still reads as locked means its words are out of place.
   always_comb begin
     markers_ok  = 1'b1;
     number_seen = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      if (in_word[lane][63:32] != FAS)               markers_ok = 1'b0;
+      fas_bad[lane] = in_word[lane][63:32] != FAS;
+      if (!in_session_start && fas_bad[lane] && fas_misses[lane] == 2'd3) markers_ok = 1'b0;
       if (in_word[lane][31:24] != in_word[0][31:24]) markers_ok = 1'b0;
       if (!in_session_start && in_word[lane][18:16] != lane_number[lane]) markers_ok = 1'b0;
       number_seen[in_word[lane][18:16]] = 1'b1;
@@ -102,6 +109,7 @@ module core_lane_reorder (
       dropping      <= 1'b1;
       align_error   <= 1'b0;
       lane_number   <= '0;
+      fas_misses    <= '0;
     end else begin
       align_error   <= check_fail;
       if (check_fail || dsk_realign) begin
@@ -111,6 +119,13 @@ module core_lane_reorder (
       end
       if (in_session_start && markers_ok && !dsk_realign) begin
         for (int lane = 0; lane < 8; lane++) lane_number[lane] <= in_word[lane][18:16];
+      end
+      if (check_row) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          if (!fas_bad[lane])        fas_misses[lane] <= 2'd0;
+          else if (in_session_start) fas_misses[lane] <= 2'd1;
+          else                       fas_misses[lane] <= fas_misses[lane] + 2'd1;
+        end
       end
     end
   end
