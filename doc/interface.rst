@@ -229,7 +229,8 @@ cycle launched by edge t + FLEXE_LATENCY, and group g in the cycle launched by e
 t + FLEXE_LATENCY + g. The shim pulses ``flexe_cal_start`` for one cycle in every 16. A pulse that
 falls where the running phase already expects it has no effect. A pulse at another phase realigns
 the calendar to it and flushes all running clients, which restart on its next locked block.
-Missing pulses have no effect and the phase counter runs on.
+The flush takes effect with the new alignment, so the cycle that carries its first group 0 carries
+the error block in every slot. Missing pulses have no effect and the phase counter runs on.
 
 4.3 Valid and calendar select
 -----------------------------

@@ -94,6 +94,9 @@ module core_output_calendar (
   assign group_client = slot_client;
   assign phase_client = group_client[phase];
 
+  // The rate adapter clears client_running a cycle after realign, so the
+  // group read with realign, the first group 0 of the new phase, is taken as
+  // flushed here. Its row no longer matches its visit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_aligned <= 1'b0;
@@ -106,6 +109,7 @@ module core_output_calendar (
       for (int p = 0; p < 5; p++) begin
         output_client[p]  <= phase_client[p][2:0];
         output_running[p] <= aligned
+                          && !realign
                           && phase_client[p][3]
                           && client_running[phase_client[p][2:0]];
       end
