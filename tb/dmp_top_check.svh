@@ -11,6 +11,9 @@ localparam int RUNNING = 1;
 localparam int START_ROW_FIRST = 1;
 localparam int START_ROW_LAST  = 3;
 
+// Sync headers that block lock needs before a client may deliver again
+localparam int LOCK_HEADERS    = 64;
+
 int      cal_core        [2][80];
 int      check_state     [8];
 bit      disturb_ok      [8];
@@ -24,6 +27,8 @@ longint  deleted_idles   [8];
 longint  restarts        [8];
 longint  error_cycle     [8];
 bit      start_check     [8];
+bit      order_strict    [8];
+longint  relock_from     [8];
 
 // Scalars shared with the monitor are set only here and in the monitor,
 // because Verilator folds a constant assigned earlier in the reading process
@@ -42,6 +47,11 @@ longint  valid_due       = 0;
 longint  core_reset_edge = 0;
 longint  lane_fall_cycle = -1;
 int      lane_fall_index = 0;
+int      cal_shift_req   = 0;
+bit      realign_pending = 1'b0;
+bit      realign_group   = 1'b0;
+longint  realign_edge    = 0;
+int      realign_count   = 0;
 
 bit      window_on       = 1'b0;
 longint  window_cycles   = 0;
@@ -85,6 +95,7 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
   int          gap;
   int          start_first;
   int          start_last;
+  int          headers;
   sent_block_t front;
 
   c = cal_core[sel][slot];
@@ -102,7 +113,10 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
         check_state[c] = WAITING;
         restarts[c]++;
       end else begin
+        // Reported once, then the client is left to restart
         check_fail($sformatf("client %0d slot %0d: error block while running", c, slot));
+        check_state[c] = WAITING;
+        restarts[c]++;
       end
     end
     return;
@@ -155,7 +169,7 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
     return;
   end
 
-  if (gap > 0 && check_state[c] == RUNNING && !disturb_ok[c])
+  if (gap > 0 && check_state[c] == RUNNING && (!disturb_ok[c] || order_strict[c]))
     check_fail($sformatf("client %0d: %0d blocks lost before block %0d", c, gap, seq));
 
   // First block after a restart on a new TS map
@@ -174,6 +188,21 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
                            c, seq, START_ROW_FIRST, START_ROW_LAST, map_row_seq[c][START_ROW_FIRST],
                            map_row_seq[c][START_ROW_LAST]));
     start_check[c] = 1'b0;
+  end
+
+  // First block after the client got its TS set back. Block lock must be
+  // found again from the first block received whole, idles counted.
+  if (check_state[c] != RUNNING && relock_from[c] >= 0) begin
+    headers = 0;
+    for (int i = int'(relock_from[c] - front_seq) + 1; i <= gap; i++)
+      if (i >= 0)
+        headers += sent_queue[c][i].idles_before + 1;
+    $display("%t client %0d started on block %0d, %0d blocks after block %0d", $realtime, c, seq, headers,
+             relock_from[c]);
+    if (headers < LOCK_HEADERS)
+      check_fail($sformatf("client %0d slot %0d: started on block %0d, %0d blocks after block %0d at row 1 of its returned TS set, fewer than the %0d that block lock needs",
+                           c, slot, seq, headers, relock_from[c], LOCK_HEADERS));
+    relock_from[c] = -1;
   end
 
   // Blocks skipped on a restart are dropped here
@@ -200,6 +229,30 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
 endfunction
 
 // ============================================================================
+// First group 0 of a new calendar alignment
+// ============================================================================
+
+// The realignment flushes every client, so its first group 0 carries only
+// error blocks
+function automatic void check_realign_group(int sel);
+  logic [65:0] block;
+  int          c;
+
+  for (int p = 0; p < 5; p++) begin
+    block = flexe_data[66 * p +: 66];
+    c = cal_core[sel][p];
+    if (c < 0 || block == ERROR_BLOCK)
+      continue;
+    if (block == IDLE_BLOCK)
+      check_fail($sformatf("slot %0d (client %0d) carries an idle in the first group 0 of the new calendar alignment",
+                           p, c));
+    else
+      check_fail($sformatf("slot %0d (client %0d) carries block %0d of client %0d in the first group 0 of the new calendar alignment",
+                           p, c, block_seq(block), block_client(block)));
+  end
+endfunction
+
+// ============================================================================
 // FlexE output monitor
 // ============================================================================
 
@@ -218,8 +271,23 @@ always @(posedge core_clk) begin
       valid_due = cycle + FLEXE_LATENCY + 1;
       valid_expected = 1'b1;
     end
-    start_edge = cycle;
+    if (start_seen && (cycle - start_edge) % 16 != 0) begin
+      realign_edge = cycle;
+      realign_pending = 1'b1;
+    end else begin
+      start_edge = cycle;
+    end
     start_seen = 1'b1;
+  end
+
+  // A pulse at another phase takes over at its own group 0, and the groups
+  // of the old phase run on until then
+  realign_group = 1'b0;
+  if (realign_pending && cycle == realign_edge + FLEXE_LATENCY + 1) begin
+    start_edge = realign_edge;
+    realign_pending = 1'b0;
+    realign_group = 1'b1;
+    realign_count++;
   end
 
   group = int'((cycle - start_edge - FLEXE_LATENCY - 1 + 64'd1600) % 16);
@@ -228,6 +296,7 @@ always @(posedge core_clk) begin
     valid_expected = 1'b0;
     valid_seen = 1'b0;
     start_seen = 1'b0;
+    realign_pending = 1'b0;
   end
 
   if (cycle >= core_reset_edge + 2) begin
@@ -246,6 +315,8 @@ always @(posedge core_clk) begin
   if (flexe_valid && valid_expected && cycle >= valid_due) begin
     valid_seen = 1'b1;
     sel = int'(flexe_cal_sel);
+    if (realign_group)
+      check_realign_group(sel);
     for (int p = 0; p < 5; p++)
       check_slot(5 * group + p, group, flexe_data[66 * p +: 66], sel);
     if (window_on)
@@ -281,6 +352,10 @@ always @(posedge core_clk) begin
     cal_start_phase = int'((cycle + 3) % 16);
   end
 
+  if (cal_shift_req != 0) begin
+    cal_start_phase = (cal_start_phase + cal_shift_req) % 16;
+    cal_shift_req = 0;
+  end
   cal_start_drive = cal_start_enable && (((cycle + 1) % 16) == longint'(cal_start_phase));
   flexe_cal_start <= cal_start_drive;
 end
@@ -306,6 +381,8 @@ initial begin
     restarts[c] = 0;
     error_cycle[c] = 0;
     start_check[c] = 1'b0;
+    order_strict[c] = 1'b0;
+    relock_from[c] = -1;
   end
   for (int s = 0; s < 80; s++) begin
     cal_core[0][s] = -1;

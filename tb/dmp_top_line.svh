@@ -42,6 +42,7 @@ longint       rows_made;
 logic [63:0]  bip_sum        [8];
 logic [7:0]   bip_last       [8];
 int           fas_bad        [8];
+logic [31:0]  fas_flip       [8];
 bit           bip_flip_req   [8];
 bit           bip_flip_stuff [8];
 logic [7:0]   bip_flip_row   [longint];
@@ -291,7 +292,7 @@ function automatic void make_row();
     for (int lane = 0; lane < 8; lane++) begin
       fas_word = FAS;
       if (fas_bad[lane] > 0) begin
-        fas_word = FAS ^ 32'h0010_0000;
+        fas_word = FAS ^ fas_flip[lane];
         fas_bad[lane]--;
       end
       word[lane] = {fas_word, 8'(frame), 5'b0, 3'(lane), bip_last[lane], 8'h00};
@@ -412,6 +413,7 @@ function automatic void line_setup(longint first_frame, int lead_words, int skew
     bip_sum[lane] = 64'h0;
     bip_last[lane] = 8'h0;
     fas_bad[lane] = 0;
+    fas_flip[lane] = 32'h0010_0000;
     bip_flip_req[lane] = 1'b0;
     bip_flip_stuff[lane] = 1'b0;
   end
