@@ -1583,28 +1583,43 @@ less. Its runs are listed below.
        period from it, STATUS within the status delay, lock on the third marker, recovery, restart
        in read order, no corrupted block.
    * - reset_core
-     - core_rst_n alone in mid-traffic, flexe_cal_start in the first cycle after it ends.
-     - Recovery, ``flexe_valid`` behaviour, no corrupted block.
+     - core_rst_n alone in mid-traffic, flexe_cal_start in the first cycle after it ends. Then
+       flexe_cal_start moved 1, 15 and 2 to 14 cycles off its phase, with pulses at the new phase
+       after each move.
+     - Recovery, ``flexe_valid`` behaviour, no corrupted block. The first group 0 of each new
+       alignment carries error blocks only, no block leaves out of order, and every client
+       restarts.
    * - reset_ahb
-     - hresetn alone in mid-traffic, a write and a read in the first cycle after it ends, an
-       address phase presented during hresetn, and a reset asserted during a data phase.
-     - Register defaults, ``ahb_hreadyout`` high during the reset, no register changed by a phase
-       during the reset, traffic stopped until reprogrammed.
+     - Power-up with every register at its reset value and 100 ns of lane skew, the bring-up of the
+       integration notes (section 8.1), and CTRL.enable cleared for a frame and set again. Then
+       hresetn alone in mid-traffic, a write and a read in the first cycle after it ends, an
+       address phase presented during hresetn, a reset asserted during a data phase, and the
+       bring-up again.
+     - STATUS[8] set about a frame after the lanes lock with CTRL.enable at 0. With CTRL.enable at 0
+       no client block leaves, the deskew stays aligned and IRQ_STATUS bit 1 stays 0. Register
+       defaults, ``ahb_hreadyout`` high during the reset, no register changed by a phase during the
+       reset, traffic stopped until reprogrammed. After each bring-up every client starts 64 blocks
+       or more after row 1 of the first frame of its TS set, on blocks of its own stream.
    * - cal_switch
      - A calendar switch in which slots change owner, and switch with apply. Then an apply that
        gives every client another TS set of the same size, timed so that the line changes its map
-       at the same frame as the design.
+       at the same frame as the design. Then two clients of 8 slots or more in turn removed by an
+       apply with switch while the line keeps carrying them, and given the same TS and slots back
+       by a second apply with switch.
      - Unchanged clients lose no block, changed clients restart in read order. After the last
        apply each client starts on the first block of row 1, 2 or 3 of the first frame of the new
-       map (section 4.6).
+       map (section 4.6). A client given its TS set back starts 64 blocks or more after row 1 of
+       that frame, on blocks of its own stream, and IRQ_STATUS bit 2 stays 0.
    * - idle_insert
      - Each client in turn is the only one with an insert threshold, of 3n blocks against a delete
        threshold of 2n, while 24 calendar switches move the slots of every other client.
      - Idles are inserted for that client (INSERT_COUNT rises) and for no other. The other clients
        restart at every switch, and the inserting client loses no block (UNDERFLOW_COUNT 0).
    * - line_errors
-     - BIP errors, Cm errors, corrupted markers and loss of lock on one lane.
-     - Counters, interrupts, realignment and recovery.
+     - BIP errors, Cm errors, one, two and three markers in a row with one FAS bit flipped
+       (0xF6F7_2828) and the right MFAS, lane number and BIP-8, then loss of lock on one lane.
+     - Counters and interrupts. No realignment and no block lost for up to three bad markers, then
+       realignment and recovery.
    * - registers
      - Register access, reset values, ERROR cases, simultaneous requests.
      - The outcomes of the interface specification, sections 6 to 8.

@@ -51,6 +51,12 @@ function automatic void configure_test();
       build_random_config();
       set_thresholds(0, 6);
     end
+    "reset_ahb": begin
+      set_sizes(15, 13, 11, 10, 9, 8, 8, 6);
+      skew_spread = 82;
+      build_random_config();
+      set_thresholds(4, 6);
+    end
     "registers": begin
       for (int s = 0; s < 80; s++) begin
         cfg_ts[s] = -1;
@@ -262,6 +268,8 @@ task automatic test_cal_switch();
   int       moved;
   int       group;
   int       position;
+  int       first;
+  int       returned;
 
   start_traffic("calendar switch");
   core_cycles(2000);
@@ -325,6 +333,18 @@ task automatic test_cal_switch();
 
   expect_status_running();
   expect_delivery(200);
+  reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
+
+  // Two clients of 8 slots or more removed and given back in turn
+  first = $urandom_range(0, 7);
+  returned = 0;
+  for (int n = 0; n < 8 && returned < 2; n++) begin
+    if (client_slots[(first + n) % 8] >= 8) begin
+      return_client((first + n) % 8);
+      returned++;
+    end
+  end
+  expect_status_running();
   reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
 endtask
 
@@ -506,6 +526,15 @@ task automatic test_reset_core();
 
   expect_status_running();
   expect_delivery(200);
+
+  // Calendar starts moved off their phase
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+  realign_calendar(1);
+  realign_calendar(15);
+  realign_calendar($urandom_range(2, 14));
+  core_cycles(500);
+  expect_status_running();
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'h27);
 endtask
 
 // ============================================================================
@@ -588,7 +617,7 @@ task automatic test_reset_lane();
 endtask
 
 // ============================================================================
-// AHB reset alone
+// Power-up with CTRL.enable at 0, AHB reset
 // ============================================================================
 
 // The release is left to the falling edge at which the caller presents its
@@ -612,8 +641,14 @@ task automatic test_reset_ahb();
   bit          error;
   longint      reset_cycle;
 
-  start_traffic("AHB reset");
-  core_cycles(1500);
+  // Power-up, bring-up and a frame with CTRL.enable at 0
+  expect_power_up_alignment();
+  bring_up("power-up");
+  core_cycles(1000);
+  expect_status_running();
+  expect_clean_counters();
+  clear_enable();
+  core_cycles(500);
 
   take_snapshot();
   set_disturbed(client_mask);
@@ -688,12 +723,15 @@ task automatic test_reset_ahb();
   core_cycles(300);
   reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000);
 
-  program_all();
-  wait_restart(client_mask, restart_snapshot, 8 * FRAME_CYCLES, "AHB reset");
+  // The deskew stays aligned, and every client relocks after the bring-up
+  bring_up("AHB reset");
   core_cycles(1500);
 
   expect_status_running();
   expect_delivery(200);
+  reg_read(REG_IRQ_STATUS, value);
+  if ((value & 32'h03) != 32'h0)
+    check_fail($sformatf("IRQ_STATUS reads %h after the AHB reset and the bring-up", value));
 endtask
 
 // ============================================================================
@@ -757,6 +795,13 @@ task automatic test_line_errors();
   reg_write(REG_IRQ_STATUS, 32'h08);
   reg_expect(REG_IRQ_STATUS, 32'h00, 32'hFF);
   reg_write(REG_IRQ_ENABLE, 32'hFF);
+
+  // One to three bad markers in a row keep the lock and the alignment
+  lane = $urandom_range(0, 7);
+  for (int count = 1; count <= 3; count++) begin
+    lane = (lane + 3) % 8;
+    send_bad_markers(lane, count);
+  end
 
   // Four bad markers on one lane lose its lock
   lane = $urandom_range(0, 7);
@@ -1062,4 +1107,294 @@ task automatic test_registers();
   reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
 
   core_cycles(200);
+endtask
+
+// ============================================================================
+// Bring-up
+// ============================================================================
+
+// Step 1 of the bring-up gets this long before it counts as hung
+localparam real BRING_UP_WAIT = 2.0 * ROWS * LANE_PERIOD;
+
+// The request goes out once the design has read row 0 of the next frame and
+// ends before the slowest lane sends the one after, so the design uses a new
+// TS map from frame + 1 on. The line records that frame's first rows.
+task automatic request_in_frame(input logic [31:0] request, output longint frame, input string what);
+  frame = rows_made / ROWS + 1;
+  while (rows_made <= frame * ROWS)
+    @(posedge core_clk);
+  line_follow_map();
+  while (slowest_lane_row() < frame * ROWS + DESKEW_READ_WORDS)
+    @(posedge core_clk);
+
+  reg_write(REG_CTRL, request);
+  wait_ctrl_clear(CTRL_APPLY | CTRL_SWITCH, what);
+  if (slowest_lane_row() >= (frame + 1) * ROWS)
+    check_fail($sformatf("%s: request ended after the slowest lane began frame %0d", what, frame + 1));
+endtask
+
+// Clients that take up their TS set again in frame + 1 must relock first
+task automatic expect_relock(input bit [7:0] mask, input longint frame);
+  while (rows_made <= (frame + 1) * ROWS + 1)
+    @(posedge core_clk);
+  for (int c = 0; c < 8; c++) begin
+    if (!mask[c])
+      continue;
+    if (check_state[c] == RUNNING)
+      check_fail($sformatf("client %0d ran before the frame that gave its TS set back", c));
+    relock_from[c] = map_row_seq[c][1];
+  end
+endtask
+
+task automatic bring_up(input string what);
+  logic [31:0] status;
+  realtime     start_time;
+  longint      frame;
+  int          active;
+  int          waited;
+
+  // Lanes locked and aligned
+  start_time = $realtime;
+  do
+    reg_read(REG_STATUS, status);
+  while ((status[7:0] != 8'hFF || !status[8]) && $realtime < start_time + BRING_UP_WAIT);
+  if (status[7:0] != 8'hFF || !status[8])
+    check_fail($sformatf("%s: bring-up step 1 still waiting after %0.1f ns, STATUS reads %h", what,
+                         $realtime - start_time, status));
+
+  // Thresholds, TS map and inactive calendar
+  for (int c = 0; c < 8; c++)
+    reg_write(REG_THRESH + 12'(4 * c), {7'b0, 9'(cfg_delete[c]), 7'b0, 9'(cfg_insert[c])});
+  for (int w = 0; w < 10; w++)
+    reg_write(REG_TSMAP + 12'(4 * w), map_word(cfg_ts, w));
+  reg_read(REG_STATUS, status);
+  active = int'(status[24]);
+  write_calendar(active, cfg_cal);
+  for (int s = 0; s < 80; s++)
+    cal_core[1 - active][s] = cfg_cal[s];
+
+  // Enable, apply and switch
+  request_in_frame(CTRL_ENABLE | CTRL_APPLY | CTRL_SWITCH, frame, what);
+  reg_read(REG_STATUS, status);
+  if (status[27])
+    check_fail($sformatf("%s: bring-up apply rejected", what));
+  if (int'(status[24]) == active)
+    check_fail($sformatf("%s: active calendar did not change at the bring-up", what));
+
+  // Interrupts, then the clients
+  reg_write(REG_IRQ_ENABLE, 32'hFF);
+  expect_relock(client_mask, frame);
+  waited = 0;
+  do begin
+    core_cycles(64);
+    waited += 64;
+    reg_read(REG_STATUS, status);
+  end while (status[23:16] != client_mask && waited < 12 * FRAME_CYCLES);
+  if (status[23:16] != client_mask)
+    check_fail($sformatf("%s: STATUS reads %h at the end of the bring-up", what, status));
+  wait_running(client_mask, 4 * FRAME_CYCLES, what);
+  set_strict(client_mask);
+endtask
+
+// ============================================================================
+// Deskew alignment with CTRL.enable at 0
+// ============================================================================
+
+// Power-up with every register at its reset value
+task automatic expect_power_up_alignment();
+  logic [31:0] status;
+  realtime     locked_time;
+
+  release_resets();
+  for (int i = 0; i < 8; i++)
+    while (marker_taken[i] == 0.0)
+      core_cycles(16);
+  expect_lock_times();
+
+  locked_time = $realtime;
+  do
+    reg_read(REG_STATUS, status);
+  while (!status[8] && $realtime < locked_time + 1.5 * ROWS * lane_period + STATUS_DELAY * HCLK_PERIOD);
+  if (status[8])
+    $display("%t deskew aligned %0.1f ns after the lanes locked, CTRL.enable 0", $realtime, $realtime - locked_time);
+  else
+    check_fail($sformatf("STATUS reads %h %0.1f ns after the lanes locked with CTRL.enable at 0", status,
+                         $realtime - locked_time));
+  reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
+endtask
+
+// Clients held flushed for a frame, deskew kept
+task automatic clear_enable();
+  logic [31:0] status;
+  logic [31:0] irq;
+  realtime     start_time;
+  longint      held [8];
+  bit          reported;
+
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+  take_snapshot();
+  set_disturbed(client_mask);
+  reg_write(REG_CTRL, 32'h0);
+  core_cycles(300);
+  held = delivered;
+  start_time = $realtime;
+  reported = 1'b0;
+  while ($realtime < start_time + ROWS * lane_period) begin
+    reg_read(REG_STATUS, status);
+    if ((status & 32'h00FF_01FF) != 32'h0000_01FF && !reported) begin
+      check_fail($sformatf("STATUS reads %h with CTRL.enable at 0, expected lanes locked, deskew aligned and no client running",
+                           status));
+      reported = 1'b1;
+    end
+  end
+  for (int c = 0; c < 8; c++)
+    if (client_mask[c] && delivered[c] != held[c])
+      check_fail($sformatf("client %0d delivered %0d blocks with CTRL.enable at 0", c, delivered[c] - held[c]));
+  reg_read(REG_IRQ_STATUS, irq);
+  if ((irq & 32'h43) != 32'h0)
+    check_fail($sformatf("IRQ_STATUS reads %h after CTRL.enable was cleared", irq));
+
+  // Enable again
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+  reg_write(REG_CTRL, CTRL_ENABLE);
+  wait_restart(client_mask, restart_snapshot, 8 * FRAME_CYCLES, "enable set again");
+  core_cycles(500);
+  expect_status_running();
+  reg_read(REG_IRQ_STATUS, irq);
+  if ((irq & 32'h43) != 32'h0)
+    check_fail($sformatf("IRQ_STATUS reads %h after CTRL.enable was set again", irq));
+endtask
+
+// ============================================================================
+// Client removed and given back
+// ============================================================================
+
+// Client k leaves the TS map and the calendar while the line keeps carrying
+// it, and one apply and switch later gets the same TS and slots back
+task automatic return_client(input int k);
+  int          kept_ts  [80];
+  int          kept_cal [80];
+  logic [31:0] status;
+  logic [31:0] irq;
+  longint      frame;
+  int          active;
+  int          waited;
+
+  kept_ts = cfg_ts;
+  kept_cal = cfg_cal;
+
+  // The apply flushes k before the switch takes its slots away
+  set_disturbed(8'd1 << k);
+  for (int i = 0; i < 80; i++) begin
+    if (cfg_ts[i] == k)
+      cfg_ts[i] = -1;
+    if (cfg_cal[i] == k)
+      cfg_cal[i] = -1;
+  end
+  update_client_mask();
+  for (int w = 0; w < 10; w++)
+    reg_write(REG_TSMAP + 12'(4 * w), map_word(cfg_ts, w));
+  apply_config(1'b1, 1'b1);
+  check_state[k] = WAITING;
+  core_cycles(200);
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+
+  // Same TS and slots back
+  cfg_ts = kept_ts;
+  cfg_cal = kept_cal;
+  update_client_mask();
+  for (int w = 0; w < 10; w++)
+    reg_write(REG_TSMAP + 12'(4 * w), map_word(cfg_ts, w));
+  reg_read(REG_STATUS, status);
+  active = int'(status[24]);
+  write_calendar(active, cfg_cal);
+  for (int s = 0; s < 80; s++)
+    cal_core[1 - active][s] = cfg_cal[s];
+  request_in_frame(CTRL_ENABLE | CTRL_APPLY | CTRL_SWITCH, frame, "client return");
+  reg_expect(REG_STATUS, 32'h0, 32'h0800_0000);
+  expect_relock(8'd1 << k, frame);
+
+  waited = 0;
+  while (check_state[k] != RUNNING && waited < 4 * FRAME_CYCLES) begin
+    core_cycles(16);
+    waited += 16;
+  end
+  if (check_state[k] != RUNNING)
+    check_fail($sformatf("client %0d did not run again within %0d cycles of getting its TS set back", k, waited));
+  core_cycles(300);
+  set_strict(8'd1 << k);
+  core_cycles(200);
+  reg_read(REG_IRQ_STATUS, irq);
+  if ((irq & 32'h07) != 32'h0)
+    check_fail($sformatf("IRQ_STATUS reads %h after client %0d got its TS set back", irq, k));
+endtask
+
+// ============================================================================
+// Bad FAS on a locked lane
+// ============================================================================
+
+// One FAS bit flipped in each of a few markers in a row, with MFAS, lane
+// number and BIP-8 right. The lane keeps its lock and nothing realigns.
+task automatic send_bad_markers(input int lane, input int count);
+  logic [31:0] status;
+  logic [31:0] irq;
+  realtime     end_time;
+  int          logical;
+  bit          reported;
+
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+  logical = lane_logical[lane];
+  fas_flip[logical] = 32'h0001_0000;
+  fas_bad[logical] = count;
+  end_time = $realtime + (count + 1.5) * ROWS * lane_period;
+  reported = 1'b0;
+  while ($realtime < end_time) begin
+    reg_read(REG_STATUS, status);
+    if ((status & 32'h00FF_01FF) != {8'h0, client_mask, 7'h0, 1'b1, 8'hFF} && !reported) begin
+      check_fail($sformatf("%0d bad markers on lane %0d: STATUS reads %h", count, lane, status));
+      reported = 1'b1;
+    end
+  end
+  if (fas_bad[logical] != 0)
+    check_fail($sformatf("lane %0d sent %0d of its %0d bad markers", lane, count - fas_bad[logical], count));
+  fas_flip[logical] = 32'h0010_0000;
+
+  reg_read(REG_IRQ_STATUS, irq);
+  $display("%t %0d bad markers on lane %0d (logical lane %0d), IRQ_STATUS %h", $realtime, count, lane, logical, irq);
+  if (irq[7:0] != 8'h00)
+    check_fail($sformatf("%0d bad markers on lane %0d set IRQ_STATUS to %h", count, lane, irq));
+
+  // Clients stopped by a failure are let back, so the next case is judged alone
+  wait_running(client_mask, 8 * FRAME_CYCLES, "bad markers");
+  set_strict(client_mask);
+endtask
+
+// ============================================================================
+// Calendar start at another phase
+// ============================================================================
+
+task automatic realign_calendar(input int offset);
+  int seen;
+  int waited;
+
+  take_snapshot();
+  set_disturbed(client_mask);
+  for (int c = 0; c < 8; c++)
+    order_strict[c] = client_mask[c];
+  seen = realign_count;
+  cal_shift_req = offset;
+  waited = 0;
+  while (realign_count == seen && waited < 64) begin
+    core_cycles(1);
+    waited++;
+  end
+  if (realign_count == seen)
+    check_fail($sformatf("no calendar realignment after a start %0d cycles off its phase", offset));
+  else
+    $display("%t calendar realigned %0d cycles off its phase", $realtime, offset);
+
+  wait_restart(client_mask, restart_snapshot, 4 * FRAME_CYCLES, "calendar realignment");
+  for (int c = 0; c < 8; c++)
+    order_strict[c] = 1'b0;
 endtask
