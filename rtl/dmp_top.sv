@@ -332,6 +332,7 @@ module dmp_top (
     .align_error      (align_error),
     .slip             (slip),
     .client_locked    (client_locked),
+    .cfg_ts_clients   (cfg_ts_clients),
     .cfg_tsmap        (cfg_tsmap),
     .cfg_restart      (cfg_restart),
     .ra_queued        (ra_queued),

@@ -18,6 +18,7 @@ module core_deskew_control #(
   input  logic                  align_error,
   input  logic [7:0]            slip,
   input  logic [7:0]            client_locked,
+  input  logic [7:0]            cfg_ts_clients,
 
   input  logic [79:0][3:0]      cfg_tsmap,
   input  logic [7:0]            cfg_restart,
@@ -462,7 +463,8 @@ module core_deskew_control #(
   // slips included, so the block count of a row is exact: a chunk ends a block
   // unless fewer than 2 bits of the block are pending.  Clients without block
   // lock deliver nothing and are not counted, and neither are clients that the
-  // rate adapter holds after an apply.
+  // rate adapter holds after an apply. A client with no TS in the map restarts
+  // its count at 0, as the TS demux restarts its bit position.
   logic [7:0][6:0] track_bits;
   logic [7:0]      client_short;
   logic [7:0][3:0] client_blocks;
@@ -487,7 +489,8 @@ module core_deskew_control #(
         removed   = count_load ? $signed({4'b0, tags_chunks[client], 1'b0}) : 9'sd0;
         remaining = $signed({2'b00, track_bits[client]}) - removed - $signed({8'b0, slip[client]});
         wrapped   = $signed({2'b00, track_bits[client]}) - removed - $signed({8'b0, slip[client]}) + 9'sd66;
-        track_bits[client] <= (remaining < 0) ? wrapped[6:0] : remaining[6:0];
+        if (!cfg_ts_clients[client]) track_bits[client] <= '0;
+        else                         track_bits[client] <= (remaining < 0) ? wrapped[6:0] : remaining[6:0];
       end
     end
   end
