@@ -252,15 +252,19 @@ core is in reset.
 
 A transfer starts with an address phase in which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
 are 1. IDLE and BUSY transfers get an OKAY response with no wait state. Reads and writes complete
-with OKAY after one wait state, apart from the cases below.
+with OKAY after one wait state, apart from the cases below. A write takes effect at the edge that
+ends its last wait state.
 
 - An access with ``ahb_hsize`` other than 3'b010 gets an ERROR response and changes nothing.
 - A write to a word of the active calendar gets an ERROR response and changes nothing. From a
   switch request until the switch is done or rejected, a write to either calendar gets an ERROR
   response and changes nothing.
 - A write to TSMAP, CALA, CALB or THRESH from an apply request until the end of its check is held
-  with wait states, and then completes with OKAY (section 7.1). Later in a configuration transfer
-  writes are not held, because the transfer sends the applied copy and not the registers.
+  with wait states, and then completes with OKAY (section 7.1). When no other configuration
+  transfer is in flight, the hold lasts at most 13 wait states, for a write that directly follows
+  the CTRL write. A write to the active calendar, or to either calendar while a switch is
+  requested, is held like the others and then gets the ERROR response. Later in a configuration
+  transfer writes are not held, because the transfer sends the applied copy and not the registers.
 - While ``hresetn`` is low, no address phase is taken and ``ahb_hreadyout`` is 1 (section 9.3).
 
 An ERROR takes one wait state and then the two-cycle ERROR response. In the wait state
@@ -444,7 +448,8 @@ below.
      -
    * - [27]
      - cfg_error
-     - The last apply or switch was rejected. Cleared by the next accepted apply or switch.
+     - The last apply or switch was rejected. Cleared by the next accepted apply or switch. Set or
+       cleared in the hclk domain when the check ends.
    * - [31:28]
      - reserved
      -
@@ -531,8 +536,9 @@ client's size in the calendar that will be active, since the core chooses the ru
 ------------
 
 The counters are kept in the core and read through the snapshot. They have no core reset, so they
-keep their values through ``core_rst_n``. They are cleared by the first configuration load into the
-core after ``hresetn``, and not by a read. Each read returns all bits of one counter from
+keep their values through ``core_rst_n``. After ``hresetn`` they read 0, and the first configuration
+load into the core clears the core's counts, so no count from before the reset is read. A read does
+not clear them. Each read returns all bits of one counter from
 one core cycle. Their widths are listed below.
 
 .. list-table::
@@ -611,8 +617,10 @@ values after ``hresetn`` are configuration transfers too.
 Writing 1 to CTRL.cal_switch checks the TSMAP registers against the inactive calendar's registers in
 the same way. From the request until the switch is done or rejected, writes to both calendars get
 an ERROR response. A rejected switch sets cfg_error and IRQ_STATUS bit 7, and CTRL.cal_switch reads 0. An
-accepted switch is carried to the core and takes effect at the next calendar start, where the core
-uses its copy of the inactive calendar from the last apply. STATUS[24] and ``flexe_cal_sel`` change,
+accepted switch is carried to the core, which builds the slot lists of its copy of the inactive
+calendar from the last apply and takes them into use at the next calendar start. When no other
+configuration transfer is in flight, ``flexe_cal_sel`` changes 169 to 184 ns after the write (14
+hclk cycles to the request, then 177 to 192 core cycles). STATUS[24] and ``flexe_cal_sel`` change,
 and CTRL.cal_switch reads 0 once the core reports the switch done. Clients whose slot set changes are
 flushed and restart, and the others lose no block. Software applies after writing the inactive
 calendar and before switching, or requests both in one write.
@@ -649,15 +657,18 @@ The outcome of each case in which two requests meet on one address or resource i
      - ERROR, the word is unchanged.
    * - AHB write to either calendar from a switch request until the switch is done or rejected.
      - ERROR, the word is unchanged.
-   * - AHB write to TSMAP, the inactive calendar or THRESH from an apply request until the end of
-       its check.
-     - Wait states until the check ends, then the write completes with OKAY.
+   * - AHB write to TSMAP, CALA, CALB or THRESH from an apply request until the end of its check.
+     - Wait states until the check ends, then OKAY, or ERROR for a calendar word that is protected
+       as in section 5.1.
    * - AHB read of any register during a configuration transfer.
      - Not held, one wait state as for any access. TSMAP, CALA, CALB and THRESH return their
        register contents.
    * - AHB write to CTRL during a configuration transfer.
-     - Not held, one wait state as for any access. CTRL.enable takes effect at once, and a 1 in
-       apply or cal_switch is recorded as below.
+     - Not held, one wait state as for any access. CTRL.enable reaches the core with the transfer in
+       flight if it is written before that transfer copies the registers, and otherwise with the
+       next one, at most 29 ns after the acknowledge of the one in flight. With no transfer in flight
+       it reaches the core 9 to 11 ns after the write. A 1 in apply or cal_switch is recorded as
+       below.
    * - CTRL.apply written 1 while an apply is pending.
      - One apply. The pending one completes and the second request has no effect.
    * - CTRL.cal_switch written 1 while a switch is pending.
@@ -710,9 +721,9 @@ The outcome of each case in which two requests meet on one address or resource i
 
 Each domain can be reset alone. No port accepts a transfer while the logic behind it is in reset,
 and each port accepts one in the first cycle after its reset ends. The reset of ``core_rst_n`` or
-``lane_rst_n[i]`` ends at the edge on which its synchronizer releases, and the reset of ``hresetn``
-ends at the first hclk edge that samples it high. The effect inside the block is given in the
-specification, section 5.2.
+``lane_rst_n[i]`` ends at the edge on which its synchronizer releases. An address phase sampled by
+the first hclk edge at which ``hresetn`` is high is accepted. The effect inside the block is given in
+the specification, section 5.2.
 
 9.1 Lane reset
 --------------
@@ -751,6 +762,11 @@ the core side, which sets IRQ_STATUS bit 0. Once that reset ends, STATUS[i] show
 before the stop again. Lane i loses lock at the first ``lane_rxclk[i]`` edge, and STATUS[i] reads 0
 within the status delay after it.
 
+If ``lane_rxclk[i]`` starts again without a lane reset, lane i resumes with its old lock and word
+position, so its later words are out of place. The deskew realigns (IRQ_STATUS bit 1, and bit 6 if a
+deskew RAM overflows), blocks can be corrupted until then as in section 3, and the clients restart
+once lane i has lost and regained lock.
+
 9.2 Core reset
 --------------
 
@@ -777,7 +793,10 @@ The behaviour of the ports during and after a reset of ``core_rst_n`` alone is l
      - Words are written into the deskew RAMs from the first marker on.
    * - AHB-Lite
      - Accesses as normal. An apply stays pending until the core is out of reset.
-     - Accesses as normal. The reload sends the last applied configuration.
+     - Accesses as normal. The reload sends the last applied configuration. A core reset alone
+       that holds ``core_rst_n`` low at a core_clk edge sets no IRQ_STATUS bit. A switch pending at
+       a core reset takes effect after the reload or is ended. CTRL.cal_switch then reads 0, and
+       STATUS[24] and ``flexe_cal_sel`` name the calendar in use.
 
 9.3 AHB reset
 -------------
@@ -806,9 +825,13 @@ The behaviour of the ports during and after a reset of ``hresetn`` alone is list
    * - Data phase in progress at the assertion
      - Abandoned at the first hclk edge of the reset. A write has no effect.
      - None is open.
-   * - flexe_valid, flexe_cal_sel
+   * - flexe_valid
      - Unchanged.
      - Unchanged.
+   * - flexe_cal_sel
+     - Unchanged, except that a switch that has reached the core before the reset still takes
+       effect.
+     - Unchanged until the reset values reach the core, then 0 from a cycle that carries group 0.
    * - flexe_data
      - Blocks as before until the reset values reach the core, then error blocks in all slots.
      - Error blocks until software programs the block again.
@@ -816,8 +839,9 @@ The behaviour of the ports during and after a reset of ``hresetn`` alone is list
      - Not affected. LANE_ENABLE returns to 0xFF.
      - Not affected.
 
-An access in the first cycle after ``hresetn`` rises is accepted. A write to TSMAP, the inactive
-calendar or THRESH in that cycle completes normally and reaches the core with the next apply.
+An address phase sampled by the first hclk edge at which ``hresetn`` is high is accepted. A write
+to TSMAP, the inactive calendar or THRESH presented there completes normally and reaches the core
+with the next apply.
 
 ``ahb_hreadyout`` and ``ahb_hresp`` come from flops that ``hresetn`` clears, so neither has a
 combinational path from ``hresetn``.
@@ -950,14 +974,17 @@ The ports of ``dmp_lane`` are listed below.
 -----------------------
 
 When ``dsk_rd_en`` is 1 in cycle n, the RAM captures ``rd_addr`` at the edge that ends cycle n and
-``rd_addr`` advances. The word is valid on ``dsk_rdata`` during cycle n+1, straight from the RAM, and
-is captured by the top at the edge that ends cycle n+1. ``dsk_rd_en`` may be 1 in consecutive cycles.
-It must be 1 only while ``dsk_ready`` is 1 in all partitions. ``dsk_ready`` is a registered flag
-that is 1 while at least four words are unread, because the top keeps up to three reads in flight
-behind its registered copy of the flag. ``dsk_backlog`` is a registered flag that is 1 while the
-partition is running and more than 32 words are unread. A word written at an edge counts in the
-flags from the cycle after that edge. The top registers the AND of the eight ``dsk_backlog`` flags as
-its deskew backlog, which drives idle deletion at full load.
+``rd_addr`` advances. The word is valid on ``dsk_rdata`` during cycle n+1, straight from the RAM,
+and is captured by the top at the edge that ends cycle n+1. ``dsk_rd_en`` may be 1 in consecutive
+cycles. ``dsk_ready`` is a registered flag that is 1 while at least four words are unread, and it is
+0 while the partition is neither running nor parked. The top sets ``dsk_rd_en`` for a cycle only
+when its registered copy of ``dsk_ready`` was 1 in all partitions in the cycle before, so at most
+three reads are in flight behind one sample of the flag, which the four-word level covers.
+``dsk_rd_en`` can therefore be 1 for up to two cycles after ``dsk_ready`` has fallen.
+``dsk_backlog`` is a registered flag that is 1 while the partition is running and more than 32 words
+are unread. A word written at an edge counts in the flags from the cycle after that edge. The top
+registers the AND of the eight ``dsk_backlog`` flags as its deskew backlog, which drives idle
+deletion at full load.
 
 While the partition is not running, each marker written into the RAM moves ``rd_addr`` to the
 marker's address, and ``dsk_parked`` and ``dsk_mfas`` show it. The first ``dsk_rd_en`` after parking
