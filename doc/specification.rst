@@ -184,8 +184,9 @@ header of each block at the current offset is tested, and a header of 01 or 10 i
 valid headers in a row the client is locked. An invalid header while hunting clears the count and
 slips the block boundary by one bit. A locked client returns to hunting when 16 or more invalid
 headers are seen within a window of 64 blocks. Blocks are delivered to the rate adapter only while
-the client is locked. The headers may be evaluated once per row, in which case the rest of a row is
-discarded after a slip.
+the client is locked. A block with an invalid sync header is delivered unchanged while the client
+stays locked. The headers may be evaluated once per row, in which case the rest of a row is discarded
+after a slip.
 
 2.8 Differences from ITU-T G.709
 --------------------------------
@@ -314,19 +315,21 @@ current word for the FAS at all 64 bit offsets in one cycle. The marker lock tak
 first match and expects the next marker 956 words later at the same offset. The lane is locked when
 three markers in a row are good, the first of them being the one found by the search. A bad marker
 before lock returns the lane to the search. While locked, the offset is held and each marker is
-checked, and four bad markers in a row return the lane to the search. A marker is good when its FAS
-matches at the expected word and offset.
+checked, and four bad markers in a row return the lane to the search. While the lane stays locked,
+the word at the expected marker position is written as a marker even when its FAS is bad. A marker
+is good when its FAS matches at the expected word and offset.
 
 The BIP check computes the BIP-8 of each lane frame and compares it with bits [15:8] of the next
 marker. A mismatch sets the BIP-error flag that travels with that marker word.
 
-Words are written into the elastic buffer only while the lane is locked. Each entry holds
-{bip_error, marker, data[63:0]} and has a clock gate. The write and read pointers count modulo
-2 x EB_DEPTH in a Gray sequence taken from the middle of the reflected Gray code. For a depth D and
-the smallest 2^m with 2^m >= D, the sequence is the (m+1)-bit reflected code from index 2^m - D to
-index 2^m + D - 1, so its first and last codes differ in bit m only and one bit changes at each step,
-the wrap included. Each pointer crosses through a two-stage synchronizer. The core side reads the
-buffer whenever it is not empty, so the buffer runs close to empty (section 6.2).
+Words are written into the elastic buffer only while the lane is locked. The marker that completes
+the lock is the first word written. Each entry holds {bip_error, marker, data[63:0]} and has a clock
+gate. The write and read pointers count modulo 2 x EB_DEPTH in a Gray sequence taken from the middle
+of the reflected Gray code. For a depth D and the smallest 2^m with 2^m >= D, the sequence is the
+(m+1)-bit reflected code from index 2^m - D to index 2^m + D - 1, so its first and last codes differ
+in bit m only and one bit changes at each step, the wrap included. Each pointer crosses through a
+two-stage synchronizer. The core side reads the buffer whenever it is not empty, so the buffer runs
+close to empty (section 6.2).
 
 The buffer overflows only when the core side stops reading, for example while ``core_clk`` is
 stopped, and the RTL asserts that this does not happen in operation. A word that arrives while the
