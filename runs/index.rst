@@ -294,6 +294,16 @@ gives another.
      - not run
      - rate adapter 12,102 alone (11,121 at commit bc272d8)
 
+   * - R31
+     - dmp_top
+     - RTL of commit 9bc1d66 (held-lead rule) at R26's density with the 100 um clock pitch and the shift slew repair: global route
+     - core_clk -2,473.2 at global route (write pool); configuration crossing +112.1; lane_rxclk +89.7, hclk +258.5
+     - not read
+     - +6.0 at global route
+     - 0
+     - not routed
+     - 218,935 cells, 40,994 at synthesis (Q = 201.96 um)
+
 The records are:
 
 - R1 dmp_lane through placement, clock tree and views
@@ -324,3 +334,4 @@ The records are:
 - R27 ECO stage tried on a copy of the routed partition
 - R28 dmp_top spread and padded, with a shorter clock trunk
 - R29 held-lead rule in the rate adapter, timed
+- R31 dmp_top with the held-lead rule at R26's density, global route
