@@ -84,7 +84,7 @@ module core_rate_adapter #(
   localparam int          POOL_ENTRIES   = 24;
   localparam int          LEAD_MIN       = QUEUE_WAIT_MAX + 2;
   localparam int          LEAD_WINDOW    = 63;
-  localparam int          LEAD_START     = 32;
+  localparam int          LEAD_START     = 27;
   localparam logic [65:0] IDLE_BLOCK     = {2'b10, 8'h1E, 56'h0};
 
   // Held-lead rule of the clients of one or two slots: the lead range is
@@ -92,7 +92,7 @@ module core_rate_adapter #(
   // of OBSERVE_CYCLES. Leads are signed, in cycles.
   localparam int          LEAD_BITS      = 9;
   localparam int          LEAD_CENTRE    = (LEAD_MIN + LEAD_WINDOW) / 2;
-  localparam int          OBSERVE_CYCLES = 1500;
+  localparam int          OBSERVE_CYCLES = 4000;
 
   // The deskew control counts a client's blocks in rows issued after it
   // sees the lock, and such rows reach stage 1 LOCK_SETTLE cycles after
@@ -133,7 +133,9 @@ module core_rate_adapter #(
 
   logic [7:0]                 lead_rule;
   logic [7:0]                 lead_pair;
-  logic [7:0]                 running_large;
+  logic [7:0]                 backlog_ready;
+  logic [7:0]                 backlog_taken;
+  logic [7:0][8:0]            backlog_floor;
   logic [7:0]                 observing;
   logic [7:0]                 repoint;
   logic [7:0]                 item_hold;
@@ -288,7 +290,7 @@ module core_rate_adapter #(
   // Deletion active per client
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      client_delete[c] = (running[c] && delete_flag[c]) || (running_large[c] && dsk_backlog_high);
+      client_delete[c] = (running[c] && delete_flag[c]) || (backlog_ready[c] && dsk_backlog_high);
     end
   end
 
@@ -335,7 +337,7 @@ module core_rate_adapter #(
       in_valid[j]         = blk_row && blk_valid[j];
       block_last_bound[j] = |(blk_select[j] & last_bound);
       block_delete[j]     = |(blk_select[j] & running & delete_flag)
-                         || (dsk_backlog_high && |(blk_select[j] & running_large));
+                         || (dsk_backlog_high && |(blk_select[j] & backlog_ready));
       block_go[j]         = |(blk_select[j] & ~flush & can_run & ~item_hold);
       idle_ready          = blk_first[j] ? |(blk_select[j] & ready_bound_idle) : |(blk_select[j] & ready_idle);
       first_ready         = |(blk_select[j] & ready_bound);
@@ -488,7 +490,13 @@ module core_rate_adapter #(
     s2_block[8]  <= IDLE_BLOCK;
   end
 
-  // Start position two visits ahead of the read, with one cycle of margin
+  // Start position. The first block takes the client's first slot in the
+  // visit that gives it a lead of LEAD_START to LEAD_START + 15 cycles, which
+  // is centred on LEAD_CENTRE, so the arrival swing has room on both sides.
+  // The phase is taken two cycles ahead of the block's lookup. A slot at
+  // START_EARLY or more groups past that phase is taken one visit sooner.
+  localparam logic [3:0] START_EARLY = 4'(LEAD_START - 16);
+
   logic [3:0]  start_phase;
   logic [3:0]  start_period;
 
@@ -506,8 +514,11 @@ module core_rate_adapter #(
     logic [3:0] start_visit;
 
     assign start[c]    = !running[c] && s2_any[c] && !flush[c];
-    assign start_visit = start_period + 4'(LEAD_START / 16)
-                       + {3'd0, next_first_group[c] < start_phase};
+    logic [3:0] start_offset;
+
+    assign start_offset = next_first_group[c] - start_phase;
+    assign start_visit  = start_period + 4'd2 + {3'd0, next_first_group[c] < start_phase}
+                        - {3'd0, start_offset >= START_EARLY};
 
     back_place_window u_window (
       .clk          (clk),
@@ -781,7 +792,7 @@ module core_rate_adapter #(
   logic [7:0]       repoint_next;
   logic [7:0]       repoint_late;
   logic [7:0]       observing_next;
-  logic [7:0][10:0] observe_count;
+  logic [7:0][11:0] observe_count;
 
   // A row that may give the client a block in stage 2 next, whether or not
   // an idle of it is deleted
@@ -792,7 +803,7 @@ module core_rate_adapter #(
       row_blocks[c]     = client_present[c] && ((client_kept[0][c] != 4'd0) || (client_kept[1][c] != 4'd0)
                                                 || (client_kept[2][c] != 4'd0));
       start_observe[c]  = start[c] && lead_rule[c];
-      observed[c]       = observing[c] && (observe_count[c] == 11'(OBSERVE_CYCLES - 1));
+      observed[c]       = observing[c] && (observe_count[c] == 12'(OBSERVE_CYCLES - 1));
       repoint_next[c]   = !flush[c] && observing[c] && centre_pick[c] && centre_picked[c]
                        && (quiet_count == 3'(QUIET_CYCLES - 1)) && !s2_any[c] && !row_blocks[c];
       observing_next[c] = !flush[c] && ((observing[c] && !repoint_next[c]) || start_observe[c]);
@@ -818,7 +829,7 @@ module core_rate_adapter #(
         if (start_observe[c]) begin
           observe_count[c] <= '0;
         end else if (observing[c] && !observed[c]) begin
-          observe_count[c] <= observe_count[c] + 11'd1;
+          observe_count[c] <= observe_count[c] + 12'd1;
         end
       end
       if ((centre_pick != centre_picked) || ((centre_pick & s2_any) != 8'd0)) begin
@@ -960,15 +971,53 @@ module core_rate_adapter #(
   // Clients of one or two slots keep the held-lead rule, chosen by the
   // size in the active table. Their blocks are not written while the
   // client is observed before its start, and the deskew backlog deletes
-  // none of their idles. All three are registered, so that the placement
-  // decisions start from flops. A table load reaches them a cycle late,
-  // which only a client whose slots change could see, and that client is
-  // flushed in that cycle.
+  // none of their idles. A larger client deletes on the backlog only while
+  // its filtered fill is above the middle of its two thresholds, because
+  // at full load no insert can give back what the flag took. All of these
+  // are registered, so that the placement decisions start from flops. A
+  // table load reaches them a cycle late, which only a client whose slots
+  // change could see, and that client is flushed in that cycle.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      logic [9:0] sum;
+      sum               = {1'b0, cfg_thresh_ins[c]} + {1'b0, cfg_thresh_del[c]};
+      backlog_floor[c] <= sum[9:1];
+    end
+  end
+
+  // One backlog delete per client and calendar period, because the
+  // filtered fill that gates it is sampled once a period and a run of idles
+  // would otherwise all go at once
+  logic       s2_backlog;
+  logic [7:0] backlog_dropped;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      backlog_dropped[c] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        backlog_dropped[c] = backlog_dropped[c] || (s2_dropped[j] && s2_select[j][c]);
+      end
+      backlog_dropped[c] = backlog_dropped[c] && s2_backlog;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_backlog    <= 1'b0;
+      backlog_taken <= '0;
+    end else begin
+      s2_backlog    <= dsk_backlog_high;
+      for (int c = 0; c < 8; c++) begin
+        backlog_taken[c] <= !read_last && !flush[c] && (backlog_taken[c] || backlog_dropped[c]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead_rule     <= '0;
       lead_pair     <= '0;
-      running_large <= '0;
+      backlog_ready <= '0;
       item_hold     <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
@@ -978,7 +1027,8 @@ module core_rate_adapter #(
         by_lead           = (size == 7'd1) || (size == 7'd2);
         lead_rule[c]     <= by_lead;
         lead_pair[c]     <= size == 7'd2;
-        running_large[c] <= running_next[c] && !by_lead;
+        backlog_ready[c] <= running_next[c] && !by_lead && (filtered_fill[c] > backlog_floor[c])
+                          && !backlog_taken[c] && !backlog_dropped[c];
         item_hold[c]     <= by_lead && (observing_next[c] || !running_next[c]);
       end
     end
