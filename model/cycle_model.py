@@ -43,7 +43,7 @@ class Config:
     feedback_delay:     int   = 1
     bank_limit:         int   = 5
     lead_min:           int   = 8
-    lead_start:         int   = 32
+    lead_start:         int   = 28
     backlog_high:       int   = 8
     backlog_rule:       bool  = True
     skew_cycles:        float = 125.0
@@ -80,7 +80,7 @@ class Config:
     range_margin:       int   = 2
     start_rule:         str   = "fixed"
     small_start:        object = None
-    learn_cycles:       int   = 1500
+    learn_cycles:       int   = 4000
     lead_centre:        int   = 36
     lock_spread:        int   = 0
     seed:               int   = 1
@@ -243,12 +243,20 @@ class Client:
         self.learn_from = None
         self.learn_range = [None, None]
         self.envelope   = None
+        self.backlog_taken = False
 
     def read_cycle(self, index):
         return GROUPS * (index // self.size) + self.groups[index % self.size]
 
     def lead(self, cycle):
         return self.read_cycle(self.pointer) - cycle
+
+    def start_index(self, cycle):
+        """First list entry of the first visit read at or after cycle, as the RTL starts a client."""
+        index = max(0, (cycle // GROUPS - 1) * self.size)
+        while self.read_cycle(index) < cycle:
+            index += self.size
+        return index
 
     def first_index(self, cycle, aligned):
         """First slot read at or after cycle, or the first in the lowest static bank when aligned."""
@@ -889,7 +897,10 @@ class CycleModel:
                     start = config.lead_start
                     if config.small_start is not None and client.size <= config.lead_slots:
                         start = config.small_start
-                    client.pointer = client.first_index(place_cycle + start, config.start == "aligned")
+                    if config.start == "aligned":
+                        client.pointer = client.first_index(place_cycle + start, True)
+                    else:
+                        client.pointer = client.start_index(place_cycle + start)
                 client.running = True
                 client.filtered = None
 
@@ -904,11 +915,17 @@ class CycleModel:
 
             between_frames = client.last in ("I", "T") and client.filtered is not None
             if kind == "I" and between_frames:
+                # A larger client gives the backlog one idle a calendar period, from a fill
+                # above the middle of its thresholds
                 backlog = config.backlog_rule and self.backlog_flag
-                if self.lead_rule(client) and not config.lead_backlog:
+                if self.lead_rule(client):
+                    backlog = backlog and config.lead_backlog
+                elif (client.filtered is None or client.backlog_taken
+                      or 2 * client.filtered <= client.insert + client.delete):
                     backlog = False
                 if self.fill_high(client, place_cycle) or backlog:
                     client.deleted += 1
+                    client.backlog_taken = client.backlog_taken or self.backlog_flag
                     continue
 
             self.place(client, kind, False, issue, place_cycle, blocks)
@@ -991,7 +1008,7 @@ class CycleModel:
         config = self.config
         if client.read_cycle(client.pointer) < place_cycle + config.lead_min:
             client.late += 1
-            client.pointer = client.first_index(place_cycle + config.lead_start, False)
+            client.pointer = client.start_index(place_cycle + config.lead_start)
 
         visit, position = divmod(client.pointer, client.size)
         slot = client.slots[position]
@@ -1359,6 +1376,7 @@ class CycleModel:
             for client in self.clients.values():
                 if cycle % GROUPS == GROUPS - 1:
                     client.filtered = client.fill
+                    client.backlog_taken = False
                     if client.running and cycle >= measure_start:
                         client.filtered_range[0] = min(client.filtered_range[0], client.fill)
                         client.filtered_range[1] = max(client.filtered_range[1], client.fill)
