@@ -1566,13 +1566,17 @@ less. Its runs are listed below.
        line delivered per core cycle with inserted idles not counted (4.99 or more). Gives the
        activity for power.
    * - ppm_plus
-     - All lanes at +20 ppm with 100 ns of lane skew, full load, a one-slot and a two-slot client,
-       which take the planned lead thresholds of section 4.4.
-     - No block lost, only idles between frames deleted, no deskew overflow.
+     - All lanes at +20 ppm with 100 ns of lane skew and the planned thresholds of section 4.4. All
+       80 slots (seven clients of three slots and one of 59) for 30,000 cycles from the start, then
+       eight clients of one or two slots for 20,000 cycles after an apply with a switch.
+     - No block lost in either stage, judged from each client's first block by the scoreboard,
+       UNDERFLOW_COUNT and IRQ_STATUS. Prints the blocks, inserted and deleted idles and lost
+       blocks of each client.
    * - ppm_minus
-     - All lanes at -20 ppm with 100 ns of skew, a one-slot and a two-slot client with the planned
-       lead thresholds, and insert and delete thresholds of 2.5n and 3.5n blocks for the others.
-     - No block lost, order kept across slots, only idles between frames inserted.
+     - All lanes at -20 ppm with 100 ns of skew and the planned thresholds. Seven clients of three
+       slots and one of 30 for 6,000 cycles from the start, then eight clients of one or two slots
+       for 20,000 cycles after an apply with a switch.
+     - As ppm_plus, and only idles between frames inserted.
    * - worst_calendar
      - The worst calendar the registers accept, with a one-slot client.
      - The 12-cycle bound on each block, no read before write, no block lost.

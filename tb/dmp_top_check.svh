@@ -22,6 +22,9 @@ longint  delivered       [8];
 longint  inserted_idles  [8];
 longint  deleted_idles   [8];
 longint  restarts        [8];
+longint  lost_blocks     [8];
+longint  loss_events     [8];
+bit      loss_open       [8];
 longint  error_cycle     [8];
 bit      start_check     [8];
 
@@ -95,15 +98,19 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
     return;
   end
 
+  // A loss is reported once. The client is then followed through its
+  // restart, and the blocks it skips are counted as lost.
   if (block == ERROR_BLOCK) begin
     error_cycle[c] = cycle;
     if (check_state[c] == RUNNING) begin
-      if (disturb_ok[c]) begin
-        check_state[c] = WAITING;
-        restarts[c]++;
-      end else begin
-        check_fail($sformatf("client %0d slot %0d: error block while running", c, slot));
+      if (!disturb_ok[c]) begin
+        check_fail($sformatf("client %0d slot %0d: error block while running, %0d blocks delivered", c, slot,
+                             delivered[c]));
+        loss_events[c]++;
+        loss_open[c] = 1'b1;
       end
+      check_state[c] = WAITING;
+      restarts[c]++;
     end
     return;
   end
@@ -155,8 +162,15 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
     return;
   end
 
-  if (gap > 0 && check_state[c] == RUNNING && !disturb_ok[c])
+  if (gap > 0 && check_state[c] == RUNNING && !disturb_ok[c]) begin
     check_fail($sformatf("client %0d: %0d blocks lost before block %0d", c, gap, seq));
+    lost_blocks[c] += gap;
+    loss_events[c]++;
+  end
+  if (loss_open[c] && check_state[c] != RUNNING) begin
+    lost_blocks[c] += gap;
+    loss_open[c] = 1'b0;
+  end
 
   // First block after a restart on a new TS map
   if (check_state[c] != RUNNING && start_check[c]) begin
@@ -304,6 +318,9 @@ initial begin
     inserted_idles[c] = 0;
     deleted_idles[c] = 0;
     restarts[c] = 0;
+    lost_blocks[c] = 0;
+    loss_events[c] = 0;
+    loss_open[c] = 1'b0;
     error_cycle[c] = 0;
     start_check[c] = 1'b0;
   end
@@ -328,4 +345,31 @@ function automatic longint delivered_min(bit [7:0] mask);
     if (mask[c] && delivered[c] < least)
       least = delivered[c];
   return least;
+endfunction
+
+function automatic longint delivered_sum();
+  longint sum;
+
+  sum = 0;
+  for (int c = 0; c < 8; c++)
+    sum += delivered[c];
+  return sum;
+endfunction
+
+function automatic longint lost_sum();
+  longint sum;
+
+  sum = 0;
+  for (int c = 0; c < 8; c++)
+    sum += lost_blocks[c];
+  return sum;
+endfunction
+
+function automatic longint loss_event_sum();
+  longint sum;
+
+  sum = 0;
+  for (int c = 0; c < 8; c++)
+    sum += loss_events[c];
+  return sum;
 endfunction

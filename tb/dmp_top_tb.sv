@@ -102,6 +102,7 @@ module dmp_top_tb;
   int      released_edges [8];
   realtime marker_sent    [8];
   realtime marker_taken   [8];
+  real     watchdog_ns = 80000.0;
 
   // ==========================================================================
   // Clocks
@@ -567,7 +568,8 @@ module dmp_top_tb;
 
   // Watchdog
   initial begin
-    #(80000.0);
+    wait (config_done);
+    #(watchdog_ns - $realtime);
     $display("BENCH FAIL watchdog expired at cycle %0d", cycle);
     $finish;
   end

@@ -10,6 +10,77 @@ function automatic void take_snapshot();
 endfunction
 
 // ============================================================================
+// Client layouts of the ppm runs
+// ============================================================================
+
+// Core cycles of each stage of ppm_plus and ppm_minus, counted from the
+// cycle in which every client of the stage runs
+localparam int PLUS_FULL_CYCLES   = 30000;
+localparam int PLUS_SMALL_CYCLES  = 20000;
+localparam int MINUS_COUNT_CYCLES = 6000;
+localparam int MINUS_SMALL_CYCLES = 20000;
+
+string  ppm_layouts      [$];
+int     ppm_stage_cycles [$];
+int     stage_ts         [2][80];
+int     stage_cal        [2][80];
+real    long_run_us;
+string  long_restart;
+
+// Every layout takes the planned thresholds
+function automatic void set_layout(string layout);
+  case (layout)
+    "small": begin
+      for (int c = 0; c < 8; c++)
+        client_slots[c] = $urandom_range(1, 2);
+    end
+    "threes_30":  set_sizes(3, 3, 3, 3, 3, 3, 3, 30);
+    "threes_59":  set_sizes(3, 3, 3, 3, 3, 3, 3, 59);
+    "medium":     set_sizes(3, 4, 5, 6, 7, 8, 8, 23);
+    "mixed_full": set_sizes(1, 2, 3, 4, 5, 6, 8, 51);
+    default:      check_fail($sformatf("unknown layout %s", layout));
+  endcase
+  build_random_config();
+  set_thresholds(4, 6);
+endfunction
+
+// Both stages are drawn before the line starts, so the layout of each stage
+// depends on the seed alone and not on when the stage begins
+function automatic void draw_stages();
+  foreach (ppm_layouts[k]) begin
+    set_layout(ppm_layouts[k]);
+    stage_ts[k] = cfg_ts;
+    stage_cal[k] = cfg_cal;
+  end
+  load_stage(0);
+endfunction
+
+function automatic void load_stage(int k);
+  cfg_ts = stage_ts[k];
+  cfg_cal = stage_cal[k];
+  update_client_mask();
+  set_thresholds(4, 6);
+endfunction
+
+// Long runs outside the sign-off bench, chosen by plusargs
+function automatic void configure_long_run();
+  string layout;
+
+  if (!$value$plusargs("ppm=%f", lane_ppm))
+    lane_ppm = 20.0;
+  if (!$value$plusargs("layout=%s", layout))
+    layout = "small";
+  if (!$value$plusargs("run_us=%f", long_run_us))
+    long_run_us = 2000.0;
+  if (!$value$plusargs("restart=%s", long_restart))
+    long_restart = "none";
+  skew_spread = 82;
+  ppm_layouts = '{layout};
+  set_layout(layout);
+  watchdog_ns = 1000.0 * long_run_us + 80000.0;
+endfunction
+
+// ============================================================================
 // Settings of each run
 // ============================================================================
 
@@ -23,16 +94,19 @@ function automatic void configure_test();
     "ppm_plus": begin
       lane_ppm = 20.0;
       skew_spread = 82;
-      set_sizes(1, 2, 7, 10, 12, 14, 16, 18);
-      build_random_config();
-      set_thresholds(4, 6);
+      ppm_layouts = '{"threes_59", "small"};
+      ppm_stage_cycles = '{PLUS_FULL_CYCLES, PLUS_SMALL_CYCLES};
+      draw_stages();
     end
     "ppm_minus": begin
       lane_ppm = -20.0;
       skew_spread = 82;
-      set_sizes(2, 1, 18, 16, 14, 12, 10, 7);
-      build_random_config();
-      set_thresholds(5, 7);
+      ppm_layouts = '{"threes_30", "small"};
+      ppm_stage_cycles = '{MINUS_COUNT_CYCLES, MINUS_SMALL_CYCLES};
+      draw_stages();
+    end
+    "ppm_long": begin
+      configure_long_run();
     end
     "worst_calendar": begin
       for (int s = 0; s < 80; s++) begin
@@ -77,6 +151,7 @@ task automatic run_test();
     "workload":       test_workload();
     "ppm_plus":       test_ppm();
     "ppm_minus":      test_ppm();
+    "ppm_long":       test_ppm_long();
     "worst_calendar": test_worst_calendar();
     "reset_core":     test_reset_core();
     "reset_lane":     test_reset_lane();
@@ -123,22 +198,244 @@ endtask
 // Lane clock offset with full skew
 // ============================================================================
 
+longint      stage_delivered [8];
+longint      stage_lost      [8];
+longint      stage_inserted  [8];
+longint      stage_deleted   [8];
+longint      stage_cycle;
+logic [31:0] stage_underflow;
+logic [31:0] stage_insert_count;
+logic [31:0] stage_delete_count;
+
+task automatic begin_stage();
+  for (int c = 0; c < 8; c++) begin
+    stage_delivered[c] = delivered[c];
+    stage_lost[c] = lost_blocks[c];
+    stage_inserted[c] = inserted_idles[c];
+    stage_deleted[c] = deleted_idles[c];
+  end
+  stage_cycle = cycle;
+  reg_read(REG_UNDERFLOW, stage_underflow);
+  reg_read(REG_INSERT, stage_insert_count);
+  reg_read(REG_DELETE, stage_delete_count);
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+endtask
+
+// Losses of the stage as the scoreboard, UNDERFLOW_COUNT and the underflow
+// and deskew overflow events see them, and the idles of each client. A stage
+// begins before its clients start, so a loss soon after a start counts.
+task automatic end_stage(input string label);
+  logic [31:0] underflow;
+  logic [31:0] insert_count;
+  logic [31:0] delete_count;
+  longint      blocks;
+  longint      lost;
+  longint      inserted;
+  longint      deleted;
+  int          stopped;
+
+  reg_read(REG_UNDERFLOW, underflow);
+  reg_read(REG_INSERT, insert_count);
+  reg_read(REG_DELETE, delete_count);
+
+  blocks = 0;
+  lost = 0;
+  inserted = 0;
+  deleted = 0;
+  stopped = 0;
+  for (int c = 0; c < 8; c++) begin
+    if (!client_mask[c])
+      continue;
+    $display("  client %0d: %2d slots, %8d blocks, %5d inserted, %5d deleted, %4d lost, %0s", c, client_slots[c],
+             delivered[c] - stage_delivered[c], inserted_idles[c] - stage_inserted[c],
+             deleted_idles[c] - stage_deleted[c], lost_blocks[c] - stage_lost[c],
+             check_state[c] == RUNNING ? "running" : "stopped");
+    blocks += delivered[c] - stage_delivered[c];
+    lost += lost_blocks[c] - stage_lost[c];
+    inserted += inserted_idles[c] - stage_inserted[c];
+    deleted += deleted_idles[c] - stage_deleted[c];
+    if (check_state[c] != RUNNING)
+      stopped++;
+  end
+  $display("%t ppm stage %s at %0.1f ppm: %0d cycles, %0d blocks, %0d lost, %0d clients stopped, UNDERFLOW_COUNT +%0d, %0d idles inserted (INSERT_COUNT +%0d), %0d deleted (DELETE_COUNT +%0d)",
+           $realtime, label, lane_ppm, cycle - stage_cycle, blocks, lost, stopped,
+           underflow[15:0] - stage_underflow[15:0], inserted, insert_count - stage_insert_count, deleted,
+           delete_count - stage_delete_count);
+
+  if (underflow[15:0] != stage_underflow[15:0])
+    check_fail($sformatf("stage %s: UNDERFLOW_COUNT rose by %0d", label, underflow[15:0] - stage_underflow[15:0]));
+  if (stopped > 0)
+    check_fail($sformatf("stage %s: %0d clients not running at its end", label, stopped));
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'h60);
+endtask
+
+// Each client is judged strictly from its first error block after the
+// given cycle, which is its flush, so a loss soon after its restart counts.
+// The next stage begins once every client is flushed.
+task automatic wait_all_restarted(input longint mark, input string what);
+  bit [7:0] flushed;
+  int       waited;
+  bit       done;
+
+  flushed = 8'h00;
+  waited = 0;
+  do begin
+    @(posedge core_clk);
+    waited++;
+    done = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      if (client_mask[c] && !flushed[c] && error_cycle[c] >= mark) begin
+        flushed[c] = 1'b1;
+        set_strict(8'd1 << c);
+        if (flushed == client_mask)
+          begin_stage();
+      end
+      if (client_mask[c] && (!flushed[c] || check_state[c] != RUNNING))
+        done = 1'b0;
+    end
+  end while (!done && waited < 12 * FRAME_CYCLES);
+  if (!done)
+    check_fail($sformatf("%s: clients did not stop and recover within %0d cycles", what, waited));
+  core_cycles(300);
+endtask
+
+// Every layout gives each client another slot count, so all clients are
+// flushed and start again on the new layout. The line takes the new map at
+// the frame at which the design does, so no client sees foreign chunks.
+task automatic change_layout(input int k);
+  longint mark;
+
+  set_disturbed(8'hFF);
+  for (int c = 0; c < 8; c++)
+    loss_open[c] = 1'b0;
+  load_stage(k);
+  for (int c = 0; c < 8; c++)
+    reg_write(REG_THRESH + 12'(4 * c), {7'b0, 9'(cfg_delete[c]), 7'b0, 9'(cfg_insert[c])});
+  mark = cycle;
+  apply_with_line(8'h00, 1'b1);
+  wait_all_restarted(mark, $sformatf("layout %s", ppm_layouts[k]));
+endtask
+
+// Clients are judged strictly from the apply on, so a loss in the first
+// cycles after a client starts is not taken for a restart
+task automatic start_strict();
+  release_resets();
+  program_all();
+  set_strict(client_mask);
+  begin_stage();
+  expect_lock_times();
+  wait_running(client_mask, 12 * FRAME_CYCLES, test_name);
+endtask
+
 task automatic test_ppm();
   longint seen_inserted;
 
-  start_traffic(test_name);
-  core_cycles(8000);
+  start_strict();
+  foreach (ppm_layouts[k]) begin
+    if (k > 0)
+      change_layout(k);
+    core_cycles(ppm_stage_cycles[k]);
+    end_stage(ppm_layouts[k]);
+  end
 
   expect_status_running();
-  expect_clean_counters();
+  reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF);
+  for (int i = 0; i < 8; i++)
+    reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'h0, 32'hFFFF);
   expect_idle_counts();
-  expect_delivery(200);
 
   seen_inserted = 0;
   for (int c = 0; c < 8; c++)
     seen_inserted += inserted_idles[c];
   if (lane_ppm < 0.0 && seen_inserted == 0)
     check_fail("no idle was inserted below the insert threshold");
+endtask
+
+// ============================================================================
+// Long ppm runs
+// ============================================================================
+
+localparam int LONG_REPORT_CYCLES = 250000;
+
+// An apply that deals every client a new TS set in step with the line
+task automatic restart_by_apply();
+  longint mark;
+
+  deal_new_ts();
+  set_disturbed(client_mask);
+  mark = cycle;
+  apply_with_line(client_mask);
+  wait_all_restarted(mark, "new TS map");
+  for (int c = 0; c < 8; c++)
+    if (start_check[c])
+      check_fail($sformatf("client %0d did not start after the new TS map", c));
+endtask
+
+task automatic run_long(input longint total);
+  longint done;
+  longint step;
+
+  done = 0;
+  while (done < total) begin
+    step = (total - done < LONG_REPORT_CYCLES) ? total - done : LONG_REPORT_CYCLES;
+    core_cycles(int'(step));
+    done += step;
+    $display("%t %0d cycles, %0d blocks, %0d lost, %0d losses, %0d checks failed", $realtime, cycle,
+             delivered_sum(), lost_sum(), loss_event_sum(), error_count);
+  end
+endtask
+
+task automatic test_ppm_long();
+  longint      run_cycles;
+  longint      first_cycle;
+  longint      inserted;
+  longint      deleted;
+  logic [31:0] underflow;
+  logic [31:0] insert_count;
+  logic [31:0] delete_count;
+
+  start_strict();
+  run_cycles = longint'(long_run_us * 1000.0 / core_period);
+  first_cycle = cycle;
+
+  if (long_restart == "none") begin
+    run_long(run_cycles);
+    end_stage(ppm_layouts[0]);
+  end else begin
+    run_long(run_cycles / 2);
+    end_stage({ppm_layouts[0], " before the restart"});
+    for (int c = 0; c < 8; c++)
+      loss_open[c] = 1'b0;
+    if (long_restart == "apply") begin
+      restart_by_apply();
+    end else if (long_restart == "lane") begin
+      begin_stage();
+      reset_lane_alone($urandom_range(0, 7));
+    end else begin
+      check_fail($sformatf("unknown restart %s", long_restart));
+    end
+    run_long(run_cycles - run_cycles / 2);
+    end_stage({ppm_layouts[0], " after the restart"});
+  end
+
+  expect_status_running();
+  reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF);
+  expect_idle_counts();
+
+  // Whole run, for the table of the long runs
+  inserted = 0;
+  deleted = 0;
+  for (int c = 0; c < 8; c++) begin
+    inserted += inserted_idles[c];
+    deleted += deleted_idles[c];
+  end
+  reg_read(REG_UNDERFLOW, underflow);
+  reg_read(REG_INSERT, insert_count);
+  reg_read(REG_DELETE, delete_count);
+  $display("LONG RUN layout %s ppm %0.1f restart %s us %0.1f blocks %0d lost %0d losses %0d underflow %0d inserted %0d deleted %0d insert_count %0d delete_count %0d",
+           ppm_layouts[0], lane_ppm, long_restart, real'(cycle - first_cycle) * core_period / 1000.0,
+           delivered_sum(), lost_sum(), loss_event_sum(), underflow[15:0], inserted, deleted, insert_count,
+           delete_count);
 endtask
 
 // ============================================================================
@@ -235,7 +532,7 @@ endfunction
 // that row 0 and before the slowest lane sends the next one, so the design
 // also starts the next frame on the new map. The restarted clients must
 // start on one of the first rows of that frame.
-task automatic apply_with_line(input bit [7:0] restarted);
+task automatic apply_with_line(input bit [7:0] restarted, input bit with_switch = 1'b0);
   longint frame;
 
   for (int w = 0; w < 10; w++)
@@ -247,7 +544,7 @@ task automatic apply_with_line(input bit [7:0] restarted);
   line_follow_map();
   while (slowest_lane_row() < frame * ROWS + DESKEW_READ_WORDS)
     @(posedge core_clk);
-  apply_config(1'b0, 1'b1);
+  apply_config(with_switch, 1'b1);
   if (slowest_lane_row() >= (frame + 1) * ROWS)
     check_fail($sformatf("apply of the new TS map ended after the slowest lane began frame %0d", frame + 1));
 
