@@ -84,7 +84,7 @@ module core_rate_adapter #(
   localparam int          POOL_ENTRIES   = 24;
   localparam int          LEAD_MIN       = QUEUE_WAIT_MAX + 2;
   localparam int          LEAD_WINDOW    = 63;
-  localparam int          LEAD_START     = 27;
+  localparam int          LEAD_START     = 32;
   localparam logic [65:0] IDLE_BLOCK     = {2'b10, 8'h1E, 56'h0};
 
   // Held-lead rule of the clients of one or two slots: the lead range is
@@ -135,7 +135,6 @@ module core_rate_adapter #(
   logic [7:0]                 lead_pair;
   logic [7:0]                 backlog_ready;
   logic [7:0]                 backlog_taken;
-  logic [7:0][8:0]            backlog_floor;
   logic [7:0]                 observing;
   logic [7:0]                 repoint;
   logic [7:0]                 item_hold;
@@ -343,11 +342,16 @@ module core_rate_adapter #(
       first_ready         = |(blk_select[j] & ready_bound);
       later_ready         = |(blk_select[j] & insert_ready);
       backlog_free        = |(blk_select[j] & lead_rule);
+
+      // While the flag is set a larger client inserts nothing, because at
+      // full load its idle would only hold a row and take the place of
+      // blocks of the other clients
       if (blk_idle[j]) begin
         insert_candidate[j] = in_valid[j] && !(dsk_backlog_high && !backlog_free) && (blk_first[j] || blk_prior_bound[j])
                            && idle_ready;
       end else begin
-        insert_candidate[j] = in_valid[j] && (blk_first[j] ? first_ready : (blk_prior_bound[j] && later_ready));
+        insert_candidate[j] = in_valid[j] && !(dsk_backlog_high && !backlog_free)
+                           && (blk_first[j] ? first_ready : (blk_prior_bound[j] && later_ready));
       end
     end
   end
@@ -490,13 +494,7 @@ module core_rate_adapter #(
     s2_block[8]  <= IDLE_BLOCK;
   end
 
-  // Start position. The first block takes the client's first slot in the
-  // visit that gives it a lead of LEAD_START to LEAD_START + 15 cycles, which
-  // is centred on LEAD_CENTRE, so the arrival swing has room on both sides.
-  // The phase is taken two cycles ahead of the block's lookup. A slot at
-  // START_EARLY or more groups past that phase is taken one visit sooner.
-  localparam logic [3:0] START_EARLY = 4'(LEAD_START - 16);
-
+  // Start position two visits ahead of the read, with one cycle of margin
   logic [3:0]  start_phase;
   logic [3:0]  start_period;
 
@@ -514,11 +512,8 @@ module core_rate_adapter #(
     logic [3:0] start_visit;
 
     assign start[c]    = !running[c] && s2_any[c] && !flush[c];
-    logic [3:0] start_offset;
-
-    assign start_offset = next_first_group[c] - start_phase;
-    assign start_visit  = start_period + 4'd2 + {3'd0, next_first_group[c] < start_phase}
-                        - {3'd0, start_offset >= START_EARLY};
+    assign start_visit = start_period + 4'(LEAD_START / 16)
+                       + {3'd0, next_first_group[c] < start_phase};
 
     back_place_window u_window (
       .clk          (clk),
@@ -972,22 +967,12 @@ module core_rate_adapter #(
   // size in the active table. Their blocks are not written while the
   // client is observed before its start, and the deskew backlog deletes
   // none of their idles. A larger client deletes on the backlog only while
-  // its filtered fill is above the middle of its two thresholds, because
-  // at full load no insert can give back what the flag took. All of these
+  // its filtered fill is not below its insert threshold, and once in a
+  // calendar period, because at full load no insert can give back what the
+  // flag took and the filtered fill is sampled once a period. All of these
   // are registered, so that the placement decisions start from flops. A
   // table load reaches them a cycle late, which only a client whose slots
   // change could see, and that client is flushed in that cycle.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 8; c++) begin
-      logic [9:0] sum;
-      sum               = {1'b0, cfg_thresh_ins[c]} + {1'b0, cfg_thresh_del[c]};
-      backlog_floor[c] <= sum[9:1];
-    end
-  end
-
-  // One backlog delete per client and calendar period, because the
-  // filtered fill that gates it is sampled once a period and a run of idles
-  // would otherwise all go at once
   logic       s2_backlog;
   logic [7:0] backlog_dropped;
 
@@ -1027,7 +1012,7 @@ module core_rate_adapter #(
         by_lead           = (size == 7'd1) || (size == 7'd2);
         lead_rule[c]     <= by_lead;
         lead_pair[c]     <= size == 7'd2;
-        backlog_ready[c] <= running_next[c] && !by_lead && (filtered_fill[c] > backlog_floor[c])
+        backlog_ready[c] <= running_next[c] && !by_lead && (filtered_fill[c] >= cfg_thresh_ins[c])
                           && !backlog_taken[c] && !backlog_dropped[c];
         item_hold[c]     <= by_lead && (observing_next[c] || !running_next[c]);
       end
