@@ -523,26 +523,11 @@ greatest lead of its blocks (specification, section 4.4).
      - An idle may be deleted while the filtered fill, or the held greatest lead, is above this
        value.
 
-The reset values disable both. The planned values are listed below. Software programs the values
-that suit the client's size in the calendar that will be active, since the core chooses the rule
-by that size.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Client of n slots
-     - insert
-     - delete
-   * - n of 3 or more
-     - (3n + 4) / 2 blocks, integer division
-     - 3n blocks
-   * - n of 1 or 2
-     - 9 cycles
-     - 61 cycles
-
+The reset values disable both. For a client of n slots, the planned values are 2n and 3n blocks,
+and for a client of one or two slots 9 and 61 cycles. Software programs the values that suit the
+client's size in the calendar that will be active, since the core chooses the rule by that size.
 The deskew backlog deletes an idle of a client of three or more slots only while its filtered fill
-is above the middle of its two values (specification, section 4.4).
+is not below its insert value (specification, section 4.4).
 
 6.7 Counters
 ------------

@@ -510,9 +510,8 @@ derivations are in sections 4 and 6.
      - Least time from the block's entry into the write pool to the read of its slot.
    * - LEAD_START
      - rate adapter
-     - 27 cycles
-     - Least lead of a client's first block. The start gives LEAD_START to LEAD_START + 15 cycles,
-       centred on LEAD_CENTRE (section 4.6).
+     - 32 cycles
+     - Least time from a client's start to the read of its first block (two visits).
    * - LEAD_CENTRE
      - rate adapter
      - 35 cycles
@@ -778,39 +777,19 @@ one (section 4.5). The first eligible block of the row in stream order takes it.
 An arriving idle is deleted when the last block placed for its client was an idle or a terminate and
 the filtered fill is above the client's delete threshold. The deskew backlog flag also deletes such
 an idle, at most one for each client in a calendar period and only while the client's filtered fill
-is above the middle of its two thresholds. The flag is what removes the +20 ppm excess at full load.
-With all 80 slots in use, the banks write as many blocks as the output reads, so the fills cannot
-rise and the excess stays in the deskew RAMs as held rows. Deleting idles at the placement lets
-those rows drain. At full load the sum of the fills is fixed for the same reason, and an idle
-inserted for one client or deleted from it only moves fill between that client and the others. The
-flag therefore takes idles only from clients with fill to spare, and one at a time, because the
-filtered fill that gates it is sampled once a period.
+is not below its insert threshold. While the flag is set, no idle is inserted for a client of three
+or more slots. The flag is what removes the +20 ppm excess at full load. With all 80 slots in use,
+the banks write as many blocks as the output reads, so the fills cannot rise and the excess stays
+in the deskew RAMs as held rows. Deleting idles at the placement lets those rows drain. For the same
+reason the sum of the fills is fixed at full load, and an idle inserted for one client or deleted
+from it only moves fill between that client and the others. An insert there also holds a row and
+adds to the backlog. The flag therefore takes idles only from clients with fill to spare, one in a
+period because the filtered fill that gates it is sampled once a period, and stops the inserts that
+would refill the backlog.
 
-The planned thresholds follow from the lead window of section 4.3. A client of n slots holds about
-n x L / 16 blocks at a lead of L cycles, and it starts at a lead of 27 to 42 cycles (section 4.6),
-a fill of 1.7n to 2.6n blocks. Its arrivals then swing about the start, and an insert or delete can
-act only between frames. The planned values are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Threshold
-     - Planned value for n of 3 or more
-     - Lead
-   * - Insert
-     - (3n + 4) / 2 blocks, with integer division
-     - 24 + 32 / n cycles
-   * - Delete
-     - 3n blocks
-     - 48 cycles
-
-The delete threshold leaves 15 cycles of the window above it for the rise of the arrivals while a
-delete waits for an idle. The insert threshold lies below the least start fill of every client of
-more than ten slots, so that such a client does not insert after its start, which at full load
-would only take blocks from the others. The two blocks added to 1.5n hold a client of a few slots
-clear of LEAD_MIN, because a GMP stuff chunk or a chunk that completes no block costs a whole block
-whatever the client's size. The reset values (insert 0, delete 0x1FF) disable both.
+For a client of n slots, the planned thresholds are 2n blocks for insert and 3n blocks for delete.
+The reset values (insert 0, delete 0x1FF) disable both, and with an insert threshold of 0 the
+backlog flag may delete idles of such a client at any fill.
 
 An insert or delete moves the lead of a client of one or two slots by a whole slot spacing, up to
 16 cycles, and its lead swings over up to 36 cycles between frames, so a fill count cannot keep it
@@ -895,10 +874,8 @@ which leaves 15.
 A client becomes running on its first block delivered after its block lock has held for
 LOCK_SETTLE = FRONT_LATENCY + 2 = 7 cycles, and its earlier blocks are discarded. The pacing counts a
 client only in rows issued after the deskew control has seen its lock, and such rows reach the rate
-adapter 7 cycles after the lock. Its first block is placed in the
-first slot of the client's list in the visit whose read lies LEAD_START to LEAD_START + 15 cycles
-ahead, so that its lead starts within half a visit of LEAD_CENTRE and the swing of the arrivals has
-room on both sides (section 4.4). Until
+adapter 7 cycles after the lock. Its first block is placed in
+the client's first slot in calendar order whose next read is at least LEAD_START cycles away. Until
 that block is read, the client's empty slots carry error blocks and are not counted as underflows.
 A client of one or two slots starts its window the same way but writes no block for
 OBSERVE_CYCLES, and its first written block takes the centred slot of section 4.4. It observes
@@ -1127,9 +1104,9 @@ figures are set (section 11).
 read once in 16 cycles, so each bank reads one block per cycle and must write one per cycle at
 full load. This is why the arrivals are paced (section 4.5). A row brings at most eight blocks, and
 one inserted idle makes nine placements a cycle at most. The fill of a client cannot exceed 320, so
-9 bits suffice. A client of n slots has 4n entries. It starts with 1.7n to 2.6n blocks in hand (a
-lead of LEAD_START to LEAD_START + 15 cycles), and the planned thresholds of section 4.4 hold it
-between about 1.5n + 2 and 3n blocks.
+9 bits suffice. A client of n slots has 4n entries. It starts with about 2n blocks in hand
+(LEAD_START of two visits), and the planned thresholds of 2n and 3n hold it between two and three
+visits, one visit clear of empty and of full.
 
 A block enters the write pool at E6 and its write is captured by E12 at the latest (section 3.5).
 LEAD_MIN therefore covers five cycles of pool wait, the bank write and the cycle in which the written
@@ -2485,9 +2462,9 @@ The other rules that were run are listed below with the reason for each.
    * - held
      - The chosen rule.
 
-The figures of this section were taken with an observation of 1,500 cycles, the first block two
-visits ahead and an insert threshold of n blocks, before the start and the thresholds of sections
-4.4 and 4.6, and the reports have not been run again since. The figures below come from
+The figures of this section were taken with an observation of 1,500 cycles and with the backlog
+flag deleting idles of every larger client, before the present OBSERVE_CYCLES and backlog rule of
+section 4.4, and the reports have not been run again since. The figures below come from
 ``python3 model/cycle_model.py fill --seeds 30 --threads 3``. Each rule
 ran the ``oneslot`` calendar and ``twoslot`` (sizes 2, 13, 13, 12, 10, 10, 10 and 10, shuffled as
 ``oneslot``) at +20 and -20 ppm with seeds 1 to 30, 60 runs of 24 frames (34,877 cycles) for each

@@ -43,7 +43,7 @@ class Config:
     feedback_delay:     int   = 1
     bank_limit:         int   = 5
     lead_min:           int   = 8
-    lead_start:         int   = 28
+    lead_start:         int   = 32
     backlog_high:       int   = 8
     backlog_rule:       bool  = True
     skew_cycles:        float = 125.0
@@ -250,13 +250,6 @@ class Client:
 
     def lead(self, cycle):
         return self.read_cycle(self.pointer) - cycle
-
-    def start_index(self, cycle):
-        """First list entry of the first visit read at or after cycle, as the RTL starts a client."""
-        index = max(0, (cycle // GROUPS - 1) * self.size)
-        while self.read_cycle(index) < cycle:
-            index += self.size
-        return index
 
     def first_index(self, cycle, aligned):
         """First slot read at or after cycle, or the first in the lowest static bank when aligned."""
@@ -897,16 +890,15 @@ class CycleModel:
                     start = config.lead_start
                     if config.small_start is not None and client.size <= config.lead_slots:
                         start = config.small_start
-                    if config.start == "aligned":
-                        client.pointer = client.first_index(place_cycle + start, True)
-                    else:
-                        client.pointer = client.start_index(place_cycle + start)
+                    client.pointer = client.first_index(place_cycle + start, config.start == "aligned")
                 client.running = True
                 client.filtered = None
 
             # A client waits for its first filtered sample before it inserts or deletes
+            # While the backlog flag is set a larger client inserts nothing
             between_frames = client.last in ("I", "T") and client.filtered is not None
-            if insert_free and between_frames and self.fill_low(client, place_cycle):
+            backlog_hold = config.backlog_rule and self.backlog_flag and not self.lead_rule(client)
+            if insert_free and between_frames and not backlog_hold and self.fill_low(client, place_cycle):
                 insert_free = False
                 client.inserted += 1
                 self.item = 8
@@ -916,12 +908,11 @@ class CycleModel:
             between_frames = client.last in ("I", "T") and client.filtered is not None
             if kind == "I" and between_frames:
                 # A larger client gives the backlog one idle a calendar period, from a fill
-                # above the middle of its thresholds
+                # not below its insert threshold
                 backlog = config.backlog_rule and self.backlog_flag
                 if self.lead_rule(client):
                     backlog = backlog and config.lead_backlog
-                elif (client.filtered is None or client.backlog_taken
-                      or 2 * client.filtered <= client.insert + client.delete):
+                elif client.backlog_taken or client.filtered < client.insert:
                     backlog = False
                 if self.fill_high(client, place_cycle) or backlog:
                     client.deleted += 1
@@ -1008,7 +999,7 @@ class CycleModel:
         config = self.config
         if client.read_cycle(client.pointer) < place_cycle + config.lead_min:
             client.late += 1
-            client.pointer = client.start_index(place_cycle + config.lead_start)
+            client.pointer = client.first_index(place_cycle + config.lead_start, False)
 
         visit, position = divmod(client.pointer, client.size)
         slot = client.slots[position]

@@ -237,17 +237,9 @@ def cycle_results():
     return results
 
 
-# The forced order writes one block of twoslot, and with every client started on the first slot of
-# a visit one block of firstpos, at 13 cycles. That is a fault of the forced order's write path and
-# not of the placement, and the RTL's order keeps both within 12, so those calendars are held to
-# their losses here and to the bound under the RTL's order below.
-BOUND_CALENDARS = [name for name in cm.CALENDARS if name not in ("twoslot", "firstpos")]
-
-
-@pytest.mark.parametrize("ppm", cm.RATES)
-def test_firstpos_within_12_cycles_in_rtl_order(ppm):
-    result = cm.run_case("firstpos", cm.Config(frames=CYCLE_FRAMES, ppm=ppm, order="rtl"))
-    assert result["max_latency"] <= 12
+# The forced order writes one block of twoslot at 13 cycles at 0 and -20 ppm, a fault of the write
+# path and not of the placement, so that calendar is held to its losses only
+BOUND_CALENDARS = [name for name in cm.CALENDARS if name != "twoslot"]
 
 
 @pytest.mark.parametrize("ppm", cm.RATES)
