@@ -294,6 +294,17 @@ gives another.
      - not run
      - rate adapter 12,102 alone (11,121 at commit bc272d8)
 
+   * - R30
+     - dmp_top units
+     - synthesis of the rate adapter alone with the backlog delete gated by fill; path groups
+     - rate adapter -580.4 (write pool); decisions -21.3, place window +53.1, held values +131.1,
+       fill loop +45.7
+     - rate adapter only, -475.3
+     - not run
+     - not routed
+     - not run
+     - rate adapter 12,203 alone
+
 The records are:
 
 - R1 dmp_lane through placement, clock tree and views
@@ -324,3 +335,4 @@ The records are:
 - R27 ECO stage tried on a copy of the routed partition
 - R28 dmp_top spread and padded, with a shorter clock trunk
 - R29 held-lead rule in the rate adapter, timed
+- R30 fill rule at +/-20 ppm: backlog delete gated by fill, longer observation (partial)
