@@ -533,6 +533,8 @@ greatest lead of its blocks (specification, section 4.4).
 The reset values disable both. For a client of n slots, the planned values are 2n and 3n blocks,
 and for a client of one or two slots 9 and 61 cycles. Software programs the values that suit the
 client's size in the calendar that will be active, since the core chooses the rule by that size.
+The deskew backlog deletes an idle of a client of three or more slots only while its filtered fill
+is not below its insert value (specification, section 4.4).
 
 6.7 Counters
 ------------

@@ -530,7 +530,7 @@ derivations are in sections 4 and 6.
        starts (section 4.4).
    * - OBSERVE_CYCLES
      - rate adapter
-     - 1,500 cycles
+     - 4,000 cycles
      - Observation of a client of one or two slots before its first block is written.
    * - Held-lead decay
      - rate adapter
@@ -786,13 +786,21 @@ idle is inserted per row over all clients, and only in a row that the deskew con
 one (section 4.5). The first eligible block of the row in stream order takes it.
 
 An arriving idle is deleted when the last block placed for its client was an idle or a terminate and
-either the filtered fill is above the client's delete threshold or the deskew backlog flag is set.
-The flag is what removes the +20 ppm excess at full load. With all 80 slots in use, the banks write
-as many blocks as the output reads, so the fill cannot rise. The excess then stays in the deskew
-RAMs as held rows, and deleting idles at the placement lets those rows drain.
+the filtered fill is above the client's delete threshold. The deskew backlog flag also deletes such
+an idle, at most one for each client in a calendar period and only while the client's filtered fill
+is not below its insert threshold. While the flag is set, no idle is inserted for a client of three
+or more slots. The flag is what removes the +20 ppm excess at full load. With all 80 slots in use,
+the banks write as many blocks as the output reads, so the fills cannot rise and the excess stays
+in the deskew RAMs as held rows. Deleting idles at the placement lets those rows drain. For the same
+reason the sum of the fills is fixed at full load, and an idle inserted for one client or deleted
+from it only moves fill between that client and the others. An insert there also holds a row and
+adds to the backlog. The flag therefore takes idles only from clients with fill to spare, one in a
+period because the filtered fill that gates it is sampled once a period, and stops the inserts that
+would refill the backlog.
 
 For a client of n slots, the planned thresholds are 2n blocks for insert and 3n blocks for delete.
-The reset values (insert 0, delete 0x1FF) disable both.
+The reset values (insert 0, delete 0x1FF) disable both, and with an insert threshold of 0 the
+backlog flag may delete idles of such a client at any fill.
 
 An insert or delete moves the lead of a client of one or two slots by a whole slot spacing, up to
 16 cycles, and its lead swings over up to 36 cycles between frames, so a fill count cannot keep it
@@ -1579,13 +1587,17 @@ less. Its runs are listed below.
        line delivered per core cycle with inserted idles not counted (4.99 or more). Gives the
        activity for power.
    * - ppm_plus
-     - All lanes at +20 ppm with 100 ns of lane skew, full load, a one-slot and a two-slot client,
-       which take the planned lead thresholds of section 4.4.
-     - No block lost, only idles between frames deleted, no deskew overflow.
+     - All lanes at +20 ppm with 100 ns of lane skew and the planned thresholds of section 4.4. All
+       80 slots (seven clients of three slots and one of 59) for 30,000 cycles from the start, then
+       eight clients of one or two slots for 20,000 cycles after an apply with a switch.
+     - No block lost in either stage, judged from each client's first block by the scoreboard,
+       UNDERFLOW_COUNT and IRQ_STATUS. Prints the blocks, inserted and deleted idles and lost
+       blocks of each client.
    * - ppm_minus
-     - All lanes at -20 ppm with 100 ns of skew, a one-slot and a two-slot client with the planned
-       lead thresholds, and insert and delete thresholds of 2.5n and 3.5n blocks for the others.
-     - No block lost, order kept across slots, only idles between frames inserted.
+     - All lanes at -20 ppm with 100 ns of skew and the planned thresholds. Seven clients of three
+       slots and one of 30 for 6,000 cycles from the start, then eight clients of one or two slots
+       for 20,000 cycles after an apply with a switch.
+     - As ppm_plus, and only idles between frames inserted.
    * - worst_calendar
      - The worst calendar the registers accept, with a one-slot client.
      - The 12-cycle bound on each block, no read before write, no block lost.
@@ -2404,11 +2416,11 @@ and only the idles between frames may be removed.
 
 The rule chosen (``held``) has three parts.
 
-1. A client of one or two slots does not start on its first locked block. For 1,500 cycles its
+1. A client of one or two slots does not start on its first locked block. For OBSERVE_CYCLES its
    pointer advances for each arriving block as if the block had been placed, without a write, and
    the least and greatest lead are recorded. The next block is placed in the slot that brings the
    middle of the recorded range nearest to 36 cycles, the middle of 8 to 64, and the client runs
-   from there. Its slots carry error blocks for those 1,500 cycles longer.
+   from there. Its slots carry error blocks for those cycles longer.
 2. The least and greatest lead are held from then on. A block whose lead lies outside the held
    values replaces them, and the held values move toward each other by one cycle every 1,024
    cycles, so they follow the slow drift of a ppm offset. Between frames, an idle is inserted when
@@ -2478,7 +2490,10 @@ The other rules that were run are listed below with the reason for each.
    * - held
      - The chosen rule.
 
-The figures below come from ``python3 model/cycle_model.py fill --seeds 30 --threads 3``. Each rule
+The figures of this section were taken with an observation of 1,500 cycles and with the backlog
+flag deleting idles of every larger client, before the present OBSERVE_CYCLES and backlog rule of
+section 4.4, and the reports have not been run again since. The figures below come from
+``python3 model/cycle_model.py fill --seeds 30 --threads 3``. Each rule
 ran the ``oneslot`` calendar and ``twoslot`` (sizes 2, 13, 13, 12, 10, 10, 10 and 10, shuffled as
 ``oneslot``) at +20 and -20 ppm with seeds 1 to 30, 60 runs of 24 frames (34,877 cycles) for each
 calendar, with the banks choosing in turn and writing in the grant cycle and a pacing limit of 55.
@@ -2703,7 +2718,7 @@ is that of the small client over all its placed blocks.
 A rule may pass these runs by the chance that every seed starts the small client in the same cycle.
 With ``--lock-spread 96`` every client locks after up to 96 more blocks, drawn from the seed, so the
 start falls at a different point of the stuff pattern in every run. The figures are listed below.
-The centred start delays a small client by 1,500 cycles, and where it then starts after the third
+The centred start delays a small client by its observation, and where it then starts after the third
 frame its empty slots lower the least rate to 4.9977 blocks per cycle. No block is lost there.
 
 .. list-table::

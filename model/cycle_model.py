@@ -80,7 +80,7 @@ class Config:
     range_margin:       int   = 2
     start_rule:         str   = "fixed"
     small_start:        object = None
-    learn_cycles:       int   = 1500
+    learn_cycles:       int   = 4000
     lead_centre:        int   = 36
     lock_spread:        int   = 0
     seed:               int   = 1
@@ -243,6 +243,7 @@ class Client:
         self.learn_from = None
         self.learn_range = [None, None]
         self.envelope   = None
+        self.backlog_taken = False
 
     def read_cycle(self, index):
         return GROUPS * (index // self.size) + self.groups[index % self.size]
@@ -894,8 +895,10 @@ class CycleModel:
                 client.filtered = None
 
             # A client waits for its first filtered sample before it inserts or deletes
+            # While the backlog flag is set a larger client inserts nothing
             between_frames = client.last in ("I", "T") and client.filtered is not None
-            if insert_free and between_frames and self.fill_low(client, place_cycle):
+            backlog_hold = config.backlog_rule and self.backlog_flag and not self.lead_rule(client)
+            if insert_free and between_frames and not backlog_hold and self.fill_low(client, place_cycle):
                 insert_free = False
                 client.inserted += 1
                 self.item = 8
@@ -904,11 +907,16 @@ class CycleModel:
 
             between_frames = client.last in ("I", "T") and client.filtered is not None
             if kind == "I" and between_frames:
+                # A larger client gives the backlog one idle a calendar period, from a fill
+                # not below its insert threshold
                 backlog = config.backlog_rule and self.backlog_flag
-                if self.lead_rule(client) and not config.lead_backlog:
+                if self.lead_rule(client):
+                    backlog = backlog and config.lead_backlog
+                elif client.backlog_taken or client.filtered < client.insert:
                     backlog = False
                 if self.fill_high(client, place_cycle) or backlog:
                     client.deleted += 1
+                    client.backlog_taken = client.backlog_taken or self.backlog_flag
                     continue
 
             self.place(client, kind, False, issue, place_cycle, blocks)
@@ -1359,6 +1367,7 @@ class CycleModel:
             for client in self.clients.values():
                 if cycle % GROUPS == GROUPS - 1:
                     client.filtered = client.fill
+                    client.backlog_taken = False
                     if client.running and cycle >= measure_start:
                         client.filtered_range[0] = min(client.filtered_range[0], client.fill)
                         client.filtered_range[1] = max(client.filtered_range[1], client.fill)

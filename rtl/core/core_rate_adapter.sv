@@ -93,7 +93,7 @@ module core_rate_adapter #(
   // of OBSERVE_CYCLES. Leads are signed, in cycles.
   localparam int          LEAD_BITS      = 9;
   localparam int          LEAD_CENTRE    = (LEAD_MIN + LEAD_WINDOW) / 2;
-  localparam int          OBSERVE_CYCLES = 1500;
+  localparam int          OBSERVE_CYCLES = 4000;
 
   // The deskew control counts a client's blocks in rows issued after it
   // sees the lock, and such rows reach stage 1 LOCK_SETTLE cycles after
@@ -134,7 +134,8 @@ module core_rate_adapter #(
 
   logic [7:0]                 lead_rule;
   logic [7:0]                 lead_pair;
-  logic [7:0]                 running_large;
+  logic [7:0]                 backlog_ready;
+  logic [7:0]                 backlog_taken;
   logic [7:0]                 observing;
   logic [7:0]                 repoint;
   logic [7:0]                 item_hold;
@@ -290,7 +291,7 @@ module core_rate_adapter #(
   // Deletion active per client
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      client_delete[c] = (running[c] && delete_flag[c]) || (running_large[c] && dsk_backlog_high);
+      client_delete[c] = (running[c] && delete_flag[c]) || (backlog_ready[c] && dsk_backlog_high);
     end
   end
 
@@ -337,17 +338,22 @@ module core_rate_adapter #(
       in_valid[j]         = blk_row && blk_valid[j];
       block_last_bound[j] = |(blk_select[j] & last_bound);
       block_delete[j]     = |(blk_select[j] & running & delete_flag)
-                         || (dsk_backlog_high && |(blk_select[j] & running_large));
+                         || (dsk_backlog_high && |(blk_select[j] & backlog_ready));
       block_go[j]         = |(blk_select[j] & ~flush & can_run & ~item_hold);
       idle_ready          = blk_first[j] ? |(blk_select[j] & ready_bound_idle) : |(blk_select[j] & ready_idle);
       first_ready         = |(blk_select[j] & ready_bound);
       later_ready         = |(blk_select[j] & insert_ready);
       backlog_free        = |(blk_select[j] & lead_rule);
+
+      // While the flag is set a larger client inserts nothing, because at
+      // full load its idle would only hold a row and take the place of
+      // blocks of the other clients
       if (blk_idle[j]) begin
         insert_candidate[j] = in_valid[j] && !(dsk_backlog_high && !backlog_free) && (blk_first[j] || blk_prior_bound[j])
                            && idle_ready;
       end else begin
-        insert_candidate[j] = in_valid[j] && (blk_first[j] ? first_ready : (blk_prior_bound[j] && later_ready));
+        insert_candidate[j] = in_valid[j] && !(dsk_backlog_high && !backlog_free)
+                           && (blk_first[j] ? first_ready : (blk_prior_bound[j] && later_ready));
       end
     end
   end
@@ -783,7 +789,7 @@ module core_rate_adapter #(
   logic [7:0]       repoint_next;
   logic [7:0]       repoint_late;
   logic [7:0]       observing_next;
-  logic [7:0][10:0] observe_count;
+  logic [7:0][11:0] observe_count;
 
   // A row that may give the client a block in stage 2 next, whether or not
   // an idle of it is deleted
@@ -794,7 +800,7 @@ module core_rate_adapter #(
       row_blocks[c]     = client_present[c] && ((client_kept[0][c] != 4'd0) || (client_kept[1][c] != 4'd0)
                                                 || (client_kept[2][c] != 4'd0));
       start_observe[c]  = start[c] && lead_rule[c];
-      observed[c]       = observing[c] && (observe_count[c] == 11'(OBSERVE_CYCLES - 1));
+      observed[c]       = observing[c] && (observe_count[c] == 12'(OBSERVE_CYCLES - 1));
       repoint_next[c]   = !flush[c] && observing[c] && centre_pick[c] && centre_picked[c]
                        && (quiet_count == 3'(QUIET_CYCLES - 1)) && !s2_any[c] && !row_blocks[c];
       observing_next[c] = !flush[c] && ((observing[c] && !repoint_next[c]) || start_observe[c]);
@@ -820,7 +826,7 @@ module core_rate_adapter #(
         if (start_observe[c]) begin
           observe_count[c] <= '0;
         end else if (observing[c] && !observed[c]) begin
-          observe_count[c] <= observe_count[c] + 11'd1;
+          observe_count[c] <= observe_count[c] + 12'd1;
         end
       end
       if ((centre_pick != centre_picked) || ((centre_pick & s2_any) != 8'd0)) begin
@@ -962,15 +968,43 @@ module core_rate_adapter #(
   // Clients of one or two slots keep the held-lead rule, chosen by the
   // size in the active table. Their blocks are not written while the
   // client is observed before its start, and the deskew backlog deletes
-  // none of their idles. All three are registered, so that the placement
-  // decisions start from flops. A table load reaches them a cycle late,
-  // which only a client whose slots change could see, and that client is
-  // flushed in that cycle.
+  // none of their idles. A larger client deletes on the backlog only while
+  // its filtered fill is not below its insert threshold, and once in a
+  // calendar period, because at full load no insert can give back what the
+  // flag took and the filtered fill is sampled once a period. All of these
+  // are registered, so that the placement decisions start from flops. A
+  // table load reaches them a cycle late, which only a client whose slots
+  // change could see, and that client is flushed in that cycle.
+  logic       s2_backlog;
+  logic [7:0] backlog_dropped;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      backlog_dropped[c] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        backlog_dropped[c] = backlog_dropped[c] || (s2_dropped[j] && s2_select[j][c]);
+      end
+      backlog_dropped[c] = backlog_dropped[c] && s2_backlog;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_backlog    <= 1'b0;
+      backlog_taken <= '0;
+    end else begin
+      s2_backlog    <= dsk_backlog_high;
+      for (int c = 0; c < 8; c++) begin
+        backlog_taken[c] <= !read_last && !flush[c] && (backlog_taken[c] || backlog_dropped[c]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead_rule     <= '0;
       lead_pair     <= '0;
-      running_large <= '0;
+      backlog_ready <= '0;
       item_hold     <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
@@ -980,7 +1014,8 @@ module core_rate_adapter #(
         by_lead           = (size == 7'd1) || (size == 7'd2);
         lead_rule[c]     <= by_lead;
         lead_pair[c]     <= size == 7'd2;
-        running_large[c] <= running_next[c] && !by_lead;
+        backlog_ready[c] <= running_next[c] && !by_lead && (filtered_fill[c] >= cfg_thresh_ins[c])
+                          && !backlog_taken[c] && !backlog_dropped[c];
         item_hold[c]     <= by_lead && (observing_next[c] || !running_next[c]);
       end
     end
