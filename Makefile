@@ -13,7 +13,8 @@ include scripts/sim_checks.mk
 include scripts/timing_checks.mk
 include scripts/unit_timing.mk
 
-.PHONY: all ci proof-lock-age proof-place-window model-test cycle-model bench-lane bench-top bench-seeds-top mutants-lane mutants-top
+.PHONY: all ci proof-lock-age proof-place-window model-test cycle-model bench-lane bench-top bench-seeds-top bench-ppm-long
+.PHONY: mutants-lane mutants-top
 .PHONY: early-lane early-top ci-checks signoff-lane signoff-top signoff clean-signoff
 
 all: ci
@@ -43,6 +44,15 @@ bench-seeds-top:
 	$(SIGNOFF) run signoff/dmp_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_seeds_top
 	$(PYTHON) scripts/bench_seeds.py --bench build/signoff/bench_seeds_top/bench \
 	  --work build/bench_seeds/dmp_top --seeds 30 --jobs $(JOBS)
+
+# Long +/-20 ppm runs, 2 ms each, outside CI. Sign-off builds the bench, and
+# its verdict is ignored here because only its binary is reused.
+PPM_BENCH ?= build/signoff/bench_ppm_long
+PPM_JOBS  ?= 3
+
+bench-ppm-long:
+	-$(SIGNOFF) run signoff/dmp_top.toml -j 2 --only lock,design,bench --out $(PPM_BENCH)
+	$(PYTHON) scripts/ppm_long.py --bench $(PPM_BENCH)/bench --work build/ppm_long/dmp_top --jobs $(PPM_JOBS)
 
 mutants-lane:
 	$(SIGNOFF) run signoff/dmp_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants_lane

@@ -1625,6 +1625,29 @@ less. Its runs are listed below.
        dropped after a stop of S lane cycles, S - EB_DEPTH to S - EB_DEPTH + 7 of them, with the
        least lowered by one for each single edge (section 3.2).
 
+A 20 ppm offset takes about 0.64 ms to move a client's fill across the n blocks between its
+planned thresholds, so the ppm runs above cannot show the rate adapter following the offset. Six
+long runs of the same bench do, outside the sign-off and CI (``make bench-ppm-long``). Each lasts
+2 ms after the start at +20 or -20 ppm, with 100 ns of skew and the planned thresholds, and must
+lose no block. Their layouts are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Layout
+     - Clients
+     - Restart in mid-run
+   * - small
+     - Eight clients of one or two slots.
+     - A lane reset at +20 ppm, none at -20 ppm.
+   * - medium
+     - Clients of 3, 4, 5, 6, 7, 8 and 8 slots and one of 23.
+     - An apply that deals every client a new TS set, at both offsets.
+   * - mixed_full
+     - All 80 slots, clients of 1, 2, 3, 4, 5, 6 and 8 slots and one of 51.
+     - None.
+
 The partition has a separate testbench for coverage and mutants at its level. It covers the word
 aligner at all 64 offsets, lock and loss of lock, the BIP check and the pair reset of the elastic
 buffer. Its runs are listed below.
