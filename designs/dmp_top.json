@@ -151,8 +151,8 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
-      "+test=ppm_plus +seed=4",
-      "+test=ppm_minus +seed=8",
+      "+test=ppm_plus",
+      "+test=ppm_minus",
       "+test=worst_calendar",
       "+test=reset_core",
       "+test=reset_lane",
