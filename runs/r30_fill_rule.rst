@@ -77,8 +77,8 @@ with the same sources and flags) and on the mended RTL (sign-off bench) are list
      - 0
      - 0
 
-Both runs therefore still fail. The other twelve runs of the bench pass. The seeds of
-``make bench-seeds-top`` are in section 5.
+Both runs therefore still fail. The other twelve runs of the bench pass. The seeds are in
+section 5.
 
 The rate adapter was timed alone before and after with
 ``make build/unit_timing/core_rate_adapter/timing.csv`` and ``make unit-paths``. The figures are
@@ -136,8 +136,43 @@ syntheses of the same logic.
 - No restart case (apply, realignment, lane reset) of clients of 8 and 23 slots was shown failing.
   Scratch runs of eight clients from 6 to 23 slots at -20 ppm with three lane resets lost no block
   before or after.
-- No ppm_long run of 2 ms was made, and coverage and mutants were not run.
+- The full-load case is not mended beyond the default seed. threes_59 still loses blocks at 11 of
+  30 seeds (section 5). A ppm_long run of threes_59 at +20 ppm for 1 ms (seed 4) lost 5,495 blocks
+  with UNDERFLOW_COUNT +1,612. Its three-slot clients 0 and 1 restarted 953 and 577 times and gave
+  5,600 and 3,859 idles to deletes, so the gate at the insert threshold still lets the backlog
+  flag take a small client down to where its swing underflows. No 2 ms run was made.
 
 5 Seeds
 =======
 
+``make bench-seeds-top JOBS=3`` stops after its sign-off step, which fails on the two ppm runs,
+so its seed step was run by hand with the same arguments
+(``scripts/bench_seeds.py --bench build/signoff/bench_seeds_top/bench --seeds 30 --jobs 3``). The
+passing seeds of each run on the mended RTL are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Run
+     - Seeds passing
+     - Failing seeds
+   * - ppm_plus
+     - 16 of 30
+     - 2, 4, 5, 6, 7, 8, 11, 12, 15, 22, 23, 24, 27, 28
+   * - ppm_minus
+     - 24 of 30
+     - 3, 8, 9, 21, 25, 28
+   * - workload
+     - 29 of 30
+     - 11
+   * - idle_insert
+     - 29 of 30
+     - 6
+   * - The other ten runs
+     - 30 of 30
+     -
+
+In ppm_plus, threes_59 lost blocks at 11 seeds and the small stage at 2. In ppm_minus, threes_30
+lost blocks at 4 seeds and the small stage at 3. workload seed 11 and idle_insert seed 6 are the
+failures of section 12.3 of the specification, unchanged.
