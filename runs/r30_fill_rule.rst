@@ -136,11 +136,13 @@ syntheses of the same logic.
 - No restart case (apply, realignment, lane reset) of clients of 8 and 23 slots was shown failing.
   Scratch runs of eight clients from 6 to 23 slots at -20 ppm with three lane resets lost no block
   before or after.
-- The full-load case is not mended beyond the default seed. threes_59 still loses blocks at 11 of
-  30 seeds (section 5). A ppm_long run of threes_59 at +20 ppm for 1 ms (seed 4) lost 5,495 blocks
+- The full-load case is not mended beyond the default seed. threes_59 still fails at 12 of 30
+  seeds (section 5). A ppm_long run of threes_59 at +20 ppm for 1 ms (seed 4) lost 5,495 blocks
   with UNDERFLOW_COUNT +1,612. Its three-slot clients 0 and 1 restarted 953 and 577 times and gave
   5,600 and 3,859 idles to deletes, so the gate at the insert threshold still lets the backlog
   flag take a small client down to where its swing underflows. No 2 ms run was made.
+- Sign-off's coverage and mutant checks (``--only lock,design,bench,coverage,mutants``) could not
+  run, because ppm_plus fails with no mutant on. They are errors, not passes.
 
 5 Seeds
 =======
@@ -173,6 +175,33 @@ passing seeds of each run on the mended RTL are listed below.
      - 30 of 30
      -
 
-In ppm_plus, threes_59 lost blocks at 11 seeds and the small stage at 2. In ppm_minus, threes_30
-lost blocks at 4 seeds and the small stage at 3. workload seed 11 and idle_insert seed 6 are the
+The two ppm runs were also run at seeds 1 to 30 on the RTL of commit 9bc1d66, with the tb-ppm bench
+built outside sign-off. The seeds at which a stage lost a block or raised UNDERFLOW_COUNT are
+counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run and stage
+     - 9bc1d66
+     - Mended
+   * - ppm_plus, whole run passing
+     - 11 of 30
+     - 16 of 30
+   * - ppm_plus, threes_59 failing
+     - 14 of 30
+     - 12 of 30
+   * - ppm_plus, small failing
+     - 9 of 30
+     - 3 of 30
+   * - ppm_minus, whole run passing
+     - 20 of 30
+     - 24 of 30
+   * - ppm_minus, threes_30 failing
+     - 4 of 30
+     - 4 of 30
+   * - ppm_minus, small failing
+     - 9 of 30
+     - 3 of 30 workload seed 11 and idle_insert seed 6 are the
 failures of section 12.3 of the specification, unchanged.
