@@ -77,8 +77,8 @@ with the same sources and flags) and on the mended RTL (sign-off bench) are list
      - 0
      - 0
 
-Both runs therefore still fail. The other twelve runs of the bench pass. The seeds of
-``make bench-seeds-top`` are in section 5.
+Both runs therefore still fail. The other twelve runs of the bench pass. The seeds are in
+section 5.
 
 The rate adapter was timed alone before and after with
 ``make build/unit_timing/core_rate_adapter/timing.csv`` and ``make unit-paths``. The figures are
@@ -136,8 +136,72 @@ syntheses of the same logic.
 - No restart case (apply, realignment, lane reset) of clients of 8 and 23 slots was shown failing.
   Scratch runs of eight clients from 6 to 23 slots at -20 ppm with three lane resets lost no block
   before or after.
-- No ppm_long run of 2 ms was made, and coverage and mutants were not run.
+- The full-load case is not mended beyond the default seed. threes_59 still fails at 12 of 30
+  seeds (section 5). A ppm_long run of threes_59 at +20 ppm for 1 ms (seed 4) lost 5,495 blocks
+  with UNDERFLOW_COUNT +1,612. Its three-slot clients 0 and 1 restarted 953 and 577 times and gave
+  5,600 and 3,859 idles to deletes, so the gate at the insert threshold still lets the backlog
+  flag take a small client down to where its swing underflows. No 2 ms run was made.
+- Sign-off's coverage and mutant checks (``--only lock,design,bench,coverage,mutants``) could not
+  run, because ppm_plus fails with no mutant on. They are errors, not passes.
 
 5 Seeds
 =======
 
+``make bench-seeds-top JOBS=3`` stops after its sign-off step, which fails on the two ppm runs,
+so its seed step was run by hand with the same arguments
+(``scripts/bench_seeds.py --bench build/signoff/bench_seeds_top/bench --seeds 30 --jobs 3``). The
+passing seeds of each run on the mended RTL are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Run
+     - Seeds passing
+     - Failing seeds
+   * - ppm_plus
+     - 16 of 30
+     - 2, 4, 5, 6, 7, 8, 11, 12, 15, 22, 23, 24, 27, 28
+   * - ppm_minus
+     - 24 of 30
+     - 3, 8, 9, 21, 25, 28
+   * - workload
+     - 29 of 30
+     - 11
+   * - idle_insert
+     - 29 of 30
+     - 6
+   * - The other ten runs
+     - 30 of 30
+     -
+
+The two ppm runs were also run at seeds 1 to 30 on the RTL of commit 9bc1d66, with the tb-ppm bench
+built outside sign-off. The seeds at which a stage lost a block or raised UNDERFLOW_COUNT are
+counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run and stage
+     - 9bc1d66
+     - Mended
+   * - ppm_plus, whole run passing
+     - 11 of 30
+     - 16 of 30
+   * - ppm_plus, threes_59 failing
+     - 14 of 30
+     - 12 of 30
+   * - ppm_plus, small failing
+     - 9 of 30
+     - 3 of 30
+   * - ppm_minus, whole run passing
+     - 20 of 30
+     - 24 of 30
+   * - ppm_minus, threes_30 failing
+     - 4 of 30
+     - 4 of 30
+   * - ppm_minus, small failing
+     - 9 of 30
+     - 3 of 30 workload seed 11 and idle_insert seed 6 are the
+failures of section 12.3 of the specification, unchanged.
