@@ -343,20 +343,27 @@ localparam int APPLY_GAPS     = 3;
 // Core cycles watched after CTRL clears, long enough for a second switch
 localparam int REQUEST_SETTLE = 400;
 
-// The switch bit must read 1 until flexe_cal_sel has changed
+// The switch bit must read 1 until flexe_cal_sel has changed, and a switch
+// behind an apply must not take effect while the apply bit still reads 1
 task automatic wait_requests(input longint changes_before, input string what);
   logic [31:0] value;
   int          polls;
   bit          early;
+  bit          ahead;
 
   polls = 0;
   early = 1'b0;
+  ahead = 1'b0;
   do begin
     reg_read(REG_CTRL, value);
     polls++;
     if (!value[1] && cal_sel_changes == changes_before && !early) begin
       check_fail($sformatf("%s: CTRL reads %h before the switch", what, value));
       early = 1'b1;
+    end
+    if (value[2] && cal_sel_changes != changes_before && !ahead) begin
+      check_fail($sformatf("%s: switch done while CTRL reads %h", what, value));
+      ahead = 1'b1;
     end
   end while ((value & (CTRL_APPLY | CTRL_SWITCH)) != 0 && polls < 1000);
   if ((value & (CTRL_APPLY | CTRL_SWITCH)) != 0)
