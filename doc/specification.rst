@@ -1571,8 +1571,8 @@ and full load. Its method and figures are given in section 11.
 -------------------
 
 The top-level testbench is self-checking, written from this specification and the interface
-specification by an engineer other than the RTL's author, and runs its whole set in 40 seconds or
-less. Its runs are listed below.
+specification by an engineer other than the RTL's author, and runs its whole set in about one
+minute of Verilator time. Its runs are listed below.
 
 .. list-table::
    :header-rows: 1
