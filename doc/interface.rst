@@ -611,7 +611,8 @@ through a request and acknowledge pair, with the hclk copy held stable until it 
 core uses the new TS map from the first frame that the deskew control starts after the acknowledge,
 and the new thresholds at once.
 Clients whose TS set changed are flushed and restart. Clients whose TS set did not change lose no
-block. CTRL.apply reads 0 from the cycle after the acknowledge. The interval from the request to the
+block. CTRL.apply reads 0 once the first status snapshot taken after the acknowledge reaches the
+hclk domain, about 6 to 16 ns after it. The interval from the request to the
 acknowledge is a configuration transfer. The reload after a core reset and the transfer of the reset
 values after ``hresetn`` are configuration transfers too.
 
@@ -634,8 +635,8 @@ calendar and before switching, or requests both in one write.
 
 When one write sets CTRL.apply and CTRL.cal_switch, the check uses the inactive calendar, which is
 the one that will be active. A rejection cancels both. After an accepted check, the apply is carried
-out first, and the switch takes effect at the first calendar start after the apply is acknowledged.
-Each bit reads 1 until its step is done.
+out first, and the switch takes effect at a following calendar start. One configuration transfer
+carries both, and the core acknowledges it once the switch is done, so both bits read 1 until then.
 
 7.4 Status and counters
 -----------------------

@@ -315,6 +315,16 @@ gives another.
      - not routed
      - 218,935 cells, 40,994 at synthesis (Q = 201.96 um)
 
+   * - R32
+     - dmp_top
+     - RTL of commit a3e004e (defect mends, fill rule of R30) with R31's flow: clock tree
+     - core_clk -2,176.0 at the clock tree (write pool); configuration crossing -33.1; lane_rxclk +80.2, hclk +268.0
+     - not read
+     - +2.9 at the clock tree
+     - not routed
+     - not routed
+     - 219,617 cells, 41,087 at synthesis (Q = 201.96 um)
+
 The records are:
 
 - R1 dmp_lane through placement, clock tree and views
@@ -347,3 +357,4 @@ The records are:
 - R29 held-lead rule in the rate adapter, timed
 - R30 fill rule at +/-20 ppm: backlog delete gated by fill, longer observation (partial)
 - R31 dmp_top with the held-lead rule at R26's density, global route
+- R32 dmp_top of the mended RTL, to the clock tree

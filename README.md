@@ -14,34 +14,37 @@ orange on the east edge with its pins facing the logic, lane pins on the lower w
 dense strip holds the delay cells of the lane inputs.*
 
 **The design is not signed off.** The lane partition is signed off: rebuilt at its frozen RTL
-(commit c7a9ad8) from an empty build folder (run R17), it gives SIGNOFF PASS and passes every one of
-the project's own checks. The top is not. Its core is being rebuilt for the 1.25 GHz core clock,
-unit by unit, because its RTL misses core_clk by about 780 ps before any wire (runs R8 and R21) and
-does not fit the L derived from the partitions. Each core unit is now synthesized alone and timed
-without wires (`make unit-timing`, run R21), and must show +250 ps. The TS demux, the slot lists,
-the deskew pacing, the block extractor and the place window have been rebuilt to pass it (run
-R22), and the top's whole synthesis now misses by 601 ps before placement. The rate adapter's fill
-loop and place window now pass timing alone, short of the +250 ps gate (run R24). The write
-scheduler has not: in the cycle model no form whose round is short enough keeps the 12-cycle bound at full
-load, and neither do the banks choosing in turn over 30 seeds (specification, sections 3.7, 11.4
-and 11.5, design review T3). The top is now built in the outline derived from its own logic
-(Q = 197.64 um for the present RTL, specification 6.6), with each arm's partitions in the arm's
-outer corner. Run R26 took it from the present RTL through the flow's own global route, which
-ends with no overflow, and through two passes of the detailed router, which leave 31,296 markers
-(113,574 after the first); a route to zero markers needs about five hours more on this machine.
-core_clk misses by 2.6 ns in the write pool, and over both levels it reaches the flops 515.7 to
-654.5 ps after the port, with 138.7 ps of skew (limits 600 ps and 100 ps). Sign-off's size,
-structure, grid, placement, macro and levels checks pass on this database. The last sign-off of the
-timing, routing and deck checks on a routed top is run R20's, from the RTL before the rebuild, in
-an outline grown to Q = 210.60 um. Run R28 built the same RTL again with the core spread to the
-partition's placement density, a free site beside every cell, and the core_clk trunk and branch
-buffers at a 100 um pitch. Its global route has no overflow but 18% more wire, and the router's first pass leaves 114,413
-markers, as many as R26's (113,574), so spreading alone does not relieve the router.
-Spreading lengthened the core's nets: at global route the configuration crossing from the
-registers misses its 800 ps bound by 324.6 ps, and the register tree's latest flops are 89 ps later
-than R26's (run R28). The partition was rebuilt in the same session and signs off with R17's
-figures. Clients of one or two slots now follow the held-lead fill rule (run R29), which the routed
-runs above do not yet contain.
+(commit c7a9ad8) from an empty build folder, it gives SIGNOFF PASS and passes every one of the
+project's own checks (run R17, and again with the same figures beside runs R28 and R31). The top is
+not. Its core_clk misses by about 2.5 ns in the write pool, whose scheduler needs a decision beyond
+the present plan (specification 11.4 and 11.5, design review T3), and its route to zero markers has
+never been reached (run R26 left 31,296 markers after two router passes; a route to zero needs
+about five hours more on this machine).
+
+The top's RTL now carries mends of eight defects, each with a bench check that fails on the RTL
+before it: the deskew aligns while CTRL.enable is 0, a client left with no TS loses its block lock
+and bit position (in the deskew pacing too), one to three bad FAS on a locked lane keep the
+alignment, a realignment by `flexe_cal_start` flushes its first group 0, CTRL requests that meet
+follow interface specification 8, an apply requested during a core reset no longer holds the
+writes behind it for the whole reset, the core keeps its active calendar through a core reset, and
+clearing a LANE_ENABLE bit sets no IRQ_STATUS bit 0. The block losses at +/-20 ppm are mended only
+in part (run R30, the backlog delete gated by fill): the ppm runs pass at the default seed but not
+at every seed, and the 2 ms runs of `make bench-ppm-long` still lose blocks. The lane clocks'
+insertion is again measured from the top's ports, as specification 6.8 budgets it, and misses its
+350 ps limit.
+
+Run R31 built the top of the RTL before these mends (commit 9bc1d66) to global route, at R26's
+placement density with the core_clk trunk and branch buffers 100 um apart and the shift slew
+repair: no overflow, 3,194,773 um of wire, the configuration crossing met (+112.1 ps), 22 slew
+violations, core_clk -2,473.2 ps. Run R32 built the present RTL with the same flow to its clock
+tree: 219,617 cells, the same Q = 201.96 um, core_clk -2,176.0 ps and the configuration crossing
+-33.1 ps at the clock tree (R31 had -47.6 ps there, which its global route repaired), lane_rxclk
++80.2 ps, hclk +268.0 ps. Its global route was not reached before this commit.
+
+![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
+
+*The top of run R32 placed: standard cells in blue in the corner quadrant and the arms' inner
+margins, the eight partitions and five banks in orange.*
 
 ![dmp_top routed](doc/images/dmp_top_routed_r26.png)
 
@@ -58,9 +61,11 @@ the derived outline to global route, flow of commits 436d5d5 and 2551dd4), run R
 RTL of commit bc272d8, flow of commit d5e9e9b and final report of commit d3d650f, routed with two
 router passes, with the project's clock report and sign-off's layout checks from commit d3d650f),
 run R28 (the same RTL spread and padded, flow of commits 5b64f09 and 52c30e0, the partition rebuilt
-and signed off beside it), runs R5 and R19 where a row names them, and the CI rehearsals of commits
-103e7d2 and 8eb30a3 (`.ci/run` passed in 17.3 and 16.8 minutes on a clean clone with an empty
-HOME, the first beside the top's global route).
+and signed off beside it), run R30 (the fill rule's mend at commit 044da57, bench and seeds), run
+R31 (the top of commit 9bc1d66 to global route, flow of commit 8eb30a3, the partition rebuilt and
+signed off beside it at commit d5467c7), run R32 (the top of the present RTL, commit a3e004e, same
+flow), the bench, seed, long ppm, coverage and mutant runs of this commit, runs R5 and R19 where a
+row names them, and the CI rehearsal named under "Using the repository".
 
 ## Targets and results
 
@@ -70,23 +75,23 @@ The requirements' targets are listed below against what has been measured.
 |---|---|---|---|
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
-| Setup and hold, dmp_top | 0 ps | spread core at global route (R28): core_clk -2,682.1 ps at SS, configuration crossing -324.6 ps against its 800 ps bound, lane_rxclk +12.7 ps, hclk +122.9 ps, hold -5.1 ps; derived outline, routed with two router passes, sign-off of R26: func setup -2,615.6 ps at SS (9,758 endpoints), -1,658.0 ps at TT, -1,142.6 ps at FF in the write pool; func hold -7.2 ps at SS to -25.4 ps at FF on `scan_in[8]`; shift hold -0.5 ps at SS, -38.5 ps at FF (829 endpoints); 4,514 slew violations at SS; at global route (R26) core_clk -2,353.7 ps at SS in the write pool, lane_rxclk +66.3 ps, hclk +189.0 ps, hold +24.7 ps at SS and +6.0 ps at FF; trial in a grown outline, sign-off of R20: core_clk setup -3,229 ps at SS, -2,103 ps at TT, -1,492 ps at FF (TNS -7,470 ns at SS); scan_out ports of lanes 0 to 3 -409 ps (no longer checked in func since commit c25cfab, specification 6.10); func hold +4.5 ps at SS, -10.4 ps at TT and -20.8 ps at FF (`scan_in[8]`, 5 endpoints); shift setup +567 ps, shift hold -11.2 ps at SS and -8.8 ps at FF (126 endpoints) | runs R20, R26, R28 |
+| Setup and hold, dmp_top | 0 ps | present RTL at the clock tree (R32, placement parasitics): core_clk -2,176.0 ps at SS in the write pool, configuration crossing -33.1 ps, lane_rxclk +80.2 ps, hclk +268.0 ps, hold +2.9 ps; RTL of commit 9bc1d66 at global route (R31): core_clk -2,473.2 ps at SS in the write pool, configuration crossing +112.1 ps against its 800 ps bound, lane_rxclk +89.7 ps, hclk +258.5 ps, hold +6.0 ps, 22 slew violations; last sign-off of a routed top (R26, RTL of commit bc272d8, two router passes): func setup -2,615.6 ps at SS (9,758 endpoints), -1,658.0 ps at TT, -1,142.6 ps at FF in the write pool, func hold -7.2 ps at SS to -25.4 ps at FF on `scan_in[8]`, shift hold -0.5 ps at SS and -38.5 ps at FF (829 endpoints), 4,514 slew violations at SS | runs R32, R31, R26 |
 | SLVT share | 35% | 22.0% (dmp_lane); 13.4% over both levels on the routed trial | runs R17, R20, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); at the top's own flops 513.6 to 771.0 ps at global route with the spread core (R28, not over both levels); over both levels in the derived outline 515.7 to 654.5 ps, 138.7 ps of skew (R26, two router passes); 531 to 707 ps, 176 ps in the grown outline (R20) | runs R17, R28, R26, R20 |
-| lane_rxclk insertion, skew | 350 ps, 80 ps | at the top, from the clock ports as specification 6.8 budgets it: not shown since run R12, which gave 249.4 to 441.4 ps (not met, over 350 ps on lanes 1, 3, 6 and 7); R26 was measured only from each partition's lane_rxclk pin (199.9 to 270.1 ps, skew 67.2 to 67.5 ps), which is over the 200 ps that 6.8 leaves the partition's tree; the partition alone, from its own port, 214 to 284 ps, 71 ps (R17) | runs R12, R17, R26, own script |
+| lane_rxclk insertion, skew | 350 ps, 80 ps | not met: from the top's ports, as specification 6.8 budgets it, the top carries the lane clocks to the partition pins in 80.4 to 192.8 ps (R31 at global route, SS, late), and the partition's own tree adds 213.6 to 284.2 ps, so the latest lane flops stand about 364.6 to 477.0 ps after the ports (sum of the two levels, not a measurement over both levels), and 76.2 to 189.6 ps to the pins, about 360.4 to 473.8 ps in all, for the present RTL at its clock tree (R32); skew 70.6 ps inside the partition (this session's rebuild); R12, the last measurement from the ports over both levels, gave 249.4 to 441.4 ps | runs R31, R32, R17, R12, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the top | runs R17, R20, own script |
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the top | runs R17, R20, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
-| No block lost at +/-20 ppm with 100 ns skew | 0 lost | none lost at +20 ppm and at -20 ppm at the default seed; at seeds 1 to 30 ppm_plus passes 29 and ppm_minus 23 with the held-lead rule (see open items) | bench ppm_plus, ppm_minus, `make bench-seeds-top` |
+| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met: the 2 ms runs (`make bench-ppm-long`, seed 1) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm and 18,664 and 21,650 at full load, and none with clients of 3 to 23 slots; ppm_plus and ppm_minus (all 80 slots, then eight clients of one or two slots) pass at the default seed, and at seeds 1 to 30 pass 16 and 24 times | `make bench-ppm-long`, bench ppm_plus and ppm_minus, run R30 |
 | Blocks per core cycle | 4.99 | 4.9993, no block lost (default seed) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: two router passes leave 31,296 markers (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R26, R20 |
-| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.3% (commit 059ab9f; 99.5% and 99.2% before) | sign-off |
-| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%, 28 by the main bench alone) and 18 of 20 (90%) at commit 059ab9f, the control survivors shown by proof to change no output; the new survivor 28 is in the held-lead compare of client 3, which no run makes a small client (specification 12.3); 30 of 30 and 18 of 20 at commit aee31a2 | sign-off |
+| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.3% (commit c85f45d) | sign-off |
+| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%) and 17 of 20 (85.0%) at commit c85f45d (CI rehearsal); the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output; survivor 104 is the new ordering of an apply written behind a queued switch, which no bench run queues, and has no better test yet; the all-set survivor 28 is the held-lead compare of client 3 (specification 12.3) | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
-| Cells, dmp_top | 214,000 (321,000 at synthesis) | 196,137 with partitions and banks, 20,096 flops; 175,950 as sign-off counts them (passes); 206,366 and 20,655 flops with the rebuilt units (R22); 212,322 and 20,694 flops for the RTL of R26 and R28, 191,584 as sign-off counts them (passes); 218,935 with the held-lead rule (CI synthesis of commit 8eb30a3) | runs R19, R20, R22, R26 |
-| Outline | Q derived from the partitions and the top's cells at 60% | Q = 197.64 um, S = 395.28 um (die 117,185 um2) from R26's 23,634 um2 of own logic; Q = 201.96 um from the held-lead RTL's 24,642 um2 (CI synthesis of commit 8eb30a3, not yet built); 36% of the core placed, no global-route overflow | runs R25, R26 |
-| Core units alone, SS without wires | +250 ps each | lane reorder +395.0, TS demux +309.2, GMP +399.7, block extractor +257.8, rate adapter -645.8 (write pool; outside it the slot lookup -487 to -572, placement decisions -6.5, fill loop +22.1 with its logic unchanged, +50.1 before; held-lead logic +153.8 to +467.9), slot lists +323.4, place window +378.8, deskew control +307.3, block buffer +344.0, output calendar +467.1, config sync +411.0, registers +1,407.5 (hclk) | runs R21, R22, R24, R29 |
+| Cells, dmp_top | 214,000 (321,000 at synthesis) | 218,935 with partitions and banks for the RTL of commit 9bc1d66 (R31); 219,617 (41,087 um2) for the present RTL (R32); 212,322 for the RTL of R26, 191,584 as sign-off counts them (passes) | runs R31, R32, R26 |
+| Outline | Q derived from the partitions and the top's cells at 60% | Q = 201.96 um, S = 403.92 um from the top's 24,547 um2 of own logic (R31, built); the same Q for the present RTL (R32, 24,640 um2 of own logic); 34.5% and 34.6% of the core placed (R31, R32), no global-route overflow | runs R31, R32 |
+| Core units alone, SS without wires | +250 ps each | lane reorder +378.2, TS demux +287.1, GMP +416.7, block extractor +274.8, rate adapter -580.4 (write pool; outside it placement decisions -21.3, pool insertion -369.4, fill loop +45.7, place window +53.1, held values +131.1, flags +256.7), slot lists +328.4, place window +378.8, deskew control +302.8, block buffer +344.0, output calendar +456.1, config sync +420.1 (hclk +594.7), registers +1,405.4 (hclk) | runs R21, R22, R24, R29, R30, unit timing of the present units |
 
 ## What is closed and what is open
 
@@ -156,22 +161,25 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   the project's lockstep check (`make retimed-check-top`) stands in and passes on R18's netlist
   (68,876 cycles, 37 inserted idles written, 622 stuffed rows).
 - Every top bench run passes at its default seed, but not at every seed from 1 to 30
-  (`make bench-seeds-top`, specification 12.3). Clients of one or two slots now follow the
-  held-lead rule of specification 4.4 and 11.6 (centred start after a 1,500-cycle observation,
-  held least and greatest lead with a 1,024-cycle decay, lead thresholds of 9 and 61 cycles, no
-  backlog delete), which lifts ppm_minus from 8 to 23 passing seeds, ppm_plus from 14 to 29 and
-  worst_calendar from 26 to 30. Listed misses, each traced:
-  ppm_minus seeds 11, 15 and 22 (a one-slot client's lead falls by about 30 cycles within 60
-  cycles, two chunks without a block, from a held least lead of 10 to 16 cycles, after the larger
-  clients' inserts have moved its lows down by about 10 cycles), seed 14 (a one-slot client's lead
-  rises past 63 cycles inside a frame, the delete flag set but no idle between frames in time),
-  seed 26 (a one-slot client wants an idle for 2,000 cycles, but the rows marked for idles go to the
-  larger clients), ppm_minus seeds 9 and 12 and ppm_plus seed 12 (a two-slot client with slots one
-  or four groups apart, whose lead pattern changes shape by the difference of its spacings when
-  its pairing of blocks to slots changes, which the model's two-slot client, with equal spacings,
-  does not show). workload seed 11 (a three-slot client under the count rule, started at a lead of
-  48 cycles and placed beyond 63 cycles before a frame gap) and idle_insert seed 6 (a pool wait of
-  6 cycles) are unchanged.
+  (`make bench-seeds-top`, specification 12.3, run on commit c85f45d). Listed misses:
+
+  | Run | Passing seeds | Failing seeds |
+  |---|---|---|
+  | ppm_plus | 16 of 30 | 2, 4, 5, 6, 7, 8, 11, 12, 15, 22, 23, 24, 27, 28 |
+  | ppm_minus | 24 of 30 | 3, 8, 9, 21, 25, 28 |
+  | cal_switch | 22 of 30 | 2, 7, 13, 14, 16, 21, 27, 28 |
+  | workload | 29 of 30 | 11 |
+  | idle_insert | 29 of 30 | 6 |
+
+  The other seven runs pass at every seed. The ppm losses are those of the fill rule (run R30):
+  clients of one or two slots whose lead sawtooth leaves the held-lead window, three-slot clients
+  under the count rule whose start lead and swing within a frame overrun their buffer, and small
+  clients at full load taken down by the backlog delete. cal_switch fails in its check of CTRL
+  requests that meet: about 21 us into the run, during the back-to-back apply and switch requests
+  between two identical calendars, several clients carry error blocks at once and restart. This
+  was not traced. workload seed 11 (a three-slot client started at a lead of 48 cycles and placed
+  beyond 63 cycles before a frame gap) and idle_insert seed 6 (a pool wait of 6 cycles) are
+  unchanged.
 - Flat timing of the partition passes in both modes at both corners (`make flat-timing-lane`).
   OpenSTA drops the only rising clock arc of the ASAP7 clock gate when its test enable is held at
   1, so the loader times the elastic buffer's entry gates with that pin at 0 in shift, as in func.
@@ -222,11 +230,25 @@ Weaknesses noted and left alone:
 
 - Client streams are not scrambled, so a long run of identical blocks (64 or more idles) shows
   valid sync headers at a wrong offset and block lock can take it.
-- The idle delete driven by the deskew backlog flag ignores a client's fill. In a bench run outside
-  the stated operating conditions (the core clock stopped for 17 lane words twelve times, with the
-  lanes running on), the backlog rose by about 27 words on every lane, the flag toggled for about
-  1.4 us, 141 idles were deleted and a six-slot client ran empty. The committed stall test holds
-  the lanes afterwards for the same time, which avoids it.
+- The backlog flag now deletes an idle of a client of three or more slots only while its fill is
+  not below its insert threshold, at most one a calendar period (run R30). At full load and +20 ppm
+  it still takes a small client down to where its swing underflows (the 2 ms runs above).
+- Removing a client's TS set drops its block lock, which sets IRQ_STATUS bit 2 after the apply has
+  already flushed it. Whether bit 2 should be masked for a client outside the TS map is open.
+- A `core_rst_n` pulse that no core_clk edge samples low sets IRQ_STATUS bit 0, because the
+  partitions' lock synchronizers fall after the top's event logic has left reset. Interface
+  specification 9.2 states the core reset as one that holds `core_rst_n` low at a core_clk edge.
+- A write behind an apply is still held for the whole core reset when the apply waits behind a
+  transfer that was already in flight when the reset began (an enable or switch transfer, or the
+  transfer of the reset values while the core is held in reset). Removing it needs a second
+  staging copy of the configuration.
+- A LANE_ENABLE bit cleared and set again within a few nanoseconds, before the lock drop reaches
+  the core, can still set IRQ_STATUS bit 0, because the mask follows the present enable.
+- The row-0 check catches a lane whose words are out of place at the first row 0 whose word lacks
+  the expected MFAS or lane number, and at the fourth row 0 at the latest.
+- The bench's twelve runs take 54 to 67 s, over the 40 s at which sign-off notes that gate-level
+  simulation and mutants slow down. Sign-off's design check allows twelve runs, so the checks of
+  the mends are added to the runs nearest them (specification 10.2).
 
 ## Using the repository
 
@@ -238,6 +260,9 @@ The test command, which CI runs, is:
 
     make ci
 
+The CI rehearsal of commit c85f45d (`.ci/run` on a clean clone with an empty HOME) passed in
+22.4 minutes, beside the top's clock tree step of run R32.
+
 It runs the model tests, the two mutant-equivalence proofs, both levels' benches with coverage and
 mutants through `signoff`, the
 partition's flow through placement with its early sign-off and floorplan check, and the top's
@@ -247,7 +272,9 @@ targets are `make lane-final` and `make lane-views` (partition to GDS and its vi
 `make top-place` to `make top-final`, `make top-views`, `make handoff` and `make handoff-check`
 (each level's hand-off set in `build/handoff/`, the top's once it is routed, with its LEF clipped
 to the L, and the check of each set), `make timing-checks-lane`,
-`make sim-checks`, `make cycle-model`, `make unit-timing` (each core unit synthesized alone and
+`make sim-checks`, `make cycle-model`, `make bench-seeds-top` (every bench run at seeds 1 to 30),
+`make bench-ppm-long` (six 2 ms runs at +20 and -20 ppm, about 20 minutes, failing on any lost
+block), `make unit-timing` (each core unit synthesized alone and
 timed at SS without wires, failing below +250 ps), `make top-timing-prewire` (the top's synthesis
 timed the same way, failing below +200 ps) and `make signoff`. Run R10 was placed with
 `make top-place LANE_VIEW_SOURCE=4_cts FLOW_THREADS=8`, which reads the partition's clock-tree
