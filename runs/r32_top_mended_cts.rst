@@ -59,10 +59,17 @@ their ports (late, SS), against R31's 80.4 to 192.8 ps at global route, so with 
 213.6 to 284.2 ps the latest lane flops stand about 360.4 to 473.8 ps after the ports, over the
 350 ps limit on every lane (a sum of the two levels, not a measurement over both levels).
 
+The shift session found 16 slew violations in shift mode and repaired them with 21 buffers (R31
+23 and 35), and then inserted 2,597 hold buffers on 1,422 endpoints, from a worst shift hold of
+-89.6 ps to +5.6 ps::
+
+    [INFO RSZ-0034] Found 16 slew violations.
+    [INFO RSZ-0046] Found 1422 endpoints with hold violations.
+    worst slack min 5.6
+
 3 Not run
 =========
 
-The shift session and the global route were still running when the results above were written, and
-no detailed route, ECO stage, sign-off, flat timing or clock report over both levels was run on
+The global route was still running when the results above were written, and no detailed route, ECO stage, sign-off, flat timing or clock report over both levels was run on
 this layout. The top therefore stays not signed off, with core_clk set by the write pool (design
 review T3).
