@@ -1630,11 +1630,16 @@ minute of Verilator time. Its runs are listed below.
        gives every client another TS set of the same size, timed so that the line changes its map
        at the same frame as the design. Then two clients of 8 slots or more in turn removed by an
        apply with switch while the line keeps carrying them, and given the same TS and slots back
-       by a second apply with switch.
+       by a second apply with switch. Between and after these, CTRL requests that meet on two
+       identical calendars, among them an apply and a switch written in either order behind the
+       transfer that carries CTRL.enable = 0.
      - Unchanged clients lose no block, changed clients restart in read order. After the last
        apply each client starts on the first block of row 1, 2 or 3 of the first frame of the new
        map (section 4.6). A client given its TS set back starts 64 blocks or more after row 1 of
-       that frame, on blocks of its own stream, and IRQ_STATUS bit 2 stays 0.
+       that frame, on blocks of its own stream, and IRQ_STATUS bit 2 stays 0. Requests that meet
+       have the outcomes of the interface specification, section 8: one switch for each request
+       that is taken, CTRL.cal_switch reading 1 until ``flexe_cal_sel`` changes, and the request
+       written first carried out first.
    * - idle_insert
      - Each client in turn is the only one with an insert threshold, of 3n blocks against a delete
        threshold of 2n, while 24 calendar switches move the slots of every other client.

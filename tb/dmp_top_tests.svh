@@ -648,6 +648,11 @@ task automatic test_cal_switch();
   end
   expect_status_running();
   reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
+
+  requests_behind_transfer();
+  expect_status_running();
+  expect_delivery(200);
+  reg_expect(REG_UNDERFLOW, 32'h0, 32'hFFFF);
 endtask
 
 // ============================================================================
@@ -660,9 +665,10 @@ localparam int APPLY_GAPS     = 3;
 // Core cycles watched after CTRL clears, long enough for a second switch
 localparam int REQUEST_SETTLE = 400;
 
-// The switch bit must read 1 until flexe_cal_sel has changed, and a switch
-// behind an apply must not take effect while the apply bit still reads 1
-task automatic wait_requests(input longint changes_before, input string what);
+// The switch bit must read 1 until flexe_cal_sel has changed. A switch
+// behind an apply must not take effect while the apply bit still reads 1,
+// and an apply behind a switch must not end before the switch.
+task automatic wait_requests(input longint changes_before, input string what, input bit switch_first = 1'b0);
   logic [31:0] value;
   int          polls;
   bit          early;
@@ -678,8 +684,12 @@ task automatic wait_requests(input longint changes_before, input string what);
       check_fail($sformatf("%s: CTRL reads %h before the switch", what, value));
       early = 1'b1;
     end
-    if (value[2] && cal_sel_changes != changes_before && !ahead) begin
+    if (!switch_first && value[2] && cal_sel_changes != changes_before && !ahead) begin
       check_fail($sformatf("%s: switch done while CTRL reads %h", what, value));
+      ahead = 1'b1;
+    end
+    if (switch_first && !value[2] && cal_sel_changes == changes_before && !ahead) begin
+      check_fail($sformatf("%s: apply done before the switch, CTRL reads %h", what, value));
       ahead = 1'b1;
     end
   end while ((value & (CTRL_APPLY | CTRL_SWITCH)) != 0 && polls < 1000);
@@ -700,13 +710,8 @@ task automatic expect_one_switch(input int active, input longint changes_before,
                          active ? "B" : "A"));
 endtask
 
-// Both calendars hold the same map, so every switch leaves the clients running
-task automatic requests_that_meet();
-  logic [31:0] status;
-  longint      changes;
-  int          active;
-  string       what;
-
+// Both calendars given the same map, so a switch leaves the clients running
+task automatic copy_active_calendar();
   write_inactive_calendar(cfg_cal);
   reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
   wait_ctrl_clear(CTRL_APPLY, "apply of the copied calendar");
@@ -715,6 +720,15 @@ task automatic requests_that_meet();
     cal_core[0][s] = cfg_cal[s];
     cal_core[1][s] = cfg_cal[s];
   end
+endtask
+
+task automatic requests_that_meet();
+  logic [31:0] status;
+  longint      changes;
+  int          active;
+  string       what;
+
+  copy_active_calendar();
 
   // Switch requested twice
   for (int gap = 0; gap < SWITCH_GAPS; gap++) begin
@@ -743,6 +757,41 @@ task automatic requests_that_meet();
     end
   end
   reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
+endtask
+
+// CTRL.enable cleared and, in the next two writes, set again with an apply
+// and a switch in either order. Both requests are then pending behind the
+// transfer that carries the cleared enable, and must be taken in the order
+// written. Every client is flushed while the core sees the enable at 0.
+task automatic requests_behind_transfer();
+  logic [31:0] status;
+  logic [31:0] first;
+  logic [31:0] second;
+  longint      changes;
+  int          active;
+  string       what;
+
+  copy_active_calendar();
+  take_snapshot();
+  set_disturbed(client_mask);
+
+  for (int order = 0; order < 2; order++) begin
+    first = (order == 0) ? CTRL_APPLY : CTRL_SWITCH;
+    second = (order == 0) ? CTRL_SWITCH : CTRL_APPLY;
+    what = (order == 0) ? "apply, then switch, behind an enable transfer" :
+                          "switch, then apply, behind an enable transfer";
+    reg_read(REG_STATUS, status);
+    active = int'(status[24]);
+    changes = cal_sel_changes;
+    reg_write(REG_CTRL, 32'h0);
+    reg_write_after(0, REG_CTRL, CTRL_ENABLE | first);
+    reg_write_after(0, REG_CTRL, CTRL_ENABLE | second);
+    wait_requests(changes, what, order == 1);
+    expect_one_switch(active, changes, what);
+  end
+
+  wait_restart(client_mask, restart_snapshot, 8 * FRAME_CYCLES, "enable set again with the requests");
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'h80);
 endtask
 
 // ============================================================================
