@@ -115,9 +115,8 @@ registers = ["u_rate_adapter.u_pool.payload[1179]", "u_rate_adapter.u_pool.paylo
              "u_rate_adapter.u_pool.payload[2961]", "u_rate_adapter.u_pool.payload[2962]", "u_rate_adapter.u_pool.payload[2963]",
              "u_rate_adapter.u_pool.payload[2964]", "u_rate_adapter.u_pool.payload[2969]",
              "u_rate_adapter.u_pool.payload[3555]", "u_rate_adapter.u_pool.payload[3556]", "u_rate_adapter.u_pool.payload[3557]",
-             "u_rate_adapter.u_pool.payload[3558]", "u_rate_adapter.u_pool.payload[3563]",
-             "u_deskew_control.flags_stuff_lane[0]", "u_deskew_control.flags_stuff_lane[1]"]
-reason    = "synthesis turns the stored inserted idle into constants and recodes the stuff lane of the deskew flags"
+             "u_rate_adapter.u_pool.payload[3558]", "u_rate_adapter.u_pool.payload[3563]"]
+reason    = "synthesis turns the stored inserted idle into constants"
 
 # ============================================================================
 # Inputs the AHB-Lite slave does not read
