@@ -306,6 +306,7 @@ module dmp_top (
   logic                 cm_error;
   logic                 dsk_aligned;
   logic                 dsk_backlog_high;
+  logic                 dsk_insert_stop;
   logic                 align_error;
   logic [7:0]           slip;
   logic [7:0]           client_locked;
@@ -343,6 +344,7 @@ module dmp_top (
     .dsk_realign      (dsk_realign),
     .dsk_aligned      (dsk_aligned),
     .dsk_backlog_high (dsk_backlog_high),
+    .dsk_insert_stop  (dsk_insert_stop),
     .dsk_idle_room    (dsk_idle_room),
     .dsk_map_first    (dsk_map_first),
     .row_valid        (row_valid),
@@ -555,6 +557,7 @@ module dmp_top (
     .client_last_bound (client_last_bound),
     .client_locked     (client_locked),
     .dsk_backlog_high  (dsk_backlog_high),
+    .dsk_insert_stop   (dsk_insert_stop),
     .dsk_idle_room     (dsk_idle_room),
     .dsk_map_first     (dsk_map_first),
     .cfg_cal_a         (cfg_cal_a),

@@ -31,6 +31,7 @@ module core_deskew_control #(
   output logic                  dsk_realign,
   output logic                  dsk_aligned,
   output logic                  dsk_backlog_high,
+  output logic                  dsk_insert_stop,
   output logic                  dsk_idle_room,
   output logic                  dsk_map_first,
 
@@ -174,9 +175,31 @@ module core_deskew_control #(
   // Deskew backlog
   // ==========================================================================
 
+  // Inserts of the larger clients also stop once every lane has had a row
+  // ready for READY_RUN cycles in a row, which shows rows held back. Without
+  // such rows the slowest lane runs out of words after each read, so the
+  // run breaks within a few cycles. At full load the banks write no faster
+  // than the output reads, so an idle inserted then only adds a held row
+  // and takes lead from every other client, and the held rows reach the
+  // clients all at once when one of them stops.
+  localparam int READY_RUN = 32;
+
+  logic [5:0] ready_run;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) dsk_backlog_high <= 1'b0;
-    else        dsk_backlog_high <= &dsk_backlog;
+    if (!rst_n) begin
+      ready_run        <= '0;
+      dsk_backlog_high <= 1'b0;
+      dsk_insert_stop  <= 1'b0;
+    end else begin
+      if (!running || !ready_ok) begin
+        ready_run <= '0;
+      end else if (ready_run != 6'(READY_RUN)) begin
+        ready_run <= ready_run + 6'd1;
+      end
+      dsk_backlog_high <= &dsk_backlog;
+      dsk_insert_stop  <= (&dsk_backlog) || (ready_run == 6'(READY_RUN));
+    end
   end
 
   // ==========================================================================
