@@ -391,6 +391,12 @@ The deskew backlog flag is the AND of the eight partitions' ``dsk_backlog`` flag
 therefore set while every lane holds more than 32 unread words (the DSK backlog threshold), and the
 rate adapter uses it in the delete rule (section 4.4).
 
+The insert stop (``dsk_insert_stop``, registered) is set while the backlog flag is set, and also
+once every partition has had a row ready (``ready_ok``) in each of READY_RUN = 32 cycles in a row.
+Without held rows the slowest lane runs short of words after a few reads, which ends such a run, so
+the run shows rows that the pacing holds back. While the stop is set the rate adapter inserts an idle
+for a client of three or more slots only at a low fill (section 4.4).
+
 The deskew control also marks the issued rows that it has counted with an inserted idle
 (``dsk_idle_room``, registered with ``dsk_rd_en``), section 4.5, and the issued row 0 that first
 loads the TS map of the last apply (``dsk_map_first``). A realign marks the next row 0 again. Clients
@@ -536,6 +542,10 @@ derivations are in sections 4 and 6.
      - rate adapter
      - 1,024 cycles
      - Interval at which the held least and greatest lead move one cycle toward each other.
+   * - READY_RUN
+     - deskew control
+     - 32 cycles
+     - Cycles in a row with a row ready in every lane after which the insert stop is set.
    * - ROOM_SPACING
      - deskew control
      - 16 cycles
@@ -788,22 +798,28 @@ one (section 4.5). The first eligible block of the row in stream order takes it.
 An arriving idle is deleted when the last block placed for its client was an idle or a terminate and
 the filtered fill is above the client's delete threshold. The deskew backlog flag also deletes such
 an idle, at most one for each client in a calendar period and only while the client's filtered fill
-is not below its insert threshold. While the flag is set, no idle is inserted for a client of three
-or more slots. The flag is what removes the +20 ppm excess at full load. With all 80 slots in use,
-the banks write as many blocks as the output reads, so the fills cannot rise and the excess stays
-in the deskew RAMs as held rows. Deleting idles at the placement lets those rows drain. For the same
+is not below its insert threshold. While the insert stop of section 3.3 is set, which includes every
+cycle in which the flag is set, an idle is inserted for a client of three or more slots only while
+its filtered fill is also below its insert threshold less a quarter of it (the quarter rounded
+down), and otherwise such a client asks the deskew control for no inserted idle (section 4.5). The
+flag is what removes the +20 ppm excess at full load. With all 80 slots in use, the banks write as
+many blocks as the output reads, so the fills cannot rise and the excess stays in the deskew RAMs as
+held rows. Deleting idles at the placement lets those rows drain. For the same
 reason the sum of the fills is fixed at full load, and an idle inserted for one client or deleted
 from it only moves fill between that client and the others. An insert there also holds a row and
 adds to the backlog. The flag therefore takes idles only from clients with fill to spare, one in a
-period because the filtered fill that gates it is sampled once a period, and stops the inserts that
-would refill the backlog.
+period because the filtered fill that gates it is sampled once a period. The inserts are limited
+earlier, as soon as rows are held, because the held rows of such inserts take lead from every
+client, the clients of one or two slots first, and reach the clients all at once when one of them
+stops and its slots no longer need writes. A client whose fill has fallen well below its insert
+threshold still inserts, so that the backlog deletes cannot take it down to a late block.
 
 For a client of n slots, the planned thresholds are 2n blocks for insert and 3n blocks for delete.
 The reset values (insert 0, delete 0x1FF) disable both, and with an insert threshold of 0 the
 backlog flag may delete idles of such a client at any fill.
 
 An insert or delete moves the lead of a client of one or two slots by a whole slot spacing, up to
-16 cycles, and its lead swings over up to 36 cycles between frames, so a fill count cannot keep it
+16 cycles, and its lead swings over up to 39 cycles between frames, so a fill count cannot keep it
 inside the lead window of section 4.3 (section 11.6). Such a client follows the held-lead rule in
 three parts.
 
@@ -833,7 +849,10 @@ The thresholds of a client of one or two slots are leads in cycles, in the same 
 planned values are LEAD_MIN + 2 = 9 cycles for insert and 63 - 2 = 61 cycles for delete. With a
 swing of at most 36 cycles and a spacing of at most 16, a delete then leaves the least lead at
 62 - 36 - 16 = 10 cycles or more, and an insert leaves the greatest at 8 + 36 + 16 = 60 cycles or
-less, so neither calls for the other. The reset values disable both here as well.
+less, so neither calls for the other. A swing of 37 to 39 cycles still fits, but a delete can then
+call for an insert and the insert for a delete, and the lead moves between the two ends of the
+window. A swing above 40 cycles does not fit with a 16-cycle step, and a one-slot client then loses
+a block whichever way it moves. The reset values disable both here as well.
 
 The blocks of a client in one row take consecutive slots from its window's head, so the held values
 take the least lead of a row from the head and the greatest from the head plus one step when two
@@ -867,9 +886,10 @@ smooth before the bound starts. Four measures are taken to make them so.
    control sees when it issues the row, from the chunk counts and the tracked bit position of each
    client. A 64-bit chunk completes at most one 66b block.
 4. The rate adapter reports for each client whether its next block may carry an inserted idle
-   (running, first block read, filtered fill below the insert threshold, last placed block an idle
-   or a terminate, or for a client of one or two slots, started after its observation, held least
-   lead below the insert threshold, last placed block an idle or a terminate).
+   (running, first block read, filtered fill below the insert threshold, and below three quarters
+   of it while the insert stop is set, last placed block an idle or a terminate, or for a client of
+   one or two slots, started after its observation, held least lead below the insert threshold,
+   last placed block an idle or a terminate).
    A row holding blocks of such a client is counted with one more block and marked with
    ``dsk_idle_room``, at most one row in ROOM_SPACING cycles, and only marked rows carry an inserted
    idle.

@@ -145,11 +145,6 @@ module core_rate_adapter #(
   logic [7:0]                 held_delete;
   logic [7:0][LEAD_BITS-1:0]  held_least;
   logic [7:0][LEAD_BITS-1:0]  held_greatest;
-  logic [7:0][LEAD_BITS-1:0]  insert_ceiling;
-  logic [7:0][LEAD_BITS-1:0]  delete_floor;
-  logic [7:0]                 moved_now;
-  logic [7:0]                 staged_move;
-  logic [7:0][2:0]            move_wait;
   logic [3:0]                 centre_visit;
   logic                       centre_second;
   logic [LEAD_BITS-1:0]       centre_shift;
@@ -440,21 +435,6 @@ module core_rate_adapter #(
     end
   end
 
-  // Deletes of the clients of one or two slots in this row clear their
-  // delete flag of the next cycle, so that two idles close together never
-  // both move the lead. Inserts need no such mask, because marked rows are
-  // ROOM_SPACING cycles apart.
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      logic deleted;
-      deleted = 1'b0;
-      for (int j = 0; j < 8; j++) begin
-        deleted = deleted || (delete_block[j] && blk_select[j][c]);
-      end
-      moved_now[c] = lead_rule[c] && deleted;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_bound   <= '0;
@@ -730,31 +710,48 @@ module core_rate_adapter #(
   end
 
   // Least and greatest lead of the row and its move, and what the held
-  // values add in the next cycle: the move when a row is seen and the
-  // centring shift in the cycle after a restart. An inserted idle moves
-  // the lead up by the step from its own slot, and a deleted idle down by
-  // the step from the slot that it would have taken.
+  // values add in the next cycle: the move when a row is seen, the
+  // centring shift in the cycle after a restart, and otherwise the decay.
+  // An inserted idle moves the lead up by the step from its own slot, and
+  // a deleted idle down by the step from the slot that it would have
+  // taken. The decay waits for the client's next cycle without a row.
   logic [7:0]                 lead_seen;
   logic [7:0][LEAD_BITS-1:0]  lead_first;
   logic [7:0][LEAD_BITS-1:0]  lead_last;
   logic [7:0][5:0]            lead_move;
   logic [7:0][LEAD_BITS-1:0]  least_add;
   logic [7:0][LEAD_BITS-1:0]  greatest_add;
+  logic [7:0]                 decay_pending;
+  logic [9:0]                 decay_count;
+  logic                       decay_tick;
+
+  assign decay_tick = decay_count == 10'h3FF;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lead_seen <= '0;
+      decay_count   <= '0;
+      decay_pending <= '0;
+      lead_seen     <= '0;
     end else begin
-      lead_seen <= noted_seen;
+      decay_count <= decay_count + 10'd1;
+      for (int c = 0; c < 8; c++) begin
+        logic decay;
+        decay             = decay_pending[c] && !noted_seen[c] && !repoint[c];
+        decay_pending[c] <= !flush[c] && ((decay_pending[c] && !decay)
+                                          || (decay_tick && lead_rule[c] && running[c] && !observing[c]));
+        lead_seen[c]     <= noted_seen[c];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
+      logic       decay;
       logic [5:0] inserted;
       logic [5:0] deleted_even;
       logic [5:0] deleted_odd;
       logic [5:0] move;
+      decay        = decay_pending[c] && !noted_seen[c] && !repoint[c];
       inserted     = !noted_insert[c] ? '0 : {1'b0, noted_insert_odd[c] ? noted_step_next[c] : noted_step_here[c]};
       deleted_even = (noted_even[c] == 2'd0) ? '0
                    : (noted_even[c] == 2'd1) ? {1'b0, noted_step_here[c]} : {noted_step_here[c], 1'b0};
@@ -771,8 +768,8 @@ module core_rate_adapter #(
         least_add[c]    <= {{(LEAD_BITS-6){move[5]}}, move};
         greatest_add[c] <= {{(LEAD_BITS-6){move[5]}}, move};
       end else begin
-        least_add[c]    <= '0;
-        greatest_add[c] <= '0;
+        least_add[c]    <= {8'd0, decay};
+        greatest_add[c] <= {LEAD_BITS{decay}};
       end
     end
   end
@@ -792,6 +789,7 @@ module core_rate_adapter #(
   logic [7:0]       centre_picked;
   logic [2:0]       quiet_count;
   logic [7:0]       repoint_next;
+  logic [7:0]       repoint_late;
   logic [7:0]       observing_next;
   logic [7:0][11:0] observe_count;
 
@@ -815,6 +813,7 @@ module core_rate_adapter #(
     if (!rst_n) begin
       observing     <= '0;
       repoint       <= '0;
+      repoint_late  <= '0;
       observe_count <= '0;
       centre_pick   <= '0;
       centre_picked <= '0;
@@ -822,6 +821,7 @@ module core_rate_adapter #(
     end else begin
       observing     <= observing_next;
       repoint       <= repoint_next;
+      repoint_late  <= repoint;
       centre_pick   <= observed & ~(observed - 8'd1);
       centre_picked <= centre_pick;
       for (int c = 0; c < 8; c++) begin
@@ -931,82 +931,14 @@ module core_rate_adapter #(
     centre_shift <= {chosen_visits, 4'd0} + {4'd0, chosen_odd ? chosen_step : 5'd0};
   end
 
-  // Held least and greatest lead, kept for the window in progress and the
-  // one before it. A window lasts HELD_WINDOW cycles, longer than the three
-  // frames over which the Cm pattern and the 64/66 packing repeat, so the
-  // two together hold every lead of the last one or two windows. A row's
-  // lead outside the window's values replaces them, moved by the row's own
-  // move, and otherwise each value takes the addend formed in the cycle
-  // before, so each takes one add and a select. A new window starts from
-  // the row seen in its first cycle, or empty, and an empty value stays
-  // empty until a row is seen. The held values used by the rule are the
-  // extremes of both windows, registered.
-  localparam int                   HELD_WINDOW    = 8192;
+  // Held least and greatest lead. A row's least lead below the held one
+  // replaces it, moved by the row's own move, and otherwise the held value
+  // takes the addend formed in the cycle before. Each value therefore
+  // takes one add and a select. From the centred start on the two move
+  // toward each other by one cycle every 1,024 cycles, and the observation
+  // starts from an empty range.
   localparam logic [LEAD_BITS-1:0] LEAST_EMPTY    = {1'b0, {(LEAD_BITS-1){1'b1}}};
   localparam logic [LEAD_BITS-1:0] GREATEST_EMPTY = {1'b1, {(LEAD_BITS-1){1'b0}}};
-
-  logic [$clog2(HELD_WINDOW)-1:0]  window_count;
-  logic                            window_end;
-  logic [7:0]                      recent_valid;
-  logic [7:0][LEAD_BITS-1:0]       recent_least;
-  logic [7:0][LEAD_BITS-1:0]       recent_greatest;
-  logic [7:0]                      earlier_valid;
-  logic [7:0][LEAD_BITS-1:0]       earlier_least;
-  logic [7:0][LEAD_BITS-1:0]       earlier_greatest;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window_count <= '0;
-      window_end   <= 1'b0;
-    end else begin
-      window_count <= window_count + 1'b1;
-      window_end   <= window_count == '1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      recent_valid     <= '0;
-      recent_least     <= '0;
-      recent_greatest  <= '0;
-      earlier_valid    <= '0;
-      earlier_least    <= '0;
-      earlier_greatest <= '0;
-    end else begin
-      for (int c = 0; c < 8; c++) begin
-        logic [LEAD_BITS-1:0] move;
-        logic                 first_taken;
-        logic                 last_taken;
-        move        = {{(LEAD_BITS-6){lead_move[c][5]}}, lead_move[c]};
-        first_taken = window_end || (lead_seen[c] && lead_less(lead_first[c], recent_least[c]));
-        last_taken  = window_end || (lead_seen[c] && lead_less(recent_greatest[c], lead_last[c]));
-        if (flush[c] || start_observe[c] || ((window_end || !recent_valid[c]) && !lead_seen[c])) begin
-          recent_least[c]    <= LEAST_EMPTY;
-          recent_greatest[c] <= GREATEST_EMPTY;
-        end else begin
-          recent_least[c]    <= first_taken ? lead_add(lead_first[c], move) : lead_add(recent_least[c], least_add[c]);
-          recent_greatest[c] <= last_taken ? lead_add(lead_last[c], move) : lead_add(recent_greatest[c], greatest_add[c]);
-        end
-        if (window_end) begin
-          earlier_least[c]    <= lead_add(recent_least[c], least_add[c]);
-          earlier_greatest[c] <= lead_add(recent_greatest[c], greatest_add[c]);
-        end else begin
-          earlier_least[c]    <= lead_add(earlier_least[c], least_add[c]);
-          earlier_greatest[c] <= lead_add(earlier_greatest[c], greatest_add[c]);
-        end
-
-        if (flush[c] || start_observe[c]) begin
-          recent_valid[c]  <= 1'b0;
-          earlier_valid[c] <= 1'b0;
-        end else if (window_end) begin
-          recent_valid[c]  <= lead_seen[c];
-          earlier_valid[c] <= recent_valid[c];
-        end else begin
-          recent_valid[c]  <= recent_valid[c] || lead_seen[c];
-        end
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1014,12 +946,23 @@ module core_rate_adapter #(
       held_greatest <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        logic recent_least_taken;
-        logic recent_greatest_taken;
-        recent_least_taken    = !earlier_valid[c] || lead_less(recent_least[c], earlier_least[c]);
-        recent_greatest_taken = !earlier_valid[c] || lead_less(earlier_greatest[c], recent_greatest[c]);
-        held_least[c]    <= recent_least_taken ? recent_least[c] : earlier_least[c];
-        held_greatest[c] <= recent_greatest_taken ? recent_greatest[c] : earlier_greatest[c];
+        logic [LEAD_BITS-1:0] move;
+        move = {{(LEAD_BITS-6){lead_move[c][5]}}, lead_move[c]};
+        if (flush[c] || start_observe[c]) begin
+          held_least[c]    <= LEAST_EMPTY;
+          held_greatest[c] <= GREATEST_EMPTY;
+        end else begin
+          if (lead_seen[c] && lead_less(lead_first[c], held_least[c])) begin
+            held_least[c] <= lead_add(lead_first[c], move);
+          end else begin
+            held_least[c] <= lead_add(held_least[c], least_add[c]);
+          end
+          if (lead_seen[c] && lead_less(held_greatest[c], lead_last[c])) begin
+            held_greatest[c] <= lead_add(lead_last[c], move);
+          end else begin
+            held_greatest[c] <= lead_add(held_greatest[c], greatest_add[c]);
+          end
+        end
       end
     end
   end
@@ -1063,31 +1006,17 @@ module core_rate_adapter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lead_rule      <= '0;
-      lead_pair      <= '0;
-      backlog_ready  <= '0;
-      item_hold      <= '0;
-      insert_ceiling <= '0;
-      delete_floor   <= '0;
-      stop_free      <= '0;
+      lead_rule     <= '0;
+      lead_pair     <= '0;
+      backlog_ready <= '0;
+      item_hold     <= '0;
+      stop_free     <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
         logic [6:0] size;
         logic       by_lead;
-        logic [3:0] gap;
-        logic [4:0] step_most;
         size              = active_size[c];
         by_lead           = (size == 7'd1) || (size == 7'd2);
-        gap               = active_second_group[c] - active_first_group[c];
-        if (size != 7'd2) begin
-          step_most = 5'd16;
-        end else if (gap[3]) begin
-          step_most = {1'b0, gap};
-        end else begin
-          step_most = 5'd16 - {1'b0, gap};
-        end
-        insert_ceiling[c] <= LEAD_BITS'(LEAD_WINDOW) - {4'd0, step_most};
-        delete_floor[c]   <= LEAD_BITS'(LEAD_MIN) + {4'd0, step_most};
         lead_rule[c]     <= by_lead;
         lead_pair[c]     <= size == 7'd2;
         stop_free[c]     <= by_lead || (filtered_fill[c] < cfg_thresh_ins[c] - {2'd0, cfg_thresh_ins[c][8:2]});
@@ -1098,50 +1027,14 @@ module core_rate_adapter #(
     end
   end
 
-  // An insert or delete in stage 2, and a restart, hold the rule for
-  // MOVE_WAIT cycles, until the held values have taken the move
-  localparam int MOVE_WAIT = 4;
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      logic dropped;
-      dropped = 1'b0;
-      for (int j = 0; j < 8; j++) begin
-        dropped = dropped || (s2_dropped[j] && s2_select[j][c]);
-      end
-      staged_move[c] = s2_idle[c] || dropped;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      move_wait <= '0;
-    end else begin
-      for (int c = 0; c < 8; c++) begin
-        if (staged_move[c] || repoint[c]) begin
-          move_wait[c] <= 3'(MOVE_WAIT);
-        end else if (move_wait[c] != 3'd0) begin
-          move_wait[c] <= move_wait[c] - 3'd1;
-        end
-      end
-    end
-  end
-
   // Insert below the insert threshold and delete above the delete
-  // threshold, both in cycles of lead, once the client has started and its
-  // last move is in the held values. A move is made only if the step that
-  // it may take keeps the other extreme of the window in progress inside
-  // the lead window. The window before it is not used here, because after
-  // a shift of the Cm pattern its values are stale and would stop a move
-  // that is needed.
+  // threshold, both in cycles of lead, once the client has started
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       logic placing;
-      placing        = running[c] && !observing[c] && !repoint[c] && !staged_move[c] && (move_wait[c] == 3'd0);
-      held_insert[c] = placing && lead_below(held_least[c], cfg_thresh_ins[c])
-                    && !lead_less(insert_ceiling[c], recent_greatest[c]);
-      held_delete[c] = placing && lead_above(held_greatest[c], cfg_thresh_del[c])
-                    && !lead_less(recent_least[c], delete_floor[c]);
+      placing        = running[c] && !observing[c] && !repoint[c] && !repoint_late[c];
+      held_insert[c] = placing && lead_below(held_least[c], cfg_thresh_ins[c]);
+      held_delete[c] = placing && lead_above(held_greatest[c], cfg_thresh_del[c]);
     end
   end
 
@@ -1435,7 +1328,7 @@ module core_rate_adapter #(
           filtered_fill[c] <= fill[c];
         end
         insert_flag[c] <= insert_flag_next[c];
-        delete_flag[c] <= delete_flag_next[c] && !moved_now[c];
+        delete_flag[c] <= delete_flag_next[c];
         delivering[c]  <= !flush[c] && (delivering[c] || (read_count[c] != 3'd0));
       end
     end
