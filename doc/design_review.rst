@@ -20,8 +20,8 @@ The run names are those of the specification, section 10.2.
 On the current RTL every run of the top-level testbench except ppm_plus and ppm_minus passes at its
 default seed, and no run fires the 12-cycle assertion. Clients of one or two slots, whose lead
 wanders over nearly the whole window that four visits give, are held by their lead since the
-held-lead rule was built (row R4). ppm_plus and ppm_minus still lose blocks of such clients and of
-a three-slot client (run R30). cal_switch passes at seeds 1
+held-lead rule was built (row R4). The long ppm runs still lose blocks of such clients and of
+clients of three to six slots (run R34). cal_switch passes at seeds 1
 to 30 since the pacing correction limits a cut of the predicted pool content to the lowest content
 still predicted. The figures are in the specification, sections 11 and 12.
 
@@ -72,9 +72,10 @@ still predicted. The figures are in the specification, sections 11 and 12.
        and fixed stuff are spread, and insert and delete use the fill sampled once per calendar
        period. That count rule still let a one-slot client's lead leave its window, so clients of
        one or two slots are held by their lead (centred start, held least and greatest lead,
-       specification, sections 4.4 and 11.6).
-     - Runs ppm_plus, ppm_minus and worst_calendar with one- and two-slot clients. ppm_plus and
-       ppm_minus still lose blocks at their default seeds (run R30).
+       specification, sections 4.4 and 11.6). At full load a larger client inserts only at a low
+       fill while the deskew holds rows, because its idles there take lead from every other client.
+     - Runs ppm_plus, ppm_minus and worst_calendar with one- and two-slot clients, which pass at
+       their default seeds. The long ppm runs still lose blocks (run R34).
    * - R5
      - A write in the first cycle after ``hresetn`` rose was completed with OKAY while a release
        synchronizer still held the slave in reset, so it was lost. A reset asserted during a data

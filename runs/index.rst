@@ -324,6 +324,15 @@ gives another.
      - not routed
      - not routed
      - 219,617 cells, 41,087 at synthesis (Q = 201.96 um)
+   * - R34
+     - dmp_top units
+     - synthesis of the rate adapter alone with the insert stop; path groups; long ppm runs
+     - rate adapter -633.6 (write pool); decisions -17.8, insert flags +193.1, fill loop +43.0
+     - rate adapter only, -548.5
+     - not run
+     - not routed
+     - not run
+     - rate adapter 107,268 cells alone
 
 The records are:
 
@@ -358,3 +367,4 @@ The records are:
 - R30 fill rule at +/-20 ppm: backlog delete gated by fill, longer observation (partial)
 - R31 dmp_top with the held-lead rule at R26's density, global route
 - R32 dmp_top of the mended RTL, to the clock tree
+- R34 fill rule at +/-20 ppm: inserts stopped while the deskew holds rows (partial)
