@@ -226,7 +226,9 @@ registered low-fill flag) and the insert flags. The figures are listed below.
 The held values, the fill loop and the write pool hold no changed logic, so their moves are the
 area mapping of the whole unit, as in runs R29 and R30. No group that met +250 ps before misses it
 after, and the groups that missed it before (among them all four above) still miss it. The deskew
-control's run counter was not timed in this record.
+control with its run counter, timed alone the same way
+(``make build/unit_timing/core_deskew_control/timing.csv``), gives +294.7 ps in 12 levels. It was
+not timed before the change in this record.
 
 The other twelve runs of the bench pass at their default seeds (``signoff run signoff/dmp_top.toml
 -j 3 --only lock,design,bench``, 25 of 25 items).
