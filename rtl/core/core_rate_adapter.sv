@@ -23,6 +23,7 @@ module core_rate_adapter #(
   input  logic [7:0]            client_last_bound,
   input  logic [7:0]            client_locked,
   input  logic              dsk_backlog_high,
+  input  logic              dsk_insert_stop,
   input  logic              dsk_idle_room,
   input  logic              dsk_map_first,
 
@@ -133,6 +134,7 @@ module core_rate_adapter #(
   logic [7:0]        apply_hold;
 
   logic [7:0]                 lead_rule;
+  logic [7:0]                 stop_free;
   logic [7:0]                 lead_pair;
   logic [7:0]                 backlog_ready;
   logic [7:0]                 backlog_taken;
@@ -343,16 +345,16 @@ module core_rate_adapter #(
       idle_ready          = blk_first[j] ? |(blk_select[j] & ready_bound_idle) : |(blk_select[j] & ready_idle);
       first_ready         = |(blk_select[j] & ready_bound);
       later_ready         = |(blk_select[j] & insert_ready);
-      backlog_free        = |(blk_select[j] & lead_rule);
+      backlog_free        = |(blk_select[j] & stop_free);
 
-      // While the flag is set a larger client inserts nothing, because at
-      // full load its idle would only hold a row and take the place of
-      // blocks of the other clients
+      // While the deskew holds rows back a larger client inserts only when
+      // its fill is low, because at full load its idle would only hold a
+      // row and take the place of blocks of the other clients
       if (blk_idle[j]) begin
-        insert_candidate[j] = in_valid[j] && !(dsk_backlog_high && !backlog_free) && (blk_first[j] || blk_prior_bound[j])
+        insert_candidate[j] = in_valid[j] && !(dsk_insert_stop && !backlog_free) && (blk_first[j] || blk_prior_bound[j])
                            && idle_ready;
       end else begin
-        insert_candidate[j] = in_valid[j] && !(dsk_backlog_high && !backlog_free)
+        insert_candidate[j] = in_valid[j] && !(dsk_insert_stop && !backlog_free)
                            && (blk_first[j] ? first_ready : (blk_prior_bound[j] && later_ready));
       end
     end
@@ -971,8 +973,10 @@ module core_rate_adapter #(
   // none of their idles. A larger client deletes on the backlog only while
   // its filtered fill is not below its insert threshold, and once in a
   // calendar period, because at full load no insert can give back what the
-  // flag took and the filtered fill is sampled once a period. All of these
-  // are registered, so that the placement decisions start from flops. A
+  // flag took and the filtered fill is sampled once a period. While the
+  // deskew holds rows back, a larger client inserts only below three
+  // quarters of its insert threshold (stop_free). All of these are
+  // registered, so that the placement decisions start from flops. A
   // table load reaches them a cycle late, which only a client whose slots
   // change could see, and that client is flushed in that cycle.
   logic       s2_backlog;
@@ -1006,6 +1010,7 @@ module core_rate_adapter #(
       lead_pair     <= '0;
       backlog_ready <= '0;
       item_hold     <= '0;
+      stop_free     <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
         logic [6:0] size;
@@ -1014,6 +1019,7 @@ module core_rate_adapter #(
         by_lead           = (size == 7'd1) || (size == 7'd2);
         lead_rule[c]     <= by_lead;
         lead_pair[c]     <= size == 7'd2;
+        stop_free[c]     <= by_lead || (filtered_fill[c] < cfg_thresh_ins[c] - {2'd0, cfg_thresh_ins[c][8:2]});
         backlog_ready[c] <= running_next[c] && !by_lead && (filtered_fill[c] >= cfg_thresh_ins[c])
                           && !backlog_taken[c] && !backlog_dropped[c];
         item_hold[c]     <= by_lead && (observing_next[c] || !running_next[c]);
@@ -1358,8 +1364,11 @@ module core_rate_adapter #(
 
   assign client_running   = running & ~observing;
   assign ra_hold          = apply_hold;
-  // Clients whose next block may carry an inserted idle
-  assign ra_insert_wanted = running & insert_flag & last_bound;
+  // Clients whose next block may carry an inserted idle. A client of three
+  // or more slots asks for none while its inserts are stopped and its fill
+  // is not low, because a row counted with an idle that never comes holds
+  // back rows.
+  assign ra_insert_wanted = running & insert_flag & last_bound & (stop_free | {8{!dsk_insert_stop}});
 
   // Blocks held from stage 2 to the bank write
   always_ff @(posedge clk) begin
