@@ -3883,29 +3883,11 @@ of the check, and neither was kept:
   (client 4, bench cycle 35,138). The same climb was seen in the observation of ppm_minus seed 9
   above.
 
-cal_switch fails at seeds 2, 7, 13, 14, 16, 21, 27 and 28 of 1 to 30 (commit a66a609). It was traced
-with a monitor of the registers, the configuration crossing and the rate adapter bound into a copy
-of the bench outside the repository. At every one of these seeds the losses follow the first
-request of the client removal (one CTRL write of 0x7 about 20.9 us into the run), and not the
-requests that meet between identical calendars before it. The apply passes its check, the core
-flushes the removed client alone (``cfg_restart`` of that client only), and the switch loads a
-table in which only that client changed. Clients whose TS and slot sets are unchanged are then
-flushed by the far check of section 4.3 (``far_client`` in the rate adapter), 90 to 670 ns after
-the request. At seed 2 the request is written at 20,871.4 ns, client 0 is flushed at 20,903.6 ns,
-the table is loaded at 21,050.0 ns, and clients 3, 4 and 5 are flushed at 21,082.0, 21,105.2 and
-21,115.6 ns. UNDERFLOW_COUNT then reads 3.
-
-The cause is the held-row backlog of section 4.5. At full load each idle inserted under the count
-rule holds a row, and the backlog flag, which was not set at seed 2 from 12 us on, is the only
-measure that deletes idles against it, so the rows held in the deskew RAMs grow by about one every
-400 ns (19 rows between 12.4 us and 20.9 us at seed 2). Once the removed client is flushed and held by the
-apply, the pacing no longer counts its blocks (``counted_lock`` in the deskew control), and it
-issues the held rows faster than the line delivers them: 47, 46 and 49 rows in successive windows
-of 64 cycles, where the line gives 42. Those rows carry the blocks of the other clients, whose
-slots are still read at their fixed rate, so their fill rises (client 3 of 20 slots from 40 blocks
-to 76) and their lead passes 63 cycles before an idle between frames can be deleted. The bench
-follows the interface specification, sections 7.1, 7.2 and 8 (clients whose TS and slot sets do
-not change lose no block), so these seeds stay listed misses of the RTL.
+cal_switch passes at seeds 1 to 30 on the present RTL. Before the insert stop of section 4.4 it
+failed at seeds 2, 7, 13, 14, 16, 21, 27 and 28: when an apply removed one client at full load, the
+rows that the deskew held for the idles inserted under the count rule drained into the unchanged
+clients once the pacing stopped counting the removed client, and their leads passed 63 cycles
+before an idle between frames could be deleted (run R34).
 
 12.4 Sign-off state
 -------------------

@@ -233,6 +233,22 @@ not timed before the change in this record.
 The other twelve runs of the bench pass at their default seeds (``signoff run signoff/dmp_top.toml
 -j 3 --only lock,design,bench``, 25 of 25 items).
 
+The whole bench was then run at seeds 1 to 30 on the merged RTL (``scripts/bench_seeds.py
+--seeds 30 --jobs 6``, 360 runs). Besides the ppm figures above, cal_switch passes at all 30 seeds,
+where it failed at 2, 7, 13, 14, 16, 21, 27 and 28 on commit a66a609, and idle_insert at all 30
+(seed 6 failed before). workload still fails at seed 11. The cal_switch failures had been traced on
+a66a609 with a monitor bound into a copy of the bench outside the repository. At each of those
+seeds the first apply of the client removal (one CTRL write of 0x7, about 20.9 us into the run)
+flushed the removed client alone, and clients whose TS and slot sets had not changed were then
+flushed by the far check 90 to 670 ns later (at seed 2, clients 3, 4 and 5 at 21,082.0, 21,105.2
+and 21,115.6 ns, UNDERFLOW_COUNT 3). The rows held for the idles inserted under the count rule
+had grown by about one every 400 ns (19 between 12.4 and 20.9 us at seed 2). Once the removed
+client was held by the apply, the pacing no longer counted its blocks and issued the held rows
+faster than the line gave them, 46 to 49 rows in 64 cycles against 42, so the fill of the other
+clients rose (client 3 of 20 slots from 40 blocks to 76) and their leads passed 63 cycles. The
+insert stop keeps those rows from building up, which is consistent with the seeds now passing, but
+the kept form was not traced at these seeds.
+
 4 Open
 ======
 

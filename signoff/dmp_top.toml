@@ -134,9 +134,10 @@ reason = "every register is a 32-bit word and only word transfers are accepted, 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_sync.config_req", "u_config_sync.config_ack", "u_config_sync.config_active",
-          "u_config_sync.reload_needed", "u_config_sync.snapshot_req", "u_config_sync.snapshot_ack"]
+          "u_config_sync.reload_raised", "u_config_sync.snapshot_req", "u_config_sync.snapshot_ack",
+          "u_config_sync.loaded_cal_select", "u_registers.lane_enable"]
 modes  = ["func"]
-reason = "request and acknowledge levels of the configuration and status handshakes between hclk and core_clk"
+reason = "request and acknowledge levels of the configuration and status handshakes between hclk and core_clk, the loaded calendar select kept through a core reset, and the lane enables that mask the lock-loss interrupt"
 
 [[crossing]]
 scheme = "reset"
