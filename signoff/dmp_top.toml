@@ -135,9 +135,16 @@ reason = "every register is a 32-bit word and only word transfers are accepted, 
 scheme = "synchroniser"
 from   = ["u_config_sync.config_req", "u_config_sync.config_ack", "u_config_sync.config_active",
           "u_config_sync.reload_raised", "u_config_sync.snapshot_req", "u_config_sync.snapshot_ack",
-          "u_config_sync.loaded_cal_select", "u_registers.lane_enable"]
+          "u_config_sync.loaded_cal_select"]
 modes  = ["func"]
-reason = "request and acknowledge levels of the configuration and status handshakes between hclk and core_clk, the loaded calendar select kept through a core reset, and the lane enables that mask the lock-loss interrupt"
+reason = "request and acknowledge levels of the configuration and status handshakes between hclk and core_clk, and the loaded calendar select kept through a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.lane_enable"]
+to     = ["u_config_sync.u_lane_enable_sync.*"]
+modes  = ["func"]
+reason = "lane enables that mask the lock-loss interrupt, one independent bit per lane"
 
 [[crossing]]
 scheme = "reset"
