@@ -15,11 +15,11 @@ dense strip holds the delay cells of the lane inputs.*
 
 **The design is not signed off.** The lane partition is signed off: rebuilt at its frozen RTL
 (commit c7a9ad8) from an empty build folder, it gives SIGNOFF PASS and passes every one of the
-project's own checks (run R17, and again with the same figures beside runs R28 and R31). The top is
-not. Its core_clk misses by about 2.5 ns in the write pool, whose scheduler needs a decision beyond
-the present plan (specification 11.4 and 11.5, design review T3), and its route to zero markers has
-never been reached (run R26 left 31,296 markers after two router passes; a route to zero needs
-about five hours more on this machine).
+project's own checks (run R17, and again with the same figures beside runs R28, R31 and R32). The
+top is not. Its core_clk misses by about 2.5 ns in the write pool, whose scheduler needs a decision
+beyond the present plan (specification 11.4 and 11.5, design review T3), and its route to zero
+markers has never been reached (run R32 left 33,034 markers after two router passes, R26 31,296; a
+route to zero needs about five hours more on this machine).
 
 The top's RTL now carries mends of eight defects, each with a bench check that fails on the RTL
 before it: the deskew aligns while CTRL.enable is 0, a client left with no TS loses its block lock
@@ -28,29 +28,35 @@ alignment, a realignment by `flexe_cal_start` flushes its first group 0, CTRL re
 follow interface specification 8, an apply requested during a core reset no longer holds the
 writes behind it for the whole reset, the core keeps its active calendar through a core reset, and
 clearing a LANE_ENABLE bit sets no IRQ_STATUS bit 0. The block losses at +/-20 ppm are mended only
-in part (run R30, the backlog delete gated by fill): the ppm runs pass at the default seed but not
-at every seed, and the 2 ms runs of `make bench-ppm-long` still lose blocks. The lane clocks'
+in part, in three attempts: the held-lead rule for clients of one or two slots (run R29), the
+backlog delete gated by fill (run R30), and inserts of the larger clients stopped while the deskew
+holds rows back (run R34). The ppm runs pass at the default seed but not at every seed, and the
+2 ms runs of `make bench-ppm-long` still lose blocks with clients of one or two slots and at full
+load, so that target stays open with its best figures. The lane clocks'
 insertion is again measured from the top's ports, as specification 6.8 budgets it, and misses its
 350 ps limit.
 
-Run R31 built the top of the RTL before these mends (commit 9bc1d66) to global route, at R26's
-placement density with the core_clk trunk and branch buffers 100 um apart and the shift slew
-repair: no overflow, 3,194,773 um of wire, the configuration crossing met (+112.1 ps), 22 slew
-violations, core_clk -2,473.2 ps. Run R32 built the present RTL with the same flow to its clock
-tree: 219,617 cells, the same Q = 201.96 um, core_clk -2,176.0 ps and the configuration crossing
--33.1 ps at the clock tree (R31 had -47.6 ps there, which its global route repaired), lane_rxclk
-+80.2 ps, hclk +268.0 ps. Its global route was not reached before this commit.
+Run R32 laid out the RTL of commit a3e004e, which holds every mend but the insert stop of run
+R34, at R26's placement density with the core_clk trunk and branch buffers 100 um apart and the
+shift slew repair: 219,617 cells at synthesis and 232,320 after global route, Q = 201.96 um, no
+global-route overflow, and two router passes that leave 33,034 markers. Sign-off ran at both levels
+on it. The partition passes. The top fails setup in the write pool (-2,487.4 ps at SS), hold by up
+to 50.9 ps (1 to 257 endpoints a mode and corner) that the ECO stage was not run to repair, slew, the
+router's markers and the shorts they make in LVS, and the rtl check stops as before (a `tool:`
+row). Its layout, placement, grid, macro, structure, crossing, equivalence, corner, parasitic and
+power checks pass. The lane clocks measured from the ports over both levels meet their limits on
+lanes 4 and 5 only.
 
 ![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
 
 *The top of run R32 placed: standard cells in blue in the corner quadrant and the arms' inner
 margins, the eight partitions and five banks in orange.*
 
-![dmp_top routed](doc/images/dmp_top_routed_r26.png)
+![dmp_top routed, run R32](doc/images/dmp_top_routed_r32.png)
 
-*The top of run R26 after two router passes: standard cells and fill in blue, the eight
-partitions and five banks in orange, and the router's 28,548 drawn markers in red, most of them in
-the core's densest region beside the west arm's partitions.*
+*The top of run R32 after two router passes: standard cells and fill in blue, the eight
+partitions and five banks in orange, and the router's 29,066 drawn markers in red, spread over the
+corner quadrant and band and densest beside the west arm's partitions.*
 
 Figures below come from run R17 (the partition rebuilt and signed off from a clean folder, sources
 of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of commit c7a9ad8,
@@ -63,8 +69,10 @@ router passes, with the project's clock report and sign-off's layout checks from
 run R28 (the same RTL spread and padded, flow of commits 5b64f09 and 52c30e0, the partition rebuilt
 and signed off beside it), run R30 (the fill rule's mend at commit 044da57, bench and seeds), run
 R31 (the top of commit 9bc1d66 to global route, flow of commit 8eb30a3, the partition rebuilt and
-signed off beside it at commit d5467c7), run R32 (the top of the present RTL, commit a3e004e, same
-flow), the bench, seed, long ppm, coverage and mutant runs of this commit, runs R5 and R19 where a
+signed off beside it at commit d5467c7), run R32 (the top of the RTL of commit a3e004e, same
+flow, routed with two router passes and signed off with the sign-off settings of commit e77ddf0,
+the partition signed off beside it), run R34 (the insert stop, commit 586209e, its long runs and
+unit timing), the bench, seed, coverage and mutant runs of commit 18b0b85 (the present RTL), runs R5 and R19 where a
 row names them, and the CI rehearsal named under "Using the repository".
 
 ## Targets and results
@@ -75,22 +83,22 @@ The requirements' targets are listed below against what has been measured.
 |---|---|---|---|
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
-| Setup and hold, dmp_top | 0 ps | present RTL at the clock tree (R32, placement parasitics): core_clk -2,176.0 ps at SS in the write pool, configuration crossing -33.1 ps, lane_rxclk +80.2 ps, hclk +268.0 ps, hold +2.9 ps; RTL of commit 9bc1d66 at global route (R31): core_clk -2,473.2 ps at SS in the write pool, configuration crossing +112.1 ps against its 800 ps bound, lane_rxclk +89.7 ps, hclk +258.5 ps, hold +6.0 ps, 22 slew violations; last sign-off of a routed top (R26, RTL of commit bc272d8, two router passes): func setup -2,615.6 ps at SS (9,758 endpoints), -1,658.0 ps at TT, -1,142.6 ps at FF in the write pool, func hold -7.2 ps at SS to -25.4 ps at FF on `scan_in[8]`, shift hold -0.5 ps at SS and -38.5 ps at FF (829 endpoints), 4,514 slew violations at SS | runs R32, R31, R26 |
-| SLVT share | 35% | 22.0% (dmp_lane); 13.4% over both levels on the routed trial | runs R17, R20, own script |
-| core_clk insertion, skew | 600 ps, 100 ps | 108 to 159 ps, 51 ps inside dmp_lane (R17); at the top's own flops 513.6 to 771.0 ps at global route with the spread core (R28, not over both levels); over both levels in the derived outline 515.7 to 654.5 ps, 138.7 ps of skew (R26, two router passes); 531 to 707 ps, 176 ps in the grown outline (R20) | runs R17, R28, R26, R20 |
-| lane_rxclk insertion, skew | 350 ps, 80 ps | not met: from the top's ports, as specification 6.8 budgets it, the top carries the lane clocks to the partition pins in 80.4 to 192.8 ps (R31 at global route, SS, late), and the partition's own tree adds 213.6 to 284.2 ps, so the latest lane flops stand about 364.6 to 477.0 ps after the ports (sum of the two levels, not a measurement over both levels), and 76.2 to 189.6 ps to the pins, about 360.4 to 473.8 ps in all, for the present RTL at its clock tree (R32); skew 70.6 ps inside the partition (this session's rebuild); R12, the last measurement from the ports over both levels, gave 249.4 to 441.4 ps | runs R31, R32, R17, R12, own script |
-| Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the top | runs R17, R20, own script |
-| Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the top | runs R17, R20, own script |
+| Setup and hold, dmp_top | 0 ps | sign-off of run R32 (RTL of commit a3e004e, two router passes, no ECO stage): func setup -2,487.4 ps at SS (9,665 endpoints), -1,579.7 ps at TT (5,828) and -1,103.5 ps at FF (3,820) in the write pool; func hold -8.1 ps at TT (1 endpoint) and -15.6 ps at FF (20) on `scan_in[8]` into lane 4, met at SS; shift hold -50.9 ps at SS (257), -19.5 ps at TT (121) and -7.6 ps at FF (33) on the status snapshot into the registers; shift setup met; at R32's global route core_clk -2,230.3 ps, configuration crossing +110.5 ps against its 800 ps bound, lane_rxclk +51.2 ps, hclk +279.8 ps, hold +6.0 ps; R26 (RTL of commit bc272d8) func setup -2,615.6 ps at SS | runs R32, R26 |
+| SLVT share | 35% | 22.0% (dmp_lane); 11.8% of the top's own cells and 14.4% over both levels on the routed top (R32) | runs R17, R32, own script |
+| core_clk insertion, skew | 600 ps, 100 ps | not met: over both levels 458.7 to 626.2 ps, 167.6 ps of skew (R32, two router passes, SS), earliest in lane 5's elastic buffer and latest in the write pool; 108 to 159 ps, 51 ps inside dmp_lane (R17); 515.7 to 654.5 ps, 138.7 ps (R26) | runs R32, R17, R26, own script |
+| lane_rxclk insertion, skew | 350 ps, 80 ps | not met on six lanes: measured from the top's ports over both levels on the routed top (R32, SS), lanes 4 and 5 reach 333.7 and 324.9 ps with 75.6 and 74.6 ps of skew and pass, lanes 0 to 3, 6 and 7 reach 368.0 to 416.2 ps with 79.4 to 84.2 ps; the top carries the clocks from the ports to the partition pins in 50.4 to 146.3 ps, and the partition's own tree adds about 200 to 270 ps, over the 200 ps that specification 6.8 leaves it | run R32, own script |
+| Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the routed top | runs R17, R32, own script |
+| Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the routed top | runs R17, R32, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
-| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met: the 2 ms runs (`make bench-ppm-long`, seed 1) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm and 18,664 and 21,650 at full load, and none with clients of 3 to 23 slots; ppm_plus and ppm_minus (all 80 slots, then eight clients of one or two slots) pass at the default seed, and at seeds 1 to 30 pass 16 and 24 times | `make bench-ppm-long`, bench ppm_plus and ppm_minus, run R30 |
-| Blocks per core cycle | 4.99 | 4.9993, no block lost (default seed) | bench workload |
+| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after three attempts (runs R29, R30, R34): the 2 ms runs (`make bench-ppm-long`, seed 1) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm and 13,928 and 10,505 at full load (18,664 and 21,650 before the insert stop), and none with clients of 3 to 23 slots; ppm_plus and ppm_minus (all 80 slots, then eight clients of one or two slots) pass at the default seed, and at seeds 1 to 30 pass 24 times each | `make bench-ppm-long`, bench seeds, runs R30, R34 |
+| Blocks per core cycle | 4.99 | 4.9999, no block lost (default seed, commit 18b0b85) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: two router passes leave 31,296 markers (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R26, R20 |
-| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.3% (commit c85f45d) | sign-off |
+| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.3% (commit 18b0b85) | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%) and 17 of 20 (85.0%) at commit c85f45d (CI rehearsal); the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output; survivor 104 is the new ordering of an apply written behind a queued switch, which no bench run queues, and has no better test yet; the all-set survivor 28 is the held-lead compare of client 3 (specification 12.3) | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
-| Cells, dmp_top | 214,000 (321,000 at synthesis) | 218,935 with partitions and banks for the RTL of commit 9bc1d66 (R31); 219,617 (41,087 um2) for the present RTL (R32); 212,322 for the RTL of R26, 191,584 as sign-off counts them (passes) | runs R31, R32, R26 |
-| Outline | Q derived from the partitions and the top's cells at 60% | Q = 201.96 um, S = 403.92 um from the top's 24,547 um2 of own logic (R31, built); the same Q for the present RTL (R32, 24,640 um2 of own logic); 34.5% and 34.6% of the core placed (R31, R32), no global-route overflow | runs R31, R32 |
+| Cells, dmp_top | 214,000 (321,000 at synthesis) | 219,617 (41,087 um2) with partitions and banks at synthesis and 232,320 after global route for the RTL of commit a3e004e (R32), which sign-off's size check passes; 212,322 for the RTL of R26, 191,584 as sign-off counts them | runs R32, R26 |
+| Outline | Q derived from the partitions and the top's cells at 60% | Q = 201.96 um, S = 403.92 um from the top's 24,640 um2 of own logic (R32, built and routed); 34.6% of the core placed, no global-route overflow | runs R31, R32 |
 | Core units alone, SS without wires | +250 ps each | lane reorder +378.2, TS demux +287.1, GMP +416.7, block extractor +274.8, rate adapter -580.4 (write pool; outside it placement decisions -21.3, pool insertion -369.4, fill loop +45.7, place window +53.1, held values +131.1, flags +256.7), slot lists +328.4, place window +378.8, deskew control +302.8, block buffer +344.0, output calendar +456.1, config sync +420.1 (hclk +594.7), registers +1,405.4 (hclk) | runs R21, R22, R24, R29, R30, unit timing of the present units |
 
 ## What is closed and what is open
@@ -122,20 +130,18 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   turn do not keep it over 30 seeds either (specification 11.4 and 11.5, design review T3 and T4).
   The choice needs a decision beyond the present plan: a sixth bank, a longer bound, or a round
   split over two cycles shown first in the cycle model.
-- The top's route in the derived outline. Its own logic (23,634 um2 at synthesis in run R26)
-  needs Q = 197.64 um by the rule of specification 6.6, against the partitions' 139.32 um. Built
-  in it, the top fills 36% of the core and routes globally with no overflow (run R26). Two router
-  passes leave 31,296 markers, most of them M2 end-of-line keep-outs and M3 spacing in the core's
-  densest region beside the west arm's partitions. That region's density is the cause, since the
-  global route found tracks enough. The route to zero markers (about five hours more, with 48 GB
-  and swap), the ECO stage on the top, the deck DRC, LVS, and the timing, power and logic
-  sign-off of a routed top in this outline have not been run. core_clk misses its clock limits
-  over both levels (515.7 to 654.5 ps, 138.7 ps of skew), with the partitions' flops the latest.
-  Run R28 spread the core over all free rows with a free site beside every cell: the router's
-  first pass left 114,413 markers (R26 113,574), over 18% more wire, so the density was not the
-  whole cause, and the longer nets cost the configuration crossing 324.6 ps against its bound and
-  moved the register tree's latest flops 89 ps later at global route. With the shorter core_clk
-  trunk and branches of R28 the partitions' side is no longer the long one.
+- The top's route in the derived outline. Its own logic (24,640 um2 at synthesis in run R32)
+  needs Q = 201.96 um by the rule of specification 6.6, against the partitions' 139.32 um. Built
+  in it, the top fills 35% of the core and routes globally with no overflow (runs R26, R31, R32).
+  Two router passes leave 33,034 markers in R32 (31,296 in R26), most of them M2 end-of-line
+  keep-outs and M3 spacing, spread over the corner quadrant and band and densest beside the west
+  arm's partitions, where the global route found tracks enough. Run R28 spread the core over all
+  free rows with a free site beside every cell, and its first pass left as many markers (114,413),
+  over 18% more wire, so cell density is not the whole cause. The route to zero markers (about five
+  hours more, with 48 GB and swap) and the ECO stage on the top have not been run. Sign-off of R32
+  finds the markers as 1,569 shorts in LVS, VDD to VSS among them, whose other six items pass, and
+  3,652 slew violations at SS (44 at TT, 23 at FF, worst 472.2 ps against 320 ps) and 4 to 7
+  capacitance violations (26.7 fF against 23.04 fF), which the ECO stage is for.
 - The top's routed trial (run R20). The router ran one pass and left 108,466 markers, and
   sign-off's routing check finds 91,019 rule violations, 17,983 of them shorts and cut shorts,
   mostly on M2 and M3 in the top's logic, and no open net. LVS finds them as 6,043 joined nets,
@@ -153,33 +159,34 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   Most of what fails follows from the write pool's size and depth, which grow the outline and
   crowd the router. More router passes (98 minutes each in R12) and an ECO round for the hold and
   slew misses were not run, because the router alone needs 48 GB of the machine's memory.
-- The RTL check found 22 registers that synthesis replaces. Listed under `[[retimed]]`, they stop
-  the check on the synthesized netlist of run R18 and on the routed netlist of run R20 (again with
+- The RTL check found registers that synthesis replaces. Listed under `[[retimed]]` (20 of them
+  for the present RTL, whose deskew flags keep no stuff-lane register), they stop the check on the
+  synthesized netlist of run R18 and on the routed netlists of runs R20 and R32 (R32 after 2,516 s,
   signoff 1.6d), because its
   random runs never bring a block into the write pool, so nothing those registers feed can move.
   That is a limit of the command for this design, listed as a `tool:` row in `signoff/pending`;
   the project's lockstep check (`make retimed-check-top`) stands in and passes on R18's netlist
-  (68,876 cycles, 37 inserted idles written, 622 stuffed rows).
+  (68,876 cycles, 37 inserted idles written, 622 stuffed rows) and on R32's synthesized netlist
+  beside the RTL of its commit a3e004e (68,876 cycles, 29 cycles writing an inserted idle, from
+  four of the five pool slots, 622 stuffed rows).
 - Every top bench run passes at its default seed, but not at every seed from 1 to 30
-  (`make bench-seeds-top`, specification 12.3, run on commit c85f45d). Listed misses:
+  (`scripts/bench_seeds.py`, as `make bench-seeds-top` runs it, specification 12.3, on commit
+  18b0b85). Listed misses:
 
   | Run | Passing seeds | Failing seeds |
   |---|---|---|
-  | ppm_plus | 16 of 30 | 2, 4, 5, 6, 7, 8, 11, 12, 15, 22, 23, 24, 27, 28 |
+  | ppm_plus | 24 of 30 | 4, 8, 12, 16, 24, 29 |
   | ppm_minus | 24 of 30 | 3, 8, 9, 21, 25, 28 |
-  | cal_switch | 22 of 30 | 2, 7, 13, 14, 16, 21, 27, 28 |
   | workload | 29 of 30 | 11 |
-  | idle_insert | 29 of 30 | 6 |
 
-  The other seven runs pass at every seed. The ppm losses are those of the fill rule (run R30):
-  clients of one or two slots whose lead sawtooth leaves the held-lead window, three-slot clients
-  under the count rule whose start lead and swing within a frame overrun their buffer, and small
-  clients at full load taken down by the backlog delete. cal_switch fails in its check of CTRL
-  requests that meet: about 21 us into the run, during the back-to-back apply and switch requests
-  between two identical calendars, several clients carry error blocks at once and restart. This
-  was not traced. workload seed 11 (a three-slot client started at a lead of 48 cycles and placed
-  beyond 63 cycles before a frame gap) and idle_insert seed 6 (a pool wait of 6 cycles) are
-  unchanged.
+  The other nine runs pass at every seed, cal_switch and idle_insert among them since the insert
+  stop of run R34. The ppm losses are those of the fill rule (runs R30 and R34): clients of one or
+  two slots whose lead span and 16-cycle step do not fit the held-lead window, three-slot clients
+  under the count rule whose start lead and swing within a frame overrun their buffer, and at full
+  load held rows that drain into the other clients when one of them restarts. Seed 16 of ppm_plus
+  passed before the insert stop; its small stage now starts a two-slot client at another phase and
+  loses a block. workload seed 11 (a three-slot client started at a lead of 48 cycles and placed
+  beyond 63 cycles before a frame gap) is unchanged.
 - Flat timing of the partition passes in both modes at both corners (`make flat-timing-lane`).
   OpenSTA drops the only rising clock arc of the ASAP7 clock gate when its test enable is held at
   1, so the loader times the elastic buffer's entry gates with that pin at 0 in shift, as in func.
@@ -230,9 +237,13 @@ Weaknesses noted and left alone:
 
 - Client streams are not scrambled, so a long run of identical blocks (64 or more idles) shows
   valid sync headers at a wrong offset and block lock can take it.
-- The backlog flag now deletes an idle of a client of three or more slots only while its fill is
-  not below its insert threshold, at most one a calendar period (run R30). At full load and +20 ppm
-  it still takes a small client down to where its swing underflows (the 2 ms runs above).
+- The backlog flag deletes an idle of a client of three or more slots only while its fill is not
+  below its insert threshold, at most one a calendar period (run R30), and while the deskew holds
+  rows back such a client inserts only below three quarters of its insert threshold (run R34).
+  Held rows below the backlog threshold have no delete that keeps them small, so a restart at full
+  load still lets them drain into the other clients (the 2 ms runs above). A form close to the
+  insert stop (inserts below half the threshold) once fired the write pool's wait assertion in a
+  long run, so the kept form carries that risk too; it was run at seed 1 only in the long runs.
 - Removing a client's TS set drops its block lock, which sets IRQ_STATUS bit 2 after the apply has
   already flushed it. Whether bit 2 should be masked for a client outside the TS map is open.
 - A `core_rst_n` pulse that no core_clk edge samples low sets IRQ_STATUS bit 0, because the
