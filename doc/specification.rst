@@ -1611,8 +1611,10 @@ minute of Verilator time. Its runs are listed below.
        80 slots (seven clients of three slots and one of 59) for 30,000 cycles from the start, then
        eight clients of one or two slots for 20,000 cycles after an apply with a switch.
      - No block lost in either stage, judged from each client's first block by the scoreboard,
-       UNDERFLOW_COUNT and IRQ_STATUS. Prints the blocks, inserted and deleted idles and lost
-       blocks of each client.
+       UNDERFLOW_COUNT and IRQ_STATUS. Over each stage INSERT_COUNT and DELETE_COUNT rise by no
+       fewer idles than the scoreboard saw inserted and deleted from 1,024 cycles after the first
+       counter read on, and by at most eight a cycle. Prints the blocks, inserted and deleted idles
+       and lost blocks of each client.
    * - ppm_minus
      - All lanes at -20 ppm with 100 ns of skew and the planned thresholds. Seven clients of three
        slots and one of 30 for 6,000 cycles from the start, then eight clients of one or two slots
@@ -1663,8 +1665,9 @@ minute of Verilator time. Its runs are listed below.
    * - idle_insert
      - Each client in turn is the only one with an insert threshold, of 3n blocks against a delete
        threshold of 2n, while 24 calendar switches move the slots of every other client.
-     - Idles are inserted for that client (INSERT_COUNT rises) and for no other. The other clients
-       restart at every switch, and the inserting client loses no block (UNDERFLOW_COUNT 0).
+     - Idles are inserted for that client (INSERT_COUNT rises) and for no other. Over the switches
+       INSERT_COUNT is held to the idles seen inserted in the same way as in ppm_plus. The other
+       clients restart at every switch, and the inserting client loses no block (UNDERFLOW_COUNT 0).
    * - line_errors
      - BIP errors, Cm errors, one, two and three markers in a row with one FAS bit flipped
        (0xF6F7_2828) and the right MFAS, lane number and BIP-8, then loss of lock on one lane.

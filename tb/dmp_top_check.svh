@@ -24,6 +24,8 @@ int      idle_run        [8];
 longint  delivered       [8];
 longint  inserted_idles  [8];
 longint  deleted_idles   [8];
+longint  insert_seen_at  [8][$];
+longint  delete_seen_at  [8][$];
 longint  restarts        [8];
 longint  lost_blocks     [8];
 longint  loss_events     [8];
@@ -224,10 +226,14 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
   if (check_state[c] == RUNNING && gap == 0) begin
     if (idle_run[c] > front.idles_before) begin
       inserted_idles[c] += idle_run[c] - front.idles_before;
+      repeat (idle_run[c] - front.idles_before)
+        insert_seen_at[c].push_back(cycle);
       if (window_on)
         window_inserted += idle_run[c] - front.idles_before;
     end else begin
       deleted_idles[c] += front.idles_before - idle_run[c];
+      repeat (front.idles_before - idle_run[c])
+        delete_seen_at[c].push_back(cycle);
     end
   end
 

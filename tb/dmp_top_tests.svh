@@ -209,6 +209,7 @@ longint      stage_lost      [8];
 longint      stage_inserted  [8];
 longint      stage_deleted   [8];
 longint      stage_cycle;
+longint      stage_count_cycle;
 logic [31:0] stage_underflow;
 logic [31:0] stage_insert_count;
 logic [31:0] stage_delete_count;
@@ -224,8 +225,50 @@ task automatic begin_stage();
   reg_read(REG_UNDERFLOW, stage_underflow);
   reg_read(REG_INSERT, stage_insert_count);
   reg_read(REG_DELETE, stage_delete_count);
+  stage_count_cycle = cycle;
   reg_write(REG_IRQ_STATUS, 32'hFF);
 endtask
+
+// An idle is counted at its placement and seen at the output with the next
+// client block, up to eight line idles of a one-slot client and the lead
+// later, and held rows can delay that block further. Idles seen within this
+// many cycles of the first counter read can be counted before it, so they
+// are not held to the counters.
+localparam int IDLE_SEEN_LATENCY = 1024;
+
+// A counter must rise by no fewer idles than the scoreboard saw inserted or
+// deleted between first + IDLE_SEEN_LATENCY and last. An idle is inserted
+// before an arriving block or deleted as one, and a row ends at most eight
+// blocks, so over the given cycles it can rise by at most eight a cycle.
+function automatic void check_idle_count(input string label, input bit insert, input logic [31:0] count_first,
+                                         input logic [31:0] count_last, input longint first, input longint last,
+                                         input longint cycles);
+  logic [31:0] rise;
+  longint      seen;
+  string       name;
+
+  rise = count_last - count_first;
+  seen = 0;
+  for (int c = 0; c < 8; c++) begin
+    if (insert) begin
+      foreach (insert_seen_at[c][i])
+        if (insert_seen_at[c][i] > first + IDLE_SEEN_LATENCY && insert_seen_at[c][i] <= last)
+          seen++;
+    end else begin
+      foreach (delete_seen_at[c][i])
+        if (delete_seen_at[c][i] > first + IDLE_SEEN_LATENCY && delete_seen_at[c][i] <= last)
+          seen++;
+    end
+  end
+
+  name = insert ? "INSERT_COUNT" : "DELETE_COUNT";
+  $display("%t %s: %s +%0d, %0d idles seen", $realtime, label, name, rise, seen);
+  if (longint'(rise) < seen)
+    check_fail($sformatf("%s: %s rose by %0d, below the %0d idles seen %s", label, name, rise, seen,
+                         insert ? "inserted" : "deleted"));
+  if (longint'(rise) > 8 * cycles)
+    check_fail($sformatf("%s: %s rose by %0d in %0d cycles", label, name, rise, cycles));
+endfunction
 
 // Losses of the stage as the scoreboard, UNDERFLOW_COUNT and the underflow
 // and deskew overflow events see them, and the idles of each client. A stage
@@ -239,7 +282,9 @@ task automatic end_stage(input string label);
   longint      inserted;
   longint      deleted;
   int          stopped;
+  longint      count_cycle;
 
+  count_cycle = cycle;
   reg_read(REG_UNDERFLOW, underflow);
   reg_read(REG_INSERT, insert_count);
   reg_read(REG_DELETE, delete_count);
@@ -272,6 +317,10 @@ task automatic end_stage(input string label);
     check_fail($sformatf("stage %s: UNDERFLOW_COUNT rose by %0d", label, underflow[15:0] - stage_underflow[15:0]));
   if (stopped > 0)
     check_fail($sformatf("stage %s: %0d clients not running at its end", label, stopped));
+  check_idle_count({"stage ", label}, 1'b1, stage_insert_count, insert_count, stage_count_cycle, count_cycle,
+                   cycle - stage_cycle);
+  check_idle_count({"stage ", label}, 1'b0, stage_delete_count, delete_count, stage_count_cycle, count_cycle,
+                   cycle - stage_cycle);
   reg_expect(REG_IRQ_STATUS, 32'h0, 32'h60);
 endtask
 
@@ -847,6 +896,9 @@ task automatic test_idle_insert();
   logic [31:0] count_before;
   logic [31:0] count_after;
   longint      seen_before [8];
+  longint      first_cycle;
+  longint      count_cycle;
+  longint      last_cycle;
   bit [7:0]    others;
   int          active;
 
@@ -878,7 +930,9 @@ task automatic test_idle_insert();
     // Switches to and fro, ending on the calendar of the run
     set_disturbed(others);
     core_cycles(100);
+    first_cycle = cycle;
     reg_read(REG_INSERT, count_before);
+    count_cycle = cycle;
     for (int k = 0; k < 8; k++)
       seen_before[k] = inserted_idles[k];
     for (int n = 0; n < INSERT_SWITCHES; n++) begin
@@ -886,7 +940,10 @@ task automatic test_idle_insert();
       wait_ctrl_clear(CTRL_SWITCH, "switch");
       core_cycles($urandom_range(0, 23));
     end
+    last_cycle = cycle;
     reg_read(REG_INSERT, count_after);
+    check_idle_count($sformatf("client %0d inserting", c), 1'b1, count_before, count_after, count_cycle, last_cycle,
+                     cycle - first_cycle);
 
     $display("%t client %0d inserted %0d idles over %0d switches", $realtime, c, count_after - count_before,
              INSERT_SWITCHES);
