@@ -3895,11 +3895,12 @@ before an idle between frames could be deleted (run R34).
 12.4 Sign-off state
 -------------------
 
-The partition ``dmp_lane`` is signed off: the whole sign-off on the partition of run R17, rebuilt
-at the frozen RTL from an empty build folder, passes with 28 checks passed and the rest not applicable (no antenna rules in the kit, nothing
-frozen, no hardened block inside it). The top is not signed off. Run R20 took the global-route
-database of run R19 (frozen RTL, the partition's views of run R17) through one detailed-route pass
-to a GDS and ran every sign-off check, in groups. The results are listed below.
+The partition ``dmp_lane`` is signed off: the whole sign-off on the partition rebuilt at the frozen
+RTL from an empty build folder passes with 28 checks passed and the rest not applicable (no antenna
+rules in the kit, nothing frozen, no hardened block inside it), in run R17 and again beside run
+R32. The top is not signed off. Run R32 took the RTL of commit a3e004e, which holds every mend of
+this section but the insert stop of section 4.4, through two detailed-route passes to a GDS, and
+sign-off ran on it in groups. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -3910,75 +3911,54 @@ to a GDS and ran every sign-off check, in groups. The results are listed below.
      - Figures
    * - lock, design, bench, coverage, mutants
      - pass
-     - Every bench run passes, 99.2% of lines and 98.3% of branches, 27 of 30 mutants and 20 of
-       20 control mutants caught (section 12.3).
-   * - size
-     - fail
-     - 175,950 cells as sign-off counts them, against 60,000 (section 12.2).
-   * - equiv, gatesim
+     - Run on the present RTL. Every bench run passes at its default seed, 99.6% of lines and
+       99.3% of branches are covered (section 12.3).
+   * - size, structure, placement, macros, grid, crossings, equiv
      - pass
-     - The routed netlist equals the synthesized one with ``scan_en`` held at 0, and all ten
-       bench runs pass on both netlists from four starts.
+     - The cell count within its limit (232,320 cells after global route), every crossing under
+       a listed scheme, a legal placement, the partition's routed views, supply nets in one piece,
+       and the routed netlist equal to the synthesized one with ``scan_en`` held at 0.
+   * - corners, parasitics, clocks, sdc, constrained, exceptions, power
+     - pass
+     - 89,798 timed endpoints and 14 exceptions, both corners with their extracted parasitics,
+       and every clock limit that sign-off judges.
    * - rtl
      - open
-     - The check stops, because its random runs never bring a block into the write pool, so
-       nothing behind the 22 registers that synthesis replaces moves. A lockstep simulation of
-       the synthesized netlist beside the RTL on the workload stands in and passes (68,876
-       cycles, 37 inserted idles written).
-   * - structure, crossings, placement, macros, grid
-     - pass
-     - 1,422 crossings under five listed schemes, three unread AHB inputs allowed, a legal
-       placement, the partition's routed views, supply nets in one piece.
-   * - corners, parasitics, sdc, constrained, exceptions, levels, goals
-     - pass
-     - 83,068 timed endpoints, 13 exceptions, the partition signed off on the merged GDS, 4.9994
-       blocks per cycle.
+     - The check stops after 2,516 s, because its random runs never bring a block into the write
+       pool, so nothing behind the 20 registers that synthesis replaces moves. A lockstep
+       simulation of the synthesized netlist beside the RTL on the workload stands in and passes
+       (68,876 cycles, 29 cycles writing an inserted idle, 622 stuffed rows).
    * - slack
      - fail
-     - core_clk setup -3,229 ps at SS, -2,103 ps at TT and -1,492 ps at FF on the write pool's
-       flags to bank 4, ``scan_out`` of lanes 0 to 3 -409 ps at SS, func hold -20.8 ps at FF on
-       ``scan_in[8]``, shift hold -11.2 ps at SS and -8.8 ps at FF on the configuration copies.
-   * - clocks
-     - fail
-     - One flop clock pin of 20,096 has a 78.7 ps slew at TT (60 ps limit).
+     - core_clk setup -2,487 ps at SS, -1,580 ps at TT and -1,104 ps at FF on the write pool's
+       choices into the banks' write data, func hold -8.1 ps at TT and -15.6 ps at FF on
+       ``scan_in[8]``, shift hold -50.9 ps at SS (257 endpoints), -19.5 ps at TT and -7.6 ps at FF on
+       the status snapshot into the registers.
    * - electrical
      - fail
-     - 6,358 slew violations at SS, 320 to 449 ps, and one capacitance violation.
-   * - routing, lvs
+     - 3,652 slew violations at SS (44 at TT, 23 at FF), worst 472 ps against 320 ps, and 4 to 7
+       capacitance violations.
+   * - lvs
      - fail
-     - 91,019 rule violations, 17,983 of them shorts and cut shorts, and no open net. LVS finds
-       the shorts as 6,043 joined nets.
-   * - drc
-     - fail
-     - On 370 of the die's 1,849 windows, 4,918 markers in 20 rules that stock blocks keep,
-       most on M4 and its vias. The GDS holds every wire and cell of the database.
+     - 1,569 shorts between nets, VDD to VSS among them, from the 33,034 markers that two router
+       passes leave. The other six items pass.
    * - antenna
      - not applicable
      - The kit has no antenna rules.
-   * - power, ir
-     - pass
-     - 303.7 mW on the workload's activity, static drop 1.89% on VDD and on VSS, fed at the 39
-       M7 supply pin shapes of each net (estimates, since the partitions and banks count only
-       with their stated power).
+   * - routing, drc, ir
+     - not finished
+     - Still running when this section was written (the routing check tile by tile, the deck on
+       the die's windows).
    * - record
      - open
      - The top has no signed-off run to record.
 
-The project's own checks on R20 give the same picture. Flat timing over both levels fails setup by
-3,229 ps at SS and hold by 6.1 ps (func) and 72.3 ps (shift) at FF. core_clk reaches the flops at
-531 to 707 ps with 176 ps of skew. The lane clocks, the Gray pointers, the elastic-buffer read
-path, the SLVT share (13.4%), the scan shift simulation through the 18 chains and the four-state
-check pass. Run R12, on the older trial database of run R10, had two router passes and 3,377
-shorts.
-
-Run R13 took the RTL with the register fix through a global route in the same outline. hclk passes
-there by 242.5 ps, core_clk misses by 2,742 ps and the route keeps 516 overflowed tracks.
-Run R15 took the frozen RTL the same way, with the scan clock legs balanced before the shift hold
-repair (review row C13). core_clk misses by 3,063 ps, hclk passes by 235.6 ps, hold passes by 6.1
-ps, the route keeps 735 overflowed tracks and no slew violation is left at the clock muxes. Run
-R19 took the frozen RTL the same way against the views and abstract of the partition routed in run
-R17. core_clk misses by 2,877 ps, hold passes by 3.4 ps at FF, and the overflow rises to 979,
-mostly on M4, because the routed abstract blocks more of the partitions' layers.
+The project's own checks on R32 give the same picture. Flat timing over both levels fails setup by
+2,487 ps at SS and hold by 7.5 ps (func, FF) and 50.9 ps (shift, SS). core_clk reaches the flops at
+459 to 626 ps with 168 ps of skew, and the lane clocks, measured from the ports, meet their limits
+on lanes 4 and 5 only (325 to 416 ps against 350 ps). The Gray pointers, the elastic-buffer read
+path and the SLVT share (14.4% over both levels) pass. The earlier full sign-off of a routed top,
+run R20 in the grown outline, is recorded in its run record.
 
 12.5 RTL freeze
 ---------------

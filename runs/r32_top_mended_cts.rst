@@ -238,13 +238,21 @@ loaded-calendar and lane-enable synchronizers that the reset and interrupt mends
     PASS  macros       11 of 11 items passed, 1209 s
     N/A   antenna      the kit has no antenna rules
 
-Crossings, equivalence, parasitics, corners and power pass::
+Crossings, equivalence, parasitics, corners, clocks, SDC, constraints, exceptions and power
+pass. The clocks check failed only on its pending row from run R20 (a clock slew that this layout
+no longer has), and the row was removed::
 
     PASS  crossings    8 of 8 items passed, 225 s
     PASS  equiv        6 of 6 items passed, 84 s
     PASS  parasitics   3 of 3 items passed, 3023 s
     PASS  corners      11 of 11 items passed, 3025 s
+    FAIL  clocks       13 of 14 items passed, 6707 s
+          fail pending/*: nothing fails under the pending row dmp_top:clocks: remove the row
+    PASS  sdc          32 of 32 items passed, 6710 s
+    PASS  constrained  19 of 19 items passed, 6710 s
+    PASS  exceptions   3 of 3 items passed, 6706 s
     PASS  power        13 of 13 items passed, 1044 s
+    figures: period_ns=0.8 setup_slack_ns=-2.4874 hold_slack_ns=-0.05086 timed_endpoints=89798
 
 Setup fails in the write pool at every corner, hold on a few endpoints, and the electrical check
 on the slew and capacitance that the ECO stage would repair::

@@ -43,8 +43,9 @@ global-route overflow, and two router passes that leave 33,034 markers. Sign-off
 on it. The partition passes. The top fails setup in the write pool (-2,487.4 ps at SS), hold by up
 to 50.9 ps (1 to 257 endpoints a mode and corner) that the ECO stage was not run to repair, slew, the
 router's markers and the shorts they make in LVS, and the rtl check stops as before (a `tool:`
-row). Its layout, placement, grid, macro, structure, crossing, equivalence, corner, parasitic and
-power checks pass. The lane clocks measured from the ports over both levels meet their limits on
+row). Its layout, placement, grid, macro, structure, crossing, equivalence, corner, parasitic, clock,
+SDC, constraint, exception and power checks pass; its routing, deck and IR checks had not finished
+at this commit. The lane clocks measured from the ports over both levels meet their limits on
 lanes 4 and 5 only.
 
 ![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
