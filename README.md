@@ -96,11 +96,11 @@ The requirements' targets are listed below against what has been measured.
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: two router passes leave 31,296 markers (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R26, R20 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.3% (commit 18b0b85) | sign-off |
-| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%) and 17 of 20 (85.0%) at commit c85f45d (CI rehearsal); the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output; survivor 104 is the new ordering of an apply written behind a queued switch, which no bench run queues, and has no better test yet; the all-set survivor 28 is the held-lead compare of client 3 (specification 12.3) | sign-off |
+| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (96.7% by its own bench alone) and 18 of 20 control mutants (90.0%) at commit 2df4f32 (CI rehearsal); mutants 104 (an apply and a switch written in either order behind a transfer) and 99 (INSERT_COUNT) are caught by the cal_switch and counter checks; the survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 214,000 (321,000 at synthesis) | 219,617 (41,087 um2) with partitions and banks at synthesis and 232,320 after global route for the RTL of commit a3e004e (R32), which sign-off's size check passes; 212,322 for the RTL of R26, 191,584 as sign-off counts them | runs R32, R26 |
 | Outline | Q derived from the partitions and the top's cells at 60% | Q = 201.96 um, S = 403.92 um from the top's 24,640 um2 of own logic (R32, built and routed); 34.6% of the core placed, no global-route overflow | runs R31, R32 |
-| Core units alone, SS without wires | +250 ps each | lane reorder +378.2, TS demux +287.1, GMP +416.7, block extractor +274.8, rate adapter -580.4 (write pool; outside it placement decisions -21.3, pool insertion -369.4, fill loop +45.7, place window +53.1, held values +131.1, flags +256.7), slot lists +328.4, place window +378.8, deskew control +302.8, block buffer +344.0, output calendar +456.1, config sync +420.1 (hclk +594.7), registers +1,405.4 (hclk) | runs R21, R22, R24, R29, R30, unit timing of the present units |
+| Core units alone, SS without wires | +250 ps each | lane reorder +378.2, TS demux +287.1, GMP +416.7, block extractor +274.8, rate adapter -633.6 (write pool; outside it placement decisions -17.8, fill loop +43.0, held values +155.9, insert flags +193.1, run R34; pool insertion -369.4 and place window +53.1 in run R30), slot lists +328.4, place window +378.8, deskew control +294.7 (with the insert stop), block buffer +344.0, output calendar +456.1, config sync +420.1 (hclk +594.7), registers +1,405.4 (hclk) | runs R21, R22, R24, R29, R30, R34, unit timing of the present units |
 
 ## What is closed and what is open
 
@@ -203,7 +203,8 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   top only through a Yosys netlist, because Icarus does not elaborate several core units.
 - The partition's RTL is frozen at commit c7a9ad8. The freeze of the top's core is reopened for
   the rebuild of specification 3.7, with the reasons above.
-- Mutant 28 of the top's check survives (29 of 30 mutants): it breaks client 3's compare of a
+- At commit c85f45d mutant 28 of the top's check survived (29 of 30 mutants; the present RTL
+  draws other mutants and leaves no survivor in that set): it broke client 3's compare of a
   row's least lead with its held least lead, and no bench run gives client 3 one or two slots.
   worst_calendar with six small clients passes with and without it, and a run that restarts eight
   small clients by calendar turns fails on the unchanged RTL, so neither was kept. That run shows a
@@ -216,7 +217,7 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   buffer's read pointer mutant changes lane 0 only when its buffer is full at an even read count,
   and the placement change had moved clock_stop's overflow to an odd one. clock_stop now also holds
   every buffer full at the next read count, and the second top bench catches it. The top's mutant
-  check catches 30 of 30 mutants and 18 of 20 control mutants. The two survivors change no
+  check catches 30 of 30 mutants and 18 of 20 control mutants (commit 2df4f32). The two survivors change no
   output, which the project proves by temporal induction in Yosys (`make proof-lock-age` and
   `make proof-place-window`, both in CI, each also run on a broken copy that must fail): a bit of
   a client's lock age that only changes an already settled count, and a place-window term that
@@ -272,8 +273,8 @@ The test command, which CI runs, is:
 
     make ci
 
-The CI rehearsal of commit c85f45d (`.ci/run` on a clean clone with an empty HOME) passed in
-22.4 minutes, beside the top's clock tree step of run R32.
+The CI rehearsal of commit 2df4f32 (`.ci/run` on a clean clone with an empty HOME) passed in
+22 minutes, beside the mutant run of the same RTL. Only README text changed after it.
 
 It runs the model tests, the two mutant-equivalence proofs, both levels' benches with coverage and
 mutants through `signoff`, the
