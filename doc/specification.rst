@@ -3947,8 +3947,8 @@ sign-off ran on it in groups. The results are listed below.
      - The kit has no antenna rules.
    * - routing, drc, ir
      - not finished
-     - Still running when this section was written (the routing check tile by tile, the deck on
-       the die's windows).
+     - Stopped after about 100 minutes, unfinished: the routing check runs tile by tile, and the
+       deck had covered 157 of the die's 337 windows.
    * - record
      - open
      - The top has no signed-off run to record.

@@ -311,3 +311,6 @@ The project's lockstep run of R32's synthesized netlist beside the RTL of commit
 bank writing an inserted idle, 622 stuffed rows). The partition was signed off again beside this
 run, from its views of this session's rebuild, and gives ``SIGNOFF PASS dmp_lane`` (28 passed,
 setup +2.7 ps, hold +4.6 ps).
+
+The routing, deck and IR checks were stopped unfinished after about 100 minutes, the deck at 157
+of the die's 337 windows, so they give no verdict on this layout.

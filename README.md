@@ -44,8 +44,8 @@ on it. The partition passes. The top fails setup in the write pool (-2,487.4 ps 
 to 50.9 ps (1 to 257 endpoints a mode and corner) that the ECO stage was not run to repair, slew, the
 router's markers and the shorts they make in LVS, and the rtl check stops as before (a `tool:`
 row). Its layout, placement, grid, macro, structure, crossing, equivalence, corner, parasitic, clock,
-SDC, constraint, exception and power checks pass; its routing, deck and IR checks had not finished
-at this commit. The lane clocks measured from the ports over both levels meet their limits on
+SDC, constraint, exception and power checks pass; its routing, deck and IR checks were stopped
+unfinished after about 100 minutes (the deck at 157 of 337 windows). The lane clocks measured from the ports over both levels meet their limits on
 lanes 4 and 5 only.
 
 ![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
