@@ -274,7 +274,7 @@ The test command, which CI runs, is:
     make ci
 
 The CI rehearsal of commit 2df4f32 (`.ci/run` on a clean clone with an empty HOME) passed in
-22 minutes, beside the mutant run of the same RTL. Only README text changed after it.
+22 minutes, beside the mutant run of the same RTL. After it only documents, run records and the wording of one pending row changed.
 
 It runs the model tests, the two mutant-equivalence proofs, both levels' benches with coverage and
 mutants through `signoff`, the
