@@ -184,9 +184,17 @@ TOP_TRIAL = $(shell $(TOP_FLOW) print-TRIAL 2>/dev/null | sed -n 's/^TRIAL: //p'
 top-grt: top-cts
 ifneq ($(TOP_TRIAL),1)
 	$(TOP_FLOW) grt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/5_1_shift_hold.done
 else
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/5_1_grt.odb
 endif
+
+# Shift hold again, with global route parasitics, written back into the
+# global route database ahead of the detailed route
+$(TOP_RESULTS)/5_1_shift_hold.done: $(TOP_RESULTS)/5_1_grt.odb flow/common/repair_shift_hold.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/repair_shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold \
+	  SHIFT_HOLD_STAGE=grt
+	touch $@
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_2_shift_hold.done flow/dmp_top/global_route_trial.tcl
 	rm -f $@

@@ -52,6 +52,14 @@ export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fak
 export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                                $(LANE_RESULTS)/dmp_lane_typical.lib
 export HOLD_SLACK_MARGIN     = 6
+
+# Every repair_design aims below the slew and capacitance limits, because
+# the routed top's extraction reads more wire than the global route
+# estimate on nets of ten or so loads. Run R32 left 3 slew violations at
+# global route and 3,652 at sign-off's SS corner, 3,084 of them within
+# 40 ps of the 320 ps limit and the worst at 472 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/set_rc.tcl
 
 # ============================================================================
@@ -188,6 +196,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/dmp_top/post_cts.tcl
 # nets that func holds constant. On a copy of run R28's clock tree database
 # it left 19 of 132 slew violations in shift, the worst from 672 to 444 ps.
 export SHIFT_REPAIR_DESIGN    = 1
+
+# Shift hold is repaired again on the global route database. The status
+# snapshot's hclk endpoints, captured from the core_clk tree, came out 42 ps
+# worse routed than at global route (run R32, -50.9 ps at SS), so they carry
+# the clock's 8 ps of hold uncertainty and those 42 ps in this session.
+export SHIFT_CROSSING_HOLD    = 50
 
 # ============================================================================
 # Routing
