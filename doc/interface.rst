@@ -476,7 +476,8 @@ layout and enables each bit onto ``ahb_irq``. The events are listed below.
      - The deskew alignment drops.
    * - [2]
      - client lock lost
-     - The block lock of a running client drops.
+     - The block lock of a running client drops. A client that an apply, CTRL.enable or
+       ``hresetn`` has flushed is no longer running when its lock drops.
    * - [3]
      - BIP error
      - A lane reports a BIP-8 mismatch.

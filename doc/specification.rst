@@ -1050,7 +1050,8 @@ each reset is given in the interface specification, section 9.
    * - hresetn
      - The registers return to their reset values, so CTRL.enable is 0 and the TS map is empty. The
        core receives these values through the request and acknowledge pair, flushes all clients
-       and clears its counters. With the empty TS map every client loses its block lock. The
+       and clears its counters. With the empty TS map every client loses its block lock, which sets
+       no IRQ_STATUS bit because the clients are already flushed. The
        output carries error blocks, and ``flexe_valid`` stays 1 if the calendar is aligned. The
        lanes keep lock and the deskew stays aligned.
 

@@ -297,6 +297,7 @@ module core_config_sync (
   logic [7:0]           client_locked_q;
   logic [7:0]           client_locked_prev;
   logic [7:0]           client_running_q;
+  logic [7:0]           client_running_prev;
   logic [7:0]           overflow_q;
   logic [7:0]           overflow_prev;
   logic [7:0]           bip_error_q;
@@ -329,6 +330,7 @@ module core_config_sync (
     client_locked_q     <= client_locked;
     client_locked_prev  <= client_locked_q;
     client_running_q    <= client_running;
+    client_running_prev <= client_running_q;
     overflow_q          <= sts_overflow;
     overflow_prev       <= overflow_q;
     bip_error_q         <= sts_bip_err;
@@ -341,7 +343,11 @@ module core_config_sync (
 
   assign event_now[0] = |(lane_lock_prev & ~lane_lock_q & lane_enable_core);
   assign event_now[1] = deskew_aligned_prev & ~deskew_aligned_q;
-  assign event_now[2] = |(client_locked_prev & ~client_locked_q);
+
+  // A flush by an apply, hresetn or CTRL.enable stops the client a cycle
+  // before its lock falls, so the running bit is taken from the cycle before
+  // the fall, in step with client_locked_prev
+  assign event_now[2] = |(client_locked_prev & ~client_locked_q & client_running_prev);
   assign event_now[3] = |bip_error_q;
   assign event_now[4] = cm_error_q;
   assign event_now[5] = underflow_q;
