@@ -662,7 +662,9 @@ module dmp_top (
   logic [7:0]           applied_ts_clients;
   logic [7:0]           applied_ts_changed;
   logic                 config_send;
+  logic                 config_cancel;
   logic                 config_busy;
+  logic                 core_held;
   logic                 config_loaded;
   logic                 reload_request;
 
@@ -706,7 +708,9 @@ module dmp_top (
     .applied_ts_clients     (applied_ts_clients),
     .applied_ts_changed     (applied_ts_changed),
     .config_send            (config_send),
+    .config_cancel          (config_cancel),
     .config_busy            (config_busy),
+    .core_held              (core_held),
     .config_loaded          (config_loaded),
     .reload_request         (reload_request),
     .snapshot_update        (snapshot_update),
@@ -740,7 +744,9 @@ module dmp_top (
     .applied_ts_clients     (applied_ts_clients),
     .applied_ts_changed     (applied_ts_changed),
     .config_send            (config_send),
+    .config_cancel          (config_cancel),
     .config_busy            (config_busy),
+    .core_held              (core_held),
     .config_loaded          (config_loaded),
     .reload_request         (reload_request),
     .snapshot_update        (snapshot_update),

@@ -135,9 +135,9 @@ reason = "every register is a 32-bit word and only word transfers are accepted, 
 scheme = "synchroniser"
 from   = ["u_config_sync.config_req", "u_config_sync.config_ack", "u_config_sync.config_active",
           "u_config_sync.reload_raised", "u_config_sync.snapshot_req", "u_config_sync.snapshot_ack",
-          "u_config_sync.loaded_cal_select"]
+          "u_config_sync.loaded_cal_select", "u_config_sync.core_awake"]
 modes  = ["func"]
-reason = "request and acknowledge levels of the configuration and status handshakes between hclk and core_clk, and the loaded calendar select kept through a core reset"
+reason = "request and acknowledge levels of the configuration and status handshakes between hclk and core_clk, the loaded calendar select kept through a core reset, and the core's out-of-reset level that withdraws a transfer caught by a core reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -19,7 +19,9 @@ module core_config_sync (
   input  logic [7:0]           applied_ts_clients,
   input  logic [7:0]           applied_ts_changed,
   input  logic                 config_send,
+  input  logic                 config_cancel,
   output logic                 config_busy,
+  output logic                 core_held,
   output logic                 config_loaded,
   output logic                 reload_request,
 
@@ -70,8 +72,8 @@ module core_config_sync (
   localparam logic [8:0]  THRESH_INS_RESET = 9'h000;
   localparam logic [8:0]  THRESH_DEL_RESET = 9'h1FF;
 
-  // hclk cycles after hresetn before the request is trusted idle. Covers a
-  // request that the core caught just before the reset: two core
+  // hclk cycles after hresetn or a withdrawn request before the request is
+  // trusted idle. Covers a request that the core caught just before: two core
   // synchronizer stages, the state change, and two hclk stages, each with one
   // cycle of metastability.
   localparam logic [2:0]  SETTLE_CYCLES    = 3'd7;
@@ -98,6 +100,8 @@ module core_config_sync (
   logic                 reload_raised;
   logic [2:0]           settle_count;
   logic                 loaded_cal_select;
+  logic                 core_awake;
+  logic                 core_awake_hclk;
 
   cell_sync2 u_config_ack_sync (
     .clk   (hclk),
@@ -120,8 +124,17 @@ module core_config_sync (
     .q     (reload_request)
   );
 
+  cell_sync2 u_core_awake_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_awake),
+    .q     (core_awake_hclk)
+  );
+
+  assign core_held = ~core_awake_hclk;
+
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn || config_cancel) begin
       settle_count <= SETTLE_CYCLES;
     end else if (settle_count != 3'd0) begin
       settle_count <= settle_count - 3'd1;
@@ -133,7 +146,7 @@ module core_config_sync (
       config_req <= 1'b0;
     end else if (config_send) begin
       config_req <= 1'b1;
-    end else if (config_ack_hclk) begin
+    end else if (config_ack_hclk || config_cancel) begin
       config_req <= 1'b0;
     end
   end
@@ -177,6 +190,15 @@ module core_config_sync (
     .d     (loaded_cal_select),
     .q     (cal_loaded)
   );
+
+  // Core out of reset, seen by hclk
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_awake <= 1'b0;
+    end else begin
+      core_awake <= 1'b1;
+    end
+  end
 
   // Client c restarts when its TS set changes. The register side marks the
   // changed clients against its applied map, which equals the map held here

@@ -32,7 +32,9 @@ module ahb_registers (
   output logic [7:0]           applied_ts_changed,
 
   output logic                 config_send,
+  output logic                 config_cancel,
   input  logic                 config_busy,
+  input  logic                 core_held,
   input  logic                 config_loaded,
   input  logic                 reload_request,
 
@@ -176,6 +178,7 @@ module ahb_registers (
   logic                 apply_with_switch;
   logic                 apply_behind_switch;
   logic                 switch_pending;
+  logic                 switch_carried;
   logic                 enable_dirty;
   logic                 op_init;
   logic                 op_apply;
@@ -191,7 +194,8 @@ module ahb_registers (
   logic [3:0]           write_position;
 
   assign apply_busy       = apply_pending | op_apply;
-  assign switch_busy      = switch_pending | (apply_pending & apply_with_switch) | op_switch;
+  assign switch_busy      = switch_pending | (apply_pending & apply_with_switch) | op_switch |
+                            switch_carried;
 
   // The map registers rotate by one word per scan cycle, so a word is found
   // at its index minus the words already rotated
@@ -434,7 +438,7 @@ module ahb_registers (
   logic                 scan_pass;
 
   assign scan_ts_entries      = tsmap[0];
-  assign scan_applied_entries = applied_tsmap_words[0];
+  assign scan_applied_entries = applied_tsmap_words[scan_word];
   assign scan_cal_entries     = applied_cal_select ? cal_a[0] : cal_b[0];
 
   // Entry decode, one bit per client
@@ -498,6 +502,7 @@ module ahb_registers (
       apply_with_switch   <= 1'b0;
       apply_behind_switch <= 1'b0;
       switch_pending      <= 1'b0;
+      switch_carried      <= 1'b0;
       enable_dirty        <= 1'b0;
       ctrl_enable         <= 1'b0;
       op_init             <= 1'b0;
@@ -506,25 +511,27 @@ module ahb_registers (
       cfg_error           <= 1'b0;
     end else begin
       case (op_state)
+        // The scan changes no applied flop, so a check may start while a
+        // transfer is still settling, and only its copy waits
         OP_IDLE: begin
-          if (!config_busy) begin
-            if (init_pending) begin
+          if (init_pending) begin
+            if (!config_busy) begin
               init_pending <= 1'b0;
               op_init      <= 1'b1;
               op_state     <= OP_COPY;
-            end else if (switch_pending && (apply_behind_switch || !apply_pending)) begin
-              switch_pending      <= 1'b0;
-              apply_behind_switch <= 1'b0;
-              op_switch           <= 1'b1;
-              op_state            <= OP_SCAN;
-            end else if (apply_pending) begin
-              apply_pending <= 1'b0;
-              op_apply      <= 1'b1;
-              op_switch     <= apply_with_switch;
-              op_state      <= OP_SCAN;
-            end else if (enable_dirty || reload_request) begin
-              op_state <= OP_COPY;
             end
+          end else if (switch_pending && (apply_behind_switch || !apply_pending)) begin
+            switch_pending      <= 1'b0;
+            apply_behind_switch <= 1'b0;
+            op_switch           <= 1'b1;
+            op_state            <= OP_SCAN;
+          end else if (apply_pending) begin
+            apply_pending <= 1'b0;
+            op_apply      <= 1'b1;
+            op_switch     <= apply_with_switch;
+            op_state      <= OP_SCAN;
+          end else if ((enable_dirty || reload_request) && !config_busy && !core_held) begin
+            op_state <= OP_COPY;
           end
         end
 
@@ -537,7 +544,9 @@ module ahb_registers (
         OP_CHECK: begin
           cfg_error <= ~scan_pass;
           if (scan_pass) begin
-            op_state <= OP_COPY;
+            if (!config_busy) begin
+              op_state <= OP_COPY;
+            end
           end else begin
             op_apply  <= 1'b0;
             op_switch <= 1'b0;
@@ -554,25 +563,35 @@ module ahb_registers (
           op_state <= OP_LOAD;
         end
 
+        // A transfer other than an apply that a core reset catches is
+        // withdrawn, so that an apply written in the reset is not held behind
+        // it. Its configuration stays in the applied flops and goes to the
+        // core with the next transfer, and a withdrawn switch keeps
+        // CTRL.cal_switch at 1 until that transfer is done.
         OP_LOAD: begin
           if (config_loaded) begin
-            if (op_init) begin
-              init_done <= 1'b1;
-            end
-            op_init  <= 1'b0;
-            if (op_apply || op_switch) begin
+            init_done <= 1'b1;
+            op_init   <= 1'b0;
+            if (op_apply || op_switch || switch_carried) begin
               op_state <= OP_FRESH;
             end else begin
               op_state <= OP_IDLE;
             end
+          end else if (core_held && !op_apply) begin
+            op_init        <= 1'b0;
+            op_switch      <= 1'b0;
+            switch_carried <= switch_carried | op_switch;
+            enable_dirty   <= 1'b1;
+            op_state       <= OP_IDLE;
           end
         end
 
         OP_FRESH: begin
           if (snapshot_update && snap_fresh_tag) begin
-            op_apply  <= 1'b0;
-            op_switch <= 1'b0;
-            op_state  <= OP_IDLE;
+            op_apply       <= 1'b0;
+            op_switch      <= 1'b0;
+            switch_carried <= 1'b0;
+            op_state       <= OP_IDLE;
           end
         end
 
@@ -601,7 +620,8 @@ module ahb_registers (
     end
   end
 
-  assign config_send = (op_state == OP_SEND);
+  assign config_send   = (op_state == OP_SEND);
+  assign config_cancel = (op_state == OP_LOAD) & ~config_loaded & core_held & ~op_apply;
 
   assign applied_tsmap = applied_tsmap_words;
   assign applied_cal_a = applied_cal_a_words;
@@ -640,15 +660,11 @@ module ahb_registers (
     end
   end
 
-  // The applied map rotates with the registers during the scan. No transfer
-  // is in flight then, so the core does not sample it.
   always_ff @(posedge hclk) begin
     if (copy_init) begin
       applied_tsmap_words <= '0;
     end else if (copy_apply) begin
       applied_tsmap_words <= tsmap;
-    end else if (scan_active) begin
-      applied_tsmap_words <= {applied_tsmap_words[0], applied_tsmap_words[MAP_WORDS-1:1]};
     end
   end
 
