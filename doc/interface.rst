@@ -499,8 +499,8 @@ layout and enables each bit onto ``ahb_irq``. The events are listed below.
 
 Bits [7:0] drive the lane enable of each partition, reset 0xFF. A lane whose bit is 0 searches for no
 marker, writes nothing into its elastic buffer and reports no lock. Clearing a bit does not set
-IRQ_STATUS bit 0. All eight lanes are needed for alignment, so clearing any bit stops the traffic
-of all clients, which sets bits 1 and 2 when clients were running.
+IRQ_STATUS bit 0, however soon the bit is set again. All eight lanes are needed for alignment, so
+clearing any bit stops the traffic of all clients, which sets bits 1 and 2 when clients were running.
 
 6.6 THRESH_c
 ------------

@@ -78,6 +78,9 @@ module core_config_sync (
   // cycle of metastability.
   localparam logic [2:0]  SETTLE_CYCLES    = 3'd7;
 
+  // Core cycles that the lock-loss mask outlasts a lane's enable, 8 needed
+  localparam logic [3:0]  ENABLE_HOLD      = 4'd12;
+
   typedef enum logic [2:0] {
     LOAD_IDLE,
     LOAD_WAIT,
@@ -329,6 +332,8 @@ module core_config_sync (
   logic [3:0]           delete_event_q;
   logic                 cal_active_q;
   logic [7:0]           lane_enable_core;
+  logic [7:0][3:0]      enable_hold;
+  logic [7:0]           lock_loss_mask;
   logic [6:0]           event_now;
   logic [6:0]           event_pending;
 
@@ -343,6 +348,30 @@ module core_config_sync (
     .d     (lane_enable),
     .q     (lane_enable_core)
   );
+
+  // The mask outlasts the enable, so a drop caused by the lane's own disable
+  // is masked however soon the bit is set again. The lock can fall up to
+  // three lane cycles after the bit returns (two synchronizer stages and the
+  // lock flop) and reaches lane_lock_q four core cycles later, 6.9 ns in all.
+  // The enable reaches this counter at least 0.8 ns after the bit, so the
+  // drop arrives within 8 cycles of the reload.
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!core_rst_n) begin
+        enable_hold[lane] <= '0;
+      end else if (!lane_enable_core[lane]) begin
+        enable_hold[lane] <= ENABLE_HOLD;
+      end else if (enable_hold[lane] != '0) begin
+        enable_hold[lane] <= enable_hold[lane] - 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lock_loss_mask[lane] = lane_enable_core[lane] && (enable_hold[lane] == '0);
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     lane_lock_q         <= sts_lock;
@@ -363,7 +392,7 @@ module core_config_sync (
     cal_active_q        <= cal_active;
   end
 
-  assign event_now[0] = |(lane_lock_prev & ~lane_lock_q & lane_enable_core);
+  assign event_now[0] = |(lane_lock_prev & ~lane_lock_q & lock_loss_mask);
   assign event_now[1] = deskew_aligned_prev & ~deskew_aligned_q;
 
   // A flush by an apply, hresetn or CTRL.enable stops the client a cycle
