@@ -803,9 +803,9 @@ The behaviour of the ports during and after a reset of ``core_rst_n`` alone is l
      - Accesses as normal, and STATUS[24] keeps the active calendar. An apply is checked as usual,
        and only its transfer to the core waits until the core is out of reset, with CTRL.apply
        reading 1 until then. Any other configuration transfer that the reset catches is withdrawn
-       within five hclk cycles of the assertion, so it holds no apply written in the reset. Its
-       configuration goes to the core with the next transfer, and a withdrawn switch keeps
-       CTRL.cal_switch at 1 until that transfer is done.
+       once the reset is seen in the hclk domain, at most five hclk cycles after the assertion, so
+       it holds no apply written in the reset. Its configuration goes to the core with the next
+       transfer, and a withdrawn switch keeps CTRL.cal_switch at 1 until that transfer is done.
      - Accesses as normal. The reload starts once the core is out of reset and sends the last
        applied configuration. An apply whose transfer waited through the reset serves as the
        reload. The core keeps its active calendar through the reset, so the reload requests no
