@@ -126,6 +126,11 @@ module dmp_top_tb;
     end
   end
 
+  realtime  core_rise_time   = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
   initial begin
     hclk = 1'b0;
     wait (config_done);

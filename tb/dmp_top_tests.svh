@@ -1271,6 +1271,9 @@ task automatic test_reset_ahb();
   logic [31:0] value;
   bit          error;
   longint      reset_cycle;
+  int          reset_cycles;
+  realtime     reset_time;
+  realtime     release_time;
 
   // Power-up, bring-up and a frame with CTRL.enable at 0
   expect_power_up_alignment();
@@ -1279,26 +1282,38 @@ task automatic test_reset_ahb();
   expect_status_running();
   expect_clean_counters();
   clear_enable();
+
+  // Back to calendar A with the same map, so the reset values need no switch
+  apply_config(1'b1, 1'b1);
   core_cycles(500);
 
   take_snapshot();
   set_disturbed(client_mask);
   reset_cycle = cycle;
 
-  // Reset in the wait state of a write. The master abandons the write, but
-  // the bus keeps following ahb_hreadyout, so a write that the block held
-  // over the reset would still complete.
+  // Reset of 20 to 200 ns in the wait state of a write. The master abandons
+  // the write, but the bus keeps following ahb_hreadyout, so a write that the
+  // block held over the reset would still complete.
+  reset_cycles = $urandom_range(10, 99);
   ahb_address(1'b1, REG_IRQ_ENABLE, 3'd2);
   fork
     begin
       #0.2;
       hresetn = 1'b0;
+      reset_time = $realtime;
       #(AHB_JUDGE - 0.2);
       if (ahb_hreadyout)
         check_fail("write had no wait state, so no data phase was open at the reset");
-      repeat (5)
+      repeat (reset_cycles)
+        @(negedge hclk);
+
+      // Released early in a core_clk period, the phase at which the first
+      // snapshot accepted after the load of the reset values still carries
+      // the fall of the client locks
+      while ($realtime - core_rise_time > core_period / 2.0)
         @(negedge hclk);
       hresetn = 1'b1;
+      release_time = $realtime;
     end
     ahb_data(32'h0000_00A5, value, error);
   join
@@ -1307,6 +1322,13 @@ task automatic test_reset_ahb();
     check_fail($sformatf("write abandoned at the reset left IRQ_ENABLE at %h", value[7:0]));
   reg_expect(REG_LANE_ENABLE, 32'hFF, 32'hFF);
   reg_expect(REG_TSMAP, 32'h0, 32'hFFFF_FFFF);
+
+  // The reset values flush every client before its lock falls
+  #(release_time + 3000.0 - $realtime);
+  reg_read(REG_IRQ_STATUS, value);
+  if (value[2])
+    check_fail($sformatf("IRQ_STATUS reads %h 3 us after an AHB reset of %0.1f ns in traffic", value,
+                         release_time - reset_time));
 
   // A read and then a write presented in reset. The write's address phase
   // falls on the last edge of the reset and its data phase on the edge that
@@ -1951,11 +1973,17 @@ task automatic return_client(input int k);
       cfg_cal[i] = -1;
   end
   update_client_mask();
+  reg_write(REG_IRQ_STATUS, 32'hFF);
   for (int w = 0; w < 10; w++)
     reg_write(REG_TSMAP + 12'(4 * w), map_word(cfg_ts, w));
   apply_config(1'b1, 1'b1);
   check_state[k] = WAITING;
-  core_cycles(200);
+
+  // The apply flushed k before its lock fell, so no running client lost it
+  core_cycles(FRAME_CYCLES);
+  reg_read(REG_IRQ_STATUS, irq);
+  if (irq[2])
+    check_fail($sformatf("IRQ_STATUS reads %h a frame after the apply that removed client %0d", irq, k));
   reg_write(REG_IRQ_STATUS, 32'hFF);
 
   // Same TS and slots back
