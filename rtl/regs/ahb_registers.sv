@@ -511,27 +511,25 @@ module ahb_registers (
       cfg_error           <= 1'b0;
     end else begin
       case (op_state)
-        // The scan changes no applied flop, so a check may start while a
-        // transfer is still settling, and only its copy waits
         OP_IDLE: begin
-          if (init_pending) begin
-            if (!config_busy) begin
+          if (!config_busy) begin
+            if (init_pending) begin
               init_pending <= 1'b0;
               op_init      <= 1'b1;
               op_state     <= OP_COPY;
+            end else if (switch_pending && (apply_behind_switch || !apply_pending)) begin
+              switch_pending      <= 1'b0;
+              apply_behind_switch <= 1'b0;
+              op_switch           <= 1'b1;
+              op_state            <= OP_SCAN;
+            end else if (apply_pending) begin
+              apply_pending <= 1'b0;
+              op_apply      <= 1'b1;
+              op_switch     <= apply_with_switch;
+              op_state      <= OP_SCAN;
+            end else if ((enable_dirty || reload_request) && !core_held) begin
+              op_state <= OP_COPY;
             end
-          end else if (switch_pending && (apply_behind_switch || !apply_pending)) begin
-            switch_pending      <= 1'b0;
-            apply_behind_switch <= 1'b0;
-            op_switch           <= 1'b1;
-            op_state            <= OP_SCAN;
-          end else if (apply_pending) begin
-            apply_pending <= 1'b0;
-            op_apply      <= 1'b1;
-            op_switch     <= apply_with_switch;
-            op_state      <= OP_SCAN;
-          end else if ((enable_dirty || reload_request) && !config_busy && !core_held) begin
-            op_state <= OP_COPY;
           end
         end
 
