@@ -476,7 +476,8 @@ layout and enables each bit onto ``ahb_irq``. The events are listed below.
      - The deskew alignment drops.
    * - [2]
      - client lock lost
-     - The block lock of a running client drops.
+     - The block lock of a running client drops. A client that an apply, CTRL.enable or
+       ``hresetn`` has flushed is no longer running when its lock drops.
    * - [3]
      - BIP error
      - A lane reports a BIP-8 mismatch.
@@ -498,8 +499,8 @@ layout and enables each bit onto ``ahb_irq``. The events are listed below.
 
 Bits [7:0] drive the lane enable of each partition, reset 0xFF. A lane whose bit is 0 searches for no
 marker, writes nothing into its elastic buffer and reports no lock. Clearing a bit does not set
-IRQ_STATUS bit 0. All eight lanes are needed for alignment, so clearing any bit stops the traffic
-of all clients, which sets bits 1 and 2 when clients were running.
+IRQ_STATUS bit 0, however soon the bit is set again. All eight lanes are needed for alignment, so
+clearing any bit stops the traffic of all clients, which sets bits 1 and 2 when clients were running.
 
 6.6 THRESH_c
 ------------
@@ -801,7 +802,10 @@ The behaviour of the ports during and after a reset of ``core_rst_n`` alone is l
    * - AHB-Lite
      - Accesses as normal, and STATUS[24] keeps the active calendar. An apply is checked as usual,
        and only its transfer to the core waits until the core is out of reset, with CTRL.apply
-       reading 1 until then.
+       reading 1 until then. Any other configuration transfer that the reset catches is withdrawn
+       once the reset is seen in the hclk domain, at most five hclk cycles after the assertion, so
+       it holds no apply written in the reset. Its configuration goes to the core with the next
+       transfer, and a withdrawn switch keeps CTRL.cal_switch at 1 until that transfer is done.
      - Accesses as normal. The reload starts once the core is out of reset and sends the last
        applied configuration. An apply whose transfer waited through the reset serves as the
        reload. The core keeps its active calendar through the reset, so the reload requests no

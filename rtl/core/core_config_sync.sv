@@ -19,7 +19,9 @@ module core_config_sync (
   input  logic [7:0]           applied_ts_clients,
   input  logic [7:0]           applied_ts_changed,
   input  logic                 config_send,
+  input  logic                 config_cancel,
   output logic                 config_busy,
+  output logic                 core_held,
   output logic                 config_loaded,
   output logic                 reload_request,
 
@@ -70,11 +72,14 @@ module core_config_sync (
   localparam logic [8:0]  THRESH_INS_RESET = 9'h000;
   localparam logic [8:0]  THRESH_DEL_RESET = 9'h1FF;
 
-  // hclk cycles after hresetn before the request is trusted idle. Covers a
-  // request that the core caught just before the reset: two core
+  // hclk cycles after hresetn or a withdrawn request before the request is
+  // trusted idle. Covers a request that the core caught just before: two core
   // synchronizer stages, the state change, and two hclk stages, each with one
   // cycle of metastability.
   localparam logic [2:0]  SETTLE_CYCLES    = 3'd7;
+
+  // Core cycles that the lock-loss mask outlasts a lane's enable, 8 needed
+  localparam logic [3:0]  ENABLE_HOLD      = 4'd12;
 
   typedef enum logic [2:0] {
     LOAD_IDLE,
@@ -98,6 +103,8 @@ module core_config_sync (
   logic                 reload_raised;
   logic [2:0]           settle_count;
   logic                 loaded_cal_select;
+  logic                 core_awake;
+  logic                 core_awake_hclk;
 
   cell_sync2 u_config_ack_sync (
     .clk   (hclk),
@@ -120,8 +127,17 @@ module core_config_sync (
     .q     (reload_request)
   );
 
+  cell_sync2 u_core_awake_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_awake),
+    .q     (core_awake_hclk)
+  );
+
+  assign core_held = ~core_awake_hclk;
+
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn || config_cancel) begin
       settle_count <= SETTLE_CYCLES;
     end else if (settle_count != 3'd0) begin
       settle_count <= settle_count - 3'd1;
@@ -133,7 +149,7 @@ module core_config_sync (
       config_req <= 1'b0;
     end else if (config_send) begin
       config_req <= 1'b1;
-    end else if (config_ack_hclk) begin
+    end else if (config_ack_hclk || config_cancel) begin
       config_req <= 1'b0;
     end
   end
@@ -177,6 +193,15 @@ module core_config_sync (
     .d     (loaded_cal_select),
     .q     (cal_loaded)
   );
+
+  // Core out of reset, seen by hclk
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_awake <= 1'b0;
+    end else begin
+      core_awake <= 1'b1;
+    end
+  end
 
   // Client c restarts when its TS set changes. The register side marks the
   // changed clients against its applied map, which equals the map held here
@@ -297,6 +322,7 @@ module core_config_sync (
   logic [7:0]           client_locked_q;
   logic [7:0]           client_locked_prev;
   logic [7:0]           client_running_q;
+  logic [7:0]           client_running_prev;
   logic [7:0]           overflow_q;
   logic [7:0]           overflow_prev;
   logic [7:0]           bip_error_q;
@@ -306,6 +332,8 @@ module core_config_sync (
   logic [3:0]           delete_event_q;
   logic                 cal_active_q;
   logic [7:0]           lane_enable_core;
+  logic [7:0][3:0]      enable_hold;
+  logic [7:0]           lock_loss_mask;
   logic [6:0]           event_now;
   logic [6:0]           event_pending;
 
@@ -321,6 +349,30 @@ module core_config_sync (
     .q     (lane_enable_core)
   );
 
+  // The mask outlasts the enable, so a drop caused by the lane's own disable
+  // is masked however soon the bit is set again. The lock can fall up to
+  // three lane cycles after the bit returns (two synchronizer stages and the
+  // lock flop) and reaches lane_lock_q four core cycles later, 6.9 ns in all.
+  // The enable reaches this counter at least 0.8 ns after the bit, so the
+  // drop arrives within 8 cycles of the reload.
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!core_rst_n) begin
+        enable_hold[lane] <= '0;
+      end else if (!lane_enable_core[lane]) begin
+        enable_hold[lane] <= ENABLE_HOLD;
+      end else if (enable_hold[lane] != '0) begin
+        enable_hold[lane] <= enable_hold[lane] - 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lock_loss_mask[lane] = lane_enable_core[lane] && (enable_hold[lane] == '0);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     lane_lock_q         <= sts_lock;
     lane_lock_prev      <= lane_lock_q;
@@ -329,6 +381,7 @@ module core_config_sync (
     client_locked_q     <= client_locked;
     client_locked_prev  <= client_locked_q;
     client_running_q    <= client_running;
+    client_running_prev <= client_running_q;
     overflow_q          <= sts_overflow;
     overflow_prev       <= overflow_q;
     bip_error_q         <= sts_bip_err;
@@ -339,9 +392,13 @@ module core_config_sync (
     cal_active_q        <= cal_active;
   end
 
-  assign event_now[0] = |(lane_lock_prev & ~lane_lock_q & lane_enable_core);
+  assign event_now[0] = |(lane_lock_prev & ~lane_lock_q & lock_loss_mask);
   assign event_now[1] = deskew_aligned_prev & ~deskew_aligned_q;
-  assign event_now[2] = |(client_locked_prev & ~client_locked_q);
+
+  // A flush by an apply, hresetn or CTRL.enable stops the client a cycle
+  // before its lock falls, so the running bit is taken from the cycle before
+  // the fall, in step with client_locked_prev
+  assign event_now[2] = |(client_locked_prev & ~client_locked_q & client_running_prev);
   assign event_now[3] = |bip_error_q;
   assign event_now[4] = cm_error_q;
   assign event_now[5] = underflow_q;
