@@ -1413,6 +1413,73 @@ task automatic lane_disable_irq();
   reg_expect(REG_IRQ_STATUS, 32'h0, 32'h01);
 endtask
 
+// Two LANE_ENABLE writes, the first clearing the bit of one lane and the
+// second setting it again. With no idle cycle the second address phase is
+// taken in the first write's last data cycle.
+task automatic lane_enable_pair(input int lane, input int idle_cycles);
+  logic [31:0] unused;
+  bit          error;
+  realtime     effect;
+  real         lead;
+
+  // The first write lands 0.85 to 1.15 ns ahead of a rising edge of the
+  // lane's clock, the phase at which the lane's lock drop reaches the core
+  // latest after the lane is enabled again
+  do begin
+    @(negedge hclk);
+    effect = $realtime + 1.5 * HCLK_PERIOD;
+    lead = lane_phase[lane] + ($floor((effect - lane_phase[lane]) / lane_period) + 1.0) * lane_period - effect;
+  end while (lead < 0.85 || lead > 1.15);
+
+  ahb_address_now(1'b1, REG_LANE_ENABLE, 3'd2);
+  ahb_hwdata = 32'hFF & ~(32'h1 << lane);
+  while (!ahb_hreadyout)
+    @(negedge hclk);
+  if (ahb_hresp)
+    check_fail("LANE_ENABLE write got ERROR");
+
+  if (idle_cycles == 0) begin
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr  = REG_LANE_ENABLE;
+    ahb_hsize  = 3'd2;
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_data(32'hFF, unused, error);
+    if (error)
+      check_fail("LANE_ENABLE write got ERROR");
+  end else begin
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb_data_phase = 1'b0;
+    reg_write_after(idle_cycles - 1, REG_LANE_ENABLE, 32'hFF);
+  end
+endtask
+
+// Lanes cleared in LANE_ENABLE and set again 0 to 3 idle cycles later. Each
+// toggle stops the clients, but no lane's own lock drop is reported.
+task automatic lane_toggle_irq(inout int lane);
+  logic [31:0] irq;
+
+  take_snapshot();
+  set_disturbed(client_mask);
+  for (int idle = 0; idle <= 3; idle++) begin
+    lane = (lane + 3) % 8;
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    lane_enable_pair(lane, idle);
+    #(ROWS * lane_period + STATUS_DELAY * HCLK_PERIOD);
+    reg_read(REG_IRQ_STATUS, irq);
+    $display("%t lane %0d toggled with %0d idle cycles, IRQ_STATUS %h", $realtime, lane, idle, irq);
+    if (irq[0])
+      check_fail($sformatf("lane %0d cleared and set in LANE_ENABLE with %0d idle cycles set IRQ_STATUS to %h", lane,
+                           idle, irq));
+  end
+  wait_restart(client_mask, restart_snapshot, 12 * FRAME_CYCLES, "lanes toggled in LANE_ENABLE");
+endtask
+
 task automatic test_line_errors();
   int          ts_bad_halves;
   int          ts_bad_range;
@@ -1478,8 +1545,11 @@ task automatic test_line_errors();
     send_bad_markers(lane, count);
   end
 
-  // Four bad markers on one lane lose its lock
   lane = $urandom_range(0, 7);
+  lane_toggle_irq(lane);
+
+  // Four bad markers lose the lock of the lane toggled last
+  reg_write(REG_IRQ_STATUS, 32'hFF);
   take_snapshot();
   set_disturbed(client_mask);
   fas_bad[lane_logical[lane]] = 4;
@@ -1493,6 +1563,9 @@ task automatic test_line_errors();
     check_fail("ahb_irq low after loss of lock");
 
   wait_restart(client_mask, restart_snapshot, 14 * FRAME_CYCLES, "loss of lock");
+  reg_read(REG_IRQ_STATUS, status);
+  if (!status[0])
+    check_fail($sformatf("lane %0d lost lock after its LANE_ENABLE toggle, IRQ_STATUS reads %h", lane, status));
   core_cycles(1000);
 
   expect_status_running();
