@@ -1124,6 +1124,139 @@ task automatic core_reset_apply();
   wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "apply in core reset");
 endtask
 
+// Wait states allowed for a map write behind an apply check, the longest hold
+localparam int  APPLY_HOLD_WAITS = 13;
+localparam real CAUGHT_RESET_NS  = 600.0;
+
+// A switch request leaves for the core 14 hclk cycles after its write and is
+// done 169 to 184 ns after it, so a reset 40 ns after the write catches it
+localparam real SWITCH_CATCH_NS  = 40.0;
+
+task automatic reg_write_waits(input logic [11:0] address, input logic [31:0] value, output int waits);
+  bit error;
+
+  ahb_address(1'b1, address, 3'd2);
+  ahb_hwdata = value;
+  waits = 0;
+  #(AHB_JUDGE);
+  while (!ahb_hreadyout) begin
+    waits++;
+    @(negedge hclk);
+    #(AHB_JUDGE);
+  end
+  error = ahb_hresp;
+  @(posedge hclk);
+  @(negedge hclk);
+  ahb_data_phase = 1'b0;
+  if (error)
+    check_fail($sformatf("write of %h to %h got ERROR", value, address));
+endtask
+
+// A core reset that catches the transfer of a CTRL write, then an apply and
+// a map write early in the reset. The map write waits only for the check,
+// and the apply stays pending until its transfer after the reset.
+task automatic core_reset_caught(input bit with_switch);
+  logic [31:0] first_write;
+  logic [31:0] pending;
+  logic [31:0] value;
+  logic [31:0] status;
+  realtime     reset_time;
+  realtime     release_time;
+  int          waits;
+  int          wrong_reads;
+  int          reads;
+  bit          released;
+  string       what;
+
+  first_write = with_switch ? (CTRL_ENABLE | CTRL_SWITCH) : 32'h0;
+  pending = first_write | CTRL_APPLY;
+  what = $sformatf("CTRL = %0h caught by a core reset", first_write);
+
+  take_snapshot();
+  set_disturbed(client_mask);
+  reg_write(REG_CTRL, first_write);
+  if (with_switch)
+    #(SWITCH_CATCH_NS);
+  core_rst_n = 1'b0;
+  reset_time = $realtime;
+  released = 1'b0;
+  reads = 0;
+  wrong_reads = 0;
+
+  fork
+    begin
+      #(CAUGHT_RESET_NS);
+      core_release_req = 1'b1;
+      @(posedge core_clk);
+      release_time = $realtime;
+      released = 1'b1;
+    end
+    begin
+      #(20.0);
+      reg_write(REG_CTRL, pending & ~CTRL_SWITCH);
+      reg_write_waits(REG_TSMAP, map_word(cfg_ts, 0), waits);
+      $display("%t %s: TSMAP_0 write behind the apply got %0d wait states", $realtime, what, waits);
+      if (waits > APPLY_HOLD_WAITS)
+        check_fail($sformatf("%s: TSMAP_0 write behind an apply in the reset got %0d wait states, limit %0d", what,
+                             waits, APPLY_HOLD_WAITS));
+      while (!released) begin
+        reg_read(REG_CTRL, value);
+        reads++;
+        if (!released && value != pending) begin
+          if (wrong_reads == 0)
+            check_fail($sformatf("%s: CTRL reads %h %0.1f ns into the reset, expected %h", what, value,
+                                 $realtime - reset_time, pending));
+          wrong_reads++;
+        end
+      end
+    end
+  join
+
+  wait_ctrl_clear(CTRL_APPLY | CTRL_SWITCH, what);
+  $display("%t %s: CTRL clear %0.1f ns after the reset, %0d of %0d reads in the reset wrong", $realtime, what,
+           $realtime - release_time, wrong_reads, reads);
+  reg_read(REG_STATUS, status);
+  if (status[27])
+    check_fail($sformatf("%s: cfg_error set, STATUS reads %h", what, status));
+  if (flexe_valid && flexe_cal_sel != status[24])
+    check_fail($sformatf("%s: flexe_cal_sel is %0d, STATUS[24] %0d", what, flexe_cal_sel, status[24]));
+endtask
+
+// Thresholds carried only by an apply whose transfer waits through a core
+// reset. Client c then keeps inserting idles under an insert value above its
+// delete value.
+task automatic core_reset_caught_thresholds();
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+  longint      seen_before;
+  int          client;
+
+  client = -1;
+  for (int c = 7; c >= 0; c--)
+    if (client_mask[c] && client_slots[c] >= 3)
+      client = c;
+  reg_write(REG_THRESH + 12'(4 * client),
+            {7'b0, 9'(2 * client_slots[client]), 7'b0, 9'(3 * client_slots[client])});
+
+  core_reset_caught(1'b0);
+  reg_write(REG_CTRL, CTRL_ENABLE);
+  wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "enable after the caught transfer");
+
+  reg_read(REG_INSERT, count_before);
+  seen_before = inserted_idles[client];
+  core_cycles(2 * FRAME_CYCLES);
+  reg_read(REG_INSERT, count_after);
+  $display("%t client %0d inserted %0d idles after the core reset, INSERT_COUNT +%0d", $realtime, client,
+           inserted_idles[client] - seen_before, count_after - count_before);
+  if (count_after == count_before || inserted_idles[client] == seen_before)
+    check_fail($sformatf("client %0d had no idle inserted after an apply of new thresholds in core reset", client));
+
+  // Planned thresholds again
+  reg_write(REG_THRESH + 12'(4 * client), {7'b0, 9'(cfg_delete[client]), 7'b0, 9'(cfg_insert[client])});
+  reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+  wait_ctrl_clear(CTRL_APPLY, "planned thresholds");
+endtask
+
 task automatic test_reset_core();
   start_traffic("core reset");
   core_cycles(2000);
@@ -1156,6 +1289,15 @@ task automatic test_reset_core();
 
   expect_status_running();
   reg_expect(REG_STATUS, 32'h0100_0000, 32'h0900_0000);
+  expect_delivery(200);
+
+  // Transfers caught by a core reset
+  core_reset_caught_thresholds();
+  core_cycles(500);
+  core_reset_caught(1'b1);
+  wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "switch caught by a core reset");
+  core_cycles(500);
+  expect_status_running();
   expect_delivery(200);
 
   // Calendar starts moved off their phase
