@@ -1062,10 +1062,33 @@ task automatic core_reset_calendar_b();
                          cal_sel_changes - changes));
 endtask
 
-// Bus cycles allowed for a map write held behind an apply check. The check
-// scans ten map words, so this leaves a wide margin.
-localparam int  APPLY_HOLD_LIMIT = 64;
+// Wait states allowed for a map write behind an apply check, the longest hold
+localparam int  APPLY_HOLD_WAITS = 13;
 localparam real APPLY_RESET_NS   = 600.0;
+
+// A switch request leaves for the core 14 hclk cycles after its write and is
+// done 169 to 184 ns after it, so a reset 40 ns after the write catches it
+localparam real SWITCH_CATCH_NS  = 40.0;
+
+task automatic reg_write_waits(input logic [11:0] address, input logic [31:0] value, output int waits);
+  bit error;
+
+  ahb_address(1'b1, address, 3'd2);
+  ahb_hwdata = value;
+  waits = 0;
+  #(AHB_JUDGE);
+  while (!ahb_hreadyout) begin
+    waits++;
+    @(negedge hclk);
+    #(AHB_JUDGE);
+  end
+  error = ahb_hresp;
+  @(posedge hclk);
+  @(negedge hclk);
+  ahb_data_phase = 1'b0;
+  if (error)
+    check_fail($sformatf("write of %h to %h got ERROR", value, address));
+endtask
 
 // An apply and a TSMAP write early in a long core reset. The write must
 // complete once the check is done, and the apply waits for the reset's end.
@@ -1073,9 +1096,8 @@ task automatic core_reset_apply();
   logic [31:0] value;
   realtime     reset_time;
   realtime     write_start;
-  realtime     write_end;
   realtime     release_time;
-  int          held_cycles;
+  int          waits;
   bit          released;
 
   take_snapshot();
@@ -1100,14 +1122,12 @@ task automatic core_reset_apply();
       #(20.0);
       reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
       write_start = $realtime;
-      reg_write(REG_TSMAP, map_word(cfg_ts, 0));
-      write_end = $realtime;
-      held_cycles = int'((write_end - write_start) / HCLK_PERIOD);
-      $display("%t TSMAP_0 write behind the apply took %0d hclk cycles, %0.1f ns into the core reset", $realtime,
-               held_cycles, write_start - reset_time);
-      if (held_cycles > APPLY_HOLD_LIMIT)
-        check_fail($sformatf("TSMAP_0 write behind an apply in core reset held for %0d hclk cycles, limit %0d",
-                             held_cycles, APPLY_HOLD_LIMIT));
+      reg_write_waits(REG_TSMAP, map_word(cfg_ts, 0), waits);
+      $display("%t TSMAP_0 write behind the apply got %0d wait states, %0.1f ns into the core reset", $realtime,
+               waits, write_start - reset_time);
+      if (waits > APPLY_HOLD_WAITS)
+        check_fail($sformatf("TSMAP_0 write behind an apply in core reset got %0d wait states, limit %0d",
+                             waits, APPLY_HOLD_WAITS));
       if (!released) begin
         reg_read(REG_CTRL, value);
         if (!released && value != (CTRL_ENABLE | CTRL_APPLY))
@@ -1122,34 +1142,6 @@ task automatic core_reset_apply();
   reg_expect(REG_TSMAP, map_word(cfg_ts, 0), 32'hFFFF_FFFF);
 
   wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "apply in core reset");
-endtask
-
-// Wait states allowed for a map write behind an apply check, the longest hold
-localparam int  APPLY_HOLD_WAITS = 13;
-localparam real CAUGHT_RESET_NS  = 600.0;
-
-// A switch request leaves for the core 14 hclk cycles after its write and is
-// done 169 to 184 ns after it, so a reset 40 ns after the write catches it
-localparam real SWITCH_CATCH_NS  = 40.0;
-
-task automatic reg_write_waits(input logic [11:0] address, input logic [31:0] value, output int waits);
-  bit error;
-
-  ahb_address(1'b1, address, 3'd2);
-  ahb_hwdata = value;
-  waits = 0;
-  #(AHB_JUDGE);
-  while (!ahb_hreadyout) begin
-    waits++;
-    @(negedge hclk);
-    #(AHB_JUDGE);
-  end
-  error = ahb_hresp;
-  @(posedge hclk);
-  @(negedge hclk);
-  ahb_data_phase = 1'b0;
-  if (error)
-    check_fail($sformatf("write of %h to %h got ERROR", value, address));
 endtask
 
 // A core reset that catches the transfer of a CTRL write, then an apply and
@@ -1185,7 +1177,7 @@ task automatic core_reset_caught(input bit with_switch);
 
   fork
     begin
-      #(CAUGHT_RESET_NS);
+      #(APPLY_RESET_NS);
       core_release_req = 1'b1;
       @(posedge core_clk);
       release_time = $realtime;
@@ -1409,6 +1401,40 @@ task automatic ahb_reset_pulse(input int cycles);
   join_none
 endtask
 
+// An AHB reset while the core is held in reset, so the core reset catches
+// the transfer of the reset values. An apply written next is checked at once
+// and stays pending until its transfer after the core reset.
+task automatic ahb_reset_in_core_reset();
+  logic [31:0] value;
+  realtime     reset_time;
+  int          waits;
+
+  @(posedge core_clk);
+  #(core_period * 0.3);
+  core_rst_n = 1'b0;
+  reset_time = $realtime;
+  #(20.0);
+  ahb_reset_pulse(4);
+
+  // The apply goes 20 ns after the AHB reset, once the core reset has been
+  // seen and the transfer of the reset values withdrawn
+  #(20.0);
+  reg_write(REG_CTRL, CTRL_APPLY);
+  reg_write_waits(REG_TSMAP, 32'h0, waits);
+  $display("%t TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states", $realtime, waits);
+  if (waits > APPLY_HOLD_WAITS)
+    check_fail($sformatf("TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states, limit %0d",
+                         waits, APPLY_HOLD_WAITS));
+  reg_read(REG_CTRL, value);
+  if (value != CTRL_APPLY)
+    check_fail($sformatf("CTRL reads %h in core reset after an AHB reset and an apply", value));
+
+  #(reset_time + APPLY_RESET_NS - $realtime);
+  core_release_req = 1'b1;
+  wait_ctrl_clear(CTRL_APPLY, "apply after an AHB reset in core reset");
+  reg_expect(REG_STATUS, 32'h0, 32'h0800_0000);
+endtask
+
 task automatic test_reset_ahb();
   logic [31:0] value;
   bit          error;
@@ -1517,8 +1543,9 @@ task automatic test_reset_ahb();
   end
   core_cycles(300);
   reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000);
+  ahb_reset_in_core_reset();
 
-  // The deskew stays aligned, and every client relocks after the bring-up
+  // Every client relocks after the bring-up
   bring_up("AHB reset");
   core_cycles(1500);
 
