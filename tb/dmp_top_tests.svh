@@ -1407,6 +1407,7 @@ endtask
 task automatic ahb_reset_in_core_reset();
   logic [31:0] value;
   realtime     reset_time;
+  realtime     release_time;
   int          waits;
 
   @(posedge core_clk);
@@ -1415,13 +1416,16 @@ task automatic ahb_reset_in_core_reset();
   reset_time = $realtime;
   #(20.0);
   ahb_reset_pulse(4);
+  wait (hresetn);
+  release_time = $realtime;
 
   // The apply goes 20 ns after the AHB reset, once the core reset has been
   // seen and the transfer of the reset values withdrawn
   #(20.0);
   reg_write(REG_CTRL, CTRL_APPLY);
   reg_write_waits(REG_TSMAP, 32'h0, waits);
-  $display("%t TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states", $realtime, waits);
+  $display("%t TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states, %0.1f ns after the AHB reset",
+           $realtime, waits, $realtime - release_time);
   if (waits > APPLY_HOLD_WAITS)
     check_fail($sformatf("TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states, limit %0d",
                          waits, APPLY_HOLD_WAITS));
