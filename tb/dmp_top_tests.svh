@@ -1409,32 +1409,43 @@ task automatic ahb_reset_in_core_reset();
   realtime     reset_time;
   realtime     release_time;
   int          waits;
+  bit          released;
 
   @(posedge core_clk);
   #(core_period * 0.3);
   core_rst_n = 1'b0;
   reset_time = $realtime;
+  released = 1'b0;
   #(20.0);
   ahb_reset_pulse(4);
   wait (hresetn);
   release_time = $realtime;
 
-  // The apply goes 20 ns after the AHB reset, once the core reset has been
-  // seen and the transfer of the reset values withdrawn
-  #(20.0);
-  reg_write(REG_CTRL, CTRL_APPLY);
-  reg_write_waits(REG_TSMAP, 32'h0, waits);
-  $display("%t TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states, %0.1f ns after the AHB reset",
-           $realtime, waits, $realtime - release_time);
-  if (waits > APPLY_HOLD_WAITS)
-    check_fail($sformatf("TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states, limit %0d",
-                         waits, APPLY_HOLD_WAITS));
-  reg_read(REG_CTRL, value);
-  if (value != CTRL_APPLY)
-    check_fail($sformatf("CTRL reads %h in core reset after an AHB reset and an apply", value));
+  // The core reset ends in its own thread, so a write held until then cannot
+  // keep it from ending. The apply goes 20 ns after the AHB reset, once the
+  // core reset has been seen and the transfer of the reset values withdrawn.
+  fork
+    begin
+      #(reset_time + APPLY_RESET_NS - $realtime);
+      core_release_req = 1'b1;
+      @(posedge core_clk);
+      released = 1'b1;
+    end
+    begin
+      #(20.0);
+      reg_write(REG_CTRL, CTRL_APPLY);
+      reg_write_waits(REG_TSMAP, 32'h0, waits);
+      $display("%t TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states, %0.1f ns after the AHB reset",
+               $realtime, waits, $realtime - release_time);
+      if (waits > APPLY_HOLD_WAITS)
+        check_fail($sformatf("TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states, limit %0d",
+                             waits, APPLY_HOLD_WAITS));
+      reg_read(REG_CTRL, value);
+      if (!released && value != CTRL_APPLY)
+        check_fail($sformatf("CTRL reads %h in core reset after an AHB reset and an apply", value));
+    end
+  join
 
-  #(reset_time + APPLY_RESET_NS - $realtime);
-  core_release_req = 1'b1;
   wait_ctrl_clear(CTRL_APPLY, "apply after an AHB reset in core reset");
   reg_expect(REG_STATUS, 32'h0, 32'h0800_0000);
 endtask
