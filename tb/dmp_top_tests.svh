@@ -1062,10 +1062,33 @@ task automatic core_reset_calendar_b();
                          cal_sel_changes - changes));
 endtask
 
-// Bus cycles allowed for a map write held behind an apply check. The check
-// scans ten map words, so this leaves a wide margin.
-localparam int  APPLY_HOLD_LIMIT = 64;
+// Wait states allowed for a map write behind an apply check, the longest hold
+localparam int  APPLY_HOLD_WAITS = 13;
 localparam real APPLY_RESET_NS   = 600.0;
+
+// A switch request leaves for the core 14 hclk cycles after its write and is
+// done 169 to 184 ns after it, so a reset 40 ns after the write catches it
+localparam real SWITCH_CATCH_NS  = 40.0;
+
+task automatic reg_write_waits(input logic [11:0] address, input logic [31:0] value, output int waits);
+  bit error;
+
+  ahb_address(1'b1, address, 3'd2);
+  ahb_hwdata = value;
+  waits = 0;
+  #(AHB_JUDGE);
+  while (!ahb_hreadyout) begin
+    waits++;
+    @(negedge hclk);
+    #(AHB_JUDGE);
+  end
+  error = ahb_hresp;
+  @(posedge hclk);
+  @(negedge hclk);
+  ahb_data_phase = 1'b0;
+  if (error)
+    check_fail($sformatf("write of %h to %h got ERROR", value, address));
+endtask
 
 // An apply and a TSMAP write early in a long core reset. The write must
 // complete once the check is done, and the apply waits for the reset's end.
@@ -1073,9 +1096,8 @@ task automatic core_reset_apply();
   logic [31:0] value;
   realtime     reset_time;
   realtime     write_start;
-  realtime     write_end;
   realtime     release_time;
-  int          held_cycles;
+  int          waits;
   bit          released;
 
   take_snapshot();
@@ -1100,14 +1122,12 @@ task automatic core_reset_apply();
       #(20.0);
       reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
       write_start = $realtime;
-      reg_write(REG_TSMAP, map_word(cfg_ts, 0));
-      write_end = $realtime;
-      held_cycles = int'((write_end - write_start) / HCLK_PERIOD);
-      $display("%t TSMAP_0 write behind the apply took %0d hclk cycles, %0.1f ns into the core reset", $realtime,
-               held_cycles, write_start - reset_time);
-      if (held_cycles > APPLY_HOLD_LIMIT)
-        check_fail($sformatf("TSMAP_0 write behind an apply in core reset held for %0d hclk cycles, limit %0d",
-                             held_cycles, APPLY_HOLD_LIMIT));
+      reg_write_waits(REG_TSMAP, map_word(cfg_ts, 0), waits);
+      $display("%t TSMAP_0 write behind the apply got %0d wait states, %0.1f ns into the core reset", $realtime,
+               waits, write_start - reset_time);
+      if (waits > APPLY_HOLD_WAITS)
+        check_fail($sformatf("TSMAP_0 write behind an apply in core reset got %0d wait states, limit %0d",
+                             waits, APPLY_HOLD_WAITS));
       if (!released) begin
         reg_read(REG_CTRL, value);
         if (!released && value != (CTRL_ENABLE | CTRL_APPLY))
@@ -1122,6 +1142,111 @@ task automatic core_reset_apply();
   reg_expect(REG_TSMAP, map_word(cfg_ts, 0), 32'hFFFF_FFFF);
 
   wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "apply in core reset");
+endtask
+
+// A core reset that catches the transfer of a CTRL write, then an apply and
+// a map write early in the reset. The map write waits only for the check,
+// and the apply stays pending until its transfer after the reset.
+task automatic core_reset_caught(input bit with_switch);
+  logic [31:0] first_write;
+  logic [31:0] pending;
+  logic [31:0] value;
+  logic [31:0] status;
+  realtime     reset_time;
+  realtime     release_time;
+  int          waits;
+  int          wrong_reads;
+  int          reads;
+  bit          released;
+  string       what;
+
+  first_write = with_switch ? (CTRL_ENABLE | CTRL_SWITCH) : 32'h0;
+  pending = first_write | CTRL_APPLY;
+  what = $sformatf("CTRL = %0h caught by a core reset", first_write);
+
+  take_snapshot();
+  set_disturbed(client_mask);
+  reg_write(REG_CTRL, first_write);
+  if (with_switch)
+    #(SWITCH_CATCH_NS);
+  core_rst_n = 1'b0;
+  reset_time = $realtime;
+  released = 1'b0;
+  reads = 0;
+  wrong_reads = 0;
+
+  fork
+    begin
+      #(APPLY_RESET_NS);
+      core_release_req = 1'b1;
+      @(posedge core_clk);
+      release_time = $realtime;
+      released = 1'b1;
+    end
+    begin
+      #(20.0);
+      reg_write(REG_CTRL, pending & ~CTRL_SWITCH);
+      reg_write_waits(REG_TSMAP, map_word(cfg_ts, 0), waits);
+      $display("%t %s: TSMAP_0 write behind the apply got %0d wait states", $realtime, what, waits);
+      if (waits > APPLY_HOLD_WAITS)
+        check_fail($sformatf("%s: TSMAP_0 write behind an apply in the reset got %0d wait states, limit %0d", what,
+                             waits, APPLY_HOLD_WAITS));
+      while (!released) begin
+        reg_read(REG_CTRL, value);
+        reads++;
+        if (!released && value != pending) begin
+          if (wrong_reads == 0)
+            check_fail($sformatf("%s: CTRL reads %h %0.1f ns into the reset, expected %h", what, value,
+                                 $realtime - reset_time, pending));
+          wrong_reads++;
+        end
+      end
+    end
+  join
+
+  wait_ctrl_clear(CTRL_APPLY | CTRL_SWITCH, what);
+  $display("%t %s: CTRL clear %0.1f ns after the reset, %0d of %0d reads in the reset wrong", $realtime, what,
+           $realtime - release_time, wrong_reads, reads);
+  reg_read(REG_STATUS, status);
+  if (status[27])
+    check_fail($sformatf("%s: cfg_error set, STATUS reads %h", what, status));
+  if (flexe_valid && flexe_cal_sel != status[24])
+    check_fail($sformatf("%s: flexe_cal_sel is %0d, STATUS[24] %0d", what, flexe_cal_sel, status[24]));
+endtask
+
+// Thresholds carried only by an apply whose transfer waits through a core
+// reset. Client c then keeps inserting idles under an insert value above its
+// delete value.
+task automatic core_reset_caught_thresholds();
+  logic [31:0] count_before;
+  logic [31:0] count_after;
+  longint      seen_before;
+  int          client;
+
+  client = -1;
+  for (int c = 7; c >= 0; c--)
+    if (client_mask[c] && client_slots[c] >= 3)
+      client = c;
+  reg_write(REG_THRESH + 12'(4 * client),
+            {7'b0, 9'(2 * client_slots[client]), 7'b0, 9'(3 * client_slots[client])});
+
+  core_reset_caught(1'b0);
+  reg_write(REG_CTRL, CTRL_ENABLE);
+  wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "enable after the caught transfer");
+
+  reg_read(REG_INSERT, count_before);
+  seen_before = inserted_idles[client];
+  core_cycles(2 * FRAME_CYCLES);
+  reg_read(REG_INSERT, count_after);
+  $display("%t client %0d inserted %0d idles after the core reset, INSERT_COUNT +%0d", $realtime, client,
+           inserted_idles[client] - seen_before, count_after - count_before);
+  if (count_after == count_before || inserted_idles[client] == seen_before)
+    check_fail($sformatf("client %0d had no idle inserted after an apply of new thresholds in core reset", client));
+
+  // Planned thresholds again
+  reg_write(REG_THRESH + 12'(4 * client), {7'b0, 9'(cfg_delete[client]), 7'b0, 9'(cfg_insert[client])});
+  reg_write(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+  wait_ctrl_clear(CTRL_APPLY, "planned thresholds");
 endtask
 
 task automatic test_reset_core();
@@ -1156,6 +1281,15 @@ task automatic test_reset_core();
 
   expect_status_running();
   reg_expect(REG_STATUS, 32'h0100_0000, 32'h0900_0000);
+  expect_delivery(200);
+
+  // Transfers caught by a core reset
+  core_reset_caught_thresholds();
+  core_cycles(500);
+  core_reset_caught(1'b1);
+  wait_restart(client_mask, restart_snapshot, 10 * FRAME_CYCLES, "switch caught by a core reset");
+  core_cycles(500);
+  expect_status_running();
   expect_delivery(200);
 
   // Calendar starts moved off their phase
@@ -1267,6 +1401,55 @@ task automatic ahb_reset_pulse(input int cycles);
   join_none
 endtask
 
+// An AHB reset while the core is held in reset, so the core reset catches
+// the transfer of the reset values. An apply written next is checked at once
+// and stays pending until its transfer after the core reset.
+task automatic ahb_reset_in_core_reset();
+  logic [31:0] value;
+  realtime     reset_time;
+  realtime     release_time;
+  int          waits;
+  bit          released;
+
+  @(posedge core_clk);
+  #(core_period * 0.3);
+  core_rst_n = 1'b0;
+  reset_time = $realtime;
+  released = 1'b0;
+  #(20.0);
+  ahb_reset_pulse(4);
+  wait (hresetn);
+  release_time = $realtime;
+
+  // The core reset ends in its own thread, so a write held until then cannot
+  // keep it from ending. The apply goes 20 ns after the AHB reset, once the
+  // core reset has been seen and the transfer of the reset values withdrawn.
+  fork
+    begin
+      #(reset_time + APPLY_RESET_NS - $realtime);
+      core_release_req = 1'b1;
+      @(posedge core_clk);
+      released = 1'b1;
+    end
+    begin
+      #(20.0);
+      reg_write(REG_CTRL, CTRL_APPLY);
+      reg_write_waits(REG_TSMAP, 32'h0, waits);
+      $display("%t TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states, %0.1f ns after the AHB reset",
+               $realtime, waits, $realtime - release_time);
+      if (waits > APPLY_HOLD_WAITS)
+        check_fail($sformatf("TSMAP_0 write behind an apply after an AHB reset in core reset got %0d wait states, limit %0d",
+                             waits, APPLY_HOLD_WAITS));
+      reg_read(REG_CTRL, value);
+      if (!released && value != CTRL_APPLY)
+        check_fail($sformatf("CTRL reads %h in core reset after an AHB reset and an apply", value));
+    end
+  join
+
+  wait_ctrl_clear(CTRL_APPLY, "apply after an AHB reset in core reset");
+  reg_expect(REG_STATUS, 32'h0, 32'h0800_0000);
+endtask
+
 task automatic test_reset_ahb();
   logic [31:0] value;
   bit          error;
@@ -1375,8 +1558,9 @@ task automatic test_reset_ahb();
   end
   core_cycles(300);
   reg_expect(REG_STATUS, 32'h0, 32'h00FF_0000);
+  ahb_reset_in_core_reset();
 
-  // The deskew stays aligned, and every client relocks after the bring-up
+  // Every client relocks after the bring-up
   bring_up("AHB reset");
   core_cycles(1500);
 
@@ -1411,6 +1595,73 @@ task automatic lane_disable_irq();
   reg_write(REG_LANE_ENABLE, 32'hFF);
   wait_restart(client_mask, restart_snapshot, 12 * FRAME_CYCLES, "lane enabled again");
   reg_expect(REG_IRQ_STATUS, 32'h0, 32'h01);
+endtask
+
+// Two LANE_ENABLE writes, the first clearing the bit of one lane and the
+// second setting it again. With no idle cycle the second address phase is
+// taken in the first write's last data cycle.
+task automatic lane_enable_pair(input int lane, input int idle_cycles);
+  logic [31:0] unused;
+  bit          error;
+  realtime     effect;
+  real         lead;
+
+  // The first write lands 0.85 to 1.15 ns ahead of a rising edge of the
+  // lane's clock, the phase at which the lane's lock drop reaches the core
+  // latest after the lane is enabled again
+  do begin
+    @(negedge hclk);
+    effect = $realtime + 1.5 * HCLK_PERIOD;
+    lead = lane_phase[lane] + ($floor((effect - lane_phase[lane]) / lane_period) + 1.0) * lane_period - effect;
+  end while (lead < 0.85 || lead > 1.15);
+
+  ahb_address_now(1'b1, REG_LANE_ENABLE, 3'd2);
+  ahb_hwdata = 32'hFF & ~(32'h1 << lane);
+  while (!ahb_hreadyout)
+    @(negedge hclk);
+  if (ahb_hresp)
+    check_fail("LANE_ENABLE write got ERROR");
+
+  if (idle_cycles == 0) begin
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr  = REG_LANE_ENABLE;
+    ahb_hsize  = 3'd2;
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_data(32'hFF, unused, error);
+    if (error)
+      check_fail("LANE_ENABLE write got ERROR");
+  end else begin
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb_data_phase = 1'b0;
+    reg_write_after(idle_cycles - 1, REG_LANE_ENABLE, 32'hFF);
+  end
+endtask
+
+// Lanes cleared in LANE_ENABLE and set again 0 to 3 idle cycles later. Each
+// toggle stops the clients, but no lane's own lock drop is reported.
+task automatic lane_toggle_irq(inout int lane);
+  logic [31:0] irq;
+
+  take_snapshot();
+  set_disturbed(client_mask);
+  for (int idle = 0; idle <= 3; idle++) begin
+    lane = (lane + 3) % 8;
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    lane_enable_pair(lane, idle);
+    #(ROWS * lane_period + STATUS_DELAY * HCLK_PERIOD);
+    reg_read(REG_IRQ_STATUS, irq);
+    $display("%t lane %0d toggled with %0d idle cycles, IRQ_STATUS %h", $realtime, lane, idle, irq);
+    if (irq[0])
+      check_fail($sformatf("lane %0d cleared and set in LANE_ENABLE with %0d idle cycles set IRQ_STATUS to %h", lane,
+                           idle, irq));
+  end
+  wait_restart(client_mask, restart_snapshot, 12 * FRAME_CYCLES, "lanes toggled in LANE_ENABLE");
 endtask
 
 task automatic test_line_errors();
@@ -1478,8 +1729,11 @@ task automatic test_line_errors();
     send_bad_markers(lane, count);
   end
 
-  // Four bad markers on one lane lose its lock
   lane = $urandom_range(0, 7);
+  lane_toggle_irq(lane);
+
+  // Four bad markers lose the lock of the lane toggled last
+  reg_write(REG_IRQ_STATUS, 32'hFF);
   take_snapshot();
   set_disturbed(client_mask);
   fas_bad[lane_logical[lane]] = 4;
@@ -1493,6 +1747,9 @@ task automatic test_line_errors();
     check_fail("ahb_irq low after loss of lock");
 
   wait_restart(client_mask, restart_snapshot, 14 * FRAME_CYCLES, "loss of lock");
+  reg_read(REG_IRQ_STATUS, status);
+  if (!status[0])
+    check_fail($sformatf("lane %0d lost lock after its LANE_ENABLE toggle, IRQ_STATUS reads %h", lane, status));
   core_cycles(1000);
 
   expect_status_running();
