@@ -664,6 +664,7 @@ module dmp_top (
   logic                 config_send;
   logic                 config_cancel;
   logic                 config_busy;
+  logic                 config_in_flight;
   logic                 core_held;
   logic                 config_loaded;
   logic                 reload_request;
@@ -710,6 +711,7 @@ module dmp_top (
     .config_send            (config_send),
     .config_cancel          (config_cancel),
     .config_busy            (config_busy),
+    .config_in_flight       (config_in_flight),
     .core_held              (core_held),
     .config_loaded          (config_loaded),
     .reload_request         (reload_request),
@@ -746,6 +748,7 @@ module dmp_top (
     .config_send            (config_send),
     .config_cancel          (config_cancel),
     .config_busy            (config_busy),
+    .config_in_flight       (config_in_flight),
     .core_held              (core_held),
     .config_loaded          (config_loaded),
     .reload_request         (reload_request),

@@ -21,6 +21,7 @@ module core_config_sync (
   input  logic                 config_send,
   input  logic                 config_cancel,
   output logic                 config_busy,
+  output logic                 config_in_flight,
   output logic                 core_held,
   output logic                 config_loaded,
   output logic                 reload_request,
@@ -154,7 +155,8 @@ module core_config_sync (
     end
   end
 
-  assign config_busy   = config_req | config_active_hclk | (settle_count != 3'd0);
+  assign config_in_flight = config_req | config_active_hclk;
+  assign config_busy      = config_in_flight | (settle_count != 3'd0);
   assign config_loaded = config_req & config_ack_hclk;
 
   // Calendar of the last acknowledged load, which the core is reading

@@ -34,6 +34,7 @@ module ahb_registers (
   output logic                 config_send,
   output logic                 config_cancel,
   input  logic                 config_busy,
+  input  logic                 config_in_flight,
   input  logic                 core_held,
   input  logic                 config_loaded,
   input  logic                 reload_request,
@@ -511,13 +512,17 @@ module ahb_registers (
       cfg_error           <= 1'b0;
     end else begin
       case (op_state)
+        // A check may start while the request settles after hresetn or a
+        // withdrawal, because only its copy (OP_CHECK) waits for
+        // config_busy. A transfer in flight or the reset values still go
+        // first.
         OP_IDLE: begin
-          if (!config_busy) begin
-            if (init_pending) begin
-              init_pending <= 1'b0;
-              op_init      <= 1'b1;
-              op_state     <= OP_COPY;
-            end else if (switch_pending && (apply_behind_switch || !apply_pending)) begin
+          if (!config_busy && init_pending) begin
+            init_pending <= 1'b0;
+            op_init      <= 1'b1;
+            op_state     <= OP_COPY;
+          end else if (!config_in_flight && !init_pending) begin
+            if (switch_pending && (apply_behind_switch || !apply_pending)) begin
               switch_pending      <= 1'b0;
               apply_behind_switch <= 1'b0;
               op_switch           <= 1'b1;
@@ -527,7 +532,7 @@ module ahb_registers (
               op_apply      <= 1'b1;
               op_switch     <= apply_with_switch;
               op_state      <= OP_SCAN;
-            end else if ((enable_dirty || reload_request) && !core_held) begin
+            end else if (!config_busy && (enable_dirty || reload_request) && !core_held) begin
               op_state <= OP_COPY;
             end
           end
