@@ -126,7 +126,8 @@ module core_rate_adapter #(
   logic [7:0]        can_run;
   logic [7:0]        last_bound;
   logic [7:0][8:0]   fill;
-  logic [7:0][8:0]   filtered_fill;
+  logic [7:0][8:0]   period_greatest;
+  logic [7:0][8:0]   greatest_fill;
   logic [7:0]        insert_flag;
   logic [7:0]        delete_flag;
   logic [7:0][3:0]   placed_count;
@@ -971,9 +972,9 @@ module core_rate_adapter #(
   // size in the active table. Their blocks are not written while the
   // client is observed before its start, and the deskew backlog deletes
   // none of their idles. A larger client deletes on the backlog only while
-  // its filtered fill is not below its insert threshold, and once in a
+  // its greatest fill is not below its insert threshold, and once in a
   // calendar period, because at full load no insert can give back what the
-  // flag took and the filtered fill is sampled once a period. While the
+  // flag took and the greatest fill is taken once a period. While the
   // deskew holds rows back, a larger client inserts only below three
   // quarters of its insert threshold (stop_free). All of these are
   // registered, so that the placement decisions start from flops. A
@@ -1019,8 +1020,8 @@ module core_rate_adapter #(
         by_lead           = (size == 7'd1) || (size == 7'd2);
         lead_rule[c]     <= by_lead;
         lead_pair[c]     <= size == 7'd2;
-        stop_free[c]     <= by_lead || (filtered_fill[c] < cfg_thresh_ins[c] - {2'd0, cfg_thresh_ins[c][8:2]});
-        backlog_ready[c] <= running_next[c] && !by_lead && (filtered_fill[c] >= cfg_thresh_ins[c])
+        stop_free[c]     <= by_lead || (greatest_fill[c] < cfg_thresh_ins[c] - {2'd0, cfg_thresh_ins[c][8:2]});
+        backlog_ready[c] <= running_next[c] && !by_lead && (greatest_fill[c] >= cfg_thresh_ins[c])
                           && !backlog_taken[c] && !backlog_dropped[c];
         item_hold[c]     <= by_lead && (observing_next[c] || !running_next[c]);
       end
@@ -1285,8 +1286,8 @@ module core_rate_adapter #(
         insert_flag_next[c] = held_insert[c];
         delete_flag_next[c] = held_delete[c];
       end else begin
-        insert_flag_next[c] = (filtered_fill[c] < cfg_thresh_ins[c]) && delivering[c];
-        delete_flag_next[c] = filtered_fill[c] > cfg_thresh_del[c];
+        insert_flag_next[c] = (greatest_fill[c] < cfg_thresh_ins[c]) && delivering[c];
+        delete_flag_next[c] = greatest_fill[c] > cfg_thresh_del[c];
       end
     end
   end
@@ -1312,24 +1313,43 @@ module core_rate_adapter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill          <= '0;
-      filtered_fill <= '0;
-      insert_flag   <= '0;
-      delete_flag   <= '0;
-      delivering    <= '0;
-      placed_count  <= '0;
+      fill         <= '0;
+      insert_flag  <= '0;
+      delete_flag  <= '0;
+      delivering   <= '0;
+      placed_count <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
         placed_count[c] <= (flush[c] || s2_masked[c]) ? 4'd0 : s2_kept[c] + {3'd0, s2_idle[c]};
         fill[c] <= flush[c] ? 9'd0 : fill_left[c];
-        if (flush[c]) begin
-          filtered_fill[c] <= '0;
-        end else if (read_last) begin
-          filtered_fill[c] <= fill[c];
-        end
         insert_flag[c] <= insert_flag_next[c];
         delete_flag[c] <= delete_flag_next[c];
         delivering[c]  <= !flush[c] && (delivering[c] || (read_count[c] != 3'd0));
+      end
+    end
+  end
+
+  // Greatest fill of each calendar period. A single sample is taken at a
+  // phase that falls anywhere in a client's own reads, so for a client whose
+  // slots share one or two groups it can lie up to n blocks under the fill
+  // that sets the lead of its next block.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_greatest <= '0;
+      greatest_fill   <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        logic [8:0] greatest;
+        greatest = (fill[c] > period_greatest[c]) ? fill[c] : period_greatest[c];
+        if (flush[c]) begin
+          period_greatest[c] <= '0;
+          greatest_fill[c]   <= '0;
+        end else if (read_last) begin
+          period_greatest[c] <= '0;
+          greatest_fill[c]   <= greatest;
+        end else begin
+          period_greatest[c] <= greatest;
+        end
       end
     end
   end
