@@ -776,8 +776,15 @@ the loop of fill compare, read-count select and fill update closes in one cycle.
 read count from 0 to 5, floored at zero, is formed from registers, and the cycle's read count
 selects one of them. The writes are the client's blocks that enter the write pool, counted one
 cycle after they enter. A client with a late or far block is flushed in the next cycle, which
-clears its fill, so the lead checks do not enter the count. The filtered fill is the fill sampled
-once per calendar period (16 cycles).
+clears its fill, so the lead checks do not enter the count. The greatest fill of a client is the
+largest value that its fill takes in a calendar period (16 cycles), held from the end of that period
+to the end of the next. A value sampled once a period would depend on where the client's slots lie
+against the sample. A client whose n slots share one or two groups reads all n blocks within two
+cycles, so its fill within a period swings by up to n blocks, and the fill that sets the lead of its
+newest block is the greatest. Each idle deleted for the client moves the held value and the value
+being formed down by one, and each inserted idle moves them up by one, from the cycle after the
+idle leaves placement. Without this a delete flag set at the end of a period would stand for up to
+two periods on a fill that its own deletes had already lowered, and delete a whole run of idles.
 
 4.4 Idle insert and delete
 --------------------------
@@ -789,18 +796,18 @@ fill (the count rule), and a client of one or two slots by its lead (the held-le
 follows the client's slot count in the active calendar.
 
 Under the count rule an idle is inserted before the next arriving block of a client when the
-client's filtered fill is below its insert threshold, its first block has been read and the last
+client's greatest fill is below its insert threshold, its first block has been read and the last
 block placed for it was an idle or a terminate. Until the first read the fill counts only the blocks
 placed since the start and not the lead that the start gives. At most one
 idle is inserted per row over all clients, and only in a row that the deskew control has marked for
 one (section 4.5). The first eligible block of the row in stream order takes it.
 
 An arriving idle is deleted when the last block placed for its client was an idle or a terminate and
-the filtered fill is above the client's delete threshold. The deskew backlog flag also deletes such
-an idle, at most one for each client in a calendar period and only while the client's filtered fill
+the greatest fill is above the client's delete threshold. The deskew backlog flag also deletes such
+an idle, at most one for each client in a calendar period and only while the client's greatest fill
 is not below its insert threshold. While the insert stop of section 3.3 is set, which includes every
 cycle in which the flag is set, an idle is inserted for a client of three or more slots only while
-its filtered fill is also below its insert threshold less a quarter of it (the quarter rounded
+its greatest fill is also below its insert threshold less a quarter of it (the quarter rounded
 down), and otherwise such a client asks the deskew control for no inserted idle (section 4.5). The
 flag is what removes the +20 ppm excess at full load. With all 80 slots in use, the banks write as
 many blocks as the output reads, so the fills cannot rise and the excess stays in the deskew RAMs as
@@ -808,13 +815,22 @@ held rows. Deleting idles at the placement lets those rows drain. For the same
 reason the sum of the fills is fixed at full load, and an idle inserted for one client or deleted
 from it only moves fill between that client and the others. An insert there also holds a row and
 adds to the backlog. The flag therefore takes idles only from clients with fill to spare, one in a
-period because the filtered fill that gates it is sampled once a period. The inserts are limited
+period because the greatest fill that gates it is formed once a period. The inserts are limited
 earlier, as soon as rows are held, because the held rows of such inserts take lead from every
 client, the clients of one or two slots first, and reach the clients all at once when one of them
 stops and its slots no longer need writes. A client whose fill has fallen well below its insert
 threshold still inserts, so that the backlog deletes cannot take it down to a late block.
 
 For a client of n slots, the planned thresholds are 2n blocks for insert and 3n blocks for delete.
+Both are compared with the same greatest fill, so the whole band of n blocks is left as hysteresis
+for the slower swing of the arrivals. The GMP count of a TS is a whole number of chunks in each
+frame, 94 or 93 around the nominal 93.66, which moves the fill of a client of n slots by about
+0.7n blocks over three frames. The greatest fill is then held near 3n or below, which puts the
+newest block's lead near 48 cycles, 15 cycles inside the far limit. The least fill of a period lies
+at most n blocks under the greatest, so at the insert threshold the oldest block still has about one
+visit of lead. Comparing the insert threshold with the least fill instead leaves no hysteresis for a
+client whose slots share one or two groups, whose fill swings by n within each period, and it then
+inserts and deletes in every frame.
 The reset values (insert 0, delete 0x1FF) disable both, and with an insert threshold of 0 the
 backlog flag may delete idles of such a client at any fill.
 
@@ -886,7 +902,7 @@ smooth before the bound starts. Four measures are taken to make them so.
    control sees when it issues the row, from the chunk counts and the tracked bit position of each
    client. A 64-bit chunk completes at most one 66b block.
 4. The rate adapter reports for each client whether its next block may carry an inserted idle
-   (running, first block read, filtered fill below the insert threshold, and below three quarters
+   (running, first block read, greatest fill below the insert threshold, and below three quarters
    of it while the insert stop is set, last placed block an idle or a terminate, or for a client of
    one or two slots, started after its observation, held least lead below the insert threshold,
    last placed block an idle or a terminate).

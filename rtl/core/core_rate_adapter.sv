@@ -1333,14 +1333,32 @@ module core_rate_adapter #(
   // phase that falls anywhere in a client's own reads, so for a client whose
   // slots share one or two groups it can lie up to n blocks under the fill
   // that sets the lead of its next block.
+  //
+  // Both held values move down by each idle deleted and up by each idle
+  // inserted since they were taken, because the flags would otherwise stand
+  // for up to two periods and delete a whole run of idles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_greatest <= '0;
       greatest_fill   <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
+        logic [7:0] own_drops;
+        logic [3:0] drops;
+        logic [9:0] moved_period;
+        logic [9:0] moved_greatest;
+        logic [8:0] kept_period;
+        logic [8:0] kept_greatest;
         logic [8:0] greatest;
-        greatest = (fill[c] > period_greatest[c]) ? fill[c] : period_greatest[c];
+        for (int j = 0; j < 8; j++) begin
+          own_drops[j] = s2_dropped[j] && s2_select[j][c];
+        end
+        drops          = count_nine({1'b0, own_drops});
+        moved_period   = {1'b0, period_greatest[c]} + {9'd0, s2_idle[c]} - {6'd0, drops};
+        moved_greatest = {1'b0, greatest_fill[c]} + {9'd0, s2_idle[c]} - {6'd0, drops};
+        kept_period    = moved_period[9] ? 9'd0 : moved_period[8:0];
+        kept_greatest  = moved_greatest[9] ? 9'd0 : moved_greatest[8:0];
+        greatest       = (fill[c] > kept_period) ? fill[c] : kept_period;
         if (flush[c]) begin
           period_greatest[c] <= '0;
           greatest_fill[c]   <= '0;
@@ -1349,6 +1367,7 @@ module core_rate_adapter #(
           greatest_fill[c]   <= greatest;
         end else begin
           period_greatest[c] <= greatest;
+          greatest_fill[c]   <= kept_greatest;
         end
       end
     end
