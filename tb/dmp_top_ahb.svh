@@ -163,6 +163,21 @@ function automatic logic [31:0] map_word(int map [80], int w);
   return word;
 endfunction
 
+// Register words of a bring-up, encoded from the configuration unless the
+// caller has loaded its own
+logic [31:0] bring_up_thresh   [8];
+logic [31:0] bring_up_tsmap    [10];
+logic [31:0] bring_up_calendar [10];
+
+function automatic void encode_bring_up();
+  for (int c = 0; c < 8; c++)
+    bring_up_thresh[c] = {7'b0, 9'(cfg_delete[c]), 7'b0, 9'(cfg_insert[c])};
+  for (int w = 0; w < 10; w++) begin
+    bring_up_tsmap[w] = map_word(cfg_ts, w);
+    bring_up_calendar[w] = map_word(cfg_cal, w);
+  end
+endfunction
+
 task automatic wait_ctrl_clear(input logic [31:0] bit_mask, input string what);
   logic [31:0] value;
   int          polls;

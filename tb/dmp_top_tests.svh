@@ -22,6 +22,7 @@ localparam int MINUS_SMALL_CYCLES = 20000;
 
 string  ppm_layouts      [$];
 int     ppm_stage_cycles [$];
+real    steady_ppm       = 0.0;
 int     stage_ts         [2][80];
 int     stage_cal        [2][80];
 real    long_run_us;
@@ -96,6 +97,8 @@ function automatic void configure_test();
       skew_spread = 82;
       ppm_layouts = '{"threes_59", "small"};
       ppm_stage_cycles = '{PLUS_FULL_CYCLES, PLUS_SMALL_CYCLES};
+      steady_ppm = 19.9;
+      watchdog_ns = 110000.0;
       draw_stages();
     end
     "ppm_minus": begin
@@ -404,6 +407,115 @@ task automatic test_ppm();
     seen_inserted += inserted_idles[c];
   if (lane_ppm < 0.0 && seen_inserted == 0)
     check_fail("no idle was inserted below the insert threshold");
+
+  if (steady_ppm != 0.0)
+    steady_stage();
+endtask
+
+// ============================================================================
+// Steady state after a bring-up
+// ============================================================================
+
+// Core cycles of the steady stage from the release of its resets
+localparam int STEADY_CYCLES = 20000;
+localparam int STEADY_SKEW   = 6;
+
+// Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots with the planned
+// thresholds. Client 5 takes slots 60 to 67, and on this calendar its fill
+// swings within a frame from below its delete threshold to a far block.
+localparam logic [31:0] STEADY_THRESH [8] = '{
+  32'h001E_0014, 32'h0018_0010, 32'h0018_0010, 32'h001B_0012,
+  32'h001E_0014, 32'h0018_0010, 32'h001B_0012, 32'h01FF_0000
+};
+localparam logic [31:0] STEADY_TSMAP [10] = '{
+  32'h7AB9_01BC, 32'hC381_91CB, 32'hB689_3D88, 32'hDDBA_C8CA, 32'hB98C_D1A8,
+  32'hA3CE_E01E, 32'h5A0D_EEE7, 32'hED1B_E9D8, 32'h99AA_78B7, 32'hE8DC_C9BC
+};
+localparam logic [31:0] STEADY_CALB [10] = '{
+  32'hCC5C_C3EE, 32'hBBBB_BB77, 32'hAA62_CBBB, 32'h9CAA_AAAA, 32'h2999_9999,
+  32'h8888_822C, 32'h6368_8888, 32'hDDDD_027C, 32'hC335_DDDD, 32'hEEEE_EEEC
+};
+localparam int          STEADY_SLOTS [8] = '{10, 8, 8, 9, 10, 8, 9, 0};
+
+function automatic void decode_map(input logic [31:0] words [10], ref int map [80]);
+  logic [3:0] entry;
+
+  for (int t = 0; t < 80; t++) begin
+    entry = words[t / 8][4 * (t % 8) +: 4];
+    map[t] = entry[3] ? int'(entry[2:0]) : -1;
+  end
+endfunction
+
+function automatic void load_steady_config();
+  decode_map(STEADY_TSMAP, cfg_ts);
+  decode_map(STEADY_CALB, cfg_cal);
+  update_client_mask();
+  for (int c = 0; c < 8; c++) begin
+    cfg_insert[c] = int'(STEADY_THRESH[c][8:0]);
+    cfg_delete[c] = int'(STEADY_THRESH[c][24:16]);
+    bring_up_thresh[c] = STEADY_THRESH[c];
+    if (client_slots[c] != STEADY_SLOTS[c])
+      check_fail($sformatf("steady calendar gives client %0d %0d slots", c, client_slots[c]));
+  end
+  bring_up_tsmap = STEADY_TSMAP;
+  bring_up_calendar = STEADY_CALB;
+endfunction
+
+// Every domain is reset together, and the line starts again at the new
+// offset and skew with the steady clients on its TS
+task automatic restart_line(input real ppm, input int skew);
+  set_disturbed(8'hFF);
+  for (int c = 0; c < 8; c++)
+    loss_open[c] = 1'b0;
+  @(posedge core_clk);
+  #(core_period * 0.3);
+  core_rst_n = 1'b0;
+  lane_rst_n = 8'h00;
+  hresetn = 1'b0;
+  core_cycles(4);
+  for (int s = 0; s < 80; s++) begin
+    cal_core[0][s] = -1;
+    cal_core[1][s] = -1;
+  end
+
+  load_steady_config();
+  lane_ppm = ppm;
+  lane_period = LANE_PERIOD / (1.0 + lane_ppm * 1.0e-6);
+  line_setup(rows_made / ROWS + 2, 40, skew);
+  bip_flip_row.delete();
+  for (int t = 0; t < 80; t++)
+    ts_client[t] = cfg_ts[t];
+  for (int c = 0; c < 8; c++) begin
+    sent_queue[c].delete();
+    check_state[c] = WAITING;
+    last_term[c] = 1'b0;
+    idle_run[c] = 0;
+    start_check[c] = 1'b0;
+    relock_from[c] = -1;
+  end
+  #100.0;
+endtask
+
+// Judged from the bring-up on, so a loss in the first cycles after a client
+// starts counts
+task automatic steady_stage();
+  longint start_cycle;
+
+  restart_line(steady_ppm, STEADY_SKEW);
+  start_cycle = cycle;
+  $display("%t steady stage: lanes at %0.1f ppm, skew %0d words", $realtime, lane_ppm, STEADY_SKEW);
+  expect_power_up_alignment();
+  set_strict(client_mask);
+  begin_stage();
+  bring_up("steady", 1'b1);
+  while (cycle < start_cycle + STEADY_CYCLES)
+    @(posedge core_clk);
+  end_stage("steady");
+
+  expect_status_running();
+  reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF);
+  for (int i = 0; i < 8; i++)
+    reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'h0, 32'hFFFF);
 endtask
 
 // ============================================================================
@@ -1804,12 +1916,16 @@ task automatic expect_relock(input bit [7:0] mask, input longint frame);
   end
 endtask
 
-task automatic bring_up(input string what);
+task automatic bring_up(input string what, input bit words_loaded = 1'b0);
   logic [31:0] status;
+  logic [11:0] base;
   realtime     start_time;
   longint      frame;
   int          active;
   int          waited;
+
+  if (!words_loaded)
+    encode_bring_up();
 
   // Lanes locked and aligned
   start_time = $realtime;
@@ -1822,12 +1938,14 @@ task automatic bring_up(input string what);
 
   // Thresholds, TS map and inactive calendar
   for (int c = 0; c < 8; c++)
-    reg_write(REG_THRESH + 12'(4 * c), {7'b0, 9'(cfg_delete[c]), 7'b0, 9'(cfg_insert[c])});
+    reg_write(REG_THRESH + 12'(4 * c), bring_up_thresh[c]);
   for (int w = 0; w < 10; w++)
-    reg_write(REG_TSMAP + 12'(4 * w), map_word(cfg_ts, w));
+    reg_write(REG_TSMAP + 12'(4 * w), bring_up_tsmap[w]);
   reg_read(REG_STATUS, status);
   active = int'(status[24]);
-  write_calendar(active, cfg_cal);
+  base = (active == 0) ? REG_CALB : REG_CALA;
+  for (int w = 0; w < 10; w++)
+    reg_write(base + 12'(4 * w), bring_up_calendar[w]);
   for (int s = 0; s < 80; s++)
     cal_core[1 - active][s] = cfg_cal[s];
 
