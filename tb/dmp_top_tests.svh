@@ -419,6 +419,7 @@ endtask
 // Core cycles of the steady stage from the release of its resets
 localparam int STEADY_CYCLES = 20000;
 localparam int STEADY_SKEW   = 6;
+localparam int STEADY_SEED   = 1001;
 
 // Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots with the planned
 // thresholds. Client 5 takes slots 60 to 67, and on this calendar its fill
@@ -501,6 +502,8 @@ endtask
 task automatic steady_stage();
   longint start_cycle;
 
+  // Own seed, so that a change to an earlier stage does not move its draws
+  void'($urandom(seed + STEADY_SEED));
   restart_line(steady_ppm, STEADY_SKEW);
   start_cycle = cycle;
   $display("%t steady stage: lanes at %0.1f ppm, skew %0d words", $realtime, lane_ppm, STEADY_SKEW);
