@@ -1609,8 +1609,11 @@ minute of Verilator time. Its runs are listed below.
    * - ppm_plus
      - All lanes at +20 ppm with 100 ns of lane skew and the planned thresholds of section 4.4. All
        80 slots (seven clients of three slots and one of 59) for 30,000 cycles from the start, then
-       eight clients of one or two slots for 20,000 cycles after an apply with a switch.
-     - No block lost in either stage, judged from each client's first block by the scoreboard,
+       eight clients of one or two slots for 20,000 cycles after an apply with a switch. Then every
+       reset together, the lanes at +19.9 ppm with 6 words of skew, and the bring-up of the
+       integration notes (section 8.1) with seven clients of 10, 8, 8, 9, 10, 8 and 9 slots on a
+       fixed TS map and calendar, to 20,000 cycles after the release.
+     - No block lost in any stage, judged from each client's first block by the scoreboard,
        UNDERFLOW_COUNT and IRQ_STATUS. Over each stage INSERT_COUNT and DELETE_COUNT rise by no
        fewer idles than the scoreboard saw inserted and deleted from 1,024 cycles after the first
        counter read on, and by at most eight a cycle. Prints the blocks, inserted and deleted idles

@@ -422,8 +422,8 @@ localparam int STEADY_SKEW   = 6;
 localparam int STEADY_SEED   = 1001;
 
 // Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots with the planned
-// thresholds. Client 5 takes slots 60 to 67, and on this calendar its fill
-// swings within a frame from below its delete threshold to a far block.
+// thresholds. Every client but client 4 takes a run of consecutive slots, so
+// its reads come in a burst of two or three cycles in every calendar period.
 localparam logic [31:0] STEADY_THRESH [8] = '{
   32'h001E_0014, 32'h0018_0010, 32'h0018_0010, 32'h001B_0012,
   32'h001E_0014, 32'h0018_0010, 32'h001B_0012, 32'h01FF_0000
