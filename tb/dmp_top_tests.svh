@@ -419,7 +419,7 @@ endtask
 // Core cycles of the steady stage from the release of its resets
 localparam int STEADY_CYCLES = 20000;
 localparam int STEADY_SKEW   = 6;
-localparam int STEADY_SEED   = 1001;
+localparam int STEADY_SEED   = 1009;
 
 // Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots with the planned
 // thresholds. Every client but client 4 takes a run of consecutive slots, so
