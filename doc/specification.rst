@@ -781,10 +781,7 @@ largest value that its fill takes in a calendar period (16 cycles), held from th
 to the end of the next. A value sampled once a period would depend on where the client's slots lie
 against the sample. A client whose n slots share one or two groups reads all n blocks within two
 cycles, so its fill within a period swings by up to n blocks, and the fill that sets the lead of its
-newest block is the greatest. Each idle deleted for the client moves the held value and the value
-being formed down by one, and each inserted idle moves them up by one, from the cycle after the
-idle leaves placement. Without this a delete flag set at the end of a period would stand for up to
-two periods on a fill that its own deletes had already lowered, and delete a whole run of idles.
+newest block is the greatest.
 
 4.4 Idle insert and delete
 --------------------------
@@ -803,7 +800,10 @@ idle is inserted per row over all clients, and only in a row that the deskew con
 one (section 4.5). The first eligible block of the row in stream order takes it.
 
 An arriving idle is deleted when the last block placed for its client was an idle or a terminate and
-the greatest fill is above the client's delete threshold. The deskew backlog flag also deletes such
+the greatest fill is above the client's delete threshold. Such deletes stop for the rest of the
+calendar period two cycles after the client's first delete in it, because the greatest fill of that
+period still holds the fill from before the delete and would otherwise let a whole run of idles go
+in this and the next period. The deskew backlog flag also deletes such
 an idle, at most one for each client in a calendar period and only while the client's greatest fill
 is not below its insert threshold. While the insert stop of section 3.3 is set, which includes every
 cycle in which the flag is set, an idle is inserted for a client of three or more slots only while

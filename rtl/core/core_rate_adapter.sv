@@ -1292,6 +1292,32 @@ module core_rate_adapter #(
     end
   end
 
+  // A client of three or more slots deletes on its thresholds once in a
+  // calendar period. The greatest fill of the period in which it deleted
+  // still holds the fill from before the delete, so without this the flag
+  // would stand for up to two periods and delete a whole run of idles.
+  logic [7:0] delete_taken;
+  logic [7:0] delete_seen;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      delete_seen[c] = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        delete_seen[c] = delete_seen[c] || (s2_dropped[j] && s2_select[j][c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delete_taken <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        delete_taken[c] <= !read_last && !flush[c] && (delete_taken[c] || delete_seen[c]);
+      end
+    end
+  end
+
   // The fill less each possible read count, floored at zero, is formed
   // from registers, so the reads of the cycle only select
   logic [7:0][8:0]  fill_left;
@@ -1323,7 +1349,7 @@ module core_rate_adapter #(
         placed_count[c] <= (flush[c] || s2_masked[c]) ? 4'd0 : s2_kept[c] + {3'd0, s2_idle[c]};
         fill[c] <= flush[c] ? 9'd0 : fill_left[c];
         insert_flag[c] <= insert_flag_next[c];
-        delete_flag[c] <= delete_flag_next[c];
+        delete_flag[c] <= delete_flag_next[c] && (lead_rule[c] || !(delete_taken[c] || delete_seen[c]));
         delivering[c]  <= !flush[c] && (delivering[c] || (read_count[c] != 3'd0));
       end
     end
@@ -1333,32 +1359,14 @@ module core_rate_adapter #(
   // phase that falls anywhere in a client's own reads, so for a client whose
   // slots share one or two groups it can lie up to n blocks under the fill
   // that sets the lead of its next block.
-  //
-  // Both held values move down by each idle deleted and up by each idle
-  // inserted since they were taken, because the flags would otherwise stand
-  // for up to two periods and delete a whole run of idles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_greatest <= '0;
       greatest_fill   <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        logic [7:0] own_drops;
-        logic [3:0] drops;
-        logic [9:0] moved_period;
-        logic [9:0] moved_greatest;
-        logic [8:0] kept_period;
-        logic [8:0] kept_greatest;
         logic [8:0] greatest;
-        for (int j = 0; j < 8; j++) begin
-          own_drops[j] = s2_dropped[j] && s2_select[j][c];
-        end
-        drops          = count_nine({1'b0, own_drops});
-        moved_period   = {1'b0, period_greatest[c]} + {9'd0, s2_idle[c]} - {6'd0, drops};
-        moved_greatest = {1'b0, greatest_fill[c]} + {9'd0, s2_idle[c]} - {6'd0, drops};
-        kept_period    = moved_period[9] ? 9'd0 : moved_period[8:0];
-        kept_greatest  = moved_greatest[9] ? 9'd0 : moved_greatest[8:0];
-        greatest       = (fill[c] > kept_period) ? fill[c] : kept_period;
+        greatest = (fill[c] > period_greatest[c]) ? fill[c] : period_greatest[c];
         if (flush[c]) begin
           period_greatest[c] <= '0;
           greatest_fill[c]   <= '0;
@@ -1367,7 +1375,6 @@ module core_rate_adapter #(
           greatest_fill[c]   <= greatest;
         end else begin
           period_greatest[c] <= greatest;
-          greatest_fill[c]   <= kept_greatest;
         end
       end
     end
