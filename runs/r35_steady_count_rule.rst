@@ -206,12 +206,89 @@ The flags group now starts at ``greatest_fill`` and holds the added clear of the
 it fell by 52 ps. The placement decisions hold no changed logic but fell by 54 ps, which is larger
 than the spread of the area mapping that runs R29 and R30 saw. The write pool gained about 50 ps.
 
-4 Open
+4 Filtered fill in the backlog gate and the insert stop
+=======================================================
+
+A further form was tried after the results above. It kept the count rule's own insert and delete on
+the greatest fill and gave the backlog delete gate and the insert stop the fill sampled at the end
+of the period again, as in R34. The idea was that the greatest fill, lying one read burst above the
+sample, lets the backlog flag delete more and the insert stop hold back fewer inserts at full load
+than R34 had tuned them for. Before any run through sign-off, a scratch
+copy of the rate adapter (outside the repository) chose the gate's fill by a plusarg and counted,
+for each client, the deletes made by the backlog flag, the cycles in which the insert stop kept an
+eligible client from asking for an idle, and the greatest fill less the sample at each period's
+end. The copy with the greatest fill in the gates gave the same lost blocks per client as the kept
+form in full_plus and full_minus. In 300 us of each the backlog flag was never set in either form.
+The 2 ms runs at seed 1 (the long-run mode as ``make bench-ppm-long`` runs it) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Figure
+     - full_plus, kept
+     - full_plus, sample
+     - full_minus, kept
+     - full_minus, sample
+   * - Cycles with the backlog flag set (of 2,510,363)
+     - 1,496
+     - 0
+     - 158
+     - 116
+   * - Idles deleted by the backlog flag
+     - 16
+     - 0
+     - 4
+     - 2
+   * - Cycles with the insert stop set
+     - 2,402,030
+     - 2,399,411
+     - 2,406,767
+     - 2,406,307
+   * - Cycles in which the stop held the request of clients 2 and 3 (three and four slots)
+     - 36,933 and 90,730
+     - 5,580 and 1,968
+     - 41,415 and 127,117
+     - 5,502 and 2,377
+   * - Lost blocks (losses)
+     - 17,367 (63)
+     - 17,711 (61)
+     - 17,875 (62)
+     - 15,426 (56)
+   * - Of them clients 0 and 1 (one and two slots)
+     - 6,600 and 10,618
+     - 7,949 and 9,719
+     - 6,087 and 11,631
+     - 6,799 and 8,534
+   * - Inserts and deletes
+     - 1,154 and 1,263
+     - 1,317 and 1,480
+     - 1,531 and 1,188
+     - 1,585 and 1,245
+
+The trace does not bear the idea out. The backlog flag was set in less than 0.1 % of the cycles and
+took at most 16 idles in 2 ms, against 1,188 to 1,480 deletes in all. The insert stop was set
+in 96 % of the cycles in every run, and on the greatest fill it held back more requests, not fewer,
+because a higher fill is below three quarters of the insert threshold less often. At full load the
+greatest fill lay on average 0.3 to 3.8 blocks above the sample (the 51-slot client the most), not the
+6 to 8 blocks of the steady stage, whose clients read their slots in one or two groups. More than
+99 % of the lost blocks are those of the one- and two-slot clients, which neither gate reads. With the
+sample in the gates full_minus lost 2,449 fewer blocks and full_plus 344 more, both still well above
+R34. The last lines of the two runs with the sample in the gates were::
+
+    LONG RUN layout mixed_full ppm 20.0 restart none us 2000.1 blocks 12506196 lost 17711 losses 61 underflow 61 inserted 1317 deleted 1480
+    LONG RUN layout mixed_full ppm -20.0 restart none us 2000.1 blocks 12508711 lost 15426 losses 56 underflow 58 inserted 1585 deleted 1245
+
+The form was therefore not kept, and no run through sign-off, seeds or unit timing was made for it.
+The cause of the worse full-load runs lies outside the two gates and was not traced.
+
+5 Open
 ======
 
 - The long runs at full load lose more blocks than with R34's rule (17,367 against 13,928 at
-  +20 ppm, 17,875 against 10,505 at -20 ppm). Neither the kept form nor the least-fill gates
-  recover R34's figures, and the losses were not traced.
+  +20 ppm, 17,875 against 10,505 at -20 ppm), almost all of them blocks of the one- and two-slot
+  clients. Neither the kept form, the least-fill gates nor the sampled fill in the gates (section 4)
+  recover R34's figures, and the cause was not traced.
 - ppm_plus fails at seeds 5 and 6, which passed before, and seed 2 raises UNDERFLOW_COUNT in the
   steady stage with no block lost at the scoreboard, before and after.
 - The start-time loss of a count-rule client (client 6 of the steady calendar, the three-slot
