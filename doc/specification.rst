@@ -3912,6 +3912,33 @@ rows that the deskew held for the idles inserted under the count rule drained in
 clients once the pacing stopped counting the removed client, and their leads passed 63 cycles
 before an idle between frames could be deleted (run R34).
 
+On commit fad83e9, which adds the interrupt, LANE_ENABLE and core reset mends (interface
+specification, sections 6.4, 6.5 and 9.2) and the count rule of section 4.4 on the greatest fill,
+every run passes at its default seed and seeds 1 to 30 give the results below. The runs not listed pass
+at every seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Run
+     - Passing seeds
+     - Failures
+   * - ppm_plus
+     - 20 of 30
+     - The steady stage at seeds 2 and 21 (UNDERFLOW_COUNT one higher, no block missing at the
+       scoreboard) and 25 and 29 (client 6 soon after its start), the small stage at seeds 4, 5, 18
+       and 23, the three-slot stage at seeds 6 and 28.
+   * - ppm_minus
+     - 26 of 30
+     - Seeds 3, 8, 9 and 21, a client's slot read empty.
+   * - workload
+     - 29 of 30
+     - Seed 11, the three-slot client above.
+   * - idle_insert
+     - 29 of 30
+     - Seed 12, UNDERFLOW_COUNT at 1 with no block missing at the scoreboard (not traced).
+
 12.4 Sign-off state
 -------------------
 
@@ -3972,6 +3999,10 @@ sign-off ran on it in groups. The results are listed below.
    * - record
      - open
      - The top has no signed-off run to record.
+
+The RTL of commit fad83e9 is laid out only to global route (run R37), with the slew margins and
+the second shift hold repair that run R36 tried on the RTL of commit b0ea3f1. Neither is signed
+off, so the figures here are those of R32.
 
 The project's own checks on R32 give the same picture. Flat timing over both levels fails setup by
 2,487 ps at SS and hold by 7.5 ps (func, FF) and 50.9 ps (shift, SS). core_clk reaches the flops at

@@ -333,6 +333,15 @@ gives another.
      - not routed
      - not run
      - rate adapter 107,268 cells alone
+   * - R35
+     - dmp_top units
+     - count rule on the greatest fill of a period; steady stage of ppm_plus; long ppm runs
+     - rate adapter -574.3 (write pool); decisions -71.6, greatest fill +214.6, fill loop +47.9
+     - not run
+     - not run
+     - not routed
+     - not run
+     - rate adapter 109,082 cells alone
 
 The records are:
 
@@ -368,3 +377,4 @@ The records are:
 - R31 dmp_top with the held-lead rule at R26's density, global route
 - R32 dmp_top of the mended RTL, to the clock tree
 - R34 fill rule at +/-20 ppm: inserts stopped while the deskew holds rows (partial)
+- R35 count rule in steady state: greatest fill of a period (partial)

@@ -27,12 +27,18 @@ and bit position (in the deskew pacing too), one to three bad FAS on a locked la
 alignment, a realignment by `flexe_cal_start` flushes its first group 0, CTRL requests that meet
 follow interface specification 8, an apply requested during a core reset no longer holds the
 writes behind it for the whole reset, the core keeps its active calendar through a core reset, and
-clearing a LANE_ENABLE bit sets no IRQ_STATUS bit 0. The block losses at +/-20 ppm are mended only
-in part, in three attempts: the held-lead rule for clients of one or two slots (run R29), the
-backlog delete gated by fill (run R30), and inserts of the larger clients stopped while the deskew
-holds rows back (run R34). The ppm runs pass at the default seed but not at every seed, and the
-2 ms runs of `make bench-ppm-long` still lose blocks with clients of one or two slots and at full
-load, so that target stays open with its best figures. The lane clocks'
+clearing a LANE_ENABLE bit sets no IRQ_STATUS bit 0, however soon it is set again. IRQ_STATUS
+bit 2 is set only for a client that was running when its block lock fell, so an apply that
+removes a client and an hresetn set none. A configuration transfer that a core reset catches is
+withdrawn, so an apply written during the reset is checked and its writes complete within the
+usual 13 wait states. The block losses at +/-20 ppm are mended only in part, in four attempts: the
+held-lead rule for clients of one or two slots (run R29), the backlog delete gated by fill (run
+R30), inserts of the larger clients stopped while the deskew holds rows back (run R34), and the
+count rule read on the greatest fill of each calendar period (run R35), which ends a steady-state
+loss of an 8-slot client but loses more blocks than R34 in the 2 ms full-load runs. The ppm runs
+pass at the default seed but not at every seed, and the 2 ms runs of `make bench-ppm-long` still
+lose blocks with clients of one or two slots and at full load, so that target stays open with its
+best figures. The lane clocks'
 insertion is again measured from the top's ports, as specification 6.8 budgets it, and misses its
 350 ps limit.
 
@@ -47,6 +53,15 @@ row). Its layout, placement, grid, macro, structure, crossing, equivalence, corn
 SDC, constraint, exception and power checks pass; its routing, deck and IR checks were stopped
 unfinished after about 100 minutes (the deck at 157 of 337 windows). The lane clocks measured from the ports over both levels meet their limits on
 lanes 4 and 5 only.
+
+The flow now repairs slew and capacitance 20% below their limits and repairs shift hold a second
+time on the global route database, where the status snapshot's crossing from the core_clk tree to
+the hclk tree carries the 42 ps by which R32's routed hold fell short of its estimate. Run R36
+judged this on the RTL of commit b0ea3f1 with one router pass: 81 slew violations (worst 388.9 ps)
+and no capacitance violation at SS, shift hold +1.8 ps at SS and -5.7 ps at FF, func hold -5.7 ps
+at FF (18 endpoints), core_clk -2,611.9 ps, read on the flow's own extraction without sign-off.
+Run R37 lays out the present RTL (commit fad83e9, every mend above) with that flow; it has reached
+global route and is neither routed in detail nor signed off (its record gives the figures).
 
 ![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
 
@@ -73,7 +88,9 @@ R31 (the top of commit 9bc1d66 to global route, flow of commit 8eb30a3, the part
 signed off beside it at commit d5467c7), run R32 (the top of the RTL of commit a3e004e, same
 flow, routed with two router passes and signed off with the sign-off settings of commit e77ddf0,
 the partition signed off beside it), run R34 (the insert stop, commit 586209e, its long runs and
-unit timing), the bench, seed, coverage and mutant runs of commit 18b0b85 (the present RTL), runs R5 and R19 where a
+unit timing), run R35 (the count rule on the greatest fill, commit 0dccc18, its long runs and unit
+timing), runs R36 and R37 (the top with the flow of commit c9b1260, on the RTL of commits b0ea3f1
+and fad83e9), the bench and seed runs of commit fad83e9 (the present RTL), runs R5 and R19 where a
 row names them, and the CI rehearsal named under "Using the repository".
 
 ## Targets and results
@@ -85,14 +102,15 @@ The requirements' targets are listed below against what has been measured.
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
 | Setup and hold, dmp_top | 0 ps | sign-off of run R32 (RTL of commit a3e004e, two router passes, no ECO stage): func setup -2,487.4 ps at SS (9,665 endpoints), -1,579.7 ps at TT (5,828) and -1,103.5 ps at FF (3,820) in the write pool; func hold -8.1 ps at TT (1 endpoint) and -15.6 ps at FF (20) on `scan_in[8]` into lane 4, met at SS; shift hold -50.9 ps at SS (257), -19.5 ps at TT (121) and -7.6 ps at FF (33) on the status snapshot into the registers; shift setup met; at R32's global route core_clk -2,230.3 ps, configuration crossing +110.5 ps against its 800 ps bound, lane_rxclk +51.2 ps, hclk +279.8 ps, hold +6.0 ps; R26 (RTL of commit bc272d8) func setup -2,615.6 ps at SS | runs R32, R26 |
+| Setup and hold, dmp_top, flow of commit c9b1260 | 0 ps | not signed off. Run R36 (RTL of commit b0ea3f1, one router pass, flow's own extraction, no ECO stage): func setup -2,611.9 ps at SS in the write pool, lane_rxclk +39.3 ps, hclk +248.0 ps; func hold -5.7 ps at FF (18 endpoints); shift hold +1.8 ps at SS and -5.7 ps at FF; 81 slew violations at SS (worst 388.9 ps) and no capacitance violation | run R36 |
 | SLVT share | 35% | 22.0% (dmp_lane); 11.8% of the top's own cells and 14.4% over both levels on the routed top (R32) | runs R17, R32, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | not met: over both levels 458.7 to 626.2 ps, 167.6 ps of skew (R32, two router passes, SS), earliest in lane 5's elastic buffer and latest in the write pool; 108 to 159 ps, 51 ps inside dmp_lane (R17); 515.7 to 654.5 ps, 138.7 ps (R26) | runs R32, R17, R26, own script |
 | lane_rxclk insertion, skew | 350 ps, 80 ps | not met on six lanes: measured from the top's ports over both levels on the routed top (R32, SS), lanes 4 and 5 reach 333.7 and 324.9 ps with 75.6 and 74.6 ps of skew and pass, lanes 0 to 3, 6 and 7 reach 368.0 to 416.2 ps with 79.4 to 84.2 ps; the top carries the clocks from the ports to the partition pins in 50.4 to 146.3 ps, and the partition's own tree adds about 200 to 270 ps, over the 200 ps that specification 6.8 leaves it | run R32, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the routed top | runs R17, R32, own script |
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the routed top | runs R17, R32, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
-| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after three attempts (runs R29, R30, R34): the 2 ms runs (`make bench-ppm-long`, seed 1) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm and 13,928 and 10,505 at full load (18,664 and 21,650 before the insert stop), and none with clients of 3 to 23 slots; ppm_plus and ppm_minus (all 80 slots, then eight clients of one or two slots) pass at the default seed, and at seeds 1 to 30 pass 24 times each | `make bench-ppm-long`, bench seeds, runs R30, R34 |
-| Blocks per core cycle | 4.99 | 4.9999, no block lost (default seed, commit 18b0b85) | bench workload |
+| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after four attempts (runs R29, R30, R34, R35): the 2 ms runs (`make bench-ppm-long`, seed 1, commit 0dccc18) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm and 17,367 and 17,875 at full load (13,928 and 10,505 before the count rule of R35), and none with clients of 3 to 23 slots; ppm_plus (all 80 slots, eight clients of one or two slots, then seven clients of 8 to 10 slots in steady state at +19.9 ppm) and ppm_minus pass at the default seed, and at seeds 1 to 30 pass 20 and 26 times | `make bench-ppm-long`, bench seeds, runs R30, R34, R35 |
+| Blocks per core cycle | 4.99 | 5.0000 to four places, no block lost (default seed, commit fad83e9) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: two router passes leave 31,296 markers (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R26, R20 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.3% (commit 18b0b85) | sign-off |
@@ -142,7 +160,12 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   hours more, with 48 GB and swap) and the ECO stage on the top have not been run. Sign-off of R32
   finds the markers as 1,569 shorts in LVS, VDD to VSS among them, whose other six items pass, and
   3,652 slew violations at SS (44 at TT, 23 at FF, worst 472.2 ps against 320 ps) and 4 to 7
-  capacitance violations (26.7 fF against 23.04 fF), which the ECO stage is for.
+  capacitance violations (26.7 fF against 23.04 fF), which the ECO stage is for. With the slew
+  margins and the second shift hold repair (run R36, one router pass), 81 slew violations and no
+  capacitance violation remain at SS and shift hold at SS is met, on the flow's own extraction.
+- The present RTL (commit fad83e9) is laid out only to global route (run R37). Its detailed
+  route, the ECO stage and sign-off at both levels have not been run on it, so the sign-off
+  figures above are those of run R32 (RTL of commit a3e004e).
 - The top's routed trial (run R20). The router ran one pass and left 108,466 markers, and
   sign-off's routing check finds 91,019 rule violations, 17,983 of them shorts and cut shorts,
   mostly on M2 and M3 in the top's logic, and no open net. LVS finds them as 6,043 joined nets,
@@ -172,22 +195,27 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   four of the five pool slots, 622 stuffed rows).
 - Every top bench run passes at its default seed, but not at every seed from 1 to 30
   (`scripts/bench_seeds.py`, as `make bench-seeds-top` runs it, specification 12.3, on commit
-  18b0b85). Listed misses:
+  fad83e9). Listed misses:
 
   | Run | Passing seeds | Failing seeds |
   |---|---|---|
-  | ppm_plus | 24 of 30 | 4, 8, 12, 16, 24, 29 |
-  | ppm_minus | 24 of 30 | 3, 8, 9, 21, 25, 28 |
+  | ppm_plus | 20 of 30 | 2, 4, 5, 6, 18, 21, 23, 25, 28, 29 |
+  | ppm_minus | 26 of 30 | 3, 8, 9, 21 |
   | workload | 29 of 30 | 11 |
+  | idle_insert | 29 of 30 | 12 |
 
-  The other nine runs pass at every seed, cal_switch and idle_insert among them since the insert
-  stop of run R34. The ppm losses are those of the fill rule (runs R30 and R34): clients of one or
-  two slots whose lead span and 16-cycle step do not fit the held-lead window, three-slot clients
-  under the count rule whose start lead and swing within a frame overrun their buffer, and at full
-  load held rows that drain into the other clients when one of them restarts. Seed 16 of ppm_plus
-  passed before the insert stop; its small stage now starts a two-slot client at another phase and
-  loses a block. workload seed 11 (a three-slot client started at a lead of 48 cycles and placed
-  beyond 63 cycles before a frame gap) is unchanged.
+  The other eight runs pass at every seed. ppm_plus now ends with a steady stage (seven clients of
+  8 to 10 slots at +19.9 ppm), which fails at seeds 2 and 21 with UNDERFLOW_COUNT raised by one and
+  no block missing at the scoreboard, and at seeds 25 and 29 with client 6 (slots 0, 1 and 73 to
+  79) losing a block soon after its start. Its small stage fails at seeds 4, 5, 18 and 23 and its
+  stage of three-slot clients at seeds 6 and 28. The ppm losses are those of the fill rule (runs
+  R30, R34 and R35): clients of one or two slots whose lead span and 16-cycle step do not fit the
+  held-lead window, three-slot clients under the count rule whose start lead and swing within a
+  frame overrun their buffer, and at full load held rows that drain into the other clients when
+  one of them restarts. idle_insert seed 12 ends with UNDERFLOW_COUNT at 1 and no block missing at
+  the scoreboard, which has not been traced; it passed at every seed before run R35. workload seed
+  11 (a three-slot client started at a lead of 48 cycles and placed beyond 63 cycles before a frame
+  gap) is unchanged.
 - Flat timing of the partition passes in both modes at both corners (`make flat-timing-lane`).
   OpenSTA drops the only rising clock arc of the ASAP7 clock gate when its test enable is held at
   1, so the loader times the elastic buffer's entry gates with that pin at 0 in shift, as in func.
@@ -246,20 +274,27 @@ Weaknesses noted and left alone:
   load still lets them drain into the other clients (the 2 ms runs above). A form close to the
   insert stop (inserts below half the threshold) once fired the write pool's wait assertion in a
   long run, so the kept form carries that risk too; it was run at seed 1 only in the long runs.
-- Removing a client's TS set drops its block lock, which sets IRQ_STATUS bit 2 after the apply has
-  already flushed it. Whether bit 2 should be masked for a client outside the TS map is open.
 - A `core_rst_n` pulse that no core_clk edge samples low sets IRQ_STATUS bit 0, because the
   partitions' lock synchronizers fall after the top's event logic has left reset. Interface
   specification 9.2 states the core reset as one that holds `core_rst_n` low at a core_clk edge.
-- A write behind an apply is still held for the whole core reset when the apply waits behind a
-  transfer that was already in flight when the reset began (an enable or switch transfer, or the
-  transfer of the reset values while the core is held in reset). Removing it needs a second
-  staging copy of the configuration.
-- A LANE_ENABLE bit cleared and set again within a few nanoseconds, before the lock drop reaches
-  the core, can still set IRQ_STATUS bit 0, because the mask follows the present enable.
 - The row-0 check catches a lane whose words are out of place at the first row 0 whose word lacks
   the expected MFAS or lane number, and at the fourth row 0 at the latest.
-- The bench's twelve runs take 54 to 67 s, over the 40 s at which sign-off notes that gate-level
+- The steady stage of ppm_plus is one random start, whose seed offset was chosen so that the RTL
+  before run R35 loses a block at the default seed. Whether a client loses a block there depends on
+  where it starts in the calendar period, so its pass at one seed is weak evidence; at seeds 1 to
+  30 it fails four times (above).
+- The check of a quick LANE_ENABLE toggle shows the old fault only with the second write pipelined
+  into the first one's last data cycle and with the first write 0.85 to 1.15 ns before a lane clock
+  edge, a window taken from the bench's own clock times at 0 ppm. The reset_ahb check of IRQ bit 2
+  after an AHB reset covers the one release phase that failed before the mend.
+- Interface specification 8 holds an apply written behind a pending switch until the switch is
+  done, while 9.2 lets an apply written during a core reset be checked at once after a caught
+  switch is withdrawn. The bench follows 9.2 for that case; section 8 does not name it.
+- The count rule of run R35 loses more blocks than run R34's form in the 2 ms full-load runs
+  (17,367 and 17,875 against 13,928 and 10,505), over 99% of them in the clients of one and two
+  slots, whose rule it does not change; the cause is not traced. The rate adapter's placement
+  decisions time at -71.6 ps alone (-17.8 before) with no change to their logic.
+- The bench's twelve runs take 45 to 73 s (sign-off's count, the more under load), over the 40 s at which sign-off notes that gate-level
   simulation and mutants slow down. Sign-off's design check allows twelve runs, so the checks of
   the mends are added to the runs nearest them (specification 10.2).
 
