@@ -83,3 +83,9 @@ The slew margin removed most of the slew misses at the cost of 3,700 more buffer
 crossing now holds at SS. What is left of hold at FF (about 6 ps) is for the ECO stage. The setup
 miss of the write pool is unchanged by these fixes. This run was not signed off, and the router's
 markers were not analysed.
+
+.. image:: ../doc/images/dmp_top_routed_r36.png
+   :width: 60%
+
+The picture shows the top after its one router pass, with 53,059 of the 119,871 markers drawn in
+red, spread over the corner quadrant and band as in R32's first pass.
