@@ -1427,9 +1427,12 @@ task automatic reset_lane_alone(input int lane);
   realtime     status_due;
   realtime     lock_time;
   logic [31:0] status;
+  logic [31:0] irq;
 
   take_snapshot();
   set_disturbed(client_mask);
+  reg_write(REG_IRQ_STATUS, 32'hFF);
+  reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFF);
 
   // Assert about 40 words before a marker and release two edges before it,
   // so the marker is the first word taken when the synchronizer lets go.
@@ -1473,6 +1476,11 @@ task automatic reset_lane_alone(input int lane);
     check_fail($sformatf("lane %0d locked before its third marker", lane));
   else if (lock_time > release_time + 2.0 * ROWS * lane_period + 300.0)
     check_fail($sformatf("lane %0d missed the marker in the first word after reset", lane));
+
+  // Lane lock, deskew and client lock lost
+  reg_read(REG_IRQ_STATUS, irq);
+  if (irq[2:0] != 3'b111)
+    check_fail($sformatf("IRQ_STATUS reads %h after the reset of lane %0d", irq, lane));
 
   wait_restart(client_mask, restart_snapshot, 12 * FRAME_CYCLES, "lane reset");
 endtask
