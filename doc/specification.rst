@@ -3959,7 +3959,8 @@ sign-off ran on it in groups. The results are listed below.
    * - lock, design, bench, coverage, mutants
      - pass
      - Run on the present RTL. Every bench run passes at its default seed, 99.6% of lines and
-       99.3% of branches are covered (section 12.3).
+       99.2% of branches are covered, and 29 of 30 mutants and 18 of 20 control mutants are caught
+       (commit 1c3ecc0, section 12.3).
    * - size, structure, placement, macros, grid, crossings, equiv
      - pass
      - The cell count within its limit (232,320 cells after global route), every crossing under

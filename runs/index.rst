@@ -342,6 +342,24 @@ gives another.
      - not routed
      - not run
      - rate adapter 109,082 cells alone
+   * - R36
+     - dmp_top
+     - RTL of commit b0ea3f1 with the slew margins and the second shift hold repair: one router pass, final report
+     - core_clk -2,611.9 after one router pass (write pool); lane_rxclk +39.3, hclk +248.0; 81 slew violations
+     - not read
+     - func -5.7 at FF (18 endpoints); shift +1.8 at SS, -5.7 at FF
+     - 0
+     - 119,871 router markers after one pass
+     - 219,585 cells, 41,102 at synthesis (Q = 201.96 um)
+   * - R37
+     - dmp_top
+     - RTL of commit fad83e9 (present) with R36's flow: global route
+     - core_clk -2,373.5 at global route (write pool); configuration crossing +77.8; lane_rxclk +41.3, hclk +233.6
+     - not read
+     - +5.6 at global route
+     - 0
+     - not routed
+     - 218,292 cells, 40,939 at synthesis (Q = 201.96 um)
 
 The records are:
 
@@ -378,3 +396,5 @@ The records are:
 - R32 dmp_top of the mended RTL, to the clock tree
 - R34 fill rule at +/-20 ppm: inserts stopped while the deskew holds rows (partial)
 - R35 count rule in steady state: greatest fill of a period (partial)
+- R36 dmp_top with slew margins and shift hold repaired at global route, one router pass
+- R37 dmp_top of the present RTL, to global route

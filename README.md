@@ -60,8 +60,10 @@ the hclk tree carries the 42 ps by which R32's routed hold fell short of its est
 judged this on the RTL of commit b0ea3f1 with one router pass: 81 slew violations (worst 388.9 ps)
 and no capacitance violation at SS, shift hold +1.8 ps at SS and -5.7 ps at FF, func hold -5.7 ps
 at FF (18 endpoints), core_clk -2,611.9 ps, read on the flow's own extraction without sign-off.
-Run R37 lays out the present RTL (commit fad83e9, every mend above) with that flow; it has reached
-global route and is neither routed in detail nor signed off (its record gives the figures).
+Run R37 lays out the present RTL (commit fad83e9, every mend above) with that flow to global
+route: no overflow, core_clk -2,373.5 ps in the write pool, the configuration crossing +77.8 ps,
+lane_rxclk +41.3 ps, hclk +233.6 ps, hold +5.6 ps, and one slew violation, on the scan_clk input of
+the core_clk mux. It is neither routed in detail nor signed off.
 
 ![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
 
@@ -102,7 +104,7 @@ The requirements' targets are listed below against what has been measured.
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
 | Setup and hold, dmp_top | 0 ps | sign-off of run R32 (RTL of commit a3e004e, two router passes, no ECO stage): func setup -2,487.4 ps at SS (9,665 endpoints), -1,579.7 ps at TT (5,828) and -1,103.5 ps at FF (3,820) in the write pool; func hold -8.1 ps at TT (1 endpoint) and -15.6 ps at FF (20) on `scan_in[8]` into lane 4, met at SS; shift hold -50.9 ps at SS (257), -19.5 ps at TT (121) and -7.6 ps at FF (33) on the status snapshot into the registers; shift setup met; at R32's global route core_clk -2,230.3 ps, configuration crossing +110.5 ps against its 800 ps bound, lane_rxclk +51.2 ps, hclk +279.8 ps, hold +6.0 ps; R26 (RTL of commit bc272d8) func setup -2,615.6 ps at SS | runs R32, R26 |
-| Setup and hold, dmp_top, flow of commit c9b1260 | 0 ps | not signed off. Run R36 (RTL of commit b0ea3f1, one router pass, flow's own extraction, no ECO stage): func setup -2,611.9 ps at SS in the write pool, lane_rxclk +39.3 ps, hclk +248.0 ps; func hold -5.7 ps at FF (18 endpoints); shift hold +1.8 ps at SS and -5.7 ps at FF; 81 slew violations at SS (worst 388.9 ps) and no capacitance violation | run R36 |
+| Setup and hold, dmp_top, flow of commit c9b1260 | 0 ps | not signed off. Run R36 (RTL of commit b0ea3f1, one router pass, flow's own extraction, no ECO stage): func setup -2,611.9 ps at SS in the write pool, lane_rxclk +39.3 ps, hclk +248.0 ps; func hold -5.7 ps at FF (18 endpoints); shift hold +1.8 ps at SS and -5.7 ps at FF; 81 slew violations at SS (worst 388.9 ps) and no capacitance violation. Run R37 (present RTL, commit fad83e9) at global route: core_clk -2,373.5 ps, configuration crossing +77.8 ps, lane_rxclk +41.3 ps, hclk +233.6 ps, hold +5.6 ps | runs R36, R37 |
 | SLVT share | 35% | 22.0% (dmp_lane); 11.8% of the top's own cells and 14.4% over both levels on the routed top (R32) | runs R17, R32, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | not met: over both levels 458.7 to 626.2 ps, 167.6 ps of skew (R32, two router passes, SS), earliest in lane 5's elastic buffer and latest in the write pool; 108 to 159 ps, 51 ps inside dmp_lane (R17); 515.7 to 654.5 ps, 138.7 ps (R26) | runs R32, R17, R26, own script |
 | lane_rxclk insertion, skew | 350 ps, 80 ps | not met on six lanes: measured from the top's ports over both levels on the routed top (R32, SS), lanes 4 and 5 reach 333.7 and 324.9 ps with 75.6 and 74.6 ps of skew and pass, lanes 0 to 3, 6 and 7 reach 368.0 to 416.2 ps with 79.4 to 84.2 ps; the top carries the clocks from the ports to the partition pins in 50.4 to 146.3 ps, and the partition's own tree adds about 200 to 270 ps, over the 200 ps that specification 6.8 leaves it | run R32, own script |
@@ -113,8 +115,8 @@ The requirements' targets are listed below against what has been measured.
 | Blocks per core cycle | 4.99 | 5.0000 to four places, no block lost (default seed, commit fad83e9) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: two router passes leave 31,296 markers (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R26, R20 |
-| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.3% (commit 18b0b85) | sign-off |
-| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (96.7% by its own bench alone) and 18 of 20 control mutants (90.0%) at commit 2df4f32 (CI rehearsal); mutants 104 (an apply and a switch written in either order behind a transfer) and 99 (INSERT_COUNT) are caught by the cal_switch and counter checks; the survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
+| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.2% (2,745 of 2,757 lines, 836 of 843 branches, commit 1c3ecc0, CI rehearsal) | sign-off |
+| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%, 93.3% by its own bench alone) and 18 of 20 control mutants (90.0%) at commit 1c3ecc0 (CI rehearsal); mutant 101 (the LANE_ENABLE mask's hold count) is caught by reset_lane's check of IRQ_STATUS after each lane's own reset; survivor 26 (an inserted idle's client tag) is a listed miss; the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 214,000 (321,000 at synthesis) | 219,617 (41,087 um2) with partitions and banks at synthesis and 232,320 after global route for the RTL of commit a3e004e (R32), which sign-off's size check passes; 212,322 for the RTL of R26, 191,584 as sign-off counts them | runs R32, R26 |
 | Outline | Q derived from the partitions and the top's cells at 60% | Q = 201.96 um, S = 403.92 um from the top's 24,640 um2 of own logic (R32, built and routed); 34.6% of the core placed, no global-route overflow | runs R31, R32 |
@@ -245,7 +247,13 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   buffer's read pointer mutant changes lane 0 only when its buffer is full at an even read count,
   and the placement change had moved clock_stop's overflow to an odd one. clock_stop now also holds
   every buffer full at the next read count, and the second top bench catches it. The top's mutant
-  check catches 30 of 30 mutants and 18 of 20 control mutants (commit 2df4f32). The two survivors change no
+  check catches 29 of 30 mutants and 18 of 20 control mutants (commit 1c3ecc0). Mutant 26 inverts
+  bit 1 of an inserted idle's client tag in the rate adapter and survives as a listed miss: the tag
+  only decides which client's flush drops the idle during its one to five cycles in the write pool,
+  and no run flushes the tagged client or its partner in that window (the calendar switches of
+  idle_insert met none in nine seeds, and a scratch stimulus that drove the clients late did not
+  either). A check needs a flush timed against a waiting inserted idle, such as an apply that
+  changes another client's TS set. The two control survivors change no
   output, which the project proves by temporal induction in Yosys (`make proof-lock-age` and
   `make proof-place-window`, both in CI, each also run on a broken copy that must fail): a bit of
   a client's lock age that only changes an already settled count, and a place-window term that
@@ -308,8 +316,8 @@ The test command, which CI runs, is:
 
     make ci
 
-The CI rehearsal of commit 2df4f32 (`.ci/run` on a clean clone with an empty HOME) passed in
-22 minutes, beside the mutant run of the same RTL. After it only documents, run records and the wording of one pending row changed.
+The CI rehearsal of commit 1c3ecc0 (`.ci/run` on a clean clone with an empty HOME) passed in
+25 minutes, beside the global route of run R37. After it only documents and run records changed.
 
 It runs the model tests, the two mutant-equivalence proofs, both levels' benches with coverage and
 mutants through `signoff`, the
