@@ -689,7 +689,9 @@ either of them is pending, each bit is treated by its own row.
        following calendar start.
    * - CTRL.apply written 1 while a switch is pending.
      - The apply waits until the switch is done, and is then checked against the new active calendar
-       and copies the new inactive calendar.
+       and copies the new inactive calendar. After a core reset has withdrawn the switch's transfer
+       (section 9.2), the apply is checked at once against the new active calendar, copies the new
+       inactive calendar, and its transfer carries the switch.
    * - Counter or STATUS read while the core updates it.
      - The snapshot is returned. All bits come from one core cycle.
    * - W1C write of 1 to an IRQ_STATUS bit in the cycle its event recurs.

@@ -295,9 +295,6 @@ Weaknesses noted and left alone:
   into the first one's last data cycle and with the first write 0.85 to 1.15 ns before a lane clock
   edge, a window taken from the bench's own clock times at 0 ppm. The reset_ahb check of IRQ bit 2
   after an AHB reset covers the one release phase that failed before the mend.
-- Interface specification 8 holds an apply written behind a pending switch until the switch is
-  done, while 9.2 lets an apply written during a core reset be checked at once after a caught
-  switch is withdrawn. The bench follows 9.2 for that case; section 8 does not name it.
 - The count rule of run R35 loses more blocks than run R34's form in the 2 ms full-load runs
   (17,367 and 17,875 against 13,928 and 10,505), over 99% of them in the clients of one and two
   slots, whose rule it does not change; the cause is not traced. The rate adapter's placement
