@@ -23,6 +23,7 @@ localparam int MINUS_SMALL_CYCLES = 20000;
 string  ppm_layouts      [$];
 int     ppm_stage_cycles [$];
 real    steady_ppm       = 0.0;
+real    threes_ppm       = 0.0;
 int     stage_ts         [2][80];
 int     stage_cal        [2][80];
 real    long_run_us;
@@ -98,7 +99,8 @@ function automatic void configure_test();
       ppm_layouts = '{"threes_59", "small"};
       ppm_stage_cycles = '{PLUS_FULL_CYCLES, PLUS_SMALL_CYCLES};
       steady_ppm = 19.9;
-      watchdog_ns = 110000.0;
+      threes_ppm = 20.0;
+      watchdog_ns = 120000.0;
       draw_stages();
     end
     "ppm_minus": begin
@@ -410,6 +412,8 @@ task automatic test_ppm();
 
   if (steady_ppm != 0.0)
     steady_stage();
+  if (threes_ppm != 0.0)
+    threes_stage();
 endtask
 
 // ============================================================================
@@ -447,23 +451,26 @@ function automatic void decode_map(input logic [31:0] words [10], ref int map [8
   end
 endfunction
 
-function automatic void load_steady_config();
-  decode_map(STEADY_TSMAP, cfg_ts);
-  decode_map(STEADY_CALB, cfg_cal);
+// Register words of a bring-up on a fixed TS map and calendar
+function automatic void load_fixed_config(input logic [31:0] thresh [8], input logic [31:0] tsmap [10],
+                                          input logic [31:0] calendar [10], input int slots [8],
+                                          input string what);
+  decode_map(tsmap, cfg_ts);
+  decode_map(calendar, cfg_cal);
   update_client_mask();
   for (int c = 0; c < 8; c++) begin
-    cfg_insert[c] = int'(STEADY_THRESH[c][8:0]);
-    cfg_delete[c] = int'(STEADY_THRESH[c][24:16]);
-    bring_up_thresh[c] = STEADY_THRESH[c];
-    if (client_slots[c] != STEADY_SLOTS[c])
-      check_fail($sformatf("steady calendar gives client %0d %0d slots", c, client_slots[c]));
+    cfg_insert[c] = int'(thresh[c][8:0]);
+    cfg_delete[c] = int'(thresh[c][24:16]);
+    bring_up_thresh[c] = thresh[c];
+    if (client_slots[c] != slots[c])
+      check_fail($sformatf("%s calendar gives client %0d %0d slots", what, c, client_slots[c]));
   end
-  bring_up_tsmap = STEADY_TSMAP;
-  bring_up_calendar = STEADY_CALB;
+  bring_up_tsmap = tsmap;
+  bring_up_calendar = calendar;
 endfunction
 
 // Every domain is reset together, and the line starts again at the new
-// offset and skew with the steady clients on its TS
+// offset and skew with the loaded clients on its TS
 task automatic restart_line(input real ppm, input int skew);
   set_disturbed(8'hFF);
   for (int c = 0; c < 8; c++)
@@ -479,7 +486,6 @@ task automatic restart_line(input real ppm, input int skew);
     cal_core[1][s] = -1;
   end
 
-  load_steady_config();
   lane_ppm = ppm;
   lane_period = LANE_PERIOD / (1.0 + lane_ppm * 1.0e-6);
   line_setup(rows_made / ROWS + 2, 40, skew);
@@ -504,6 +510,7 @@ task automatic steady_stage();
 
   // Own seed, so that a change to an earlier stage does not move its draws
   void'($urandom(seed + STEADY_SEED));
+  load_fixed_config(STEADY_THRESH, STEADY_TSMAP, STEADY_CALB, STEADY_SLOTS, "steady");
   restart_line(steady_ppm, STEADY_SKEW);
   start_cycle = cycle;
   $display("%t steady stage: lanes at %0.1f ppm, skew %0d words", $realtime, lane_ppm, STEADY_SKEW);
@@ -514,6 +521,57 @@ task automatic steady_stage();
   while (cycle < start_cycle + STEADY_CYCLES)
     @(posedge core_clk);
   end_stage("steady");
+
+  expect_status_running();
+  reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF);
+  for (int i = 0; i < 8; i++)
+    reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'h0, 32'hFFFF);
+endtask
+
+// ============================================================================
+// Full load on a fixed map
+// ============================================================================
+
+// Core cycles of the stage from the release of its resets
+localparam int THREES_CYCLES = 30000;
+localparam int THREES_SKEW   = 81;
+localparam int THREES_SEED   = 21;
+
+// Seven clients of three slots and client 3 of 59 slots on all 80 slots,
+// with the planned thresholds
+localparam logic [31:0] THREES_THRESH [8] = '{
+  32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h00B1_0076,
+  32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006
+};
+localparam logic [31:0] THREES_TSMAP [10] = '{
+  32'hBBCB_BBBB, 32'hB8FB_BBBB, 32'hBBBB_8BFB, 32'h9BBB_BB9B, 32'hB8BB_BBBD,
+  32'hBBBD_BBBB, 32'hDBBB_BBBB, 32'hBBBF_9BCA, 32'hBEAB_BCBA, 32'hBBEB_BBBE
+};
+localparam logic [31:0] THREES_CALB [10] = '{
+  32'hBBAD_BBBB, 32'hBBBB_CDBB, 32'h9CFB_B9AF, 32'hBBBB_BBBB, 32'hABBB_8BBB,
+  32'h8BDB_BBBB, 32'hFBBB_BBBB, 32'h8BEB_BBBB, 32'hBBBB_BBBB, 32'hB9EB_ECBB
+};
+localparam int          THREES_SLOTS [8] = '{3, 3, 3, 59, 3, 3, 3, 3};
+
+// Every domain is reset and the clients are brought up on the fixed map.
+// They are judged from the bring-up on, so a loss soon after a start counts.
+task automatic threes_stage();
+  longint start_cycle;
+
+  // Own seed, so that a change to an earlier stage does not move its draws
+  void'($urandom(seed + THREES_SEED));
+  load_fixed_config(THREES_THRESH, THREES_TSMAP, THREES_CALB, THREES_SLOTS, "threes_fixed");
+  restart_line(threes_ppm, THREES_SKEW);
+  start_cycle = cycle;
+  $display("%t threes_fixed stage: lanes at %0.1f ppm, skew %0d words", $realtime, lane_ppm, THREES_SKEW);
+  expect_power_up_alignment();
+  set_strict(client_mask);
+  begin_stage();
+  bring_up("threes_fixed", 1'b1);
+  $display("%t threes_fixed stage: clients running %0d cycles after the release", $realtime, cycle - start_cycle);
+  while (cycle < start_cycle + THREES_CYCLES)
+    @(posedge core_clk);
+  end_stage("threes_fixed");
 
   expect_status_running();
   reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF);
