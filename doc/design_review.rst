@@ -69,7 +69,7 @@ still predicted. The figures are in the specification, sections 11 and 12.
        led to underflow in mid-packet.
      - high
      - Chunks are 8 bytes, so the client receives about one block every 15 cycles. The overhead rows
-       and fixed stuff are spread, and insert and delete use the greatest fill of each calendar
+       and fixed stuff are spread, and insert and delete use the middle fill of each calendar
        period. That count rule still let a one-slot client's lead leave its window, so clients of
        one or two slots are held by their lead (centred start, held least and greatest lead,
        specification, sections 4.4 and 11.6). At full load a larger client inserts only at a low

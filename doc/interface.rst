@@ -506,7 +506,7 @@ clearing any bit stops the traffic of all clients, which sets bits 1 and 2 when 
 ------------
 
 The thresholds of client c are listed below. They are used by the core after an apply. For a client
-of three or more slots they are counts of blocks, compared with the greatest fill of the last
+of three or more slots they are counts of blocks, compared with the middle fill of the last
 calendar period (specification, section 4.3). For a client of
 one or two slots in the active calendar they are leads in cycles, compared with the held least and
 greatest lead of its blocks (specification, section 4.4).
@@ -524,18 +524,18 @@ greatest lead of its blocks (specification, section 4.4).
      - insert
      - RW
      - 0
-     - An idle may be inserted while the greatest fill, or the held least lead, is below this value.
+     - An idle may be inserted while the middle fill, or the held least lead, is below this value.
    * - [24:16]
      - delete
      - RW
      - 0x1FF
-     - An idle may be deleted while the greatest fill, or the held greatest lead, is above this
+     - An idle may be deleted while the middle fill, or the held greatest lead, is above this
        value.
 
 The reset values disable both. For a client of n slots, the planned values are 2n and 3n blocks,
 and for a client of one or two slots 9 and 61 cycles. Software programs the values that suit the
 client's size in the calendar that will be active, since the core chooses the rule by that size.
-The deskew backlog deletes an idle of a client of three or more slots only while its greatest fill
+The deskew backlog deletes an idle of a client of three or more slots only while its middle fill
 is not below its insert value (specification, section 4.4).
 
 6.7 Counters

@@ -776,12 +776,16 @@ the loop of fill compare, read-count select and fill update closes in one cycle.
 read count from 0 to 5, floored at zero, is formed from registers, and the cycle's read count
 selects one of them. The writes are the client's blocks that enter the write pool, counted one
 cycle after they enter. A client with a late or far block is flushed in the next cycle, which
-clears its fill, so the lead checks do not enter the count. The greatest fill of a client is the
-largest value that its fill takes in a calendar period (16 cycles), held from the end of that period
-to the end of the next. A value sampled once a period would depend on where the client's slots lie
-against the sample. A client whose n slots share one or two groups reads all n blocks within two
-cycles, so its fill within a period swings by up to n blocks, and the fill that sets the lead of its
-newest block is the greatest.
+clears its fill, so the lead checks do not enter the count. The middle fill of a client is the
+mean of the greatest and the least value that its fill takes over a calendar period (16 cycles,
+from the last cycle of one period to the cycle before the last of the next, so that the sum is
+formed from registers), rounded down, and is held from the end of that period to the end of the
+next. A client whose n slots share one or two groups reads all n blocks within two cycles, so its
+fill swings by up to n blocks in each period. Its blocks then have leads from 16L/n to 16L/n + 16 cycles for a least fill
+L, and the greatest fill lies n blocks above the fill that sets them. A client whose slots are spread
+over the period swings by a block or two, and its leads follow its fill at 16/n cycles a block. The
+middle fill is the same for both kinds of client at the same mean lead, and unlike a value sampled
+once a period it does not depend on where the client's reads fall.
 
 4.4 Idle insert and delete
 --------------------------
@@ -793,21 +797,21 @@ fill (the count rule), and a client of one or two slots by its lead (the held-le
 follows the client's slot count in the active calendar.
 
 Under the count rule an idle is inserted before the next arriving block of a client when the
-client's greatest fill is below its insert threshold, its first block has been read and the last
+client's middle fill is below its insert threshold, its first block has been read and the last
 block placed for it was an idle or a terminate. Until the first read the fill counts only the blocks
 placed since the start and not the lead that the start gives. At most one
 idle is inserted per row over all clients, and only in a row that the deskew control has marked for
 one (section 4.5). The first eligible block of the row in stream order takes it.
 
 An arriving idle is deleted when the last block placed for its client was an idle or a terminate and
-the greatest fill is above the client's delete threshold. Such deletes stop for the rest of the
-calendar period two cycles after the client's first delete in it, because the greatest fill of that
+the middle fill is above the client's delete threshold. Such deletes stop for the rest of the
+calendar period two cycles after the client's first delete in it, because the middle fill of that
 period still holds the fill from before the delete and would otherwise let a whole run of idles go
 in this and the next period. The deskew backlog flag also deletes such
-an idle, at most one for each client in a calendar period and only while the client's greatest fill
+an idle, at most one for each client in a calendar period and only while the client's middle fill
 is not below its insert threshold. While the insert stop of section 3.3 is set, which includes every
 cycle in which the flag is set, an idle is inserted for a client of three or more slots only while
-its greatest fill is also below its insert threshold less a quarter of it (the quarter rounded
+its middle fill is also below its insert threshold less a quarter of it (the quarter rounded
 down), and otherwise such a client asks the deskew control for no inserted idle (section 4.5). The
 flag is what removes the +20 ppm excess at full load. With all 80 slots in use, the banks write as
 many blocks as the output reads, so the fills cannot rise and the excess stays in the deskew RAMs as
@@ -815,22 +819,24 @@ held rows. Deleting idles at the placement lets those rows drain. For the same
 reason the sum of the fills is fixed at full load, and an idle inserted for one client or deleted
 from it only moves fill between that client and the others. An insert there also holds a row and
 adds to the backlog. The flag therefore takes idles only from clients with fill to spare, one in a
-period because the greatest fill that gates it is formed once a period. The inserts are limited
+period because the middle fill that gates it is formed once a period. The inserts are limited
 earlier, as soon as rows are held, because the held rows of such inserts take lead from every
 client, the clients of one or two slots first, and reach the clients all at once when one of them
 stops and its slots no longer need writes. A client whose fill has fallen well below its insert
 threshold still inserts, so that the backlog deletes cannot take it down to a late block.
 
 For a client of n slots, the planned thresholds are 2n blocks for insert and 3n blocks for delete.
-Both are compared with the same greatest fill, so the whole band of n blocks is left as hysteresis
+Both are compared with the same middle fill, so the whole band of n blocks is left as hysteresis
 for the slower swing of the arrivals. The GMP count of a TS is a whole number of chunks in each
 frame, 94 or 93 around the nominal 93.66, which moves the fill of a client of n slots by about
-0.7n blocks over three frames. The greatest fill is then held near 3n or below, which puts the
-newest block's lead near 48 cycles, 15 cycles inside the far limit. The least fill of a period lies
-at most n blocks under the greatest, so at the insert threshold the oldest block still has about one
-visit of lead. Comparing the insert threshold with the least fill instead leaves no hysteresis for a
-client whose slots share one or two groups, whose fill swings by n within each period, and it then
-inserts and deletes in every frame.
+0.7n blocks over three frames. A client whose slots are spread is then held with its leads between
+32 and 48 cycles. A client whose slots share one or two groups is held with its least fill between
+1.5n and 2.5n blocks and its leads between 24 and 56 cycles, 17 cycles above the late limit at the
+insert threshold and 7 cycles under the far limit at the delete threshold. On its greatest fill
+the same thresholds would hold it half a visit lower, with a least fill near n blocks at the insert
+threshold. Comparing the insert threshold with the least fill and the delete threshold with the
+greatest instead leaves no hysteresis for such a client, whose fill swings by n within each period,
+and it then inserts and deletes in every frame.
 The reset values (insert 0, delete 0x1FF) disable both, and with an insert threshold of 0 the
 backlog flag may delete idles of such a client at any fill.
 
@@ -902,7 +908,7 @@ smooth before the bound starts. Four measures are taken to make them so.
    control sees when it issues the row, from the chunk counts and the tracked bit position of each
    client. A 64-bit chunk completes at most one 66b block.
 4. The rate adapter reports for each client whether its next block may carry an inserted idle
-   (running, first block read, greatest fill below the insert threshold, and below three quarters
+   (running, first block read, middle fill below the insert threshold, and below three quarters
    of it while the insert stop is set, last placed block an idle or a terminate, or for a client of
    one or two slots, started after its observation, held least lead below the insert threshold,
    last placed block an idle or a terminate).
@@ -1629,7 +1635,9 @@ minute of Verilator time. Its runs are listed below.
        eight clients of one or two slots for 20,000 cycles after an apply with a switch. Then every
        reset together, the lanes at +19.9 ppm with 6 words of skew, and the bring-up of the
        integration notes (section 8.1) with seven clients of 10, 8, 8, 9, 10, 8 and 9 slots on a
-       fixed TS map and calendar, to 20,000 cycles after the release.
+       fixed TS map and calendar, to 20,000 cycles after the release. Then every reset again, the
+       lanes at +20 ppm with 81 words of skew, and the same bring-up with seven clients of three
+       slots and one of 59 on a fixed TS map and calendar, to 30,000 cycles after the release.
      - No block lost in any stage, judged from each client's first block by the scoreboard,
        UNDERFLOW_COUNT and IRQ_STATUS. Over each stage INSERT_COUNT and DELETE_COUNT rise by no
        fewer idles than the scoreboard saw inserted and deleted from 1,024 cycles after the first

@@ -127,7 +127,8 @@ module core_rate_adapter #(
   logic [7:0]        last_bound;
   logic [7:0][8:0]   fill;
   logic [7:0][8:0]   period_greatest;
-  logic [7:0][8:0]   greatest_fill;
+  logic [7:0][8:0]   period_least;
+  logic [7:0][8:0]   middle_fill;
   logic [7:0]        insert_flag;
   logic [7:0]        delete_flag;
   logic [7:0][3:0]   placed_count;
@@ -972,9 +973,9 @@ module core_rate_adapter #(
   // size in the active table. Their blocks are not written while the
   // client is observed before its start, and the deskew backlog deletes
   // none of their idles. A larger client deletes on the backlog only while
-  // its greatest fill is not below its insert threshold, and once in a
+  // its middle fill is not below its insert threshold, and once in a
   // calendar period, because at full load no insert can give back what the
-  // flag took and the greatest fill is taken once a period. While the
+  // flag took and the middle fill is taken once a period. While the
   // deskew holds rows back, a larger client inserts only below three
   // quarters of its insert threshold (stop_free). All of these are
   // registered, so that the placement decisions start from flops. A
@@ -1020,8 +1021,8 @@ module core_rate_adapter #(
         by_lead           = (size == 7'd1) || (size == 7'd2);
         lead_rule[c]     <= by_lead;
         lead_pair[c]     <= size == 7'd2;
-        stop_free[c]     <= by_lead || (greatest_fill[c] < cfg_thresh_ins[c] - {2'd0, cfg_thresh_ins[c][8:2]});
-        backlog_ready[c] <= running_next[c] && !by_lead && (greatest_fill[c] >= cfg_thresh_ins[c])
+        stop_free[c]     <= by_lead || (middle_fill[c] < cfg_thresh_ins[c] - {2'd0, cfg_thresh_ins[c][8:2]});
+        backlog_ready[c] <= running_next[c] && !by_lead && (middle_fill[c] >= cfg_thresh_ins[c])
                           && !backlog_taken[c] && !backlog_dropped[c];
         item_hold[c]     <= by_lead && (observing_next[c] || !running_next[c]);
       end
@@ -1286,14 +1287,14 @@ module core_rate_adapter #(
         insert_flag_next[c] = held_insert[c];
         delete_flag_next[c] = held_delete[c];
       end else begin
-        insert_flag_next[c] = (greatest_fill[c] < cfg_thresh_ins[c]) && delivering[c];
-        delete_flag_next[c] = greatest_fill[c] > cfg_thresh_del[c];
+        insert_flag_next[c] = (middle_fill[c] < cfg_thresh_ins[c]) && delivering[c];
+        delete_flag_next[c] = middle_fill[c] > cfg_thresh_del[c];
       end
     end
   end
 
   // A client of three or more slots deletes on its thresholds once in a
-  // calendar period. The greatest fill of the period in which it deleted
+  // calendar period. The middle fill of the period in which it deleted
   // still holds the fill from before the delete, so without this the flag
   // would stand for up to two periods and delete a whole run of idles.
   logic [7:0] delete_taken;
@@ -1355,26 +1356,33 @@ module core_rate_adapter #(
     end
   end
 
-  // Greatest fill of each calendar period. A single sample is taken at a
-  // phase that falls anywhere in a client's own reads, so for a client whose
-  // slots share one or two groups it can lie up to n blocks under the fill
-  // that sets the lead of its next block.
+  // Middle fill, halfway between the greatest and least fill of the 16
+  // cycles before a calendar period's last cycle. A client whose slots
+  // share one or two groups reads all its blocks within two cycles, so its
+  // fill swings by up to n blocks in each period, and the lead of its
+  // blocks follows the least fill. The middle value does not depend on
+  // where the client's reads fall in the period. The last cycle's fill
+  // starts the next window, so that the sum is taken from registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_greatest <= '0;
-      greatest_fill   <= '0;
+      period_least    <= '1;
+      middle_fill     <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        logic [8:0] greatest;
-        greatest = (fill[c] > period_greatest[c]) ? fill[c] : period_greatest[c];
+        logic [9:0] sum;
+        sum = {1'b0, period_greatest[c]} + {1'b0, period_least[c]};
         if (flush[c]) begin
           period_greatest[c] <= '0;
-          greatest_fill[c]   <= '0;
+          period_least[c]    <= '1;
+          middle_fill[c]     <= '0;
         end else if (read_last) begin
-          period_greatest[c] <= '0;
-          greatest_fill[c]   <= greatest;
+          period_greatest[c] <= fill[c];
+          period_least[c]    <= fill[c];
+          middle_fill[c]     <= sum[9:1];
         end else begin
-          period_greatest[c] <= greatest;
+          if (fill[c] > period_greatest[c]) period_greatest[c] <= fill[c];
+          if (fill[c] < period_least[c])    period_least[c]    <= fill[c];
         end
       end
     end
