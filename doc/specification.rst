@@ -3920,10 +3920,10 @@ rows that the deskew held for the idles inserted under the count rule drained in
 clients once the pacing stopped counting the removed client, and their leads passed 63 cycles
 before an idle between frames could be deleted (run R34).
 
-On commit fad83e9, which adds the interrupt, LANE_ENABLE and core reset mends (interface
-specification, sections 6.4, 6.5 and 9.2) and the count rule of section 4.4 on the greatest fill,
-every run passes at its default seed and seeds 1 to 30 give the results below. The runs not listed pass
-at every seed.
+On the present RTL, which adds the interrupt, LANE_ENABLE and core reset mends (interface
+specification, sections 6.4, 6.5 and 9.2) and the count rule of section 4.4 on the middle fill,
+every run passes at its default seed and seeds 1 to 30 give the results below. The runs not listed
+pass at every seed.
 
 .. list-table::
    :header-rows: 1
@@ -3934,18 +3934,15 @@ at every seed.
      - Failures
    * - ppm_plus
      - 20 of 30
-     - The steady stage at seeds 2 and 21 (UNDERFLOW_COUNT one higher, no block missing at the
-       scoreboard) and 25 and 29 (client 6 soon after its start), the small stage at seeds 4, 5, 18
-       and 23, the three-slot stage at seeds 6 and 28.
+     - The steady stage at seeds 2, 18 and 21 (UNDERFLOW_COUNT one higher, no block missing at the
+       scoreboard) and 3, 24 and 25 (a client soon after its start), the small stage at seeds 4, 5,
+       16, 18, 25 and 29, and the three-slot stage at seed 24, where the client of 59 slots inserts
+       158 idles at full load until the held rows overrun the deskew and every client restarts.
+       The stage on the fixed three-slot calendar passes at every seed.
    * - ppm_minus
-     - 26 of 30
-     - Seeds 3, 8, 9 and 21, a client's slot read empty.
-   * - workload
-     - 29 of 30
-     - Seed 11, the three-slot client above.
-   * - idle_insert
-     - 29 of 30
-     - Seed 12, UNDERFLOW_COUNT at 1 with no block missing at the scoreboard (not traced).
+     - 25 of 30
+     - The small stage at seeds 3, 9 and 21 and the three-slot stage at seeds 8, 9 and 28, a
+       client's slot read empty soon after its start.
 
 12.4 Sign-off state
 -------------------
@@ -3967,8 +3964,8 @@ sign-off ran on it in groups. The results are listed below.
    * - lock, design, bench, coverage, mutants
      - pass
      - Run on the present RTL. Every bench run passes at its default seed, 99.6% of lines and
-       99.2% of branches are covered, and 29 of 30 mutants and 18 of 20 control mutants are caught
-       (commit 1c3ecc0, section 12.3).
+       99.2% of branches are covered, and 30 of 30 mutants and 18 of 20 control mutants are caught
+       (commit 4463695, section 12.3).
    * - size, structure, placement, macros, grid, crossings, equiv
      - pass
      - The cell count within its limit (232,320 cells after global route), every crossing under
@@ -4009,9 +4006,14 @@ sign-off ran on it in groups. The results are listed below.
      - open
      - The top has no signed-off run to record.
 
-The RTL of commit fad83e9 is laid out only to global route (run R37), with the slew margins and
-the second shift hold repair that run R36 tried on the RTL of commit b0ea3f1. Neither is signed
-off, so the figures here are those of R32.
+Run R37 took the RTL of commit fad83e9 with the slew margins and the second shift hold repair
+through one router pass (123,257 markers), and sign-off's timing and electrical checks ran on it
+without the ECO stage. Setup fails as in R32 (-2,660 ps at SS, -1,771 ps at TT, -1,305 ps at FF, in
+the write pool). Hold fails by 0.2 ps on one endpoint at FF in each mode and passes at SS and TT,
+so the shift hold misses of R32 are gone. Slew exceeds 320 ps on 260 pins at SS, 8 at TT and 5 at
+FF (worst 444 ps, on the scan_clk input of the core_clk mux), and no capacitance limit is
+exceeded. Corners and parasitics pass. The other groups of the table were not run on R37, and the
+present RTL (commit 4463695) is laid out only to placement (run R39).
 
 The project's own checks on R32 give the same picture. Flat timing over both levels fails setup by
 2,487 ps at SS and hold by 7.5 ps (func, FF) and 50.9 ps (shift, SS). core_clk reaches the flops at

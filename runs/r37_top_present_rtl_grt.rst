@@ -1,13 +1,15 @@
-=================================================
-R37 dmp_top of the present RTL, to global route
-=================================================
+==========================================================
+R37 dmp_top of the RTL of commit fad83e9, routed once
+==========================================================
 
 This run lays out the RTL of commit fad83e9, which adds to run R32's RTL the insert stop of run
 R34, the count rule of run R35 and the mends of IRQ_STATUS bits 0 and 2 and of the configuration
 transfers that a core reset catches, with the flow of run R36 (slew and capacitance margins of
 20%, shift hold repaired again at global route). It ran at 8 threads from synthesis to the global
-route and its shift session, beside the last bench and CI runs. The partition is the one signed off
-beside run R32. The detailed route, the ECO stage and sign-off were not run.
+route and its shift session, beside the last bench and CI runs, and was later given one
+router pass and part of the ECO stage. The partition is the one signed off beside run R32. The RTL
+has since changed in the rate adapter's count rule (run R38), so this run judges the flow, not the
+present RTL.
 
 1 Synthesis to the clock tree
 =============================
@@ -58,9 +60,42 @@ delay buffers; R32's shift session after the tree reported the same pin at 396 p
 R32 did not list it among its worst. It was not traced here. The write pool's setup miss is the one
 of design review T3 and is not changed by this RTL.
 
-3 Not run
+3 Detailed route
+================
+
+One router pass (DETAILED_ROUTE_END_ITERATION = 0) at 8 threads took 65 minutes and 47.6 GB and
+left 123,257 violations (R36 119,871 on the RTL of commit b0ea3f1). Antenna checks found no
+violation. The picture shows the markers over the corner quadrant and the arms' inner margins,
+densest beside the west arm's partitions, as in R32.
+
+.. image:: ../doc/images/dmp_top_routed_r37.png
+
+The ECO stage's first session read the routed and filled database with its own extraction, at SS
+in func mode::
+
+    Before setup core_clk         -2660.1
+    Before setup lane_rxclk_6     28.2
+    Before setup hclk             249.6
+    Before hold worst             -0.2
+    Before hold endpoints         1
+    Before slew violations        260
+    Before cap violations         0
+
+Its repair_design at the flow's 20% margins found 1,590 slew and 17 capacitance violations,
+resized 220 cells and inserted 1,946 buffers in 1,407 nets, and its hold repair inserted 110
+buffers (RSZ-0064 on a scan input of lane 3). The incremental global route of the 4,145 nets that
+those 2,056 cells touched then ran for about 90 minutes on one thread in FastRoute's maze stage,
+and the session was stopped at the start of its detailed route, which would have been a second
+47 GB pass over every marker. The stage as written does not fit a top that leaves this many
+markers: a repair at the margins adds far more buffers than the 260 violations at the limits
+need, and every net they touch is routed again.
+
+The final report was then written on the filled database without the ECO: worst setup slack
+-2,660.1 ps and worst hold slack -0.2 ps.
+
+4 Not run
 =========
 
-The detailed route (two router passes took about two hours and 47 GB in R32), the ECO stage, the
-final report, the project's clock, flat timing and scan checks, and sign-off at both levels. Run R36
-shows what the flow's changes did after one router pass on the previous RTL.
+The ECO stage's detailed route and shift session, the project's clock, flat timing and scan
+checks, and sign-off at the partition level. Run R36 shows what the flow's changes did after one
+router pass on the previous RTL.

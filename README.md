@@ -31,14 +31,16 @@ clearing a LANE_ENABLE bit sets no IRQ_STATUS bit 0, however soon it is set agai
 bit 2 is set only for a client that was running when its block lock fell, so an apply that
 removes a client and an hresetn set none. A configuration transfer that a core reset catches is
 withdrawn, so an apply written during the reset is checked and its writes complete within the
-usual 13 wait states. The block losses at +/-20 ppm are mended only in part, in four attempts: the
+usual 13 wait states. The block losses at +/-20 ppm are mended only in part, in five attempts: the
 held-lead rule for clients of one or two slots (run R29), the backlog delete gated by fill (run
-R30), inserts of the larger clients stopped while the deskew holds rows back (run R34), and the
-count rule read on the greatest fill of each calendar period (run R35), which ends a steady-state
-loss of an 8-slot client but loses more blocks than R34 in the 2 ms full-load runs. The ppm runs
-pass at the default seed but not at every seed, and the 2 ms runs of `make bench-ppm-long` still
-lose blocks with clients of one or two slots and at full load, so that target stays open with its
-best figures. The lane clocks'
+R30), inserts of the larger clients stopped while the deskew holds rows back (run R34), a count
+rule on a fill taken over each calendar period (run R35), which ends a steady-state loss of an
+8-slot client, and that count rule on the middle of the period's greatest and least fill (run
+R38), which ends the loss of a three-slot client at full load and +20 ppm on the calendar of
+ppm_plus's threes_fixed stage at every seed from 1 to 30 and lowers the 2 ms full-load losses. The
+ppm runs pass at the default seed but not at every seed, and the 2 ms runs of
+`make bench-ppm-long` still lose blocks with clients of one or two slots, at medium load once and
+at full load, so that target stays open with its best figures. The lane clocks'
 insertion is again measured from the top's ports, as specification 6.8 budgets it, and misses its
 350 ps limit.
 
@@ -60,10 +62,15 @@ the hclk tree carries the 42 ps by which R32's routed hold fell short of its est
 judged this on the RTL of commit b0ea3f1 with one router pass: 81 slew violations (worst 388.9 ps)
 and no capacitance violation at SS, shift hold +1.8 ps at SS and -5.7 ps at FF, func hold -5.7 ps
 at FF (18 endpoints), core_clk -2,611.9 ps, read on the flow's own extraction without sign-off.
-Run R37 lays out the present RTL (commit fad83e9, every mend above) with that flow to global
-route: no overflow, core_clk -2,373.5 ps in the write pool, the configuration crossing +77.8 ps,
-lane_rxclk +41.3 ps, hclk +233.6 ps, hold +5.6 ps, and one slew violation, on the scan_clk input of
-the core_clk mux. It is neither routed in detail nor signed off.
+Run R37 laid out the RTL of commit fad83e9 (every mend above but the count rule of run R38) with
+that flow: no overflow at global route, one router pass that leaves 123,257 markers, and sign-off's
+timing and electrical checks on the routed database without the ECO stage. Setup misses in the
+write pool (-2,660.1 ps at SS); hold misses by 0.2 ps on one endpoint at FF in each mode and is met
+at SS and TT, where R32 missed shift hold by 50.9 ps on 257 endpoints; slew misses on 260 pins at
+SS (8 at TT, 5 at FF), worst 444.1 ps on the scan_clk input of the core_clk mux, against R32's
+3,652; no capacitance violation. The ECO stage's incremental global route of the 4,145 nets that its
+repair touched ran for about 90 minutes and was stopped before its detailed route. The present RTL
+(commit 4463695) is not yet laid out beyond synthesis and placement (run R39).
 
 ![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
 
@@ -92,8 +99,10 @@ flow, routed with two router passes and signed off with the sign-off settings of
 the partition signed off beside it), run R34 (the insert stop, commit 586209e, its long runs and
 unit timing), run R35 (the count rule on the greatest fill, commit 0dccc18, its long runs and unit
 timing), runs R36 and R37 (the top with the flow of commit c9b1260, on the RTL of commits b0ea3f1
-and fad83e9), the bench and seed runs of commit fad83e9 (the present RTL), runs R5 and R19 where a
-row names them, and the CI rehearsal named under "Using the repository".
+and fad83e9, R37 routed once and signed off in part with signoff 1.6d), run R38 (the count rule on
+the middle fill, commit 4463695, its long runs and unit timing), the bench and seed runs of commit
+4463695 (the present RTL), runs R5 and R19 where a row names them, and the CI rehearsal named
+under "Using the repository".
 
 ## Targets and results
 
@@ -104,23 +113,23 @@ The requirements' targets are listed below against what has been measured.
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
 | Setup and hold, dmp_top | 0 ps | sign-off of run R32 (RTL of commit a3e004e, two router passes, no ECO stage): func setup -2,487.4 ps at SS (9,665 endpoints), -1,579.7 ps at TT (5,828) and -1,103.5 ps at FF (3,820) in the write pool; func hold -8.1 ps at TT (1 endpoint) and -15.6 ps at FF (20) on `scan_in[8]` into lane 4, met at SS; shift hold -50.9 ps at SS (257), -19.5 ps at TT (121) and -7.6 ps at FF (33) on the status snapshot into the registers; shift setup met; at R32's global route core_clk -2,230.3 ps, configuration crossing +110.5 ps against its 800 ps bound, lane_rxclk +51.2 ps, hclk +279.8 ps, hold +6.0 ps; R26 (RTL of commit bc272d8) func setup -2,615.6 ps at SS | runs R32, R26 |
-| Setup and hold, dmp_top, flow of commit c9b1260 | 0 ps | not signed off. Run R36 (RTL of commit b0ea3f1, one router pass, flow's own extraction, no ECO stage): func setup -2,611.9 ps at SS in the write pool, lane_rxclk +39.3 ps, hclk +248.0 ps; func hold -5.7 ps at FF (18 endpoints); shift hold +1.8 ps at SS and -5.7 ps at FF; 81 slew violations at SS (worst 388.9 ps) and no capacitance violation. Run R37 (present RTL, commit fad83e9) at global route: core_clk -2,373.5 ps, configuration crossing +77.8 ps, lane_rxclk +41.3 ps, hclk +233.6 ps, hold +5.6 ps | runs R36, R37 |
+| Setup and hold, dmp_top, flow of commit c9b1260 | 0 ps | not signed off. Run R37 (RTL of commit fad83e9, one router pass, no ECO stage), sign-off's slack check: func setup -2,660.1 ps at SS (10,212 endpoints), -1,770.8 ps at TT (6,112), -1,305.2 ps at FF (3,538) in the write pool; hold -0.2 ps at FF on one endpoint in each mode (a scan input in the write pool's payload), met at SS and TT in both modes; at its global route core_clk -2,373.5 ps, configuration crossing +77.8 ps, lane_rxclk +41.3 ps, hclk +233.6 ps. Run R36 (RTL of commit b0ea3f1, one router pass, flow's own extraction): shift hold +1.8 ps at SS and -5.7 ps at FF | runs R37, R36 |
 | SLVT share | 35% | 22.0% (dmp_lane); 11.8% of the top's own cells and 14.4% over both levels on the routed top (R32) | runs R17, R32, own script |
 | core_clk insertion, skew | 600 ps, 100 ps | not met: over both levels 458.7 to 626.2 ps, 167.6 ps of skew (R32, two router passes, SS), earliest in lane 5's elastic buffer and latest in the write pool; 108 to 159 ps, 51 ps inside dmp_lane (R17); 515.7 to 654.5 ps, 138.7 ps (R26) | runs R32, R17, R26, own script |
 | lane_rxclk insertion, skew | 350 ps, 80 ps | not met on six lanes: measured from the top's ports over both levels on the routed top (R32, SS), lanes 4 and 5 reach 333.7 and 324.9 ps with 75.6 and 74.6 ps of skew and pass, lanes 0 to 3, 6 and 7 reach 368.0 to 416.2 ps with 79.4 to 84.2 ps; the top carries the clocks from the ports to the partition pins in 50.4 to 146.3 ps, and the partition's own tree adds about 200 to 270 ps, over the 200 ps that specification 6.8 leaves it | run R32, own script |
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the routed top | runs R17, R32, own script |
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the routed top | runs R17, R32, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
-| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after four attempts (runs R29, R30, R34, R35): the 2 ms runs (`make bench-ppm-long`, seed 1, commit 0dccc18) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm and 17,367 and 17,875 at full load (13,928 and 10,505 before the count rule of R35), and none with clients of 3 to 23 slots; ppm_plus (all 80 slots, eight clients of one or two slots, then seven clients of 8 to 10 slots in steady state at +19.9 ppm) and ppm_minus pass at the default seed, and at seeds 1 to 30 pass 20 and 26 times | `make bench-ppm-long`, bench seeds, runs R30, R34, R35 |
-| Blocks per core cycle | 4.99 | 5.0000 to four places, no block lost (default seed, commit fad83e9) | bench workload |
+| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after five attempts (runs R29, R30, R34, R35, R38): the 2 ms runs (`make bench-ppm-long`, seed 1, commit 4463695) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm, 12 blocks in one loss of a three-slot client among clients of 3 to 23 slots at +20 ppm, none at -20 ppm, and 13,777 and 10,052 at full load (17,367 and 17,875 before R38); ppm_plus (all 80 slots, eight clients of one or two slots, seven clients of 8 to 10 slots in steady state at +19.9 ppm, then the fixed three-slot calendar at full load) and ppm_minus pass at the default seed, and at seeds 1 to 30 pass 20 and 25 times | `make bench-ppm-long`, bench seeds, runs R30, R34, R35, R38 |
+| Blocks per core cycle | 4.99 | 4.9999, no block lost (default seed, commit 4463695) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
-| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: two router passes leave 31,296 markers (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R26, R20 |
-| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.2% (2,745 of 2,757 lines, 836 of 843 branches, commit 1c3ecc0, CI rehearsal) | sign-off |
-| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 29 of 30 (96.7%, 93.3% by its own bench alone) and 18 of 20 control mutants (90.0%) at commit 1c3ecc0 (CI rehearsal); mutant 101 (the LANE_ENABLE mask's hold count) is caught by reset_lane's check of IRQ_STATUS after each lane's own reset; survivor 26 (an inserted idle's client tag) is a listed miss; the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
+| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: one router pass leaves 123,257 markers (R37), two leave 33,034 (R32) and 31,296 (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R37, R32, R26, R20 |
+| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.2% (2,749 of 2,761 lines, 838 of 845 branches, commit 4463695, CI rehearsal) | sign-off |
+| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (100%, 96.7% by its own bench alone, two more proved equivalent by sign-off) and 18 of 20 control mutants (90.0%) at commit 4463695 (CI rehearsal); mutant 26 (an inserted idle's client tag) is caught by idle_insert on this RTL, by the timing of its inserts and not by a check written for it; the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 214,000 (321,000 at synthesis) | 219,617 (41,087 um2) with partitions and banks at synthesis and 232,320 after global route for the RTL of commit a3e004e (R32), which sign-off's size check passes; 212,322 for the RTL of R26, 191,584 as sign-off counts them | runs R32, R26 |
 | Outline | Q derived from the partitions and the top's cells at 60% | Q = 201.96 um, S = 403.92 um from the top's 24,640 um2 of own logic (R32, built and routed); 34.6% of the core placed, no global-route overflow | runs R31, R32 |
-| Core units alone, SS without wires | +250 ps each | lane reorder +378.2, TS demux +287.1, GMP +416.7, block extractor +274.8, rate adapter -633.6 (write pool; outside it placement decisions -17.8, fill loop +43.0, held values +155.9, insert flags +193.1, run R34; pool insertion -369.4 and place window +53.1 in run R30), slot lists +328.4, place window +378.8, deskew control +294.7 (with the insert stop), block buffer +344.0, output calendar +456.1, config sync +420.1 (hclk +594.7), registers +1,405.4 (hclk) | runs R21, R22, R24, R29, R30, R34, unit timing of the present units |
+| Core units alone, SS without wires | +250 ps each | lane reorder +378.2, TS demux +287.1, GMP +416.7, block extractor +274.8, rate adapter -572.0 (write pool; outside it placement decisions -5.0, fill loop +5.4, window registers to the middle fill +43.5, insert flags +190.7, run R38; pool insertion -364.9), slot lists +328.4, place window +378.8, deskew control +294.7 (with the insert stop), block buffer +344.0, output calendar +456.1, config sync +420.1 (hclk +594.7), registers +1,405.4 (hclk) | runs R21, R22, R24, R29, R30, R34, unit timing of the present units |
 
 ## What is closed and what is open
 
@@ -165,9 +174,12 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   capacitance violations (26.7 fF against 23.04 fF), which the ECO stage is for. With the slew
   margins and the second shift hold repair (run R36, one router pass), 81 slew violations and no
   capacitance violation remain at SS and shift hold at SS is met, on the flow's own extraction.
-- The present RTL (commit fad83e9) is laid out only to global route (run R37). Its detailed
-  route, the ECO stage and sign-off at both levels have not been run on it, so the sign-off
-  figures above are those of run R32 (RTL of commit a3e004e).
+- The present RTL (commit 4463695) is not laid out beyond placement (run R39), and the sign-off
+  figures above are those of runs R37 (RTL of commit fad83e9, one router pass, timing and
+  electrical checks only) and R32 (RTL of commit a3e004e, the other groups). The ECO stage as
+  written repairs at the flow's 20% margins (1,946 buffers for 260 violations at the limits on
+  R37) and routes every touched net again, which took about 90 minutes of incremental global route
+  on R37 before its detailed route; it needs a narrower repair before it can serve the top.
 - The top's routed trial (run R20). The router ran one pass and left 108,466 markers, and
   sign-off's routing check finds 91,019 rule violations, 17,983 of them shorts and cut shorts,
   mostly on M2 and M3 in the top's logic, and no open net. LVS finds them as 6,043 joined nets,
@@ -197,27 +209,25 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   four of the five pool slots, 622 stuffed rows).
 - Every top bench run passes at its default seed, but not at every seed from 1 to 30
   (`scripts/bench_seeds.py`, as `make bench-seeds-top` runs it, specification 12.3, on commit
-  fad83e9). Listed misses:
+  4463695). Listed misses:
 
   | Run | Passing seeds | Failing seeds |
   |---|---|---|
-  | ppm_plus | 20 of 30 | 2, 4, 5, 6, 18, 21, 23, 25, 28, 29 |
-  | ppm_minus | 26 of 30 | 3, 8, 9, 21 |
-  | workload | 29 of 30 | 11 |
-  | idle_insert | 29 of 30 | 12 |
+  | ppm_plus | 20 of 30 | 2, 3, 4, 5, 16, 18, 21, 24, 25, 29 |
+  | ppm_minus | 25 of 30 | 3, 8, 9, 21, 28 |
 
-  The other eight runs pass at every seed. ppm_plus now ends with a steady stage (seven clients of
-  8 to 10 slots at +19.9 ppm), which fails at seeds 2 and 21 with UNDERFLOW_COUNT raised by one and
-  no block missing at the scoreboard, and at seeds 25 and 29 with client 6 (slots 0, 1 and 73 to
-  79) losing a block soon after its start. Its small stage fails at seeds 4, 5, 18 and 23 and its
-  stage of three-slot clients at seeds 6 and 28. The ppm losses are those of the fill rule (runs
-  R30, R34 and R35): clients of one or two slots whose lead span and 16-cycle step do not fit the
-  held-lead window, three-slot clients under the count rule whose start lead and swing within a
-  frame overrun their buffer, and at full load held rows that drain into the other clients when
-  one of them restarts. idle_insert seed 12 ends with UNDERFLOW_COUNT at 1 and no block missing at
-  the scoreboard, which has not been traced; it passed at every seed before run R35. workload seed
-  11 (a three-slot client started at a lead of 48 cycles and placed beyond 63 cycles before a frame
-  gap) is unchanged.
+  The other ten runs pass at every seed. ppm_plus's steady stage (seven clients of 8 to 10 slots
+  at +19.9 ppm) fails at seeds 2, 18 and 21 with UNDERFLOW_COUNT raised by one and no block missing
+  at the scoreboard, and at seeds 3, 24 and 25 with client 6 (slots 0, 1 and 73 to 79) losing a
+  block soon after its start. Its small stage fails at seeds 4, 5, 16, 18, 25 and 29, and its stage
+  of three-slot clients and one of 59 at seed 24, where the 59-slot client inserts 158 idles at full
+  load until the held rows overrun the deskew and every client restarts (run R38). The stage on the
+  fixed three-slot calendar passes at every seed. ppm_minus fails in its small stage at seeds 3, 9
+  and 21 and in its three-slot stage at seeds 8, 9 and 28, soon after a start. The ppm losses are
+  those of the fill rule (runs R30, R34, R35 and R38): clients of one or two slots whose lead span
+  and 16-cycle step do not fit the held-lead window, clients under the count rule that lose a block
+  soon after their start, and at full load held rows that take lead from every client, which a
+  large client's inserts feed and which drain into the other clients when one of them restarts.
 - Flat timing of the partition passes in both modes at both corners (`make flat-timing-lane`).
   OpenSTA drops the only rising clock arc of the ASAP7 clock gate when its test enable is held at
   1, so the loader times the elastic buffer's entry gates with that pin at 0 in shift, as in func.
@@ -247,13 +257,14 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   buffer's read pointer mutant changes lane 0 only when its buffer is full at an even read count,
   and the placement change had moved clock_stop's overflow to an odd one. clock_stop now also holds
   every buffer full at the next read count, and the second top bench catches it. The top's mutant
-  check catches 29 of 30 mutants and 18 of 20 control mutants (commit 1c3ecc0). Mutant 26 inverts
-  bit 1 of an inserted idle's client tag in the rate adapter and survives as a listed miss: the tag
-  only decides which client's flush drops the idle during its one to five cycles in the write pool,
-  and no run flushes the tagged client or its partner in that window (the calendar switches of
-  idle_insert met none in nine seeds, and a scratch stimulus that drove the clients late did not
-  either). A check needs a flush timed against a waiting inserted idle, such as an apply that
-  changes another client's TS set. The two control survivors change no
+  check catches 30 of 30 mutants and 18 of 20 control mutants (commit 4463695). Mutant 26 inverts
+  bit 1 of an inserted idle's client tag in the rate adapter. The tag only decides which client's
+  flush drops the idle during its one to five cycles in the write pool. It survived on the RTL of
+  commit 1c3ecc0, where no run flushed the tagged client or its partner in that window, and
+  idle_insert catches it on the present RTL, whose count rule inserts at other times. No check was
+  written for that window, so the catch rests on the run's timing; a check needs a flush timed
+  against a waiting inserted idle, such as an apply that changes another client's TS set. The two
+  control survivors change no
   output, which the project proves by temporal induction in Yosys (`make proof-lock-age` and
   `make proof-place-window`, both in CI, each also run on a broken copy that must fail): a bit of
   a client's lock age that only changes an already settled count, and a place-window term that
@@ -290,15 +301,22 @@ Weaknesses noted and left alone:
 - The steady stage of ppm_plus is one random start, whose seed offset was chosen so that the RTL
   before run R35 loses a block at the default seed. Whether a client loses a block there depends on
   where it starts in the calendar period, so its pass at one seed is weak evidence; at seeds 1 to
-  30 it fails four times (above).
+  30 it fails six times (above). The threes_fixed stage likewise draws its line from a seed offset
+  chosen so that the RTL before run R38 loses the block at the default seed; on that RTL it failed
+  at 6 of 30 seeds, so its pass at the default seed alone would be weak evidence too.
 - The check of a quick LANE_ENABLE toggle shows the old fault only with the second write pipelined
   into the first one's last data cycle and with the first write 0.85 to 1.15 ns before a lane clock
   edge, a window taken from the bench's own clock times at 0 ppm. The reset_ahb check of IRQ bit 2
   after an AHB reset covers the one release phase that failed before the mend.
-- The count rule of run R35 loses more blocks than run R34's form in the 2 ms full-load runs
-  (17,367 and 17,875 against 13,928 and 10,505), over 99% of them in the clients of one and two
-  slots, whose rule it does not change; the cause is not traced. The rate adapter's placement
-  decisions time at -71.6 ps alone (-17.8 before) with no change to their logic.
+- The count rule on the middle fill (run R38) holds a client whose three slots share one group 7
+  cycles under the far limit at its delete threshold, against 15 under the greatest fill, and the
+  medium_plus long run loses 12 blocks of its three-slot client in one loss, which has not been
+  traced. A form rounded up, with the last cycle's fill in the sum, passed medium_plus and the 59-slot stage at
+  every seed but lost a block soon after the start in threes_fixed at seed 19.
+- At full load an idle inserted for a large client holds a row and takes about a cycle of lead from
+  every client, 3.7 blocks of fill from a client of 59 slots, so that client's inserts below three
+  quarters of its threshold feed themselves (ppm_plus seed 24). The insert stop's gate is the same
+  fraction for every client size.
 - The bench's twelve runs take 45 to 73 s (sign-off's count, the more under load), over the 40 s at which sign-off notes that gate-level
   simulation and mutants slow down. Sign-off's design check allows twelve runs, so the checks of
   the mends are added to the runs nearest them (specification 10.2).
@@ -313,8 +331,9 @@ The test command, which CI runs, is:
 
     make ci
 
-The CI rehearsal of commit 1c3ecc0 (`.ci/run` on a clean clone with an empty HOME) passed in
-25 minutes, beside the global route of run R37. After it only documents and run records changed.
+The CI rehearsal of the tree of commit 4463695 (`.ci/run` on a clean clone with an empty HOME) passed in
+20 minutes, beside the placement of run R39 and sign-off's timing checks of run R37. After it only
+documents, run records and the pending list changed.
 
 It runs the model tests, the two mutant-equivalence proofs, both levels' benches with coverage and
 mutants through `signoff`, the
