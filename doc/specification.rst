@@ -4013,7 +4013,7 @@ the write pool). Hold fails by 0.2 ps on one endpoint at FF in each mode and pas
 so the shift hold misses of R32 are gone. Slew exceeds 320 ps on 260 pins at SS, 8 at TT and 5 at
 FF (worst 444 ps, on the scan_clk input of the core_clk mux), and no capacitance limit is
 exceeded. Corners and parasitics pass. The other groups of the table were not run on R37, and the
-present RTL (commit 4463695) is laid out only to placement (run R39).
+present RTL (commit 4463695) is laid out only to global route (run R39).
 
 The project's own checks on R32 give the same picture. Flat timing over both levels fails setup by
 2,487 ps at SS and hold by 7.5 ps (func, FF) and 50.9 ps (shift, SS). core_clk reaches the flops at

@@ -70,7 +70,8 @@ at SS and TT, where R32 missed shift hold by 50.9 ps on 257 endpoints; slew miss
 SS (8 at TT, 5 at FF), worst 444.1 ps on the scan_clk input of the core_clk mux, against R32's
 3,652; no capacitance violation. The ECO stage's incremental global route of the 4,145 nets that its
 repair touched ran for about 90 minutes and was stopped before its detailed route. The present RTL
-(commit 4463695) is not yet laid out beyond synthesis and placement (run R39).
+(commit 4463695) is laid out to a global route with no overflow (run R39, 221,710 cells at
+synthesis, 3,183,161 um of wire), and not yet routed in detail or signed off.
 
 ![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
 
@@ -100,7 +101,8 @@ the partition signed off beside it), run R34 (the insert stop, commit 586209e, i
 unit timing), run R35 (the count rule on the greatest fill, commit 0dccc18, its long runs and unit
 timing), runs R36 and R37 (the top with the flow of commit c9b1260, on the RTL of commits b0ea3f1
 and fad83e9, R37 routed once and signed off in part with signoff 1.6d), run R38 (the count rule on
-the middle fill, commit 4463695, its long runs and unit timing), the bench and seed runs of commit
+the middle fill, commit 4463695, its long runs and unit timing), run R39 (the top of commit 4463695
+to global route), the bench and seed runs of commit
 4463695 (the present RTL), runs R5 and R19 where a row names them, and the CI rehearsal named
 under "Using the repository".
 
@@ -174,7 +176,7 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   capacitance violations (26.7 fF against 23.04 fF), which the ECO stage is for. With the slew
   margins and the second shift hold repair (run R36, one router pass), 81 slew violations and no
   capacitance violation remain at SS and shift hold at SS is met, on the flow's own extraction.
-- The present RTL (commit 4463695) is not laid out beyond placement (run R39), and the sign-off
+- The present RTL (commit 4463695) is laid out only to global route (run R39), and the sign-off
   figures above are those of runs R37 (RTL of commit fad83e9, one router pass, timing and
   electrical checks only) and R32 (RTL of commit a3e004e, the other groups). The ECO stage as
   written repairs at the flow's 20% margins (1,946 buffers for 260 violations at the limits on
