@@ -4,9 +4,8 @@ R39 dmp_top of the present RTL, toward global route
 
 This run lays out the RTL of commit 4463695 (the count rule on the middle fill of run R38) with
 the flow of runs R36 and R37, at 8 threads, from synthesis toward the global route and its shift
-session. The partition is the one signed off beside run R32. The figures below are those that
-the run had given when this record was written; the detailed route, the ECO stage and sign-off
-were not run.
+session. The partition is the one signed off beside run R32. The detailed route, the ECO stage and
+sign-off were not run.
 
 1 Synthesis to the clock tree
 =============================
@@ -38,5 +37,9 @@ M2 and M3 at 46.1% and 49.1% of their resources::
     M3             3130661       1537551           49.11%             0 /  0 /  0
     Total         14217557       4712839           33.15%             0 /  0 /  0
 
-The global route step's repair and the second shift session had not ended when this record was
-written, so no timing is given for this run.
+The global route step's repair inserted 837 buffers in 449 nets and 273 hold buffers (R37 1,101
+in 575 nets and 212). The second shift session on the global route database then stopped with an
+error in its crossing step (``STA-2204`` from ``get_property`` on a list of three instances, at line
+101 of ``repair_shift_hold.tcl``, after more than 1,000 ``STA-0101`` warnings for an object named
+NULL), where run R37's session found 253 endpoints. It was not traced, so 5_1_grt.odb holds the
+global route without the second shift hold repair, and no timing is given for this run.

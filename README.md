@@ -71,7 +71,9 @@ SS (8 at TT, 5 at FF), worst 444.1 ps on the scan_clk input of the core_clk mux,
 3,652; no capacitance violation. The ECO stage's incremental global route of the 4,145 nets that its
 repair touched ran for about 90 minutes and was stopped before its detailed route. The present RTL
 (commit 4463695) is laid out to a global route with no overflow (run R39, 221,710 cells at
-synthesis, 3,183,161 um of wire), and not yet routed in detail or signed off.
+synthesis, 3,183,161 um of wire), and not yet routed in detail or signed off. Its second shift hold
+session stopped with an error in the crossing step of `flow/common/repair_shift_hold.tcl`, which
+has not been traced.
 
 ![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
 
