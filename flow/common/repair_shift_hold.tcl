@@ -84,10 +84,13 @@ if {$stage eq "grt" && [env_var_exists_and_non_empty SHIFT_CROSSING_HOLD]} {
   set crossing {}
   set paths [find_timing_paths -path_delay min -slack_max $::env(SHIFT_CROSSING_HOLD) \
                -group_path_count 100000 -endpoint_path_count 1]
+  # Only paths whose start and end each give one cell are register to
+  # register: in run R39 one startpoint gave three cells, on which get_name
+  # stopped the session (STA-2204)
   foreach path $paths {
     set start [get_cells -quiet -of_objects [get_property $path startpoint]]
     set end   [get_cells -quiet -of_objects [get_property $path endpoint]]
-    if {[llength $start] && [llength $end]
+    if {[llength $start] == 1 && [llength $end] == 1
         && [dict exists $launch [get_name $start]] && [dict exists $capture [get_name $end]]} {
       set end [get_name $end]
       dict set crossing $end [dict get $capture $end]
