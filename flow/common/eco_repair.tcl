@@ -81,6 +81,9 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [llength [$net getITerms]]
 }
 
+if {[env_var_exists_and_non_empty GRT_LAYER_TCL]} {
+  source $::env(GRT_LAYER_TCL)
+}
 global_route -start_incremental
 
 # The flow's setup margin of -3 ns would let hold buffers take setup slack

@@ -108,6 +108,9 @@ if {$stage eq "grt" && [env_var_exists_and_non_empty SHIFT_CROSSING_HOLD]} {
 # ============================================================================
 
 if {$stage eq "grt"} {
+  if {[env_var_exists_and_non_empty GRT_LAYER_TCL]} {
+    source $::env(GRT_LAYER_TCL)
+  }
   global_route -start_incremental
 }
 

@@ -221,6 +221,9 @@ export SHIFT_CROSSING_HOLD    = 50
 # away, as far as any point of the notch is from a row
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dmp_top/pre_global_route.tcl
 export GRT_PLACEMENT_REACH  = 200
+# Capacity of each layer in the global route, read by that step and by the
+# incremental global routes of the sessions after it
+export GRT_LAYER_TCL        = $(FLOW_DIR)/dmp_top/layer_adjustments.tcl
 
 TRIAL ?= 0
 export SKIP_REPORT_METRICS = 1

@@ -15,3 +15,5 @@ proc detailed_placement {args} {
   }
   stage_detailed_placement {*}$args
 }
+
+source $::env(GRT_LAYER_TCL)
