@@ -353,13 +353,40 @@ gives another.
      - 219,585 cells, 41,102 at synthesis (Q = 201.96 um)
    * - R37
      - dmp_top
-     - RTL of commit fad83e9 (present) with R36's flow: global route
-     - core_clk -2,373.5 at global route (write pool); configuration crossing +77.8; lane_rxclk +41.3, hclk +233.6
+     - RTL of commit fad83e9 with R36's flow: one router pass; sign-off's timing and electrical checks without the ECO stage
+     - sign-off: func -2,660.1 at SS (write pool); at global route core_clk -2,373.5, configuration crossing +77.8, lane_rxclk +41.3, hclk +233.6
+     - -5,492 at SS (sign-off)
+     - sign-off: -0.2 at FF (1 endpoint a mode), met at SS and TT
+     - 0
+     - 123,257 router markers after one pass
+     - 218,292 cells, 40,939 at synthesis (Q = 201.96 um)
+   * - R38
+     - dmp_top units
+     - count rule on the middle fill of a calendar period; threes_fixed stage; long ppm runs
+     - rate adapter -572.0 (write pool); decisions -5.0, fill loop +5.4, middle fill +43.5
+     - not run
+     - not run
+     - not routed
+     - not run
      - not read
-     - +5.6 at global route
+   * - R39
+     - dmp_top
+     - RTL of commit 4463695 (present): synthesis to global route; second shift session stopped (STA-2204)
+     - not read
+     - not read
+     - +4.8 after the first shift session
      - 0
      - not routed
-     - 218,292 cells, 40,939 at synthesis (Q = 201.96 um)
+     - 221,710 cells, 41,281 at synthesis (Q = 201.96 um)
+   * - R40
+     - dmp_top
+     - R39's clock tree database with less global route capacity on M2 and M3: global route, shift session, one router pass, final report, GDS, sign-off
+     - R40_SETUP
+     - R40_TNS
+     - R40_HOLD
+     - 0
+     - 96,564 router markers after one pass
+     - 221,710 cells at synthesis (R39)
 
 The records are:
 
@@ -397,4 +424,7 @@ The records are:
 - R34 fill rule at +/-20 ppm: inserts stopped while the deskew holds rows (partial)
 - R35 count rule in steady state: greatest fill of a period (partial)
 - R36 dmp_top with slew margins and shift hold repaired at global route, one router pass
-- R37 dmp_top of the present RTL, to global route
+- R37 dmp_top of the RTL of commit fad83e9, routed once
+- R38 count rule on the middle fill of a calendar period
+- R39 dmp_top of the present RTL, toward global route
+- R40 dmp_top of the present RTL with the global route's layer capacity

@@ -11,6 +11,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
+source $::env(GRT_LAYER_TCL)
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
