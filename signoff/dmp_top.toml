@@ -162,7 +162,7 @@ reason = "partition pins whose synchronizers are inside dmp_lane and are checked
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_registers.applied_*", "u_registers.scan_applied_entries"]
+from   = ["u_registers.applied_*"]
 to     = ["u_config_sync.*"]
 modes  = ["func"]
 reason = "applied configuration, held in hclk while the request is up and loaded in core_clk only after the synchronized request"
