@@ -3950,9 +3950,9 @@ pass at every seed.
 The partition ``dmp_lane`` is signed off: the whole sign-off on the partition rebuilt at the frozen
 RTL from an empty build folder passes with 28 checks passed and the rest not applicable (no antenna
 rules in the kit, nothing frozen, no hardened block inside it), in run R17 and again beside run
-R32. The top is not signed off. Run R32 took the RTL of commit a3e004e, which holds every mend of
-this section but the insert stop of section 4.4, through two detailed-route passes to a GDS, and
-sign-off ran on it in groups. The results are listed below.
+R32. The top is not signed off. Run R40 took the present RTL (commit 4463695) through one
+detailed-route pass to a GDS, with less global-route capacity on M2 and M3 than the platform gives,
+and sign-off ran on it in groups. The ECO stage was not run. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -3966,61 +3966,55 @@ sign-off ran on it in groups. The results are listed below.
      - Run on the present RTL. Every bench run passes at its default seed, 99.6% of lines and
        99.2% of branches are covered, and 30 of 30 mutants and 18 of 20 control mutants are caught
        (commit 4463695, section 12.3).
-   * - size, structure, placement, macros, grid, crossings, equiv
+   * - size, structure, placement, macros, grid, crossings, equiv, rtl
      - pass
-     - The cell count within its limit (232,320 cells after global route), every crossing under
-       a listed scheme, a legal placement, the partition's routed views, supply nets in one piece,
-       and the routed netlist equal to the synthesized one with ``scan_en`` held at 0.
-   * - corners, parasitics, clocks, sdc, constrained, exceptions, power
+     - The cell count within its limit (200,820 as the check counts them, 240,938 placed), every
+       crossing under a listed scheme, a legal placement, the partition's routed views, supply nets
+       in one piece, the routed netlist equal to the synthesized one, and the netlist equal to the
+       RTL behind the 20 registers that synthesis replaces (22,027 registers' next states).
+   * - corners, parasitics, clocks, sdc, constrained, exceptions, gatesim, power, ir
      - pass
-     - 89,798 timed endpoints and 14 exceptions, both corners with their extracted parasitics,
-       and every clock limit that sign-off judges.
-   * - rtl
-     - open
-     - The check stops after 2,516 s, because its random runs never bring a block into the write
-       pool, so nothing behind the 20 registers that synthesis replaces moves. A lockstep
-       simulation of the synthesized netlist beside the RTL on the workload stands in and passes
-       (68,876 cycles, 29 cycles writing an inserted idle, 622 stuffed rows).
+     - 90,642 timed endpoints and 14 exceptions, three corners with their extracted parasitics,
+       every clock limit that sign-off judges, the twelve bench runs on the synthesized and the
+       routed netlist, 310.8 mW on the workload at TT and a static drop of 1.97% at most (limit
+       2%), both estimates, since the register files count only what their Liberty states.
+   * - routing
+     - fail
+     - 74,584 rule violations, 13,194 of them shorts and cut shorts, and no open net.
    * - slack
      - fail
-     - core_clk setup -2,487 ps at SS, -1,580 ps at TT and -1,104 ps at FF on the write pool's
-       choices into the banks' write data, func hold -8.1 ps at TT and -15.6 ps at FF on
-       ``scan_in[8]``, shift hold -50.9 ps at SS (257 endpoints), -19.5 ps at TT and -7.6 ps at FF on
-       the status snapshot into the registers.
+     - core_clk setup -2,753 ps at SS, -1,821 ps at TT and -1,308 ps at FF on the write pool's
+       choices into the banks' write data; func hold -9.6 ps at SS, -22.1 ps at TT and -28.4 ps at
+       FF on ``scan_in[8]``; shift hold -6.3 ps at SS and -6.0 ps at FF (2 and 7 endpoints), met at
+       TT.
    * - electrical
      - fail
-     - 3,652 slew violations at SS (44 at TT, 23 at FF), worst 472 ps against 320 ps, and 4 to 7
-       capacitance violations.
+     - 141 slew violations at SS (14 at TT, 5 at FF), worst 385 ps against 320 ps, and no
+       capacitance violation.
    * - lvs
      - fail
-     - 1,569 shorts between nets, VDD to VSS among them, from the 33,034 markers that two router
-       passes leave. The other six items pass.
+     - 4,845 shorts between nets, VDD to VSS among them, from the 96,564 markers that one router
+       pass leaves. The other six items pass.
    * - antenna
      - not applicable
      - The kit has no antenna rules.
-   * - routing, drc, ir
-     - not finished
-     - Stopped after about 100 minutes, unfinished: the routing check runs tile by tile, and the
-       deck had covered 157 of the die's 337 windows.
+   * - drc
+     - not run
+     - The deck took over 100 minutes on R32's GDS and was stopped at 157 of the die's 337 windows.
    * - record
      - open
      - The top has no signed-off run to record.
 
-Run R37 took the RTL of commit fad83e9 with the slew margins and the second shift hold repair
-through one router pass (123,257 markers), and sign-off's timing and electrical checks ran on it
-without the ECO stage. Setup fails as in R32 (-2,660 ps at SS, -1,771 ps at TT, -1,305 ps at FF, in
-the write pool). Hold fails by 0.2 ps on one endpoint at FF in each mode and passes at SS and TT,
-so the shift hold misses of R32 are gone. Slew exceeds 320 ps on 260 pins at SS, 8 at TT and 5 at
-FF (worst 444 ps, on the scan_clk input of the core_clk mux), and no capacitance limit is
-exceeded. Corners and parasitics pass. The other groups of the table were not run on R37, and the
-present RTL (commit 4463695) is laid out only to global route (run R39).
+Run R32 (the RTL of commit a3e004e, two router passes, 33,034 markers) failed setup by 2,487 ps at
+SS, shift hold by 50.9 ps on 257 endpoints and slew on 3,652 pins, and LVS found 1,569 shorts.
 
-The project's own checks on R32 give the same picture. Flat timing over both levels fails setup by
-2,487 ps at SS and hold by 7.5 ps (func, FF) and 50.9 ps (shift, SS). core_clk reaches the flops at
-459 to 626 ps with 168 ps of skew, and the lane clocks, measured from the ports, meet their limits
-on lanes 4 and 5 only (325 to 416 ps against 350 ps). The Gray pointers, the elastic-buffer read
-path and the SLVT share (14.4% over both levels) pass. The earlier full sign-off of a routed top,
-run R20 in the grown outline, is recorded in its run record.
+The project's own checks on R40 give the same picture. Flat timing over both levels fails setup by
+2,753 ps at SS and hold by 3.5 ps (func, FF), 47.7 ps (shift, SS) and 111.8 ps (shift, FF, 25 paths
+between the partitions and the core). core_clk reaches the flops at 473 to 641 ps with 169 ps of
+skew, and the lane clocks, measured from the ports, meet their limits on lanes 4 and 5 only (325 to
+462 ps against 350 ps). The Gray pointers, the elastic-buffer read path and the SLVT share (13.8%
+over both levels) pass. The earlier full sign-off of a routed top, run R20 in the grown outline, is
+recorded in its run record.
 
 12.5 RTL freeze
 ---------------

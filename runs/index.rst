@@ -381,9 +381,9 @@ gives another.
    * - R40
      - dmp_top
      - R39's clock tree database with less global route capacity on M2 and M3: global route, shift session, one router pass, final report, GDS, sign-off
-     - R40_SETUP
-     - R40_TNS
-     - R40_HOLD
+     - sign-off: func -2,753.1 at SS (write pool), shift setup met
+     - -5,554 at SS (sign-off)
+     - sign-off: func -28.4 at FF (scan_in[8], 7 endpoints), shift -6.3 at SS and -6.0 at FF
      - 0
      - 96,564 router markers after one pass
      - 221,710 cells at synthesis (R39)

@@ -16,10 +16,10 @@ dense strip holds the delay cells of the lane inputs.*
 **The design is not signed off.** The lane partition is signed off: rebuilt at its frozen RTL
 (commit c7a9ad8) from an empty build folder, it gives SIGNOFF PASS and passes every one of the
 project's own checks (run R17, and again with the same figures beside runs R28, R31 and R32). The
-top is not. Its core_clk misses by about 2.5 ns in the write pool, whose scheduler needs a decision
+top is not. Its core_clk misses by about 2.75 ns in the write pool, whose scheduler needs a decision
 beyond the present plan (specification 11.4 and 11.5, design review T3), and its route to zero
-markers has never been reached (run R32 left 33,034 markers after two router passes, R26 31,296; a
-route to zero needs about five hours more on this machine).
+markers has never been reached (run R40, on the present RTL, left 96,564 markers after one router
+pass; R32 33,034 after two, R26 31,296; a route to zero needs several hours more on this machine).
 
 The top's RTL now carries mends of eight defects, each with a bench check that fails on the RTL
 before it: the deskew aligns while CTRL.enable is 0, a client left with no TS loses its block lock
@@ -44,47 +44,45 @@ at full load, so that target stays open with its best figures. The lane clocks'
 insertion is again measured from the top's ports, as specification 6.8 budgets it, and misses its
 350 ps limit.
 
-Run R32 laid out the RTL of commit a3e004e, which holds every mend but the insert stop of run
-R34, at R26's placement density with the core_clk trunk and branch buffers 100 um apart and the
-shift slew repair: 219,617 cells at synthesis and 232,320 after global route, Q = 201.96 um, no
-global-route overflow, and two router passes that leave 33,034 markers. Sign-off ran at both levels
-on it. The partition passes. The top fails setup in the write pool (-2,487.4 ps at SS), hold by up
-to 50.9 ps (1 to 257 endpoints a mode and corner) that the ECO stage was not run to repair, slew, the
-router's markers and the shorts they make in LVS, and the rtl check stops as before (a `tool:`
-row). Its layout, placement, grid, macro, structure, crossing, equivalence, corner, parasitic, clock,
-SDC, constraint, exception and power checks pass; its routing, deck and IR checks were stopped
-unfinished after about 100 minutes (the deck at 157 of 337 windows). The lane clocks measured from the ports over both levels meet their limits on
-lanes 4 and 5 only.
+Run R40 laid out the present RTL (commit 4463695) from run R39's clock tree database, with a global
+route that gives M2 and M3 less capacity than the platform does (0.40 and 0.35 in place of 0.25,
+`flow/dmp_top/layer_adjustments.tcl`), because they also carry the cells' pin access: no
+global-route overflow, 3,325,836 um of global-route wire, one router pass at 12 threads that leaves
+96,564 markers (R37, on the platform's setting, 123,257; on M2 52,062 against 68,295 and on M3
+23,348 against 34,448), fill, the final step and GDS. The ECO stage was not run. Sign-off ran on it
+group by group. The top fails setup in the write pool (-2,753.1 ps at SS, 10,613 endpoints), func
+hold by 9.6 to 28.4 ps on `scan_in[8]` into lane 4 (1 to 7 endpoints a corner), shift hold by
+6.3 ps at SS and 6.0 ps at FF (2 and 7 endpoints) and met at TT, and slew on 141 pins at SS (worst
+384.8 ps against 320 ps; 14 at TT, 5 at FF), with no capacitance violation. Its layout, size,
+structure, placement, macro, grid, crossing, equivalence, RTL, corner, parasitic, clock, SDC,
+constraint, exception, gate-level simulation, power (310.8 mW at TT) and IR (1.97% at most)
+checks pass, and LVS finds
+4,845 shorts from the router's markers, its other six items passing.
+The RTL check, a `tool:` row until now because its random runs moved nothing behind the
+registers that synthesis replaces, passes on this netlist (6 of 6 items). The lane clocks measured
+from the ports over both levels meet their limits on lanes 4 and 5 only, and flat timing of both
+levels misses shift hold at FF by up to 111.8 ps on 25 paths between the partitions and the core,
+where sign-off reads -6.0 ps through the partition's views (not traced). Sign-off's routing check
+finds 74,584 rule violations, 13,194 of them shorts and cut shorts, and no open net (2 h 28 min).
 
-The flow now repairs slew and capacitance 20% below their limits and repairs shift hold a second
-time on the global route database, where the status snapshot's crossing from the core_clk tree to
-the hclk tree carries the 42 ps by which R32's routed hold fell short of its estimate. Run R36
-judged this on the RTL of commit b0ea3f1 with one router pass: 81 slew violations (worst 388.9 ps)
-and no capacitance violation at SS, shift hold +1.8 ps at SS and -5.7 ps at FF, func hold -5.7 ps
-at FF (18 endpoints), core_clk -2,611.9 ps, read on the flow's own extraction without sign-off.
-Run R37 laid out the RTL of commit fad83e9 (every mend above but the count rule of run R38) with
-that flow: no overflow at global route, one router pass that leaves 123,257 markers, and sign-off's
-timing and electrical checks on the routed database without the ECO stage. Setup misses in the
-write pool (-2,660.1 ps at SS); hold misses by 0.2 ps on one endpoint at FF in each mode and is met
-at SS and TT, where R32 missed shift hold by 50.9 ps on 257 endpoints; slew misses on 260 pins at
-SS (8 at TT, 5 at FF), worst 444.1 ps on the scan_clk input of the core_clk mux, against R32's
-3,652; no capacitance violation. The ECO stage's incremental global route of the 4,145 nets that its
-repair touched ran for about 90 minutes and was stopped before its detailed route. The present RTL
-(commit 4463695) is laid out to a global route with no overflow (run R39, 221,710 cells at
-synthesis, 3,183,161 um of wire), and not yet routed in detail or signed off. Its second shift hold
-session stopped with an error in the crossing step of `flow/common/repair_shift_hold.tcl`, which
-has not been traced.
+Before run R40, runs R32 (RTL of commit a3e004e, two router passes, 33,034 markers, every sign-off
+group run, the deck stopped at 157 of 337 windows and LVS finding 1,569 shorts) and R37 (RTL of
+commit fad83e9, one router pass, 123,257 markers, timing and electrical checks only) laid out
+earlier forms of the RTL. On R37 the ECO stage as written, which repairs at the flow's 20% margins,
+inserted 1,946 buffers for 260 slew violations at the limits, and its incremental global route of
+the 4,145 nets that it touched ran for about 90 minutes and was stopped before its detailed route;
+it needs a narrower repair before it can serve the top.
 
 ![dmp_top placed, run R32](doc/images/dmp_top_placed_r32.png)
 
 *The top of run R32 placed: standard cells in blue in the corner quadrant and the arms' inner
 margins, the eight partitions and five banks in orange.*
 
-![dmp_top routed, run R32](doc/images/dmp_top_routed_r32.png)
+![dmp_top routed, run R40](doc/images/dmp_top_routed_r40.png)
 
-*The top of run R32 after two router passes: standard cells and fill in blue, the eight
-partitions and five banks in orange, and the router's 29,066 drawn markers in red, spread over the
-corner quadrant and band and densest beside the west arm's partitions.*
+*The top of run R40 after one router pass: standard cells and fill in blue, the eight partitions
+and five banks in orange, and the router's 50,532 drawn markers in red, spread over the corner
+quadrant and band and densest in the band beside the west arm's partitions.*
 
 Figures below come from run R17 (the partition rebuilt and signed off from a clean folder, sources
 of commit 1f6f9f7), run R20 (the top routed and signed off at the frozen RTL of commit c7a9ad8,
@@ -104,7 +102,9 @@ unit timing), run R35 (the count rule on the greatest fill, commit 0dccc18, its 
 timing), runs R36 and R37 (the top with the flow of commit c9b1260, on the RTL of commits b0ea3f1
 and fad83e9, R37 routed once and signed off in part with signoff 1.6d), run R38 (the count rule on
 the middle fill, commit 4463695, its long runs and unit timing), run R39 (the top of commit 4463695
-to global route), the bench and seed runs of commit
+to global route), run R40 (the top of commit 4463695 from R39's clock tree database, flow of commit
+8cf9944, routed once, signed off group by group with the sign-off settings of commit 3d9d42c, and
+the project's timing checks on it), the bench and seed runs of commit
 4463695 (the present RTL), runs R5 and R19 where a row names them, and the CI rehearsal named
 under "Using the repository".
 
@@ -116,22 +116,21 @@ The requirements' targets are listed below against what has been measured.
 |---|---|---|---|
 | Setup, dmp_lane, SS with OCV | 0 ps | +2.7 ps func, +686.5 ps shift (sign-off) | run R17 |
 | Hold, dmp_lane, SS and FF | 0 ps | func and shift +26.8 ps (SS), +4.6 ps (FF) | run R17 |
-| Setup and hold, dmp_top | 0 ps | sign-off of run R32 (RTL of commit a3e004e, two router passes, no ECO stage): func setup -2,487.4 ps at SS (9,665 endpoints), -1,579.7 ps at TT (5,828) and -1,103.5 ps at FF (3,820) in the write pool; func hold -8.1 ps at TT (1 endpoint) and -15.6 ps at FF (20) on `scan_in[8]` into lane 4, met at SS; shift hold -50.9 ps at SS (257), -19.5 ps at TT (121) and -7.6 ps at FF (33) on the status snapshot into the registers; shift setup met; at R32's global route core_clk -2,230.3 ps, configuration crossing +110.5 ps against its 800 ps bound, lane_rxclk +51.2 ps, hclk +279.8 ps, hold +6.0 ps; R26 (RTL of commit bc272d8) func setup -2,615.6 ps at SS | runs R32, R26 |
-| Setup and hold, dmp_top, flow of commit c9b1260 | 0 ps | not signed off. Run R37 (RTL of commit fad83e9, one router pass, no ECO stage), sign-off's slack check: func setup -2,660.1 ps at SS (10,212 endpoints), -1,770.8 ps at TT (6,112), -1,305.2 ps at FF (3,538) in the write pool; hold -0.2 ps at FF on one endpoint in each mode (a scan input in the write pool's payload), met at SS and TT in both modes; at its global route core_clk -2,373.5 ps, configuration crossing +77.8 ps, lane_rxclk +41.3 ps, hclk +233.6 ps. Run R36 (RTL of commit b0ea3f1, one router pass, flow's own extraction): shift hold +1.8 ps at SS and -5.7 ps at FF | runs R37, R36 |
-| SLVT share | 35% | 22.0% (dmp_lane); 11.8% of the top's own cells and 14.4% over both levels on the routed top (R32) | runs R17, R32, own script |
-| core_clk insertion, skew | 600 ps, 100 ps | not met: over both levels 458.7 to 626.2 ps, 167.6 ps of skew (R32, two router passes, SS), earliest in lane 5's elastic buffer and latest in the write pool; 108 to 159 ps, 51 ps inside dmp_lane (R17); 515.7 to 654.5 ps, 138.7 ps (R26) | runs R32, R17, R26, own script |
-| lane_rxclk insertion, skew | 350 ps, 80 ps | not met on six lanes: measured from the top's ports over both levels on the routed top (R32, SS), lanes 4 and 5 reach 333.7 and 324.9 ps with 75.6 and 74.6 ps of skew and pass, lanes 0 to 3, 6 and 7 reach 368.0 to 416.2 ps with 79.4 to 84.2 ps; the top carries the clocks from the ports to the partition pins in 50.4 to 146.3 ps, and the partition's own tree adds about 200 to 270 ps, over the 200 ps that specification 6.8 leaves it | run R32, own script |
-| Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the routed top | runs R17, R32, own script |
-| Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the routed top | runs R17, R32, own script |
-| Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.89% on VDD and on VSS at the top's routed trial, fed at its M7 supply pins (estimate) | runs R17, R20 |
+| Setup and hold, dmp_top | 0 ps | not met. Sign-off of run R40 (RTL of commit 4463695, one router pass, no ECO stage): func setup -2,753.1 ps at SS (10,613 endpoints), -1,821.1 ps at TT (5,386), -1,307.7 ps at FF (3,512) in the write pool; func hold -9.6 ps at SS, -22.1 ps at TT (1 endpoint each) and -28.4 ps at FF (7) on `scan_in[8]` into lane 4; shift hold -6.3 ps at SS (2 endpoints, `ahb_hsize[0]` into the registers) and -6.0 ps at FF (7, lane 5's `dsk_ready` into the deskew control), met at TT; shift setup met. Run R37 (RTL of commit fad83e9, one router pass): func setup -2,660.1 ps at SS, hold -0.2 ps at FF on one endpoint a mode. Run R32 (RTL of commit a3e004e, two router passes): func setup -2,487.4 ps at SS, shift hold -50.9 ps at SS (257 endpoints) | runs R40, R37, R32 |
+| SLVT share | 35% | 22.0% (dmp_lane); 11.1% of the top's own cells and 13.8% over both levels on the routed top (R40) | runs R17, R40, own script |
+| core_clk insertion, skew | 600 ps, 100 ps | not met: over both levels 472.7 to 641.4 ps, 168.7 ps of skew (R40, one router pass, SS), earliest in lane 5's elastic buffer and latest in the TS demux; 458.7 to 626.2 ps, 167.6 ps (R32); 108 to 159 ps, 51 ps inside dmp_lane (R17) | runs R40, R32, R17, own script |
+| lane_rxclk insertion, skew | 350 ps, 80 ps | not met on six lanes: measured from the top's ports over both levels on the routed top (R40, SS), lanes 4 and 5 reach 344.2 and 324.8 ps with 76.5 and 74.6 ps of skew and pass, lanes 0 to 3, 6 and 7 reach 357.7 to 462.1 ps with 78.3 to 89.2 ps; the top carries the clocks from the ports to the partition pins in 50.4 to 191.5 ps, and the partition's own tree adds about 200 to 270 ps, over the 200 ps that specification 6.8 leaves it (R32: 324.9 to 416.2 ps) | runs R40, R32, own script |
+| Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the routed top; the lane-enable bus into the core 115.0 ps and 510.5 ps | runs R17, R40, own script |
+| Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the routed top | runs R17, R40, own script |
+| Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.92% on VDD and 1.97% on VSS (13.8 mV, at lane 1) at the routed top of R40, fed at its M7 supply pins, with 310.8 mW on the workload at TT (estimates: the register files count only what their Liberty states); 1.89% on each net at the routed trial of R20 | runs R17, R40, R20 |
 | No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after five attempts (runs R29, R30, R34, R35, R38): the 2 ms runs (`make bench-ppm-long`, seed 1, commit 4463695) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm, 12 blocks in one loss of a three-slot client among clients of 3 to 23 slots at +20 ppm, none at -20 ppm, and 13,777 and 10,052 at full load (17,367 and 17,875 before R38); ppm_plus (all 80 slots, eight clients of one or two slots, seven clients of 8 to 10 slots in steady state at +19.9 ppm, then the fixed three-slot calendar at full load) and ppm_minus pass at the default seed, and at seeds 1 to 30 pass 20 and 25 times | `make bench-ppm-long`, bench seeds, runs R30, R34, R35, R38 |
 | Blocks per core cycle | 4.99 | 4.9999, no block lost (default seed, commit 4463695) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
-| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: one router pass leaves 123,257 markers (R37), two leave 33,034 (R32) and 31,296 (R26), deck and LVS not run there; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R37, R32, R26, R20 |
+| DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: one router pass leaves 96,564 markers with the layer capacities of run R40 (123,257 in R37 on the platform's), in which sign-off's routing check finds 74,584 rule violations (13,194 shorts and cut shorts) and no open net, two leave 33,034 (R32) and 31,296 (R26); LVS finds 4,845 shorts on R40 and 1,569 on R32, its other six items passing; the deck was stopped on R32's GDS and not run on R40's; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R40, R37, R32, R26, R20 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.2% (2,749 of 2,761 lines, 838 of 845 branches, commit 4463695, CI rehearsal) | sign-off |
 | Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (100%, 96.7% by its own bench alone, two more proved equivalent by sign-off) and 18 of 20 control mutants (90.0%) at commit 4463695 (CI rehearsal); mutant 26 (an inserted idle's client tag) is caught by idle_insert on this RTL, by the timing of its inserts and not by a check written for it; the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
-| Cells, dmp_top | 214,000 (321,000 at synthesis) | 219,617 (41,087 um2) with partitions and banks at synthesis and 232,320 after global route for the RTL of commit a3e004e (R32), which sign-off's size check passes; 212,322 for the RTL of R26, 191,584 as sign-off counts them | runs R32, R26 |
+| Cells, dmp_top | 214,000 (321,000 at synthesis) | 221,697 at synthesis and 240,938 placed for the present RTL (R39, R40), 200,820 as sign-off's size check counts them (buffers and ties aside), which passes; 219,617 at synthesis for the RTL of commit a3e004e (R32) | runs R40, R32 |
 | Outline | Q derived from the partitions and the top's cells at 60% | Q = 201.96 um, S = 403.92 um from the top's 24,640 um2 of own logic (R32, built and routed); 34.6% of the core placed, no global-route overflow | runs R31, R32 |
 | Core units alone, SS without wires | +250 ps each | lane reorder +378.2, TS demux +287.1, GMP +416.7, block extractor +274.8, rate adapter -572.0 (write pool; outside it placement decisions -5.0, fill loop +5.4, window registers to the middle fill +43.5, insert flags +190.7, run R38; pool insertion -364.9), slot lists +328.4, place window +378.8, deskew control +294.7 (with the insert stop), block buffer +344.0, output calendar +456.1, config sync +420.1 (hclk +594.7), registers +1,405.4 (hclk) | runs R21, R22, R24, R29, R30, R34, unit timing of the present units |
 
@@ -148,8 +147,8 @@ own files by `make handoff-check`, constraints for both levels and
 modes, the top's crossings listed by scheme, and the project's own scripts for clock insertion and
 skew, Gray-bus skew, the elastic-buffer read path, the SLVT share, flat timing, scan shift
 simulation, the four-state reset check, and a lockstep run of the synthesized top beside the RTL
-on the workload (`make retimed-check-top`), which stands in for the sign-off comparison of RTL
-and netlist behind the registers that synthesis replaces.
+on the workload (`make retimed-check-top`), which compares RTL and netlist behind the registers
+that synthesis replaces, as sign-off's RTL check now does on the routed netlist of run R40.
 
 Open, each listed in `signoff/pending` where the sign-off command checks it:
 
@@ -166,24 +165,23 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   split over two cycles shown first in the cycle model.
 - The top's route in the derived outline. Its own logic (24,640 um2 at synthesis in run R32)
   needs Q = 201.96 um by the rule of specification 6.6, against the partitions' 139.32 um. Built
-  in it, the top fills 35% of the core and routes globally with no overflow (runs R26, R31, R32).
-  Two router passes leave 33,034 markers in R32 (31,296 in R26), most of them M2 end-of-line
-  keep-outs and M3 spacing, spread over the corner quadrant and band and densest beside the west
-  arm's partitions, where the global route found tracks enough. Run R28 spread the core over all
-  free rows with a free site beside every cell, and its first pass left as many markers (114,413),
-  over 18% more wire, so cell density is not the whole cause. The route to zero markers (about five
-  hours more, with 48 GB and swap) and the ECO stage on the top have not been run. Sign-off of R32
-  finds the markers as 1,569 shorts in LVS, VDD to VSS among them, whose other six items pass, and
-  3,652 slew violations at SS (44 at TT, 23 at FF, worst 472.2 ps against 320 ps) and 4 to 7
-  capacitance violations (26.7 fF against 23.04 fF), which the ECO stage is for. With the slew
-  margins and the second shift hold repair (run R36, one router pass), 81 slew violations and no
-  capacitance violation remain at SS and shift hold at SS is met, on the flow's own extraction.
-- The present RTL (commit 4463695) is laid out only to global route (run R39), and the sign-off
-  figures above are those of runs R37 (RTL of commit fad83e9, one router pass, timing and
-  electrical checks only) and R32 (RTL of commit a3e004e, the other groups). The ECO stage as
-  written repairs at the flow's 20% margins (1,946 buffers for 260 violations at the limits on
-  R37) and routes every touched net again, which took about 90 minutes of incremental global route
-  on R37 before its detailed route; it needs a narrower repair before it can serve the top.
+  in it, the top fills 35 to 37% of the core and routes globally with no overflow (runs R26, R31,
+  R32, R40). The router's markers are mostly M2 end-of-line keep-outs and M3 spacing, spread over
+  the corner quadrant and band and densest beside the west arm's partitions, where the global route
+  found tracks enough. Run R28 spread the core over all free rows with a free site beside every
+  cell, and its first pass left as many markers (114,413), over 18% more wire, so cell density is
+  not the whole cause. Less global-route capacity on M2 and M3 (run R40) took the first pass from
+  123,257 markers (R37) to 96,564, with 4.5% more global-route wire, a global route step of 75
+  minutes in place of 34, and 2,185 repair buffers in place of 837. Two passes left 33,034 markers
+  in R32 on the platform's setting; the route to zero markers (several hours more, with 48 GB and
+  swap) and the ECO stage on the top have not been run. Sign-off finds the markers as 4,845 shorts
+  in LVS on R40 and 1,569 on R32, VDD to VSS among them, whose other six items pass.
+- The ECO stage as written repairs at the flow's 20% margins (1,946 buffers for 260 violations at
+  the limits on R37) and routes every touched net again, which took about 90 minutes of
+  incremental global route on R37 before its detailed route. It needs a narrower repair before it
+  can serve the top, and on a top with this many markers each detailed route of it is a pass over
+  the whole top (about 40 minutes and 48 GB). The hold and slew misses of R40 above are what it is
+  for.
 - The top's routed trial (run R20). The router ran one pass and left 108,466 markers, and
   sign-off's routing check finds 91,019 rule violations, 17,983 of them shorts and cut shorts,
   mostly on M2 and M3 in the top's logic, and no open net. LVS finds them as 6,043 joined nets,
@@ -201,16 +199,13 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   Most of what fails follows from the write pool's size and depth, which grow the outline and
   crowd the router. More router passes (98 minutes each in R12) and an ECO round for the hold and
   slew misses were not run, because the router alone needs 48 GB of the machine's memory.
-- The RTL check found registers that synthesis replaces. Listed under `[[retimed]]` (20 of them
-  for the present RTL, whose deskew flags keep no stuff-lane register), they stop the check on the
-  synthesized netlist of run R18 and on the routed netlists of runs R20 and R32 (R32 after 2,516 s,
-  signoff 1.6d), because its
-  random runs never bring a block into the write pool, so nothing those registers feed can move.
-  That is a limit of the command for this design, listed as a `tool:` row in `signoff/pending`;
-  the project's lockstep check (`make retimed-check-top`) stands in and passes on R18's netlist
-  (68,876 cycles, 37 inserted idles written, 622 stuffed rows) and on R32's synthesized netlist
-  beside the RTL of its commit a3e004e (68,876 cycles, 29 cycles writing an inserted idle, from
-  four of the five pool slots, 622 stuffed rows).
+- The RTL check compares RTL and netlist behind the registers that synthesis replaces (20 of them
+  listed under `[[retimed]]` for the present RTL). It passes on the routed netlist of run R40 (6 of 6
+  items, 1,149 s, 22,027 registers' next states proved equal to the RTL). On the synthesized netlist
+  of run R18 and the routed netlists of runs R20 and R32 it stopped with nothing behind those
+  registers changed in its random cycles; why it passes now was not traced. The project's lockstep
+  check (`make retimed-check-top`) passes on R18's netlist (68,876 cycles, 37 inserted idles
+  written, 622 stuffed rows) and on R32's synthesized netlist beside the RTL of its commit a3e004e.
 - Every top bench run passes at its default seed, but not at every seed from 1 to 30
   (`scripts/bench_seeds.py`, as `make bench-seeds-top` runs it, specification 12.3, on commit
   4463695). Listed misses:
@@ -335,9 +330,9 @@ The test command, which CI runs, is:
 
     make ci
 
-The CI rehearsal of the tree of commit 4463695 (`.ci/run` on a clean clone with an empty HOME) passed in
-20 minutes, beside the placement of run R39 and sign-off's timing checks of run R37. After it only
-documents, run records and the pending list changed.
+The CI rehearsal of the tree of commit 3d9d42c (`.ci/run` on a clean clone with an empty HOME) passed in
+about 27 minutes, beside sign-off's groups on run R40. After it only documents, run records, the
+layout picture and the pending list changed.
 
 It runs the model tests, the two mutant-equivalence proofs, both levels' benches with coverage and
 mutants through `signoff`, the
@@ -362,10 +357,13 @@ run. While core_clk misses in the RTL, no stage repairs setup (`SETUP_REPAIR = 0
 The partition's GDS and the top's global route and final steps are file rules, so that a second
 make over a built tree (for example `make top-handoff` after sign-off) leaves the judged GDS alone.
 The top's ECO stage (specification 7.6) is one of these rules, `6_2_eco.odb` between the fill step
-and the final report. It has been tried only on a copy of the routed partition (run R27), where
-its detailed route did not finish.
+and the final report. It was tried on a copy of the routed partition (run R27), where its detailed
+route did not finish, and on the top of run R37, where it was stopped in its incremental global
+route; runs R37 and R40 reached the final report without it, by copying the filled database to its
+output (`runs/`, records R37 and R40).
 The top's detailed route needs about 48 GB at 8 threads, nearly all of a 48 GB machine, so nothing
 should run beside it. At 12 threads its first pass took 39 minutes with 47.8 GB resident and up to
-19 GB in swap (run R28).
+19 GB in swap (run R28), and 39 minutes with a peak of 48.9 GB on the layer capacities of run R40
+(65 minutes at 8 threads in R37).
 
 The outline is a true L: the die is the L polygon, so no notch blockage is needed inside the flow.
