@@ -395,7 +395,7 @@ The insert stop (``dsk_insert_stop``, registered) is set while the backlog flag 
 once every partition has had a row ready (``ready_ok``) in each of READY_RUN = 32 cycles in a row.
 Without held rows the slowest lane runs short of words after a few reads, which ends such a run, so
 the run shows rows that the pacing holds back. While the stop is set the rate adapter inserts an idle
-for a client of three or more slots only at a low fill (section 4.4).
+for a client of three to 15 slots only at a low fill, and none for a larger client (section 4.4).
 
 The deskew control also marks the issued rows that it has counted with an inserted idle
 (``dsk_idle_room``, registered with ``dsk_rd_en``), section 4.5, and the issued row 0 that first
@@ -527,8 +527,8 @@ derivations are in sections 4 and 6.
      - Least time from the block's entry into the write pool to the read of its slot.
    * - LEAD_START
      - rate adapter
-     - 32 cycles
-     - Least time from a client's start to the read of its first block (two visits).
+     - 36 cycles
+     - Least time from a client's start to the read of its first block, less a margin of two cycles.
    * - LEAD_CENTRE
      - rate adapter
      - 35 cycles
@@ -804,26 +804,28 @@ idle is inserted per row over all clients, and only in a row that the deskew con
 one (section 4.5). The first eligible block of the row in stream order takes it.
 
 An arriving idle is deleted when the last block placed for its client was an idle or a terminate and
-the middle fill is above the client's delete threshold. Such deletes stop for the rest of the
-calendar period two cycles after the client's first delete in it, because the middle fill of that
-period still holds the fill from before the delete and would otherwise let a whole run of idles go
-in this and the next period. The deskew backlog flag also deletes such
-an idle, at most one for each client in a calendar period and only while the client's middle fill
-is not below its insert threshold. While the insert stop of section 3.3 is set, which includes every
-cycle in which the flag is set, an idle is inserted for a client of three or more slots only while
-its middle fill is also below its insert threshold less a quarter of it (the quarter rounded
-down), and otherwise such a client asks the deskew control for no inserted idle (section 4.5). The
-flag is what removes the +20 ppm excess at full load. With all 80 slots in use, the banks write as
-many blocks as the output reads, so the fills cannot rise and the excess stays in the deskew RAMs as
-held rows. Deleting idles at the placement lets those rows drain. For the same
-reason the sum of the fills is fixed at full load, and an idle inserted for one client or deleted
-from it only moves fill between that client and the others. An insert there also holds a row and
-adds to the backlog. The flag therefore takes idles only from clients with fill to spare, one in a
-period because the middle fill that gates it is formed once a period. The inserts are limited
-earlier, as soon as rows are held, because the held rows of such inserts take lead from every
-client, the clients of one or two slots first, and reach the clients all at once when one of them
-stops and its slots no longer need writes. A client whose fill has fallen well below its insert
-threshold still inserts, so that the backlog deletes cannot take it down to a late block.
+the middle fill is above the client's delete threshold. After a delete the client deletes no idle
+until the end of the next calendar period, and such deletes stop two cycles after the delete. The
+middle fill held in the period of the delete was formed before it, and the one held in the next
+period was formed over a period that began before it, so either would call for a second delete of
+the same fill. The deskew backlog flag also deletes such an idle, under the same wait, and only while
+the client's middle fill is above its insert threshold. While the insert stop of section 3.3 is
+set, which includes every cycle in which the flag is set, an idle is inserted for a client of three
+to 15 slots only while its middle fill is also below its insert threshold less a quarter of it (the
+quarter rounded down), and for a client of 16 or more slots not at all. Otherwise such a client asks
+the deskew control for no inserted idle (section 4.5). The flag is what removes the +20 ppm excess
+at full load. With all 80 slots in use, the banks write as many blocks as the output reads, so the
+fills cannot rise and the excess stays in the deskew RAMs as held rows. Deleting idles at the
+placement lets those rows drain. For the same reason the sum of the fills cannot grow at full load,
+and an idle inserted for one client or deleted from it only moves fill between that client and the
+others. The flag therefore takes idles only from clients with fill to spare, and at most one in two
+periods from each, so that every delete is seen in the middle fill before the next, and it cannot
+take a client below its insert threshold. An insert there also holds a row and adds to the backlog.
+The row takes about a cycle of lead from every client, n/16 blocks of fill from a client of n slots,
+so a client of 16 or more slots would lose at least the block that its idle gives it. The inserts
+of the smaller clients are limited as soon as rows are held, because the held rows of such inserts
+take lead from every client, the clients of one or two slots first, and reach the clients all at
+once when one of them stops and its slots no longer need writes.
 
 For a client of n slots, the planned thresholds are 2n blocks for insert and 3n blocks for delete.
 Both are compared with the same middle fill, so the whole band of n blocks is left as hysteresis
@@ -908,8 +910,9 @@ smooth before the bound starts. Four measures are taken to make them so.
    control sees when it issues the row, from the chunk counts and the tracked bit position of each
    client. A 64-bit chunk completes at most one 66b block.
 4. The rate adapter reports for each client whether its next block may carry an inserted idle
-   (running, first block read, middle fill below the insert threshold, and below three quarters
-   of it while the insert stop is set, last placed block an idle or a terminate, or for a client of
+   (running, first block read, middle fill below the insert threshold, and while the insert stop
+   is set below three quarters of it and fewer than 16 slots, last placed block an idle or a
+   terminate, or for a client of
    one or two slots, started after its observation, held least lead below the insert threshold,
    last placed block an idle or a terminate).
    A row holding blocks of such a client is counted with one more block and marked with
@@ -927,8 +930,13 @@ which leaves 15.
 A client becomes running on its first block delivered after its block lock has held for
 LOCK_SETTLE = FRONT_LATENCY + 2 = 7 cycles, and its earlier blocks are discarded. The pacing counts a
 client only in rows issued after the deskew control has seen its lock, and such rows reach the rate
-adapter 7 cycles after the lock. Its first block is placed in
-the client's first slot in calendar order whose next read is at least LEAD_START cycles away. Until
+adapter 7 cycles after the lock. Its first block is placed in the client's first slot in read
+order whose next read is at least LEAD_START + 2 cycles away: the first slot of its list in a read
+group at or after the read phase plus 6, two visits ahead, or else the first slot of its list one
+visit later. A client whose slots are spread over the period then starts with about 2.4n blocks in
+hand, the middle of the band of the planned thresholds. The first slot of the list alone would
+place a client whose reads wrap past the end of the calendar period (slots 76, 77 and 0, say) up to
+a visit further ahead, with a fill above its delete threshold from the start. Until
 that block is read, the client's empty slots carry error blocks and are not counted as underflows.
 A client of one or two slots starts its window the same way but writes no block for
 OBSERVE_CYCLES, and its first written block takes the centred slot of section 4.4. It observes
@@ -1160,8 +1168,8 @@ figures are set (section 11).
 read once in 16 cycles, so each bank reads one block per cycle and must write one per cycle at
 full load. This is why the arrivals are paced (section 4.5). A row brings at most eight blocks, and
 one inserted idle makes nine placements a cycle at most. The fill of a client cannot exceed 320, so
-9 bits suffice. A client of n slots has 4n entries. It starts with about 2n blocks in hand
-(LEAD_START of two visits), and the planned thresholds of 2n and 3n hold it between two and three
+9 bits suffice. A client of n slots has 4n entries. It starts with about 2.4n blocks in hand
+(LEAD_START of 36 cycles), and the planned thresholds of 2n and 3n hold it between two and three
 visits, one visit clear of empty and of full.
 
 A block enters the write pool at E6 and its write is captured by E12 at the latest (section 3.5).

@@ -15,7 +15,7 @@ module back_place_window (
   input  logic [6:0]  load_size,
   input  logic [6:0]  load_shift,
   input  logic [3:0]  start_visit,
-  input  logic        start_second,
+  input  logic [6:0]  start_entry,
   output logic [6:0]  head,
   output logic [6:0]  head_wrapped,
   output logic [3:0]  room,
@@ -159,12 +159,11 @@ module back_place_window (
     loaded_wrap  = moved(head_shifted_back, head_wrapped_shifted_back, remaining_loaded,
                          remaining_wrapped_loaded, advance, advance_idle);
 
-    // A restart takes the first list entry, or the second when start_second
-    // is set, which only a list of two or more entries is given
+    // A restart takes list entry start_entry, which is always inside the list
     start_base                = load ? load_base : list_base;
     start_size                = load ? load_size : list_size;
-    start_head                = start_base + {6'd0, start_second};
-    start_left                = start_size - {6'd0, start_second};
+    start_head                = start_base + start_entry;
+    start_left                = start_size - start_entry;
     started.head              = start_head;
     started.head_wrapped      = start_head - start_size;
     started.remaining         = start_left;

@@ -22,8 +22,7 @@ module back_slot_lists (
   output logic [7:0][3:0]   active_second_group,
   output logic [7:0][6:0]   load_base,
   output logic [7:0][6:0]   load_size,
-  output logic [7:0][6:0]   load_shift,
-  output logic [7:0][3:0]   load_first_group
+  output logic [7:0][6:0]   load_shift
 );
 
   // ==========================================================================
@@ -333,7 +332,6 @@ module back_slot_lists (
   assign load_base        = shadow_base;
   assign load_size        = shadow_size;
   assign load_shift       = shadow_shift;
-  assign load_first_group = shadow_first_group;
 
   // ==========================================================================
   // Assertions

@@ -86,7 +86,7 @@ module core_rate_adapter #(
   localparam int          POOL_ENTRIES   = 24;
   localparam int          LEAD_MIN       = QUEUE_WAIT_MAX + 2;
   localparam int          LEAD_WINDOW    = 63;
-  localparam int          LEAD_START     = 32;
+  localparam int          LEAD_START     = 36;
   localparam logic [65:0] IDLE_BLOCK     = {2'b10, 8'h1E, 56'h0};
 
   // Held-lead rule of the clients of one or two slots: the lead range is
@@ -139,7 +139,6 @@ module core_rate_adapter #(
   logic [7:0]                 stop_free;
   logic [7:0]                 lead_pair;
   logic [7:0]                 backlog_ready;
-  logic [7:0]                 backlog_taken;
   logic [7:0]                 observing;
   logic [7:0]                 repoint;
   logic [7:0]                 item_hold;
@@ -165,8 +164,6 @@ module core_rate_adapter #(
   logic [7:0][6:0]   load_base;
   logic [7:0][6:0]   load_size;
   logic [7:0][6:0]   load_shift;
-  logic [7:0][3:0]   load_first_group;
-  logic [7:0][3:0]   next_first_group;
 
   back_slot_lists u_slot_lists (
     .clk                 (clk),
@@ -188,11 +185,8 @@ module core_rate_adapter #(
     .active_second_group (active_second_group),
     .load_base           (load_base),
     .load_size           (load_size),
-    .load_shift          (load_shift),
-    .load_first_group    (load_first_group)
+    .load_shift          (load_shift)
   );
-
-  assign next_first_group = table_load ? load_first_group : active_first_group;
 
   // Lock age, saturating. A held client counts as unlocked, because the
   // pacing counts its blocks only from the end of the hold.
@@ -349,9 +343,10 @@ module core_rate_adapter #(
       later_ready         = |(blk_select[j] & insert_ready);
       backlog_free        = |(blk_select[j] & stop_free);
 
-      // While the deskew holds rows back a larger client inserts only when
-      // its fill is low, because at full load its idle would only hold a
-      // row and take the place of blocks of the other clients
+      // While the deskew holds rows back a client of three to 15 slots
+      // inserts only when its fill is low and a larger client not at all,
+      // because at full load its idle would only hold a row and take the
+      // place of blocks of the other clients
       if (blk_idle[j]) begin
         insert_candidate[j] = in_valid[j] && !(dsk_insert_stop && !backlog_free) && (blk_first[j] || blk_prior_bound[j])
                            && idle_ready;
@@ -500,12 +495,14 @@ module core_rate_adapter #(
     s2_block[8]  <= IDLE_BLOCK;
   end
 
-  // Start position two visits ahead of the read, with one cycle of margin
+  // Start position LEAD_START cycles ahead of the read, and two more
+  localparam int START_STEP = LEAD_START % 16 + 2;
+
   logic [3:0]  start_phase;
   logic [3:0]  start_period;
 
-  assign start_phase  = read_phase + 4'd2;
-  assign start_period = read_period + {3'd0, read_phase >= 4'd14};
+  assign start_phase  = read_phase + 4'(START_STEP);
+  assign start_period = read_period + {3'd0, read_phase >= 4'(16 - START_STEP)};
 
   logic [7:0]        start;
   logic [7:0][6:0]   window_head;
@@ -514,12 +511,49 @@ module core_rate_adapter #(
   logic [7:0][3:0]   window_room_wrapped;
   logic [7:0][3:0]   window_visit;
 
+  // Entries of each client in each read group, a cycle after a table load.
+  // Only a client whose slots change could start in that cycle, and it is
+  // flushed then.
+  logic [7:0][15:0][2:0] group_count;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      for (int g = 0; g < 16; g++) begin
+        logic [2:0] count;
+        count = '0;
+        for (int p = 0; p < 5; p++) begin
+          count = count + {2'd0, slot_client[5 * g + p] == {1'b1, 3'(c)}};
+        end
+        group_count[c][g] <= count;
+      end
+    end
+  end
+
+  // A client starts in its first slot in read order whose next read is
+  // LEAD_START or more cycles away: the first list entry at or after the
+  // start phase, or the first entry of the next visit. Taking the first
+  // entry of the list instead would place a client whose reads wrap past
+  // the end of the period up to a visit further ahead.
+  logic [7:0][6:0]  start_entry;
+  logic [7:0]       start_next_visit;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [6:0] entries_before;
+      entries_before = '0;
+      for (int g = 0; g < 16; g++) begin
+        entries_before = entries_before + ((4'(g) < start_phase) ? {4'd0, group_count[c][g]} : 7'd0);
+      end
+      start_next_visit[c] = entries_before == active_size[c];
+      start_entry[c]      = start_next_visit[c] ? 7'd0 : entries_before;
+    end
+  end
+
   for (genvar c = 0; c < 8; c++) begin : g_window
     logic [3:0] start_visit;
 
     assign start[c]    = !running[c] && s2_any[c] && !flush[c];
-    assign start_visit = start_period + 4'(LEAD_START / 16)
-                       + {3'd0, next_first_group[c] < start_phase};
+    assign start_visit = start_period + 4'(LEAD_START / 16) + {3'd0, start_next_visit[c]};
 
     back_place_window u_window (
       .clk          (clk),
@@ -534,7 +568,7 @@ module core_rate_adapter #(
       .load_size    (load_size[c]),
       .load_shift   (load_shift[c]),
       .start_visit  (repoint[c] ? centre_visit : start_visit),
-      .start_second (repoint[c] && centre_second),
+      .start_entry  (repoint[c] ? {6'd0, centre_second} : start_entry[c]),
       .head         (window_head[c]),
       .head_wrapped (window_head_wrapped[c]),
       .room         (window_room[c]),
@@ -973,38 +1007,22 @@ module core_rate_adapter #(
   // size in the active table. Their blocks are not written while the
   // client is observed before its start, and the deskew backlog deletes
   // none of their idles. A larger client deletes on the backlog only while
-  // its middle fill is not below its insert threshold, and once in a
-  // calendar period, because at full load no insert can give back what the
-  // flag took and the middle fill is taken once a period. While the
-  // deskew holds rows back, a larger client inserts only below three
-  // quarters of its insert threshold (stop_free). All of these are
-  // registered, so that the placement decisions start from flops. A
-  // table load reaches them a cycle late, which only a client whose slots
-  // change could see, and that client is flushed in that cycle.
-  logic       s2_backlog;
-  logic [7:0] backlog_dropped;
+  // its middle fill is above its insert threshold, because at full load no
+  // insert can give back what the flag took, and not again until the
+  // middle fill has been formed over a whole period after its last delete
+  // (delete_wait). While the deskew holds rows back, a client of three to
+  // 15 slots inserts only below three quarters of its insert threshold,
+  // and a client of 16 or more slots none (stop_free), because the row
+  // that such an idle holds takes n/16 blocks of fill from a client of n
+  // slots. All of these are registered, so that the placement
+  // decisions start from flops. A table load reaches them a cycle late,
+  // which only a client whose slots change could see, and that client is
+  // flushed in that cycle.
+  logic [7:0] delete_taken;
+  logic [7:0] delete_settle;
+  logic [7:0] delete_wait;
+  logic [7:0] delete_seen;
 
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      backlog_dropped[c] = 1'b0;
-      for (int j = 0; j < 8; j++) begin
-        backlog_dropped[c] = backlog_dropped[c] || (s2_dropped[j] && s2_select[j][c]);
-      end
-      backlog_dropped[c] = backlog_dropped[c] && s2_backlog;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s2_backlog    <= 1'b0;
-      backlog_taken <= '0;
-    end else begin
-      s2_backlog    <= dsk_backlog_high;
-      for (int c = 0; c < 8; c++) begin
-        backlog_taken[c] <= !read_last && !flush[c] && (backlog_taken[c] || backlog_dropped[c]);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1021,9 +1039,10 @@ module core_rate_adapter #(
         by_lead           = (size == 7'd1) || (size == 7'd2);
         lead_rule[c]     <= by_lead;
         lead_pair[c]     <= size == 7'd2;
-        stop_free[c]     <= by_lead || (middle_fill[c] < cfg_thresh_ins[c] - {2'd0, cfg_thresh_ins[c][8:2]});
-        backlog_ready[c] <= running_next[c] && !by_lead && (middle_fill[c] >= cfg_thresh_ins[c])
-                          && !backlog_taken[c] && !backlog_dropped[c];
+        stop_free[c]     <= by_lead || ((size < 7'd16)
+                                     && (middle_fill[c] < cfg_thresh_ins[c] - {2'd0, cfg_thresh_ins[c][8:2]}));
+        backlog_ready[c] <= running_next[c] && !by_lead && (middle_fill[c] > cfg_thresh_ins[c])
+                          && !delete_wait[c] && !delete_seen[c];
         item_hold[c]     <= by_lead && (observing_next[c] || !running_next[c]);
       end
     end
@@ -1293,13 +1312,11 @@ module core_rate_adapter #(
     end
   end
 
-  // A client of three or more slots deletes on its thresholds once in a
-  // calendar period. The middle fill of the period in which it deleted
-  // still holds the fill from before the delete, so without this the flag
-  // would stand for up to two periods and delete a whole run of idles.
-  logic [7:0] delete_taken;
-  logic [7:0] delete_seen;
-
+  // After a delete, by its thresholds or by the backlog flag, a client of
+  // three or more slots deletes no idle until the end of the next calendar
+  // period. The middle fill held in the period of the delete and in the
+  // period after it is formed over fills from before the delete, so it
+  // would call for a second delete of the same fill.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       delete_seen[c] = 1'b0;
@@ -1311,13 +1328,17 @@ module core_rate_adapter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delete_taken <= '0;
+      delete_taken  <= '0;
+      delete_settle <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        delete_taken[c] <= !read_last && !flush[c] && (delete_taken[c] || delete_seen[c]);
+        delete_taken[c]  <= !flush[c] && (delete_seen[c] || (delete_taken[c] && !read_last));
+        delete_settle[c] <= !flush[c] && !delete_seen[c] && (read_last ? delete_taken[c] : delete_settle[c]);
       end
     end
   end
+
+  assign delete_wait = delete_taken | delete_settle;
 
   // The fill less each possible read count, floored at zero, is formed
   // from registers, so the reads of the cycle only select
@@ -1350,7 +1371,7 @@ module core_rate_adapter #(
         placed_count[c] <= (flush[c] || s2_masked[c]) ? 4'd0 : s2_kept[c] + {3'd0, s2_idle[c]};
         fill[c] <= flush[c] ? 9'd0 : fill_left[c];
         insert_flag[c] <= insert_flag_next[c];
-        delete_flag[c] <= delete_flag_next[c] && (lead_rule[c] || !(delete_taken[c] || delete_seen[c]));
+        delete_flag[c] <= delete_flag_next[c] && (lead_rule[c] || !(delete_wait[c] || delete_seen[c]));
         delivering[c]  <= !flush[c] && (delivering[c] || (read_count[c] != 3'd0));
       end
     end

@@ -22,7 +22,7 @@ module place_window_room #(
   input  logic [6:0]  load_base,
   input  logic [6:0]  load_shift,
   input  logic [3:0]  start_visit,
-  input  logic        start_second,
+  input  logic [6:0]  start_entry,
   output logic        consistent,
   output logic        in_room
 );
@@ -46,7 +46,7 @@ module place_window_room #(
     .load_size    (list_size),
     .load_shift   (load_shift),
     .start_visit  (start_visit),
-    .start_second (start_second),
+    .start_entry  (start_entry),
     .head         (head),
     .head_wrapped (head_wrapped),
     .room         (room),
@@ -89,7 +89,7 @@ module place_window_room #(
     assume (count <= {1'b0, list_size[3:0]} + 5'd1 || list_size >= 7'd15);
     assume ({3'd0, rank} <= list_size + 7'(RANK_EXTRA) && rank <= 4'd8);
     assume (!beyond_before || restart);
-    assume (!start_second || list_size >= 7'd2);
+    assume (start_entry < list_size);
   end
 
   // Pointer registers agree
