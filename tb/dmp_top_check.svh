@@ -29,6 +29,7 @@ longint  delete_seen_at  [8][$];
 longint  restarts        [8];
 longint  lost_blocks     [8];
 longint  loss_events     [8];
+longint  stage_loss_cycle[8];
 bit      loss_open       [8];
 longint  error_cycle     [8];
 bit      start_check     [8];
@@ -88,6 +89,13 @@ function automatic void unexpected_block(int c, string text);
   end
 endfunction
 
+// The first loss of each client in a stage is kept for its report
+function automatic void note_loss(int c);
+  loss_events[c]++;
+  if (stage_loss_cycle[c] < 0)
+    stage_loss_cycle[c] = cycle;
+endfunction
+
 // ============================================================================
 // One calendar slot
 // ============================================================================
@@ -119,7 +127,7 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
       if (!disturb_ok[c]) begin
         check_fail($sformatf("client %0d slot %0d: error block while running, %0d blocks delivered", c, slot,
                              delivered[c]));
-        loss_events[c]++;
+        note_loss(c);
         loss_open[c] = 1'b1;
       end
       check_state[c] = WAITING;
@@ -178,7 +186,7 @@ function automatic void check_slot(int slot, int group, logic [65:0] block, int 
   if (gap > 0 && check_state[c] == RUNNING && (!disturb_ok[c] || order_strict[c])) begin
     check_fail($sformatf("client %0d: %0d blocks lost before block %0d", c, gap, seq));
     lost_blocks[c] += gap;
-    loss_events[c]++;
+    note_loss(c);
   end
   if (loss_open[c] && check_state[c] != RUNNING) begin
     lost_blocks[c] += gap;
@@ -419,6 +427,7 @@ initial begin
     restarts[c] = 0;
     lost_blocks[c] = 0;
     loss_events[c] = 0;
+    stage_loss_cycle[c] = -1;
     loss_open[c] = 1'b0;
     error_cycle[c] = 0;
     start_check[c] = 1'b0;

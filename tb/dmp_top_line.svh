@@ -422,3 +422,12 @@ function automatic void line_setup(longint first_frame, int lead_words, int skew
   ts_map_pending = 1'b0;
   map_rows_on = 1'b0;
 endfunction
+
+// Given skews replace the drawn ones after line_setup, which still makes
+// every draw, so the bit offsets and Cm phases follow the seed as before
+function automatic void line_set_skews(int skews [8]);
+  for (int i = 0; i < 8; i++) begin
+    lane_row[i] = lane_row[i] + lane_skew[i] - skews[i];
+    lane_skew[i] = skews[i];
+  end
+endfunction

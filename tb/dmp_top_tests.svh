@@ -22,12 +22,11 @@ localparam int MINUS_SMALL_CYCLES = 20000;
 
 string  ppm_layouts      [$];
 int     ppm_stage_cycles [$];
-real    steady_ppm       = 0.0;
-real    threes_ppm       = 0.0;
 int     stage_ts         [2][80];
 int     stage_cal        [2][80];
 real    long_run_us;
 string  long_restart;
+string  fixed_names      [$];
 
 // Every layout takes the planned thresholds
 function automatic void set_layout(string layout);
@@ -87,6 +86,7 @@ endfunction
 // ============================================================================
 
 function automatic void configure_test();
+  define_fixed_stages();
   case (test_name)
     "workload": begin
       set_sizes(20, 16, 12, 10, 8, 6, 5, 3);
@@ -98,8 +98,7 @@ function automatic void configure_test();
       skew_spread = 82;
       ppm_layouts = '{"threes_59", "small"};
       ppm_stage_cycles = '{PLUS_FULL_CYCLES, PLUS_SMALL_CYCLES};
-      steady_ppm = 19.9;
-      threes_ppm = 20.0;
+      fixed_names = '{"steady", "threes_fixed"};
       watchdog_ns = 120000.0;
       draw_stages();
     end
@@ -227,6 +226,8 @@ task automatic begin_stage();
     stage_deleted[c] = deleted_idles[c];
   end
   stage_cycle = cycle;
+  for (int c = 0; c < 8; c++)
+    stage_loss_cycle[c] = -1;
   reg_read(REG_UNDERFLOW, stage_underflow);
   reg_read(REG_INSERT, stage_insert_count);
   reg_read(REG_DELETE, stage_delete_count);
@@ -410,37 +411,62 @@ task automatic test_ppm();
   if (lane_ppm < 0.0 && seen_inserted == 0)
     check_fail("no idle was inserted below the insert threshold");
 
-  if (steady_ppm != 0.0)
-    steady_stage();
-  if (threes_ppm != 0.0)
-    threes_stage();
+  test_fixed();
 endtask
 
 // ============================================================================
-// Steady state after a bring-up
+// Fixed stages
 // ============================================================================
 
-// Core cycles of the steady stage from the release of its resets
-localparam int STEADY_CYCLES = 20000;
-localparam int STEADY_SKEW   = 6;
-localparam int STEADY_SEED   = 1009;
+// Every domain is reset, the line starts again at the stage's offset and
+// skew, and the clients are brought up as the integration notes (section
+// 8.1) say on fixed register words. The clients are judged from the
+// bring-up on, so a loss soon after a start counts. The stage ends the given
+// core cycles after the release of its resets.
+typedef struct {
+  real         ppm;
+  int          skew;
+  bit          exact_skew;
+  int          lane_skews [8];
+  int          seed;
+  int          cycles;
+  logic [31:0] thresh     [8];
+  logic [31:0] tsmap      [10];
+  logic [31:0] calendar   [10];
+  int          slots      [8];
+} fixed_stage_t;
 
-// Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots with the planned
-// thresholds. Every client but client 4 takes a run of consecutive slots, so
-// its reads come in a burst of two or three cycles in every calendar period.
-localparam logic [31:0] STEADY_THRESH [8] = '{
-  32'h001E_0014, 32'h0018_0010, 32'h0018_0010, 32'h001B_0012,
-  32'h001E_0014, 32'h0018_0010, 32'h001B_0012, 32'h01FF_0000
-};
-localparam logic [31:0] STEADY_TSMAP [10] = '{
-  32'h7AB9_01BC, 32'hC381_91CB, 32'hB689_3D88, 32'hDDBA_C8CA, 32'hB98C_D1A8,
-  32'hA3CE_E01E, 32'h5A0D_EEE7, 32'hED1B_E9D8, 32'h99AA_78B7, 32'hE8DC_C9BC
-};
-localparam logic [31:0] STEADY_CALB [10] = '{
-  32'hCC5C_C3EE, 32'hBBBB_BB77, 32'hAA62_CBBB, 32'h9CAA_AAAA, 32'h2999_9999,
-  32'h8888_822C, 32'h6368_8888, 32'hDDDD_027C, 32'hC335_DDDD, 32'hEEEE_EEEC
-};
-localparam int          STEADY_SLOTS [8] = '{10, 8, 8, 9, 10, 8, 9, 0};
+fixed_stage_t fixed_stages [string];
+
+// Each stage draws from its own seed offset, so that a change to another
+// stage does not move its draws
+function automatic void define_fixed_stages();
+
+  // Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots, each but client 4 on
+  // consecutive slots, so its reads come in a burst of two or three cycles
+  fixed_stages["steady"] = '{
+    ppm: 19.9, skew: 6, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 1009, cycles: 20000,
+    thresh:   '{32'h001E_0014, 32'h0018_0010, 32'h0018_0010, 32'h001B_0012,
+                32'h001E_0014, 32'h0018_0010, 32'h001B_0012, 32'h01FF_0000},
+    tsmap:    '{32'h7AB9_01BC, 32'hC381_91CB, 32'hB689_3D88, 32'hDDBA_C8CA, 32'hB98C_D1A8,
+                32'hA3CE_E01E, 32'h5A0D_EEE7, 32'hED1B_E9D8, 32'h99AA_78B7, 32'hE8DC_C9BC},
+    calendar: '{32'hCC5C_C3EE, 32'hBBBB_BB77, 32'hAA62_CBBB, 32'h9CAA_AAAA, 32'h2999_9999,
+                32'h8888_822C, 32'h6368_8888, 32'hDDDD_027C, 32'hC335_DDDD, 32'hEEEE_EEEC},
+    slots:    '{10, 8, 8, 9, 10, 8, 9, 0}
+  };
+
+  // Full load, seven clients of three slots and one of 59
+  fixed_stages["threes_fixed"] = '{
+    ppm: 20.0, skew: 81, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 21, cycles: 30000,
+    thresh:   '{32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h00B1_0076,
+                32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006},
+    tsmap:    '{32'hBBCB_BBBB, 32'hB8FB_BBBB, 32'hBBBB_8BFB, 32'h9BBB_BB9B, 32'hB8BB_BBBD,
+                32'hBBBD_BBBB, 32'hDBBB_BBBB, 32'hBBBF_9BCA, 32'hBEAB_BCBA, 32'hBBEB_BBBE},
+    calendar: '{32'hBBAD_BBBB, 32'hBBBB_CDBB, 32'h9CFB_B9AF, 32'hBBBB_BBBB, 32'hABBB_8BBB,
+                32'h8BDB_BBBB, 32'hFBBB_BBBB, 32'h8BEB_BBBB, 32'hBBBB_BBBB, 32'hB9EB_ECBB},
+    slots:    '{3, 3, 3, 59, 3, 3, 3, 3}
+  };
+endfunction
 
 function automatic void decode_map(input logic [31:0] words [10], ref int map [80]);
   logic [3:0] entry;
@@ -471,7 +497,7 @@ endfunction
 
 // Every domain is reset together, and the line starts again at the new
 // offset and skew with the loaded clients on its TS
-task automatic restart_line(input real ppm, input int skew);
+task automatic restart_line(input real ppm, input int skew, input bit exact_skew, input int lane_skews [8]);
   set_disturbed(8'hFF);
   for (int c = 0; c < 8; c++)
     loss_open[c] = 1'b0;
@@ -489,6 +515,8 @@ task automatic restart_line(input real ppm, input int skew);
   lane_ppm = ppm;
   lane_period = LANE_PERIOD / (1.0 + lane_ppm * 1.0e-6);
   line_setup(rows_made / ROWS + 2, 40, skew);
+  if (exact_skew)
+    line_set_skews(lane_skews);
   bip_flip_row.delete();
   for (int t = 0; t < 80; t++)
     ts_client[t] = cfg_ts[t];
@@ -503,24 +531,43 @@ task automatic restart_line(input real ppm, input int skew);
   #100.0;
 endtask
 
-// Judged from the bring-up on, so a loss in the first cycles after a client
-// starts counts
-task automatic steady_stage();
-  longint start_cycle;
+// +fixed_seed_NAME=N replaces the seed offset of stage NAME, for a search
+// of the draws under which it loses a block
+task automatic fixed_stage(input string name);
+  fixed_stage_t stage;
+  longint       start_cycle;
+  int           offset;
+  string        skews;
 
-  // Own seed, so that a change to an earlier stage does not move its draws
-  void'($urandom(seed + STEADY_SEED));
-  load_fixed_config(STEADY_THRESH, STEADY_TSMAP, STEADY_CALB, STEADY_SLOTS, "steady");
-  restart_line(steady_ppm, STEADY_SKEW);
+  if (!fixed_stages.exists(name)) begin
+    check_fail($sformatf("unknown fixed stage %s", name));
+    return;
+  end
+  stage = fixed_stages[name];
+  offset = stage.seed;
+  void'($value$plusargs({"fixed_seed_", name, "=%d"}, offset));
+
+  void'($urandom(seed + offset));
+  load_fixed_config(stage.thresh, stage.tsmap, stage.calendar, stage.slots, name);
+  restart_line(stage.ppm, stage.skew, stage.exact_skew, stage.lane_skews);
   start_cycle = cycle;
-  $display("%t steady stage: lanes at %0.1f ppm, skew %0d words", $realtime, lane_ppm, STEADY_SKEW);
+  skews = "";
+  for (int i = 0; i < 8; i++)
+    skews = {skews, $sformatf(" %0d", lane_skew[i])};
+  $display("%t %s stage: lanes at %0.1f ppm, skews%s words, seed offset %0d", $realtime, name, lane_ppm, skews,
+           offset);
   expect_power_up_alignment();
   set_strict(client_mask);
   begin_stage();
-  bring_up("steady", 1'b1);
-  while (cycle < start_cycle + STEADY_CYCLES)
+  bring_up(name, 1'b1);
+  $display("%t %s stage: clients running %0d cycles after the release", $realtime, name, cycle - start_cycle);
+  while (cycle < start_cycle + stage.cycles)
     @(posedge core_clk);
-  end_stage("steady");
+  end_stage(name);
+  for (int c = 0; c < 8; c++)
+    if (stage_loss_cycle[c] >= 0)
+      $display("%t %s stage: client %0d lost its first block at cycle %0d, %0d cycles after the release", $realtime,
+               name, c, stage_loss_cycle[c], stage_loss_cycle[c] - start_cycle);
 
   expect_status_running();
   reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF);
@@ -528,55 +575,9 @@ task automatic steady_stage();
     reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'h0, 32'hFFFF);
 endtask
 
-// ============================================================================
-// Full load on a fixed map
-// ============================================================================
-
-// Core cycles of the stage from the release of its resets
-localparam int THREES_CYCLES = 30000;
-localparam int THREES_SKEW   = 81;
-localparam int THREES_SEED   = 21;
-
-// Seven clients of three slots and client 3 of 59 slots on all 80 slots,
-// with the planned thresholds
-localparam logic [31:0] THREES_THRESH [8] = '{
-  32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h00B1_0076,
-  32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006
-};
-localparam logic [31:0] THREES_TSMAP [10] = '{
-  32'hBBCB_BBBB, 32'hB8FB_BBBB, 32'hBBBB_8BFB, 32'h9BBB_BB9B, 32'hB8BB_BBBD,
-  32'hBBBD_BBBB, 32'hDBBB_BBBB, 32'hBBBF_9BCA, 32'hBEAB_BCBA, 32'hBBEB_BBBE
-};
-localparam logic [31:0] THREES_CALB [10] = '{
-  32'hBBAD_BBBB, 32'hBBBB_CDBB, 32'h9CFB_B9AF, 32'hBBBB_BBBB, 32'hABBB_8BBB,
-  32'h8BDB_BBBB, 32'hFBBB_BBBB, 32'h8BEB_BBBB, 32'hBBBB_BBBB, 32'hB9EB_ECBB
-};
-localparam int          THREES_SLOTS [8] = '{3, 3, 3, 59, 3, 3, 3, 3};
-
-// Every domain is reset and the clients are brought up on the fixed map.
-// They are judged from the bring-up on, so a loss soon after a start counts.
-task automatic threes_stage();
-  longint start_cycle;
-
-  // Own seed, so that a change to an earlier stage does not move its draws
-  void'($urandom(seed + THREES_SEED));
-  load_fixed_config(THREES_THRESH, THREES_TSMAP, THREES_CALB, THREES_SLOTS, "threes_fixed");
-  restart_line(threes_ppm, THREES_SKEW);
-  start_cycle = cycle;
-  $display("%t threes_fixed stage: lanes at %0.1f ppm, skew %0d words", $realtime, lane_ppm, THREES_SKEW);
-  expect_power_up_alignment();
-  set_strict(client_mask);
-  begin_stage();
-  bring_up("threes_fixed", 1'b1);
-  $display("%t threes_fixed stage: clients running %0d cycles after the release", $realtime, cycle - start_cycle);
-  while (cycle < start_cycle + THREES_CYCLES)
-    @(posedge core_clk);
-  end_stage("threes_fixed");
-
-  expect_status_running();
-  reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF);
-  for (int i = 0; i < 8; i++)
-    reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'h0, 32'hFFFF);
+task automatic test_fixed();
+  foreach (fixed_names[k])
+    fixed_stage(fixed_names[k]);
 endtask
 
 // ============================================================================
