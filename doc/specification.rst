@@ -1638,6 +1638,8 @@ minute of Verilator time. Its runs are listed below.
        fixed TS map and calendar, to 20,000 cycles after the release. Then every reset again, the
        lanes at +20 ppm with 81 words of skew, and the same bring-up with seven clients of three
        slots and one of 59 on a fixed TS map and calendar, to 30,000 cycles after the release.
+       Two more such stages at +20 ppm and 81 words follow, with client 1 and then client 2 of 59
+       slots on other fixed maps, to 33,000 and 30,000 cycles after the release.
      - No block lost in any stage, judged from each client's first block by the scoreboard,
        UNDERFLOW_COUNT and IRQ_STATUS. Over each stage INSERT_COUNT and DELETE_COUNT rise by no
        fewer idles than the scoreboard saw inserted and deleted from 1,024 cycles after the first

@@ -98,8 +98,8 @@ function automatic void configure_test();
       skew_spread = 82;
       ppm_layouts = '{"threes_59", "small"};
       ppm_stage_cycles = '{PLUS_FULL_CYCLES, PLUS_SMALL_CYCLES};
-      fixed_names = '{"steady", "threes_fixed"};
-      watchdog_ns = 120000.0;
+      fixed_names = '{"steady", "threes_fixed", "full_client1", "full_client2"};
+      watchdog_ns = 160000.0;
       draw_stages();
     end
     "ppm_minus": begin
@@ -439,7 +439,11 @@ typedef struct {
 fixed_stage_t fixed_stages [string];
 
 // Each stage draws from its own seed offset, so that a change to another
-// stage does not move its draws
+// stage does not move its draws. The offsets of the stages after
+// threes_fixed were chosen so that the RTL of commit 77b92e2 loses a block
+// in each at the default seed. A loss also depends on the phase of the
+// lane clocks at the release, so a change to the length of an earlier stage
+// of the same run can move it.
 function automatic void define_fixed_stages();
 
   // Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots, each but client 4 on
@@ -465,6 +469,29 @@ function automatic void define_fixed_stages();
     calendar: '{32'hBBAD_BBBB, 32'hBBBB_CDBB, 32'h9CFB_B9AF, 32'hBBBB_BBBB, 32'hABBB_8BBB,
                 32'h8BDB_BBBB, 32'hFBBB_BBBB, 32'h8BEB_BBBB, 32'hBBBB_BBBB, 32'hB9EB_ECBB},
     slots:    '{3, 3, 3, 59, 3, 3, 3, 3}
+  };
+
+  // The same load with client 1 and then client 2 of 59 slots
+  fixed_stages["full_client1"] = '{
+    ppm: 20.0, skew: 81, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 60, cycles: 33000,
+    thresh:   '{32'h0009_0006, 32'h00B1_0076, 32'h0009_0006, 32'h0009_0006,
+                32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006},
+    tsmap:    '{32'h8C99_999F, 32'h9CD9_8999, 32'h9999_9E9F, 32'h9AAF_99E9, 32'h9E98_B99D,
+                32'h9C99_9999, 32'h9A99_9999, 32'hB999_99D9, 32'h9999_9999, 32'h999B_9999},
+    calendar: '{32'hE9A8_9999, 32'h9D9A_999D, 32'h9999_9999, 32'h99F9_999C, 32'h99C9_9999,
+                32'h9999_9D98, 32'h9C99_FE8A, 32'h9999_9BF9, 32'h999B_9E9B, 32'h9999_9999},
+    slots:    '{3, 59, 3, 3, 3, 3, 3, 3}
+  };
+
+  fixed_stages["full_client2"] = '{
+    ppm: 20.0, skew: 81, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 62, cycles: 30000,
+    thresh:   '{32'h0009_0006, 32'h0009_0006, 32'h00B1_0076, 32'h0009_0006,
+                32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006},
+    tsmap:    '{32'hAAAA_AAAA, 32'hAAAA_AAAA, 32'hAAAA_AAA8, 32'hAAAA_AAFA, 32'hABAA_CCEA,
+                32'hAAAC_DAA9, 32'h9EAD_BAAA, 32'hAAFD_AB8A, 32'hAEAA_AAAA, 32'hAAAA_FA89},
+    calendar: '{32'hAAAA_AAAA, 32'hAAAA_AABA, 32'hAAA8_AAA8, 32'hCAAE_AA9A, 32'hBAA9_AAAF,
+                32'hABCA_8AFA, 32'hAEAA_AAAA, 32'hAAAA_DCAA, 32'hAAAD_AAAA, 32'hA9AA_EFDA},
+    slots:    '{3, 3, 59, 3, 3, 3, 3, 3}
   };
 endfunction
 
