@@ -1648,7 +1648,10 @@ minute of Verilator time. Its runs are listed below.
    * - ppm_minus
      - All lanes at -20 ppm with 100 ns of skew and the planned thresholds. Seven clients of three
        slots and one of 30 for 6,000 cycles from the start, then eight clients of one or two slots
-       for 20,000 cycles after an apply with a switch.
+       for 20,000 cycles after an apply with a switch. Then two stages of every reset and the
+       bring-up on fixed maps, each to 12,000 cycles after the release: seven clients of three slots
+       and one of 30 with 81 words of skew, and clients of 5, 5 and 6 slots with lane skews of 72,
+       24, 81, 79, 18, 49, 33 and 1 words.
      - As ppm_plus, and only idles between frames inserted.
    * - worst_calendar
      - The worst calendar the registers accept, with a one-slot client.

@@ -107,6 +107,7 @@ function automatic void configure_test();
       skew_spread = 82;
       ppm_layouts = '{"threes_30", "small"};
       ppm_stage_cycles = '{MINUS_COUNT_CYCLES, MINUS_SMALL_CYCLES};
+      fixed_names = '{"threes_30_fixed", "fives_fixed"};
       draw_stages();
     end
     "ppm_long": begin
@@ -441,9 +442,10 @@ fixed_stage_t fixed_stages [string];
 // Each stage draws from its own seed offset, so that a change to another
 // stage does not move its draws. The offsets of the stages after
 // threes_fixed were chosen so that the RTL of commit 77b92e2 loses a block
-// in each at the default seed. A loss also depends on the phase of the
-// lane clocks at the release, so a change to the length of an earlier stage
-// of the same run can move it.
+// in each at the default seed, except in fives_fixed, which lost none at
+// offsets 34 to 123. A loss also depends on the phase of the lane clocks at
+// the release, so a change to the length of an earlier stage of the same
+// run can move it.
 function automatic void define_fixed_stages();
 
   // Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots, each but client 4 on
@@ -492,6 +494,31 @@ function automatic void define_fixed_stages();
     calendar: '{32'hAAAA_AAAA, 32'hAAAA_AABA, 32'hAAA8_AAA8, 32'hCAAE_AA9A, 32'hBAA9_AAAF,
                 32'hABCA_8AFA, 32'hAEAA_AAAA, 32'hAAAA_DCAA, 32'hAAAD_AAAA, 32'hA9AA_EFDA},
     slots:    '{3, 3, 59, 3, 3, 3, 3, 3}
+  };
+
+  // Seven clients of three slots and client 4 of 30
+  fixed_stages["threes_30_fixed"] = '{
+    ppm: -20.0, skew: 81, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 80, cycles: 12000,
+    thresh:   '{32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006,
+                32'h005A_003C, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006},
+    tsmap:    '{32'h34DC_C870, 32'hC4BB_CE94, 32'h4CA9_FCC0, 32'h4CCC_C63A, 32'hC4C7_DC2C,
+                32'hC586_7C56, 32'hCC5C_1B3E, 32'hC90C_CCD7, 32'h5C50_FCEF, 32'hCC7C_CA38},
+    calendar: '{32'h4D10_C6CE, 32'h5CC9_CD6A, 32'h94C6_67C9, 32'h246A_CFC8, 32'h33C8_8CCC,
+                32'hB7BC_C7A2, 32'h5CF3_0F1C, 32'hC776_3CCB, 32'h4C4C_CCCC, 32'hCCEE_7CCD},
+    slots:    '{3, 3, 3, 3, 30, 3, 3, 3}
+  };
+
+  // Clients of 5, 5 and 6 slots
+  fixed_stages["fives_fixed"] = '{
+    ppm: -20.0, skew: 81, exact_skew: 1'b1, lane_skews: '{72, 24, 81, 79, 18, 49, 33, 1}, seed: 34,
+    cycles: 12000,
+    thresh:   '{32'h000F_000A, 32'h000F_000A, 32'h0012_000C, 32'h01FF_0000,
+                32'h01FF_0000, 32'h01FF_0000, 32'h01FF_0000, 32'h01FF_0000},
+    tsmap:    '{32'h6118_0550, 32'h1933_5171, 32'h5510_8919, 32'h64AA_0834, 32'h9863_0219,
+                32'h2615_4504, 32'h433A_60A1, 32'h2436_5437, 32'h75A0_5782, 32'h514A_7473},
+    calendar: '{32'h5A47_76A6, 32'h5857_5184, 32'h1022_8421, 32'h4580_4668, 32'h0956_2412,
+                32'h7705_9722, 32'h2194_2649, 32'h46A6_7901, 32'hA024_0A33, 32'h775A_5652},
+    slots:    '{5, 5, 6, 0, 0, 0, 0, 0}
   };
 endfunction
 
