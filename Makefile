@@ -14,6 +14,7 @@ include scripts/timing_checks.mk
 include scripts/unit_timing.mk
 
 .PHONY: all ci proof-lock-age proof-place-window model-test cycle-model bench-lane bench-top bench-seeds-top bench-ppm-long
+.PHONY: bench-small-fixed
 .PHONY: mutants-lane mutants-top
 .PHONY: early-lane early-top ci-checks signoff-lane signoff-top signoff clean-signoff
 
@@ -53,6 +54,14 @@ PPM_JOBS  ?= 3
 bench-ppm-long:
 	-$(SIGNOFF) run signoff/dmp_top.toml -j 2 --only lock,design,bench --out $(PPM_BENCH)
 	$(PYTHON) scripts/ppm_long.py --bench $(PPM_BENCH)/bench --work build/ppm_long/dmp_top --jobs $(PPM_JOBS)
+
+# Fixed stages of small clients, outside CI and the sign-off list because
+# the present RTL loses blocks in them. The bench is built as above.
+SMALL_FIXED_BENCH ?= build/signoff/bench_small_fixed
+
+bench-small-fixed:
+	-$(SIGNOFF) run signoff/dmp_top.toml -j 2 --only lock,design,bench --out $(SMALL_FIXED_BENCH)
+	$(PYTHON) scripts/small_fixed.py --bench $(SMALL_FIXED_BENCH)/bench --work build/small_fixed/dmp_top
 
 mutants-lane:
 	$(SIGNOFF) run signoff/dmp_lane.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants_lane

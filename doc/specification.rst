@@ -1745,6 +1745,32 @@ lose no block. Their layouts are listed below.
      - All 80 slots, clients of 1, 2, 3, 4, 5, 6 and 8 slots and one of 51.
      - None.
 
+Three stages of the same kind with clients of one or two slots on fixed maps make up the run
+small_fixed, which is left out of the sign-off and CI because the RTL of commit 77b92e2 loses
+blocks in each of them (``make bench-small-fixed``, failing on any lost block). Their settings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Stage
+     - Offset
+     - Lane skews in words
+     - Clients
+   * - small_pair
+     - -3.7 ppm
+     - 0, 19, 20, 27, 29, 14, 0, 29
+     - One of two slots and one of one, to 17,000 cycles after the release.
+   * - small_seven
+     - -19.5 ppm
+     - 27, 0, 28, 22, 29, 14, 27, 27
+     - Seven of 1, 2, 2, 1, 1, 1 and 1 slots, to 25,000 cycles.
+   * - small_eight
+     - -19.9 ppm
+     - 6, 6, 5, 5, 1, 1, 6, 0
+     - Eight of 2, 2, 1, 1, 2, 1, 2 and 1 slots, to 18,000 cycles.
+
 The partition has a separate testbench for coverage and mutants at its level. It covers the word
 aligner at all 64 offsets, lock and loss of lock, the BIP check and the pair reset of the elastic
 buffer. Its runs are listed below.

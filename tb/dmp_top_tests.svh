@@ -110,6 +110,9 @@ function automatic void configure_test();
       fixed_names = '{"threes_30_fixed", "fives_fixed"};
       draw_stages();
     end
+    "small_fixed": begin
+      fixed_names = '{"small_pair", "small_seven", "small_eight"};
+    end
     "ppm_long": begin
       configure_long_run();
     end
@@ -163,6 +166,7 @@ task automatic run_test();
     "ppm_plus":       test_ppm();
     "ppm_minus":      test_ppm();
     "ppm_long":       test_ppm_long();
+    "small_fixed":    test_fixed();
     "worst_calendar": test_worst_calendar();
     "reset_core":     test_reset_core();
     "reset_lane":     test_reset_lane();
@@ -519,6 +523,42 @@ function automatic void define_fixed_stages();
     calendar: '{32'h5A47_76A6, 32'h5857_5184, 32'h1022_8421, 32'h4580_4668, 32'h0956_2412,
                 32'h7705_9722, 32'h2194_2649, 32'h46A6_7901, 32'hA024_0A33, 32'h775A_5652},
     slots:    '{5, 5, 6, 0, 0, 0, 0, 0}
+  };
+
+  // Clients of one and two slots on the held-lead rule
+  fixed_stages["small_pair"] = '{
+    ppm: -3.7, skew: 29, exact_skew: 1'b1, lane_skews: '{0, 19, 20, 27, 29, 14, 0, 29}, seed: 52,
+    cycles: 17000,
+    thresh:   '{32'h003D_0009, 32'h003D_0009, 32'h01FF_0000, 32'h01FF_0000,
+                32'h01FF_0000, 32'h01FF_0000, 32'h01FF_0000, 32'h01FF_0000},
+    tsmap:    '{32'h7125_3690, 32'h5746_1341, 32'h1133_1188, 32'h6627_5256, 32'h0157_2700,
+                32'h3405_4447, 32'h6375_4563, 32'h4431_6236, 32'h0125_3317, 32'h1373_4672},
+    calendar: '{32'h2536_5321, 32'h6117_2565, 32'h5066_4331, 32'h2388_4454, 32'h1773_1332,
+                32'h4314_2560, 32'h3632_7646, 32'h5000_9177, 32'h5010_2154, 32'h5045_1140},
+    slots:    '{2, 1, 0, 0, 0, 0, 0, 0}
+  };
+
+  fixed_stages["small_seven"] = '{
+    ppm: -19.5, skew: 29, exact_skew: 1'b1, lane_skews: '{27, 0, 28, 22, 29, 14, 27, 27}, seed: 67,
+    cycles: 25000,
+    thresh:   '{32'h003D_0009, 32'h003D_0009, 32'h003D_0009, 32'h003D_0009,
+                32'h003D_0009, 32'h003D_0009, 32'h003D_0009, 32'h01FF_0000},
+    tsmap:    '{32'h5230_2507, 32'h2E05_2291, 32'h0117_6651, 32'h5412_527C, 32'h0432_40A4,
+                32'h3546_4036, 32'h0B55_5505, 32'h8073_2756, 32'hA195_5543, 32'h4D31_3716},
+    calendar: '{32'h3773_213D, 32'h0156_117E, 32'h2043_104B, 32'h6725_C712, 32'h1521_6726,
+                32'hA014_6A31, 32'h5215_4420, 32'h5940_1398, 32'h0414_2732, 32'h5747_7427},
+    slots:    '{1, 2, 2, 1, 1, 1, 1, 0}
+  };
+
+  fixed_stages["small_eight"] = '{
+    ppm: -19.9, skew: 6, exact_skew: 1'b1, lane_skews: '{6, 6, 5, 5, 1, 1, 6, 0}, seed: 50,
+    cycles: 18000,
+    thresh:   '{default: 32'h003D_0009},
+    tsmap:    '{32'h756B_1464, 32'hC217_2164, 32'h652E_3666, 32'h2874_2072, 32'h6337_5722,
+                32'h2312_0422, 32'hA991_37F1, 32'h04D6_4711, 32'hE381_52C3, 32'h1400_3772},
+    calendar: '{32'h6957_3666, 32'h63E7_5589, 32'h7003_1567, 32'h0028_60E2, 32'h4236_C076,
+                32'h6613_2A25, 32'h6735_B26C, 32'h21D6_1013, 32'h4213_12F7, 32'h2443_5543},
+    slots:    '{2, 2, 1, 1, 2, 1, 2, 1}
   };
 endfunction
 
