@@ -345,7 +345,8 @@ targets are `make lane-final` and `make lane-views` (partition to GDS and its vi
 to the L, and the check of each set), `make timing-checks-lane`,
 `make sim-checks`, `make cycle-model`, `make bench-seeds-top` (every bench run at seeds 1 to 30),
 `make bench-ppm-long` (six 2 ms runs at +20 and -20 ppm, about 20 minutes, failing on any lost
-block), `make unit-timing` (each core unit synthesized alone and
+block), `make bench-small-fixed` (three fixed bring-ups of clients of one or two slots, failing on
+any lost block), `make unit-timing` (each core unit synthesized alone and
 timed at SS without wires, failing below +250 ps), `make top-timing-prewire` (the top's synthesis
 timed the same way, failing below +200 ps) and `make signoff`. Run R10 was placed with
 `make top-place LANE_VIEW_SOURCE=4_cts FLOW_THREADS=8`, which reads the partition's clock-tree
