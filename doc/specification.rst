@@ -1646,6 +1646,8 @@ minute of Verilator time. Its runs are listed below.
        fixed TS map and calendar, to 20,000 cycles after the release. Then every reset again, the
        lanes at +20 ppm with 81 words of skew, and the same bring-up with seven clients of three
        slots and one of 59 on a fixed TS map and calendar, to 30,000 cycles after the release.
+       Two more such stages at +20 ppm and 81 words follow, with client 1 and then client 2 of 59
+       slots on other fixed maps, to 33,000 and 30,000 cycles after the release.
      - No block lost in any stage, judged from each client's first block by the scoreboard,
        UNDERFLOW_COUNT and IRQ_STATUS. Over each stage INSERT_COUNT and DELETE_COUNT rise by no
        fewer idles than the scoreboard saw inserted and deleted from 1,024 cycles after the first
@@ -1654,7 +1656,10 @@ minute of Verilator time. Its runs are listed below.
    * - ppm_minus
      - All lanes at -20 ppm with 100 ns of skew and the planned thresholds. Seven clients of three
        slots and one of 30 for 6,000 cycles from the start, then eight clients of one or two slots
-       for 20,000 cycles after an apply with a switch.
+       for 20,000 cycles after an apply with a switch. Then two stages of every reset and the
+       bring-up on fixed maps, each to 12,000 cycles after the release: seven clients of three slots
+       and one of 30 with 81 words of skew, and clients of 5, 5 and 6 slots with lane skews of 72,
+       24, 81, 79, 18, 49, 33 and 1 words.
      - As ppm_plus, and only idles between frames inserted.
    * - worst_calendar
      - The worst calendar the registers accept, with a one-slot client.
@@ -1747,6 +1752,32 @@ lose no block. Their layouts are listed below.
    * - mixed_full
      - All 80 slots, clients of 1, 2, 3, 4, 5, 6 and 8 slots and one of 51.
      - None.
+
+Three stages of the same kind with clients of one or two slots on fixed maps make up the run
+small_fixed, which is left out of the sign-off and CI because the RTL of commit 77b92e2 loses
+blocks in each of them (``make bench-small-fixed``, failing on any lost block). Their settings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Stage
+     - Offset
+     - Lane skews in words
+     - Clients
+   * - small_pair
+     - -3.7 ppm
+     - 0, 19, 20, 27, 29, 14, 0, 29
+     - One of two slots and one of one, to 17,000 cycles after the release.
+   * - small_seven
+     - -19.5 ppm
+     - 27, 0, 28, 22, 29, 14, 27, 27
+     - Seven of 1, 2, 2, 1, 1, 1 and 1 slots, to 25,000 cycles.
+   * - small_eight
+     - -19.9 ppm
+     - 6, 6, 5, 5, 1, 1, 6, 0
+     - Eight of 2, 2, 1, 1, 2, 1, 2 and 1 slots, to 18,000 cycles.
 
 The partition has a separate testbench for coverage and mutants at its level. It covers the word
 aligner at all 64 offsets, lock and loss of lock, the BIP check and the pair reset of the elastic

@@ -22,12 +22,11 @@ localparam int MINUS_SMALL_CYCLES = 20000;
 
 string  ppm_layouts      [$];
 int     ppm_stage_cycles [$];
-real    steady_ppm       = 0.0;
-real    threes_ppm       = 0.0;
 int     stage_ts         [2][80];
 int     stage_cal        [2][80];
 real    long_run_us;
 string  long_restart;
+string  fixed_names      [$];
 
 // Every layout takes the planned thresholds
 function automatic void set_layout(string layout);
@@ -87,6 +86,7 @@ endfunction
 // ============================================================================
 
 function automatic void configure_test();
+  define_fixed_stages();
   case (test_name)
     "workload": begin
       set_sizes(20, 16, 12, 10, 8, 6, 5, 3);
@@ -98,9 +98,8 @@ function automatic void configure_test();
       skew_spread = 82;
       ppm_layouts = '{"threes_59", "small"};
       ppm_stage_cycles = '{PLUS_FULL_CYCLES, PLUS_SMALL_CYCLES};
-      steady_ppm = 19.9;
-      threes_ppm = 20.0;
-      watchdog_ns = 120000.0;
+      fixed_names = '{"steady", "threes_fixed", "full_client1", "full_client2"};
+      watchdog_ns = 160000.0;
       draw_stages();
     end
     "ppm_minus": begin
@@ -108,7 +107,11 @@ function automatic void configure_test();
       skew_spread = 82;
       ppm_layouts = '{"threes_30", "small"};
       ppm_stage_cycles = '{MINUS_COUNT_CYCLES, MINUS_SMALL_CYCLES};
+      fixed_names = '{"threes_30_fixed", "fives_fixed"};
       draw_stages();
+    end
+    "small_fixed": begin
+      fixed_names = '{"small_pair", "small_seven", "small_eight"};
     end
     "ppm_long": begin
       configure_long_run();
@@ -163,6 +166,7 @@ task automatic run_test();
     "ppm_plus":       test_ppm();
     "ppm_minus":      test_ppm();
     "ppm_long":       test_ppm_long();
+    "small_fixed":    test_fixed();
     "worst_calendar": test_worst_calendar();
     "reset_core":     test_reset_core();
     "reset_lane":     test_reset_lane();
@@ -227,6 +231,8 @@ task automatic begin_stage();
     stage_deleted[c] = deleted_idles[c];
   end
   stage_cycle = cycle;
+  for (int c = 0; c < 8; c++)
+    stage_loss_cycle[c] = -1;
   reg_read(REG_UNDERFLOW, stage_underflow);
   reg_read(REG_INSERT, stage_insert_count);
   reg_read(REG_DELETE, stage_delete_count);
@@ -410,37 +416,151 @@ task automatic test_ppm();
   if (lane_ppm < 0.0 && seen_inserted == 0)
     check_fail("no idle was inserted below the insert threshold");
 
-  if (steady_ppm != 0.0)
-    steady_stage();
-  if (threes_ppm != 0.0)
-    threes_stage();
+  test_fixed();
 endtask
 
 // ============================================================================
-// Steady state after a bring-up
+// Fixed stages
 // ============================================================================
 
-// Core cycles of the steady stage from the release of its resets
-localparam int STEADY_CYCLES = 20000;
-localparam int STEADY_SKEW   = 6;
-localparam int STEADY_SEED   = 1009;
+// Every domain is reset, the line starts again at the stage's offset and
+// skew, and the clients are brought up as the integration notes (section
+// 8.1) say on fixed register words. The clients are judged from the
+// bring-up on, so a loss soon after a start counts. The stage ends the given
+// core cycles after the release of its resets.
+typedef struct {
+  real         ppm;
+  int          skew;
+  bit          exact_skew;
+  int          lane_skews [8];
+  int          seed;
+  int          cycles;
+  logic [31:0] thresh     [8];
+  logic [31:0] tsmap      [10];
+  logic [31:0] calendar   [10];
+  int          slots      [8];
+} fixed_stage_t;
 
-// Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots with the planned
-// thresholds. Every client but client 4 takes a run of consecutive slots, so
-// its reads come in a burst of two or three cycles in every calendar period.
-localparam logic [31:0] STEADY_THRESH [8] = '{
-  32'h001E_0014, 32'h0018_0010, 32'h0018_0010, 32'h001B_0012,
-  32'h001E_0014, 32'h0018_0010, 32'h001B_0012, 32'h01FF_0000
-};
-localparam logic [31:0] STEADY_TSMAP [10] = '{
-  32'h7AB9_01BC, 32'hC381_91CB, 32'hB689_3D88, 32'hDDBA_C8CA, 32'hB98C_D1A8,
-  32'hA3CE_E01E, 32'h5A0D_EEE7, 32'hED1B_E9D8, 32'h99AA_78B7, 32'hE8DC_C9BC
-};
-localparam logic [31:0] STEADY_CALB [10] = '{
-  32'hCC5C_C3EE, 32'hBBBB_BB77, 32'hAA62_CBBB, 32'h9CAA_AAAA, 32'h2999_9999,
-  32'h8888_822C, 32'h6368_8888, 32'hDDDD_027C, 32'hC335_DDDD, 32'hEEEE_EEEC
-};
-localparam int          STEADY_SLOTS [8] = '{10, 8, 8, 9, 10, 8, 9, 0};
+fixed_stage_t fixed_stages [string];
+
+// Each stage draws from its own seed offset, so that a change to another
+// stage does not move its draws. The offsets of the stages after
+// threes_fixed were chosen so that the RTL of commit 77b92e2 loses a block
+// in each at the default seed, except in fives_fixed, which lost none at
+// offsets 34 to 123. A loss also depends on the phase of the lane clocks at
+// the release, so a change to the length of an earlier stage of the same
+// run can move it.
+function automatic void define_fixed_stages();
+
+  // Seven clients of 10, 8, 8, 9, 10, 8 and 9 slots, each but client 4 on
+  // consecutive slots, so its reads come in a burst of two or three cycles
+  fixed_stages["steady"] = '{
+    ppm: 19.9, skew: 6, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 1009, cycles: 20000,
+    thresh:   '{32'h001E_0014, 32'h0018_0010, 32'h0018_0010, 32'h001B_0012,
+                32'h001E_0014, 32'h0018_0010, 32'h001B_0012, 32'h01FF_0000},
+    tsmap:    '{32'h7AB9_01BC, 32'hC381_91CB, 32'hB689_3D88, 32'hDDBA_C8CA, 32'hB98C_D1A8,
+                32'hA3CE_E01E, 32'h5A0D_EEE7, 32'hED1B_E9D8, 32'h99AA_78B7, 32'hE8DC_C9BC},
+    calendar: '{32'hCC5C_C3EE, 32'hBBBB_BB77, 32'hAA62_CBBB, 32'h9CAA_AAAA, 32'h2999_9999,
+                32'h8888_822C, 32'h6368_8888, 32'hDDDD_027C, 32'hC335_DDDD, 32'hEEEE_EEEC},
+    slots:    '{10, 8, 8, 9, 10, 8, 9, 0}
+  };
+
+  // Full load, seven clients of three slots and one of 59
+  fixed_stages["threes_fixed"] = '{
+    ppm: 20.0, skew: 81, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 21, cycles: 30000,
+    thresh:   '{32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h00B1_0076,
+                32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006},
+    tsmap:    '{32'hBBCB_BBBB, 32'hB8FB_BBBB, 32'hBBBB_8BFB, 32'h9BBB_BB9B, 32'hB8BB_BBBD,
+                32'hBBBD_BBBB, 32'hDBBB_BBBB, 32'hBBBF_9BCA, 32'hBEAB_BCBA, 32'hBBEB_BBBE},
+    calendar: '{32'hBBAD_BBBB, 32'hBBBB_CDBB, 32'h9CFB_B9AF, 32'hBBBB_BBBB, 32'hABBB_8BBB,
+                32'h8BDB_BBBB, 32'hFBBB_BBBB, 32'h8BEB_BBBB, 32'hBBBB_BBBB, 32'hB9EB_ECBB},
+    slots:    '{3, 3, 3, 59, 3, 3, 3, 3}
+  };
+
+  // The same load with client 1 and then client 2 of 59 slots
+  fixed_stages["full_client1"] = '{
+    ppm: 20.0, skew: 81, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 60, cycles: 33000,
+    thresh:   '{32'h0009_0006, 32'h00B1_0076, 32'h0009_0006, 32'h0009_0006,
+                32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006},
+    tsmap:    '{32'h8C99_999F, 32'h9CD9_8999, 32'h9999_9E9F, 32'h9AAF_99E9, 32'h9E98_B99D,
+                32'h9C99_9999, 32'h9A99_9999, 32'hB999_99D9, 32'h9999_9999, 32'h999B_9999},
+    calendar: '{32'hE9A8_9999, 32'h9D9A_999D, 32'h9999_9999, 32'h99F9_999C, 32'h99C9_9999,
+                32'h9999_9D98, 32'h9C99_FE8A, 32'h9999_9BF9, 32'h999B_9E9B, 32'h9999_9999},
+    slots:    '{3, 59, 3, 3, 3, 3, 3, 3}
+  };
+
+  fixed_stages["full_client2"] = '{
+    ppm: 20.0, skew: 81, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 62, cycles: 30000,
+    thresh:   '{32'h0009_0006, 32'h0009_0006, 32'h00B1_0076, 32'h0009_0006,
+                32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006},
+    tsmap:    '{32'hAAAA_AAAA, 32'hAAAA_AAAA, 32'hAAAA_AAA8, 32'hAAAA_AAFA, 32'hABAA_CCEA,
+                32'hAAAC_DAA9, 32'h9EAD_BAAA, 32'hAAFD_AB8A, 32'hAEAA_AAAA, 32'hAAAA_FA89},
+    calendar: '{32'hAAAA_AAAA, 32'hAAAA_AABA, 32'hAAA8_AAA8, 32'hCAAE_AA9A, 32'hBAA9_AAAF,
+                32'hABCA_8AFA, 32'hAEAA_AAAA, 32'hAAAA_DCAA, 32'hAAAD_AAAA, 32'hA9AA_EFDA},
+    slots:    '{3, 3, 59, 3, 3, 3, 3, 3}
+  };
+
+  // Seven clients of three slots and client 4 of 30
+  fixed_stages["threes_30_fixed"] = '{
+    ppm: -20.0, skew: 81, exact_skew: 1'b0, lane_skews: '{default: 0}, seed: 80, cycles: 12000,
+    thresh:   '{32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006,
+                32'h005A_003C, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006},
+    tsmap:    '{32'h34DC_C870, 32'hC4BB_CE94, 32'h4CA9_FCC0, 32'h4CCC_C63A, 32'hC4C7_DC2C,
+                32'hC586_7C56, 32'hCC5C_1B3E, 32'hC90C_CCD7, 32'h5C50_FCEF, 32'hCC7C_CA38},
+    calendar: '{32'h4D10_C6CE, 32'h5CC9_CD6A, 32'h94C6_67C9, 32'h246A_CFC8, 32'h33C8_8CCC,
+                32'hB7BC_C7A2, 32'h5CF3_0F1C, 32'hC776_3CCB, 32'h4C4C_CCCC, 32'hCCEE_7CCD},
+    slots:    '{3, 3, 3, 3, 30, 3, 3, 3}
+  };
+
+  // Clients of 5, 5 and 6 slots
+  fixed_stages["fives_fixed"] = '{
+    ppm: -20.0, skew: 81, exact_skew: 1'b1, lane_skews: '{72, 24, 81, 79, 18, 49, 33, 1}, seed: 34,
+    cycles: 12000,
+    thresh:   '{32'h000F_000A, 32'h000F_000A, 32'h0012_000C, 32'h01FF_0000,
+                32'h01FF_0000, 32'h01FF_0000, 32'h01FF_0000, 32'h01FF_0000},
+    tsmap:    '{32'h6118_0550, 32'h1933_5171, 32'h5510_8919, 32'h64AA_0834, 32'h9863_0219,
+                32'h2615_4504, 32'h433A_60A1, 32'h2436_5437, 32'h75A0_5782, 32'h514A_7473},
+    calendar: '{32'h5A47_76A6, 32'h5857_5184, 32'h1022_8421, 32'h4580_4668, 32'h0956_2412,
+                32'h7705_9722, 32'h2194_2649, 32'h46A6_7901, 32'hA024_0A33, 32'h775A_5652},
+    slots:    '{5, 5, 6, 0, 0, 0, 0, 0}
+  };
+
+  // Clients of one and two slots on the held-lead rule
+  fixed_stages["small_pair"] = '{
+    ppm: -3.7, skew: 29, exact_skew: 1'b1, lane_skews: '{0, 19, 20, 27, 29, 14, 0, 29}, seed: 52,
+    cycles: 17000,
+    thresh:   '{32'h003D_0009, 32'h003D_0009, 32'h01FF_0000, 32'h01FF_0000,
+                32'h01FF_0000, 32'h01FF_0000, 32'h01FF_0000, 32'h01FF_0000},
+    tsmap:    '{32'h7125_3690, 32'h5746_1341, 32'h1133_1188, 32'h6627_5256, 32'h0157_2700,
+                32'h3405_4447, 32'h6375_4563, 32'h4431_6236, 32'h0125_3317, 32'h1373_4672},
+    calendar: '{32'h2536_5321, 32'h6117_2565, 32'h5066_4331, 32'h2388_4454, 32'h1773_1332,
+                32'h4314_2560, 32'h3632_7646, 32'h5000_9177, 32'h5010_2154, 32'h5045_1140},
+    slots:    '{2, 1, 0, 0, 0, 0, 0, 0}
+  };
+
+  fixed_stages["small_seven"] = '{
+    ppm: -19.5, skew: 29, exact_skew: 1'b1, lane_skews: '{27, 0, 28, 22, 29, 14, 27, 27}, seed: 67,
+    cycles: 25000,
+    thresh:   '{32'h003D_0009, 32'h003D_0009, 32'h003D_0009, 32'h003D_0009,
+                32'h003D_0009, 32'h003D_0009, 32'h003D_0009, 32'h01FF_0000},
+    tsmap:    '{32'h5230_2507, 32'h2E05_2291, 32'h0117_6651, 32'h5412_527C, 32'h0432_40A4,
+                32'h3546_4036, 32'h0B55_5505, 32'h8073_2756, 32'hA195_5543, 32'h4D31_3716},
+    calendar: '{32'h3773_213D, 32'h0156_117E, 32'h2043_104B, 32'h6725_C712, 32'h1521_6726,
+                32'hA014_6A31, 32'h5215_4420, 32'h5940_1398, 32'h0414_2732, 32'h5747_7427},
+    slots:    '{1, 2, 2, 1, 1, 1, 1, 0}
+  };
+
+  fixed_stages["small_eight"] = '{
+    ppm: -19.9, skew: 6, exact_skew: 1'b1, lane_skews: '{6, 6, 5, 5, 1, 1, 6, 0}, seed: 50,
+    cycles: 18000,
+    thresh:   '{default: 32'h003D_0009},
+    tsmap:    '{32'h756B_1464, 32'hC217_2164, 32'h652E_3666, 32'h2874_2072, 32'h6337_5722,
+                32'h2312_0422, 32'hA991_37F1, 32'h04D6_4711, 32'hE381_52C3, 32'h1400_3772},
+    calendar: '{32'h6957_3666, 32'h63E7_5589, 32'h7003_1567, 32'h0028_60E2, 32'h4236_C076,
+                32'h6613_2A25, 32'h6735_B26C, 32'h21D6_1013, 32'h4213_12F7, 32'h2443_5543},
+    slots:    '{2, 2, 1, 1, 2, 1, 2, 1}
+  };
+endfunction
 
 function automatic void decode_map(input logic [31:0] words [10], ref int map [80]);
   logic [3:0] entry;
@@ -471,7 +591,7 @@ endfunction
 
 // Every domain is reset together, and the line starts again at the new
 // offset and skew with the loaded clients on its TS
-task automatic restart_line(input real ppm, input int skew);
+task automatic restart_line(input real ppm, input int skew, input bit exact_skew, input int lane_skews [8]);
   set_disturbed(8'hFF);
   for (int c = 0; c < 8; c++)
     loss_open[c] = 1'b0;
@@ -489,6 +609,8 @@ task automatic restart_line(input real ppm, input int skew);
   lane_ppm = ppm;
   lane_period = LANE_PERIOD / (1.0 + lane_ppm * 1.0e-6);
   line_setup(rows_made / ROWS + 2, 40, skew);
+  if (exact_skew)
+    line_set_skews(lane_skews);
   bip_flip_row.delete();
   for (int t = 0; t < 80; t++)
     ts_client[t] = cfg_ts[t];
@@ -503,24 +625,43 @@ task automatic restart_line(input real ppm, input int skew);
   #100.0;
 endtask
 
-// Judged from the bring-up on, so a loss in the first cycles after a client
-// starts counts
-task automatic steady_stage();
-  longint start_cycle;
+// +fixed_seed_NAME=N replaces the seed offset of stage NAME, for a search
+// of the draws under which it loses a block
+task automatic fixed_stage(input string name);
+  fixed_stage_t stage;
+  longint       start_cycle;
+  int           offset;
+  string        skews;
 
-  // Own seed, so that a change to an earlier stage does not move its draws
-  void'($urandom(seed + STEADY_SEED));
-  load_fixed_config(STEADY_THRESH, STEADY_TSMAP, STEADY_CALB, STEADY_SLOTS, "steady");
-  restart_line(steady_ppm, STEADY_SKEW);
+  if (!fixed_stages.exists(name)) begin
+    check_fail($sformatf("unknown fixed stage %s", name));
+    return;
+  end
+  stage = fixed_stages[name];
+  offset = stage.seed;
+  void'($value$plusargs({"fixed_seed_", name, "=%d"}, offset));
+
+  void'($urandom(seed + offset));
+  load_fixed_config(stage.thresh, stage.tsmap, stage.calendar, stage.slots, name);
+  restart_line(stage.ppm, stage.skew, stage.exact_skew, stage.lane_skews);
   start_cycle = cycle;
-  $display("%t steady stage: lanes at %0.1f ppm, skew %0d words", $realtime, lane_ppm, STEADY_SKEW);
+  skews = "";
+  for (int i = 0; i < 8; i++)
+    skews = {skews, $sformatf(" %0d", lane_skew[i])};
+  $display("%t %s stage: lanes at %0.1f ppm, skews%s words, seed offset %0d", $realtime, name, lane_ppm, skews,
+           offset);
   expect_power_up_alignment();
   set_strict(client_mask);
   begin_stage();
-  bring_up("steady", 1'b1);
-  while (cycle < start_cycle + STEADY_CYCLES)
+  bring_up(name, 1'b1);
+  $display("%t %s stage: clients running %0d cycles after the release", $realtime, name, cycle - start_cycle);
+  while (cycle < start_cycle + stage.cycles)
     @(posedge core_clk);
-  end_stage("steady");
+  end_stage(name);
+  for (int c = 0; c < 8; c++)
+    if (stage_loss_cycle[c] >= 0)
+      $display("%t %s stage: client %0d lost its first block at cycle %0d, %0d cycles after the release", $realtime,
+               name, c, stage_loss_cycle[c], stage_loss_cycle[c] - start_cycle);
 
   expect_status_running();
   reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF);
@@ -528,55 +669,9 @@ task automatic steady_stage();
     reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'h0, 32'hFFFF);
 endtask
 
-// ============================================================================
-// Full load on a fixed map
-// ============================================================================
-
-// Core cycles of the stage from the release of its resets
-localparam int THREES_CYCLES = 30000;
-localparam int THREES_SKEW   = 81;
-localparam int THREES_SEED   = 21;
-
-// Seven clients of three slots and client 3 of 59 slots on all 80 slots,
-// with the planned thresholds
-localparam logic [31:0] THREES_THRESH [8] = '{
-  32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h00B1_0076,
-  32'h0009_0006, 32'h0009_0006, 32'h0009_0006, 32'h0009_0006
-};
-localparam logic [31:0] THREES_TSMAP [10] = '{
-  32'hBBCB_BBBB, 32'hB8FB_BBBB, 32'hBBBB_8BFB, 32'h9BBB_BB9B, 32'hB8BB_BBBD,
-  32'hBBBD_BBBB, 32'hDBBB_BBBB, 32'hBBBF_9BCA, 32'hBEAB_BCBA, 32'hBBEB_BBBE
-};
-localparam logic [31:0] THREES_CALB [10] = '{
-  32'hBBAD_BBBB, 32'hBBBB_CDBB, 32'h9CFB_B9AF, 32'hBBBB_BBBB, 32'hABBB_8BBB,
-  32'h8BDB_BBBB, 32'hFBBB_BBBB, 32'h8BEB_BBBB, 32'hBBBB_BBBB, 32'hB9EB_ECBB
-};
-localparam int          THREES_SLOTS [8] = '{3, 3, 3, 59, 3, 3, 3, 3};
-
-// Every domain is reset and the clients are brought up on the fixed map.
-// They are judged from the bring-up on, so a loss soon after a start counts.
-task automatic threes_stage();
-  longint start_cycle;
-
-  // Own seed, so that a change to an earlier stage does not move its draws
-  void'($urandom(seed + THREES_SEED));
-  load_fixed_config(THREES_THRESH, THREES_TSMAP, THREES_CALB, THREES_SLOTS, "threes_fixed");
-  restart_line(threes_ppm, THREES_SKEW);
-  start_cycle = cycle;
-  $display("%t threes_fixed stage: lanes at %0.1f ppm, skew %0d words", $realtime, lane_ppm, THREES_SKEW);
-  expect_power_up_alignment();
-  set_strict(client_mask);
-  begin_stage();
-  bring_up("threes_fixed", 1'b1);
-  $display("%t threes_fixed stage: clients running %0d cycles after the release", $realtime, cycle - start_cycle);
-  while (cycle < start_cycle + THREES_CYCLES)
-    @(posedge core_clk);
-  end_stage("threes_fixed");
-
-  expect_status_running();
-  reg_expect(REG_CM_ERR, 32'h0, 32'hFFFF);
-  for (int i = 0; i < 8; i++)
-    reg_expect(REG_BIP_COUNT + 12'(4 * i), 32'h0, 32'hFFFF);
+task automatic test_fixed();
+  foreach (fixed_names[k])
+    fixed_stage(fixed_names[k]);
 endtask
 
 // ============================================================================
