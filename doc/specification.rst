@@ -3989,9 +3989,11 @@ pass at every seed.
 The partition ``dmp_lane`` is signed off: the whole sign-off on the partition rebuilt at the frozen
 RTL from an empty build folder passes with 28 checks passed and the rest not applicable (no antenna
 rules in the kit, nothing frozen, no hardened block inside it), in run R17 and again beside run
-R32. The top is not signed off. Run R40 took the present RTL (commit 4463695) through one
-detailed-route pass to a GDS, with less global-route capacity on M2 and M3 than the platform gives,
-and sign-off ran on it in groups. The ECO stage was not run. The results are listed below.
+R32, and again in run R42 from an empty build folder. The top is not signed off. Its present RTL
+(commit bb4a9eb, run R41) has not been laid out to the end. Run R40 took the RTL of commit 4463695
+through one detailed-route pass to a GDS, with less global-route capacity on M2 and M3 than the
+platform gives, and sign-off ran on it in groups. The ECO stage was not run. The results are listed
+below, with the bench checks on the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -4004,7 +4006,7 @@ and sign-off ran on it in groups. The ECO stage was not run. The results are lis
      - pass
      - Run on the present RTL. Every bench run passes at its default seed, 99.6% of lines and
        99.2% of branches are covered, and 30 of 30 mutants and 18 of 20 control mutants are caught
-       (commit 4463695, section 12.3).
+       (commit bb4a9eb before the fixed stages of the bench were added, section 12.3).
    * - size, structure, placement, macros, grid, crossings, equiv, rtl
      - pass
      - The cell count within its limit (200,820 as the check counts them, 240,938 placed), every

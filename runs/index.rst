@@ -387,6 +387,33 @@ gives another.
      - 0
      - 96,564 router markers after one pass
      - 221,710 cells at synthesis (R39)
+   * - R41
+     - dmp_top (rate adapter)
+     - bench at seeds 1 to 30 and 2 ms ppm runs, unit timing of the rate adapter
+     - unit alone: -647.6 (write pool), fill loop -4.1
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not synthesized at the top
+   * - R42
+     - dmp_lane
+     - rebuilt from an empty build folder, routed, GDS, views, sign-off (PASS)
+     - +2.7 func, +686.5 shift (sign-off, SS)
+     - 0
+     - +4.6 at FF (sign-off)
+     - 0
+     - 0
+     - 9,149 cells
+   * - R43
+     - dmp_top
+     - RTL of commit bb4a9eb from synthesis: placement's repair reached when recorded
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not run
+     - 224,976 cells, 41,783.6 at synthesis (Q = 205.20 um)
 
 The records are:
 
@@ -426,5 +453,7 @@ The records are:
 - R36 dmp_top with slew margins and shift hold repaired at global route, one router pass
 - R37 dmp_top of the RTL of commit fad83e9, routed once
 - R38 count rule on the middle fill of a calendar period
-- R39 dmp_top of the present RTL, toward global route
-- R40 dmp_top of the present RTL with the global route's layer capacity
+- R39 dmp_top of the RTL of commit 4463695, toward global route
+- R40 dmp_top of commit 4463695 with the global route's layer capacity
+- R41 rate adapter: spaced backlog deletes, insert stop and start
+- R42 dmp_lane rebuilt from an empty build folder, SIGNOFF PASS

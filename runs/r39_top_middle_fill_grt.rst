@@ -1,6 +1,6 @@
-=====================================================
-R39 dmp_top of the present RTL, toward global route
-=====================================================
+=============================================================
+R39 dmp_top of the RTL of commit 4463695, toward global route
+=============================================================
 
 This run lays out the RTL of commit 4463695 (the count rule on the middle fill of run R38) with
 the flow of runs R36 and R37, at 8 threads, from synthesis toward the global route and its shift

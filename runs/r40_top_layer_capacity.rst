@@ -1,6 +1,6 @@
-=====================================================================
-R40 dmp_top of the present RTL with the global route's layer capacity
-=====================================================================
+====================================================================
+R40 dmp_top of commit 4463695 with the global route's layer capacity
+====================================================================
 
 This run lays out the RTL of commit 4463695 (the count rule on the middle fill of run R38) from
 run R39's clock tree database, with a global route that gives M2 and M3 less capacity

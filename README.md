@@ -15,10 +15,13 @@ dense strip holds the delay cells of the lane inputs.*
 
 **The design is not signed off.** The lane partition is signed off: rebuilt at its frozen RTL
 (commit c7a9ad8) from an empty build folder, it gives SIGNOFF PASS and passes every one of the
-project's own checks (run R17, and again with the same figures beside runs R28, R31 and R32). The
-top is not. Its core_clk misses by about 2.75 ns in the write pool, whose scheduler needs a decision
+project's own checks (run R17, and again with the same figures beside runs R28, R31 and R32 and in
+run R42). The top is not. Its present RTL (commit bb4a9eb) has not been laid out to the end: run
+R43 was started on it and had reached the placement's repair when these figures were written, so
+the last top layout that finished is run R40, of the RTL of commit 4463695, and the top's layout
+and sign-off figures below are R40's. Its core_clk misses by about 2.75 ns in the write pool, whose scheduler needs a decision
 beyond the present plan (specification 11.4 and 11.5, design review T3), and its route to zero
-markers has never been reached (run R40, on the present RTL, left 96,564 markers after one router
+markers has never been reached (run R40, on the RTL of commit 4463695, left 96,564 markers after one router
 pass; R32 33,034 after two, R26 31,296; a route to zero needs several hours more on this machine).
 
 The top's RTL now carries mends of eight defects, each with a bench check that fails on the RTL
@@ -31,20 +34,30 @@ clearing a LANE_ENABLE bit sets no IRQ_STATUS bit 0, however soon it is set agai
 bit 2 is set only for a client that was running when its block lock fell, so an apply that
 removes a client and an hresetn set none. A configuration transfer that a core reset catches is
 withdrawn, so an apply written during the reset is checked and its writes complete within the
-usual 13 wait states. The block losses at +/-20 ppm are mended only in part, in five attempts: the
+usual 13 wait states. At commit bb4a9eb the rate adapter deletes at most one idle of a client in
+two calendar periods, so that the backlog flag no longer takes a three-slot client at its insert
+threshold down to a late block, a client of 16 or more slots no longer inserts while the deskew
+holds rows back, and a client starts in its first slot in read order rather than the first slot of
+its list, so that a client with slots 76, 77 and 0 no longer starts a visit too far ahead (run
+R41). The fixed stages full_client1 and full_client2 of ppm_plus and threes_30_fixed of ppm_minus
+lose blocks on the RTL before and pass after it at the default seed. The block losses at +/-20 ppm
+are still mended only in part, in six attempts: the
 held-lead rule for clients of one or two slots (run R29), the backlog delete gated by fill (run
 R30), inserts of the larger clients stopped while the deskew holds rows back (run R34), a count
 rule on a fill taken over each calendar period (run R35), which ends a steady-state loss of an
 8-slot client, and that count rule on the middle of the period's greatest and least fill (run
 R38), which ends the loss of a three-slot client at full load and +20 ppm on the calendar of
-ppm_plus's threes_fixed stage at every seed from 1 to 30 and lowers the 2 ms full-load losses. The
-ppm runs pass at the default seed but not at every seed, and the 2 ms runs of
-`make bench-ppm-long` still lose blocks with clients of one or two slots, at medium load once and
-at full load, so that target stays open with its best figures. The lane clocks'
+ppm_plus's threes_fixed stage at every seed from 1 to 30 and lowers the 2 ms full-load losses, and
+the spaced deletes, size-aware insert stop and read-order start of run R41. The ppm runs pass at
+the default seed but not at every seed, and the 2 ms runs of `make bench-ppm-long` still lose
+blocks with clients of one or two slots, at medium load once and at full load, so that target
+stays open with its best figures. The fixed bring-ups of clients of one or two slots in
+`make bench-small-fixed` lose blocks, and fives_fixed, a bring-up of clients of 5, 5 and 6 slots
+whose reads bunch, lost no block at any of 90 seed offsets on either RTL. The lane clocks'
 insertion is again measured from the top's ports, as specification 6.8 budgets it, and misses its
 350 ps limit.
 
-Run R40 laid out the present RTL (commit 4463695) from run R39's clock tree database, with a global
+Run R40 laid out the RTL of commit 4463695 from run R39's clock tree database, with a global
 route that gives M2 and M3 less capacity than the platform does (0.40 and 0.35 in place of 0.25,
 `flow/dmp_top/layer_adjustments.tcl`), because they also carry the cells' pin access: no
 global-route overflow, 3,325,836 um of global-route wire, one router pass at 12 threads that leaves
@@ -105,7 +118,7 @@ the middle fill, commit 4463695, its long runs and unit timing), run R39 (the to
 to global route), run R40 (the top of commit 4463695 from R39's clock tree database, flow of commit
 8cf9944, routed once, signed off group by group with the sign-off settings of commit 3d9d42c, and
 the project's timing checks on it), the bench and seed runs of commit
-4463695 (the present RTL), runs R5 and R19 where a row names them, and the CI rehearsal named
+4463695, run R41 (the rate adapter of commit bb4a9eb, its bench seeds and 2 ms runs), run R42 (the partition rebuilt and signed off from an empty build folder), run R43 (the top of commit bb4a9eb from synthesis, not finished), runs R5 and R19 where a row names them, and the CI rehearsal named
 under "Using the repository".
 
 ## Targets and results
@@ -123,16 +136,16 @@ The requirements' targets are listed below against what has been measured.
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the routed top; the lane-enable bus into the core 115.0 ps and 510.5 ps | runs R17, R40, own script |
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the routed top | runs R17, R40, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.92% on VDD and 1.97% on VSS (13.8 mV, at lane 1) at the routed top of R40, fed at its M7 supply pins, with 310.8 mW on the workload at TT (estimates: the register files count only what their Liberty states); 1.89% on each net at the routed trial of R20 | runs R17, R40, R20 |
-| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after five attempts (runs R29, R30, R34, R35, R38): the 2 ms runs (`make bench-ppm-long`, seed 1, commit 4463695) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm, 12 blocks in one loss of a three-slot client among clients of 3 to 23 slots at +20 ppm, none at -20 ppm, and 13,777 and 10,052 at full load (17,367 and 17,875 before R38); ppm_plus (all 80 slots, eight clients of one or two slots, seven clients of 8 to 10 slots in steady state at +19.9 ppm, then the fixed three-slot calendar at full load) and ppm_minus pass at the default seed, and at seeds 1 to 30 pass 20 and 25 times | `make bench-ppm-long`, bench seeds, runs R30, R34, R35, R38 |
+| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after six attempts (runs R29, R30, R34, R35, R38, R41): the 2 ms runs (`make bench-ppm-long`, seed 1, commit bb4a9eb) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm, 12 blocks in one loss of a three-slot client among clients of 3 to 23 slots at +20 ppm, none at -20 ppm, and 42,122 and 8,583 at full load (13,777 and 10,052 on commit 4463695); ppm_plus and ppm_minus, with the fixed full-load stages full_client1 and full_client2 and the fixed stages threes_30_fixed and fives_fixed, pass at the default seed and at seeds 1 to 30 pass 15 and 24 times (12 and 18 on commit 4463695); the three fixed bring-ups of `make bench-small-fixed` lose blocks | `make bench-ppm-long`, `make bench-small-fixed`, bench seeds, runs R30, R34, R35, R38, R41 |
 | Blocks per core cycle | 4.99 | 4.9999, no block lost (default seed, commit 4463695) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: one router pass leaves 96,564 markers with the layer capacities of run R40 (123,257 in R37 on the platform's), in which sign-off's routing check finds 74,584 rule violations (13,194 shorts and cut shorts) and no open net, two leave 33,034 (R32) and 31,296 (R26); LVS finds 4,845 shorts on R40 and 1,569 on R32, its other six items passing; the deck was stopped on R32's GDS and not run on R40's; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R40, R37, R32, R26, R20 |
 | Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.2% (2,749 of 2,761 lines, 838 of 845 branches, commit 4463695, CI rehearsal) | sign-off |
-| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (100%, 96.7% by its own bench alone, two more proved equivalent by sign-off) and 18 of 20 control mutants (90.0%) at commit 4463695 (CI rehearsal); mutant 26 (an inserted idle's client tag) is caught by idle_insert on this RTL, by the timing of its inserts and not by a check written for it; the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
+| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (100%, 96.7% by its own bench alone, two more proved equivalent by sign-off) and 18 of 20 control mutants (90.0%) at commit bb4a9eb, before the bench's fixed stages were added (the same survivors, 96 and 106); mutant 26 (an inserted idle's client tag) is caught by idle_insert on this RTL, by the timing of its inserts and not by a check written for it; the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
-| Cells, dmp_top | 214,000 (321,000 at synthesis) | 221,697 at synthesis and 240,938 placed for the present RTL (R39, R40), 200,820 as sign-off's size check counts them (buffers and ties aside), which passes; 219,617 at synthesis for the RTL of commit a3e004e (R32) | runs R40, R32 |
+| Cells, dmp_top | 214,000 (321,000 at synthesis) | 224,976 at synthesis for the present RTL (R43, commit bb4a9eb); 221,697 at synthesis and 240,938 placed for the RTL of commit 4463695 (R39, R40), 200,820 as sign-off's size check counts them (buffers and ties aside), which passes; 219,617 at synthesis for the RTL of commit a3e004e (R32) | runs R40, R32 |
 | Outline | Q derived from the partitions and the top's cells at 60% | Q = 201.96 um, S = 403.92 um from the top's 24,640 um2 of own logic (R32, built and routed); 34.6% of the core placed, no global-route overflow | runs R31, R32 |
-| Core units alone, SS without wires | +250 ps each | lane reorder +378.2, TS demux +287.1, GMP +416.7, block extractor +274.8, rate adapter -572.0 (write pool; outside it placement decisions -5.0, fill loop +5.4, window registers to the middle fill +43.5, insert flags +190.7, run R38; pool insertion -364.9), slot lists +328.4, place window +378.8, deskew control +294.7 (with the insert stop), block buffer +344.0, output calendar +456.1, config sync +420.1 (hclk +594.7), registers +1,405.4 (hclk) | runs R21, R22, R24, R29, R30, R34, unit timing of the present units |
+| Core units alone, SS without wires | +250 ps each | lane reorder +378.2, TS demux +287.1, GMP +416.7, block extractor +274.8, rate adapter -647.6 (write pool; outside it placement decisions -46.6, fill loop -4.1, middle fill +242.7, held-lead flags +261.8, run R41, commit bb4a9eb; -572.0 in run R38; pool insertion -364.9), slot lists +328.4, place window +378.8, deskew control +294.7 (with the insert stop), block buffer +344.0, output calendar +456.1, config sync +420.1 (hclk +594.7), registers +1,405.4 (hclk) | runs R21, R22, R24, R29, R30, R34, unit timing of the present units |
 
 ## What is closed and what is open
 
@@ -200,7 +213,7 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   crowd the router. More router passes (98 minutes each in R12) and an ECO round for the hold and
   slew misses were not run, because the router alone needs 48 GB of the machine's memory.
 - The RTL check compares RTL and netlist behind the registers that synthesis replaces (20 of them
-  listed under `[[retimed]]` for the present RTL). It passes on the routed netlist of run R40 (6 of 6
+  listed under `[[retimed]]` for the RTL of commit 4463695). It passes on the routed netlist of run R40 (6 of 6
   items, 1,149 s, 22,027 registers' next states proved equal to the RTL). On the synthesized netlist
   of run R18 and the routed netlists of runs R20 and R32 it stopped with nothing behind those
   registers changed in its random cycles; why it passes now was not traced. The project's lockstep
