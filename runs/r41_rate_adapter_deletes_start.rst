@@ -128,6 +128,37 @@ The last two fail ppm_plus at its default seed, and the kept form passes it, so 
 stays. Most of the misses of every form lie in full_client1 and full_client2, two stages of 30,000
 cycles at full load and +20 ppm.
 
+The project's own seed run (``make bench-seeds-top``, sign-off's build of the bench) gives 22 and
+26 passing seeds for the kept form, and every other run passes at every seed (360 runs, 12
+failed). The private builds model the clock gate cell in another way, and their seeds do not give
+the same runs, so only their differences are compared above.
+
+The 2 ms runs of ``make bench-ppm-long`` on the kept form give the figures below, against commit
+4463695.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Commit 4463695
+     - Commit bb4a9eb
+   * - small, +20 and -20 ppm
+     - 2,855 and 2,611 lost
+     - 2,855 and 2,611 lost
+   * - medium, +20 and -20 ppm
+     - 12 and 0
+     - 12 and 0
+   * - full, +20 ppm
+     - 13,777 in 59 losses
+     - 42,122 in 55 losses
+   * - full, -20 ppm
+     - 10,052 in 39 losses
+     - 8,583 in 41 losses
+
+In private 2 ms full-load runs at +20 ppm the form with no insert while rows are held lost 31,624
+blocks in 92 losses and the form with half the insert threshold 28,041 in 48.
+
 4 Unit timing
 =============
 

@@ -136,7 +136,7 @@ The requirements' targets are listed below against what has been measured.
 | Gray bus skew, launch to first synchronizer | 200 ps, 800 ps | 13.1 ps and 16.6 ps, 122.0 ps, alone and in all eight partitions of the routed top; the lane-enable bus into the core 115.0 ps and 510.5 ps | runs R17, R40, own script |
 | Elastic-buffer read path into core flops | 800 ps | 335.7 ps, alone and in the routed top | runs R17, R40, own script |
 | Static IR drop | 3% (1% partition, 2% top) | 0.43% in dmp_lane (R17); 1.92% on VDD and 1.97% on VSS (13.8 mV, at lane 1) at the routed top of R40, fed at its M7 supply pins, with 310.8 mW on the workload at TT (estimates: the register files count only what their Liberty states); 1.89% on each net at the routed trial of R20 | runs R17, R40, R20 |
-| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after six attempts (runs R29, R30, R34, R35, R38, R41): the 2 ms runs (`make bench-ppm-long`, seed 1, commit bb4a9eb) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm, 12 blocks in one loss of a three-slot client among clients of 3 to 23 slots at +20 ppm, none at -20 ppm, and 42,122 and 8,583 at full load (13,777 and 10,052 on commit 4463695); ppm_plus and ppm_minus, with the fixed full-load stages full_client1 and full_client2 and the fixed stages threes_30_fixed and fives_fixed, pass at the default seed and at seeds 1 to 30 pass 15 and 24 times (12 and 18 on commit 4463695); the three fixed bring-ups of `make bench-small-fixed` lose blocks | `make bench-ppm-long`, `make bench-small-fixed`, bench seeds, runs R30, R34, R35, R38, R41 |
+| No block lost at +/-20 ppm with 100 ns skew | 0 lost | not met after six attempts (runs R29, R30, R34, R35, R38, R41): the 2 ms runs (`make bench-ppm-long`, seed 1, commit bb4a9eb) lose 2,855 and 2,611 blocks with clients of one or two slots at +20 and -20 ppm, 12 blocks in one loss of a three-slot client among clients of 3 to 23 slots at +20 ppm, none at -20 ppm, and 42,122 and 8,583 at full load (13,777 and 10,052 on commit 4463695); ppm_plus and ppm_minus, with the fixed full-load stages full_client1 and full_client2 and the fixed stages threes_30_fixed and fives_fixed, pass at the default seed and at seeds 1 to 30 pass 22 and 26 times (`make bench-seeds-top`), where the fixed stages fail on commit 4463695 at the default seed; the three fixed bring-ups of `make bench-small-fixed` lose blocks | `make bench-ppm-long`, `make bench-small-fixed`, bench seeds, runs R30, R34, R35, R38, R41 |
 | Blocks per core cycle | 4.99 | 4.9999, no block lost (default seed, commit 4463695) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: one router pass leaves 96,564 markers with the layer capacities of run R40 (123,257 in R37 on the platform's), in which sign-off's routing check finds 74,584 rule violations (13,194 shorts and cut shorts) and no open net, two leave 33,034 (R32) and 31,296 (R26); LVS finds 4,845 shorts on R40 and 1,569 on R32, its other six items passing; the deck was stopped on R32's GDS and not run on R40's; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R40, R37, R32, R26, R20 |
@@ -220,26 +220,21 @@ extracted, the trial of run R20 misses by 3,229 ps at SS. One round of the
   check (`make retimed-check-top`) passes on R18's netlist (68,876 cycles, 37 inserted idles
   written, 622 stuffed rows) and on R32's synthesized netlist beside the RTL of its commit a3e004e.
 - Every top bench run passes at its default seed, but not at every seed from 1 to 30
-  (`scripts/bench_seeds.py`, as `make bench-seeds-top` runs it, specification 12.3, on commit
-  4463695). Listed misses:
+  (`scripts/bench_seeds.py`, as `make bench-seeds-top` runs it, on commit bb4a9eb with the bench's
+  fixed stages, 360 runs). Listed misses:
 
   | Run | Passing seeds | Failing seeds |
   |---|---|---|
-  | ppm_plus | 20 of 30 | 2, 3, 4, 5, 16, 18, 21, 24, 25, 29 |
-  | ppm_minus | 25 of 30 | 3, 8, 9, 21, 28 |
+  | ppm_plus | 22 of 30 | 2, 4, 5, 7, 18, 23, 27, 28 |
+  | ppm_minus | 26 of 30 | 3, 9, 21, 28 |
 
-  The other ten runs pass at every seed. ppm_plus's steady stage (seven clients of 8 to 10 slots
-  at +19.9 ppm) fails at seeds 2, 18 and 21 with UNDERFLOW_COUNT raised by one and no block missing
-  at the scoreboard, and at seeds 3, 24 and 25 with client 6 (slots 0, 1 and 73 to 79) losing a
-  block soon after its start. Its small stage fails at seeds 4, 5, 16, 18, 25 and 29, and its stage
-  of three-slot clients and one of 59 at seed 24, where the 59-slot client inserts 158 idles at full
-  load until the held rows overrun the deskew and every client restarts (run R38). The stage on the
-  fixed three-slot calendar passes at every seed. ppm_minus fails in its small stage at seeds 3, 9
-  and 21 and in its three-slot stage at seeds 8, 9 and 28, soon after a start. The ppm losses are
-  those of the fill rule (runs R30, R34, R35 and R38): clients of one or two slots whose lead span
-  and 16-cycle step do not fit the held-lead window, clients under the count rule that lose a block
-  soon after their start, and at full load held rows that take lead from every client, which a
-  large client's inserts feed and which drain into the other clients when one of them restarts.
+  The other ten runs pass at every seed. The ppm losses are those of the fill rule (runs R30, R34,
+  R35, R38 and R41): clients of one or two slots whose lead span and 16-cycle step do not fit the
+  held-lead window, clients under the count rule that lose a block soon after their start, and at
+  full load rows held for idles that take lead from every client while the sum of the fills cannot
+  grow. The bench's check that a restarted client starts at least 64 blocks after row 1 may count
+  too few blocks when an idle straddles row 1. It failed a few seed searches of the fixed stages,
+  and the check was not changed.
 - Flat timing of the partition passes in both modes at both corners (`make flat-timing-lane`).
   OpenSTA drops the only rising clock arc of the ASAP7 clock gate when its test enable is held at
   1, so the loader times the elastic buffer's entry gates with that pin at 0 in shift, as in func.
