@@ -140,8 +140,8 @@ The requirements' targets are listed below against what has been measured.
 | Blocks per core cycle | 4.99 | 4.9999, no block lost (default seed, commit 4463695) | bench workload |
 | Deskew read to bank write | 12 cycles | 12 or less for every block in every run at the default seed (pool wait of at most five cycles, asserted) | bench, RTL assertion |
 | DRC, LVS | no error beyond a stock block's | dmp_lane: 0 markers beyond a stock block's, LVS passes (R17); top in the derived outline: one router pass leaves 96,564 markers with the layer capacities of run R40 (123,257 in R37 on the platform's), in which sign-off's routing check finds 74,584 rule violations (13,194 shorts and cut shorts) and no open net, two leave 33,034 (R32) and 31,296 (R26); LVS finds 4,845 shorts on R40 and 1,569 on R32, its other six items passing; the deck was stopped on R32's GDS and not run on R40's; grown outline: one router pass left 108,466 markers, sign-off's routing check finds 91,019 rule violations (17,983 shorts and cut shorts), LVS 6,043 joined nets, the deck 4,918 markers beyond a stock block's on 370 of 1,849 windows | runs R17, R40, R37, R32, R26, R20 |
-| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.2% (2,749 of 2,761 lines, 838 of 845 branches, commit 4463695, CI rehearsal) | sign-off |
-| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (100%, 96.7% by its own bench alone, two more proved equivalent by sign-off) and 18 of 20 control mutants (90.0%) at commit bb4a9eb, before the bench's fixed stages were added (the same survivors, 96 and 106); mutant 26 (an inserted idle's client tag) is caught by idle_insert on this RTL, by the timing of its inserts and not by a check written for it; the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
+| Coverage, lines and branches | 90% | dmp_lane 99.3% and 99.0% (commit 58c3a6a); dmp_top 99.6% and 99.2% (commit 0bc530a, CI rehearsal; 2,749 of 2,761 lines and 838 of 845 branches at commit 4463695) | sign-off |
+| Mutants caught | 85% and 70% | dmp_lane 30 of 30, 20 of 20; dmp_top 30 of 30 (100%, 96.7% by its own bench alone, two more proved equivalent by sign-off) and 18 of 20 control mutants (90.0%) at commit 0bc530a (CI rehearsal, with the bench's fixed stages; the same survivors, 96 and 106); mutant 26 (an inserted idle's client tag) is caught by idle_insert on this RTL, by the timing of its inserts and not by a check written for it; the control survivors 96 (place window) and 106 (lock age) are shown by proof to change no output | sign-off |
 | Cells, dmp_lane | 40,000 (60,000 at synthesis) | 9,149 | run R17 |
 | Cells, dmp_top | 214,000 (321,000 at synthesis) | 224,976 at synthesis for the present RTL (R43, commit bb4a9eb); 221,697 at synthesis and 240,938 placed for the RTL of commit 4463695 (R39, R40), 200,820 as sign-off's size check counts them (buffers and ties aside), which passes; 219,617 at synthesis for the RTL of commit a3e004e (R32) | runs R40, R32 |
 | Outline | Q derived from the partitions and the top's cells at 60% | Q = 201.96 um, S = 403.92 um from the top's 24,640 um2 of own logic (R32, built and routed); 34.6% of the core placed, no global-route overflow | runs R31, R32 |
@@ -338,9 +338,10 @@ The test command, which CI runs, is:
 
     make ci
 
-The CI rehearsal of the tree of commit 3d9d42c (`.ci/run` on a clean clone with an empty HOME) passed in
-about 27 minutes, beside sign-off's groups on run R40. After it only documents, run records, the
-layout picture and the pending list changed.
+The CI rehearsal of the tree of commit 0bc530a (`.ci/run` on a clean clone with an empty HOME) passed in
+about 35 minutes, beside the top's run R43 and the bench seed runs; the top's mutant check alone took
+29 minutes with the longer ppm runs. After it only documents, run records and the pending list
+changed.
 
 It runs the model tests, the two mutant-equivalence proofs, both levels' benches with coverage and
 mutants through `signoff`, the
