@@ -3959,10 +3959,11 @@ rows that the deskew held for the idles inserted under the count rule drained in
 clients once the pacing stopped counting the removed client, and their leads passed 63 cycles
 before an idle between frames could be deleted (run R34).
 
-On the present RTL, which adds the interrupt, LANE_ENABLE and core reset mends (interface
-specification, sections 6.4, 6.5 and 9.2) and the count rule of section 4.4 on the middle fill,
-every run passes at its default seed and seeds 1 to 30 give the results below. The runs not listed
-pass at every seed.
+On the present RTL (commit bb4a9eb), which adds the spaced deletes, the size-aware insert stop and
+the read-order start of section 4.4 and 4.6, with the fixed stages full_client1, full_client2,
+threes_30_fixed and fives_fixed in the bench, every run passes at its default seed and seeds 1 to
+30 give the results below (``make bench-seeds-top``, 360 runs). The runs not listed pass at every
+seed.
 
 .. list-table::
    :header-rows: 1
@@ -3972,16 +3973,16 @@ pass at every seed.
      - Passing seeds
      - Failures
    * - ppm_plus
-     - 20 of 30
-     - The steady stage at seeds 2, 18 and 21 (UNDERFLOW_COUNT one higher, no block missing at the
-       scoreboard) and 3, 24 and 25 (a client soon after its start), the small stage at seeds 4, 5,
-       16, 18, 25 and 29, and the three-slot stage at seed 24, where the client of 59 slots inserts
-       158 idles at full load until the held rows overrun the deskew and every client restarts.
-       The stage on the fixed three-slot calendar passes at every seed.
+     - 22 of 30
+     - The stage of three-slot clients and one of 59 at seed 18 (the 59-slot client), the small
+       stage at seeds 4, 5 and 23, and full_client2 at seeds 2, 27 and 28 (a block of client 2 of
+       59 slots, or of a three-slot client, read empty after about 20,000 cycles at full load). At
+       seed 7 the bench's check of a restarted client in full_client2 reads 63 blocks after row 1
+       where 64 are needed, which may be a miscount of the check when an idle straddles row 1.
    * - ppm_minus
-     - 25 of 30
-     - The small stage at seeds 3, 9 and 21 and the three-slot stage at seeds 8, 9 and 28, a
-       client's slot read empty soon after its start.
+     - 26 of 30
+     - The small stage at seeds 3, 9 and 21, and the three-slot stage at seed 28, a client's slot
+       read empty soon after its start.
 
 12.4 Sign-off state
 -------------------

@@ -407,11 +407,11 @@ gives another.
      - 9,149 cells
    * - R43
      - dmp_top
-     - RTL of commit bb4a9eb from synthesis: placement's repair reached when recorded
+     - RTL of commit bb4a9eb from synthesis: placement, clock tree, shift session, global route; its repair unfinished
      - not timed
      - not timed
-     - not run
-     - not routed
+     - shift +5.7 after the shift session (flow)
+     - 0
      - not run
      - 224,976 cells, 41,783.6 at synthesis (Q = 205.20 um)
 
@@ -457,3 +457,4 @@ The records are:
 - R40 dmp_top of commit 4463695 with the global route's layer capacity
 - R41 rate adapter: spaced backlog deletes, insert stop and start
 - R42 dmp_lane rebuilt from an empty build folder, SIGNOFF PASS
+- R43 dmp_top of commit bb4a9eb, to the global route

@@ -17,9 +17,10 @@ dense strip holds the delay cells of the lane inputs.*
 (commit c7a9ad8) from an empty build folder, it gives SIGNOFF PASS and passes every one of the
 project's own checks (run R17, and again with the same figures beside runs R28, R31 and R32 and in
 run R42). The top is not. Its present RTL (commit bb4a9eb) has not been laid out to the end: run
-R43 was started on it and had reached the placement's repair when these figures were written, so
-the last top layout that finished is run R40, of the RTL of commit 4463695, and the top's layout
-and sign-off figures below are R40's. Its core_clk misses by about 2.75 ns in the write pool, whose scheduler needs a decision
+R43 took it through placement, the clock tree and the shift session to a global route with no
+overflow (3,323,264 um), whose repair was still running when these figures were written, so the
+last top layout that finished is run R40, of the RTL of commit 4463695, and the top's layout and
+sign-off figures below are R40's. Its core_clk misses by about 2.75 ns in the write pool, whose scheduler needs a decision
 beyond the present plan (specification 11.4 and 11.5, design review T3), and its route to zero
 markers has never been reached (run R40, on the RTL of commit 4463695, left 96,564 markers after one router
 pass; R32 33,034 after two, R26 31,296; a route to zero needs several hours more on this machine).
@@ -118,7 +119,7 @@ the middle fill, commit 4463695, its long runs and unit timing), run R39 (the to
 to global route), run R40 (the top of commit 4463695 from R39's clock tree database, flow of commit
 8cf9944, routed once, signed off group by group with the sign-off settings of commit 3d9d42c, and
 the project's timing checks on it), the bench and seed runs of commit
-4463695, run R41 (the rate adapter of commit bb4a9eb, its bench seeds and 2 ms runs), run R42 (the partition rebuilt and signed off from an empty build folder), run R43 (the top of commit bb4a9eb from synthesis, not finished), runs R5 and R19 where a row names them, and the CI rehearsal named
+4463695, run R41 (the rate adapter of commit bb4a9eb, its bench seeds and 2 ms runs), run R42 (the partition rebuilt and signed off from an empty build folder), run R43 (the top of commit bb4a9eb from synthesis to the global route, not finished), runs R5 and R19 where a row names them, and the CI rehearsal named
 under "Using the repository".
 
 ## Targets and results
